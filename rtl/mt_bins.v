@@ -57,16 +57,28 @@ module mt_bins (
     wire [4:0]  res0 = job_half ? residual_p0 : residual_a;
     wire [4:0]  res1 = job_half ? residual_p1 : residual_b;
 
+    // a <= b, bit by bit so that it maps to LUTs rather than a carry chain
+    function at_most;
+        input [4:0] a;
+        input [4:0] b;
+        integer i;
+        begin
+            at_most = 1'b1;
+            for (i = 0; i < 5; i = i + 1)
+                at_most = (b[i] & ~a[i]) | (~(a[i] ^ b[i]) & at_most);
+        end
+    endfunction
+
     // Straightest four-layer laterality, the lower lane on a tie
-    wire        pick_low  = kept[0] && (!kept[1] || res0 <= res1);
-    wire        pick_high = kept[2] && (!kept[3] || residual_a <= residual_b);
+    wire        pick_low  = kept[0] && (!kept[1] || at_most(res0, res1));
+    wire        pick_high = kept[2] && (!kept[3] || at_most(residual_a, residual_b));
     wire        any_low   = kept[0] || kept[1];
     wire        any_high  = kept[2] || kept[3];
     wire [4:0]  res_low   = pick_low ? res0 : res1;
     wire [4:0]  res_high  = pick_high ? residual_a : residual_b;
     wire [10:0] best_low  = pick_low ? sol0 : sol1;
     wire [10:0] best_high = pick_high ? sol2 : sol3;
-    wire        use_low   = any_low && (!any_high || res_low <= res_high);
+    wire        use_low   = any_low && (!any_high || at_most(res_low, res_high));
     wire [10:0] best      = use_low ? best_low : best_high;
 
     // Three-layer entries hold at most three lateralities
@@ -84,19 +96,18 @@ module mt_bins (
     reg [3:0]  held;
     reg [2:0]  done;
 
-    wire [52:0] head      = records[read_record];
-    wire [2:0]  remaining = head[35:33] & ~done;
-    wire [2:0]  take      = remaining[0] ? 3'b001 : remaining[1] ? 3'b010 : 3'b100;
-    wire [10:0] solution  = remaining[0] ? head[10:0] : remaining[1] ? head[21:11] : head[32:22];
-    wire        head_four = head[36];
-    wire [15:0] head_hits = head[52:37];
-    wire        applying  = held != 4'd0 && !clear;
-    wire        record_done = (remaining & ~take) == 3'd0;
+    // The solution to apply is prepared one cycle ahead in registers, from
+    // the head record as it will be after this cycle.
+    reg        head_four;
+    reg [15:0] head_hits;
+    reg [5:0]  sol_bin;
+    reg [4:0]  sol_angle;
+    reg [2:0]  take;
+    reg        record_done;
 
-    wire [5:0]  sol_bin   = solution[10:5];
-    wire [4:0]  sol_angle = solution[4:0];
-    wire [5:0]  age       = cross_count - sol_bin;
-    wire        too_late  = age >= 6'd36;
+    wire       applying = held != 4'd0 && !clear;
+    wire [5:0] age      = cross_count - sol_bin;
+    wire       too_late = age >= 6'd36;
 
     // Kept solutions beyond the free places are dropped
     wire [3:0]  after_pop = held - {3'd0, applying};
@@ -111,13 +122,29 @@ module mt_bins (
         endcase
     end
 
-    wire [1:0] offered_count  = {1'b0, offered[0]} + {1'b0, offered[1]} + {1'b0, offered[2]};
-    wire [1:0] accepted_count = {1'b0, accepted[0]} + {1'b0, accepted[1]} + {1'b0, accepted[2]};
-    wire       append = accepted != 3'd0 && !clear;
+    wire [1:0]  offered_count  = {1'b0, offered[0]} + {1'b0, offered[1]} + {1'b0, offered[2]};
+    wire [1:0]  accepted_count = {1'b0, accepted[0]} + {1'b0, accepted[1]} + {1'b0, accepted[2]};
+    wire        append   = accepted != 3'd0 && !clear;
+    wire [52:0] appended = {job_hits, job_four, accepted, offered_solutions};
 
     always @(posedge clk) begin
         if (append)
-            records[write_record] <= {job_hits, job_four, accepted, offered_solutions};
+            records[write_record] <= appended;
+    end
+
+    wire        pop_record = applying && record_done;
+    wire [2:0]  read_next  = read_record + {2'd0, pop_record};
+    wire [2:0]  done_next  = pop_record ? 3'd0 : applying ? done | take : done;
+    wire [52:0] head_next  = append && write_record == read_next ? appended : records[read_next];
+    wire [2:0]  left_next  = head_next[35:33] & ~done_next;
+    wire [2:0]  take_next  = left_next[0] ? 3'b001 : left_next[1] ? 3'b010 : 3'b100;
+
+    always @(posedge clk) begin
+        head_four   <= head_next[36];
+        head_hits   <= head_next[52:37];
+        take        <= take_next;
+        record_done <= (left_next & ~take_next) == 3'd0;
+        {sol_bin, sol_angle} <= left_next[0] ? head_next[10:0] : left_next[1] ? head_next[21:11] : head_next[32:22];
     end
 
     always @(posedge clk) begin
@@ -129,15 +156,9 @@ module mt_bins (
         end else begin
             if (append)
                 write_record <= write_record + 3'd1;
-            if (applying) begin
-                if (record_done) begin
-                    read_record <= read_record + 3'd1;
-                    done        <= 3'd0;
-                end else begin
-                    done <= done | take;
-                end
-            end
-            held <= after_pop + (append ? {2'd0, accepted_count} : 4'd0);
+            read_record <= read_next;
+            done        <= done_next;
+            held        <= after_pop + (append ? {2'd0, accepted_count} : 4'd0);
         end
     end
 
@@ -150,14 +171,20 @@ module mt_bins (
 
     // Slot b mod 32 holds {q, cnt} and {angle, hits}. Its valid bit is
     // cleared ten crossings after the bin, before any solution of the next
-    // bin with the same slot can arrive, so no tag is kept.
+    // bin with the same slot can arrive, so no tag is kept. The valid bits
+    // are held relative to the crossing, bit i for bin C + i, and rotate down
+    // by one at every crossing, so the cleared bin C-10 (bit 22) and the read
+    // bins n = C-36 and n+1 (bit 29 in phase 1 of C-1 and phase 0 of C) sit
+    // at fixed places.
     reg [31:0] bin_valid;
     reg [5:0]  rank_ram [0:31];
     reg [20:0] best_ram [0:31];
 
     wire [4:0] apply_slot = sol_bin[4:0];
+    wire [4:0] apply_now  = sol_bin[4:0] - cross_count[4:0];
+    wire [4:0] apply_next = apply_now - {4'd0, cross_phase};
     wire       apply      = applying && !too_late;
-    wire [5:0] rank_old   = bin_valid[apply_slot] ? rank_ram[apply_slot] : 6'd0;
+    wire [5:0] rank_old   = bin_valid[apply_now] ? rank_ram[apply_slot] : 6'd0;
     wire [1:0] quality    = head_four ? 2'd2 : 2'd1;
     wire       raise      = quality > rank_old[5:4];
     wire       same       = quality == rank_old[5:4];
@@ -172,17 +199,21 @@ module mt_bins (
             best_ram[apply_slot] <= best_new;
     end
 
-    wire [4:0] clear_slot = cross_count[4:0] - 5'd9;
+    wire [31:0] moved = cross_phase ? {bin_valid[0], bin_valid[31:1]} : bin_valid;
 
-    wire [31:0] set_slot   = {31'd0, apply} << apply_slot;
-    wire [31:0] clear_mask = {31'd0, cross_phase} << clear_slot;
-
-    always @(posedge clk) begin
-        if (rst || clear)
-            bin_valid <= 32'd0;
-        else
-            bin_valid <= (bin_valid | set_slot) & ~clear_mask;
-    end
+    genvar b;
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : g_valid
+            always @(posedge clk) begin
+                if (rst || clear)
+                    bin_valid[b] <= 1'b0;
+                else if (b == 22 && cross_phase)
+                    bin_valid[b] <= 1'b0;
+                else
+                    bin_valid[b] <= moved[b] || (apply && apply_next == b);
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Ghost list
@@ -232,7 +263,7 @@ module mt_bins (
     // Bin n is read in phase 1 of C-1 together with the solution applied in
     // that cycle, and bin n+1 in phase 0 of C, so one read port serves both.
     wire [4:0]  read_slot  = cross_count[4:0] - 5'd3;
-    wire        read_valid = bin_valid[read_slot];
+    wire        read_valid = bin_valid[29];
     wire [5:0]  read_rank  = rank_ram[read_slot];
     wire [20:0] read_best  = best_ram[read_slot];
     wire        bypass     = apply && apply_slot == read_slot;

@@ -2,6 +2,9 @@
 // mt_engine.v  Two-lane mean-timer engine for one cell group
 // ============================================================================
 
+// GROUP names the instance for the top level and the testbench; the engine
+// itself does not depend on it.
+/* verilator lint_off UNUSEDPARAM */
 module mt_engine #(
     parameter GROUP     = 0,
     parameter ITEM_FILE = "rtl/gen/item_rom.mem",
@@ -10,7 +13,9 @@ module mt_engine #(
     input  wire        clk,
     input  wire        rst,
     input  wire        clear,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0] cross_count,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        cross_phase,
 
     input  wire        hit_a_valid,
@@ -36,26 +41,31 @@ module mt_engine #(
 );
 
 `include "gen/shape_rom.vh"
+/* verilator lint_on UNUSEDPARAM */
 
     localparam E = SHAPE_ENTRIES;
 
     // Entries whose jobs take two issue cycles
+    /* verilator lint_off UNUSEDSIGNAL */
     function [E-1:0] two_cycle_entries;
-        input dummy;
+        input integer entries;
         integer e;
         reg [15:0] w;
         begin
             two_cycle_entries = {E{1'b0}};
-            for (e = 0; e < E; e = e + 1) begin
-                w = shape_word(e);
+            for (e = 0; e < entries; e = e + 1) begin
+                w = shape_word(e[5:0]);
                 two_cycle_entries[e] = w[2:0] > 3'd2;
             end
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    localparam [E-1:0] TWO = two_cycle_entries(1'b0);
+    localparam [E-1:0] TWO = two_cycle_entries(E);
 
     wire [5:0] now = cross_count[5:0];
+
+    integer l, s;
 
     // ========================================================================
     // Hit queue, two write ports
@@ -104,7 +114,20 @@ module mt_engine #(
         end
     end
 
-    wire [12:0] head   = queue_read[0] ? queue_odd[queue_read[2:1]] : queue_even[queue_read[2:1]];
+    // The head is kept in a register, loaded from the entry after it on a
+    // pop, or from the arriving hit when the queue runs short.
+    wire [2:0]  second_read = queue_read + 3'd1;
+    wire [12:0] second      = second_read[0] ? queue_odd[second_read[2:1]] : queue_even[second_read[2:1]];
+    wire [12:0] arriving    = take_a ? hit_a : hit_b;
+    reg  [12:0] head;
+
+    always @(posedge clk) begin
+        if (pop)
+            head <= queued >= 4'd2 ? second : arriving;
+        else if (queued == 4'd0)
+            head <= arriving;
+    end
+
     wire [1:0]  head_layer = head[12:11];
     wire [1:0]  head_j     = head[10:9];
     wire [5:0]  head_cross = head[8:3];
@@ -123,26 +146,28 @@ module mt_engine #(
     wire        head_slot   = next_slot[head_cell];
     wire [4:0]  head_target = {head_cell, head_slot};
 
-    // A slot pairs with the new hit when it is valid and |dt| <= 16 modulo 64
-    wire [5:0]  window_start = {head_cross[5:4] - 2'd1, head_cross[3:0]};
-    reg  [31:0] usable;
-    reg  [5:0]  distance;
-    integer s;
+    wire [31:0]  usable;
+    wire [39:0]  window;
+    wire [E-1:0] has_jobs;
+    wire [E-1:0] one_job;
 
-    always @* begin
-        for (s = 0; s < 32; s = s + 1) begin
-            distance  = store_cross[6*s +: 6] - window_start;
-            usable[s] = store_valid[s] && (!distance[5] || distance == 6'd32);
-        end
-    end
+    mt_form #(.ENTRIES(E)) form (
+        .store_valid (store_valid),
+        .store_cross (store_cross),
+        .head_layer  (head_layer),
+        .head_j      (head_j),
+        .head_cross  (head_cross),
+        .usable      (usable),
+        .window      (window),
+        .has_jobs    (has_jobs),
+        .one_job     (one_job)
+    );
 
     wire displaced = pop && usable[head_target];
 
     // Slots of crossing C-40 are invalidated at phase 0 of C, applied at the
     // end of phase 1 of C-1 to the store as it is after a write in that cycle.
-    // Valid slots hold crossings C-40 .. C-12, since a hit is popped well
-    // within 28 crossings of its release, so five bits identify C-40.
-    wire [4:0] aged = now[4:0] - 5'd7;
+    wire [5:0] aged = now - 6'd39;
 
     always @(posedge clk) begin
         if (rst || clear) begin
@@ -150,15 +175,16 @@ module mt_engine #(
             next_slot   <= 16'd0;
         end else begin
             for (s = 0; s < 32; s = s + 1)
-                if (pop && head_target == s)
-                    store_valid[s] <= !(cross_phase && head_cross[4:0] == aged);
-                else if (cross_phase && store_cross[6*s +: 5] == aged)
+                if (pop && head_target == s[4:0])
+                    store_valid[s] <= !(cross_phase && head_cross == aged);
+                else if (cross_phase && store_cross[6*s +: 6] == aged)
                     store_valid[s] <= 1'b0;
             if (pop)
                 next_slot[head_cell] <= ~head_slot;
         end
-        if (pop)
-            store_cross[6*head_target +: 6] <= head_cross;
+        for (s = 0; s < 32; s = s + 1)
+            if (pop && head_target == s[4:0])
+                store_cross[6*s +: 6] <= head_cross;
     end
 
     // Operand copy {cross, fine} per layer at {j, slot}. Its write is one
@@ -191,52 +217,8 @@ module mt_engine #(
     // Job formation
     // ========================================================================
 
-    // Usable slots of each layer at cell offsets -2..+2 from the new hit,
-    // bit 10 l + 2 (offset + 2) + slot, zero outside the group
-    reg [39:0] window;
-    integer l, k, p, e;
-
-    always @* begin
-        for (l = 0; l < 4; l = l + 1)
-            for (k = 0; k < 5; k = k + 1)
-                for (s = 0; s < 2; s = s + 1)
-                    window[10*l + 2*k + s] = (head_j + k >= 2 && head_j + k <= 5) ?
-                                             usable[8*l + 2*(head_j + k - 2) + s] : 1'b0;
-    end
-
-    // Per entry: some job exists, and exactly one job exists
-    reg [E-1:0] has_jobs;
-    reg [E-1:0] one_job;
-    reg [15:0]  word;
-    reg         any_ok, one_ok;
-    integer     offset_l, offset_p;
-
-    always @* begin
-        for (e = 0; e < E; e = e + 1) begin
-            word        = shape_word(e);
-            has_jobs[e] = 1'b0;
-            one_job[e]  = 1'b0;
-            for (l = 0; l < 4; l = l + 1)
-                if (word[11 + l]) begin
-                    any_ok   = head_layer == l;
-                    one_ok   = head_layer == l;
-                    offset_l = (word >> (3 + 2*l)) & 3;
-                    for (p = 0; p < 4; p = p + 1)
-                        if (p != l && word[11 + p]) begin
-                            offset_p = (word >> (3 + 2*p)) & 3;
-                            k        = offset_p - offset_l + 2;
-                            any_ok   = any_ok & (window[10*p + 2*k] | window[10*p + 2*k + 1]);
-                            one_ok   = one_ok & (window[10*p + 2*k] ^ window[10*p + 2*k + 1]);
-                        end
-                    has_jobs[e] = has_jobs[e] | any_ok;
-                    one_job[e]  = one_job[e] | one_ok;
-                end
-        end
-    end
-
     // Current hit, captured at the pop
     reg [39:0]  hit_window;
-    reg [E-1:0] hit_jobs;
     reg [E-1:0] hit_single;
     reg [1:0]   hit_layer;
     reg [1:0]   hit_j;
@@ -246,7 +228,6 @@ module mt_engine #(
     always @(posedge clk) begin
         if (pop) begin
             hit_window <= window;
-            hit_jobs   <= has_jobs;
             hit_single <= one_job;
             hit_layer  <= head_layer;
             hit_j      <= head_j;
@@ -259,58 +240,39 @@ module mt_engine #(
     // Sequencer
     // ========================================================================
 
-    // Lowest set bit, halving the range at every step
-    function [4:0] lowest;
+    // More than one bit set, in groups of four
+    function several;
         input [E-1:0] mask;
-        reg   [31:0]  m32;
-        reg   [15:0]  m16;
-        reg   [7:0]   m8;
-        reg   [3:0]   m4;
-        reg   [1:0]   m2;
-        begin
-            m32       = {{32-E{1'b0}}, mask};
-            lowest[4] = m32[15:0] == 16'd0;
-            m16       = lowest[4] ? m32[31:16] : m32[15:0];
-            lowest[3] = m16[7:0] == 8'd0;
-            m8        = lowest[3] ? m16[15:8] : m16[7:0];
-            lowest[2] = m8[3:0] == 4'd0;
-            m4        = lowest[2] ? m8[7:4] : m8[3:0];
-            lowest[1] = m4[1:0] == 2'd0;
-            m2        = lowest[1] ? m4[3:2] : m4[1:0];
-            lowest[0] = !m2[0];
-        end
-    endfunction
-
-    function at_most_one;
-        input [E-1:0] mask;
+        reg   [31:0]  m;
+        reg   [7:0]   any;
+        reg   [7:0]   two;
+        reg           seen;
         integer i;
-        reg seen;
         begin
-            seen        = 1'b0;
-            at_most_one = 1'b1;
-            for (i = 0; i < E; i = i + 1) begin
-                if (mask[i] && seen)
-                    at_most_one = 1'b0;
-                seen = seen | mask[i];
+            m = {{32-E{1'b0}}, mask};
+            for (i = 0; i < 8; i = i + 1) begin
+                any[i] = m[4*i +: 4] != 4'd0;
+                two[i] = m[4*i +: 4] != 4'd0 && m[4*i +: 4] != 4'd1 && m[4*i +: 4] != 4'd2 &&
+                         m[4*i +: 4] != 4'd4 && m[4*i +: 4] != 4'd8;
+            end
+            several = 1'b0;
+            seen    = 1'b0;
+            for (i = 0; i < 8; i = i + 1) begin
+                several = several | two[i] | (seen & any[i]);
+                seen    = seen | any[i];
             end
         end
     endfunction
 
-    // Usable slots {slot 1, slot 0} of each partner cell of an entry
-    function [7:0] partner_slots;
-        input [4:0]  entry;
-        input [1:0]  layer;
-        input [39:0] slots;
-        reg   [15:0] w;
-        reg   [2:0]  own, at;
-        integer q;
+    // Index of a one-hot mask
+    function [4:0] encode;
+        input [E-1:0] hot;
+        integer i;
         begin
-            w   = shape_word({1'b0, entry});
-            own = {1'b0, w[3 + 2*layer +: 2]};
-            for (q = 0; q < 4; q = q + 1) begin
-                at = {1'b0, w[3 + 2*q +: 2]} - own + 3'd2;
-                partner_slots[2*q +: 2] = (w[11 + q] && q != layer) ? slots[10*q + 2*at +: 2] : 2'b00;
-            end
+            encode = 5'd0;
+            for (i = 0; i < E; i = i + 1)
+                if (hot[i])
+                    encode = encode | i[4:0];
         end
     endfunction
 
@@ -354,30 +316,67 @@ module mt_engine #(
         end
     endfunction
 
-    reg          fresh;       // first cycle after the pop
-    reg  [E-1:0] left;        // entries with jobs not yet issued
+    // A job starts a new entry, the lowest of the entries not yet started,
+    // or continues the current entry with its next combination, so only the
+    // first job of an entry goes through the priority encoder.
+    reg  [E-1:0] left;        // entries with jobs not yet started
+    reg          continuing;  // the current entry has combinations left
+    reg          half;        // second half of the current job pending
     reg  [4:0]   entry_r;
     reg  [7:0]   slots_r;
     reg  [3:0]   choice_r;
     reg          two_r;
-    reg          half;
+    reg          last_r;
+    reg          more_r;
 
-    wire [E-1:0] jobs_mask   = fresh ? hit_jobs : left;
-    wire [4:0]   fresh_entry = lowest(hit_jobs);
-    wire [7:0]   fresh_slots = partner_slots(fresh_entry, hit_layer, hit_window);
-    wire [4:0]   entry       = fresh ? fresh_entry : entry_r;
-    wire [7:0]   slots       = fresh ? fresh_slots : slots_r;
-    wire [3:0]   choice      = fresh ? first_choice(fresh_slots) : choice_r;
-    wire         two         = fresh ? TWO[fresh_entry] : two_r;
+    // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
+    // per half of the mask
+    localparam LOW = E / 2;
 
-    wire         jobs_left   = jobs_mask != {E{1'b0}};
-    wire         more        = more_choices(slots, choice);
-    wire         single_left = at_most_one(jobs_mask);
-    wire         last_fresh  = single_left && (hit_jobs & hit_single) != {E{1'b0}};
-    wire         last_single = single_left && (hit_jobs & hit_single & ~TWO) != {E{1'b0}};
-    wire         last        = fresh ? last_fresh : (!more && single_left);
-    wire         last_one    = fresh ? last_single : (!more && single_left && !two);
-    wire         at_most_one_cycle = half ? last : (!jobs_left || last_one);
+    wire [LOW-1:0]   low_less;
+    wire [E-LOW-1:0] high_less;
+    wire [E-1:0]     first_hot = {left[E-1:LOW] & ~high_less & {E-LOW{left[LOW-1:0] == {LOW{1'b0}}}},
+                                  left[LOW-1:0] & ~low_less};
+
+    mt_sub #(.WIDTH(LOW))   sub_low  (.a(left[LOW-1:0]), .b({{LOW-1{1'b0}}, 1'b1}), .difference(low_less));
+    mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
+
+    wire [4:0]   new_entry   = encode(first_hot);
+    wire [11:0]  new_index;
+    wire [3:0]   new_partner;
+    reg  [7:0]   new_slots;
+
+    mt_place place (.shape(new_entry), .layer(hit_layer), .index(new_index), .partner(new_partner));
+
+    always @* begin
+        for (l = 0; l < 4; l = l + 1)
+            new_slots[2*l +: 2] = new_partner[l] ? hit_window[10*l + 2*new_index[3*l +: 3] +: 2] : 2'b00;
+    end
+
+    wire [3:0]   new_choice  = first_choice(new_slots);
+    wire         new_single  = (first_hot & hit_single) != {E{1'b0}};
+    wire         new_two     = (first_hot & TWO) != {E{1'b0}};
+    wire         others      = several(left);
+
+    wire [3:0]   next_combo  = next_choice(slots_r, choice_r);
+    wire         next_more   = more_choices(slots_r, next_combo);
+
+    wire         held_job    = half || continuing;
+    wire [4:0]   issue_entry = held_job ? entry_r : new_entry;
+    wire [7:0]   slots       = held_job ? slots_r : new_slots;
+    wire [3:0]   choice      = half ? choice_r : continuing ? next_combo : new_choice;
+    wire         two         = held_job ? two_r : new_two;
+    wire         more        = continuing ? next_more : !new_single;
+    wire         rest        = continuing ? left != {E{1'b0}} : others;
+    wire         last        = half ? last_r : (!more && !rest);
+    wire         jobs_left   = held_job || left != {E{1'b0}};
+
+    // At most one issue cycle left, written without the priority encoder:
+    // when one entry is left it is the new one
+    wire         single_new  = !others && (left & hit_single & ~TWO) != {E{1'b0}};
+    wire         at_most_one_cycle = half       ? last_r :
+                                     continuing ? (!next_more && left == {E{1'b0}} && !two_r) :
+                                                  (left == {E{1'b0}} || single_new);
 
     // Deadline 2(t + 12) + 8 against E = 2C + phase
     wire [5:0]   hit_age     = now - hit_cross;
@@ -387,46 +386,41 @@ module mt_engine #(
     wire         cut         = !clear && !half && jobs_left && !in_time;
     assign       pop         = !clear && at_most_one_cycle && queued != 4'd0;
 
-    // Next job when the current entry is done
-    wire [E-1:0] later       = jobs_mask & ~({{E-1{1'b0}}, 1'b1} << entry);
-    wire [4:0]   later_entry = lowest(later);
-    wire [7:0]   later_slots = partner_slots(later_entry, hit_layer, hit_window);
+    wire [E-1:0] started     = held_job ? {E{1'b0}} : first_hot;
+
+    // The job registers need no reset and follow every issue, since after a
+    // pop they are rewritten before they are read again.
+    always @(posedge clk) begin
+        if (issue) begin
+            entry_r  <= issue_entry;
+            slots_r  <= slots;
+            choice_r <= choice;
+            two_r    <= two;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst || clear) begin
-            fresh <= 1'b0;
-            left  <= {E{1'b0}};
-            half  <= 1'b0;
+            left       <= {E{1'b0}};
+            continuing <= 1'b0;
+            half       <= 1'b0;
         end else if (pop) begin
-            fresh <= 1'b1;
-            half  <= 1'b0;
-        end else begin
-            fresh <= 1'b0;
-            if (cut) begin
-                left <= {E{1'b0}};
-            end else if (issue && !half && two) begin
-                half     <= 1'b1;
-                left     <= jobs_mask;
-                entry_r  <= entry;
-                slots_r  <= slots;
-                choice_r <= choice;
-                two_r    <= two;
-            end else if (issue && more) begin
-                half     <= 1'b0;
-                left     <= jobs_mask;
-                entry_r  <= entry;
-                slots_r  <= slots;
-                choice_r <= next_choice(slots, choice);
-                two_r    <= two;
-            end else if (issue) begin
-                half     <= 1'b0;
-                left     <= later;
-                entry_r  <= later_entry;
-                slots_r  <= later_slots;
-                choice_r <= first_choice(later_slots);
-                two_r    <= TWO[later_entry];
+            left       <= has_jobs;
+            continuing <= 1'b0;
+            half       <= 1'b0;
+        end else if (cut) begin
+            left       <= {E{1'b0}};
+            continuing <= 1'b0;
+        end else if (issue) begin
+            left <= left & ~started;
+            if (!half && two) begin
+                half       <= 1'b1;
+                last_r     <= last;
+                more_r     <= more;
+                continuing <= 1'b0;
             end else begin
-                left <= jobs_mask;
+                half       <= 1'b0;
+                continuing <= half ? more_r : more;
             end
         end
     end
@@ -435,55 +429,68 @@ module mt_engine #(
     // Issued job (issue + 1)
     // ========================================================================
 
-    wire [15:0] entry_word = shape_word({1'b0, entry});
-    wire [3:0]  present    = entry_word[14:11];
-    wire [1:0]  own_offset = entry_word[3 + 2*hit_layer +: 2];
-
-    reg  [7:0]  cells;        // cell of every layer of the job
-    reg  [3:0]  picks;        // slot of every layer of the job
-    reg  [15:0] nibbles;
+    // Debug view of the issue
+    wire [15:0] issue_word = shape_word({1'b0, issue_entry});
     reg  [2:0]  combo;
-    reg  [2:0]  gap;
 
     always @* begin
         combo = 3'd0;
-        for (l = 0; l < 4; l = l + 1) begin
-            gap            = {1'b0, entry_word[3 + 2*l +: 2]} - {1'b0, own_offset};
-            cells[2*l +: 2] = hit_j + gap[1:0];
-            picks[l]       = (l == hit_layer) ? hit_slot : choice[l];
-            nibbles[4*l +: 4] = present[l] ? {1'b1, cells[2*l +: 2], picks[l]} : 4'd0;
-            if (present[l] && l != hit_layer)
+        for (l = 0; l < 4; l = l + 1)
+            if (issue_word[11 + l] && l[1:0] != hit_layer)
                 combo = {combo[1:0], choice[l]};
-        end
     end
 
     assign dbg_issue = issue;
-    assign dbg_entry = entry;
+    assign dbg_entry = issue_entry;
     assign dbg_combo = combo;
     assign dbg_half  = half;
+
+    // Cell of every layer of the job
+    wire [1:0]  own_offset = issue_word[3 + 2*hit_layer +: 2];
+    reg  [7:0]  cells;
+
+    always @* begin
+        for (l = 0; l < 4; l = l + 1)
+            cells[2*l +: 2] = hit_j + issue_word[3 + 2*l +: 2] - own_offset;
+    end
 
     reg        job_valid;
     reg        job_half;
     reg        job_last;
     reg [4:0]  job_entry;
+    reg [3:0]  job_choice;
     reg [7:0]  job_cells;
-    reg [3:0]  job_picks;
-    reg [3:0]  job_present;
-    reg        job_four;
-    reg [15:0] job_hits;
+    reg [1:0]  job_layer;
+    reg        job_slot;
     reg [5:0]  job_cross;
 
     always @(posedge clk) begin
-        job_valid   <= issue && !rst;
-        job_half    <= half;
-        job_last    <= half || !two;
-        job_entry   <= entry;
-        job_cells   <= cells;
-        job_picks   <= picks;
-        job_present <= present;
-        job_four    <= entry_word[15];
-        job_hits    <= nibbles;
-        job_cross   <= hit_cross;
+        job_valid  <= issue && !rst;
+        job_half   <= half;
+        job_last   <= half || !two;
+        job_entry  <= issue_entry;
+        job_choice <= choice;
+        job_cells  <= cells;
+        job_layer  <= hit_layer;
+        job_slot   <= hit_slot;
+        job_cross  <= hit_cross;
+    end
+
+    // Slots and hit nibbles of the job
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] entry_word  = shape_word({1'b0, job_entry});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]  job_present = entry_word[14:11];
+    wire        job_four    = entry_word[15];
+
+    reg  [3:0]  job_picks;
+    reg  [15:0] job_hits;
+
+    always @* begin
+        for (l = 0; l < 4; l = l + 1) begin
+            job_picks[l]       = (l[1:0] == job_layer) ? job_slot : job_choice[l];
+            job_hits[4*l +: 4] = job_present[l] ? {1'b1, job_cells[2*l +: 2], job_picks[l]} : 4'd0;
+        end
     end
 
     // Items of lanes {half, 0} and {half, 1}. Lane a reads a block at the
@@ -498,15 +505,17 @@ module mt_engine #(
     initial $readmemh(ITEM_FILE, items_b);
 
     always @(posedge clk)
-        item_a <= items_a[{half, 1'b0, 1'b0, entry}];
+        item_a <= items_a[{half, 1'b0, 1'b0, issue_entry}];
 
     wire [35:0] item_b = items_b[{job_half, 1'b1, 1'b0, job_entry}];
 
     // {valid, s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
+    /* verilator lint_off UNUSEDSIGNAL */
     function [18:0] item_fields;
         input [35:0] word;
         item_fields = {word[35:27], word[18:15], word[13:8]};
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [18:0] fields_a = item_fields(item_a);
     wire [18:0] fields_b = item_fields(item_b);
@@ -519,8 +528,6 @@ module mt_engine #(
     wire [35:0] fetched  = {fetched_3, fetched_2, fetched_1, fetched_0};
 
     reg  [35:0] times_f;
-    reg  [39:0] triples_f;
-    reg  [43:0] sevens_f;
 
     always @* begin
         for (l = 0; l < 4; l = l + 1) begin
@@ -529,28 +536,32 @@ module mt_engine #(
         end
     end
 
-    // Shape constants of the job
+    // Shape constants of the job: X_l, K1, -K1, K2 and -K2, worked out for
+    // every entry while the netlist is built
+    /* verilator lint_off UNUSEDSIGNAL */
     function [59:0] shape_constants;
-        input [4:0] entry;
-        integer i, x0, x1, x2, x3;
+        input [4:0] index;
+        integer i, x0, x1, x2, x3, wires, k1, k2, k1n, k2n;
         reg [15:0] w;
         begin
             shape_constants = 60'd0;
             for (i = 0; i < E; i = i + 1)
-                if (entry == i) begin
-                    w  = shape_word(i);
-                    x0 = 2 * ((w >> 3) & 3);
-                    x1 = 2 * ((w >> 5) & 3) + 1;
-                    x2 = 2 * ((w >> 7) & 3);
-                    x3 = 2 * ((w >> 9) & 3) + 1;
-                    shape_constants[11:0]  = x3 * 512 + x2 * 64 + x1 * 8 + x0;
-                    shape_constants[23:12] = 122 * (x0 - 2 * x1 + x2);
-                    shape_constants[35:24] = -122 * (x0 - 2 * x1 + x2);
-                    shape_constants[47:36] = 122 * (x1 - 2 * x2 + x3);
-                    shape_constants[59:48] = -122 * (x1 - 2 * x2 + x3);
+                if ({27'd0, index} == i) begin
+                    w     = shape_word(i[5:0]);
+                    x0    = 2 * {30'd0, w[4:3]};
+                    x1    = 2 * {30'd0, w[6:5]} + 1;
+                    x2    = 2 * {30'd0, w[8:7]};
+                    x3    = 2 * {30'd0, w[10:9]} + 1;
+                    wires = x3 * 512 + x2 * 64 + x1 * 8 + x0;
+                    k1    = 122 * (x0 - 2 * x1 + x2);
+                    k2    = 122 * (x1 - 2 * x2 + x3);
+                    k1n   = -k1;
+                    k2n   = -k2;
+                    shape_constants = {k2n[11:0], k2[11:0], k1n[11:0], k1[11:0], wires[11:0]};
                 end
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     wire [59:0] constants = shape_constants(job_entry);
 
@@ -642,18 +653,19 @@ module mt_engine #(
     reg  [8:0]  quotients [0:2047];
     reg  [8:0]  div_a, div_b;
     wire [10:0] div_address_a, div_address_b;
-    integer     i, m, a, q;
+    integer     word_index, divisor, low_bits, quotient;
 
     initial begin
-        for (i = 0; i < 2048; i = i + 1) begin
-            m = i >= 1024 ? 7 : 3;
-            a = i % 1024;
-            quotients[i] = 9'h080;
-            if (a / m <= 15)
-                quotients[i] = a / m;
-            q = -((1024 - a + m - 1) / m);
-            if (q >= -127)
-                quotients[i] = 256 + (q & 255);
+        for (word_index = 0; word_index < 2048; word_index = word_index + 1) begin
+            divisor  = word_index >= 1024 ? 7 : 3;
+            low_bits = word_index % 1024;
+            quotient = -((1024 - low_bits + divisor - 1) / divisor);
+            if (quotient >= -127)
+                quotients[word_index] = {1'b1, quotient[7:0]};
+            else if (low_bits / divisor <= 15)
+                quotients[word_index] = {1'b0, low_bits[7:0] / divisor[7:0]};
+            else
+                quotients[word_index] = 9'h080;
         end
     end
 
@@ -674,6 +686,7 @@ module mt_engine #(
         .times        (times_f),
         .wires        (constants[11:0]),
         .constants    (constants[59:12]),
+        .held_times   (op_times),
         .corr_address (corr_address_a),
         .div_address  (div_address_a),
         .corr_data    (corr_a),
@@ -696,6 +709,7 @@ module mt_engine #(
         .times        (times_f),
         .wires        (constants[11:0]),
         .constants    (constants[59:12]),
+        .held_times   (op_times),
         .corr_address (corr_address_b),
         .div_address  (div_address_b),
         .corr_data    (corr_b),
@@ -753,10 +767,10 @@ module mt_engine #(
 
     function [3:0] drain;
         input [3:0] backlog;
-        input [1:0] arriving;
+        input [1:0] incoming;
         reg   [4:0] total;
         begin
-            total = {1'b0, backlog} + {3'd0, arriving};
+            total = {1'b0, backlog} + {3'd0, incoming};
             if (total != 5'd0)
                 total = total - 5'd1;
             drain = total > 5'd15 ? 4'd15 : total[3:0];
@@ -775,12 +789,28 @@ module mt_engine #(
         end
     end
 
-    assign ev_overflow      = overflow_backlog != 4'd0 || overflows != 2'd0;
-    assign ev_out_of_window = window_backlog != 4'd0 || outside_count != 2'd0;
-    assign ev_queue_full    = full_backlog != 4'd0 || queue_full != 2'd0;
-    assign ev_cut           = cut && !rst;
-    assign ev_displaced     = displaced && !rst;
-    assign ev_ghost         = ghost;
-    assign ev_late          = late;
+    // The pulses leave through registers, one cycle after their events
+    reg [6:0] events;
+
+    always @(posedge clk) begin
+        if (rst)
+            events <= 7'd0;
+        else
+            events <= {late,
+                       full_backlog != 4'd0 || queue_full != 2'd0,
+                       ghost,
+                       window_backlog != 4'd0 || outside_count != 2'd0,
+                       displaced,
+                       cut,
+                       overflow_backlog != 4'd0 || overflows != 2'd0};
+    end
+
+    assign ev_overflow      = events[0];
+    assign ev_cut           = events[1];
+    assign ev_displaced     = events[2];
+    assign ev_out_of_window = events[3];
+    assign ev_ghost         = events[4];
+    assign ev_queue_full    = events[5];
+    assign ev_late          = events[6];
 
 endmodule

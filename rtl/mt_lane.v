@@ -14,6 +14,7 @@ module mt_lane (
     input  wire [47:0] constants,     // {-K2, K2, -K1, K1}
 
     // Issue + 2, table addresses
+    input  wire [35:0] held_times,    // times of issue + 1, registered
     output wire [8:0]  corr_address,
     output wire [10:0] div_address,
 
@@ -91,32 +92,29 @@ module mt_lane (
         end
     endfunction
 
+    /* verilator lint_off UNUSEDSIGNAL */
     function [10:0] wire_term;
         input [3:0] gap;
-        integer v;
+        integer v, term;
         begin
             wire_term = 11'd0;
             for (v = -8; v < 8; v = v + 1)
-                if (gap == v[3:0])
-                    wire_term = 122 * v;
+                if (gap == v[3:0]) begin
+                    term      = 122 * v;
+                    wire_term = term[10:0];
+                end
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Angle pair ordered by its side, u = t_a - t_b + XDT
     wire        side     = sides[pair_i];
-    wire [1:0]  first    = side ? pair_j : pair_i;
-    wire [1:0]  second   = side ? pair_i : pair_j;
-    wire [8:0]  time_a   = times[9*first +: 9];
-    wire [8:0]  time_b   = times[9*second +: 9];
     wire [3:0]  wire_gap = {1'b0, wires[3*pair_j +: 3]} - {1'b0, wires[3*pair_i +: 3]};
-    wire [9:0]  gap;
-
-    mt_sub #(.WIDTH(10)) sub_gap (.a({time_a[8], time_a}), .b({time_b[8], time_b}), .difference(gap));
 
     reg        valid_m, four_m, carry1_m, carry2_m;
     reg [11:0] outer1_m, inner1_m, outer2_m, inner2_m;
     reg [2:0]  scale1_m, scale2_m, sigma1_m, sigma2_m, dcode_m;
-    reg [9:0]  gap_m;
+    reg [1:0]  first_m, second_m;
     reg [10:0] xdt_m;
     reg [1:0]  dz_m;
 
@@ -135,7 +133,8 @@ module mt_lane (
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
         // D = 14 is the only D with a coefficient 4 at an outer layer
         dcode_m  <= (c0[2:0] == 3'd4 || c3[2:0] == 3'd4) ? 3'd4 : {1'b0, dlow};
-        gap_m    <= gap;
+        first_m  <= side ? pair_j : pair_i;
+        second_m <= side ? pair_i : pair_j;
         xdt_m    <= wire_term(wire_gap);
         dz_m     <= pair_j - pair_i;
     end
@@ -146,8 +145,12 @@ module mt_lane (
 
     wire [11:0] base1, base2;
     wire [12:0] triple1, triple2;
+    // N[0] and the low bits of u, and later of t0 + corr, are dropped by
+    // the halving and the divisions by eight
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [12:0] numerator;
     wire [11:0] u;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     mt_add #(.WIDTH(12)) add_base1   (.a(outer1_m), .b(inner1_m), .carry(carry1_m), .sum(base1));
     mt_add #(.WIDTH(12)) add_base2   (.a(outer2_m), .b(inner2_m), .carry(carry2_m), .sum(base2));
@@ -176,7 +179,12 @@ module mt_lane (
         .sum   (numerator)
     );
 
-    mt_add #(.WIDTH(12)) add_u (.a({{2{gap_m[9]}}, gap_m}), .b({xdt_m[10], xdt_m}), .carry(1'b0), .sum(u));
+    wire [8:0] time_a = held_times[9*first_m +: 9];
+    wire [8:0] time_b = held_times[9*second_m +: 9];
+    wire [9:0] gap;
+
+    mt_sub #(.WIDTH(10)) sub_gap (.a({time_a[8], time_a}), .b({time_b[8], time_b}), .difference(gap));
+    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap}), .b({xdt_m[10], xdt_m}), .carry(1'b0), .sum(u));
 
     wire [8:0] u_eighths = u[11:3];
     wire [5:0] bucket    = (!u_eighths[8] && u_eighths[7:5] != 3'b000) ? 6'd31 :
@@ -289,25 +297,51 @@ module mt_lane (
     mt_add #(.WIDTH(13)) add_r1 (.a({base1_r[11], base1_r}), .b(step_of(sigma1_r, t0)), .carry(~sigma1_r[2]), .sum(r1));
     mt_add #(.WIDTH(13)) add_r2 (.a({base2_r[11], base2_r}), .b(step_of(sigma2_r, t0)), .carry(~sigma2_r[2]), .sum(r2));
 
-    // |r| <= RB = 20 and |r| for the straightest choice
-    function [5:0] bounded;
+    // |r| <= RB = 20, that is r[12:5] all zeros and r[4:0] <= 20, or all ones
+    // and r[4:0] >= 12
+    function bounded;
         input [12:0] r;
+        bounded = (r[12:5] == 8'h00 && r[4:0] <= 5'd20) || (r[12:5] == 8'hff && r[4:0] >= 5'd12);
+    endfunction
+
+    wire straight = !four_r || (bounded(r1) && bounded(r2));
+
+    // max(|r1|, |r2|) for the straightest choice, from the low six bits of
+    // residuals within -20..20, written as tables and a bitwise comparison
+    // to stay off the carry chains
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [4:0] magnitude;
+        input [5:0] r;
+        integer v, size;
         begin
-            if (r[12:5] == 8'h00 && r[4:0] <= 5'd20)
-                bounded = {1'b1, r[4:0]};
-            else if (r[12:5] == 8'hff && r[4:0] >= 5'd12)
-                bounded = {1'b1, 5'd0 - r[4:0]};
-            else
-                bounded = 6'd0;
+            magnitude = 5'd0;
+            for (v = 0; v < 64; v = v + 1)
+                if (r == v[5:0]) begin
+                    size      = v >= 32 ? 64 - v : v;
+                    magnitude = size[4:0];
+                end
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function not_below;
+        input [4:0] a;
+        input [4:0] b;
+        integer i;
+        begin
+            not_below = 1'b1;
+            for (i = 0; i < 5; i = i + 1)
+                not_below = (a[i] & ~b[i]) | (~(a[i] ^ b[i]) & not_below);
         end
     endfunction
 
-    wire [5:0] b1 = bounded(r1);
-    wire [5:0] b2 = bounded(r2);
-    wire       straight = !four_r || (b1[5] && b2[5]);
-    wire [4:0] larger   = (b1[4:0] >= b2[4:0]) ? b1[4:0] : b2[4:0];
+    wire [4:0] m1     = magnitude(r1[5:0]);
+    wire [4:0] m2     = magnitude(r2[5:0]);
+    wire [4:0] larger = not_below(m1, m2) ? m1 : m2;
 
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0] corrected;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [5:0] bin_next;
 
     mt_add #(.WIDTH(9)) add_corrected (.a({t0[7], t0}), .b({{4{corr_r[4]}}, corr_r[4:0]}), .carry(1'b0), .sum(corrected));

@@ -90,8 +90,6 @@ CHECKS = [
         "name": "lint",
         "command": f"make --no-print-directory lint BUILD={BUILD}",
         "timeout": 600,
-        "known_issue": "the engine files carry width, unused-signal and hidden-declaration warnings "
-                       "that are neither fixed nor waived yet",
     },
     {
         "name": "synth",

@@ -28,7 +28,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs every check of tests/checks.py, four at a time, and ends with the line
 `N passed, N failed` (7 minutes from an empty build folder at commit 44fa358,
-18 passed, 0 failed, with the 6 listed misses below reported as KNOWN). A check listed there with a known issue still runs; it
+18 passed, 0 failed, with 6 listed misses reported as KNOWN; lint has
+passed since, so 5 remain). A check listed there with a known issue still runs; it
 is reported as KNOWN with its reason and fails CI if it starts to pass. The
 checks cover the pinout, the table proofs, the documents, the ECP5 cell models,
 the clocks and resets, lint, whole-design synthesis and packing, the device
@@ -114,6 +115,3 @@ commit and the run that each figure comes from.
    would count.
 8. The link receiver does not track the eye while running. Phase wander beyond
    about 1 ns slips a lane, which relocks with its link flagged.
-9. Lint reports warnings in the engine files (hidden declarations and width
-   warnings), so the lint check is listed as a known issue until they are
-   cleared.
