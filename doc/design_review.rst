@@ -51,16 +51,16 @@ their test name, and runs by their record in runs.
      - serious
      - Lanes share the lateralities of one job, infeasible pairs are not
        tabulated. Four lanes measured about 7,000 LUTs per engine out of
-       context, so the engine has two lanes, one solution applied per cycle
-       and its bins in small memories.
+       context and two lanes about 4,000, so the engine has one lane, one
+       solution applied per cycle and its bins in block RAM.
      - out-of-context engine run and full-device utilization in the first
        place-and-route record.
    * - 4
      - Five patterns released together lose some before the bin closes.
      - serious
      - Issue deadline 2(t + 12) + 8, four-layer jobs first, insertion
-       overlapped with the last issue cycle (8.2, 8.7). With two lanes the
-       five-job burst loses up to 4 three-layer jobs at the deadline in some
+       overlapped with the last issue cycle (8.2, 8.7). With one lane the
+       five-job burst loses three-layer jobs at the deadline in some
        placements, so the fault is open again (model test five_job_burst
        fails).
      - model test five_job_burst; tb case tb_two_tracks (drops compared with

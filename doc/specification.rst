@@ -329,10 +329,10 @@ Each engine has an 8-entry hit queue with two write ports (port a first). A hit
 that finds the queue full is discarded and counted. Every engine cycle E the
 sequencer does the following, in this order:
 
-1. If the current job is half issued, its second half is issued. Otherwise, if
-   the current hit has jobs left and E <= 2(t + 12) + 8, where t is the hit's
-   crossing, its lowest remaining job is issued, which takes one cycle for a job
-   of up to two lateralities and two cycles for more. If E is later and jobs
+1. If the current job has lateralities left, the next one is issued.
+   Otherwise, if the current hit has jobs left and E <= 2(t + 12) + 8, where t
+   is the hit's crossing, the first laterality of its lowest remaining job is
+   issued. A job of n lateralities takes n cycles. If E is later and jobs
    remain, all of them are dropped and counted once.
 2. If the current hit had at most one cycle of issue left before step 1, and
    the queue is not empty, the head hit is popped and written into the store. Its jobs are
@@ -357,12 +357,13 @@ first in the table, so four-layer jobs are issued first.
 8.4 Lanes
 ---------
 
-Two lanes evaluate the lateralities of one job, in the order of the shape
-entry: lateralities 0 and 1 in the first cycle and 2 and 3 in the second. Four
-lanes, as first planned, measured about 7,000 LUTs per engine out of context,
-which 24 engines cannot afford on the device, and two lanes keep the
-four-layer efficiency within half a point (Model Efficiency Run). For times t_l = 8 dt_l + fine_l in eighths relative to the new
-hit's crossing, each lane computes the values of the following table.
+One lane evaluates the lateralities of a job, one per cycle in the order of
+the shape entry. Four lanes, as first planned, measured about 7,000 LUTs per
+engine out of context and two lanes about 4,000, which 24 engines cannot
+afford on the device. One lane keeps the four-layer efficiency within a point
+of four lanes (Model Efficiency Run, One Lane). For times t_l = 8 dt_l + fine_l
+in eighths relative to the new hit's crossing, the lane computes the values of
+the following table.
 
 ==================  =========================================================
 Value               Definition
@@ -401,7 +402,7 @@ that replaces a real one typically gives differences of 30 eighths and more
 (section 16, case 1).
 
 A four-layer job keeps only its straightest kept laterality, the one with the
-smallest max(abs(r1), abs(r2)), the lowest lane on a tie. Two lateralities of
+smallest max(abs(r1), abs(r2)), the earliest on a tie. Two lateralities of
 the same four hits are never both true, and keeping both would put a second
 candidate of the same rank in a nearby bin.
 
@@ -417,11 +418,14 @@ b[5:0], q, cnt, angle, hits}. Quality q is 2 for four-layer solutions and 1 for
 three-layer ones. hits holds, per layer, {present, j, slot} of the hits that
 made the bin's best solution.
 
-The kept solutions of a job whose last half is issued in cycle x enter an
-8-entry solution queue in cycle x + 5, in lane order. A solution that finds the queue full is dropped
-and counted. Each cycle the engine first applies the head of the queue to its
-bin and then appends the new solutions, so a solution is applied at the
-earliest in cycle x + 6. A solution applied after cycle 2(b + 36) - 1, when its
+A kept three-layer solution whose laterality is issued in cycle x enters the
+solution queue in cycle x + 5. The kept solution of a four-layer job enters it
+in cycle x + 5 after the job's last laterality is issued in cycle x. Each cycle
+the engine first applies the head of the queue to its bin and then appends the
+new solution. At most one solution enters per cycle, so the queue never holds
+more than one and every solution is applied in cycle x + 6. The queue full
+event of the two-lane engine can no longer occur, and its counter stays at
+zero. A solution applied after cycle 2(b + 36) - 1, when its
 bin has already been read, is dropped and counted as late. Applying a solution
 of quality Q to its bin works as follows. An invalid slot or one with another
 tag starts empty. A higher quality replaces the bin's best, with cnt = 1, the
@@ -482,10 +486,12 @@ centre divided by 3 degrees, rounded and clamped to plus or minus 15.
 
 A hit of crossing t leaves its release FIFO in cycle 2(t + 12) at the earliest,
 reaches the hit queue one cycle later, is inserted in the next cycle and issues
-its first job after that. Its last job starts by cycle 2(t + 12) + 8 and ends
-by 2t + 33, and with an empty solution queue its first solution is applied by
-cycle 2t + 39. A kept solution lands in a bin b >= t - 16, which is read at cycle 2(b + 36)
->= 2t + 40, so a solution is late only when the solution queue holds a backlog.
+its first job after that. Its last job starts by cycle 2(t + 12) + 8, and the
+last laterality of a four-laterality job started then issues in cycle 2t + 35.
+A kept solution lands in a bin b >= t - 16, whose last application cycle is
+2(b + 36) - 1 >= 2t + 39, and a laterality issued in cycle y is applied in
+cycle y + 6. So a solution is late only when it was issued after cycle
+2t + 33 and lands in bin t - 16, and it is then dropped and counted.
 Bins written at crossing C are at most C - 11, so clearing bin C - 10 never
 removes a live bin, and the ring holds every bin from C - 41 to C - 10.
 
@@ -692,9 +698,9 @@ The cases below come from the review of the plan and fix the rules above.
    valid three-layer solution at -76 ns, three crossings early with the
    collision phase of section 15. When the track's four-layer solution reaches
    the ghost list before the early candidate is read, at n + 33, the candidate
-   is suppressed as a ghost. With two lanes the job that forms the early
+   is suppressed as a ghost. With one lane the job that forms the early
    candidate can also be cut at the deadline when the last hit brings several
-   jobs of two issue cycles each. A track whose last hit comes later than
+   jobs of two or more lateralities each. A track whose last hit comes later than
    n + 14 reaches the ghost list too late, and the copy leaves as a duplicate.
 3. Link drop before a track's last hit. The link flag covers frames n to n + 20,
    so a primitive whose later hits were lost with a link is flagged.

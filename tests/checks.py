@@ -14,14 +14,16 @@ BUILD = os.path.abspath(os.environ.get("BUILD", "build"))
 
 # Model tests that fail against the specification, each with its reason
 MODEL_MISSES = {
-    "clean_track_items": "a track through the half-cell point has a mirror laterality as straight as "
-                         "the true one, and the straightest-laterality rule keeps the mirror "
-                         "(0.56 % of clean tracks within 30 degrees)",
-    "same_crossing_hits": "the same mirror laterality at x0 = 31.5 moves the primitive 8 crossings early",
-    "five_job_burst": "with two lanes a job of more than two lateralities takes two cycles, and the "
-                      "five-job burst of design-review fault 4 loses up to 4 three-layer jobs",
-    "ghost_wrong_laterality": "the job that forms the wrong-laterality copy is cut at the deadline, so "
-                              "the worked case of the specification no longer happens as written",
+    "clean_track_items": "a track near the half-cell point has a mirror laterality at least as "
+                         "straight as the true one, the straightest-laterality rule keeps the mirror, "
+                         "and its solution lands in bin t - 16 after that bin's last application "
+                         "cycle, so it is dropped as late (2 of 296 clean tracks leave as three-layer)",
+    "same_crossing_hits": "four hits equal in time tie the true laterality with its mirror, the "
+                          "earlier mirror is kept and dropped as late, so the primitive leaves as "
+                          "three-layer",
+    "five_job_burst": "with one lane a job takes a cycle per laterality, and the five-job burst of "
+                      "design-review fault 4 loses three-layer jobs at the deadline (3 jobs in each "
+                      "of groups 2, 3, 7 and 8)",
 }
 
 MODEL_TESTS = f"{BUILD}/model-tests/model_tests"

@@ -258,7 +258,7 @@ struct Group {
     size_t    next_job = 0;
     std::deque<Accumulation> pending;
     std::deque<Solution> solutions;
-    int       half = 0;              // second issue cycle of a job with more than two lateralities
+    int       step = 0;              // lateralities of the current job already issued
     Accumulation partial;
     TraceRecord  partial_record;
     BinSlot   bins[32];
@@ -278,7 +278,7 @@ struct Group {
         next_job = 0;
         pending.clear();
         solutions.clear();
-        half = 0;
+        step = 0;
         for (auto& bin : bins)
             bin = BinSlot{};
         for (auto& ghost : ghosts)
@@ -628,15 +628,15 @@ private:
     {
         size_t cycles = 0;
         for (size_t index = group.next_job; index < group.jobs.size(); ++index)
-            cycles += tables_.shape[size_t(group.jobs[index].entry)].lateralities > 2 ? 2 : 1;
-        return cycles - size_t(group.half);
+            cycles += size_t(tables_.shape[size_t(group.jobs[index].entry)].lateralities);
+        return cycles - size_t(group.step);
     }
 
     void sequence(int g, Group& group, int64_t cycle_number)
     {
         EngineCounters& counters = output_.engines[size_t(g)];
 
-        // One solution applied per cycle, then the lanes of the job issued five cycles ago queued
+        // One solution applied per cycle, then the lane results of five cycles ago queued
         if (!group.solutions.empty()) {
             const Solution& head = group.solutions.front();
             if (cycle_number <= 2 * (head.bin + kReadoutDelay) - 1)
@@ -660,22 +660,18 @@ private:
             group.pending.pop_front();
         }
 
-        // Step 1: issue or cut; two lanes, so a job with more than two lateralities takes two cycles
+        // Step 1: issue or cut; one lane, so a job takes a cycle per laterality
         size_t remaining = group.busy ? work_left(group) : 0;
         if (remaining > 0) {
             int64_t deadline = 2 * (group.current.crossing + kReleaseDelay) + kDeadlineCycles;
             const Job& job = group.jobs[group.next_job];
-            bool two = tables_.shape[size_t(job.entry)].lateralities > 2;
-            if (group.half == 1) {
-                issue(g, group, job, cycle_number, 1);
-                group.half = 0;
-                ++group.next_job;
-            } else if (cycle_number <= deadline) {
-                issue(g, group, job, cycle_number, 0);
-                if (two)
-                    group.half = 1;
-                else
+            int lateralities = tables_.shape[size_t(job.entry)].lateralities;
+            if (group.step > 0 || cycle_number <= deadline) {
+                issue(g, group, job, cycle_number, group.step);
+                if (++group.step == lateralities) {
+                    group.step = 0;
                     ++group.next_job;
+                }
             } else {
                 ++counters.cut;
                 trace_hit(TraceRecord::kCut, g, cycle_number, group.current, 0,
@@ -754,11 +750,11 @@ private:
         }
     }
 
-    void issue(int g, Group& group, const Job& job, int64_t cycle_number, int half)
+    void issue(int g, Group& group, const Job& job, int64_t cycle_number, int lane)
     {
         const ShapeEntry& shape = tables_.shape[size_t(job.entry)];
-        bool last = half == 1 || shape.lateralities <= 2;
-        if (half == 0) {
+        bool last = lane + 1 == shape.lateralities;
+        if (lane == 0) {
             group.partial = Accumulation{};
             group.partial.four = shape.four;
             group.partial.hits = job.hits;
@@ -770,10 +766,10 @@ private:
         TraceRecord& record = group.partial_record;
         bool tracing = config_.trace;
 
-        for (int lane = 2 * half; lane < 2 * half + 2; ++lane) {
+        {
             const Item& item = tables_.item[size_t(job.entry)][size_t(lane)];
             if (!item.valid)
-                continue;
+                throw std::logic_error("laterality beyond the entry's items");
             int64_t numerator = item.kt;
             for (int layer = 0; layer < 4; ++layer)
                 if ((shape.present >> layer) & 1)
@@ -823,6 +819,18 @@ private:
                 result.bin[size_t(lane)] = bin;
                 result.angle[size_t(lane)] = angle;
             }
+
+            // A three-layer solution is queued five cycles after its own issue
+            if (!shape.four && status == kLaneKept) {
+                Accumulation single;
+                single.cycle = result.cycle;
+                single.four = false;
+                single.hits = job.hits;
+                single.kept[size_t(lane)] = true;
+                single.bin[size_t(lane)] = bin;
+                single.angle[size_t(lane)] = angle;
+                group.pending.push_back(single);
+            }
             record.lane_status[size_t(lane)] = status;
             record.lane_bin[size_t(lane)] = status == kLaneKept || status == kLaneWindow ? bin + sync_ : 0;
             record.lane_t0[size_t(lane)] = int32_t(t0);
@@ -840,8 +848,8 @@ private:
             for (int lane = 0; lane < 4; ++lane)
                 if (lane != best)
                     result.kept[size_t(lane)] = false;
+            group.pending.push_back(result);
         }
-        group.pending.push_back(result);
 
         if (tracing) {
             record.kind = TraceRecord::kIssue;

@@ -16,9 +16,8 @@ namespace {
 constexpr int kQueueDepth    = 8;
 constexpr int kReleaseDepth  = 8;
 constexpr int kSolutionDepth = 8;
-constexpr int kLaneCycles    = 5;       // last issue cycle to solution queue
+constexpr int kLaneCycles    = 5;       // issue cycle to solution queue
 constexpr int kDeadline      = 8;       // last job start, cycles after 2(t + 12)
-constexpr int kLanes         = 2;       // lateralities evaluated per issue cycle
 constexpr int kGhostAge      = 53;
 constexpr int kResyncDecode  = 3;
 constexpr int kPairWindow    = 16;
@@ -56,6 +55,7 @@ struct Slot {
 
 struct Job {
     int entry = 0;
+    int64_t crossing = 0;      // of the hit that formed it
     std::array<int64_t, 4> time {{0, 0, 0, 0}};
     Identity hits;
 };
@@ -67,10 +67,10 @@ struct Solution {
     Identity hits;
 };
 
-// Kept solutions of one job on their way through the lanes
+// Kept solution on its way through the lane
 struct Pending {
     int64_t cycle = 0;         // enters the solution queue
-    std::vector<Solution> list;
+    Solution solution;
 };
 
 struct Bin {
@@ -105,8 +105,10 @@ struct Engine {
     GroupHit current;
     std::vector<Job> jobs;
     size_t next_job = 0;
-    bool half = false;         // first half of a two-cycle job issued
-    int64_t start = 0;         // its cycle
+    Job job;                   // job in issue
+    int left = 0;              // its lateralities not yet issued
+    Issue record;
+    std::array<Lane, 4> lanes;
     std::deque<Pending> pending;
     std::deque<Solution> solutions;
     Bin bins[32];
@@ -265,7 +267,7 @@ private:
 
     void sequence(int g, Engine& engine, int64_t number)
     {
-        // Head of the solution queue first, then the solutions of the job issued five cycles ago
+        // Head of the solution queue first, then the solution issued five cycles ago
         if (!engine.solutions.empty()) {
             const Solution& head = engine.solutions.front();
             Application record{g, number, head.bin, false, 0};
@@ -279,34 +281,27 @@ private:
             engine.solutions.pop_front();
         }
         while (!engine.pending.empty() && engine.pending.front().cycle <= number) {
-            for (const Solution& solution : engine.pending.front().list) {
-                if (engine.solutions.size() >= size_t(kSolutionDepth))
-                    ++result_.engines[size_t(g)].queue_full;
-                else
-                    engine.solutions.push_back(solution);
-            }
+            if (engine.solutions.size() >= size_t(kSolutionDepth))
+                ++result_.engines[size_t(g)].queue_full;
+            else
+                engine.solutions.push_back(engine.pending.front().solution);
             engine.pending.pop_front();
         }
 
-        // A job of more than two lateralities takes two issue cycles
+        // Issue cycles the current hit has left, one per laterality
         size_t remaining = 0;
-        if (engine.busy)
+        if (engine.busy) {
+            remaining = size_t(engine.left);
             for (size_t index = engine.next_job; index < engine.jobs.size(); ++index)
-                remaining += cycles(engine.jobs[index]);
-        remaining -= engine.half ? 1 : 0;
-        if (remaining > 0) {
+                remaining += size_t(entries()[size_t(engine.jobs[index].entry)].lateralities);
+        }
+        if (engine.left > 0) {
+            issue(g, engine, number);
+        } else if (remaining > 0) {
             int64_t deadline = 2 * (engine.current.crossing + kRelease) + kDeadline;
-            const Job& job = engine.jobs[engine.next_job];
-            if (engine.half) {
-                issue(g, engine, job, engine.start, number);
-                engine.half = false;
-                ++engine.next_job;
-            } else if (number <= deadline && cycles(job) == 2) {
-                engine.half = true;
-                engine.start = number;
-            } else if (number <= deadline) {
-                issue(g, engine, job, number, number);
-                ++engine.next_job;
+            if (number <= deadline) {
+                begin_job(g, engine, number);
+                issue(g, engine, number);
             } else {
                 ++result_.engines[size_t(g)].cut;
                 engine.next_job = engine.jobs.size();
@@ -359,6 +354,7 @@ private:
             for (int choice = 0; choice < (1 << partners); ++choice) {
                 Job job;
                 job.entry = int(index);
+                job.crossing = hit.crossing;
                 job.time[size_t(hit.layer)] = hit.fine;
                 job.hits.j[size_t(hit.layer)] = hit.j;
                 job.hits.slot[size_t(hit.layer)] = slot;
@@ -383,34 +379,52 @@ private:
         }
     }
 
-    static size_t cycles(const Job& job) { return entries()[size_t(job.entry)].lanes > kLanes ? 2 : 1; }
-
-    // Lanes of a job whose issue started in cycle start and ends in cycle number
-    void issue(int g, Engine& engine, const Job& job, int64_t start, int64_t number)
+    void begin_job(int g, Engine& engine, int64_t number)
     {
+        engine.job = engine.jobs[engine.next_job++];
+        engine.left = entries()[size_t(engine.job.entry)].lateralities;
+        engine.record = Issue{g, number, engine.job.crossing, engine.job.entry};
+        engine.record.start = number;
+        engine.record.j = engine.job.hits.j;
+        engine.record.slot = engine.job.hits.slot;
+        engine.lanes = {};
+    }
+
+    // Next laterality of the job in issue. A three-layer solution goes on
+    // at once, a four-layer job sends its straightest after its last one.
+    void issue(int g, Engine& engine, int64_t number)
+    {
+        const Job& job = engine.job;
         const Entry& entry = entries()[size_t(job.entry)];
-        Pending pending;
-        pending.cycle = number + kLaneCycles;
-        Issue record{g, number, engine.current.crossing, job.entry};
-        record.start = start;
-        record.j = job.hits.j;
-        record.slot = job.hits.slot;
-        std::array<Lane, 4> lanes;
-        for (int lane = 0; lane < entry.lanes; ++lane) {
-            Lane& result = lanes[size_t(lane)];
-            result = evaluate(entry, lane, job.time);
-            record.status[size_t(lane)] = result.status;
-            record.bin[size_t(lane)] = engine.current.crossing + result.offset;
-            if (result.status == kWindow)
-                ++result_.engines[size_t(g)].out_of_window;
+        int laterality = entry.lateralities - engine.left;
+        Lane& result = engine.lanes[size_t(laterality)];
+        result = evaluate(entry, laterality, job.time);
+        Issue& record = engine.record;
+        record.status[size_t(laterality)] = result.status;
+        record.bin[size_t(laterality)] = job.crossing + result.offset;
+        if (result.status == kWindow)
+            ++result_.engines[size_t(g)].out_of_window;
+        if (!entry.four && result.status == kKept) {
+            record.solution[size_t(laterality)] = true;
+            send(engine, number, record.bin[size_t(laterality)], result.angle);
         }
-        record.solution = solutions(entry, lanes);
-        for (int lane = 0; lane < entry.lanes; ++lane)
-            if (record.solution[size_t(lane)])
-                pending.list.push_back(Solution{entry.four, record.bin[size_t(lane)], lanes[size_t(lane)].angle,
-                                                job.hits});
-        engine.pending.push_back(pending);
+        if (--engine.left > 0)
+            return;
+
+        if (entry.four) {
+            record.solution = solutions(entry, engine.lanes);
+            for (int k = 0; k < entry.lateralities; ++k)
+                if (record.solution[size_t(k)])
+                    send(engine, number, record.bin[size_t(k)], engine.lanes[size_t(k)].angle);
+        }
+        record.cycle = number;
         result_.issues.push_back(record);
+    }
+
+    void send(Engine& engine, int64_t number, int64_t bin, int angle)
+    {
+        const Entry& entry = entries()[size_t(engine.job.entry)];
+        engine.pending.push_back(Pending{number + kLaneCycles, Solution{entry.four, bin, angle, engine.job.hits}});
     }
 
     // One solution to its bin, returns the bin's rank after it

@@ -213,10 +213,11 @@ const std::vector<Entry>& entries()
             entry.present = shape.present;
             for (int layer = 0; layer < 4; ++layer)
                 entry.offset[size_t(layer)] = shape.off[layer];
-            entry.lanes = shape.nlat;
-            for (int lane = 0; lane < entry.lanes; ++lane) {
-                entry.sides[size_t(lane)] = dtbx::tables::ITEM[index][lane].sides;
-                entry.item[size_t(lane)] = derive(entry.present, entry.offset, entry.sides[size_t(lane)]);
+            entry.lateralities = shape.nlat;
+            for (int laterality = 0; laterality < entry.lateralities; ++laterality) {
+                size_t k = size_t(laterality);
+                entry.sides[k] = dtbx::tables::ITEM[index][laterality].sides;
+                entry.item[k] = derive(entry.present, entry.offset, entry.sides[k]);
             }
             result.push_back(entry);
         }
@@ -246,10 +247,10 @@ Correction correction(bool four, int dz, int bucket)
 // Lane
 // ----------------------------------------------------------------------------
 
-Lane evaluate(const Entry& entry, int lane, const std::array<int64_t, 4>& time)
+Lane evaluate(const Entry& entry, int laterality, const std::array<int64_t, 4>& time)
 {
-    const Coefficients& item = entry.item[size_t(lane)];
-    int sides = entry.sides[size_t(lane)];
+    const Coefficients& item = entry.item[size_t(laterality)];
+    int sides = entry.sides[size_t(laterality)];
     Lane result;
 
     int64_t numerator = item.kt;
@@ -301,13 +302,14 @@ std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lan
 {
     std::array<bool, 4> kept {{false, false, false, false}};
     int best = -1;
-    for (int lane = 0; lane < entry.lanes; ++lane) {
-        if (lanes[size_t(lane)].status != kKept)
+    for (int laterality = 0; laterality < entry.lateralities; ++laterality) {
+        const Lane& lane = lanes[size_t(laterality)];
+        if (lane.status != kKept)
             continue;
         if (!entry.four)
-            kept[size_t(lane)] = true;
-        else if (best < 0 || lanes[size_t(lane)].residual() < lanes[size_t(best)].residual())
-            best = lane;
+            kept[size_t(laterality)] = true;
+        else if (best < 0 || lane.residual() < lanes[size_t(best)].residual())
+            best = laterality;
     }
     if (best >= 0)
         kept[size_t(best)] = true;
@@ -356,7 +358,7 @@ bool find_item(const Pattern& pattern, int& entry, int& lane)
         const Entry& e = list[index];
         if (e.present != pattern.present || e.offset != pattern.offset)
             continue;
-        for (int k = 0; k < e.lanes; ++k)
+        for (int k = 0; k < e.lateralities; ++k)
             if (e.sides[size_t(k)] == pattern.sides) {
                 entry = int(index);
                 lane = k;

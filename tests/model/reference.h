@@ -78,7 +78,7 @@ struct Entry {
     bool four = false;
     int  present = 0;
     std::array<int, 4> offset {{0, 0, 0, 0}};
-    int  lanes = 0;
+    int  lateralities = 0;
     std::array<int, 4> sides {{0, 0, 0, 0}};
     std::array<Coefficients, 4> item;          // derived, not read from the table
 };
@@ -96,7 +96,7 @@ struct Correction {
 Correction correction(bool four, int dz, int bucket);   // generated table
 
 // ----------------------------------------------------------------------------
-// One lane of one job
+// Lane result for one laterality of a job
 // ----------------------------------------------------------------------------
 
 enum Status { kKept, kRange, kStraight, kWindow };
@@ -116,10 +116,11 @@ struct Lane {
     int64_t residual() const { return std::max(r1 < 0 ? -r1 : r1, r2 < 0 ? -r2 : r2); }
 };
 
-Lane evaluate(const Entry& entry, int lane, const std::array<int64_t, 4>& time);
+Lane evaluate(const Entry& entry, int laterality, const std::array<int64_t, 4>& time);
 
-// Lanes whose solutions a job sends on: every kept lane of a three-layer job,
-// the straightest kept lane of a four-layer job, the lowest lane on a tie
+// Lateralities whose solutions a job sends on: every kept one of a
+// three-layer job, the straightest kept one of a four-layer job, the earliest
+// on a tie
 std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lanes);
 
 }  // namespace reference

@@ -6,6 +6,7 @@
 #include <cstdlib>
 #include <deque>
 #include <iterator>
+#include <map>
 #include <random>
 #include <set>
 #include <string>
@@ -29,53 +30,54 @@ constexpr int kSolutionDepth = 8;
 // Solution queue replayed from the model's own issue records
 // ----------------------------------------------------------------------------
 
-// The lanes come from the trace, so this checks the queue alone: entry in
-// cycle x + 5 in lane order, head applied before the append, drop when full,
-// late after cycle 2(b + 36) - 1. The issue record carries the cycle x of the
-// job's last half.
+// The lane results come from the trace, so this checks the queue alone. A
+// kept three-layer laterality issued in cycle x enters in cycle x + 5, the
+// solution of a four-layer job 5 cycles after its last laterality, the head
+// is applied before the append, a solution finding the queue full is dropped
+// and one applied after cycle 2(b + 36) - 1 is late. The issue record carries
+// the cycle of the job's last laterality, and its lateralities were issued in
+// the cycles before it, one per cycle in table order.
 struct Replay {
     std::array<int64_t, reference::kGroups> full {};
     std::array<int64_t, reference::kGroups> late {};
     std::multiset<std::tuple<int64_t, int, int64_t>> applied;   // cycle, group, bin
     int64_t entered = 0;
     int64_t depth = 0;                                           // largest backlog seen
+    int64_t busiest = 0;                                         // most solutions entering in one cycle
+    int64_t run = 0;                                             // longest run of cycles with an entry
 };
 
 Replay replay(const dtbx::Output& output)
 {
-    struct Entering {
-        int64_t cycle = 0;
-        std::vector<int64_t> bins;
-    };
-    std::array<std::vector<Entering>, reference::kGroups> jobs;
+    std::array<std::multimap<int64_t, int64_t>, reference::kGroups> entering;   // cycle, bin
     for (const dtbx::TraceRecord& record : output.trace) {
         if (record.kind != dtbx::TraceRecord::kIssue)
             continue;
-        bool four = record.entry < dtbx::tables::FOUR_ENTRIES;
-        Entering job;
-        job.cycle = record.cycle + kLaneCycles;
+        const reference::Entry& entry = reference::entries()[size_t(record.entry)];
+        auto& list = entering[size_t(record.group)];
         int best = -1;
-        for (int lane = 0; lane < 4; ++lane) {
-            if (record.lane_status[size_t(lane)] != dtbx::kLaneKept)
+        for (int laterality = 0; laterality < entry.lateralities; ++laterality) {
+            if (record.lane_status[size_t(laterality)] != dtbx::kLaneKept)
                 continue;
-            if (!four)
-                job.bins.push_back(record.lane_bin[size_t(lane)]);
-            else if (best < 0 || record.lane_residual[size_t(lane)] < record.lane_residual[size_t(best)])
-                best = lane;
+            int64_t issued = record.cycle - (entry.lateralities - 1 - laterality);
+            if (!entry.four)
+                list.insert({issued + kLaneCycles, record.lane_bin[size_t(laterality)]});
+            else if (best < 0 || record.lane_residual[size_t(laterality)] < record.lane_residual[size_t(best)])
+                best = laterality;
         }
         if (best >= 0)
-            job.bins.push_back(record.lane_bin[size_t(best)]);
-        jobs[size_t(record.group)].push_back(job);
+            list.insert({record.cycle + kLaneCycles, record.lane_bin[size_t(best)]});
     }
 
     Replay result;
     for (int g = 0; g < reference::kGroups; ++g) {
-        const auto& list = jobs[size_t(g)];
+        const auto& list = entering[size_t(g)];
         if (list.empty())
             continue;
         std::deque<int64_t> queue;
-        size_t next = 0;
-        for (int64_t cycle = list.front().cycle; next < list.size() || !queue.empty(); ++cycle) {
+        auto next = list.begin();
+        int64_t run = 0;
+        for (int64_t cycle = list.begin()->first; next != list.end() || !queue.empty(); ++cycle) {
             if (!queue.empty()) {
                 int64_t bin = queue.front();
                 queue.pop_front();
@@ -84,14 +86,17 @@ Replay replay(const dtbx::Output& output)
                 else
                     result.applied.insert({cycle, g, bin});
             }
-            for (; next < list.size() && list[next].cycle <= cycle; ++next)
-                for (int64_t bin : list[next].bins) {
-                    ++result.entered;
-                    if (queue.size() >= size_t(kSolutionDepth))
-                        ++result.full[size_t(g)];
-                    else
-                        queue.push_back(bin);
-                }
+            int64_t count = 0;
+            for (; next != list.end() && next->first <= cycle; ++next, ++count) {
+                ++result.entered;
+                if (queue.size() >= size_t(kSolutionDepth))
+                    ++result.full[size_t(g)];
+                else
+                    queue.push_back(next->second);
+            }
+            run = count > 0 ? run + 1 : 0;
+            result.busiest = std::max(result.busiest, count);
+            result.run = std::max(result.run, run);
             result.depth = std::max(result.depth, int64_t(queue.size()));
         }
     }
@@ -178,21 +183,24 @@ std::string sides_text(const reference::Entry& entry, int lane)
 }  // namespace
 
 // ----------------------------------------------------------------------------
-// Solution queue full: solutions dropped and counted
+// Solution queue at its full entry rate: nothing dropped
 // ----------------------------------------------------------------------------
 
 TEST(solution_queue_full)
 {
-    // Two copies each of a layer 0 hit in cell c and a layer 3 hit in cell c,
-    // then one layer 2 hit per crossing in cell c + 1 (shape entry 13). Every
-    // layer 2 hit forms four one-cycle jobs, one per choice of partner slots,
-    // and the partner times are chosen so that each job keeps both of its
-    // lateralities over several crossings. Two solutions then enter per cycle
-    // and one leaves.
+    // Two copies of a layer 0 hit in cell c and one layer 3 hit in cell c,
+    // then a layer 2 hit in cell c + 1 every other crossing (shape entry
+    // 13). Every layer 2 hit forms two jobs of two lateralities, one per
+    // partner slot in layer 0, which fill the four cycles up to the next
+    // layer 2 hit. The partner times are chosen so that each job keeps both
+    // lateralities over several crossings, so a kept solution enters the
+    // queue in every cycle. The head leaves in every cycle as well, so the
+    // 8-entry queue never holds more than one solution and none is dropped,
+    // although the rule for a full queue stays in the text.
     int entry_index = -1;
     for (size_t e = 0; e < reference::entries().size(); ++e) {
         const reference::Entry& entry = reference::entries()[e];
-        if (entry.present == 0xd && entry.offset == std::array<int, 4>{{0, 0, 1, 0}} && entry.lanes == 2)
+        if (entry.present == 0xd && entry.offset == std::array<int, 4>{{0, 0, 1, 0}} && entry.lateralities == 2)
             entry_index = int(e);
     }
     if (!context.check(entry_index >= 0, "a two-laterality entry with layers 0, 2, 3 and offsets 0 - 1 0"))
@@ -224,22 +232,39 @@ TEST(solution_queue_full)
     Plan plan;
     plan.length = at + 200;
     plan.config.trace = true;
-    for (int copy = 0; copy < 2; ++copy) {
-        plan.hits.push_back({0, cell, 8 * at + time0});
-        plan.hits.push_back({3, cell, 8 * at + time3});
-    }
-    for (int m = 0; m < steps; ++m)
+    plan.hits.push_back({0, cell, 8 * at + time0});
+    plan.hits.push_back({0, cell, 8 * at + time0});
+    plan.hits.push_back({3, cell, 8 * at + time3});
+    int hits = 0;
+    for (int m = 0; m < steps; m += 2, ++hits)
         plan.hits.push_back({2, cell + 1, 8 * (at + m)});
-    plan.model = false;
-    Run predicted = stimulus::execute(plan);
-    if (!context.check(total(predicted.predicted, &reference::Counts::queue_full) > 0,
-                       "the rules drop solutions at a full queue in this case"))
-        return;
-    plan.model = true;
     Run run = stimulus::execute(plan);
     std::string name = "entry " + std::to_string(entry_index) + " jobs, partners at " + std::to_string(time0) +
-                       " and " + std::to_string(time3) + " eighths, " + std::to_string(steps) + " layer 2 hits";
+                       " and " + std::to_string(time3) + " eighths, " + std::to_string(hits) + " layer 2 hits";
 
+    // Rules: one solution per cycle over a long run, none dropped
+    std::map<std::pair<int, int64_t>, int> entries;
+    for (const reference::Issue& issue : run.predicted.issues) {
+        const reference::Entry& item = reference::entries()[size_t(issue.entry)];
+        for (int laterality = 0; laterality < item.lateralities; ++laterality)
+            if (issue.solution[size_t(laterality)])
+                ++entries[{issue.group, (item.four ? issue.cycle : issue.start + laterality) + kLaneCycles}];
+    }
+    int most = 0, run_length = 0, longest = 0;
+    std::pair<int, int64_t> previous {-1, 0};
+    for (const auto& [key, count] : entries) {
+        most = std::max(most, count);
+        run_length = key.first == previous.first && key.second == previous.second + 1 ? run_length + 1 : 1;
+        longest = std::max(longest, run_length);
+        previous = key;
+    }
+    context.equal(most, 1, name + ": most solutions entering one queue in one cycle by the rules (section 8.5)");
+    context.check(longest > kSolutionDepth, name + ": cycles in a row with a solution entering by the rules, " +
+                                                std::to_string(longest) + ", more than the queue depth");
+    context.equal(total(run.predicted, &reference::Counts::queue_full), int64_t(0),
+                  name + ": solutions dropped at a full queue by the rules");
+
+    // Model against the rules and against the replay of its own issue records
     int64_t full = 0, late = 0, applied = 0;
     for (const dtbx::EngineCounters& counters : run.output.engines) {
         full += counters.queue_full;
@@ -247,17 +272,22 @@ TEST(solution_queue_full)
     }
     for (const dtbx::TraceRecord& record : run.output.trace)
         applied += record.kind == dtbx::TraceRecord::kAccumulate ? 1 : 0;
-    context.check(full >= 1, name + ": solutions dropped at a full solution queue, got " + std::to_string(full));
+    context.equal(full, int64_t(0), name + ": solutions dropped at a full solution queue (section 8.5)");
     Replay replayed = replay(run.output);
     context.equal(applied + late + full, replayed.entered,
                   name + ": solutions applied, late and dropped against those the jobs kept (section 8.5)");
-    context.equal(replayed.depth, int64_t(kSolutionDepth), name + ": largest backlog of the replayed queue");
+    context.equal(replayed.busiest, int64_t(1), name + ": most solutions entering in one cycle, replayed from the "
+                                                       "issue records (section 8.5)");
+    context.equal(replayed.depth, int64_t(1), name + ": largest backlog of the replayed queue");
+    context.check(replayed.run > kSolutionDepth, name + ": cycles in a row with a solution entering, replayed, " +
+                                                     std::to_string(replayed.run));
     stimulus::compare(context, run, plan.sync + 40, plan.length - 80, name);
     stimulus::compare_counters(context, run, name);
     stimulus::compare_applications(context, run, name);
     check_replay(context, run, name);
     context.note(name + ": " + std::to_string(replayed.entered) + " solutions entered, " + std::to_string(applied) +
-                 " applied, " + std::to_string(full) + " dropped at a full queue, " + std::to_string(late) + " late");
+                 " applied, " + std::to_string(full) + " dropped at a full queue, " + std::to_string(late) +
+                 " late, longest run of entries " + std::to_string(longest) + " cycles");
 }
 
 // ----------------------------------------------------------------------------
@@ -331,11 +361,12 @@ TEST(straightest_laterality)
         double x0 = 0.0, angle = 0.0;
         int phase = 0;
     };
-    // A unique straightest lane above the lowest kept lane and in another
-    // bin, a tie between lanes in two bins, two kept lanes in one bin. Tracks
-    // within 30 degrees at the collision phase first.
-    Case cases[3] = {{"straightest lane above the lowest kept lane, in another bin"},
-                     {"tie on the residual between two bins"}, {"second kept lane in the same bin"}};
+    // A unique straightest laterality after the earliest kept one and in
+    // another bin, a tie between lateralities in two bins, two kept
+    // lateralities in one bin. Tracks within 30 degrees at the collision
+    // phase first.
+    Case cases[3] = {{"straightest laterality after the earliest kept one, in another bin"},
+                     {"tie on the residual between two bins"}, {"second kept laterality in the same bin"}};
     const int64_t n = 600;
     for (int phase : {4, 3, 5, 2, 6, 1, 7, 0})
         for (double angle = -30.0; angle <= 30.0; angle += 0.5)
@@ -350,7 +381,7 @@ TEST(straightest_laterality)
                 auto time = relative(track.time, 0xf, last);
                 std::array<reference::Lane, 4> lanes;
                 std::vector<int> kept;
-                for (int lane = 0; lane < entry.lanes; ++lane) {
+                for (int lane = 0; lane < entry.lateralities; ++lane) {
                     lanes[size_t(lane)] = reference::evaluate(entry, lane, time);
                     if (lanes[size_t(lane)].status == reference::kKept)
                         kept.push_back(lane);
@@ -399,7 +430,7 @@ TEST(straightest_laterality)
         int64_t last = 0;
         auto time = relative(track.time, 0xf, last);
         std::array<reference::Lane, 4> lanes;
-        for (int lane = 0; lane < entry.lanes; ++lane)
+        for (int lane = 0; lane < entry.lateralities; ++lane)
             lanes[size_t(lane)] = reference::evaluate(entry, lane, time);
         auto chosen = reference::solutions(entry, lanes);
         int lane_kept = int(std::find(chosen.begin(), chosen.end(), true) - chosen.begin());
@@ -410,7 +441,7 @@ TEST(straightest_laterality)
                            std::to_string(item.angle) + " degrees, phase " + std::to_string(item.phase) +
                            ", entry " + std::to_string(entry_index) + ", true laterality " +
                            sides_text(entry, true_lane) + ", kept";
-        for (int lane = 0; lane < entry.lanes; ++lane)
+        for (int lane = 0; lane < entry.lateralities; ++lane)
             if (lanes[size_t(lane)].status == reference::kKept)
                 name += " " + sides_text(entry, lane) + " (r " + std::to_string(lanes[size_t(lane)].residual()) +
                         ", bin n" + (lanes[size_t(lane)].offset + last - n >= 0 ? "+" : "") +
@@ -418,16 +449,16 @@ TEST(straightest_laterality)
         name += ", straightest " + sides_text(entry, lane_kept);
         context.note(name);
 
-        // The model evaluates the same lanes
+        // The model evaluates the same lateralities
         int issued = 0;
         for (const dtbx::TraceRecord& record : run.output.trace) {
             if (record.kind != dtbx::TraceRecord::kIssue || record.entry != entry_index || record.crossing != last)
                 continue;
             ++issued;
-            for (int lane = 0; lane < entry.lanes; ++lane)
+            for (int lane = 0; lane < entry.lateralities; ++lane)
                 context.equal(int(record.lane_status[size_t(lane)] == dtbx::kLaneKept),
                               int(lanes[size_t(lane)].status == reference::kKept),
-                              name + ": lane " + sides_text(entry, lane) + " kept in group " +
+                              name + ": laterality " + sides_text(entry, lane) + " kept in group " +
                                   std::to_string(record.group) + " (section 8.4)");
         }
         context.check(issued >= 1, name + ": the four-layer job was issued");
@@ -438,7 +469,7 @@ TEST(straightest_laterality)
                       name + ": primitive of crossing index " + std::to_string(bin) + " expected quality 2, count 1, "
                       "angle " + std::to_string(straightest.angle) + " of the straightest laterality (sections 8.4, "
                       "8.5), got " + (got ? stimulus::describe(got->word) : std::string("none")));
-        for (int lane = 0; lane < entry.lanes; ++lane) {
+        for (int lane = 0; lane < entry.lateralities; ++lane) {
             int64_t other = last + lanes[size_t(lane)].offset;
             if (lane == lane_kept || lanes[size_t(lane)].status != reference::kKept || other == bin)
                 continue;
@@ -586,7 +617,7 @@ TEST(range_margin)
                 }
                 int64_t last = 0;
                 auto relative_time = relative(time, entry.present, last);
-                for (int lane = 0; lane < entry.lanes && !target.found; ++lane) {
+                for (int lane = 0; lane < entry.lateralities && !target.found; ++lane) {
                     reference::Lane result = reference::evaluate(entry, lane, relative_time);
                     if (result.status != reference::kKept || result.offset != target.value)
                         continue;
@@ -618,7 +649,7 @@ TEST(range_margin)
         reference::Lane expected = reference::evaluate(entry, target.lane, relative(target.time, target.present, last));
         context.equal(int(expected.status), int(target.status), target.name + ": lane recomputed");
         const int entry_index = target.entry, lane = target.lane;
-        std::string name = target.name + ", entry " + std::to_string(entry_index) + " lane " +
+        std::string name = target.name + ", entry " + std::to_string(entry_index) + " laterality " +
                            sides_text(entry, lane) + ", t0 " + std::to_string(expected.t0) + " from crossing index " +
                            std::to_string(last);
 
@@ -648,7 +679,7 @@ TEST(range_margin)
 
         // A kept solution that the job sends on reaches its bin
         std::array<reference::Lane, 4> lanes;
-        for (int k = 0; k < entry.lanes; ++k)
+        for (int k = 0; k < entry.lateralities; ++k)
             lanes[size_t(k)] = reference::evaluate(entry, k, relative(target.time, target.present, last));
         if (reference::solutions(entry, lanes)[size_t(lane)]) {
             int64_t bin = last + expected.offset, applied = 0;

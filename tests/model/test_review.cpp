@@ -188,8 +188,8 @@ TEST(five_job_burst)
         context.note(item.name + ": " + std::to_string(groups) + " groups did the five-job burst");
     }
 
-    // Every job started by its hit's deadline and ended a cycle later at the
-    // most, none cut. The issue record carries the job's last issue cycle.
+    // Every job started by its hit's deadline, none cut. A started job runs
+    // on to its last laterality, whose cycle the issue record carries.
     int64_t late = 0, cut = 0;
     for (const dtbx::TraceRecord& record : run.output.trace) {
         if (record.kind == dtbx::TraceRecord::kCut && ++cut <= 4)
@@ -199,9 +199,9 @@ TEST(five_job_burst)
                          std::to_string(2 * (record.crossing + 12) + 8));
         if (record.kind != dtbx::TraceRecord::kIssue)
             continue;
-        int64_t start = record.cycle - (reference::entries()[size_t(record.entry)].lanes > 2 ? 1 : 0);
+        int64_t start = record.cycle - (reference::entries()[size_t(record.entry)].lateralities - 1);
         int64_t deadline = 2 * (record.crossing + 12) + 8;
-        if ((start > deadline || record.cycle > deadline + 1) && ++late <= 3)
+        if (start > deadline && ++late <= 3)
             context.fail("job of entry " + std::to_string(record.entry) + " issued in cycles " +
                          std::to_string(start) + " to " + std::to_string(record.cycle) + ", its hit's last start is " +
                          std::to_string(deadline) + " (sections 8.2, 8.7)");
@@ -824,7 +824,7 @@ TEST(straightness_noise)
     // The RLRL lane of the four-layer job, recomputed
     const reference::Entry& entry = reference::entries()[0];
     int lane = -1;
-    for (int k = 0; k < entry.lanes; ++k)
+    for (int k = 0; k < entry.lateralities; ++k)
         if (entry.sides[size_t(k)] == 0x5)
             lane = k;
     if (!context.check(lane >= 0, "entry 0 holds the laterality R L R L"))
@@ -887,7 +887,7 @@ TEST(ghost_wrong_laterality)
     for (size_t e = 0; e < reference::entries().size(); ++e) {
         const reference::Entry& entry = reference::entries()[e];
         if (entry.present == 0x7 && entry.offset == std::array<int, 4>{{0, 0, 0, 0}})
-            for (int k = 0; k < entry.lanes; ++k)
+            for (int k = 0; k < entry.lateralities; ++k)
                 if (entry.sides[size_t(k)] == 0x4) {
                     entry_index = int(e);
                     lane = k;
@@ -906,12 +906,21 @@ TEST(ghost_wrong_laterality)
     context.note("L L R solution: t0 " + std::to_string(early.t0 + 8 * (last - n)) + " eighths from the crossing, bin n " +
                  std::to_string(bin - n));
 
-    int kept = 0;
+    // The layer 1 hit comes last and brings the four-layer job first, so the
+    // rules may cut the L L R job at the deadline. The model issues it in
+    // exactly the groups where the rules do.
+    std::set<int> issued_rules, issued_model;
+    for (const reference::Issue& issue : run.predicted.issues)
+        if (issue.entry == entry_index && issue.crossing + run.sync == last)
+            issued_rules.insert(issue.group);
     for (const dtbx::TraceRecord& record : run.output.trace)
         if (record.kind == dtbx::TraceRecord::kIssue && record.entry == entry_index && record.crossing == last &&
             record.lane_status[size_t(lane)] == dtbx::kLaneKept && record.lane_bin[size_t(lane)] == bin)
-            ++kept;
-    context.check(kept >= 1, "the model kept the L L R solution in bin " + std::to_string(bin));
+            issued_model.insert(record.group);
+    std::vector<int64_t> rules_list(issued_rules.begin(), issued_rules.end());
+    std::vector<int64_t> model_list(issued_model.begin(), issued_model.end());
+    context.equal(cases::text(model_list), cases::text(rules_list),
+                  "groups that issue the L L R job and keep it in bin " + std::to_string(bin) + " (sections 8.2, 8.5)");
     for (const dtbx::TraceRecord& record : run.output.trace)
         if (record.kind == dtbx::TraceRecord::kCut && record.crossing == last)
             context.note("cycle " + std::to_string(record.cycle) + ": group " + std::to_string(record.group) +
@@ -929,16 +938,68 @@ TEST(ghost_wrong_laterality)
     context.check(raised >= 0 && raised < 2 * (bin + 36), "four-layer solution accumulated before bin " +
                                                               std::to_string(bin) + " is read");
 
-    context.equal(cases::quality(run, bin), 0, "no primitive in the early bin (ghost suppressed)");
+    context.equal(cases::quality(run, bin), 0, "no primitive in the early bin");
     int64_t ghosts = 0, predicted = 0;
     for (int g = 0; g < reference::kGroups; ++g) {
         ghosts += run.output.engines[size_t(g)].ghost;
         predicted += run.predicted.engines[size_t(g)].ghost;
     }
-    context.check(ghosts >= 1, "ghost suppressions counted");
     context.equal(ghosts, predicted, "ghost suppressions counted by the rules");
     context.equal(cases::text(cases::primitives(run, n - 20, n + 20)), cases::text({n}),
                   "crossings with a primitive around the track");
+
+    // A wrong-laterality copy at least three crossings early that the rules
+    // do issue, so the ghost rule itself is exercised on it
+    bool found = false;
+    for (int phase : {4, 3, 5, 2, 6})
+        for (double angle = -30.0; angle <= 30.0 && !found; angle += 2.5)
+            for (double x0 = 20.05; x0 < 22.0 && !found; x0 += 0.1) {
+                Plan trial;
+                trial.length = n + 120;
+                trial.model = false;
+                place(trial, x0, angle, n, -1, phase);
+                Run predicted_run = stimulus::execute(trial);
+                std::vector<int64_t> expected;
+                for (int64_t index = n - 20; index <= n + 20; ++index) {
+                    const reference::Primitive* p = predicted_run.expected(index);
+                    if (p && p->quality > 0)
+                        expected.push_back(index);
+                }
+                const reference::CandidateRecord* copy = nullptr;
+                for (const reference::CandidateRecord& candidate : predicted_run.predicted.candidates)
+                    if (candidate.ghost && candidate.rank < 32 && candidate.n + predicted_run.sync <= n - 3)
+                        copy = &candidate;
+                const reference::Primitive* at = predicted_run.expected(n);
+                if (!copy || !at || at->quality != 2 || expected != std::vector<int64_t>{n})
+                    continue;
+                found = true;
+                int64_t copy_bin = copy->n + predicted_run.sync;
+                trial.model = true;
+                trial.config.trace = true;
+                Run copy_run = stimulus::execute(trial);
+                std::string name = "track at x0 " + std::to_string(x0) + ", " + std::to_string(angle) +
+                                   " degrees, phase " + std::to_string(phase) + ", three-layer copy in bin n " +
+                                   std::to_string(copy_bin - n) + " of group " + std::to_string(copy->group);
+                context.note(name);
+                stimulus::compare(context, copy_run, n - 20, n + 20, name);
+                bool read_ghost = false;
+                for (const dtbx::TraceRecord& record : copy_run.output.trace) {
+                    if (record.kind != dtbx::TraceRecord::kReadout || record.group != copy->group ||
+                        record.crossing != copy_bin)
+                        continue;
+                    std::string line = dtbx::format_trace(record);
+                    read_ghost = read_ghost || line.find(" ghost") != std::string::npos;
+                }
+                context.check(read_ghost, name + ": the model's trace reads bin " + std::to_string(copy_bin) +
+                                              " of group " + std::to_string(copy->group) + " as a ghost");
+                context.check(copy_run.output.engines[size_t(copy->group)].ghost >= 1,
+                              name + ": ghost suppression counted in group " + std::to_string(copy->group) +
+                                  " (section 8.5)");
+                stimulus::compare_counters(context, copy_run, name);
+                context.equal(cases::text(cases::primitives(copy_run, n - 20, n + 20)), cases::text({n}),
+                              name + ": crossings with a primitive around the track (section 16, case 2)");
+            }
+    context.check(found, "a track whose issued wrong-laterality copy lies at least three crossings early was found");
 }
 
 // ----------------------------------------------------------------------------

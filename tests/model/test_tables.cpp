@@ -154,7 +154,7 @@ TEST(mean_timer_equations)
     double worst_t0 = 0.0, worst_r = 0.0, worst_u = 0.0;
     for (int entry = 0; entry < tables::SHAPE_ENTRIES; ++entry) {
         const reference::Entry& e = reference::entries()[size_t(entry)];
-        for (int lane = 0; lane < e.lanes; ++lane) {
+        for (int lane = 0; lane < e.lateralities; ++lane) {
             reference::Pattern pat;
             pat.present = e.present;
             pat.offset = e.offset;
@@ -251,7 +251,7 @@ TEST(table_coverage)
     int unseen = 0;
     for (int entry = 0; entry < tables::SHAPE_ENTRIES; ++entry) {
         const reference::Entry& e = reference::entries()[size_t(entry)];
-        for (int lane = 0; lane < e.lanes; ++lane) {
+        for (int lane = 0; lane < e.lateralities; ++lane) {
             reference::Pattern pat;
             pat.present = e.present;
             pat.offset = e.offset;

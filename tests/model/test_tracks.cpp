@@ -22,7 +22,7 @@ struct Placed {
 std::string item_name(int entry, int lane)
 {
     const reference::Entry& e = reference::entries()[size_t(entry)];
-    std::string text = "entry " + std::to_string(entry) + " lane " + std::to_string(lane) + " (";
+    std::string text = "entry " + std::to_string(entry) + " laterality " + std::to_string(lane) + " (";
     for (int layer = 0; layer < 4; ++layer)
         text += ((e.present >> layer) & 1) ? char('0' + e.offset[size_t(layer)]) : '-';
     text += ' ';
@@ -107,7 +107,7 @@ TEST(clean_track_items)
         for (int layer = 0; layer < 4; ++layer)
             if (!((e.present >> layer) & 1))
                 absent = layer;
-        for (int lane = 0; lane < e.lanes; ++lane) {
+        for (int lane = 0; lane < e.lateralities; ++lane) {
             reference::Pattern pat;
             pat.present = e.present;
             pat.offset = e.offset;
