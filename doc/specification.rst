@@ -335,9 +335,12 @@ sequencer does the following, in this order:
    issued. A job of n lateralities takes n cycles. If E is later and jobs
    remain, all of them are dropped and counted once.
 2. If the current hit had at most one cycle of issue left before step 1, and
-   the queue is not empty, the head hit is popped and written into the store. Its jobs are
-   formed from the store as it is after the write, with the new hit excluded as
-   a partner, and the first of them can issue in cycle E + 1.
+   the queue is not empty, the head hit is popped and written into the store.
+   The cycles left are the lateralities not yet issued of the current job and
+   of every job not yet started, including jobs that step 1 drops in this
+   cycle. The new hit's jobs are formed from the store as it is after the
+   write, with the new hit excluded as a partner, and the first of them can
+   issue in cycle E + 1.
 
 8.3 Jobs
 --------
