@@ -76,12 +76,14 @@ pnr: synth
 	@mkdir -p $(RUN_DIR) $(REPORTS)
 	@$(STAGE) pnr --stamp $(RUN_DIR)/stamp.json \
 	    --tool nextpnr-ecp5 python3 \
-	    --input $(NETLIST) $(LPF) flow/check_pnr.py \
+	    --input $(NETLIST) $(LPF) flow/check_pnr.py flow/placement_picture.py \
 	    --option "$(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static" \
-	    --output $(CONFIG) $(RUN_DIR)/report.json $(RUN_DIR)/timing.txt \
+	    --output $(CONFIG) $(RUN_DIR)/report.json $(RUN_DIR)/timing.txt $(RUN_DIR)/placement.png \
 	    --run "nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static \
-	           --json $(NETLIST) --lpf $(LPF) --textcfg $(CONFIG) \
+	           --json $(NETLIST) --lpf $(LPF) --textcfg $(CONFIG) --write $(RUN_DIR)/routed.json \
 	           --report $(RUN_DIR)/report.json --log $(RUN_DIR)/nextpnr.log; status=\$$?; \
+	           $(PYTHON) flow/placement_picture.py $(RUN_DIR)/routed.json --png $(RUN_DIR)/placement.png \
+	           --legend $(RUN_DIR)/placement.txt; \
 	           $(PYTHON) flow/check_pnr.py --log $(RUN_DIR)/nextpnr.log --lpf $(LPF) \
 	           --report $(RUN_DIR)/report.json --fit --summary $(RUN_DIR)/timing.txt; checked=\$$?; \
 	           cp $(RUN_DIR)/timing.txt $(REPORTS)/timing_speed$(SPEED)_seed$(SEED).txt; \
