@@ -1,5 +1,5 @@
 // ============================================================================
-// mt_engine.v  Two-lane mean-timer engine for one cell group
+// mt_engine.v  One-lane mean-timer engine for one cell group
 // ============================================================================
 
 // GROUP names the instance for the top level and the testbench; the engine
@@ -45,23 +45,24 @@ module mt_engine #(
 
     localparam E = SHAPE_ENTRIES;
 
-    // Entries whose jobs take two issue cycles
+    // Entries with three and with four lateralities, every other entry has two
     /* verilator lint_off UNUSEDSIGNAL */
-    function [E-1:0] two_cycle_entries;
-        input integer entries;
+    function [E-1:0] lateralities_at_least;
+        input integer count;
         integer e;
         reg [15:0] w;
         begin
-            two_cycle_entries = {E{1'b0}};
-            for (e = 0; e < entries; e = e + 1) begin
+            lateralities_at_least = {E{1'b0}};
+            for (e = 0; e < E; e = e + 1) begin
                 w = shape_word(e[5:0]);
-                two_cycle_entries[e] = w[2:0] > 3'd2;
+                lateralities_at_least[e] = {29'd0, w[2:0]} >= count;
             end
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    localparam [E-1:0] TWO = two_cycle_entries(E);
+    localparam [E-1:0] THREE = lateralities_at_least(3);
+    localparam [E-1:0] FOUR  = lateralities_at_least(4);
 
     wire [5:0] now = cross_count[5:0];
 
@@ -115,24 +116,27 @@ module mt_engine #(
     end
 
     // The head is kept in a register, loaded from the entry after it on a
-    // pop, or from the arriving hit when the queue runs short.
+    // pop, or from the arriving hit when the queue runs short. The start of
+    // its pairing window is registered with it, so the slot tests begin at
+    // a register.
     wire [2:0]  second_read = queue_read + 3'd1;
     wire [12:0] second      = second_read[0] ? queue_odd[second_read[2:1]] : queue_even[second_read[2:1]];
     wire [12:0] arriving    = take_a ? hit_a : hit_b;
+    wire [12:0] head_next   = pop && queued >= 4'd2 ? second : arriving;
     reg  [12:0] head;
+    reg  [1:0]  head_back;      // crossing[5:4] of the head minus one
 
     always @(posedge clk) begin
-        if (pop)
-            head <= queued >= 4'd2 ? second : arriving;
-        else if (queued == 4'd0)
-            head <= arriving;
+        if (pop || queued == 4'd0) begin
+            head      <= head_next;
+            head_back <= head_next[8:7] - 2'd1;
+        end
     end
 
     wire [1:0]  head_layer = head[12:11];
     wire [1:0]  head_j     = head[10:9];
     wire [5:0]  head_cross = head[8:3];
     wire [2:0]  head_fine  = head[2:0];
-    wire [1:0]  overflows  = {1'b0, hit_a_valid && !clear && !take_a} + {1'b0, hit_b_valid && !clear && !take_b};
 
     // ========================================================================
     // Hit store, slot {layer, j, slot}
@@ -145,22 +149,21 @@ module mt_engine #(
     wire [3:0]  head_cell   = {head_layer, head_j};
     wire        head_slot   = next_slot[head_cell];
     wire [4:0]  head_target = {head_cell, head_slot};
+    wire [31:0] target_hot;
+
+    mt_decode decode (.slot(head_target), .hot(target_hot));
 
     wire [31:0]  usable;
-    wire [39:0]  window;
     wire [E-1:0] has_jobs;
-    wire [E-1:0] one_job;
 
     mt_form #(.ENTRIES(E)) form (
         .store_valid (store_valid),
         .store_cross (store_cross),
         .head_layer  (head_layer),
         .head_j      (head_j),
-        .head_cross  (head_cross),
+        .start       ({head_back, head_cross[3:0]}),
         .usable      (usable),
-        .window      (window),
-        .has_jobs    (has_jobs),
-        .one_job     (one_job)
+        .has_jobs    (has_jobs)
     );
 
     wire displaced = pop && usable[head_target];
@@ -175,7 +178,7 @@ module mt_engine #(
             next_slot   <= 16'd0;
         end else begin
             for (s = 0; s < 32; s = s + 1)
-                if (pop && head_target == s[4:0])
+                if (pop && target_hot[s])
                     store_valid[s] <= !(cross_phase && head_cross == aged);
                 else if (cross_phase && store_cross[6*s +: 6] == aged)
                     store_valid[s] <= 1'b0;
@@ -183,13 +186,13 @@ module mt_engine #(
                 next_slot[head_cell] <= ~head_slot;
         end
         for (s = 0; s < 32; s = s + 1)
-            if (pop && head_target == s[4:0])
+            if (pop && target_hot[s])
                 store_cross[6*s +: 6] <= head_cross;
     end
 
     // Operand copy {cross, fine} per layer at {j, slot}. Its write is one
-    // cycle late, so the operand fetch of the last job of the previous hit
-    // still reads the slot that the new hit displaces.
+    // cycle late, so the operand fetch of the last laterality of the previous
+    // hit still reads the slot that the new hit displaces.
     reg [8:0] operands_0 [0:7];
     reg [8:0] operands_1 [0:7];
     reg [8:0] operands_2 [0:7];
@@ -218,8 +221,7 @@ module mt_engine #(
     // ========================================================================
 
     // Current hit, captured at the pop
-    reg [39:0]  hit_window;
-    reg [E-1:0] hit_single;
+    reg [31:0]  hit_usable;
     reg [1:0]   hit_layer;
     reg [1:0]   hit_j;
     reg [5:0]   hit_cross;
@@ -227,8 +229,7 @@ module mt_engine #(
 
     always @(posedge clk) begin
         if (pop) begin
-            hit_window <= window;
-            hit_single <= one_job;
+            hit_usable <= usable;
             hit_layer  <= head_layer;
             hit_j      <= head_j;
             hit_cross  <= head_cross;
@@ -318,16 +319,19 @@ module mt_engine #(
 
     // A job starts a new entry, the lowest of the entries not yet started,
     // or continues the current entry with its next combination, so only the
-    // first job of an entry goes through the priority encoder.
-    reg  [E-1:0] left;        // entries with jobs not yet started
-    reg          continuing;  // the current entry has combinations left
-    reg          half;        // second half of the current job pending
+    // first job of an entry goes through the priority encoder. A job issues
+    // one laterality per cycle.
+    reg  [E-1:0] left;          // entries with jobs not yet started
+    reg          continuing;    // the current entry has combinations left
+    reg  [1:0]   issued;        // lateralities of the current job issued, 0 between jobs
     reg  [4:0]   entry_r;
     reg  [7:0]   slots_r;
     reg  [3:0]   choice_r;
-    reg          two_r;
-    reg          last_r;
+    reg  [1:0]   last_index_r;  // index of the job's last laterality
+    reg          fresh_r;       // the job is the first of its entry
+    reg          fresh_start;   // the first laterality of such a job was issued last cycle
     reg          more_r;
+    reg          rest_r;
 
     // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
     // per half of the mask
@@ -341,96 +345,132 @@ module mt_engine #(
     mt_sub #(.WIDTH(LOW))   sub_low  (.a(left[LOW-1:0]), .b({{LOW-1{1'b0}}, 1'b1}), .difference(low_less));
     mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
 
-    wire [4:0]   new_entry   = encode(first_hot);
-    wire [11:0]  new_index;
-    wire [3:0]   new_partner;
+    // Cell of every layer of the new entry and usable slots of its partners
+    wire [4:0]   new_entry = encode(first_hot);
+    reg  [15:0]  new_word;
+    wire [1:0]   new_own   = new_word[3 + 2*hit_layer +: 2];
+    reg  [7:0]   new_cells;
     reg  [7:0]   new_slots;
 
-    mt_place place (.shape(new_entry), .layer(hit_layer), .index(new_index), .partner(new_partner));
-
+    // The shape word is an OR over the one-hot entry, which is shallower
+    // than decoding the encoded index
     always @* begin
-        for (l = 0; l < 4; l = l + 1)
-            new_slots[2*l +: 2] = new_partner[l] ? hit_window[10*l + 2*new_index[3*l +: 3] +: 2] : 2'b00;
+        new_word = 16'd0;
+        for (s = 0; s < E; s = s + 1)
+            if (first_hot[s])
+                new_word = new_word | shape_word(s[5:0]);
     end
 
-    wire [3:0]   new_choice  = first_choice(new_slots);
-    wire         new_single  = (first_hot & hit_single) != {E{1'b0}};
-    wire         new_two     = (first_hot & TWO) != {E{1'b0}};
-    wire         others      = several(left);
+    always @* begin
+        for (l = 0; l < 4; l = l + 1) begin
+            new_cells[2*l +: 2] = hit_j + new_word[3 + 2*l +: 2] - new_own;
+            new_slots[2*l +: 2] = (new_word[11 + l] && l[1:0] != hit_layer) ?
+                                  hit_usable[8*l + 2*new_cells[2*l +: 2] +: 2] : 2'b00;
+        end
+    end
 
-    wire [3:0]   next_combo  = next_choice(slots_r, choice_r);
-    wire         next_more   = more_choices(slots_r, next_combo);
+    wire [3:0]   new_choice   = first_choice(new_slots);
+    wire [1:0]   new_last     = {(first_hot & THREE) != {E{1'b0}}, (first_hot & (FOUR | ~THREE)) != {E{1'b0}}};
+    wire         others       = several(left);
 
-    wire         held_job    = half || continuing;
-    wire [4:0]   issue_entry = held_job ? entry_r : new_entry;
-    wire [7:0]   slots       = held_job ? slots_r : new_slots;
-    wire [3:0]   choice      = half ? choice_r : continuing ? next_combo : new_choice;
-    wire         two         = held_job ? two_r : new_two;
-    wire         more        = continuing ? next_more : !new_single;
-    wire         rest        = continuing ? left != {E{1'b0}} : others;
-    wire         last        = half ? last_r : (!more && !rest);
-    wire         jobs_left   = held_job || left != {E{1'b0}};
+    wire [3:0]   next_combo   = next_choice(slots_r, choice_r);
+    wire         next_more    = more_choices(slots_r, next_combo);
 
-    // At most one issue cycle left, written without the priority encoder:
-    // when one entry is left it is the new one
-    wire         single_new  = !others && (left & hit_single & ~TWO) != {E{1'b0}};
-    wire         at_most_one_cycle = half       ? last_r :
-                                     continuing ? (!next_more && left == {E{1'b0}} && !two_r) :
-                                                  (left == {E{1'b0}} || single_new);
+    wire         in_job       = issued != 2'd0;
+    wire         held_job     = in_job || continuing;
+    wire [4:0]   issue_entry  = held_job ? entry_r : new_entry;
+    wire [7:0]   slots        = held_job ? slots_r : new_slots;
+    wire [3:0]   held_choice  = fresh_start ? first_choice(slots_r) : choice_r;
+    wire [3:0]   choice       = in_job ? held_choice : continuing ? next_combo : new_choice;
+    wire [3:0]   later_choice = in_job ? held_choice : next_combo;
+    wire [1:0]   last_index   = held_job ? last_index_r : new_last;
+    wire         rest         = continuing ? left != {E{1'b0}} : others;
+    wire         jobs_left    = continuing || left != {E{1'b0}};
+    wire         closing      = in_job && issued == last_index_r;
+
+    // The first job of an entry has more when some partner has two usable
+    // slots. It is worked out from the registered slots in the job's later
+    // cycles, which keeps it off the entry selection path.
+    wire         more_jobs    = fresh_r ? (slots_r & {slots_r[6:0], 1'b0} & 8'haa) != 8'd0 : more_r;
+    wire         last_job     = !more_jobs && !rest_r;
+
+    // Every entry has at least two lateralities, so at most one issue cycle
+    // is left only on the last laterality of the last job, or with no job
+    wire         at_most_one_cycle = in_job ? closing && last_job : !jobs_left;
 
     // Deadline 2(t + 12) + 8 against E = 2C + phase
-    wire [5:0]   hit_age     = now - hit_cross;
-    wire         in_time     = hit_age < 6'd16 || (hit_age == 6'd16 && !cross_phase);
+    wire [5:0]   hit_age      = now - hit_cross;
+    wire         in_time      = hit_age < 6'd16 || (hit_age == 6'd16 && !cross_phase);
 
-    wire         issue       = !clear && (half || (jobs_left && in_time));
-    wire         cut         = !clear && !half && jobs_left && !in_time;
-    assign       pop         = !clear && at_most_one_cycle && queued != 4'd0;
+    wire         issue        = !clear && (in_job || (jobs_left && in_time));
+    wire         cut          = !clear && !in_job && jobs_left && !in_time;
+    assign       pop          = !clear && at_most_one_cycle && queued != 4'd0;
 
-    wire [E-1:0] started     = held_job ? {E{1'b0}} : first_hot;
+    wire [E-1:0] started      = held_job ? {E{1'b0}} : first_hot;
 
     // The job registers need no reset and follow every issue, since after a
-    // pop they are rewritten before they are read again.
+    // pop they are rewritten before they are read again. The choice of the
+    // first job of an entry is not registered at its issue but taken from
+    // the registered slots a cycle later, which keeps the entry selection
+    // path short. Every job has a second cycle to store it.
     always @(posedge clk) begin
         if (issue) begin
-            entry_r  <= issue_entry;
-            slots_r  <= slots;
-            choice_r <= choice;
-            two_r    <= two;
+            entry_r      <= issue_entry;
+            slots_r      <= slots;
+            choice_r     <= later_choice;
+            last_index_r <= last_index;
         end
+        if (issue && !in_job) begin
+            fresh_r <= !continuing;
+            more_r  <= next_more;
+            rest_r  <= rest;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || clear)
+            fresh_start <= 1'b0;
+        else
+            fresh_start <= issue && !held_job;
     end
 
     always @(posedge clk) begin
         if (rst || clear) begin
             left       <= {E{1'b0}};
             continuing <= 1'b0;
-            half       <= 1'b0;
+            issued     <= 2'd0;
         end else if (pop) begin
             left       <= has_jobs;
             continuing <= 1'b0;
-            half       <= 1'b0;
+            issued     <= 2'd0;
         end else if (cut) begin
             left       <= {E{1'b0}};
             continuing <= 1'b0;
         end else if (issue) begin
             left <= left & ~started;
-            if (!half && two) begin
-                half       <= 1'b1;
-                last_r     <= last;
-                more_r     <= more;
-                continuing <= 1'b0;
+            if (closing) begin
+                issued     <= 2'd0;
+                continuing <= more_jobs;
             end else begin
-                half       <= 1'b0;
-                continuing <= half ? more_r : more;
+                issued     <= issued + 2'd1;
+                continuing <= 1'b0;
             end
         end
     end
 
     // ========================================================================
-    // Issued job (issue + 1)
+    // Issued laterality (issue + 1)
     // ========================================================================
 
+    // Shape word of the issued entry, held for the later jobs of the entry
+    reg  [15:0] job_word;
+    wire [15:0] issue_word = held_job ? job_word : new_word;
+
+    always @(posedge clk)
+        if (issue)
+            job_word <= issue_word;
+
     // Debug view of the issue
-    wire [15:0] issue_word = shape_word({1'b0, issue_entry});
     reg  [2:0]  combo;
 
     always @* begin
@@ -443,19 +483,10 @@ module mt_engine #(
     assign dbg_issue = issue;
     assign dbg_entry = issue_entry;
     assign dbg_combo = combo;
-    assign dbg_half  = half;
-
-    // Cell of every layer of the job
-    wire [1:0]  own_offset = issue_word[3 + 2*hit_layer +: 2];
-    reg  [7:0]  cells;
-
-    always @* begin
-        for (l = 0; l < 4; l = l + 1)
-            cells[2*l +: 2] = hit_j + issue_word[3 + 2*l +: 2] - own_offset;
-    end
+    assign dbg_half  = in_job;
 
     reg        job_valid;
-    reg        job_half;
+    reg        job_first;
     reg        job_last;
     reg [4:0]  job_entry;
     reg [3:0]  job_choice;
@@ -466,48 +497,40 @@ module mt_engine #(
 
     always @(posedge clk) begin
         job_valid  <= issue && !rst;
-        job_half   <= half;
-        job_last   <= half || !two;
+        job_first  <= !in_job;
+        job_last   <= closing;
         job_entry  <= issue_entry;
-        job_choice <= choice;
-        job_cells  <= cells;
+        job_choice <= later_choice;
+        job_cells  <= held_job ? job_cells : new_cells;
         job_layer  <= hit_layer;
         job_slot   <= hit_slot;
         job_cross  <= hit_cross;
     end
 
     // Slots and hit nibbles of the job
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] entry_word  = shape_word({1'b0, job_entry});
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  job_present = entry_word[14:11];
-    wire        job_four    = entry_word[15];
+    wire [3:0]  job_present = job_word[14:11];
+    wire        job_four    = job_word[15];
 
     reg  [3:0]  job_picks;
     reg  [15:0] job_hits;
 
     always @* begin
         for (l = 0; l < 4; l = l + 1) begin
-            job_picks[l]       = (l[1:0] == job_layer) ? job_slot : job_choice[l];
+            job_picks[l]       = (l[1:0] == job_layer) ? job_slot : fresh_start ? !slots_r[2*l] : job_choice[l];
             job_hits[4*l +: 4] = job_present[l] ? {1'b1, job_cells[2*l +: 2], job_picks[l]} : 4'd0;
         end
     end
 
-    // Items of lanes {half, 0} and {half, 1}. Lane a reads a block at the
-    // issue, lane b a table in logic one cycle later, as only three blocks
-    // are available.
-    reg [35:0] items_a [0:255];
-    (* rom_style = "logic" *)
-    reg [35:0] items_b [0:255];
-    reg [35:0] item_a;
+    // Item of the issued laterality, read at the issue
+    reg [35:0] items [0:255];
+    reg [35:0] item;
 
-    initial $readmemh(ITEM_FILE, items_a);
-    initial $readmemh(ITEM_FILE, items_b);
+    initial $readmemh(ITEM_FILE, items);
+
+    wire [1:0] laterality = in_job ? issued : 2'd0;
 
     always @(posedge clk)
-        item_a <= items_a[{half, 1'b0, 1'b0, issue_entry}];
-
-    wire [35:0] item_b = items_b[{job_half, 1'b1, 1'b0, job_entry}];
+        item <= items[{laterality, 1'b0, issue_entry}];
 
     // {valid, s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
     /* verilator lint_off UNUSEDSIGNAL */
@@ -517,8 +540,7 @@ module mt_engine #(
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [18:0] fields_a = item_fields(item_a);
-    wire [18:0] fields_b = item_fields(item_b);
+    wire [18:0] fields = item_fields(item);
 
     // Operand fetch, t_l = 8 dt + fine relative to the hit crossing
     wire [8:0] fetched_0 = operands_0[{job_cells[1:0], job_picks[0]}];
@@ -527,132 +549,98 @@ module mt_engine #(
     wire [8:0] fetched_3 = operands_3[{job_cells[7:6], job_picks[3]}];
     wire [35:0] fetched  = {fetched_3, fetched_2, fetched_1, fetched_0};
 
+    // Absent layers are zeroed inside the lane
     reg  [35:0] times_f;
 
     always @* begin
-        for (l = 0; l < 4; l = l + 1) begin
-            times_f[9*l +: 9] = job_present[l] ?
-                                {fetched[9*l + 3 +: 6] - job_cross, fetched[9*l +: 3]} : 9'd0;
-        end
+        for (l = 0; l < 4; l = l + 1)
+            times_f[9*l +: 9] = {fetched[9*l + 3 +: 6] - job_cross, fetched[9*l +: 3]};
     end
 
-    // Shape constants of the job: X_l, K1, -K1, K2 and -K2, worked out for
-    // every entry while the netlist is built
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [59:0] shape_constants;
-        input [4:0] index;
-        integer i, x0, x1, x2, x3, wires, k1, k2, k1n, k2n;
-        reg [15:0] w;
-        begin
-            shape_constants = 60'd0;
-            for (i = 0; i < E; i = i + 1)
-                if ({27'd0, index} == i) begin
-                    w     = shape_word(i[5:0]);
-                    x0    = 2 * {30'd0, w[4:3]};
-                    x1    = 2 * {30'd0, w[6:5]} + 1;
-                    x2    = 2 * {30'd0, w[8:7]};
-                    x3    = 2 * {30'd0, w[10:9]} + 1;
-                    wires = x3 * 512 + x2 * 64 + x1 * 8 + x0;
-                    k1    = 122 * (x0 - 2 * x1 + x2);
-                    k2    = 122 * (x1 - 2 * x2 + x3);
-                    k1n   = -k1;
-                    k2n   = -k2;
-                    shape_constants = {k2n[11:0], k2[11:0], k1n[11:0], k1[11:0], wires[11:0]};
-                end
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    wire [59:0] constants = shape_constants(job_entry);
-
     // ========================================================================
-    // Operands (issue + 2)
+    // Operands (issue + 2 to 5)
     // ========================================================================
 
-    reg        op_valid, op_half, op_last, op_four;
+    reg        op_valid, op_first, op_last, op_four;
     reg [15:0] op_hits;
     reg [5:0]  op_cross;
     reg [3:0]  op_present;
     reg [35:0] op_times;
 
     always @(posedge clk) begin
-        op_valid     <= job_valid && !rst && !clear;
-        op_half      <= job_half;
-        op_last      <= job_last;
-        op_four      <= job_four;
-        op_hits      <= job_hits;
-        op_cross     <= job_cross;
-        op_present   <= job_present;
-        op_times     <= times_f;
+        op_valid   <= job_valid && !rst && !clear;
+        op_first   <= job_first;
+        op_last    <= job_last;
+        op_four    <= job_four;
+        op_hits    <= job_hits;
+        op_cross   <= job_cross;
+        op_present <= job_present;
+        op_times   <= times_f;
     end
 
-    reg        n_valid, n_half, n_last, n_four;
+    reg        n_valid, n_first, n_last, n_four;
     reg [15:0] n_hits;
     reg [5:0]  n_cross;
     reg [35:0] n_times;
     reg [3:0]  n_present;
 
     always @(posedge clk) begin
-        n_valid <= op_valid && !rst && !clear;
-        n_half  <= op_half;
-        n_last  <= op_last;
-        n_four  <= op_four;
-        n_hits  <= op_hits;
-        n_cross <= op_cross;
+        n_valid   <= op_valid && !rst && !clear;
+        n_first   <= op_first;
+        n_last    <= op_last;
+        n_four    <= op_four;
+        n_hits    <= op_hits;
+        n_cross   <= op_cross;
         n_times   <= op_times;
         n_present <= op_present;
     end
 
-    reg        r_valid, r_half, r_last, r_four;
+    reg        r_valid, r_first, r_last, r_four;
     reg [15:0] r_hits;
     reg [5:0]  r_cross;
     reg [35:0] r_times;
     reg [3:0]  r_present;
 
     always @(posedge clk) begin
-        r_valid <= n_valid && !rst && !clear;
-        r_half  <= n_half;
-        r_last  <= n_last;
-        r_four  <= n_four;
-        r_hits  <= n_hits;
-        r_cross <= n_cross;
+        r_valid   <= n_valid && !rst && !clear;
+        r_first   <= n_first;
+        r_last    <= n_last;
+        r_four    <= n_four;
+        r_hits    <= n_hits;
+        r_cross   <= n_cross;
         r_times   <= n_times;
         r_present <= n_present;
     end
 
-    reg        a_valid, a_half, a_last, a_four;
+    reg        a_valid, a_first, a_last, a_four;
     reg [15:0] a_hits;
 
     always @(posedge clk) begin
         a_valid <= r_valid && !rst && !clear;
-        a_half  <= r_half;
+        a_first <= r_first;
         a_last  <= r_last;
         a_four  <= r_four;
         a_hits  <= r_hits;
     end
 
     // ========================================================================
-    // Lanes
+    // Lane
     // ========================================================================
 
-    // One block for the correction table and one for the division table,
-    // one read port per lane
     reg  [9:0]  corrections [0:511];
-    reg  [9:0]  corr_a, corr_b;
-    wire [8:0]  corr_address_a, corr_address_b;
+    reg  [9:0]  corr;
+    wire [8:0]  corr_address;
 
     initial $readmemh(CORR_FILE, corrections);
 
-    always @(posedge clk) begin
-        corr_a <= corrections[corr_address_a];
-        corr_b <= corrections[corr_address_b];
-    end
+    always @(posedge clk)
+        corr <= corrections[corr_address];
 
     // Word {sign, q} at {m == 7, x[9:0]}: q = floor(x/m) for the one x in
     // -1024..1023 with these low bits, sign and q in -127..15, else q = -128
     reg  [8:0]  quotients [0:2047];
-    reg  [8:0]  div_a, div_b;
-    wire [10:0] div_address_a, div_address_b;
+    reg  [8:0]  quotient_word;
+    wire [10:0] div_address;
     integer     word_index, divisor, low_bits, quotient;
 
     initial begin
@@ -669,67 +657,41 @@ module mt_engine #(
         end
     end
 
-    always @(posedge clk) begin
-        div_a <= quotients[div_address_a];
-        div_b <= quotients[div_address_b];
-    end
+    always @(posedge clk)
+        quotient_word <= quotients[div_address];
 
-    wire       kept_a, kept_b, outside_a, outside_b;
-    wire [5:0] bin_a, bin_b;
-    wire [4:0] angle_a, angle_b, residual_a, residual_b;
+    wire       kept, outside;
+    wire [5:0] bin;
+    wire [4:0] angle, residual;
 
-    mt_lane lane_a (
+    mt_lane lane (
         .clk          (clk),
-        .valid        (job_valid && fields_a[18]),
-        .item         (fields_a[17:0]),
+        .valid        (job_valid && fields[18]),
+        .item         (fields[17:0]),
         .four         (job_four),
+        .present      (job_present),
         .times        (times_f),
-        .wires        (constants[11:0]),
-        .constants    (constants[59:12]),
+        .entry        (job_entry),
         .held_times   (op_times),
-        .corr_address (corr_address_a),
-        .div_address  (div_address_a),
-        .corr_data    (corr_a),
-        .div_data     (div_a),
+        .corr_address (corr_address),
+        .div_address  (div_address),
+        .corr_data    (corr),
+        .div_data     (quotient_word),
         .late_times   (r_times),
         .late_present (r_present),
         .crossing     (r_cross),
-        .kept         (kept_a),
-        .outside      (outside_a),
-        .bin          (bin_a),
-        .angle        (angle_a),
-        .residual     (residual_a)
-    );
-
-    mt_lane lane_b (
-        .clk          (clk),
-        .valid        (job_valid && fields_b[18]),
-        .item         (fields_b[17:0]),
-        .four         (job_four),
-        .times        (times_f),
-        .wires        (constants[11:0]),
-        .constants    (constants[59:12]),
-        .held_times   (op_times),
-        .corr_address (corr_address_b),
-        .div_address  (div_address_b),
-        .corr_data    (corr_b),
-        .div_data     (div_b),
-        .late_times   (r_times),
-        .late_present (r_present),
-        .crossing     (r_cross),
-        .kept         (kept_b),
-        .outside      (outside_b),
-        .bin          (bin_b),
-        .angle        (angle_b),
-        .residual     (residual_b)
+        .kept         (kept),
+        .outside      (outside),
+        .bin          (bin),
+        .angle        (angle),
+        .residual     (residual)
     );
 
     // ========================================================================
     // Solution queue, bins and readout
     // ========================================================================
 
-    wire [1:0] queue_full;
-    wire       late, ghost;
+    wire late, ghost;
 
     mt_bins bin_ring (
         .clk         (clk),
@@ -738,21 +700,16 @@ module mt_engine #(
         .cross_count (now),
         .cross_phase (cross_phase),
         .job_valid   (a_valid),
+        .job_first   (a_first),
         .job_last    (a_last),
-        .job_half    (a_half),
         .job_four    (a_four),
         .job_hits    (a_hits),
-        .kept_a      (kept_a),
-        .bin_a       (bin_a),
-        .angle_a     (angle_a),
-        .residual_a  (residual_a),
-        .kept_b      (kept_b),
-        .bin_b       (bin_b),
-        .angle_b     (angle_b),
-        .residual_b  (residual_b),
+        .kept        (kept),
+        .bin         (bin),
+        .angle       (angle),
+        .residual    (residual),
         .cand_n      (cand_n),
         .cand_n1     (cand_n1),
-        .queue_full  (queue_full),
         .late        (late),
         .ghost       (ghost)
     );
@@ -761,48 +718,31 @@ module mt_engine #(
     // Event pulses
     // ========================================================================
 
-    // Events that can come two or three at a time leave one per cycle
-    reg  [3:0] overflow_backlog, window_backlog, full_backlog;
-    wire [1:0] outside_count = {1'b0, outside_a} + {1'b0, outside_b};
-
-    function [3:0] drain;
-        input [3:0] backlog;
-        input [1:0] incoming;
-        reg   [4:0] total;
-        begin
-            total = {1'b0, backlog} + {3'd0, incoming};
-            if (total != 5'd0)
-                total = total - 5'd1;
-            drain = total > 5'd15 ? 4'd15 : total[3:0];
-        end
-    endfunction
+    // Both ports can overflow in one cycle, so overflows leave one per cycle
+    // from a backlog
+    reg  [3:0] overflow_backlog;
+    wire [1:0] overflows      = {1'b0, hit_a_valid && !clear && !take_a} + {1'b0, hit_b_valid && !clear && !take_b};
+    wire [4:0] overflow_total = {1'b0, overflow_backlog} + {3'd0, overflows};
+    wire [4:0] overflow_after = overflow_total - {4'd0, overflow_total != 5'd0};
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             overflow_backlog <= 4'd0;
-            window_backlog   <= 4'd0;
-            full_backlog     <= 4'd0;
-        end else begin
-            overflow_backlog <= drain(overflow_backlog, overflows);
-            window_backlog   <= drain(window_backlog, outside_count);
-            full_backlog     <= drain(full_backlog, queue_full);
-        end
+        else
+            overflow_backlog <= overflow_after > 5'd15 ? 4'd15 : overflow_after[3:0];
     end
 
-    // The pulses leave through registers, one cycle after their events
+    // The pulses leave through registers, one cycle after their events. The
+    // solution queue never holds more than one solution, so it cannot fill
+    // and its event stays low.
     reg [6:0] events;
 
     always @(posedge clk) begin
         if (rst)
             events <= 7'd0;
         else
-            events <= {late,
-                       full_backlog != 4'd0 || queue_full != 2'd0,
-                       ghost,
-                       window_backlog != 4'd0 || outside_count != 2'd0,
-                       displaced,
-                       cut,
-                       overflow_backlog != 4'd0 || overflows != 2'd0};
+            events <= {late, 1'b0, ghost, outside, displaced, cut,
+                       overflow_total != 5'd0};
     end
 
     assign ev_overflow      = events[0];

@@ -9,9 +9,9 @@ module mt_lane (
     input  wire        valid,
     input  wire [17:0] item,          // {s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
     input  wire        four,
+    input  wire [3:0]  present,
     input  wire [35:0] times,         // 4 x 9, t_l in eighths
-    input  wire [11:0] wires,         // 4 x 3, X_l in half cells
-    input  wire [47:0] constants,     // {-K2, K2, -K1, K1}
+    input  wire [4:0]  entry,
 
     // Issue + 2, table addresses
     input  wire [35:0] held_times,    // times of issue + 1, registered
@@ -34,6 +34,13 @@ module mt_lane (
     output reg  [4:0]  residual
 );
 
+// The engine includes the same table, so this copy shadows it
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off VARHIDDEN */
+`include "gen/shape_rom.vh"
+/* verilator lint_on VARHIDDEN */
+/* verilator lint_on UNUSEDPARAM */
+
     // ========================================================================
     // Issue + 1: partial residual bases, angle pair difference
     // ========================================================================
@@ -53,10 +60,10 @@ module mt_lane (
     wire flip1 = c0[3] ^ !sides[0];
     wire flip2 = c3[3] ^ !sides[3];
 
-    wire [11:0] time0 = {{3{times[8]}},  times[8:0]};
-    wire [11:0] time1 = {{3{times[17]}}, times[17:9]};
-    wire [11:0] time2 = {{3{times[26]}}, times[26:18]};
-    wire [11:0] time3 = {{3{times[35]}}, times[35:27]};
+    wire [11:0] time0 = present[0] ? {{3{times[8]}},  times[8:0]}   : 12'd0;
+    wire [11:0] time1 = present[1] ? {{3{times[17]}}, times[17:9]}  : 12'd0;
+    wire [11:0] time2 = present[2] ? {{3{times[26]}}, times[26:18]} : 12'd0;
+    wire [11:0] time3 = present[3] ? {{3{times[35]}}, times[35:27]} : 12'd0;
 
     // A term with sign -1 is inverted, its +1 going to a carry input
     wire n10 = c0[3];
@@ -66,8 +73,41 @@ module mt_lane (
     wire n22 = sides[2] ^ flip2;
     wire n23 = c3[3];
 
-    wire [11:0] k1_signed = flip1 ? constants[23:12] : constants[11:0];
-    wire [11:0] k2_signed = flip2 ? constants[47:36] : constants[35:24];
+    // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
+    // entry, negated on request, with X_l = 2 off_l + (l & 1)
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [11:0] curvature;
+        input [4:0] index;
+        input       upper;
+        input       negate;
+        integer i, x0, x1, x2, x3, value;
+        reg [15:0] w;
+        begin
+            curvature = 12'd0;
+            for (i = 0; i < SHAPE_ENTRIES; i = i + 1)
+                if ({27'd0, index} == i) begin
+                    w     = shape_word(i[5:0]);
+                    x0    = 2 * {30'd0, w[4:3]};
+                    x1    = 2 * {30'd0, w[6:5]} + 1;
+                    x2    = 2 * {30'd0, w[8:7]};
+                    x3    = 2 * {30'd0, w[10:9]} + 1;
+                    value = upper ? 122 * (x1 - 2 * x2 + x3) : 122 * (x0 - 2 * x1 + x2);
+                    if (negate)
+                        value = -value;
+                    curvature = value[11:0];
+                end
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Both signs are worked out from the entry, so only the final choice
+    // waits for the item word, which comes late out of its block RAM
+    wire [11:0] k1_plus   = curvature(entry, 1'b0, 1'b0);
+    wire [11:0] k1_minus  = curvature(entry, 1'b0, 1'b1);
+    wire [11:0] k2_plus   = curvature(entry, 1'b1, 1'b0);
+    wire [11:0] k2_minus  = curvature(entry, 1'b1, 1'b1);
+    wire [11:0] k1_signed = flip1 ? k1_minus : k1_plus;
+    wire [11:0] k2_signed = flip2 ? k2_minus : k2_plus;
 
     wire [11:0] outer1, inner1, outer2, inner2;
 
@@ -108,6 +148,11 @@ module mt_lane (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Angle pair ordered by its side, u = t_a - t_b + XDT
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] shape = shape_word({1'b0, entry});
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [11:0] wires = {shape[10:9], 1'b1, shape[8:7], 1'b0, shape[6:5], 1'b1, shape[4:3], 1'b0};
+
     wire        side     = sides[pair_i];
     wire [3:0]  wire_gap = {1'b0, wires[3*pair_j +: 3]} - {1'b0, wires[3*pair_i +: 3]};
 

@@ -155,6 +155,7 @@ module vote (
     reg [6*6-1:0] key2;
     reg [6*5-1:0] angle2;
     reg [6*5-1:0] group2;
+    reg [6*3-1:0] links2;
 
     genvar b;
     generate
@@ -204,6 +205,7 @@ module vote (
                 if (!cross_phase) begin
                     angle2[5*b +: 5] <= angle;
                     group2[5*b +: 5] <= BASE[4:0] + {3'd0, pick};
+                    links2[3*b +: 3] <= links_of(BASE[4:0] + {3'd0, pick});
                 end
             end
         end
@@ -225,9 +227,9 @@ module vote (
         for (x = 0; x < 6; x = x + 1) begin
             win[x] = 1'b1;
             for (y = 0; y < 6; y = y + 1) begin
-                if (y < x && key2[6*y +: 6] >= key2[6*x +: 6])
+                if (y < x && outranks(key2[6*y +: 6], key2[6*x +: 6], 1'b1))
                     win[x] = 1'b0;
-                if (y > x && key2[6*x +: 6] < key2[6*y +: 6])
+                if (y > x && outranks(key2[6*y +: 6], key2[6*x +: 6], 1'b0))
                     win[x] = 1'b0;
             end
         end
@@ -241,7 +243,7 @@ module vote (
                 key3   = key3   | key2[6*x +: 6];
                 angle3 = angle3 | angle2[5*x +: 5];
                 group3 = group3 | group2[5*x +: 5];
-                links3 = links3 | links_of(group2[5*x +: 5]);
+                links3 = links3 | links2[3*x +: 3];
             end
     end
 
