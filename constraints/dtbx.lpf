@@ -142,3 +142,4 @@ IOBUF  PORT "eth_rxd[1]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth_rxd[2]"  IO_TYPE=LVCMOS25;
 IOBUF  PORT "eth_rxd[3]"  IO_TYPE=LVCMOS25;
 FREQUENCY PORT "eth_ref_clk" 125 MHZ;
+FREQUENCY NET  "eth_clk"     125 MHZ;

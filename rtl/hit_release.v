@@ -215,18 +215,10 @@ module hit_release (
     // Router to group ports
     // ========================================================================
 
-    // The popped hits are registered once and decoded to the groups after
-    // the register, so every group port is valid one cycle after the pop.
-    reg [2:0]      routed_valid;
-    reg [3*PW-1:0] routed;
-
-    always @(posedge clk) begin
-        if (rst)
-            routed_valid <= 3'b000;
-        else
-            routed_valid <= pop_valid;
-        routed <= pop_data;
-    end
+    // Every group port has its own register, loaded with the decoded hit in
+    // the cycle of the pop, so the placer can put it next to its engine and
+    // no decode sits on the long path to the engines. The ports do not
+    // depend on the clear, because the engines gate their queues with it.
 
     // Board cells low .. low+3 as a 16-bit set
     function [15:0] cell_set;
@@ -241,9 +233,7 @@ module hit_release (
     endfunction
 
     // Port a takes the lower link of a group and port b the higher one.
-    // Groups fed by a single link use port a only. A hit popped in the last
-    // cycle before the clear is of a crossing below C0, so it is withheld
-    // from the queues that the clear empties.
+    // Groups fed by a single link use port a only.
     genvar group;
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_group
@@ -255,20 +245,42 @@ module hit_release (
             localparam [15:0]  CELLS_A = cell_set(LOW_A);
             localparam [15:0]  CELLS_B = cell_set(LOW_B);
 
-            wire [PW-1:0] data_a = routed[PW*LINK_A +: PW];
+            wire [PW-1:0] data_a = pop_data[PW*LINK_A +: PW];
             wire [3:0]    cell_a = data_a[PW-3:PW-6];
             wire [1:0]    j_a    = cell_a[1:0] - LOW_A[1:0];
 
-            assign grp_a_valid[group]        = routed_valid[LINK_A] && CELLS_A[cell_a] && !clear;
-            assign grp_a_hit[13*group +: 13] = {data_a[PW-1:PW-2], j_a, data_a[8:0]};
+            reg           valid_a;
+            reg  [12:0]   hit_a;
+
+            always @(posedge clk) begin
+                if (rst)
+                    valid_a <= 1'b0;
+                else
+                    valid_a <= pop_valid[LINK_A] && CELLS_A[cell_a];
+                hit_a <= {data_a[PW-1:PW-2], j_a, data_a[8:0]};
+            end
+
+            assign grp_a_valid[group]        = valid_a;
+            assign grp_a_hit[13*group +: 13] = hit_a;
 
             if (HAS_B) begin : g_port_b
-                wire [PW-1:0] data_b = routed[PW*LINK_B +: PW];
+                wire [PW-1:0] data_b = pop_data[PW*LINK_B +: PW];
                 wire [3:0]    cell_b = data_b[PW-3:PW-6];
                 wire [1:0]    j_b    = cell_b[1:0] - LOW_B[1:0];
 
-                assign grp_b_valid[group]        = routed_valid[LINK_B] && CELLS_B[cell_b] && !clear;
-                assign grp_b_hit[13*group +: 13] = {data_b[PW-1:PW-2], j_b, data_b[8:0]};
+                reg           valid_b;
+                reg  [12:0]   hit_b;
+
+                always @(posedge clk) begin
+                    if (rst)
+                        valid_b <= 1'b0;
+                    else
+                        valid_b <= pop_valid[LINK_B] && CELLS_B[cell_b];
+                    hit_b <= {data_b[PW-1:PW-2], j_b, data_b[8:0]};
+                end
+
+                assign grp_b_valid[group]        = valid_b;
+                assign grp_b_hit[13*group +: 13] = hit_b;
             end else begin : g_no_port_b
                 assign grp_b_valid[group]        = 1'b0;
                 assign grp_b_hit[13*group +: 13] = 13'd0;
