@@ -106,7 +106,7 @@ bit: pnr
 # One unit out of context
 # ----------------------------------------------------------------------------
 
-OOC_DIR := $(BUILD)/ooc/$(UNIT)
+OOC_DIR := $(BUILD)/ooc/$(UNIT)_speed$(SPEED)_seed$(SEED)
 
 ooc:
 	@mkdir -p $(OOC_DIR)

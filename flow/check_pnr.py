@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--fit", action="store_true",
                         help="fail when a resource is used beyond the device")
+    parser.add_argument("--limit", type=float,
+                        help="fail when the LUT cells exceed this share of the device, in percent")
     args = parser.parse_args()
 
     failures = []
@@ -127,6 +129,15 @@ def main():
         if args.fit and used > available:
             failures.append(f"{name} needs {used} of {available} ({share:.0f}%), "
                             "the design does not fit the device")
+    if args.limit is not None:
+        if "TRELLIS_COMB" not in resources:
+            failures.append("the log has no TRELLIS_COMB figure to hold against the limit")
+        else:
+            used, available = resources["TRELLIS_COMB"]
+            share = 100.0 * used / available
+            if share > args.limit:
+                failures.append(f"TRELLIS_COMB needs {share:.1f}% of the device, "
+                                f"above the limit of {args.limit:.0f}%")
 
     # Timing of a routed run
     if args.report:

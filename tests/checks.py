@@ -112,8 +112,16 @@ CHECKS = [
                    f"--lpf constraints/dtbx.lpf --summary {BUILD}/pack/fit.txt",
         "timeout": 60,
         "after": "pack",
-        "known_issue": "the design needs 143 % of the device's LUTs: each two-lane engine maps to about "
-                       "3,800 LUTs against the planned 1,450 (runs/pnr-grade8-first)",
+    },
+    {
+        "name": "planning-limit",
+        "command": f"python3 flow/check_pnr.py --limit 75 --log {BUILD}/pack/nextpnr.log "
+                   f"--lpf constraints/dtbx.lpf --summary {BUILD}/pack/limit.txt",
+        "timeout": 60,
+        "after": "pack",
+        "known_issue": "the packed design needs 93 % of the device's LUT cells against the planning "
+                       "limit of 75 %: each one-lane engine packs to about 2,800 LUT cells against "
+                       "the planned 1,450 (runs/pnr-grade8-one-lane)",
     },
     {
         "name": "model-tests",
