@@ -27,13 +27,13 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, four at a time, and ends with the line
-`N passed, N failed` (7 minutes from an empty build folder at commit 44fa358,
-18 passed, 0 failed, with 6 listed misses reported as KNOWN; lint has
-passed since, so 5 remain). A check listed there with a known issue still runs; it
-is reported as KNOWN with its reason and fails CI if it starts to pass. The
-checks cover the pinout, the table proofs, the documents, the ECP5 cell models,
-the clocks and resets, lint, whole-design synthesis and packing, the device
-fit, the model unit tests, the model efficiency target, the short top-level
+`N passed, N failed` (11 minutes from an empty build folder at commit 597a190,
+20 passed, 0 failed, with the 4 listed misses below reported as KNOWN). A
+check listed there with a known issue still runs. It is reported as KNOWN with
+its reason and fails CI if it starts to pass. The checks cover the pinout, the
+table proofs, the documents, the ECP5 cell models, the clocks and resets,
+lint, whole-design synthesis and packing, the device fit and the planning
+limit, the model unit tests, the model efficiency target, the short top-level
 testbench cases against the model, and the planted faults.
 
 Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
@@ -65,39 +65,49 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | 14 review faults and 5 second-review cases, each with its cover or "not yet" | 26cd094 |
+| Specification, interface, review table | written | 14 review faults and 5 second-review cases, each with its cover or "not yet"; one-lane engine rules | 6afbcd3 |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
-| Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.05 % at 0.02 tracks per crossing and 10 kHz noise | ead2447, runs/model-efficiency-two-lane |
-| Model three-layer efficiency, duplicates | measured | 82.4 %, 0.25 duplicates per correct primitive | ead2447, runs/model-efficiency-two-lane |
-| Model unit tests | 35 pass, 4 fail | failures listed below | 26cd094, check `model-tests` |
-| Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | f6fdf1a, tb/README.md |
-| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | c94a77a, check `mutants` |
-| Whole-design synthesis and packing | done | 101,364 LUTs, 1,296 LUT RAMs, 35,550 FFs, 75 block RAMs | 26cd094, runs/pnr-grade8-first |
-| Device fit | open | 143 % of the LUTs | 26cd094, runs/pnr-grade8-first |
-| Place and route, grade 8 | open | placement does not converge at 143 % | 26cd094, runs/pnr-grade8-first |
-| Out-of-context timing (vote, release, link and timing receivers, transmitter) | met at 107 MHz | 128 to 221 MHz | runs/pnr-grade8-first |
-| Grade 7, seeds, bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
+| Model efficiency, four layers within 30 degrees | met (target 95 %) | 97.74 % at 0.02 tracks per crossing and 10 kHz noise | 6fe4aaf, runs/model-efficiency-one-lane |
+| Model three-layer efficiency, duplicates | measured | 82.27 %, 0.28 duplicates per correct primitive | 6fe4aaf, runs/model-efficiency-one-lane |
+| Model unit tests | 36 pass, 3 fail | failures listed below | 6fe4aaf, check `model-tests` |
+| Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | e5c477d (long list), 5dc8c62 (short list, check `tb-short`) |
+| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | 597a190, check `mutants` |
+| Lint (Verilator -Wall) | clean | no waivers in the engine files | 314cb4f, check `lint` |
+| Whole-design synthesis and packing | done | 67,964 LUTs, 480 LUT RAMs, 30,514 FFs, 123 block RAMs; 78,612 LUT cells after packing | e5c477d, runs/pnr-grade8-one-lane |
+| Device fit | met | 94 % of the LUT cells | e5c477d, check `fit` |
+| Planning limit of 75 % of the LUT cells | missed | 94 % | e5c477d, check `planning-limit` |
+| Place and route, grade 8, seed 1 | routed, engine clock missed | engine clock 65.72 MHz of 80, every other clock met | e5c477d, runs/pnr-grade8-one-lane |
+| Out-of-context timing, engine | missed (target 106.7 MHz) | 98.84 / 100.91 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
+| Out-of-context timing, vote | met | 123.75 / 134.90 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
+| Out-of-context timing (release, link and timing receivers, transmitter) | met at 107 MHz | 128 to 221 MHz | runs/pnr-grade8-first |
+| Grade 7, bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. The design does not fit the device. Each two-lane engine maps to about
-   3,800 LUTs, 24 of them to 91,000, and the whole design needs 143 % of the
-   LUTs. A four-lane engine measured 8,618 LUTs before it. Two attempts have
-   missed the planning limit of 1,450 LUTs per engine (runs/pnr-grade8-first).
-2. No routed timing exists, so no clock is shown to meet its constraint, hold
-   is unchecked, and neither speed grade is closed. A place-and-route of the
-   real clocks and I/O with stub engines reached 65.6 MHz on the engine clock,
-   on a path without a register between the link receiver and the release
-   stage.
+1. The engine clock misses 80 MHz on grade 8 (65.72 MHz in the first complete
+   routed run, runs/pnr-grade8-one-lane). Its worst path ran from the release
+   stage's shared router register through the group-port decode across the
+   device into an engine, which the next commit registers per group port. The
+   engine itself misses its out-of-context target of 106.7 MHz (98.8 and
+   100.9 MHz), limited by three adders in series in one lane stage. Grade 7
+   has not been run on the full design.
+2. The design fills 94 % of the device's LUT cells, above the planning limit
+   of 75 %. Each one-lane engine packs to about 2,800 LUT cells against the
+   plan's 1,450. Four lanes (8,618 LUTs) and two lanes (4,009) came before it.
+   The packed cell count is 11 % above the LUT4 count, mostly in the engines.
 3. The readout (latency buffer, event builder), the RGMII MAC, the register
    bridge, the rate counters and the spy are specified and modelled but not
    built. Their review faults (8, 9, 12, 13, 14 and the eth-side FIFOs of the
-   fifth second-review case) have no RTL cover yet.
-4. Four model unit tests fail against the specification: clean_track_items and
-   same_crossing_hits (a mirror laterality as straight as the true one moves
-   0.56 % of clean tracks), five_job_burst (two lanes reopen design-review fault
-   4) and ghost_wrong_laterality (the job behind the worked case is cut).
-5. Duplicates remain at 0.25 per correct primitive at nominal occupancy,
+   fifth second-review case) have no RTL cover yet, and their area is not in
+   the utilization figures.
+4. Three model unit tests fail against the specification. In clean_track_items
+   and same_crossing_hits a track near the half-cell point has a mirror
+   laterality at least as straight as the true one, the straightest-laterality
+   rule keeps the mirror, and its solution lands in bin t - 16 after that bin's
+   last application cycle, so it is dropped as late and the primitive leaves
+   as three-layer. In five_job_burst one lane cuts three-layer jobs of the
+   design-review fault 4 burst at the deadline, so that fault is open again.
+5. Duplicates remain at 0.28 per correct primitive at nominal occupancy,
    mostly three-layer copies of tracks whose four-layer solution is in another
    group or arrives after the copy is read. A ghost check against the
    neighbours' ghost lists removed a quarter of them in a model trial and is
@@ -115,3 +125,11 @@ commit and the run that each figure comes from.
    would count.
 8. The link receiver does not track the eye while running. Phase wander beyond
    about 1 ns slips a lane, which relocks with its link flagged.
+9. The engine's bin ring relies on forwarding for a read of the slot written
+   in the same cycle, because the block RAM's output is undefined then. The
+   simulators return the old word instead, so no simulation shows that the
+   RAM output is never used in that case; the forwarding logic itself is
+   exercised by the testbench. No case fills an engine's hit queue, so that
+   drop path is untested. The engines' candidates reach the comparison only
+   through the primitives, and their event pulses feed counters that are not
+   built yet, so neither is compared with the model directly.

@@ -93,6 +93,18 @@ against the 12.5 ns bound. No hold violation was reported. The eth_clk net had
 no FREQUENCY line of its own in the LPF, so the summary flagged it although
 nextpnr timed it at 125 MHz from the port.
 
+Out of context (`make ooc`, grade 8, 106.7 MHz target, a third above the
+engine clock) the two units that the plan names reach the figures of the
+following table at the same commit.
+
+| Unit | Seed 1 | Seed 2 | LUT cells |
+|---|---:|---:|---:|
+| Mean-timer engine (mt_engine) | 98.84 MHz | 100.91 MHz | 2,798 |
+| Coincidence vote | 123.75 MHz | 134.90 MHz | 3,377 |
+
+The engine fails its target, limited by three adders in series in lane stage
+issue+2 (base, triple, numerator and the shift check). The vote passes.
+
 ## 5 Placement
 
 The picture shows the placement of seed 1, one colour per engine, links in
