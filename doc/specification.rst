@@ -517,7 +517,7 @@ are j = 0 and 1 of group g + 1. Two candidates share a hit when some layer has a
 present hit in both at the same cell and slot. A track seen only by one group
 is never suppressed by an unrelated track in the next group. The survivor of
 highest rank wins, the lowest group on a tie. The primitive of crossing n is
-ready at phase 0 of crossing n + 38.
+ready at phase 1 of crossing n + 38.
 
 10 Primitive Word and Output
 ============================

@@ -32,8 +32,8 @@ module prim_tx #(
     output wire        prim_clk
 );
 
-    // The primitive of crossing n is held in both phases of crossing n+38.
-    // It is framed in phase 1, and the frame leaves from phase 0 of n+40.
+    // The primitive of crossing n is held from phase 1 of crossing n+38.
+    // It is framed in that phase, and the frame leaves from phase 0 of n+40.
     localparam integer DECIDE       = 38;
     localparam integer SERIAL_DELAY = 2 - ODDR_LATENCY;
 

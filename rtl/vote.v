@@ -63,6 +63,26 @@ module vote (
     endfunction
 
     // ========================================================================
+    // Input registers, phase 1 of crossing n+36
+    // ========================================================================
+
+    // The candidates come from every part of the device, so they are
+    // registered before any logic. The vote then ends in phase 0 of n+38,
+    // one cycle before the transmitter takes the primitive.
+    reg [24*28-1:0] cand_r;
+    reg [24*22-1:0] cand1_r;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cand_r  <= {24*28{1'b0}};
+            cand1_r <= {24*22{1'b0}};
+        end else if (cross_phase) begin
+            cand_r  <= cand_n;
+            cand1_r <= cand_n1;
+        end
+    end
+
+    // ========================================================================
     // Candidate fields
     // ========================================================================
 
@@ -80,12 +100,12 @@ module vote (
     genvar g;
     generate
         for (g = 0; g < 24; g = g + 1) begin : g_fields
-            assign ghost[g]            = cand_n[28*g + 27];
-            assign rank_n[6*g +: 6]    = cand_n[28*g + 21 +: 6];
-            assign angle_n[5*g +: 5]   = cand_n[28*g + 16 +: 5];
-            assign hits_n[16*g +: 16]  = cand_n[28*g +: 16];
-            assign rank_n1[6*g +: 6]   = cand_n1[22*g + 16 +: 6];
-            assign hits_n1[16*g +: 16] = cand_n1[22*g +: 16];
+            assign ghost[g]            = cand_r[28*g + 27];
+            assign rank_n[6*g +: 6]    = cand_r[28*g + 21 +: 6];
+            assign angle_n[5*g +: 5]   = cand_r[28*g + 16 +: 5];
+            assign hits_n[16*g +: 16]  = cand_r[28*g +: 16];
+            assign rank_n1[6*g +: 6]   = cand1_r[22*g + 16 +: 6];
+            assign hits_n1[16*g +: 16] = cand1_r[22*g +: 16];
         end
     endgenerate
 
@@ -100,7 +120,7 @@ module vote (
     end
 
     // ========================================================================
-    // Stage 1: duplicate removal, phase 1 of crossing n+36
+    // Stage 1: duplicate removal, phase 0 of crossing n+37
     // ========================================================================
 
     reg [24*6-1:0] key1;
@@ -138,16 +158,16 @@ module vote (
             always @(posedge clk) begin
                 if (rst)
                     key1[6*g +: 6] <= 6'd0;
-                else if (cross_phase)
+                else if (!cross_phase)
                     key1[6*g +: 6] <= survive ? rank : 6'd0;
-                if (cross_phase)
+                if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
         end
     endgenerate
 
     // ========================================================================
-    // Stage 2: best of each four groups, phase 0 of crossing n+37
+    // Stage 2: best of each four groups, phase 1 of crossing n+37
     // ========================================================================
 
     // Keys are zero for dropped candidates, so ties go to the lower group
@@ -200,9 +220,9 @@ module vote (
             always @(posedge clk) begin
                 if (rst)
                     key2[6*b +: 6] <= 6'd0;
-                else if (!cross_phase)
+                else if (cross_phase)
                     key2[6*b +: 6] <= key;
-                if (!cross_phase) begin
+                if (cross_phase) begin
                     angle2[5*b +: 5] <= angle;
                     group2[5*b +: 5] <= BASE[4:0] + {3'd0, pick};
                     links2[3*b +: 3] <= links_of(BASE[4:0] + {3'd0, pick});
@@ -212,7 +232,7 @@ module vote (
     endgenerate
 
     // ========================================================================
-    // Stage 3: best of six, phase 1 of crossing n+37
+    // Stage 3: best of six, phase 0 of crossing n+38
     // ========================================================================
 
     reg  [5:0]  win;
@@ -256,7 +276,7 @@ module vote (
             prim_group   <= 5'd0;
             prim_angle   <= 5'd0;
             prim_links   <= 3'd0;
-        end else if (cross_phase) begin
+        end else if (!cross_phase) begin
             prim_quality <= key3[5:4];
             prim_count   <= key3[3:0];
             prim_group   <= found ? group3 : 5'd0;
