@@ -217,8 +217,10 @@ module hit_release (
 
     // Every group port has its own register, loaded with the decoded hit in
     // the cycle of the pop, so the placer can put it next to its engine and
-    // no decode sits on the long path to the engines. The ports do not
-    // depend on the clear, because the engines gate their queues with it.
+    // no decode sits on the long path to the engines. The data registers load
+    // only with their own port's hit, which also keeps synthesis from merging
+    // the copies of one link. The ports do not depend on the clear, because
+    // the engines gate their queues with it.
 
     // Board cells low .. low+3 as a 16-bit set
     function [15:0] cell_set;
@@ -252,12 +254,15 @@ module hit_release (
             reg           valid_a;
             reg  [12:0]   hit_a;
 
+            wire          load_a = pop_valid[LINK_A] && CELLS_A[cell_a];
+
             always @(posedge clk) begin
                 if (rst)
                     valid_a <= 1'b0;
                 else
-                    valid_a <= pop_valid[LINK_A] && CELLS_A[cell_a];
-                hit_a <= {data_a[PW-1:PW-2], j_a, data_a[8:0]};
+                    valid_a <= load_a;
+                if (load_a)
+                    hit_a <= {data_a[PW-1:PW-2], j_a, data_a[8:0]};
             end
 
             assign grp_a_valid[group]        = valid_a;
@@ -271,12 +276,15 @@ module hit_release (
                 reg           valid_b;
                 reg  [12:0]   hit_b;
 
+                wire          load_b = pop_valid[LINK_B] && CELLS_B[cell_b];
+
                 always @(posedge clk) begin
                     if (rst)
                         valid_b <= 1'b0;
                     else
-                        valid_b <= pop_valid[LINK_B] && CELLS_B[cell_b];
-                    hit_b <= {data_b[PW-1:PW-2], j_b, data_b[8:0]};
+                        valid_b <= load_b;
+                    if (load_b)
+                        hit_b <= {data_b[PW-1:PW-2], j_b, data_b[8:0]};
                 end
 
                 assign grp_b_valid[group]        = valid_b;
