@@ -238,8 +238,11 @@ module dtbx_top (
     genvar group;
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
-            // Every engine is the same logic, so one elaboration serves all 24
-            mt_engine engine (
+            // Only groups 7, 8, 15 and 16 take hits from two links, so the
+            // engine has two variants and synthesis maps each once
+            mt_engine #(
+                .TWO_PORTS (group == 7 || group == 8 || group == 15 || group == 16)
+            ) engine (
                 .clk              (engine_clk),
                 .rst              (engine_rst),
                 .clear            (resync_clear),

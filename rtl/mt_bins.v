@@ -98,12 +98,20 @@ module mt_bins (
 
     // Slot b mod 32 holds {q, cnt, angle, hits}. Its valid bit is cleared
     // ten crossings after the bin, before any solution of the next bin with
-    // the same slot can arrive, so no tag is kept. The valid bits are held
-    // relative to the crossing, bit i for bin C + i, and rotate down by one
-    // at every crossing, so the cleared bin C-10 (bit 22) and the read bins
-    // n = C-36 and n+1 (bit 29 in phase 1 of C-1 and phase 0 of C) sit at
-    // fixed places.
+    // the same slot can arrive, so no tag is kept. The valid bits are kept
+    // by slot, so the apply looks its bit up from a register.
     reg [31:0] bin_valid;
+
+    // Slot x - k for k up to 3, in pieces of at most four bits, which
+    // synthesis keeps in LUTs rather than on a carry chain of its own
+    function [4:0] slot_before;
+        input [4:0] x;
+        input [1:0] k;
+        begin
+            slot_before[1:0] = x[1:0] - k;
+            slot_before[4:2] = x[4:2] - {2'd0, x[1:0] < k};
+        end
+    endfunction
 
     // Two block RAM copies take the same writes, one read for the apply and
     // one for the readout, both addressed a cycle ahead. A read of the slot
@@ -116,8 +124,8 @@ module mt_bins (
 
     wire [4:0]  apply_slot      = sol_bin[4:0];
     wire [4:0]  next_apply_slot = appended[9:5];
-    wire [4:0]  read_slot       = cross_count[4:0] - 5'd3;
-    wire [4:0]  next_read_slot  = read_slot + {4'd0, cross_phase};
+    wire [4:0]  read_slot       = slot_before(cross_count[4:0], 2'd3);
+    wire [4:0]  next_read_slot  = slot_before(cross_count[4:0], cross_phase ? 2'd2 : 2'd3);
 
     reg  [26:0] apply_ram_word;
     reg  [26:0] read_ram_word;
@@ -125,11 +133,9 @@ module mt_bins (
     reg         apply_forward;
     reg         read_forward;
 
-    wire [4:0]  apply_now  = sol_bin[4:0] - cross_count[4:0];
-    wire [4:0]  apply_next = apply_now - {4'd0, cross_phase};
     wire        apply      = applying && !too_late;
     wire [26:0] apply_word = apply_forward ? written : apply_ram_word;
-    wire [5:0]  rank_old   = bin_valid[apply_now] ? apply_word[26:21] : 6'd0;
+    wire [5:0]  rank_old   = bin_valid[apply_slot] ? apply_word[26:21] : 6'd0;
     wire [1:0]  quality    = head_four ? 2'd2 : 2'd1;
     wire        raise      = quality > rank_old[5:4];
     wire        same       = quality == rank_old[5:4];
@@ -149,7 +155,10 @@ module mt_bins (
         read_forward   <= apply && apply_slot == next_read_slot;
     end
 
-    wire [31:0] moved = cross_phase ? {bin_valid[0], bin_valid[31:1]} : bin_valid;
+    // Bin C-10 is cleared at phase 0 of C, at the end of phase 1 of C-1,
+    // ahead of an apply to the same slot in that cycle
+    wire [4:0] last_slot  = slot_before(cross_count[4:0], 2'd1);
+    wire [4:0] clear_slot = {last_slot[4:3] - 2'd1, last_slot[2:0]};
 
     genvar b;
     generate
@@ -157,10 +166,10 @@ module mt_bins (
             always @(posedge clk) begin
                 if (rst || clear)
                     bin_valid[b] <= 1'b0;
-                else if (b == 22 && cross_phase)
+                else if (cross_phase && clear_slot == b)
                     bin_valid[b] <= 1'b0;
-                else
-                    bin_valid[b] <= moved[b] || (apply && apply_next == b);
+                else if (apply && apply_slot == b)
+                    bin_valid[b] <= 1'b1;
             end
         end
     endgenerate
@@ -177,7 +186,7 @@ module mt_bins (
     reg [1:0]  ghost_next;
 
     wire       push    = apply && raise && head_four;
-    wire [5:0] expired = cross_count - 6'd52;
+    wire [5:0] expired = {cross_count[5:2] - 4'd13, cross_count[1:0]};
 
     always @(posedge clk) begin
         if (rst || clear)
@@ -212,7 +221,7 @@ module mt_bins (
 
     // Bin n is read in phase 1 of C-1 together with the solution applied in
     // that cycle, and bin n+1 in phase 0 of C, so one read port serves both.
-    wire        read_valid  = bin_valid[29];
+    wire        read_valid  = bin_valid[read_slot];
     wire [26:0] read_word   = read_forward ? written : read_ram_word;
     wire        bypass      = apply && apply_slot == read_slot;
     wire        early_valid = read_valid || bypass;
@@ -226,24 +235,36 @@ module mt_bins (
             early <= early_valid ? (bypass ? word_new : read_word) : 27'd0;
     end
 
-    // Ghost rule for a three-layer candidate
-    wire [5:0] bin_n;
+    // Ghost rule for a three-layer candidate. An entry of bin m is near
+    // when 0 < |m - n| <= 16, that is m - (n - 16) in 0..32 and m != n,
+    // where n - 16 is the expiry bin.
+    wire [5:0] bin_n = {cross_count[5:2] - 4'd9, cross_count[1:0]};
+    wire [3:0] near;
 
-    mt_sub #(.WIDTH(6)) sub_bin_n (.a(cross_count), .b(6'd36), .difference(bin_n));
-    reg        ghost_match;
-    reg        covered;
-    reg [5:0]  distance;
+    genvar e;
+    generate
+        for (e = 0; e < 4; e = e + 1) begin : g_near
+            mt_near window (
+                .valid    (ghost_valid[e] && ghost_bin[6*e +: 6] != bin_n),
+                .crossing (ghost_bin[6*e +: 6]),
+                .start    (expired),
+                .usable   (near[e])
+            );
+        end
+    endgenerate
+
+    reg     ghost_match;
+    reg     covered;
     integer h, l;
 
     always @* begin
         ghost_match = 1'b0;
         for (h = 0; h < 4; h = h + 1) begin
-            distance = ghost_bin[6*h +: 6] - bin_n;
-            covered  = 1'b1;
+            covered = 1'b1;
             for (l = 0; l < 4; l = l + 1)
                 if (early[4*l + 3] && ghost_hits[16*h + 4*l +: 4] != early[4*l +: 4])
                     covered = 1'b0;
-            if (ghost_valid[h] && distance != 6'd0 && (distance <= 6'd16 || distance >= 6'd48) && covered)
+            if (near[h] && covered)
                 ghost_match = 1'b1;
         end
     end

@@ -7,6 +7,7 @@
 /* verilator lint_off UNUSEDPARAM */
 module mt_engine #(
     parameter GROUP     = 0,
+    parameter TWO_PORTS = 1,
     parameter ITEM_FILE = "rtl/gen/item_rom.mem",
     parameter CORR_FILE = "rtl/gen/corr_rom.mem"
 ) (
@@ -20,8 +21,11 @@ module mt_engine #(
 
     input  wire        hit_a_valid,
     input  wire [12:0] hit_a,
+    // Port b is read only by engines built with TWO_PORTS
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        hit_b_valid,
     input  wire [12:0] hit_b,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire [27:0] cand_n,
     output wire [21:0] cand_n1,
@@ -69,39 +73,69 @@ module mt_engine #(
     integer l, s;
 
     // ========================================================================
-    // Hit queue, two write ports
+    // Hit queue
     // ========================================================================
 
-    // Two banks by position parity, so the hits of both ports in one cycle
-    // land in different banks.
-    reg [12:0] queue_even [0:3];
-    reg [12:0] queue_odd  [0:3];
-    reg [3:0]  queued;
-    reg [2:0]  queue_write;
-    reg [2:0]  queue_read;
-    wire       pop;
+    reg  [3:0]  queued;
+    reg  [2:0]  queue_write;
+    reg  [2:0]  queue_read;
+    (* keep *)
+    wire        pop;
 
-    wire       take_a  = hit_a_valid && !clear && queued != 4'd8;
-    wire [3:0] after_a = queued + {3'd0, take_a};
-    wire       take_b  = hit_b_valid && !clear && after_a != 4'd8;
-    wire [2:0] place_a = queue_write;
-    wire [2:0] place_b = queue_write + {2'd0, take_a};
+    wire        take_a      = hit_a_valid && !clear && queued != 4'd8;
+    wire        take_b;
+    wire [2:0]  second_read = queue_read + 3'd1;
+    wire [12:0] second;
+    wire [12:0] arriving;
 
-    wire        even_from_a = take_a && !place_a[0];
-    wire        even_write  = even_from_a || (take_b && !place_b[0]);
-    wire [1:0]  even_place  = even_from_a ? place_a[2:1] : place_b[2:1];
-    wire [12:0] even_data   = even_from_a ? hit_a : hit_b;
-    wire        odd_from_a  = take_a && place_a[0];
-    wire        odd_write   = odd_from_a || (take_b && place_b[0]);
-    wire [1:0]  odd_place   = odd_from_a ? place_a[2:1] : place_b[2:1];
-    wire [12:0] odd_data    = odd_from_a ? hit_a : hit_b;
+    generate
+        if (TWO_PORTS) begin : g_two_ports
+            // Two banks by position parity, so the hits of both ports in one
+            // cycle land in different banks.
+            reg [12:0] queue_even [0:3];
+            reg [12:0] queue_odd  [0:3];
 
-    always @(posedge clk) begin
-        if (even_write)
-            queue_even[even_place] <= even_data;
-        if (odd_write)
-            queue_odd[odd_place] <= odd_data;
-    end
+            wire [3:0] after_a = queued + {3'd0, take_a};
+            wire [2:0] place_a = queue_write;
+            wire [2:0] place_b = queue_write + {2'd0, take_a};
+
+            assign take_b = hit_b_valid && !clear && after_a != 4'd8;
+
+            wire        even_from_a = take_a && !place_a[0];
+            wire        even_write  = even_from_a || (take_b && !place_b[0]);
+            wire [1:0]  even_place  = even_from_a ? place_a[2:1] : place_b[2:1];
+            wire [12:0] even_data   = even_from_a ? hit_a : hit_b;
+            wire        odd_from_a  = take_a && place_a[0];
+            wire        odd_write   = odd_from_a || (take_b && place_b[0]);
+            wire [1:0]  odd_place   = odd_from_a ? place_a[2:1] : place_b[2:1];
+            wire [12:0] odd_data    = odd_from_a ? hit_a : hit_b;
+
+            always @(posedge clk) begin
+                if (even_write)
+                    queue_even[even_place] <= even_data;
+                if (odd_write)
+                    queue_odd[odd_place] <= odd_data;
+            end
+
+            assign second   = second_read[0] ? queue_odd[second_read[2:1]] : queue_even[second_read[2:1]];
+            assign arriving = take_a ? hit_a : hit_b;
+        end else begin : g_one_port
+            reg [12:0] queue [0:7];
+
+            assign take_b = 1'b0;
+
+            always @(posedge clk)
+                if (take_a)
+                    queue[queue_write] <= hit_a;
+
+            assign second   = queue[second_read];
+            assign arriving = hit_a;
+        end
+    endgenerate
+
+    // The pop comes late in the cycle, so it only picks between sums made
+    // without it
+    wire [3:0] queued_in = queued + {3'd0, take_a} + {3'd0, take_b};
 
     always @(posedge clk) begin
         if (rst || clear) begin
@@ -109,7 +143,7 @@ module mt_engine #(
             queue_write <= 3'd0;
             queue_read  <= 3'd0;
         end else begin
-            queued      <= queued - {3'd0, pop} + {3'd0, take_a} + {3'd0, take_b};
+            queued      <= pop ? queued_in - 4'd1 : queued_in;
             queue_write <= queue_write + {2'd0, take_a} + {2'd0, take_b};
             queue_read  <= queue_read + {2'd0, pop};
         end
@@ -118,18 +152,21 @@ module mt_engine #(
     // The head is kept in a register, loaded from the entry after it on a
     // pop, or from the arriving hit when the queue runs short. The start of
     // its pairing window is registered with it, so the slot tests begin at
-    // a register.
-    wire [2:0]  second_read = queue_read + 3'd1;
-    wire [12:0] second      = second_read[0] ? queue_odd[second_read[2:1]] : queue_even[second_read[2:1]];
-    wire [12:0] arriving    = take_a ? hit_a : hit_b;
-    wire [12:0] head_next   = pop && queued >= 4'd2 ? second : arriving;
+    // a register. The pop only enables the load, because the choice of the
+    // next head follows from the queue count alone.
+    wire        load_head   = pop || queued == 4'd0;
+    wire [12:0] head_next   = queued >= 4'd2 ? second : arriving;
     reg  [12:0] head;
     reg  [1:0]  head_back;      // crossing[5:4] of the head minus one
+    reg  [3:0]  head_column;    // cell of the head, one-hot
+    reg  [3:0]  head_row;       // layer of the head, one-hot
 
     always @(posedge clk) begin
-        if (pop || queued == 4'd0) begin
-            head      <= head_next;
-            head_back <= head_next[8:7] - 2'd1;
+        if (load_head) begin
+            head        <= head_next;
+            head_back   <= head_next[8:7] - 2'd1;
+            head_column <= 4'b0001 << head_next[10:9];
+            head_row    <= 4'b0001 << head_next[12:11];
         end
     end
 
@@ -159,8 +196,8 @@ module mt_engine #(
     mt_form #(.ENTRIES(E)) form (
         .store_valid (store_valid),
         .store_cross (store_cross),
-        .head_layer  (head_layer),
-        .head_j      (head_j),
+        .head_row    (head_row),
+        .head_column (head_column),
         .start       ({head_back, head_cross[3:0]}),
         .usable      (usable),
         .has_jobs    (has_jobs)
@@ -170,7 +207,8 @@ module mt_engine #(
 
     // Slots of crossing C-40 are invalidated at phase 0 of C, applied at the
     // end of phase 1 of C-1 to the store as it is after a write in that cycle.
-    wire [5:0] aged = now - 6'd39;
+    // now - 39 in two pieces, which stay in LUTs
+    wire [5:0] aged = {now[5:3] - (now[2:0] == 3'd7 ? 3'd4 : 3'd5), now[2:0] + 3'd1};
 
     always @(posedge clk) begin
         if (rst || clear) begin
@@ -384,8 +422,17 @@ module mt_engine #(
     wire [3:0]   choice       = in_job ? held_choice : continuing ? next_combo : new_choice;
     wire [3:0]   later_choice = in_job ? held_choice : next_combo;
     wire [1:0]   last_index   = held_job ? last_index_r : new_last;
-    wire         rest         = continuing ? left != {E{1'b0}} : others;
-    wire         jobs_left    = continuing || left != {E{1'b0}};
+
+    // The sequencer flags are kept as nodes of their own, which stops
+    // synthesis from folding them into one deep chain of LUTs
+    wire         left_any;
+
+    mt_any #(.WIDTH(E)) any_left (.value(left), .any(left_any));
+
+    wire         rest         = continuing ? left_any : others;
+    (* keep *)
+    wire         jobs_left    = continuing || left_any;
+
     wire         closing      = in_job && issued == last_index_r;
 
     // The first job of an entry has more when some partner has two usable
@@ -396,10 +443,12 @@ module mt_engine #(
 
     // Every entry has at least two lateralities, so at most one issue cycle
     // is left only on the last laterality of the last job, or with no job
+    (* keep *)
     wire         at_most_one_cycle = in_job ? closing && last_job : !jobs_left;
 
     // Deadline 2(t + 12) + 8 against E = 2C + phase
     wire [5:0]   hit_age      = now - hit_cross;
+    (* keep *)
     wire         in_time      = hit_age < 6'd16 || (hit_age == 6'd16 && !cross_phase);
 
     wire         issue        = !clear && (in_job || (jobs_left && in_time));
@@ -720,17 +769,28 @@ module mt_engine #(
 
     // Both ports can overflow in one cycle, so overflows leave one per cycle
     // from a backlog
-    reg  [3:0] overflow_backlog;
-    wire [1:0] overflows      = {1'b0, hit_a_valid && !clear && !take_a} + {1'b0, hit_b_valid && !clear && !take_b};
-    wire [4:0] overflow_total = {1'b0, overflow_backlog} + {3'd0, overflows};
-    wire [4:0] overflow_after = overflow_total - {4'd0, overflow_total != 5'd0};
+    wire overflow_pulse;
 
-    always @(posedge clk) begin
-        if (rst)
-            overflow_backlog <= 4'd0;
-        else
-            overflow_backlog <= overflow_after > 5'd15 ? 4'd15 : overflow_after[3:0];
-    end
+    generate
+        if (TWO_PORTS) begin : g_backlog
+            reg  [3:0] overflow_backlog;
+            wire [1:0] overflows      = {1'b0, hit_a_valid && !clear && !take_a} +
+                                        {1'b0, hit_b_valid && !clear && !take_b};
+            wire [4:0] overflow_total = {1'b0, overflow_backlog} + {3'd0, overflows};
+            wire [4:0] overflow_after = overflow_total - {4'd0, overflow_total != 5'd0};
+
+            always @(posedge clk) begin
+                if (rst)
+                    overflow_backlog <= 4'd0;
+                else
+                    overflow_backlog <= overflow_after > 5'd15 ? 4'd15 : overflow_after[3:0];
+            end
+
+            assign overflow_pulse = overflow_total != 5'd0;
+        end else begin : g_no_backlog
+            assign overflow_pulse = hit_a_valid && !clear && !take_a;
+        end
+    endgenerate
 
     // The pulses leave through registers, one cycle after their events. The
     // solution queue never holds more than one solution, so it cannot fill
@@ -741,8 +801,7 @@ module mt_engine #(
         if (rst)
             events <= 7'd0;
         else
-            events <= {late, 1'b0, ghost, outside, displaced, cut,
-                       overflow_total != 5'd0};
+            events <= {late, 1'b0, ghost, outside, displaced, cut, overflow_pulse};
     end
 
     assign ev_overflow      = events[0];

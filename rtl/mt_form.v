@@ -10,8 +10,8 @@ module mt_form #(
 ) (
     input  wire [31:0]         store_valid,
     input  wire [191:0]        store_cross,
-    input  wire [1:0]          head_layer,
-    input  wire [1:0]          head_j,
+    input  wire [3:0]          head_row,    // one-hot
+    input  wire [3:0]          head_column, // one-hot
     input  wire [5:0]          start,       // head crossing - 16
     output wire [31:0]         usable,
     output wire [ENTRIES-1:0]  has_jobs
@@ -26,7 +26,7 @@ module mt_form #(
 
     localparam E = ENTRIES;
 
-    integer l, k;
+    integer l, k, c;
 
     // A slot pairs with the new hit when it is valid and |dt| <= 16 modulo 64
     genvar g;
@@ -42,22 +42,23 @@ module mt_form #(
     endgenerate
 
     // Some slot usable per layer at cell offsets -2..+2 from the new hit,
-    // bit 5 l + offset + 2, zero outside the group
+    // bit 5 l + offset + 2, zero outside the group. The cell of the new hit
+    // comes one-hot, so every bit is an OR of at most four terms.
     reg [19:0] some;
-    reg [2:0]  column;
 
     always @* begin
-        column = 3'd0;
         for (l = 0; l < 4; l = l + 1)
             for (k = 0; k < 5; k = k + 1) begin
-                column        = {1'b0, head_j} + k[2:0] - 3'd2;
-                some[5*l + k] = (column <= 3'd3) &&
-                                (usable[8*l + 2*column[1:0]] || usable[8*l + 2*column[1:0] + 1]);
+                some[5*l + k] = 1'b0;
+                for (c = 0; c < 4; c = c + 1)
+                    if (c - k + 2 >= 0 && c - k + 2 <= 3)
+                        some[5*l + k] = some[5*l + k] |
+                                        (head_column[c - k + 2] && (usable[8*l + 2*c] || usable[8*l + 2*c + 1]));
             end
     end
 
     mt_jobs #(.ENTRIES(E)) jobs (
-        .head_layer (head_layer),
+        .head_row   (head_row),
         .some       (some),
         .has_jobs   (has_jobs)
     );

@@ -9,7 +9,7 @@
 module mt_jobs #(
     parameter ENTRIES = 28
 ) (
-    input  wire [1:0]          head_layer,
+    input  wire [3:0]          head_row,    // layer of the new hit, one-hot
     input  wire [19:0]         some,
     output reg  [ENTRIES-1:0]  has_jobs
 );
@@ -21,7 +21,6 @@ module mt_jobs #(
 /* verilator lint_on VARHIDDEN */
 /* verilator lint_on UNUSEDPARAM */
 
-    wire [3:0] own = 4'b0001 << head_layer;
     reg [15:0] word;
     reg [2:0]  offset_l, offset_p, k;
     reg        any_ok;
@@ -37,7 +36,7 @@ module mt_jobs #(
             has_jobs[e] = 1'b0;
             for (l = 0; l < 4; l = l + 1)
                 if (word[11 + l]) begin
-                    any_ok   = own[l];
+                    any_ok   = head_row[l];
                     offset_l = {1'b0, word[3 + 2*l +: 2]};
                     for (p = 0; p < 4; p = p + 1)
                         if (p != l && word[11 + p]) begin

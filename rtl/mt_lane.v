@@ -111,10 +111,13 @@ module mt_lane (
 
     wire [11:0] outer1, inner1, outer2, inner2;
 
-    mt_add #(.WIDTH(12)) add_outer1 (.a(time0 ^ {12{n10}}), .b(time2 ^ {12{n12}}), .carry(n10), .sum(outer1));
-    mt_add #(.WIDTH(12)) add_inner1 (.a(k1_signed), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
-    mt_add #(.WIDTH(12)) add_outer2 (.a(time1 ^ {12{n21}}), .b(time3 ^ {12{n23}}), .carry(n21), .sum(outer2));
-    mt_add #(.WIDTH(12)) add_inner2 (.a(k2_signed), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
+    mt_add_group #(.COUNT(4), .WIDTH(12)) add_terms (
+        .a     ({k2_signed, time1 ^ {12{n21}}, k1_signed, time0 ^ {12{n10}}}),
+        .b     ({{time2[10:0], 1'b0} ^ {12{n22}}, time3 ^ {12{n23}},
+                 {time1[10:0], 1'b0} ^ {12{n11}}, time2 ^ {12{n12}}}),
+        .carry ({n22, n21, n11, n10}),
+        .sum   ({inner2, outer2, inner1, outer1})
+    );
 
     // sigma / 2 = s0 - 2 s1 + s2 with s in {0, 1}: {negative, four, two}
     function [2:0] sigma;
@@ -156,9 +159,20 @@ module mt_lane (
     wire        side     = sides[pair_i];
     wire [3:0]  wire_gap = {1'b0, wires[3*pair_j +: 3]} - {1'b0, wires[3*pair_i +: 3]};
 
+    // Scale |c| of 1 to 4 as one-hot {x4, x3, x2, x1}, none for 0
+    function [3:0] pick;
+        input [3:0] c;
+        reg   [2:0] size;
+        begin
+            size = c[3] ? 3'd0 - c[2:0] : c[2:0];
+            pick = {size == 3'd4, size == 3'd3, size == 3'd2, size == 3'd1};
+        end
+    endfunction
+
     reg        valid_m, four_m, carry1_m, carry2_m;
     reg [11:0] outer1_m, inner1_m, outer2_m, inner2_m;
-    reg [2:0]  scale1_m, scale2_m, sigma1_m, sigma2_m, dcode_m;
+    reg [3:0]  pick1_m, pick2_m;
+    reg [2:0]  sigma1_m, sigma2_m, dcode_m;
     reg [1:0]  first_m, second_m;
     reg [10:0] xdt_m;
     reg [1:0]  dz_m;
@@ -172,8 +186,8 @@ module mt_lane (
         inner2_m <= inner2;
         carry1_m <= n12;
         carry2_m <= n23;
-        scale1_m <= c0[3] ? 3'd0 - c0[2:0] : c0[2:0];
-        scale2_m <= c3[3] ? 3'd0 - c3[2:0] : c3[2:0];
+        pick1_m  <= pick(c0);
+        pick2_m  <= pick(c3);
         sigma1_m <= sigma(sides[0], sides[1], sides[2], flip1);
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
         // D = 14 is the only D with a coefficient 4 at an outer layer
@@ -202,24 +216,18 @@ module mt_lane (
     mt_add #(.WIDTH(13)) add_triple1 (.a({base1[11], base1}), .b({base1, 1'b0}), .carry(1'b0), .sum(triple1));
     mt_add #(.WIDTH(13)) add_triple2 (.a({base2[11], base2}), .b({base2, 1'b0}), .carry(1'b0), .sum(triple2));
 
-    function [12:0] scaled;
-        input [2:0]  m;
-        input [11:0] h;
-        input [12:0] h3;
-        begin
-            case (m)
-            3'd1:    scaled = {h[11], h};
-            3'd2:    scaled = {h, 1'b0};
-            3'd3:    scaled = h3;
-            3'd4:    scaled = {h[10:0], 2'b00};
-            default: scaled = 13'd0;
-            endcase
-        end
-    endfunction
+    // Every scale but 3 is a shift of the base, taken before the triple is
+    // ready, so the triple passes one LUT on its way to the numerator
+    (* keep *) wire [12:0] scaled1 = ({13{pick1_m[0]}} & {base1[11], base1}) |
+                                    ({13{pick1_m[1]}} & {base1, 1'b0}) |
+                                    ({13{pick1_m[3]}} & {base1[10:0], 2'b00});
+    (* keep *) wire [12:0] scaled2 = ({13{pick2_m[0]}} & {base2[11], base2}) |
+                                    ({13{pick2_m[1]}} & {base2, 1'b0}) |
+                                    ({13{pick2_m[3]}} & {base2[10:0], 2'b00});
 
     mt_add #(.WIDTH(13)) add_numerator (
-        .a     (scaled(scale1_m, base1, triple1)),
-        .b     (scaled(scale2_m, base2, triple2)),
+        .a     (pick1_m[2] ? triple1 : scaled1),
+        .b     (pick2_m[2] ? triple2 : scaled2),
         .carry (1'b0),
         .sum   (numerator)
     );
@@ -240,66 +248,91 @@ module mt_lane (
     // D = 6 and D = 14 come from the division table, D = 2, 4 and 8 by shift
     assign div_address = {dcode_m == 3'd4, numerator[10:1]};
 
-    reg [12:0] shifted;
-    always @* begin
-        case (dcode_m)
-        3'd1:    shifted = {{2{numerator[12]}}, numerator[12:2]};
-        3'd3:    shifted = {{3{numerator[12]}}, numerator[12:3]};
-        default: shifted = {numerator[12], numerator[12:1]};
-        endcase
-    end
-
-    reg        valid_t, four_t, tabled_t, top_ok_t, top_sign_t, shift_ok_t;
-    reg [7:0]  shifted_t;
+    // The numerator is registered whole and its checks wait for issue + 3,
+    // which has only the table read to do
+    reg        valid_t, four_t, tabled_t, quarter_t, eighth_t;
+    reg [12:1] numerator_t;
     reg [11:0] base1_t, base2_t;
     reg [2:0]  sigma1_t, sigma2_t;
 
     always @(posedge clk) begin
-        valid_t    <= valid_m;
-        four_t     <= four_m;
-        tabled_t   <= dcode_m == 3'd2 || dcode_m == 3'd4;
-        top_ok_t   <= numerator[12] == numerator[11];
-        top_sign_t <= numerator[12];
-        shift_ok_t <= shifted[12:7] == 6'd0 || shifted[12:7] == 6'h3f;
-        shifted_t  <= shifted[7:0];
-        base1_t    <= base1;
-        base2_t    <= base2;
-        sigma1_t   <= sigma1_m;
-        sigma2_t   <= sigma2_m;
+        valid_t     <= valid_m;
+        four_t      <= four_m;
+        tabled_t    <= dcode_m == 3'd2 || dcode_m == 3'd4;
+        quarter_t   <= dcode_m == 3'd1;
+        eighth_t    <= dcode_m == 3'd3;
+        numerator_t <= numerator[12:1];
+        base1_t     <= base1;
+        base2_t     <= base2;
+        sigma1_t    <= sigma1_m;
+        sigma2_t    <= sigma2_m;
     end
 
     // ========================================================================
     // Issue + 3: t0 and correction word registered behind the blocks
     // ========================================================================
 
+    reg [12:0] shifted;
+    always @* begin
+        if (quarter_t)
+            shifted = {{2{numerator_t[12]}}, numerator_t[12:2]};
+        else if (eighth_t)
+            shifted = {{3{numerator_t[12]}}, numerator_t[12:3]};
+        else
+            shifted = {numerator_t[12], numerator_t[12:1]};
+    end
+
+    wire shift_ok = shifted[12:7] == 6'd0 || shifted[12:7] == 6'h3f;
+
     // A table word {sign, q} holds q = floor(x/m) for the one x of its
     // address whose quotient lies in -127..15 and whose sign is sign, and
     // q = -128 where there is none.
-    wire table_ok = div_data[7:0] != 8'h80 && top_ok_t && div_data[8] == top_sign_t;
+    wire table_ok = div_data[7:0] != 8'h80 && numerator_t[12] == numerator_t[11] &&
+                    div_data[8] == numerator_t[12];
+
+    // r = H - sigma t0 with the sign of H folded into sigma
+    function [12:0] step_of;
+        input [2:0] code;
+        input [7:0] t;
+        reg   [12:0] step;
+        begin
+            step    = code[1] ? {{3{t[7]}}, t, 2'b00} : code[0] ? {{4{t[7]}}, t, 1'b0} : 13'd0;
+            step_of = step ^ {13{~code[2]}};
+        end
+    endfunction
+
+    // The steps sigma t0 of the residuals are formed here, ahead of their
+    // adders in issue + 4
+    wire [7:0] t0_next = tabled_t ? div_data[7:0] : shifted[7:0];
 
     reg        valid_r, four_r, t0_ok_r;
     reg [7:0]  t0;
     reg [9:0]  corr_r;
     reg [11:0] base1_r, base2_r;
-    reg [2:0]  sigma1_r, sigma2_r;
+    reg        carry1_r, carry2_r;
+    reg [12:0] step1_r, step2_r;
 
     always @(posedge clk) begin
         valid_r  <= valid_t;
         four_r   <= four_t;
-        t0       <= tabled_t ? div_data[7:0] : shifted_t;
-        t0_ok_r  <= tabled_t ? table_ok : shift_ok_t;
+        t0       <= t0_next;
+        step1_r  <= step_of(sigma1_t, t0_next);
+        step2_r  <= step_of(sigma2_t, t0_next);
+        t0_ok_r  <= tabled_t ? table_ok : shift_ok;
         corr_r   <= corr_data;
         base1_r  <= base1_t;
         base2_r  <= base2_t;
-        sigma1_r <= sigma1_t;
-        sigma2_r <= sigma2_t;
+        carry1_r <= ~sigma1_t[2];
+        carry2_r <= ~sigma2_t[2];
     end
 
     // ========================================================================
     // Issue + 4: range, straightness, window, bin
     // ========================================================================
 
-    // -3 <= t_l - t0 <= T_MAX + 3 for every layer of the job
+    // -3 <= t_l - t0 <= T_MAX + 3 for every layer of the job. These and
+    // the residuals keep chains of their own, because timing analysis
+    // follows the carry through a shared chain from adder to adder.
     wire [39:0] drifts;
     reg         in_range;
     reg  [9:0]  drift;
@@ -326,21 +359,10 @@ module mt_lane (
         end
     end
 
-    // r = H - sigma t0 with the sign of H folded into sigma
-    function [12:0] step_of;
-        input [2:0] code;
-        input [7:0] t;
-        reg   [12:0] step;
-        begin
-            step    = code[1] ? {{3{t[7]}}, t, 2'b00} : code[0] ? {{4{t[7]}}, t, 1'b0} : 13'd0;
-            step_of = step ^ {13{~code[2]}};
-        end
-    endfunction
-
     wire [12:0] r1, r2;
 
-    mt_add #(.WIDTH(13)) add_r1 (.a({base1_r[11], base1_r}), .b(step_of(sigma1_r, t0)), .carry(~sigma1_r[2]), .sum(r1));
-    mt_add #(.WIDTH(13)) add_r2 (.a({base2_r[11], base2_r}), .b(step_of(sigma2_r, t0)), .carry(~sigma2_r[2]), .sum(r2));
+    mt_add #(.WIDTH(13)) add_r1 (.a({base1_r[11], base1_r}), .b(step1_r), .carry(carry1_r), .sum(r1));
+    mt_add #(.WIDTH(13)) add_r2 (.a({base2_r[11], base2_r}), .b(step2_r), .carry(carry2_r), .sum(r2));
 
     // |r| <= RB = 20, that is r[12:5] all zeros and r[4:0] <= 20, or all ones
     // and r[4:0] >= 12
