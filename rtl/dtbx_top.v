@@ -113,6 +113,11 @@ module dtbx_top (
     wire        sync_ok;
     wire [15:0] cross_count;
     wire        cross_phase;
+    // The engines take the low six bits of the next count
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] count_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        phase_next;
     wire [11:0] orbit_crossing;
     wire [31:0] orbit_count;
     wire        accept_pulse;
@@ -128,6 +133,8 @@ module dtbx_top (
         .sync_ok            (sync_ok),
         .cross_count        (cross_count),
         .cross_phase        (cross_phase),
+        .count_next         (count_next),
+        .phase_next         (phase_next),
         .orbit_crossing     (orbit_crossing),
         .orbit_count        (orbit_count),
         .accept_pulse       (accept_pulse),
@@ -246,8 +253,8 @@ module dtbx_top (
                 .clk              (engine_clk),
                 .rst              (engine_rst),
                 .clear            (resync_clear),
-                .cross_count      (cross_count),
-                .cross_phase      (cross_phase),
+                .count_next       (count_next[5:0]),
+                .phase_next       (phase_next),
                 .hit_a_valid      (group_a_valid[group]),
                 .hit_a            (group_a_hit[13*group +: 13]),
                 .hit_b_valid      (group_b_valid[group]),

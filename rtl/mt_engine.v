@@ -14,10 +14,8 @@ module mt_engine #(
     input  wire        clk,
     input  wire        rst,
     input  wire        clear,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0] cross_count,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  wire        cross_phase,
+    input  wire [5:0]  count_next,
+    input  wire        phase_next,
 
     input  wire        hit_a_valid,
     input  wire [12:0] hit_a,
@@ -68,7 +66,20 @@ module mt_engine #(
     localparam [E-1:0] THREE = lateralities_at_least(3);
     localparam [E-1:0] FOUR  = lateralities_at_least(4);
 
-    wire [5:0] now = cross_count[5:0];
+    // Own copy of the crossing count and phase, equal to the decoder's in
+    // every cycle, so no shared register drives logic across the device
+    reg [5:0] now;
+    reg       cross_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            now         <= 6'd0;
+            cross_phase <= 1'b0;
+        end else begin
+            now         <= count_next;
+            cross_phase <= phase_next;
+        end
+    end
 
     integer l, s;
 

@@ -15,6 +15,8 @@ module timing_rx (
     output reg         sync_ok,
     output reg  [15:0] cross_count,
     output reg         cross_phase,
+    output reg  [15:0] count_next,
+    output reg         phase_next,
     output reg  [11:0] orbit_crossing,
     output reg  [31:0] orbit_count,
     output reg         accept_pulse,
@@ -319,6 +321,22 @@ module timing_rx (
                            + {2'b00, aligned[0] & aligned[1]};
     reg        counting;
 
+    // The count and phase of the next cycle are outputs too, so that every
+    // engine can keep a copy of its own, registered beside it, instead of
+    // one register driving logic across the device.
+    always @(*) begin
+        count_next = cross_count;
+        phase_next = !cross_phase;
+        if (locking) begin
+            phase_next = load_cycles[0];
+            if (!counting)
+                count_next = {14'd0, load_cycles[2:1]};
+            else if (cross_phase)
+                count_next = cross_count + 16'd1;
+        end else if (cross_phase && counting)
+            count_next = cross_count + 16'd1;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sync_ok        <= 1'b0;
@@ -330,19 +348,17 @@ module timing_rx (
         end else if (locking) begin
             sync_ok        <= 1'b1;
             counting       <= 1'b1;
-            cross_phase    <= load_cycles[0];
+            cross_phase    <= phase_next;
+            cross_count    <= count_next;
             orbit_crossing <= {10'd0, load_cycles[2:1]};
-            if (!counting) begin
-                cross_count <= {14'd0, load_cycles[2:1]};
+            if (!counting)
                 orbit_count <= 32'd0;
-            end else if (cross_phase)
-                cross_count <= cross_count + 16'd1;
         end else begin
             if (state != ST_SYNC)
                 sync_ok <= 1'b0;
-            cross_phase <= !cross_phase;
+            cross_phase <= phase_next;
+            cross_count <= count_next;
             if (cross_phase && counting) begin
-                cross_count <= cross_count + 16'd1;
                 if (orbit_crossing == ORBIT_LAST) begin
                     orbit_crossing <= 12'd0;
                     orbit_count    <= orbit_count + 32'd1;
