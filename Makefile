@@ -38,11 +38,12 @@ synth:
 	@mkdir -p $(SYNTH_DIR) $(REPORTS)
 	@$(STAGE) synth --stamp $(SYNTH_DIR)/stamp.json \
 	    --tool yosys python3 \
-	    --input $(RTL) $(INCLUDE) flow/synth.tcl flow/utilization.py \
+	    --input $(RTL) $(INCLUDE) flow/synth.tcl flow/utilization.py flow/carry_tails.py \
 	    --option top=dtbx_top \
 	    --output $(NETLIST) $(REPORTS)/utilization.txt \
 	    --run "SYNTH_TOP=dtbx_top SYNTH_JSON=$(NETLIST) SYNTH_REPORT=$(REPORTS)/synth_stat.txt \
 	           yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl && \
+	           $(PYTHON) flow/carry_tails.py $(NETLIST) --output $(NETLIST) > $(SYNTH_DIR)/carry_tails.txt && \
 	           $(PYTHON) flow/utilization.py $(NETLIST) --output $(REPORTS)/utilization.txt"
 
 # ----------------------------------------------------------------------------
@@ -114,11 +115,13 @@ ooc:
 	@mkdir -p $(OOC_DIR)
 	@$(STAGE) ooc-$(UNIT) --stamp $(OOC_DIR)/stamp.json \
 	    --tool yosys nextpnr-ecp5 python3 \
-	    --input $(RTL) $(INCLUDE) flow/synth.tcl flow/ooc_clocks.py flow/ooc_summary.py \
+	    --input $(RTL) $(INCLUDE) flow/synth.tcl flow/carry_tails.py flow/ooc_clocks.py flow/ooc_summary.py \
 	    --option "unit=$(UNIT) $(DEVICE) --speed $(SPEED) --seed $(SEED) mhz=$(OOC_MHZ)" \
 	    --output $(OOC_DIR)/summary.txt \
 	    --run "SYNTH_TOP=$(UNIT) SYNTH_JSON=$(OOC_DIR)/$(UNIT).json SYNTH_REPORT=$(OOC_DIR)/synth_stat.txt \
 	           yosys -q -l $(OOC_DIR)/yosys.log -c flow/synth.tcl && \
+	           $(PYTHON) flow/carry_tails.py $(OOC_DIR)/$(UNIT).json --output $(OOC_DIR)/$(UNIT).json \
+	           > $(OOC_DIR)/carry_tails.txt && \
 	           OOC_MHZ=$(OOC_MHZ) nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --seed $(SEED) \
 	           --placer static --out-of-context --pre-pack flow/ooc_clocks.py \
 	           --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/report.json \
