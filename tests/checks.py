@@ -119,9 +119,9 @@ CHECKS = [
                    f"--lpf constraints/dtbx.lpf --summary {BUILD}/pack/limit.txt",
         "timeout": 60,
         "after": "pack",
-        "known_issue": "the packed design needs 93 % of the device's LUT cells against the planning "
-                       "limit of 75 %: each one-lane engine packs to about 2,800 LUT cells against "
-                       "the planned 1,450 (runs/pnr-grade8-one-lane)",
+        "known_issue": "the packed design needs 88 % of the device's LUT cells against the planning "
+                       "limit of 75 %: each one-lane engine packs to about 2,600 LUT cells against "
+                       "the planned 1,450 (runs/pnr-grade8-closure)",
     },
     {
         "name": "model-tests",

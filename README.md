@@ -27,8 +27,9 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, four at a time, and ends with the line
-`N passed, N failed` (11 minutes from an empty build folder at commit 597a190,
-20 passed, 0 failed, with the 4 listed misses below reported as KNOWN). A
+`N passed, N failed` (17 minutes from an empty build folder at commit 9b478de
+on a machine shared with four place-and-route runs, 20 passed, 0 failed, with
+the 4 listed misses below reported as KNOWN). A
 check listed there with a known issue still runs. It is reported as KNOWN with
 its reason and fails CI if it starts to pass. The checks cover the pinout, the
 table proofs, the documents, the ECP5 cell models, the clocks and resets,
@@ -65,36 +66,40 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | 14 review faults and 5 second-review cases, each with its cover or "not yet"; one-lane engine rules | 6afbcd3 |
+| Specification, interface, review table | written | 14 review faults and 5 second-review cases, each with its cover or "not yet"; one-lane engine rules | c7fa447 |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 97.74 % at 0.02 tracks per crossing and 10 kHz noise | 6fe4aaf, runs/model-efficiency-one-lane |
 | Model three-layer efficiency, duplicates | measured | 82.27 %, 0.28 duplicates per correct primitive | 6fe4aaf, runs/model-efficiency-one-lane |
 | Model unit tests | 36 pass, 3 fail | failures listed below | 6fe4aaf, check `model-tests` |
-| Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | e5c477d (long list), 5dc8c62 (short list, check `tb-short`) |
-| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | 597a190, check `mutants` |
+| Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | 08bcae6, check `tb-short` and tb/long.txt |
+| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | 9b478de, check `mutants` |
 | Lint (Verilator -Wall) | clean | no waivers in the engine files | 314cb4f, check `lint` |
-| Whole-design synthesis and packing | done | 67,964 LUTs, 480 LUT RAMs, 30,514 FFs, 123 block RAMs; 78,612 LUT cells after packing | e5c477d, runs/pnr-grade8-one-lane |
-| Device fit | met | 94 % of the LUT cells | e5c477d, check `fit` |
-| Planning limit of 75 % of the LUT cells | missed | 94 % | e5c477d, check `planning-limit` |
-| Place and route, grade 8, seed 1 | routed, engine clock missed | engine clock 65.72 MHz of 80, every other clock met | e5c477d, runs/pnr-grade8-one-lane |
-| Out-of-context timing, engine | missed (target 106.7 MHz) | 98.84 / 100.91 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
+| Whole-design synthesis and packing | done | 67,668 LUTs, 400 LUT RAMs, 32,794 FFs, 123 block RAMs; 73,612 LUT cells after packing | 9b478de, runs/pnr-grade8-closure |
+| Device fit | met | 88 % of the LUT cells | 9b478de, check `fit` |
+| Planning limit of 75 % of the LUT cells | missed | 88 % | 9b478de, check `planning-limit` |
+| Place and route, grade 8 | routed, engine clock missed | best 65.72 MHz of 80 (seed 1), every other clock met; latest netlist 55.81 MHz (seed 2), seed 1 not routed | e5c477d, runs/pnr-grade8-one-lane; 9b478de, runs/pnr-grade8-closure |
+| Place and route, grade 7 | not routed | router2 did not converge on either run | b8bfda1 and 9b478de, runs/pnr-grade8-closure |
+| Out-of-context timing, engine | missed (target 106.7 MHz) | 106.04 / 108.59 MHz (seeds 1 / 2) | b8bfda1 (commit message) |
 | Out-of-context timing, vote | met | 123.75 / 134.90 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
 | Out-of-context timing (release, link and timing receivers, transmitter) | met at 107 MHz | 128 to 221 MHz | runs/pnr-grade8-first |
-| Grade 7, bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
+| Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. The engine clock misses 80 MHz on grade 8 (65.72 MHz in the first complete
-   routed run, runs/pnr-grade8-one-lane). Its worst path ran from the release
-   stage's shared router register through the group-port decode across the
-   device into an engine, which the next commit registers per group port. The
-   engine itself misses its out-of-context target of 106.7 MHz (98.8 and
-   100.9 MHz), limited by three adders in series in one lane stage. Grade 7
-   has not been run on the full design.
-2. The design fills 94 % of the device's LUT cells, above the planning limit
-   of 75 %. Each one-lane engine packs to about 2,800 LUT cells against the
+1. The engine clock misses 80 MHz on grade 8. The best routed result is
+   65.72 MHz (runs/pnr-grade8-one-lane). Three worst paths were found and
+   fixed in turn (the shared group-port decode, merged port registers, the
+   shared crossing-count register), but the later netlists routed at 55.21
+   and 55.81 MHz or did not finish routing (runs/pnr-grade8-closure), because
+   at this fill the router's convergence depends on the placement. The latest
+   worst path starts at the shared resync-clear register. The engine misses
+   its out-of-context target of 106.7 MHz on seed 1 (106.04 MHz, 108.59 on
+   seed 2). Grade 7 was started twice and did not route.
+2. The design fills 88 % of the device's LUT cells, above the planning limit
+   of 75 %. Each one-lane engine packs to about 2,600 LUT cells against the
    plan's 1,450. Four lanes (8,618 LUTs) and two lanes (4,009) came before it.
-   The packed cell count is 11 % above the LUT4 count, mostly in the engines.
+   nextpnr still adds a feed-in cell pair to every carry chain (about 5 % of
+   an engine's cells); the feed-out pairs are avoided by the flow.
 3. The readout (latency buffer, event builder), the RGMII MAC, the register
    bridge, the rate counters and the spy are specified and modelled but not
    built. Their review faults (8, 9, 12, 13, 14 and the eth-side FIFOs of the
