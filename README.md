@@ -73,13 +73,13 @@ commit and the run that each figure comes from.
 | Model unit tests | 36 pass, 3 fail | failures listed below | 6fe4aaf, check `model-tests` |
 | Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | 08bcae6, check `tb-short` and tb/long.txt |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | 9b478de, check `mutants` |
-| Lint (Verilator -Wall) | clean | no waivers in the engine files | 314cb4f, check `lint` |
+| Lint (Verilator -Wall) | clean | no waivers in the engine files | 9b478de, check `lint` |
 | Whole-design synthesis and packing | done | 67,668 LUTs, 400 LUT RAMs, 32,794 FFs, 123 block RAMs; 73,612 LUT cells after packing | 9b478de, runs/pnr-grade8-closure |
 | Device fit | met | 88 % of the LUT cells | 9b478de, check `fit` |
 | Planning limit of 75 % of the LUT cells | missed | 88 % | 9b478de, check `planning-limit` |
 | Place and route, grade 8 | routed, engine clock missed | best 65.72 MHz of 80 (seed 1), every other clock met; latest netlist 55.81 MHz (seed 2), seed 1 not routed | e5c477d, runs/pnr-grade8-one-lane; 9b478de, runs/pnr-grade8-closure |
 | Place and route, grade 7 | not routed | router2 did not converge on either run | b8bfda1 and 9b478de, runs/pnr-grade8-closure |
-| Out-of-context timing, engine | missed (target 106.7 MHz) | 106.04 / 108.59 MHz (seeds 1 / 2) | b8bfda1 (commit message) |
+| Out-of-context timing, engine | missed (target 106.7 MHz) | 106.04 / 108.59 MHz (seeds 1 / 2) | b8bfda1, runs/pnr-grade8-closure |
 | Out-of-context timing, vote | met | 123.75 / 134.90 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
 | Out-of-context timing (release, link and timing receivers, transmitter) | met at 107 MHz | 128 to 221 MHz | runs/pnr-grade8-first |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |

@@ -93,6 +93,14 @@ colours of the first record.
    engine (a window of -16 to 15, store ageing on a four-crossing grid) are
    the next candidates.
 
+The engine of run 3 was timed out of context at commit b8bfda1 with
+`make ooc UNIT=mt_engine` (grade 8, 106.7 MHz target). It reached 106.04 MHz on
+seed 1 and 108.59 MHz on seed 2, and packed to 2,849 LUT cells with two hit
+ports and 2,741 with one, before the carry outputs were unconnected. The
+remaining limits are the item block RAM's output through the issue+1 sums, and
+two sequencer paths (entry selection to the partner slots, and the window
+tests to the remaining-entry mask).
+
 ## 4 Commands
 
 Every run used `make pnr SPEED=8 SEED=1` (and `SEED=2`, `SPEED=7` where the
