@@ -27,9 +27,9 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, four at a time, and ends with the line
-`N passed, N failed` (17 minutes from an empty build folder at commit 9b478de
-on a machine shared with four place-and-route runs, 20 passed, 0 failed, with
-the 4 listed misses below reported as KNOWN). A
+`N passed, N failed` (17 minutes from an empty build folder at commit 10507aa,
+20 passed, 0 failed, with the 4 listed misses below reported as KNOWN; whole-
+design synthesis takes 10 of those minutes). A
 check listed there with a known issue still runs. It is reported as KNOWN with
 its reason and fails CI if it starts to pass. The checks cover the pinout, the
 table proofs, the documents, the ECP5 cell models, the clocks and resets,
