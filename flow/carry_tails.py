@@ -8,8 +8,9 @@ left unconnected.
 nextpnr-ecp5 ends every carry chain whose last COUT has a net with a feed-out
 cell, even when the net has no load, which costs two LUT cells per chain.
 Yosys always leaves such a net. A COUT bit that no cell input and no module
-port uses is replaced by "x", so nextpnr sees no net there. The logic is unchanged, because the bit has no
-load. Prints the count per module and fails on a netlist without modules.
+port uses is replaced by "x", so nextpnr sees no net there. The logic is
+unchanged, because the bit has no load. Prints the count per module and fails
+on a netlist without modules.
 """
 
 import argparse
