@@ -315,12 +315,25 @@ link first.
 8.1 Hit Store
 -------------
 
-The store keeps two slots per cell, each {valid, crossing[5:0], fine[2:0]}, and
-a next-slot pointer per cell. A new hit is written to the pointed slot and the
-pointer flips, so a third hit within the window displaces the oldest one.
-Overwriting a valid slot whose crossing is within 16 of the new hit counts as a
-displacement. At phase 0 of every crossing C, every slot whose crossing equals
-(C - 40) mod 64 is invalidated.
+The store keeps one slot per cell, {valid, crossing[5:0], fine[2:0], parity}.
+A new hit is written to its cell's slot and flips the slot's parity.
+Overwriting a valid slot counts as a displacement. At phase 0 of every crossing
+C, before that cycle's insertion, every slot whose crossing equals (C - 30) mod
+64 is invalidated.
+
+The ageing is the pairing window, so no slot is compared with the new hit. A
+hit of crossing t is inserted at phase 0 of crossing t + 13 at the earliest,
+and the store then holds crossings t - 16 to t. A hit inserted d crossings
+later pairs with crossings t - 16 + d to t. Hits are inserted in release order,
+so no slot holds a crossing later than the new hit's. Every hit ahead of a
+waiting hit has its last issue cycle at or before 2(t + 16), so the hit is
+inserted a few cycles after that, long before its 6-bit crossing could alias.
+The parity tells two successive hits of one cell apart in the hit lists of
+section 8.5.
+
+One slot per cell instead of two costs 0.6 points of four-layer efficiency at
+ten times the nominal noise and nothing at the nominal occupancy (Model
+Efficiency Run, One Slot), and it removes the slot choices from job formation.
 
 8.2 Hit Queue and Sequencer
 ---------------------------
@@ -339,8 +352,7 @@ sequencer does the following, in this order:
    The cycles left are the lateralities not yet issued of the current job and
    of every job not yet started, including jobs that step 1 drops in this
    cycle. The new hit's jobs are formed from the store as it is after the
-   write, with the new hit excluded as a partner, and the first of them can
-   issue in cycle E + 1.
+   write, and the first of them can issue in cycle E + 1.
 
 8.3 Jobs
 --------
@@ -348,14 +360,12 @@ sequencer does the following, in this order:
 A shape is a set of three or four layers with a cell offset per layer. The
 shapes and their lateralities are enumerated exactly from the geometry by the
 table generator (section 8.6). For a new hit in layer l, cell j and crossing t,
-the jobs are formed as follows. Every shape entry that contains layer l is
-taken in table order, and its placement is fixed by the new cell. The entry is
-skipped when a partner cell falls outside j = 0 to 3. Otherwise every choice of
-one slot per partner cell whose slot is valid, and whose crossing differs from t
-by at most 16 (the difference taken modulo 64 in -32 to 31), is one job. The
-choices are taken with the partner layers ascending, the first partner as the
-most significant slot bit, in ascending numeric order. Four-layer shapes come
-first in the table, so four-layer jobs are issued first.
+every shape entry that contains layer l is taken in table order, and its
+placement is fixed by the new cell. The entry is one job when every partner
+cell lies within j = 0 to 3 and holds a valid slot, and it is skipped
+otherwise. A partner's time is taken from its slot, with its crossing less t
+taken modulo 64 in -32 to 31. Four-layer shapes come first in the table, so
+four-layer jobs are issued first.
 
 8.4 Lanes
 ---------
@@ -418,7 +428,7 @@ laterality that passes has such a pair. XDT is T_MAX (X_j - X_i).
 
 Each engine has a ring of 32 bins, slot b mod 32, each holding {valid, tag =
 b[5:0], q, cnt, angle, hits}. Quality q is 2 for four-layer solutions and 1 for
-three-layer ones. hits holds, per layer, {present, j, slot} of the hits that
+three-layer ones. hits holds, per layer, {present, j, parity} of the hits that
 made the bin's best solution.
 
 A kept three-layer solution whose laterality is issued in cycle x enters the
@@ -498,6 +508,38 @@ cycle y + 6. So a solution is late only when it was issued after cycle
 Bins written at crossing C are at most C - 11, so clearing bin C - 10 never
 removes a live bin, and the ring holds every bin from C - 41 to C - 10.
 
+8.8 Engine Structure and Area
+-----------------------------
+
+The planning limit of an engine with its store is 1,450 LUTs, counted as
+nextpnr counts them (a CCU2C as two, a 16 x 4 LUT RAM as the LUTs it takes), and
+every engine must reach 106.7 MHz out of context, a third above the engine clock.
+The one-lane engine with two slots per cell measured 2,347 LUTs in synthesis
+(commit f29f4ff), of which the store, hit queue and sequencer took 787, the
+slot window tests and job flags 388, the lane 710 and the bins with the ghost
+list 462. One slot per cell removes the 32 window tests (256 LUTs), the slot
+choices of the sequencer and half of the store and its ageing compares. The
+budget of each block is derived in the following table.
+
+=================================  =======  ==========================================
+Block                              LUTs     Basis
+=================================  =======  ==========================================
+Hit queue and head register        70       8 x 13 LUT RAM, pointers, count, head
+Store and ageing                   60       16 slots, one 6-bit compare each
+Job flags                          80       28 entries, partner cells by the new j
+Sequencer and issue                160      lowest-entry select, shape word,
+                                            laterality count, deadline, pop
+Operand fetch                      60       4 x 4 x 9 LUT RAM, time differences
+Lane                               600      section 8.4, divider and corrections in
+                                            block RAM
+Bins, solution queue, ghost list   420      section 8.5, ring in block RAM
+Total                              1,450
+=================================  =======  ==========================================
+
+The lane and the bins take 1,172 LUTs in the two-slot engine, so both must give
+up about 150 to stay within the total. The tables stay in block RAM (items,
+quotients, corrections and the bin ring, five per engine).
+
 9 Coincidence Vote
 ==================
 
@@ -514,7 +556,7 @@ is not a ghost is dropped as a duplicate in the following cases:
 
 The shared cells of groups g and g + 1 are cells j = 2 and 3 of group g, which
 are j = 0 and 1 of group g + 1. Two candidates share a hit when some layer has a
-present hit in both at the same cell and slot. A track seen only by one group
+present hit in both at the same cell and parity. A track seen only by one group
 is never suppressed by an unrelated track in the next group. The survivor of
 highest rank wins, the lowest group on a tie. The primitive of crossing n is
 ready at phase 1 of crossing n + 38.
@@ -840,7 +882,7 @@ crossing (the first lock is not a relock).
 ``trace.txt`` has no title and is for reading only. Each line starts with the
 absolute engine cycle 2 x index + phase and the group, then one of
 ``qdrop``, ``pop``, ``cut`` (hit records with layer, j, crossing, fine,
-slot and job count), ``issue`` (shape entry, slot combination, hit nibbles
+parity and job count), ``issue`` (shape entry, hit nibbles
 and, per lane, ``kept:binN``, ``window:binN``, ``range:t0=T`` or
 ``straight:t0=T,r=R``), ``acc``, ``read`` and ``vote``.
 
@@ -894,6 +936,6 @@ The model takes the following readings where the rules leave a choice.
 * The ghost list keeps 6-bit bins and compares them modulo 64, and its
   entries age out as section 8.5 says.
 * A resync also clears the router stage and the ghost lists, and resets the
-  store slot pointers.
+  store parities.
 * An event keeps every timely hit of a good frame, masked or not. A slot with
   an uncorrectable error gives no hit. The derandomizer never overflows.

@@ -15,11 +15,11 @@ namespace dtbx {
 
 namespace {
 
-constexpr int kPairWindow       = 16;
+constexpr int kGhostDistance    = 16;
 constexpr int kQueueDepth       = 8;
 constexpr int kReleaseDepth     = 8;
 constexpr int kDeadlineCycles   = 8;
-constexpr int kStoreAge         = 40;
+constexpr int kStoreAge         = 30;
 constexpr int kGhostAge         = 53;
 constexpr int kFifoDepth        = 512;
 constexpr int kResyncDecode     = 3;
@@ -199,11 +199,11 @@ struct StoreSlot {
     bool valid = false;
     int  cross6 = 0;
     int  fine = 0;
+    int  parity = 0;
 };
 
 struct Job {
     int entry = 0;
-    int combo = 0;
     std::array<int, 4> time {{0, 0, 0, 0}};
     uint16_t hits = 0;
 };
@@ -249,8 +249,7 @@ struct Candidate {
 };
 
 struct Group {
-    StoreSlot store[16][2];
-    uint8_t   next_slot[16] = {};
+    StoreSlot store[16];
     std::deque<GroupHit> queue;
     bool      busy = false;
     GroupHit  current;
@@ -269,9 +268,7 @@ struct Group {
     void clear()
     {
         for (auto& cell : store)
-            for (auto& slot : cell)
-                slot = StoreSlot{};
-        std::fill(std::begin(next_slot), std::end(next_slot), 0);
+            cell = StoreSlot{};
         queue.clear();
         busy = false;
         jobs.clear();
@@ -289,9 +286,9 @@ struct Group {
     bool idle() const { return queue.empty() && pending.empty() && solutions.empty() && (!busy || next_job >= jobs.size()); }
 };
 
-uint16_t nibble(int layer, int j, int slot)
+uint16_t nibble(int layer, int j, int parity)
 {
-    return uint16_t((8 | (j << 1) | slot) << (4 * layer));
+    return uint16_t((8 | (j << 1) | parity) << (4 * layer));
 }
 
 int64_t ceil_orbit(int64_t count)
@@ -446,9 +443,8 @@ private:
         int aged = modulo(count - kStoreAge, 64);
         for (Group& group : groups_)
             for (auto& cell : group.store)
-                for (auto& slot : cell)
-                    if (slot.valid && slot.cross6 == aged)
-                        slot.valid = false;
+                if (cell.valid && cell.cross6 == aged)
+                    cell.valid = false;
         for (Group& group : groups_)
             group.bins[modulo(count - kBinClearDelay, 32)].valid = false;
         int expired = modulo(count - kGhostAge, 64);
@@ -685,22 +681,21 @@ private:
             GroupHit hit = group.queue.front();
             group.queue.pop_front();
             int cell = hit.layer * 4 + hit.j;
-            int slot = group.next_slot[cell];
-            StoreSlot& target = group.store[cell][slot];
-            if (target.valid && std::abs(difference64(target.cross6, hit.cross6)) <= kPairWindow)
+            StoreSlot& target = group.store[cell];
+            if (target.valid)
                 ++counters.displaced;
-            target = StoreSlot{true, hit.cross6, hit.fine};
-            group.next_slot[cell] = uint8_t(slot ^ 1);
+            int parity = target.parity ^ 1;
+            target = StoreSlot{true, hit.cross6, hit.fine, parity};
             group.current = hit;
             group.busy = true;
-            form_jobs(group, hit, slot);
-            trace_hit(TraceRecord::kPop, g, cycle_number, hit, slot, int(group.jobs.size()));
+            form_jobs(group, hit, parity);
+            trace_hit(TraceRecord::kPop, g, cycle_number, hit, parity, int(group.jobs.size()));
         } else if (remaining <= 1) {
             group.busy = false;
         }
     }
 
-    void form_jobs(Group& group, const GroupHit& hit, int slot)
+    void form_jobs(Group& group, const GroupHit& hit, int parity)
     {
         group.jobs.clear();
         group.next_job = 0;
@@ -726,27 +721,23 @@ private:
             if (!fits)
                 continue;
 
-            for (int combo = 0; combo < (1 << partners); ++combo) {
-                Job job;
-                job.entry = entry;
-                job.combo = combo;
-                job.time[size_t(hit.layer)] = hit.fine;
-                job.hits = nibble(hit.layer, hit.j, slot);
-                bool usable = true;
-                for (int k = 0; k < partners && usable; ++k) {
-                    int choice = (combo >> (partners - 1 - k)) & 1;
-                    const StoreSlot& partner = group.store[partner_layer[k] * 4 + partner_j[k]][choice];
-                    int dt = difference64(partner.cross6, hit.cross6);
-                    if (!partner.valid || std::abs(dt) > kPairWindow) {
-                        usable = false;
-                        break;
-                    }
-                    job.time[size_t(partner_layer[k])] = 8 * dt + partner.fine;
-                    job.hits = uint16_t(job.hits | nibble(partner_layer[k], partner_j[k], choice));
+            Job job;
+            job.entry = entry;
+            job.time[size_t(hit.layer)] = hit.fine;
+            job.hits = nibble(hit.layer, hit.j, parity);
+            bool usable = true;
+            for (int k = 0; k < partners && usable; ++k) {
+                const StoreSlot& partner = group.store[partner_layer[k] * 4 + partner_j[k]];
+                if (!partner.valid) {
+                    usable = false;
+                    break;
                 }
-                if (usable)
-                    group.jobs.push_back(job);
+                int dt = difference64(partner.cross6, hit.cross6);
+                job.time[size_t(partner_layer[k])] = 8 * dt + partner.fine;
+                job.hits = uint16_t(job.hits | nibble(partner_layer[k], partner_j[k], partner.parity));
             }
+            if (usable)
+                group.jobs.push_back(job);
         }
     }
 
@@ -860,7 +851,6 @@ private:
             record.j = group.current.j;
             record.fine = group.current.fine;
             record.entry = job.entry;
-            record.combo = job.combo;
             record.value = job.hits;
             output_.trace.push_back(record);
         }
@@ -937,7 +927,7 @@ private:
                 int n6 = modulo(n, 64);
                 for (const GhostEntry& ghost : group.ghosts) {
                     int d = difference64(ghost.bin6, n6);
-                    if (ghost.valid && d != 0 && std::abs(d) <= kPairWindow && covers(ghost.hits, c.hits)) {
+                    if (ghost.valid && d != 0 && std::abs(d) <= kGhostDistance && covers(ghost.hits, c.hits)) {
                         c.ghost = true;
                         ++output_.engines[size_t(g)].ghost;
                         break;

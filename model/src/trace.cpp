@@ -56,8 +56,8 @@ std::string format_trace(const TraceRecord& r)
                 std::snprintf(item, sizeof item, " %s:t0=%d", lane_text(status), r.lane_t0[size_t(lane)]);
             lanes += item;
         }
-        std::snprintf(text, sizeof text, "%lld g%d issue hit l%d j%d x%lld entry %d combo %d hits %04x%s",
-                      (long long)r.cycle, r.group, r.layer, r.j, (long long)r.crossing, r.entry, r.combo,
+        std::snprintf(text, sizeof text, "%lld g%d issue hit l%d j%d x%lld entry %d hits %04x%s",
+                      (long long)r.cycle, r.group, r.layer, r.j, (long long)r.crossing, r.entry,
                       unsigned(r.value), lanes.c_str());
         break;
     }
