@@ -48,18 +48,62 @@ Specification (section 3). The
 primitive link carries the same code with the primitive word as payload, and the
 frame with crossing n's primitive leaves in bunch period n + 40.
 
-2 Register Access
-=================
+2 Register Access and Readout Frames
+====================================
 
-Register requests and replies are Ethernet frames with EtherType 0x88B5. The
-bridge drives a 32-bit register bus in the eth domain. A request holds a 16-bit
-sequence number and up to 32 operations {write, address[15:0], data[31:0]}, and
-the reply returns every operation with its read data and a status. Registers in
-the engine and rx domains are reached through a request and acknowledge
-handshake that carries a 4-bit tag. A request that has no acknowledge within
-1,024 eth cycles returns status timeout, and it is withdrawn before the next one
-is issued. An acknowledge whose tag does not match the outstanding request is
-discarded, so a late answer is never taken for the next request.
+2.1 Frames
+----------
+
+Register requests, replies and readout events are Ethernet II frames with
+EtherType 0x88B5 on the 1000 Mb/s RGMII link. The board's MAC address is
+02:44:54:42:58:00. A received frame is taken when it starts with a preamble of
+one to seven 0x55 bytes and the delimiter 0xD5, carries no receive error, ends
+with a correct CRC-32, is addressed to the board or to the broadcast address,
+has the EtherType 0x88B5 and is a well-formed request. Any other frame is
+discarded and counted (ETH_COUNT). Transmitted frames have seven preamble bytes,
+the delimiter, at least 60 bytes before the CRC (zero padding) and a gap of at
+least 12 bytes.
+
+The payload is a sequence of 32-bit words, most significant byte first. Word 0
+is {kind[7:0], 8'h00, sequence[15:0]}, and the kinds are listed in the
+following table.
+
+======  =========  ===========================================================
+Kind    Frame      Words after word 0
+======  =========  ===========================================================
+1       request    {count[7:0], 24'h0}, then count operations of two words,
+                   {write, 15'h0, address[15:0]} and data[31:0]
+2       reply      {count[7:0], 24'h0}, then count operations of two words,
+                   {write, status[1:0], 13'h0, address[15:0]} and data[31:0]
+3       event      the event words of the Design Specification (section 12.2)
+======  =========  ===========================================================
+
+A request holds 1 to 32 operations, and a request with another count, fewer
+words than its count needs, or another kind is discarded. Trailing bytes after
+the last operation are ignored, so padding is allowed. The reply carries the
+request's sequence number and its operations in order, with the read data of a
+read and the written data of a write, and leaves for the source address of the
+request. Event frames number their own sequence from 0 after an eth reset, one
+event per frame, and leave for the source address of the last request taken,
+or for the broadcast address before any. A waiting reply goes ahead of a
+waiting event. A request that arrives while the previous one is still being
+executed waits in the eth_rx FIFO, and one that finds it full is discarded and
+counted.
+
+2.2 Register Bus and Handshake
+------------------------------
+
+The bridge executes the operations of a request one at a time on a 32-bit
+register bus in the eth domain. Registers in the engine and rx domains are
+reached through a request and acknowledge handshake per domain that carries a
+4-bit tag, with its address and data held stable while the request is up. The
+target domain takes a request only after it has seen the request line low
+since its own reset, takes each tag once, and answers with the tag, the read
+data and a status. A request that has no acknowledge within 1,024 eth cycles
+returns status timeout, and it is withdrawn and held low for 16 eth cycles
+before the next one is issued. An acknowledge whose tag does not match the
+outstanding request is discarded, so a late answer is never taken for the next
+request.
 
 The status codes are listed in the following table.
 
@@ -67,35 +111,59 @@ The status codes are listed in the following table.
 Code    Name       Meaning
 ======  =========  ==========================================================
 0       ok         done
-1       timeout    the domain has no clock or is in reset, nothing was done
+1       timeout    no acknowledge within 1,024 eth cycles
 2       address    no register at this address
 ======  =========  ==========================================================
 
-A write that returns timeout is never applied later, because the target domain
-drops a request whose tag has been withdrawn.
+A request to a domain without its clock or in reset returns timeout and is
+never applied, then or later, because the target takes no request that it has
+not seen raised after its own reset. A target whose clock stops or whose reset
+asserts in the few cycles between taking a request and its acknowledge
+reaching the eth domain can have applied a write that returns timeout. A read
+that clears a counter is applied under the same rule.
+
+2.3 Management Interface
+------------------------
+
+The MDIO master drives eth_mdc at 2.5 MHz (eth clock divided by 50) with
+IEEE 802.3 clause 22 frames: 32 preamble ones, start 01, the operation (01
+write, 10 read), the PHY and register addresses, the turnaround and 16 data
+bits. eth_mdio is driven on the falling edge of eth_mdc and sampled on the
+rising edge. A write to MDIO_COMMAND starts a transaction, and MDIO_STATUS
+shows it busy until it ends, with the read data.
 
 3 Register Map
 ==============
 
 Addresses are byte addresses of 32-bit registers. The map is listed in the
-following table. Until the register bridge is built, the design runs with the
-reset values, which are complete working settings.
+following table. A read of a write-only register returns zero, and a write to
+a read-only register is ignored with status ok.
 
 =========  =====================  ======  ======  ===========  ===================================
 Address    Name                   Access  Domain  Reset        Fields
 =========  =====================  ======  ======  ===========  ===================================
 0x0000     ID                     RO      eth     0x44544258   identifier
-0x0004     VERSION                RO      eth     0x00010000   major[31:16], minor[15:0]
+0x0004     VERSION                RO      eth     0x00020000   major[31:16], minor[15:0]
 0x0008     SOFT_RESET             WO      eth     0            engine[0], rx0[1], rx1[2], rx2[3],
                                                                eth_rx[4]; self-clearing
 0x000C     STATUS                 RO      eth     n/a          sync_ok[0], link_up[3:1],
                                                                pll_lock[5:4], timing_locked[6]
 0x0010     ACCEPT_LATENCY         RW      engine  500          crossings, 11:0
-0x0014     WINDOW                 RW      engine  16           readout window W, 5:0 (1..32)
-0x0018     RATE_GATE              RW      rx      1            orbits per rate gate, 15:0
+0x0014     WINDOW                 RW      engine  16           readout window W, 5:0, used as 1..32
+                                                               (0 as 1, above 32 as 32)
+0x0018     RATE_GATE              RW      eth     1            orbits per rate gate, 15:0 (0 as 1)
 0x001C     SPY_CONTROL            RW      eth     0            source[1:0] (0..2 link, 3 primitive),
-                                                               arm[2]
-0x0020     SPY_START              RW      eth     0            orbit[31:12 as 19:0], crossing[11:0]
+                                                               arm[2], self-clearing
+0x0020     SPY_START              RW      eth     0            orbit[19:0] in 31:12, crossing[11:0]
+0x0024     SPY_STATUS             RO      eth     0            armed[0], capturing[1], done[2]
+0x0028     ECC_INJECT             WO      engine  0            single[0], double[1]; self-clearing
+0x0030     MDIO_COMMAND           WO      eth     0            data[15:0], register[20:16],
+                                                               phy[25:21], read[26]
+0x0034     MDIO_STATUS            RO      eth     0            data[15:0], busy[16]
+0x0040     ETH_COUNT_m            RO      eth     0            m = frames taken, frames discarded,
+                                                               requests lost at a full FIFO,
+                                                               replies sent, events sent;
+                                                               0x0040 + 4m
 0x0100     WIRE_ENABLE_0_LO       RW      engine  0xFFFFFFFF   link 0 channels 31..0
 0x0104     WIRE_ENABLE_0_HI       RW      engine  0xFFFFFFFF   link 0 channels 63..32
 0x0108     WIRE_ENABLE_1_LO       RW      engine  0xFFFFFFFF   link 1 channels 31..0
@@ -105,14 +173,31 @@ Address    Name                   Access  Domain  Reset        Fields
 0x0200     LINK_COUNT_k_m         RO      engine  0            k = link, m = bad, missing, stale,
                                                                late, relock; 0x0200 + 0x20k + 4m
 0x1000     ENGINE_COUNT_g_m       RO      engine  0            m = overflow, cut, displaced,
-                                                               out_of_window, ghost;
+                                                               out_of_window, ghost, late;
                                                                0x1000 + 0x20g + 4m
 0x2000     VOTE_COUNT_m           RO      engine  0            m = primitives, duplicates dropped
+0x2100     READOUT_COUNT_m        RO      engine  0            m = events built, ECC corrected,
+                                                               ECC uncorrected, derandomizer
+                                                               overflows; 0x2100 + 4m
 0x4000     WIRE_RATE_k_ch         RO      rx_k    0            0x4000 + 0x100k + 4ch
-0x8000     SPY_DATA_i             RO      eth     0            1,024 captured frames
+0x8000     SPY_DATA_i             RO      eth     0            1,024 captured frames,
+                                                               0x8000 + 4i
 =========  =====================  ======  ======  ===========  ===================================
 
-Counters saturate at 2^32 - 1 and clear when read.
+Counters are 32 bits wide, saturate at 2^32 - 1 and clear when read, except
+the wire rates, which hold the counts of the last closed gate. Any address not
+in the table returns status address. The reset values are complete working
+settings, so the design runs without any register access.
+
+ECC_INJECT makes the next latency-buffer write of link 0 store its code word
+with bit 0 inverted (single) or bits 0 and 1 inverted (double). The spy arms
+on a write with arm set, captures 1,024 consecutive frames of its source from
+the frame whose orbit and crossing equal SPY_START, and then holds them (done)
+until it is armed again. A link frame is captured as its four lane bytes after
+alignment and deskew, lane 3 in bits 31:24, before descrambling. A primitive
+frame is captured as {valid, orbit, 6'h0, word[23:0]} of the output frame.
+The orbit of a link is the number of its orbit frames since its count started,
+and that of the primitive stream the orbit count of the timing decoder.
 
 4 Observable Behaviour
 ======================

@@ -618,10 +618,17 @@ phases of every forwarded clock.
 -------------------
 
 Each link has 1,024 frame slots indexed by the frame's crossing, each a 32-bit
-word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code. It holds every
-frame for 1,024 crossings (25.6 us), which covers the assumed accept latency of
-12.5 us plus the window. A primitive ring keeps the decisions of the last 1,024
-crossings.
+word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code, written when
+the frame leaves the link's crossing FIFO. A missing or bad frame writes its slot
+with valid clear, bad set and its own f, so no slot keeps an older frame's word
+past its turn. It holds every frame for 1,024 crossings (25.6 us), which covers
+the assumed accept latency of 12.5 us plus the window. A primitive ring keeps
+the primitive words of the last 1,024 crossings, written at phase 1 of n + 38.
+
+The code is the extended Hamming code of the model (``secded_encode``): 32 data
+bits, six Hamming check bits and an overall parity bit. A read with one bit in
+error is corrected and counted, and a read with two is flagged, counted and
+gives no hit.
 
 12.2 Event Builder
 ------------------
@@ -629,7 +636,8 @@ crossings.
 An accept received in crossing a refers to crossing c = a - ACCEPT_LATENCY
 (500 after reset, assumed). The event reads frames c to c + W + A_FE of each
 link and keeps the hits whose crossing lies in c to c + W - 1, with W = 16 after
-reset. The event words are listed in the following table.
+reset. A slot whose f differs from frame f's low six bits holds an older frame
+and gives no hit. The event words are listed in the following table.
 
 ===========  ================================================================
 Word         Content
@@ -645,16 +653,40 @@ trailer      {4'hF, word_count[27:0]}
 The flags are ECC corrected (bit 0), ECC uncorrected (bit 1), derandomizer
 overflow (bit 2) and one bit per link for a missing or bad frame in the span
 (bits 5:3). Five hits of one crossing on one link occupy five frames and all
-enter the event.
+enter the event. The event number counts accepts from 0 after an engine reset.
+
+Accepts wait in a queue of four, and the builder takes them in order. It
+needs one cycle per link frame and per primitive crossing, about 3 (W + 5) +
+W + 8 cycles, 180 at W = 32, so at 100 kHz it is busy a fifth of the time.
+Events leave through the derandomizer, an asynchronous FIFO of 2,048 words
+from the engine to the eth domain, which the MAC drains at 125 MB/s against
+about 22 MB/s at the peak event of the requirements. An event is built in
+full only when the derandomizer has room for its largest size, 3 + 3 (W + 5)
++ W + 1 words, when its accept is taken from the queue. Otherwise, and for an
+accept that finds the queue full, a short event of its three header words and
+its trailer is written, with hit and primitive counts zero and flag 2 set, and
+the overflow is counted. A short event still takes four words, so the
+derandomizer keeps four words free for each queued accept and drops an accept
+outright, counted, only when even those are missing.
 
 13 Counters and Spy
 ===================
 
 The wire rate counters keep one counter per wire in each rx domain, counted
-before the mask, over a gate of a programmable number of orbits (1 after
-reset). The spy captures the raw frames of one chosen link in its rx domain, or
-the primitive stream, from a programmable orbit and crossing. Both are read
-through the tagged register handshake while frozen.
+on every good frame with the valid flag set and before the mask, over a gate of
+a programmable number of the link's orbits (1 after reset). At the end of each
+gate the counts are frozen for reading and the next gate starts from zero in
+the other half of a double buffer. RATE_GATE reaches each rx domain at the
+start of its next gate.
+
+The spy captures 1,024 consecutive frames of one chosen link in its rx domain,
+or of the primitive stream in the engine domain, from a programmable orbit and
+crossing (Interface Specification, section 3). Both are read through the
+tagged register handshake while frozen.
+
+The event counters of the engine domain (links, engines, vote, readout) count
+every event pulse exactly. Each counter saturates at 2^32 - 1 and clears when
+read, and an increment in the cycle of its read is kept in the next value.
 
 14 Reset, Start-Up and Resynchronization
 ========================================
