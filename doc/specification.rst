@@ -415,9 +415,15 @@ that replaces a real one typically gives differences of 30 eighths and more
 (section 16, case 1).
 
 A four-layer job keeps only its straightest kept laterality, the one with the
-smallest max(abs(r1), abs(r2)), the earliest on a tie. Two lateralities of
+smallest max(abs(r1), abs(r2)), the earliest on a tie, among those whose bin
+is still open when the solution is applied (section 8.7). Two lateralities of
 the same four hits are never both true, and keeping both would put a second
-candidate of the same rank in a nearby bin.
+candidate of the same rank in a nearby bin. A track near the half-cell point
+has a mirror laterality about as straight as the true one, with a t0 up to
+16 crossings early. Its bin can already have been read when the job's last
+laterality issues late, and the mirror would then be dropped as late while the
+true solution is discarded, so a laterality whose bin would be late does not
+compete.
 
 The same-side pair is, among the job's layer pairs with equal laterality, the
 one with the smallest layer distance, then the lowest first layer. Every

@@ -829,11 +829,13 @@ private:
         if (!last)
             return;
 
-        // Four-layer jobs keep only their straightest kept laterality
+        // Four-layer jobs keep only their straightest kept laterality that is
+        // applied before its bin is read
         if (shape.four) {
             int best = -1;
             for (int lane = 0; lane < 4; ++lane)
                 if (result.kept[size_t(lane)] &&
+                    cycle_number + kLaneLatency + 1 <= 2 * (result.bin[size_t(lane)] + kReadoutDelay) - 1 &&
                     (best < 0 || record.lane_residual[size_t(lane)] < record.lane_residual[size_t(best)]))
                     best = lane;
             for (int lane = 0; lane < 4; ++lane)
