@@ -11,7 +11,9 @@ Drift-Tube Bunch-Crossing Identifier: Design Review
 
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it: rates, buffer depths, clock crossings,
-resources and pins. A second review of the plan added five cases. Every fault
+resources and pins. A second review of the plan added five cases. A third
+review, of the one-slot engine rules, worked cases through the Design
+Specification alone and is kept in section 3. Every fault
 below has its failing case, its severity, the fix and the test or run that
 covers it. A cover marked "not yet" does not exist in the project yet, and the
 README lists it as open.
@@ -157,3 +159,127 @@ their test name, and runs by their record in runs.
        are released (14.1).
      - tb cases tb_reset_rx and tb_reset_engine for the link FIFOs; the
        eth_rx and event FIFOs are not built yet.
+
+3 Review of the One-Slot Engine Rules
+=====================================
+
+The engine rules with one store slot per cell, the store's ageing as the
+pairing window and one job per shape entry (Design Specification, 8.1 to 8.3
+and 8.8) were reviewed against the requirements and the Design Specification
+alone. The cases worked were bursts of hits of one crossing at the issue
+deadline, two tracks in one group, the mirror lateralities of a track, a slot
+reused inside the window, a read and a write of one bin slot in one cycle, and
+the block and latency budgets. The latency budget of section 11 adds up to 40
+crossings, and its 9 sequencer cycles are the last issue cycle that reaches bin
+n, so it agrees with the late rule of section 8.7. A second hit in a cell
+before a track's last hit costs that track its four-layer job, which is the
+accepted price of one slot, and the parity keeps the two hits apart in the
+vote. The faults found are listed in the following table. A fault that needs a
+change of the specification has a proposed fix and no cover yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A vertical track midway between the wires (x0 = 2c + 1.5 half cells)
+       has four equal drift times in shape entry 4, so its true laterality
+       LRLR and the mirror RRLL both give r1 = r2 = 0 whatever the drift
+       relation. RRLL comes first in the entry and wins the tie with t0 = -116
+       eighths against -55 and all four T_l = 122, which pass the range check.
+       The four-layer solution lands 8 crossings early and its ghost-list entry
+       suppresses the true three-layer candidates. A sweep of noiseless tracks
+       within 30 degrees finds a mirror straight to within 3 eighths for about
+       1 % of them.
+     - serious
+     - Proposed: a four-layer laterality is kept only when its same-side
+       bucket lies within the tabulated 45 degrees, and a tie within the
+       resolution goes to the later t0 (8.4). Needs a specification change.
+     - not yet: model test mirror_laterality shows the case under the present
+       rule.
+   * - S2
+     - Each of the two groups of a shared cell keeps its own parity. A hit
+       discarded at a full hit queue in one group only (two-link group 8 at
+       full rate, cell 17 shared with group 9) leaves the two parities of that
+       cell inverted until the next resync. From then on the same hit never
+       matches in rule 2 of the vote, so a track split between the groups
+       over bins n and n + 1 leaves twice, and two successive hits in the
+       cell match.
+     - moderate
+     - Proposed: the parity is toggled once per cell in the router and
+       carried with the hit to both groups, so a discard cannot split it
+       (7.2, 8.1).
+     - not yet
+   * - S3
+     - A three-layer copy of a track in a group that sees only three of its
+       hits is not a ghost there. With cells 20, 20, 21, 20 on layers 0 to 3
+       (15.5 degrees, x0 = 40.84 half cells, hits at 104, 5, 101 and 44
+       eighths, sides RRLR), group 9 holds layers 0, 1 and 3 and keeps RL-L
+       at t0 = -17 eighths, two or three crossings early with the correction. Group 10 holds the same
+       copy as a ghost of equal rank, and rule 2 drops the copy of group 9
+       only when the neighbour is the lower group, so the copy leaves beside
+       the true four-layer primitive.
+     - moderate
+     - Proposed: a neighbour's ghost in the same bin that shares a hit and
+       has an equal or higher rank drops the candidate whatever the group
+       order (9).
+     - not yet
+   * - S4
+     - The last hit of a track at crossing n + 16 waits behind another hit of
+       its crossing and starts its four-layer job in cycle 2(n + 16) + 31, so
+       the solution reaches bin n + 1 in cycle 2(n + 36) or 2(n + 36) + 1. The
+       vote read bin n + 1 as the later neighbour of n in cycle 2(n + 36), so
+       a three-layer solution of the same track in bin n leaves, and the
+       four-layer one leaves at n + 1. The ghost entry written in that cycle
+       is also too late for bin n, and the specification does not say whether
+       the ghost test sees an entry written in the read cycle.
+     - minor
+     - Proposed: the late limit of bin b becomes 2(b + 35) - 1, so a bin is
+       complete when it is first read, and the ghost test uses the list as it
+       is after cycle 2C - 1 (8.5, 8.7). The first costs the solutions of bin
+       t - 16 issued after 2t + 31.
+     - not yet
+   * - S5
+     - In a two-link group the release order is not the crossing order. Link
+       0 with four hits of crossing t in frames t to t + 3 gives them in
+       cycles 2t + 24 to 2t + 27, and link 1 gives a hit of crossing t + 1 in
+       cycle 2t + 26, so that hit is inserted first. Section 8.1 says no slot
+       holds a crossing later than the new hit's, and in one cell the older
+       hit displaces the newer one.
+     - minor
+     - Proposed: section 8.1 states the exception. The arithmetic tolerates
+       a partner one crossing later, so no rule changes.
+     - not yet
+   * - S6
+     - Section 8.1 gives 2(t + 16) as the last issue cycle of the hits ahead
+       of a waiting hit, while section 8.7 gives 2t + 35 for a four-laterality
+       job started at the deadline. Section 5 says that stored hits are
+       invalidated at 40 crossings of age, while the store ages them at 30.
+     - minor
+     - Proposed: both statements are corrected. Neither changes a rule.
+     - none needed
+   * - S7
+     - The block budget of section 8.8 adds up to 1,450 LUTs, but the store,
+       hit queue, sequencer, operand fetch and job flags get 430 against 919
+       measured in the two-slot engine after removing the 256 LUTs of window
+       tests. The other 489 LUTs are credited to the slot choices and half of
+       the store without a figure.
+     - moderate
+     - Proposed: the one-slot engine is measured out of context and the
+       basis column takes its figures.
+     - not yet: out-of-context engine run of the one-slot engine.
+   * - S8
+     - Three hits in one cell within the window give the first and the third
+       the same parity, so a candidate holding the first and a neighbour
+       candidate holding the third, one bin apart, share a hit in rule 2, and
+       a three-layer candidate holding the third can match a ghost entry
+       holding the first.
+     - minor
+     - None. It needs two tracks and a noise hit in one cell within 400 ns,
+       and a wider tag costs bits in every bin and ghost entry.
+     - model test slot_reuse_window covers two hits only.
