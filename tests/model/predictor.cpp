@@ -20,10 +20,9 @@ constexpr int kLaneCycles    = 5;       // issue cycle to solution queue
 constexpr int kDeadline      = 8;       // last job start, cycles after 2(t + 12)
 constexpr int kGhostAge      = 53;
 constexpr int kResyncDecode  = 3;
-constexpr int kPairWindow    = 16;
 constexpr int kGhostWindow   = 16;
 constexpr int kGhostEntries  = 4;
-constexpr int kStoreAge      = 40;
+constexpr int kStoreAge      = 30;      // slots of crossing C - 30 age out at phase 0
 constexpr int kBinClear      = 10;
 constexpr int kResyncBefore  = 36;
 constexpr int kResyncAfter   = 16;
@@ -34,10 +33,10 @@ int difference6(int64_t a, int64_t b)
     return d >= 32 ? d - 64 : d;
 }
 
-// Hit identity {present, j, slot} per layer
+// Hit identity {present, j, parity} per layer
 struct Identity {
     std::array<int, 4> j {{-1, -1, -1, -1}};
-    std::array<int, 4> slot {{0, 0, 0, 0}};
+    std::array<int, 4> parity {{0, 0, 0, 0}};
 };
 
 struct GroupHit {
@@ -51,6 +50,7 @@ struct Slot {
     bool    valid = false;
     int     cross6 = 0;
     int     fine = 0;
+    int     parity = 0;
 };
 
 struct Job {
@@ -98,8 +98,7 @@ struct Candidate {
 };
 
 struct Engine {
-    Slot store[4][4][2];
-    int  next[4][4] = {};
+    Slot store[4][4];
     std::deque<GroupHit> queue;
     bool busy = false;
     GroupHit current;
@@ -130,7 +129,7 @@ bool covers(const Identity& ghost, const Identity& candidate)
         if (candidate.j[size_t(layer)] < 0)
             continue;
         if (ghost.j[size_t(layer)] != candidate.j[size_t(layer)] ||
-            ghost.slot[size_t(layer)] != candidate.slot[size_t(layer)])
+            ghost.parity[size_t(layer)] != candidate.parity[size_t(layer)])
             return false;
     }
     return true;
@@ -142,7 +141,7 @@ bool shares(const Identity& lower, const Identity& upper)
     for (int layer = 0; layer < 4; ++layer) {
         int a = lower.j[size_t(layer)];
         int b = upper.j[size_t(layer)];
-        if (a >= 2 && b >= 0 && a == b + 2 && lower.slot[size_t(layer)] == upper.slot[size_t(layer)])
+        if (a >= 2 && b >= 0 && a == b + 2 && lower.parity[size_t(layer)] == upper.parity[size_t(layer)])
             return true;
     }
     return false;
@@ -204,10 +203,9 @@ private:
         int expired = int(modulo(count - kGhostAge, 64));
         for (Engine& engine : engines_) {
             for (auto& layer : engine.store)
-                for (auto& cell : layer)
-                    for (Slot& slot : cell)
-                        if (slot.valid && slot.cross6 == aged)
-                            slot.valid = false;
+                for (Slot& slot : layer)
+                    if (slot.valid && slot.cross6 == aged)
+                        slot.valid = false;
             engine.bins[modulo(count - kBinClear, 32)].valid = false;
 
             // An aged entry keeps its place in the list until pushed out
@@ -311,25 +309,25 @@ private:
         if (remaining <= 1 && !engine.queue.empty()) {
             GroupHit hit = engine.queue.front();
             engine.queue.pop_front();
-            int slot = engine.next[hit.layer][hit.j];
-            Slot& target = engine.store[hit.layer][hit.j][slot];
-            if (target.valid && std::abs(difference6(target.cross6, hit.crossing)) <= kPairWindow)
+            Slot& target = engine.store[hit.layer][hit.j];
+            if (target.valid)
                 ++result_.engines[size_t(g)].displaced;
             target.valid = true;
             target.cross6 = int(modulo(hit.crossing, 64));
             target.fine = hit.fine;
-            engine.next[hit.layer][hit.j] ^= 1;
+            target.parity ^= 1;
             engine.current = hit;
             engine.busy = true;
-            form(engine, hit, slot);
-            result_.pops.push_back(Pop{g, number, hit.layer, hit.j, slot, hit.crossing, hit.fine,
+            form(engine, hit, target.parity);
+            result_.pops.push_back(Pop{g, number, hit.layer, hit.j, target.parity, hit.crossing, hit.fine,
                                        int(engine.jobs.size())});
         } else if (remaining <= 1) {
             engine.busy = false;
         }
     }
 
-    void form(Engine& engine, const GroupHit& hit, int slot)
+    // One job per shape entry whose partner cells all hold a valid slot
+    void form(Engine& engine, const GroupHit& hit, int parity)
     {
         engine.jobs.clear();
         engine.next_job = 0;
@@ -350,32 +348,27 @@ private:
             }
             if (!fits)
                 continue;
-            int partners = int(layers.size());
-            for (int choice = 0; choice < (1 << partners); ++choice) {
-                Job job;
-                job.entry = int(index);
-                job.crossing = hit.crossing;
-                job.time[size_t(hit.layer)] = hit.fine;
-                job.hits.j[size_t(hit.layer)] = hit.j;
-                job.hits.slot[size_t(hit.layer)] = slot;
-                bool usable = true;
-                for (int k = 0; k < partners; ++k) {
-                    int layer = layers[size_t(k)];
-                    int j = base + entry.offset[size_t(layer)];
-                    int pick = (choice >> (partners - 1 - k)) & 1;
-                    const Slot& partner = engine.store[layer][j][pick];
-                    int dt = difference6(partner.cross6, hit.crossing);
-                    if (!partner.valid || std::abs(dt) > kPairWindow) {
-                        usable = false;
-                        break;
-                    }
-                    job.time[size_t(layer)] = 8 * dt + partner.fine;
-                    job.hits.j[size_t(layer)] = j;
-                    job.hits.slot[size_t(layer)] = pick;
+
+            Job job;
+            job.entry = int(index);
+            job.crossing = hit.crossing;
+            job.time[size_t(hit.layer)] = hit.fine;
+            job.hits.j[size_t(hit.layer)] = hit.j;
+            job.hits.parity[size_t(hit.layer)] = parity;
+            bool usable = true;
+            for (int layer : layers) {
+                int j = base + entry.offset[size_t(layer)];
+                const Slot& partner = engine.store[layer][j];
+                if (!partner.valid) {
+                    usable = false;
+                    break;
                 }
-                if (usable)
-                    engine.jobs.push_back(job);
+                job.time[size_t(layer)] = 8 * difference6(partner.cross6, hit.crossing) + partner.fine;
+                job.hits.j[size_t(layer)] = j;
+                job.hits.parity[size_t(layer)] = partner.parity;
             }
+            if (usable)
+                engine.jobs.push_back(job);
         }
     }
 
@@ -386,7 +379,7 @@ private:
         engine.record = Issue{g, number, engine.job.crossing, engine.job.entry};
         engine.record.start = number;
         engine.record.j = engine.job.hits.j;
-        engine.record.slot = engine.job.hits.slot;
+        engine.record.parity = engine.job.hits.parity;
         engine.lanes = {};
     }
 

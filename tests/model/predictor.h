@@ -48,7 +48,7 @@ struct Issue {
     int64_t crossing = 0;      // of the hit that formed the job
     int     entry = 0;
     std::array<int, 4> j {{-1, -1, -1, -1}};
-    std::array<int, 4> slot {{0, 0, 0, 0}};
+    std::array<int, 4> parity {{0, 0, 0, 0}};
     std::array<int, 4> status {{0, 0, 0, 0}};
     std::array<int64_t, 4> bin {{0, 0, 0, 0}};
     std::array<bool, 4> solution {{false, false, false, false}};   // sent to the solution queue
@@ -69,7 +69,7 @@ struct Pop {
     int64_t cycle = 0;
     int     layer = 0;
     int     j = 0;
-    int     slot = 0;
+    int     parity = 0;        // of the cell's slot after the write
     int64_t crossing = 0;
     int     fine = 0;
     int     jobs = 0;
