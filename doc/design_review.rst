@@ -192,8 +192,12 @@ change of the specification has a proposed fix and no cover yet.
        LRLR and the mirror RRLL both give r1 = r2 = 0 whatever the drift
        relation. RRLL comes first in the entry and wins the tie with t0 = -116
        eighths against -55 and all four T_l = 122, which pass the range check.
-       The four-layer solution lands 8 crossings early and its ghost-list entry
-       suppresses the true three-layer candidates. A sweep of noiseless tracks
+       With hits at fine 5 the four-layer solution lands 8 crossings early and
+       its ghost-list entry suppresses the true three-layer candidates. With
+       hits at fine 0 of the next crossing it lands in bin t - 16 after that
+       bin's last application cycle and is dropped as late, so the track
+       leaves as three-layer beside a three-layer copy 8 crossings early. A
+       sweep of noiseless tracks
        within 30 degrees finds a mirror straight to within 3 eighths for about
        1 % of them.
      - serious
@@ -201,7 +205,8 @@ change of the specification has a proposed fix and no cover yet.
        bucket lies within the tabulated 45 degrees, and a tie within the
        resolution goes to the later t0 (8.4). Needs a specification change.
      - not yet: model test mirror_laterality shows the case under the present
-       rule.
+       rule, and model tests clean_track_items and same_crossing_hits fail on
+       it.
    * - S2
      - Each of the two groups of a shared cell keeps its own parity. A hit
        discarded at a full hit queue in one group only (two-link group 8 at
@@ -282,4 +287,5 @@ change of the specification has a proposed fix and no cover yet.
      - minor
      - None. It needs two tracks and a noise hit in one cell within 400 ns,
        and a wider tag costs bits in every bin and ghost entry.
-     - model test slot_reuse_window covers two hits only.
+     - not yet: model test slot_reuse_window covers two hits in a cell
+       only.

@@ -188,15 +188,14 @@ std::string sides_text(const reference::Entry& entry, int lane)
 
 TEST(solution_queue_full)
 {
-    // Two copies of a layer 0 hit in cell c and one layer 3 hit in cell c,
-    // then a layer 2 hit in cell c + 1 every other crossing (shape entry
-    // 13). Every layer 2 hit forms two jobs of two lateralities, one per
-    // partner slot in layer 0, which fill the four cycles up to the next
-    // layer 2 hit. The partner times are chosen so that each job keeps both
-    // lateralities over several crossings, so a kept solution enters the
-    // queue in every cycle. The head leaves in every cycle as well, so the
-    // 8-entry queue never holds more than one solution and none is dropped,
-    // although the rule for a full queue stays in the text.
+    // One layer 0 hit and one layer 3 hit in cell c, then a layer 2 hit in
+    // cell c + 1 every crossing (shape entry 13). Every layer 2 hit takes
+    // the slot of the one before and forms one job of two lateralities,
+    // which fill the two cycles up to the next layer 2 hit. The partner
+    // times are chosen so that the job keeps both lateralities over several
+    // crossings, so a kept solution enters the queue in every cycle. The
+    // head leaves in every cycle as well, so the queue never holds more than
+    // one solution and none is dropped.
     int entry_index = -1;
     for (size_t e = 0; e < reference::entries().size(); ++e) {
         const reference::Entry& entry = reference::entries()[e];
@@ -233,10 +232,9 @@ TEST(solution_queue_full)
     plan.length = at + 200;
     plan.config.trace = true;
     plan.hits.push_back({0, cell, 8 * at + time0});
-    plan.hits.push_back({0, cell, 8 * at + time0});
     plan.hits.push_back({3, cell, 8 * at + time3});
     int hits = 0;
-    for (int m = 0; m < steps; m += 2, ++hits)
+    for (int m = 0; m < steps; ++m, ++hits)
         plan.hits.push_back({2, cell + 1, 8 * (at + m)});
     Run run = stimulus::execute(plan);
     std::string name = "entry " + std::to_string(entry_index) + " jobs, partners at " + std::to_string(time0) +

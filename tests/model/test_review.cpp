@@ -1411,3 +1411,53 @@ TEST(frame_checks)
                   "link 0 track while link 0 searches is lost and flagged");
     context.equal(cases::quality(run, orbit2 + 100), 2, "link 0 track after the relock");
 }
+
+// ----------------------------------------------------------------------------
+// Mirror laterality as straight as the true one
+// ----------------------------------------------------------------------------
+
+TEST(mirror_laterality)
+{
+    // A 0 degree track midway between the wires of cells 10 and 11 has four
+    // equal drift times in shape entry 4, so its true laterality LRLR (lane
+    // 2) and the mirror RRLL (lane 1) are both exactly straight. The present
+    // rule keeps the earlier lane, whose t0 lies about 61 eighths before the
+    // true one, so the track loses its four-layer primitive (design review
+    // S1). This case checks the rule as written and changes with it.
+    const int64_t n = 600;
+    const int group = 5;
+    Plan plan;
+    plan.length = n + 150;
+    plan.config.trace = true;
+    stimulus::TrackHits track = place(plan, 21.5, 0.0, n);
+    auto c = crossings_of(track);
+    context.check(c[0] == c[1] && c[1] == c[2] && c[2] == c[3], "all four hits in one crossing");
+    context.check(track.crossing[0].cell == 11 && track.crossing[1].cell == 10, "cells 11 and 10, entry 4");
+    Run run = stimulus::execute(plan);
+    stimulus::compare(context, run, n - 20, n + 20, "mirror laterality");
+    stimulus::compare_applications(context, run, "mirror laterality");
+
+    int found = 0;
+    for (const reference::Issue& issue : run.predicted.issues) {
+        if (issue.group != group || issue.entry != 4 || issue.crossing + run.sync != c[0])
+            continue;
+        ++found;
+        context.check(issue.status[1] == reference::kKept && issue.status[2] == reference::kKept,
+                      "RRLL and LRLR both kept by the rules (section 8.4)");
+        context.check(issue.solution[1] && !issue.solution[2], "the earlier of two equally straight lateralities "
+                                                                "goes on, by the rules (section 8.4)");
+        context.check(issue.bin[1] + run.sync < n - 1 && issue.bin[2] + run.sync == n,
+                      "RRLL lands before the track's crossing, LRLR at it, by the rules");
+    }
+    context.equal(found, 1, "four-layer job of entry 4 in group 5 by the rules");
+    for (const dtbx::TraceRecord& record : run.output.trace)
+        if (record.kind == dtbx::TraceRecord::kIssue && record.group == group && record.entry == 4) {
+            context.equal(record.lane_residual[1], 0, "RRLL residual in the model");
+            context.equal(record.lane_residual[2], 0, "LRLR residual in the model");
+        }
+    context.check(cases::quality(run, n) != 2, "no four-layer primitive at the track's crossing under the present "
+                                               "rule (design review S1)");
+    for (int64_t index : cases::primitives(run, n - 20, n + 20))
+        context.note("mirror laterality: primitive at " + std::to_string(index) + " " +
+                     stimulus::describe(run.primitive(index)->word) + ", track at " + std::to_string(n));
+}
