@@ -1209,9 +1209,9 @@ TEST(masked_rate)
 TEST(ghost_entry_age)
 {
     // Four-layer tracks A, A2 and A3 and three-layer tracks B1 and B2 (layer 3
-    // left out) in the same cells. A writes slot 0 and a ghost entry for bin a.
-    // A2 and A3 write slot 1 in layers 0 to 2, so B1 and B2 write slot 0
-    // again and A's entry holds their hits. B1 lies 48 crossings after A
+    // left out) in the same cells. A leaves parity 1 in its cells and a ghost
+    // entry for bin a. A2 and A3 set layers 0 to 2 back to 0, so B1 and B2
+    // leave parity 1 again and A's entry holds their hits. B1 lies 48 crossings after A
     // (16 before modulo 64) and B2 325 (5 after modulo 64), so both would be
     // suppressed if A's entry were still valid. It ages out at a + 53.
     Plan plan;
