@@ -24,7 +24,6 @@ module link_lane (
     localparam [6:0] HALF_BIT     = 7'd62;
     localparam [6:0] SWEEP_SPAN   = 7'd82;
     localparam [6:0] HALF_SPAN    = 7'd41;
-    localparam [6:0] TARGET_LIMIT = 7'd124;
     localparam [6:0] EDGE_LAG     = 7'd3;
     localparam [5:0] EST_RUN      = 6'd8;
     localparam [7:0] DWELL_START  = 8'd3;
@@ -141,28 +140,30 @@ module link_lane (
     reg        crossed;
     reg  [7:0] survivors;
 
-    reg  [2:0] established_offset;
-    integer    k;
-
     // offsets with a valid header in every frame since the dwell started
-    wire [7:0] surviving   = survivors & header_ok;
-    wire       established = surviving != 8'd0
-                          && (surviving & (surviving - 8'd1)) == 8'd0;
+    wire [7:0] surviving = survivors & header_ok;
+    wire       low_none  = surviving[3:0] == 4'd0;
+    wire       high_none = surviving[7:4] == 4'd0;
+    wire       low_one   = surviving[3:0] == 4'd1 || surviving[3:0] == 4'd2
+                        || surviving[3:0] == 4'd4 || surviving[3:0] == 4'd8;
+    wire       high_one  = surviving[7:4] == 4'd1 || surviving[7:4] == 4'd2
+                        || surviving[7:4] == 4'd4 || surviving[7:4] == 4'd8;
+    wire       established = low_one && high_none || high_one && low_none;
 
-    always @* begin
-        established_offset = 3'd0;
-        for (k = 0; k < 8; k = k + 1)
-            if (surviving[k])
-                established_offset = k[2:0];
-    end
+    // The offset is encoded with OR gates, which is exact only when a single
+    // bit survives, and it is used only then.
+    wire [2:0] established_offset = {
+        |surviving[7:4],
+        surviving[2] | surviving[3] | surviving[6] | surviving[7],
+        surviving[1] | surviving[3] | surviving[5] | surviving[7]
+    };
 
-    // half a bit away from the edge, above it for an early edge
-    wire [6:0] edge_at = tap - EDGE_LAG;
-    wire       early   = edge_at <= HALF_BIT;
-    wire [6:0] target  = !early ? edge_at - HALF_BIT
-                       : edge_at >= TARGET_LIMIT - HALF_BIT ? TARGET_LIMIT
-                       : edge_at + HALF_BIT;
-    wire       bit_ok  = header_ok[offset];
+    // Half a bit away from the edge at tap - EDGE_LAG, above it for an edge
+    // at or below HALF_BIT. One adder serves both cases, because the two
+    // targets differ by a constant.
+    wire       early  = tap >= EDGE_LAG && tap <= HALF_BIT + EDGE_LAG;
+    wire [6:0] target = tap + (early ? HALF_BIT - EDGE_LAG : 7'd0 - HALF_BIT - EDGE_LAG);
+    wire       bit_ok = header_ok[offset];
 
     assign locked = state == ST_LOCKED;
 
