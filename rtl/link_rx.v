@@ -147,17 +147,19 @@ module link_rx #(
     // gearing, which may be the other phase of the lane strobe.
     reg  [2:0] skew     [0:3];
     reg  [3:0] skew_age [0:3];
+    reg  [2:0] skew_low;
     reg  [2:0] skew_min;
     reg  [2:0] skew_base;
     integer    m;
 
+    // lane 1 sits at 4, so the minimum is 4 or below
     always @* begin
         for (m = 0; m < 4; m = m + 1)
             skew[m] = lane_offset[m] - lane_offset[1] + 3'd4;
-        skew_min = skew[0];
-        for (m = 1; m < 4; m = m + 1)
-            if (skew[m] < skew_min)
-                skew_min = skew[m];
+        skew_low = skew[0] < skew[2] ? skew[0] : skew[2];
+        if (skew[3] < skew_low)
+            skew_low = skew[3];
+        skew_min  = skew_low[2] ? 3'd4 : skew_low;
         skew_base = lane_offset[1] + skew_min;
         for (m = 0; m < 4; m = m + 1)
             skew_age[m] = {2'b00, skew_base[1:0]} + {1'b0, skew[m] - skew_min};
@@ -196,8 +198,7 @@ module link_rx #(
     wire        take       = decode_now && (link_state == L_RUN || start);
     wire        orbit_misplaced = link_state == L_RUN && framed && orbit_flag && !frame_zero;
     wire        orbit_end  = frame == ORBIT_LAST;
-    wire [35:0] entry      = {3'b000, valid_flag && !bad, bad, orbit_flag,
-                              payload, frame[5:0]};
+    wire [32:0] entry      = {valid_flag && !bad, bad, orbit_flag, payload, frame[5:0]};
     wire        fifo_open;
     wire        fifo_full;
 
@@ -297,12 +298,12 @@ module link_rx #(
     // Crossing FIFO
     // ------------------------------------------------------------------------
     wire        head_valid;
-    wire [35:0] head;
+    wire [32:0] head;
     wire        fifo_ready;
     reg         pop;
 
     async_fifo #(
-        .WIDTH     (36),
+        .WIDTH     (33),
         .ADDR_BITS (9)
     ) crossing_fifo (
         .wr_clk   (rx_sclk),
@@ -323,13 +324,11 @@ module link_rx #(
     // Engine side
     // ------------------------------------------------------------------------
     // The frame for crossing C is chosen in phase 1 of C-1, which sees the
-    // expected frame (C-8 in orbit) and the base crossing loaded in phase 1
-    // of C-2. A stale head is dropped in phase 0, so up to two entries leave
+    // expected frame (C-8 in orbit) and the count C-2 loaded in phase 1 of
+    // C-2. A stale head is dropped in phase 0, so up to two entries leave
     // per crossing.
     reg  [11:0] expected;
-    reg  [15:0] base_cross;
-    reg  [15:0] cross_near;
-    reg  [15:0] cross_wrap;
+    reg  [15:0] count_held;
     reg         armed;
     reg  [1:0]  run_sync;
 
@@ -346,9 +345,12 @@ module link_rx #(
     wire        age_near    = !age[12] && age <= 13'd4;
     wire        age_wrap    = age >= 13'd4628 && age <= 13'd4632;
     wire        late        = !(age_near || age_wrap);
-    wire        enabled     = wire_enable[head_hit[23:18]];
-    wire [15:0] cross_of    = (age[12] ? cross_wrap : cross_near)
-                            + {4'd0, head_cross};
+
+    // A timely hit is 0 to 4 crossings older than its frame, and the low
+    // bits of the wrapped difference are off by 4 (4628 mod 8), so the hit
+    // crossing is C-8 less a 3-bit age. It is valid only with hit_valid.
+    wire [2:0]  hit_age     = age[2:0] + {age[12], 2'b00};
+    wire [15:0] cross_of    = count_held - {12'd0, 4'd6 + {1'b0, hit_age}};
 
     always @* begin
         pop = head_valid && (draining || stale || (cross_phase && match));
@@ -357,18 +359,13 @@ module link_rx #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             expected   <= 12'd0;
-            base_cross <= 16'd0;
-            cross_near <= 16'd0;
-            cross_wrap <= 16'd0;
+            count_held <= 16'd0;
             armed      <= 1'b0;
         end else if (cross_phase) begin
             expected   <= orbit_crossing >= 12'd6 ? orbit_crossing - 12'd6
                                                   : orbit_crossing + 12'd3558;
-            base_cross <= cross_count - 16'd6;
+            count_held <= cross_count;
             armed      <= sync_ok;
-        end else begin
-            cross_near <= base_cross - {4'd0, expected};
-            cross_wrap <= base_cross - {4'd0, expected} - 16'd3564;
         end
     end
 
@@ -387,7 +384,7 @@ module link_rx #(
             if (cross_phase) begin
                 frame_ok      <= !draining && match && !head_bad;
                 frame_missing <= !draining && !match;
-                hit_valid     <= !draining && match && head_entry && !late && enabled;
+                hit_valid     <= !draining && match && head_entry && !late;
                 late_pulse    <= !draining && match && head_entry && late;
                 hit           <= head_hit;
                 hit_cross     <= cross_of;
@@ -404,9 +401,10 @@ module link_rx #(
 
     assign link_up = run_sync[1] && fifo_ready;
 
-    // spare entry bits and the orbit flag are not needed on this side
+    // The wire mask is applied once, in the release stage, which also counts
+    // the masked hits. The orbit flag is not needed on this side.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, head[35:33], head[30]};
+    wire unused = &{1'b0, head[30], wire_enable};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
