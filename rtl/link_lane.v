@@ -31,13 +31,14 @@ module link_lane (
     localparam [5:0] LOCK_RUN     = 6'd63;
     localparam [1:0] LOSS_RUN     = 2'd3;
 
-    localparam [2:0] ST_LOAD   = 3'd0;
-    localparam [2:0] ST_DWELL  = 3'd1;
-    localparam [2:0] ST_SWEEP  = 3'd2;
-    localparam [2:0] ST_GUARD  = 3'd3;
-    localparam [2:0] ST_SETTLE = 3'd4;
-    localparam [2:0] ST_HUNT   = 3'd5;
-    localparam [2:0] ST_LOCKED = 3'd6;
+    // one-hot state bits
+    localparam LOAD   = 0;
+    localparam DWELL  = 1;
+    localparam SWEEP  = 2;
+    localparam GUARD  = 3;
+    localparam SETTLE = 4;
+    localparam HUNT   = 5;
+    localparam LOCKED = 6;
 
     // ------------------------------------------------------------------------
     // Delay and gearing
@@ -132,7 +133,7 @@ module link_lane (
     // ------------------------------------------------------------------------
     // Training and lock
     // ------------------------------------------------------------------------
-    reg  [2:0] state;
+    reg  [6:0] state;
     reg  [2:0] estimate;
     reg  [7:0] frames;
     reg  [5:0] run;
@@ -165,11 +166,39 @@ module link_lane (
     wire [6:0] target = tap + (early ? HALF_BIT - EDGE_LAG : 7'd0 - HALF_BIT - EDGE_LAG);
     wire       bit_ok = header_ok[offset];
 
-    assign locked = state == ST_LOCKED;
+    assign locked = state[LOCKED];
 
+    // ------------------------------------------------------------------------
+    // Events
+    // ------------------------------------------------------------------------
+    wire dwell_tick  = state[DWELL] && at_goal && lane_strobe;
+    wire dwell_early = frames < DWELL_START;
+    wire dwell_found = dwell_tick && !dwell_early && run >= EST_RUN - 6'd1 && established;
+    wire dwell_limit = dwell_tick && !dwell_early && !dwell_found && frames == DWELL_LIMIT;
+    wire dwell_keep  = dwell_tick && !dwell_early && !dwell_found && !dwell_limit
+                    && surviving != 8'd0 && run != 6'd15;
+    wire dwell_clear = dwell_tick && !dwell_found && !dwell_limit && !dwell_keep;
+    wire sweep_edge  = state[SWEEP] && lane_strobe && !bit_ok;
+    wire sweep_top   = state[SWEEP] && !sweep_edge && at_goal;
+    wire guard_tick  = state[GUARD] && lane_strobe;
+    wire guard_end   = guard_tick && bit_ok && frames == 8'd1;
+    wire edge_found  = sweep_edge || guard_tick && !bit_ok;
+    wire settle_tick = state[SETTLE] && at_goal && lane_strobe;
+    wire settle_end  = settle_tick && frames == 8'd2;
+    wire hunt_tick   = state[HUNT] && lane_strobe;
+    wire hunt_lock   = hunt_tick && bit_ok && run == LOCK_RUN;
+    wire hunt_quit   = hunt_tick && !hunt_lock && frames == 8'd255;
+    wire hunt_slip   = hunt_tick && !hunt_lock && !hunt_quit && !bit_ok;
+    wire hunt_good   = hunt_tick && !hunt_lock && !hunt_quit && bit_ok;
+    wire lock_tick   = state[LOCKED] && lane_strobe;
+    wire lock_lost   = lock_tick && !bit_ok && misses == LOSS_RUN;
+
+    // ------------------------------------------------------------------------
+    // State and registers
+    // ------------------------------------------------------------------------
     always @(posedge rx_sclk or posedge rx_rst) begin
         if (rx_rst) begin
-            state     <= ST_LOAD;
+            state     <= 7'd1 << LOAD;
             reload    <= 1'b1;
             goal      <= 7'd0;
             estimate  <= 3'd0;
@@ -180,125 +209,61 @@ module link_lane (
             crossed   <= 1'b0;
             survivors <= 8'hff;
         end else begin
-            reload <= 1'b0;
+            state[LOAD]   <= state[LOAD] && reload || hunt_quit || lock_lost;
+            state[DWELL]  <= state[LOAD] && !reload || state[DWELL] && !dwell_found && !dwell_limit;
+            state[SWEEP]  <= dwell_found || state[SWEEP] && !sweep_edge && !sweep_top;
+            state[GUARD]  <= sweep_top || state[GUARD] && !edge_found && !guard_end;
+            state[SETTLE] <= dwell_limit || edge_found || guard_end || state[SETTLE] && !settle_end;
+            state[HUNT]   <= settle_end || state[HUNT] && !hunt_lock && !hunt_quit;
+            state[LOCKED] <= hunt_lock || state[LOCKED] && !lock_lost;
 
-            case (state)
-                // back to tap 0
-                ST_LOAD: begin
-                    goal      <= 7'd0;
-                    frames    <= 8'd0;
-                    survivors <= 8'hff;
-                    if (!reload)
-                        state <= ST_DWELL;
-                end
+            reload <= edge_found && !early || guard_end || hunt_quit || lock_lost;
 
-                // find the one offset with valid headers over 8 frames
-                ST_DWELL:
-                    if (at_goal && lane_strobe) begin
-                        frames <= frames + 8'd1;
-                        if (frames < DWELL_START) begin
-                            survivors <= 8'hff;
-                            run       <= 6'd0;
-                        end else if (run >= EST_RUN - 6'd1 && established) begin
-                            estimate <= established_offset;
-                            offset   <= established_offset;
-                            goal     <= SWEEP_SPAN;
-                            state    <= ST_SWEEP;
-                        end else if (frames == DWELL_LIMIT) begin
-                            // no clean offset at tap 0: search at mid range
-                            estimate <= 3'd0;
-                            crossed  <= 1'b0;
-                            goal     <= HALF_SPAN;
-                            frames   <= 8'd0;
-                            state    <= ST_SETTLE;
-                        end else if (surviving == 8'd0 || run == 6'd15) begin
-                            survivors <= 8'hff;
-                            run       <= 6'd0;
-                        end else begin
-                            survivors <= surviving;
-                            run       <= run + 6'd1;
-                        end
-                    end
+            if (state[LOAD])
+                goal <= 7'd0;
+            else if (dwell_found)
+                goal <= SWEEP_SPAN;
+            else if (dwell_limit || guard_end)
+                goal <= HALF_SPAN;
+            else if (edge_found)
+                goal <= target;
 
-                // sweep up until the offset breaks
-                ST_SWEEP:
-                    if (lane_strobe && !bit_ok) begin
-                        goal    <= target;
-                        crossed <= early;
-                        reload  <= !early;
-                        frames  <= 8'd0;
-                        state   <= ST_SETTLE;
-                    end else if (at_goal) begin
-                        frames <= 8'd0;
-                        state  <= ST_GUARD;
-                    end
+            if (dwell_found)
+                estimate <= established_offset;
+            else if (dwell_limit)
+                estimate <= 3'd0;
 
-                // two more frames at the top of the sweep
-                ST_GUARD:
-                    if (lane_strobe) begin
-                        frames <= frames + 8'd1;
-                        if (!bit_ok) begin
-                            goal    <= target;
-                            crossed <= early;
-                            reload  <= !early;
-                            frames  <= 8'd0;
-                            state   <= ST_SETTLE;
-                        end else if (frames == 8'd1) begin
-                            goal    <= HALF_SPAN;
-                            crossed <= 1'b0;
-                            reload  <= 1'b1;
-                            frames  <= 8'd0;
-                            state   <= ST_SETTLE;
-                        end
-                    end
+            if (dwell_found)
+                offset <= established_offset;
+            else if (settle_end)
+                offset <= crossed ? estimate - 3'd1 : estimate;
+            else if (hunt_slip)
+                offset <= offset + 3'd1;
 
-                // reach the final tap and let the pipeline flush
-                ST_SETTLE:
-                    if (at_goal && lane_strobe) begin
-                        frames <= frames + 8'd1;
-                        if (frames == 8'd2) begin
-                            offset <= crossed ? estimate - 3'd1 : estimate;
-                            run    <= 6'd0;
-                            frames <= 8'd0;
-                            state  <= ST_HUNT;
-                        end
-                    end
+            if (state[LOAD] || dwell_limit || sweep_edge || sweep_top || edge_found || guard_end || settle_end)
+                frames <= 8'd0;
+            else if (dwell_tick || guard_tick || settle_tick || hunt_tick)
+                frames <= frames + 8'd1;
 
-                // offset search, one offset at a time
-                ST_HUNT:
-                    if (lane_strobe) begin
-                        frames <= frames + 8'd1;
-                        if (bit_ok && run == LOCK_RUN) begin
-                            misses <= 2'd0;
-                            state  <= ST_LOCKED;
-                        end else if (frames == 8'd255) begin
-                            reload <= 1'b1;
-                            state  <= ST_LOAD;
-                        end else if (bit_ok)
-                            run <= run + 6'd1;
-                        else begin
-                            offset <= offset + 3'd1;
-                            run    <= 6'd0;
-                        end
-                    end
+            if (dwell_clear || settle_end || hunt_slip)
+                run <= 6'd0;
+            else if (dwell_keep || hunt_good)
+                run <= run + 6'd1;
 
-                // locked, drop after four invalid headers in a row
-                ST_LOCKED:
-                    if (lane_strobe) begin
-                        if (bit_ok)
-                            misses <= 2'd0;
-                        else if (misses == LOSS_RUN) begin
-                            reload <= 1'b1;
-                            state  <= ST_LOAD;
-                        end else
-                            misses <= misses + 2'd1;
-                    end
+            if (hunt_lock || lock_tick && bit_ok)
+                misses <= 2'd0;
+            else if (lock_tick && !lock_lost)
+                misses <= misses + 2'd1;
 
-                default: begin
-                    reload <= 1'b1;
-                    state  <= ST_LOAD;
-                end
-            endcase
+            if (dwell_limit || guard_end)
+                crossed <= 1'b0;
+            else if (edge_found)
+                crossed <= early;
+
+            if (state[LOAD] || dwell_clear)
+                survivors <= 8'hff;
+            else if (dwell_keep)
+                survivors <= surviving;
         end
     end
 
