@@ -10,6 +10,7 @@
 
 #include "dtbx/model.h"
 #include "engine_tables.h"
+#include "readout.h"
 
 namespace dtbx {
 
@@ -72,8 +73,19 @@ struct RxFrame {
     int      count = 0;
 };
 
-std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gate_orbits,
-                             LinkCounters& counters, std::vector<RateGate>& gates)
+// RATE_GATE in force at a frame index, from the changes in index order
+int gate_length(const std::vector<std::pair<int64_t, int>>& changes, int64_t index)
+{
+    int orbits = 1;
+    for (const auto& change : changes)
+        if (change.first <= index)
+            orbits = change.second;
+    return std::max(orbits, 1);
+}
+
+std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link,
+                             const std::vector<std::pair<int64_t, int>>& gate_changes,
+                             LinkCounters& counters, std::vector<RateGate>& gates, std::vector<LinkRun>& runs)
 {
     std::vector<RxFrame> result(frames.size());
     bool running = false;
@@ -84,7 +96,10 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
 
     bool gate_open = false;
     int gate_orbit = 0;
+    int gate_orbits = 1;
     RateGate gate;
+    LinkRun run;
+    run.link = link;
     gate.link = link;
 
     for (size_t index = 0; index < frames.size(); ++index) {
@@ -105,6 +120,7 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
             if (!orbit || int64_t(index) < clean_since + kRelockFrames)
                 continue;
             running = true;
+            run.first = int64_t(index);
             if (ever_ran)
                 ++counters.relocks;
             ever_ran = true;
@@ -114,6 +130,7 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
             if (!gate_open) {
                 gate_open = true;
                 gate_orbit = 0;
+                gate_orbits = gate_length(gate_changes, int64_t(index));
                 gate.counts.fill(0);
             }
         }
@@ -121,6 +138,8 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
         // Running
         if (!present) {
             running = false;
+            run.end = int64_t(index);
+            runs.push_back(run);
             clean_since = int64_t(index) + 1;
             continue;
         }
@@ -161,6 +180,7 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
                     gates.push_back(gate);
                     gate.counts.fill(0);
                     gate_orbit = 0;
+                    gate_orbits = gate_length(gate_changes, int64_t(index));
                 }
             }
             if (out.hit_valid)
@@ -170,8 +190,14 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link, int gat
         count = (count + 1) % kOrbitLength;
         if (lost_lane || misplaced) {
             running = false;
+            run.end = int64_t(index) + 1;
+            runs.push_back(run);
             clean_since = int64_t(index) + 1;
         }
+    }
+    if (running) {
+        run.end = int64_t(frames.size());
+        runs.push_back(run);
     }
     // A stopped forwarded clock also strands the frames still inside the receiver
     for (size_t index = 1; index < frames.size(); ++index)
@@ -358,13 +384,33 @@ public:
             }
         for (const MemoryError& error : config.memory_errors)
             memory_errors_[{error.link, error.frame}] ^= error.flips;
+
+        // Timed register writes, in crossing order
+        gate_changes_.push_back({0, config.rate_gate_orbits});
+        std::vector<RegisterWrite> writes = config.writes;
+        std::stable_sort(writes.begin(), writes.end(),
+                         [](const RegisterWrite& a, const RegisterWrite& b) { return a.crossing < b.crossing; });
+        for (const RegisterWrite& write : writes) {
+            RegisterInfo info;
+            if (!register_info(write.address, info) || info.access == Access::kReadOnly)
+                continue;
+            if (info.name == "SOFT_RESET")
+                throw std::invalid_argument("SOFT_RESET is not a timed write, the domain reset is a case of its own");
+            uint32_t data = write.data & info.mask;
+            if (info.name == "RATE_GATE")
+                gate_changes_.push_back({write.crossing, int(data)});
+            else if (info.name == "ECC_INJECT" && data)
+                injections_.push_back({write.crossing, data & 2 ? 3ull : 1ull});
+            else if (info.domain == Domain::kEngine)
+                writes_[write.address].push_back({write.crossing, data});
+        }
     }
 
     Output run()
     {
         for (int link = 0; link < kLinks; ++link) {
-            rx_[link] = receive(frames_[size_t(link)], link, config_.rate_gate_orbits,
-                                output_.links[size_t(link)], output_.rates);
+            rx_[link] = receive(frames_[size_t(link)], link, gate_changes_, output_.links[size_t(link)],
+                                output_.rates, output_.link_runs);
             buffer_[link].assign(kBufferSlots, secded_encode(0));
         }
         std::stable_sort(output_.rates.begin(), output_.rates.end(),
@@ -385,6 +431,7 @@ public:
             }
             crossing(index - sync_);
         }
+        derandomize(built_, config_, output_);
         return std::move(output_);
     }
 
@@ -528,6 +575,11 @@ private:
         auto error = memory_errors_.find({link, frame + sync_});
         if (error != memory_errors_.end())
             code ^= error->second;
+        uint64_t injected = 0;
+        while (link == 0 && next_injection_ < injections_.size() &&
+               injections_[next_injection_].first <= count + sync_)
+            injected |= injections_[next_injection_++].second;
+        code ^= injected;
         buffer_[link][size_t(modulo(frame, kBufferSlots))] = code;
 
         if (!hit_valid)
@@ -540,7 +592,7 @@ private:
             return;
         }
         int channel = int((rx.hit >> 18) & 63);
-        if (!((config_.wire_enable[size_t(link)] >> channel) & 1)) {
+        if (!((wire_enable(link, frame - delta + kReleaseDelay + sync_) >> channel) & 1)) {
             ++counters.masked;
             return;
         }
@@ -551,6 +603,29 @@ private:
         hit.fine = int((rx.hit >> 3) & 7);
         hit.crossing = frame - delta;
         waiting_[link][hit.crossing].push_back(hit);
+    }
+
+    // ------------------------------------------------------------------------
+    // Engine registers in force at phase 0 of a crossing index
+    // ------------------------------------------------------------------------
+
+    uint32_t setting(uint16_t address, int64_t index, uint32_t value) const
+    {
+        auto found = writes_.find(address);
+        if (found != writes_.end())
+            for (const auto& write : found->second)
+                if (write.first <= index)
+                    value = write.second;
+        return value;
+    }
+
+    uint64_t wire_enable(int link, int64_t index) const
+    {
+        uint64_t value = config_.wire_enable[size_t(link)];
+        uint16_t address = uint16_t(0x0100 + 8 * link);
+        uint64_t low = setting(address, index, uint32_t(value));
+        uint64_t high = setting(uint16_t(address + 4), index, uint32_t(value >> 32));
+        return low | (high << 32);
     }
 
     // ------------------------------------------------------------------------
@@ -1106,11 +1181,15 @@ private:
 
     void build_event(int64_t accept, int64_t index)
     {
-        int64_t c = accept - config_.accept_latency;
-        int window = config_.window;
-        Event event;
+        int latency = int(setting(0x0010, index, uint32_t(config_.accept_latency)));
+        int window = std::clamp(int(setting(0x0014, index, uint32_t(config_.window))), 1, 32);
+        int64_t c = accept - latency;
+        BuiltEvent built;
+        built.window = window;
+        Event& event = built.event;
         event.accept = index;
         event.crossing = c + sync_;
+        event.number = uint32_t(events_ & 0xfffffff);
 
         std::vector<uint32_t> hits;
         uint32_t flags = 0;
@@ -1120,10 +1199,13 @@ private:
                 bool uncorrected = false;
                 uint32_t data = secded_decode(buffer_[link][size_t(modulo(frame, kBufferSlots))],
                                               corrected, uncorrected);
-                if (corrected)
+                if (corrected) {
                     flags |= 1;
+                    ++built.corrected;
+                }
                 if (uncorrected) {
                     flags |= 2;
+                    ++built.uncorrected;
                     continue;
                 }
                 int f = modulo(frame, kOrbitLength);
@@ -1156,7 +1238,7 @@ private:
         event.words.insert(event.words.end(), hits.begin(), hits.end());
         event.words.insert(event.words.end(), primitives.begin(), primitives.end());
         event.words.push_back(0xF0000000u | uint32_t(event.words.size() + 1));
-        output_.events.push_back(std::move(event));
+        built_.push_back(std::move(built));
         ++events_;
     }
 
@@ -1208,6 +1290,12 @@ private:
     std::map<int64_t, uint32_t> words_;
     uint32_t ring_[kBufferSlots] = {};
     int64_t events_ = 0;
+    std::vector<BuiltEvent> built_;
+
+    std::vector<std::pair<int64_t, int>> gate_changes_;
+    std::vector<std::pair<int64_t, uint64_t>> injections_;
+    size_t next_injection_ = 0;
+    std::map<uint16_t, std::vector<std::pair<int64_t, uint32_t>>> writes_;
 };
 
 }  // namespace
