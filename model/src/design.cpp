@@ -404,6 +404,12 @@ public:
             else if (info.domain == Domain::kEngine)
                 writes_[write.address].push_back({write.crossing, data});
         }
+
+        // An eth reset returns RATE_GATE to one orbit
+        for (const ResetSpan& span : config.eth_resets)
+            gate_changes_.push_back({span.first / 2, 1});
+        std::stable_sort(gate_changes_.begin(), gate_changes_.end(),
+                         [](const auto& a, const auto& b) { return a.first < b.first; });
     }
 
     Output run()

@@ -80,10 +80,66 @@ struct Options {
     GeneratorConfig generator;
     DesignConfig design;
     std::vector<std::string> positional;
+    std::vector<std::vector<Operation>> requests;
+    int spy_source = -1;
+    uint32_t spy_start = 0;
+    int64_t spy_armed = -1;
+    int sequence = 0;
+    int preamble = 7;
+    MacAddress source {{0x02, 0x00, 0x00, 0x00, 0x00, 0x01}};
+    MacAddress destination = kBoardAddress;
     std::string report;
     std::string misses;
     int miss_limit = 1000;
 };
+
+uint32_t hex_field(const std::string& text)
+{
+    size_t used = 0;
+    unsigned long value = 0;
+    try {
+        value = std::stoul(text, &used, 16);
+    } catch (...) {
+        fail("not a hexadecimal field: " + text);
+    }
+    if (used != text.size() || value > 0xffffffffUL)
+        fail("not a hexadecimal field: " + text);
+    return uint32_t(value);
+}
+
+// r:ADDR or w:ADDR:DATA, hexadecimal without prefix
+Operation operation_of(const std::string& text)
+{
+    std::vector<std::string> parts = split(text, ':');
+    Operation operation;
+    if (parts.size() == 2 && parts[0] == "r") {
+        operation.address = uint16_t(hex_field(parts[1]));
+    } else if (parts.size() == 3 && parts[0] == "w") {
+        operation.write = true;
+        operation.address = uint16_t(hex_field(parts[1]));
+        operation.data = hex_field(parts[2]);
+    } else {
+        fail("operation is r:ADDR or w:ADDR:DATA: " + text);
+    }
+    if (hex_field(parts[1]) > 0xffff)
+        fail("address beyond 16 bits: " + text);
+    return operation;
+}
+
+MacAddress address_of(const std::string& text)
+{
+    std::vector<std::string> parts = split(text, ':');
+    if (parts.size() != 6)
+        fail("MAC address is six hexadecimal bytes separated by colons: " + text);
+    MacAddress address {};
+    for (size_t k = 0; k < 6; ++k) {
+        uint32_t byte = hex_field(parts[k]);
+        if (byte > 255 || parts[k].size() != 2)
+            fail("bad MAC address byte: " + text);
+        address[k] = uint8_t(byte);
+    }
+    return address;
+}
 
 Options parse(int argc, char** argv, int first)
 {
@@ -98,6 +154,10 @@ Options parse(int argc, char** argv, int first)
         }
         if (key == "--trace") {
             d.trace = true;
+            continue;
+        }
+        if (key == "--broadcast") {
+            options.destination = kBroadcast;
             continue;
         }
         if (i + 1 >= argc)
@@ -164,6 +224,37 @@ Options parse(int argc, char** argv, int first)
             error.flips = uint64_t(std::stoull(parts[2], nullptr, 16));
             d.memory_errors.push_back(error);
         }
+        else if (key == "--write" && parts.size() == 3)
+            d.writes.push_back({integer(parts[0]), uint16_t(hex_field(parts[1])), hex_field(parts[2])});
+        else if (key == "--drain") {
+            std::vector<std::string> mode = split(value, ':');
+            if (mode[0] == "immediate" && mode.size() == 1) d.drain = DrainMode::kImmediate;
+            else if (mode[0] == "line" && mode.size() == 1) d.drain = DrainMode::kLineRate;
+            else if (mode[0] == "schedule" && mode.size() <= 2) {
+                d.drain = DrainMode::kSchedule;
+                if (mode.size() == 2)
+                    for (const std::string& cycle : split(mode[1], ','))
+                        d.drain_cycles.push_back(integer(cycle));
+            }
+            else fail("drain is immediate, line or schedule[:CYCLE,...]: " + value);
+        }
+        else if (key == "--eth-reset" && parts.size() == 2)
+            d.eth_resets.push_back({integer(parts[0]), integer(parts[1])});
+        else if (key == "--builder-cycles") d.builder_cycles = int(integer(value));
+        else if (key == "--spy" && parts.size() == 3) {
+            options.spy_source = int(integer(parts[0]));
+            options.spy_start = hex_field(parts[1]);
+            options.spy_armed = integer(parts[2]);
+        }
+        else if (key == "--request") {
+            std::vector<Operation> operations;
+            for (const std::string& text : split(value, ','))
+                operations.push_back(operation_of(text));
+            options.requests.push_back(operations);
+        }
+        else if (key == "--sequence") options.sequence = int(integer(value));
+        else if (key == "--preamble") options.preamble = int(integer(value));
+        else if (key == "--source") options.source = address_of(value);
         else if (key == "--report") options.report = value;
         else if (key == "--misses") options.misses = value;
         else if (key == "--miss-limit") options.miss_limit = int(integer(value));
@@ -360,6 +451,17 @@ void write_output(const std::string& dir, const Output& o)
         out << "timing parity_errors " << o.timing.parity_errors << " misplaced_orbits "
             << o.timing.misplaced_orbits << " accepts " << o.timing.accepts << " resyncs " << o.timing.resyncs
             << "\n";
+        out << "readout events_built " << o.readout.events_built << " ecc_corrected " << o.readout.ecc_corrected
+            << " ecc_uncorrected " << o.readout.ecc_uncorrected << " overflows " << o.readout.overflows << "\n";
+    }
+    {
+        std::ofstream out = open_out(dir + "/readout.txt");
+        out << "# dtbxsim readout 1: number accept crossing taken written left sequence short\n";
+        for (const Event& e : o.events)
+            out << e.number << " " << e.accept << " " << e.crossing << " " << e.taken << " " << e.written << " "
+                << e.left << " " << e.sequence << " " << int(e.truncated) << "\n";
+        for (int64_t accept : o.dropped_accepts)
+            out << "# dropped " << accept << "\n";
     }
     {
         std::ofstream out = open_out(dir + "/rates.txt");
@@ -887,11 +989,81 @@ void efficiency(const Options& options)
         open_out(options.misses) << miss_text.str();
 }
 
+// ----------------------------------------------------------------------------
+// Readout link: spy capture, register requests, frames
+// ----------------------------------------------------------------------------
+
+void write_spy(const std::string& path, const SpyCapture& capture)
+{
+    std::ofstream out = open_out(path);
+    out << "# dtbxsim spy 1: index word known\n";
+    out << "# source " << capture.source << " start " << hex(capture.start, 8) << " armed " << capture.armed
+        << " first " << capture.first << " captured " << capture.captured << "\n";
+    for (int i = 0; i < capture.captured; ++i)
+        out << i << " " << hex(capture.words[size_t(i)], 8) << " " << int(capture.known[size_t(i)]) << "\n";
+}
+
+void write_replies(const std::string& path, const Options& options, const Output& output,
+                   const SpyCapture* capture)
+{
+    RegisterFile registers(output, options.design);
+    if (capture)
+        registers.spy = *capture;
+    std::ofstream out = open_out(path);
+    out << "# dtbxsim replies 1: request operation write status address data\n";
+    int request = 0;
+    for (const std::vector<Operation>& operations : options.requests) {
+        int index = 0;
+        for (const Operation& done : registers.execute(operations))
+            out << request << " " << index++ << " " << int(done.write) << " " << int(done.status) << " "
+                << hex(done.address, 4) << " " << hex(done.data, 8) << "\n";
+        ++request;
+    }
+}
+
+std::string bytes_text(const std::vector<uint8_t>& bytes)
+{
+    std::string text;
+    for (uint8_t byte : bytes)
+        text += hex(byte, 2);
+    return text;
+}
+
+std::vector<uint8_t> bytes_of(const std::string& text)
+{
+    if (text.size() % 2)
+        fail("frame bytes need an even number of hexadecimal digits");
+    std::vector<uint8_t> bytes;
+    for (size_t k = 0; k < text.size(); k += 2)
+        bytes.push_back(uint8_t(hex_field(text.substr(k, 2))));
+    return bytes;
+}
+
+// Prints the frame's kind, sequence and words, false on an error
+bool decode(const std::string& text)
+{
+    DecodedFrame frame = decode_transmitted(bytes_of(text));
+    if (frame.error != FrameError::kNone) {
+        std::cout << "error " << frame_error_name(frame.error) << "\n";
+        return false;
+    }
+    std::cout << (frame.kind == kReplyFrame ? "reply" : "event") << " sequence " << frame.sequence << " length "
+              << frame.length << "\n";
+    for (const Operation& operation : frame.operations)
+        std::cout << int(operation.write) << " " << int(operation.status) << " " << hex(operation.address, 4) << " "
+                  << hex(operation.data, 8) << "\n";
+    for (uint32_t word : frame.event)
+        std::cout << hex(word, 8) << "\n";
+    return true;
+}
+
 void usage()
 {
     std::cerr << "usage: dtbxsim gen [options] DIR\n"
                  "       dtbxsim run [options] IN_DIR [OUT_DIR]\n"
-                 "       dtbxsim eff [options]\n";
+                 "       dtbxsim eff [options]\n"
+                 "       dtbxsim request [--sequence N] [--source MAC] [--broadcast] [--preamble N] OP...\n"
+                 "       dtbxsim decode HEX\n";
 }
 
 }  // namespace
@@ -926,9 +1098,31 @@ int main(int argc, char** argv)
             for (const auto& f : frames)
                 if (f.size() != timing.size())
                     fail("frame and timing files differ in length");
-            write_output(out, run_design(frames, timing, options.design));
+            Output output = run_design(frames, timing, options.design);
+            write_output(out, output);
+            SpyCapture capture;
+            if (options.spy_source >= 0) {
+                capture = spy_capture(frames, output, options.spy_source, options.spy_start, options.spy_armed);
+                write_spy(out + "/spy.txt", capture);
+            }
+            if (!options.requests.empty())
+                write_replies(out + "/replies.txt", options, output, options.spy_source >= 0 ? &capture : nullptr);
         } else if (command == "eff") {
             efficiency(options);
+        } else if (command == "request") {
+            if (options.positional.empty() || options.positional.size() > size_t(kMaxOperations))
+                fail("request needs 1 to 32 operations");
+            std::vector<Operation> operations;
+            for (const std::string& text : options.positional)
+                operations.push_back(operation_of(text));
+            std::cout << bytes_text(request_frame(uint16_t(options.sequence), operations, options.source,
+                                                  options.destination, options.preamble))
+                      << "\n";
+        } else if (command == "decode") {
+            if (options.positional.size() != 1)
+                fail("decode needs the frame bytes in hexadecimal");
+            if (!decode(options.positional[0]))
+                return 1;
         } else {
             usage();
             return 2;
