@@ -792,8 +792,13 @@ The cases below come from the review of the plan and fix the rules above.
 The bit-exact model is a C++17 library (``libdtbx_model.a``, interface
 ``model/include/dtbx/model.h``) with the driver ``dtbxsim``. The driver
 generates a scenario and its link and timing streams (``gen``), runs the
-design model on streams read from files (``run``) and measures the
-crossing-identification efficiency (``eff``). Every file is plain text with
+design model on streams read from files (``run``), measures the
+crossing-identification efficiency (``eff``), and builds and checks the
+Ethernet frames of the readout link (``request``, ``decode``). The readout
+link is modelled at the level of frames and bus operations. The Ethernet
+frames and the Ethernet unit are in ``ethernet.cpp``, the register map and
+register file in ``registers.cpp``, and the accept queue, derandomizer and
+spy in ``readout.cpp``. Every file is plain text with
 one record per line and fields separated by spaces. Its first line is a title
 ``# dtbxsim KIND 1``, where the final number is the format version. Other
 lines beginning with ``#`` are comments. Crossing values are scenario crossing
@@ -813,11 +818,23 @@ Command                               Action
 ``dtbxsim gen [options] DIR``         writes ``scenario.txt``, ``link0.txt`` to ``link2.txt`` and
                                       ``timing.txt`` into DIR
 ``dtbxsim run [options] IN [OUT]``    reads the link and timing files of IN, writes the output,
-                                      primitive, event, counter and rate files (and ``trace.txt``
-                                      with ``--trace``) into OUT, or into IN
+                                      primitive, event, counter, readout and rate files (and
+                                      ``trace.txt``, ``spy.txt`` and ``replies.txt`` when asked)
+                                      into OUT, or into IN
 ``dtbxsim eff [options]``             generates, runs with the trace and prints the efficiency
                                       report, ``--report FILE`` and ``--misses FILE`` keep copies
+``dtbxsim request [options] OP...``   prints the bytes of a request frame in hexadecimal, from the
+                                      preamble to the CRC, with 1 to 32 operations ``r:ADDR`` or
+                                      ``w:ADDR:DATA``
+``dtbxsim decode HEX``                checks a frame as the design transmits it and prints its kind,
+                                      sequence and operations or event words, or ``error NAME``
+                                      with exit code 1
 ====================================  =============================================================
+
+The request options are ``--sequence N`` [0], ``--source MAC`` (six
+hexadecimal bytes separated by colons) [02:00:00:00:00:01], ``--broadcast``
+for the broadcast destination instead of the board's, and ``--preamble N``
+[7]. Addresses and data are hexadecimal without a prefix.
 
 The generator options are listed in the following table. Values in
 brackets are the defaults.
@@ -863,6 +880,17 @@ Option                          Meaning
 ``--sync N``                    take the orbit word at index N as the count start
 ``--memory-error K:N:HEX``      invert the bits HEX of the 39-bit code word written for
                                 frame N of link K
+``--write N:ADDR:DATA``         register write reaching its domain at phase 0 of index N,
+                                repeatable
+``--drain MODE``                derandomizer drain, ``immediate``, ``line`` or
+                                ``schedule[:CYCLE,...]`` [immediate]
+``--eth-reset FIRST:END``       eth domain in reset from engine cycle FIRST to END - 1,
+                                repeatable
+``--builder-cycles N``          builder cycles per full event [3 (W + 5) + W + 8]
+``--spy S:START:N``             spy source S, SPY_START in hexadecimal, armed at index N,
+                                writes ``spy.txt``
+``--request OP,...``            request executed on the registers after the run, repeatable,
+                                writes ``replies.txt``
 ``--trace``                     write ``trace.txt``
 ==============================  ===============================================================
 
@@ -903,13 +931,27 @@ counters ``overflow``, ``cut``, ``displaced``, ``out_of_window`` and
 ``ghost``, one ``link k`` line per link with ``frames_ok``, ``missing``,
 ``bad``, ``hits``, ``late``, ``stale``, ``masked`` and ``relocks``, a
 ``vote`` line with ``primitives`` and ``duplicates`` and a ``timing`` line
-with ``parity_errors``, ``misplaced_orbits``, ``accepts`` and ``resyncs``.
-Every counter is a total over the run. The engine, vote, timing and link frame
+with ``parity_errors``, ``misplaced_orbits``, ``accepts`` and ``resyncs``,
+and a ``readout`` line with ``events_built``, ``ecc_corrected``,
+``ecc_uncorrected`` and ``overflows``. Every counter is a total over the run. The engine, vote, timing and link frame
 and hit counters count from the count start, the relock counter from the first
 crossing (the first lock is not a relock).
 
 ``rates.txt`` (title ``rates``) holds one line per closed rate gate:
 ``link end_frame`` and 64 counts, channel 0 first.
+
+``readout.txt`` (title ``readout``) holds one line per event written to the
+derandomizer: ``number accept crossing taken written left sequence short``.
+``taken``, ``written`` and ``left`` are engine cycles, ``left`` and
+``sequence`` are -1 for an event lost to an eth reset, and ``short`` is 1 for
+a short event. A comment line ``# dropped A`` lists each accept dropped
+outright. ``events.txt`` lists the same events with their words.
+
+``spy.txt`` (title ``spy``) holds ``index word known`` for every captured
+frame, after a comment line with the source, start, arm index, first frame
+and count. ``replies.txt`` (title ``replies``) holds ``request operation
+write status address data`` for every operation of the ``--request``
+options, executed in order on the register state at the end of the run.
 
 ``trace.txt`` has no title and is for reading only. Each line starts with the
 absolute engine cycle 2 x index + phase and the group, then one of
@@ -970,4 +1012,83 @@ The model takes the following readings where the rules leave a choice.
 * A resync also clears the router stage and the ghost lists, and resets the
   store parities.
 * An event keeps every timely hit of a good frame, masked or not. A slot with
-  an uncorrectable error gives no hit. The derandomizer never overflows.
+  an uncorrectable error gives no hit.
+* The event number counts accepts, so an accept dropped outright leaves a gap
+  in the numbers. A short event carries header 2 = {W, 0, 0, 8'h04} and reads
+  no slots. READOUT_COUNT counts ECC errors per slot read, so a slot read by
+  two events counts twice. Events built counts full and short events, those
+  later lost to an eth reset included, and overflows counts short events and
+  dropped accepts.
+* The builder sees an accept in engine cycle 2(a + 3), where a is the index of
+  the accept word, takes the head of the queue when idle and spends
+  3 (W + 5) + W + 8 cycles on a full event (``builder_cycles`` overrides this
+  figure, which the specification gives as approximate) and 4 on a short one.
+  From the take, the largest size of the event counts against the 2,048
+  words until its last word, and then its actual size. Four words are held
+  for each waiting accept. An accept that finds four accepts waiting is
+  marked short and written in its turn, so events enter the derandomizer in
+  accept order.
+* The drain by the MAC is an input, because it depends on Ethernet timing.
+  Full or short events, dropped accepts and event frame sequences are exact
+  for the drain given. With the immediate drain the derandomizer holds only
+  the event being written, so only the accept queue can overflow, and the
+  model is exact wherever no more than five accepts fall within one builder
+  time. A test near the derandomizer limit takes the schedule from the RTL.
+  The drain modes are listed in the following table.
+
+  ===============  ==========================================================
+  Mode             An event leaves the derandomizer
+  ===============  ==========================================================
+  immediate        in the cycle after its last word is written
+  line             at the end of its frame, sent one after the other at 8 ns
+                   a byte for preamble, frame, padding, CRC and a 12-byte
+                   gap, with no replies in between
+  schedule         at the given cycle of the k-th event taken, or never
+                   beyond the list
+  ===============  ==========================================================
+
+* An eth reset is given as a span of engine cycles as the event FIFO's write
+  side sees it. Events in the FIFO at its first cycle, the event being
+  written then and events taken during the span are lost, and the builder
+  does not wait for the FIFO. Event frame sequences restart at 0 after the
+  span, and event numbers continue. RATE_GATE returns to one orbit, and each
+  rx domain takes it at the start of its next gate. In the Ethernet unit the
+  reset loses the waiting requests, clears ETH_COUNT, SPY_CONTROL,
+  SPY_START, the spy state and MDIO_STATUS, and sends events to the broadcast
+  address until the next request is taken.
+* An eth_rx reset loses the requests waiting in the eth_rx FIFO. A frame cut
+  short by it is not given to the Ethernet unit and is neither taken nor
+  counted.
+* Register writes with a time (``DesignConfig::writes``) reach their domain
+  at phase 0 of a crossing index X. WIRE_ENABLE applies to hits whose release
+  crossing t + 12 is X or later. ACCEPT_LATENCY and WINDOW apply to accept
+  words from index X on, and the model leaves a write within three crossings
+  before an accept word unordered, because the builder takes that accept only
+  then. ECC_INJECT applies to the first link 0 buffer write at or after X,
+  which is frame X - 8, double before single. RATE_GATE sets the length of
+  every gate that starts at or after X. SOFT_RESET is refused, because an
+  engine or rx reset is a run of its own as the testbench forms it and an eth
+  reset is a span. Writes to the spy and MDIO registers do not change the run.
+* The register file executes one operation after another on the state at a
+  chosen point, quiescent after the run by default. Its counters hold the
+  run's totals, saturated. STATUS then shows sync_ok and timing_locked from
+  the count start, both PLLs locked, and link_up for every link running at
+  the end. An MDIO command ends before the next operation and reads or
+  writes a table of PHY registers. A read with status timeout or address
+  returns data 0, and the reply of a write carries the written data whatever
+  its status. A domain marked unavailable times out and applies nothing.
+* ETH_COUNT holds what the Ethernet unit model is given. A request is taken
+  or discarded when it is received, and it is lost when the caller says that
+  the eth_rx FIFO was full. Replies are counted when executed and events when
+  their frame is made. The model gives the order of the replies and the order
+  of the event frames, but not how the two interleave.
+* A transmitted frame has exactly seven preamble bytes, zero reserved bits
+  and only zero bytes after its last word. The receive rule ignores the
+  reserved bits of a request and needs no minimum length.
+* The spy takes the first frame after the index of its arm write whose orbit
+  and crossing match SPY_START, orbits counted modulo 2^20. A link's orbit
+  number restarts at 0 wherever the link starts to run. Captured link frames
+  are unknown to the model while the link searches, when they were not
+  received, and in the two frames before a clock stop. The primitive stream
+  is numbered by the bunch period of the count, and its first four periods
+  are unknown.

@@ -577,6 +577,16 @@ TEST(timed_register_writes)
     context.equal(registers.execute(read_of(0x0014)).data, 40u, "WINDOW after the run");
     context.equal(registers.execute(read_of(0x0018)).data, 2u, "RATE_GATE after the run");
 
+    // An eth reset returns RATE_GATE to one orbit before the gate at 3864 starts
+    plan.config.eth_resets.push_back({4000, 4010});
+    run = stimulus::execute(plan);
+    ends.clear();
+    for (const dtbx::RateGate& gate : run.output.rates)
+        if (gate.link == 0)
+            ends.push_back(gate.end_frame);
+    expected = {300 + 3564, 300 + 2 * 3564, 300 + 3 * 3564};
+    context.check(ends == expected, "link 0 gates of one orbit after the eth reset");
+
     plan.config.writes = {{1000, 0x0008, 1}};
     bool refused = false;
     try {
