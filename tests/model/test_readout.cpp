@@ -788,3 +788,42 @@ TEST(spy_capture)
     context.equal(registers.execute(read_of(0x0024)).data, 4u, "SPY_STATUS done");
     context.equal(registers.execute(read_of(0x8004)).data, registers.spy.words[1], "SPY_DATA_1");
 }
+
+// ----------------------------------------------------------------------------
+// Event frames of a run through the Ethernet unit
+// ----------------------------------------------------------------------------
+
+TEST(event_frames_from_run)
+{
+    Plan plan = accept_plan({1700, 1701, 2400}, 3000);
+    for (int k = 0; k < 8; ++k)
+        plan.hits.push_back({k % 4, 5 * k + 1, 8 * (1205 + k) + 3});
+    plan.config.eth_resets.push_back({2 * 2000, 2 * 2000 + 20});
+    Run run = stimulus::execute(plan);
+    if (!context.equal(run.output.events.size(), size_t(3), "events"))
+        return;
+
+    dtbx::RegisterFile registers(run.output, plan.config);
+    dtbx::EthernetPort port(registers);
+    const int sequences[] = {0, 1, 0};
+    for (size_t k = 0; k < 3; ++k) {
+        const dtbx::Event& event = run.output.events[k];
+        if (!context.equal(event.sequence, sequences[k], "event frame sequence " + std::to_string(k)))
+            continue;
+        if (k == 2) {
+            port.eth_reset();
+            port.receive(dtbx::request_frame(1, {read_of(0x0000)}, kHost));
+        }
+        std::vector<uint8_t> bytes = port.event_frame(event);
+        dtbx::DecodedFrame frame = dtbx::decode_transmitted(bytes);
+        context.equal(error_text(frame.error), std::string("none"), "event frame " + std::to_string(k));
+        context.check(frame.event == event.words, "event words carried in order");
+        context.equal(int(frame.sequence), sequences[k], "sequence in word 0");
+        context.check(frame.destination == (k == 2 ? kHost : dtbx::kBroadcast),
+                      "destination broadcast before any request, then the request's source");
+        size_t needed = 14 + 4 * (1 + event.words.size());
+        context.equal(frame.length, std::max<size_t>(needed, 60), "frame length, padded to 60 bytes");
+    }
+    context.equal(int((run.output.events[0].words[2] >> 16) & 255), 8, "hits in the first event");
+    context.equal(registers.execute(read_of(0x0050)).data, 1u, "ETH_COUNT_events_sent since the eth reset");
+}
