@@ -1013,6 +1013,13 @@ The model takes the following readings where the rules leave a choice.
   store parities.
 * An event keeps every timely hit of a good frame, masked or not. A slot with
   an uncorrectable error gives no hit.
+* The model reads an event's frames and primitives at its accept word, and the
+  design when the builder takes the accept. The two agree while every frame
+  and primitive of the event has been written by the accept word and none is
+  overwritten before the take, that is for W + 40 <= ACCEPT_LATENCY and
+  ACCEPT_LATENCY + d < 1,029, with d the crossings the accept waits in the
+  queue. At W = 16 a track in crossing c + 15 is missing from the model's
+  event up to ACCEPT_LATENCY = 55. Tests keep to this range.
 * The event number counts accepts, so an accept dropped outright leaves a gap
   in the numbers. A short event carries header 2 = {W, 0, 0, 8'h04} and reads
   no slots. READOUT_COUNT counts ECC errors per slot read, so a slot read by
@@ -1069,8 +1076,9 @@ The model takes the following readings where the rules leave a choice.
   every gate that starts at or after X. SOFT_RESET is refused, because an
   engine or rx reset is a run of its own as the testbench forms it and an eth
   reset is a span. Writes to the spy and MDIO registers do not change the run.
-* The register file executes one operation after another on the state at a
-  chosen point, quiescent after the run by default. Its counters hold the
+* The register file executes one operation after another on the state at
+  the end of a run, quiescent, so a state at an earlier point is that of a
+  run on streams cut there. Its counters hold the
   run's totals, saturated. STATUS then shows sync_ok and timing_locked from
   the count start, both PLLs locked, and link_up for every link running at
   the end. An MDIO command ends before the next operation and reads or
