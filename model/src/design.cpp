@@ -38,6 +38,10 @@ constexpr int kUnlockHeaders    = 4;
 constexpr int kBufferSlots      = 1024;
 constexpr int kGhostEntries     = 4;
 
+constexpr uint16_t kAcceptLatencyRegister = 0x0010;
+constexpr uint16_t kWindowRegister        = 0x0014;
+constexpr uint16_t kWireEnableRegister    = 0x0100;
+
 int64_t floor_div(int64_t a, int64_t b)
 {
     int64_t q = a / b;
@@ -628,7 +632,7 @@ private:
     uint64_t wire_enable(int link, int64_t index) const
     {
         uint64_t value = config_.wire_enable[size_t(link)];
-        uint16_t address = uint16_t(0x0100 + 8 * link);
+        uint16_t address = uint16_t(kWireEnableRegister + 8 * link);
         uint64_t low = setting(address, index, uint32_t(value));
         uint64_t high = setting(uint16_t(address + 4), index, uint32_t(value >> 32));
         return low | (high << 32);
@@ -1187,8 +1191,8 @@ private:
 
     void build_event(int64_t accept, int64_t index)
     {
-        int latency = int(setting(0x0010, index, uint32_t(config_.accept_latency)));
-        int window = std::clamp(int(setting(0x0014, index, uint32_t(config_.window))), 1, 32);
+        int latency = int(setting(kAcceptLatencyRegister, index, uint32_t(config_.accept_latency)));
+        int window = std::clamp(int(setting(kWindowRegister, index, uint32_t(config_.window))), 1, 32);
         int64_t c = accept - latency;
         BuiltEvent built;
         built.window = window;
