@@ -4,9 +4,11 @@
 
 import os
 
-# Fabric clocks at the target, edge clocks at twice it
+# Fabric clocks at the target, edge clocks at twice it, the eth clock at
+# the same margin over 125 MHz
 target = float(os.environ.get("OOC_MHZ", "106.7"))
-clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target}
+clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target,
+          "eth_clk": target * 125 / 80}
 
 # The net map iterates only in a plain loop
 names = set()

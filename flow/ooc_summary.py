@@ -55,7 +55,7 @@ def main():
         lines.append(f"  {clock:<16}{target or 0:>12.2f}{achieved or 0:>12.2f}")
         if target is None or achieved is None:
             failures.append(f"clock {clock} lacks a constraint or a result")
-        elif min(abs(target - args.mhz), abs(target - 2 * args.mhz)) > 0.01:
+        elif min(abs(target - ratio * args.mhz) for ratio in (1, 2, 125 / 80)) > 0.01:
             failures.append(f"clock {clock} is timed at {target} MHz, not at its target")
         elif achieved < target:
             failures.append(f"clock {clock} reaches {achieved:.2f} MHz, below {target:.2f}")
