@@ -184,8 +184,10 @@ eth_clk                    engine, rx_clk[k]   register access, tagged handshake
                                                (not built)
 rx_clk[k]                  eth_clk             rate counters and spy, tagged         8 ns
                                                handshake (not built)
-engine_clk                 eth_clk             events and counters, asynchronous     8 ns
-                                               FIFO (not built)
+engine_clk                 eth_clk             events, asynchronous FIFO with Gray   8 ns
+                                               pointers (readout)
+eth_clk                    engine_clk          derandomizer read count, Gray code,   8 ns
+                                               two-flop synchronizer (readout)
 eth_rx_clk                 eth_clk             received frames, asynchronous FIFO    8 ns
                                                (not built)
 =========================  ==================  ====================================  ===========

@@ -618,26 +618,36 @@ phases of every forwarded clock.
 -------------------
 
 Each link has 1,024 frame slots indexed by the frame's crossing, each a 32-bit
-word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code, written when
-the frame leaves the link's crossing FIFO. A missing or bad frame writes its slot
-with valid clear, bad set and its own f, so no slot keeps an older frame's word
-past its turn. It holds every frame for 1,024 crossings (25.6 us), which covers
-the assumed accept latency of 12.5 us plus the window. A primitive ring keeps
-the primitive words of the last 1,024 crossings, written at phase 1 of n + 38.
+word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code. The slot of
+frame C - 8 is written in phase 1 of crossing C, from frame 0 on, when the
+frame leaves the link's crossing FIFO. valid is the valid flag of a good frame,
+taken before the wire mask and the late rule, and the hit field is zero when
+valid is clear. A missing or bad frame writes its slot with valid clear, bad
+set and its own f, so no slot keeps an older frame's word past its turn. It
+holds every frame for 1,024 crossings (25.6 us), which covers the assumed
+accept latency of 12.5 us plus the window. A primitive ring keeps the
+primitive words of the last 1,024 crossings, and the word of crossing n is
+written in phase 0 of n + 39. An engine reset clears every slot and ring
+entry to the code of a zero word, which takes 1,024 cycles and ends long
+before the count can start.
 
 The code is the extended Hamming code of the model (``secded_encode``): 32 data
 bits, six Hamming check bits and an overall parity bit. A read with one bit in
 error is corrected and counted, and a read with two is flagged, counted and
-gives no hit.
+gives no hit. Each slot read counts once, so a slot shared by two events counts
+twice. ECC_INJECT applies to the first link 0 write that starts after the
+cycle of the request, and a double request wins over a single one.
 
 12.2 Event Builder
 ------------------
 
 An accept received in crossing a refers to crossing c = a - ACCEPT_LATENCY
-(500 after reset, assumed). The event reads frames c to c + W + A_FE of each
-link and keeps the hits whose crossing lies in c to c + W - 1, with W = 16 after
-reset. A slot whose f differs from frame f's low six bits holds an older frame
-and gives no hit. The event words are listed in the following table.
+(500 after reset, assumed). ACCEPT_LATENCY and W are taken in the cycle that
+delivers the accept, in phase 0 of a + 3. The event reads frames c to
+c + W + A_FE of each link and keeps the hits whose crossing lies in c to
+c + W - 1, with W = 16 after reset. A slot whose f differs from frame f's low
+six bits holds an older frame and gives no hit. The event words are listed in
+the following table.
 
 ===========  ================================================================
 Word         Content
@@ -653,21 +663,54 @@ trailer      {4'hF, word_count[27:0]}
 The flags are ECC corrected (bit 0), ECC uncorrected (bit 1), derandomizer
 overflow (bit 2) and one bit per link for a missing or bad frame in the span
 (bits 5:3). Five hits of one crossing on one link occupy five frames and all
-enter the event. The event number counts accepts from 0 after an engine reset.
+enter the event. The event number counts accepts from 0 after an engine reset,
+dropped accepts included, and events leave in accept order.
 
-Accepts wait in a queue of four, and the builder takes them in order. It
-needs one cycle per link frame and per primitive crossing, about 3 (W + 5) +
-W + 8 cycles, 180 at W = 32, so at 100 kHz it is busy a fifth of the time.
-Events leave through the derandomizer, an asynchronous FIFO of 2,048 words
-from the engine to the eth domain, which the MAC drains at 125 MB/s against
-about 22 MB/s at the peak event of the requirements. An event is built in
-full only when the derandomizer has room for its largest size, 3 + 3 (W + 5)
-+ W + 1 words, when its accept is taken from the queue. Otherwise, and for an
-accept that finds the queue full, a short event of its three header words and
-its trailer is written, with hit and primitive counts zero and flag 2 set, and
-the overflow is counted. A short event still takes four words, so the
-derandomizer keeps four words free for each queued accept and drops an accept
-outright, counted, only when even those are missing.
+The builder reads the three links of one frame in one cycle, with the
+primitive ring beside them, and then writes the event one word per cycle. It
+is busy W + 27 + hits + primitives cycles per event, at most 202 at W = 32 and
+107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 14 % of the
+time at the peak. The model reads an
+event at its accept crossing, and the builder reads it when it takes the
+accept. The two agree when no slot of the span is written in between and
+every primitive of the window is in the ring, which holds for
+
+    W + 40 <= ACCEPT_LATENCY <= 1,024 - q,
+
+where q is the number of crossings that the accept waits behind earlier
+events. Outside this range a slot of the span can hold the frame 1,024
+crossings later, whose low six bits of f equal the expected ones unless an
+orbit boundary lies between, so the f check does not remove it.
+
+Events leave through the derandomizer, an asynchronous FIFO of 2,048 words from
+the engine to the eth domain, which the MAC drains at 125 MB/s against about
+22 MB/s at the peak event of the requirements. The room is 2,048 words less
+the words written and not yet read, with the read count brought back to the
+engine domain in Gray code, so the room is never overstated. Accepts wait in a
+queue of sixteen and are taken in order. The rules are given in the following
+table, where waiting is the number of accepts in the queue behind the one
+taken.
+
+===============================================  ==================================
+Condition                                        Outcome
+===============================================  ==================================
+accept finds sixteen waiting                     dropped, counted
+accept finds four or more waiting                marked short
+taken, not marked, room >= 4 W + 19 + 4 waiting  built in full
+taken otherwise, room >= 4                       short event, counted
+taken otherwise                                  dropped, counted
+===============================================  ==================================
+
+4 W + 19 words is the largest event, 3 + 3 (W + 5) + W + 1. A short event has
+its three header words and its trailer, with hit and primitive counts zero and
+flag 2 set. Keeping four words free for each waiting accept means that an
+accept is dropped outright only when even its short event would not fit. The
+FIFO has no room while either side is in reset. An event whose writing meets a
+FIFO in reset is abandoned, and its remaining words are not written, so the
+reader never receives part of an event after the FIFO reopens. An engine reset
+also cuts the event that the reader is taking, which then ends without its
+trailer. The events built counter counts every event written in full or
+short, and the overflow counter every short or dropped accept.
 
 13 Counters and Spy
 ===================

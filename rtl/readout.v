@@ -365,7 +365,9 @@ module readout (
     reg         overflow_decide;
 
     wire [ENTRY-1:0] head = queue[queue_head];
-    wire [11:0] need_full = {5'd0, last, 2'b00} + 12'd23 + {5'd0, queue_count, 2'b00};
+    reg  [11:0] need_full;
+    reg         fits_full;
+    reg         fits_short;
     wire [11:0] frame_next = scan_frame == ORBIT_LENGTH - 12'd1 ? 12'd0 : scan_frame + 12'd1;
 
     assign take = state == IDLE && queue_count != 5'd0 && !clearing;
@@ -414,9 +416,9 @@ module readout (
                 // The room is read once the previous event's last write is
                 // counted in it
                 DECIDE:
-                    if (timer != 3'd3)
+                    if (timer != 3'd4)
                         timer <= timer + 3'd1;
-                    else if (!marked_short && room >= need_full) begin
+                    else if (!marked_short && fits_full) begin
                         scan_index   <= 6'd0;
                         scan_frame   <= crossing;
                         scan_address <= slot;
@@ -426,7 +428,7 @@ module readout (
                         overflow_decide <= 1'b1;
                         section         <= 3'd0;
                         item            <= 6'd0;
-                        state           <= room >= 12'd4 ? EMIT : IDLE;
+                        state           <= fits_short ? EMIT : IDLE;
                     end
 
                 // Frames c to c + W + 4, one per cycle
@@ -466,13 +468,22 @@ module readout (
         end
     end
 
+    // Largest event, 4 W + 19 words, and four words for each waiting accept.
+    // The room is compared a cycle ahead, inside the wait of DECIDE.
+    always @(posedge clk) begin
+        need_full  <= {5'd0, last, 2'b00} + 12'd23 + {5'd0, queue_count, 2'b00};
+        fits_full  <= room >= need_full;
+        fits_short <= room >= 12'd4;
+    end
+
     // ========================================================================
     // Scan pipeline
     // ========================================================================
 
     // Stage 0 addresses the RAMs, stage 1 has their output, stage 2 a fabric
     // copy, stage 3 the syndromes, stage 4 the decoded words, stage 5 the
-    // frame checks and stage 6 the writes into the event buffers.
+    // frame checks and stage 6 the window decision, which writes the event
+    // buffers.
     reg         active_1, active_2, active_3, active_4, active_5;
     reg  [5:0]  index_1, index_2, index_3, index_4, index_5;
     reg  [11:0] frame_1, frame_2, frame_3, frame_4;
@@ -562,16 +573,24 @@ module readout (
     end
 
     // Hit crossing frame - age within c .. c + W - 1
-    reg  [2:0] keep;
-    reg  [6:0] offset;
+    reg  [2:0]  keep;
+    reg  [71:0] hit_6;
+    reg  [20:0] offset;
 
-    always @* begin
-        for (link = 0; link < 3; link = link + 1) begin
-            offset     = {1'b0, index_5} - {4'd0, age_5[3*link +: 3]};
-            keep[link] = active_5 && usable_5[link] && timely_5[link]
-                         && !offset[6] && offset[5:0] <= {1'b0, last};
-        end
-    end
+    always @*
+        for (link = 0; link < 3; link = link + 1)
+            offset[7*link +: 7] = {1'b0, index_5} - {4'd0, age_5[3*link +: 3]};
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            keep <= 3'b000;
+        else
+            for (link = 0; link < 3; link = link + 1)
+                keep[link] <= active_5 && usable_5[link] && timely_5[link]
+                              && !offset[7*link + 6] && offset[7*link +: 6] <= {1'b0, last};
+
+    always @(posedge clk)
+        hit_6 <= hit_5;
 
     // ========================================================================
     // Event buffers
@@ -589,11 +608,11 @@ module readout (
 
     always @(posedge clk) begin
         if (keep[0])
-            link_buffer_0[hit_count[5:0]] <= hit_5[23:0];
+            link_buffer_0[hit_count[5:0]] <= hit_6[23:0];
         if (keep[1])
-            link_buffer_1[hit_count[11:6]] <= hit_5[47:24];
+            link_buffer_1[hit_count[11:6]] <= hit_6[47:24];
         if (keep[2])
-            link_buffer_2[hit_count[17:12]] <= hit_5[71:48];
+            link_buffer_2[hit_count[17:12]] <= hit_6[71:48];
         if (prim_keep)
             prim_buffer[prim_count[4:0]] <= {index_2[4:0], ring_r};
         link_q_0 <= link_buffer_0[item];
@@ -628,34 +647,39 @@ module readout (
     // Event words into the derandomizer
     // ========================================================================
 
-    wire [6:0]  hit_total  = {1'b0, hit_count[5:0]} + {1'b0, hit_count[11:6]} + {1'b0, hit_count[17:12]};
-    wire [7:0]  word_total = {1'b0, hit_total} + {2'b00, prim_count} + 8'd4;
+    // The counts are final several cycles before the headers leave
+    reg  [6:0]  hit_total;
+    reg  [7:0]  word_total;
     reg         emit_1;
     reg  [2:0]  section_1;
 
+    always @(posedge clk) begin
+        hit_total  <= {1'b0, hit_count[5:0]} + {1'b0, hit_count[11:6]} + {1'b0, hit_count[17:12]};
+        word_total <= {1'b0, hit_total} + {2'b00, prim_count} + 8'd4;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
-            emit_1    <= 1'b0;
-            section_1 <= 3'd0;
+            emit_1     <= 1'b0;
+            section_1  <= 3'd0;
+            fifo_write <= 1'b0;
+            fifo_word  <= 33'd0;
         end else begin
-            emit_1    <= emit_item || emit_fixed;
-            section_1 <= section;
+            emit_1     <= emit_item || emit_fixed;
+            section_1  <= section;
+            fifo_write <= emit_1 && !aborted && fifo_open;
+            case (section_1)
+                3'd0:    fifo_word <= {1'b0, 4'hA, number};
+                3'd1:    fifo_word <= {1'b0, orbit, crossing};
+                3'd2:    fifo_word <= {1'b0, 2'b00, last + 6'd1, 1'b0, hit_total, 2'b00, prim_count,
+                                       2'b00, flags};
+                3'd3:    fifo_word <= {1'b0, 2'd0, 6'd0, link_q_0};
+                3'd4:    fifo_word <= {1'b0, 2'd1, 6'd0, link_q_1};
+                3'd5:    fifo_word <= {1'b0, 2'd2, 6'd0, link_q_2};
+                3'd6:    fifo_word <= {1'b0, 3'd0, prim_q};
+                default: fifo_word <= {1'b1, 4'hF, 20'd0, word_total};
+            endcase
         end
-
-    always @* begin
-        case (section_1)
-            3'd0:    fifo_word = {1'b0, 4'hA, number};
-            3'd1:    fifo_word = {1'b0, orbit, crossing};
-            3'd2:    fifo_word = {1'b0, 2'b00, last + 6'd1, 1'b0, hit_total, 2'b00, prim_count,
-                                  2'b00, flags};
-            3'd3:    fifo_word = {1'b0, 2'd0, 6'd0, link_q_0};
-            3'd4:    fifo_word = {1'b0, 2'd1, 6'd0, link_q_1};
-            3'd5:    fifo_word = {1'b0, 2'd2, 6'd0, link_q_2};
-            3'd6:    fifo_word = {1'b0, 3'd0, prim_q};
-            default: fifo_word = {1'b1, 4'hF, 20'd0, word_total};
-        endcase
-        fifo_write = emit_1 && !aborted && fifo_open;
-    end
 
     async_fifo #(
         .WIDTH     (33),
