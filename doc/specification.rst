@@ -669,7 +669,7 @@ dropped accepts included, and events leave in accept order.
 The builder reads the three links of one frame in one cycle, with the
 primitive ring beside them, and then writes the event one word per cycle. It
 is busy W + 27 + hits + primitives cycles per event, at most 202 at W = 32 and
-107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 14 % of the
+107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 13 % of the
 time at the peak. The model reads an
 event at its accept crossing, and the builder reads it when it takes the
 accept. The two agree when no slot of the span is written in between and
