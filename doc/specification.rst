@@ -624,26 +624,36 @@ phases of every forwarded clock.
 -------------------
 
 Each link has 1,024 frame slots indexed by the frame's crossing, each a 32-bit
-word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code, written when
-the frame leaves the link's crossing FIFO. A missing or bad frame writes its slot
-with valid clear, bad set and its own f, so no slot keeps an older frame's word
-past its turn. It holds every frame for 1,024 crossings (25.6 us), which covers
-the assumed accept latency of 12.5 us plus the window. A primitive ring keeps
-the primitive words of the last 1,024 crossings, written at phase 1 of n + 38.
+word {valid, bad, hit[23:0], f[5:0]} with a SECDED (39,32) code. The slot of
+frame C - 8 is written in phase 1 of crossing C, from frame 0 on, when the
+frame leaves the link's crossing FIFO. valid is the valid flag of a good frame,
+taken before the wire mask and the late rule, and the hit field is zero when
+valid is clear. A missing or bad frame writes its slot with valid clear, bad
+set and its own f, so no slot keeps an older frame's word past its turn. It
+holds every frame for 1,024 crossings (25.6 us), which covers the assumed
+accept latency of 12.5 us plus the window. A primitive ring keeps the
+primitive words of the last 1,024 crossings, and the word of crossing n is
+written in phase 0 of n + 39. An engine reset clears every slot and ring
+entry to the code of a zero word, which takes 1,024 cycles and ends long
+before the count can start.
 
 The code is the extended Hamming code of the model (``secded_encode``): 32 data
 bits, six Hamming check bits and an overall parity bit. A read with one bit in
 error is corrected and counted, and a read with two is flagged, counted and
-gives no hit.
+gives no hit. Each slot read counts once, so a slot shared by two events counts
+twice. ECC_INJECT applies to the first link 0 write that starts after the
+cycle of the request, and a double request wins over a single one.
 
 12.2 Event Builder
 ------------------
 
 An accept received in crossing a refers to crossing c = a - ACCEPT_LATENCY
-(500 after reset, assumed). The event reads frames c to c + W + A_FE of each
-link and keeps the hits whose crossing lies in c to c + W - 1, with W = 16 after
-reset. A slot whose f differs from frame f's low six bits holds an older frame
-and gives no hit. The event words are listed in the following table.
+(500 after reset, assumed). ACCEPT_LATENCY and W are taken in the cycle that
+delivers the accept, in phase 0 of a + 3. The event reads frames c to
+c + W + A_FE of each link and keeps the hits whose crossing lies in c to
+c + W - 1, with W = 16 after reset. A slot whose f differs from frame f's low
+six bits holds an older frame and gives no hit. The event words are listed in
+the following table.
 
 ===========  ================================================================
 Word         Content
@@ -659,21 +669,54 @@ trailer      {4'hF, word_count[27:0]}
 The flags are ECC corrected (bit 0), ECC uncorrected (bit 1), derandomizer
 overflow (bit 2) and one bit per link for a missing or bad frame in the span
 (bits 5:3). Five hits of one crossing on one link occupy five frames and all
-enter the event. The event number counts accepts from 0 after an engine reset.
+enter the event. The event number counts accepts from 0 after an engine reset,
+dropped accepts included, and events leave in accept order.
 
-Accepts wait in a queue of four, and the builder takes them in order. It
-needs one cycle per link frame and per primitive crossing, about 3 (W + 5) +
-W + 8 cycles, 180 at W = 32, so at 100 kHz it is busy a fifth of the time.
-Events leave through the derandomizer, an asynchronous FIFO of 2,048 words
-from the engine to the eth domain, which the MAC drains at 125 MB/s against
-about 22 MB/s at the peak event of the requirements. An event is built in
-full only when the derandomizer has room for its largest size, 3 + 3 (W + 5)
-+ W + 1 words, when its accept is taken from the queue. Otherwise, and for an
-accept that finds the queue full, a short event of its three header words and
-its trailer is written, with hit and primitive counts zero and flag 2 set, and
-the overflow is counted. A short event still takes four words, so the
-derandomizer keeps four words free for each queued accept and drops an accept
-outright, counted, only when even those are missing.
+The builder reads the three links of one frame in one cycle, with the
+primitive ring beside them, and then writes the event one word per cycle. It
+is busy W + 27 + hits + primitives cycles per event, at most 202 at W = 32 and
+107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 13 % of the
+time at the peak. The model reads an
+event at its accept crossing, and the builder reads it when it takes the
+accept. The two agree when no slot of the span is written in between and
+every primitive of the window is in the ring, which holds for
+
+    W + 40 <= ACCEPT_LATENCY <= 1,024 - q,
+
+where q is the number of crossings that the accept waits behind earlier
+events. Outside this range a slot of the span can hold the frame 1,024
+crossings later, whose low six bits of f equal the expected ones unless an
+orbit boundary lies between, so the f check does not remove it.
+
+Events leave through the derandomizer, an asynchronous FIFO of 2,048 words from
+the engine to the eth domain, which the MAC drains at 125 MB/s against about
+22 MB/s at the peak event of the requirements. The room is 2,048 words less
+the words written and not yet read, with the read count brought back to the
+engine domain in Gray code, so the room is never overstated. Accepts wait in a
+queue of sixteen and are taken in order. The rules are given in the following
+table, where waiting is the number of accepts in the queue behind the one
+taken.
+
+===============================================  ==================================
+Condition                                        Outcome
+===============================================  ==================================
+accept finds sixteen waiting                     dropped, counted
+accept finds four or more waiting                marked short
+taken, not marked, room >= 4 W + 19 + 4 waiting  built in full
+taken otherwise, room >= 4                       short event, counted
+taken otherwise                                  dropped, counted
+===============================================  ==================================
+
+4 W + 19 words is the largest event, 3 + 3 (W + 5) + W + 1. A short event has
+its three header words and its trailer, with hit and primitive counts zero and
+flag 2 set. Keeping four words free for each waiting accept means that an
+accept is dropped outright only when even its short event would not fit. The
+FIFO has no room while either side is in reset. An event whose writing meets a
+FIFO in reset is abandoned, and its remaining words are not written, so the
+reader never receives part of an event after the FIFO reopens. An engine reset
+also cuts the event that the reader is taking, which then ends without its
+trailer. The events built counter counts every event written in full or
+short, and the overflow counter every short or dropped accept.
 
 13 Counters and Spy
 ===================
@@ -798,8 +841,13 @@ The cases below come from the review of the plan and fix the rules above.
 The bit-exact model is a C++17 library (``libdtbx_model.a``, interface
 ``model/include/dtbx/model.h``) with the driver ``dtbxsim``. The driver
 generates a scenario and its link and timing streams (``gen``), runs the
-design model on streams read from files (``run``) and measures the
-crossing-identification efficiency (``eff``). Every file is plain text with
+design model on streams read from files (``run``), measures the
+crossing-identification efficiency (``eff``), and builds and checks the
+Ethernet frames of the readout link (``request``, ``decode``). The readout
+link is modelled at the level of frames and bus operations. The Ethernet
+frames and the Ethernet unit are in ``ethernet.cpp``, the register map and
+register file in ``registers.cpp``, and the accept queue, derandomizer and
+spy in ``readout.cpp``. Every file is plain text with
 one record per line and fields separated by spaces. Its first line is a title
 ``# dtbxsim KIND 1``, where the final number is the format version. Other
 lines beginning with ``#`` are comments. Crossing values are scenario crossing
@@ -819,11 +867,23 @@ Command                               Action
 ``dtbxsim gen [options] DIR``         writes ``scenario.txt``, ``link0.txt`` to ``link2.txt`` and
                                       ``timing.txt`` into DIR
 ``dtbxsim run [options] IN [OUT]``    reads the link and timing files of IN, writes the output,
-                                      primitive, event, counter and rate files (and ``trace.txt``
-                                      with ``--trace``) into OUT, or into IN
+                                      primitive, event, counter, readout and rate files (and
+                                      ``trace.txt``, ``spy.txt`` and ``replies.txt`` when asked)
+                                      into OUT, or into IN
 ``dtbxsim eff [options]``             generates, runs with the trace and prints the efficiency
                                       report, ``--report FILE`` and ``--misses FILE`` keep copies
+``dtbxsim request [options] OP...``   prints the bytes of a request frame in hexadecimal, from the
+                                      preamble to the CRC, with 1 to 32 operations ``r:ADDR`` or
+                                      ``w:ADDR:DATA``
+``dtbxsim decode HEX``                checks a frame as the design transmits it and prints its kind,
+                                      sequence and operations or event words, or ``error NAME``
+                                      with exit code 1
 ====================================  =============================================================
+
+The request options are ``--sequence N`` [0], ``--source MAC`` (six
+hexadecimal bytes separated by colons) [02:00:00:00:00:01], ``--broadcast``
+for the broadcast destination instead of the board's, and ``--preamble N``
+[7]. Addresses and data are hexadecimal without a prefix.
 
 The generator options are listed in the following table. Values in
 brackets are the defaults.
@@ -869,6 +929,17 @@ Option                          Meaning
 ``--sync N``                    take the orbit word at index N as the count start
 ``--memory-error K:N:HEX``      invert the bits HEX of the 39-bit code word written for
                                 frame N of link K
+``--write N:ADDR:DATA``         register write reaching its domain at phase 0 of index N,
+                                repeatable
+``--drain MODE``                derandomizer drain, ``immediate``, ``line`` or
+                                ``schedule[:CYCLE,...]`` [immediate]
+``--eth-reset FIRST:END``       eth domain in reset from engine cycle FIRST to END - 1,
+                                repeatable
+``--builder-cycles N``          builder cycles per full event [3 (W + 5) + W + 8]
+``--spy S:START:N``             spy source S, SPY_START in hexadecimal, armed at index N,
+                                writes ``spy.txt``
+``--request OP,...``            request executed on the registers after the run, repeatable,
+                                writes ``replies.txt``
 ``--trace``                     write ``trace.txt``
 ==============================  ===============================================================
 
@@ -909,13 +980,27 @@ counters ``overflow``, ``cut``, ``displaced``, ``out_of_window`` and
 ``ghost``, one ``link k`` line per link with ``frames_ok``, ``missing``,
 ``bad``, ``hits``, ``late``, ``stale``, ``masked`` and ``relocks``, a
 ``vote`` line with ``primitives`` and ``duplicates`` and a ``timing`` line
-with ``parity_errors``, ``misplaced_orbits``, ``accepts`` and ``resyncs``.
-Every counter is a total over the run. The engine, vote, timing and link frame
+with ``parity_errors``, ``misplaced_orbits``, ``accepts`` and ``resyncs``,
+and a ``readout`` line with ``events_built``, ``ecc_corrected``,
+``ecc_uncorrected`` and ``overflows``. Every counter is a total over the run. The engine, vote, timing and link frame
 and hit counters count from the count start, the relock counter from the first
 crossing (the first lock is not a relock).
 
 ``rates.txt`` (title ``rates``) holds one line per closed rate gate:
 ``link end_frame`` and 64 counts, channel 0 first.
+
+``readout.txt`` (title ``readout``) holds one line per event written to the
+derandomizer: ``number accept crossing taken written left sequence short``.
+``taken``, ``written`` and ``left`` are engine cycles, ``left`` and
+``sequence`` are -1 for an event lost to an eth reset, and ``short`` is 1 for
+a short event. A comment line ``# dropped A`` lists each accept dropped
+outright. ``events.txt`` lists the same events with their words.
+
+``spy.txt`` (title ``spy``) holds ``index word known`` for every captured
+frame, after a comment line with the source, start, arm index, first frame
+and count. ``replies.txt`` (title ``replies``) holds ``request operation
+write status address data`` for every operation of the ``--request``
+options, executed in order on the register state at the end of the run.
 
 ``trace.txt`` has no title and is for reading only. Each line starts with the
 absolute engine cycle 2 x index + phase and the group, then one of
@@ -976,4 +1061,91 @@ The model takes the following readings where the rules leave a choice.
 * A resync also clears the router stage and the ghost lists, and resets the
   store parities.
 * An event keeps every timely hit of a good frame, masked or not. A slot with
-  an uncorrectable error gives no hit. The derandomizer never overflows.
+  an uncorrectable error gives no hit.
+* The model reads an event's frames and primitives at its accept word, and the
+  design when the builder takes the accept. The two agree while every frame
+  and primitive of the event has been written by the accept word and none is
+  overwritten before the take, that is for W + 40 <= ACCEPT_LATENCY and
+  ACCEPT_LATENCY + d < 1,029, with d the crossings the accept waits in the
+  queue. At W = 16 a track in crossing c + 15 is missing from the model's
+  event up to ACCEPT_LATENCY = 55. Tests keep to this range.
+* The event number counts accepts, so an accept dropped outright leaves a gap
+  in the numbers. A short event carries header 2 = {W, 0, 0, 8'h04} and reads
+  no slots. READOUT_COUNT counts ECC errors per slot read, so a slot read by
+  two events counts twice. Events built counts full and short events, those
+  later lost to an eth reset included, and overflows counts short events and
+  dropped accepts.
+* The builder sees an accept in engine cycle 2(a + 3), where a is the index of
+  the accept word, takes the head of the queue when idle and spends
+  3 (W + 5) + W + 8 cycles on a full event (``builder_cycles`` overrides this
+  figure, which the specification gives as approximate) and 4 on a short one.
+  From the take, the largest size of the event counts against the 2,048
+  words until its last word, and then its actual size. Four words are held
+  for each waiting accept. An accept that finds four accepts waiting is
+  marked short and written in its turn, so events enter the derandomizer in
+  accept order.
+* The drain by the MAC is an input, because it depends on Ethernet timing.
+  Full or short events, dropped accepts and event frame sequences are exact
+  for the drain given. With the immediate drain the derandomizer holds only
+  the event being written, so only the accept queue can overflow, and the
+  model is exact wherever no more than five accepts fall within one builder
+  time. A test near the derandomizer limit takes the schedule from the RTL.
+  The drain modes are listed in the following table.
+
+  ===============  ==========================================================
+  Mode             An event leaves the derandomizer
+  ===============  ==========================================================
+  immediate        in the cycle after its last word is written
+  line             at the end of its frame, sent one after the other at 8 ns
+                   a byte for preamble, frame, padding, CRC and a 12-byte
+                   gap, with no replies in between
+  schedule         at the given cycle of the k-th event taken, or never
+                   beyond the list
+  ===============  ==========================================================
+
+* An eth reset is given as a span of engine cycles as the event FIFO's write
+  side sees it. Events in the FIFO at its first cycle, the event being
+  written then and events taken during the span are lost, and the builder
+  does not wait for the FIFO. Event frame sequences restart at 0 after the
+  span, and event numbers continue. RATE_GATE returns to one orbit, and each
+  rx domain takes it at the start of its next gate. In the Ethernet unit the
+  reset loses the waiting requests, clears ETH_COUNT, SPY_CONTROL,
+  SPY_START, the spy state and MDIO_STATUS, and sends events to the broadcast
+  address until the next request is taken.
+* An eth_rx reset loses the requests waiting in the eth_rx FIFO. A frame cut
+  short by it is not given to the Ethernet unit and is neither taken nor
+  counted.
+* Register writes with a time (``DesignConfig::writes``) reach their domain
+  at phase 0 of a crossing index X. WIRE_ENABLE applies to hits whose release
+  crossing t + 12 is X or later. ACCEPT_LATENCY and WINDOW apply to accept
+  words from index X on, and the model leaves a write within three crossings
+  before an accept word unordered, because the builder takes that accept only
+  then. ECC_INJECT applies to the first link 0 buffer write at or after X,
+  which is frame X - 8, double before single. RATE_GATE sets the length of
+  every gate that starts at or after X. SOFT_RESET is refused, because an
+  engine or rx reset is a run of its own as the testbench forms it and an eth
+  reset is a span. Writes to the spy and MDIO registers do not change the run.
+* The register file executes one operation after another on the state at
+  the end of a run, quiescent, so a state at an earlier point is that of a
+  run on streams cut there. Its counters hold the
+  run's totals, saturated. STATUS then shows sync_ok and timing_locked from
+  the count start, both PLLs locked, and link_up for every link running at
+  the end. An MDIO command ends before the next operation and reads or
+  writes a table of PHY registers. A read with status timeout or address
+  returns data 0, and the reply of a write carries the written data whatever
+  its status. A domain marked unavailable times out and applies nothing.
+* ETH_COUNT holds what the Ethernet unit model is given. A request is taken
+  or discarded when it is received, and it is lost when the caller says that
+  the eth_rx FIFO was full. Replies are counted when executed and events when
+  their frame is made. The model gives the order of the replies and the order
+  of the event frames, but not how the two interleave.
+* A transmitted frame has exactly seven preamble bytes, zero reserved bits
+  and only zero bytes after its last word. The receive rule ignores the
+  reserved bits of a request and needs no minimum length.
+* The spy takes the first frame after the index of its arm write whose orbit
+  and crossing match SPY_START, orbits counted modulo 2^20. A link's orbit
+  number restarts at 0 wherever the link starts to run. Captured link frames
+  are unknown to the model while the link searches, when they were not
+  received, and in the two frames before a clock stop. The primitive stream
+  is numbered by the bunch period of the count, and its first four periods
+  are unknown.
