@@ -212,7 +212,7 @@ after alignment starts the count and sets sync_ok.
 All internal hit times use the free-running count. A hit's in-orbit crossing is
 converted to it at the receiver, modulo 3564. Stores and engines keep the low 6
 bits, which is unambiguous because every comparison spans less than 32
-crossings and every stored hit is invalidated at 40 crossings of age.
+crossings and every stored hit is invalidated at 30 crossings of age.
 
 6 Link Receiver
 ===============
@@ -325,9 +325,12 @@ The ageing is the pairing window, so no slot is compared with the new hit. A
 hit of crossing t is inserted at phase 0 of crossing t + 13 at the earliest,
 and the store then holds crossings t - 16 to t. A hit inserted d crossings
 later pairs with crossings t - 16 + d to t. Hits are inserted in release order,
-so no slot holds a crossing later than the new hit's. Every hit ahead of a
-waiting hit has its last issue cycle at or before 2(t + 16), so the hit is
-inserted a few cycles after that, long before its 6-bit crossing could alias.
+so no slot holds a crossing later than the new hit's, except in the four groups
+fed by two links, where a hit of crossing t + 1 from one link can be inserted
+before the last hits of crossing t from the other. The arithmetic takes a
+partner one crossing later as it takes an earlier one. A waiting hit is
+inserted within a few cycles of the last issue cycle 2t + 35 of the hits
+ahead of it, long before its 6-bit crossing could alias.
 The parity tells two successive hits of one cell apart in the hit lists of
 section 8.5.
 
@@ -415,15 +418,18 @@ that replaces a real one typically gives differences of 30 eighths and more
 (section 16, case 1).
 
 A four-layer job keeps only its straightest kept laterality, the one with the
-smallest max(abs(r1), abs(r2)), the earliest on a tie, among those whose bin
-is still open when the solution is applied (section 8.7). Two lateralities of
+smallest max(abs(r1), abs(r2)) and, on a tie, the later t0 (the earliest in
+the entry on a tie of both), among those whose bin is still open when the
+solution is applied (section 8.7). Two lateralities of
 the same four hits are never both true, and keeping both would put a second
 candidate of the same rank in a nearby bin. A track near the half-cell point
 has a mirror laterality about as straight as the true one, with a t0 up to
 16 crossings early. Its bin can already have been read when the job's last
 laterality issues late, and the mirror would then be dropped as late while the
 true solution is discarded, so a laterality whose bin would be late does not
-compete.
+compete. A vertical track midway between the wires ties its true laterality
+with a mirror whose drift times all lie near T_MAX, so the tie goes to the
+later t0, the shorter drift times (Design Review, S1).
 
 The same-side pair is, among the job's layer pairs with equal laterality, the
 one with the smallest layer distance, then the lowest first layer. Every
@@ -558,7 +564,8 @@ is not a ghost is dropped as a duplicate in the following cases:
    bins of its group keeps the earlier bin on a tie;
 2. a neighbour h = g - 1 or g + 1 has a candidate in bin m = n - 1, n or n + 1
    that shares a hit with it in their shared cells, and r(h, m) > r(g, n), or
-   the ranks are equal and m < n, or m = n and h < g.
+   the ranks are equal and m < n, or m = n and h < g, or m = n and the
+   neighbour's candidate is a ghost.
 
 The shared cells of groups g and g + 1 are cells j = 2 and 3 of group g, which
 are j = 0 and 1 of group g + 1. Two candidates share a hit when some layer has a
@@ -566,6 +573,14 @@ present hit in both at the same cell and parity. A track seen only by one group
 is never suppressed by an unrelated track in the next group. The survivor of
 highest rank wins, the lowest group on a tie. The primitive of crossing n is
 ready at phase 1 of crossing n + 38.
+
+At the nominal occupancy 0.24 duplicates remain per correct primitive (Model
+Efficiency Run, Laterality Ties and Neighbour Ghosts). Almost all are
+three-layer copies 2 to 10 crossings from the track. A copy of a four-layer
+track survives when the four-layer solution lies in another group without a
+shared hit, or lands after the copy's bin is read at n + 36, and the latency
+budget of section 11 leaves no crossing to wait for it. A copy of a
+three-layer track has no four-layer solution to mark it as a ghost.
 
 10 Primitive Word and Output
 ============================

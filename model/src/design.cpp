@@ -921,7 +921,9 @@ private:
             for (int lane = 0; lane < 4; ++lane)
                 if (result.kept[size_t(lane)] &&
                     cycle_number + kLaneLatency + 1 <= 2 * (result.bin[size_t(lane)] + kReadoutDelay) - 1 &&
-                    (best < 0 || record.lane_residual[size_t(lane)] < record.lane_residual[size_t(best)]))
+                    (best < 0 || record.lane_residual[size_t(lane)] < record.lane_residual[size_t(best)] ||
+                     (record.lane_residual[size_t(lane)] == record.lane_residual[size_t(best)] &&
+                      record.lane_t0[size_t(lane)] > record.lane_t0[size_t(best)])))
                     best = lane;
             for (int lane = 0; lane < 4; ++lane)
                 if (lane != best)
@@ -1045,7 +1047,7 @@ private:
                     bool shared = h > g ? shares(c.hits, o.hits) : shares(o.hits, c.hits);
                     if (!shared || o.rank() == 0)
                         continue;
-                    if (o.rank() > rank || (o.rank() == rank && (m < 1 || (m == 1 && h < g))))
+                    if (o.rank() > rank || (o.rank() == rank && (m < 1 || (m == 1 && (h < g || o.ghost)))))
                         reason = 3 + m;
                 }
             }
