@@ -404,8 +404,12 @@ private:
         if (--engine.left > 0)
             return;
 
+        // A laterality whose bin is read before its application does not compete
         if (entry.four) {
-            record.solution = solutions(entry, engine.lanes);
+            std::array<bool, 4> open {{false, false, false, false}};
+            for (int k = 0; k < entry.lateralities; ++k)
+                open[size_t(k)] = number + kLaneCycles + 1 <= 2 * (record.bin[size_t(k)] + kReadout) - 1;
+            record.solution = solutions(entry, engine.lanes, open);
             for (int k = 0; k < entry.lateralities; ++k)
                 if (record.solution[size_t(k)])
                     send(engine, number, record.bin[size_t(k)], engine.lanes[size_t(k)].angle);
@@ -506,7 +510,7 @@ private:
                     bool shared = h > g ? shares(c.hits, o.hits) : shares(o.hits, c.hits);
                     if (!shared)
                         continue;
-                    if (o.rank() > rank || (o.rank() == rank && (m == 0 || (m == 1 && h < g))))
+                    if (o.rank() > rank || (o.rank() == rank && (m == 0 || (m == 1 && (h < g || o.ghost)))))
                         dropped = true;
                 }
             }

@@ -298,7 +298,7 @@ Lane evaluate(const Entry& entry, int laterality, const std::array<int64_t, 4>& 
     return result;
 }
 
-std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lanes)
+std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lanes, const std::array<bool, 4>& open)
 {
     std::array<bool, 4> kept {{false, false, false, false}};
     int best = -1;
@@ -306,9 +306,18 @@ std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lan
         const Lane& lane = lanes[size_t(laterality)];
         if (lane.status != kKept)
             continue;
-        if (!entry.four)
+        if (!entry.four) {
             kept[size_t(laterality)] = true;
-        else if (best < 0 || lane.residual() < lanes[size_t(best)].residual())
+            continue;
+        }
+        if (!open[size_t(laterality)])
+            continue;
+        if (best < 0) {
+            best = laterality;
+            continue;
+        }
+        const Lane& held = lanes[size_t(best)];
+        if (lane.residual() < held.residual() || (lane.residual() == held.residual() && lane.t0 > held.t0))
             best = laterality;
     }
     if (best >= 0)

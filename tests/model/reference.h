@@ -119,9 +119,10 @@ struct Lane {
 Lane evaluate(const Entry& entry, int laterality, const std::array<int64_t, 4>& time);
 
 // Lateralities whose solutions a job sends on: every kept one of a
-// three-layer job, the straightest kept one of a four-layer job, the earliest
-// on a tie
-std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lanes);
+// three-layer job, the straightest kept one of a four-layer job among those
+// whose bin is open, the later t0 on a tie and then the earliest in the entry
+std::array<bool, 4> solutions(const Entry& entry, const std::array<Lane, 4>& lanes,
+                              const std::array<bool, 4>& open = {{true, true, true, true}});
 
 }  // namespace reference
 
