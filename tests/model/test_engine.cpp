@@ -485,6 +485,166 @@ TEST(straightest_laterality)
 }
 
 // ----------------------------------------------------------------------------
+// Straightness ties go to the later t0
+// ----------------------------------------------------------------------------
+
+TEST(later_t0_tie)
+{
+    struct Case {
+        std::string kind;
+        bool found = false;
+        double x0 = 0.0, angle = 0.0;
+        int phase = 0;
+    };
+    // The expected laterality is worked out here from the lane values, not
+    // with reference::solutions. Only the first kind separates the rule from
+    // the former earliest-in-entry rule.
+    Case cases[3] = {{"tie with the later t0 later in the entry"}, {"tie with the later t0 earlier in the entry"},
+                     {"tie of both the residual and t0"}};
+    const int64_t n = 600;
+    for (int phase = 0; phase < 8; ++phase)
+        for (double angle = -30.0; angle <= 30.0; angle += 0.5)
+            for (double x0 = 20.01; x0 < 22.0; x0 += 0.02) {
+                stimulus::TrackHits track = stimulus::exact_track(x0, angle, 8 * n + phase);
+                reference::Pattern pattern = reference::pattern(track.crossing, 0xf);
+                int entry_index = 0, true_lane = 0;
+                if (!pattern.fits || !reference::find_item(pattern, entry_index, true_lane))
+                    continue;
+                const reference::Entry& entry = reference::entries()[size_t(entry_index)];
+                int64_t last = 0;
+                auto time = relative(track.time, 0xf, last);
+                int64_t smallest = 1 << 30;
+                std::array<reference::Lane, 4> lanes;
+                for (int lane = 0; lane < entry.lateralities; ++lane) {
+                    lanes[size_t(lane)] = reference::evaluate(entry, lane, time);
+                    if (lanes[size_t(lane)].status == reference::kKept)
+                        smallest = std::min(smallest, lanes[size_t(lane)].residual());
+                }
+                std::vector<int> tied;
+                for (int lane = 0; lane < entry.lateralities; ++lane)
+                    if (lanes[size_t(lane)].status == reference::kKept && lanes[size_t(lane)].residual() == smallest)
+                        tied.push_back(lane);
+                if (tied.size() < 2)
+                    continue;
+                // Tied lateralities must differ in bin or angle to be told apart
+                const reference::Lane& one = lanes[size_t(tied[0])];
+                const reference::Lane& two = lanes[size_t(tied[1])];
+                int kind = two.t0 > one.t0 ? 0 : two.t0 < one.t0 ? 1 : 2;
+                if (cases[kind].found || (one.offset == two.offset && one.angle == two.angle))
+                    continue;
+                cases[kind].found = true;
+                cases[kind].x0 = x0;
+                cases[kind].angle = angle;
+                cases[kind].phase = phase;
+            }
+
+    for (const Case& item : cases) {
+        if (!item.found) {
+            context.note(item.kind + ": no clean track within 30 degrees gives one, so the rule is not exercised");
+            continue;
+        }
+        Plan plan;
+        plan.length = n + 120;
+        plan.config.trace = true;
+        stimulus::TrackHits track = cases::place(plan, item.x0, item.angle, n, -1, item.phase);
+        Run run = stimulus::execute(plan);
+
+        reference::Pattern pattern = reference::pattern(track.crossing, 0xf);
+        int entry_index = 0, true_lane = 0;
+        reference::find_item(pattern, entry_index, true_lane);
+        const reference::Entry& entry = reference::entries()[size_t(entry_index)];
+        int64_t last = 0;
+        auto time = relative(track.time, 0xf, last);
+        std::array<reference::Lane, 4> lanes;
+        for (int lane = 0; lane < entry.lateralities; ++lane)
+            lanes[size_t(lane)] = reference::evaluate(entry, lane, time);
+
+        // Smallest residual, then the latest t0, then the earliest lane
+        int expected = -1;
+        for (int lane = 0; lane < entry.lateralities; ++lane) {
+            const reference::Lane& candidate = lanes[size_t(lane)];
+            if (candidate.status != reference::kKept)
+                continue;
+            if (expected < 0) {
+                expected = lane;
+                continue;
+            }
+            const reference::Lane& held = lanes[size_t(expected)];
+            if (candidate.residual() < held.residual() ||
+                (candidate.residual() == held.residual() && candidate.t0 > held.t0))
+                expected = lane;
+        }
+        const reference::Lane& kept = lanes[size_t(expected)];
+        int64_t bin = last + kept.offset;
+
+        std::string name = item.kind + ": track at x0 " + std::to_string(item.x0) + ", " +
+                           std::to_string(item.angle) + " degrees, phase " + std::to_string(item.phase) +
+                           ", entry " + std::to_string(entry_index) + ", true laterality " +
+                           sides_text(entry, true_lane) + ", kept";
+        for (int lane = 0; lane < entry.lateralities; ++lane)
+            if (lanes[size_t(lane)].status == reference::kKept)
+                name += " " + sides_text(entry, lane) + " (r " + std::to_string(lanes[size_t(lane)].residual()) +
+                        ", t0 " + std::to_string(lanes[size_t(lane)].t0) + ", bin n" +
+                        (lanes[size_t(lane)].offset + last - n >= 0 ? "+" : "") +
+                        std::to_string(lanes[size_t(lane)].offset + last - n) + ")";
+        name += ", goes on " + sides_text(entry, expected);
+        context.note(name);
+        context.check(reference::solutions(entry, lanes)[size_t(expected)],
+                      name + ": the predictor sends the same laterality on");
+
+        // The model's lane values and the job's issue timing
+        int issued = 0;
+        for (const dtbx::TraceRecord& record : run.output.trace) {
+            if (record.kind != dtbx::TraceRecord::kIssue || record.entry != entry_index || record.crossing != last)
+                continue;
+            ++issued;
+            for (int lane = 0; lane < entry.lateralities; ++lane) {
+                if (lanes[size_t(lane)].status != reference::kKept)
+                    continue;
+                context.equal(int64_t(record.lane_t0[size_t(lane)]), lanes[size_t(lane)].t0,
+                              name + ": t0 of " + sides_text(entry, lane) + " in group " +
+                                  std::to_string(record.group));
+                context.equal(int64_t(record.lane_residual[size_t(lane)]), lanes[size_t(lane)].residual(),
+                              name + ": residual of " + sides_text(entry, lane) + " in group " +
+                                  std::to_string(record.group));
+            }
+        }
+        context.check(issued >= 1, name + ": the four-layer job was issued");
+
+        // Every tied bin still open, so the tie decides
+        for (const reference::Issue& issue : run.predicted.issues) {
+            if (issue.entry != entry_index || issue.crossing + run.sync != last)
+                continue;
+            for (int lane = 0; lane < entry.lateralities; ++lane)
+                if (lanes[size_t(lane)].status == reference::kKept)
+                    context.check(issue.cycle + 6 <= 2 * (issue.bin[size_t(lane)] + reference::kReadout) - 1,
+                                  name + ": bin of " + sides_text(entry, lane) + " in group " +
+                                      std::to_string(issue.group) + " open when the solution is applied (section 8.7)");
+        }
+
+        const dtbx::Primitive* got = run.primitive(bin);
+        context.check(got && got->quality == 2 && got->count == 1 && got->angle == kept.angle,
+                      name + ": primitive of crossing index " + std::to_string(bin) + " expected quality 2, count 1, "
+                      "angle " + std::to_string(kept.angle) + " (section 8.4), got " +
+                      (got ? stimulus::describe(got->word) : std::string("none")));
+        for (int lane = 0; lane < entry.lateralities; ++lane) {
+            int64_t other = last + lanes[size_t(lane)].offset;
+            if (lane == expected || lanes[size_t(lane)].status != reference::kKept || other == bin)
+                continue;
+            int64_t raised = 0;
+            for (const dtbx::TraceRecord& record : run.output.trace)
+                if (record.kind == dtbx::TraceRecord::kAccumulate && record.crossing == other &&
+                    (record.value >> 4) == 2)
+                    ++raised;
+            context.equal(raised, int64_t(0), name + ": four-layer solutions applied to bin " +
+                                                  std::to_string(other) + " of " + sides_text(entry, lane));
+        }
+        stimulus::compare(context, run, n - 20, n + 20, name);
+    }
+    context.check(cases[0].found, "a tie that the former earliest-in-entry rule decides the other way was found");
+}
+
+// ----------------------------------------------------------------------------
 // Range check with a margin of 3 eighths
 // ----------------------------------------------------------------------------
 

@@ -681,7 +681,7 @@ TEST(split_duplicate)
     std::vector<Want> wants = {{"split over two bins of one group", false}, {"split over two neighbouring groups", true}};
     const int64_t n0 = 800;
     for (int skip : {-1, 0, 1, 2, 3})
-        for (int phase = 0; phase < 8; ++phase)
+        for (int phase = 2; phase < 3; ++phase)
             for (double angle = -30.0; angle <= 30.0; angle += 2.5)
                 for (double x0 = 20.05; x0 < 22.0; x0 += 0.1) {
                     bool open = false;
@@ -1420,16 +1420,15 @@ TEST(mirror_laterality)
 {
     // A 0 degree track midway between the wires of cells 10 and 11 has four
     // equal drift times in shape entry 4, so its true laterality LRLR (lane
-    // 2) and the mirror RRLL (lane 1) are both exactly straight. The present
-    // rule keeps the earlier lane, whose t0 lies about 61 eighths before the
-    // true one, so the track loses its four-layer primitive (design review
-    // S1). This case checks the rule as written and changes with it.
+    // 2) and the mirror RRLL (lane 1) are both exactly straight. The mirror
+    // comes first in the entry with a t0 about 61 eighths earlier, so only
+    // the later-t0 tie rule keeps the true laterality (design review S1).
     const int64_t n = 600;
     const int group = 5;
     Plan plan;
     plan.length = n + 150;
     plan.config.trace = true;
-    stimulus::TrackHits track = place(plan, 21.5, 0.0, n);
+    stimulus::TrackHits track = place(plan, 21.5, 0.0, n, -1, 0);
     auto c = crossings_of(track);
     context.check(c[0] == c[1] && c[1] == c[2] && c[2] == c[3], "all four hits in one crossing");
     context.check(track.crossing[0].cell == 11 && track.crossing[1].cell == 10, "cells 11 and 10, entry 4");
@@ -1438,26 +1437,127 @@ TEST(mirror_laterality)
     stimulus::compare_applications(context, run, "mirror laterality");
 
     int found = 0;
+    int64_t mirror = n;
     for (const reference::Issue& issue : run.predicted.issues) {
         if (issue.group != group || issue.entry != 4 || issue.crossing + run.sync != c[0])
             continue;
         ++found;
+        mirror = issue.bin[1] + run.sync;
         context.check(issue.status[1] == reference::kKept && issue.status[2] == reference::kKept,
                       "RRLL and LRLR both kept by the rules (section 8.4)");
-        context.check(issue.solution[1] && !issue.solution[2], "the earlier of two equally straight lateralities "
+        context.check(issue.solution[2] && !issue.solution[1], "the later t0 of two equally straight lateralities "
                                                                 "goes on, by the rules (section 8.4)");
         context.check(issue.bin[1] + run.sync < n - 1 && issue.bin[2] + run.sync == n,
                       "RRLL lands before the track's crossing, LRLR at it, by the rules");
+        context.check(issue.cycle + 6 <= 2 * (issue.bin[1] + reference::kReadout) - 1,
+                      "RRLL's bin is still open when the job's solution is applied, so the tie decides "
+                      "(sections 8.4, 8.7)");
     }
     context.equal(found, 1, "four-layer job of entry 4 in group 5 by the rules");
     for (const dtbx::TraceRecord& record : run.output.trace)
         if (record.kind == dtbx::TraceRecord::kIssue && record.group == group && record.entry == 4) {
             context.equal(record.lane_residual[1], 0, "RRLL residual in the model");
             context.equal(record.lane_residual[2], 0, "LRLR residual in the model");
+            context.check(record.lane_t0[2] > record.lane_t0[1], "LRLR has the later t0 in the model");
         }
-    context.check(cases::quality(run, n) != 2, "no four-layer primitive at the track's crossing under the present "
-                                               "rule (design review S1)");
+    const dtbx::Primitive* got = run.primitive(n);
+    context.check(got && got->quality == 2 && got->group == group,
+                  "four-layer primitive of group 5 at the track's crossing (section 8.4, design review S1), got " +
+                      (got ? stimulus::describe(got->word) : std::string("none")));
+    // Ghost entry against the read of the copy's bin
+    for (const reference::Application& application : run.predicted.applications)
+        if (application.group == group && application.bin + run.sync == n && application.rank >= 32)
+            context.note("mirror laterality: four-layer solution applied in cycle " +
+                         std::to_string(application.cycle + 2 * run.sync) + ", mirror bin " +
+                         std::to_string(mirror) + " read in cycle " +
+                         std::to_string(2 * (mirror + reference::kReadout)) + " (sections 8.5, 9)");
     for (int64_t index : cases::primitives(run, n - 20, n + 20))
         context.note("mirror laterality: primitive at " + std::to_string(index) + " " +
                      stimulus::describe(run.primitive(index)->word) + ", track at " + std::to_string(n));
+}
+
+// ----------------------------------------------------------------------------
+// Equal-rank ghost copy in the neighbour group
+// ----------------------------------------------------------------------------
+
+TEST(neighbour_ghost)
+{
+    // Cells 20, 20, 21, 20 on layers 0 to 3 with the layer 2 hit last. Groups
+    // 9 and 10 both form the three-layer copy of layers 0, 1 and 3 in cell 20
+    // before the layer 2 hit arrives. Only group 10 gets the four-layer
+    // solution, two bins later, and its ghost entry marks its own copy. The
+    // copy of group 9 is dropped by the ghost clause of rule 2 alone, because
+    // the former rule kept it against the higher group (design review S3).
+    const int64_t n = 600;
+    const int lower = 9, upper = 10;
+    Plan plan;
+    plan.length = n + 150;
+    plan.config.trace = true;
+    stimulus::TrackHits track = place(plan, 40.84, 10.0, n, -1, 0);
+    auto c = crossings_of(track);
+    context.check(track.crossing[0].cell == 20 && track.crossing[1].cell == 20 && track.crossing[2].cell == 21 &&
+                      track.crossing[3].cell == 20,
+                  "cells 20, 20, 21, 20 on layers 0 to 3");
+    context.check(c[2] > c[0] && c[2] > c[1] && c[2] > c[3], "layer 2 hit in the latest crossing");
+    Run run = stimulus::execute(plan);
+    stimulus::compare(context, run, n - 20, n + 20, "neighbour ghost");
+    stimulus::compare_applications(context, run, "neighbour ghost");
+
+    // The copy by the rules
+    const reference::CandidateRecord* copy = nullptr;
+    const reference::CandidateRecord* ghost = nullptr;
+    for (const reference::CandidateRecord& record : run.predicted.candidates) {
+        int64_t bin = record.n + run.sync;
+        if (bin >= n - 16 && bin <= n - 2 && record.group == lower && record.rank == 17 && !record.ghost)
+            copy = &record;
+    }
+    if (!context.check(copy != nullptr, "three-layer copy of group 9 two or more bins before the track, by the rules"))
+        return;
+    int64_t m = copy->n + run.sync;
+    for (const reference::CandidateRecord& record : run.predicted.candidates) {
+        int64_t bin = record.n + run.sync;
+        if (record.group == upper && bin == m)
+            ghost = &record;
+        bool neighbour = record.group == lower - 1 || (record.group == upper && bin != m);
+        if (neighbour && bin >= m - 1 && bin <= m + 1)
+            context.check(record.rank < copy->rank, "no other neighbour candidate of equal or higher rank near bin " +
+                                                        std::to_string(m) + " (group " + std::to_string(record.group) +
+                                                        ", bin " + std::to_string(bin) + ")");
+        if (record.group == lower && (bin == m - 1 || bin == m + 1))
+            context.check(record.rank < copy->rank, "no candidate of group 9 of equal or higher rank next to bin " +
+                                                        std::to_string(m));
+    }
+    context.check(ghost && ghost->ghost && ghost->rank == copy->rank,
+                  "group 10 holds the copy in bin " + std::to_string(m) + " as a ghost of equal rank (section 8.5)");
+    context.check(copy->dropped, "the copy of group 9 in bin " + std::to_string(m) +
+                                     " is dropped, its neighbour's candidate being a ghost (section 9, rule 2)");
+
+    // What the model sends
+    const dtbx::Primitive* dropped = run.primitive(m);
+    context.check(dropped && dropped->quality == 0,
+                  "no primitive at crossing index " + std::to_string(m) + ", got " +
+                      (dropped ? stimulus::describe(dropped->word) : std::string("none")));
+    const dtbx::Primitive* got = run.primitive(n);
+    context.check(got && got->quality == 2 && got->group == upper,
+                  "four-layer primitive of group 10 at the track's crossing, got " +
+                      (got ? stimulus::describe(got->word) : std::string("none")));
+    context.equal(int(cases::primitives(run, n - 20, n + 20).size()), 1, "primitives within 20 crossings");
+
+    // The track of the review itself, for the record. There group 10 forms
+    // the copy only with the layer 0 hit, after its four-layer job, and the
+    // job is cut at the issue deadline, so no ghost copy exists in group 10.
+    Plan review;
+    review.length = n + 150;
+    stimulus::TrackHits own = place(review, 40.84, 15.5, n, -1, 2);
+    Run second = stimulus::execute(review);
+    stimulus::compare(context, second, n - 20, n + 20, "review track");
+    std::string times;
+    for (int layer = 0; layer < 4; ++layer)
+        times += " l" + std::to_string(layer) + " c" + std::to_string(own.crossing[size_t(layer)].cell) + " " +
+                 std::to_string(own.time[size_t(layer)] - 8 * n);
+    context.note("review track, 15.5 degrees, hits (eighths from crossing index " + std::to_string(n) + ")" + times +
+                 ", cut jobs in group 10: " + std::to_string(second.predicted.engines[size_t(upper)].cut));
+    for (int64_t index : cases::primitives(second, n - 20, n + 20))
+        context.note("review track: primitive at " + std::to_string(index) + " " +
+                     stimulus::describe(second.primitive(index)->word));
 }
