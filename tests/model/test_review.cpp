@@ -1477,6 +1477,60 @@ TEST(mirror_laterality)
 }
 
 // ----------------------------------------------------------------------------
+// Mirror laterality whose bin is already read
+// ----------------------------------------------------------------------------
+
+TEST(mirror_late_bin)
+{
+    // The track of mirror_laterality half a crossing later, so its
+    // hits fall at fine 1 of the next crossing. The mirror RRLL then lands in
+    // bin t - 16, which is read before the job's solution is applied, so it
+    // does not compete and LRLR goes on (section 8.4). The three-layer copy in
+    // the mirror's bin leaves as well, because the ghost entry is written one
+    // cycle after that bin is read (section 9).
+    const int64_t n = 600;
+    const int group = 5;
+    Plan plan;
+    plan.length = n + 150;
+    plan.config.trace = true;
+    stimulus::TrackHits track = place(plan, 21.5, 0.0, n, -1, 4);
+    auto c = crossings_of(track);
+    context.check(c[0] == c[1] && c[1] == c[2] && c[2] == c[3], "all four hits in one crossing");
+    Run run = stimulus::execute(plan);
+    stimulus::compare(context, run, n - 20, n + 20, "mirror late bin");
+    stimulus::compare_applications(context, run, "mirror late bin");
+
+    int found = 0;
+    int64_t mirror = n;
+    for (const reference::Issue& issue : run.predicted.issues) {
+        if (issue.group != group || issue.entry != 4 || issue.crossing + run.sync != c[0])
+            continue;
+        ++found;
+        mirror = issue.bin[1] + run.sync;
+        context.check(issue.status[1] == reference::kKept && issue.status[2] == reference::kKept,
+                      "RRLL and LRLR both kept by the rules (section 8.4)");
+        context.equal(mirror, c[0] - 16, "RRLL lands in bin t - 16");
+        context.check(issue.cycle + 6 > 2 * (issue.bin[1] + reference::kReadout) - 1,
+                      "RRLL's bin is read before the job's solution is applied (section 8.7)");
+        context.check(issue.solution[2] && !issue.solution[1], "LRLR goes on, RRLL does not compete (section 8.4)");
+    }
+    context.equal(found, 1, "four-layer job of entry 4 in group 5 by the rules");
+    for (const dtbx::TraceRecord& record : run.output.trace)
+        if (record.kind == dtbx::TraceRecord::kIssue && record.group == group && record.entry == 4)
+            context.check(record.lane_t0[2] > record.lane_t0[1], "LRLR has the later t0 in the model");
+    context.equal(run.predicted.engines[size_t(group)].late, int64_t(0), "no solution dropped as late");
+
+    const dtbx::Primitive* got = run.primitive(n);
+    context.check(got && got->quality == 2 && got->group == group,
+                  "four-layer primitive of group 5 at the track's crossing, got " +
+                      (got ? stimulus::describe(got->word) : std::string("none")));
+    for (int64_t index : cases::primitives(run, n - 20, n + 20))
+        context.note("mirror late bin: primitive at " + std::to_string(index) + " " +
+                     stimulus::describe(run.primitive(index)->word) + ", track at " + std::to_string(n) +
+                     ", mirror bin " + std::to_string(mirror));
+}
+
+// ----------------------------------------------------------------------------
 // Equal-rank ghost copy in the neighbour group
 // ----------------------------------------------------------------------------
 
