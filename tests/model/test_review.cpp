@@ -1482,20 +1482,21 @@ TEST(mirror_laterality)
 
 TEST(mirror_late_bin)
 {
-    // The track of mirror_laterality half a crossing later, so its
-    // hits fall at fine 1 of the next crossing. The mirror RRLL then lands in
-    // bin t - 16, which is read before the job's solution is applied, so it
-    // does not compete and LRLR goes on (section 8.4). The three-layer copy in
-    // the mirror's bin leaves as well, because the ghost entry is written one
-    // cycle after that bin is read (section 9).
+    // A track close to that of mirror_laterality, at 0.75 degrees and half a
+    // crossing later. The mirror RRLL is now strictly straighter than LRLR,
+    // but it lands in bin t - 16, which is read before the job's solution is
+    // applied, so it does not compete and LRLR goes on (section 8.4). The
+    // three-layer copy in the mirror's bin leaves as well, because the ghost
+    // entry is written after that bin is read (section 9).
     const int64_t n = 600;
     const int group = 5;
     Plan plan;
     plan.length = n + 150;
     plan.config.trace = true;
-    stimulus::TrackHits track = place(plan, 21.5, 0.0, n, -1, 4);
+    stimulus::TrackHits track = place(plan, 21.49, 0.75, n, -1, 4);
     auto c = crossings_of(track);
     context.check(c[0] == c[1] && c[1] == c[2] && c[2] == c[3], "all four hits in one crossing");
+    context.check(track.crossing[0].cell == 11 && track.crossing[1].cell == 10, "cells 11 and 10, entry 4");
     Run run = stimulus::execute(plan);
     stimulus::compare(context, run, n - 20, n + 20, "mirror late bin");
     stimulus::compare_applications(context, run, "mirror late bin");
@@ -1517,7 +1518,10 @@ TEST(mirror_late_bin)
     context.equal(found, 1, "four-layer job of entry 4 in group 5 by the rules");
     for (const dtbx::TraceRecord& record : run.output.trace)
         if (record.kind == dtbx::TraceRecord::kIssue && record.group == group && record.entry == 4)
-            context.check(record.lane_t0[2] > record.lane_t0[1], "LRLR has the later t0 in the model");
+            context.check(record.lane_residual[1] < record.lane_residual[2],
+                          "RRLL is strictly straighter than LRLR in the model, residuals " +
+                              std::to_string(record.lane_residual[1]) + " and " +
+                              std::to_string(record.lane_residual[2]));
     context.equal(run.predicted.engines[size_t(group)].late, int64_t(0), "no solution dropped as late");
 
     const dtbx::Primitive* got = run.primitive(n);
