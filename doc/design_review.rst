@@ -201,12 +201,14 @@ change of the specification has a proposed fix and no cover yet.
        within 30 degrees finds a mirror straight to within 3 eighths for about
        1 % of them.
      - serious
-     - Proposed: a four-layer laterality is kept only when its same-side
-       bucket lies within the tabulated 45 degrees, and a tie within the
-       resolution goes to the later t0 (8.4). Needs a specification change.
-     - not yet: model test mirror_laterality shows the case under the present
-       rule, and model tests clean_track_items and same_crossing_hits fail on
-       it.
+     - A straightness tie goes to the later t0, the earliest in the entry on
+       a tie of both, and a laterality whose bin is read before the solution
+       is applied does not compete (8.4). The proposed bucket limit was not
+       adopted. A three-layer copy in the mirror's bin still leaves when the
+       ghost entry comes after that bin is read (9).
+     - model tests mirror_laterality (tie at fine 5), mirror_late_bin
+       (mirror in bin t - 16, copy recorded), later_t0_tie,
+       clean_track_items and same_crossing_hits.
    * - S2
      - Each of the two groups of a shared cell keeps its own parity. A hit
        discarded at a full hit queue in one group only (two-link group 8 at
@@ -230,10 +232,12 @@ change of the specification has a proposed fix and no cover yet.
        only when the neighbour is the lower group, so the copy leaves beside
        the true four-layer primitive.
      - moderate
-     - Proposed: a neighbour's ghost in the same bin that shares a hit and
-       has an equal or higher rank drops the candidate whatever the group
-       order (9).
-     - not yet
+     - A neighbour's ghost of equal rank in the same bin that shares a hit
+       drops the candidate whatever the group order (9, rule 2). The case
+       above still leaves its copy, because group 10 forms the copy only
+       with the layer 0 hit and cuts that job at the issue deadline.
+     - model test neighbour_ghost (10 degrees, x0 = 40.84 half cells, layer
+       2 hit last, copy dropped), which also records the case above.
    * - S4
      - The last hit of a track at crossing n + 16 waits behind another hit of
        its crossing and starts its four-layer job in cycle 2(n + 16) + 31, so
@@ -257,17 +261,19 @@ change of the specification has a proposed fix and no cover yet.
        holds a crossing later than the new hit's, and in one cell the older
        hit displaces the newer one.
      - minor
-     - Proposed: section 8.1 states the exception. The arithmetic tolerates
-       a partner one crossing later, so no rule changes.
-     - not yet
+     - Section 8.1 states the exception. The arithmetic takes a partner one
+       crossing later, so no rule changes.
+     - not yet: no case puts a hit of crossing t + 1 ahead of crossing t on
+       purpose. Model test busy_bit_exact runs groups 7 and 8 at high
+       occupancy against the predictor's own release order.
    * - S6
      - Section 8.1 gives 2(t + 16) as the last issue cycle of the hits ahead
        of a waiting hit, while section 8.7 gives 2t + 35 for a four-laterality
        job started at the deadline. Section 5 says that stored hits are
        invalidated at 40 crossings of age, while the store ages them at 30.
      - minor
-     - Proposed: both statements are corrected. Neither changes a rule.
-     - none needed
+     - Both statements are corrected (5, 8.1). Neither changes a rule.
+     - model test ageing_window_edge for the store ageing at 30 crossings.
    * - S7
      - The block budget of section 8.8 adds up to 1,450 LUTs, but the store,
        hit queue, sequencer, operand fetch and job flags get 430 against 919

@@ -14,13 +14,6 @@ BUILD = os.path.abspath(os.environ.get("BUILD", "build"))
 
 # Model tests that fail against the specification, each with its reason
 MODEL_MISSES = {
-    "clean_track_items": "a 0 degree track midway between the wires has a mirror laterality exactly as "
-                         "straight as the true one (design review S1), the straightest-laterality rule keeps "
-                         "the mirror, which lands in bin t - 16 after that bin's last application cycle and "
-                         "is dropped as late (2 of 296 clean tracks leave as three-layer)",
-    "same_crossing_hits": "four hits equal in time tie the true laterality with its mirror (design review S1), "
-                          "the earlier mirror is kept and dropped as late, so the primitive leaves as "
-                          "three-layer",
     "five_job_burst": "with one lane a job takes a cycle per laterality, and the five-job burst of "
                       "design-review fault 4 loses three-layer jobs at the deadline (3 jobs in each "
                       "of groups 2, 3, 7 and 8)",
