@@ -11,6 +11,7 @@
 import os
 
 BUILD = os.path.abspath(os.environ.get("BUILD", "build"))
+os.makedirs(BUILD, exist_ok=True)
 
 # Model tests that fail against the specification, each with its reason
 MODEL_MISSES = {
@@ -27,7 +28,7 @@ CHECKS = [
     {
         "name": "runner-self-test",
         "command": 'python3 tests/run.py --jobs 1 --checks tests/cases/runner_checks.py '
-                   '--expect "1 passed, 5 failed"',
+                   '--expect "1 passed, 6 failed"',
         "timeout": 60,
     },
     {
@@ -115,6 +116,7 @@ CHECKS = [
         "known_issue": "the packed design needs 88 % of the device's LUT cells against the planning "
                        "limit of 75 %: each one-lane engine packs to about 2,600 LUT cells against "
                        "the planned 1,450 (runs/pnr-grade8-closure)",
+        "known_output": "above the limit of 75%",
     },
     {
         "name": "model-tests",
@@ -137,6 +139,7 @@ CHECKS = [
         "timeout": 900,
         "after": "model-tests",
         "known_issue": reason,
+        "known_output": f"FAIL {name} ",
     }
     for name, reason in MODEL_MISSES.items()
 ] + [

@@ -8,8 +8,10 @@ A check fails on a non-zero exit, on a time-out, when it prints nothing, or
 when one of its declared output files is missing afterwards. Checks run side by
 side (--jobs), and a check with an "after" entry starts only when that check
 has finished. A check with a
-known_issue entry that fails is reported as KNOWN with its reason and counted
-apart, and one that passes is a failure until its entry is removed. The last
+known_issue entry that fails, and whose output holds its known_output pattern,
+is reported as KNOWN with its reason and counted apart. It is a failure when it
+passes, until its entry is removed, and when it fails without that pattern,
+because it then fails for some other cause. The last
 line is "N passed, N failed". With --expect the exit status is zero only when
 that line is exactly the expected one, which is how the runner itself is
 tested.
@@ -20,6 +22,7 @@ import concurrent.futures
 import threading
 import importlib.util
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -40,6 +43,8 @@ def load_checks(path):
         for key in ("name", "command", "timeout"):
             if key not in check:
                 sys.exit(f"run: a check in {path} has no {key}: {check}")
+        if "known_issue" in check and "known_output" not in check:
+            sys.exit(f"run: the known issue {check['name']} in {path} has no known_output")
     return checks
 
 
@@ -123,9 +128,13 @@ def main():
                 passed += 1
                 print(f"PASS {check['name']} ({seconds:.1f} s)", flush=True)
             else:
-                if issue:
+                if issue and re.search(check["known_output"], text):
                     known.append(check["name"])
                     print(f"KNOWN {check['name']} ({reason}, {seconds:.1f} s; known issue: {issue})")
+                elif issue:
+                    failed += 1
+                    print(f"FAIL {check['name']} ({reason}, {seconds:.1f} s, without its listed output "
+                          f"\"{check['known_output']}\", so not as listed: {issue})")
                 else:
                     failed += 1
                     print(f"FAIL {check['name']} ({reason}, {seconds:.1f} s)")
