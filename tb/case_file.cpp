@@ -8,6 +8,8 @@
 #include <map>
 #include <sstream>
 
+#include "candidates.h"
+
 namespace tb {
 
 namespace {
@@ -190,7 +192,8 @@ std::string apply(const Line& line, CaseSpec& spec)
         if (in.value() != "fail")
             in.fail("only 'expect fail' is known");
         spec.expect_fail = true;
-    } else if (d == "seed" || d == "crossings" || d == "first_orbit" || d == "latency") {
+    } else if (d == "seed" || d == "crossings" || d == "first_orbit" || d == "latency" ||
+               d == "readout_delay") {
         if (!to_int(in.value(), value) || value < 0)
             in.fail("bad number");
         if (d == "seed")
@@ -199,8 +202,10 @@ std::string apply(const Line& line, CaseSpec& spec)
             gen.crossings = value;
         else if (d == "first_orbit")
             gen.first_orbit = value;
-        else
+        else if (d == "latency")
             spec.latency = int(value);
+        else
+            spec.readout_delay = int(value);
     } else if (d == "front_end_delay_ns" || d == "ttc_offset_ns") {
         if (!to_double(in.value(), real))
             in.fail("bad number");
@@ -220,6 +225,16 @@ std::string apply(const Line& line, CaseSpec& spec)
     } else if (d == "resolution_ns") {
         if (!to_double(in.value(), gen.resolution_ns))
             in.fail("bad number");
+    } else if (d == "require_event") {
+        std::string kind = in.text("kind");
+        int64_t group = in.integer("group", 0, 23);
+        int found = -1;
+        for (int k = 0; k < kEngineEvents; ++k)
+            if (kind == event_name(k))
+                found = k;
+        if (found < 0)
+            in.fail("unknown engine event " + kind);
+        spec.required_events.push_back({found, int(group)});
     } else if (d == "dead") {
         int64_t layer = in.integer("layer", 0, 3);
         int64_t cell = in.integer("cell", 0, 47);

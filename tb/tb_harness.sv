@@ -35,7 +35,12 @@ module tb_harness (
     output wire [5:0]  tb_domain_rst,
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
-    output wire [15:0] tb_eth_rx_frames
+    output wire [15:0] tb_eth_rx_frames,
+
+    // engine candidates and event pulses, compared with the model
+    output wire [24*28-1:0] tb_cand_n,
+    output wire [24*22-1:0] tb_cand_n1,
+    output wire [24*7-1:0]  tb_engine_events
 );
 
     wire eth_mdio;
@@ -88,6 +93,10 @@ module tb_harness (
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
     assign tb_eth_rx_frames = dut.eth_rx_frames;
+    assign tb_cand_n        = dut.cand_n;
+    assign tb_cand_n1       = dut.cand_n1;
+    assign tb_engine_events = {dut.engine_late, dut.engine_queue_full, dut.engine_ghost, dut.engine_out_of_window,
+                               dut.engine_displaced, dut.engine_cut, dut.engine_overflow};
 
     // ========================================================================
     // Unit trace for diagnosis

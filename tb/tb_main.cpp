@@ -15,6 +15,7 @@
 #include "Vtb_harness.h"
 #include "verilated.h"
 
+#include "candidates.h"
 #include "capture.h"
 #include "case_file.h"
 #include "dtbx/model.h"
@@ -161,6 +162,7 @@ struct Run {
     std::vector<int64_t> sync_falls;
     std::vector<std::pair<int64_t, uint8_t>> domain_changes;   // after the first count start
     StatusLog status;
+    EngineProbe engines;
     std::vector<ResetSource::Record> resets;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
@@ -303,7 +305,13 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
                         run.status.sample(period_of(phase0_ps, origin) - dtbx::kReadDelay, top->tb_frame_ok,
                                           top->tb_frame_missing);
                     resets.phase1_edge(now_ps, phase0_ps);
+                    if (phase0_ps >= 0)
+                        run.engines.candidates(period_of(phase0_ps, origin), top->tb_cand_n.data(),
+                                               top->tb_cand_n1.data());
                 }
+                if (phase0_ps >= 0)
+                    run.engines.events(2 * period_of(phase0_ps, origin) + top->tb_cross_phase,
+                                       top->tb_engine_events.data());
             }
         }
         if (top->tb_domain_rst != domain_state || resets.forced) {
@@ -830,10 +838,10 @@ int main(int argc, char** argv)
         }
         if (error.empty())
             spec.design.sync_crossing = run.sync_rises.front().start;
-        spec.design.trace = std::getenv("TB_MODEL_TRACE") != nullptr;
+        spec.design.trace = true;
         if (error.empty())
             build_expected(spec, timing, frames, run, expected, error);
-        if (error.empty() && spec.design.trace) {
+        if (error.empty() && std::getenv("TB_MODEL_TRACE")) {
             if (FILE* file = std::fopen(std::getenv("TB_MODEL_TRACE"), "w")) {
                 for (const auto& record : expected.outputs.front()->trace)
                     std::fprintf(file, "%s\n", dtbx::format_trace(record).c_str());
@@ -867,6 +875,26 @@ int main(int argc, char** argv)
         return 2;
     }
     Result result = compare(spec, run, expected);
+
+    // engine candidates and event counters, each model run over its own span
+    EngineResult engines;
+    if (!self_test) {
+        std::vector<ModelSpan> spans;
+        for (size_t r = 0; r < expected.outputs.size(); ++r) {
+            ModelSpan span;
+            span.output = expected.outputs[r].get();
+            span.first = r == 0 ? 0 : expected.starts[r];
+            span.end = r + 1 < expected.outputs.size() ? expected.starts[r + 1] : crossings;
+            span.counters = r + 1 == expected.outputs.size();
+            span.counters_end = crossings;
+            spans.push_back(span);
+        }
+        std::vector<bool> skip(size_t(crossings), false);
+        for (int64_t k = 0; k < crossings; ++k)
+            skip[size_t(k)] = expected.mode[size_t(k)] == Mode::kIgnore;
+        engines = compare_engines(run.engines, spans, timing, skip, spec.readout_delay, crossings,
+                                  spec.required_events);
+    }
 
     // report
     const dtbx::Output& base = *expected.outputs.front();
@@ -923,10 +951,27 @@ int main(int argc, char** argv)
         std::printf("  %ld mismatches in %s, first: %s\n", kind.second, kind.first.c_str(),
                     result.first_of_kind[kind.first].c_str() + 9);
 
-    long failures = result.failures();
+    if (self_test) {
+        std::printf("  engine candidates and counters: not compared in the self-test\n");
+    } else {
+        std::printf("  engine candidates: %ld readouts compared from the count start, %ld with a candidate, "
+                    "%ld of bin n + 1 by rank only (raised after the read)\n",
+                    engines.readouts, engines.candidates, engines.n1_rank_only);
+        for (const auto& line : engines.counter_lines)
+            std::printf("  %s\n", line.c_str());
+        for (const auto& line : engines.lines)
+            std::printf("  %s\n", line.c_str());
+        for (const auto& kind : engines.kinds)
+            std::printf("  %ld candidate mismatches in %s, first: %s\n", kind.second, kind.first.c_str(),
+                        engines.first_of_kind[kind.first].c_str() + 9);
+    }
+
+    long failures = result.failures() + engines.failures();
     std::printf("%s %s: %ld mismatches, %ld late first bits, %ld periods missing, %ld not compared, %ld pin "
-                "errors\n",
+                "errors, %ld candidate mismatches, %ld counter mismatches\n",
                 failures ? "FAIL" : "PASS", spec.name.c_str(), result.mismatches, result.late_first_bits,
-                result.missing + result.duplicates, result.uncovered, result.pin_errors);
+                result.missing + result.duplicates, result.uncovered, result.pin_errors,
+                engines.mismatches + engines.model_errors,
+                engines.counter_mismatches + engines.early_pulses + engines.unmet);
     return failures ? 1 : 0;
 }
