@@ -65,8 +65,10 @@ their test name, and runs by their record in runs.
        five-job burst loses three-layer jobs at the deadline in some
        placements, so the fault is open again (model test five_job_burst
        fails).
-     - model test five_job_burst; tb case tb_two_tracks (drops compared with
-       the model); latency check in every tb case.
+     - model test five_job_burst; tb case tb_two_tracks (cut jobs counted per
+       engine and every candidate compared with the model); tb case
+       tb_queue_overflow (hits discarded at a full hit queue, counted per
+       engine); latency check in every tb case.
    * - 5
      - A stopped forwarded clock goes unseen and its return resets nothing.
      - serious
@@ -140,7 +142,8 @@ their test name, and runs by their record in runs.
        second primitive.
      - moderate
      - Engine ghost list and ghost rule (8.5).
-     - model test ghost_wrong_laterality; tb case tb_clean_tracks.
+     - model test ghost_wrong_laterality; tb case tb_clean_tracks (ghost flag
+       and ghost counter of every engine compared with the model).
    * - R3
      - A primitive whose later hits were lost with a link leaves unflagged.
      - serious
@@ -221,7 +224,9 @@ change of the specification has a proposed fix and no cover yet.
      - Proposed: the parity is toggled once per cell in the router and
        carried with the hit to both groups, so a discard cannot split it
        (7.2, 8.1).
-     - not yet
+     - not yet: tb case tb_queue_overflow discards layer 1 hits of cells 31
+       and 32 in group 15 and not in group 16, so their parities split, but
+       no later track reaches those cells.
    * - S3
      - A three-layer copy of a track in a group that sees only three of its
        hits is not a ghost there. With cells 20, 20, 21, 20 on layers 0 to 3

@@ -111,6 +111,8 @@ indices. The directives are listed in the following table.
 | `expect fail`                               | the case must fail                                   |
 | `seed N`, `crossings N`, `first_orbit N`    | generator settings                                   |
 | `latency N`                                 | expected output latency in crossings (40)            |
+| `readout_delay N`                           | expected engine readout crossing less bin n (36)     |
+| `require_event kind= group=`                | engine event that model and RTL must both count      |
 | `track crossing= angle= x0= [exact]`        | one track, x0 in half cells at layer 0               |
 | `random_tracks rate= [max_angle= x0_min= x0_max= inefficiency=]` | Poisson tracks                  |
 | `noise rate_hz=`                            | noise per wire                                       |
@@ -165,6 +167,8 @@ the report.
 | `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
 | `dut.eth_rx_frames`                                 | RGMII frame count                     |
+| `dut.cand_n`, `dut.cand_n1`                         | engine candidates (section 6)         |
+| `dut.engine_overflow` and the other event pulses    | engine event counts (section 6)       |
 
 The unit trace (`+tb_trace=FILE`) writes one line per event from sync_ok on.
 Each line starts with cross_count and the phase of the cycle, and the scenario
@@ -185,3 +189,66 @@ For a link whose phase goes beyond half a crossing, the frames that the
 RTL flags there are given to the model as bad frames. A frame of that link
 flagged alone where the phase is inside the bound, or no flagged frame at all,
 is an error.
+
+## 6 Engine Candidates and Counters
+
+Every engine is compared with the model on every crossing from the count
+start, so a fault inside an engine fails a case even when the vote hides it
+at the output. In phase 1 of crossing C the testbench reads `dut.cand_n` and
+`dut.cand_n1`, which the vote registers at the end of that cycle, and
+compares them with bins n = C - 36 and n + 1 of the same group in the model.
+The fields are given in the following table.
+
+| Bus       | Bits  | Field                                      |
+|-----------|-------|--------------------------------------------|
+| `cand_n`  | 27    | ghost flag                                 |
+| `cand_n`  | 26:21 | rank {q, cnt}                              |
+| `cand_n`  | 20:16 | angle code, two's complement               |
+| `cand_n`  | 15:0  | hits, per layer {present, j[1:0], parity}  |
+| `cand_n1` | 21:16 | rank {q, cnt}                              |
+| `cand_n1` | 15:0  | hits                                       |
+
+The model's readout record of crossing C gives bin n in full. Bin n + 1 has
+no record of its own. Its rank is taken from the last application to that
+bin up to cycle 2C - 1, and it must equal the later-bin rank of the model's
+vote record wherever one exists, or the run ends in a testbench error. Its
+hits are those of the next crossing's readout of the same bin when the
+bin's quality is not raised in between. Otherwise only its rank is compared,
+and the report counts these reads. A resync clear at crossing C0 removes the
+earlier applications from every read after C0. The angle is compared only
+where the rank is not zero.
+
+The readout delay was found on tb_clean_tracks. At 36 every candidate
+matches, and at 35 or 37 the bins fail from the first track on, because a
+read one crossing off meets another bin. The case tb_bad_readout_delay
+expects 37 and must fail while its primitives match.
+
+The event pulses (`dut.engine_overflow`, `engine_cut`, `engine_displaced`,
+`engine_out_of_window`, `engine_ghost`, `engine_queue_full` and
+`engine_late`, one bit per group) are read in every engine cycle. A pulse
+leaves the engine one cycle after its event, so it is booked to the cycle
+before. The counts over cycles 2S to 2L - 1, with S the count start and L
+the length of the case, must equal the model's counters of every group, and
+no pulse may come before S. The engines fed by two links can discard two
+hits in one cycle and then report the second overflow in a later cycle.
+Pulses after the end of the case are not counted, because the model stops
+there.
+
+A case with an engine reset compares the candidates of each model run over
+its own periods, without the periods of the reset. Its counters are
+compared only for the run after the last reset, from that run's count start,
+because the first model run does not stop at the reset.
+
+The report gives the readouts compared, the totals of every event kind for
+the RTL and the model, the groups of every overflow, queue-full and late
+event, and one line per mismatch with the readout crossing, the group and
+the expected and received bins n and n + 1. The verdict line counts the
+candidate and counter mismatches with those of the output.
+
+The case tb_queue_overflow fills the hit queues of groups 7 and 15, which
+take one hit from each link in a cycle. Vertical tracks midway between the
+wires put all four hits of a track in one crossing, and the model discards
+12 hits (groups 7, 15 and 16), several of them two in one cycle. The case
+requires an overflow in groups 7 and 15, so it fails if a later change of
+the rules no longer reaches the full queue.
+
