@@ -72,3 +72,9 @@ selftest: $(BINARY)
 
 clean:
 	rm -rf $(BUILD)
+
+# Engine checks seen to fail: each planted fault of engine_faults.sh must
+# fail its case with its own report line, and the unchanged design must not
+.PHONY: engine-faults
+engine-faults:
+	JOBS=$(JOBS) $(ROOT)/tb/engine_faults.sh $(BUILD)/engine_faults

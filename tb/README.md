@@ -69,6 +69,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb long`            | run the cases of long.txt                                |
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
 | `make -C tb selftest`        | feed the capture with the model's own output, no RTL     |
+| `make -C tb engine-faults`   | plant three engine faults, each must fail its case       |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
 with the line `expect fail` passes only when the run ends with a FAIL line and
@@ -244,6 +245,18 @@ the RTL and the model, the groups of every overflow, queue-full and late
 event, and one line per mismatch with the readout crossing, the group and
 the expected and received bins n and n + 1. The verdict line counts the
 candidate and counter mismatches with those of the output.
+
+The engine-faults target shows that the checks fail on a faulty engine. It
+builds the unchanged design and three copies with one fault each and runs
+one case on each, which must fail with the line given in the following
+table while the unchanged design shows none of the three lines. A fault
+whose edit no longer applies to the RTL fails the target.
+
+| Fault                                  | Case              | Report line                                    |
+|----------------------------------------|-------------------|------------------------------------------------|
+| overflow pulse tied low                | tb_queue_overflow | `MISMATCH engine 15 overflow: model 8, RTL 0`  |
+| ghost flag of cand_n cleared           | tb_clean_tracks   | `mismatches in ghost flag`                     |
+| parity bits of cand_n1 cleared         | tb_queue_overflow | `mismatches in bin n+1 hits`                   |
 
 The case tb_queue_overflow fills the hit queues of groups 7 and 15, which
 take one hit from each link in a cycle. Vertical tracks midway between the
