@@ -13,11 +13,13 @@ CASES  := $(ROOT)/tests/cases
 RTL    := $(sort $(wildcard $(ROOT)/rtl/*.v))
 CELLS  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 MODEL  := $(sort $(wildcard $(ROOT)/model/src/*.cpp))
-TB_CPP := $(addprefix $(ROOT)/tb/,tb_main.cpp capture.cpp stimulus.cpp case_file.cpp candidates.cpp)
+TB_CPP := $(addprefix $(ROOT)/tb/,tb_main.cpp capture.cpp stimulus.cpp case_file.cpp)
 TB_DEP := $(TB_CPP) $(wildcard $(ROOT)/tb/*.h) $(ROOT)/tb/tb_harness.sv \
           $(wildcard $(ROOT)/model/include/dtbx/*.h) $(wildcard $(ROOT)/model/src/*.h) \
           $(wildcard $(ROOT)/model/gen/*.h) $(wildcard $(ROOT)/rtl/gen/*)
 BINARY := $(BUILD)/Vtb_harness
+TB_CPP += $(ROOT)/tb/candidates.cpp
+TB_DEP += $(ROOT)/tb/candidates.cpp
 
 # Cell models carry # delays, so the build needs --timing. Times are in
 # picoseconds to resolve the 25 ps DELAYF taps.

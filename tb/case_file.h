@@ -27,6 +27,7 @@ struct CaseSpec {
     bool expect_fail = false;
     int latency = dtbx::kOutputDelay;
     int readout_delay = dtbx::kReadoutDelay;
+    std::vector<std::pair<int, int>> required_events;  // engine event kind, group
     int64_t front_end_delay_ps = 37500;
     int64_t ttc_offset_ps = 0;
     int64_t bunch_origin_ps = 10000;
@@ -35,7 +36,6 @@ struct CaseSpec {
     LinkPlan links[kLinks];
     std::vector<ResetPulse> resets;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
-    std::vector<std::pair<int, int>> required_events;  // engine event kind, group
 };
 
 // Reads a case file; returns an empty string or the first error

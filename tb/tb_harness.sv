@@ -23,6 +23,11 @@ module tb_harness (
     output wire       eth_mdc,
     output wire       eth_mdio_out,
 
+    // engine candidates and event pulses, compared with the model
+    output wire [24*28-1:0] tb_cand_n,
+    output wire [24*22-1:0] tb_cand_n1,
+    output wire [24*7-1:0]  tb_engine_events,
+
     // bit per domain: engine, rx0, rx1, rx2, eth, eth_rx
     input  wire [5:0]  tb_reset,
 
@@ -35,12 +40,7 @@ module tb_harness (
     output wire [5:0]  tb_domain_rst,
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
-    output wire [15:0] tb_eth_rx_frames,
-
-    // engine candidates and event pulses, compared with the model
-    output wire [24*28-1:0] tb_cand_n,
-    output wire [24*22-1:0] tb_cand_n1,
-    output wire [24*7-1:0]  tb_engine_events
+    output wire [15:0] tb_eth_rx_frames
 );
 
     wire eth_mdio;
@@ -93,6 +93,8 @@ module tb_harness (
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
     assign tb_eth_rx_frames = dut.eth_rx_frames;
+
+    // Engine candidates and events, in the order of EngineEvent
     assign tb_cand_n        = dut.cand_n;
     assign tb_cand_n1       = dut.cand_n1;
     assign tb_engine_events = {dut.engine_late, dut.engine_queue_full, dut.engine_ghost, dut.engine_out_of_window,

@@ -503,12 +503,15 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         }
     }
 
-    // model runs, later ones from their restart period on
-    expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, timing, spec.design)));
+    // model runs, later ones from their restart period on, with the trace
+    // that the engine comparison reads
+    dtbx::DesignConfig traced = spec.design;
+    traced.trace = true;
+    expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, timing, traced)));
     expected.starts.push_back(0);
     // After an engine reset the count starts again where the design's did,
     // taken from the first sync_ok rise after the domain left reset
-    dtbx::DesignConfig fresh = spec.design;
+    dtbx::DesignConfig fresh = traced;
     for (const auto& restart : restarts) {
         int64_t ended = period_of(restart.first, origin);
         fresh.sync_crossing = -1;
@@ -838,10 +841,10 @@ int main(int argc, char** argv)
         }
         if (error.empty())
             spec.design.sync_crossing = run.sync_rises.front().start;
-        spec.design.trace = true;
+        spec.design.trace = std::getenv("TB_MODEL_TRACE") != nullptr;
         if (error.empty())
             build_expected(spec, timing, frames, run, expected, error);
-        if (error.empty() && std::getenv("TB_MODEL_TRACE")) {
+        if (error.empty() && spec.design.trace) {
             if (FILE* file = std::fopen(std::getenv("TB_MODEL_TRACE"), "w")) {
                 for (const auto& record : expected.outputs.front()->trace)
                     std::fprintf(file, "%s\n", dtbx::format_trace(record).c_str());
