@@ -1,30 +1,33 @@
 // ============================================================================
-// rgmii_io.v  RGMII I/O cells and placeholder MAC
+// rgmii_io.v  RGMII DDR input and output cells
 // ============================================================================
 
 module rgmii_io (
-    input  wire        eth_clk,
-    input  wire        eth_rst,
-    input  wire        eth_rx_clk,
-    input  wire        eth_rx_rst,
+    input  wire       eth_clk,
+    input  wire       eth_rst,
+    input  wire       eth_rx_clk,
+    input  wire       eth_rx_rst,
 
-    input  wire        eth_rx_ctl,
-    input  wire [3:0]  eth_rxd,
-    output wire        eth_txc,
-    output wire        eth_tx_ctl,
-    output wire [3:0]  eth_txd,
-    output wire        eth_mdc,
-    inout  wire        eth_mdio,
+    input  wire       eth_rx_ctl,
+    input  wire [3:0] eth_rxd,
+    output wire       eth_txc,
+    output wire       eth_tx_ctl,
+    output wire [3:0] eth_txd,
 
-    output wire [15:0] rx_frames
+    output wire [7:0] rx_byte,
+    output wire       rx_valid,
+    output wire       rx_error,
+
+    input  wire [7:0] tx_byte,
+    input  wire       tx_enable
 );
 
     // ========================================================================
     // Receive cells (eth_rx)
     // ========================================================================
 
-    // First bit of each pair on the rising edge: RXD[3:0] and RX_DV, then
-    // RXD[7:4] and RX_DV xor RX_ER on the falling edge
+    // RXD[3:0] and RX_DV on the rising edge, RXD[7:4] and RX_DV xor RX_ER on
+    // the falling edge
     wire [4:0] rx_pins = {eth_rxd, eth_rx_ctl};
     wire [4:0] rx_rise;
     wire [4:0] rx_fall;
@@ -42,40 +45,17 @@ module rgmii_io (
         end
     endgenerate
 
-    // ========================================================================
-    // Frame counter (eth_rx)
-    // ========================================================================
-
-    // A frame is counted at its start-of-frame delimiter (0xD5), which uses
-    // every receive cell. The counter is kept, so the cells survive synthesis
-    // until the MAC reads them.
-    (* keep *) reg [15:0] frame_count = 16'd0;
-    reg                   in_frame    = 1'b0;
-
-    wire       rx_valid = rx_rise[0];
-    wire       rx_error = rx_rise[0] ^ rx_fall[0];
-    wire [7:0] rx_byte  = {rx_fall[4:1], rx_rise[4:1]};
-
-    always @(posedge eth_rx_clk) begin
-        if (eth_rx_rst) begin
-            frame_count <= 16'd0;
-            in_frame    <= 1'b0;
-        end else if (!rx_valid) begin
-            in_frame <= 1'b0;
-        end else if (!in_frame && !rx_error && rx_byte == 8'hD5) begin
-            in_frame    <= 1'b1;
-            frame_count <= frame_count + 16'd1;
-        end
-    end
-
-    assign rx_frames = frame_count;
+    assign rx_byte  = {rx_fall[4:1], rx_rise[4:1]};
+    assign rx_valid = rx_rise[0];
+    assign rx_error = rx_rise[0] ^ rx_fall[0];
 
     // ========================================================================
-    // Transmit cells (eth), idle
+    // Transmit cells (eth)
     // ========================================================================
 
-    // Idle is TX_EN and TX_ER low on both edges with zero data. The clock is
-    // forwarded edge-aligned, and the PHY adds the transmit clock delay.
+    // TX_ER is never used, so TX_CTL carries TX_EN on both edges
+    wire [4:0] tx_first  = {tx_byte[3:0], tx_enable};
+    wire [4:0] tx_second = {tx_byte[7:4], tx_enable};
     wire [4:0] tx_pins;
 
     generate
@@ -83,13 +63,17 @@ module rgmii_io (
             ODDRX1F tx_ddr (
                 .SCLK (eth_clk),
                 .RST  (eth_rst),
-                .D0   (1'b0),
-                .D1   (1'b0),
+                .D0   (tx_first[bit_index]),
+                .D1   (tx_second[bit_index]),
                 .Q    (tx_pins[bit_index])
             );
         end
     endgenerate
 
+    assign eth_tx_ctl = tx_pins[0];
+    assign eth_txd    = tx_pins[4:1];
+
+    // Forwarded edge-aligned, the PHY adds the transmit clock delay
     ODDRX1F txc_ddr (
         .SCLK (eth_clk),
         .RST  (eth_rst),
@@ -97,15 +81,5 @@ module rgmii_io (
         .D1   (1'b0),
         .Q    (eth_txc)
     );
-
-    assign eth_tx_ctl = tx_pins[0];
-    assign eth_txd    = tx_pins[4:1];
-
-    // ========================================================================
-    // Management interface, idle
-    // ========================================================================
-
-    assign eth_mdc  = 1'b0;
-    assign eth_mdio = 1'bz;
 
 endmodule
