@@ -186,8 +186,14 @@ rx_clk[k]                  eth_clk             rate counters and spy, tagged    
                                                handshake (not built)
 engine_clk                 eth_clk             events and counters, asynchronous     8 ns
                                                FIFO (not built)
-eth_rx_clk                 eth_clk             received frames, asynchronous FIFO    8 ns
-                                               (not built)
+eth_rx_clk                 eth_clk             received requests, asynchronous       8 ns
+                                               FIFO with Gray pointers (eth_mac)
+eth_rx_clk                 eth_clk             frame outcome toggles, two-flop       8 ns
+                                               synchronizer, counted while the
+                                               FIFO is open (eth_mac)
+eth_mdio pin               eth_clk             management read data, two-flop        none
+                                               synchronizer, sampled at least 76 ns
+                                               after the PHY's last change (mdio)
 =========================  ==================  ====================================  ===========
 
 The crossings marked hard cell are made inside the I/O logic or clock cells,

@@ -132,6 +132,80 @@ bits. eth_mdio is driven on the falling edge of eth_mdc and sampled on the
 rising edge. A write to MDIO_COMMAND starts a transaction, and MDIO_STATUS
 shows it busy until it ends, with the read data.
 
+2.4 Ethernet Unit Rules
+-----------------------
+
+A received frame is the sequence of bytes from the rise to the fall of RX_DV.
+A receive error signalled with RX_DV low (carrier extension or false carrier)
+is not a frame. Every frame is counted once at its end, as taken, discarded or
+lost. The receiver sets no minimum frame length. The count is checked against
+the bytes before the FCS, so padding after the last operation counts towards
+the words that the count needs. Reserved bits of a request are ignored.
+
+Requests wait for execution in the eth_rx FIFO, which holds 514 entries, 512
+in block RAM and two at its output. A request of n operations takes 2n + 4
+entries: its source address and sequence, its count, its 2n operation words
+and an end mark that carries the frame's verdict. The entries are written as
+the frame arrives, and the bridge drops a request whose end mark is bad. A
+request whose entries do not all fit is lost. Its end mark, which is then
+bad, is written as soon as the FIFO has room, and every request that arrives
+before that is lost too. Waiting requests are read in order, each after the
+reply of the previous one has left.
+
+The bridge starts a request when it reads its good end mark. From then on it
+is the last request taken for the event destination of section 2.1, and the
+next event frame to start goes to its source address. The bridge has no
+timeout of its own and relies on bus_done arriving within 1,088 eth cycles of
+bus_request (section 2.2). It holds bus_write, bus_address and bus_wdata from
+bus_request until the next bus_request.
+
+An event frame starts only after the event's last word has been taken, so it
+never waits for the readout in the middle of a frame. The transmitter holds
+two events of up to 256 words each, and event_ready is low while both wait.
+Words after the 256th of one event are dropped. The readout never produces
+them, because its largest event has 147 words.
+
+The outcome where two requests meet in the Ethernet unit is given in the
+following table.
+
+=======================================================  ======================================================
+Meeting                                                  Outcome
+=======================================================  ======================================================
+Reply and event both waiting when a frame can start      the reply is sent first
+Reply ready while an event frame is sent                 the reply follows that frame after the gap
+Request arriving while one is executed                   it waits in the eth_rx FIFO
+Request arriving at a full eth_rx FIFO                   lost and counted, as is every request until the end
+                                                         mark of the first lost one is written
+MDIO_COMMAND write while a transaction runs              the command is ignored
+Event offered while both event buffers are full          event_ready stays low until one event frame has left
+=======================================================  ======================================================
+
+What a reset of the eth or eth_rx domain alone does in the Ethernet unit is
+given in the following table. It adds to the Design Specification (section
+14.1).
+
+======  =========================================================================
+Reset   Effect in the Ethernet unit
+======  =========================================================================
+eth     The request being executed gets no reply, and waiting requests and
+        buffered events are dropped. A frame being transmitted is cut. The event
+        sequence restarts at 0, and events go to the broadcast address until a
+        request is taken. A request being received is discarded if the eth_rx
+        FIFO is closed at any time between its count field and its end.
+eth_rx  The frame being received is cut, and its remainder after the reset is
+        counted as one discarded frame. Waiting requests are dropped without a
+        reply, although they were counted as taken. The request being executed
+        is answered.
+======  =========================================================================
+
+A frame whose first byte reaches the pins in the first eth_rx cycle after
+either reset ends is received and answered normally. The outcomes of frames
+that end while the eth_rx FIFO is closed, from the assertion of either reset
+until about six cycles after both have ended, are not counted.
+
+eth_mdc is low between management transactions, and a transaction takes 64
+periods of eth_mdc (25.6 us). MDIO_STATUS keeps the data of the last read.
+
 3 Register Map
 ==============
 

@@ -6,7 +6,8 @@ import os
 
 # Fabric clocks at the target, edge clocks at twice it
 target = float(os.environ.get("OOC_MHZ", "106.7"))
-clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target}
+clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target,
+          "eth_clk": target, "eth_rx_clk": target}
 
 # The net map iterates only in a plain loop
 names = set()

@@ -1025,23 +1025,26 @@ struct Cases {
     }
 
     void fifo_full() {
+        // Seven requests of 32 operations and one of 17 fill the FIFO exactly
         send(make_request(32, 900, 1000), TAKEN);
         bench.run_until([&] { return bench.outstanding; }, 20000, "execution");
+        const int sizes[] = {32, 32, 32, 32, 32, 32, 32, 17, 1, 32, 2};
         int used = 0;
         bool full = false;
-        for (int i = 0; i < 10; i++) {
-            int operations = 32;
+        int taken = 0;
+        for (int operations : sizes) {
             auto request = make_request(operations);
             Fate fate = (!full && used + request_entries(operations) <= FIFO_ENTRIES) ? TAKEN : LOST;
-            if (fate == TAKEN)
+            if (fate == TAKEN) {
                 used += request_entries(operations);
-            else
+                taken++;
+            } else
                 full = true;
             send(request, fate);
         }
         bench.run_until([&] { return bench.rx_queue.empty(); }, 20000, "the burst to arrive");
-        if (bench.executing.size() != 8)
-            bench.fail("the burst left %zu requests to execute, expected 8", bench.executing.size());
+        if (taken != 8 || (int)bench.executing.size() != taken + 1)
+            bench.fail("%zu requests wait, expected 8 and the one executing", bench.executing.size());
         settle(800000);
         send(make_request(2), TAKEN);
         settle();
@@ -1208,6 +1211,12 @@ int main(int argc, char** argv) {
     for (int i = 1; i < argc; i++)
         if (std::strncmp(argv[i], "+seed=", 6) == 0)
             seed = (uint32_t)std::strtoul(argv[i] + 6, nullptr, 0);
+
+    // The reference CRC must give the standard check value
+    if (crc32_reference((const uint8_t*)"123456789", 9) != 0xCBF43926u) {
+        std::printf("FAIL the reference CRC-32 gives the wrong check value\n0 passed, 1 failed\n");
+        return 1;
+    }
 
     Bench bench(seed);
     Cases cases(bench);
