@@ -37,10 +37,11 @@ module eth_bridge (
     localparam [2:0] LOAD       = 3'd0;
     localparam [2:0] FETCH_OP   = 3'd1;
     localparam [2:0] FETCH_DATA = 3'd2;
-    localparam [2:0] ISSUE      = 3'd3;
-    localparam [2:0] WAIT       = 3'd4;
-    localparam [2:0] STORE_DATA = 3'd5;
-    localparam [2:0] REPLY      = 3'd6;
+    localparam [2:0] TAKE_OP    = 3'd3;
+    localparam [2:0] ISSUE      = 3'd4;
+    localparam [2:0] WAIT       = 3'd5;
+    localparam [2:0] STORE_DATA = 3'd6;
+    localparam [2:0] REPLY      = 3'd7;
 
     reg [2:0] state;
 
@@ -56,10 +57,13 @@ module eth_bridge (
     reg [31:0] write_data;
     reg [6:0]  read_address;
 
+    reg [31:0] read_word;
+
     always @(posedge clk) begin
         if (buffer_write)
             buffer[write_address] <= write_data;
         reply_read_data <= buffer[read_address];
+        read_word       <= reply_read_data;
     end
 
     // ========================================================================
@@ -186,14 +190,17 @@ module eth_bridge (
                 FETCH_OP:
                     state <= FETCH_DATA;
 
-                FETCH_DATA: begin
-                    bus_write   <= reply_read_data[31];
-                    bus_address <= reply_read_data[15:0];
+                FETCH_DATA:
+                    state <= TAKE_OP;
+
+                TAKE_OP: begin
+                    bus_write   <= read_word[31];
+                    bus_address <= read_word[15:0];
                     state       <= ISSUE;
                 end
 
                 ISSUE: begin
-                    bus_wdata   <= reply_read_data;
+                    bus_wdata   <= read_word;
                     bus_request <= 1'b1;
                     state       <= WAIT;
                 end

@@ -109,23 +109,33 @@ module eth_rx #(
     wire header_ok = (unicast || broadcast) && type_ok && kind_ok && count_ok && !error;
     wire frame_ok  = in_body && !bad && request && crc == RESIDUE && byte_index >= {1'b0, required};
 
-    // A write of the last cycle that the FIFO did not take
-    wire refused        = fifo_write && (fifo_full || !fifo_open);
-    wire refused_closed = fifo_write && !fifo_open;
-    wire writing_now    = writing && fifo_open && !refused;
+    // A write is checked in the cycle after its push, to keep the FIFO's full
+    // compare off the parser. Writes of a frame issued meanwhile can still be
+    // pushed, which is harmless because the frame then ends with a bad mark.
+    reg checked;
+    reg check_refused;
+    reg check_closed;
+    reg check_pending;
+    reg check_terminator;
+    reg write_is_terminator;
+
+    wire data_refused = checked && check_refused && !check_pending && !check_terminator;
+    wire writing_now  = writing && fifo_open && !data_refused;
 
     // ========================================================================
-    // Outcome, one cycle after the end so that the terminator's push is known
+    // Outcome, two cycles after the end, when the terminator's push is known
     // ========================================================================
 
-    reg outcome;
+    reg outcome_1;
+    reg outcome_2;
     reg outcome_ok;
     reg outcome_lost;
     reg outcome_broken;
-    reg outcome_terminator;
+    reg outcome_terminator_1;
+    reg outcome_terminator_2;
 
-    wire terminator_full   = outcome_terminator && refused && !refused_closed;
-    wire terminator_closed = outcome_terminator && refused_closed;
+    wire terminator_full   = outcome_terminator_2 && check_refused && !check_closed;
+    wire terminator_closed = outcome_terminator_2 && check_closed;
 
     // ========================================================================
     // Parser and writer
@@ -154,7 +164,7 @@ module eth_rx #(
         end else if (ended && writing_now) begin
             write_next = 1'b1;
             data_next  = {frame_ok && !lost ? ENTRY_GOOD : ENTRY_BAD, 32'h0};
-        end else if (pending && !writing && fifo_open && !fifo_full && !fifo_write) begin
+        end else if (pending && !writing && fifo_open && !fifo_full && !fifo_write && !checked) begin
             write_next = 1'b1;
             data_next  = {ENTRY_BAD, 32'h0};
         end
@@ -185,14 +195,22 @@ module eth_rx #(
             lost               <= 1'b0;
             broken             <= 1'b0;
             pending            <= 1'b0;
-            write_is_pending   <= 1'b0;
-            fifo_write         <= 1'b0;
-            fifo_data          <= {ENTRY_DATA, 32'h0};
-            outcome            <= 1'b0;
-            outcome_ok         <= 1'b0;
-            outcome_lost       <= 1'b0;
-            outcome_broken     <= 1'b0;
-            outcome_terminator <= 1'b0;
+            write_is_pending     <= 1'b0;
+            write_is_terminator  <= 1'b0;
+            fifo_write           <= 1'b0;
+            fifo_data            <= {ENTRY_DATA, 32'h0};
+            checked              <= 1'b0;
+            check_refused        <= 1'b0;
+            check_closed         <= 1'b0;
+            check_pending        <= 1'b0;
+            check_terminator     <= 1'b0;
+            outcome_1            <= 1'b0;
+            outcome_2            <= 1'b0;
+            outcome_ok           <= 1'b0;
+            outcome_lost         <= 1'b0;
+            outcome_broken       <= 1'b0;
+            outcome_terminator_1 <= 1'b0;
+            outcome_terminator_2 <= 1'b0;
             taken_toggle       <= 1'b0;
             discarded_toggle   <= 1'b0;
             lost_toggle        <= 1'b0;
@@ -200,30 +218,27 @@ module eth_rx #(
             active <= valid;
 
             // FIFO write register
-            fifo_write       <= write_next;
-            fifo_data        <= data_next;
-            write_is_pending <= write_next && pending && !writing;
+            fifo_write          <= write_next;
+            fifo_data           <= data_next;
+            write_is_pending    <= write_next && pending && !writing;
+            write_is_terminator <= write_next && ended;
 
-            // Refused writes
-            if (refused && !outcome_terminator) begin
-                if (write_is_pending) begin
-                    if (refused_closed)
-                        pending <= 1'b0;
-                end else if (refused_closed) begin
+            // Check of the push
+            checked          <= fifo_write;
+            check_refused    <= fifo_write && (fifo_full || !fifo_open);
+            check_closed     <= fifo_write && !fifo_open;
+            check_pending    <= write_is_pending;
+            check_terminator <= write_is_terminator;
+
+            if (checked && check_pending && (!check_refused || check_closed))
+                pending <= 1'b0;
+            if (data_refused) begin
+                if (check_closed)
                     broken <= 1'b1;
-                end else begin
+                else begin
                     lost    <= 1'b1;
                     pending <= 1'b1;
                 end
-            end else if (fifo_write && write_is_pending) begin
-                pending <= 1'b0;
-            end
-
-            // A reset of the FIFO empties it, so nothing is owed any more
-            if (!fifo_open) begin
-                pending <= 1'b0;
-                if (writing)
-                    broken <= 1'b1;
             end
             if (!writing_now)
                 writing <= 1'b0;
@@ -308,20 +323,29 @@ module eth_rx #(
             end
 
             // End of frame
-            outcome            <= ended;
-            outcome_ok         <= frame_ok;
-            outcome_lost       <= lost;
-            outcome_broken     <= broken || (writing && !writing_now);
-            outcome_terminator <= ended && writing_now;
+            outcome_1            <= ended;
+            outcome_2            <= outcome_1;
+            outcome_terminator_1 <= ended && writing_now;
+            outcome_terminator_2 <= outcome_terminator_1;
             if (ended) begin
-                in_body <= 1'b0;
-                writing <= 1'b0;
+                outcome_ok     <= frame_ok;
+                outcome_lost   <= lost;
+                outcome_broken <= broken || (writing && !writing_now);
+                in_body        <= 1'b0;
+                writing        <= 1'b0;
             end
 
             if (terminator_full)
                 pending <= 1'b1;
 
-            if (outcome) begin
+            // A reset of the FIFO empties it, so nothing is owed any more
+            if (!fifo_open) begin
+                pending <= 1'b0;
+                if (writing)
+                    broken <= 1'b1;
+            end
+
+            if (outcome_2) begin
                 if (!outcome_ok)
                     discarded_toggle <= !discarded_toggle;
                 else if (outcome_lost || terminator_full)

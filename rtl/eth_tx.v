@@ -88,7 +88,13 @@ module eth_tx #(
     always @(posedge clk)
         event_read_data <= event_buffer[{send_half, read_index}];
 
-    wire [31:0] read_data  = sending_reply ? reply_read_data : event_read_data;
+    // The block RAM outputs are registered once more, so a word is read two
+    // cycles ahead of its load
+    reg [31:0] read_data;
+
+    always @(posedge clk)
+        read_data <= sending_reply ? reply_read_data : event_read_data;
+
     wire        pad_needed = body_count < MIN_BODY - 6'd1;
     wire        start      = state == IDLE && gap == GAP_BYTES && (reply_ready || half_full[send_half]);
 

@@ -556,7 +556,8 @@ struct Bench {
             fail("eth_txc is not high after the rising edge and low after the falling edge");
         uint8_t byte = (uint8_t)((top->eth_txd << 4) | tx_low);
         if (tx_enable_rise) {
-            if (enable_fall != tx_enable_rise)
+            // A reset that asserts within the cycle cuts the frame with an error
+            if (enable_fall != tx_enable_rise && !eth_reset)
                 fail("TX_CTL differs between the edges (transmit error)");
             if (!tx_in_frame) {
                 tx_in_frame = true;
