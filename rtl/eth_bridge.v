@@ -59,9 +59,13 @@ module eth_bridge (
 
     reg [31:0] read_word;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (buffer_write)
             buffer[write_address] <= write_data;
+
+    // Separate from the write, so that synthesis adds no bypass for a read of
+    // the word being written, which the bridge never uses
+    always @(posedge clk) begin
         reply_read_data <= buffer[read_address];
         read_word       <= reply_read_data;
     end

@@ -88,12 +88,17 @@ module eth_tx #(
     always @(posedge clk)
         event_read_data <= event_buffer[{send_half, read_index}];
 
-    // The block RAM outputs are registered once more, so a word is read two
+    // Both block RAM outputs are registered once more, so a word is read two
     // cycles ahead of its load
-    reg [31:0] read_data;
+    reg [31:0] reply_word;
+    reg [31:0] event_word;
 
-    always @(posedge clk)
-        read_data <= sending_reply ? reply_read_data : event_read_data;
+    always @(posedge clk) begin
+        reply_word <= reply_read_data;
+        event_word <= event_read_data;
+    end
+
+    wire [31:0] read_data = sending_reply ? reply_word : event_word;
 
     wire        pad_needed = body_count < MIN_BODY - 6'd1;
     wire        start      = state == IDLE && gap == GAP_BYTES && (reply_ready || half_full[send_half]);
