@@ -50,7 +50,9 @@ module eth_bridge (
     // ========================================================================
 
     // Word 0 holds the count word and words 1 to 64 the operations. Each
-    // operation is overwritten in place with its reply.
+    // operation is overwritten in place with its reply. A read of the word
+    // being written is never used, so synthesis is told to add no bypass.
+    (* no_rw_check *)
     reg [31:0] buffer [0:127];
     reg        buffer_write;
     reg [6:0]  write_address;
@@ -63,8 +65,6 @@ module eth_bridge (
         if (buffer_write)
             buffer[write_address] <= write_data;
 
-    // Separate from the write, so that synthesis adds no bypass for a read of
-    // the word being written, which the bridge never uses
     always @(posedge clk) begin
         reply_read_data <= buffer[read_address];
         read_word       <= reply_read_data;

@@ -37,6 +37,9 @@ module eth_tx #(
     // Event buffer, two halves of 256 words
     // ========================================================================
 
+    // The loader and the sequencer never use one half at the same time, so
+    // synthesis is told to add no read-during-write bypass
+    (* no_rw_check *)
     reg [31:0] event_buffer [0:511];
     reg [31:0] event_read_data;
     reg        loader_open;
