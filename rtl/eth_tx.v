@@ -31,6 +31,7 @@ module eth_tx #(
     localparam [7:0]  KIND_REPLY = 8'd2;
     localparam [7:0]  KIND_EVENT = 8'd3;
     localparam [5:0]  MIN_BODY   = 6'd60;
+    // The idle cycle that follows the last FCS byte counts as the first
     localparam [3:0]  GAP_BYTES  = 4'd12;
 
     // ========================================================================
@@ -229,7 +230,7 @@ module eth_tx #(
                     index       <= index + 5'd1;
                     if (index[1:0] == 2'd3) begin
                         index <= 5'd0;
-                        gap   <= 4'd0;
+                        gap   <= 4'd1;
                         state <= IDLE;
                         if (sending_reply)
                             reply_sent <= 1'b1;
