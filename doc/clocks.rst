@@ -188,8 +188,14 @@ engine_clk                 eth_clk             events, asynchronous FIFO with Gr
                                                pointers (readout)
 eth_clk                    engine_clk          derandomizer read count, Gray code,   8 ns
                                                two-flop synchronizer (readout)
-eth_rx_clk                 eth_clk             received frames, asynchronous FIFO    8 ns
-                                               (not built)
+eth_rx_clk                 eth_clk             received requests, asynchronous       8 ns
+                                               FIFO with Gray pointers (eth_mac)
+eth_rx_clk                 eth_clk             frame outcome toggles, two-flop       8 ns
+                                               synchronizer, counted while the
+                                               FIFO is open (eth_mac)
+eth_mdio pin               eth_clk             management read data, two-flop        none
+                                               synchronizer, sampled at least 76 ns
+                                               after the PHY's last change (mdio)
 =========================  ==================  ====================================  ===========
 
 The crossings marked hard cell are made inside the I/O logic or clock cells,
