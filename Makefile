@@ -68,8 +68,9 @@ pack: synth
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-RUN_DIR := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
-CONFIG  := $(RUN_DIR)/dtbx_top.config
+RUN_DIR   := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
+CONFIG    := $(RUN_DIR)/dtbx_top.config
+FLOORPLAN := flow/floorplan.py
 
 # A timing failure still leaves the log and report, so the summary is written
 # before the stage fails. router2 is used because router1 stalled with over
@@ -79,10 +80,11 @@ pnr: synth
 	@mkdir -p $(RUN_DIR) $(REPORTS)
 	@$(STAGE) pnr --stamp $(RUN_DIR)/stamp.json \
 	    --tool nextpnr-ecp5 python3 \
-	    --input $(NETLIST) $(LPF) flow/check_pnr.py flow/placement_picture.py \
+	    --input $(NETLIST) $(LPF) $(FLOORPLAN) flow/check_pnr.py flow/placement_picture.py \
 	    --option "$(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2" \
 	    --output $(CONFIG) $(RUN_DIR)/report.json $(RUN_DIR)/timing.txt $(RUN_DIR)/placement.png \
 	    --run "nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2 \
+	           --pre-place $(FLOORPLAN) \
 	           --json $(NETLIST) --lpf $(LPF) --textcfg $(CONFIG) --write $(RUN_DIR)/routed.json \
 	           --report $(RUN_DIR)/report.json --log $(RUN_DIR)/nextpnr.log; status=\$$?; \
 	           $(PYTHON) flow/placement_picture.py $(RUN_DIR)/routed.json --png $(RUN_DIR)/placement.png \
