@@ -8,6 +8,10 @@ import os
 target = float(os.environ.get("OOC_MHZ", "106.7"))
 clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target}
 
+# Register, rate and spy units, eth at 125 MHz scaled by the same margin
+clocks.update({"engine_clk": target, "eth_clk": target * 125 / 80,
+               "rx_clk[0]": target, "rx_clk[1]": target, "rx_clk[2]": target})
+
 # The net map iterates only in a plain loop
 names = set()
 for item in ctx.nets:

@@ -14,7 +14,11 @@ module vote (
     output reg  [4:0]        prim_group,
     output reg  [4:0]        prim_angle,
     output reg  [3:0]        prim_count,
-    output reg  [2:0]        prim_links
+    output reg  [2:0]        prim_links,
+
+    output reg               ev_strobe,
+    output reg               ev_primitive,
+    output reg  [4:0]        ev_duplicates
 );
 
     // Hit nibble {present, j[1:0], slot}. The lower group's j 2,3 is the
@@ -125,6 +129,7 @@ module vote (
 
     reg [24*6-1:0] key1;
     reg [24*5-1:0] angle1;
+    reg [23:0]     dropped;
 
     generate
         for (g = 0; g < 24; g = g + 1) begin : g_drop
@@ -156,10 +161,13 @@ module vote (
             wire survive = (rank != 6'd0) && !ghost[g] && !own && !upper && !lower;
 
             always @(posedge clk) begin
-                if (rst)
+                if (rst) begin
                     key1[6*g +: 6] <= 6'd0;
-                else if (!cross_phase)
+                    dropped[g]     <= 1'b0;
+                end else if (!cross_phase) begin
                     key1[6*g +: 6] <= survive ? rank : 6'd0;
+                    dropped[g]     <= (rank != 6'd0) && !ghost[g] && (own || upper || lower);
+                end
                 if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
@@ -282,6 +290,33 @@ module vote (
             prim_group   <= found ? group3 : 5'd0;
             prim_angle   <= found ? angle3 : 5'd0;
             prim_links   <= found ? links3 : 3'd0;
+        end
+    end
+
+    // ========================================================================
+    // Counter events
+    // ========================================================================
+
+    // The duplicates of crossing n leave in phase 0 of n+38 with the strobe,
+    // and a primitive found in the same phase
+    reg [4:0] drop_count;
+    integer   d;
+
+    always @(*) begin
+        drop_count = 5'd0;
+        for (d = 0; d < 24; d = d + 1)
+            drop_count = drop_count + {4'd0, dropped[d]};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_strobe     <= 1'b0;
+            ev_primitive  <= 1'b0;
+            ev_duplicates <= 5'd0;
+        end else begin
+            ev_strobe     <= cross_phase;
+            ev_primitive  <= !cross_phase && found;
+            ev_duplicates <= cross_phase ? drop_count : 5'd0;
         end
     end
 
