@@ -70,3 +70,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_cross'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'eth_rx_frames'*"
+
+// The vote's counter events reach the counters when the register units are
+// wired into the top level
+lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_strobe'*"
+lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_primitive'*"
+lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_duplicates'*"

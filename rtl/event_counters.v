@@ -27,26 +27,22 @@ module event_counters #(
     // ------------------------------------------------------------------------
     // Pre-counter bound
     // ------------------------------------------------------------------------
-    // The sweep folds pre-counter i into its RAM word exactly once every
-    // COUNTERS cycles and is never held, because a read waits for the sweep
-    // instead of interrupting it. At the fold the pre-counter restarts from
-    // the event of that same cycle, so it holds at most the events of
-    // COUNTERS consecutive cycles: COUNTERS (165) for a one-bit event, which
-    // fits 8 bits, and COUNTERS x (2^AMOUNT - 1) = 5,115 for the amount
-    // even at one strobe per cycle, which fits 13 bits.
+    // Every pre-counter runs free and wraps. The sweep samples pre-counter i
+    // exactly once every COUNTERS cycles, never held, because a read waits
+    // for the sweep instead of interrupting it, and adds the difference to
+    // the previous sample into counter i. The difference is exact while a
+    // pre-counter gains less than its modulus between two samples: at most
+    // COUNTERS (165) for a one-bit event, below 2^8, and COUNTERS x
+    // (2^AMOUNT - 1) = 5,115 for the amount even at one strobe per cycle,
+    // below 2^13.
     localparam integer SINGLE_BITS = $clog2(COUNTERS + 1);
     localparam integer AMOUNT_BITS = $clog2(COUNTERS * ((1 << AMOUNT) - 1) + 1);
 
     // ------------------------------------------------------------------------
     // Pre-counters
     // ------------------------------------------------------------------------
-    // The sweep index is kept twice, as a count for the RAM address and as a
-    // one-hot ring for the pre-counter restarts, which saves a decoder.
-    reg  [7:0]             sweep;
-    reg  [COUNTERS-1:0]    turn;
     reg  [SINGLE_BITS-1:0] single_count [0:SINGLE-1];
     reg  [AMOUNT_BITS-1:0] amount_count;
-    reg  [AMOUNT_BITS-1:0] taken;
 
     genvar i;
     generate
@@ -54,68 +50,109 @@ module event_counters #(
             always @(posedge clk or posedge rst)
                 if (rst)
                     single_count[i] <= {SINGLE_BITS{1'b0}};
-                else if (turn[i])
-                    single_count[i] <= {{(SINGLE_BITS-1){1'b0}}, events[i]};
-                else
-                    single_count[i] <= single_count[i] + {{(SINGLE_BITS-1){1'b0}}, events[i]};
+                else if (events[i])
+                    single_count[i] <= single_count[i] + 1'b1;
         end
     endgenerate
-
-    wire [AMOUNT_BITS-1:0] amount_now = amount_strobe
-                                      ? {{(AMOUNT_BITS-AMOUNT){1'b0}}, amount}
-                                      : {AMOUNT_BITS{1'b0}};
 
     always @(posedge clk or posedge rst)
         if (rst)
             amount_count <= {AMOUNT_BITS{1'b0}};
-        else if (turn[LAST])
-            amount_count <= amount_now;
-        else
-            amount_count <= amount_count + amount_now;
+        else if (amount_strobe)
+            amount_count <= amount_count + {{(AMOUNT_BITS-AMOUNT){1'b0}}, amount};
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 1: RAM read and pre-counter taken
+    // Sweep, stage 1: first level of the sample multiplexer
     // ------------------------------------------------------------------------
-    reg  [31:0] counts [0:COUNTERS-1];
-    reg  [31:0] stored;
-    reg  [7:0]  fold_index;
-    reg         fold_valid;
-    reg         cleared;
+    // The sample is taken in two registered steps, sixteen pre-counters per
+    // group. A sample may be taken at any fixed delay, because only its
+    // difference to the previous one counts.
+    localparam integer GROUPS = (SINGLE + 15) / 16;
 
-    always @(posedge clk)
-        stored <= counts[sweep];
+    reg  [7:0]             sweep;
+    reg  [7:0]             pick_index;
+    reg  [SINGLE_BITS-1:0] group_pick [0:GROUPS-1];
+    wire [SINGLE_BITS-1:0] padded     [0:16*GROUPS-1];
+
+    generate
+        for (i = 0; i < 16 * GROUPS; i = i + 1) begin : g_pad
+            if (i < SINGLE) begin : g_used
+                assign padded[i] = single_count[i];
+            end else begin : g_spare
+                assign padded[i] = {SINGLE_BITS{1'b0}};
+            end
+        end
+        for (i = 0; i < GROUPS; i = i + 1) begin : g_group
+            always @(posedge clk)
+                group_pick[i] <= padded[16 * i + sweep[3:0]];
+        end
+    endgenerate
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             sweep      <= 8'd0;
-            turn       <= {{(COUNTERS-1){1'b0}}, 1'b1};
-            taken      <= {AMOUNT_BITS{1'b0}};
-            fold_index <= 8'd0;
-            fold_valid <= 1'b0;
+            pick_index <= 8'd0;
         end else begin
             sweep      <= sweep == LAST[7:0] ? 8'd0 : sweep + 8'd1;
-            turn       <= {turn[COUNTERS-2:0], turn[LAST]};
-            taken      <= turn[LAST] ? amount_count
-                        : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}}, single_count[sweep]};
-            fold_index <= sweep;
-            fold_valid <= 1'b1;
+            pick_index <= sweep;
         end
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 2: add, saturate, write back or read out
+    // Sweep, stage 2: sample and RAM reads
     // ------------------------------------------------------------------------
-    // The RAM holds no reset value, so the first sweep after reset takes
-    // every word as zero.
-    reg         pending;
-    reg  [7:0]  pending_index;
-    wire [31:0] base = cleared ? stored : 32'd0;
-    wire [32:0] sum  = {1'b0, base} + {{(33-AMOUNT_BITS){1'b0}}, taken};
-    wire [31:0] next = sum[32] ? 32'hFFFFFFFF : sum[31:0];
-    wire        hit  = pending && fold_valid && fold_index == pending_index;
+    // Each counter's word holds the count, and a second RAM the last sample
+    // of its pre-counter.
+    reg  [AMOUNT_BITS-1:0] sample;
+    reg  [31:0]            counts  [0:COUNTERS-1];
+    reg  [AMOUNT_BITS-1:0] samples [0:COUNTERS-1];
+    reg  [31:0]            stored;
+    reg  [AMOUNT_BITS-1:0] previous;
+    reg  [7:0]             fold_index;
+    reg                    fold_valid;
+    reg                    cleared;
+    reg                    picked;
+
+    always @(posedge clk) begin
+        stored   <= counts[pick_index];
+        previous <= samples[pick_index];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            picked     <= 1'b0;
+            sample     <= {AMOUNT_BITS{1'b0}};
+            fold_index <= 8'd0;
+            fold_valid <= 1'b0;
+        end else begin
+            picked     <= 1'b1;
+            sample     <= pick_index == LAST[7:0] ? amount_count
+                        : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}}, group_pick[pick_index[7:4]]};
+            fold_index <= pick_index;
+            fold_valid <= picked;
+        end
+
+    // ------------------------------------------------------------------------
+    // Sweep, stage 3: add, saturate, write back or read out
+    // ------------------------------------------------------------------------
+    // The RAMs hold no reset value, so the first sweep after reset takes
+    // every count and every last sample as zero, as the pre-counters are.
+    reg                    pending;
+    reg  [7:0]             pending_index;
+    wire [31:0]            base  = cleared ? stored : 32'd0;
+    wire [AMOUNT_BITS-1:0] last  = cleared ? previous : {AMOUNT_BITS{1'b0}};
+    wire [AMOUNT_BITS-1:0] gain  = fold_index == LAST[7:0]
+                                 ? sample - last
+                                 : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}},
+                                    sample[SINGLE_BITS-1:0] - last[SINGLE_BITS-1:0]};
+    wire [32:0]            sum   = {1'b0, base} + {{(33-AMOUNT_BITS){1'b0}}, gain};
+    wire [31:0]            next  = sum[32] ? 32'hFFFFFFFF : sum[31:0];
+    wire                   hit   = pending && fold_valid && fold_index == pending_index;
 
     always @(posedge clk)
-        if (fold_valid)
-            counts[fold_index] <= hit ? 32'd0 : next;
+        if (fold_valid) begin
+            counts[fold_index]  <= hit ? 32'd0 : next;
+            samples[fold_index] <= sample;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
