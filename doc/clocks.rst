@@ -180,15 +180,53 @@ eth_rx pins                eth_rx_clk          RGMII receive, IDDRX1F           
 eth_clk                    eth pins            RGMII transmit, ODDRX1F               PHY delay
 lock and soft reset        every domain        asynchronous assert, synchronous      none
                                                release
-eth_clk                    engine, rx_clk[k]   register access, tagged handshake     8 ns
-                                               (not built)
-rx_clk[k]                  eth_clk             rate counters and spy, tagged         8 ns
-                                               handshake (not built)
+eth_clk                    engine, rx_clk[k]   register request line, two-flop       8 ns
+                                               synchronizer, tag sampled beside the
+                                               second stage (reg_link)
+eth_clk                    engine, rx_clk[k]   register tag, address and data, held  8 ns
+                                               from the request rise to 16 eth
+                                               cycles after its fall (reg_link)
+engine, rx_clk[k]          eth_clk             acknowledge toggle, two-flop          8 ns
+                                               synchronizer (reg_link)
+engine, rx_clk[k]          eth_clk             acknowledge tag, read data and        8 ns
+                                               status, set a cycle before the toggle
+                                               and held to the next one (reg_link)
+eth_clk                    rx_clk[k]           RATE_GATE, two-flop synchronizer per  8 ns
+                                               bit, taken after two equal samples
+                                               (wire_rates)
+eth_clk                    engine, rx_clk[k]   spy arm toggle, two-flop              8 ns
+                                               synchronizer (spy)
+eth_clk                    engine, rx_clk[k]   SPY_START, copied at the arm, held    8 ns
+                                               16 eth cycles after it (spy)
+engine, rx_clk[k]          eth_clk             spy state, two-flop synchronizer on   8 ns
+                                               levels (spy)
+engine, rx_clk[k]          eth_clk             spy buffers, dual-clock block RAM,    8 ns
+                                               read only when done (spy, regs_eth)
+status levels              eth_clk             STATUS bits, two-flop synchronizer    none
+                                               on levels (regs_eth)
 engine_clk                 eth_clk             events and counters, asynchronous     8 ns
                                                FIFO (not built)
 eth_rx_clk                 eth_clk             received frames, asynchronous FIFO    8 ns
                                                (not built)
 =========================  ==================  ====================================  ===========
+
+The register crossings rely on the following figures. A target takes a
+request when the second stage of its request synchronizer is high, its tag
+differs from the last one taken, and the line has been seen low since the
+target's own reset, which a synchronizer that leaves reset high enforces.
+The tag, address and data are taken at least two target cycles after the
+line rose and at most two after it fell, so they are stable for any target
+clock faster than 16 MHz (16 eth cycles of hold). The request side times out
+after 1,024 eth cycles, withdraws the line and holds it low for 16 eth
+cycles, and it never issues tag 0, because a target reset clears the
+acknowledge toggle and tag and can look like an acknowledge of tag 0. A
+RATE_GATE bit whose routed delay stays below one rx period changes in the rx
+domain at most one cycle after the others, so a mixed value lasts one cycle
+and two equal samples are always a whole value. A spy source copies SPY_START
+three of its cycles after the arm toggle flips, and a write with arm set
+finishes 16 eth cycles later, so the next write to SPY_START or SPY_CONTROL
+comes after the copy. The spy buffers are read only when the done bit, which
+rises after the last write, has reached the eth domain.
 
 The crossings marked hard cell are made inside the I/O logic or clock cells,
 whose internal timing the vendor guarantees once the start-up sequence of

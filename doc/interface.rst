@@ -233,6 +233,29 @@ Accept during resynchronization                          the event is built norm
 Accept within W crossings of the previous one            both events are built, overlapping hits go into both
 Resync word while a resync is pending                    one clear at the next orbit start
 Register request to a domain in reset                    timeout reply, nothing applied then or later
+Register request raised within two target cycles of      timeout reply and nothing applied, because the target
+the end of the target's reset                            has not yet seen the request line low, and the next
+                                                         request is taken
+Acknowledge after its request has timed out, while the   discarded by its tag, and the outstanding request
+next request to that domain is outstanding               waits for its own (the timed-out write may have been
+                                                         applied)
+Acknowledge after 15 further requests to the same        can be taken for the request that reuses its tag
+domain have timed out                                    (tags run 1 to 15, 0 is never issued)
+Counter read of an engine-domain counter                 waits for the counter's turn in the sweep, at most
+                                                         one sweep of 165 engine cycles, and events after the
+                                                         value was taken stay in the next value
+RATE_GATE write during a gate                            each link takes the new length at the start of its
+                                                         next gate
+SPY_CONTROL arm while the spy is armed or capturing      the spy restarts, waits for SPY_START and writes
+                                                         the buffer again from its first frame
+SPY_CONTROL source written without arm                   SPY_STATUS and SPY_DATA keep showing the source
+                                                         armed last
+SPY_DATA read while the spy is not done                  returns zero
+Reset of the spied source's domain                       the capture is lost, SPY_STATUS reads zero until the
+                                                         spy is armed again
+MDIO_COMMAND write while MDIO_STATUS shows busy          ignored with status ok
+SOFT_RESET write while a soft reset is held              the new bits replace the old ones and the 16-cycle
+                                                         hold starts again
 SOFT_RESET of the engine domain during an event          the event is discarded, the event FIFO is reset on
                                                          both sides
 Orbit marker at a place other than expected              counted, three in one orbit restart the alignment

@@ -47,6 +47,8 @@ def main():
              f"  Block RAMs (DP16KD)  {rams:>8}", "",
              f"  {'Clock':<16}{'Target MHz':>12}{'Fmax MHz':>12}"]
     fmax = report.get("fmax", {})
+    # Fabric and edge clocks, and the eth clock at the same margin over 125 MHz
+    allowed = (args.mhz, 2 * args.mhz, args.mhz * 125 / 80)
     if not fmax:
         failures.append("the report has no fmax section")
     for name, entry in sorted(fmax.items()):
@@ -55,7 +57,7 @@ def main():
         lines.append(f"  {clock:<16}{target or 0:>12.2f}{achieved or 0:>12.2f}")
         if target is None or achieved is None:
             failures.append(f"clock {clock} lacks a constraint or a result")
-        elif min(abs(target - args.mhz), abs(target - 2 * args.mhz)) > 0.01:
+        elif min(abs(target - mhz) for mhz in allowed) > 0.01:
             failures.append(f"clock {clock} is timed at {target} MHz, not at its target")
         elif achieved < target:
             failures.append(f"clock {clock} reaches {achieved:.2f} MHz, below {target:.2f}")
