@@ -64,9 +64,10 @@ module wire_rates (
     reg  [15:0] gate_orbits;
     reg  [15:0] orbits;
     reg         bank;
+    reg         gate_full;
     wire        orbit_frame = frame_strobe && !frame_bad && frame[23];
     wire        boundary    = orbit_frame && run_before && opened;
-    wire        closing     = boundary && orbits + 16'd1 >= gate_orbits;
+    wire        closing     = boundary && gate_full;
     wire [15:0] gate_next   = gate_stable == 16'd0 ? 16'd1 : gate_stable;
 
     always @(posedge clk or posedge rst)
@@ -76,7 +77,11 @@ module wire_rates (
             gate_orbits <= 16'd1;
             orbits      <= 16'd0;
             bank        <= 1'b0;
+            gate_full   <= 1'b1;
         end else begin
+            // Orbit frames are an orbit apart, so the comparison may lag a cycle
+            gate_full <= orbits + 16'd1 >= gate_orbits;
+
             if (frame_strobe)
                 run_before <= link_run;
             if (orbit_frame && !opened) begin
@@ -148,7 +153,7 @@ module wire_rates (
         end else begin
             add_valid   <= hit_valid;
             add_word    <= count_word;
-            add_fresh   <= closing || !written[count_bank][hit[23:18]];
+            add_fresh   <= closing || !written[bank][hit[23:18]];
             add_forward <= add_valid && hit_valid && add_word == count_word && !closing;
             add_value   <= add_next;
             read_valid  <= read_now;
