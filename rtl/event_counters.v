@@ -132,39 +132,84 @@ module event_counters #(
         end
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 3: add, saturate, write back or read out
+    // Sweep, stage 3: RAM outputs registered
+    // ------------------------------------------------------------------------
+    reg  [31:0]            stored_q;
+    reg  [AMOUNT_BITS-1:0] previous_q;
+    reg  [AMOUNT_BITS-1:0] sample_q;
+    reg  [7:0]             index_q;
+    reg                    valid_q;
+
+    always @(posedge clk) begin
+        stored_q   <= stored;
+        previous_q <= previous;
+        sample_q   <= sample;
+        index_q    <= fold_index;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            valid_q <= 1'b0;
+        else
+            valid_q <= fold_valid;
+
+    // ------------------------------------------------------------------------
+    // Sweep, stage 4: gain since the last sample
     // ------------------------------------------------------------------------
     // The RAMs hold no reset value, so the first sweep after reset takes
     // every count and every last sample as zero, as the pre-counters are.
-    reg                    pending;
-    reg  [7:0]             pending_index;
-    wire [31:0]            base  = cleared ? stored : 32'd0;
-    wire [AMOUNT_BITS-1:0] last  = cleared ? previous : {AMOUNT_BITS{1'b0}};
-    wire [AMOUNT_BITS-1:0] gain  = fold_index == LAST[7:0]
-                                 ? sample - last
-                                 : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}},
-                                    sample[SINGLE_BITS-1:0] - last[SINGLE_BITS-1:0]};
-    wire [32:0]            sum   = {1'b0, base} + {{(33-AMOUNT_BITS){1'b0}}, gain};
-    wire [31:0]            next  = sum[32] ? 32'hFFFFFFFF : sum[31:0];
-    wire                   hit   = pending && fold_valid && fold_index == pending_index;
+    // Counter i is read again only a sweep after its write, so the pipeline
+    // needs no forwarding.
+    reg  [31:0]            base;
+    reg  [AMOUNT_BITS-1:0] gain;
+    reg  [7:0]             index_r;
+    reg                    valid_r;
+    wire [AMOUNT_BITS-1:0] last = cleared ? previous_q : {AMOUNT_BITS{1'b0}};
+
+    always @(posedge clk) begin
+        base    <= cleared ? stored_q : 32'd0;
+        gain    <= index_q == LAST[7:0]
+                 ? sample_q - last
+                 : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}},
+                    sample_q[SINGLE_BITS-1:0] - last[SINGLE_BITS-1:0]};
+        index_r <= index_q;
+    end
 
     always @(posedge clk)
-        if (fold_valid) begin
-            counts[fold_index]  <= hit ? 32'd0 : next;
-            samples[fold_index] <= sample;
-        end
+        if (valid_q)
+            samples[index_q] <= sample_q;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            cleared       <= 1'b0;
+            valid_r <= 1'b0;
+            cleared <= 1'b0;
+        end else begin
+            valid_r <= valid_q;
+            if (valid_q && index_q == LAST[7:0])
+                cleared <= 1'b1;
+        end
+
+    // ------------------------------------------------------------------------
+    // Sweep, stage 5: add, saturate, write back or read out
+    // ------------------------------------------------------------------------
+    reg         pending;
+    reg  [7:0]  pending_index;
+    wire [32:0] sum  = {1'b0, base} + {{(33-AMOUNT_BITS){1'b0}}, gain};
+    wire [31:0] next = sum[32] ? 32'hFFFFFFFF : sum[31:0];
+    wire        hit  = pending && valid_r && index_r == pending_index;
+
+    always @(posedge clk)
+        if (valid_r)
+            counts[index_r] <= hit ? 32'd0 : next;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
             pending       <= 1'b0;
             pending_index <= 8'd0;
             read_done     <= 1'b0;
             read_value    <= 32'd0;
         end else begin
             read_done <= 1'b0;
-            if (fold_valid && fold_index == LAST[7:0])
-                cleared <= 1'b1;
             if (read) begin
                 pending       <= 1'b1;
                 pending_index <= read_index;

@@ -563,8 +563,8 @@ module regs_tb;
     integer amount_max = 0;
 
     always @(posedge engine_clk)
-        if (regs_engine.counters.fold_valid) begin
-            if (regs_engine.counters.fold_index == COUNTERS - 1) begin
+        if (regs_engine.counters.valid_r) begin
+            if (regs_engine.counters.index_r == COUNTERS - 1) begin
                 if (regs_engine.counters.gain > amount_max)
                     amount_max = regs_engine.counters.gain;
             end else if (regs_engine.counters.gain > pre_max)
