@@ -106,63 +106,92 @@ module wire_rates (
     // 233,566,740 and 28 bits never wrap.
     reg  [27:0] counts [0:127];
     reg  [27:0] stored;
+    reg  [27:0] stored_q;
     reg  [63:0] written [0:1];
 
     wire        count_bank = closing ? !bank : bank;
     wire [6:0]  count_word = {count_bank, hit[23:18]};
 
-    // Register reads take the RAM port in cycles without a hit
+    // Three stages: RAM read, RAM output registered, add and write
+    reg         s1_valid, s2_valid;
+    reg  [6:0]  s1_word, s2_word;
+    reg         s1_fresh, s2_fresh;
+
+    // Register reads take the RAM port in cycles without a hit, and wait
+    // while a hit of the gate that just closed is still to be written.
     wire        read_access;
     wire [15:0] read_address;
     reg         read_waiting;
     reg  [5:0]  read_channel;
-    wire        read_now   = read_waiting && !hit_valid;
-    wire [6:0]  read_word  = {!bank, read_channel};
-    wire [6:0]  ram_word   = hit_valid ? count_word : read_word;
+    wire        frozen_busy = (s1_valid && s1_word[6] != bank) || (s2_valid && s2_word[6] != bank);
+    wire        read_now    = read_waiting && !hit_valid && !frozen_busy;
+    wire [6:0]  read_word   = {!bank, read_channel};
+    wire [6:0]  ram_word    = hit_valid ? count_word : read_word;
 
-    always @(posedge clk)
-        stored <= counts[ram_word];
+    always @(posedge clk) begin
+        stored   <= counts[ram_word];
+        stored_q <= stored;
+    end
 
-    // Stage 2 adds one; a hit on the word written in this cycle takes the
-    // new value, because the RAM returns the old one.
-    reg         add_valid;
-    reg  [6:0]  add_word;
-    reg         add_fresh;
-    reg         add_forward;
-    reg  [27:0] add_value;
-    reg         read_valid;
-    reg         read_fresh;
-    wire [27:0] add_base = add_forward ? add_value : add_fresh ? 28'd0 : stored;
+    // A hit reads the RAM two edges before its own write, so the words
+    // written at those two edges are forwarded, newest first.
+    reg         match_1, match_2;
+    reg  [27:0] value_1, value_2;
+    reg         written_valid;
+    reg  [6:0]  written_word;
+    reg         read_valid_1, read_valid_2;
+    reg         read_fresh_1, read_fresh_2;
+    wire [27:0] add_base = match_1 ? value_1 : match_2 ? value_2 : s2_fresh ? 28'd0 : stored_q;
     wire [27:0] add_next = add_base + 28'd1;
 
     always @(posedge clk)
-        if (add_valid)
-            counts[add_word] <= add_next;
+        if (s2_valid)
+            counts[s2_word] <= add_next;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            add_valid   <= 1'b0;
-            add_word    <= 7'd0;
-            add_fresh   <= 1'b0;
-            add_forward <= 1'b0;
-            add_value   <= 28'd0;
-            read_valid  <= 1'b0;
-            read_fresh  <= 1'b0;
-            written[0]  <= 64'd0;
-            written[1]  <= 64'd0;
+            s1_valid      <= 1'b0;
+            s2_valid      <= 1'b0;
+            s1_word       <= 7'd0;
+            s2_word       <= 7'd0;
+            s1_fresh      <= 1'b0;
+            s2_fresh      <= 1'b0;
+            match_1       <= 1'b0;
+            match_2       <= 1'b0;
+            value_1       <= 28'd0;
+            value_2       <= 28'd0;
+            written_valid <= 1'b0;
+            written_word  <= 7'd0;
+            read_valid_1  <= 1'b0;
+            read_valid_2  <= 1'b0;
+            read_fresh_1  <= 1'b0;
+            read_fresh_2  <= 1'b0;
+            written[0]    <= 64'd0;
+            written[1]    <= 64'd0;
         end else begin
-            add_valid   <= hit_valid;
-            add_word    <= count_word;
-            add_fresh   <= closing || !written[bank][hit[23:18]];
-            add_forward <= add_valid && hit_valid && add_word == count_word && !closing;
-            add_value   <= add_next;
-            read_valid  <= read_now;
-            read_fresh  <= !written[!bank][read_channel];
+            s1_valid <= hit_valid;
+            s1_word  <= count_word;
+            s1_fresh <= closing || !written[bank][hit[23:18]];
+            s2_valid <= s1_valid;
+            s2_word  <= s1_word;
+            s2_fresh <= s1_fresh;
 
-            if (add_valid)
-                written[add_word[6]][add_word[5:0]] <= 1'b1;
+            match_1       <= s1_valid && s2_valid && s2_word == s1_word;
+            match_2       <= s1_valid && written_valid && written_word == s1_word;
+            value_1       <= add_next;
+            value_2       <= value_1;
+            written_valid <= s2_valid;
+            written_word  <= s2_word;
+
+            read_valid_1 <= read_now;
+            read_valid_2 <= read_valid_1;
+            read_fresh_1 <= !written[!bank][read_channel];
+            read_fresh_2 <= read_fresh_1;
+
             if (closing)
                 written[!bank] <= 64'd0;
+            if (hit_valid)
+                written[count_bank][hit[23:18]] <= 1'b1;
         end
 
     // ========================================================================
@@ -191,9 +220,9 @@ module wire_rates (
                 read_channel <= read_address[7:2];
             end else if (read_now)
                 read_waiting <= 1'b0;
-            if (read_valid) begin
+            if (read_valid_2) begin
                 access_done  <= 1'b1;
-                access_rdata <= {4'd0, read_fresh ? 28'd0 : stored};
+                access_rdata <= {4'd0, read_fresh_2 ? 28'd0 : stored_q};
             end
         end
 

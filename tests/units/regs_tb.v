@@ -239,7 +239,9 @@ module regs_tb;
         input integer orbit;
         input integer crossing;
         begin
-            has_hit = ((crossing * 7 + orbit * 3 + link) % 5) == 0;
+            // A burst on one wire in every frame exercises the counter forwarding
+            has_hit = ((crossing * 7 + orbit * 3 + link) % 5) == 0
+                   || (crossing >= 1000 && crossing < 1100);
         end
     endfunction
 
@@ -248,7 +250,8 @@ module regs_tb;
         input integer orbit;
         input integer crossing;
         begin
-            channel_of = (crossing * 13 + orbit * 5 + link * 11) % 64;
+            channel_of = crossing >= 1000 && crossing < 1100 ? 5 + link
+                       : (crossing * 13 + orbit * 5 + link * 11) % 64;
         end
     endfunction
 
