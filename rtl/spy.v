@@ -204,18 +204,38 @@ module spy_capture (
     // ------------------------------------------------------------------------
     // Capture
     // ------------------------------------------------------------------------
+    // The frame and its position are registered first, so the position
+    // adders and the start comparison sit in different cycles.
+    reg         frame_strobe;
+    reg         frame_counted;
+    reg  [31:0] frame_position;
+    reg  [31:0] frame_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            frame_strobe   <= 1'b0;
+            frame_counted  <= 1'b0;
+            frame_position <= 32'd0;
+            frame_data     <= 32'd0;
+        end else begin
+            frame_strobe   <= strobe;
+            frame_counted  <= counting;
+            frame_position <= {orbit, crossing};
+            frame_data     <= data;
+        end
+
     reg         armed;
     reg         capturing;
     reg         done;
     reg  [31:0] target;
     reg  [9:0]  address;
     reg  [31:0] buffer [0:1023];
-    wire        match = counting && {orbit, crossing} == target;
-    wire        write = strobe && (capturing || (armed && match));
+    wire        match = frame_counted && frame_position == target;
+    wire        write = frame_strobe && (capturing || (armed && match));
 
     always @(posedge clk)
         if (write)
-            buffer[address] <= data;
+            buffer[address] <= frame_data;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
