@@ -37,7 +37,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/dtbx_top.v"
 // Reset synchronizers and the frame counter start from their configured
 // power-up value, which is the only reset of the eth domain
 lint_off -rule PROCASSINIT -file "*rtl/resets.v"
-lint_off -rule PROCASSINIT -file "*rtl/rgmii_io.v"
 
 // Domain resets are asserted asynchronously and released synchronously, so a
 // unit may use them either way. The same holds for the synchronizer stages
@@ -69,7 +68,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_late'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_cross'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_valid'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'eth_rx_frames'*"
 
 // The vote's counter events reach the counters when the register units are
 // wired into the top level

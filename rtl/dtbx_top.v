@@ -32,14 +32,20 @@ module dtbx_top (
 );
 
     // ========================================================================
-    // Register reset values
+    // Register settings
     // ========================================================================
 
-    // The design runs on these until the register bridge drives them
-    wire [191:0] wire_enable = {192{1'b1}};
+    wire [191:0] wire_enable;
+    wire [11:0]  accept_latency;
+    wire [5:0]   window;
+    wire         inject_single;
+    wire         inject_double;
+    wire [15:0]  rate_gate;
 
-    // engine, rx0, rx1, rx2, eth, eth_rx
-    wire [5:0] soft_reset = 6'b0;
+    // {eth_rx, rx2, rx1, rx0, engine} from the bridge; the eth domain is
+    // never reset from its own register bus
+    wire [4:0] register_reset;
+    wire [5:0] soft_reset = {register_reset[4], 1'b0, register_reset[3:0]};
 
     // ========================================================================
     // Clocks and resets
@@ -54,6 +60,7 @@ module dtbx_top (
     wire       eth_rx_clk;
     wire       bunch_lock;
     wire       eth_rx_lock;
+    wire       timing_locked = sync_ok;
 
     wire       tx_stop;
     wire       tx_divider_reset;
@@ -160,6 +167,13 @@ module dtbx_top (
     wire [2:0]    link_up;
     wire [2:0]    rx_hit_valid;
     wire [3*24-1:0] rx_hit;
+    wire [2:0]    rx_frame_strobe;
+    wire [3*32-1:0] rx_frame;
+    wire [2:0]    rx_frame_bad;
+    wire [2:0]    rx_link_run;
+    wire [2:0]    bad_pulse;
+    wire [2:0]    missing_pulse;
+    wire [2:0]    relock_pulse;
 
     genvar link;
     generate
@@ -171,22 +185,21 @@ module dtbx_top (
                 .rx_sclk         (rx_clk[link]),
                 .rx_rst          (rx_rst[link]),
                 .rx_data         (link_data[4*link +: 4]),
-                .rx_frame_strobe (),
-                .rx_frame        (),
-                .rx_frame_bad    (),
+                .rx_frame_strobe (rx_frame_strobe[link]),
+                .rx_frame        (rx_frame[32*link +: 32]),
+                .rx_frame_bad    (rx_frame_bad[link]),
                 .rx_hit_valid    (rx_hit_valid[link]),
                 .rx_hit          (rx_hit[24*link +: 24]),
                 .rx_overflow     (),
                 .rx_lane_locked  (),
                 .rx_lane_tap     (),
-                .rx_link_run     (),
+                .rx_link_run     (rx_link_run[link]),
                 .clk             (engine_clk),
                 .rst             (engine_rst),
                 .sync_ok         (sync_ok),
                 .cross_phase     (cross_phase),
                 .cross_count     (cross_count),
                 .orbit_crossing  (orbit_crossing),
-                .wire_enable     (wire_enable[64*link +: 64]),
                 .frame_ok        (frame_ok[link]),
                 .frame_missing   (frame_missing[link]),
                 .hit_valid       (hit_valid[link]),
@@ -194,6 +207,9 @@ module dtbx_top (
                 .hit_cross       (hit_cross[16*link +: 16]),
                 .late_pulse      (late_pulse[link]),
                 .stale_pulse     (stale_pulse[link]),
+                .bad_pulse       (bad_pulse[link]),
+                .missing_pulse   (missing_pulse[link]),
+                .relock_pulse    (relock_pulse[link]),
                 .link_up         (link_up[link])
             );
         end
@@ -285,6 +301,9 @@ module dtbx_top (
     wire [4:0] prim_angle;
     wire [3:0] prim_count;
     wire [2:0] prim_links;
+    wire       vote_strobe;
+    wire       vote_primitive;
+    wire [4:0] vote_duplicates;
 
     vote vote (
         .clk          (engine_clk),
@@ -296,7 +315,10 @@ module dtbx_top (
         .prim_group   (prim_group),
         .prim_angle   (prim_angle),
         .prim_count   (prim_count),
-        .prim_links   (prim_links)
+        .prim_links   (prim_links),
+        .ev_strobe    (vote_strobe),
+        .ev_primitive (vote_primitive),
+        .ev_duplicates(vote_duplicates)
     );
 
     // ========================================================================
@@ -330,24 +352,278 @@ module dtbx_top (
     );
 
     // ========================================================================
-    // Ethernet
+    // Readout
     // ========================================================================
 
-    wire [15:0] eth_rx_frames;
+    wire [31:0] event_data;
+    wire        event_last;
+    wire        event_valid;
+    wire        event_ready;
+    wire [3:0]  readout_events;
 
-    rgmii_io rgmii_io (
-        .eth_clk    (eth_clk),
-        .eth_rst    (eth_rst),
-        .eth_rx_clk (eth_rx_clk),
-        .eth_rx_rst (eth_rx_rst),
-        .eth_rx_ctl (eth_rx_ctl),
-        .eth_rxd    (eth_rxd),
-        .eth_txc    (eth_txc),
-        .eth_tx_ctl (eth_tx_ctl),
-        .eth_txd    (eth_txd),
-        .eth_mdc    (eth_mdc),
-        .eth_mdio   (eth_mdio),
-        .rx_frames  (eth_rx_frames)
+    readout readout (
+        .clk                (engine_clk),
+        .rst                (engine_rst),
+        .cross_count        (cross_count),
+        .cross_phase        (cross_phase),
+        .orbit_crossing     (orbit_crossing),
+        .orbit_count        (orbit_count),
+        .sync_ok            (sync_ok),
+        .accept_pulse       (accept_pulse),
+        .resync_clear       (resync_clear),
+        .frame_ok           (frame_ok),
+        .frame_missing      (frame_missing),
+        .hit_valid          (hit_valid),
+        .hit                (hit),
+        .prim_word          (prim_word),
+        .prim_word_cross    (prim_word_cross),
+        .prim_word_valid    (prim_word_valid),
+        .accept_latency     (accept_latency),
+        .window             (window),
+        .inject_single      (inject_single),
+        .inject_double      (inject_double),
+        .ev_event_built     (readout_events[0]),
+        .ev_ecc_corrected   (readout_events[1]),
+        .ev_ecc_uncorrected (readout_events[2]),
+        .ev_overflow        (readout_events[3]),
+        .eth_clk            (eth_clk),
+        .eth_rst            (eth_rst),
+        .event_data         (event_data),
+        .event_last         (event_last),
+        .event_valid        (event_valid),
+        .event_ready        (event_ready)
+    );
+
+    // ========================================================================
+    // Ethernet and register bridge (eth, eth_rx)
+    // ========================================================================
+
+    wire        bus_request;
+    wire        bus_write;
+    wire [15:0] bus_address;
+    wire [31:0] bus_wdata;
+    wire        bus_done;
+    wire [31:0] bus_rdata;
+    wire [1:0]  bus_status;
+
+    wire        mdio_start;
+    wire        mdio_read;
+    wire [4:0]  mdio_phy;
+    wire [4:0]  mdio_register;
+    wire [15:0] mdio_wdata;
+    wire        mdio_busy;
+    wire [15:0] mdio_rdata;
+
+    wire [4:0]  eth_events;
+
+    eth_mac eth_mac (
+        .eth_clk            (eth_clk),
+        .eth_rst            (eth_rst),
+        .eth_rx_clk         (eth_rx_clk),
+        .eth_rx_rst         (eth_rx_rst),
+        .eth_rx_ctl         (eth_rx_ctl),
+        .eth_rxd            (eth_rxd),
+        .eth_txc            (eth_txc),
+        .eth_tx_ctl         (eth_tx_ctl),
+        .eth_txd            (eth_txd),
+        .eth_mdc            (eth_mdc),
+        .eth_mdio           (eth_mdio),
+        .bus_request        (bus_request),
+        .bus_write          (bus_write),
+        .bus_address        (bus_address),
+        .bus_wdata          (bus_wdata),
+        .bus_done           (bus_done),
+        .bus_rdata          (bus_rdata),
+        .bus_status         (bus_status),
+        .event_data         (event_data),
+        .event_last         (event_last),
+        .event_valid        (event_valid),
+        .event_ready        (event_ready),
+        .mdio_start         (mdio_start),
+        .mdio_read          (mdio_read),
+        .mdio_phy           (mdio_phy),
+        .mdio_register      (mdio_register),
+        .mdio_wdata         (mdio_wdata),
+        .mdio_busy          (mdio_busy),
+        .mdio_rdata         (mdio_rdata),
+        .ev_frame_taken     (eth_events[0]),
+        .ev_frame_discarded (eth_events[1]),
+        .ev_request_lost    (eth_events[2]),
+        .ev_reply_sent      (eth_events[3]),
+        .ev_event_sent      (eth_events[4])
+    );
+
+    // ========================================================================
+    // Registers, handshakes and spy
+    // ========================================================================
+
+    wire        engine_req;
+    wire [3:0]  engine_tag;
+    wire        engine_write;
+    wire [15:0] engine_address;
+    wire [31:0] engine_wdata;
+    wire        engine_ack_toggle;
+    wire [3:0]  engine_ack_tag;
+    wire [31:0] engine_rdata;
+    wire [1:0]  engine_ack_status;
+
+    wire [2:0]  rx_req;
+    wire [11:0] rx_tag;
+    wire [2:0]  rx_write;
+    wire [47:0] rx_address;
+    wire [95:0] rx_wdata;
+    wire [2:0]  rx_ack_toggle;
+    wire [11:0] rx_ack_tag;
+    wire [95:0] rx_rdata;
+    wire [5:0]  rx_ack_status;
+
+    wire [1:0]  spy_source;
+    wire        spy_arm;
+    wire [31:0] spy_start;
+    wire [2:0]  spy_state;
+    wire [9:0]  spy_read_index;
+    wire [31:0] spy_read_data;
+
+    regs_eth regs_eth (
+        .eth_clk            (eth_clk),
+        .eth_rst            (eth_rst),
+        .bus_request        (bus_request),
+        .bus_write          (bus_write),
+        .bus_address        (bus_address),
+        .bus_wdata          (bus_wdata),
+        .bus_done           (bus_done),
+        .bus_rdata          (bus_rdata),
+        .bus_status         (bus_status),
+        .status_bits        ({timing_locked, eth_rx_lock, bunch_lock, link_up, sync_ok}),
+        .soft_reset         (register_reset),
+        .rate_gate          (rate_gate),
+        .mdio_start         (mdio_start),
+        .mdio_read          (mdio_read),
+        .mdio_phy           (mdio_phy),
+        .mdio_register      (mdio_register),
+        .mdio_wdata         (mdio_wdata),
+        .mdio_busy          (mdio_busy),
+        .mdio_rdata         (mdio_rdata),
+        .ev_frame_taken     (eth_events[0]),
+        .ev_frame_discarded (eth_events[1]),
+        .ev_request_lost    (eth_events[2]),
+        .ev_reply_sent      (eth_events[3]),
+        .ev_event_sent      (eth_events[4]),
+        .spy_source         (spy_source),
+        .spy_arm            (spy_arm),
+        .spy_start          (spy_start),
+        .spy_state          (spy_state),
+        .spy_read_index     (spy_read_index),
+        .spy_read_data      (spy_read_data),
+        .engine_req         (engine_req),
+        .engine_tag         (engine_tag),
+        .engine_write       (engine_write),
+        .engine_address     (engine_address),
+        .engine_wdata       (engine_wdata),
+        .engine_ack_toggle  (engine_ack_toggle),
+        .engine_ack_tag     (engine_ack_tag),
+        .engine_rdata       (engine_rdata),
+        .engine_ack_status  (engine_ack_status),
+        .rx_req             (rx_req),
+        .rx_tag             (rx_tag),
+        .rx_write           (rx_write),
+        .rx_address         (rx_address),
+        .rx_wdata           (rx_wdata),
+        .rx_ack_toggle      (rx_ack_toggle),
+        .rx_ack_tag         (rx_ack_tag),
+        .rx_rdata           (rx_rdata),
+        .rx_ack_status      (rx_ack_status)
+    );
+
+    // Per link {relock, late, stale, missing, bad}, per group {late, ghost,
+    // out_of_window, displaced, cut, overflow}
+    wire [14:0]  link_events;
+    wire [143:0] engine_events;
+
+    genvar index;
+    generate
+        for (index = 0; index < 3; index = index + 1) begin : g_link_events
+            assign link_events[5*index +: 5] = {relock_pulse[index], late_pulse[index], stale_pulse[index],
+                                                missing_pulse[index], bad_pulse[index]};
+        end
+        for (index = 0; index < 24; index = index + 1) begin : g_engine_events
+            assign engine_events[6*index +: 6] = {engine_late[index], engine_ghost[index],
+                                                  engine_out_of_window[index], engine_displaced[index],
+                                                  engine_cut[index], engine_overflow[index]};
+        end
+    endgenerate
+
+    regs_engine regs_engine (
+        .clk               (engine_clk),
+        .rst               (engine_rst),
+        .engine_req        (engine_req),
+        .engine_tag        (engine_tag),
+        .engine_write      (engine_write),
+        .engine_address    (engine_address),
+        .engine_wdata      (engine_wdata),
+        .engine_ack_toggle (engine_ack_toggle),
+        .engine_ack_tag    (engine_ack_tag),
+        .engine_rdata      (engine_rdata),
+        .engine_ack_status (engine_ack_status),
+        .accept_latency    (accept_latency),
+        .window            (window),
+        .wire_enable       (wire_enable),
+        .inject_single     (inject_single),
+        .inject_double     (inject_double),
+        .link_events       (link_events),
+        .engine_events     (engine_events),
+        .vote_primitive    (vote_primitive),
+        .vote_duplicates   (vote_duplicates),
+        .vote_strobe       (vote_strobe),
+        .readout_events    (readout_events)
+    );
+
+    generate
+        for (index = 0; index < 3; index = index + 1) begin : g_rates
+            wire_rates wire_rates (
+                .clk          (rx_clk[index]),
+                .rst          (rx_rst[index]),
+                .frame_strobe (rx_frame_strobe[index]),
+                .frame        (rx_frame[32*index +: 32]),
+                .frame_bad    (rx_frame_bad[index]),
+                .hit_valid    (rx_hit_valid[index]),
+                .hit          (rx_hit[24*index +: 24]),
+                .link_run     (rx_link_run[index]),
+                .rate_gate    (rate_gate),
+                .req          (rx_req[index]),
+                .tag          (rx_tag[4*index +: 4]),
+                .write        (rx_write[index]),
+                .address      (rx_address[16*index +: 16]),
+                .wdata        (rx_wdata[32*index +: 32]),
+                .ack_toggle   (rx_ack_toggle[index]),
+                .ack_tag      (rx_ack_tag[4*index +: 4]),
+                .rdata        (rx_rdata[32*index +: 32]),
+                .ack_status   (rx_ack_status[2*index +: 2])
+            );
+        end
+    endgenerate
+
+    spy spy (
+        .eth_clk         (eth_clk),
+        .eth_rst         (eth_rst),
+        .spy_source      (spy_source),
+        .spy_arm         (spy_arm),
+        .spy_start       (spy_start),
+        .spy_state       (spy_state),
+        .spy_read_index  (spy_read_index),
+        .spy_read_data   (spy_read_data),
+        .rx_clk          (rx_clk),
+        .rx_rst          (rx_rst),
+        .frame_strobe    (rx_frame_strobe),
+        .frame           (rx_frame),
+        .frame_bad       (rx_frame_bad),
+        .link_run        (rx_link_run),
+        .engine_clk      (engine_clk),
+        .engine_rst      (engine_rst),
+        .prim_word       (prim_word),
+        .prim_word_valid (prim_word_valid),
+        .orbit_crossing  (orbit_crossing),
+        .orbit_count     (orbit_count)
     );
 
 endmodule

@@ -27,7 +27,6 @@ module link_rx #(
     input  wire        cross_phase,
     input  wire [15:0] cross_count,
     input  wire [11:0] orbit_crossing,
-    input  wire [63:0] wire_enable,
     output reg         frame_ok,
     output reg         frame_missing,
     output reg         hit_valid,
@@ -35,6 +34,9 @@ module link_rx #(
     output reg  [15:0] hit_cross,
     output reg         late_pulse,
     output reg         stale_pulse,
+    output reg         bad_pulse,
+    output reg         missing_pulse,
+    output reg         relock_pulse,
     output wire        link_up
 );
 
@@ -378,9 +380,13 @@ module link_rx #(
             hit_cross     <= 16'd0;
             late_pulse    <= 1'b0;
             stale_pulse   <= 1'b0;
+            bad_pulse     <= 1'b0;
+            missing_pulse <= 1'b0;
         end else begin
-            stale_pulse <= stale && !draining;
-            late_pulse  <= 1'b0;
+            stale_pulse   <= stale && !draining;
+            late_pulse    <= 1'b0;
+            bad_pulse     <= cross_phase && !draining && match && head_bad;
+            missing_pulse <= cross_phase && !draining && !match;
             if (cross_phase) begin
                 frame_ok      <= !draining && match && !head_bad;
                 frame_missing <= !draining && !match;
@@ -401,10 +407,26 @@ module link_rx #(
 
     assign link_up = run_sync[1] && fifo_ready;
 
-    // The wire mask is applied once, in the release stage, which also counts
-    // the masked hits. The orbit flag is not needed on this side.
+    // Every start of a run after the first is a relock
+    reg run_before;
+    reg ran;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            run_before   <= 1'b0;
+            ran          <= 1'b0;
+            relock_pulse <= 1'b0;
+        end else begin
+            run_before   <= run_sync[1];
+            relock_pulse <= run_sync[1] && !run_before && ran;
+            if (run_sync[1])
+                ran <= 1'b1;
+        end
+    end
+
+    // The orbit flag is not needed on this side
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, head[30], wire_enable};
+    wire unused = &{1'b0, head[30]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -87,7 +87,17 @@ module tb_harness (
     assign tb_domain_rst    = {dut.eth_rx_rst, dut.eth_rst, dut.rx_rst, dut.engine_rst};
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
-    assign tb_eth_rx_frames = dut.eth_rx_frames;
+
+    // Frames the MAC took or discarded since the last eth_rx reset
+    reg [15:0] eth_rx_frames = 16'd0;
+
+    always @(posedge dut.eth_clk)
+        if (dut.eth_rx_rst)
+            eth_rx_frames <= 16'd0;
+        else if (dut.eth_events[0] || dut.eth_events[1])
+            eth_rx_frames <= eth_rx_frames + 16'd1;
+
+    assign tb_eth_rx_frames = eth_rx_frames;
 
     // ========================================================================
     // Unit trace for diagnosis
