@@ -21,7 +21,7 @@ module vote (
     output reg  [4:0]        ev_duplicates
 );
 
-    // Hit nibble {present, j[1:0], slot}. The lower group's j 2,3 is the
+    // Hit nibble {present, j[1:0], parity}. The lower group's j 2,3 is the
     // upper group's j 0,1 in the same layer.
     function shares;
         input [15:0] lower;
@@ -143,7 +143,7 @@ module vote (
             if (g < 23) begin : g_upper
                 localparam integer H = g + 1;
                 assign upper = (shares(hits, hits_p[16*H +: 16])  && outranks(rank_p[6*H +: 6],  rank, 1'b1)) ||
-                               (shares(hits, hits_n[16*H +: 16])  && outranks(rank_n[6*H +: 6],  rank, 1'b0)) ||
+                               (shares(hits, hits_n[16*H +: 16])  && outranks(rank_n[6*H +: 6],  rank, ghost[H])) ||
                                (shares(hits, hits_n1[16*H +: 16]) && outranks(rank_n1[6*H +: 6], rank, 1'b0));
             end else begin : g_no_upper
                 assign upper = 1'b0;
