@@ -33,9 +33,14 @@ lint_off -rule ZERODLY -file "*sim/ecp5/*"
 // left open on purpose
 lint_off -rule PINCONNECTEMPTY -file "*rtl/clocks.v"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/dtbx_top.v"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'rx_clock_ok'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'resync_pulse'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'ttc_parity_error'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'ttc_tap'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'masked_count'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_queue_full'*"
 
-// Reset synchronizers and the frame counter start from their configured
-// power-up value, which is the only reset of the eth domain
+// Reset synchronizers start from their configured power-up value
 lint_off -rule PROCASSINIT -file "*rtl/resets.v"
 
 // Domain resets are asserted asynchronously and released synchronously, so a
@@ -45,32 +50,6 @@ lint_off -rule SYNCASYNCNET
 
 // Counters, pulses and status of the units wait for the register bridge and
 // the readout, which are not built yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'rx_clock_ok'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'orbit_count'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'accept_pulse'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'resync_pulse'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'ttc_parity_error'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'ttc_tap'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'frame_missing'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'late_pulse'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'stale_pulse'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'link_up'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'rx_hit_valid'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'rx_hit'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'masked_count'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_overflow'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_cut'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_displaced'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_out_of_window'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_ghost'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_queue_full'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'engine_late'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_cross'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/dtbx_top.v" -match "*'prim_word_valid'*"
 
 // The vote's counter events reach the counters when the register units are
 // wired into the top level
-lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_strobe'*"
-lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_primitive'*"
-lint_off -rule PINMISSING -file "*rtl/dtbx_top.v" -match "*'ev_duplicates'*"

@@ -302,7 +302,7 @@ module dtbx_top (
     wire [3:0] prim_count;
     wire [2:0] prim_links;
     wire       vote_strobe;
-    wire       vote_primitive;
+    wire       vote_primitive = prim_word_valid && prim_word[23:22] != 2'd0;
     wire [4:0] vote_duplicates;
 
     vote vote (
@@ -317,7 +317,6 @@ module dtbx_top (
         .prim_count   (prim_count),
         .prim_links   (prim_links),
         .ev_strobe    (vote_strobe),
-        .ev_primitive (vote_primitive),
         .ev_duplicates(vote_duplicates)
     );
 

@@ -17,7 +17,6 @@ module vote (
     output reg  [2:0]        prim_links,
 
     output reg               ev_strobe,
-    output reg               ev_primitive,
     output reg  [4:0]        ev_duplicates
 );
 
@@ -297,8 +296,7 @@ module vote (
     // Counter events
     // ========================================================================
 
-    // The duplicates of crossing n leave in phase 0 of n+38 with the strobe,
-    // and a primitive found in the same phase
+    // The duplicates of crossing n leave in phase 0 of n+38 with the strobe
     reg [4:0] drop_count;
     integer   d;
 
@@ -311,11 +309,9 @@ module vote (
     always @(posedge clk) begin
         if (rst) begin
             ev_strobe     <= 1'b0;
-            ev_primitive  <= 1'b0;
             ev_duplicates <= 5'd0;
         end else begin
             ev_strobe     <= cross_phase;
-            ev_primitive  <= !cross_phase && found;
             ev_duplicates <= cross_phase ? drop_count : 5'd0;
         end
     end
