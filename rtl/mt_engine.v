@@ -161,21 +161,18 @@ module mt_engine #(
     end
 
     // The head is kept in a register, loaded from the entry after it on a
-    // pop, or from the arriving hit when the queue runs short. The start of
-    // its pairing window is registered with it, so the slot tests begin at
-    // a register. The pop only enables the load, because the choice of the
-    // next head follows from the queue count alone.
+    // pop, or from the arriving hit when the queue runs short. The pop only
+    // enables the load, because the choice of the next head follows from
+    // the queue count alone.
     wire        load_head   = pop || queued == 4'd0;
     wire [12:0] head_next   = queued >= 4'd2 ? second : arriving;
     reg  [12:0] head;
-    reg  [1:0]  head_back;      // crossing[5:4] of the head minus one
     reg  [3:0]  head_column;    // cell of the head, one-hot
     reg  [3:0]  head_row;       // layer of the head, one-hot
 
     always @(posedge clk) begin
         if (load_head) begin
             head        <= head_next;
-            head_back   <= head_next[8:7] - 2'd1;
             head_column <= 4'b0001 << head_next[10:9];
             head_row    <= 4'b0001 << head_next[12:11];
         end
@@ -187,75 +184,60 @@ module mt_engine #(
     wire [2:0]  head_fine  = head[2:0];
 
     // ========================================================================
-    // Hit store, slot {layer, j, slot}
+    // Hit store, one slot per cell {layer, j}
     // ========================================================================
 
-    reg [31:0]  store_valid;
-    reg [191:0] store_cross;
-    reg [15:0]  next_slot;
+    reg  [15:0] store_valid;
+    reg  [95:0] store_cross;
+    reg  [15:0] store_parity;
+    reg  [5:0]  aged;
 
     wire [3:0]  head_cell   = {head_layer, head_j};
-    wire        head_slot   = next_slot[head_cell];
-    wire [4:0]  head_target = {head_cell, head_slot};
-    wire [31:0] target_hot;
+    wire [15:0] target_hot  = 16'd1 << head_cell;
+    wire        head_parity = !store_parity[head_cell];
+    wire        displaced   = pop && store_valid[head_cell];
 
-    mt_decode decode (.slot(head_target), .hot(target_hot));
-
-    wire [31:0]  usable;
-    wire [E-1:0] has_jobs;
-
-    mt_form #(.ENTRIES(E)) form (
-        .store_valid (store_valid),
-        .store_cross (store_cross),
-        .head_row    (head_row),
-        .head_column (head_column),
-        .start       ({head_back, head_cross[3:0]}),
-        .usable      (usable),
-        .has_jobs    (has_jobs)
-    );
-
-    wire displaced = pop && usable[head_target];
-
-    // Slots of crossing C-40 are invalidated at phase 0 of C, applied at the
-    // end of phase 1 of C-1 to the store as it is after a write in that cycle.
-    // now - 39 in two pieces, which stay in LUTs
-    wire [5:0] aged = {now[5:3] - (now[2:0] == 3'd7 ? 3'd4 : 3'd5), now[2:0] + 3'd1};
+    // Slots of crossing C - 30 are invalidated at phase 0 of C, applied at
+    // the end of phase 1 of C - 1 to the store as it is after a write in
+    // that cycle
+    always @(posedge clk)
+        aged <= count_next - 6'd29;
 
     always @(posedge clk) begin
         if (rst || clear) begin
-            store_valid <= 32'd0;
-            next_slot   <= 16'd0;
+            store_valid  <= 16'd0;
+            store_parity <= 16'd0;
         end else begin
-            for (s = 0; s < 32; s = s + 1)
-                if (pop && target_hot[s])
-                    store_valid[s] <= !(cross_phase && head_cross == aged);
-                else if (cross_phase && store_cross[6*s +: 6] == aged)
-                    store_valid[s] <= 1'b0;
-            if (pop)
-                next_slot[head_cell] <= ~head_slot;
+            for (s = 0; s < 16; s = s + 1)
+                if (pop && target_hot[s]) begin
+                    store_valid[s]  <= !(cross_phase && head_cross == aged);
+                    store_parity[s] <= head_parity;
+                end else if (cross_phase && store_cross[6*s +: 6] == aged) begin
+                    store_valid[s]  <= 1'b0;
+                end
         end
-        for (s = 0; s < 32; s = s + 1)
+        for (s = 0; s < 16; s = s + 1)
             if (pop && target_hot[s])
                 store_cross[6*s +: 6] <= head_cross;
     end
 
-    // Operand copy {cross, fine} per layer at {j, slot}. Its write is one
-    // cycle late, so the operand fetch of the last laterality of the previous
-    // hit still reads the slot that the new hit displaces.
-    reg [8:0] operands_0 [0:7];
-    reg [8:0] operands_1 [0:7];
-    reg [8:0] operands_2 [0:7];
-    reg [8:0] operands_3 [0:7];
+    // Operand copy {parity, crossing, fine} per layer at j. Its write is one
+    // cycle late, so the operand fetch of the last laterality of the
+    // previous hit still reads the slot that the new hit overwrites.
+    reg [9:0] operands_0 [0:3];
+    reg [9:0] operands_1 [0:3];
+    reg [9:0] operands_2 [0:3];
+    reg [9:0] operands_3 [0:3];
     reg       operand_write;
     reg [1:0] operand_layer;
-    reg [2:0] operand_place;
-    reg [8:0] operand_data;
+    reg [1:0] operand_place;
+    reg [9:0] operand_data;
 
     always @(posedge clk) begin
         operand_write <= pop;
         operand_layer <= head_layer;
-        operand_place <= {head_j, head_slot};
-        operand_data  <= {head_cross, head_fine};
+        operand_place <= head_j;
+        operand_data  <= {head_parity, head_cross, head_fine};
     end
 
     always @(posedge clk) begin
@@ -269,50 +251,31 @@ module mt_engine #(
     // Job formation
     // ========================================================================
 
+    wire [E-1:0] has_jobs;
+
+    mt_form #(.ENTRIES(E)) form (
+        .store_valid (store_valid),
+        .head_row    (head_row),
+        .head_column (head_column),
+        .has_jobs    (has_jobs)
+    );
+
     // Current hit, captured at the pop
-    reg [31:0]  hit_usable;
-    reg [1:0]   hit_layer;
-    reg [1:0]   hit_j;
-    reg [5:0]   hit_cross;
-    reg         hit_slot;
+    reg [1:0] hit_layer;
+    reg [1:0] hit_j;
+    reg [5:0] hit_cross;
 
     always @(posedge clk) begin
         if (pop) begin
-            hit_usable <= usable;
-            hit_layer  <= head_layer;
-            hit_j      <= head_j;
-            hit_cross  <= head_cross;
-            hit_slot   <= head_slot;
+            hit_layer <= head_layer;
+            hit_j     <= head_j;
+            hit_cross <= head_cross;
         end
     end
 
     // ========================================================================
     // Sequencer
     // ========================================================================
-
-    // More than one bit set, in groups of four
-    function several;
-        input [E-1:0] mask;
-        reg   [31:0]  m;
-        reg   [7:0]   any;
-        reg   [7:0]   two;
-        reg           seen;
-        integer i;
-        begin
-            m = {{32-E{1'b0}}, mask};
-            for (i = 0; i < 8; i = i + 1) begin
-                any[i] = m[4*i +: 4] != 4'd0;
-                two[i] = m[4*i +: 4] != 4'd0 && m[4*i +: 4] != 4'd1 && m[4*i +: 4] != 4'd2 &&
-                         m[4*i +: 4] != 4'd4 && m[4*i +: 4] != 4'd8;
-            end
-            several = 1'b0;
-            seen    = 1'b0;
-            for (i = 0; i < 8; i = i + 1) begin
-                several = several | two[i] | (seen & any[i]);
-                seen    = seen | any[i];
-            end
-        end
-    endfunction
 
     // Index of a one-hot mask
     function [4:0] encode;
@@ -326,61 +289,11 @@ module mt_engine #(
         end
     endfunction
 
-    // Lowest usable slot of every partner
-    function [3:0] first_choice;
-        input [7:0] slots;
-        integer q;
-        begin
-            for (q = 0; q < 4; q = q + 1)
-                first_choice[q] = !slots[2*q];
-        end
-    endfunction
-
-    // A partner with both slots usable is one binary digit, layer 3 the least
-    // significant
-    function more_choices;
-        input [7:0] slots;
-        input [3:0] choice;
-        integer q;
-        begin
-            more_choices = 1'b0;
-            for (q = 0; q < 4; q = q + 1)
-                if (slots[2*q] && slots[2*q + 1] && !choice[q])
-                    more_choices = 1'b1;
-        end
-    endfunction
-
-    function [3:0] next_choice;
-        input [7:0] slots;
-        input [3:0] choice;
-        integer q;
-        reg carry;
-        begin
-            carry       = 1'b1;
-            next_choice = choice;
-            for (q = 3; q >= 0; q = q - 1)
-                if (slots[2*q] && slots[2*q + 1] && carry) begin
-                    next_choice[q] = !choice[q];
-                    carry          = choice[q];
-                end
-        end
-    endfunction
-
-    // A job starts a new entry, the lowest of the entries not yet started,
-    // or continues the current entry with its next combination, so only the
-    // first job of an entry goes through the priority encoder. A job issues
-    // one laterality per cycle.
-    reg  [E-1:0] left;          // entries with jobs not yet started
-    reg          continuing;    // the current entry has combinations left
+    reg  [E-1:0] left;          // entries whose job has not started
     reg  [1:0]   issued;        // lateralities of the current job issued, 0 between jobs
     reg  [4:0]   entry_r;
-    reg  [7:0]   slots_r;
-    reg  [3:0]   choice_r;
-    reg  [1:0]   last_index_r;  // index of the job's last laterality
-    reg          fresh_r;       // the job is the first of its entry
-    reg          fresh_start;   // the first laterality of such a job was issued last cycle
-    reg          more_r;
-    reg          rest_r;
+    reg  [1:0]   last_r;        // index of the job's last laterality
+    reg  [7:0]   cells_r;
 
     // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
     // per half of the mask
@@ -394,15 +307,13 @@ module mt_engine #(
     mt_sub #(.WIDTH(LOW))   sub_low  (.a(left[LOW-1:0]), .b({{LOW-1{1'b0}}, 1'b1}), .difference(low_less));
     mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
 
-    // Cell of every layer of the new entry and usable slots of its partners
+    // The shape word is an OR over the one-hot entry, which is shallower
+    // than decoding the encoded index
     wire [4:0]   new_entry = encode(first_hot);
     reg  [15:0]  new_word;
     wire [1:0]   new_own   = new_word[3 + 2*hit_layer +: 2];
     reg  [7:0]   new_cells;
-    reg  [7:0]   new_slots;
 
-    // The shape word is an OR over the one-hot entry, which is shallower
-    // than decoding the encoded index
     always @* begin
         new_word = 16'd0;
         for (s = 0; s < E; s = s + 1)
@@ -411,28 +322,11 @@ module mt_engine #(
     end
 
     always @* begin
-        for (l = 0; l < 4; l = l + 1) begin
+        for (l = 0; l < 4; l = l + 1)
             new_cells[2*l +: 2] = hit_j + new_word[3 + 2*l +: 2] - new_own;
-            new_slots[2*l +: 2] = (new_word[11 + l] && l[1:0] != hit_layer) ?
-                                  hit_usable[8*l + 2*new_cells[2*l +: 2] +: 2] : 2'b00;
-        end
     end
 
-    wire [3:0]   new_choice   = first_choice(new_slots);
     wire [1:0]   new_last     = {(first_hot & THREE) != {E{1'b0}}, (first_hot & (FOUR | ~THREE)) != {E{1'b0}}};
-    wire         others       = several(left);
-
-    wire [3:0]   next_combo   = next_choice(slots_r, choice_r);
-    wire         next_more    = more_choices(slots_r, next_combo);
-
-    wire         in_job       = issued != 2'd0;
-    wire         held_job     = in_job || continuing;
-    wire [4:0]   issue_entry  = held_job ? entry_r : new_entry;
-    wire [7:0]   slots        = held_job ? slots_r : new_slots;
-    wire [3:0]   held_choice  = fresh_start ? first_choice(slots_r) : choice_r;
-    wire [3:0]   choice       = in_job ? held_choice : continuing ? next_combo : new_choice;
-    wire [3:0]   later_choice = in_job ? held_choice : next_combo;
-    wire [1:0]   last_index   = held_job ? last_index_r : new_last;
 
     // The sequencer flags are kept as nodes of their own, which stops
     // synthesis from folding them into one deep chain of LUTs
@@ -440,81 +334,51 @@ module mt_engine #(
 
     mt_any #(.WIDTH(E)) any_left (.value(left), .any(left_any));
 
-    wire         rest         = continuing ? left_any : others;
-    (* keep *)
-    wire         jobs_left    = continuing || left_any;
-
-    wire         closing      = in_job && issued == last_index_r;
-
-    // The first job of an entry has more when some partner has two usable
-    // slots. It is worked out from the registered slots in the job's later
-    // cycles, which keeps it off the entry selection path.
-    wire         more_jobs    = fresh_r ? (slots_r & {slots_r[6:0], 1'b0} & 8'haa) != 8'd0 : more_r;
-    wire         last_job     = !more_jobs && !rest_r;
+    wire         in_job       = issued != 2'd0;
+    wire         closing      = in_job && issued == last_r;
 
     // Every entry has at least two lateralities, so at most one issue cycle
     // is left only on the last laterality of the last job, or with no job
     (* keep *)
-    wire         at_most_one_cycle = in_job ? closing && last_job : !jobs_left;
+    wire         at_most_one_cycle = !left_any && (!in_job || closing);
 
     // Deadline 2(t + 12) + 8 against E = 2C + phase
     wire [5:0]   hit_age      = now - hit_cross;
     (* keep *)
     wire         in_time      = hit_age < 6'd16 || (hit_age == 6'd16 && !cross_phase);
 
-    wire         issue        = !clear && (in_job || (jobs_left && in_time));
-    wire         cut          = !clear && !in_job && jobs_left && !in_time;
+    wire         issue        = !clear && (in_job || (left_any && in_time));
+    wire         starting     = !clear && !in_job && left_any && in_time;
+    wire         cut          = !clear && !in_job && left_any && !in_time;
     assign       pop          = !clear && at_most_one_cycle && queued != 4'd0;
 
-    wire [E-1:0] started      = held_job ? {E{1'b0}} : first_hot;
+    wire [4:0]   issue_entry  = in_job ? entry_r : new_entry;
+    wire [7:0]   issue_cells  = in_job ? cells_r : new_cells;
+    wire [1:0]   laterality   = in_job ? issued : 2'd0;
 
-    // The job registers need no reset and follow every issue, since after a
-    // pop they are rewritten before they are read again. The choice of the
-    // first job of an entry is not registered at its issue but taken from
-    // the registered slots a cycle later, which keeps the entry selection
-    // path short. Every job has a second cycle to store it.
+    // The job registers need no reset, since after a pop they are rewritten
+    // before they are read again
     always @(posedge clk) begin
-        if (issue) begin
-            entry_r      <= issue_entry;
-            slots_r      <= slots;
-            choice_r     <= later_choice;
-            last_index_r <= last_index;
+        if (starting) begin
+            entry_r <= new_entry;
+            last_r  <= new_last;
+            cells_r <= new_cells;
         end
-        if (issue && !in_job) begin
-            fresh_r <= !continuing;
-            more_r  <= next_more;
-            rest_r  <= rest;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst || clear)
-            fresh_start <= 1'b0;
-        else
-            fresh_start <= issue && !held_job;
     end
 
     always @(posedge clk) begin
         if (rst || clear) begin
-            left       <= {E{1'b0}};
-            continuing <= 1'b0;
-            issued     <= 2'd0;
-        end else if (pop) begin
-            left       <= has_jobs;
-            continuing <= 1'b0;
-            issued     <= 2'd0;
-        end else if (cut) begin
-            left       <= {E{1'b0}};
-            continuing <= 1'b0;
-        end else if (issue) begin
-            left <= left & ~started;
-            if (closing) begin
-                issued     <= 2'd0;
-                continuing <= more_jobs;
-            end else begin
-                issued     <= issued + 2'd1;
-                continuing <= 1'b0;
-            end
+            left   <= {E{1'b0}};
+            issued <= 2'd0;
+        end else begin
+            if (pop)
+                left <= has_jobs;
+            else if (cut)
+                left <= {E{1'b0}};
+            else if (starting)
+                left <= left & ~first_hot;
+            if (issue)
+                issued <= closing ? 2'd0 : issued + 2'd1;
         end
     end
 
@@ -522,63 +386,33 @@ module mt_engine #(
     // Issued laterality (issue + 1)
     // ========================================================================
 
-    // Shape word of the issued entry, held for the later jobs of the entry
+    // Shape word of the issued entry, held for the later lateralities
     reg  [15:0] job_word;
-    wire [15:0] issue_word = held_job ? job_word : new_word;
+    wire [15:0] issue_word = in_job ? job_word : new_word;
 
     always @(posedge clk)
         if (issue)
             job_word <= issue_word;
 
-    // Debug view of the issue
-    reg  [2:0]  combo;
-
-    always @* begin
-        combo = 3'd0;
-        for (l = 0; l < 4; l = l + 1)
-            if (issue_word[11 + l] && l[1:0] != hit_layer)
-                combo = {combo[1:0], choice[l]};
-    end
-
     assign dbg_issue = issue;
     assign dbg_entry = issue_entry;
-    assign dbg_combo = combo;
-    assign dbg_half  = in_job;
+    assign dbg_combo = {1'b0, laterality};
+    assign dbg_half  = closing;
 
     reg        job_valid;
     reg        job_first;
     reg        job_last;
     reg [4:0]  job_entry;
-    reg [3:0]  job_choice;
     reg [7:0]  job_cells;
-    reg [1:0]  job_layer;
-    reg        job_slot;
     reg [5:0]  job_cross;
 
     always @(posedge clk) begin
-        job_valid  <= issue && !rst;
-        job_first  <= !in_job;
-        job_last   <= closing;
-        job_entry  <= issue_entry;
-        job_choice <= later_choice;
-        job_cells  <= held_job ? job_cells : new_cells;
-        job_layer  <= hit_layer;
-        job_slot   <= hit_slot;
-        job_cross  <= hit_cross;
-    end
-
-    // Slots and hit nibbles of the job
-    wire [3:0]  job_present = job_word[14:11];
-    wire        job_four    = job_word[15];
-
-    reg  [3:0]  job_picks;
-    reg  [15:0] job_hits;
-
-    always @* begin
-        for (l = 0; l < 4; l = l + 1) begin
-            job_picks[l]       = (l[1:0] == job_layer) ? job_slot : fresh_start ? !slots_r[2*l] : job_choice[l];
-            job_hits[4*l +: 4] = job_present[l] ? {1'b1, job_cells[2*l +: 2], job_picks[l]} : 4'd0;
-        end
+        job_valid <= issue && !rst;
+        job_first <= !in_job;
+        job_last  <= closing;
+        job_entry <= issue_entry;
+        job_cells <= issue_cells;
+        job_cross <= hit_cross;
     end
 
     // Item of the issued laterality, read at the issue
@@ -586,8 +420,6 @@ module mt_engine #(
     reg [35:0] item;
 
     initial $readmemh(ITEM_FILE, items);
-
-    wire [1:0] laterality = in_job ? issued : 2'd0;
 
     always @(posedge clk)
         item <= items[{laterality, 1'b0, issue_entry}];
@@ -603,18 +435,24 @@ module mt_engine #(
     wire [18:0] fields = item_fields(item);
 
     // Operand fetch, t_l = 8 dt + fine relative to the hit crossing
-    wire [8:0] fetched_0 = operands_0[{job_cells[1:0], job_picks[0]}];
-    wire [8:0] fetched_1 = operands_1[{job_cells[3:2], job_picks[1]}];
-    wire [8:0] fetched_2 = operands_2[{job_cells[5:4], job_picks[2]}];
-    wire [8:0] fetched_3 = operands_3[{job_cells[7:6], job_picks[3]}];
-    wire [35:0] fetched  = {fetched_3, fetched_2, fetched_1, fetched_0};
+    wire [9:0]  fetched_0 = operands_0[job_cells[1:0]];
+    wire [9:0]  fetched_1 = operands_1[job_cells[3:2]];
+    wire [9:0]  fetched_2 = operands_2[job_cells[5:4]];
+    wire [9:0]  fetched_3 = operands_3[job_cells[7:6]];
+    wire [39:0] fetched   = {fetched_3, fetched_2, fetched_1, fetched_0};
+
+    wire [3:0]  job_present = job_word[14:11];
+    wire        job_four    = job_word[15];
 
     // Absent layers are zeroed inside the lane
     reg  [35:0] times_f;
+    reg  [15:0] job_hits;
 
     always @* begin
-        for (l = 0; l < 4; l = l + 1)
-            times_f[9*l +: 9] = {fetched[9*l + 3 +: 6] - job_cross, fetched[9*l +: 3]};
+        for (l = 0; l < 4; l = l + 1) begin
+            times_f[9*l +: 9]  = {fetched[10*l + 3 +: 6] - job_cross, fetched[10*l +: 3]};
+            job_hits[4*l +: 4] = job_present[l] ? {1'b1, job_cells[2*l +: 2], fetched[10*l + 9]} : 4'd0;
+        end
     end
 
     // ========================================================================

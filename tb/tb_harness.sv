@@ -129,7 +129,7 @@ module tb_harness (
                                 dut.cross_phase, g, dut.group_b_hit[13*g+11 +: 2], dut.group_b_hit[13*g+9 +: 2],
                                 dut.group_b_hit[13*g+3 +: 6], dut.group_b_hit[13*g +: 3]);
                     if (dut.g_engine[g].engine.dbg_issue)
-                        $fwrite(trace_file, "%0d %0d g%0d issue entry %0d combo %0d half %0d\n",
+                        $fwrite(trace_file, "%0d %0d g%0d issue entry %0d laterality %0d last %0d\n",
                                 dut.cross_count, dut.cross_phase, g, dut.g_engine[g].engine.dbg_entry,
                                 dut.g_engine[g].engine.dbg_combo, dut.g_engine[g].engine.dbg_half);
                     if (!dut.cross_phase && (dut.cand_n[28*g +: 28] != 0 || dut.cand_n1[22*g +: 22] != 0))

@@ -169,15 +169,15 @@ the report.
 The unit trace (`+tb_trace=FILE`) writes one line per event from sync_ok on.
 Each line starts with cross_count and the phase of the cycle, and the scenario
 crossing is S + cross_count, so the model's trace cycle is 2(S + cross_count) +
-phase. A job of two issue cycles gives two issue lines (half 0 and 1), and the
-model's issue record carries the cycle of the second. The events are given in
+phase. A job gives one issue line per laterality, and the model's issue record
+carries the cycle of its last one (last 1). The events are given in
 the following table.
 
 | Line                                   | Source                                                        |
 |----------------------------------------|---------------------------------------------------------------|
 | `link K ok O missing M hit V HIT xC`   | read side of link K at phase 0 (`dut.frame_ok`, `dut.hit`, `dut.hit_cross`), frames not good or with a hit |
 | `gG in a\|b lL jJ xC fF`               | hit presented to engine G (`dut.group_a_hit`, `dut.group_b_hit`) |
-| `gG issue entry E combo C half H`      | `dut.g_engine[G].engine.dbg_issue`, `dbg_entry`, `dbg_combo`, `dbg_half` |
+| `gG issue entry E laterality L last F` | `dut.g_engine[G].engine.dbg_issue`, `dbg_entry`, `dbg_combo`, `dbg_half` |
 | `gG cand N N1`                         | `dut.cand_n`, `dut.cand_n1` of engine G at phase 0, when not zero |
 | `prim WORD xC`                         | `dut.prim_word` with a primitive, `dut.prim_word_cross`       |
 
