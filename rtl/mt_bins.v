@@ -283,4 +283,33 @@ module mt_bins (
 
     assign ghost = !cross_phase && suppress;
 
+    // ========================================================================
+    // Simulation checks
+    // ========================================================================
+
+`ifndef SYNTHESIS
+    // Read-during-write check of both copies. The block RAM's output for a
+    // slot that was written in its read cycle is undefined on the device,
+    // while the simulators return the old word, so a missing forward would
+    // pass every comparison with the model unless it is caught here.
+    reg apply_collided;
+    reg read_collided;
+
+    always @(posedge clk) begin
+        apply_collided <= apply && apply_slot == next_apply_slot;
+        read_collided  <= apply && apply_slot == next_read_slot;
+    end
+
+    always @(posedge clk) begin
+        if (apply_collided && !apply_forward && apply) begin
+            $display("bin ring: apply used the block RAM word of slot %0d written in its read cycle", apply_slot);
+            $stop;
+        end
+        if (read_collided && !read_forward && read_valid && !(cross_phase && bypass)) begin
+            $display("bin ring: readout used the block RAM word of slot %0d written in its read cycle", read_slot);
+            $stop;
+        end
+    end
+`endif
+
 endmodule

@@ -10,7 +10,8 @@ JOBS  ?= 2
 OPT_FAST ?= -O1
 
 CASES  := $(ROOT)/tests/cases
-RTL    := $(sort $(wildcard $(ROOT)/rtl/*.v))
+RTL_DIR ?= $(ROOT)/rtl
+RTL    := $(sort $(wildcard $(RTL_DIR)/*.v))
 CELLS  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 MODEL  := $(sort $(wildcard $(ROOT)/model/src/*.cpp))
 TB_CPP := $(addprefix $(ROOT)/tb/,tb_main.cpp capture.cpp stimulus.cpp case_file.cpp)
@@ -29,7 +30,7 @@ VFLAGS := --cc --exe --build --timing --timescale 1ns/1ps \
           -MAKEFLAGS "OPT_FAST=$(OPT_FAST) OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
           --Mdir $(BUILD)/verilated -o $(BINARY)
 
-.PHONY: all run short long selftest clean
+.PHONY: all run short long selftest no-forward clean
 
 all: $(BINARY)
 
@@ -69,6 +70,23 @@ selftest: $(BINARY)
 	cd $(ROOT) && $(BINARY) $(CASES)/tb_clean_tracks.txt --self-test
 	cd $(ROOT) && $(BINARY) $(CASES)/tb_bad_latency.txt --self-test > $(BUILD)/selftest_bad.log; \
 	    status=$$?; tail -n 3 $(BUILD)/selftest_bad.log; test $$status -eq 1
+
+# The bin ring's read-during-write assertion, seen to fail once: a copy of
+# the design whose bin ring never forwards the written word must stop on the
+# assertion in a clean-track case. A patch that no longer applies fails too.
+PLANTED := $(BUILD)/no_forward
+
+no-forward:
+	rm -rf $(PLANTED)
+	mkdir -p $(PLANTED)/rtl
+	cp $(ROOT)/rtl/*.v $(PLANTED)/rtl/
+	sed -i -e 's/^\( *apply_forward *<=\).*;/\1 1'"'"'b0;/' \
+	    -e 's/^\( *read_forward *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
+	test $$(grep -c "_forward *<= 1'b0;" $(PLANTED)/rtl/mt_bins.v) -eq 2
+	$(MAKE) --no-print-directory BUILD=$(PLANTED)/obj RTL_DIR=$(PLANTED)/rtl $(PLANTED)/obj/Vtb_harness
+	cd $(ROOT) && $(PLANTED)/obj/Vtb_harness $(CASES)/tb_clean_tracks.txt > $(PLANTED)/run.log 2>&1; \
+	    status=$$?; grep -m1 "bin ring: .* written in its read cycle" $(PLANTED)/run.log && \
+	    test $$status -ne 0 && echo "no-forward: the assertion fired (exit $$status)"
 
 clean:
 	rm -rf $(BUILD)
