@@ -386,14 +386,6 @@ module mt_engine #(
     // Issued laterality (issue + 1)
     // ========================================================================
 
-    // Shape word of the issued entry, held for the later lateralities
-    reg  [15:0] job_word;
-    wire [15:0] issue_word = in_job ? job_word : new_word;
-
-    always @(posedge clk)
-        if (issue)
-            job_word <= issue_word;
-
     assign dbg_issue = issue;
     assign dbg_entry = issue_entry;
     assign dbg_combo = {1'b0, laterality};
@@ -441,6 +433,10 @@ module mt_engine #(
     wire [9:0]  fetched_3 = operands_3[job_cells[7:6]];
     wire [39:0] fetched   = {fetched_3, fetched_2, fetched_1, fetched_0};
 
+    // Layers of the issued entry, looked up from its registered index
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [15:0] job_word    = shape_word({1'b0, job_entry});
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]  job_present = job_word[14:11];
     wire        job_four    = job_word[15];
 

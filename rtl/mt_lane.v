@@ -74,16 +74,17 @@ module mt_lane (
     wire n23 = c3[3];
 
     // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
-    // entry, negated on request, with X_l = 2 off_l + (l & 1)
+    // entry, negated on request, with X_l = 2 off_l + (l & 1). Both are
+    // 244 h with h in -2..2, so the entry gives h and the item word only
+    // picks the sign of a small table.
     /* verilator lint_off UNUSEDSIGNAL */
-    function [11:0] curvature;
+    function [2:0] half_curvature;
         input [4:0] index;
         input       upper;
-        input       negate;
         integer i, x0, x1, x2, x3, value;
         reg [15:0] w;
         begin
-            curvature = 12'd0;
+            half_curvature = 3'd0;
             for (i = 0; i < SHAPE_ENTRIES; i = i + 1)
                 if ({27'd0, index} == i) begin
                     w     = shape_word(i[5:0]);
@@ -91,23 +92,25 @@ module mt_lane (
                     x1    = 2 * {30'd0, w[6:5]} + 1;
                     x2    = 2 * {30'd0, w[8:7]};
                     x3    = 2 * {30'd0, w[10:9]} + 1;
-                    value = upper ? 122 * (x1 - 2 * x2 + x3) : 122 * (x0 - 2 * x1 + x2);
-                    if (negate)
-                        value = -value;
-                    curvature = value[11:0];
+                    value = upper ? (x1 - 2 * x2 + x3) / 2 : (x0 - 2 * x1 + x2) / 2;
+                    half_curvature = value[2:0];
                 end
+        end
+    endfunction
+
+    function [11:0] curvature;
+        input [2:0] half;
+        input       negate;
+        integer value;
+        begin
+            value     = 244 * ({{29{half[2]}}, half} ^ {32{negate}}) + (negate ? 244 : 0);
+            curvature = value[11:0];
         end
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Both signs are worked out from the entry, so only the final choice
-    // waits for the item word, which comes late out of its block RAM
-    wire [11:0] k1_plus   = curvature(entry, 1'b0, 1'b0);
-    wire [11:0] k1_minus  = curvature(entry, 1'b0, 1'b1);
-    wire [11:0] k2_plus   = curvature(entry, 1'b1, 1'b0);
-    wire [11:0] k2_minus  = curvature(entry, 1'b1, 1'b1);
-    wire [11:0] k1_signed = flip1 ? k1_minus : k1_plus;
-    wire [11:0] k2_signed = flip2 ? k2_minus : k2_plus;
+    wire [11:0] k1_signed = curvature(half_curvature(entry, 1'b0), flip1);
+    wire [11:0] k2_signed = curvature(half_curvature(entry, 1'b1), flip2);
 
     wire [11:0] outer1, inner1, outer2, inner2;
 
@@ -203,7 +206,7 @@ module mt_lane (
     // ========================================================================
 
     wire [11:0] base1, base2;
-    wire [12:0] triple1, triple2;
+    wire [12:0] scaled1, scaled2;
     // N[0] and the low bits of u, and later of t0 + corr, are dropped by
     // the halving and the divisions by eight
     /* verilator lint_off UNUSEDSIGNAL */
@@ -213,24 +216,17 @@ module mt_lane (
 
     mt_add #(.WIDTH(12)) add_base1   (.a(outer1_m), .b(inner1_m), .carry(carry1_m), .sum(base1));
     mt_add #(.WIDTH(12)) add_base2   (.a(outer2_m), .b(inner2_m), .carry(carry2_m), .sum(base2));
-    mt_add #(.WIDTH(13)) add_triple1 (.a({base1[11], base1}), .b({base1, 1'b0}), .carry(1'b0), .sum(triple1));
-    mt_add #(.WIDTH(13)) add_triple2 (.a({base2[11], base2}), .b({base2, 1'b0}), .carry(1'b0), .sum(triple2));
 
-    // Every scale but 3 is a shift of the base, taken before the triple is
-    // ready, so the triple passes one LUT on its way to the numerator
-    (* keep *) wire [12:0] scaled1 = ({13{pick1_m[0]}} & {base1[11], base1}) |
-                                    ({13{pick1_m[1]}} & {base1, 1'b0}) |
-                                    ({13{pick1_m[3]}} & {base1[10:0], 2'b00});
-    (* keep *) wire [12:0] scaled2 = ({13{pick2_m[0]}} & {base2[11], base2}) |
-                                    ({13{pick2_m[1]}} & {base2, 1'b0}) |
-                                    ({13{pick2_m[3]}} & {base2[10:0], 2'b00});
+    // |alpha| H1 = odd part + even part, the even part a shift of H1 by one
+    // or two, so N is a sum of four terms of one LUT each
+    wire [12:0] odd1  = {13{pick1_m[0] | pick1_m[2]}} & {base1[11], base1};
+    wire [12:0] even1 = ({13{pick1_m[1] | pick1_m[2]}} & {base1, 1'b0}) | ({13{pick1_m[3]}} & {base1[10:0], 2'b00});
+    wire [12:0] odd2  = {13{pick2_m[0] | pick2_m[2]}} & {base2[11], base2};
+    wire [12:0] even2 = ({13{pick2_m[1] | pick2_m[2]}} & {base2, 1'b0}) | ({13{pick2_m[3]}} & {base2[10:0], 2'b00});
 
-    mt_add #(.WIDTH(13)) add_numerator (
-        .a     (pick1_m[2] ? triple1 : scaled1),
-        .b     (pick2_m[2] ? triple2 : scaled2),
-        .carry (1'b0),
-        .sum   (numerator)
-    );
+    mt_add #(.WIDTH(13)) add_part1 (.a(odd1), .b(even1), .carry(1'b0), .sum(scaled1));
+    mt_add #(.WIDTH(13)) add_part2 (.a(odd2), .b(even2), .carry(1'b0), .sum(scaled2));
+    mt_add #(.WIDTH(13)) add_numerator (.a(scaled1), .b(scaled2), .carry(1'b0), .sum(numerator));
 
     wire [8:0] time_a = held_times[9*first_m +: 9];
     wire [8:0] time_b = held_times[9*second_m +: 9];
