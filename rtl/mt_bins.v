@@ -182,7 +182,7 @@ module mt_bins (
     // end of phase 1 of C-1 to the entry as it is after a push in that cycle.
     reg [3:0]  ghost_valid;
     reg [23:0] ghost_bin;
-    reg [63:0] ghost_hits;
+    reg [47:0] ghost_hits;      // {j, parity} per layer, every layer present
     reg [1:0]  ghost_next;
 
     wire       push    = apply && raise && head_four;
@@ -208,8 +208,8 @@ module mt_bins (
                 else if (cross_phase && ghost_bin[6*g +: 6] == expired)
                     ghost_valid[g] <= 1'b0;
                 if (here) begin
-                    ghost_bin[6*g +: 6]    <= sol_bin;
-                    ghost_hits[16*g +: 16] <= head_hits;
+                    ghost_bin[6*g +: 6]     <= sol_bin;
+                    ghost_hits[12*g +: 12]  <= {head_hits[14:12], head_hits[10:8], head_hits[6:4], head_hits[2:0]};
                 end
             end
         end
@@ -262,7 +262,7 @@ module mt_bins (
         for (h = 0; h < 4; h = h + 1) begin
             covered = 1'b1;
             for (l = 0; l < 4; l = l + 1)
-                if (early[4*l + 3] && ghost_hits[16*h + 4*l +: 4] != early[4*l +: 4])
+                if (early[4*l + 3] && ghost_hits[12*h + 3*l +: 3] != early[4*l +: 3])
                     covered = 1'b0;
             if (near[h] && covered)
                 ghost_match = 1'b1;

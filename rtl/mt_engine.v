@@ -188,9 +188,9 @@ module mt_engine #(
     // ========================================================================
 
     reg  [15:0] store_valid;
-    reg  [95:0] store_cross;
+    reg  [79:0] store_cross;    // crossing[4:0] per slot
     reg  [15:0] store_parity;
-    reg  [5:0]  aged;
+    reg  [4:0]  aged;
 
     wire [3:0]  head_cell   = {head_layer, head_j};
     wire [15:0] target_hot  = 16'd1 << head_cell;
@@ -199,9 +199,11 @@ module mt_engine #(
 
     // Slots of crossing C - 30 are invalidated at phase 0 of C, applied at
     // the end of phase 1 of C - 1 to the store as it is after a write in
-    // that cycle
+    // that cycle. Five bits of the crossing are enough for this compare,
+    // because a hit is inserted at most 21 crossings after its own, so a
+    // valid slot never holds a crossing outside C - 30 to C - 12.
     always @(posedge clk)
-        aged <= count_next - 6'd29;
+        aged <= count_next[4:0] - 5'd29;
 
     always @(posedge clk) begin
         if (rst || clear) begin
@@ -210,15 +212,15 @@ module mt_engine #(
         end else begin
             for (s = 0; s < 16; s = s + 1)
                 if (pop && target_hot[s]) begin
-                    store_valid[s]  <= !(cross_phase && head_cross == aged);
+                    store_valid[s]  <= !(cross_phase && head_cross[4:0] == aged);
                     store_parity[s] <= head_parity;
-                end else if (cross_phase && store_cross[6*s +: 6] == aged) begin
+                end else if (cross_phase && store_cross[5*s +: 5] == aged) begin
                     store_valid[s]  <= 1'b0;
                 end
         end
         for (s = 0; s < 16; s = s + 1)
             if (pop && target_hot[s])
-                store_cross[6*s +: 6] <= head_cross;
+                store_cross[5*s +: 5] <= head_cross[4:0];
     end
 
     // Operand copy {parity, crossing, fine} per layer at j. Its write is one
@@ -366,20 +368,21 @@ module mt_engine #(
         end
     end
 
+    // A cut clears the mask through the reset of its flip-flops, and a pop
+    // and a new job share their enable, so each bit needs one LUT. A pop
+    // never meets a cut or a new job.
     always @(posedge clk) begin
-        if (rst || clear) begin
-            left   <= {E{1'b0}};
+        if (rst || clear || cut)
+            left <= {E{1'b0}};
+        else if (pop || starting)
+            left <= pop ? has_jobs : left & ~first_hot;
+    end
+
+    always @(posedge clk) begin
+        if (rst || clear)
             issued <= 2'd0;
-        end else begin
-            if (pop)
-                left <= has_jobs;
-            else if (cut)
-                left <= {E{1'b0}};
-            else if (starting)
-                left <= left & ~first_hot;
-            if (issue)
-                issued <= closing ? 2'd0 : issued + 2'd1;
-        end
+        else if (issue)
+            issued <= closing ? 2'd0 : issued + 2'd1;
     end
 
     // ========================================================================

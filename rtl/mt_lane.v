@@ -74,9 +74,9 @@ module mt_lane (
     wire n23 = c3[3];
 
     // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
-    // entry, negated on request, with X_l = 2 off_l + (l & 1). Both are
-    // 244 h with h in -2..2, so the entry gives h and the item word only
-    // picks the sign of a small table.
+    // entry, with X_l = 2 off_l + (l & 1), are 244 h for h in -2..2. Both
+    // signs are looked up from the entry, so only the final choice waits
+    // for the item word, which comes late out of its block RAM.
     /* verilator lint_off UNUSEDSIGNAL */
     function [2:0] half_curvature;
         input [4:0] index;
@@ -97,30 +97,37 @@ module mt_lane (
                 end
         end
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     function [11:0] curvature;
         input [2:0] half;
-        input       negate;
-        integer value;
-        begin
-            value     = 244 * ({{29{half[2]}}, half} ^ {32{negate}}) + (negate ? 244 : 0);
-            curvature = value[11:0];
-        end
+        case (half)
+        3'd1:    curvature = 12'd244;
+        3'd2:    curvature = 12'd488;
+        3'd6:    curvature = -12'd488;
+        3'd7:    curvature = -12'd244;
+        default: curvature = 12'd0;
+        endcase
     endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [11:0] k1_signed = curvature(half_curvature(entry, 1'b0), flip1);
-    wire [11:0] k2_signed = curvature(half_curvature(entry, 1'b1), flip2);
+    wire [2:0]  half1     = half_curvature(entry, 1'b0);
+    wire [2:0]  half2     = half_curvature(entry, 1'b1);
+    wire [11:0] k1_plus   = curvature(half1);
+    wire [11:0] k1_minus  = curvature(-half1);
+    wire [11:0] k2_plus   = curvature(half2);
+    wire [11:0] k2_minus  = curvature(-half2);
+    wire [11:0] k1_signed = flip1 ? k1_minus : k1_plus;
+    wire [11:0] k2_signed = flip2 ? k2_minus : k2_plus;
 
+    // Four chains of their own, because timing analysis follows the carry
+    // through a shared chain from adder to adder, and every operand here
+    // waits for the item word
     wire [11:0] outer1, inner1, outer2, inner2;
 
-    mt_add_group #(.COUNT(4), .WIDTH(12)) add_terms (
-        .a     ({k2_signed, time1 ^ {12{n21}}, k1_signed, time0 ^ {12{n10}}}),
-        .b     ({{time2[10:0], 1'b0} ^ {12{n22}}, time3 ^ {12{n23}},
-                 {time1[10:0], 1'b0} ^ {12{n11}}, time2 ^ {12{n12}}}),
-        .carry ({n22, n21, n11, n10}),
-        .sum   ({inner2, outer2, inner1, outer1})
-    );
+    mt_add #(.WIDTH(12)) add_outer1 (.a(time0 ^ {12{n10}}), .b(time2 ^ {12{n12}}), .carry(n10), .sum(outer1));
+    mt_add #(.WIDTH(12)) add_inner1 (.a(k1_signed), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
+    mt_add #(.WIDTH(12)) add_outer2 (.a(time1 ^ {12{n21}}), .b(time3 ^ {12{n23}}), .carry(n21), .sum(outer2));
+    mt_add #(.WIDTH(12)) add_inner2 (.a(k2_signed), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
 
     // sigma / 2 = s0 - 2 s1 + s2 with s in {0, 1}: {negative, four, two}
     function [2:0] sigma;
@@ -177,7 +184,7 @@ module mt_lane (
     reg [3:0]  pick1_m, pick2_m;
     reg [2:0]  sigma1_m, sigma2_m, dcode_m;
     reg [1:0]  first_m, second_m;
-    reg [10:0] xdt_m;
+    reg [3:0]  gap_m;
     reg [1:0]  dz_m;
 
     always @(posedge clk) begin
@@ -197,7 +204,7 @@ module mt_lane (
         dcode_m  <= (c0[2:0] == 3'd4 || c3[2:0] == 3'd4) ? 3'd4 : {1'b0, dlow};
         first_m  <= side ? pair_j : pair_i;
         second_m <= side ? pair_i : pair_j;
-        xdt_m    <= wire_term(wire_gap);
+        gap_m    <= wire_gap;
         dz_m     <= pair_j - pair_i;
     end
 
@@ -228,12 +235,16 @@ module mt_lane (
     mt_add #(.WIDTH(13)) add_part2 (.a(odd2), .b(even2), .carry(1'b0), .sum(scaled2));
     mt_add #(.WIDTH(13)) add_numerator (.a(scaled1), .b(scaled2), .carry(1'b0), .sum(numerator));
 
+    // XDT of the angle pair is looked up here from its registered wire
+    // gap, because the pair comes late out of the item block RAM
+    wire [10:0] xdt = wire_term(gap_m);
+
     wire [8:0] time_a = held_times[9*first_m +: 9];
     wire [8:0] time_b = held_times[9*second_m +: 9];
     wire [9:0] gap;
 
     mt_sub #(.WIDTH(10)) sub_gap (.a({time_a[8], time_a}), .b({time_b[8], time_b}), .difference(gap));
-    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap}), .b({xdt_m[10], xdt_m}), .carry(1'b0), .sum(u));
+    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap}), .b({xdt[10], xdt}), .carry(1'b0), .sum(u));
 
     wire [8:0] u_eighths = u[11:3];
     wire [5:0] bucket    = (!u_eighths[8] && u_eighths[7:5] != 3'b000) ? 6'd31 :
