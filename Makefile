@@ -84,7 +84,7 @@ pnr: synth
 	    --option "$(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2" \
 	    --output $(CONFIG) $(RUN_DIR)/report.json $(RUN_DIR)/timing.txt $(RUN_DIR)/placement.png \
 	    --run "nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2 \
-	           --pre-place $(FLOORPLAN) \
+	           $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	           --json $(NETLIST) --lpf $(LPF) --textcfg $(CONFIG) --write $(RUN_DIR)/routed.json \
 	           --report $(RUN_DIR)/report.json --log $(RUN_DIR)/nextpnr.log; status=\$$?; \
 	           $(PYTHON) flow/placement_picture.py $(RUN_DIR)/routed.json --png $(RUN_DIR)/placement.png \
