@@ -15,10 +15,12 @@ module mt_bins (
     input  wire        job_last,
     input  wire        job_four,
     input  wire [15:0] job_hits,
+    input  wire [5:0]  job_cross,
     input  wire        kept,
     input  wire [5:0]  bin,
     input  wire [4:0]  angle,
     input  wire [4:0]  residual,
+    input  wire [7:0]  start,
 
     output reg  [27:0] cand_n,
     output reg  [21:0] cand_n1,
@@ -42,25 +44,64 @@ module mt_bins (
         end
     endfunction
 
-    // Best kept laterality of the job so far, the earliest on a tie
-    reg        best_kept;
-    reg [4:0]  best_residual;
-    reg [10:0] best_solution;
+    // a > b for signed t0
+    function later;
+        input [7:0] a;
+        input [7:0] b;
+        later = $signed(a) > $signed(b);
+    endfunction
 
-    wire        prior     = !job_first && best_kept;
-    wire        replace   = kept && (!prior || below(residual, best_residual));
+    // Only a solution in bin t - 16 can be late, and only when the job's
+    // last laterality issues after 2t + 33 (Design Specification, 8.7),
+    // which is known when the job ends. So the job keeps two choices, the
+    // straightest of all its kept lateralities and the straightest of those
+    // outside bin t - 16, and takes the second when the first would be late.
+    // Ties of straightness go to the later t0, then to the earlier laterality.
+    wire [5:0]  edge_bin  = job_cross - 6'd16;
+    wire        on_edge   = bin == edge_bin;
     wire [10:0] solution  = {bin, angle};
-    wire [10:0] straight  = replace ? solution : best_solution;
+
+    reg        best_kept,     safe_kept;
+    reg [4:0]  best_residual, safe_residual;
+    reg [7:0]  best_time,     safe_time;
+    reg [10:0] best_solution, safe_solution;
+    reg        best_on_edge;
+
+    wire prior      = !job_first && best_kept;
+    wire safe_prior = !job_first && safe_kept;
+    wire replace    = kept && (!prior || below(residual, best_residual) ||
+                               (residual == best_residual && later(start, best_time)));
+    wire safe_take  = kept && !on_edge &&
+                      (!safe_prior || below(residual, safe_residual) ||
+                       (residual == safe_residual && later(start, safe_time)));
 
     always @(posedge clk) begin
         if (job_valid) begin
             best_kept     <= prior || kept;
             best_residual <= replace ? residual : best_residual;
-            best_solution <= straight;
+            best_time     <= replace ? start : best_time;
+            best_solution <= replace ? solution : best_solution;
+            best_on_edge  <= replace ? on_edge : best_on_edge && prior;
+            safe_kept     <= safe_prior || (kept && !on_edge);
+            safe_residual <= safe_take ? residual : safe_residual;
+            safe_time     <= safe_take ? start : safe_time;
+            safe_solution <= safe_take ? solution : safe_solution;
         end
     end
 
-    wire        offered          = job_valid && (job_four ? job_last && (prior || kept) : kept);
+    // The solution is applied in the next cycle, at the count of that cycle
+    wire [5:0]  apply_age   = cross_count + {5'd0, cross_phase} - edge_bin;
+    wire        edge_late   = apply_age >= 6'd36;
+    wire        final_kept  = prior || kept;
+    wire        final_edge  = replace ? on_edge : best_on_edge;
+    wire [10:0] final_best  = replace ? solution : best_solution;
+    wire        final_safe  = safe_prior || (kept && !on_edge);
+    wire [10:0] safe_final  = safe_take ? solution : safe_solution;
+    wire        use_safe    = final_edge && edge_late;
+    wire        four_offer  = use_safe ? final_safe : final_kept;
+    wire [10:0] straight    = use_safe ? safe_final : final_best;
+
+    wire        offered          = job_valid && (job_four ? job_last && four_offer : kept);
     wire [10:0] offered_solution = job_four ? straight : solution;
 
     // ========================================================================

@@ -511,6 +511,7 @@ module mt_engine #(
 
     reg        a_valid, a_first, a_last, a_four;
     reg [15:0] a_hits;
+    reg [5:0]  a_cross;
 
     always @(posedge clk) begin
         a_valid <= r_valid && !rst && !clear;
@@ -518,6 +519,7 @@ module mt_engine #(
         a_last  <= r_last;
         a_four  <= r_four;
         a_hits  <= r_hits;
+        a_cross <= r_cross;
     end
 
     // ========================================================================
@@ -560,6 +562,7 @@ module mt_engine #(
     wire       kept, outside;
     wire [5:0] bin;
     wire [4:0] angle, residual;
+    wire [7:0] start;
 
     mt_lane lane (
         .clk          (clk),
@@ -581,7 +584,8 @@ module mt_engine #(
         .outside      (outside),
         .bin          (bin),
         .angle        (angle),
-        .residual     (residual)
+        .residual     (residual),
+        .start        (start)
     );
 
     // ========================================================================
@@ -601,10 +605,12 @@ module mt_engine #(
         .job_last    (a_last),
         .job_four    (a_four),
         .job_hits    (a_hits),
+        .job_cross   (a_cross),
         .kept        (kept),
         .bin         (bin),
         .angle       (angle),
         .residual    (residual),
+        .start       (start),
         .cand_n      (cand_n),
         .cand_n1     (cand_n1),
         .late        (late),

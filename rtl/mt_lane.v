@@ -31,7 +31,8 @@ module mt_lane (
     output reg         outside,
     output reg  [5:0]  bin,
     output reg  [4:0]  angle,
-    output reg  [4:0]  residual
+    output reg  [4:0]  residual,
+    output reg  [7:0]  start
 );
 
 // The engine includes the same table, so this copy shadows it
@@ -431,6 +432,7 @@ module mt_lane (
         bin      <= bin_next;
         angle    <= corr_r[9:5];
         residual <= larger;
+        start    <= t0;
     end
 
 endmodule
