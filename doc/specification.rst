@@ -181,19 +181,31 @@ Bit    Field       Meaning
 
 The idle word is 0000. At a wrong word offset every command word shows a parity
 error, so the decoder accepts an offset only after two orbit words 3564
-crossings apart with correct parity on every word between them. The DELAYF in
-front of the IDDRX1F covers half a bit. The decoder measures the word
-alignment at three taps, places the data edge where the alignment changes and
-settles at least 63 taps (1.58 ns) away from it, and then runs the alignment
-rule. The count starts at the next orbit word. An orbit word at the wrong
-place, or a parity error, is counted, and three of them within one orbit make
-the decoder align again at the same tap while the count runs on.
+crossings apart with correct parity on every word between them. The count
+starts at the orbit word one orbit after the second. When that word is not an
+orbit word with correct parity, the search starts again. In a clean stream
+the count therefore starts at the third orbit word, two to three orbits after
+the decoder leaves reset. An orbit word at the wrong place, or a parity error,
+is counted, and three of them within one orbit make the decoder align again
+at the same tap while the count runs on.
+
+The DELAYF in front of the IDDRX1F covers half a bit in 128 taps, so it holds
+at most one data edge. The delay is trained on the orbit words of the rule
+above, so training costs no orbit word. The two aligning orbit words are taken
+at tap 0, and the decoder then moves to tap 85, where the orbit word that
+starts the count gives the alignment again. A change of alignment places the
+data edge between taps 0 and 85, and the decoder settles at tap 127. Otherwise
+it settles at tap 42. Every sample then lies at least 42 taps (1.05 ns) from an
+edge. A move across the edge drops or repeats one bit. The move to tap 85 falls
+between the second orbit word and the next, where no word is decoded, and the
+move to the final tap never crosses the edge, so no decoded word is cut. The
+orbit word that starts the count is looked for at the aligned offset and one
+bit to either side, only at its own place.
 
 The first bit of the word of crossing k must start between 7.8 ns before and
 4.6 ns after the bunch-clock edge that starts period k, so that the decoder
 places phase 0 on the first engine cycle of the period. This window is an
-assumed figure of the timing distribution. The decoder needs five to six orbits
-from a clean stream to the first count. Accept and resync words are decoded
+assumed figure of the timing distribution. Accept and resync words are decoded
 three crossings after their own crossing.
 
 5 Clocks and Crossing Timebase
@@ -206,8 +218,8 @@ is a free-running crossing count that equals the true bunch-crossing number of
 the period containing the cycle. The decoder subtracts its own latency, so C
 changes at the bunch-clock edge that starts a crossing, plus the fixed phase of
 the engine clock. The in-orbit crossing is C modulo the orbit, and crossing 0
-is the crossing whose timing word carries the orbit flag. The first orbit word
-after alignment starts the count and sets sync_ok.
+is the crossing whose timing word carries the orbit flag. The orbit word that
+starts the count (section 4) also sets sync_ok.
 
 All internal hit times use the free-running count. A hit's in-orbit crossing is
 converted to it at the receiver, modulo 3564. Stores and engines keep the low 6
@@ -659,6 +671,13 @@ marker, and crossings from it on are processed. Hits of crossings before the
 marker are never released, so the primitives of those crossings, which leave in
 the 40 bunch periods after the marker, carry the sync flag and no primitive.
 
+In crossings S to S + 7 of a count that starts at S, the read side of each link
+reads frames S - 8 to S - 1. These frames were drained before the count
+started, so the read side can flag some of them missing. Every user of the
+frame status takes it from frame S on, read in crossing S + 8: the release
+(section 7.1), the link flag of the primitive (section 10) and the link frame
+counters. The status of the earlier frames has no effect and is never counted.
+
 14.3 Resynchronization
 ----------------------
 
@@ -862,10 +881,12 @@ The model takes the following readings where the rules leave a choice.
 
 * The timing decoder is aligned at the second of two orbit words 3564
   crossings apart with correct parity on every word between them, and the
-  count starts at the next orbit word (the third in a clean stream).
-  ``--sync`` overrides this. The design's decoder spends further orbits on
-  its tap measurement, so the testbench takes the count start from the design
-  and gives it to the model with ``sync_crossing``.
+  count starts at the orbit word one orbit later (the third in a clean
+  stream). When that word is not an orbit word with correct parity, the
+  search starts again. ``--sync`` overrides this. The design trains its
+  delay tap on the same orbit words, so the testbench takes the model's
+  count start from the timing stream alone and requires the design's to
+  equal it.
 * The front end sends a hit of crossing h in frame h at the earliest. At
   the start and after a relock a link runs from the first orbit frame at or
   after r + 256, where r follows the last frame that was absent or had an

@@ -3,10 +3,13 @@
 // ============================================================================
 
 // Delay training. The range of the delay line is half a bit, so it holds at
-// most one data edge. The word alignment is measured at taps 64, 0 and 127,
-// and a change of alignment between two taps places the edge: the final tap
-// is 127 for an edge below 64, 0 for an edge above 64 and 64 for none, which
-// keeps every sample at least 63 taps from an edge.
+// most one data edge. The word alignment is found at tap 0, on the two orbit
+// words of the alignment rule, and measured again at tap 85 on the orbit word
+// that starts the count. A change of alignment places the edge below 85, and
+// the final tap is then 127, otherwise 42, which keeps every sample at least
+// 42 taps from an edge. The move to tap 85 falls between the second orbit
+// word and the next, where no word is decoded, and the final move never
+// crosses the edge, so no decoded word can lose or repeat a bit.
 
 module timing_rx (
     input  wire        clk,
@@ -26,19 +29,15 @@ module timing_rx (
     output reg  [6:0]  ttc_tap
 );
 
-    localparam [11:0] ORBIT_LAST   = 12'd3563;
-    localparam [13:0] MEASURE_WORDS = 14'd10692;
+    localparam [11:0] ORBIT_LAST = 12'd3563;
 
-    localparam [2:0] ST_LOAD    = 3'd0;
-    localparam [2:0] ST_MEASURE = 3'd1;
-    localparam [2:0] ST_CHOOSE  = 3'd2;
-    localparam [2:0] ST_ALIGN   = 3'd3;
-    localparam [2:0] ST_ARMED   = 3'd4;
-    localparam [2:0] ST_SYNC    = 3'd5;
+    localparam [6:0] TAP_SECOND = 7'd85;
+    localparam [6:0] TAP_NEAR   = 7'd42;
+    localparam [6:0] TAP_FAR    = 7'd127;
 
-    localparam [1:0] AT_MIDDLE = 2'd0;
-    localparam [1:0] AT_BOTTOM = 2'd1;
-    localparam [1:0] AT_TOP    = 2'd2;
+    localparam [1:0] ST_ALIGN = 2'd0;
+    localparam [1:0] ST_ARMED = 2'd1;
+    localparam [1:0] ST_SYNC  = 2'd2;
 
     // ------------------------------------------------------------------------
     // Delay and capture
@@ -129,31 +128,19 @@ module timing_rx (
     end
 
     // ------------------------------------------------------------------------
-    // Training and word alignment
+    // Word alignment and training
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
-    reg  [1:0]  point;
-    reg  [2:0]  settle;
-    reg  [3:0]  errors;
-    reg  [3:0]  orbits;
-    reg  [13:0] words;
-    reg         result_ok;
-    reg  [1:0]  result_at;
-    reg  [1:0]  at_middle;
+    reg  [1:0]  state;
+    reg         trained;
     reg  [1:0]  aligned;
+    reg  [11:0] after_second;
+    reg  [1:0]  errors_seen;
     reg  [3:0]  armed;
     reg  [11:0] since [0:3];
     reg         qualified;
     reg  [1:0]  qualified_at;
-    reg  [1:0]  errors_seen;
     integer     i;
     integer     n;
-
-    wire [3:0] clean     = ~(errors | ~parity_ok);
-    wire       one_clean = clean == 4'b0001 || clean == 4'b0010
-                        || clean == 4'b0100 || clean == 4'b1000;
-    wire       measured  = one_clean && |(clean & (orbits | orbit_word));
-    wire [1:0] clean_at  = clean[1] ? 2'd1 : clean[2] ? 2'd2 : clean[3] ? 2'd3 : 2'd0;
 
     // first alignment with two orbit words a full orbit apart
     reg  [3:0] orbit_apart;
@@ -177,108 +164,47 @@ module timing_rx (
     wire       due_orb   = orbit_crossing == {10'd0, lag_cross};
     wire       word_error = !word_ok || word_orb != due_orb;
 
-    // the orbit word after the alignment starts the count
-    wire       locking   = state == ST_ARMED && at_goal && word_strobe
-                        && orbit_apart[aligned];
+    // The count starts at the orbit word one orbit after the second. The move
+    // to tap 85 can shift it by one bit, so it is looked for at the aligned
+    // position and one bit to either side. A shift from alignment 0 to 3, or
+    // from 3 to 0, also moves it to the next or the previous word strobe.
+    wire [1:0] above      = aligned + 2'd1;
+    wire [1:0] below      = aligned - 2'd1;
+    wire       here_due   = after_second == ORBIT_LAST;
+    wire       above_due  = after_second == ORBIT_LAST - {11'd0, aligned == 2'd3};
+    wire       below_due  = after_second == ORBIT_LAST + {11'd0, aligned == 2'd0};
+    wire       found_here = orbit_word[aligned] && here_due;
+    wire       found_away = orbit_word[above] && above_due || orbit_word[below] && below_due;
+    wire [1:0] lock_at    = found_here ? aligned
+                          : orbit_word[above] && above_due ? above : below;
+    wire       locking    = state == ST_ARMED && word_strobe && (found_here || found_away);
+    wire       missed     = state == ST_ARMED && word_strobe && after_second == ORBIT_LAST + 12'd2;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state     <= ST_LOAD;
-            point     <= AT_MIDDLE;
-            reload    <= 1'b1;
-            goal      <= 7'd0;
-            settle    <= 3'd0;
-            errors    <= 4'd0;
-            orbits    <= 4'd0;
-            words     <= 14'd0;
-            result_ok <= 1'b0;
-            result_at <= 2'd0;
-            at_middle <= 2'd0;
-            aligned   <= 2'd0;
-            armed     <= 4'd0;
-            errors_seen <= 2'd0;
+            state        <= ST_ALIGN;
+            trained      <= 1'b0;
+            reload       <= 1'b1;
+            goal         <= 7'd0;
+            aligned      <= 2'd0;
+            after_second <= 12'd0;
+            armed        <= 4'd0;
+            errors_seen  <= 2'd0;
             for (i = 0; i < 4; i = i + 1)
                 since[i] <= 12'd0;
         end else begin
             reload <= 1'b0;
 
             case (state)
-                // move to the next measuring point
-                ST_LOAD: begin
-                    case (point)
-                        AT_MIDDLE: goal <= 7'd64;
-                        AT_BOTTOM: goal <= 7'd0;
-                        default:   goal <= 7'd127;
-                    endcase
-                    settle <= 3'd0;
-                    errors <= 4'd0;
-                    orbits <= 4'd0;
-                    words  <= 14'd0;
-                    if (!reload)
-                        state <= ST_MEASURE;
-                end
-
-                // alignment at this tap: the one clean alignment with an orbit
-                ST_MEASURE:
-                    if (at_goal) begin
-                        if (settle != 3'd7)
-                            settle <= settle + 3'd1;
-                        else if (word_strobe) begin
-                            errors    <= errors | ~parity_ok;
-                            orbits    <= orbits | orbit_word;
-                            words     <= words + 14'd1;
-                            result_ok <= measured;
-                            result_at <= clean_at;
-                            if (measured || words == MEASURE_WORDS)
-                                state <= ST_CHOOSE;
-                        end
-                    end
-
-                // next point or final tap
-                ST_CHOOSE: begin
-                    armed <= 4'd0;
-                    case (point)
-                        AT_MIDDLE:
-                            if (!result_ok)
-                                state <= ST_ALIGN;
-                            else begin
-                                at_middle <= result_at;
-                                point     <= AT_BOTTOM;
-                                reload    <= 1'b1;
-                                state     <= ST_LOAD;
-                            end
-                        AT_BOTTOM:
-                            if (!result_ok) begin
-                                goal  <= 7'd64;
-                                state <= ST_ALIGN;
-                            end else if (result_at != at_middle) begin
-                                goal  <= 7'd127;
-                                state <= ST_ALIGN;
-                            end else begin
-                                point <= AT_TOP;
-                                state <= ST_LOAD;
-                            end
-                        default: begin
-                            goal   <= result_ok && result_at != at_middle ? 7'd0 : 7'd64;
-                            reload <= 1'b1;
-                            state  <= ST_ALIGN;
-                        end
-                    endcase
-                end
-
-                // word alignment at the final tap, then the next orbit word
-                ST_ALIGN, ST_ARMED:
+                // two orbit words a full orbit apart
+                ST_ALIGN:
                     if (at_goal && word_strobe) begin
-                        if (state == ST_ALIGN && qualified) begin
-                            aligned <= qualified_at;
-                            state   <= ST_ARMED;
-                        end
-                        if (state == ST_ARMED) begin
-                            if (locking) begin
-                                errors_seen <= 2'd0;
-                                state       <= ST_SYNC;
-                            end else if (!armed[aligned])
-                                state <= ST_ALIGN;
+                        if (qualified) begin
+                            aligned      <= qualified_at;
+                            after_second <= 12'd0;
+                            state        <= ST_ARMED;
+                            if (!trained)
+                                goal <= TAP_SECOND;
                         end
                         for (i = 0; i < 4; i = i + 1)
                             if (!parity_ok[i])
@@ -290,6 +216,31 @@ module timing_rx (
                                 armed[i] <= 1'b0;
                             else
                                 since[i] <= since[i] + 12'd1;
+                    end
+
+                // the orbit word one orbit after the second, else search again
+                ST_ARMED:
+                    if (word_strobe) begin
+                        after_second <= after_second + 12'd1;
+                        if (missed) begin
+                            armed <= 4'd0;
+                            state <= ST_ALIGN;
+                            if (!trained) begin
+                                goal   <= 7'd0;
+                                reload <= 1'b1;
+                            end
+                        end
+                        if (locking) begin
+                            aligned     <= lock_at;
+                            armed       <= 4'd0;
+                            errors_seen <= 2'd0;
+                            state       <= ST_SYNC;
+                            if (!trained) begin
+                                trained <= 1'b1;
+                                goal    <= lock_at != aligned ? TAP_FAR : TAP_NEAR;
+                                reload  <= lock_at == aligned;
+                            end
+                        end
                     end
 
                 // aligned: three errors within one orbit start the search again
@@ -306,7 +257,7 @@ module timing_rx (
 
                 default: begin
                     reload <= 1'b1;
-                    state  <= ST_LOAD;
+                    state  <= ST_ALIGN;
                 end
             endcase
         end
@@ -317,8 +268,8 @@ module timing_rx (
     // ------------------------------------------------------------------------
     // The counters load three to five cycles after the starting orbit word's
     // crossing began, so they load with that age already counted.
-    wire [2:0] load_cycles = 3'd3 + {2'b00, aligned[0] | aligned[1]}
-                           + {2'b00, aligned[0] & aligned[1]};
+    wire [2:0] load_cycles = 3'd3 + {2'b00, lock_at[0] | lock_at[1]}
+                           + {2'b00, lock_at[0] & lock_at[1]};
     reg        counting;
 
     // The count and phase of the next cycle are outputs too, so that every

@@ -26,6 +26,9 @@ module tb_harness (
     // bit per domain: engine, rx0, rx1, rx2, eth, eth_rx
     input  wire [5:0]  tb_reset,
 
+    // WIRE_ENABLE of links 0 to 2, link 0 in the low 64 bits
+    input  wire [191:0] tb_wire_enable,
+
     // internal state for reset timing and reports
     output wire        tb_engine_clk,
     output wire        tb_cross_phase,
@@ -35,7 +38,8 @@ module tb_harness (
     output wire [5:0]  tb_domain_rst,
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
-    output wire [15:0] tb_eth_rx_frames
+    output wire [15:0] tb_eth_rx_frames,
+    output wire [6:0]  tb_ttc_tap
 );
 
     wire eth_mdio;
@@ -75,6 +79,11 @@ module tb_harness (
     always @(tb_reset)
         force dut.resets.soft_reset = tb_reset;
 
+    // WIRE_ENABLE has its reset value in dtbx_top until the register bridge
+    // drives it, so a case's wire mask is forced here
+    always @(tb_wire_enable)
+        force dut.wire_enable = tb_wire_enable;
+
     // ========================================================================
     // Probes
     // ========================================================================
@@ -88,6 +97,7 @@ module tb_harness (
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
     assign tb_eth_rx_frames = dut.eth_rx_frames;
+    assign tb_ttc_tap       = dut.ttc_tap;
 
     // ========================================================================
     // Unit trace for diagnosis

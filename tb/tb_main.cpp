@@ -164,6 +164,7 @@ struct Run {
     std::vector<ResetSource::Record> resets;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
+    int ttc_tap = -1;   // the timing decoder's delay tap at the end
     long evaluations = 0;
     double wall_seconds = 0;
     std::string error;
@@ -235,6 +236,15 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     drive();
     top->eval();
     run.evaluations = 1;
+
+    // the case's wire mask, set after the first evaluation so that the
+    // harness sees it change
+    for (int link = 0; link < kLinks; ++link) {
+        top->tb_wire_enable[size_t(2 * link)] = uint32_t(spec.design.wire_enable[size_t(link)]);
+        top->tb_wire_enable[size_t(2 * link + 1)] = uint32_t(spec.design.wire_enable[size_t(link)] >> 32);
+    }
+    top->eval();
+    ++run.evaluations;
     int engine_clk = top->tb_engine_clk;
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
@@ -333,6 +343,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     }
     run.eth_delimiters = phy.delimiter_ps;
     run.eth_frames_counted = top->tb_eth_rx_frames;
+    run.ttc_tap = top->tb_ttc_tap;
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     run.resets = resets.records;
@@ -389,6 +400,7 @@ struct Expected {
     std::vector<std::string> notes;
     std::vector<std::unique_ptr<dtbx::Output>> outputs;
     std::vector<int64_t> starts;
+    std::vector<int64_t> design_syncs;   // the design's count start for each model run, -1 if none
 };
 
 // Frames of a link beyond its phase bound are given to the model as the RTL
@@ -495,24 +507,25 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         }
     }
 
-    // model runs, later ones from their restart period on
+    // Model runs, later ones from their restart period on. Each finds its
+    // count start by its own decoder rule, and the design's count start for
+    // the same run is the first sync_ok rise in its span.
+    auto design_sync = [&run](int64_t after_ps, int64_t before_ps) {
+        for (const SyncRise& rise : run.sync_rises)
+            if (rise.rise_ps > after_ps && rise.rise_ps < before_ps)
+                return rise.start;
+        return int64_t(-1);
+    };
+    int64_t first_restart_ps = restarts.empty() ? kNever : restarts.front().first;
     expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, timing, spec.design)));
     expected.starts.push_back(0);
-    // After an engine reset the count starts again where the design's did,
-    // taken from the first sync_ok rise after the domain left reset
+    expected.design_syncs.push_back(design_sync(-1, first_restart_ps));
     dtbx::DesignConfig fresh = spec.design;
-    for (const auto& restart : restarts) {
+    for (size_t r = 0; r < restarts.size(); ++r) {
+        const auto& restart = restarts[r];
         int64_t ended = period_of(restart.first, origin);
-        fresh.sync_crossing = -1;
-        for (const SyncRise& rise : run.sync_rises)
-            if (rise.rise_ps > restart.first && rise.start >= 0) {
-                fresh.sync_crossing = rise.start;
-                break;
-            }
-        if (fresh.sync_crossing < 0) {
-            error = "the design's count did not start again after the engine reset";
-            return;
-        }
+        expected.design_syncs.push_back(
+            design_sync(restart.first, r + 1 < restarts.size() ? restarts[r + 1].first : kNever));
         expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, restart.second, fresh)));
         expected.starts.push_back(ended + 3);
         char text[160];
@@ -806,30 +819,23 @@ int main(int argc, char** argv)
         simulate(argc, argv, spec, timing, frames, run);
         error = run.error;
 
-        // The model's count starts where the design's did. A start that is
-        // not an orbit word, or a later rise of sync_ok that does not
-        // continue the count without an engine reset between, voids the run.
-        if (error.empty() && run.sync_rises.empty())
-            error = "sync_ok never rose, the design's count did not start";
+        // The model finds its count start from the timing stream alone, and
+        // the design's must equal it (checked with the frames). A later rise
+        // of sync_ok that does not continue the count without an engine
+        // reset between voids the run.
         for (size_t r = 0; r < run.sync_rises.size() && error.empty(); ++r) {
             const SyncRise& rise = run.sync_rises[r];
-            bool word_ok = rise.start >= 0 && rise.start < crossings && (timing[size_t(rise.start)] & 8) &&
-                           __builtin_popcount(timing[size_t(rise.start)] & 15) % 2 == 0;
             bool reset_between = false;
             for (const auto& record : run.resets)
                 reset_between |= r > 0 && record.pulse.domain == Domain::kEngine &&
                                  record.asserted_ps > run.sync_rises[r - 1].rise_ps && record.asserted_ps < rise.rise_ps;
             if (rise.start < 0)
                 error = "sync_ok rose at the end of the run";
-            else if (!word_ok)
-                error = "the design's count starts at crossing " + std::to_string(rise.start) +
-                        ", which has no orbit word";
             else if (r > 0 && !reset_between && rise.start != run.sync_rises[r - 1].start)
                 error = "sync_ok rose again with a count from crossing " + std::to_string(rise.start) +
                         " instead of " + std::to_string(run.sync_rises[r - 1].start);
         }
-        if (error.empty())
-            spec.design.sync_crossing = run.sync_rises.front().start;
+        spec.design.sync_crossing = -1;
         spec.design.trace = std::getenv("TB_MODEL_TRACE") != nullptr;
         if (error.empty())
             build_expected(spec, timing, frames, run, expected, error);
@@ -867,6 +873,20 @@ int main(int argc, char** argv)
         return 2;
     }
     Result result = compare(spec, run, expected);
+    if (!self_test)
+        for (size_t r = 0; r < expected.outputs.size(); ++r) {
+            int64_t model_sync = expected.outputs[r]->sync_crossing;
+            int64_t design_sync = expected.design_syncs[r];
+            if (design_sync == model_sync)
+                continue;
+            ++result.mismatches;
+            ++result.kinds["count start"];
+            std::string line = "count start of model run " + std::to_string(r) + ": design crossing " +
+                               std::to_string(design_sync) + ", model crossing " + std::to_string(model_sync);
+            if (!result.first_of_kind.count("count start"))
+                result.first_of_kind["count start"] = "mismatch " + line;
+            result.note("mismatch " + line);
+        }
 
     // report
     const dtbx::Output& base = *expected.outputs.front();
@@ -883,6 +903,8 @@ int main(int argc, char** argv)
                     (long long)rise.period, rise.cross_count, rise.orbit_crossing, (long long)rise.start);
     for (int64_t fall : run.sync_falls)
         std::printf("  sync_ok fell in period %lld\n", (long long)period_of(fall, spec.bunch_origin_ps));
+    if (!self_test)
+        std::printf("  timing decoder delay tap at the end: %d\n", run.ttc_tap);
     uint8_t last_domains = 0;
     for (const auto& change : run.domain_changes) {
         for (int domain = 0; domain < 6; ++domain) {

@@ -414,12 +414,15 @@ private:
             } else if (state == 1) {
                 if (!good)
                     state = 0;
-                else if (orbit && index - candidate == kOrbitLength)
-                    state = 2;
-                else if (orbit)
+                else if (orbit && index - candidate == kOrbitLength) {
                     candidate = index;
-            } else if (orbit) {
-                return index;
+                    state = 2;
+                } else if (orbit)
+                    candidate = index;
+            } else if (index - candidate == kOrbitLength) {
+                if (orbit)
+                    return index;
+                state = 0;
             }
         }
         return -1;

@@ -123,11 +123,17 @@ commit and the run that each figure comes from.
    sampling margin, and m005 (a 3-bit deskew offset where adding and
    subtracting 4 are the same). Their replacements and m001 and m004 are
    caught.
-7. The timing decoder starts its count about four orbits after a clean stream,
-   where the model's own rule takes the third orbit word, so the testbench
-   gives the model the design's count start. The design also marks a few link
-   frames bad at the count start, which no output shows but the link counters
-   would count.
+7. The timing decoder places phase 0 on the right engine cycle only for timing
+   words that start between about 2 ns before and at least 10 ns after the
+   bunch-clock edge in the testbench (offsets tried in steps of 0.5 to 2 ns),
+   and not over the assumed window of 7.8 ns before to 4.6 ns after (Design
+   Specification, section 4). From 2.5 ns before the edge the count starts one
+   crossing early. The decoder before the start-up change failed from 2 ns
+   before the edge. The count start itself follows the specification's rule,
+   and the testbench checks it against the model's in every case. The link
+   read side still flags some of the eight frames read before the count
+   start, which the specification excludes from every use (section 14.2), and
+   the link counters that must ignore them are not built.
 8. The link receiver does not track the eye while running. Phase wander beyond
    about 1 ns slips a lane, which relocks with its link flagged.
 9. The engine's bin ring relies on forwarding for a read of the slot written

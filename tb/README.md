@@ -20,14 +20,14 @@ phase range, and the case may add a phase profile and lane skews to that. The
 forwarded clock is centred in the data eye. The RGMII PHY stub sends the
 125 MHz reference and receive clocks and idle, and frames on request.
 
-The model's count starts where the design's did. The testbench watches the
+The model finds its count start S from the timing stream alone, by its own
+decoder rule (DesignConfig::sync_crossing is -1). The testbench watches the
 decoder outputs, and at the first phase 0 edge after sync_ok rises it takes the
-count start S as the period of that edge less `dut.timing_rx.cross_count`. S
-must be a crossing whose timing word carries the orbit flag with good parity,
-and it is given to the model as DesignConfig::sync_crossing. A case whose
-design never raises sync_ok, or whose count starts elsewhere, ends in ERROR.
-A later rise of sync_ok must continue the same count unless an engine reset
-lies between.
+design's count start as the period of that edge less
+`dut.timing_rx.cross_count`. The two must be equal, and a difference, or a
+design that never raises sync_ok where the model's count starts, is a
+mismatch that fails the case. A later rise of sync_ok must continue the same
+count unless an engine reset lies between.
 
 The output capture recovers the data phase against prim_clk, samples in the
 middle of each bit, aligns on 64 frames with valid headers and assigns each
@@ -72,8 +72,9 @@ The targets are listed in the following table. Build outputs go to BUILD
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
 with the line `expect fail` passes only when the run ends with a FAIL line and
-exit code 1. Exit code 2 (bad case file, reset without effect, no count start
-or a count start away from an orbit word), a simulator error, a missing
+exit code 1. Exit code 2 (bad case file, reset without effect, a rise of sync_ok at
+the end of the run or one that does not continue the count), a simulator
+error, a missing
 $readmem file, a run longer than CASE_TIMEOUT (300 s) and a case not marked for
 its list are failures. Runs start in the repository root, where the design
 reads its table files. The list targets print one line per case, beginning
@@ -115,7 +116,7 @@ indices. The directives are listed in the following table.
 | `random_tracks rate= [max_angle= x0_min= x0_max= inefficiency=]` | Poisson tracks                  |
 | `noise rate_hz=`                            | noise per wire                                       |
 | `dead layer= cell=`                         | dead wire                                            |
-| `mask link= channel=`                       | wire enable bit cleared                              |
+| `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
 | `accept crossing=`, `resync crossing=`, `parity_error crossing=` | timing-stream commands          |
 | `loss link= from= to= [mode=garbage\|stop]` | frames lost on the lanes, garbage or held low        |
 | `clock_stop link= from= to=`                | forwarded clock and lanes stopped                    |
@@ -143,9 +144,9 @@ The expected output of a reset case is formed as follows:
 - rx_k: link k frames from C - 7 until two periods after the domain leaves
   reset are given to the model as lost.
 - engine: the model runs again on the timing stream with every word up to the
-  end of the reset cleared, with its count start taken from the first rise of
-  sync_ok after the domain left reset, and its output applies from three
-  periods after the reset ends. The periods from C to that point are not
+  end of the reset cleared and finds its own count start there, which the
+  design's first count start after the reset must equal. Its output applies
+  from three periods after the reset ends. The periods from C to that point are not
   compared.
 - eth, eth_rx: the primitives are unchanged. The PHY stub starts a frame in the
   first eth_rx cycle after each eth_rx reset that finds it idle, and the frame
@@ -165,6 +166,11 @@ the report.
 | `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
 | `dut.eth_rx_frames`                                 | RGMII frame count                     |
+| `dut.ttc_tap`                                       | timing decoder delay tap, report      |
+
+The harness also forces `dut.wire_enable` with the case's wire mask, because
+WIRE_ENABLE keeps its reset value in dtbx_top until the register bridge drives
+it.
 
 The unit trace (`+tb_trace=FILE`) writes one line per event from sync_ok on.
 Each line starts with cross_count and the phase of the cycle, and the scenario
