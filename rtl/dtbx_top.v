@@ -60,8 +60,9 @@ module dtbx_top (
     wire [2:0] rx_stop;
     wire [2:0] rx_divider_reset;
 
-    wire       engine_rst;
-    wire [2:0] rx_rst;
+    wire        engine_rst;
+    wire [23:0] engine_rst_copy;
+    wire [2:0]  rx_rst;
     wire       eth_rst;
     wire       eth_rx_rst;
     wire [2:0] rx_clock_ok;
@@ -100,6 +101,7 @@ module dtbx_top (
         .rx_stop          (rx_stop),
         .rx_divider_reset (rx_divider_reset),
         .engine_rst       (engine_rst),
+        .engine_rst_copy  (engine_rst_copy),
         .rx_rst           (rx_rst),
         .eth_rst          (eth_rst),
         .eth_rx_rst       (eth_rx_rst),
@@ -113,16 +115,14 @@ module dtbx_top (
     wire        sync_ok;
     wire [15:0] cross_count;
     wire        cross_phase;
-    // The engines take the low six bits of the next count
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] count_next;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        phase_next;
     wire [11:0] orbit_crossing;
     wire [31:0] orbit_count;
     wire        accept_pulse;
     wire        resync_pulse;
     wire        resync_clear;
+    wire        resync_clear_next;
     wire        ttc_parity_error;
     wire [6:0]  ttc_tap;
 
@@ -140,6 +140,7 @@ module dtbx_top (
         .accept_pulse       (accept_pulse),
         .resync_pulse       (resync_pulse),
         .resync_clear       (resync_clear),
+        .resync_clear_next  (resync_clear_next),
         .parity_error_pulse (ttc_parity_error),
         .ttc_tap            (ttc_tap)
     );
@@ -212,10 +213,10 @@ module dtbx_top (
     hit_release hit_release (
         .clk           (engine_clk),
         .rst           (engine_rst),
-        .clear         (resync_clear),
+        .clear_next    (resync_clear_next),
         .sync_ok       (sync_ok),
-        .cross_count   (cross_count),
-        .cross_phase   (cross_phase),
+        .count_next    (count_next),
+        .phase_next    (phase_next),
         .frame_ok      (frame_ok),
         .hit_valid     (hit_valid),
         .hit           (hit),
@@ -241,6 +242,17 @@ module dtbx_top (
     wire [23:0]      engine_ghost;
     wire [23:0]      engine_queue_full;
     wire [23:0]      engine_late;
+    wire [23:0]      engine_clear;
+
+    // Every engine has its own reset and clear registers beside it
+    fanout #(
+        .COPIES     (24)
+    ) clear_fanout (
+        .clk        (engine_clk),
+        .rst        (engine_rst_copy),
+        .clear_next (resync_clear_next),
+        .clear      (engine_clear)
+    );
 
     genvar group;
     generate
@@ -251,8 +263,8 @@ module dtbx_top (
                 .TWO_PORTS (group == 7 || group == 8 || group == 15 || group == 16)
             ) engine (
                 .clk              (engine_clk),
-                .rst              (engine_rst),
-                .clear            (resync_clear),
+                .rst              (engine_rst_copy[group]),
+                .clear            (engine_clear[group]),
                 .count_next       (count_next[5:0]),
                 .phase_next       (phase_next),
                 .hit_a_valid      (group_a_valid[group]),
@@ -289,7 +301,7 @@ module dtbx_top (
     vote vote (
         .clk          (engine_clk),
         .rst          (engine_rst),
-        .cross_phase  (cross_phase),
+        .phase_next   (phase_next),
         .cand_n       (cand_n),
         .cand_n1      (cand_n1),
         .prim_quality (prim_quality),
@@ -311,8 +323,8 @@ module dtbx_top (
         .clk            (engine_clk),
         .tx_eclk        (tx_eclk),
         .rst            (engine_rst),
-        .cross_count    (cross_count),
-        .cross_phase    (cross_phase),
+        .count_next     (count_next),
+        .phase_next     (phase_next),
         .orbit_crossing (orbit_crossing),
         .sync_ok        (sync_ok),
         .resync_clear   (resync_clear),

@@ -5,10 +5,10 @@
 module hit_release (
     input  wire              clk,
     input  wire              rst,
-    input  wire              clear,
+    input  wire              clear_next,
     input  wire              sync_ok,
-    input  wire [15:0]       cross_count,
-    input  wire              cross_phase,
+    input  wire [15:0]       count_next,
+    input  wire              phase_next,
 
     input  wire [2:0]        frame_ok,
     input  wire [2:0]        hit_valid,
@@ -36,6 +36,27 @@ module hit_release (
     // crossings of its arrival, so at most 5 hits are queued after a release
     // and each leaves within four cycles, by age 6. An 8-deep FIFO would
     // never fill.
+
+    // ========================================================================
+    // Own copies of the count, phase and clear
+    // ========================================================================
+
+    // Each equals the decoder's register in every cycle
+    reg [15:0] cross_count;
+    reg        cross_phase;
+    reg        clear;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cross_count <= 16'd0;
+            cross_phase <= 1'b0;
+            clear       <= 1'b0;
+        end else begin
+            cross_count <= count_next;
+            cross_phase <= phase_next;
+            clear       <= clear_next;
+        end
+    end
 
     // ========================================================================
     // Release hold at the count start and after resynchronization

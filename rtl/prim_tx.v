@@ -11,8 +11,8 @@ module prim_tx #(
     input  wire        tx_eclk,
     input  wire        rst,
 
-    input  wire [15:0] cross_count,
-    input  wire        cross_phase,
+    input  wire [15:0] count_next,
+    input  wire        phase_next,
     input  wire [11:0] orbit_crossing,
     input  wire        sync_ok,
     input  wire        resync_clear,
@@ -36,6 +36,23 @@ module prim_tx #(
     // It is framed in that phase, and the frame leaves from phase 0 of n+40.
     localparam integer DECIDE       = 38;
     localparam integer SERIAL_DELAY = 2 - ODDR_LATENCY;
+
+    // ========================================================================
+    // Own copy of the count and phase
+    // ========================================================================
+
+    reg [15:0] cross_count;
+    reg        cross_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cross_count <= 16'd0;
+            cross_phase <= 1'b0;
+        end else begin
+            cross_count <= count_next;
+            cross_phase <= phase_next;
+        end
+    end
 
     // ========================================================================
     // Count start

@@ -3,28 +3,29 @@
 // ============================================================================
 
 module resets (
-    input  wire       start_clk,
-    input  wire       engine_clk,
-    input  wire [2:0] rx_clk,
-    input  wire       eth_clk,
-    input  wire       eth_rx_clk,
+    input  wire        start_clk,
+    input  wire        engine_clk,
+    input  wire [2:0]  rx_clk,
+    input  wire        eth_clk,
+    input  wire        eth_rx_clk,
 
-    input  wire       bunch_lock,
-    input  wire       eth_rx_lock,
+    input  wire        bunch_lock,
+    input  wire        eth_rx_lock,
 
     // engine, rx0, rx1, rx2, eth, eth_rx
-    input  wire [5:0] soft_reset,
+    input  wire [5:0]  soft_reset,
 
-    output reg        tx_stop          = 1'b1,
-    output reg        tx_divider_reset = 1'b1,
-    output wire [2:0] rx_stop,
-    output wire [2:0] rx_divider_reset,
+    output reg         tx_stop          = 1'b1,
+    output reg         tx_divider_reset = 1'b1,
+    output wire [2:0]  rx_stop,
+    output wire [2:0]  rx_divider_reset,
 
-    output wire       engine_rst,
-    output wire [2:0] rx_rst,
-    output wire       eth_rst,
-    output wire       eth_rx_rst,
-    output wire [2:0] rx_clock_ok
+    output wire        engine_rst,
+    output wire [23:0] engine_rst_copy,
+    output wire [2:0]  rx_rst,
+    output wire        eth_rst,
+    output wire        eth_rx_rst,
+    output wire [2:0]  rx_clock_ok
 );
 
     // Engine cycles without a monitor edge before a forwarded clock counts as
@@ -90,6 +91,20 @@ module resets (
     end
 
     assign engine_rst = engine_sync[2];
+
+    // The last stage is repeated once per engine, so each engine has its own
+    // reset register beside it that asserts and releases with engine_rst.
+    (* keep *)
+    reg [23:0] engine_copy = {24{1'b1}};
+
+    always @(posedge engine_clk or posedge engine_clear) begin
+        if (engine_clear)
+            engine_copy <= {24{1'b1}};
+        else
+            engine_copy <= {24{engine_sync[1]}};
+    end
+
+    assign engine_rst_copy = engine_copy;
 
     // ========================================================================
     // Forwarded clock monitors (engine clock) and rx domains

@@ -25,6 +25,7 @@ module timing_rx (
     output reg         accept_pulse,
     output reg         resync_pulse,
     output reg         resync_clear,
+    output reg         resync_clear_next,
     output reg         parity_error_pulse,
     output reg  [6:0]  ttc_tap
 );
@@ -331,6 +332,13 @@ module timing_rx (
                                         : 2'b00;
     wire [1:0] command_due = aligned == 2'd0 ? command[2]
                            : aligned == 2'd3 ? command[0] : command[1];
+
+    // The clear of the next cycle is an output too, so that every unit can
+    // register its own copy beside its loads. resync_clear below is the
+    // transmitter's copy.
+    always @(*)
+        resync_clear_next = cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
+                         && (resync_pending || command_due[0]);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

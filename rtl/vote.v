@@ -5,7 +5,7 @@
 module vote (
     input  wire              clk,
     input  wire              rst,
-    input  wire              cross_phase,
+    input  wire              phase_next,
 
     input  wire [24*28-1:0]  cand_n,
     input  wire [24*22-1:0]  cand_n1,
@@ -61,6 +61,19 @@ module vote (
                 links_of = 3'b100;
         end
     endfunction
+
+    // ========================================================================
+    // Own copy of the crossing phase
+    // ========================================================================
+
+    reg cross_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            cross_phase <= 1'b0;
+        else
+            cross_phase <= phase_next;
+    end
 
     // ========================================================================
     // Input registers, phase 1 of crossing n+36
