@@ -27,9 +27,11 @@ module hit_release (
     output reg  [3*3-1:0]    masked_count
 );
 
-    // Entry {valid, enabled, due_age[2:0], channel[5:0], cross[5:0], fine[2:0]}
+    // Entry {valid, enabled, due_age[2:0], payload}
     localparam EW = 20;
-    // Payload {channel[5:0], cross[5:0], fine[2:0]}
+    // Payload {layer[1:0], cell - 1, cell + 1, cross[5:0], fine[2:0]}, with
+    // the low two bits of the board cell, which give the local cell index j
+    // of every group port
     localparam PW = 15;
 
     // Every frame gives at most one entry and every entry is due within four
@@ -92,11 +94,64 @@ module hit_release (
     end
 
     // ========================================================================
+    // Group ports of each link
+    // ========================================================================
+
+    // Port a takes the lower link of a group and port b the higher one.
+    // Groups fed by a single link use port a only. Link k feeds port a of
+    // groups FIRST_A(k) to FIRST_A(k) + 8 at most, and port b of groups
+    // FIRST_B(k) and FIRST_B(k) + 1 (links 1 and 2).
+    localparam NP = 11;
+
+    function integer first_a;
+        input integer link;
+        first_a = link == 0 ? 0 : link == 1 ? 9 : 17;
+    endfunction
+
+    function integer first_b;
+        input integer link;
+        first_b = link == 1 ? 7 : 15;
+    endfunction
+
+    function integer link_a;
+        input integer group;
+        link_a = group <= 8 ? 0 : group <= 16 ? 1 : 2;
+    endfunction
+
+    // Ports of a link that take a hit of a board cell. Group g covers board
+    // cells 2g - 1 - 16k to 2g + 2 - 16k of link k.
+    function [NP-1:0] ports_of;
+        input integer link;
+        input [3:0]   board_cell;
+        integer i;
+        integer group;
+        integer low;
+        integer position;
+        begin
+            ports_of = {NP{1'b0}};
+            position = {28'd0, board_cell};
+            for (i = 0; i < 9; i = i + 1) begin
+                group = first_a(link) + i;
+                low   = 2 * group - 1 - 16 * link;
+                if (group < 24 && link_a(group) == link && position >= low && position <= low + 3)
+                    ports_of[i] = 1'b1;
+            end
+            for (i = 0; i < 2; i = i + 1) begin
+                group = first_b(link) + i;
+                low   = 2 * group - 1 - 16 * link;
+                if (link != 0 && position >= low && position <= low + 3)
+                    ports_of[9 + i] = 1'b1;
+            end
+        end
+    endfunction
+
+    // ========================================================================
     // Per-link frame ring and release FIFO
     // ========================================================================
 
     wire [2:0]      pop_valid;
     wire [3*PW-1:0] pop_data;
+    wire [3*NP-1:0] pop_ports;
 
     genvar link;
     generate
@@ -112,7 +167,10 @@ module hit_release (
             wire [2:0]  due_age   = 3'd4 - age_diff[2:0];
             wire        timely    = hit_valid[link] & frame_ok[link] & in_window;
             wire        in_enable = enable[in_chan];
-            wire [EW-1:0] incoming = {timely, in_enable, due_age, in_chan, in_cross[5:0], in_fine};
+            wire [1:0]    in_minus = in_chan[1:0] - 2'd1;
+            wire [1:0]    in_plus  = in_chan[1:0] + 2'd1;
+            wire [EW-1:0] incoming = {timely, in_enable, due_age, in_chan[5:4], in_minus, in_plus,
+                                      in_cross[5:0], in_fine};
 
             // Frames by age. The incoming frame C-8 is age 0 and ring entry
             // k-1 holds age k. Ages 5 and 6 keep only the payload, for hits
@@ -131,6 +189,18 @@ module hit_release (
 
             wire [7*PW-1:0] by_age = {ring_old, ring[3*EW +: PW], ring[2*EW +: PW],
                                       ring[EW +: PW], ring[0 +: PW], incoming[PW-1:0]};
+
+            // The group ports of every frame are decoded as it arrives and
+            // kept beside it, so no decode follows the head selection on the
+            // path to the port registers by the engines.
+            wire [NP-1:0]   in_ports = ports_of(link, in_chan[3:0]);
+            reg  [6*NP-1:0] ports_ring;
+
+            always @(posedge clk)
+                if (~cross_phase)
+                    ports_ring <= {ports_ring[5*NP-1:0], in_ports};
+
+            wire [7*NP-1:0] ports_by_age = {ports_ring, in_ports};
 
             // Release candidates. The frame of age a releases its hit when it
             // is due at age a, so frames C-12 .. C-8 are ages 4 .. 0. Ages 1
@@ -195,11 +265,15 @@ module hit_release (
             wire [6:0]    waiting = {queued, 1'b0} | {2'b00, take};
             wire [6:0]    pick    = any_old ? {pick_old, 1'b0} : {2'b00, pick_new};
             reg  [PW-1:0] head;
+            reg  [NP-1:0] head_ports;
 
             always @(*) begin
-                head = {PW{1'b0}};
-                for (k = 0; k < 7; k = k + 1)
-                    head = head | ({PW{pick[k]}} & by_age[PW*k +: PW]);
+                head       = {PW{1'b0}};
+                head_ports = {NP{1'b0}};
+                for (k = 0; k < 7; k = k + 1) begin
+                    head       = head | ({PW{pick[k]}} & by_age[PW*k +: PW]);
+                    head_ports = head_ports | ({NP{pick[k]}} & ports_by_age[NP*k +: NP]);
+                end
             end
 
             wire          pop     = sync_ok && !clear && waiting != 7'd0;
@@ -229,6 +303,7 @@ module hit_release (
 
             assign pop_valid[link]          = pop;
             assign pop_data[PW*link +: PW]  = head;
+            assign pop_ports[NP*link +: NP] = head_ports;
         end
     endgenerate
 
@@ -236,27 +311,13 @@ module hit_release (
     // Router to group ports
     // ========================================================================
 
-    // Every group port has its own register, loaded with the decoded hit in
-    // the cycle of the pop, so the placer can put it next to its engine and
-    // no decode sits on the long path to the engines. The data registers load
+    // Every group port has its own register, loaded with the hit in the
+    // cycle of the pop, so the placer can put it next to its engine. Its
+    // load comes from the port bits of the head. The data registers load
     // only with their own port's hit, which also keeps synthesis from merging
     // the copies of one link. The ports do not depend on the clear, because
     // the engines gate their queues with it.
 
-    // Board cells low .. low+3 as a 16-bit set
-    function [15:0] cell_set;
-        input integer low;
-        integer c;
-        begin
-            cell_set = 16'd0;
-            for (c = 0; c < 16; c = c + 1)
-                if (c >= low && c <= low + 3)
-                    cell_set[c] = 1'b1;
-        end
-    endfunction
-
-    // Port a takes the lower link of a group and port b the higher one.
-    // Groups fed by a single link use port a only.
     genvar group;
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_group
@@ -265,17 +326,20 @@ module hit_release (
             localparam         HAS_B  = (group == 7) || (group == 8) || (group == 15) || (group == 16);
             localparam integer LOW_A  = 2 * group - 1 - 16 * LINK_A;
             localparam integer LOW_B  = 2 * group - 1 - 16 * LINK_B;
-            localparam [15:0]  CELLS_A = cell_set(LOW_A);
-            localparam [15:0]  CELLS_B = cell_set(LOW_B);
+            localparam integer BIT_A  = group - first_a(LINK_A);
+            localparam integer BIT_B  = 9 + group - first_b(LINK_B);
 
+            // A port whose first board cell is 1 modulo 4 takes cell - 1 as
+            // j, one whose first cell is 3 modulo 4 takes cell + 1
+            /* verilator lint_off UNUSEDSIGNAL */
             wire [PW-1:0] data_a = pop_data[PW*LINK_A +: PW];
-            wire [3:0]    cell_a = data_a[PW-3:PW-6];
-            wire [1:0]    j_a    = cell_a[1:0] - LOW_A[1:0];
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [1:0]    j_a    = LOW_A[1:0] == 2'd1 ? data_a[PW-3:PW-4] : data_a[PW-5:PW-6];
 
             reg           valid_a;
             reg  [12:0]   hit_a;
 
-            wire          load_a = pop_valid[LINK_A] && CELLS_A[cell_a];
+            wire          load_a = pop_valid[LINK_A] && pop_ports[NP*LINK_A + BIT_A];
 
             always @(posedge clk) begin
                 if (rst)
@@ -290,14 +354,15 @@ module hit_release (
             assign grp_a_hit[13*group +: 13] = hit_a;
 
             if (HAS_B) begin : g_port_b
+                /* verilator lint_off UNUSEDSIGNAL */
                 wire [PW-1:0] data_b = pop_data[PW*LINK_B +: PW];
-                wire [3:0]    cell_b = data_b[PW-3:PW-6];
-                wire [1:0]    j_b    = cell_b[1:0] - LOW_B[1:0];
+                /* verilator lint_on UNUSEDSIGNAL */
+                wire [1:0]    j_b    = LOW_B[1:0] == 2'd1 ? data_b[PW-3:PW-4] : data_b[PW-5:PW-6];
 
                 reg           valid_b;
                 reg  [12:0]   hit_b;
 
-                wire          load_b = pop_valid[LINK_B] && CELLS_B[cell_b];
+                wire          load_b = pop_valid[LINK_B] && pop_ports[NP*LINK_B + BIT_B];
 
                 always @(posedge clk) begin
                     if (rst)
