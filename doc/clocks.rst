@@ -100,11 +100,12 @@ eth_rx_rst  eth_rx_lock low, soft_reset[5]               3 eth_rx_clk cycles aft
 The clock monitors have their own reset, so a soft reset of the engine domain
 leaves the links running.
 
-The last stage of the engine_rst synchronizer is repeated once per engine
-(engine_rst_copy), with the same asynchronous set and the same input, so each
-engine has its own reset register beside it that asserts and releases in the
-same cycle as engine_rst. The resynchronization clear of each engine is
-likewise a register of its own, loaded from the decoder's next-cycle clear.
+The last stage of the engine_rst synchronizer is repeated beside every engine,
+with the same asynchronous set and the same input, so each engine has its own
+reset register that asserts and releases in the same cycle as engine_rst. The
+resynchronization clear of each engine is likewise a register of its own,
+loaded from the decoder's next-cycle clear. Both sit in one fanout instance per
+engine, and synthesis keeps the hierarchy, so the copies are never merged.
 
 3.1 Gearing Start-Up
 --------------------

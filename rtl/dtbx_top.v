@@ -61,7 +61,8 @@ module dtbx_top (
     wire [2:0] rx_divider_reset;
 
     wire        engine_rst;
-    wire [23:0] engine_rst_copy;
+    wire        engine_rst_set;
+    wire        engine_rst_next;
     wire [2:0]  rx_rst;
     wire       eth_rst;
     wire       eth_rx_rst;
@@ -101,7 +102,8 @@ module dtbx_top (
         .rx_stop          (rx_stop),
         .rx_divider_reset (rx_divider_reset),
         .engine_rst       (engine_rst),
-        .engine_rst_copy  (engine_rst_copy),
+        .engine_rst_set   (engine_rst_set),
+        .engine_rst_next  (engine_rst_next),
         .rx_rst           (rx_rst),
         .eth_rst          (eth_rst),
         .eth_rx_rst       (eth_rx_rst),
@@ -242,29 +244,31 @@ module dtbx_top (
     wire [23:0]      engine_ghost;
     wire [23:0]      engine_queue_full;
     wire [23:0]      engine_late;
-    wire [23:0]      engine_clear;
-
-    // Every engine has its own reset and clear registers beside it
-    fanout #(
-        .COPIES     (24)
-    ) clear_fanout (
-        .clk        (engine_clk),
-        .rst        (engine_rst_copy),
-        .clear_next (resync_clear_next),
-        .clear      (engine_clear)
-    );
 
     genvar group;
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
+            wire engine_rst_local;
+            wire engine_clear;
+
+            // own reset and clear registers beside the engine
+            fanout fanout (
+                .clk        (engine_clk),
+                .rst_set    (engine_rst_set),
+                .rst_next   (engine_rst_next),
+                .clear_next (resync_clear_next),
+                .rst        (engine_rst_local),
+                .clear      (engine_clear)
+            );
+
             // Only groups 7, 8, 15 and 16 take hits from two links, so the
             // engine has two variants and synthesis maps each once
             mt_engine #(
                 .TWO_PORTS (group == 7 || group == 8 || group == 15 || group == 16)
             ) engine (
                 .clk              (engine_clk),
-                .rst              (engine_rst_copy[group]),
-                .clear            (engine_clear[group]),
+                .rst              (engine_rst_local),
+                .clear            (engine_clear),
                 .count_next       (count_next[5:0]),
                 .phase_next       (phase_next),
                 .hit_a_valid      (group_a_valid[group]),

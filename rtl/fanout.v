@@ -1,34 +1,35 @@
 // ============================================================================
-// fanout.v  Per-engine copies of the resynchronization clear
+// fanout.v  One engine's own reset and resync clear registers
 // ============================================================================
 
-module fanout #(
-    parameter COPIES = 24
-) (
-    input  wire              clk,
-    input  wire [COPIES-1:0] rst,
-    input  wire              clear_next,
-    output wire [COPIES-1:0] clear
+module fanout (
+    input  wire clk,
+    input  wire rst_set,
+    input  wire rst_next,
+    input  wire clear_next,
+    output reg  rst,
+    output reg  clear
 );
 
-    // One register per engine, kept apart so that each can sit beside its
-    // engine. Each takes the decoder's next-cycle clear, so it equals the
-    // decoder's own clear register in every cycle.
-    genvar copy;
-    generate
-        for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_copy
-            (* keep *)
-            reg clear_copy;
+    // One instance sits beside each engine. Synthesis keeps the hierarchy,
+    // so the copies of different engines are never merged into one register.
 
-            always @(posedge clk or posedge rst[copy]) begin
-                if (rst[copy])
-                    clear_copy <= 1'b0;
-                else
-                    clear_copy <= clear_next;
-            end
+    // Last stage of the engine reset synchronizer, repeated. It needs no
+    // power-up value, because the synchronizer's set is held until the
+    // engine clock runs.
+    always @(posedge clk or posedge rst_set) begin
+        if (rst_set)
+            rst <= 1'b1;
+        else
+            rst <= rst_next;
+    end
 
-            assign clear[copy] = clear_copy;
-        end
-    endgenerate
+    // equals the decoder's resync_clear in every cycle
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            clear <= 1'b0;
+        else
+            clear <= clear_next;
+    end
 
 endmodule

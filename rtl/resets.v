@@ -21,7 +21,8 @@ module resets (
     output wire [2:0]  rx_divider_reset,
 
     output wire        engine_rst,
-    output wire [23:0] engine_rst_copy,
+    output wire        engine_rst_set,
+    output wire        engine_rst_next,
     output wire [2:0]  rx_rst,
     output wire        eth_rst,
     output wire        eth_rx_rst,
@@ -92,19 +93,9 @@ module resets (
 
     assign engine_rst = engine_sync[2];
 
-    // The last stage is repeated once per engine, so each engine has its own
-    // reset register beside it that asserts and releases with engine_rst.
-    (* keep *)
-    reg [23:0] engine_copy = {24{1'b1}};
-
-    always @(posedge engine_clk or posedge engine_clear) begin
-        if (engine_clear)
-            engine_copy <= {24{1'b1}};
-        else
-            engine_copy <= {24{engine_sync[1]}};
-    end
-
-    assign engine_rst_copy = engine_copy;
+    // The last stage is repeated beside every engine (fanout.v)
+    assign engine_rst_set  = engine_clear;
+    assign engine_rst_next = engine_sync[1];
 
     // ========================================================================
     // Forwarded clock monitors (engine clock) and rx domains
