@@ -67,8 +67,10 @@ module dtbx_top (
     wire [2:0] rx_stop;
     wire [2:0] rx_divider_reset;
 
-    wire       engine_rst;
-    wire [2:0] rx_rst;
+    wire        engine_rst;
+    wire        engine_rst_set;
+    wire        engine_rst_next;
+    wire [2:0]  rx_rst;
     wire       eth_rst;
     wire       eth_rx_rst;
     wire [2:0] rx_clock_ok;
@@ -107,6 +109,8 @@ module dtbx_top (
         .rx_stop          (rx_stop),
         .rx_divider_reset (rx_divider_reset),
         .engine_rst       (engine_rst),
+        .engine_rst_set   (engine_rst_set),
+        .engine_rst_next  (engine_rst_next),
         .rx_rst           (rx_rst),
         .eth_rst          (eth_rst),
         .eth_rx_rst       (eth_rx_rst),
@@ -120,16 +124,14 @@ module dtbx_top (
     wire        sync_ok;
     wire [15:0] cross_count;
     wire        cross_phase;
-    // The engines take the low six bits of the next count
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [15:0] count_next;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        phase_next;
     wire [11:0] orbit_crossing;
     wire [31:0] orbit_count;
     wire        accept_pulse;
     wire        resync_pulse;
     wire        resync_clear;
+    wire        resync_clear_next;
     wire        ttc_parity_error;
     wire [6:0]  ttc_tap;
 
@@ -147,6 +149,7 @@ module dtbx_top (
         .accept_pulse       (accept_pulse),
         .resync_pulse       (resync_pulse),
         .resync_clear       (resync_clear),
+        .resync_clear_next  (resync_clear_next),
         .parity_error_pulse (ttc_parity_error),
         .ttc_tap            (ttc_tap)
     );
@@ -228,10 +231,10 @@ module dtbx_top (
     hit_release hit_release (
         .clk           (engine_clk),
         .rst           (engine_rst),
-        .clear         (resync_clear),
+        .clear_next    (resync_clear_next),
         .sync_ok       (sync_ok),
-        .cross_count   (cross_count),
-        .cross_phase   (cross_phase),
+        .count_next    (count_next),
+        .phase_next    (phase_next),
         .frame_ok      (frame_ok),
         .hit_valid     (hit_valid),
         .hit           (hit),
@@ -261,14 +264,27 @@ module dtbx_top (
     genvar group;
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
+            wire engine_rst_local;
+            wire engine_clear;
+
+            // own reset and clear registers beside the engine
+            fanout fanout (
+                .clk        (engine_clk),
+                .rst_set    (engine_rst_set),
+                .rst_next   (engine_rst_next),
+                .clear_next (resync_clear_next),
+                .rst        (engine_rst_local),
+                .clear      (engine_clear)
+            );
+
             // Only groups 7, 8, 15 and 16 take hits from two links, so the
             // engine has two variants and synthesis maps each once
             mt_engine #(
                 .TWO_PORTS (group == 7 || group == 8 || group == 15 || group == 16)
             ) engine (
                 .clk              (engine_clk),
-                .rst              (engine_rst),
-                .clear            (resync_clear),
+                .rst              (engine_rst_local),
+                .clear            (engine_clear),
                 .count_next       (count_next[5:0]),
                 .phase_next       (phase_next),
                 .hit_a_valid      (group_a_valid[group]),
@@ -308,7 +324,7 @@ module dtbx_top (
     vote vote (
         .clk          (engine_clk),
         .rst          (engine_rst),
-        .cross_phase  (cross_phase),
+        .phase_next   (phase_next),
         .cand_n       (cand_n),
         .cand_n1      (cand_n1),
         .prim_quality (prim_quality),
@@ -332,8 +348,8 @@ module dtbx_top (
         .clk            (engine_clk),
         .tx_eclk        (tx_eclk),
         .rst            (engine_rst),
-        .cross_count    (cross_count),
-        .cross_phase    (cross_phase),
+        .count_next     (count_next),
+        .phase_next     (phase_next),
         .orbit_crossing (orbit_crossing),
         .sync_ok        (sync_ok),
         .resync_clear   (resync_clear),
