@@ -60,7 +60,7 @@ module dtbx_top (
     wire       eth_rx_clk;
     wire       bunch_lock;
     wire       eth_rx_lock;
-    wire       timing_locked = sync_ok;
+    wire       timing_locked;
 
     wire       tx_stop;
     wire       tx_divider_reset;
@@ -151,7 +151,8 @@ module dtbx_top (
         .resync_clear       (resync_clear),
         .resync_clear_next  (resync_clear_next),
         .parity_error_pulse (ttc_parity_error),
-        .ttc_tap            (ttc_tap)
+        .ttc_tap            (ttc_tap),
+        .locked             (timing_locked)
     );
 
     // ========================================================================

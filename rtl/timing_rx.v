@@ -27,7 +27,8 @@ module timing_rx (
     output reg         resync_clear,
     output reg         resync_clear_next,
     output reg         parity_error_pulse,
-    output reg  [6:0]  ttc_tap
+    output reg  [6:0]  ttc_tap,
+    output wire        locked
 );
 
     localparam [11:0] ORBIT_LAST = 12'd3563;
@@ -178,6 +179,7 @@ module timing_rx (
     wire       found_away = orbit_word[above] && above_due || orbit_word[below] && below_due;
     wire [1:0] lock_at    = found_here ? aligned
                           : orbit_word[above] && above_due ? above : below;
+    assign     locked     = state != ST_ALIGN;
     wire       locking    = state == ST_ARMED && word_strobe && (found_here || found_away);
     wire       missed     = state == ST_ARMED && word_strobe && after_second == ORBIT_LAST + 12'd2;
 
