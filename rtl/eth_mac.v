@@ -55,6 +55,7 @@ module eth_mac (
     wire       tx_enable;
     wire       mdio_out;
     wire       mdio_drive;
+    wire       mdio_in;
 
     rgmii_io rgmii_io (
         .eth_clk    (eth_clk),
@@ -108,7 +109,7 @@ module eth_mac (
         .mdc                (eth_mdc),
         .mdio_out           (mdio_out),
         .mdio_drive         (mdio_drive),
-        .mdio_in            (eth_mdio),
+        .mdio_in            (mdio_in),
         .ev_frame_taken     (ev_frame_taken),
         .ev_frame_discarded (ev_frame_discarded),
         .ev_request_lost    (ev_request_lost),
@@ -116,6 +117,13 @@ module eth_mac (
         .ev_event_sent      (ev_event_sent)
     );
 
-    assign eth_mdio = mdio_drive ? mdio_out : 1'bz;
+    // The pad buffer is placed here, because synthesis keeps the hierarchy
+    // and maps a tristate only in the top module
+    BB mdio_pad (
+        .I (mdio_out),
+        .T (!mdio_drive),
+        .O (mdio_in),
+        .B (eth_mdio)
+    );
 
 endmodule

@@ -1,0 +1,18 @@
+// ============================================================================
+// BB.v  Behavioural ECP5 bidirectional pad buffer for simulation only
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module BB (
+    input  wire I,
+    input  wire T,
+    output wire O,
+    inout  wire B
+);
+
+    // T high releases the pad
+    assign B = T ? 1'bz : I;
+    assign O = B;
+
+endmodule
