@@ -163,6 +163,28 @@ CHECKS = [
         "after": "tb-short",
     },
     {
+        "name": "tb-bin-forward",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 no-forward",
+        "timeout": 900,
+        "after": "tb-selftest",
+    },
+    {
+        "name": "unit-readout",
+        "command": f"BUILD={BUILD}/units sh tests/units/run_readout.sh",
+        "timeout": 900,
+    },
+    {
+        "name": "unit-eth",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units eth eth-planted",
+        "timeout": 900,
+    },
+    {
+        "name": "unit-registers",
+        "command": f"BUILD={BUILD}/units python3 tests/units/regs_tb.py && "
+                   f"BUILD={BUILD}/units python3 tests/units/regs_tb.py --planted",
+        "timeout": 1200,
+    },
+    {
         "name": "mutants-self-test",
         "command": f"python3 scripts/mutate.py self-test --scratch {BUILD}/mutants-self",
         "timeout": 300,
