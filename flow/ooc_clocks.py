@@ -4,11 +4,12 @@
 
 import os
 
-# Fabric clocks at the target, edge clocks at twice it, the eth clock at
+# Fabric clocks at the target, edge clocks at twice it, the eth clocks at
 # the same margin over 125 MHz
 target = float(os.environ.get("OOC_MHZ", "106.7"))
 clocks = {"clk": target, "rx_sclk": target, "rx_eclk": 2 * target, "tx_eclk": 2 * target,
-          "eth_clk": target * 125 / 80}
+          "engine_clk": target, "rx_clk[0]": target, "rx_clk[1]": target, "rx_clk[2]": target,
+          "eth_clk": target * 125 / 80, "eth_rx_clk": target * 125 / 80}
 
 # The net map iterates only in a plain loop
 names = set()

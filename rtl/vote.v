@@ -5,7 +5,7 @@
 module vote (
     input  wire              clk,
     input  wire              rst,
-    input  wire              cross_phase,
+    input  wire              phase_next,
 
     input  wire [24*28-1:0]  cand_n,
     input  wire [24*22-1:0]  cand_n1,
@@ -14,10 +14,13 @@ module vote (
     output reg  [4:0]        prim_group,
     output reg  [4:0]        prim_angle,
     output reg  [3:0]        prim_count,
-    output reg  [2:0]        prim_links
+    output reg  [2:0]        prim_links,
+
+    output reg               ev_strobe,
+    output reg  [4:0]        ev_duplicates
 );
 
-    // Hit nibble {present, j[1:0], slot}. The lower group's j 2,3 is the
+    // Hit nibble {present, j[1:0], parity}. The lower group's j 2,3 is the
     // upper group's j 0,1 in the same layer.
     function shares;
         input [15:0] lower;
@@ -61,6 +64,19 @@ module vote (
                 links_of = 3'b100;
         end
     endfunction
+
+    // ========================================================================
+    // Own copy of the crossing phase
+    // ========================================================================
+
+    reg cross_phase;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            cross_phase <= 1'b0;
+        else
+            cross_phase <= phase_next;
+    end
 
     // ========================================================================
     // Input registers, phase 1 of crossing n+36
@@ -125,6 +141,7 @@ module vote (
 
     reg [24*6-1:0] key1;
     reg [24*5-1:0] angle1;
+    reg [23:0]     dropped;
 
     generate
         for (g = 0; g < 24; g = g + 1) begin : g_drop
@@ -138,7 +155,7 @@ module vote (
             if (g < 23) begin : g_upper
                 localparam integer H = g + 1;
                 assign upper = (shares(hits, hits_p[16*H +: 16])  && outranks(rank_p[6*H +: 6],  rank, 1'b1)) ||
-                               (shares(hits, hits_n[16*H +: 16])  && outranks(rank_n[6*H +: 6],  rank, 1'b0)) ||
+                               (shares(hits, hits_n[16*H +: 16])  && outranks(rank_n[6*H +: 6],  rank, ghost[H])) ||
                                (shares(hits, hits_n1[16*H +: 16]) && outranks(rank_n1[6*H +: 6], rank, 1'b0));
             end else begin : g_no_upper
                 assign upper = 1'b0;
@@ -156,10 +173,13 @@ module vote (
             wire survive = (rank != 6'd0) && !ghost[g] && !own && !upper && !lower;
 
             always @(posedge clk) begin
-                if (rst)
+                if (rst) begin
                     key1[6*g +: 6] <= 6'd0;
-                else if (!cross_phase)
+                    dropped[g]     <= 1'b0;
+                end else if (!cross_phase) begin
                     key1[6*g +: 6] <= survive ? rank : 6'd0;
+                    dropped[g]     <= (rank != 6'd0) && !ghost[g] && (own || upper || lower);
+                end
                 if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
@@ -282,6 +302,30 @@ module vote (
             prim_group   <= found ? group3 : 5'd0;
             prim_angle   <= found ? angle3 : 5'd0;
             prim_links   <= found ? links3 : 3'd0;
+        end
+    end
+
+    // ========================================================================
+    // Counter events
+    // ========================================================================
+
+    // The duplicates of crossing n leave in phase 0 of n+38 with the strobe
+    reg [4:0] drop_count;
+    integer   d;
+
+    always @(*) begin
+        drop_count = 5'd0;
+        for (d = 0; d < 24; d = d + 1)
+            drop_count = drop_count + {4'd0, dropped[d]};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ev_strobe     <= 1'b0;
+            ev_duplicates <= 5'd0;
+        end else begin
+            ev_strobe     <= cross_phase;
+            ev_duplicates <= cross_phase ? drop_count : 5'd0;
         end
     end
 

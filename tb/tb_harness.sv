@@ -31,6 +31,9 @@ module tb_harness (
     // bit per domain: engine, rx0, rx1, rx2, eth, eth_rx
     input  wire [5:0]  tb_reset,
 
+    // WIRE_ENABLE of links 0 to 2, link 0 in the low 64 bits
+    input  wire [191:0] tb_wire_enable,
+
     // internal state for reset timing and reports
     output wire        tb_engine_clk,
     output wire        tb_cross_phase,
@@ -40,7 +43,8 @@ module tb_harness (
     output wire [5:0]  tb_domain_rst,
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
-    output wire [15:0] tb_eth_rx_frames
+    output wire [15:0] tb_eth_rx_frames,
+    output wire [6:0]  tb_ttc_tap
 );
 
     wire eth_mdio;
@@ -80,6 +84,11 @@ module tb_harness (
     always @(tb_reset)
         force dut.resets.soft_reset = tb_reset;
 
+    // WIRE_ENABLE has its reset value in dtbx_top until the register bridge
+    // drives it, so a case's wire mask is forced here
+    always @(tb_wire_enable)
+        force dut.wire_enable = tb_wire_enable;
+
     // ========================================================================
     // Probes
     // ========================================================================
@@ -92,7 +101,18 @@ module tb_harness (
     assign tb_domain_rst    = {dut.eth_rx_rst, dut.eth_rst, dut.rx_rst, dut.engine_rst};
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
-    assign tb_eth_rx_frames = dut.eth_rx_frames;
+
+    // Frames the MAC took or discarded since the last eth_rx reset
+    reg [15:0] eth_rx_frames = 16'd0;
+
+    always @(posedge dut.eth_clk)
+        if (dut.eth_rx_rst)
+            eth_rx_frames <= 16'd0;
+        else if (dut.eth_events[0] || dut.eth_events[1])
+            eth_rx_frames <= eth_rx_frames + 16'd1;
+
+    assign tb_eth_rx_frames = eth_rx_frames;
+    assign tb_ttc_tap       = dut.ttc_tap;
 
     // Engine candidates and events, in the order of EngineEvent
     assign tb_cand_n        = dut.cand_n;
@@ -140,7 +160,7 @@ module tb_harness (
                                 dut.cross_phase, g, dut.group_b_hit[13*g+11 +: 2], dut.group_b_hit[13*g+9 +: 2],
                                 dut.group_b_hit[13*g+3 +: 6], dut.group_b_hit[13*g +: 3]);
                     if (dut.g_engine[g].engine.dbg_issue)
-                        $fwrite(trace_file, "%0d %0d g%0d issue entry %0d combo %0d half %0d\n",
+                        $fwrite(trace_file, "%0d %0d g%0d issue entry %0d laterality %0d last %0d\n",
                                 dut.cross_count, dut.cross_phase, g, dut.g_engine[g].engine.dbg_entry,
                                 dut.g_engine[g].engine.dbg_combo, dut.g_engine[g].engine.dbg_half);
                     if (!dut.cross_phase && (dut.cand_n[28*g +: 28] != 0 || dut.cand_n1[22*g +: 22] != 0))
