@@ -224,9 +224,9 @@ change of the specification has a proposed fix and no cover yet.
      - Proposed: the parity is toggled once per cell in the router and
        carried with the hit to both groups, so a discard cannot split it
        (7.2, 8.1).
-     - not yet: tb case tb_queue_overflow discards layer 1 hits of cells 31
-       and 32 in group 15 and not in group 16, so their parities split, but
-       no later track reaches those cells.
+     - not yet: tb case tb_queue_overflow discards a layer 1 hit of cell 32
+       in group 15 and not in group 16, so the two parities of that cell
+       split, but no later track reaches the cell.
    * - S3
      - A three-layer copy of a track in a group that sees only three of its
        hits is not a ghost there. With cells 20, 20, 21, 20 on layers 0 to 3
