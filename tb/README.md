@@ -215,7 +215,9 @@ The fields are given in the following table.
 | `cand_n1` | 21:16 | rank {q, cnt}                              |
 | `cand_n1` | 15:0  | hits                                       |
 
-The model's readout record of crossing C gives bin n in full. Bin n + 1 has
+The comparison runs in every case. It reads the model's trace, which every
+model run now keeps, at a cost of about 0.6 s and 32 MB in the model run of
+tb_full_rate. The model's readout record of crossing C gives bin n in full. Bin n + 1 has
 no record of its own. Its rank is taken from the last application to that
 bin up to cycle 2C - 1, and it must equal the later-bin rank of the model's
 vote record wherever one exists, or the run ends in a testbench error. Its
