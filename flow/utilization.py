@@ -31,7 +31,7 @@ def classify(cell_type):
         return {"FF": 1}
     if cell_type in ("DP16KD", "PDPW16KD"):
         return {"RAM": 1}
-    if cell_type in ("IDDRX1F", "ODDRX1F", "IDDRX2F", "ODDRX2F", "DELAYF"):
+    if cell_type in ("IDDRX1F", "ODDRX1F", "IDDRX2F", "ODDRX2F", "DELAYF", "TRELLIS_IO"):
         return {"IO": 1}
     return None
 
