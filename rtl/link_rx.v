@@ -358,6 +358,19 @@ module link_rx #(
         pop = head_valid && (draining || stale || (cross_phase && match));
     end
 
+    // The frames read in the first eight crossings of the count precede its
+    // start, so the counters begin with the frame read at count 8 (Design
+    // Specification, 14.2). The count runs on until an engine reset.
+    reg  started;
+    wire counting = !draining && (started || cross_count == 16'd8);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            started <= 1'b0;
+        else if (cross_phase && counting)
+            started <= 1'b1;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             expected   <= 12'd0;
@@ -383,15 +396,15 @@ module link_rx #(
             bad_pulse     <= 1'b0;
             missing_pulse <= 1'b0;
         end else begin
-            stale_pulse   <= stale && !draining;
+            stale_pulse   <= stale && counting;
             late_pulse    <= 1'b0;
-            bad_pulse     <= cross_phase && !draining && match && head_bad;
-            missing_pulse <= cross_phase && !draining && !match;
+            bad_pulse     <= cross_phase && counting && match && head_bad;
+            missing_pulse <= cross_phase && counting && !match;
             if (cross_phase) begin
                 frame_ok      <= !draining && match && !head_bad;
                 frame_missing <= !draining && !match;
                 hit_valid     <= !draining && match && head_entry && !late;
-                late_pulse    <= !draining && match && head_entry && late;
+                late_pulse    <= counting && match && head_entry && late;
                 hit           <= head_hit;
                 hit_cross     <= cross_of;
             end
