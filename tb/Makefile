@@ -13,7 +13,7 @@ CASES  := $(ROOT)/tests/cases
 RTL    := $(sort $(wildcard $(ROOT)/rtl/*.v))
 CELLS  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
 MODEL  := $(sort $(wildcard $(ROOT)/model/src/*.cpp))
-TB_CPP := $(addprefix $(ROOT)/tb/,tb_main.cpp capture.cpp stimulus.cpp case_file.cpp)
+TB_CPP := $(addprefix $(ROOT)/tb/,tb_main.cpp capture.cpp stimulus.cpp case_file.cpp phy.cpp eth_check.cpp)
 TB_DEP := $(TB_CPP) $(wildcard $(ROOT)/tb/*.h) $(ROOT)/tb/tb_harness.sv \
           $(wildcard $(ROOT)/model/include/dtbx/*.h) $(wildcard $(ROOT)/model/src/*.h) \
           $(wildcard $(ROOT)/model/gen/*.h) $(wildcard $(ROOT)/rtl/gen/*)
@@ -64,8 +64,10 @@ long: $(BINARY)
 	cd $(ROOT) && tb/run_cases.sh $(BINARY) tb/long.txt $(CASES) $(LOGS)
 
 # The capture and comparison alone, fed with the model's own output: the
-# clean case must pass and the wrong-latency case must fail with exit 1
+# clean case must pass and the wrong-latency case must fail with exit 1. The
+# PHY model is looped back on itself, and must fail when sampled late.
 selftest: $(BINARY)
+	$(BINARY) --phy-self-test
 	cd $(ROOT) && $(BINARY) $(CASES)/tb_clean_tracks.txt --self-test
 	cd $(ROOT) && $(BINARY) $(CASES)/tb_bad_latency.txt --self-test > $(BUILD)/selftest_bad.log; \
 	    status=$$?; tail -n 3 $(BUILD)/selftest_bad.log; test $$status -eq 1

@@ -4,6 +4,7 @@
 
 #include "case_file.h"
 
+#include <algorithm>
 #include <fstream>
 #include <map>
 #include <sstream>
@@ -291,6 +292,83 @@ std::string apply(const Line& line, CaseSpec& spec)
     } else if (d == "eth_frame") {
         int64_t crossing = in.integer("crossing", 0, 1ll << 40);
         spec.eth_frames.push_back({crossing, int(in.integer("bytes", 60, 1500))});
+    } else if (d == "eth_phase") {
+        for (const auto& point : split(in.text("points"), ',')) {
+            auto parts = split(point, ':');
+            double crossing = 0, ns = 0;
+            if (parts.size() != 2 || !to_double(parts[0], crossing) || !to_double(parts[1], ns)) {
+                in.fail("points are crossing:ns,...");
+                break;
+            }
+            auto& points = spec.eth.receive_phase.points;
+            if (!points.empty() && crossing <= points.back().first)
+                in.fail("points must ascend");
+            points.push_back({crossing, ns * 1000.0});
+        }
+    } else if (d == "request") {
+        RequestSpec request;
+        request.crossing = in.integer("crossing", 0, 1ll << 40);
+        for (const auto& op : split(in.text("ops"), ',')) {
+            auto parts = split(op, ':');
+            dtbx::Operation operation;
+            int64_t address = 0, data = 0;
+            bool good = parts.size() >= 2 && to_int("0x" + parts[1], address) && address >= 0 && address < 0x10000;
+            if (good && parts[0] == "r" && parts.size() == 2) {
+                operation.write = false;
+            } else if (good && parts[0] == "w" && parts.size() == 3 && to_int("0x" + parts[2], data) && data >= 0 &&
+                       data <= 0xffffffffll) {
+                operation.write = true;
+                operation.data = uint32_t(data);
+            } else {
+                in.fail("ops are r:ADDR or w:ADDR:DATA in hexadecimal, separated by commas");
+                break;
+            }
+            operation.address = uint16_t(address);
+            request.operations.push_back(operation);
+        }
+        if (request.operations.empty() || request.operations.size() > size_t(dtbx::kMaxOperations))
+            in.fail("a request holds 1 to 32 operations");
+        if (in.has("sequence"))
+            request.sequence = int(in.integer("sequence", 0, 65535));
+        if (in.has("preamble"))
+            request.preamble = int(in.integer("preamble", 1, 7));
+        request.broadcast = in.flag("broadcast");
+        if (in.has("source")) {
+            auto bytes = split(in.text("source"), ':');
+            if (bytes.size() != 6)
+                in.fail("source is six hexadecimal bytes separated by colons");
+            for (size_t k = 0; k < bytes.size() && k < 6; ++k) {
+                int64_t byte = 0;
+                if (!to_int("0x" + bytes[k], byte) || byte < 0 || byte > 255)
+                    in.fail("bad source byte " + bytes[k]);
+                request.source[k] = uint8_t(byte);
+            }
+        }
+        if (in.has("fault")) {
+            request.fault = in.text("fault");
+            static const char* const faults[] = {"crc", "ethertype", "address", "kind", "count", "rx_error"};
+            if (std::find(std::begin(faults), std::end(faults), request.fault) == std::end(faults))
+                in.fail("fault is crc, ethertype, address, kind, count or rx_error");
+        }
+        if (in.has("after_reset")) {
+            Domain domain = Domain::kEngine;
+            if (!parse_domain(in.text("after_reset"), domain) || (domain != Domain::kEth && domain != Domain::kEthRx))
+                in.fail("after_reset is eth or eth_rx");
+            request.after_reset = int(domain);
+        }
+        spec.eth.requests.push_back(request);
+    } else if (d == "read_block") {
+        int64_t crossing = in.integer("crossing", 0, 1ll << 40);
+        std::string what = in.text("what");
+        if (what != "counters" && what != "rates" && what != "spy" && what != "settings")
+            in.fail("what is counters, rates, spy or settings");
+        add_block_read(spec.eth, crossing, what);
+    } else if (d == "quiet") {
+        spec.eth.quiet_from = in.integer("from", 0, 1ll << 40);
+    } else if (d == "drain") {
+        if (in.value() != "schedule")
+            in.fail("only 'drain schedule' is known");
+        spec.eth.drain_schedule = true;
     } else if (d == "reset") {
         ResetPulse pulse;
         if (!parse_domain(in.text("domain"), pulse.domain))

@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "dtbx/model.h"
+#include "eth_check.h"
 #include "stimulus.h"
 
 namespace tb {
@@ -34,6 +35,7 @@ struct CaseSpec {
     LinkPlan links[kLinks];
     std::vector<ResetPulse> resets;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
+    EthSpec eth;
 };
 
 // Reads a case file; returns an empty string or the first error

@@ -5,7 +5,6 @@
 #pragma once
 
 #include <cstdint>
-#include <deque>
 #include <limits>
 #include <utility>
 #include <vector>
@@ -103,28 +102,6 @@ private:
     int level_[kStreams];
     int pending_[kStreams];
     int64_t time_[kStreams];
-};
-
-// RGMII PHY: 125 MHz reference and receive clocks, idle receive side with
-// frames on request
-class PhyStub : public Source {
-public:
-    PhyStub(int64_t reference_origin_ps, int64_t receive_origin_ps, int64_t end_ps);
-    void send(int64_t not_before_ps, int bytes);
-    bool idle(int64_t time_ps) const;
-    void fire(Pins& pins) override;
-
-    std::vector<int64_t> delimiter_ps;   // rising edge that carries each SFD
-
-private:
-    void refresh();
-
-    int64_t receive_origin_ps_;
-    int64_t reference_next_;
-    int64_t receive_next_;
-    int64_t end_ps_;
-    int64_t free_ps_ = 0;
-    std::deque<std::pair<int64_t, uint8_t>> nibbles_;   // time, {ctl, rxd[3:0]}
 };
 
 }  // namespace tb

@@ -18,6 +18,8 @@
 #include "capture.h"
 #include "case_file.h"
 #include "dtbx/model.h"
+#include "eth_check.h"
+#include "phy.h"
 #include "stimulus.h"
 #include "tb_common.h"
 
@@ -164,6 +166,7 @@ struct Run {
     std::vector<ResetSource::Record> resets;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
+    EthRun eth;
     long evaluations = 0;
     double wall_seconds = 0;
     std::string error;
@@ -184,9 +187,18 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         plan.origin_ps = origin + spec.front_end_delay_ps;
         links.push_back(std::make_unique<LinkSource>(plan, frames[size_t(link)]));
     }
-    PhyStub phy(origin + 1300, origin + 2900, end_ps);
+    PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps);
     for (const auto& frame : spec.eth_frames)
-        phy.send(origin + frame.first * kCrossingPs, frame.second);
+        phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
+
+    // requests, and those that wait for the end of a reset
+    const std::vector<RequestSpec>& requests = spec.eth.requests;
+    auto request_frame = [&](size_t r) { return request_bytes(requests[r], request_sequence(requests[r], r)); };
+    run.eth.request_frame.assign(requests.size(), size_t(-1));
+    for (size_t r = 0; r < requests.size(); ++r)
+        if (requests[r].after_reset < 0)
+            run.eth.request_frame[r] = phy.send(origin + requests[r].crossing * kCrossingPs, request_frame(r),
+                                                request_error_byte(requests[r]));
     ResetSource resets(spec.resets, origin);
     Source* sources[] = {&bunch, &ttc, links[0].get(), links[1].get(), links[2].get(), &phy, &resets};
 
@@ -239,6 +251,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
+    run.eth.domains.push_back({0, domain_state});
     int64_t phase0_ps = -1;
     int64_t end_units = end_ps * scale;
 
@@ -265,6 +278,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         top->eval();
         ++run.evaluations;
         run.capture.observe(now_ps, top->prim_clk, top->prim_data);
+        phy.observe(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
         if (check_input)
             input.observe(now_ps, pins.link_clk[0], pins.link_data[0]);
 
@@ -309,9 +323,16 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset
             // that finds the PHY idle
-            if ((domain_state & ~top->tb_domain_rst) & (1u << int(Domain::kEthRx)) && phy.idle(now_ps))
-                phy.send(now_ps, 64);
+            uint8_t released = uint8_t(domain_state & ~top->tb_domain_rst);
+            if ((released & (1u << int(Domain::kEthRx))) && phy.idle(now_ps))
+                phy.send(now_ps, filler_frame(64));
+            for (size_t r = 0; r < requests.size(); ++r)
+                if (requests[r].after_reset >= 0 && run.eth.request_frame[r] == size_t(-1) &&
+                    ((released >> requests[r].after_reset) & 1) &&
+                    now_ps >= origin + requests[r].crossing * kCrossingPs)
+                    run.eth.request_frame[r] = phy.send(now_ps, request_frame(r), request_error_byte(requests[r]));
             domain_state = top->tb_domain_rst;
+            run.eth.domains.push_back({now_ps, domain_state});
             resets.domains(domain_state, now_ps);
             if (!run.sync_rises.empty())
                 run.domain_changes.push_back({now_ps, domain_state});
@@ -331,7 +352,15 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         std::printf("  link 0 at the pins: %ld frames as sent, %ld different, %zu lock losses\n", same, different,
                     input.losses.size());
     }
-    run.eth_delimiters = phy.delimiter_ps;
+    for (const PhyFrameSent& frame : phy.sent)
+        if (frame.delimiter_ps >= 0)
+            run.eth_delimiters.push_back(frame.delimiter_ps);
+    run.eth.sent = phy.sent;
+    run.eth.received = phy.received;
+    run.eth.txc_period_errors = phy.txc_period_errors;
+    run.eth.receive_phase_min_ps = phy.receive_phase_min_ps;
+    run.eth.receive_phase_max_ps = phy.receive_phase_max_ps;
+    run.eth.receive_edges = phy.receive_edges;
     run.eth_frames_counted = top->tb_eth_rx_frames;
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -389,6 +418,7 @@ struct Expected {
     std::vector<std::string> notes;
     std::vector<std::unique_ptr<dtbx::Output>> outputs;
     std::vector<int64_t> starts;
+    std::array<std::vector<dtbx::Frame>, dtbx::kLinks> frames;   // as given to the model
 };
 
 // Frames of a link beyond its phase bound are given to the model as the RTL
@@ -496,6 +526,7 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
     }
 
     // model runs, later ones from their restart period on
+    expected.frames = frames;
     expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, timing, spec.design)));
     expected.starts.push_back(0);
     // After an engine reset the count starts again where the design's did,
@@ -776,6 +807,8 @@ int main(int argc, char** argv)
 {
     using namespace tb;
 
+    if (argc >= 2 && std::strcmp(argv[1], "--phy-self-test") == 0)
+        return phy_self_test();
     bool self_test = argc >= 3 && std::strcmp(argv[2], "--self-test") == 0;
     if (argc < 2 || argv[1][0] == '-') {
         std::fprintf(stderr, "usage: %s CASE_FILE [--self-test] [+tb_trace=FILE]\n", argv[0]);
@@ -796,8 +829,21 @@ int main(int argc, char** argv)
     std::vector<uint8_t> timing = dtbx::timing_stream(scenario);
     int64_t crossings = int64_t(timing.size());
 
+    // hits removed from the quiet end of the run, so counters are final there
+    if (spec.eth.quiet_from >= 0)
+        for (auto& link : frames)
+            for (int64_t f = spec.eth.quiet_from; f < int64_t(link.size()); ++f) {
+                dtbx::Frame& frame = link[size_t(f)];
+                if (frame.state != dtbx::FrameState::kSent || !frame.valid)
+                    continue;
+                frame.valid = false;
+                frame.hit = 0;
+                frame.lanes = dtbx::encode_lanes(false, frame.orbit, 0, in_orbit(f - spec.generator.first_orbit));
+            }
+
     Run run;
     Expected expected;
+    std::vector<std::string> eth_notes;
     if (self_test) {
         build_expected(spec, timing, frames, run, expected, error);
         if (error.empty())
@@ -831,6 +877,10 @@ int main(int argc, char** argv)
         if (error.empty())
             spec.design.sync_crossing = run.sync_rises.front().start;
         spec.design.trace = std::getenv("TB_MODEL_TRACE") != nullptr;
+        if (error.empty()) {
+            EthContext context{spec.eth.requests, run.eth, spec.bunch_origin_ps, crossings, timing, frames};
+            error = eth_model_inputs(context, spec.eth, spec.design, eth_notes);
+        }
         if (error.empty())
             build_expected(spec, timing, frames, run, expected, error);
         if (error.empty() && spec.design.trace) {
@@ -867,6 +917,14 @@ int main(int argc, char** argv)
         return 2;
     }
     Result result = compare(spec, run, expected);
+    EthResult eth;
+    if (!self_test) {
+        EthContext context{spec.eth.requests, run.eth, spec.bunch_origin_ps, crossings, timing, expected.frames};
+        std::vector<const dtbx::Output*> outputs;
+        for (const auto& output : expected.outputs)
+            outputs.push_back(output.get());
+        eth = eth_compare(context, spec.eth, spec.design, outputs, expected.starts);
+    }
 
     // report
     const dtbx::Output& base = *expected.outputs.front();
@@ -896,6 +954,8 @@ int main(int argc, char** argv)
     }
     for (const auto& note : expected.notes)
         std::printf("  %s\n", note.c_str());
+    for (const auto& note : eth_notes)
+        std::printf("  %s\n", note.c_str());
     int64_t first_orbit_out = -1;
     for (const CapturedFrame& frame : run.capture.frames)
         if (frame.header_ok && frame.orbit) {
@@ -923,10 +983,13 @@ int main(int argc, char** argv)
         std::printf("  %ld mismatches in %s, first: %s\n", kind.second, kind.first.c_str(),
                     result.first_of_kind[kind.first].c_str() + 9);
 
-    long failures = result.failures();
+    for (const auto& line : eth.lines)
+        std::printf("  eth: %s\n", line.c_str());
+
+    long failures = result.failures() + eth.mismatches;
     std::printf("%s %s: %ld mismatches, %ld late first bits, %ld periods missing, %ld not compared, %ld pin "
-                "errors\n",
+                "errors, %ld Ethernet mismatches\n",
                 failures ? "FAIL" : "PASS", spec.name.c_str(), result.mismatches, result.late_first_bits,
-                result.missing + result.duplicates, result.uncovered, result.pin_errors);
+                result.missing + result.duplicates, result.uncovered, result.pin_errors, eth.mismatches);
     return failures ? 1 : 0;
 }

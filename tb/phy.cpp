@@ -1,0 +1,280 @@
+// ============================================================================
+// phy.cpp  RGMII PHY model with drifting receive clock
+// ============================================================================
+
+#include "phy.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+constexpr int64_t kDataLeadPs = kEthHalfPs / 2;
+constexpr int64_t kGapHalves = 2 * 12;
+constexpr uint8_t kDelimiter = 0xd5;
+
+}  // namespace
+
+std::vector<uint8_t> filler_frame(int bytes)
+{
+    std::vector<uint8_t> frame(7, 0x55);
+    frame.push_back(kDelimiter);
+    for (int i = 0; i < std::max(bytes, 60); ++i)
+        frame.push_back(kDelimiter);
+    uint32_t fcs = dtbx::crc32(frame.data() + 8, frame.size() - 8);
+    for (int i = 0; i < 4; ++i)
+        frame.push_back(uint8_t(fcs >> (8 * i)));
+    return frame;
+}
+
+PhyModel::PhyModel(int64_t reference_origin_ps, int64_t receive_origin_ps, int64_t crossing_origin_ps,
+                   const PhaseProfile& receive_phase, int64_t end_ps)
+    : reference_origin_ps_(reference_origin_ps), receive_origin_ps_(receive_origin_ps),
+      crossing_origin_ps_(crossing_origin_ps), receive_phase_(receive_phase), end_ps_(end_ps),
+      reference_next_(reference_origin_ps)
+{
+    double first = receive_phase_.at(0.0);
+    receive_phase_min_ps = receive_phase_max_ps = first;
+    plan();
+}
+
+// The receive clock follows its own phase profile against the bunch
+// timebase, which the reference clock does not, so the two drift apart.
+int64_t PhyModel::edge_ps(int64_t half) const
+{
+    int64_t base = receive_origin_ps_ + half * kEthHalfPs;
+    double crossing = double(base - crossing_origin_ps_) / double(kCrossingPs);
+    return base + int64_t(std::llround(receive_phase_.at(crossing)));
+}
+
+// ============================================================================
+// Receive side
+// ============================================================================
+
+size_t PhyModel::send(int64_t not_before_ps, const std::vector<uint8_t>& bytes, int error_byte)
+{
+    PhyFrameSent frame;
+    frame.not_before_ps = not_before_ps;
+    frame.bytes = bytes;
+    frame.error_byte = error_byte;
+    sent.push_back(frame);
+    size_t index = sent.size() - 1;
+    auto later = std::find_if(queue_.begin(), queue_.end(),
+                              [&](size_t other) { return sent[other].not_before_ps > not_before_ps; });
+    queue_.insert(later, index);
+    plan();
+    return index;
+}
+
+bool PhyModel::idle(int64_t time_ps) const
+{
+    return active_first_half_ < 0 && queue_.empty() && edge_ps(free_half_) <= time_ps + kEthHalfPs;
+}
+
+// Finds the next half period whose data differs from the pins. Data changes
+// midway between receive clock edges, because the PHY adds the receive clock
+// delay. A frame starts on a rising edge.
+void PhyModel::plan()
+{
+    for (int64_t half = data_half_;; ++half) {
+        int64_t when = edge_ps(half) - kDataLeadPs;
+        if (active_first_half_ >= 0 && half - active_first_half_ >= 2 * int64_t(sent[active_].bytes.size())) {
+            PhyFrameSent& frame = sent[active_];
+            frame.end_ps = edge_ps(active_first_half_ + 2 * int64_t(frame.bytes.size()) - 1);
+            free_half_ = active_first_half_ + 2 * int64_t(frame.bytes.size()) + kGapHalves;
+            active_first_half_ = -1;
+        }
+        if (active_first_half_ < 0 && !queue_.empty() && half % 2 == 0 && half >= free_half_ &&
+            when > sent[queue_.front()].not_before_ps) {
+            active_ = queue_.front();
+            queue_.pop_front();
+            active_first_half_ = half;
+            PhyFrameSent& frame = sent[active_];
+            frame.start_ps = edge_ps(half);
+            auto delimiter = std::find(frame.bytes.begin(), frame.bytes.end(), kDelimiter);
+            if (delimiter != frame.bytes.end())
+                frame.delimiter_ps = edge_ps(half + 2 * (delimiter - frame.bytes.begin()));
+        }
+        uint8_t value = 0;
+        if (active_first_half_ >= 0) {
+            const PhyFrameSent& frame = sent[active_];
+            int64_t offset = half - active_first_half_;
+            uint8_t byte = frame.bytes[size_t(offset / 2)];
+            bool error = frame.error_byte == int(offset / 2);
+            value = offset % 2 == 0 ? uint8_t(0x10 | (byte & 15)) : uint8_t((error ? 0 : 0x10) | (byte >> 4));
+        }
+        if (value != pins_value_) {
+            data_half_ = half;
+            data_value_ = value;
+            data_next_ = when;
+            break;
+        }
+        if (active_first_half_ < 0 && queue_.empty()) {
+            data_half_ = half;
+            data_next_ = kNever;
+            break;
+        }
+    }
+    int64_t clock_next = edge_ps(clock_half_);
+    next_ps_ = std::min({reference_next_, clock_next, data_next_});
+    if (next_ps_ > end_ps_)
+        next_ps_ = kNever;
+}
+
+void PhyModel::fire(Pins& pins)
+{
+    int64_t now = next_ps_;
+    if (reference_next_ == now) {
+        pins.eth_ref_clk ^= 1;
+        reference_next_ += kEthHalfPs;
+    }
+    if (edge_ps(clock_half_) == now) {
+        pins.eth_rxc = uint8_t(clock_half_ % 2 == 0);
+        double phase = double(now - receive_origin_ps_ - clock_half_ * kEthHalfPs);
+        receive_phase_min_ps = std::min(receive_phase_min_ps, phase);
+        receive_phase_max_ps = std::max(receive_phase_max_ps, phase);
+        ++clock_half_;
+        ++receive_edges;
+    }
+    if (data_next_ == now) {
+        pins.eth_rx_ctl = (data_value_ >> 4) & 1;
+        pins.eth_rxd = data_value_ & 15;
+        pins_value_ = data_value_;
+        ++data_half_;
+    }
+    plan();
+}
+
+// ============================================================================
+// Transmit side
+// ============================================================================
+
+// The design forwards eth_txc edge-aligned and the PHY adds the transmit
+// clock delay, so the pins as evaluated at an eth_txc edge carry that edge's
+// nibble.
+void PhyModel::observe(int64_t time_ps, int txc, int tx_ctl, int txd)
+{
+    if (txc == last_txc_)
+        return;
+    last_txc_ = txc;
+    if (txc) {
+        if (last_rise_ps_ >= 0 && std::llabs(time_ps - last_rise_ps_ - 2 * kEthHalfPs) > 2)
+            txc_period_errors.push_back(time_ps);
+        last_rise_ps_ = time_ps;
+        rise_ctl_ = tx_ctl;
+        rise_data_ = txd;
+        return;
+    }
+    if (last_rise_ps_ < 0)
+        return;
+    bool enable = rise_ctl_ != 0;
+    bool error = (rise_ctl_ ^ tx_ctl) != 0;
+    uint8_t byte = uint8_t((rise_data_ & 15) | ((txd & 15) << 4));
+    if (enable) {
+        if (!in_frame_) {
+            current_ = PhyFrameReceived();
+            current_.start_ps = last_rise_ps_;
+            current_.gap_bytes = idle_bytes_;
+            in_frame_ = true;
+        }
+        current_.bytes.push_back(byte);
+        current_.transmit_error |= error;
+        current_.end_ps = time_ps;
+        return;
+    }
+    if (in_frame_) {
+        received.push_back(current_);
+        in_frame_ = false;
+        idle_bytes_ = 0;
+    }
+    if (idle_bytes_ >= 0)
+        ++idle_bytes_;
+}
+
+// ============================================================================
+// Loopback self-test
+// ============================================================================
+
+namespace {
+
+// Frames sent at the receive pins are taken back as if they were transmit
+// pins. With late_sample the data is taken half a clock late, which must
+// break every frame.
+long loopback(bool late_sample, std::string& report)
+{
+    PhaseProfile drift;
+    drift.points = {{0.0, 0.0}, {3000.0, 3200.0}, {6000.0, -2500.0}};
+    int64_t origin = 10000;
+    PhyModel phy(origin + 1300, origin + 2900, origin, drift, origin + 8000 * kCrossingPs);
+
+    std::vector<int64_t> starts;
+    for (int k = 0; k < 24; ++k) {
+        std::vector<uint8_t> bytes(7, 0x55);
+        bytes.push_back(0xd5);
+        for (int i = 0; i < 60 + 37 * k; ++i)
+            bytes.push_back(uint8_t(i * 29 + k));
+        int64_t not_before = origin + (k < 12 ? 100 + 250 * k : 3000 + 20 * k) * kCrossingPs;
+        phy.send(not_before, bytes, k == 5 ? 30 : -1);
+    }
+
+    // a late sample takes the pins 2.1 ns after each clock edge, past the
+    // next data change
+    Pins pins;
+    int64_t pending_ps = kNever;
+    int pending_clock = 0;
+    while (phy.next_ps() != kNever) {
+        int64_t now = phy.next_ps();
+        if (pending_ps < now) {
+            phy.observe(pending_ps, pending_clock, pins.eth_rx_ctl, pins.eth_rxd);
+            pending_ps = kNever;
+        }
+        int clock = pins.eth_rxc;
+        phy.fire(pins);
+        if (!late_sample) {
+            phy.observe(now, pins.eth_rxc, pins.eth_rx_ctl, pins.eth_rxd);
+        } else if (pins.eth_rxc != clock) {
+            pending_ps = now + kEthHalfPs / 2 + 100;
+            pending_clock = pins.eth_rxc;
+        }
+    }
+
+    long errors = 0;
+    if (phy.received.size() != phy.sent.size())
+        ++errors;
+    for (size_t k = 0; k < phy.received.size() && k < phy.sent.size(); ++k) {
+        const PhyFrameSent& sent = phy.sent[k];
+        const PhyFrameReceived& received = phy.received[k];
+        errors += received.bytes != sent.bytes;
+        errors += received.transmit_error != (sent.error_byte >= 0);
+        errors += sent.start_ps < sent.not_before_ps;
+        errors += k > 0 && received.gap_bytes < 12;
+    }
+    char line[200];
+    std::snprintf(line, sizeof line,
+                  "%s: %zu frames sent, %zu taken back, %ld errors, receive phase %.3f to %.3f ns, %zu clock errors\n",
+                  late_sample ? "sampled half a clock late" : "loopback", phy.sent.size(), phy.received.size(), errors,
+                  phy.receive_phase_min_ps / 1000.0, phy.receive_phase_max_ps / 1000.0, phy.txc_period_errors.size());
+    report += line;
+    errors += long(phy.txc_period_errors.size());
+    if (!late_sample && (phy.receive_phase_min_ps > -2400 || phy.receive_phase_max_ps < 3100))
+        ++errors;
+    return errors;
+}
+
+}  // namespace
+
+int phy_self_test()
+{
+    std::string report;
+    long good = loopback(false, report);
+    long bad = loopback(true, report);
+    std::printf("%s", report.c_str());
+    bool pass = good == 0 && bad > 0;
+    std::printf("%s phy self-test\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+}
+
+}  // namespace tb
