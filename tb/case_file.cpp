@@ -239,6 +239,12 @@ std::string apply(const Line& line, CaseSpec& spec)
     } else if (d == "accept" || d == "resync" || d == "parity_error") {
         int64_t crossing = in.integer("crossing", 0, 1ll << 40);
         (d == "accept" ? gen.accepts : d == "resync" ? gen.resyncs : gen.parity_errors).push_back(crossing);
+    } else if (d == "accept_train") {
+        int64_t from = in.integer("from", 0, 1ll << 40);
+        int64_t every = in.integer("every", 1, 1ll << 20);
+        int64_t count = in.integer("count", 1, 1ll << 20);
+        for (int64_t k = 0; k < count; ++k)
+            gen.accepts.push_back(from + k * every);
     } else if (d == "loss" || d == "clock_stop") {
         dtbx::LinkFault fault;
         fault.link = int(in.integer("link", 0, 2));
@@ -305,6 +311,8 @@ std::string apply(const Line& line, CaseSpec& spec)
                 in.fail("points must ascend");
             points.push_back({crossing, ns * 1000.0});
         }
+    } else if (d == "eth_skew") {
+        spec.eth.data_skew_ps = in.integer("ps", -4000, 4000);
     } else if (d == "request") {
         RequestSpec request;
         request.crossing = in.integer("crossing", 0, 1ll << 40);

@@ -360,7 +360,7 @@ std::vector<uint8_t> request_bytes(const RequestSpec& request, uint16_t sequence
     if (request.fault == "kind")
         words[0] = (uint32_t(dtbx::kReplyFrame) << 24) | sequence;
     if (request.fault == "count")
-        words[1] = uint32_t(request.operations.size() + 1) << 24;
+        words[1] = uint32_t(dtbx::kMaxOperations + 1) << 24;
     if (request.fault == "address")
         destination[5] ^= 1;
     std::vector<uint8_t> bytes = dtbx::ethernet_frame(destination, request.source, words, request.preamble);
@@ -840,6 +840,19 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                              wanted[k].event->number, wanted[k].event->sequence));
         else
             ++result.mismatches;
+    }
+    // event data rate at the pins over the span of the event frames
+    if (!events.empty()) {
+        int64_t bytes = 0;
+        for (const Transmitted* entry : events)
+            bytes += int64_t(entry->decoded.event.size()) * 4;
+        double span_us = (events.back()->frame->end_ps - events.front()->frame->start_ps) / 1e6;
+        double rate = events.size() > 1 ? double(events.size() - 1) / span_us * 1e3 : 0.0;
+        result.note(text("event frames: %zu, %.1f event bytes each on average, %.1f kHz over %.1f us, %.2f MB/s of "
+                         "event data",
+                         events.size(), double(bytes) / double(events.size()), rate, span_us,
+                         span_us > 0 ? double(bytes) * double(events.size() - 1) / double(events.size()) / span_us
+                                     : 0.0));
     }
     long short_events = 0, dropped = long(last.dropped_accepts.size());
     for (const auto& entry : wanted)

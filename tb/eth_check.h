@@ -29,6 +29,7 @@ struct RequestSpec {
 
 struct EthSpec {
     PhaseProfile receive_phase;
+    int64_t data_skew_ps = 0;                 // receive data later than the PHY's centred position
     std::vector<RequestSpec> requests;
     int64_t quiet_from = -1;                  // hits removed from this frame on
     bool drain_schedule = false;              // derandomizer drain taken from the design

@@ -31,10 +31,10 @@ std::vector<uint8_t> filler_frame(int bytes)
 }
 
 PhyModel::PhyModel(int64_t reference_origin_ps, int64_t receive_origin_ps, int64_t crossing_origin_ps,
-                   const PhaseProfile& receive_phase, int64_t end_ps)
+                   const PhaseProfile& receive_phase, int64_t end_ps, int64_t data_skew_ps)
     : reference_origin_ps_(reference_origin_ps), receive_origin_ps_(receive_origin_ps),
       crossing_origin_ps_(crossing_origin_ps), receive_phase_(receive_phase), end_ps_(end_ps),
-      reference_next_(reference_origin_ps)
+      data_lead_ps_(kDataLeadPs - data_skew_ps), reference_next_(reference_origin_ps)
 {
     double first = receive_phase_.at(0.0);
     receive_phase_min_ps = receive_phase_max_ps = first;
@@ -80,7 +80,7 @@ bool PhyModel::idle(int64_t time_ps) const
 void PhyModel::plan()
 {
     for (int64_t half = data_half_;; ++half) {
-        int64_t when = edge_ps(half) - kDataLeadPs;
+        int64_t when = edge_ps(half) - data_lead_ps_;
         if (active_first_half_ >= 0 && half - active_first_half_ >= 2 * int64_t(sent[active_].bytes.size())) {
             PhyFrameSent& frame = sent[active_];
             frame.end_ps = edge_ps(active_first_half_ + 2 * int64_t(frame.bytes.size()) - 1);

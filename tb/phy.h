@@ -41,7 +41,7 @@ std::vector<uint8_t> filler_frame(int bytes);
 class PhyModel : public Source {
 public:
     PhyModel(int64_t reference_origin_ps, int64_t receive_origin_ps, int64_t crossing_origin_ps,
-             const PhaseProfile& receive_phase, int64_t end_ps);
+             const PhaseProfile& receive_phase, int64_t end_ps, int64_t data_skew_ps = 0);
 
     // Queues a frame that starts at a rising receive clock edge no earlier
     // than the given time, after the previous one and its gap; returns its
@@ -69,6 +69,7 @@ private:
     int64_t crossing_origin_ps_;
     PhaseProfile receive_phase_;
     int64_t end_ps_;
+    int64_t data_lead_ps_;
 
     int64_t reference_next_;
     int64_t clock_half_ = 0;        // next receive clock edge, even halves rise

@@ -187,7 +187,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         plan.origin_ps = origin + spec.front_end_delay_ps;
         links.push_back(std::make_unique<LinkSource>(plan, frames[size_t(link)]));
     }
-    PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps);
+    PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
         phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
 
@@ -323,14 +323,19 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset
             // that finds the PHY idle
+            // a waiting request, or else a filler frame, starts in the first
+            // receive cycle after an eth_rx reset that finds the PHY idle
             uint8_t released = uint8_t(domain_state & ~top->tb_domain_rst);
-            if ((released & (1u << int(Domain::kEthRx))) && phy.idle(now_ps))
-                phy.send(now_ps, filler_frame(64));
+            bool started = false;
             for (size_t r = 0; r < requests.size(); ++r)
                 if (requests[r].after_reset >= 0 && run.eth.request_frame[r] == size_t(-1) &&
-                    ((released >> requests[r].after_reset) & 1) &&
-                    now_ps >= origin + requests[r].crossing * kCrossingPs)
+                    ((released >> requests[r].after_reset) & 1) && !started &&
+                    now_ps >= origin + requests[r].crossing * kCrossingPs) {
                     run.eth.request_frame[r] = phy.send(now_ps, request_frame(r), request_error_byte(requests[r]));
+                    started = true;
+                }
+            if (!started && (released & (1u << int(Domain::kEthRx))) && phy.idle(now_ps))
+                phy.send(now_ps, filler_frame(64));
             domain_state = top->tb_domain_rst;
             run.eth.domains.push_back({now_ps, domain_state});
             resets.domains(domain_state, now_ps);
