@@ -368,8 +368,8 @@ std::string apply(const Line& line, CaseSpec& spec)
     } else if (d == "read_block") {
         int64_t crossing = in.integer("crossing", 0, 1ll << 40);
         std::string what = in.text("what");
-        if (what != "counters" && what != "rates" && what != "spy" && what != "settings")
-            in.fail("what is counters, rates, spy or settings");
+        if (what != "counters" && what != "engine_counters" && what != "rates" && what != "spy" && what != "settings")
+            in.fail("what is counters, engine_counters, rates, spy or settings");
         add_block_read(spec.eth, crossing, what);
     } else if (d == "quiet") {
         spec.eth.quiet_from = in.integer("from", 0, 1ll << 40);

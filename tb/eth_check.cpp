@@ -307,9 +307,6 @@ void add_block_read(EthSpec& eth, int64_t crossing, const std::string& what)
         for (int link = 0; link < dtbx::kLinks; ++link)
             for (int m = 0; m < 5; ++m)
                 addresses.push_back(uint16_t(kLinkCount + 0x20 * link + 4 * m));
-        for (int group = 0; group < dtbx::kGroups; ++group)
-            for (int m = 0; m < 6; ++m)
-                addresses.push_back(uint16_t(kEngineCount + 0x20 * group + 4 * m));
         for (int m = 0; m < 2; ++m)
             addresses.push_back(uint16_t(kVoteCount + 4 * m));
         for (int m = 0; m < 4; ++m)
@@ -317,6 +314,10 @@ void add_block_read(EthSpec& eth, int64_t crossing, const std::string& what)
         for (int m = 0; m < 5; ++m)
             addresses.push_back(uint16_t(kEthCount + 4 * m));
         addresses.push_back(kStatus);
+    } else if (what == "engine_counters") {
+        for (int group = 0; group < dtbx::kGroups; ++group)
+            for (int m = 0; m < 6; ++m)
+                addresses.push_back(uint16_t(kEngineCount + 0x20 * group + 4 * m));
     } else if (what == "rates") {
         for (int link = 0; link < dtbx::kLinks; ++link)
             for (int channel = 0; channel < 64; ++channel)
@@ -333,6 +334,7 @@ void add_block_read(EthSpec& eth, int64_t crossing, const std::string& what)
     for (size_t first = 0; first < addresses.size(); first += dtbx::kMaxOperations) {
         RequestSpec request;
         request.crossing = crossing;
+        request.chained = first > 0;
         for (size_t k = first; k < addresses.size() && k < first + dtbx::kMaxOperations; ++k) {
             dtbx::Operation operation;
             operation.address = addresses[k];
@@ -510,8 +512,11 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         dtbx::DecodedFrame intake = dtbx::decode_received(frame.bytes, error_byte);
         bool cut = domains.over(kEthRxBit, frame.start_ps, frame.end_ps + kIntakePs) != 0 ||
                    domains.over(kEthBit, frame.start_ps, frame.end_ps + kIntakePs) != 0;
+        // the part of a cut frame after the reset may count as discarded
         Happening item{frame.end_ps, frame.end_ps + kIntakePs, !cut};
         eth_counts[intake.error == dtbx::FrameError::kNone ? 0 : 1].items.push_back(item);
+        if (cut && intake.error == dtbx::FrameError::kNone)
+            eth_counts[1].items.push_back(item);
     }
     for (const Transmitted& entry : transmitted) {
         int m = entry.decoded.kind == dtbx::kReplyFrame ? 3 : 4;
@@ -735,6 +740,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                 break;
             case Check::kUnchecked:
                 ++result.operations_unchecked;
+                ++result.unchecked[want.why];
                 continue;
             }
             ++result.operations_checked;
@@ -862,6 +868,8 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                      result.events_compared, result.events_pending, wanted.size(), short_events, dropped));
     result.note(text("requests: %ld, %ld replies, %ld operations checked, %ld not checked", result.requests,
                      result.replies, result.operations_checked, result.operations_unchecked));
+    for (const auto& reason : result.unchecked)
+        result.note(text("not checked: %ld, %s", reason.second, reason.first.c_str()));
     return result;
 }
 

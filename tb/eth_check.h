@@ -6,6 +6,7 @@
 
 #include <array>
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -25,6 +26,7 @@ struct RequestSpec {
     int preamble = 7;
     std::string fault;                        // crc, ethertype, address, kind, count, rx_error
     int after_reset = -1;                     // Domain: sent in the first receive cycle after it ends
+    bool chained = false;                     // sent when the reply to the request before it arrives
 };
 
 struct EthSpec {
@@ -65,6 +67,7 @@ struct EthResult {
     long events_compared = 0;
     long events_pending = 0;
     long mismatches = 0;
+    std::map<std::string, long> unchecked;    // operations not checked, by reason
     std::vector<std::string> lines;
     void note(const std::string& line);
     void fail(const std::string& line);

@@ -35,6 +35,7 @@ std::string hex(uint64_t value, int digits)
 namespace {
 
 constexpr int kReportLines = 24;
+constexpr int64_t kEventLeftCycles = 3;
 constexpr int64_t kResetDelayPs = 1000;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
@@ -196,7 +197,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     auto request_frame = [&](size_t r) { return request_bytes(requests[r], request_sequence(requests[r], r)); };
     run.eth.request_frame.assign(requests.size(), size_t(-1));
     for (size_t r = 0; r < requests.size(); ++r)
-        if (requests[r].after_reset < 0)
+        if (requests[r].after_reset < 0 && !requests[r].chained)
             run.eth.request_frame[r] = phy.send(origin + requests[r].crossing * kCrossingPs, request_frame(r),
                                                 request_error_byte(requests[r]));
     ResetSource resets(spec.resets, origin);
@@ -248,6 +249,8 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     top->eval();
     run.evaluations = 1;
     int engine_clk = top->tb_engine_clk;
+    int eth_clk = top->tb_eth_clk;
+    size_t replies_seen = 0;
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
@@ -279,6 +282,20 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         ++run.evaluations;
         run.capture.observe(now_ps, top->prim_clk, top->prim_data);
         phy.observe(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
+
+        // a chained request follows the reply to the one before it, as a
+        // host would, so a block of reads never overfills the eth_rx FIFO
+        while (replies_seen < phy.received.size()) {
+            dtbx::DecodedFrame reply = dtbx::decode_transmitted(phy.received[replies_seen++].bytes);
+            if (reply.error != dtbx::FrameError::kNone || reply.kind != dtbx::kReplyFrame)
+                continue;
+            for (size_t r = 1; r < requests.size(); ++r)
+                if (requests[r].chained && run.eth.request_frame[r] == size_t(-1) &&
+                    request_sequence(requests[r - 1], r - 1) == reply.sequence &&
+                    run.eth.request_frame[r - 1] != size_t(-1))
+                    run.eth.request_frame[r] =
+                        phy.send(std::max(now_ps, origin + requests[r].crossing * kCrossingPs), request_frame(r));
+        }
         if (check_input)
             input.observe(now_ps, pins.link_clk[0], pins.link_data[0]);
 
@@ -301,6 +318,10 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         if (top->tb_engine_clk != engine_clk) {
             engine_clk = top->tb_engine_clk;
             if (engine_clk) {
+                if (top->tb_inject && phase0_ps >= 0)
+                    run.eth.inject.push_back({2 * period_of(top->tb_cross_phase ? phase0_ps : now_ps, origin) +
+                                                  top->tb_cross_phase,
+                                              uint8_t(top->tb_inject)});
                 if (!top->tb_cross_phase) {
                     phase0_ps = now_ps;
                     if (rise_open && sync_ok) {
@@ -319,6 +340,13 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
                     resets.phase1_edge(now_ps, phase0_ps);
                 }
             }
+        }
+        // events leaving the derandomizer, in engine cycles as the write
+        // side sees them through the read count's synchronizer
+        if (top->tb_eth_clk != eth_clk) {
+            eth_clk = top->tb_eth_clk;
+            if (eth_clk && top->tb_event_done)
+                run.eth.event_left.push_back((now_ps - origin) / (kCrossingPs / 2) + kEventLeftCycles);
         }
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset

@@ -17,8 +17,9 @@ crossing k is sent in period k, first bit at that edge (4 bits at 160 Mb/s).
 Frame f of every link has its first bit at the pins 37.5 ns after the start of
 period f, which is the 1 crossing of cable delay plus the middle of the front-end
 phase range, and the case may add a phase profile and lane skews to that. The
-forwarded clock is centred in the data eye. The RGMII PHY stub sends the
-125 MHz reference and receive clocks and idle, and frames on request.
+forwarded clock is centred in the data eye. The PHY model sends the 125 MHz
+reference clock, sends request frames on eth_rxc and takes every frame from
+eth_txc (section 6).
 
 The model's count starts where the design's did. The testbench watches the
 decoder outputs, and at the first phase 0 edge after sync_ok rises it takes the
@@ -68,7 +69,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb short`           | run the cases of short.txt, one line per case, summary   |
 | `make -C tb long`            | run the cases of long.txt                                |
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
-| `make -C tb selftest`        | feed the capture with the model's own output, no RTL     |
+| `make -C tb selftest`        | feed the capture with the model's own output, no RTL, and loop the PHY model back on itself |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
 with the line `expect fail` passes only when the run ends with a FAIL line and
@@ -124,7 +125,14 @@ indices. The directives are listed in the following table.
 | `skew link= lanes_ps=a,b,c,d [clock_ps=]`   | lane skews and clock position in the bit             |
 | `front_end_delay_ns`, `ttc_offset_ns`       | nominal link delay (37.5) and timing-word offset (0) |
 | `reset domain= crossing= length_ns=`        | soft reset of engine, rx0..rx2, eth or eth_rx        |
-| `eth_frame crossing= bytes=`                | RGMII frame from the PHY stub                        |
+| `eth_frame crossing= bytes=`                | filler frame from the PHY (payload of 0xD5 bytes)    |
+| `eth_phase points=crossing:ns,...`          | piecewise linear phase of eth_rxc and its data       |
+| `eth_skew ps=`                              | receive data moved later against eth_rxc (0)         |
+| `request crossing= ops=OP,... [sequence= source= broadcast preamble= fault= after_reset=]` | request frame, section 6 |
+| `read_block crossing= what=counters\|engine_counters\|rates\|spy\|settings` | block of read requests, 32 reads each |
+| `quiet from=`                               | hits removed from this frame on                      |
+| `accept_train from= every= count=`          | evenly spaced accepts                                |
+| `drain schedule`                            | derandomizer drain given to the model from the design |
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
 checks by chance while the lanes are still locked.
@@ -185,3 +193,67 @@ For a link whose phase goes beyond half a crossing, the frames that the
 RTL flags there are given to the model as bad frames. A frame of that link
 flagged alone where the phase is inside the bound, or no flagged frame at all,
 is an error.
+
+## 6 Register Access and Events
+
+The PHY model drives eth_ref_clk from a fixed origin and eth_rxc from its own
+origin, 1.6 ns later, moved by the case's `eth_phase` profile. The profile is
+given against the bunch timebase, so eth_rxc drifts against the reference,
+and a slope of 1 ns per 1,000 crossings is a frequency offset of 40 ppm. The
+receive data changes 2 ns before each eth_rxc edge, which is the PHY's
+receive clock delay, and `eth_skew` moves it later. Frames start on a rising
+edge after the previous frame and a 12-byte gap. On the transmit side the
+design forwards eth_txc edge-aligned, so the nibble on the pins at each
+eth_txc edge is taken, the low one at the rising edge. Every transmitted
+frame is checked with the model's decoder of transmitted frames, its gap
+must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset
+are exempt from these three checks.
+
+A request directive sends one request frame. Operations are `r:ADDR` and
+`w:ADDR:DATA` in hexadecimal. The sequence number is the request's place in
+the case unless given. `fault=` spoils the frame (crc, ethertype, address,
+kind, count above 32, or rx_error, which sends RX_ER on byte 20), and such a
+frame must be discarded without a reply. `after_reset=eth` or `eth_rx` holds
+the request until the first release of that domain's reset at or after the
+crossing, and then starts it in the first eth_rxc cycle. `read_block` expands
+into requests of 32 reads: the link, vote, readout and eth counters with STATUS,
+the 144 engine counters, every wire rate, SPY_STATUS and the 1,024 spy words,
+or the settings. Each request of a block after the first is sent when the
+reply to the one before it arrives, as a host would do, because requests sent
+back to back overfill the eth_rx FIFO and are lost. A counter read in the engine domain can wait for the counter
+sweep, so a block of engine counters takes about 130 us.
+
+Replies must come in request order, matched by sequence number, each with
+its operations in order. The expected reply comes from the model's register
+file, built from the run's counters and the case's static settings, with
+every operation executed in time order. An operation to a domain that is in
+reset for the whole time from the end of the request to the start of its
+reply expects status timeout, and one whose domain leaves or enters reset in
+that time is not checked. The rules for the other registers are listed in the
+following table.
+
+| Registers                     | Expected                                                                 |
+|-------------------------------|--------------------------------------------------------------------------|
+| settings, ID, VERSION, unmapped addresses, writes | exactly the model's reply                            |
+| LINK, ENGINE, VOTE, READOUT counters, STATUS | the run's totals, only for a request that starts 200 crossings after `quiet`; an earlier read is not checked, nor any later read of that counter |
+| ETH_COUNT                     | between the frames surely and possibly counted since the last read or eth reset |
+| WIRE_RATE                     | the last gate closed before the request, or any gate that ends during it (0 before the first gate after an rx reset) |
+| SPY_STATUS, SPY_DATA          | the model's capture from the arm write; data only after the capture ends and where the model knows the frame |
+| MDIO_STATUS                   | not checked, because the PHY model has no management registers           |
+
+Writes that change the run reach the model as timed writes at the crossing
+after the reply starts. The testbench stops with an error when that
+crossing is uncertain in a way the model can see: an ACCEPT_LATENCY or WINDOW
+write within three crossings of an accept word, a WIRE_ENABLE write while a
+hit of a changed channel is released, or a RATE_GATE write near an orbit
+frame. ECC_INJECT takes its crossing from the engine-side inject pulse.
+eth resets reach the model as spans of engine cycles. SOFT_RESET writes are
+refused, because resets are formed by the `reset` directive.
+
+Event frames are compared word for word and by sequence number with the
+model's events in accept order, with the immediate drain unless the case asks
+for the design's drain. Events that an engine reset cuts, or that leave within
+10 us of the end of the run, may be missing. Each event frame must go to the
+broadcast address or to the source of a request taken before it. The report
+gives the event rate and the event data rate at the pins.
+
