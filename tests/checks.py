@@ -11,16 +11,10 @@
 import os
 
 BUILD = os.path.abspath(os.environ.get("BUILD", "build"))
+os.makedirs(BUILD, exist_ok=True)
 
 # Model tests that fail against the specification, each with its reason
 MODEL_MISSES = {
-    "clean_track_items": "a 0 degree track midway between the wires has a mirror laterality exactly as "
-                         "straight as the true one (design review S1), the straightest-laterality rule keeps "
-                         "the mirror, which lands in bin t - 16 after that bin's last application cycle and "
-                         "is dropped as late (2 of 296 clean tracks leave as three-layer)",
-    "same_crossing_hits": "four hits equal in time tie the true laterality with its mirror (design review S1), "
-                          "the earlier mirror is kept and dropped as late, so the primitive leaves as "
-                          "three-layer",
     "five_job_burst": "with one lane a job takes a cycle per laterality, and the five-job burst of "
                       "design-review fault 4 loses three-layer jobs at the deadline (3 jobs in each "
                       "of groups 2, 3, 7 and 8)",
@@ -34,7 +28,7 @@ CHECKS = [
     {
         "name": "runner-self-test",
         "command": 'python3 tests/run.py --jobs 1 --checks tests/cases/runner_checks.py '
-                   '--expect "1 passed, 5 failed"',
+                   '--expect "1 passed, 6 failed"',
         "timeout": 60,
     },
     {
@@ -122,6 +116,7 @@ CHECKS = [
         "known_issue": "the packed design needs 88 % of the device's LUT cells against the planning "
                        "limit of 75 %: each one-lane engine packs to about 2,600 LUT cells against "
                        "the planned 1,450 (runs/pnr-grade8-closure)",
+        "known_output": "above the limit of 75%",
     },
     {
         "name": "model-tests",
@@ -144,6 +139,7 @@ CHECKS = [
         "timeout": 900,
         "after": "model-tests",
         "known_issue": reason,
+        "known_output": f"FAIL {name} ",
     }
     for name, reason in MODEL_MISSES.items()
 ] + [
