@@ -29,6 +29,7 @@ constexpr uint16_t kSpyStart      = 0x0020;
 constexpr uint16_t kSpyStatus     = 0x0024;
 constexpr uint16_t kEccInject     = 0x0028;
 constexpr uint16_t kSoftReset     = 0x0008;
+constexpr uint16_t kMdioCommand   = 0x0030;
 constexpr uint16_t kMdioStatus    = 0x0034;
 constexpr uint16_t kEthCount      = 0x0040;
 constexpr uint16_t kWireEnable    = 0x0100;
@@ -533,6 +534,9 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
     dtbx::DesignConfig base = config;
     base.writes.clear();
     dtbx::RegisterFile registers(last, base);
+    for (int index = 0; index < 1024; ++index)
+        registers.phy_registers[size_t(index)] = PhyModel::initial_register(index);
+    int64_t mdio_end_ps = -1;
     int64_t quiet_ps = spec.quiet_from >= 0 ? origin + (spec.quiet_from + 200) * kCrossingPs : kNever;
     std::set<uint16_t> dirty;
     std::vector<std::pair<int64_t, int64_t>> eth_resets = domains.spans(kEthBit);
@@ -566,6 +570,10 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                                  request_sequence(request, exchange.request), exchange.frame->start_ps / 1e6));
             else
                 result.note(text("request %zu lost to a reset, no reply", exchange.request));
+            // its counter reads may have been applied and cleared
+            for (const dtbx::Operation& operation : request.operations)
+                if (!operation.write)
+                    dirty.insert(operation.address);
             continue;
         }
         ++result.replies;
@@ -625,7 +633,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
             } else if (is_engine_counter(address)) {
                 if (!quiet || dirty.count(address)) {
                     expectation.check = Check::kUnchecked;
-                    expectation.why = "counter read before the quiet end of the run";
+                    expectation.why = "counter read before the quiet end, or by a request lost to a reset";
                     dirty.insert(address);
                 }
             } else if (address == kStatus) {
@@ -691,10 +699,14 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                         expectation.operation.data = spy.words[size_t(index)];
                     }
                 }
-            } else if (address == kMdioStatus) {
+            } else if (address == kMdioStatus && from < mdio_end_ps) {
                 expectation.check = Check::kUnchecked;
-                expectation.why = "the PHY model has no management registers";
+                expectation.why = "MDIO_STATUS read while a transaction may run";
             }
+
+            // a management frame of 64 bits at 2.5 MHz ends within 30 us
+            if (operation.write && address == kMdioCommand && expectation.operation.status == dtbx::kStatusOk)
+                mdio_end_ps = to + 30000000;
 
             // an arm write starts the model's capture from the request time
             if (operation.write && address == kSpyControl && (operation.data & 4) &&
@@ -765,6 +777,17 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         }
     }
 
+    // management frames at the PHY, and its table against the model's
+    for (const std::string& error : context.run.mdio_errors)
+        result.fail("MDIO " + error);
+    long table_errors = 0;
+    for (int index = 0; index < 1024; ++index)
+        if (context.run.mdio_registers[size_t(index)] != registers.phy_registers[size_t(index)] && ++table_errors <= 2)
+            result.fail(text("PHY register %d.%d holds %04x, the model %04x", index / 32, index % 32,
+                             context.run.mdio_registers[size_t(index)], registers.phy_registers[size_t(index)]));
+    if (context.run.mdio_reads + context.run.mdio_writes > 0)
+        result.note(text("MDIO: %ld reads and %ld writes at the PHY", context.run.mdio_reads, context.run.mdio_writes));
+
     // ------------------------------------------------------------------------
     // Events, word for word and in order
     // ------------------------------------------------------------------------
@@ -798,9 +821,12 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
     std::set<dtbx::MacAddress> sources {dtbx::kBroadcast};
     for (const Transmitted* entry : events) {
         size_t found = next;
-        while (found < wanted.size() && wanted[found].optional &&
-               (wanted[found].event->words != entry->decoded.event ||
-                int(entry->decoded.sequence) != wanted[found].event->sequence))
+        // an optional event is skipped when its number and sequence differ
+        auto same_event = [&](const dtbx::Event& event) {
+            return !entry->decoded.event.empty() && !event.words.empty() &&
+                   entry->decoded.event[0] == event.words[0] && int(entry->decoded.sequence) == event.sequence;
+        };
+        while (found < wanted.size() && wanted[found].optional && !same_event(*wanted[found].event))
             ++found;
         if (found >= wanted.size()) {
             result.fail(text("event frame at %.3f us (sequence %u, header %08x) is not expected",

@@ -56,7 +56,10 @@ struct EthRun {
     double receive_phase_min_ps = 0;
     double receive_phase_max_ps = 0;
     int64_t receive_edges = 0;
-    bool probes = false;                      // the design has the Ethernet unit
+    std::array<uint16_t, 1024> mdio_registers {};
+    long mdio_reads = 0;
+    long mdio_writes = 0;
+    std::vector<std::string> mdio_errors;
 };
 
 struct EthResult {

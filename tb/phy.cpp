@@ -30,12 +30,19 @@ std::vector<uint8_t> filler_frame(int bytes)
     return frame;
 }
 
+uint16_t PhyModel::initial_register(int index)
+{
+    return uint16_t((index * 0x9e37u) ^ 0x5a5au);
+}
+
 PhyModel::PhyModel(int64_t reference_origin_ps, int64_t receive_origin_ps, int64_t crossing_origin_ps,
                    const PhaseProfile& receive_phase, int64_t end_ps, int64_t data_skew_ps)
     : reference_origin_ps_(reference_origin_ps), receive_origin_ps_(receive_origin_ps),
       crossing_origin_ps_(crossing_origin_ps), receive_phase_(receive_phase), end_ps_(end_ps),
       data_lead_ps_(kDataLeadPs - data_skew_ps), reference_next_(reference_origin_ps)
 {
+    for (int index = 0; index < 1024; ++index)
+        mdio_registers[size_t(index)] = initial_register(index);
     double first = receive_phase_.at(0.0);
     receive_phase_min_ps = receive_phase_max_ps = first;
     plan();
@@ -192,6 +199,77 @@ void PhyModel::observe(int64_t time_ps, int txc, int tx_ctl, int txd)
     }
     if (idle_bytes_ >= 0)
         ++idle_bytes_;
+}
+
+// ============================================================================
+// Management interface
+// ============================================================================
+
+// Bits are sampled at the rising eth_mdc edge. After 32 ones, a frame is
+// start 01, operation (01 write, 10 read), PHY, register, turnaround and 16
+// data bits. For a read the PHY drives the second turnaround bit and the data
+// from the falling edges before their sampling edges.
+void PhyModel::observe_mdio(int64_t time_ps, int mdc, int mdio, Pins& pins)
+{
+    if (mdc == last_mdc_)
+        return;
+    last_mdc_ = mdc;
+    if (!mdc) {
+        if (reading_ && bits_ >= 15 && bits_ <= 31) {
+            pins.mdio_drive = 1;
+            pins.mdio_value = bits_ == 15 ? 0 : uint8_t((read_value_ >> (31 - bits_)) & 1);
+        } else if (pins.mdio_drive) {
+            pins.mdio_drive = 0;
+            reading_ = false;
+        }
+        return;
+    }
+    int bit = mdio & 1;
+    if (bits_ < 0) {
+        if (bit) {
+            ++ones_;
+        } else {
+            if (ones_ >= 32) {
+                bits_ = 1;   // the start bit 0 was bit 0
+                shift_ = 0;
+            } else if (ones_ > 0) {
+                mdio_errors.push_back("frame with " + std::to_string(ones_) + " preamble ones at " +
+                                      std::to_string(time_ps / 1000000) + " us");
+            }
+            ones_ = 0;
+        }
+        return;
+    }
+    shift_ = (shift_ << 1) | uint32_t(bit);
+    ++bits_;
+    if (bits_ == 14) {
+        // start, operation, PHY and register are in: 01 OP PPPPP RRRRR
+        uint32_t head = shift_ & 0x3fff;
+        int op = int(head >> 10) & 3;
+        int index = int(head & 0x3ff);
+        if ((head >> 12) != 1 || (op != 1 && op != 2)) {
+            mdio_errors.push_back("bad start or operation " + hex(head, 4) + " at " +
+                                  std::to_string(time_ps / 1000000) + " us");
+            bits_ = -1;
+            return;
+        }
+        reading_ = op == 2;
+        if (reading_) {
+            read_value_ = mdio_registers[size_t(index)];
+            ++mdio_reads;
+        }
+        drive_from_ = index;
+    }
+    if (bits_ == 32) {
+        if (!reading_) {
+            if (((shift_ >> 16) & 3) != 2)
+                mdio_errors.push_back("write turnaround not 10 at " + std::to_string(time_ps / 1000000) + " us");
+            mdio_registers[size_t(drive_from_)] = uint16_t(shift_ & 0xffff);
+            ++mdio_writes;
+        }
+        bits_ = -1;
+        ones_ = 0;
+    }
 }
 
 // ============================================================================

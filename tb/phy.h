@@ -4,6 +4,7 @@
 
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <string>
@@ -53,6 +54,14 @@ public:
     // Transmit pins as evaluated after each time step
     void observe(int64_t time_ps, int txc, int tx_ctl, int txd);
 
+    // Management interface: the PHY answers clause 22 frames from its table
+    void observe_mdio(int64_t time_ps, int mdc, int mdio, Pins& pins);
+    static uint16_t initial_register(int index);
+    std::array<uint16_t, 1024> mdio_registers {};
+    long mdio_reads = 0;
+    long mdio_writes = 0;
+    std::vector<std::string> mdio_errors;
+
     std::vector<PhyFrameSent> sent;
     std::vector<PhyFrameReceived> received;
     std::vector<int64_t> txc_period_errors;   // rising eth_txc edges that end a wrong period
@@ -91,6 +100,15 @@ private:
     bool in_frame_ = false;
     int64_t idle_bytes_ = -1;
     PhyFrameReceived current_;
+
+    // management side
+    int last_mdc_ = 0;
+    int ones_ = 0;
+    int bits_ = -1;                  // bits of the frame after the preamble, -1 outside one
+    uint32_t shift_ = 0;
+    bool reading_ = false;
+    int drive_from_ = 0;             // frame bit whose sampling edge is followed by the next drive
+    uint16_t read_value_ = 0;
 };
 
 // Loopback of the receive pins into the transmit decoder, and once more

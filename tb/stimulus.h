@@ -26,6 +26,8 @@ struct Pins {
     uint8_t eth_rxc = 0;
     uint8_t eth_rx_ctl = 0;
     uint8_t eth_rxd = 0;
+    uint8_t mdio_drive = 0;
+    uint8_t mdio_value = 0;
 };
 
 class Source {

@@ -22,6 +22,8 @@ module tb_harness (
     input  wire       eth_ref_clk,
     output wire       eth_mdc,
     output wire       eth_mdio_out,
+    input  wire       tb_mdio_drive,
+    input  wire       tb_mdio_value,
 
     // bit per domain: engine, rx0, rx1, rx2, eth, eth_rx
     input  wire [5:0]  tb_reset,
@@ -43,6 +45,7 @@ module tb_harness (
 
     wire eth_mdio;
     pullup (eth_mdio);
+    assign eth_mdio = tb_mdio_drive ? tb_mdio_value : 1'bz;
     assign eth_mdio_out = eth_mdio;
 
     dtbx_top dut (

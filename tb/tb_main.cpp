@@ -241,6 +241,8 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         top->eth_rxc = pins.eth_rxc;
         top->eth_rx_ctl = pins.eth_rx_ctl;
         top->eth_rxd = pins.eth_rxd;
+        top->tb_mdio_drive = pins.mdio_drive;
+        top->tb_mdio_value = pins.mdio_value;
         top->tb_reset = resets.forced;
     };
 
@@ -282,6 +284,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         ++run.evaluations;
         run.capture.observe(now_ps, top->prim_clk, top->prim_data);
         phy.observe(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
+        phy.observe_mdio(now_ps, top->eth_mdc, top->eth_mdio_out, pins);
 
         // a chained request follows the reply to the one before it, as a
         // host would, so a block of reads never overfills the eth_rx FIFO
@@ -394,6 +397,10 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     run.eth.receive_phase_min_ps = phy.receive_phase_min_ps;
     run.eth.receive_phase_max_ps = phy.receive_phase_max_ps;
     run.eth.receive_edges = phy.receive_edges;
+    run.eth.mdio_registers = phy.mdio_registers;
+    run.eth.mdio_reads = phy.mdio_reads;
+    run.eth.mdio_writes = phy.mdio_writes;
+    run.eth.mdio_errors = phy.mdio_errors;
     run.eth_frames_counted = top->tb_eth_rx_frames;
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();

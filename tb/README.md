@@ -239,7 +239,7 @@ following table.
 | ETH_COUNT                     | between the frames surely and possibly counted since the last read or eth reset |
 | WIRE_RATE                     | the last gate closed before the request, or any gate that ends during it (0 before the first gate after an rx reset) |
 | SPY_STATUS, SPY_DATA          | the model's capture from the arm write; data only after the capture ends and where the model knows the frame |
-| MDIO_STATUS                   | not checked, because the PHY model has no management registers           |
+| MDIO_STATUS                   | the model's reply, only when the request starts 30 us after the last MDIO_COMMAND write ended |
 
 Writes that change the run reach the model as timed writes at the crossing
 after the reply starts. The testbench stops with an error when that
@@ -249,6 +249,13 @@ hit of a changed channel is released, or a RATE_GATE write near an orbit
 frame. ECC_INJECT takes its crossing from the engine-side inject pulse.
 eth resets reach the model as spans of engine cycles. SOFT_RESET writes are
 refused, because resets are formed by the `reset` directive.
+
+The PHY answers clause 22 frames on eth_mdc and eth_mdio from a table of 32
+registers for each of 32 PHY addresses, register r of PHY p holding
+(32 p + r) x 0x9E37 xor 0x5A5A in its low 16 bits. A frame needs 32 preamble
+ones, and the PHY drives the second turnaround bit and the read data from the
+falling eth_mdc edges. At the end its table must equal the model's after the
+same writes.
 
 Event frames are compared word for word and by sequence number with the
 model's events in accept order, with the immediate drain unless the case asks
