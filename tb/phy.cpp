@@ -69,6 +69,16 @@ size_t PhyModel::send(int64_t not_before_ps, const std::vector<uint8_t>& bytes, 
     frame.error_byte = error_byte;
     sent.push_back(frame);
     size_t index = sent.size() - 1;
+
+    // a frame planned for later whose first nibble is not yet on the pins
+    // goes back to the queue, so an earlier frame can go first
+    if (active_first_half_ >= 0 && active_first_half_ >= data_half_) {
+        sent[active_].start_ps = -1;
+        sent[active_].delimiter_ps = -1;
+        queue_.push_front(active_);
+        active_first_half_ = -1;
+        data_half_ = applied_half_ + 1;
+    }
     auto later = std::find_if(queue_.begin(), queue_.end(),
                               [&](size_t other) { return sent[other].not_before_ps > not_before_ps; });
     queue_.insert(later, index);
@@ -150,6 +160,7 @@ void PhyModel::fire(Pins& pins)
         pins.eth_rx_ctl = (data_value_ >> 4) & 1;
         pins.eth_rxd = data_value_ & 15;
         pins_value_ = data_value_;
+        applied_half_ = data_half_;
         ++data_half_;
     }
     plan();
@@ -303,8 +314,17 @@ long loopback(bool late_sample, std::string& report)
     Pins pins;
     int64_t pending_ps = kNever;
     int pending_clock = 0;
+    // one frame is asked for while the next one is planned for later
+    bool late_request = false;
     while (phy.next_ps() != kNever) {
         int64_t now = phy.next_ps();
+        if (!late_request && now > origin + 2000 * kCrossingPs) {
+            std::vector<uint8_t> bytes(7, 0x55);
+            bytes.push_back(0xd5);
+            bytes.resize(80, 0x3c);
+            phy.send(now, bytes);
+            late_request = true;
+        }
         if (pending_ps < now) {
             phy.observe(pending_ps, pending_clock, pins.eth_rx_ctl, pins.eth_rxd);
             pending_ps = kNever;
@@ -322,8 +342,12 @@ long loopback(bool late_sample, std::string& report)
     long errors = 0;
     if (phy.received.size() != phy.sent.size())
         ++errors;
-    for (size_t k = 0; k < phy.received.size() && k < phy.sent.size(); ++k) {
-        const PhyFrameSent& sent = phy.sent[k];
+    std::vector<PhyFrameSent> order = phy.sent;
+    std::sort(order.begin(), order.end(),
+              [](const PhyFrameSent& a, const PhyFrameSent& b) { return a.start_ps < b.start_ps; });
+    errors += order[8].bytes.size() != 80 || order[8].start_ps > origin + 2010 * kCrossingPs;
+    for (size_t k = 0; k < phy.received.size() && k < order.size(); ++k) {
+        const PhyFrameSent& sent = order[k];
         const PhyFrameReceived& received = phy.received[k];
         errors += received.bytes != sent.bytes;
         errors += received.transmit_error != (sent.error_byte >= 0);

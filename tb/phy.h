@@ -83,6 +83,7 @@ private:
     int64_t reference_next_;
     int64_t clock_half_ = 0;        // next receive clock edge, even halves rise
     int64_t data_half_ = 0;         // next half whose data is not yet on the pins
+    int64_t applied_half_ = -1;     // last half whose data went on the pins
     int64_t data_next_ = kNever;    // time of the next data change
     uint8_t data_value_ = 0;        // {ctl, rxd[3:0]} for data_half_
     uint8_t pins_value_ = 0;
