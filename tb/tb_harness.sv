@@ -37,7 +37,6 @@ module tb_harness (
     output wire [5:0]  tb_domain_rst,
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
-    output wire [15:0] tb_eth_rx_frames,
     output wire        tb_eth_clk,
     output wire [1:0]  tb_inject,
     output wire        tb_event_done
@@ -93,7 +92,6 @@ module tb_harness (
     assign tb_domain_rst    = {dut.eth_rx_rst, dut.eth_rst, dut.rx_rst, dut.engine_rst};
     assign tb_frame_ok      = dut.frame_ok;
     assign tb_frame_missing = dut.frame_missing;
-    assign tb_eth_rx_frames = dut.eth_rx_frames;
     assign tb_eth_clk       = dut.eth_clk;
     assign tb_inject        = {dut.readout.inject_double, dut.readout.inject_single};
     assign tb_event_done    = dut.readout.event_valid && dut.readout.event_ready && dut.readout.event_last;

@@ -165,8 +165,6 @@ struct Run {
     std::vector<std::pair<int64_t, uint8_t>> domain_changes;   // after the first count start
     StatusLog status;
     std::vector<ResetSource::Record> resets;
-    std::vector<int64_t> eth_delimiters;
-    int eth_frames_counted = -1;
     EthRun eth;
     long evaluations = 0;
     double wall_seconds = 0;
@@ -388,9 +386,6 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         std::printf("  link 0 at the pins: %ld frames as sent, %ld different, %zu lock losses\n", same, different,
                     input.losses.size());
     }
-    for (const PhyFrameSent& frame : phy.sent)
-        if (frame.delimiter_ps >= 0)
-            run.eth_delimiters.push_back(frame.delimiter_ps);
     run.eth.sent = phy.sent;
     run.eth.received = phy.received;
     run.eth.txc_period_errors = phy.txc_period_errors;
@@ -401,7 +396,6 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     run.eth.mdio_reads = phy.mdio_reads;
     run.eth.mdio_writes = phy.mdio_writes;
     run.eth.mdio_errors = phy.mdio_errors;
-    run.eth_frames_counted = top->tb_eth_rx_frames;
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     run.resets = resets.records;
@@ -785,22 +779,6 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
             result.note("period " + std::to_string(k) + " is the first synchronized period not compared in full");
     if (first_seen < 0)
         result.note("no output frame was captured");
-
-    // RGMII frames counted since the last eth_rx reset
-    if (!run.eth_delimiters.empty()) {
-        int64_t since = -1;
-        for (const auto& record : run.resets)
-            if (record.pulse.domain == Domain::kEthRx)
-                since = std::max(since, record.domain_end_ps);
-        long want = 0;
-        int64_t last = origin + crossings * kCrossingPs;
-        for (int64_t time : run.eth_delimiters)
-            want += time > since && time < last;
-        bool same = run.eth_frames_counted == want;
-        result.mismatches += same ? 0 : 1;
-        result.note(std::string(same ? "" : "MISMATCH ") + "eth_rx frames counted since the last eth_rx reset " +
-                    std::to_string(run.eth_frames_counted) + ", expected " + std::to_string(want));
-    }
 
     // pin timing outside the reset windows
     for (const auto* list : {&run.capture.clock_errors, &run.capture.edge_errors, &run.capture.losses})

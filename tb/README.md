@@ -155,9 +155,11 @@ The expected output of a reset case is formed as follows:
   sync_ok after the domain left reset, and its output applies from three
   periods after the reset ends. The periods from C to that point are not
   compared.
-- eth, eth_rx: the primitives are unchanged. The PHY stub starts a frame in the
-  first eth_rx cycle after each eth_rx reset that finds it idle, and the frame
-  counter must equal the frames whose delimiter arrived after the last reset.
+- eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
+  or else a filler frame, in the first eth_rx cycle after each eth_rx reset
+  that finds it idle. The model is given each eth reset as a span of engine
+  cycles, and the replies, events and ETH_COUNT reads are checked as in
+  section 6.
 
 ## 5 Probes
 
@@ -172,7 +174,9 @@ the report.
 | `dut.timing_rx.cross_count`, `dut.timing_rx.orbit_crossing` | count start S = period - cross_count |
 | `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
-| `dut.eth_rx_frames`                                 | RGMII frame count                     |
+| `dut.eth_clk`                                       | eth cycles for the derandomizer drain |
+| `dut.readout.inject_single`, `inject_double`        | crossing of each ECC_INJECT           |
+| `dut.readout.event_valid`, `event_ready`, `event_last` | cycle each event leaves the derandomizer |
 
 The unit trace (`+tb_trace=FILE`) writes one line per event from sync_ok on.
 Each line starts with cross_count and the phase of the cycle, and the scenario
