@@ -13,6 +13,8 @@ namespace tb {
 
 namespace {
 
+constexpr int64_t kMaskCrossing = 1000;
+
 struct Line {
     std::string directive;
     std::vector<std::string> words;
@@ -443,6 +445,24 @@ std::string read_case(const std::string& path, CaseSpec& spec)
     }
     for (int link = 0; link < kLinks; ++link)
         spec.links[link].seed ^= spec.generator.seed << 8;
+
+    // the wire mask reaches the design through WIRE_ENABLE, long before the
+    // count starts
+    bool masked = false;
+    for (int link = 0; link < kLinks; ++link)
+        masked |= spec.design.wire_enable[size_t(link)] != ~0ull;
+    if (masked) {
+        RequestSpec request;
+        request.crossing = kMaskCrossing;
+        for (int index = 0; index < 2 * kLinks; ++index) {
+            dtbx::Operation operation;
+            operation.write = true;
+            operation.address = uint16_t(0x0100 + 4 * index);
+            operation.data = uint32_t(spec.design.wire_enable[size_t(index / 2)] >> (index % 2 ? 32 : 0));
+            request.operations.push_back(operation);
+        }
+        spec.eth.requests.insert(spec.eth.requests.begin(), request);
+    }
     return "";
 }
 
