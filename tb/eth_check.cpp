@@ -544,6 +544,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
     size_t eth_reset_next = 0, engine_reset_next = 0;
     dtbx::SpyCapture spy;
     int64_t spy_arm_ps = -1;
+    long masked_rates = 0;
 
     // the first reset of every domain is the start-up one
     while (eth_reset_next < eth_resets.size() && eth_resets[eth_reset_next].first <= origin)
@@ -672,6 +673,9 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                     values.insert(values.begin(), 0u);
                 expectation.check = Check::kEither;
                 expectation.either = values;
+                uint32_t enable = registers.peek(uint16_t(kWireEnable + 8 * link + (channel >= 32 ? 4 : 0)));
+                if (!((enable >> (channel % 32)) & 1) && values.back() != 0)
+                    ++masked_rates;
             } else if (address == kSpyStatus || address >= kSpyData) {
                 if (spy_arm_ps < 0) {
                     if (address == kSpyStatus)
@@ -776,6 +780,9 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                 ++result.mismatches;
         }
     }
+
+    if (masked_rates > 0)
+        result.note(text("WIRE_RATE reads of masked wires with a count in the model: %ld", masked_rates));
 
     // management frames at the PHY, and its table against the model's
     for (const std::string& error : context.run.mdio_errors)
