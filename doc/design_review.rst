@@ -89,19 +89,31 @@ their test name, and runs by their record in runs.
        next orbit start, joint FIFO resets, timing stream and link losses as
        model inputs (14).
      - model test startup_resync; tb cases tb_startup, tb_resync,
-       tb_reset_rx, tb_reset_engine.
+       tb_reset_rx, tb_reset_engine; tb cases tb_eth_reset_eth and
+       tb_eth_reset_eth_rx reset eth and eth_rx alone in mid-traffic with a
+       request in the first receive cycle after each reset ends (both fail
+       only on the link counters, a listed miss of the Top-Level Testbench,
+       section 7).
    * - 8
      - A late acknowledge answers the next register request.
      - serious
      - Tagged requests and acknowledges, withdrawn requests, stale
        acknowledges discarded (Interface Specification, 2).
-     - not yet: the register bridge is not built.
+     - tb case tb_eth_timeout: reads and writes that time out during an
+       engine reset, an rx1 reset and with link 2's clock stopped, none
+       applied later and the next reads answered with their own data; tb
+       case tb_eth_reset_eth cuts an engine counter read with an eth reset,
+       and the first request after it gets its own answer.
    * - 9
      - The RGMII receive clock and the timing pair cannot close.
      - serious
      - Receive clock on the LRC PLL input, DELAYF trained on the timing pair.
-     - not yet: the RGMII and timing-pair budgets need routed delays and the
-       MAC.
+     - partly: every tb_eth case drifts eth_rxc against the reference
+       through the PLL (tb_eth_registers and tb_eth_events 100 ppm slow and
+       fast), and tb_eth_bad_skew must fail with the data 0.5 ns after the
+       edge. Not yet: the RGMII and
+       timing-pair budgets need routed delays, and no case sits at the ends
+       of the receive window.
    * - 10
      - A front-end with a frequency offset makes every hit late, unflagged.
      - moderate
@@ -118,17 +130,24 @@ their test name, and runs by their record in runs.
      - The event builder has no primitives for an accept 500 crossings later.
      - moderate
      - A primitive ring of 1,024 crossings (12.1).
-     - model test event_primitives; RTL not built yet.
+     - model test event_primitives; tb cases tb_eth_event_edges (four
+       primitives read from the ring 1,008 crossings after their crossing)
+       and tb_eth_peak (250 events compared word for word).
    * - 13
      - Spy and rate counters see only decoded, masked hits.
      - moderate
      - Counters and spy in rx_k before the mask (13).
-     - model test masked_rate; RTL not built yet.
+     - model test masked_rate; tb case tb_eth_counters_spy reads the rate of
+       a masked noisy wire and spies link 2 through a loss and its search
+       (fails only on the link counters, a listed miss of the Top-Level
+       Testbench, section 7).
    * - 14
      - Five hits of one crossing on one link overflow the buffer slots.
      - moderate
      - One slot per link per frame, hits kept by time (12).
-     - model test five_hits_one_link; RTL not built yet.
+     - model test five_hits_one_link; tb case tb_eth_event_edges, five hits
+       of one crossing in five frames of link 0 (fails only on the link
+       counters, a listed miss of the Top-Level Testbench, section 7).
    * - R1
      - A noise hit gives a straight-enough four-layer solution three crossings
        early, ranked above true three-layer tracks.
@@ -157,8 +176,9 @@ their test name, and runs by their record in runs.
      - serious
      - Every asynchronous FIFO reset on both sides, reads blocked until both
        are released (14.1).
-     - tb cases tb_reset_rx and tb_reset_engine for the link FIFOs; the
-       eth_rx and event FIFOs are not built yet.
+     - tb cases tb_reset_rx and tb_reset_engine for the link FIFOs;
+       tb_eth_reset_eth_rx and tb_eth_reset_eth for the eth_rx and event
+       FIFOs, with replies and events compared after each reset.
 
 3 Review of the One-Slot Engine Rules
 =====================================

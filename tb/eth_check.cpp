@@ -843,7 +843,9 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         }
         const dtbx::Event& want = *wanted[found].event;
         next = found + 1;
-        ++result.events_compared;
+        if (++result.events_compared <= 6 && want.words.size() > 2)
+            result.note(text("event of accept %lld: %u hits, %u primitives, flags %02x", (long long)want.accept,
+                             (want.words[2] >> 16) & 255, (want.words[2] >> 8) & 255, want.words[2] & 255));
         bool same = entry->decoded.event == want.words && int(entry->decoded.sequence) == want.sequence;
         if (!same && ++reported <= 4) {
             std::string detail;

@@ -231,8 +231,9 @@ into requests of 32 reads: the link, vote, readout and eth counters with STATUS,
 the 144 engine counters, every wire rate, SPY_STATUS and the 1,024 spy words,
 or the settings. Each request of a block after the first is sent when the
 reply to the one before it arrives, as a host would do, because requests sent
-back to back overfill the eth_rx FIFO and are lost. A counter read in the engine domain can wait for the counter
-sweep, so a block of engine counters takes about 130 us.
+back to back overfill the eth_rx FIFO and are lost. A read of an engine-domain
+counter waits for the counter sweep, about 4 us in the runs, so a request of
+32 such reads takes about 130 us, and 32 spy reads about 7 us.
 
 Replies must come in request order, matched by sequence number, each with
 its operations in order. The expected reply comes from the model's register
