@@ -281,8 +281,9 @@ gives the event rate and the event data rate at the pins.
 
 The Ethernet cases were run on the integrated top level (the merge of main at
 5c7ad6b into this branch) with `tb/run_cases.sh` on the short and long lists.
-Every primitive frame, reply and event matched the model, and the
-mismatches left are listed in the following table. The short list took 336 s
+Every primitive frame and every reply matched the model, and so did every
+event outside the overflow case. The mismatches left are listed in the
+following table. The short list took 336 s
 on one core, of which the eight Ethernet cases took 108 s.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
@@ -293,7 +294,7 @@ on one core, of which the eight Ethernet cases took 108 s.
 | tb_eth_reset_eth        | fails        | 5 events, 4 replies, 1 request lost       | LINK_COUNT_k_missing                       |
 | tb_eth_reset_eth_rx     | fails        | 4 events, 4 replies, 1 request cut        | LINK_COUNT_k_missing                       |
 | tb_eth_event_edges      | fails        | 4 events                                 | LINK_COUNT_k_missing, LINK_COUNT_1_bad      |
-| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | LINK_COUNT_k_missing, 10 events short in one and full in the other |
+| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | LINK_COUNT_k_missing, 10 events (the 4 reported are short in one and full in the other) |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | none                                        |
 | tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
 | tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_k_missing, LINK_COUNT_2_bad and missing |
@@ -302,8 +303,8 @@ on one core, of which the eight Ethernet cases took 108 s.
 The misses have three causes, none of them found in the Ethernet unit or the
 register units.
 
-1. Every link counts two missing frames at the count start (frames C - 8 to
-   C - 4 of the count start C are flagged by the receivers), where the model
+1. Every link counts two missing frames at the count start (frames C - 8 and
+   C - 6 to C - 4 of the count start C are flagged by the receivers), where the model
    counts none, because frames before the count start are never flagged. This
    is the count-start flagging of the link receiver that the project's known
    issues already list, now visible in LINK_COUNT.
