@@ -279,39 +279,33 @@ gives the event rate and the event data rate at the pins.
 
 ## 7 Results and Known Misses
 
-The Ethernet cases were run on the integrated top level (the merge of main at
-5c7ad6b into this branch) with `tb/run_cases.sh` on the short and long lists.
-Every primitive frame and every reply matched the model, and so did every
-event outside the overflow case. The mismatches left are listed in the
-following table. The short list took 336 s
-on one core, of which the eight Ethernet cases took 108 s.
+The Ethernet cases were run on the integrated top level (main at 2e7be82
+merged into this branch), each case alone. Every primitive frame and every
+reply matched the model, and so did every event outside the overflow case.
+The results are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
-| tb_eth_registers        | fails        | 15 replies, 106 operations, MDIO at the PHY | LINK_COUNT_k_missing, k = 0 to 2          |
-| tb_eth_events           | fails        | 8 events                                 | LINK_COUNT_k_missing                        |
-| tb_eth_ecc              | fails        | 3 events, ECC flags and hits as the model | LINK_COUNT_k_missing                       |
-| tb_eth_reset_eth        | fails        | 5 events, 4 replies, 1 request lost       | LINK_COUNT_k_missing                       |
-| tb_eth_reset_eth_rx     | fails        | 4 events, 4 replies, 1 request cut        | LINK_COUNT_k_missing                       |
-| tb_eth_event_edges      | fails        | 4 events                                 | LINK_COUNT_k_missing, LINK_COUNT_1_bad      |
-| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | LINK_COUNT_k_missing, 10 events (the 4 reported are short in one and full in the other) |
-| tb_eth_bad_skew         | passes (must fail) | no reply                           | none                                        |
+| tb_eth_registers        | passes       | 15 replies, 106 operations, MDIO at the PHY | none                                     |
+| tb_eth_events           | passes       | 8 events                                 | none                                        |
+| tb_eth_ecc              | passes       | 3 events, ECC flags and hits as the model | none                                       |
+| tb_eth_reset_eth        | passes       | 5 events, 4 replies, 1 request lost       | none                                       |
+| tb_eth_reset_eth_rx     | passes       | 4 events, 4 replies, 1 request cut        | none                                       |
+| tb_eth_event_edges      | fails        | 4 events                                 | LINK_COUNT_1_bad and _missing               |
+| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | 10 events (the 4 reported are short in one and full in the other) |
+| tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
 | tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
-| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_k_missing, LINK_COUNT_2_bad and missing |
+| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_2_bad and _missing              |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The misses have three causes, none of them found in the Ethernet unit or the
+The misses have two causes, neither of them found in the Ethernet unit or the
 register units.
 
-1. Every link counts two missing frames at the count start (frames C - 8 and
-   C - 6 to C - 4 of the count start C are flagged by the receivers), where the model
-   counts none, because frames before the count start are never flagged. This
-   is the count-start flagging of the link receiver that the project's known
-   issues already list, now visible in LINK_COUNT.
-2. A link loss is sent as garbage with invalid headers, so the receiver counts
+1. A link loss is sent as garbage with invalid headers, so the receiver counts
    the first three or four lost frames as bad until the lane gives up its
-   lock, and the model counts every lost frame as missing.
-3. The model frees the derandomizer one event at a time at the cycle the
+   lock, and the model counts every lost frame as missing. The sum of the two
+   counters agrees.
+2. The model frees the derandomizer one event at a time at the cycle the
    design gives (the last word read, three engine cycles later), while the
    design frees it word by word, so near the limit the model and the design
    make a different event short.
