@@ -22,6 +22,8 @@ module tb_harness (
     input  wire       eth_ref_clk,
     output wire       eth_mdc,
     output wire       eth_mdio_out,
+    input  wire       tb_mdio_drive,
+    input  wire       tb_mdio_value,
 
     // engine candidates and event pulses, compared with the model
     output wire [24*28-1:0] tb_cand_n,
@@ -31,8 +33,6 @@ module tb_harness (
     // bit per domain: engine, rx0, rx1, rx2, eth, eth_rx
     input  wire [5:0]  tb_reset,
 
-    // WIRE_ENABLE of links 0 to 2, link 0 in the low 64 bits
-    input  wire [191:0] tb_wire_enable,
 
     // internal state for reset timing and reports
     output wire        tb_engine_clk,
@@ -44,11 +44,15 @@ module tb_harness (
     output wire [2:0]  tb_frame_ok,
     output wire [2:0]  tb_frame_missing,
     output wire [15:0] tb_eth_rx_frames,
-    output wire [6:0]  tb_ttc_tap
+    output wire [6:0]  tb_ttc_tap,
+    output wire        tb_eth_clk,
+    output wire [1:0]  tb_inject,
+    output wire        tb_event_done
 );
 
     wire eth_mdio;
     pullup (eth_mdio);
+    assign eth_mdio = tb_mdio_drive ? tb_mdio_value : 1'bz;
     assign eth_mdio_out = eth_mdio;
 
     dtbx_top dut (
@@ -84,11 +88,6 @@ module tb_harness (
     always @(tb_reset)
         force dut.resets.soft_reset = tb_reset;
 
-    // WIRE_ENABLE has its reset value in dtbx_top until the register bridge
-    // drives it, so a case's wire mask is forced here
-    always @(tb_wire_enable)
-        force dut.wire_enable = tb_wire_enable;
-
     // ========================================================================
     // Probes
     // ========================================================================
@@ -113,6 +112,9 @@ module tb_harness (
 
     assign tb_eth_rx_frames = eth_rx_frames;
     assign tb_ttc_tap       = dut.ttc_tap;
+    assign tb_eth_clk       = dut.eth_clk;
+    assign tb_inject        = {dut.readout.inject_double, dut.readout.inject_single};
+    assign tb_event_done    = dut.readout.event_valid && dut.readout.event_ready && dut.readout.event_last;
 
     // Engine candidates and events, in the order of EngineEvent
     assign tb_cand_n        = dut.cand_n;

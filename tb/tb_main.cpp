@@ -19,6 +19,8 @@
 #include "capture.h"
 #include "case_file.h"
 #include "dtbx/model.h"
+#include "eth_check.h"
+#include "phy.h"
 #include "stimulus.h"
 #include "tb_common.h"
 
@@ -34,6 +36,7 @@ std::string hex(uint64_t value, int digits)
 namespace {
 
 constexpr int kReportLines = 24;
+constexpr int64_t kEventLeftCycles = 3;
 constexpr int64_t kResetDelayPs = 1000;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
@@ -164,6 +167,7 @@ struct Run {
     StatusLog status;
     EngineProbe engines;
     std::vector<ResetSource::Record> resets;
+    EthRun eth;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
     int ttc_tap = -1;   // the timing decoder's delay tap at the end
@@ -187,9 +191,18 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         plan.origin_ps = origin + spec.front_end_delay_ps;
         links.push_back(std::make_unique<LinkSource>(plan, frames[size_t(link)]));
     }
-    PhyStub phy(origin + 1300, origin + 2900, end_ps);
+    PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
-        phy.send(origin + frame.first * kCrossingPs, frame.second);
+        phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
+
+    // requests, and those that wait for the end of a reset
+    const std::vector<RequestSpec>& requests = spec.eth.requests;
+    auto request_frame = [&](size_t r) { return request_bytes(requests[r], request_sequence(requests[r], r)); };
+    run.eth.request_frame.assign(requests.size(), size_t(-1));
+    for (size_t r = 0; r < requests.size(); ++r)
+        if (requests[r].after_reset < 0 && !requests[r].chained)
+            run.eth.request_frame[r] = phy.send(origin + requests[r].crossing * kCrossingPs, request_frame(r),
+                                                request_error_byte(requests[r]));
     ResetSource resets(spec.resets, origin);
     Source* sources[] = {&bunch, &ttc, links[0].get(), links[1].get(), links[2].get(), &phy, &resets};
 
@@ -231,6 +244,8 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         top->eth_rxc = pins.eth_rxc;
         top->eth_rx_ctl = pins.eth_rx_ctl;
         top->eth_rxd = pins.eth_rxd;
+        top->tb_mdio_drive = pins.mdio_drive;
+        top->tb_mdio_value = pins.mdio_value;
         top->tb_reset = resets.forced;
     };
 
@@ -238,19 +253,13 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     drive();
     top->eval();
     run.evaluations = 1;
-
-    // the case's wire mask, set after the first evaluation so that the
-    // harness sees it change
-    for (int link = 0; link < kLinks; ++link) {
-        top->tb_wire_enable[size_t(2 * link)] = uint32_t(spec.design.wire_enable[size_t(link)]);
-        top->tb_wire_enable[size_t(2 * link + 1)] = uint32_t(spec.design.wire_enable[size_t(link)] >> 32);
-    }
-    top->eval();
-    ++run.evaluations;
     int engine_clk = top->tb_engine_clk;
+    int eth_clk = top->tb_eth_clk;
+    size_t replies_seen = 0;
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
+    run.eth.domains.push_back({0, domain_state});
     int64_t phase0_ps = -1;
     int64_t end_units = end_ps * scale;
 
@@ -277,6 +286,22 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         top->eval();
         ++run.evaluations;
         run.capture.observe(now_ps, top->prim_clk, top->prim_data);
+        phy.observe(now_ps, top->eth_txc, top->eth_tx_ctl, top->eth_txd);
+        phy.observe_mdio(now_ps, top->eth_mdc, top->eth_mdio_out, pins);
+
+        // a chained request follows the reply to the one before it, as a
+        // host would, so a block of reads never overfills the eth_rx FIFO
+        while (replies_seen < phy.received.size()) {
+            dtbx::DecodedFrame reply = dtbx::decode_transmitted(phy.received[replies_seen++].bytes);
+            if (reply.error != dtbx::FrameError::kNone || reply.kind != dtbx::kReplyFrame)
+                continue;
+            for (size_t r = 1; r < requests.size(); ++r)
+                if (requests[r].chained && run.eth.request_frame[r] == size_t(-1) &&
+                    request_sequence(requests[r - 1], r - 1) == reply.sequence &&
+                    run.eth.request_frame[r - 1] != size_t(-1))
+                    run.eth.request_frame[r] =
+                        phy.send(std::max(now_ps, origin + requests[r].crossing * kCrossingPs), request_frame(r));
+        }
         if (check_input)
             input.observe(now_ps, pins.link_clk[0], pins.link_data[0]);
 
@@ -299,6 +324,10 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         if (top->tb_engine_clk != engine_clk) {
             engine_clk = top->tb_engine_clk;
             if (engine_clk) {
+                if (top->tb_inject && phase0_ps >= 0)
+                    run.eth.inject.push_back({2 * period_of(top->tb_cross_phase ? phase0_ps : now_ps, origin) +
+                                                  top->tb_cross_phase,
+                                              uint8_t(top->tb_inject)});
                 if (!top->tb_cross_phase) {
                     phase0_ps = now_ps;
                     if (rise_open && sync_ok) {
@@ -324,12 +353,31 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
                                        top->tb_engine_events.data());
             }
         }
+        // events leaving the derandomizer, in engine cycles as the write
+        // side sees them through the read count's synchronizer
+        if (top->tb_eth_clk != eth_clk) {
+            eth_clk = top->tb_eth_clk;
+            if (eth_clk && top->tb_event_done)
+                run.eth.event_left.push_back((now_ps - origin) / (kCrossingPs / 2) + kEventLeftCycles);
+        }
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset
             // that finds the PHY idle
-            if ((domain_state & ~top->tb_domain_rst) & (1u << int(Domain::kEthRx)) && phy.idle(now_ps))
-                phy.send(now_ps, 64);
+            // a waiting request, or else a filler frame, starts in the first
+            // receive cycle after an eth_rx reset that finds the PHY idle
+            uint8_t released = uint8_t(domain_state & ~top->tb_domain_rst);
+            bool started = false;
+            for (size_t r = 0; r < requests.size(); ++r)
+                if (requests[r].after_reset >= 0 && run.eth.request_frame[r] == size_t(-1) &&
+                    ((released >> requests[r].after_reset) & 1) && !started &&
+                    now_ps >= origin + requests[r].crossing * kCrossingPs) {
+                    run.eth.request_frame[r] = phy.send(now_ps, request_frame(r), request_error_byte(requests[r]));
+                    started = true;
+                }
+            if (!started && (released & (1u << int(Domain::kEthRx))) && phy.idle(now_ps))
+                phy.send(now_ps, filler_frame(64));
             domain_state = top->tb_domain_rst;
+            run.eth.domains.push_back({now_ps, domain_state});
             resets.domains(domain_state, now_ps);
             if (!run.sync_rises.empty())
                 run.domain_changes.push_back({now_ps, domain_state});
@@ -349,7 +397,19 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         std::printf("  link 0 at the pins: %ld frames as sent, %ld different, %zu lock losses\n", same, different,
                     input.losses.size());
     }
-    run.eth_delimiters = phy.delimiter_ps;
+    run.eth.sent = phy.sent;
+    run.eth.received = phy.received;
+    run.eth.txc_period_errors = phy.txc_period_errors;
+    run.eth.receive_phase_min_ps = phy.receive_phase_min_ps;
+    run.eth.receive_phase_max_ps = phy.receive_phase_max_ps;
+    run.eth.receive_edges = phy.receive_edges;
+    run.eth.mdio_registers = phy.mdio_registers;
+    run.eth.mdio_reads = phy.mdio_reads;
+    run.eth.mdio_writes = phy.mdio_writes;
+    run.eth.mdio_errors = phy.mdio_errors;
+    for (const PhyFrameSent& frame : phy.sent)
+        if (frame.delimiter_ps >= 0 && frame.end_ps >= 0)
+            run.eth_delimiters.push_back(frame.delimiter_ps);
     run.eth_frames_counted = top->tb_eth_rx_frames;
     run.ttc_tap = top->tb_ttc_tap;
     top->final();
@@ -408,6 +468,7 @@ struct Expected {
     std::vector<std::string> notes;
     std::vector<std::unique_ptr<dtbx::Output>> outputs;
     std::vector<int64_t> starts;
+    std::array<std::vector<dtbx::Frame>, dtbx::kLinks> frames;   // as given to the model
     std::vector<int64_t> design_syncs;   // the design's count start for each model run, -1 if none
 };
 
@@ -527,6 +588,7 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
                 return rise.start;
         return int64_t(-1);
     };
+    expected.frames = frames;
     int64_t first_restart_ps = restarts.empty() ? kNever : restarts.front().first;
     expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, timing, traced)));
     expected.starts.push_back(0);
@@ -800,6 +862,8 @@ int main(int argc, char** argv)
 {
     using namespace tb;
 
+    if (argc >= 2 && std::strcmp(argv[1], "--phy-self-test") == 0)
+        return phy_self_test();
     bool self_test = argc >= 3 && std::strcmp(argv[2], "--self-test") == 0;
     if (argc < 2 || argv[1][0] == '-') {
         std::fprintf(stderr, "usage: %s CASE_FILE [--self-test] [+tb_trace=FILE]\n", argv[0]);
@@ -820,8 +884,21 @@ int main(int argc, char** argv)
     std::vector<uint8_t> timing = dtbx::timing_stream(scenario);
     int64_t crossings = int64_t(timing.size());
 
+    // hits removed from the quiet end of the run, so counters are final there
+    if (spec.eth.quiet_from >= 0)
+        for (auto& link : frames)
+            for (int64_t f = spec.eth.quiet_from; f < int64_t(link.size()); ++f) {
+                dtbx::Frame& frame = link[size_t(f)];
+                if (frame.state != dtbx::FrameState::kSent || !frame.valid)
+                    continue;
+                frame.valid = false;
+                frame.hit = 0;
+                frame.lanes = dtbx::encode_lanes(false, frame.orbit, 0, in_orbit(f - spec.generator.first_orbit));
+            }
+
     Run run;
     Expected expected;
+    std::vector<std::string> eth_notes;
     if (self_test) {
         build_expected(spec, timing, frames, run, expected, error);
         if (error.empty())
@@ -848,6 +925,10 @@ int main(int argc, char** argv)
         }
         spec.design.sync_crossing = -1;
         spec.design.trace = std::getenv("TB_MODEL_TRACE") != nullptr;
+        if (error.empty()) {
+            EthContext context{spec.eth.requests, run.eth, spec.bunch_origin_ps, crossings, timing, frames};
+            error = eth_model_inputs(context, spec.eth, spec.design, eth_notes);
+        }
         if (error.empty())
             build_expected(spec, timing, frames, run, expected, error);
         if (error.empty() && spec.design.trace) {
@@ -898,6 +979,14 @@ int main(int argc, char** argv)
                 result.first_of_kind["count start"] = "mismatch " + line;
             result.note("mismatch " + line);
         }
+    EthResult eth;
+    if (!self_test) {
+        EthContext context{spec.eth.requests, run.eth, spec.bunch_origin_ps, crossings, timing, expected.frames};
+        std::vector<const dtbx::Output*> outputs;
+        for (const auto& output : expected.outputs)
+            outputs.push_back(output.get());
+        eth = eth_compare(context, spec.eth, spec.design, outputs, expected.starts);
+    }
 
     // engine candidates and event counters, each model run over its own span
     EngineResult engines;
@@ -949,6 +1038,8 @@ int main(int argc, char** argv)
     }
     for (const auto& note : expected.notes)
         std::printf("  %s\n", note.c_str());
+    for (const auto& note : eth_notes)
+        std::printf("  %s\n", note.c_str());
     int64_t first_orbit_out = -1;
     for (const CapturedFrame& frame : run.capture.frames)
         if (frame.header_ok && frame.orbit) {
@@ -990,13 +1081,15 @@ int main(int argc, char** argv)
             std::printf("  %ld candidate mismatches in %s, first: %s\n", kind.second, kind.first.c_str(),
                         engines.first_of_kind[kind.first].c_str() + 9);
     }
+    for (const auto& line : eth.lines)
+        std::printf("  eth: %s\n", line.c_str());
 
-    long failures = result.failures() + engines.failures();
+    long failures = result.failures() + engines.failures() + eth.mismatches;
     std::printf("%s %s: %ld mismatches, %ld late first bits, %ld periods missing, %ld not compared, %ld pin "
-                "errors, %ld candidate mismatches, %ld counter mismatches\n",
+                "errors, %ld candidate mismatches, %ld counter mismatches, %ld Ethernet mismatches\n",
                 failures ? "FAIL" : "PASS", spec.name.c_str(), result.mismatches, result.late_first_bits,
                 result.missing + result.duplicates, result.uncovered, result.pin_errors,
                 engines.mismatches + engines.model_errors,
-                engines.counter_mismatches + engines.early_pulses + engines.unmet);
+                engines.counter_mismatches + engines.early_pulses + engines.unmet, eth.mismatches);
     return failures ? 1 : 0;
 }

@@ -17,8 +17,9 @@ crossing k is sent in period k, first bit at that edge (4 bits at 160 Mb/s).
 Frame f of every link has its first bit at the pins 37.5 ns after the start of
 period f, which is the 1 crossing of cable delay plus the middle of the front-end
 phase range, and the case may add a phase profile and lane skews to that. The
-forwarded clock is centred in the data eye. The RGMII PHY stub sends the
-125 MHz reference and receive clocks and idle, and frames on request.
+forwarded clock is centred in the data eye. The PHY model sends the 125 MHz
+reference clock, sends request frames on eth_rxc and takes every frame from
+eth_txc (section 7).
 
 The model finds its count start S from the timing stream alone, by its own
 decoder rule (DesignConfig::sync_crossing is -1). The testbench watches the
@@ -68,7 +69,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb short`           | run the cases of short.txt, one line per case, summary   |
 | `make -C tb long`            | run the cases of long.txt                                |
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
-| `make -C tb selftest`        | feed the capture with the model's own output, no RTL     |
+| `make -C tb selftest`        | feed the capture with the model's own output, no RTL, and loop the PHY model back on itself |
 | `make -C tb engine-faults`   | plant three engine faults, each must fail its case       |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
@@ -128,7 +129,14 @@ indices. The directives are listed in the following table.
 | `skew link= lanes_ps=a,b,c,d [clock_ps=]`   | lane skews and clock position in the bit             |
 | `front_end_delay_ns`, `ttc_offset_ns`       | nominal link delay (37.5) and timing-word offset (0) |
 | `reset domain= crossing= length_ns=`        | soft reset of engine, rx0..rx2, eth or eth_rx        |
-| `eth_frame crossing= bytes=`                | RGMII frame from the PHY stub                        |
+| `eth_frame crossing= bytes=`                | filler frame from the PHY (payload of 0xD5 bytes)    |
+| `eth_phase points=crossing:ns,...`          | piecewise linear phase of eth_rxc and its data       |
+| `eth_skew ps=`                              | receive data moved later against eth_rxc (0)         |
+| `request crossing= ops=OP,... [sequence= source= broadcast preamble= fault= after_reset=]` | request frame, section 7 |
+| `read_block crossing= what=counters\|engine_counters\|rates\|spy\|settings` | block of read requests, 32 reads each |
+| `quiet from=`                               | hits removed from this frame on                      |
+| `accept_train from= every= count=`          | evenly spaced accepts                                |
+| `drain schedule`                            | derandomizer drain given to the model from the design |
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
 checks by chance while the lanes are still locked.
@@ -151,9 +159,12 @@ The expected output of a reset case is formed as follows:
   design's first count start after the reset must equal. Its output applies
   from three periods after the reset ends. The periods from C to that point are not
   compared.
-- eth, eth_rx: the primitives are unchanged. The PHY stub starts a frame in the
-  first eth_rx cycle after each eth_rx reset that finds it idle, and the frame
-  counter must equal the frames whose delimiter arrived after the last reset.
+- eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
+  or else a filler frame, in the first eth_rx cycle after each eth_rx reset
+  that finds it idle. The model is given each eth reset as a span of engine
+  cycles, and the replies, events and ETH_COUNT reads are checked as in
+  section 7. The frames that the MAC took or discarded since the last eth_rx
+  reset must equal the frames whose delimiter arrived after it.
 
 ## 5 Probes
 
@@ -168,14 +179,16 @@ the report.
 | `dut.timing_rx.cross_count`, `dut.timing_rx.orbit_crossing` | count start S = period - cross_count |
 | `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
-| `dut.eth_rx_frames`                                 | RGMII frame count                     |
 | `dut.cand_n`, `dut.cand_n1`                         | engine candidates (section 6)         |
 | `dut.engine_overflow` and the other event pulses    | engine event counts (section 6)       |
+| `dut.eth_clk`                                       | eth cycles for the derandomizer drain |
+| `dut.readout.inject_single`, `inject_double`        | crossing of each ECC_INJECT           |
+| `dut.readout.event_valid`, `event_ready`, `event_last` | cycle each event leaves the derandomizer |
+| `dut.eth_events[1:0]`                               | frames taken or discarded since the last eth_rx reset |
 | `dut.ttc_tap`                                       | timing decoder delay tap, report      |
 
-The harness also forces `dut.wire_enable` with the case's wire mask, because
-WIRE_ENABLE keeps its reset value in dtbx_top until the register bridge drives
-it.
+A case's wire mask (`mask`) reaches the design through WIRE_ENABLE, written by
+a request at crossing 1,000, long before the count starts.
 
 The unit trace (`+tb_trace=FILE`) writes one line per event from sync_ok on.
 Each line starts with cross_count and the phase of the cycle, and the scenario
@@ -273,3 +286,108 @@ wires put all four hits of a track in one crossing, and the model discards
 requires an overflow in groups 7 and 15, so it fails if a later change of
 the rules no longer reaches the full queue.
 
+
+## 7 Register Access and Events
+
+The PHY model drives eth_ref_clk from a fixed origin and eth_rxc from its own
+origin, 1.6 ns later, moved by the case's `eth_phase` profile. The profile is
+given against the bunch timebase, so eth_rxc drifts against the reference,
+and a slope of 1 ns per 1,000 crossings is a frequency offset of 40 ppm. The
+receive data changes 2 ns before each eth_rxc edge, which is the PHY's
+receive clock delay, and `eth_skew` moves it later. Frames start on a rising
+edge after the previous frame and a 12-byte gap. On the transmit side the
+design forwards eth_txc edge-aligned, so the nibble on the pins at each
+eth_txc edge is taken, the low one at the rising edge. Every transmitted
+frame is checked with the model's decoder of transmitted frames, its gap
+must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset
+are exempt from these three checks.
+
+A request directive sends one request frame. Operations are `r:ADDR` and
+`w:ADDR:DATA` in hexadecimal. The sequence number is the request's place in
+the case unless given. `fault=` spoils the frame (crc, ethertype, address,
+kind, count above 32, or rx_error, which sends RX_ER on byte 20), and such a
+frame must be discarded without a reply. `after_reset=eth` or `eth_rx` holds
+the request until the first release of that domain's reset at or after the
+crossing, and then starts it in the first eth_rxc cycle. `read_block` expands
+into requests of 32 reads: the link, vote, readout and eth counters with STATUS,
+the 144 engine counters, every wire rate, SPY_STATUS and the 1,024 spy words,
+or the settings. Each request of a block after the first is sent when the
+reply to the one before it arrives, as a host would do, because requests sent
+back to back overfill the eth_rx FIFO and are lost. A read of an engine-domain
+counter waits for the counter sweep, about 4 us in the runs, so a request of
+32 such reads takes about 130 us, and 32 spy reads about 7 us.
+
+Replies must come in request order, matched by sequence number, each with
+its operations in order. The expected reply comes from the model's register
+file, built from the run's counters and the case's static settings, with
+every operation executed in time order. An operation to a domain that is in
+reset for the whole time from the end of the request to the start of its
+reply expects status timeout, and one whose domain leaves or enters reset in
+that time is not checked. The rules for the other registers are listed in the
+following table.
+
+| Registers                     | Expected                                                                 |
+|-------------------------------|--------------------------------------------------------------------------|
+| settings, ID, VERSION, unmapped addresses, writes | exactly the model's reply                            |
+| LINK, ENGINE, VOTE, READOUT counters, STATUS | the run's totals, only for a request that starts 200 crossings after `quiet`; an earlier read is not checked, nor any later read of that counter |
+| ETH_COUNT                     | between the frames surely and possibly counted since the last read or eth reset |
+| WIRE_RATE                     | the last gate closed before the request, or any gate that ends during it (0 before the first gate after an rx reset) |
+| SPY_STATUS, SPY_DATA          | the model's capture from the arm write; data only after the capture ends and where the model knows the frame |
+| MDIO_STATUS                   | the model's reply, only when the request starts 30 us after the last MDIO_COMMAND write ended |
+
+Writes that change the run reach the model as timed writes at the crossing
+after the reply starts. The testbench stops with an error when that
+crossing is uncertain in a way the model can see: an ACCEPT_LATENCY or WINDOW
+write within three crossings of an accept word, a WIRE_ENABLE write while a
+hit of a changed channel is released, or a RATE_GATE write near an orbit
+frame. ECC_INJECT takes its crossing from the engine-side inject pulse.
+eth resets reach the model as spans of engine cycles. SOFT_RESET writes are
+refused, because resets are formed by the `reset` directive.
+
+The PHY answers clause 22 frames on eth_mdc and eth_mdio from a table of 32
+registers for each of 32 PHY addresses, register r of PHY p holding
+(32 p + r) x 0x9E37 xor 0x5A5A in its low 16 bits. A frame needs 32 preamble
+ones, and the PHY drives the second turnaround bit and the read data from the
+falling eth_mdc edges. At the end its table must equal the model's after the
+same writes.
+
+Event frames are compared word for word and by sequence number with the
+model's events in accept order, with the immediate drain unless the case asks
+for the design's drain. Events that an engine reset cuts, or that leave within
+10 us of the end of the run, may be missing. Each event frame must go to the
+broadcast address or to the source of a request taken before it. The report
+gives the event rate and the event data rate at the pins.
+
+
+## 8 Results and Known Misses
+
+The Ethernet cases were run on the integrated top level (main at 2e7be82
+merged into this branch), each case alone. Every primitive frame and every
+reply matched the model, and so did every event outside the overflow case.
+The results are listed in the following table.
+
+| Case                    | Verdict      | Replies, events                          | Mismatches                                  |
+|-------------------------|--------------|------------------------------------------|---------------------------------------------|
+| tb_eth_registers        | passes       | 15 replies, 106 operations, MDIO at the PHY | none                                     |
+| tb_eth_events           | passes       | 8 events                                 | none                                        |
+| tb_eth_ecc              | passes       | 3 events, ECC flags and hits as the model | none                                       |
+| tb_eth_reset_eth        | passes       | 5 events, 4 replies, 1 request lost       | none                                       |
+| tb_eth_reset_eth_rx     | passes       | 4 events, 4 replies, 1 request cut        | none                                       |
+| tb_eth_event_edges      | fails        | 4 events                                 | LINK_COUNT_1_bad and _missing               |
+| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | 10 events (the 4 reported are short in one and full in the other) |
+| tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
+| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
+| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_2_bad and _missing              |
+| tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
+
+The misses have two causes, neither of them found in the Ethernet unit or the
+register units.
+
+1. A link loss is sent as garbage with invalid headers, so the receiver counts
+   the first three or four lost frames as bad until the lane gives up its
+   lock, and the model counts every lost frame as missing. The sum of the two
+   counters agrees.
+2. The model frees the derandomizer one event at a time at the cycle the
+   design gives (the last word read, three engine cycles later), while the
+   design frees it word by word, so near the limit the model and the design
+   make a different event short.
