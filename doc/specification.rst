@@ -267,8 +267,10 @@ frames from a clean input (in simulation 196 to 206), and 202 frames after a
 clock stop including the clock monitor. The model takes the link as good from
 the first orbit frame at or after r + 256, where r is the first frame of the
 clean input. The two agree whenever no orbit frame falls between r + 180 and r +
-256, and the testbench places its link faults so. Every frame between the
-loss and that orbit frame is missing. The other two links are not affected.
+256, and the testbench places its link faults so. A lost frame reaches the
+lanes without valid headers, so the link counts it bad until a lane has seen
+four invalid headers in a row (section 3.4), and every later frame up to that
+orbit frame is missing. The other two links are not affected.
 
 A clock monitor on the engine clock holds the rx domain in reset while its
 forwarded clock is absent and releases it after the clock has been back for a

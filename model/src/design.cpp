@@ -139,8 +139,10 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link,
             }
         }
 
-        // Running
-        if (!present) {
+        // Running. A lost frame reaches the lanes as a line without valid
+        // headers, so it is bad until a lane has seen four of them, as a
+        // corrupted frame is, and only a stopped clock ends the run at once.
+        if (frame.state == FrameState::kClockStopped) {
             running = false;
             run.end = int64_t(index);
             runs.push_back(run);
@@ -150,7 +152,7 @@ std::vector<RxFrame> receive(const std::vector<Frame>& frames, int link,
         out.count = count;
         bool lost_lane = false;
         for (int lane = 0; lane < 4; ++lane) {
-            if (header_valid(frame.lanes[size_t(lane)]))
+            if (present && header_valid(frame.lanes[size_t(lane)]))
                 invalid_run[lane] = 0;
             else if (++invalid_run[lane] >= kUnlockHeaders)
                 lost_lane = true;
