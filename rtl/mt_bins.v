@@ -96,7 +96,7 @@ module mt_bins (
     // Bin ring
     // ========================================================================
 
-    // Slot b mod 32 holds {q, cnt, angle, hits}. Its valid bit is cleared
+    // Slot b mod 32 holds {q, cnt} and {angle, hits}. Its valid bit is cleared
     // ten crossings after the bin, before any solution of the next bin with
     // the same slot can arrive, so no tag is kept. The valid bits are kept
     // by slot, so the apply looks its bit up from a register.
@@ -113,46 +113,55 @@ module mt_bins (
         end
     endfunction
 
-    // Two block RAM copies take the same writes, one read for the apply and
-    // one for the readout, both addressed a cycle ahead. A read of the slot
-    // written in the same cycle is not used and the written word is
-    // forwarded instead, so the RAMs need no collision logic.
+    wire [4:0]  apply_slot     = sol_bin[4:0];
+    wire [4:0]  read_slot      = slot_before(cross_count[4:0], 2'd3);
+    wire [4:0]  next_read_slot = slot_before(cross_count[4:0], cross_phase ? 2'd2 : 2'd3);
+
+    // Apply, read-modify-write of the rank in LUT RAM, whose write is seen
+    // by the read of the next cycle. Angle and hits change only with a
+    // higher quality, so their word is only written and never read here.
+    reg  [5:0]  ranks [0:31];
+
+    wire        apply    = applying && !too_late;
+    wire [5:0]  rank_old = bin_valid[apply_slot] ? ranks[apply_slot] : 6'd0;
+    wire [1:0]  quality  = head_four ? 2'd2 : 2'd1;
+    wire        raise    = quality > rank_old[5:4];
+    wire        same     = quality == rank_old[5:4];
+    wire [3:0]  count_up = rank_old[3:0] == 4'd15 ? 4'd15 : rank_old[3:0] + 4'd1;
+    wire [5:0]  rank_new = raise ? {quality, 4'd1} : same ? {rank_old[5:4], count_up} : rank_old;
+    wire [20:0] data_new = {sol_angle, head_hits};
+
+    always @(posedge clk)
+        if (apply)
+            ranks[apply_slot] <= rank_new;
+
+    // Readout copies {q, cnt} and {angle, hits} in block RAM, addressed a
+    // cycle ahead. A read of the slot written in the same cycle is not used
+    // and the written word is forwarded instead, so the RAMs need no
+    // collision logic.
     (* ram_style = "block", no_rw_check *)
-    reg [26:0] apply_ram [0:31];
+    reg [5:0]  rank_ram [0:31];
     (* ram_style = "block", no_rw_check *)
-    reg [26:0] read_ram [0:31];
+    reg [20:0] data_ram [0:31];
 
-    wire [4:0]  apply_slot      = sol_bin[4:0];
-    wire [4:0]  next_apply_slot = appended[9:5];
-    wire [4:0]  read_slot       = slot_before(cross_count[4:0], 2'd3);
-    wire [4:0]  next_read_slot  = slot_before(cross_count[4:0], cross_phase ? 2'd2 : 2'd3);
-
-    reg  [26:0] apply_ram_word;
-    reg  [26:0] read_ram_word;
-    reg  [26:0] written;
-    reg         apply_forward;
-    reg         read_forward;
-
-    wire        apply      = applying && !too_late;
-    wire [26:0] apply_word = apply_forward ? written : apply_ram_word;
-    wire [5:0]  rank_old   = bin_valid[apply_slot] ? apply_word[26:21] : 6'd0;
-    wire [1:0]  quality    = head_four ? 2'd2 : 2'd1;
-    wire        raise      = quality > rank_old[5:4];
-    wire        same       = quality == rank_old[5:4];
-    wire [3:0]  count_up   = rank_old[3:0] == 4'd15 ? 4'd15 : rank_old[3:0] + 4'd1;
-    wire [5:0]  rank_new   = raise ? {quality, 4'd1} : same ? {rank_old[5:4], count_up} : rank_old;
-    wire [26:0] word_new   = {rank_new, raise ? {sol_angle, head_hits} : apply_word[20:0]};
+    reg  [5:0]  rank_ram_word;
+    reg  [20:0] data_ram_word;
+    reg  [5:0]  written_rank;
+    reg  [20:0] written_data;
+    reg         rank_forward;
+    reg         data_forward;
 
     always @(posedge clk) begin
-        if (apply) begin
-            apply_ram[apply_slot] <= word_new;
-            read_ram[apply_slot]  <= word_new;
-        end
-        apply_ram_word <= apply_ram[next_apply_slot];
-        read_ram_word  <= read_ram[next_read_slot];
-        written        <= word_new;
-        apply_forward  <= apply && apply_slot == next_apply_slot;
-        read_forward   <= apply && apply_slot == next_read_slot;
+        if (apply)
+            rank_ram[apply_slot] <= rank_new;
+        if (apply && raise)
+            data_ram[apply_slot] <= data_new;
+        rank_ram_word <= rank_ram[next_read_slot];
+        data_ram_word <= data_ram[next_read_slot];
+        written_rank  <= rank_new;
+        written_data  <= data_new;
+        rank_forward  <= apply && apply_slot == next_read_slot;
+        data_forward  <= apply && raise && apply_slot == next_read_slot;
     end
 
     // Bin C-10 is cleared at phase 0 of C, at the end of phase 1 of C-1,
@@ -222,7 +231,8 @@ module mt_bins (
     // Bin n is read in phase 1 of C-1 together with the solution applied in
     // that cycle, and bin n+1 in phase 0 of C, so one read port serves both.
     wire        read_valid  = bin_valid[read_slot];
-    wire [26:0] read_word   = read_forward ? written : read_ram_word;
+    wire [5:0]  read_rank   = rank_forward ? written_rank : rank_ram_word;
+    wire [20:0] read_data   = data_forward ? written_data : data_ram_word;
     wire        bypass      = apply && apply_slot == read_slot;
     wire        early_valid = read_valid || bypass;
 
@@ -232,7 +242,7 @@ module mt_bins (
         if (rst)
             early <= 27'd0;
         else if (cross_phase)
-            early <= early_valid ? (bypass ? word_new : read_word) : 27'd0;
+            early <= early_valid ? {bypass ? rank_new : read_rank, bypass && raise ? data_new : read_data} : 27'd0;
     end
 
     // Ghost rule for a three-layer candidate. An entry of bin m is near
@@ -277,7 +287,7 @@ module mt_bins (
             cand_n1 <= 22'd0;
         end else if (!cross_phase) begin
             cand_n  <= {suppress, early};
-            cand_n1 <= read_valid ? {read_word[26:21], read_word[15:0]} : 22'd0;
+            cand_n1 <= read_valid ? {read_rank, read_data[15:0]} : 22'd0;
         end
     end
 
@@ -288,25 +298,29 @@ module mt_bins (
     // ========================================================================
 
 `ifndef SYNTHESIS
-    // Read-during-write check of both copies. The block RAM's output for a
-    // slot that was written in its read cycle is undefined on the device,
-    // while the simulators return the old word, so a missing forward would
-    // pass every comparison with the model unless it is caught here.
-    reg apply_collided;
-    reg read_collided;
+    // Read-during-write check of both readout RAMs. The block RAM's output
+    // for a slot that was written in its read cycle is undefined on the
+    // device, while the simulators return the old word, so a missing
+    // forward would pass every comparison with the model unless it is
+    // caught here.
+    reg rank_collided;
+    reg data_collided;
 
     always @(posedge clk) begin
-        apply_collided <= apply && apply_slot == next_apply_slot;
-        read_collided  <= apply && apply_slot == next_read_slot;
+        rank_collided <= apply && apply_slot == next_read_slot;
+        data_collided <= apply && raise && apply_slot == next_read_slot;
     end
 
+    wire rank_used = read_valid && !(cross_phase && bypass);
+    wire data_used = read_valid && !(cross_phase && bypass && raise);
+
     always @(posedge clk) begin
-        if (apply_collided && !apply_forward && apply) begin
-            $display("bin ring: apply used the block RAM word of slot %0d written in its read cycle", apply_slot);
+        if (rank_collided && !rank_forward && rank_used) begin
+            $display("bin ring: readout used the rank block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end
-        if (read_collided && !read_forward && read_valid && !(cross_phase && bypass)) begin
-            $display("bin ring: readout used the block RAM word of slot %0d written in its read cycle", read_slot);
+        if (data_collided && !data_forward && data_used) begin
+            $display("bin ring: readout used the hit block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end
     end

@@ -80,8 +80,8 @@ no-forward:
 	rm -rf $(PLANTED)
 	mkdir -p $(PLANTED)/rtl
 	cp $(ROOT)/rtl/*.v $(PLANTED)/rtl/
-	sed -i -e 's/^\( *apply_forward *<=\).*;/\1 1'"'"'b0;/' \
-	    -e 's/^\( *read_forward *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
+	sed -i -e 's/^\( *rank_forward *<=\).*;/\1 1'"'"'b0;/' \
+	    -e 's/^\( *data_forward *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
 	test $$(grep -c "_forward *<= 1'b0;" $(PLANTED)/rtl/mt_bins.v) -eq 2
 	$(MAKE) --no-print-directory BUILD=$(PLANTED)/obj RTL_DIR=$(PLANTED)/rtl $(PLANTED)/obj/Vtb_harness
 	cd $(ROOT) && $(PLANTED)/obj/Vtb_harness $(CASES)/tb_clean_tracks.txt > $(PLANTED)/run.log 2>&1; \
