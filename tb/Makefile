@@ -73,7 +73,7 @@ selftest: $(BINARY)
 
 # The bin ring's read-during-write assertion, seen to fail once: a copy of
 # the design whose bin ring never forwards the written word must stop on the
-# assertion in a clean-track case. A patch that no longer applies fails too.
+# assertion in tb_same_crossing. A patch that no longer applies fails too.
 PLANTED := $(BUILD)/no_forward
 
 no-forward:
@@ -84,7 +84,7 @@ no-forward:
 	    -e 's/^\( *data_forward *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
 	test $$(grep -c "_forward *<= 1'b0;" $(PLANTED)/rtl/mt_bins.v) -eq 2
 	$(MAKE) --no-print-directory BUILD=$(PLANTED)/obj RTL_DIR=$(PLANTED)/rtl $(PLANTED)/obj/Vtb_harness
-	cd $(ROOT) && $(PLANTED)/obj/Vtb_harness $(CASES)/tb_clean_tracks.txt > $(PLANTED)/run.log 2>&1; \
+	cd $(ROOT) && $(PLANTED)/obj/Vtb_harness $(CASES)/tb_same_crossing.txt > $(PLANTED)/run.log 2>&1; \
 	    status=$$?; grep -m1 "bin ring: .* written in its read cycle" $(PLANTED)/run.log && \
 	    test $$status -ne 0 && echo "no-forward: the assertion fired (exit $$status)"
 
