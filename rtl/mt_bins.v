@@ -230,6 +230,8 @@ module mt_bins (
 
     // Bin n is read in phase 1 of C-1 together with the solution applied in
     // that cycle, and bin n+1 in phase 0 of C, so one read port serves both.
+    // Only the rank of an empty bin is cleared, because the vote never
+    // looks at the angle or the hits of a candidate of rank zero.
     wire        read_valid  = bin_valid[read_slot];
     wire [5:0]  read_rank   = rank_forward ? written_rank : rank_ram_word;
     wire [20:0] read_data   = data_forward ? written_data : data_ram_word;
@@ -242,7 +244,7 @@ module mt_bins (
         if (rst)
             early <= 27'd0;
         else if (cross_phase)
-            early <= early_valid ? {bypass ? rank_new : read_rank, bypass && raise ? data_new : read_data} : 27'd0;
+            early <= {early_valid ? (bypass ? rank_new : read_rank) : 6'd0, bypass && raise ? data_new : read_data};
     end
 
     // Ghost rule for a three-layer candidate. An entry of bin m is near
@@ -287,7 +289,7 @@ module mt_bins (
             cand_n1 <= 22'd0;
         end else if (!cross_phase) begin
             cand_n  <= {suppress, early};
-            cand_n1 <= read_valid ? {read_rank, read_data[15:0]} : 22'd0;
+            cand_n1 <= {read_valid ? read_rank : 6'd0, read_data[15:0]};
         end
     end
 

@@ -443,14 +443,15 @@ module mt_engine #(
     wire [3:0]  job_present = job_word[14:11];
     wire        job_four    = job_word[15];
 
-    // Absent layers are zeroed inside the lane
+    // Absent layers are zeroed inside the lane, and of their hit nibble only
+    // the present bit is read further on
     reg  [35:0] times_f;
     reg  [15:0] job_hits;
 
     always @* begin
         for (l = 0; l < 4; l = l + 1) begin
             times_f[9*l +: 9]  = {fetched[10*l + 3 +: 6] - job_cross, fetched[10*l +: 3]};
-            job_hits[4*l +: 4] = job_present[l] ? {1'b1, job_cells[2*l +: 2], fetched[10*l + 9]} : 4'd0;
+            job_hits[4*l +: 4] = {job_present[l], job_cells[2*l +: 2], fetched[10*l + 9]};
         end
     end
 
