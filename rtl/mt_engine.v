@@ -570,7 +570,6 @@ module mt_engine #(
         .present      (job_present),
         .times        (times_f),
         .entry        (job_entry),
-        .held_times   (op_times),
         .corr_address (corr_address),
         .div_address  (div_address),
         .corr_data    (corr),

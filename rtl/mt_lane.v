@@ -14,7 +14,6 @@ module mt_lane (
     input  wire [4:0]  entry,
 
     // Issue + 2, table addresses
-    input  wire [35:0] held_times,    // times of issue + 1, registered
     output wire [8:0]  corr_address,
     output wire [10:0] div_address,
 
@@ -65,12 +64,14 @@ module mt_lane (
     wire [11:0] time2 = present[2] ? {{3{times[26]}}, times[26:18]} : 12'd0;
     wire [11:0] time3 = present[3] ? {{3{times[35]}}, times[35:27]} : 12'd0;
 
-    // A term with sign -1 is inverted, its +1 going to a carry input
+    // A term with sign -1 is inverted, its +1 going to a carry input. Each
+    // sign is a node of its own taken straight from the item bits, so the
+    // item word passes two LUTs on its way into the sums.
     wire n10 = c0[3];
-    wire n11 = sides[1] ^ flip1;
-    wire n12 = !(sides[2] ^ flip1);
-    wire n21 = !(sides[1] ^ flip2);
-    wire n22 = sides[2] ^ flip2;
+    (* keep *) wire n11 = sides[1] ^ c0[3] ^ !sides[0];
+    (* keep *) wire n12 = !(sides[2] ^ c0[3] ^ !sides[0]);
+    (* keep *) wire n21 = !(sides[1] ^ c3[3] ^ !sides[3]);
+    (* keep *) wire n22 = sides[2] ^ c3[3] ^ !sides[3];
     wire n23 = c3[3];
 
     // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
@@ -183,7 +184,8 @@ module mt_lane (
     reg [11:0] outer1_m, inner1_m, outer2_m, inner2_m;
     reg [3:0]  pick1_m, pick2_m;
     reg [2:0]  sigma1_m, sigma2_m, dcode_m;
-    reg [1:0]  first_m, second_m;
+    reg [8:0]  time_i_m, time_j_m;
+    reg        side_m;
     reg [3:0]  gap_m;
     reg [1:0]  dz_m;
 
@@ -202,8 +204,9 @@ module mt_lane (
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
         // D = 14 is the only D with a coefficient 4 at an outer layer
         dcode_m  <= (c0[2:0] == 3'd4 || c3[2:0] == 3'd4) ? 3'd4 : {1'b0, dlow};
-        first_m  <= side ? pair_j : pair_i;
-        second_m <= side ? pair_i : pair_j;
+        time_i_m <= times[9*pair_i +: 9];
+        time_j_m <= times[9*pair_j +: 9];
+        side_m   <= side;
         gap_m    <= wire_gap;
         dz_m     <= pair_j - pair_i;
     end
@@ -239,8 +242,10 @@ module mt_lane (
     // gap, because the pair comes late out of the item block RAM
     wire [10:0] xdt = wire_term(gap_m);
 
-    wire [8:0] time_a = held_times[9*first_m +: 9];
-    wire [8:0] time_b = held_times[9*second_m +: 9];
+    // The pair's times were taken at issue + 1, so only the side order is
+    // left in front of the angle sums
+    wire [8:0] time_a = side_m ? time_j_m : time_i_m;
+    wire [8:0] time_b = side_m ? time_i_m : time_j_m;
     wire [9:0] gap;
 
     mt_sub #(.WIDTH(10)) sub_gap (.a({time_a[8], time_a}), .b({time_b[8], time_b}), .difference(gap));
