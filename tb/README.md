@@ -69,6 +69,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb long`            | run the cases of long.txt                                |
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
 | `make -C tb selftest`        | feed the capture with the model's own output, no RTL     |
+| `make -C tb no-forward`      | copy of the design without the bin ring's forward, passes only when its read-during-write check stops tb_same_crossing |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
 with the line `expect fail` passes only when the run ends with a FAIL line and
