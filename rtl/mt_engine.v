@@ -14,8 +14,8 @@ module mt_engine #(
     input  wire        clk,
     input  wire        rst,
     input  wire        clear,
-    input  wire [5:0]  count_next,
-    input  wire        phase_next,
+    input  wire [5:0]  decoder_count,
+    input  wire        decoder_phase,
 
     input  wire        hit_a_valid,
     input  wire [12:0] hit_a,
@@ -66,18 +66,28 @@ module mt_engine #(
     localparam [E-1:0] THREE = lateralities_at_least(3);
     localparam [E-1:0] FOUR  = lateralities_at_least(4);
 
-    // Own copy of the crossing count and phase, equal to the decoder's in
-    // every cycle, so no shared register drives logic across the device
+    // Own copy of the crossing count and phase. The decoder's registers
+    // reach the engine through a register of its own, which leaves a whole
+    // cycle for the route across the device. Two cycles later the count is
+    // one higher and the phase the same, so the copy equals the decoder's in
+    // every cycle, except in the two cycles after the count is loaded at its
+    // start, when the store, the queue and the bins are still empty.
+    reg [5:0] count_held;
+    reg       phase_held;
     reg [5:0] now;
     reg       cross_phase;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            count_held  <= 6'd0;
+            phase_held  <= 1'b0;
             now         <= 6'd0;
             cross_phase <= 1'b0;
         end else begin
-            now         <= count_next;
-            cross_phase <= phase_next;
+            count_held  <= decoder_count;
+            phase_held  <= decoder_phase;
+            now         <= count_held + 6'd1;
+            cross_phase <= phase_held;
         end
     end
 
@@ -203,7 +213,7 @@ module mt_engine #(
     // because a hit is inserted at most 21 crossings after its own, so a
     // valid slot never holds a crossing outside C - 30 to C - 12.
     always @(posedge clk)
-        aged <= count_next[4:0] - 5'd29;
+        aged <= count_held[4:0] - 5'd28;
 
     always @(posedge clk) begin
         if (rst || clear) begin

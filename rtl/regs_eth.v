@@ -215,7 +215,7 @@ module regs_eth (
     reg        local_done;
     reg [31:0] local_rdata;
     reg [1:0]  local_status;
-    reg        spy_wait;
+    reg [1:0]  spy_wait;
     reg [4:0]  arm_count;
     reg [4:0]  reset_count;
     reg [4:0]  reset_bits;
@@ -237,7 +237,7 @@ module regs_eth (
             local_done    <= 1'b0;
             local_rdata   <= 32'd0;
             local_status  <= STATUS_OK;
-            spy_wait      <= 1'b0;
+            spy_wait      <= 2'd0;
             arm_count     <= 5'd0;
             reset_count   <= 5'd0;
             reset_bits    <= 5'd0;
@@ -245,7 +245,7 @@ module regs_eth (
             local_done <= 1'b0;
             mdio_start <= 1'b0;
             spy_arm    <= 1'b0;
-            spy_wait   <= 1'b0;
+            spy_wait   <= {spy_wait[0], 1'b0};
 
             // Soft reset pulse
             if (reset_count != 5'd0) begin
@@ -261,8 +261,8 @@ module regs_eth (
                     local_done <= 1'b1;
             end
 
-            // Spy data, one cycle after the index
-            if (spy_wait) begin
+            // Spy data, two cycles after the index
+            if (spy_wait[1]) begin
                 local_done  <= 1'b1;
                 local_rdata <= spy_state[2] ? spy_read_data : 32'd0;
             end
@@ -317,7 +317,7 @@ module regs_eth (
                     local_rdata <= bus_write ? 32'd0 : count_word;
                 else if (is_spy_data) begin
                     local_done <= 1'b0;
-                    spy_wait   <= 1'b1;
+                    spy_wait   <= 2'b01;
                 end else
                     local_status <= STATUS_ADDRESS;
             end

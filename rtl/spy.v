@@ -10,7 +10,7 @@ module spy (
     input  wire [31:0] spy_start,
     output wire [2:0]  spy_state,
     input  wire [9:0]  spy_read_index,
-    output wire [31:0] spy_read_data,
+    output reg  [31:0] spy_read_data,
 
     input  wire [2:0]  rx_clk,
     input  wire [2:0]  rx_rst,
@@ -150,8 +150,12 @@ module spy (
             state_sync <= state_meta;
         end
 
-    assign spy_state     = state_sync[3*active +: 3];
-    assign spy_read_data = capture_data[32*active +: 32];
+    assign spy_state = state_sync[3*active +: 3];
+
+    // The buffer word is registered once more, because the block RAM's
+    // output delay and the source choice do not fit one eth cycle
+    always @(posedge eth_clk)
+        spy_read_data <= capture_data[32*active +: 32];
 
 endmodule
 
