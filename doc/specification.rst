@@ -470,7 +470,9 @@ of quality Q to its bin works as follows. An invalid slot or one with another
 tag starts empty. A higher quality replaces the bin's best, with cnt = 1, the
 solution's angle and its hits. An equal quality adds 1 to cnt, up to 15. A
 lower quality changes nothing. At phase 0 of crossing C the slot of bin C - 10
-is cleared.
+is cleared. An empty bin presents rank zero, and its angle and hits are not
+defined, because neither the vote nor the ghost rule reads them under rank
+zero.
 
 One application per cycle keeps the bins in simple storage with one write
 port, which the area of 24 engines needs.

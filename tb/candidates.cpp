@@ -226,20 +226,20 @@ EngineResult compare_engines(const EngineProbe& probe, const std::vector<ModelSp
                 if (!hits_known)
                     ++result.n1_rank_only;
 
+                // An empty bin presents no angle or hits (Design
+                // Specification, 8.5), so they are compared under a rank only
                 std::string kind;
                 if (got.rank != want.rank)
                     kind = "bin n rank";
-                else if (got.hits != want.hits)
+                else if (want.rank != 0 && got.hits != want.hits)
                     kind = "bin n hits";
                 else if (want.rank != 0 && got.angle != want.angle)
                     kind = "bin n angle";
                 else if (got.ghost != want.ghost)
                     kind = "ghost flag";
-                else if (want.rank == 0 && got.angle != 0)
-                    kind = "bin n angle";
                 else if (got1.rank != want1.rank)
                     kind = "bin n+1 rank";
-                else if (hits_known && got1.hits != want1.hits)
+                else if (hits_known && want1.rank != 0 && got1.hits != want1.hits)
                     kind = "bin n+1 hits";
                 if (kind.empty())
                     continue;

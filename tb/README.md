@@ -238,8 +238,9 @@ vote record wherever one exists, or the run ends in a testbench error. Its
 hits are those of the next crossing's readout of the same bin when the
 bin's quality is not raised in between. Otherwise only its rank is compared,
 and the report counts these reads. A resync clear at crossing C0 removes the
-earlier applications from every read after C0. The angle is compared only
-where the rank is not zero.
+earlier applications from every read after C0. The angle and the hits are
+compared only where the rank is not zero, because an empty bin leaves them
+undefined (Design Specification, section 8.5).
 
 The readout delay was found on tb_clean_tracks. At 36 every candidate
 matches, and at 35 or 37 the bins fail from the first track on, because a
