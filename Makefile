@@ -70,7 +70,7 @@ pack: synth
 
 RUN_DIR   := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 CONFIG    := $(RUN_DIR)/dtbx_top.config
-FLOORPLAN := flow/floorplan.py
+FLOORPLAN :=
 
 # A timing failure still leaves the log and report, so the summary is written
 # before the stage fails. router2 is used because router1 stalled with over

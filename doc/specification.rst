@@ -455,7 +455,8 @@ laterality that passes has such a pair. XDT is T_MAX (X_j - X_i).
 Each engine has a ring of 32 bins, slot b mod 32, each holding {valid, tag =
 b[5:0], q, cnt, angle, hits}. Quality q is 2 for four-layer solutions and 1 for
 three-layer ones. hits holds, per layer, {present, j, parity} of the hits that
-made the bin's best solution.
+made the bin's best solution, and j and parity are not defined for a layer
+without a hit.
 
 A kept three-layer solution whose laterality is issued in cycle x enters the
 solution queue in cycle x + 5. The kept solution of a four-layer job enters it

@@ -74,13 +74,24 @@ const char* event_name(int kind)
     return kind >= 0 && kind < kEngineEvents ? names[kind] : "?";
 }
 
+// The j and parity of a layer without a hit are not defined (Design
+// Specification, 8.5), so only the nibbles of present layers are kept
+uint16_t present_hits(uint32_t word)
+{
+    uint16_t hits = 0;
+    for (int layer = 0; layer < 4; ++layer)
+        if ((word >> (4 * layer + 3)) & 1)
+            hits = uint16_t(hits | (word & (0xfu << (4 * layer))));
+    return hits;
+}
+
 CandidateWord decode_cand_n(uint32_t word)
 {
     CandidateWord c;
     c.ghost = (word >> 27) & 1;
     c.rank = int(word >> 21) & 63;
     c.angle = int(word >> 16) & 31;
-    c.hits = uint16_t(word);
+    c.hits = present_hits(word);
     return c;
 }
 
@@ -88,7 +99,7 @@ CandidateWord decode_cand_n1(uint32_t word)
 {
     CandidateWord c;
     c.rank = int(word >> 16) & 63;
-    c.hits = uint16_t(word);
+    c.hits = present_hits(word);
     return c;
 }
 
