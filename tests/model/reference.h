@@ -26,6 +26,7 @@ constexpr int kRelease     = 12;    // A
 constexpr int kReadout     = 36;
 constexpr int kLatency     = 40;
 constexpr int kFlagSpan    = 20;
+constexpr int kUnlock      = 4;     // invalid headers in a row that unlock a lane
 
 int64_t floor_div(int64_t a, int64_t b);
 int64_t modulo(int64_t a, int64_t m);

@@ -9,6 +9,7 @@
 #include <cstdio>
 #include <deque>
 #include <iterator>
+#include <map>
 #include <set>
 #include <tuple>
 
@@ -115,21 +116,45 @@ std::array<std::vector<uint8_t>, dtbx::kLinks> frame_status(const Plan& plan, in
         for (int64_t frame = 0; frame < -int64_t(lp.shift); ++frame)
             mark(frame, kMissing);
 
-        int64_t previous = -10, run_length = 0;
         for (const auto& [index, kind] : lp.corrupt) {
             mark(at(index), kBad);
             bool orbit_frame = modulo(index - lp.shift - plan.orbit, reference::kOrbit) == 0;
             if (kind == Corruption::kOrbitFlag && !orbit_frame)
                 relock(index + 1, index + 1);
-            run_length = kind == Corruption::kHeader && index == previous + 1 ? run_length + 1
-                         : kind == Corruption::kHeader                       ? 1
-                                                                             : 0;
-            previous = index;
-            if (run_length == 4)
-                relock(index + 1, index + 1);
         }
+
+        // Invalid headers in a row. A lost frame has them on every lane and a
+        // header corruption on lane 0 only. Each such frame is bad until one
+        // lane has seen four in a row, and the link then searches from the
+        // next frame, clean after the last invalid frame of the run.
+        std::map<int64_t, bool> invalid;
+        for (const auto& [index, kind] : lp.corrupt)
+            if (kind == Corruption::kHeader)
+                invalid[index] = false;
         for (const auto& [first, end] : lp.lost)
-            relock(first, end);
+            for (int64_t index = first; index < end; ++index)
+                invalid[index] = true;
+        int64_t previous = -10;
+        int lane_zero = 0, every_lane = 0;
+        for (auto entry = invalid.begin(); entry != invalid.end();) {
+            auto [index, all] = *entry;
+            if (index != previous + 1)
+                lane_zero = every_lane = 0;
+            previous = index;
+            ++lane_zero;
+            every_lane = all ? every_lane + 1 : 0;
+            mark(at(index), kBad);
+            ++entry;
+            if (std::max(lane_zero, every_lane) < reference::kUnlock)
+                continue;
+            int64_t clean = index + 1;
+            while (entry != invalid.end() && entry->first == clean) {
+                ++clean;
+                ++entry;
+            }
+            relock(index + 1, clean);
+            previous = -10;
+        }
         status[size_t(link)] = list;
     }
     return status;

@@ -1061,6 +1061,10 @@ TEST(link_flag_window)
     place(drop, 2.0 * 40 + 0.3, 0.0, t + 3);
     place(drop, 10.3, 0.0, 4000);
     drop.links[0].lost.push_back({t + 8, t + 30});
+    drop.links[1].lost.push_back({3500, 3503});
+    for (int64_t index = 3400; index < 3403; ++index)
+        drop.links[2].corrupt[index] = stimulus::Corruption::kHeader;
+    drop.links[2].lost.push_back({3403, 3410});
     Run lost = stimulus::execute(drop);
     stimulus::compare(context, lost, t - 20, t + 20, "link 0 lost from n + 8");
     stimulus::compare(context, lost, 3980, 4020, "after the relock");
@@ -1075,8 +1079,29 @@ TEST(link_flag_window)
     const dtbx::Primitive* later = lost.primitive(4000);
     context.check(later && later->quality == 2 && !later->link_flag,
                   "track after the relock at the orbit frame " + std::to_string(relock) + " is unflagged");
-    context.equal(lost.output.links[0].missing, relock - (t + 8), "link 0 frames missing from the loss to the relock "
-                                                                   "(section 6.4)");
+
+    // Lost frames are bad up to the fourth invalid header in a row, then missing
+    context.equal(lost.output.links[0].bad, int64_t(4), "link 0 lost frames counted bad up to the fourth (section 6.4)");
+    context.equal(lost.output.links[0].missing, relock - (t + 12),
+                  "link 0 frames missing after the fourth lost frame up to the relock (section 6.4)");
+    context.equal(lost.output.links[0].relocks, int64_t(1), "link 0 relocks");
+    context.equal(lost.output.links[1].bad, int64_t(3), "link 1 loss of three frames counted bad");
+    context.equal(lost.output.links[1].missing + lost.output.links[1].relocks, int64_t(0),
+                  "link 1 loss of three frames leaves the lanes locked");
+    context.equal(lost.output.links[2].bad, int64_t(4),
+                  "link 2 three invalid lane 0 headers and one lost frame counted bad");
+    context.equal(lost.output.links[2].missing, relock - 3404,
+                  "link 2 frames missing after the first lost frame up to the relock");
+    context.equal(lost.output.links[2].relocks, int64_t(1), "link 2 relocks");
+    int64_t read = drop.length - drop.sync - reference::kReadDelay;
+    auto status = stimulus::frame_status(drop, drop.sync, read);
+    for (int link = 0; link < 3; ++link) {
+        int64_t bad = std::count(status[size_t(link)].begin(), status[size_t(link)].end(), reference::kBad);
+        int64_t missing = std::count(status[size_t(link)].begin(), status[size_t(link)].end(), reference::kMissing);
+        context.equal(lost.output.links[size_t(link)].bad, bad, "link " + std::to_string(link) + " bad frames as predicted");
+        context.equal(lost.output.links[size_t(link)].missing, missing,
+                      "link " + std::to_string(link) + " missing frames as predicted");
+    }
 }
 
 // ----------------------------------------------------------------------------
