@@ -139,16 +139,15 @@ their test name, and runs by their record in runs.
      - Counters and spy in rx_k before the mask (13).
      - model test masked_rate; tb case tb_eth_counters_spy reads the rate of
        a masked noisy wire and spies link 2 through a loss and its search
-       (fails only on link 2's bad and missing counts of the loss, a listed
-       miss of the Top-Level Testbench, section 7).
+       (fails only on link 2's bad and missing counts of the loss, because
+       the design leaves the fourth lost frame unwritten, a listed miss of
+       the Top-Level Testbench, section 8).
    * - 14
      - Five hits of one crossing on one link overflow the buffer slots.
      - moderate
      - One slot per link per frame, hits kept by time (12).
      - model test five_hits_one_link; tb case tb_eth_event_edges, five hits
-       of one crossing in five frames of link 0 (fails only on link 1's bad
-       and missing counts of its loss, a listed miss of the Top-Level
-       Testbench, section 7).
+       of one crossing in five frames of link 0.
    * - R1
      - A noise hit gives a straight-enough four-layer solution three crossings
        early, ranked above true three-layer tracks.

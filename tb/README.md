@@ -361,10 +361,12 @@ gives the event rate and the event data rate at the pins.
 
 ## 8 Results and Known Misses
 
-The Ethernet cases were run on the integrated top level (main at 2e7be82
-merged into this branch), each case alone. Every primitive frame and every
-reply matched the model, and so did every event outside the overflow case.
-The results are listed in the following table.
+The short list was run once on the top level at 374ad9f, whose model counts a
+lost frame as the Design Specification, section 6.4, gives it, and
+tb_eth_counters_spy was run alone on the same build. tb_eth_timeout and
+tb_eth_peak were not run again and keep their result from 2e7be82. Every
+primitive frame matched the model, and so did every reply and event outside
+the two failing cases. The Ethernet cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -373,21 +375,32 @@ The results are listed in the following table.
 | tb_eth_ecc              | passes       | 3 events, ECC flags and hits as the model | none                                       |
 | tb_eth_reset_eth        | passes       | 5 events, 4 replies, 1 request lost       | none                                       |
 | tb_eth_reset_eth_rx     | passes       | 4 events, 4 replies, 1 request cut        | none                                       |
-| tb_eth_event_edges      | fails        | 4 events                                 | LINK_COUNT_1_bad and _missing               |
-| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | 10 events (the 4 reported are short in one and full in the other) |
+| tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
+| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | 10 events, short in one and full in the other |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
-| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
-| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_2_bad and _missing              |
-| tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
+| tb_eth_timeout          | passes (2e7be82) | 6 replies, 22 operations             | none                                        |
+| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_2_bad 3 for 4, LINK_COUNT_2_missing 1,245 for 1,244 |
+| tb_eth_peak             | passes (2e7be82) | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                            |
 
-The misses have two causes, neither of them found in the Ethernet unit or the
-register units.
+The other 21 cases of the short list pass. The two misses have the following
+causes, neither of them in the Ethernet unit or the register units.
 
-1. A link loss is sent as garbage with invalid headers, so the receiver counts
-   the first three or four lost frames as bad until the lane gives up its
-   lock, and the model counts every lost frame as missing. The sum of the two
-   counters agrees.
+1. The design differs from the specification on the fourth lost frame. The
+   testbench sends a lost frame with header 00 on lane 0, so lane 0 leaves
+   lock at the fourth lost frame, which the specification counts bad. The
+   lane checks its header on its own bit history, while the link decodes the
+   deskewed words. When lane 0 arrives ahead of the latest lane, its bits wait
+   in the deskew and its lock drops one cycle before the fourth frame is
+   decoded, so the link is already idle, the frame is never written and it
+   counts as missing. A probe in a copy of the link receiver showed this on link 2 of
+   tb_eth_counters_spy (lane ages 4, 4, 3, 4, three bad frames written), and
+   the fourth frame written on link 1 of tb_eth_event_edges (ages 3, 4, 4, 4).
+   The flagged frames agree in both cases.
 2. The model frees the derandomizer one event at a time at the cycle the
    design gives (the last word read, three engine cycles later), while the
-   design frees it word by word, so near the limit the model and the design
-   make a different event short.
+   design frees it word by word (Design Specification, section 12.2). A copy
+   of the testbench that reports every mismatching event showed all ten as
+   five pairs between accepts 21,000 and 24,300: the design builds in full an
+   event that the model makes short and then makes the next or the one after
+   short where the model builds it in full. Event numbers and sequences
+   agree, and both count 20 short events.
