@@ -156,7 +156,7 @@ CHECKS = [
     },
     {
         "name": "tb-short",
-        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 short",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=4 short",
         "timeout": 1200,
     },
     {
@@ -164,6 +164,17 @@ CHECKS = [
         "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 selftest",
         "timeout": 900,
         "after": "tb-short",
+    },
+    {
+        "name": "tb-eth-overflow",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb CASE=tb_eth_overflow run",
+        "timeout": 900,
+        "after": "tb-short",
+        "known_issue": "the model frees the derandomizer one whole event at a time, the design word by "
+                       "word as the MAC reads (Design Specification, 12.2), so near the 2,048-word limit "
+                       "the two make different events short, in pairs (10 of 100 events); every other "
+                       "event and both short-event counters agree",
+        "known_output": "FAIL tb_eth_overflow",
     },
     {
         "name": "tb-bin-forward",
