@@ -541,33 +541,35 @@ removes a live bin, and the ring holds every bin from C - 41 to C - 10.
 -----------------------------
 
 The planning limit of an engine with its store is 1,450 LUTs, counted as
-nextpnr counts them (a CCU2C as two, a 16 x 4 LUT RAM as the LUTs it takes), and
-every engine must reach 106.7 MHz out of context, a third above the engine clock.
-The one-lane engine with two slots per cell measured 2,347 LUTs in synthesis
-(commit f29f4ff), of which the store, hit queue and sequencer took 787, the
-slot window tests and job flags 388, the lane 710 and the bins with the ghost
-list 462. One slot per cell removes the 32 window tests (256 LUTs), the slot
+nextpnr counts them (a CCU2C as two, a 16 x 4 LUT RAM as six), and every
+engine must reach 106.7 MHz out of context, a third above the engine clock.
+The one-lane engine with two slots per cell took 2,594 LUTs with two hit ports
+(commit f29f4ff). One slot per cell removes the 32 window tests, the slot
 choices of the sequencer and half of the store and its ageing compares. The
-budget of each block is derived in the following table.
+budget of each block, and what the one-slot engine with two hit ports takes
+(Engine with One Store Slot per Cell, Area and Out-of-Context Timing, section
+2), are given in the following table.
 
-=================================  =======  ==========================================
-Block                              LUTs     Basis
-=================================  =======  ==========================================
-Hit queue and head register        70       8 x 13 LUT RAM, pointers, count, head
-Store and ageing                   60       16 slots, one 6-bit compare each
-Job flags                          80       28 entries, partner cells by the new j
-Sequencer and issue                160      lowest-entry select, shape word,
-                                            laterality count, deadline, pop
-Operand fetch                      60       4 x 4 x 9 LUT RAM, time differences
-Lane                               600      section 8.4, divider and corrections in
-                                            block RAM
-Bins, solution queue, ghost list   420      section 8.5, ring in block RAM
-Total                              1,450
-=================================  =======  ==========================================
+=================================  ======  ========  ==========================================
+Block                              Budget  Measured  Basis of the budget
+=================================  ======  ========  ==========================================
+Hit queue, head, store, ageing,    350     652       8 x 13 LUT RAM, pointers, count, head,
+sequencer and operand fetch                          16 slots with one compare each,
+                                                     lowest-entry select, shape word,
+                                                     laterality count, deadline, pop,
+                                                     4 x 4 x 10 LUT RAM
+Job flags                          80      108       28 entries, partner cells by the new j
+Lane                               600     674       section 8.4, divider and corrections in
+                                                     block RAM
+Bins, solution queue, ghost list   420     422       section 8.5, readout ring in block RAM
+Total                              1,450   1,856     1,757 with one hit port
+=================================  ======  ========  ==========================================
 
-The lane and the bins take 1,172 LUTs in the two-slot engine, so both must give
-up about 150 to stay within the total. The tables stay in block RAM (items,
-quotients, corrections and the bin ring, five per engine).
+The engine misses its budget by 406 LUTs with two hit ports and 307 with one.
+The first row holds most of it, of which the LUT RAM of the hit queue and the
+operand copy takes 120 and the ageing compares of the 16 slots about 75. The
+tables stay in block RAM (items, quotients, corrections and two readout copies
+of the bin ring, five per engine).
 
 9 Coincidence Vote
 ==================
