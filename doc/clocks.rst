@@ -196,8 +196,9 @@ eth_clk                    engine, rx_clk[k]   register tag, address and data, h
 engine, rx_clk[k]          eth_clk             acknowledge toggle, two-flop          8 ns
                                                synchronizer (reg_link)
 engine, rx_clk[k]          eth_clk             acknowledge tag, read data and        8 ns
-                                               status, set a cycle before the toggle
-                                               and held to the next one (reg_link)
+                                               status, set a cycle before the
+                                               toggle and held to the next one
+                                               (reg_link)
 eth_clk                    rx_clk[k]           RATE_GATE, two-flop synchronizer per  8 ns
                                                bit, taken after two equal samples
                                                (wire_rates)
