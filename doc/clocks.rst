@@ -248,3 +248,31 @@ The crossings marked hard cell are made inside the I/O logic or clock cells,
 whose internal timing the vendor guarantees once the start-up sequence of
 section 3.1 has run. The flow gives nextpnr no maximum-delay constraint, so
 the bounds are checked on the routed result and do not steer the placer.
+
+5 Floorplan and Fan-Out
+=======================
+
+Every signal that reaches many units leaves its source through a register of
+each unit. The decoder's crossing count and phase enter every engine through a
+register of its own, so the route across the device has a whole engine cycle,
+and the engine advances the copy by one count, which equals the decoder's in
+every cycle except the two after the count is loaded at its start. The
+engine reset and the resync clear reach every engine through one fanout
+instance per engine, which repeats the last stage of the reset synchronizer
+and holds its own clear register, fed from the decoder's next-cycle clear.
+The release stage, the vote and the transmitter keep their own copies of the
+count, the phase and the clear. The release decodes the group ports of a frame
+when it arrives, so its per-port registers follow the head selection
+directly, and each engine takes its hits from its own port registers. None of
+these copies adds a stage to the latency budget.
+
+The flow places the design with nextpnr's static placer and no region
+constraints. A floorplan with the 24 engines in four bands of six on the
+block RAM rows (22, 46, 70 and 82), in group order as a snake so that
+neighbouring groups sit side by side, and the vote in the middle of the device
+is kept in flow/floorplan.py and is used with ``make pnr FLOORPLAN=
+flow/floorplan.py``. On the netlist of the first complete run the static
+placer did not finish its strict legalisation with these regions within 35
+minutes on either grade, with 20 % of the LUT cells still overlapping, while
+the same netlist placed without regions in 14 minutes. The placement pictures
+of the run records show where the placer puts the engines without regions.
