@@ -31,6 +31,10 @@ UNITS = [
     (re.compile(r"^(prim_tx|transmitter)\."), "transmitter"),
     (re.compile(r"^(timing|timing_rx)\."), "timing"),
     (re.compile(r"^(resets|clocks|rgmii_io)\."), "clocks, resets, RGMII"),
+    (re.compile(r"^(readout)\."), "readout"),
+    (re.compile(r"^(eth_mac)\."), "Ethernet"),
+    (re.compile(r"^(regs_eth|regs_engine)\."), "registers, counters"),
+    (re.compile(r"^(g_rates\[\d+\]|spy)\."), "rates, spy"),
 ]
 
 FIXED_COLOURS = {
@@ -40,6 +44,10 @@ FIXED_COLOURS = {
     "transmitter": (0, 255, 255),
     "timing": (255, 0, 255),
     "clocks, resets, RGMII": (160, 160, 160),
+    "readout": (0, 140, 255),
+    "Ethernet": (140, 255, 0),
+    "registers, counters": (255, 120, 0),
+    "rates, spy": (180, 120, 255),
     "other": (110, 110, 110),
 }
 
