@@ -195,8 +195,9 @@ crossings, and its 9 sequencer cycles are the last issue cycle that reaches bin
 n, so it agrees with the late rule of section 8.7. A second hit in a cell
 before a track's last hit costs that track its four-layer job, which is the
 accepted price of one slot, and the parity keeps the two hits apart in the
-vote. The faults found are listed in the following table. A fault that needs a
-change of the specification has a proposed fix and no cover yet.
+vote. The faults found are listed in the following table. S1, S3, S5, S6 and
+S7 led to changes of the specification, and the others keep their proposed
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +305,10 @@ change of the specification has a proposed fix and no cover yet.
        tests. The other 489 LUTs are credited to the slot choices and half of
        the store without a figure.
      - moderate
-     - Proposed: the one-slot engine is measured out of context and the
-       basis column takes its figures.
-     - not yet: out-of-context engine run of the one-slot engine.
+     - The one-slot engine was measured and section 8.8 gives its figure
+       beside every block's budget. The budget is missed by 307 LUTs with one
+       hit port and 406 with two.
+     - runs/engine-one-slot (synthesis per block and out-of-context runs).
    * - S8
      - Three hits in one cell within the window give the first and the third
        the same parity, so a candidate holding the first and a neighbour

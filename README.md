@@ -27,15 +27,17 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, four at a time, and ends with the line
-`N passed, N failed` (17 minutes from an empty build folder at commit 10507aa,
-20 passed, 0 failed, with the 4 listed misses below reported as KNOWN; whole-
-design synthesis takes 10 of those minutes). A
-check listed there with a known issue still runs. It is reported as KNOWN with
-its reason and fails CI if it starts to pass. The checks cover the pinout, the
-table proofs, the documents, the ECP5 cell models, the clocks and resets,
-lint, whole-design synthesis and packing, the device fit and the planning
-limit, the model unit tests, the model efficiency target, the short top-level
-testbench cases against the model, and the planted faults.
+`N passed, N failed` (CI_FIGURE). A check listed there with a known issue still
+runs. It is reported as KNOWN with its reason when its output shows the
+listed failure, and it fails CI if it starts to pass or fails some other way.
+The checks cover the pinout, the table proofs, the documents, the ECP5 cell
+models, the clocks and resets, lint, whole-design synthesis and packing, the
+device fit and the planning limit, the model unit tests, the model efficiency
+target, the short top-level testbench cases against the model (primitives,
+every engine's candidates and counters, register replies and readout events),
+the bin ring's forwarding check, the unit testbenches of the readout, the
+Ethernet unit and the register units with their planted faults, and the
+planted faults of the design.
 
 Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
@@ -66,81 +68,94 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | 14 review faults and 5 second-review cases, each with its cover or "not yet"; one-lane engine rules | c7fa447 |
+| Specification, interface, review table | written | one-slot engine rules, third review (S1 to S8), readout frames, register map and handshake | 62c0c0e |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
-| Model efficiency, four layers within 30 degrees | met (target 95 %) | 97.74 % at 0.02 tracks per crossing and 10 kHz noise | 6fe4aaf, runs/model-efficiency-one-lane |
-| Model three-layer efficiency, duplicates | measured | 82.27 %, 0.28 duplicates per correct primitive | 6fe4aaf, runs/model-efficiency-one-lane |
-| Model unit tests | 36 pass, 3 fail | failures listed below | 6fe4aaf, check `model-tests` |
-| Top-level testbench against the model | 18 of 18 short and 3 of 3 long cases pass | every output frame compared, latency 40 | 08bcae6, check `tb-short` and tb/long.txt |
-| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent | 9b478de, check `mutants` |
-| Lint (Verilator -Wall) | clean | no waivers in the engine files | 9b478de, check `lint` |
-| Whole-design synthesis and packing | done | 67,668 LUTs, 400 LUT RAMs, 32,794 FFs, 123 block RAMs; 73,612 LUT cells after packing | 9b478de, runs/pnr-grade8-closure |
-| Device fit | met | 88 % of the LUT cells | 9b478de, check `fit` |
-| Planning limit of 75 % of the LUT cells | missed | 88 % | 9b478de, check `planning-limit` |
-| Place and route, grade 8 | routed, engine clock missed | best 65.72 MHz of 80 (seed 1), every other clock met; latest netlist 55.81 MHz (seed 2), seed 1 not routed | e5c477d, runs/pnr-grade8-one-lane; 9b478de, runs/pnr-grade8-closure |
-| Place and route, grade 7 | not routed | router2 did not converge on either run | b8bfda1 and 9b478de, runs/pnr-grade8-closure |
-| Out-of-context timing, engine | missed (target 106.7 MHz) | 106.04 / 108.59 MHz (seeds 1 / 2) | b8bfda1, runs/pnr-grade8-closure |
-| Out-of-context timing, vote | met | 123.75 / 134.90 MHz (seeds 1 / 2) | e5c477d, runs/pnr-grade8-one-lane |
-| Out-of-context timing (release, link and timing receivers, transmitter) | met at 107 MHz | 128 to 221 MHz | runs/pnr-grade8-first |
+| Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | 02fa14d, runs/model-efficiency-ties |
+| Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
+| Model unit tests | 59 of 60 pass | five_job_burst listed below | fa42241, check `model-tests` |
+| Top-level testbench against the model | 28 of 28 short and 5 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared; tb_eth_overflow and tb_eth_counters_spy listed below | 62c0c0e, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
+| Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
+| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | CI_COMMIT, check `mutants` |
+| Lint (Verilator -Wall) | clean | | 62c0c0e, check `lint` |
+| Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs; 68,429 LUT cells after packing | d6e17ce, runs/pnr-full-design |
+| Device fit | met | 82 % of the LUT cells | d6e17ce, check `fit` |
+| Planning limit of 75 % of the LUT cells | missed | 82 % | d6e17ce, check `planning-limit` |
+| Engine area, budget 1,450 LUTs | missed | 1,757 (one hit port), 1,856 (two) | 0055c37, runs/engine-one-slot |
+| Place and route, grade 8 | routed on seeds 1, 3 and 4, engine clock missed | 68.28, 59.83 and 66.85 MHz of 80; eth_clk 103 to 116 MHz of 125; seed 2 not routed | d6e17ce, runs/pnr-full-design |
+| Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 52.85 and 55.56 MHz of 80; eth_clk and two receive clocks missed | d6e17ce, runs/pnr-full-design |
+| Out-of-context timing, engine (target 106.7 MHz) | met on grade 8, missed on grade 7 | grade 8: 116.90 / 119.37 MHz, grade 7: 99.36 / 102.23 MHz (seeds 1 / 2, two hit ports) | 1effa68, `make ooc UNIT=mt_engine` |
+| Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins | ecc50fc, runs/link-receiver-area |
+| Out-of-context timing, readout, Ethernet, register units | met on grade 8; eth clock missed on grade 7 for the readout and the Ethernet unit | readout 155.0 / 160.6 MHz, Ethernet 160.95 / 159.36 MHz on grade 7 against 166.7 | d0ccea2 and 3ded7c8, `make ooc UNIT=readout` and `UNIT=eth_core` |
+| Out-of-context timing, vote and release | met on grade 8 | vote 127.1 / 130.8 MHz, release 113.02 / 111.77 MHz | a52c325 and 8645ff7, `make ooc UNIT=vote` and `UNIT=hit_release` |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. The engine clock misses 80 MHz on grade 8. The best routed result is
-   65.72 MHz (runs/pnr-grade8-one-lane). Three worst paths were found and
-   fixed in turn (the shared group-port decode, merged port registers, the
-   shared crossing-count register), but the later netlists routed at 55.21
-   and 55.81 MHz or did not finish routing (runs/pnr-grade8-closure), because
-   at this fill the router's convergence depends on the placement. The latest
-   worst path starts at the shared resync-clear register. The engine misses
-   its out-of-context target of 106.7 MHz on seed 1 (106.04 MHz, 108.59 on
-   seed 2). Grade 7 was started twice and did not route.
-2. The design fills 88 % of the device's LUT cells, above the planning limit
-   of 75 %. Each one-lane engine packs to about 2,600 LUT cells against the
-   plan's 1,450. Four lanes (8,618 LUTs) and two lanes (4,009) came before it.
-   nextpnr still adds a feed-in cell pair to every carry chain (about 5 % of
-   an engine's cells); the feed-out pairs are avoided by the flow.
-3. The readout (latency buffer, event builder), the RGMII MAC, the register
-   bridge, the rate counters and the spy are specified and modelled but not
-   built. Their review faults (8, 9, 12, 13, 14 and the eth-side FIFOs of the
-   fifth second-review case) have no RTL cover yet, and their area is not in
-   the utilization figures.
-4. Three model unit tests fail against the specification. In clean_track_items
-   and same_crossing_hits a track near the half-cell point has a mirror
-   laterality at least as straight as the true one, the straightest-laterality
-   rule keeps the mirror, and its solution lands in bin t - 16 after that bin's
-   last application cycle, so it is dropped as late and the primitive leaves
-   as three-layer. In five_job_burst one lane cuts three-layer jobs of the
+1. The engine clock misses 80 MHz. The best routed result is 68.28 MHz on
+   grade 8 and 55.56 MHz on grade 7 (runs/pnr-full-design). Routing takes
+   80 to 90 % of every worst path at 82 % fill. The worst paths are the resync
+   clear, which still leaves the decoder as a combinational next value, and
+   the release stage's mask look-up between the link read and the port
+   registers. Both fixes are written in the run record. eth_clk misses
+   125 MHz on every run (93 to 116 MHz) in the register decode of regs_eth,
+   and on grade 7 the receive clocks of links 0 and 1 miss 80 MHz, because the
+   placer spreads the receivers. Grade 8 seed 2 did not finish routing.
+2. The design fills 82 % of the device's LUT cells, above the planning limit
+   of 75 %. Each engine takes 1,757 LUTs (1,856 with two hit ports) against
+   the budget of 1,450 (runs/engine-one-slot), mostly in the hit queue, store,
+   sequencer and operand copy (652 against 350). One store slot per cell and
+   the ageing window took the engine down from 2,594 LUTs.
+3. The engine misses 106.7 MHz out of context on grade 7 (99.36 and
+   102.23 MHz), from the item block RAM's 5.05 ns output through the sign of a
+   lane term into a carry chain. The readout and the Ethernet unit miss their
+   grade-7 eth target of 166.7 MHz (155.0 to 160.95 MHz) in the block RAM
+   output of the asynchronous FIFO, which has no output register; both meet
+   125 MHz.
+4. The model test five_job_burst fails: one lane cuts three-layer jobs of the
    design-review fault 4 burst at the deadline, so that fault is open again.
-5. Duplicates remain at 0.28 per correct primitive at nominal occupancy,
-   mostly three-layer copies of tracks whose four-layer solution is in another
-   group or arrives after the copy is read. A ghost check against the
-   neighbours' ghost lists removed a quarter of them in a model trial and is
-   not part of the design.
-6. Two planted faults are listed as equivalent rather than caught: m002 (the
+5. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
+   almost all three-layer copies of a track 2 to 10 crossings away, whose
+   four-layer solution lies in another group without a shared hit or lands
+   after the copy is read, or whose track has no four-layer solution
+   (Design Specification, section 9).
+6. tb_eth_overflow fails and is listed: the model frees the derandomizer one
+   event at a time, the design word by word as the MAC reads, so near the
+   limit the two make different events short (10 of 100 events).
+7. tb_eth_counters_spy (long) fails on one frame of LINK_COUNT_2: when lane 0
+   leads the other lanes, the design counts the fourth lost frame of a loss as
+   missing, where the specification counts it bad (section 6.4), because the
+   lane leaves lock a cycle before that frame is decoded.
+8. Open review faults: S2 (each group keeps its own parity of a shared cell,
+   so a hit discarded in one group only splits them), S4 (bin n + 1 can be
+   written after the vote reads it) and S8 (the parity aliases for three hits
+   in a cell); S3 is closed only where the neighbour forms the copy
+   (doc/design_review.rst, section 3).
+9. Two planted faults are listed as equivalent rather than caught: m002 (the
    timing receiver's tap choice), because the behavioural cell models have no
-   jitter and no setup or hold window, so no simulation here can see a smaller
-   sampling margin, and m005 (a 3-bit deskew offset where adding and
-   subtracting 4 are the same). Their replacements and m001 and m004 are
-   caught.
-7. The timing decoder places phase 0 on the right engine cycle only for timing
-   words that start between about 2 ns before and at least 10 ns after the
-   bunch-clock edge in the testbench (offsets tried in steps of 0.5 to 2 ns),
-   and not over the assumed window of 7.8 ns before to 4.6 ns after (Design
-   Specification, section 4). From 2.5 ns before the edge the count starts one
-   crossing early. The decoder before the start-up change failed from 2 ns
-   before the edge. The count start itself follows the specification's rule,
-   and the testbench checks it against the model's in every case. The link
-   read side still flags some of the eight frames read before the count
-   start, which the specification excludes from every use (section 14.2), and
-   the link counters that must ignore them are not built.
-8. The link receiver does not track the eye while running. Phase wander beyond
-   about 1 ns slips a lane, which relocks with its link flagged.
-9. The engine's bin ring relies on forwarding for a read of the slot written
-   in the same cycle, because the block RAM's output is undefined then. The
-   simulators return the old word instead, so no simulation shows that the
-   RAM output is never used in that case; the forwarding logic itself is
-   exercised by the testbench. No case fills an engine's hit queue, so that
-   drop path is untested. The engines' candidates reach the comparison only
-   through the primitives, and their event pulses feed counters that are not
-   built yet, so neither is compared with the model directly.
+   jitter and no setup or hold window, and m005 (a 3-bit deskew offset where
+   adding and subtracting 4 are the same).
+10. The timing decoder places phase 0 on the right engine cycle only for
+    timing words that start between about 2 ns before and at least 10 ns
+    after the bunch-clock edge in the testbench, and not over the assumed
+    window of 7.8 ns before to 4.6 ns after (Design Specification, section
+    4). Its sampling margin is 42 taps (1.05 ns), because the count starts at
+    the third orbit word.
+11. The link receiver does not track the eye while running. Phase wander
+    beyond about 1 ns slips a lane, which relocks with its link flagged.
+12. The region floorplan (flow/floorplan.py) is not used, because the static
+    placer did not finish legalising with it. No nextpnr region constrains the
+    placement, and the engines are not placed in group order.
+13. The engines take the decoder's count through a register and advance it
+    by one, which differs from the decoder's count in the two cycles after the
+    count is loaded at its start. The store, queue and bins are empty then;
+    no test looks at those two cycles alone. The engine's 5-bit ageing compare
+    relies on a hit being inserted within 21 crossings of its own, which no
+    test reaches.
+14. The model's accept queue marks an accept short when four wait and never
+    drops one, while the design drops an accept that finds sixteen waiting;
+    the two differ only beyond sixteen waiting accepts. The testbench forces
+    the soft-reset inputs instead of writing SOFT_RESET. The RGMII receive
+    window edges and the I/O timing budgets are not tested (design-review
+    fault 9 in part).
+15. The engine-faults target of the testbench (three planted engine faults,
+    about 6 minutes) and the long cases run outside CI.
