@@ -165,6 +165,7 @@ module dtbx_top (
     wire [2:0]    frame_missing;
     wire [2:0]    hit_valid;
     wire [3*24-1:0] hit;
+    wire [2:0]    hit_enabled;
     wire [3*16-1:0] hit_cross;
     wire [2:0]    late_pulse;
     wire [2:0]    stale_pulse;
@@ -208,6 +209,8 @@ module dtbx_top (
                 .frame_missing   (frame_missing[link]),
                 .hit_valid       (hit_valid[link]),
                 .hit             (hit[24*link +: 24]),
+                .hit_enabled     (hit_enabled[link]),
+                .wire_enable     (wire_enable[64*link +: 64]),
                 .hit_cross       (hit_cross[16*link +: 16]),
                 .late_pulse      (late_pulse[link]),
                 .stale_pulse     (stale_pulse[link]),
@@ -240,7 +243,7 @@ module dtbx_top (
         .hit_valid     (hit_valid),
         .hit           (hit),
         .hit_cross     (hit_cross),
-        .wire_enable   (wire_enable),
+        .hit_enabled   (hit_enabled),
         .grp_a_valid   (group_a_valid),
         .grp_a_hit     (group_a_hit),
         .grp_b_valid   (group_b_valid),

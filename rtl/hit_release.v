@@ -17,7 +17,7 @@ module hit_release (
     input  wire [3*24-1:0]   hit,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [3*16-1:0]   hit_cross,
-    input  wire [191:0]      wire_enable,
+    input  wire [2:0]        hit_enabled,
 
     output wire [23:0]       grp_a_valid,
     output wire [24*13-1:0]  grp_a_hit,
@@ -158,7 +158,6 @@ module hit_release (
         for (link = 0; link < 3; link = link + 1) begin : g_link
 
             // Incoming frame C-8
-            wire [63:0] enable   = wire_enable[64*link +: 64];
             wire [5:0]  in_chan  = hit[24*link + 18 +: 6];
             wire [2:0]  in_fine  = hit[24*link + 3 +: 3];
             wire [15:0] in_cross = hit_cross[16*link +: 16];
@@ -166,7 +165,7 @@ module hit_release (
             wire        in_window = (age_diff >= 16'd8) && (age_diff <= 16'd12);
             wire [2:0]  due_age   = 3'd4 - age_diff[2:0];
             wire        timely    = hit_valid[link] & frame_ok[link] & in_window;
-            wire        in_enable = enable[in_chan];
+            wire        in_enable = hit_enabled[link];
             wire [1:0]    in_minus = in_chan[1:0] - 2'd1;
             wire [1:0]    in_plus  = in_chan[1:0] + 2'd1;
             wire [EW-1:0] incoming = {timely, in_enable, due_age, in_chan[5:4], in_minus, in_plus,
@@ -207,7 +206,9 @@ module hit_release (
             // to 4 stay in place from phase 1 of C-1 to phase 0 of C, so
             // their due flags are registered in phase 1. The incoming frame
             // is tested by equality to keep the subtraction off the path to
-            // the group ports. The wire mask is applied as the frame arrives.
+            // the group ports. The wire mask is applied as the frame arrives,
+            // from the enable bit that the link receiver looks up with the
+            // hit.
             reg [4:1] due_held;
             reg [4:0] due;
             integer   a;

@@ -27,10 +27,12 @@ module link_rx #(
     input  wire        cross_phase,
     input  wire [15:0] cross_count,
     input  wire [11:0] orbit_crossing,
+    input  wire [63:0] wire_enable,
     output reg         frame_ok,
     output reg         frame_missing,
     output reg         hit_valid,
     output reg  [23:0] hit,
+    output reg         hit_enabled,
     output reg  [15:0] hit_cross,
     output reg         late_pulse,
     output reg         stale_pulse,
@@ -390,6 +392,7 @@ module link_rx #(
             frame_missing <= 1'b0;
             hit_valid     <= 1'b0;
             hit           <= 24'd0;
+            hit_enabled   <= 1'b0;
             hit_cross     <= 16'd0;
             late_pulse    <= 1'b0;
             stale_pulse   <= 1'b0;
@@ -406,6 +409,7 @@ module link_rx #(
                 hit_valid     <= !draining && match && head_entry && !late;
                 late_pulse    <= counting && match && head_entry && late;
                 hit           <= head_hit;
+                hit_enabled   <= wire_enable[head_hit[23:18]];
                 hit_cross     <= cross_of;
             end
         end

@@ -336,11 +336,34 @@ module timing_rx (
                            : aligned == 2'd3 ? command[0] : command[1];
 
     // The clear of the next cycle is an output too, so that every unit can
-    // register its own copy beside its loads. resync_clear below is the
-    // transmitter's copy.
-    always @(*)
-        resync_clear_next = cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
-                         && (resync_pending || command_due[0]);
+    // register its own copy beside its loads. It is itself a register,
+    // loaded a cycle ahead from the terms of that cycle, so the route to the
+    // copies across the device starts at a flip-flop. resync_clear below is
+    // the transmitter's copy.
+    wire clear_next_now = cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
+                       && (resync_pending || command_due[0]);
+    wire pending_soon   = (resync_pending || resync_pulse) && !resync_clear && sync_ok;
+    wire due_soon       = aligned == 2'd0 ? command[1][0]
+                        : aligned == 2'd3 ? command_now[0] : command[0][0];
+
+    // The phase and orbit crossing of the next cycle follow from this one's,
+    // and the count is loaded only when nothing is pending or due.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            resync_clear_next <= 1'b0;
+        else
+            resync_clear_next <= !cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
+                              && state == ST_SYNC && (pending_soon || due_soon);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && resync_clear_next != clear_next_now) begin
+            $display("timing_rx: the early resync clear differs from its terms");
+            $stop;
+        end
+    end
+`endif
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
