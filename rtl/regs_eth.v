@@ -73,28 +73,61 @@ module regs_eth (
     wire        aligned = a[1:0] == 2'b00;
     wire [2:0]  slot    = a[4:2];
 
-    wire is_id          = a == 16'h0000;
-    wire is_version     = a == 16'h0004;
-    wire is_soft_reset  = a == 16'h0008;
-    wire is_status      = a == 16'h000C;
-    wire is_rate_gate   = a == 16'h0018;
-    wire is_spy_control = a == 16'h001C;
-    wire is_spy_start   = a == 16'h0020;
-    wire is_spy_status  = a == 16'h0024;
-    wire is_mdio_cmd    = a == 16'h0030;
-    wire is_mdio_status = a == 16'h0034;
-    wire is_eth_count   = aligned && a >= 16'h0040 && a <= 16'h0050;
-    wire is_spy_data    = aligned && a[15:12] == 4'h8;
+    wire decode_id          = a == 16'h0000;
+    wire decode_version     = a == 16'h0004;
+    wire decode_soft_reset  = a == 16'h0008;
+    wire decode_status      = a == 16'h000C;
+    wire decode_rate_gate   = a == 16'h0018;
+    wire decode_spy_control = a == 16'h001C;
+    wire decode_spy_start   = a == 16'h0020;
+    wire decode_spy_status  = a == 16'h0024;
+    wire decode_mdio_cmd    = a == 16'h0030;
+    wire decode_mdio_status = a == 16'h0034;
+    wire decode_eth_count   = aligned && a >= 16'h0040 && a <= 16'h0050;
+    wire decode_spy_data    = aligned && a[15:12] == 4'h8;
 
-    wire is_engine = a == 16'h0010 || a == 16'h0014 || a == 16'h0028
-                  || (aligned && a[15:5] == 11'h008 && slot <= 3'd5)
-                  || (aligned && a[15:7] == 9'h004 && a[6:5] != 2'd3 && slot <= 3'd4)
-                  || (aligned && a[15:10] == 6'h04 && a[9:5] <= 5'd23 && slot <= 3'd5)
-                  || a == 16'h2000 || a == 16'h2004
-                  || (aligned && a[15:4] == 12'h210);
+    wire decode_engine = a == 16'h0010 || a == 16'h0014 || a == 16'h0028
+                      || (aligned && a[15:5] == 11'h008 && slot <= 3'd5)
+                      || (aligned && a[15:7] == 9'h004 && a[6:5] != 2'd3 && slot <= 3'd4)
+                      || (aligned && a[15:10] == 6'h04 && a[9:5] <= 5'd23 && slot <= 3'd5)
+                      || a == 16'h2000 || a == 16'h2004
+                      || (aligned && a[15:4] == 12'h210);
 
     // WIRE_RATE_k_ch, k = 0..2
-    wire       is_rate   = aligned && a[15:10] == 6'h10 && a[9:8] != 2'd3;
+    wire decode_rate = aligned && a[15:10] == 6'h10 && a[9:8] != 2'd3;
+
+    // The decode is registered, and the request with it, because the path
+    // from the bridge's address register through the decode did not fit one
+    // eth cycle. The address, write flag and data stay put until bus_done.
+    reg request;
+    reg is_id, is_version, is_soft_reset, is_status, is_rate_gate;
+    reg is_spy_control, is_spy_start, is_spy_status, is_spy_data;
+    reg is_mdio_cmd, is_mdio_status, is_eth_count, is_engine, is_rate;
+
+    always @(posedge eth_clk or posedge eth_rst) begin
+        if (eth_rst)
+            request <= 1'b0;
+        else
+            request <= bus_request;
+    end
+
+    always @(posedge eth_clk) begin
+        is_id           <= decode_id;
+        is_version      <= decode_version;
+        is_soft_reset   <= decode_soft_reset;
+        is_status       <= decode_status;
+        is_rate_gate    <= decode_rate_gate;
+        is_spy_control  <= decode_spy_control;
+        is_spy_start    <= decode_spy_start;
+        is_spy_status   <= decode_spy_status;
+        is_mdio_cmd     <= decode_mdio_cmd;
+        is_mdio_status  <= decode_mdio_status;
+        is_eth_count    <= decode_eth_count;
+        is_spy_data     <= decode_spy_data;
+        is_engine       <= decode_engine;
+        is_rate         <= decode_rate;
+    end
+
     wire [2:0] rate_link = !is_rate ? 3'b000 : a[9:8] == 2'd0 ? 3'b001
                          : a[9:8] == 2'd1 ? 3'b010 : 3'b100;
 
@@ -105,7 +138,7 @@ module regs_eth (
     wire [3:0]   link_done;
     wire [127:0] link_rdata;
     wire [7:0]   link_status;
-    wire [3:0]   link_start = bus_request ? {rate_link, is_engine} : 4'b0000;
+    wire [3:0]   link_start = request ? {rate_link, is_engine} : 4'b0000;
 
     reg_link_request engine_link (
         .clk         (eth_clk),
@@ -179,7 +212,7 @@ module regs_eth (
     wire [4:0]  count_event = {ev_event_sent, ev_reply_sent, ev_request_lost,
                                ev_frame_discarded, ev_frame_taken};
     wire [2:0]  count_select = a[4:2];
-    wire        count_read   = bus_request && !bus_write && is_eth_count;
+    wire        count_read   = request && !bus_write && is_eth_count;
     reg  [31:0] eth_count [0:4];
     reg  [31:0] count_word;
     integer     m;
@@ -267,7 +300,7 @@ module regs_eth (
                 local_rdata <= spy_state[2] ? spy_read_data : 32'd0;
             end
 
-            if (bus_request && !is_engine && !is_rate) begin
+            if (request && !is_engine && !is_rate) begin
                 local_rdata  <= 32'd0;
                 local_status <= STATUS_OK;
                 local_done   <= 1'b1;
