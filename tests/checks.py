@@ -25,6 +25,13 @@ MODEL_BUILD = (f"make --no-print-directory -s -C tests/model BUILD={BUILD}/model
                f"> {BUILD}/model-tests.log 2>&1 || (tail -30 {BUILD}/model-tests.log; exit 1)")
 
 CHECKS = [
+    # The longest check starts first
+    {
+        "name": "synth",
+        "command": f"make --no-print-directory synth BUILD={BUILD}",
+        "timeout": 2400,
+        "outputs": [f"{BUILD}/synth/dtbx_top.json", f"{BUILD}/reports/utilization.txt"],
+    },
     {
         "name": "runner-self-test",
         "command": 'python3 tests/run.py --jobs 1 --checks tests/cases/runner_checks.py '
@@ -86,12 +93,6 @@ CHECKS = [
         "name": "lint",
         "command": f"make --no-print-directory lint BUILD={BUILD}",
         "timeout": 600,
-    },
-    {
-        "name": "synth",
-        "command": f"make --no-print-directory synth BUILD={BUILD}",
-        "timeout": 2400,
-        "outputs": [f"{BUILD}/synth/dtbx_top.json", f"{BUILD}/reports/utilization.txt"],
     },
     {
         "name": "pack",

@@ -84,7 +84,7 @@ def main():
     parser.add_argument("--only", nargs="*", default=[], help="names of the checks to run")
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--expect", help='expected last line, e.g. "1 passed, 3 failed"')
-    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "4")),
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_JOBS", "6")),
                         help="checks run side by side")
     args = parser.parse_args()
 

@@ -26,7 +26,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs every check of tests/checks.py, four at a time, and ends with the line
+It runs every check of tests/checks.py, six at a time, and ends with the line
 `N passed, N failed` (CI_FIGURE). A check listed there with a known issue still
 runs. It is reported as KNOWN with its reason when its output shows the
 listed failure, and it fails CI if it starts to pass or fails some other way.
