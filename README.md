@@ -77,12 +77,12 @@ commit and the run that each figure comes from.
 | Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | CI_COMMIT, check `mutants` |
 | Lint (Verilator -Wall) | clean | | 62c0c0e, check `lint` |
-| Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs; 68,429 LUT cells after packing | d6e17ce, runs/pnr-full-design |
-| Device fit | met | 82 % of the LUT cells | d6e17ce, check `fit` |
-| Planning limit of 75 % of the LUT cells | missed | 82 % | d6e17ce, check `planning-limit` |
+| Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs (d6e17ce); 68,398 LUT cells after packing (e1fecf9) | runs/pnr-full-design |
+| Device fit | met | 82 % of the LUT cells | e1fecf9, check `fit` |
+| Planning limit of 75 % of the LUT cells | missed | 82 % | e1fecf9, check `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,757 (one hit port), 1,856 (two) | 0055c37, runs/engine-one-slot |
-| Place and route, grade 8 | routed on seeds 1, 3 and 4, engine clock missed | 68.28, 59.83 and 66.85 MHz of 80; eth_clk 103 to 116 MHz of 125; seed 2 not routed | d6e17ce, runs/pnr-full-design |
-| Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 52.85 and 55.56 MHz of 80; eth_clk and two receive clocks missed | d6e17ce, runs/pnr-full-design |
+| Place and route, grade 8 | routed on seeds 1, 2 and 4, engine clock missed | 77.85, 67.15 and 68.34 MHz of 80; eth_clk 121.60, 121.09 and 126.97 MHz of 125; seed 3 not routed | e1fecf9, runs/pnr-full-design |
+| Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 66.89 and 59.42 MHz of 80; eth_clk, eth_rx_clk and two receive clocks missed | e1fecf9, runs/pnr-full-design |
 | Out-of-context timing, engine (target 106.7 MHz) | met on grade 8, missed on grade 7 | grade 8: 116.90 / 119.37 MHz, grade 7: 99.36 / 102.23 MHz (seeds 1 / 2, two hit ports) | 1effa68, `make ooc UNIT=mt_engine` |
 | Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins | ecc50fc, runs/link-receiver-area |
 | Out-of-context timing, readout, Ethernet, register units | met on grade 8; eth clock missed on grade 7 for the readout and the Ethernet unit | readout 155.0 / 160.6 MHz, Ethernet 160.95 / 159.36 MHz on grade 7 against 166.7 | d0ccea2 and 3ded7c8, `make ooc UNIT=readout` and `UNIT=eth_core` |
@@ -91,15 +91,16 @@ commit and the run that each figure comes from.
 
 ## Known Issues
 
-1. The engine clock misses 80 MHz. The best routed result is 68.28 MHz on
-   grade 8 and 55.56 MHz on grade 7 (runs/pnr-full-design). Routing takes
-   80 to 90 % of every worst path at 82 % fill. The worst paths are the resync
-   clear, which still leaves the decoder as a combinational next value, and
-   the release stage's mask look-up between the link read and the port
-   registers. Both fixes are written in the run record. eth_clk misses
-   125 MHz on every run (93 to 116 MHz) in the register decode of regs_eth,
-   and on grade 7 the receive clocks of links 0 and 1 miss 80 MHz, because the
-   placer spreads the receivers. Grade 8 seed 2 did not finish routing.
+1. The engine clock misses 80 MHz. The best routed result is 77.85 MHz on
+   grade 8 seed 1, 67.15 and 68.34 MHz on seeds 2 and 4, and 66.89 MHz on
+   grade 7 (runs/pnr-full-design). Routing takes 80 to 90 % of every worst
+   path at 82 % fill. The worst path now runs in the release stage, from its
+   FIFO state through the head choice to a group port register across the
+   device, and the ports have no spare cycle for a register stage. eth_clk
+   misses 125 MHz on grade 8 seeds 1 and 2 (121.60 and 121.09 MHz, met on
+   seed 4) and on grade 7, and the receive clock of link 0 misses on seeds 1
+   and 2 and on grade 7, because the placer spreads the receiver. Seed 3 did
+   not finish routing.
 2. The design fills 82 % of the device's LUT cells, above the planning limit
    of 75 %. Each engine takes 1,757 LUTs (1,856 with two hit ports) against
    the budget of 1,450 (runs/engine-one-slot), mostly in the hit queue, store,

@@ -4,40 +4,44 @@
 
 The whole design, with the one-slot engines and the readout, Ethernet,
 register, counter, rate and spy units, fits the LFE5U-85F and routes on speed
-grade 8 (seeds 1, 3 and 4) and, for the first time, on speed grade 7 (seeds 1
-and 2). No run meets the 80 MHz engine clock. The best is 68.28 MHz on grade
-8, seed 1, against 65.72 MHz for the best run before (Place-and-Route Run,
-One-Lane Engines). eth_clk misses 125 MHz on every run, and on grade 7 two of
-the receive clocks miss 80 MHz too. Packing needs 68,429 LUT cells (82 %),
-above the planning limit of 75 %. Seed 2 of grade 8 had not finished routing
-when the record was written (469 overused wires after 152 router2
-iterations, rising).
+grades 8 and 7. Two netlists were run. The second, with three fixes taken from
+the first's worst paths, reaches 77.85 MHz on the engine clock on grade 8,
+seed 1, against 80 MHz, and 67.15 and 68.34 MHz on seeds 2 and 4. Seed 3 did
+not finish routing. Grade 7 routes on both seeds, at 66.89 and 59.42 MHz. No
+run meets every clock: eth_clk reaches 121.60 and 121.09 MHz on grade 8 seeds
+1 and 2 and 126.97 MHz on seed 4, and the receive clock of link 0 misses on
+seeds 1 and 2 and on grade 7. Packing needs 68,398 LUT cells (82 %), above
+the planning limit of 75 %. The best result before these runs was 65.72 MHz
+(Place-and-Route Run, One-Lane Engines).
 
 ## 2 Commands
 
-Every run used the netlist of commit d6e17ce (the RTL is unchanged up to the
-commit that carries this record), synthesized once, and the flow's nextpnr
-options without the region floorplan:
+The first netlist is that of commit d6e17ce and the second that of e1fecf9
+(the RTL is unchanged from e1fecf9 up to the commit that carries this
+record). Each was synthesized once and placed and routed with the flow's
+nextpnr options, without the region floorplan:
 
 ```
 make synth pack
-make pnr SPEED=8 SEED=1 FLOORPLAN=      # seeds 1 to 4, and SPEED=7 seeds 1 and 2
+make pnr SPEED=8 SEED=1            # seeds 1 to 4, and SPEED=7 seeds 1 and 2
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --placer static \
     --router router2 --json dtbx_top.json --lpf constraints/dtbx.lpf ...
 ```
 
-The six runs ran side by side and took 24 to 28 minutes each. An earlier
-netlist of the same units (before the engines' count copy and the spy read
-register) was placed with the region floorplan of flow/floorplan.py on grade 8
-seeds 1 and 2 and grade 7 seed 1, and without it on grade 8 seeds 1 and 2.
+The six runs of each netlist ran side by side and took 24 to 30 minutes each.
+A netlist before both (without the engines' count register and the spy read
+register) was placed with the region floorplan of flow/floorplan.py on grade
+8 seeds 1 and 2 and grade 7 seed 1, and without it on grade 8 seeds 1 and 2.
 With the regions the static placer was still in its strict legalisation with
 20 % of the LUT cells overlapping after 35 minutes, and the three runs were
-stopped. Without them, seed 1 routed at 54.85 MHz and seed 2 did not converge.
+stopped. Without them, seed 1 routed at 54.85 MHz and seed 2 did not
+converge.
 
 ## 3 Utilization per Unit
 
-The synthesized cells per unit (flow/utilization.py) are compared with the
-requirements' estimates in the following table. A LUT is a LUT4 or half of a
+The synthesized cells per unit of the first netlist (flow/utilization.py) are
+compared with the requirements' estimates in the following table. The second
+netlist differs by 31 LUT cells after packing. A LUT is a LUT4 or half of a
 CCU2C, and a LUT RAM is a 16 x 4 distributed RAM.
 
 | Unit | Count | LUTs | LUT RAMs | FFs | Block RAMs | Estimate LUTs | Estimate RAMs |
@@ -70,27 +74,32 @@ The event counters keep all 165 engine-domain counters in block RAM behind
 ## 4 Timing
 
 The routed figures of every clock are given in the following table
-(flow/check_pnr.py summary of each run).
+(flow/check_pnr.py summary of each run), for the second netlist and, in the
+lower half, the first.
 
-| Clock | Target MHz | 8 / 1 | 8 / 3 | 8 / 4 | 7 / 1 | 7 / 2 |
-|---|---:|---:|---:|---:|---:|---:|
-| engine_clk | 80.00 | 68.28 | 59.83 | 66.85 | 52.85 | 55.56 |
-| eth_clk | 125.00 | 103.05 | 115.83 | 109.10 | 95.49 | 93.29 |
-| eth_rx_clk | 125.00 | 147.36 | 130.46 | 142.92 | 139.86 | 121.43 |
-| rx_clk[0] | 80.00 | 97.01 | 85.98 | 90.11 | 63.60 | 60.36 |
-| rx_clk[1] | 80.00 | 93.22 | 90.16 | 97.15 | 74.31 | 77.20 |
-| rx_clk[2] | 80.00 | 95.19 | 105.40 | 98.47 | 86.24 | 97.21 |
-| start_clk | 40.00 | 339.67 | 402.90 | 378.64 | 311.04 | 310.37 |
+| Clock | Target MHz | 8 / 1 | 8 / 2 | 8 / 3 | 8 / 4 | 7 / 1 | 7 / 2 |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| engine_clk | 80.00 | 77.85 | 67.15 | not routed | 68.34 | 66.89 | 59.42 |
+| eth_clk | 125.00 | 121.60 | 121.09 | | 126.97 | 99.72 | 93.00 |
+| eth_rx_clk | 125.00 | 147.89 | 143.84 | | 147.15 | 107.18 | 114.59 |
+| rx_clk[0] | 80.00 | 73.38 | 76.63 | | 83.95 | 67.14 | 51.96 |
+| rx_clk[1] | 80.00 | 98.41 | 97.60 | | 103.78 | 92.64 | 67.05 |
+| rx_clk[2] | 80.00 | 108.13 | 102.89 | | 122.90 | 89.67 | 89.23 |
+| engine_clk, first netlist | 80.00 | 68.28 | not routed | 59.83 | 66.85 | 52.85 | 55.56 |
+| eth_clk, first netlist | 125.00 | 103.05 | | 115.83 | 109.10 | 95.49 | 93.29 |
+| rx_clk[0], first netlist | 80.00 | 97.01 | | 85.98 | 90.11 | 63.60 | 60.36 |
 
-Every clock crossing stayed within its bound on every run (worst 6.04 ns
-against 8 ns, rx_clk[0] to eth_clk on grade 8 seed 1). Hold was not reported,
-because no run met setup.
+start_clk meets its 40 MHz on every run (304 MHz or more). Every clock
+crossing stayed within its bound on every run, the closest at 7.59 ns against
+8 ns (engine_clk to eth_clk, grade 7 seed 1 of the second netlist). Hold was
+not reported, because no run met setup.
 
 ## 5 Worst Paths
 
-Routing takes 80 to 90 % of every worst path. On grade 8 seed 1 the engine
-clock ends on the resync clear, which leaves the decoder as the combinational
-next value and crosses the device to engine 22's own clear register:
+Routing takes 80 to 90 % of every worst path. In the first netlist the engine
+clock ended on grade 8 seed 1 on the resync clear, which left the decoder as a
+combinational next value and crossed the device to engine 22's own clear
+register:
 
 ```
 0.40  0.40 Source timing_rx.phase_next_..._TRELLIS_FF_Q.Q
@@ -100,53 +109,52 @@ next value and crosses the device to engine 22's own clear register:
 0.94 ns logic, 13.71 ns routing
 ```
 
-On seeds 3 and 4 and on both grade 7 runs it is the release stage: a link's
-hit or the wire-enable register, the mask look-up, the head choice and the
-pop data, into a group port register.
+On its other runs it ended in the release stage, from a link's hit or the
+wire-enable register through the mask look-up, the head choice and the pop
+data into a group port register (18.00 ns on grade 7 seed 2, 7 ns of it to
+reach a neighbouring tile). eth_clk ended in the register decode of regs_eth.
+
+The second netlist loads the resync clear for the engines and the release
+into a register of the decoder a cycle ahead, from the terms of that cycle,
+with a simulation check that it equals them in every cycle. The link receiver
+looks up the wire-enable bit with the hit, and regs_eth registers its address
+decode with the request. The engine clock now ends inside the release stage on
+every run, from the release FIFO state through the head choice to a group port
+register across the device:
 
 ```
-0.46  0.46 Source regs_engine.wire_enable_TRELLIS_FF_Q_5.Q
-7.03  7.49 Net wire_enable[130] (81,75) -> (81,75)
-1.86 12.67 Net hit_release.g_link[2].in_enable (81,72) -> (74,62)
-2.29 18.00 Net hit_release.pop_data[32] (72,63) -> (64,54)
-0.00 18.00 Source hit_release.g_group[18].hit_a_TRELLIS_FF_Q_2.M
-2.33 ns logic, 15.67 ns routing
+0.40  0.40 Source hit_release.g_link[1].since_TRELLIS_FF_Q_6.Q
+2.15  6.71 Net hit_release.g_link[1].head_..._Z[0] (90,60) -> (91,59)
+5.64 14.89 Net hit_release.pop_data[23] (88,57) -> (40,45)
+0.00 14.89 Source hit_release.g_group[10].hit_a_TRELLIS_FF_Q_8.M
+2.02 ns logic, 12.88 ns routing
 ```
 
-The 7 ns to reach a neighbouring tile shows the congestion. eth_clk ends in
-the register decode of regs_eth, from the bridge's address register through
-five LUT levels (8.6 ns routing on grade 7). On grade 7 the receive clock of
-link 0 ends inside the link receiver, whose cells the placer spread from
-column 5 to column 67 (15.5 ns routing).
+eth_clk now ends in the bridge's reply buffer and request FIFO (8.2 ns on
+grade 8), and on grade 7 in the derandomizer's read address into its block
+RAM (5.30 ns of route across the device). The receive clock of link 0 still
+ends inside the link receiver, whose cells the placer spreads over half the
+device.
 
-The earlier netlist's worst path (54.85 MHz) ran from the decoder's
-combinational next count to engine 11, and its eth_clk path from the spy's
-block RAM output through the source choice (99.54 MHz). The engines now take
-the decoder's count through a register of their own and advance it by one,
-and the spy registers its read data, which removed both.
-
-The picture (placement.png) shows grade 8, seed 1, one colour per engine and
-per unit.
+The picture (placement.png) shows the second netlist on grade 8, seed 1, one
+colour per engine and per unit.
 
 ## 6 Fixes for the Next Run
 
-1. The resync clear needs the count's treatment: a value known two cycles
-   ahead, registered in each engine. The decoder knows it that early only if
-   the clear waits one crossing more after a resync word decoded at the end of
-   an orbit (first orbit start at or after k + 4 instead of k + 3), which is a
-   change of the Design Specification, section 14.3, and of the model.
-2. The release's mask look-up must leave the path from the link read to the
-   port registers: the wire-enable bits registered beside the release and the
-   mask decision registered with the frame, within the cycle budget of the
-   release.
-3. regs_eth must register its address decode, which costs one eth cycle per
-   register operation.
-4. The fill must come down, because every path above is mostly detour routing
+1. The release's pop data reach all 24 port registers from one place. A
+   second copy of the head choice beside each half of the engines, or a
+   release stage placed at the centre of the engines, must shorten the
+   route, because the ports have no spare cycle for a register stage.
+2. The link receivers and the readout's derandomizer need to stay near
+   their pins and their MAC: a region per link receiver, which the placer
+   must be able to legalise, or a lower fill.
+3. The fill must come down, because every path above is mostly detour routing
    at 82 % of the LUT cells. The engines miss their budget by 307 and 406
    LUTs (Engine with One Store Slot per Cell, Area and Out-of-Context Timing).
 
 ## 7 Not Checked
 
 Hold, the I/O budgets, the bitstream and the other seeds of a passing netlist
-were not reached. Seed 2 of grade 8 did not finish routing. The region
-floorplan was tried only on the earlier netlist.
+were not reached. Seed 3 of the second netlist and seed 2 of the first did
+not finish routing (router2 overuse rising after 55 and 152 iterations). The
+region floorplan was tried only on the netlist before the first.
