@@ -73,10 +73,10 @@ commit and the run that each figure comes from.
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | 02fa14d, runs/model-efficiency-ties |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
 | Model unit tests | 59 of 60 pass | five_job_burst listed below | fa42241, check `model-tests` |
-| Top-level testbench against the model | 28 of 28 short and 5 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared; tb_eth_overflow and tb_eth_counters_spy listed below | 62c0c0e, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
+| Top-level testbench against the model | 28 of 28 short and 5 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared; tb_eth_overflow and tb_eth_counters_spy listed below | e1fecf9, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
 | Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | CI_COMMIT, check `mutants` |
-| Lint (Verilator -Wall) | clean | | 62c0c0e, check `lint` |
+| Lint (Verilator -Wall) | clean | | e1fecf9, check `lint` |
 | Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs (d6e17ce); 68,398 LUT cells after packing (e1fecf9) | runs/pnr-full-design |
 | Device fit | met | 82 % of the LUT cells | e1fecf9, check `fit` |
 | Planning limit of 75 % of the LUT cells | missed | 82 % | e1fecf9, check `planning-limit` |
@@ -149,7 +149,10 @@ commit and the run that each figure comes from.
 13. The engines take the decoder's count through a register and advance it
     by one, which differs from the decoder's count in the two cycles after the
     count is loaded at its start. The store, queue and bins are empty then;
-    no test looks at those two cycles alone. The engine's 5-bit ageing compare
+    no test looks at those two cycles alone. The decoder loads the engines'
+    resync clear a cycle ahead from the terms of that cycle, and a simulation
+    check stops the run if the two ever differ; the short and long cases,
+    with their resyncs and resets, never tripped it. The engine's 5-bit ageing compare
     relies on a hit being inserted within 21 crossings of its own, which no
     test reaches.
 14. The model's accept queue marks an accept short when four wait and never
