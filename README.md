@@ -27,7 +27,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (CI_FIGURE). A check listed there with a known issue still
+`N passed, N failed` (14 minutes from an empty build folder with an empty HOME at commit d9a3891, 24 passed, 0 failed, with the 3 listed misses below reported as KNOWN). A check listed there with a known issue still
 runs. It is reported as KNOWN with its reason when its output shows the
 listed failure, and it fails CI if it starts to pass or fails some other way.
 The checks cover the pinout, the table proofs, the documents, the ECP5 cell
@@ -75,7 +75,7 @@ commit and the run that each figure comes from.
 | Model unit tests | 59 of 60 pass | five_job_burst listed below | fa42241, check `model-tests` |
 | Top-level testbench against the model | 28 of 28 short and 5 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared; tb_eth_overflow and tb_eth_counters_spy listed below | e1fecf9, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
 | Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
-| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | CI_COMMIT, check `mutants` |
+| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | d9a3891, check `mutants` |
 | Lint (Verilator -Wall) | clean | | e1fecf9, check `lint` |
 | Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs (d6e17ce); 68,398 LUT cells after packing (e1fecf9) | runs/pnr-full-design |
 | Device fit | met | 82 % of the LUT cells | e1fecf9, check `fit` |
