@@ -27,9 +27,11 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (14 minutes from an empty build folder with an empty HOME at commit d9a3891, 24 passed, 0 failed, with the 3 listed misses below reported as KNOWN). A check listed there with a known issue still
-runs. It is reported as KNOWN with its reason when its output shows the
-listed failure, and it fails CI if it starts to pass or fails some other way.
+`N passed, N failed` (14 minutes from an empty build folder with an empty HOME
+at commit d9a3891, 24 passed, 0 failed, with the 3 listed misses below
+reported as KNOWN). A check listed there with a known issue still runs. It is
+reported as KNOWN with its reason when its output shows the listed failure,
+and it fails CI if it starts to pass or fails some other way.
 The checks cover the pinout, the table proofs, the documents, the ECP5 cell
 models, the clocks and resets, lint, whole-design synthesis and packing, the
 device fit and the planning limit, the model unit tests, the model efficiency
