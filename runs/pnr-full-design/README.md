@@ -37,6 +37,13 @@ With the regions the static placer was still in its strict legalisation with
 stopped. Without them, seed 1 routed at 54.85 MHz and seed 2 did not
 converge.
 
+The second netlist was also placed on grade 8, seeds 1 to 4, with one region
+of 21 x 19 tiles for the release stage in the middle of the device (a
+pre-place script outside the repository). The placer's estimate of the
+engine clock fell on every seed, to 75.09, 68.79, 68.45 and 74.50 MHz
+against 83.66, 73.30, 75.84 and 74.78 MHz without the region, so the runs
+were stopped in routing and the flow keeps no region.
+
 ## 3 Utilization per Unit
 
 The synthesized cells per unit of the first netlist (flow/utilization.py) are
