@@ -44,11 +44,14 @@ module mt_bins (
         end
     endfunction
 
-    // a > b for signed t0
-    function later;
-        input [7:0] a;
-        input [7:0] b;
-        later = $signed(a) > $signed(b);
+    // Straighter than a choice, or as straight with the later signed t0
+    function straighter;
+        input [4:0] residual_a;
+        input [7:0] t0_a;
+        input [4:0] residual_b;
+        input [7:0] t0_b;
+        straighter = below(residual_a, residual_b) ||
+                     (residual_a == residual_b && $signed(t0_a) > $signed(t0_b));
     endfunction
 
     // Only a solution in bin t - 16 can be late, and only when the job's
@@ -69,11 +72,9 @@ module mt_bins (
 
     wire prior      = !job_first && best_kept;
     wire safe_prior = !job_first && safe_kept;
-    wire replace    = kept && (!prior || below(residual, best_residual) ||
-                               (residual == best_residual && later(start, best_time)));
+    wire replace    = kept && (!prior || straighter(residual, start, best_residual, best_time));
     wire safe_take  = kept && !on_edge &&
-                      (!safe_prior || below(residual, safe_residual) ||
-                       (residual == safe_residual && later(start, safe_time)));
+                      (!safe_prior || straighter(residual, start, safe_residual, safe_time));
 
     always @(posedge clk) begin
         if (job_valid) begin
