@@ -280,8 +280,8 @@ fix.
    * - S5
      - In a two-link group the release order is not the crossing order. Link
        0 with four hits of crossing t in frames t to t + 3 gives them in
-       cycles 2t + 24 to 2t + 27, and link 1 gives a hit of crossing t + 1 in
-       cycle 2t + 26, so that hit is inserted first. Section 8.1 says no slot
+       cycles 2t + 23 to 2t + 26, and link 1 gives a hit of crossing t + 1 in
+       cycle 2t + 25, so that hit is inserted first. Section 8.1 says no slot
        holds a crossing later than the new hit's, and in one cell the older
        hit displaces the newer one.
      - minor

@@ -297,14 +297,24 @@ crossings early loses its first k frames.
 7.1 Release
 -----------
 
-Hits of crossing t are released at crossing t + A with A = 12. At crossing C
-the release takes, for link 0, 1 and 2 in turn and for frames t to t + 4 in
-ascending order, every good, unmasked and timely hit of crossing t = C - 12,
-and appends it to that link's release FIFO. At most five hits of one crossing
+Hits of crossing t are released with the delay A = 12, in two parts. In phase
+1 of crossing t + 11 the release takes, for each link and for frames t to t + 3
+in ascending order, every good, unmasked and timely hit of crossing t, and
+appends it to that link's release FIFO. Frame t + 4 is read only at crossing
+t + 12, and its hit of crossing t is appended in phase 1 of that crossing,
+ahead of the early part of crossing t + 1. At most five hits of one crossing
 come from one link, one per frame, and over K crossings at most K + 4 hits
 enter while 2K leave, so the backlog never exceeds 5 and a depth of 8 never
 overflows. Each link's release FIFO gives one hit per engine cycle, the first
-in cycle E = 2(t + 12).
+in cycle E = 2(t + 12) - 1.
+
+Every hit thus enters its FIFO a cycle after its frame has been read, so the
+head choice works on registered frames only, and the transport stage of
+section 7.2 gives the route across the device a cycle of its own. The hits of
+frames t to t + 3 reach the engines in the cycles in which a release at phase 0
+of t + 12 without that stage would bring them, and a hit of frame t + 4 comes
+at most two cycles later. At the nominal occupancy the Model Efficiency Run
+gives the same result with either release.
 
 The per-wire mask has one enable bit per channel (bit 64 link + channel), all
 enabled after reset. A masked hit is never released. The rate counters and the
@@ -318,8 +328,11 @@ Group g (0 to 23) covers cells 2g - 1 to 2g + 2 of every layer, clipped to 0 to
 ones of each layer belongs to two groups, g_hi = floor((c + 1) / 2) when it is
 at most 23 and g_lo = g_hi - 1 when it is at least 0. Tracks within 45 degrees
 span at most three cells of a layer, so at least one group holds all their
-hits. A popped hit reaches the hit queue of each of its groups one engine cycle
-later, as {layer, j, crossing[5:0], fine}. Groups 7, 8, 15 and 16 take hits
+hits. A popped hit passes a transport register and the group's port register
+and reaches the hit queue of each of its groups two engine cycles later, as
+{layer, j, crossing[5:0], fine}. The two registers split the route across the
+device from the head choice, because 24 port registers cannot all sit beside
+the release. Groups 7, 8, 15 and 16 take hits
 from two links and can receive two hits in one cycle. Both are taken, the lower
 link first.
 
@@ -526,9 +539,9 @@ centre divided by 3 degrees, rounded and clamped to plus or minus 15.
 8.7 Engine Timing
 -----------------
 
-A hit of crossing t leaves its release FIFO in cycle 2(t + 12) at the earliest,
-reaches the hit queue one cycle later, is inserted in the next cycle and issues
-its first job after that. Its last job starts by cycle 2(t + 12) + 8, and the
+A hit of crossing t leaves its release FIFO in cycle 2(t + 12) - 1 at the
+earliest (2(t + 12) + 1 from frame t + 4), reaches the hit queue two cycles later,
+is inserted in the next cycle and issues its first job after that. Its last job starts by cycle 2(t + 12) + 8, and the
 last laterality of a four-laterality job started then issues in cycle 2t + 35.
 A kept solution lands in a bin b >= t - 16, whose last application cycle is
 2(b + 36) - 1 >= 2t + 39, and a laterality issued in cycle y is applied in
@@ -1093,7 +1106,7 @@ The model takes the following readings where the rules leave a choice.
   arrives in crossing index i can be read from index i + 8 on. An orbit flag away from count 0, or four invalid headers in
   a row on one lane, makes the frame bad and the link search again. A clear
   orbit flag at count 0 makes the frame bad only.
-* A hit reaches the hit queue in the cycle after its release pop and can be
+* A hit reaches the hit queue two cycles after its release pop and can be
   popped by the sequencer one cycle later. A hit finds the queue full when
   the entries held at the start of the cycle plus those written earlier in
   the cycle are eight, whatever the sequencer pops in that cycle.
@@ -1101,8 +1114,10 @@ The model takes the following readings where the rules leave a choice.
   model and the RTL agree on every drop and every late solution.
 * The ghost list keeps 6-bit bins and compares them modulo 64, and its
   entries age out as section 8.5 says.
-* A resync also clears the router stage and the ghost lists, and resets the
-  store parities.
+* A resync also clears the router and transport stages and the ghost lists,
+  and resets the store parities. The early part of crossing C0 - 12, released
+  in phase 1 of C0 - 1, is cleared with the release FIFOs, and neither part of
+  a crossing before C0 is released after the clear.
 * An event keeps every timely hit of a good frame, masked or not. A slot with
   an uncorrectable error gives no hit.
 * The model reads an event's frames and primitives at its accept word, and the

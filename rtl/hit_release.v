@@ -43,18 +43,24 @@ module hit_release (
     // Own copies of the count, phase and clear
     // ========================================================================
 
-    // Each equals the decoder's register in every cycle
-    reg [15:0] cross_count;
-    reg        cross_phase;
-    reg        clear;
+    // Each equals the decoder's register in every cycle. Target d is the
+    // crossing C - 12 + d of a hit that is due d crossings after its frame.
+    reg [15:0]   cross_count;
+    reg [5*16-1:0] targets;
+    reg          cross_phase;
+    reg          clear;
+    integer      target;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             cross_count <= 16'd0;
+            targets     <= {5*16{1'b0}};
             cross_phase <= 1'b0;
             clear       <= 1'b0;
         end else begin
             cross_count <= count_next;
+            for (target = 0; target < 5; target = target + 1)
+                targets[16*target +: 16] <= count_next - 16'd12 + target[15:0];
             cross_phase <= phase_next;
             clear       <= clear_next;
         end
@@ -65,18 +71,22 @@ module hit_release (
     // ========================================================================
 
     // Hits of crossings before the count start, and after a clear those
-    // before C0, are never released. Those releases fall in the first 12
-    // crossings of the count and in the 12 crossings from the clear on, so
-    // they are held back by count. The count reaches 11 once after it starts.
+    // before C0, are never released. The early part of crossing t is decided
+    // in phase 0 of t + 11 and its late part a crossing later, so the early
+    // part is held back by count until the count has reached 11 after its
+    // start and until 11 crossings after a clear, and the late part follows
+    // the early part of its own crossing.
     reg  [3:0] hold;
     reg        held;
     reg        started;
-    wire       release_ok = sync_ok & ~clear & ~cross_phase & ~held & started;
+    reg        early_before;
+    wire       release_early = sync_ok & ~clear & ~held & started;
+    wire       release_late  = sync_ok & ~clear & early_before;
 
     always @(posedge clk) begin
         if (rst)
             started <= 1'b0;
-        else if (sync_ok && cross_phase && cross_count == 16'd11)
+        else if (sync_ok && cross_phase && cross_count == 16'd10)
             started <= 1'b1;
     end
 
@@ -85,12 +95,19 @@ module hit_release (
             hold <= 4'd0;
             held <= 1'b0;
         end else if (clear) begin
-            hold <= 4'd11;
+            hold <= 4'd10;
             held <= 1'b1;
         end else if (~cross_phase && hold != 4'd0) begin
             hold <= hold - 4'd1;
             held <= hold != 4'd1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            early_before <= 1'b0;
+        else if (~cross_phase)
+            early_before <= release_early;
     end
 
     // ========================================================================
@@ -157,37 +174,45 @@ module hit_release (
     generate
         for (link = 0; link < 3; link = link + 1) begin : g_link
 
-            // Incoming frame C-8
-            wire [5:0]  in_chan  = hit[24*link + 18 +: 6];
-            wire [2:0]  in_fine  = hit[24*link + 3 +: 3];
-            wire [15:0] in_cross = hit_cross[16*link +: 16];
-            wire [15:0] age_diff = cross_count - in_cross;
-            wire        in_window = (age_diff >= 16'd8) && (age_diff <= 16'd12);
-            wire [2:0]  due_age   = 3'd4 - age_diff[2:0];
-            wire        timely    = hit_valid[link] & frame_ok[link] & in_window;
+            // Incoming frame C-8. A timely hit of crossing t comes in a frame
+            // f from t to t + 4 and is due for release t + 4 - f crossings
+            // after its frame arrives, which is kept one-hot. The crossing is
+            // matched against five registered targets rather than
+            // subtracted, to keep a carry chain off the route from the link
+            // receiver.
+            wire [5:0]  in_chan   = hit[24*link + 18 +: 6];
+            wire [2:0]  in_fine   = hit[24*link + 3 +: 3];
+            wire [15:0] in_cross  = hit_cross[16*link +: 16];
             wire        in_enable = hit_enabled[link];
+            reg  [4:0]  in_timely;
+            integer     d;
+
+            always @(*)
+                for (d = 0; d < 5; d = d + 1)
+                    in_timely[d] = hit_valid[link] && frame_ok[link] && in_cross == targets[16*d +: 16];
+
+            wire          timely   = in_timely != 5'd0;
+            wire [4:0]    in_due   = in_timely & {5{in_enable}};
             wire [1:0]    in_minus = in_chan[1:0] - 2'd1;
             wire [1:0]    in_plus  = in_chan[1:0] + 2'd1;
-            wire [EW-1:0] incoming = {timely, in_enable, due_age, in_chan[5:4], in_minus, in_plus,
-                                      in_cross[5:0], in_fine};
+            wire [EW-1:0] incoming = {in_due, in_chan[5:4], in_minus, in_plus, in_cross[5:0], in_fine};
 
-            // Frames by age. The incoming frame C-8 is age 0 and ring entry
-            // k-1 holds age k. Ages 5 and 6 keep only the payload, for hits
-            // still queued after their release.
-            reg [4*EW-1:0] ring;
-            reg [2*PW-1:0] ring_old;
+            // Frames by age, moved at the end of phase 0. From phase 1 of C
+            // to phase 0 of C + 1, entry a holds frame C - 7 - a, ring entry
+            // a - 1 for a up to 3 and the payload alone for ages 4 to 6.
+            reg [3*EW-1:0] ring;
+            reg [3*PW-1:0] ring_old;
 
             always @(posedge clk) begin
                 if (rst)
-                    ring <= {4*EW{1'b0}};
+                    ring <= {3*EW{1'b0}};
                 else if (~cross_phase)
-                    ring <= {ring[3*EW-1:0], incoming};
+                    ring <= {ring[2*EW-1:0], incoming};
                 if (~cross_phase)
-                    ring_old <= {ring_old[PW-1:0], ring[3*EW +: PW]};
+                    ring_old <= {ring_old[2*PW-1:0], ring[2*EW +: PW]};
             end
 
-            wire [7*PW-1:0] by_age = {ring_old, ring[3*EW +: PW], ring[2*EW +: PW],
-                                      ring[EW +: PW], ring[0 +: PW], incoming[PW-1:0]};
+            wire [6*PW-1:0] by_age = {ring_old, ring[2*EW +: PW], ring[EW +: PW], ring[0 +: PW]};
 
             // The group ports of every frame are decoded as it arrives and
             // kept beside it, so no decode follows the head selection on the
@@ -199,50 +224,35 @@ module hit_release (
                 if (~cross_phase)
                     ports_ring <= {ports_ring[5*NP-1:0], in_ports};
 
-            wire [7*NP-1:0] ports_by_age = {ports_ring, in_ports};
-
-            // Release candidates. The frame of age a releases its hit when it
-            // is due at age a, so frames C-12 .. C-8 are ages 4 .. 0. Ages 1
-            // to 4 stay in place from phase 1 of C-1 to phase 0 of C, so
-            // their due flags are registered in phase 1. The incoming frame
-            // is tested by equality to keep the subtraction off the path to
-            // the group ports. The wire mask is applied as the frame arrives,
-            // from the enable bit that the link receiver looks up with the
-            // hit.
-            reg [4:1] due_held;
-            reg [4:0] due;
-            integer   a;
-            integer   held_age;
-
-            always @(posedge clk)
-                if (rst)
-                    due_held <= 4'd0;
-                else if (cross_phase)
-                    for (held_age = 1; held_age < 5; held_age = held_age + 1)
-                        due_held[held_age] <= ring[EW*held_age-1] && ring[EW*held_age-2] &&
-                                              ring[EW*held_age-3 -: 3] == held_age[2:0];
+            // Release. In phase 1 of C the frames of entries 1 to 4 release
+            // their hits of crossing C - 11 (frames C - 11 to C - 8), and
+            // entry 1 its hit of crossing C - 12 (frame C - 8, the last frame
+            // of that crossing). Both enter the FIFO at the move that ends
+            // phase 0, so the pop never waits for the frame's arrival. The
+            // late part has the release age of the early part of its own
+            // crossing, one crossing, so it leaves after it and ahead of the
+            // crossing after.
+            wire [4*EW-1:0] moving = {ring, incoming};
+            reg  [4:1]      enter_early;
+            reg             enter_late;
+            integer         e;
 
             always @(*) begin
-                due[0] = hit_valid[link] && frame_ok[link] && in_enable &&
-                         in_cross == cross_count - 16'd12;
-                for (a = 1; a < 5; a = a + 1)
-                    due[a] = due_held[a];
+                for (e = 1; e < 5; e = e + 1)
+                    enter_early[e] = release_early && moving[EW*(e-1) + PW + e];
+                enter_late = release_late && moving[PW];
             end
-
-            wire [4:0] take = {5{release_ok}} & due;
 
             // The release FIFO is kept as a queued flag and the crossings
             // since release on every frame of the ring. Hits leave from the
             // oldest release first and within one release from the oldest
             // frame first, which is the order in which a FIFO is filled.
-            // Hits queued earlier always precede the ones released now.
             reg [6:1]  queued;
             reg [11:0] since;
 
             reg [1:0]    oldest;
             reg [6:1]    eldest;
-            reg [6:1]    pick_old;
-            reg [4:0]    pick_new;
+            reg [6:1]    pick;
             integer k;
 
             always @(*) begin
@@ -257,40 +267,37 @@ module hit_release (
                 for (k = 1; k < 7; k = k + 1)
                     eldest[k] = queued[k] && since[2*(k-1) +: 2] == oldest;
                 for (k = 1; k < 7; k = k + 1)
-                    pick_old[k] = eldest[k] && (eldest >> k) == 6'd0;
-                for (k = 0; k < 5; k = k + 1)
-                    pick_new[k] = take[k] && (take >> (k + 1)) == 5'd0;
+                    pick[k] = eldest[k] && (eldest >> k) == 6'd0;
             end
 
-            wire          any_old = queued != 6'd0;
-            wire [6:0]    waiting = {queued, 1'b0} | {2'b00, take};
-            wire [6:0]    pick    = any_old ? {pick_old, 1'b0} : {2'b00, pick_new};
             reg  [PW-1:0] head;
             reg  [NP-1:0] head_ports;
 
             always @(*) begin
                 head       = {PW{1'b0}};
                 head_ports = {NP{1'b0}};
-                for (k = 0; k < 7; k = k + 1) begin
-                    head       = head | ({PW{pick[k]}} & by_age[PW*k +: PW]);
-                    head_ports = head_ports | ({NP{pick[k]}} & ports_by_age[NP*k +: NP]);
+                for (k = 1; k < 7; k = k + 1) begin
+                    head       = head | ({PW{pick[k]}} & by_age[PW*(k-1) +: PW]);
+                    head_ports = head_ports | ({NP{pick[k]}} & ports_ring[NP*(k-1) +: NP]);
                 end
             end
 
-            wire          pop     = sync_ok && !clear && waiting != 7'd0;
+            wire          pop = sync_ok && !clear && queued != 6'd0;
+            wire [6:1]    left = queued & ~pick;
             integer age;
 
             always @(posedge clk) begin
                 if (rst || clear || !sync_ok) begin
                     queued <= 6'd0;
                 end else if (!cross_phase) begin
-                    queued <= waiting[5:0] & ~pick[5:0];
-                    since[1:0]   <= 2'd1;
-                    for (age = 2; age < 6; age = age + 1)
-                        since[2*(age-1) +: 2] <= take[age-1] ? 2'd1 : since[2*(age-2) +: 2] + 2'd1;
-                    since[11:10] <= since[9:8] + 2'd1;
+                    queued     <= {left[5:1], enter_early[1] | enter_late} | {2'b00, enter_early[4:2], 1'b0};
+                    since[1:0] <= {1'b0, enter_late};
+                    for (age = 2; age < 5; age = age + 1)
+                        since[2*(age-1) +: 2] <= enter_early[age] ? 2'd0 : since[2*(age-2) +: 2] + 2'd1;
+                    for (age = 5; age < 7; age = age + 1)
+                        since[2*(age-1) +: 2] <= since[2*(age-2) +: 2] + 2'd1;
                 end else begin
-                    queued <= waiting[6:1] & ~pick[6:1];
+                    queued <= left;
                 end
             end
 
@@ -305,15 +312,49 @@ module hit_release (
             assign pop_valid[link]          = pop;
             assign pop_data[PW*link +: PW]  = head;
             assign pop_ports[NP*link +: NP] = head_ports;
+
+`ifndef SYNTHESIS
+            // A queued hit must leave before its frame leaves the ring and
+            // before its count of crossings since release wraps
+            always @(posedge clk)
+                if (!rst && !clear && sync_ok && !cross_phase &&
+                    ((left[6]) || (|(left[5:1] & {since[9], since[7], since[5], since[3], since[1]}
+                                               & {since[8], since[6], since[4], since[2], since[0]})))) begin
+                    $display("hit release: link %0d kept a hit beyond its ring or its crossing count", link);
+                    $stop;
+                end
+`endif
         end
     endgenerate
+
+    // ========================================================================
+    // Transport stage
+    // ========================================================================
+
+    // The pop leaves through one register per link before it crosses the
+    // device to the group ports, so neither cycle has both the head choice
+    // and the long route. A pop in the cycle before a resync clear is
+    // dropped here, as the clear reaches the engines a cycle too early to
+    // stop it.
+    reg  [2:0]      moved_valid;
+    reg  [3*PW-1:0] moved_data;
+    reg  [3*NP-1:0] moved_ports;
+
+    always @(posedge clk) begin
+        if (rst)
+            moved_valid <= 3'd0;
+        else
+            moved_valid <= pop_valid & {3{~clear_next}};
+        moved_data  <= pop_data;
+        moved_ports <= pop_ports;
+    end
 
     // ========================================================================
     // Router to group ports
     // ========================================================================
 
     // Every group port has its own register, loaded with the hit in the
-    // cycle of the pop, so the placer can put it next to its engine. Its
+    // cycle after the pop, so the placer can put it next to its engine. Its
     // load comes from the port bits of the head. The data registers load
     // only with their own port's hit, which also keeps synthesis from merging
     // the copies of one link. The ports do not depend on the clear, because
@@ -333,14 +374,14 @@ module hit_release (
             // A port whose first board cell is 1 modulo 4 takes cell - 1 as
             // j, one whose first cell is 3 modulo 4 takes cell + 1
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [PW-1:0] data_a = pop_data[PW*LINK_A +: PW];
+            wire [PW-1:0] data_a = moved_data[PW*LINK_A +: PW];
             /* verilator lint_on UNUSEDSIGNAL */
             wire [1:0]    j_a    = LOW_A[1:0] == 2'd1 ? data_a[PW-3:PW-4] : data_a[PW-5:PW-6];
 
             reg           valid_a;
             reg  [12:0]   hit_a;
 
-            wire          load_a = pop_valid[LINK_A] && pop_ports[NP*LINK_A + BIT_A];
+            wire          load_a = moved_valid[LINK_A] && moved_ports[NP*LINK_A + BIT_A];
 
             always @(posedge clk) begin
                 if (rst)
@@ -356,14 +397,14 @@ module hit_release (
 
             if (HAS_B) begin : g_port_b
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [PW-1:0] data_b = pop_data[PW*LINK_B +: PW];
+                wire [PW-1:0] data_b = moved_data[PW*LINK_B +: PW];
                 /* verilator lint_on UNUSEDSIGNAL */
                 wire [1:0]    j_b    = LOW_B[1:0] == 2'd1 ? data_b[PW-3:PW-4] : data_b[PW-5:PW-6];
 
                 reg           valid_b;
                 reg  [12:0]   hit_b;
 
-                wire          load_b = pop_valid[LINK_B] && pop_ports[NP*LINK_B + BIT_B];
+                wire          load_b = moved_valid[LINK_B] && moved_ports[NP*LINK_B + BIT_B];
 
                 always @(posedge clk) begin
                     if (rst)

@@ -517,10 +517,11 @@ private:
 
         for (int link = 0; link < kLinks; ++link)
             read_frame(link, count);
-        release(count);
         timing_word(count, index);
 
         cycle(2 * count);
+        release(count - kReleaseDelay);
+        release(count + 1 - kReleaseDelay);
         cycle(2 * count + 1);
 
         emit(count, index);
@@ -533,6 +534,7 @@ private:
         for (auto& fifo : release_fifo_)
             fifo.clear();
         router_.clear();
+        transport_.clear();
         release_floor_ = count;
     }
 
@@ -647,9 +649,11 @@ private:
     // Release
     // ------------------------------------------------------------------------
 
-    void release(int64_t count)
+    // Crossing t is released in phase 1 of t + 11 from the frames read by
+    // then (t to t + 3), and in phase 1 of t + 12 from frame t + 4, ahead of
+    // the early part of crossing t + 1
+    void release(int64_t t)
     {
-        int64_t t = count - kReleaseDelay;
         for (int link = 0; link < kLinks; ++link) {
             auto& waiting = waiting_[link];
             while (!waiting.empty() && waiting.begin()->first < t)
@@ -671,9 +675,11 @@ private:
 
     void cycle(int64_t cycle_number)
     {
-        // Router output of the previous cycle reaches the queues now
+        // Hits popped two cycles ago reach the queues now, through the
+        // router and the transport stage
         std::vector<ReleaseHit> arriving;
-        arriving.swap(router_);
+        arriving.swap(transport_);
+        transport_.swap(router_);
 
         for (int g = 0; g < kGroups; ++g) {
             Group& group = groups_[size_t(g)];
@@ -1299,6 +1305,7 @@ private:
     std::map<int64_t, std::vector<ReleaseHit>> waiting_[kLinks];
     std::deque<ReleaseHit> release_fifo_[kLinks];
     std::vector<ReleaseHit> router_;
+    std::vector<ReleaseHit> transport_;
     int64_t release_floor_ = 0;
     std::array<Group, kGroups> groups_;
     int group_links_[kGroups] = {};

@@ -197,6 +197,7 @@ private:
                 for (auto& fifo : fifo_)
                     fifo.clear();
                 router_.clear();
+                transport_.clear();
                 floor_ = count;
             }
         int aged = int(modulo(count - kStoreAge, 64));
@@ -215,22 +216,32 @@ private:
                         ghost.valid = false;
         }
 
-        // Release of crossing count - A
-        int64_t t = count - kRelease;
-        auto found = waiting_.find(t);
-        if (found != waiting_.end() && t >= floor_)
-            for (const LinkHit& hit : found->second)
-                if (fifo_[size_t(hit.link)].size() < size_t(kReleaseDepth))
-                    fifo_[size_t(hit.link)].push_back(hit);
-
+        // In phase 1 of C, crossing C - A leaves from its last frame, then
+        // crossing C + 1 - A from its first four
         cycle(2 * count);
+        release(count - kRelease, true);
+        release(count + 1 - kRelease, false);
         cycle(2 * count + 1);
+    }
+
+    void release(int64_t t, bool last_frame)
+    {
+        auto found = waiting_.find(t);
+        if (found == waiting_.end() || t < floor_)
+            return;
+        for (const LinkHit& hit : found->second)
+            if ((hit.frame == t + kAllowance) == last_frame &&
+                fifo_[size_t(hit.link)].size() < size_t(kReleaseDepth))
+                fifo_[size_t(hit.link)].push_back(hit);
     }
 
     void cycle(int64_t number)
     {
+        // A pop reaches the queues two cycles later, through the router
+        // and the transport stage
         std::vector<LinkHit> arriving;
-        arriving.swap(router_);
+        arriving.swap(transport_);
+        transport_.swap(router_);
         for (int g = 0; g < kGroups; ++g) {
             Engine& engine = engines_[size_t(g)];
 
@@ -554,6 +565,7 @@ private:
     std::map<int64_t, std::vector<LinkHit>> waiting_;
     std::array<std::deque<LinkHit>, kLinks> fifo_;
     std::vector<LinkHit> router_;
+    std::vector<LinkHit> transport_;
     std::array<Engine, kGroups> engines_;
     int64_t floor_ = 0;        // crossings before the marker are never processed
 };
