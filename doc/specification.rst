@@ -308,13 +308,14 @@ enter while 2K leave, so the backlog never exceeds 5 and a depth of 8 never
 overflows. Each link's release FIFO gives one hit per engine cycle, the first
 in cycle E = 2(t + 12) - 1.
 
-Every hit thus enters its FIFO a cycle after its frame has been read, so the
+Every hit enters its FIFO at least a cycle after its frame has been read, so the
 head choice works on registered frames only, and the transport stage of
 section 7.2 gives the route across the device a cycle of its own. The hits of
 frames t to t + 3 reach the engines in the cycles in which a release at phase 0
 of t + 12 without that stage would bring them, and a hit of frame t + 4 comes
-at most two cycles later. At the nominal occupancy the Model Efficiency Run
-gives the same result with either release.
+at most two cycles later. At the nominal occupancy the model gives the same
+efficiency and duplicates with either release (Release with a Transport
+Stage, section 2).
 
 The per-wire mask has one enable bit per channel (bit 64 link + channel), all
 enabled after reset. A masked hit is never released. The rate counters and the
