@@ -171,19 +171,18 @@ module link_lane (
     // ------------------------------------------------------------------------
     // A lane that leads the latest lane by a wrapped offset checks a header
     // one or two cycles before the link decodes that frame from the word
-    // output. A loss of lock is held for that long, so the frame with the
-    // fourth invalid header is still decoded and counted bad.
-    reg  [1:0] locked_before;
-    wire       hold_one = extract_age[3] || extract_age[2] && !offset[2];
-    wire       hold_two = extract_age[3] && !offset[2];
+    // output. A loss of lock is then held until the next lane strobe has
+    // passed, so the frame with the fourth invalid header is still decoded
+    // and counted bad. The hold needs no reset, because the extract age
+    // equals the offset until every lane of the link is locked.
+    reg        locked_strobed;
+    wire       leads = extract_age[3] || extract_age[2] && !offset[2];
 
-    always @(posedge rx_sclk or posedge rx_rst)
-        if (rx_rst)
-            locked_before <= 2'b00;
-        else
-            locked_before <= {locked_before[0], state[LOCKED]};
+    always @(posedge rx_sclk)
+        if (lane_strobe)
+            locked_strobed <= state[LOCKED];
 
-    assign locked = state[LOCKED] || hold_one && locked_before[0] || hold_two && locked_before[1];
+    assign locked = state[LOCKED] || leads && locked_strobed;
 
     // ------------------------------------------------------------------------
     // Events
