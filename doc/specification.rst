@@ -726,10 +726,14 @@ Events leave through the derandomizer, an asynchronous FIFO of 2,048 words from
 the engine to the eth domain, which the MAC drains at 125 MB/s against about
 22 MB/s at the peak event of the requirements. The room is 2,048 words less
 the words written and not yet read, with the read count brought back to the
-engine domain in Gray code, so the room is never overstated. Accepts wait in a
-queue of sixteen and are taken in order. The rules are given in the following
-table, where waiting is the number of accepts in the queue behind the one
-taken.
+engine domain in Gray code, so the room is never overstated. Every word frees
+its place as soon as the MAC reads it, and an event that is still being sent
+already makes room for the next one, so no event is made short while the words
+read have left room for it. The builder decides in the fifth cycle after it
+takes an accept, on the room formed from the read count of the third cycle.
+Accepts wait in a queue of sixteen and are taken in order. The rules are
+given in the following table, where waiting is the number of accepts in the
+queue behind the one taken.
 
 ===============================================  ==================================
 Condition                                        Outcome
@@ -1123,10 +1127,14 @@ The model takes the following readings where the rules leave a choice.
   3 (W + 5) + W + 8 cycles on a full event (``builder_cycles`` overrides this
   figure, which the specification gives as approximate) and 4 on a short one.
   From the take, the largest size of the event counts against the 2,048
-  words until its last word, and then its actual size. Four words are held
-  for each waiting accept. An accept that finds four accepts waiting is
-  marked short and written in its turn, so events enter the derandomizer in
-  accept order.
+  words until its last word, and then its actual size. Every word read frees
+  its place (section 12.2). The room is compared as the builder takes the
+  accept, counting the reads that reach the engine domain up to seven cycles
+  later, because the design takes an accept that finds the builder idle four
+  cycles after the model and reads the room three cycles after its take.
+  Four words are held for each waiting accept. An accept that finds four
+  accepts waiting is marked short and written in its turn, so events enter
+  the derandomizer in accept order.
 * The drain by the MAC is an input, because it depends on Ethernet timing.
   Full or short events, dropped accepts and event frame sequences are exact
   for the drain given. With the immediate drain the derandomizer holds only
@@ -1138,11 +1146,14 @@ The model takes the following readings where the rules leave a choice.
   ===============  ==========================================================
   Mode             An event leaves the derandomizer
   ===============  ==========================================================
-  immediate        in the cycle after its last word is written
-  line             at the end of its frame, sent one after the other at 8 ns
-                   a byte for preamble, frame, padding, CRC and a 12-byte
-                   gap, with no replies in between
-  schedule         at the given cycle of the k-th event taken, or never
+  immediate        in the cycle after its last word is written, all words at
+                   once
+  line             at the end of its frame, all words at once, sent one after
+                   the other at 8 ns a byte for preamble, frame, padding, CRC
+                   and a 12-byte gap, with no replies in between
+  schedule         word by word, the k-th word read at the k-th cycle given
+                   (the cycle in which the read count includes it), and the
+                   event when its last word is read and written, or never
                    beyond the list
   ===============  ==========================================================
 

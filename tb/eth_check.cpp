@@ -473,8 +473,8 @@ std::string eth_model_inputs(const EthContext& context, const EthSpec& spec, dtb
 
     if (spec.drain_schedule) {
         config.drain = dtbx::DrainMode::kSchedule;
-        config.drain_cycles = context.run.event_left;
-        notes.push_back(text("derandomizer drain taken from the design: %zu events", context.run.event_left.size()));
+        config.drain_cycles = context.run.word_read;
+        notes.push_back(text("derandomizer drain taken from the design: %zu words", context.run.word_read.size()));
     }
     return "";
 }

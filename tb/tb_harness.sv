@@ -47,7 +47,7 @@ module tb_harness (
     output wire [6:0]  tb_ttc_tap,
     output wire        tb_eth_clk,
     output wire [1:0]  tb_inject,
-    output wire        tb_event_done
+    output wire        tb_event_read
 );
 
     wire eth_mdio;
@@ -114,7 +114,7 @@ module tb_harness (
     assign tb_ttc_tap       = dut.ttc_tap;
     assign tb_eth_clk       = dut.eth_clk;
     assign tb_inject        = {dut.readout.inject_double, dut.readout.inject_single};
-    assign tb_event_done    = dut.readout.event_valid && dut.readout.event_ready && dut.readout.event_last;
+    assign tb_event_read    = dut.readout.event_valid && dut.readout.event_ready;
 
     // Engine candidates and events, in the order of EngineEvent
     assign tb_cand_n        = dut.cand_n;

@@ -36,7 +36,7 @@ std::string hex(uint64_t value, int digits)
 namespace {
 
 constexpr int kReportLines = 24;
-constexpr int64_t kEventLeftCycles = 3;
+constexpr int64_t kReadCountCycles = 2;
 constexpr int64_t kResetDelayPs = 1000;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
@@ -262,6 +262,8 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     run.eth.domains.push_back({0, domain_state});
     int64_t phase0_ps = -1;
     int64_t end_units = end_ps * scale;
+    bool read_armed = false;
+    int reads_pending = 0;
 
     while (!context->gotFinish()) {
         int64_t next_ps = kNever;
@@ -351,14 +353,22 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
                 if (phase0_ps >= 0)
                     run.engines.events(2 * period_of(phase0_ps, origin) + top->tb_cross_phase,
                                        top->tb_engine_events.data());
+
+                // A derandomizer read enters the read count's synchronizer
+                // at this edge and reaches the room two cycles later
+                for (; reads_pending > 0 && phase0_ps >= 0; --reads_pending)
+                    run.eth.word_read.push_back(2 * period_of(phase0_ps, origin) + top->tb_cross_phase +
+                                                kReadCountCycles);
             }
         }
-        // events leaving the derandomizer, in engine cycles as the write
-        // side sees them through the read count's synchronizer
+        // Derandomizer reads, each taken at the eth edge after the cycle in
+        // which valid and ready are seen
         if (top->tb_eth_clk != eth_clk) {
             eth_clk = top->tb_eth_clk;
-            if (eth_clk && top->tb_event_done)
-                run.eth.event_left.push_back((now_ps - origin) / (kCrossingPs / 2) + kEventLeftCycles);
+            if (eth_clk) {
+                reads_pending += read_armed ? 1 : 0;
+                read_armed = top->tb_event_read;
+            }
         }
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset

@@ -171,11 +171,6 @@ CHECKS = [
         "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb CASE=tb_eth_overflow run",
         "timeout": 900,
         "after": "tb-short",
-        "known_issue": "the model frees the derandomizer one whole event at a time, the design word by "
-                       "word as the MAC reads (Design Specification, 12.2), so near the 2,048-word limit "
-                       "the two make different events short, in pairs (10 of 100 events); every other "
-                       "event and both short-event counters agree",
-        "known_output": "FAIL tb_eth_overflow",
     },
     {
         "name": "tb-bin-forward",

@@ -16,6 +16,7 @@ constexpr int     kAcceptQueue     = 4;
 constexpr int     kDerandomizer    = 2048;
 constexpr int     kShortWords      = 4;
 constexpr int     kAcceptDecode    = 3;      // crossings from the accept word to the builder
+constexpr int     kRoomLag         = 7;      // cycles from the take to the room the builder compares
 constexpr int     kFrameOverhead   = 8 + 4 + 12;   // preamble, delimiter, CRC, gap
 constexpr int     kSpyFrames       = 1024;
 constexpr int     kSpyCountSettle  = 4;
@@ -68,7 +69,6 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
 
     // Builder, queue and derandomizer state
     std::vector<Event> events;
-    std::vector<int> event_record;
     std::deque<Waiting> waiting;
     std::deque<size_t> fifo;          // events in write order, not yet left or lost
     std::vector<bool> lost;
@@ -79,7 +79,8 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
     bool builder_busy = false;
     int64_t reserved_extra = 0;       // largest size less the actual size of the event being built
     size_t next_arrival = 0;
-    size_t written_count = 0;
+    size_t next_read = 0;             // kSchedule: next word read of the schedule
+    size_t head_read = 0;             // kSchedule: words of the head event read
     int64_t mac_end = -1;
     bool mac_busy = false;
     int sequence = 0;
@@ -103,6 +104,9 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
                     lose(index);
                 fifo.clear();
                 occupancy = 0;
+                head_read = 0;
+                while (next_read < config.drain_cycles.size() && config.drain_cycles[next_read] < span.end)
+                    ++next_read;
                 reserved_extra = 0;
                 mac_busy = false;
                 if (builder_busy)
@@ -120,8 +124,29 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
             reserved_extra = 0;
         }
 
-        // Drain
-        if (!resetting) {
+        // Drain. A scheduled read frees its word at once, and the event
+        // leaves with its last word once the builder has written it.
+        if (!resetting && config.drain == DrainMode::kSchedule) {
+            while (!fifo.empty()) {
+                size_t head = fifo.front();
+                Event& event = events[head];
+                bool complete = !(builder_busy && building == head);
+                if (head_read < event.words.size()) {
+                    if (next_read >= config.drain_cycles.size() || config.drain_cycles[next_read] > cycle)
+                        break;
+                    ++next_read;
+                    ++head_read;
+                    --occupancy;
+                }
+                if (head_read < event.words.size() || !complete)
+                    break;
+                event.left = cycle;
+                event.sequence = sequence;
+                sequence = (sequence + 1) & 0xffff;
+                head_read = 0;
+                fifo.pop_front();
+            }
+        } else if (!resetting) {
             while (!fifo.empty()) {
                 size_t head = fifo.front();
                 Event& event = events[head];
@@ -129,10 +154,6 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
                 int64_t leave = -1;
                 if (config.drain == DrainMode::kImmediate && complete) {
                     leave = cycle;
-                } else if (config.drain == DrainMode::kSchedule && complete) {
-                    size_t order = size_t(event_record[head]);
-                    if (order < config.drain_cycles.size() && config.drain_cycles[order] <= cycle)
-                        leave = cycle;
                 } else if (config.drain == DrainMode::kLineRate && complete) {
                     if (!mac_busy) {
                         mac_busy = true;
@@ -179,6 +200,17 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
             if (!next.truncated)
                 --full_waiting;
             int64_t free = kDerandomizer - occupancy - kShortWords * int64_t(waiting.size());
+
+            // Reads that reach the room before the builder compares it
+            if (config.drain == DrainMode::kSchedule && !resetting) {
+                int64_t unread = 0;
+                for (size_t index : fifo)
+                    unread += int64_t(events[index].words.size());
+                unread -= int64_t(head_read);
+                for (size_t read = next_read; read < config.drain_cycles.size() && unread > 0 &&
+                                              config.drain_cycles[read] <= cycle + kRoomLag; ++read, --unread)
+                    ++free;
+            }
             bool truncated = next.truncated || free < largest_event(record.window);
             if (truncated && !next.truncated)
                 ++counters.overflows;
@@ -201,7 +233,6 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
             builder_busy = true;
             builder_done = cycle + duration;
             events.push_back(event);
-            event_record.push_back(int(written_count++));
             lost.push_back(false);
 
             // Words written into a derandomizer in reset are lost
@@ -216,8 +247,8 @@ void derandomize(std::vector<BuiltEvent>& built, const DesignConfig& config, Out
 
         // End when nothing can change any more
         bool drainable = !fifo.empty() &&
-                         (config.drain != DrainMode::kSchedule ||
-                          size_t(event_record[fifo.front()]) < config.drain_cycles.size());
+                         (config.drain != DrainMode::kSchedule || next_read < config.drain_cycles.size() ||
+                          head_read == events[fifo.front()].words.size());
         bool reset_ahead = false;
         for (const ResetSpan& span : resets)
             reset_ahead = reset_ahead || span.end > cycle;

@@ -690,6 +690,34 @@ TEST(derandomizer_overflow)
             break;
 }
 
+TEST(derandomizer_word_reads)
+{
+    // 492 events of four words leave 80 words, three short of the largest
+    // event at W = 16, until three words of the first event are read
+    std::vector<int64_t> accepts;
+    for (int64_t k = 0; k < 494; ++k)
+        accepts.push_back(1000 + k);
+    Plan plan = accept_plan(accepts, 1700);
+    plan.config.drain = dtbx::DrainMode::kSchedule;
+    plan.config.builder_cycles = 2;
+    const int64_t taken = 2 * (1000 + 492 + 3);
+    plan.config.drain_cycles = {0, 0, taken + 7};
+    Run run = stimulus::execute(plan);
+    const auto& events = run.output.events;
+    if (!context.equal(events.size(), size_t(494), "events"))
+        return;
+    context.check(!events[491].truncated && !events[492].truncated,
+                  "three words read of a partly read event make room for the largest event");
+    context.check(events[493].truncated, "the next event is short");
+    context.equal(events[0].left, int64_t(-1), "an event with a word unread does not leave");
+
+    // A read that reaches the room after the builder compares it is too late
+    plan.config.drain_cycles = {0, 0, taken + 8};
+    run = stimulus::execute(plan);
+    if (context.equal(run.output.events.size(), size_t(494), "events with the late read"))
+        context.check(run.output.events[492].truncated, "read counted eight cycles after the take: short event");
+}
+
 // ----------------------------------------------------------------------------
 // eth reset alone (Design Specification 14.1)
 // ----------------------------------------------------------------------------
@@ -713,10 +741,11 @@ TEST(eth_reset_events)
                       "event " + std::to_string(k) + " frame sequence (lost while written, restart after the reset)");
     context.equal(run.output.readout.events_built, int64_t(6), "the engine side counts every event built");
 
-    // Events waiting in the derandomizer at the reset are lost
+    // Events waiting in the derandomizer at the reset are lost. The first
+    // event is read at once and every later read waits until after the reset.
     plan.config.drain = dtbx::DrainMode::kSchedule;
-    plan.config.drain_cycles = {0, 0, 0, 0, 0, 0};
-    plan.config.drain_cycles[1] = taken + 200;
+    plan.config.drain_cycles.assign(events[0].words.size(), 0);
+    plan.config.drain_cycles.resize(plan.config.drain_cycles.size() + 6 * 83, taken + 200);
     plan.config.eth_resets = {{taken + 100, taken + 110}};
     run = stimulus::execute(plan);
     if (context.equal(run.output.events.size(), size_t(6), "events with a held drain")) {

@@ -171,7 +171,7 @@ struct DesignConfig {
 
     // Derandomizer drain and eth resets
     DrainMode            drain = DrainMode::kImmediate;
-    std::vector<int64_t> drain_cycles;     // kSchedule: cycle each written event leaves, in order
+    std::vector<int64_t> drain_cycles;     // kSchedule: cycle each word read reaches the room, in order
     std::vector<ResetSpan> eth_resets;
     int  builder_cycles   = -1;           // cycles per full event, -1 for 3 (W + 5) + W + 8
 };
