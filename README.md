@@ -74,8 +74,8 @@ commit and the run that each figure comes from.
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | 02fa14d, runs/model-efficiency-ties |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
-| Model unit tests | 59 of 60 pass | five_job_burst listed below | fa42241, check `model-tests` |
-| Top-level testbench against the model | 28 of 28 short and 5 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared; tb_eth_overflow and tb_eth_counters_spy listed below | e1fecf9, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
+| Model unit tests | 60 of 61 pass | five_job_burst listed below | dcd000f, check `model-tests` |
+| Top-level testbench against the model | 28 of 28 short cases, tb_eth_overflow and 6 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared | dcd000f, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
 | Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | d9a3891, check `mutants` |
 | Lint (Verilator -Wall) | clean | | e1fecf9, check `lint` |
@@ -86,7 +86,7 @@ commit and the run that each figure comes from.
 | Place and route, grade 8 | routed on seeds 1, 2 and 4, engine clock missed | 77.85, 67.15 and 68.34 MHz of 80; eth_clk 121.60, 121.09 and 126.97 MHz of 125; seed 3 not routed | e1fecf9, runs/pnr-full-design |
 | Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 66.89 and 59.42 MHz of 80; eth_clk, eth_rx_clk and two receive clocks missed | e1fecf9, runs/pnr-full-design |
 | Out-of-context timing, engine (target 106.7 MHz) | met on grade 8, missed on grade 7 | grade 8: 116.90 / 119.37 MHz, grade 7: 99.36 / 102.23 MHz (seeds 1 / 2, two hit ports) | 1effa68, `make ooc UNIT=mt_engine` |
-| Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins | ecc50fc, runs/link-receiver-area |
+| Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins; with the lock hold, seed 1 only: grade 8 144.74 / 134.48 MHz, grade 7 124.47 / 120.11 MHz (engine / receive clock, other stand-ins) | ecc50fc, runs/link-receiver-area; 4ec955c, runs/link-loss-count |
 | Out-of-context timing, readout, Ethernet, register units | met on grade 8; eth clock missed on grade 7 for the readout and the Ethernet unit | readout 155.0 / 160.6 MHz, Ethernet 160.95 / 159.36 MHz on grade 7 against 166.7 | d0ccea2 and 3ded7c8, `make ooc UNIT=readout` and `UNIT=eth_core` |
 | Out-of-context timing, vote and release | met on grade 8 | vote 127.1 / 130.8 MHz, release 113.02 / 111.77 MHz | a52c325 and 8645ff7, `make ooc UNIT=vote` and `UNIT=hit_release` |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
@@ -121,34 +121,27 @@ commit and the run that each figure comes from.
    four-layer solution lies in another group without a shared hit or lands
    after the copy is read, or whose track has no four-layer solution
    (Design Specification, section 9).
-6. tb_eth_overflow fails and is listed: the model frees the derandomizer one
-   event at a time, the design word by word as the MAC reads, so near the
-   limit the two make different events short (10 of 100 events).
-7. tb_eth_counters_spy (long) fails on one frame of LINK_COUNT_2: when lane 0
-   leads the other lanes, the design counts the fourth lost frame of a loss as
-   missing, where the specification counts it bad (section 6.4), because the
-   lane leaves lock a cycle before that frame is decoded.
-8. Open review faults: S2 (each group keeps its own parity of a shared cell,
+6. Open review faults: S2 (each group keeps its own parity of a shared cell,
    so a hit discarded in one group only splits them), S4 (bin n + 1 can be
    written after the vote reads it) and S8 (the parity aliases for three hits
    in a cell); S3 is closed only where the neighbour forms the copy
    (doc/design_review.rst, section 3).
-9. Two planted faults are listed as equivalent rather than caught: m002 (the
+7. Two planted faults are listed as equivalent rather than caught: m002 (the
    timing receiver's tap choice), because the behavioural cell models have no
    jitter and no setup or hold window, and m005 (a 3-bit deskew offset where
    adding and subtracting 4 are the same).
-10. The timing decoder places phase 0 on the right engine cycle only for
-    timing words that start between about 2 ns before and at least 10 ns
-    after the bunch-clock edge in the testbench, and not over the assumed
-    window of 7.8 ns before to 4.6 ns after (Design Specification, section
-    4). Its sampling margin is 42 taps (1.05 ns), because the count starts at
-    the third orbit word.
-11. The link receiver does not track the eye while running. Phase wander
-    beyond about 1 ns slips a lane, which relocks with its link flagged.
-12. The region floorplan (flow/floorplan.py) is not used, because the static
+8. The timing decoder places phase 0 on the right engine cycle only for
+   timing words that start between about 2 ns before and at least 10 ns
+   after the bunch-clock edge in the testbench, and not over the assumed
+   window of 7.8 ns before to 4.6 ns after (Design Specification, section
+   4). Its sampling margin is 42 taps (1.05 ns), because the count starts at
+   the third orbit word.
+9. The link receiver does not track the eye while running. Phase wander
+   beyond about 1 ns slips a lane, which relocks with its link flagged.
+10. The region floorplan (flow/floorplan.py) is not used, because the static
     placer did not finish legalising with it. No nextpnr region constrains the
     placement, and the engines are not placed in group order.
-13. The engines take the decoder's count through a register and advance it
+11. The engines take the decoder's count through a register and advance it
     by one, which differs from the decoder's count in the two cycles after the
     count is loaded at its start. The store, queue and bins are empty then;
     no test looks at those two cycles alone. The decoder loads the engines'
@@ -157,11 +150,14 @@ commit and the run that each figure comes from.
     with their resyncs and resets, never tripped it. The engine's 5-bit ageing compare
     relies on a hit being inserted within 21 crossings of its own, which no
     test reaches.
-14. The model's accept queue marks an accept short when four wait and never
+12. The model's accept queue marks an accept short when four wait and never
     drops one, while the design drops an accept that finds sixteen waiting;
-    the two differ only beyond sixteen waiting accepts. The testbench forces
-    the soft-reset inputs instead of writing SOFT_RESET. The RGMII receive
-    window edges and the I/O timing budgets are not tested (design-review
-    fault 9 in part).
-15. The engine-faults target of the testbench (three planted engine faults,
+    the two differ only beyond sixteen waiting accepts. The model compares
+    the derandomizer room at the cycle where the design reads it only for an
+    accept that finds the builder idle, because its builder time is
+    approximate, so behind a busy builder the two can decide differently
+    near the limit. The testbench forces the soft-reset inputs instead of
+    writing SOFT_RESET. The RGMII receive window edges and the I/O timing
+    budgets are not tested (design-review fault 9 in part).
+13. The engine-faults target of the testbench (three planted engine faults,
     about 6 minutes) and the long cases run outside CI.

@@ -184,7 +184,7 @@ the report.
 | `dut.engine_overflow` and the other event pulses    | engine event counts (section 6)       |
 | `dut.eth_clk`                                       | eth cycles for the derandomizer drain |
 | `dut.readout.inject_single`, `inject_double`        | crossing of each ECC_INJECT           |
-| `dut.readout.event_valid`, `event_ready`, `event_last` | cycle each event leaves the derandomizer |
+| `dut.readout.event_valid`, `event_ready`            | every word read from the derandomizer |
 | `dut.eth_events[1:0]`                               | frames taken or discarded since the last eth_rx reset |
 | `dut.ttc_tap`                                       | timing decoder delay tap, report      |
 
@@ -355,20 +355,21 @@ same writes.
 
 Event frames are compared word for word and by sequence number with the
 model's events in accept order, with the immediate drain unless the case asks
-for the design's drain. Events that an engine reset cuts, or that leave within
-10 us of the end of the run, may be missing. Each event frame must go to the
-broadcast address or to the source of a request taken before it. The report
-gives the event rate and the event data rate at the pins.
+for the design's drain. That drain gives the model every word read from the
+derandomizer at the engine cycle in which the write side's read count holds
+it, two cycles after the first synchronizer stage takes it. Events that an
+engine reset cuts, or that leave within 10 us of the end of the run, may be
+missing. Each event frame must go to the broadcast address or to the source
+of a request taken before it. The report gives the event rate and the event
+data rate at the pins.
 
 
 ## 8 Results and Known Misses
 
-The short list was run once on the top level at 374ad9f, whose model counts a
-lost frame as the Design Specification, section 6.4, gives it, and
-tb_eth_counters_spy was run alone on the same build. tb_eth_timeout and
-tb_eth_peak were not run again and keep their result from 2e7be82. Every
-primitive frame matched the model, and so did every reply and event outside
-the two failing cases. The Ethernet cases are listed in the following table.
+Both lists and tb_eth_overflow were run on the top level at dcd000f, and the
+testbench self-test passed on the same build. Every primitive frame, candidate,
+counter, reply and event matched the model, and no case misses. The Ethernet
+cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -378,31 +379,17 @@ the two failing cases. The Ethernet cases are listed in the following table.
 | tb_eth_reset_eth        | passes       | 5 events, 4 replies, 1 request lost       | none                                       |
 | tb_eth_reset_eth_rx     | passes       | 4 events, 4 replies, 1 request cut        | none                                       |
 | tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
-| tb_eth_overflow         | fails        | 100 events, 20 short in the model        | 10 events, short in one and full in the other |
+| tb_eth_overflow         | passes       | 100 events, 20 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
-| tb_eth_timeout          | passes (2e7be82) | 6 replies, 22 operations             | none                                        |
-| tb_eth_counters_spy     | fails        | 115 replies, 2,642 operations             | LINK_COUNT_2_bad 3 for 4, LINK_COUNT_2_missing 1,245 for 1,244 |
-| tb_eth_peak             | passes (2e7be82) | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                            |
+| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
+| tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
+| tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The other 21 cases of the short list pass. The two misses have the following
-causes, neither of them in the Ethernet unit or the register units.
-
-1. The design differs from the specification on the fourth lost frame. The
-   testbench sends a lost frame with header 00 on lane 0, so lane 0 leaves
-   lock at the fourth lost frame, which the specification counts bad. The
-   lane checks its header on its own bit history, while the link decodes the
-   deskewed words. When lane 0 arrives ahead of the latest lane, its bits wait
-   in the deskew and its lock drops one cycle before the fourth frame is
-   decoded, so the link is already idle, the frame is never written and it
-   counts as missing. A probe in a copy of the link receiver showed this on link 2 of
-   tb_eth_counters_spy (lane ages 4, 4, 3, 4, three bad frames written), and
-   the fourth frame written on link 1 of tb_eth_event_edges (ages 3, 4, 4, 4).
-   The flagged frames agree in both cases.
-2. The model frees the derandomizer one event at a time at the cycle the
-   design gives (the last word read, three engine cycles later), while the
-   design frees it word by word (Design Specification, section 12.2). A copy
-   of the testbench that reports every mismatching event showed all ten as
-   five pairs between accepts 21,000 and 24,300: the design builds in full an
-   event that the model makes short and then makes the next or the one after
-   short where the model builds it in full. Event numbers and sequences
-   agree, and both count 20 short events.
+The other 21 cases of the short list and the other three long cases pass.
+Two earlier misses were closed at their cause. The link counted the fourth
+lost frame of a loss as missing when a lane led the latest lane by a wrapped
+offset, because that lane dropped its lock before the link decoded the frame
+(runs/link-loss-count). The model freed the derandomizer one event at a time
+while the design frees each word as it is read, so near the limit the two
+made different events short. In tb_eth_overflow the closest full event now
+has 10 words to spare and the closest short one lacks 2.
