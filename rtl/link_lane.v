@@ -166,7 +166,23 @@ module link_lane (
     wire [6:0] target = tap + (early ? HALF_BIT - EDGE_LAG : 7'd0 - HALF_BIT - EDGE_LAG);
     wire       bit_ok = header_ok[offset];
 
-    assign locked = state[LOCKED];
+    // ------------------------------------------------------------------------
+    // Lock at the word output
+    // ------------------------------------------------------------------------
+    // A lane that leads the latest lane by a wrapped offset checks a header
+    // one or two cycles before the link decodes that frame from the word
+    // output. A loss of lock is then held until the next lane strobe has
+    // passed, so the frame with the fourth invalid header is still decoded
+    // and counted bad. The hold needs no reset, because the extract age
+    // equals the offset until every lane of the link is locked.
+    reg        locked_strobed;
+    wire       leads = extract_age[3] || extract_age[2] && !offset[2];
+
+    always @(posedge rx_sclk)
+        if (lane_strobe)
+            locked_strobed <= state[LOCKED];
+
+    assign locked = state[LOCKED] || leads && locked_strobed;
 
     // ------------------------------------------------------------------------
     // Events
