@@ -16,7 +16,9 @@ module mt_bins (
     input  wire        job_four,
     input  wire [15:0] job_hits,
     input  wire [5:0]  job_cross,
+    input  wire        job_edge_late,
     input  wire        kept,
+    input  wire        on_edge,
     input  wire [5:0]  bin,
     input  wire [4:0]  angle,
     input  wire [4:0]  residual,
@@ -55,53 +57,33 @@ module mt_bins (
     endfunction
 
     // Only a solution in bin t - 16 can be late, and only when the job's
-    // last laterality issues after 2t + 33 (Design Specification, 8.7),
-    // which is known when the job ends. So the job keeps two choices, the
-    // straightest of all its kept lateralities and the straightest of those
-    // outside bin t - 16, and takes the second when the first would be late.
+    // last laterality issues after 2t + 33 (Design Specification, 8.7). The
+    // lateralities of a job issue in consecutive cycles, so the sequencer
+    // knows this when the job starts and sends it along as job_edge_late.
+    // A laterality on that edge then does not compete for the job's choice.
     // Ties of straightness go to the later t0, then to the earlier laterality.
-    wire [5:0]  edge_bin  = job_cross - 6'd16;
-    wire        on_edge   = bin == edge_bin;
-    wire [10:0] solution  = {bin, angle};
+    wire [10:0] solution = {bin, angle};
 
-    reg        best_kept,     safe_kept;
-    reg [4:0]  best_residual, safe_residual;
-    reg [7:0]  best_time,     safe_time;
-    reg [10:0] best_solution, safe_solution;
-    reg        best_on_edge;
+    reg        best_kept;
+    reg [4:0]  best_residual;
+    reg [7:0]  best_time;
+    reg [10:0] best_solution;
 
-    wire prior      = !job_first && best_kept;
-    wire safe_prior = !job_first && safe_kept;
-    wire replace    = kept && (!prior || straighter(residual, start, best_residual, best_time));
-    wire safe_take  = kept && !on_edge &&
-                      (!safe_prior || straighter(residual, start, safe_residual, safe_time));
+    wire eligible = kept && !(on_edge && job_edge_late);
+    wire prior    = !job_first && best_kept;
+    wire replace  = eligible && (!prior || straighter(residual, start, best_residual, best_time));
 
     always @(posedge clk) begin
         if (job_valid) begin
-            best_kept     <= prior || kept;
+            best_kept     <= prior || eligible;
             best_residual <= replace ? residual : best_residual;
             best_time     <= replace ? start : best_time;
             best_solution <= replace ? solution : best_solution;
-            best_on_edge  <= replace ? on_edge : best_on_edge && prior;
-            safe_kept     <= safe_prior || (kept && !on_edge);
-            safe_residual <= safe_take ? residual : safe_residual;
-            safe_time     <= safe_take ? start : safe_time;
-            safe_solution <= safe_take ? solution : safe_solution;
         end
     end
 
-    // The solution is applied in the next cycle, at the count of that cycle
-    wire [5:0]  apply_age   = cross_count + {5'd0, cross_phase} - edge_bin;
-    wire        edge_late   = apply_age >= 6'd36;
-    wire        final_kept  = prior || kept;
-    wire        final_edge  = replace ? on_edge : best_on_edge;
-    wire [10:0] final_best  = replace ? solution : best_solution;
-    wire        final_safe  = safe_prior || (kept && !on_edge);
-    wire [10:0] safe_final  = safe_take ? solution : safe_solution;
-    wire        use_safe    = final_edge && edge_late;
-    wire        four_offer  = use_safe ? final_safe : final_kept;
-    wire [10:0] straight    = use_safe ? safe_final : final_best;
-
+    wire        four_offer       = prior || eligible;
+    wire [10:0] straight         = replace ? solution : best_solution;
     wire        offered          = job_valid && (job_four ? job_last && four_offer : kept);
     wire [10:0] offered_solution = job_four ? straight : solution;
 
@@ -231,10 +213,12 @@ module mt_bins (
 
     // An entry of bin C-53 is invalidated at phase 0 of C, applied at the
     // end of phase 1 of C-1 to the entry as it is after a push in that cycle.
+    // Each entry's distance from the count serves both this and the window.
     reg [3:0]  ghost_valid;
     reg [23:0] ghost_bin;
     reg [47:0] ghost_hits;      // {j, parity} per layer, every layer present
     reg [1:0]  ghost_next;
+    wire [23:0] ghost_age;
 
     wire       push    = apply && raise && head_four;
     wire [5:0] expired = {cross_count[5:2] - 4'd13, cross_count[1:0]};
@@ -251,12 +235,14 @@ module mt_bins (
         for (g = 0; g < 4; g = g + 1) begin : g_ghost
             wire here = push && ghost_next == g;
 
+            mt_sub #(.WIDTH(6)) distance (.a(cross_count), .b(ghost_bin[6*g +: 6]), .difference(ghost_age[6*g +: 6]));
+
             always @(posedge clk) begin
                 if (rst || clear)
                     ghost_valid[g] <= 1'b0;
                 else if (here)
                     ghost_valid[g] <= !(cross_phase && sol_bin == expired);
-                else if (cross_phase && ghost_bin[6*g +: 6] == expired)
+                else if (cross_phase && ghost_age[6*g +: 6] == 6'd52)
                     ghost_valid[g] <= 1'b0;
                 if (here) begin
                     ghost_bin[6*g +: 6]     <= sol_bin;
@@ -289,27 +275,22 @@ module mt_bins (
             early <= {early_valid ? (bypass ? rank_new : read_rank) : 6'd0, bypass && raise ? data_new : read_data};
     end
 
-    // Ghost rule for a three-layer candidate. An entry of bin m is near
-    // when 0 < |m - n| <= 16, that is m - (n - 16) in 0..32 and m != n,
-    // where n - 16 is the expiry bin.
-    wire [5:0] bin_n = {cross_count[5:2] - 4'd9, cross_count[1:0]};
-    wire [3:0] near;
+    integer h;
 
-    genvar e;
-    generate
-        for (e = 0; e < 4; e = e + 1) begin : g_near
-            mt_near window (
-                .valid    (ghost_valid[e] && ghost_bin[6*e +: 6] != bin_n),
-                .crossing (ghost_bin[6*e +: 6]),
-                .start    (expired),
-                .usable   (near[e])
-            );
-        end
-    endgenerate
+    // Ghost rule for a three-layer candidate. An entry of bin m is near
+    // when 0 < |m - n| <= 16 with n = C - 36, that is C - m in 20..52 and
+    // not 36, which holds modulo 64 as well.
+    reg [3:0] near;
+
+    always @* begin
+        for (h = 0; h < 4; h = h + 1)
+            near[h] = ghost_valid[h] && ghost_age[6*h +: 6] >= 6'd20 && ghost_age[6*h +: 6] <= 6'd52 &&
+                      ghost_age[6*h +: 6] != 6'd36;
+    end
 
     reg     ghost_match;
     reg     covered;
-    integer h, l;
+    integer l;
 
     always @* begin
         ghost_match = 1'b0;
@@ -357,6 +338,23 @@ module mt_bins (
 
     wire rank_used = read_valid && !(cross_phase && bypass);
     wire data_used = read_valid && !(cross_phase && bypass && raise);
+
+    // The edge flags against the bins and the count they stand for: a
+    // solution on the edge is the one in bin t - 16, and the job's flag
+    // must say that the last laterality is applied after that bin is read.
+    wire [5:0] edge_bin  = job_cross - 6'd16;
+    wire [5:0] apply_age = cross_count + {5'd0, cross_phase} - edge_bin;
+
+    always @(posedge clk) begin
+        if (job_valid && kept && on_edge != (bin == edge_bin)) begin
+            $display("bin ring: edge flag %0d for bin %0d of crossing %0d", on_edge, bin, job_cross);
+            $stop;
+        end
+        if (job_valid && job_four && job_last && job_edge_late != (apply_age >= 6'd36)) begin
+            $display("bin ring: late edge flag %0d at apply age %0d", job_edge_late, apply_age);
+            $stop;
+        end
+    end
 
     always @(posedge clk) begin
         if (rank_collided && !rank_forward && rank_used) begin

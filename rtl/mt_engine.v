@@ -306,6 +306,7 @@ module mt_engine #(
     reg  [4:0]   entry_r;
     reg  [1:0]   last_r;        // index of the job's last laterality
     reg  [7:0]   cells_r;
+    reg          edge_late_r;   // job's last laterality applied after bin t - 16 is read
 
     // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
     // per half of the mask
@@ -368,13 +369,21 @@ module mt_engine #(
     wire [7:0]   issue_cells  = in_job ? cells_r : new_cells;
     wire [1:0]   laterality   = in_job ? issued : 2'd0;
 
+    // A job started in cycle E issues its last laterality in E + new_last,
+    // and that is after 2t + 33 only in these two cases, because a job
+    // starts at hit age 16 in phase 0 at the latest
+    wire         new_late     = (hit_age == 6'd16 && !cross_phase && new_last[1]) ||
+                                (hit_age == 6'd15 && cross_phase && new_last == 2'd3);
+    wire         issue_late   = in_job ? edge_late_r : new_late;
+
     // The job registers need no reset, since after a pop they are rewritten
     // before they are read again
     always @(posedge clk) begin
         if (starting) begin
-            entry_r <= new_entry;
-            last_r  <= new_last;
-            cells_r <= new_cells;
+            entry_r     <= new_entry;
+            last_r      <= new_last;
+            cells_r     <= new_cells;
+            edge_late_r <= new_late;
         end
     end
 
@@ -407,6 +416,7 @@ module mt_engine #(
     reg        job_valid;
     reg        job_first;
     reg        job_last;
+    reg        job_late;
     reg [4:0]  job_entry;
     reg [7:0]  job_cells;
     reg [5:0]  job_cross;
@@ -415,6 +425,7 @@ module mt_engine #(
         job_valid <= issue && !rst;
         job_first <= !in_job;
         job_last  <= closing;
+        job_late  <= issue_late;
         job_entry <= issue_entry;
         job_cells <= issue_cells;
         job_cross <= hit_cross;
@@ -469,7 +480,7 @@ module mt_engine #(
     // Operands (issue + 2 to 5)
     // ========================================================================
 
-    reg        op_valid, op_first, op_last, op_four;
+    reg        op_valid, op_first, op_last, op_four, op_late;
     reg [15:0] op_hits;
     reg [5:0]  op_cross;
     reg [3:0]  op_present;
@@ -479,6 +490,7 @@ module mt_engine #(
         op_valid   <= job_valid && !rst && !clear;
         op_first   <= job_first;
         op_last    <= job_last;
+        op_late    <= job_late;
         op_four    <= job_four;
         op_hits    <= job_hits;
         op_cross   <= job_cross;
@@ -486,7 +498,7 @@ module mt_engine #(
         op_times   <= times_f;
     end
 
-    reg        n_valid, n_first, n_last, n_four;
+    reg        n_valid, n_first, n_last, n_four, n_late;
     reg [15:0] n_hits;
     reg [5:0]  n_cross;
     reg [35:0] n_times;
@@ -496,6 +508,7 @@ module mt_engine #(
         n_valid   <= op_valid && !rst && !clear;
         n_first   <= op_first;
         n_last    <= op_last;
+        n_late    <= op_late;
         n_four    <= op_four;
         n_hits    <= op_hits;
         n_cross   <= op_cross;
@@ -503,7 +516,7 @@ module mt_engine #(
         n_present <= op_present;
     end
 
-    reg        r_valid, r_first, r_last, r_four;
+    reg        r_valid, r_first, r_last, r_four, r_late;
     reg [15:0] r_hits;
     reg [5:0]  r_cross;
     reg [35:0] r_times;
@@ -513,6 +526,7 @@ module mt_engine #(
         r_valid   <= n_valid && !rst && !clear;
         r_first   <= n_first;
         r_last    <= n_last;
+        r_late    <= n_late;
         r_four    <= n_four;
         r_hits    <= n_hits;
         r_cross   <= n_cross;
@@ -520,7 +534,7 @@ module mt_engine #(
         r_present <= n_present;
     end
 
-    reg        a_valid, a_first, a_last, a_four;
+    reg        a_valid, a_first, a_last, a_four, a_late;
     reg [15:0] a_hits;
     reg [5:0]  a_cross;
 
@@ -528,6 +542,7 @@ module mt_engine #(
         a_valid <= r_valid && !rst && !clear;
         a_first <= r_first;
         a_last  <= r_last;
+        a_late  <= r_late;
         a_four  <= r_four;
         a_hits  <= r_hits;
         a_cross <= r_cross;
@@ -570,7 +585,7 @@ module mt_engine #(
     always @(posedge clk)
         quotient_word <= quotients[div_address];
 
-    wire       kept, outside;
+    wire       kept, outside, on_edge;
     wire [5:0] bin;
     wire [4:0] angle, residual;
     wire [7:0] start;
@@ -592,6 +607,7 @@ module mt_engine #(
         .crossing     (r_cross),
         .kept         (kept),
         .outside      (outside),
+        .on_edge      (on_edge),
         .bin          (bin),
         .angle        (angle),
         .residual     (residual),
@@ -605,26 +621,28 @@ module mt_engine #(
     wire late, ghost;
 
     mt_bins bin_ring (
-        .clk         (clk),
-        .rst         (rst),
-        .clear       (clear),
-        .cross_count (now),
-        .cross_phase (cross_phase),
-        .job_valid   (a_valid),
-        .job_first   (a_first),
-        .job_last    (a_last),
-        .job_four    (a_four),
-        .job_hits    (a_hits),
-        .job_cross   (a_cross),
-        .kept        (kept),
-        .bin         (bin),
-        .angle       (angle),
-        .residual    (residual),
-        .start       (start),
-        .cand_n      (cand_n),
-        .cand_n1     (cand_n1),
-        .late        (late),
-        .ghost       (ghost)
+        .clk           (clk),
+        .rst           (rst),
+        .clear         (clear),
+        .cross_count   (now),
+        .cross_phase   (cross_phase),
+        .job_valid     (a_valid),
+        .job_first     (a_first),
+        .job_last      (a_last),
+        .job_four      (a_four),
+        .job_hits      (a_hits),
+        .job_cross     (a_cross),
+        .job_edge_late (a_late),
+        .kept          (kept),
+        .on_edge       (on_edge),
+        .bin           (bin),
+        .angle         (angle),
+        .residual      (residual),
+        .start         (start),
+        .cand_n        (cand_n),
+        .cand_n1       (cand_n1),
+        .late          (late),
+        .ghost         (ghost)
     );
 
     // ========================================================================

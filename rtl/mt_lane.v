@@ -28,6 +28,7 @@ module mt_lane (
 
     output reg         kept,
     output reg         outside,
+    output reg         on_edge,
     output reg  [5:0]  bin,
     output reg  [4:0]  angle,
     output reg  [4:0]  residual,
@@ -434,6 +435,7 @@ module mt_lane (
     always @(posedge clk) begin
         kept     <= valid_r && in_range && straight && window_ok;
         outside  <= valid_r && in_range && straight && !window_ok;
+        on_edge  <= offset == 6'b110000;
         bin      <= bin_next;
         angle    <= corr_r[9:5];
         residual <= larger;
