@@ -244,14 +244,12 @@ module mt_lane (
     // gap, because the pair comes late out of the item block RAM
     wire [10:0] xdt = wire_term(gap_m);
 
-    // The pair's times were taken at issue + 1, so only the side order is
-    // left in front of the angle sums
-    wire [8:0] time_a = side_m ? time_j_m : time_i_m;
-    wire [8:0] time_b = side_m ? time_i_m : time_j_m;
+    // The pair's times were taken at issue + 1. The side order negates
+    // their difference, as an inversion with its +1 on the carry input.
     wire [9:0] gap;
 
-    mt_sub #(.WIDTH(10)) sub_gap (.a({time_a[8], time_a}), .b({time_b[8], time_b}), .difference(gap));
-    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap}), .b({xdt[10], xdt}), .carry(1'b0), .sum(u));
+    mt_sub #(.WIDTH(10)) sub_gap (.a({time_i_m[8], time_i_m}), .b({time_j_m[8], time_j_m}), .difference(gap));
+    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap} ^ {12{side_m}}), .b({xdt[10], xdt}), .carry(side_m), .sum(u));
 
     wire [8:0] u_eighths = u[11:3];
     wire [5:0] bucket    = (!u_eighths[8] && u_eighths[7:5] != 3'b000) ? 6'd31 :
@@ -388,22 +386,14 @@ module mt_lane (
     wire straight = !four_r || (bounded(r1) && bounded(r2));
 
     // max(|r1|, |r2|) for the straightest choice, from the low six bits of
-    // residuals within -20..20, written as tables and a bitwise comparison
-    // to stay off the carry chains
-    /* verilator lint_off UNUSEDSIGNAL */
+    // residuals within -20..20. A negative value has every bit above its
+    // lowest one flipped, and the comparison is bitwise, to stay off the
+    // carry chains.
     function [4:0] magnitude;
         input [5:0] r;
-        integer v, size;
-        begin
-            magnitude = 5'd0;
-            for (v = 0; v < 64; v = v + 1)
-                if (r == v[5:0]) begin
-                    size      = v >= 32 ? 64 - v : v;
-                    magnitude = size[4:0];
-                end
-        end
+        magnitude = {r[4] ^ (r[5] && r[3:0] != 4'd0), r[3] ^ (r[5] && r[2:0] != 3'd0),
+                     r[2] ^ (r[5] && r[1:0] != 2'd0), r[1] ^ (r[5] && r[0]), r[0]};
     endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     function not_below;
         input [4:0] a;
@@ -416,8 +406,8 @@ module mt_lane (
         end
     endfunction
 
-    wire [4:0] m1     = magnitude(r1[5:0]);
-    wire [4:0] m2     = magnitude(r2[5:0]);
+    (* keep *) wire [4:0] m1 = magnitude(r1[5:0]);
+    (* keep *) wire [4:0] m2 = magnitude(r2[5:0]);
     wire [4:0] larger = not_below(m1, m2) ? m1 : m2;
 
     /* verilator lint_off UNUSEDSIGNAL */
