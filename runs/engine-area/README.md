@@ -17,7 +17,7 @@ before, on the same path from the item block RAM into the lane's first sums.
 ## 2 Area
 
 The figures come from synthesis of `mt_engine` alone with the project's
-script, before (branch base 004f2ea) and after (HEAD of this record). The base
+script, before (branch base 004f2ea) and after (b3bb213). The base
 was measured again, because the bins and the lane had changed since the
 engine record (Engine with One Store Slot per Cell, Area and Out-of-Context
 Timing, section 2), which gave 1,856 and 1,757 LUTs at 0055c37. The blocks
