@@ -45,6 +45,10 @@ module hit_release (
 
     // Each equals the decoder's register in every cycle. Target d is the
     // crossing C - 12 + d of a hit that is due d crossings after its frame.
+    // The targets follow the count from its own register, not from the
+    // decoder's next value, which comes late from the timing pins. They are
+    // wrong only in the first cycle after the count loads, when the link
+    // receivers still give no hit.
     reg [15:0]   cross_count;
     reg [5*16-1:0] targets;
     reg          cross_phase;
@@ -60,7 +64,7 @@ module hit_release (
         end else begin
             cross_count <= count_next;
             for (target = 0; target < 5; target = target + 1)
-                targets[16*target +: 16] <= count_next - 16'd12 + target[15:0];
+                targets[16*target +: 16] <= cross_count + {15'd0, cross_phase} - 16'd12 + target[15:0];
             cross_phase <= phase_next;
             clear       <= clear_next;
         end
