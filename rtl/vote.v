@@ -20,35 +20,6 @@ module vote (
     output reg  [4:0]        ev_duplicates
 );
 
-    // Hit nibble {present, j[1:0], parity}. The lower group's j 2,3 is the
-    // upper group's j 0,1 in the same layer.
-    function shares;
-        input [15:0] lower;
-        input [15:0] upper;
-        integer l;
-        begin
-            shares = 1'b0;
-            for (l = 0; l < 4; l = l + 1)
-                if (lower[4*l+3] && upper[4*l+3] && lower[4*l+2] && !upper[4*l+2] &&
-                    lower[4*l+1] == upper[4*l+1] && lower[4*l] == upper[4*l])
-                    shares = 1'b1;
-        end
-    endfunction
-
-    // Rank a above rank b, or equal to it when tie is set. Written out bit by
-    // bit so that it maps to LUTs rather than to a carry chain.
-    function outranks;
-        input [5:0] a;
-        input [5:0] b;
-        input       tie;
-        integer i;
-        begin
-            outranks = tie;
-            for (i = 0; i < 6; i = i + 1)
-                outranks = (a[i] & ~b[i]) | (~(a[i] ^ b[i]) & outranks);
-        end
-    endfunction
-
     function [2:0] links_of;
         input [4:0] group;
         begin
@@ -85,51 +56,42 @@ module vote (
     // The candidates come from every part of the device, so they are
     // registered before any logic. The vote then ends in phase 0 of n+38,
     // one cycle before the transmitter takes the primitive.
-    reg [24*28-1:0] cand_r;
-    reg [24*22-1:0] cand1_r;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            cand_r  <= {24*28{1'b0}};
-            cand1_r <= {24*22{1'b0}};
-        end else if (cross_phase) begin
-            cand_r  <= cand_n;
-            cand1_r <= cand_n1;
-        end
-    end
-
-    // ========================================================================
-    // Candidate fields
-    // ========================================================================
-
-    wire [23:0]      ghost;
-    wire [24*6-1:0]  rank_n;
-    wire [24*5-1:0]  angle_n;
-    wire [24*16-1:0] hits_n;
-    wire [24*6-1:0]  rank_n1;
-    wire [24*16-1:0] hits_n1;
+    // A rank (q, cnt) is kept as {q[1], cnt}. An engine gives q = 0 only with
+    // cnt = 0 and never gives q = 3, so the five bits keep the order of the
+    // six and zero still means an empty bin.
+    reg [23:0]      ghost;
+    reg [24*5-1:0]  rank_n;
+    reg [24*5-1:0]  angle_n;
+    reg [24*16-1:0] hits_n;
+    reg [24*5-1:0]  rank_n1;
+    reg [24*16-1:0] hits_n1;
 
     // Bin n of the previous crossing is this crossing's bin n-1
-    reg  [24*6-1:0]  rank_p;
-    reg  [24*16-1:0] hits_p;
+    reg [24*5-1:0]  rank_p;
+    reg [24*16-1:0] hits_p;
 
-    genvar g;
-    generate
-        for (g = 0; g < 24; g = g + 1) begin : g_fields
-            assign ghost[g]            = cand_r[28*g + 27];
-            assign rank_n[6*g +: 6]    = cand_r[28*g + 21 +: 6];
-            assign angle_n[5*g +: 5]   = cand_r[28*g + 16 +: 5];
-            assign hits_n[16*g +: 16]  = cand_r[28*g +: 16];
-            assign rank_n1[6*g +: 6]   = cand1_r[22*g + 16 +: 6];
-            assign hits_n1[16*g +: 16] = cand1_r[22*g +: 16];
-        end
-    endgenerate
+    integer c;
 
     always @(posedge clk) begin
         if (rst) begin
-            rank_p <= {24*6{1'b0}};
-            hits_p <= {24*16{1'b0}};
+            ghost   <= 24'd0;
+            rank_n  <= {24*5{1'b0}};
+            angle_n <= {24*5{1'b0}};
+            hits_n  <= {24*16{1'b0}};
+            rank_n1 <= {24*5{1'b0}};
+            hits_n1 <= {24*16{1'b0}};
+            rank_p  <= {24*5{1'b0}};
+            hits_p  <= {24*16{1'b0}};
         end else if (cross_phase) begin
+            for (c = 0; c < 24; c = c + 1) begin
+                ghost[c]            <= cand_n[28*c + 27];
+                rank_n[5*c +: 5]    <= {cand_n[28*c + 26], cand_n[28*c + 21 +: 4]};
+                angle_n[5*c +: 5]   <= cand_n[28*c + 16 +: 5];
+                hits_n[16*c +: 16]  <= cand_n[28*c +: 16];
+                rank_n1[5*c +: 5]   <= {cand_n1[22*c + 21], cand_n1[22*c + 16 +: 4]};
+                hits_n1[16*c +: 16] <= cand_n1[22*c +: 16];
+            end
             rank_p <= rank_n;
             hits_p <= hits_n;
         end
@@ -139,47 +101,106 @@ module vote (
     // Stage 1: duplicate removal, phase 0 of crossing n+37
     // ========================================================================
 
-    reg [24*6-1:0] key1;
+    // Pair of groups g and g+1 in bin n. One comparison serves both sides:
+    // g yields when g+1 outranks it, a ghost of g+1 winning the tie, and g+1
+    // yields otherwise. The ghost term only matters when g+1 is a ghost,
+    // which then never survives anyway.
+    wire [22:0] pair_share;
+    wire [22:0] pair_upper;
+
+    genvar g;
+    generate
+        for (g = 0; g < 23; g = g + 1) begin : g_pair
+            wire [4:0] carry;
+            wire [4:0] upper = rank_n[5*(g + 1) +: 5];
+            wire [4:0] lower = rank_n[5*g +: 5];
+
+            vote_share share (
+                .lower  (hits_n[16*g +: 16]),
+                .upper  (hits_n[16*(g + 1) +: 16]),
+                .shares (pair_share[g])
+            );
+
+            vote_rank_step step_0 (.above(upper[0]), .below(lower[0]), .carry(ghost[g + 1]), .enable(1'b1), .outranks(carry[0]));
+            vote_rank_step step_1 (.above(upper[1]), .below(lower[1]), .carry(carry[0]),     .enable(1'b1), .outranks(carry[1]));
+            vote_rank_step step_2 (.above(upper[2]), .below(lower[2]), .carry(carry[1]),     .enable(1'b1), .outranks(carry[2]));
+            vote_rank_step step_3 (.above(upper[3]), .below(lower[3]), .carry(carry[2]),     .enable(1'b1), .outranks(carry[3]));
+            vote_rank_step step_4 (.above(upper[4]), .below(lower[4]), .carry(carry[3]),     .enable(1'b1), .outranks(carry[4]));
+
+            assign pair_upper[g] = carry[4];
+        end
+    endgenerate
+
+    reg [24*5-1:0] key1;
     reg [24*5-1:0] angle1;
     reg [23:0]     dropped;
 
     generate
         for (g = 0; g < 24; g = g + 1) begin : g_drop
-            wire [5:0]  rank  = rank_n[6*g +: 6];
-            wire [15:0] hits  = hits_n[16*g +: 16];
-            wire        own   = outranks(rank_p[6*g +: 6], rank, 1'b1) ||
-                                outranks(rank_n1[6*g +: 6], rank, 1'b0);
+            wire [4:0]  rank = rank_n[5*g +: 5];
+            wire [15:0] hits = hits_n[16*g +: 16];
+            wire        earlier;
+            wire        later;
             wire        upper;
             wire        lower;
 
+            // Own bins n-1 and n+1
+            vote_outranks #(.TIE(1)) own_p  (.above(rank_p[5*g +: 5]),  .below(rank), .enable(1'b1), .outranks(earlier));
+            vote_outranks #(.TIE(0)) own_n1 (.above(rank_n1[5*g +: 5]), .below(rank), .enable(1'b1), .outranks(later));
+
+            // Upper neighbour in bins n-1 and n+1
             if (g < 23) begin : g_upper
                 localparam integer H = g + 1;
-                assign upper = (shares(hits, hits_p[16*H +: 16])  && outranks(rank_p[6*H +: 6],  rank, 1'b1)) ||
-                               (shares(hits, hits_n[16*H +: 16])  && outranks(rank_n[6*H +: 6],  rank, ghost[H])) ||
-                               (shares(hits, hits_n1[16*H +: 16]) && outranks(rank_n1[6*H +: 6], rank, 1'b0));
+                wire share_p;
+                wire share_n1;
+                wire beaten_p;
+                wire beaten_n1;
+
+                vote_share upper_p  (.lower(hits), .upper(hits_p[16*H +: 16]),  .shares(share_p));
+                vote_share upper_n1 (.lower(hits), .upper(hits_n1[16*H +: 16]), .shares(share_n1));
+
+                vote_outranks #(.TIE(1)) rank_up_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
+                vote_outranks #(.TIE(0)) rank_up_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
+
+                assign upper = beaten_p || beaten_n1 || (pair_share[g] && pair_upper[g]);
             end else begin : g_no_upper
                 assign upper = 1'b0;
             end
 
+            // Lower neighbour in bins n-1 and n+1
             if (g > 0) begin : g_lower
                 localparam integer H = g - 1;
-                assign lower = (shares(hits_p[16*H +: 16], hits)  && outranks(rank_p[6*H +: 6],  rank, 1'b1)) ||
-                               (shares(hits_n[16*H +: 16], hits)  && outranks(rank_n[6*H +: 6],  rank, 1'b1)) ||
-                               (shares(hits_n1[16*H +: 16], hits) && outranks(rank_n1[6*H +: 6], rank, 1'b0));
+                wire share_p;
+                wire share_n1;
+                wire beaten_p;
+                wire beaten_n1;
+
+                vote_share lower_p  (.lower(hits_p[16*H +: 16]),  .upper(hits), .shares(share_p));
+                vote_share lower_n1 (.lower(hits_n1[16*H +: 16]), .upper(hits), .shares(share_n1));
+
+                vote_outranks #(.TIE(1)) rank_low_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
+                vote_outranks #(.TIE(0)) rank_low_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
+
+                assign lower = beaten_p || beaten_n1 || (pair_share[H] && !pair_upper[H]);
             end else begin : g_no_lower
                 assign lower = 1'b0;
             end
 
-            wire survive = (rank != 6'd0) && !ghost[g] && !own && !upper && !lower;
+            wire yields = earlier || later || upper || lower;
+
+            // A losing key is cleared through the flip-flops' own reset, which
+            // takes precedence over their enable, so the key needs no gate
+            wire clear = rst || !cross_phase && (ghost[g] || yields);
 
             always @(posedge clk) begin
-                if (rst) begin
-                    key1[6*g +: 6] <= 6'd0;
-                    dropped[g]     <= 1'b0;
-                end else if (!cross_phase) begin
-                    key1[6*g +: 6] <= survive ? rank : 6'd0;
-                    dropped[g]     <= (rank != 6'd0) && !ghost[g] && (own || upper || lower);
-                end
+                if (clear)
+                    key1[5*g +: 5] <= 5'd0;
+                else if (!cross_phase)
+                    key1[5*g +: 5] <= rank;
+                if (rst)
+                    dropped[g] <= 1'b0;
+                else if (!cross_phase)
+                    dropped[g] <= rank != 5'd0 && !ghost[g] && yields;
                 if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
@@ -192,30 +213,37 @@ module vote (
 
     // Keys are zero for dropped candidates, so ties go to the lower group
     // and an all-zero result means no primitive.
-    reg [6*6-1:0] key2;
+    reg [6*5-1:0] key2;
     reg [6*5-1:0] angle2;
-    reg [6*5-1:0] group2;
-    reg [6*3-1:0] links2;
+    reg [6*2-1:0] pick2;
 
     genvar b;
     generate
         for (b = 0; b < 6; b = b + 1) begin : g_quad
-            wire [5:0] k0 = key1[6*(4*b)     +: 6];
-            wire [5:0] k1 = key1[6*(4*b + 1) +: 6];
-            wire [5:0] k2 = key1[6*(4*b + 2) +: 6];
-            wire [5:0] k3 = key1[6*(4*b + 3) +: 6];
-            wire ge01 = k0 >= k1;
-            wire ge02 = k0 >= k2;
-            wire ge03 = k0 >= k3;
-            wire ge12 = k1 >= k2;
-            wire ge13 = k1 >= k3;
-            wire ge23 = k2 >= k3;
+            wire [4:0] k0 = key1[5*(4*b)     +: 5];
+            wire [4:0] k1 = key1[5*(4*b + 1) +: 5];
+            wire [4:0] k2 = key1[5*(4*b + 2) +: 5];
+            wire [4:0] k3 = key1[5*(4*b + 3) +: 5];
+            wire ge01;
+            wire ge02;
+            wire ge03;
+            wire ge12;
+            wire ge13;
+            wire ge23;
+
+            vote_outranks #(.TIE(1)) cmp01 (.above(k0), .below(k1), .enable(1'b1), .outranks(ge01));
+            vote_outranks #(.TIE(1)) cmp02 (.above(k0), .below(k2), .enable(1'b1), .outranks(ge02));
+            vote_outranks #(.TIE(1)) cmp03 (.above(k0), .below(k3), .enable(1'b1), .outranks(ge03));
+            vote_outranks #(.TIE(1)) cmp12 (.above(k1), .below(k2), .enable(1'b1), .outranks(ge12));
+            vote_outranks #(.TIE(1)) cmp13 (.above(k1), .below(k3), .enable(1'b1), .outranks(ge13));
+            vote_outranks #(.TIE(1)) cmp23 (.above(k2), .below(k3), .enable(1'b1), .outranks(ge23));
+
             wire win0 = ge01 & ge02 & ge03;
             wire win1 = ~ge01 & ge12 & ge13;
             wire win2 = ~ge02 & ~ge12 & ge23;
 
             reg [1:0] pick;
-            reg [5:0] key;
+            reg [4:0] key;
             reg [4:0] angle;
 
             always @(*) begin
@@ -235,17 +263,14 @@ module vote (
                 endcase
             end
 
-            localparam integer BASE = 4 * b;
-
             always @(posedge clk) begin
                 if (rst)
-                    key2[6*b +: 6] <= 6'd0;
+                    key2[5*b +: 5] <= 5'd0;
                 else if (cross_phase)
-                    key2[6*b +: 6] <= key;
+                    key2[5*b +: 5] <= key;
                 if (cross_phase) begin
                     angle2[5*b +: 5] <= angle;
-                    group2[5*b +: 5] <= BASE[4:0] + {3'd0, pick};
-                    links2[3*b +: 3] <= links_of(BASE[4:0] + {3'd0, pick});
+                    pick2[2*b +: 2]  <= pick;
                 end
             end
         end
@@ -255,53 +280,81 @@ module vote (
     // Stage 3: best of six, phase 0 of crossing n+38
     // ========================================================================
 
+    // Quad x wins when it is at least every later quad and above every
+    // earlier one, so one comparison per pair serves both quads.
+    wire [5:0] ahead [0:5];
+
+    genvar x;
+    genvar y;
+    generate
+        for (x = 0; x < 6; x = x + 1) begin : g_row
+            for (y = 0; y < 6; y = y + 1) begin : g_column
+                if (y > x) begin : g_compare
+                    vote_outranks #(.TIE(1)) compare (
+                        .above    (key2[5*x +: 5]),
+                        .below    (key2[5*y +: 5]),
+                        .enable   (1'b1),
+                        .outranks (ahead[x][y])
+                    );
+                end else begin : g_none
+                    assign ahead[x][y] = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
     reg  [5:0]  win;
-    reg  [5:0]  key3;
+    reg  [4:0]  key3;
     reg  [4:0]  angle3;
     reg  [4:0]  group3;
     reg  [2:0]  links3;
-    integer x;
-    integer y;
+    reg  [4:0]  group;
+    integer     i;
+    integer     j;
 
     always @(*) begin
-        for (x = 0; x < 6; x = x + 1) begin
-            win[x] = 1'b1;
-            for (y = 0; y < 6; y = y + 1) begin
-                if (y < x && outranks(key2[6*y +: 6], key2[6*x +: 6], 1'b1))
-                    win[x] = 1'b0;
-                if (y > x && outranks(key2[6*y +: 6], key2[6*x +: 6], 1'b0))
-                    win[x] = 1'b0;
+        for (i = 0; i < 6; i = i + 1) begin
+            win[i] = 1'b1;
+            for (j = 0; j < 6; j = j + 1) begin
+                if (j < i && ahead[j][i])
+                    win[i] = 1'b0;
+                if (j > i && !ahead[i][j])
+                    win[i] = 1'b0;
             end
         end
 
-        key3   = 6'd0;
+        group  = 5'd0;
+        key3   = 5'd0;
         angle3 = 5'd0;
         group3 = 5'd0;
         links3 = 3'd0;
-        for (x = 0; x < 6; x = x + 1)
-            if (win[x]) begin
-                key3   = key3   | key2[6*x +: 6];
-                angle3 = angle3 | angle2[5*x +: 5];
-                group3 = group3 | group2[5*x +: 5];
-                links3 = links3 | links2[3*x +: 3];
+        for (i = 0; i < 6; i = i + 1)
+            if (win[i]) begin
+                group  = {i[2:0], pick2[2*i +: 2]};
+                key3   = key3   | key2[5*i +: 5];
+                angle3 = angle3 | angle2[5*i +: 5];
+                group3 = group3 | group;
+                links3 = links3 | links_of(group);
             end
     end
 
-    wire found = key3 != 6'd0;
+    wire found = key3 != 5'd0;
+
+    wire none = rst || !cross_phase && !found;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (none) begin
             prim_quality <= 2'd0;
             prim_count   <= 4'd0;
             prim_group   <= 5'd0;
             prim_angle   <= 5'd0;
             prim_links   <= 3'd0;
         end else if (!cross_phase) begin
-            prim_quality <= key3[5:4];
+            prim_quality <= {key3[4], !key3[4]};
             prim_count   <= key3[3:0];
-            prim_group   <= found ? group3 : 5'd0;
-            prim_angle   <= found ? angle3 : 5'd0;
-            prim_links   <= found ? links3 : 3'd0;
+            prim_group   <= group3;
+            prim_angle   <= angle3;
+            prim_links   <= links3;
         end
     end
 
@@ -328,5 +381,31 @@ module vote (
             ev_duplicates <= cross_phase ? drop_count : 5'd0;
         end
     end
+
+    // ========================================================================
+    // Simulation checks
+    // ========================================================================
+
+`ifndef SYNTHESIS
+    // The short rank holds only for the ranks that an engine can give
+    function legal;
+        input [5:0] rank;
+        begin
+            legal = rank[5:4] != 2'd3 && (rank[5:4] == 2'd0) == (rank[3:0] == 4'd0);
+        end
+    endfunction
+
+    integer t;
+
+    always @(posedge clk) begin
+        if (!rst && cross_phase)
+            for (t = 0; t < 24; t = t + 1)
+                if (!legal(cand_n[28*t + 21 +: 6]) || !legal(cand_n1[22*t + 16 +: 6])) begin
+                    $display("vote: group %0d gives rank %h in bin n and %h in bin n+1, outside the engine's range",
+                             t, cand_n[28*t + 21 +: 6], cand_n1[22*t + 16 +: 6]);
+                    $stop;
+                end
+    end
+`endif
 
 endmodule
