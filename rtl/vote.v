@@ -338,9 +338,10 @@ module vote (
             end
     end
 
-    wire found = key3 != 5'd0;
-
-    wire none = rst || !cross_phase && !found;
+    // Any quad key set means a primitive. Taken from the quad keys rather
+    // than from the chosen one, to keep the output reset off the end of the
+    // choice.
+    wire none = rst || !cross_phase && key2 == {6*5{1'b0}};
 
     always @(posedge clk) begin
         if (none) begin
