@@ -108,17 +108,33 @@ module vote (
     wire [22:0] pair_share;
     wire [22:0] pair_upper;
 
+    // Bin n as the lower side of a shared-cell test, a flag per layer for a
+    // hit in cells j 2 or 3 and the hit's {j[0], parity}
+    wire [23*4-1:0] lower_valid;
+    wire [23*8-1:0] lower_key;
+
     genvar g;
+    genvar l;
+    generate
+        for (g = 0; g < 23; g = g + 1) begin : g_lower_side
+            for (l = 0; l < 4; l = l + 1) begin : g_layer
+                assign lower_valid[4*g + l]      = hits_n[16*g + 4*l + 3] && hits_n[16*g + 4*l + 2];
+                assign lower_key[8*g + 2*l +: 2] = hits_n[16*g + 4*l +: 2];
+            end
+        end
+    endgenerate
+
     generate
         for (g = 0; g < 23; g = g + 1) begin : g_pair
             wire [4:0] carry;
             wire [4:0] upper = rank_n[5*(g + 1) +: 5];
             wire [4:0] lower = rank_n[5*g +: 5];
 
-            vote_share share (
-                .lower  (hits_n[16*g +: 16]),
-                .upper  (hits_n[16*(g + 1) +: 16]),
-                .shares (pair_share[g])
+            vote_share_lower share (
+                .lower_valid (lower_valid[4*g +: 4]),
+                .lower_key   (lower_key[8*g +: 8]),
+                .upper       (hits_n[16*(g + 1) +: 16]),
+                .shares      (pair_share[g])
             );
 
             vote_rank_step step_0 (.above(upper[0]), .below(lower[0]), .carry(ghost[g + 1]), .enable(1'b1), .outranks(carry[0]));
@@ -137,12 +153,11 @@ module vote (
 
     generate
         for (g = 0; g < 24; g = g + 1) begin : g_drop
-            wire [4:0]  rank = rank_n[5*g +: 5];
-            wire [15:0] hits = hits_n[16*g +: 16];
-            wire        earlier;
-            wire        later;
-            wire        upper;
-            wire        lower;
+            wire [4:0] rank = rank_n[5*g +: 5];
+            wire       earlier;
+            wire       later;
+            wire       upper;
+            wire       lower;
 
             // Own bins n-1 and n+1
             vote_outranks #(.TIE(1)) own_p  (.above(rank_p[5*g +: 5]),  .below(rank), .enable(1'b1), .outranks(earlier));
@@ -156,8 +171,10 @@ module vote (
                 wire beaten_p;
                 wire beaten_n1;
 
-                vote_share upper_p  (.lower(hits), .upper(hits_p[16*H +: 16]),  .shares(share_p));
-                vote_share upper_n1 (.lower(hits), .upper(hits_n1[16*H +: 16]), .shares(share_n1));
+                vote_share_lower upper_p  (.lower_valid(lower_valid[4*g +: 4]), .lower_key(lower_key[8*g +: 8]),
+                                           .upper(hits_p[16*H +: 16]), .shares(share_p));
+                vote_share_lower upper_n1 (.lower_valid(lower_valid[4*g +: 4]), .lower_key(lower_key[8*g +: 8]),
+                                           .upper(hits_n1[16*H +: 16]), .shares(share_n1));
 
                 vote_outranks #(.TIE(1)) rank_up_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
                 vote_outranks #(.TIE(0)) rank_up_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
@@ -175,8 +192,8 @@ module vote (
                 wire beaten_p;
                 wire beaten_n1;
 
-                vote_share lower_p  (.lower(hits_p[16*H +: 16]),  .upper(hits), .shares(share_p));
-                vote_share lower_n1 (.lower(hits_n1[16*H +: 16]), .upper(hits), .shares(share_n1));
+                vote_share lower_p  (.lower(hits_p[16*H +: 16]),  .upper(hits_n[16*g +: 16]), .shares(share_p));
+                vote_share lower_n1 (.lower(hits_n1[16*H +: 16]), .upper(hits_n[16*g +: 16]), .shares(share_n1));
 
                 vote_outranks #(.TIE(1)) rank_low_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
                 vote_outranks #(.TIE(0)) rank_low_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
