@@ -101,10 +101,10 @@ module vote (
     // Stage 1: duplicate removal, phase 0 of crossing n+37
     // ========================================================================
 
-    // Pair of groups g and g+1 in bin n. One comparison serves both sides:
-    // g yields when g+1 outranks it, a ghost of g+1 winning the tie, and g+1
-    // yields otherwise. The ghost term only matters when g+1 is a ghost,
-    // which then never survives anyway.
+    // Pair of groups g and g+1 in bin n. One comparison serves both sides.
+    // Group g yields when g+1 outranks it, with a ghost of g+1 winning the
+    // tie, and g+1 yields otherwise. The ghost term matters only when g+1 is
+    // a ghost, which never survives.
     wire [22:0] pair_share;
     wire [22:0] pair_upper;
 
