@@ -30,18 +30,42 @@ module event_counters #(
     // Every pre-counter runs free and wraps. The sweep samples pre-counter i
     // exactly once every COUNTERS cycles, never held, because a read waits
     // for the sweep instead of interrupting it, and adds the difference to
-    // the previous sample into counter i. The difference is exact while a
-    // pre-counter gains less than its modulus between two samples: at most
-    // COUNTERS (165) for a one-bit event, below 2^8, and COUNTERS x
-    // (2^AMOUNT - 1) = 5,115 for the amount even at one strobe per cycle,
-    // below 2^13.
-    localparam integer SINGLE_BITS = $clog2(COUNTERS + 1);
+    // the previous sample into counter i. A one-bit event steps an 8-bit
+    // LFSR of STATES states, whose sample the sweep turns back into a step
+    // count through a table. The difference modulo STATES is exact while
+    // fewer than STATES events fall between two samples: at most COUNTERS
+    // (165) do, below 255. The amount pre-counter stays binary, and gains
+    // at most COUNTERS x (2^AMOUNT - 1) = 5,115 even at one strobe per
+    // cycle, below 2^13.
+    localparam integer STATES      = 255;
     localparam integer AMOUNT_BITS = $clog2(COUNTERS * ((1 << AMOUNT) - 1) + 1);
+
+    // XNOR feedback from taps 8, 6, 5 and 4 runs through every state except
+    // all ones, so the reset state is zero
+    function [7:0] lfsr_step;
+        input [7:0] state;
+        lfsr_step = {state[6:0], ~(state[7] ^ state[5] ^ state[4] ^ state[3])};
+    endfunction
+
+    function [7:0] lfsr_steps;
+        input [7:0] state;
+        reg   [7:0] walk;
+        integer     step;
+        begin
+            lfsr_steps = 8'd0;
+            walk       = 8'd0;
+            for (step = 0; step < STATES; step = step + 1) begin
+                if (walk == state)
+                    lfsr_steps = step[7:0];
+                walk = lfsr_step(walk);
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Pre-counters
     // ------------------------------------------------------------------------
-    reg  [SINGLE_BITS-1:0] single_count [0:SINGLE-1];
+    reg  [7:0]             single_state [0:SINGLE-1];
     reg  [AMOUNT_BITS-1:0] amount_count;
 
     genvar i;
@@ -49,9 +73,9 @@ module event_counters #(
         for (i = 0; i < SINGLE; i = i + 1) begin : g_single
             always @(posedge clk or posedge rst)
                 if (rst)
-                    single_count[i] <= {SINGLE_BITS{1'b0}};
+                    single_state[i] <= 8'd0;
                 else if (events[i])
-                    single_count[i] <= single_count[i] + 1'b1;
+                    single_state[i] <= lfsr_step(single_state[i]);
         end
     endgenerate
 
@@ -62,116 +86,153 @@ module event_counters #(
             amount_count <= amount_count + {{(AMOUNT_BITS-AMOUNT){1'b0}}, amount};
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 1: first level of the sample multiplexer
+    // Sweep, stage 1: sample selection by group
     // ------------------------------------------------------------------------
-    // The sample is taken in two registered steps, sixteen pre-counters per
-    // group. A sample may be taken at any fixed delay, because only its
-    // difference to the previous one counts.
-    localparam integer GROUPS = (SINGLE + 15) / 16;
+    // A one-hot copy of the sweep position masks every pre-counter but the
+    // one in turn, and the masked states are ORed, which takes fewer LUTs
+    // than a binary multiplexer. A sample may be taken at any fixed delay,
+    // because only its difference to the previous one counts.
+    localparam integer GROUP  = 32;
+    localparam integer GROUPS = (SINGLE + GROUP - 1) / GROUP;
 
-    reg  [7:0]             sweep;
-    reg  [7:0]             pick_index;
-    reg  [SINGLE_BITS-1:0] group_pick [0:GROUPS-1];
-    wire [SINGLE_BITS-1:0] padded     [0:16*GROUPS-1];
+    reg  [7:0]    sweep;
+    reg  [LAST:0] position;
+    reg  [7:0]    pick_index;
+    reg           pick_last;
+    reg  [7:0]    group_state [0:GROUPS-1];
 
     generate
-        for (i = 0; i < 16 * GROUPS; i = i + 1) begin : g_pad
-            if (i < SINGLE) begin : g_used
-                assign padded[i] = single_count[i];
-            end else begin : g_spare
-                assign padded[i] = {SINGLE_BITS{1'b0}};
-            end
-        end
         for (i = 0; i < GROUPS; i = i + 1) begin : g_group
+            reg     [7:0] masked;
+            integer       member;
+
+            always @(*) begin
+                masked = 8'd0;
+                for (member = GROUP * i; member < GROUP * (i + 1); member = member + 1)
+                    if (member < SINGLE)
+                        masked = masked | (single_state[member] & {8{position[member]}});
+            end
+
             always @(posedge clk)
-                group_pick[i] <= padded[16 * i + sweep[3:0]];
+                group_state[i] <= masked;
         end
     endgenerate
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             sweep      <= 8'd0;
+            position   <= {{LAST{1'b0}}, 1'b1};
             pick_index <= 8'd0;
+            pick_last  <= 1'b0;
         end else begin
             sweep      <= sweep == LAST[7:0] ? 8'd0 : sweep + 8'd1;
+            position   <= {position[LAST-1:0], position[LAST]};
             pick_index <= sweep;
+            pick_last  <= sweep == LAST[7:0];
         end
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 2: sample and RAM reads
+    // Sweep, stage 2: step count and RAM reads
     // ------------------------------------------------------------------------
-    // Each counter's word holds the count, and a second RAM the last sample
-    // of its pre-counter.
-    reg  [AMOUNT_BITS-1:0] sample;
-    reg  [31:0]            counts  [0:COUNTERS-1];
+    // Each counter's word holds the count and a sticky saturation bit, and a
+    // second RAM the last sample of its pre-counter. Counter i is read again
+    // only a sweep after its write, so a read never meets a write of the
+    // same word, and no_rw_check keeps synthesis from adding a bypass.
+    (* rom_style = "block" *)
+    reg  [7:0]             steps [0:255];
+    (* no_rw_check *)
+    reg  [32:0]            counts  [0:COUNTERS-1];
+    (* no_rw_check *)
     reg  [AMOUNT_BITS-1:0] samples [0:COUNTERS-1];
-    reg  [31:0]            stored;
+    reg  [7:0]             picked_state;
+    reg  [7:0]             picked_steps;
+    reg  [AMOUNT_BITS-1:0] amount_sample;
+    reg  [32:0]            stored;
     reg  [AMOUNT_BITS-1:0] previous;
     reg  [7:0]             fold_index;
+    reg                    fold_last;
     reg                    fold_valid;
-    reg                    cleared;
     reg                    picked;
+    integer                group, address;
+
+    initial
+        for (address = 0; address < 256; address = address + 1)
+            steps[address] = lfsr_steps(address[7:0]);
+
+    always @(*) begin
+        picked_state = 8'd0;
+        for (group = 0; group < GROUPS; group = group + 1)
+            picked_state = picked_state | group_state[group];
+    end
 
     always @(posedge clk) begin
-        stored   <= counts[pick_index];
-        previous <= samples[pick_index];
+        picked_steps  <= steps[picked_state];
+        amount_sample <= amount_count;
+        stored        <= counts[pick_index];
+        previous      <= samples[pick_index];
     end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             picked     <= 1'b0;
-            sample     <= {AMOUNT_BITS{1'b0}};
             fold_index <= 8'd0;
+            fold_last  <= 1'b0;
             fold_valid <= 1'b0;
         end else begin
             picked     <= 1'b1;
-            sample     <= pick_index == LAST[7:0] ? amount_count
-                        : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}}, group_pick[pick_index[7:4]]};
             fold_index <= pick_index;
+            fold_last  <= pick_last;
             fold_valid <= picked;
         end
 
     // ------------------------------------------------------------------------
     // Sweep, stage 3: RAM outputs registered
     // ------------------------------------------------------------------------
-    reg  [31:0]            stored_q;
+    // The RAMs hold no reset value, so every word read in the first sweep
+    // after reset is taken as zero, as the pre-counters are. Counter i is
+    // written before its read in the second sweep.
+    reg  [32:0]            stored_q;
     reg  [AMOUNT_BITS-1:0] previous_q;
     reg  [AMOUNT_BITS-1:0] sample_q;
     reg  [7:0]             index_q;
+    reg                    last_q;
     reg                    valid_q;
+    reg                    swept;
 
     always @(posedge clk) begin
-        stored_q   <= stored;
-        previous_q <= previous;
-        sample_q   <= sample;
+        stored_q   <= swept ? stored : 33'd0;
+        previous_q <= swept ? previous : {AMOUNT_BITS{1'b0}};
+        sample_q   <= fold_last ? amount_sample : {{(AMOUNT_BITS-8){1'b0}}, picked_steps};
         index_q    <= fold_index;
+        last_q     <= fold_last;
     end
 
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             valid_q <= 1'b0;
-        else
+            swept   <= 1'b0;
+        end else begin
             valid_q <= fold_valid;
+            if (fold_last)
+                swept <= 1'b1;
+        end
 
     // ------------------------------------------------------------------------
     // Sweep, stage 4: gain since the last sample
     // ------------------------------------------------------------------------
-    // The RAMs hold no reset value, so the first sweep after reset takes
-    // every count and every last sample as zero, as the pre-counters are.
-    // Counter i is read again only a sweep after its write, so the pipeline
-    // needs no forwarding.
-    reg  [31:0]            base;
+    // Both step counts of a one-bit pre-counter are below 256, so a negative
+    // difference shows in bit 12 and is taken modulo 255.
+    reg  [32:0]            base;
     reg  [AMOUNT_BITS-1:0] gain;
     reg  [7:0]             index_r;
     reg                    valid_r;
-    wire [AMOUNT_BITS-1:0] last = cleared ? previous_q : {AMOUNT_BITS{1'b0}};
+    wire [AMOUNT_BITS-1:0] difference = sample_q - previous_q;
+    wire                   wrapped    = !last_q && difference[AMOUNT_BITS-1];
+    wire [AMOUNT_BITS-1:0] modular    = difference - {{(AMOUNT_BITS-1){1'b0}}, wrapped};
 
     always @(posedge clk) begin
-        base    <= cleared ? stored_q : 32'd0;
-        gain    <= index_q == LAST[7:0]
-                 ? sample_q - last
-                 : {{(AMOUNT_BITS-SINGLE_BITS){1'b0}},
-                    sample_q[SINGLE_BITS-1:0] - last[SINGLE_BITS-1:0]};
+        base    <= stored_q;
+        gain    <= last_q ? modular : {{(AMOUNT_BITS-8){1'b0}}, modular[7:0]};
         index_r <= index_q;
     end
 
@@ -180,44 +241,50 @@ module event_counters #(
             samples[index_q] <= sample_q;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
             valid_r <= 1'b0;
-            cleared <= 1'b0;
-        end else begin
+        else
             valid_r <= valid_q;
-            if (valid_q && index_q == LAST[7:0])
-                cleared <= 1'b1;
-        end
 
     // ------------------------------------------------------------------------
-    // Sweep, stage 5: add, saturate, write back or read out
+    // Sweep, stage 5: add and saturate, read out or clear
     // ------------------------------------------------------------------------
+    // A saturated counter keeps bit 32 set and its low bits run on unused,
+    // so the saturation and the clear both act on register resets and need
+    // no multiplexer. read_value is valid in the cycle of read_done.
     reg         pending;
     reg  [7:0]  pending_index;
-    wire [32:0] sum  = {1'b0, base} + {{(33-AMOUNT_BITS){1'b0}}, gain};
-    wire [31:0] next = sum[32] ? 32'hFFFFFFFF : sum[31:0];
-    wire        hit  = pending && valid_r && index_r == pending_index;
+    reg  [32:0] written;
+    reg  [7:0]  write_index;
+    reg         write_valid;
+    wire [32:0] sum       = {1'b0, base[31:0]} + {{(33-AMOUNT_BITS){1'b0}}, gain};
+    wire        saturated = base[32] || sum[32];
+    wire        hit       = pending && valid_r && index_r == pending_index;
+
+    always @(posedge clk) begin
+        written     <= hit ? 33'd0 : {saturated, sum[31:0]};
+        read_value  <= saturated ? 32'hFFFFFFFF : sum[31:0];
+        write_index <= index_r;
+    end
 
     always @(posedge clk)
-        if (valid_r)
-            counts[index_r] <= hit ? 32'd0 : next;
+        if (write_valid)
+            counts[write_index] <= written;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             pending       <= 1'b0;
             pending_index <= 8'd0;
             read_done     <= 1'b0;
-            read_value    <= 32'd0;
+            write_valid   <= 1'b0;
         end else begin
-            read_done <= 1'b0;
+            read_done   <= hit;
+            write_valid <= valid_r;
             if (read) begin
                 pending       <= 1'b1;
                 pending_index <= read_index;
-            end else if (hit) begin
-                pending    <= 1'b0;
-                read_done  <= 1'b1;
-                read_value <= next;
-            end
+            end else if (hit)
+                pending <= 1'b0;
         end
 
 endmodule
