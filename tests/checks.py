@@ -114,10 +114,6 @@ CHECKS = [
                    f"--lpf constraints/dtbx.lpf --summary {BUILD}/pack/limit.txt",
         "timeout": 60,
         "after": "pack",
-        "known_issue": "the packed design needs 82 % of the device's LUT cells against the planning "
-                       "limit of 75 %: each one-slot engine takes 1,757 LUTs (1,856 with two hit "
-                       "ports) against its budget of 1,450 (runs/engine-one-slot)",
-        "known_output": "above the limit of 75%",
     },
     {
         "name": "model-tests",
