@@ -92,7 +92,7 @@ module event_counters #(
     // one in turn, and the masked states are ORed, which takes fewer LUTs
     // than a binary multiplexer. A sample may be taken at any fixed delay,
     // because only its difference to the previous one counts.
-    localparam integer GROUP  = 32;
+    localparam integer GROUP  = 64;
     localparam integer GROUPS = (SINGLE + GROUP - 1) / GROUP;
 
     reg  [7:0]    sweep;
