@@ -759,8 +759,8 @@ The wire rate counters keep one counter per wire in each rx domain, counted
 on every good frame with the valid flag set and before the mask, over a gate of
 a programmable number of the link's orbits (1 after reset). At the end of each
 gate the counts are frozen for reading and the next gate starts from zero in
-the other half of a double buffer. RATE_GATE reaches each rx domain at the
-start of its next gate.
+a third bank, which was cleared while the gate ran. RATE_GATE reaches each rx
+domain at the start of its next gate.
 
 The spy captures 1,024 consecutive frames of one chosen link in its rx domain,
 or of the primitive stream in the engine domain, from a programmable orbit and

@@ -61,61 +61,106 @@ module wire_rates (
     // gate. The gate length is taken when a gate starts.
     reg         run_before;
     reg         opened;
+    reg         closed;
     reg  [15:0] gate_orbits;
     reg  [15:0] orbits;
-    reg         bank;
     reg         gate_full;
     wire        orbit_frame = frame_strobe && !frame_bad && frame[23];
     wire        boundary    = orbit_frame && run_before && opened;
     wire        closing     = boundary && gate_full;
-    wire [15:0] gate_next   = gate_stable == 16'd0 ? 16'd1 : gate_stable;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             run_before  <= 1'b0;
             opened      <= 1'b0;
+            closed      <= 1'b0;
             gate_orbits <= 16'd1;
             orbits      <= 16'd0;
-            bank        <= 1'b0;
             gate_full   <= 1'b1;
         end else begin
-            // Orbit frames are an orbit apart, so the comparison may lag a cycle
+            // Orbit frames are an orbit apart, so the comparison may lag a
+            // cycle. It holds from the first orbit for a length of 0 as for
+            // 1, so 0 needs no case of its own.
             gate_full <= orbits + 16'd1 >= gate_orbits;
 
             if (frame_strobe)
                 run_before <= link_run;
             if (orbit_frame && !opened) begin
                 opened      <= 1'b1;
-                gate_orbits <= gate_next;
+                gate_orbits <= gate_stable;
                 orbits      <= 16'd0;
             end else if (closing) begin
-                gate_orbits <= gate_next;
+                closed      <= 1'b1;
+                gate_orbits <= gate_stable;
                 orbits      <= 16'd0;
-                bank        <= !bank;
             end else if (boundary)
                 orbits <= orbits + 16'd1;
+        end
+
+    // ========================================================================
+    // Banks
+    // ========================================================================
+
+    // Three banks of 64 words in one block RAM take turns as the counting,
+    // the frozen and the spare bank. The spare bank is cleared while the
+    // gate runs, so it starts the next gate at zero. A gate lasts at least
+    // an orbit, and the clear takes 64 cycles without a hit or a register
+    // read. After reset the counting bank is cleared first and the spare
+    // bank next, and the frozen bank reads as zero until the first gate
+    // closes. The first hit after reset comes after lane lock, at least 64
+    // frames (128 cycles) later.
+    reg  [1:0]  counting_bank;
+    reg  [1:0]  frozen_bank;
+    reg  [1:0]  spare_bank;
+    reg         clearing;
+    reg  [7:0]  clear_word;
+    wire        clear_now;
+    wire        clear_last = clear_word[5:0] == 6'd63 && clear_word[7:6] == spare_bank;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            counting_bank <= 2'd0;
+            frozen_bank   <= 2'd2;
+            spare_bank    <= 2'd1;
+            clearing      <= 1'b1;
+            clear_word    <= 8'd0;
+        end else if (closing) begin
+            counting_bank <= spare_bank;
+            frozen_bank   <= counting_bank;
+            spare_bank    <= frozen_bank;
+            clearing      <= 1'b1;
+            clear_word    <= {frozen_bank, 6'd0};
+        end else if (clear_now) begin
+            clearing   <= !clear_last;
+            clear_word <= clear_word + 8'd1;
         end
 
     // ========================================================================
     // Counts
     // ========================================================================
 
-    // Words {bank, channel} of one block RAM. A word not yet written in the
-    // current gate reads as zero, which the fresh bits record. One wire has
-    // at most one hit per frame, so a gate of 65,535 orbits counts up to
-    // 233,566,740 and 28 bits never wrap.
-    reg  [27:0] counts [0:127];
+    // One wire has at most one hit per frame, so a gate of 65,535 orbits
+    // counts up to 233,566,740 and 28 bits never wrap. A hit is registered,
+    // reads its word, waits for the RAM output register and writes its sum.
+    // A hit on the word of a hit still in flight is added to that hit's
+    // write instead, so no read ever uses a word written at the same edge.
+    // A clear passes through the same stages with its sum forced to zero.
+    (* no_rw_check *)
+    reg  [27:0] counts [0:255];
     reg  [27:0] stored;
     reg  [27:0] stored_q;
-    reg  [63:0] written [0:1];
 
-    wire        count_bank = closing ? !bank : bank;
-    wire [6:0]  count_word = {count_bank, hit[23:18]};
-
-    // Three stages: RAM read, RAM output registered, add and write
+    reg         hit_q;
+    reg  [7:0]  hit_word;
     reg         s1_valid, s2_valid;
-    reg  [6:0]  s1_word, s2_word;
-    reg         s1_fresh, s2_fresh;
+    reg         s1_clear, s2_clear;
+    reg  [7:0]  s1_word, s2_word;
+    reg         s2_extra;
+    reg         merge_2;
+    wire [7:0]  hit_next = {closing ? spare_bank : counting_bank, hit[23:18]};
+    wire        merge_1  = hit_q && s1_valid && !s1_clear && s1_word == hit_word;
+    wire [1:0]  step    = s2_clear ? 2'd0 : {s2_extra || merge_2, s2_extra == merge_2};
+    wire [27:0] add_next = stored_q + {26'd0, step};
 
     // Register reads take the RAM port in cycles without a hit, and wait
     // while a hit of the gate that just closed is still to be written.
@@ -123,83 +168,82 @@ module wire_rates (
     wire [15:0] read_address;
     reg         read_waiting;
     reg  [5:0]  read_channel;
-    wire        frozen_busy = (s1_valid && s1_word[6] != bank) || (s2_valid && s2_word[6] != bank);
-    wire        read_now    = read_waiting && !hit_valid && !frozen_busy;
-    wire [6:0]  read_word   = {!bank, read_channel};
-    wire [6:0]  ram_word    = hit_valid ? count_word : read_word;
+    wire        frozen_busy = (s1_valid && s1_word[7:6] == frozen_bank)
+                           || (s2_valid && s2_word[7:6] == frozen_bank);
+    wire        read_now    = read_waiting && !hit_q && !frozen_busy;
+
+    assign clear_now = clearing && !hit_q && !read_now;
 
     always @(posedge clk) begin
-        stored   <= counts[ram_word];
-        stored_q <= stored;
+        stored   <= counts[hit_q ? hit_word : {frozen_bank, read_channel}];
+        stored_q <= s1_clear ? 28'd0 : stored;
     end
-
-    // A hit reads the RAM two edges before its own write, so the words
-    // written at those two edges are forwarded, newest first.
-    reg         match_1, match_2;
-    reg  [27:0] value_1, value_2;
-    reg         written_valid;
-    reg  [6:0]  written_word;
-    reg         read_valid_1, read_valid_2;
-    reg         read_fresh_1, read_fresh_2;
-    wire [27:0] add_base = match_1 ? value_1 : match_2 ? value_2 : s2_fresh ? 28'd0 : stored_q;
-    wire [27:0] add_next = add_base + 28'd1;
 
     always @(posedge clk)
         if (s2_valid)
             counts[s2_word] <= add_next;
 
+    reg         read_valid_1, read_valid_2;
+    reg         read_closed_1, read_closed_2;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
+            hit_q         <= 1'b0;
+            hit_word      <= 8'd0;
             s1_valid      <= 1'b0;
             s2_valid      <= 1'b0;
-            s1_word       <= 7'd0;
-            s2_word       <= 7'd0;
-            s1_fresh      <= 1'b0;
-            s2_fresh      <= 1'b0;
-            match_1       <= 1'b0;
-            match_2       <= 1'b0;
-            value_1       <= 28'd0;
-            value_2       <= 28'd0;
-            written_valid <= 1'b0;
-            written_word  <= 7'd0;
+            s1_clear      <= 1'b0;
+            s2_clear      <= 1'b0;
+            s1_word       <= 8'd0;
+            s2_word       <= 8'd0;
+            s2_extra      <= 1'b0;
+            merge_2       <= 1'b0;
             read_valid_1  <= 1'b0;
             read_valid_2  <= 1'b0;
-            read_fresh_1  <= 1'b0;
-            read_fresh_2  <= 1'b0;
-            written[0]    <= 64'd0;
-            written[1]    <= 64'd0;
+            read_closed_1 <= 1'b0;
+            read_closed_2 <= 1'b0;
         end else begin
-            s1_valid <= hit_valid;
-            s1_word  <= count_word;
-            s1_fresh <= closing || !written[bank][hit[23:18]];
+            // The match with the hit two stages ahead is taken a cycle early,
+            // so the comparison stays off the path into the adder
+            hit_q    <= hit_valid;
+            hit_word <= hit_next;
+            merge_2  <= hit_valid && s1_valid && !s1_clear && s1_word == hit_next;
+
+            s1_valid <= (hit_q && !merge_1 && !merge_2) || clear_now;
+            s1_clear <= clear_now;
+            s1_word  <= hit_q ? hit_word : clear_word;
             s2_valid <= s1_valid;
+            s2_clear <= s1_clear;
             s2_word  <= s1_word;
-            s2_fresh <= s1_fresh;
+            s2_extra <= merge_1;
 
-            match_1       <= s1_valid && s2_valid && s2_word == s1_word;
-            match_2       <= s1_valid && written_valid && written_word == s1_word;
-            value_1       <= add_next;
-            value_2       <= value_1;
-            written_valid <= s2_valid;
-            written_word  <= s2_word;
-
-            read_valid_1 <= read_now;
-            read_valid_2 <= read_valid_1;
-            read_fresh_1 <= !written[!bank][read_channel];
-            read_fresh_2 <= read_fresh_1;
-
-            if (closing)
-                written[!bank] <= 64'd0;
-            if (hit_valid)
-                written[count_bank][hit[23:18]] <= 1'b1;
+            read_valid_1  <= read_now;
+            read_valid_2  <= read_valid_1;
+            read_closed_1 <= closed;
+            read_closed_2 <= read_closed_1;
         end
+
+`ifndef SYNTHESIS
+    // A bank must be clear before its first hit, so no hit may meet a clear
+    // of its bank, and the spare bank must be clear before the gate ends
+    wire clear_met = (clearing && hit_word[7:6] == clear_word[7:6])
+                  || (s1_valid && s1_clear && hit_word[7:6] == s1_word[7:6])
+                  || (s2_valid && s2_clear && hit_word[7:6] == s2_word[7:6]);
+
+    always @(posedge clk)
+        if ((hit_q && clear_met) || (clearing && closing)) begin
+            $display("wire_rates: a hit or a gate end met a bank still being cleared");
+            $stop;
+        end
+`endif
 
     // ========================================================================
     // Register access
     // ========================================================================
 
     // Every address that reaches this link is one of its 64 rates, so the
-    // decode has already been done on the eth side.
+    // decode has already been done on the eth side. The read data matter
+    // only in the cycle of access_done, and a write returns zero.
     reg         access_done;
     reg  [31:0] access_rdata;
     wire        access_write;
@@ -209,22 +253,17 @@ module wire_rates (
             read_waiting <= 1'b0;
             read_channel <= 6'd0;
             access_done  <= 1'b0;
-            access_rdata <= 32'd0;
         end else begin
-            access_done <= 1'b0;
-            if (read_access && access_write) begin
-                access_done  <= 1'b1;
-                access_rdata <= 32'd0;
-            end else if (read_access) begin
+            access_done <= read_valid_2 || (read_access && access_write);
+            if (read_access && !access_write) begin
                 read_waiting <= 1'b1;
                 read_channel <= read_address[7:2];
             end else if (read_now)
                 read_waiting <= 1'b0;
-            if (read_valid_2) begin
-                access_done  <= 1'b1;
-                access_rdata <= {4'd0, read_fresh_2 ? 28'd0 : stored_q};
-            end
         end
+
+    always @(posedge clk)
+        access_rdata <= {4'd0, read_valid_2 && read_closed_2 ? stored_q : 28'd0};
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] access_wdata;

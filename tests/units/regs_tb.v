@@ -401,6 +401,96 @@ module regs_tb;
     endgenerate
 
     // ========================================================================
+    // Back-to-back hits
+    // ========================================================================
+
+    // The links above offer one frame every other cycle, so no hit there
+    // meets the hit one cycle ahead of it. This extra rate unit takes hits
+    // in most cycles on four wires, and its frozen bank is compared with a
+    // count kept here after each of five gates.
+    localparam integer BURST_GATES  = 5;
+    localparam integer BURST_CYCLES = 600;
+
+    reg        burst_rst     = 1'b0;
+    reg        burst_strobe  = 1'b0;
+    reg        burst_hit     = 1'b0;
+    reg  [5:0] burst_channel = 6'd0;
+    reg        burst_done    = 1'b0;
+    integer    burst_errors  = 0;
+    integer    burst_gates   = 0;
+    integer    burst_count [0:63];
+
+    wire_rates burst (
+        .clk          (rx_clk[0]),
+        .rst          (burst_rst),
+        .frame_strobe (burst_strobe),
+        .frame        ({8'd0, burst_strobe, 23'd0}),
+        .frame_bad    (1'b0),
+        .hit_valid    (burst_hit),
+        .hit          ({burst_channel, 18'd0}),
+        .link_run     (1'b1),
+        .rate_gate    (16'd1),
+        .req          (1'b0),
+        .tag          (4'd0),
+        .write        (1'b0),
+        .address      (16'd0),
+        .wdata        (32'd0),
+        .ack_toggle   (),
+        .ack_tag      (),
+        .rdata        (),
+        .ack_status   ()
+    );
+
+    initial begin : burst_run
+        integer gate;
+        integer cycle;
+        integer channel;
+        reg [31:0] draw;
+        #1 burst_rst = 1'b1;
+        #100;
+        @(negedge rx_clk[0]) burst_rst = 1'b0;
+        repeat (300) @(negedge rx_clk[0]);
+
+        // The first orbit frame opens the first gate
+        for (channel = 0; channel < 64; channel = channel + 1)
+            burst_count[channel] = 0;
+        burst_strobe = 1'b1;
+        @(negedge rx_clk[0]) burst_strobe = 1'b0;
+
+        for (gate = 0; gate < BURST_GATES; gate = gate + 1) begin
+            for (cycle = 0; cycle < BURST_CYCLES; cycle = cycle + 1) begin
+                draw          = $random;
+                burst_hit     = draw[1:0] != 2'd0;
+                burst_channel = {4'd0, draw[3:2]};
+                if (burst_hit)
+                    burst_count[burst_channel] = burst_count[burst_channel] + 1;
+                @(negedge rx_clk[0]);
+            end
+
+            // The gate ends at the next orbit frame, whose own hit belongs
+            // to the following gate
+            burst_strobe  = 1'b1;
+            burst_hit     = 1'b1;
+            burst_channel = 6'd1;
+            @(negedge rx_clk[0]);
+            burst_strobe = 1'b0;
+            burst_hit    = 1'b0;
+            repeat (8) @(negedge rx_clk[0]);
+            for (channel = 0; channel < 64; channel = channel + 1)
+                if (burst.counts[{burst.frozen_bank, channel[5:0]}] !== burst_count[channel]) begin
+                    if (burst_errors < 4)
+                        $display("   burst gate %0d channel %0d: %0d, expected %0d", gate, channel,
+                                 burst.counts[{burst.frozen_bank, channel[5:0]}], burst_count[channel]);
+                    burst_errors = burst_errors + 1;
+                end
+            for (channel = 0; channel < 64; channel = channel + 1)
+                burst_count[channel] = channel == 1 ? 1 : 0;
+            burst_gates = burst_gates + 1;
+        end
+        burst_done = 1'b1;
+    end
+
+    // ========================================================================
     // Primitive source and spy
     // ========================================================================
 
@@ -1151,6 +1241,10 @@ module regs_tb;
         wait_eth(20);
         expect_read(16'h4204, 32'd0, 0);
         expect_read(16'h4104, exp_frozen[64 + 1], 0);
+
+        wait (burst_done);
+        check(burst_errors == 0 && burst_gates == BURST_GATES,
+              "hits in consecutive cycles on one wire all counted in every gate");
 
         // ====================================================================
         // Summary
