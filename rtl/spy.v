@@ -52,7 +52,10 @@ module spy (
     // ========================================================================
 
     // The link's count starts at the good orbit frame that starts the link,
-    // which is orbit 0, crossing 0, and then follows every frame.
+    // which is orbit 0, crossing 0, and then follows every frame. Each
+    // source registers its frame with the frame's position, and the capture
+    // compares them in the next cycle. The position needs no reset, because
+    // it is loaded at the start and used only from then on.
     wire [11:0]  capture_state;
     wire [127:0] capture_data;
 
@@ -61,41 +64,52 @@ module spy (
         for (k = 0; k < 3; k = k + 1) begin : g_link
             reg         run_before;
             reg         counting;
+            reg         strobe_q;
+            reg  [31:0] lanes_q;
             reg  [19:0] orbit;
             reg  [11:0] crossing;
             wire [31:0] lanes = frame[32*k +: 32];
             wire        start = frame_strobe[k] && !frame_bad[k] && lanes[23] && !run_before;
-            wire [19:0] orbit_now    = start ? 20'd0
-                                     : crossing == ORBIT_LAST ? orbit + 20'd1 : orbit;
-            wire [11:0] crossing_now = start || crossing == ORBIT_LAST ? 12'd0
-                                     : crossing + 12'd1;
+            wire        wrap  = crossing == ORBIT_LAST;
 
             always @(posedge rx_clk[k] or posedge rx_rst[k])
                 if (rx_rst[k]) begin
                     run_before <= 1'b0;
                     counting   <= 1'b0;
-                    orbit      <= 20'd0;
-                    crossing   <= ORBIT_LAST;
-                end else if (frame_strobe[k]) begin
-                    run_before <= link_run[k];
-                    counting   <= counting || start;
-                    orbit      <= orbit_now;
-                    crossing   <= crossing_now;
+                    strobe_q   <= 1'b0;
+                end else begin
+                    strobe_q <= frame_strobe[k];
+                    if (frame_strobe[k]) begin
+                        run_before <= link_run[k];
+                        counting   <= counting || start;
+                    end
                 end
 
             // Lane 3 in bits 31:24
+            always @(posedge rx_clk[k]) begin
+                lanes_q <= {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};
+                if (start)
+                    orbit <= 20'd0;
+                else if (frame_strobe[k] && wrap)
+                    orbit <= orbit + 20'd1;
+                if (start || (frame_strobe[k] && wrap))
+                    crossing <= 12'd0;
+                else if (frame_strobe[k])
+                    crossing <= crossing + 12'd1;
+            end
+
             spy_capture capture (
                 .clk        (rx_clk[k]),
                 .rst        (rx_rst[k]),
                 .arm_toggle (arm_toggle[k]),
                 .start      (spy_start),
-                .strobe     (frame_strobe[k]),
-                .counting   (counting || start),
-                .orbit      (orbit_now),
-                .crossing   (crossing_now),
-                .data       ({lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]}),
+                .strobe     (strobe_q),
+                .counted    (counting),
+                .position   ({orbit, crossing}),
+                .data       (lanes_q),
                 .state      (capture_state[3*k +: 3]),
                 .eth_clk    (eth_clk),
+                .selected   (active == k),
                 .read_index (spy_read_index),
                 .read_data  (capture_data[32*k +: 32])
             );
@@ -108,24 +122,34 @@ module spy (
 
     // The word offered with prim_word_valid leaves on the link in the next
     // crossing, so that crossing and its orbit identify the frame.
-    wire        last         = orbit_crossing == ORBIT_LAST;
-    wire [11:0] out_crossing = last ? 12'd0 : orbit_crossing + 12'd1;
-    wire [19:0] out_orbit    = last ? orbit_count[19:0] + 20'd1 : orbit_count[19:0];
-    wire        out_valid    = prim_word[23:22] != 2'd0;
-    wire        out_orbit_flag = out_crossing == 12'd0;
+    reg         prim_strobe;
+    reg  [31:0] prim_position;
+    reg  [31:0] prim_data;
+    wire        last = orbit_crossing == ORBIT_LAST;
+
+    always @(posedge engine_clk or posedge engine_rst)
+        if (engine_rst)
+            prim_strobe <= 1'b0;
+        else
+            prim_strobe <= prim_word_valid;
+
+    always @(posedge engine_clk) begin
+        prim_position <= {orbit_count[19:0] + {19'd0, last}, last ? 12'd0 : orbit_crossing + 12'd1};
+        prim_data     <= {prim_word[23:22] != 2'd0, last, 6'd0, prim_word};
+    end
 
     spy_capture prim_capture (
         .clk        (engine_clk),
         .rst        (engine_rst),
         .arm_toggle (arm_toggle[3]),
         .start      (spy_start),
-        .strobe     (prim_word_valid),
-        .counting   (1'b1),
-        .orbit      (out_orbit),
-        .crossing   (out_crossing),
-        .data       ({out_valid, out_orbit_flag, 6'd0, prim_word}),
+        .strobe     (prim_strobe),
+        .counted    (1'b1),
+        .position   (prim_position),
+        .data       (prim_data),
         .state      (capture_state[9 +: 3]),
         .eth_clk    (eth_clk),
+        .selected   (active == 2'd3),
         .read_index (spy_read_index),
         .read_data  (capture_data[96 +: 32])
     );
@@ -152,10 +176,12 @@ module spy (
 
     assign spy_state = state_sync[3*active +: 3];
 
-    // The buffer word is registered once more, because the block RAM's
-    // output delay and the source choice do not fit one eth cycle
+    // Every buffer but the chosen one reads as zero, so the words are ORed.
+    // The result is registered once more, because the block RAM's output
+    // delay and the source choice do not fit one eth cycle.
     always @(posedge eth_clk)
-        spy_read_data <= capture_data[32*active +: 32];
+        spy_read_data <= capture_data[31:0] | capture_data[63:32] | capture_data[95:64]
+                       | capture_data[127:96];
 
 endmodule
 
@@ -171,13 +197,13 @@ module spy_capture (
     input  wire        arm_toggle,
     input  wire [31:0] start,
     input  wire        strobe,
-    input  wire        counting,
-    input  wire [19:0] orbit,
-    input  wire [11:0] crossing,
+    input  wire        counted,
+    input  wire [31:0] position,
     input  wire [31:0] data,
     output wire [2:0]  state,
 
     input  wire        eth_clk,
+    input  wire        selected,
     input  wire [9:0]  read_index,
     output reg  [31:0] read_data
 );
@@ -208,57 +234,70 @@ module spy_capture (
     // ------------------------------------------------------------------------
     // Capture
     // ------------------------------------------------------------------------
-    // The frame and its position are registered first, so the position
-    // adders and the start comparison sit in different cycles.
-    reg         frame_strobe;
-    reg         frame_counted;
-    reg  [31:0] frame_position;
-    reg  [31:0] frame_data;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            frame_strobe   <= 1'b0;
-            frame_counted  <= 1'b0;
-            frame_position <= 32'd0;
-            frame_data     <= 32'd0;
-        end else begin
-            frame_strobe   <= strobe;
-            frame_counted  <= counting;
-            frame_position <= {orbit, crossing};
-            frame_data     <= data;
-        end
-
+    // The frame and its position arrive registered, and the start comparison
+    // is registered beside a copy of the frame, so the position adders, the
+    // comparison and the buffer write sit in three cycles. A frame compared
+    // in the cycle of an arm is compared with the old target and is never
+    // taken. The target and the buffer address are loaded by the arm and
+    // used only after it, so they need no reset.
     reg         armed;
     reg         capturing;
     reg         done;
     reg  [31:0] target;
     reg  [9:0]  address;
     reg  [31:0] buffer [0:1023];
-    wire        match = frame_counted && frame_position == target;
-    wire        write = frame_strobe && (capturing || (armed && match));
+    reg         strobe_q;
+    reg         match;
+    reg  [31:0] data_q;
+    wire        write = strobe_q && (capturing || (armed && match));
+
+    // The two-bit matches are kept as LUT outputs, because the delay-driven
+    // LUT mapping otherwise duplicates them and nearly doubles the compare
+    (* keep *)
+    wire [15:0] pair_match;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 16; pair = pair + 1) begin : g_pair
+            assign pair_match[pair] = position[2*pair +: 2] == target[2*pair +: 2];
+        end
+    endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            strobe_q <= 1'b0;
+        else
+            strobe_q <= strobe;
+
+    always @(posedge clk) begin
+        match  <= !arm && counted && &pair_match;
+        data_q <= data;
+    end
 
     always @(posedge clk)
         if (write)
-            buffer[address] <= frame_data;
+            buffer[address] <= data_q;
+
+    always @(posedge clk)
+        if (arm) begin
+            target  <= start;
+            address <= 10'd0;
+        end else if (write)
+            address <= address + 10'd1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             armed     <= 1'b0;
             capturing <= 1'b0;
             done      <= 1'b0;
-            target    <= 32'd0;
-            address   <= 10'd0;
         end else if (arm) begin
             armed     <= 1'b1;
             capturing <= 1'b0;
             done      <= 1'b0;
-            target    <= start;
-            address   <= 10'd0;
         end else if (write) begin
             armed     <= 1'b0;
             capturing <= address != 10'd1023;
             done      <= address == 10'd1023;
-            address   <= address + 10'd1;
         end
 
     assign state = {done, capturing, armed};
@@ -266,8 +305,12 @@ module spy_capture (
     // ------------------------------------------------------------------------
     // Read port, eth clock
     // ------------------------------------------------------------------------
+    // The block RAM's output reset clears the word of a buffer not chosen
     always @(posedge eth_clk)
-        read_data <= buffer[read_index];
+        if (!selected)
+            read_data <= 32'd0;
+        else
+            read_data <= buffer[read_index];
 
 endmodule
 

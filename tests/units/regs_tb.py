@@ -56,8 +56,11 @@ PLANTED = [
      "stored_q <= s1_clear ? 28'd0 : stored;",
      "stored_q <= stored;"),
     ("spy_lane_order", "rtl/spy.v",
-     ".data       ({lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]}),",
-     ".data       (lanes),"),
+     "lanes_q <= {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};",
+     "lanes_q <= lanes;"),
+    ("spy_unchosen_buffer_read", "rtl/spy.v",
+     "        if (!selected)\n",
+     "        if (1'b0)\n"),
 ]
 
 
