@@ -58,12 +58,12 @@ module wire_rates (
 
     // A gate ends at a good orbit frame of the running link. The frame that
     // starts the link is not a gate end, so a relock never closes a short
-    // gate. The gate length is taken when a gate starts.
+    // gate. The gate length is taken when a gate starts, and the orbits left
+    // in the gate are counted down.
     reg         run_before;
     reg         opened;
     reg         closed;
-    reg  [15:0] gate_orbits;
-    reg  [15:0] orbits;
+    reg  [15:0] orbits_left;
     reg         gate_full;
     wire        orbit_frame = frame_strobe && !frame_bad && frame[23];
     wire        boundary    = orbit_frame && run_before && opened;
@@ -74,27 +74,24 @@ module wire_rates (
             run_before  <= 1'b0;
             opened      <= 1'b0;
             closed      <= 1'b0;
-            gate_orbits <= 16'd1;
-            orbits      <= 16'd0;
+            orbits_left <= 16'd1;
             gate_full   <= 1'b1;
         end else begin
             // Orbit frames are an orbit apart, so the comparison may lag a
-            // cycle. It holds from the first orbit for a length of 0 as for
-            // 1, so 0 needs no case of its own.
-            gate_full <= orbits + 16'd1 >= gate_orbits;
+            // cycle. A length of 0 ends the gate at its first orbit frame,
+            // as a length of 1 does.
+            gate_full <= orbits_left <= 16'd1;
 
             if (frame_strobe)
                 run_before <= link_run;
             if (orbit_frame && !opened) begin
                 opened      <= 1'b1;
-                gate_orbits <= gate_stable;
-                orbits      <= 16'd0;
+                orbits_left <= gate_stable;
             end else if (closing) begin
                 closed      <= 1'b1;
-                gate_orbits <= gate_stable;
-                orbits      <= 16'd0;
+                orbits_left <= gate_stable;
             end else if (boundary)
-                orbits <= orbits + 16'd1;
+                orbits_left <= orbits_left - 16'd1;
         end
 
     // ========================================================================
