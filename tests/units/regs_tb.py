@@ -49,12 +49,18 @@ PLANTED = [
     ("relock_ends_gate", "rtl/wire_rates.v",
      "wire        boundary    = orbit_frame && run_before && opened;",
      "wire        boundary    = orbit_frame && opened;"),
-    ("rate_forward_lost", "rtl/wire_rates.v",
-     "add_base = match_1 ? value_1 : match_2 ? value_2 :",
-     "add_base = match_1 ? value_1 :"),
+    ("rate_merge_lost", "rtl/wire_rates.v",
+     "merge_2  <= hit_valid && s1_valid && !s1_clear && s1_word == hit_next;",
+     "merge_2  <= 1'b0;"),
+    ("rate_clear_skipped", "rtl/wire_rates.v",
+     "stored_q <= s1_clear ? 28'd0 : stored;",
+     "stored_q <= stored;"),
     ("spy_lane_order", "rtl/spy.v",
-     ".data       ({lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]}),",
-     ".data       (lanes),"),
+     "lanes_q <= {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};",
+     "lanes_q <= lanes;"),
+    ("spy_unchosen_buffer_read", "rtl/spy.v",
+     "        if (!selected)\n",
+     "        if (1'b0)\n"),
 ]
 
 
