@@ -25,8 +25,6 @@ module link_lane (
     localparam [6:0] SWEEP_SPAN   = 7'd82;
     localparam [6:0] HALF_SPAN    = 7'd41;
     localparam [6:0] EDGE_LAG     = 7'd3;
-    localparam [5:0] EST_RUN      = 6'd8;
-    localparam [7:0] DWELL_START  = 8'd3;
     localparam [7:0] DWELL_LIMIT  = 8'd48;
     localparam [5:0] LOCK_RUN     = 6'd63;
     localparam [1:0] LOSS_RUN     = 2'd3;
@@ -159,10 +157,15 @@ module link_lane (
         surviving[1] | surviving[3] | surviving[5] | surviving[7]
     };
 
+    // Comparisons with a constant are written as bit tests here and in the
+    // events, because synthesis maps a comparison onto a carry chain of twice
+    // the LUTs.
+    wire       early  = (tap[6:2] != 5'd0 || tap[1:0] == 2'd3)     // EDGE_LAG or above
+                     && (!tap[6] || tap[5:1] == 5'd0);              // HALF_BIT + EDGE_LAG or below
+
     // Half a bit away from the edge at tap - EDGE_LAG, above it for an edge
     // at or below HALF_BIT. One adder serves both cases, because the two
     // targets differ by a constant.
-    wire       early  = tap >= EDGE_LAG && tap <= HALF_BIT + EDGE_LAG;
     wire [6:0] target = tap + (early ? HALF_BIT - EDGE_LAG : 7'd0 - HALF_BIT - EDGE_LAG);
     wire       bit_ok = header_ok[offset];
 
@@ -188,8 +191,9 @@ module link_lane (
     // Events
     // ------------------------------------------------------------------------
     wire dwell_tick  = state[DWELL] && at_goal && lane_strobe;
-    wire dwell_early = frames < DWELL_START;
-    wire dwell_found = dwell_tick && !dwell_early && run >= EST_RUN - 6'd1 && established;
+    wire dwell_early = frames[7:2] == 6'd0 && frames[1:0] != 2'd3;        // first 3 frames
+    wire run_settled = run[5:3] != 3'd0 || run[2:0] == 3'd7;               // 7 or more
+    wire dwell_found = dwell_tick && !dwell_early && run_settled && established;
     wire dwell_limit = dwell_tick && !dwell_early && !dwell_found && frames == DWELL_LIMIT;
     wire dwell_keep  = dwell_tick && !dwell_early && !dwell_found && !dwell_limit
                     && surviving != 8'd0 && run != 6'd15;
