@@ -19,7 +19,7 @@ module link_rx #(
     output reg         rx_overflow,
     output wire [3:0]  rx_lane_locked,
     output wire [27:0] rx_lane_tap,
-    output wire        rx_link_run,
+    output reg         rx_link_run,
 
     input  wire        clk,
     input  wire        rst,
@@ -52,18 +52,7 @@ module link_rx #(
     // ------------------------------------------------------------------------
     // Scrambler and CRC
     // ------------------------------------------------------------------------
-    function [22:0] prbs_advance;
-        input [22:0] state;
-        integer n;
-        reg [22:0] s;
-        begin
-            s = state;
-            for (n = 0; n < 24; n = n + 1)
-                s = {s[21:0], s[22] ^ s[17]};
-            prbs_advance = s;
-        end
-    endfunction
-
+    // The last 23 bits of a keystream are the generator state for the next one
     function [23:0] prbs_keystream;
         input [22:0] state;
         integer n;
@@ -104,7 +93,6 @@ module link_rx #(
     endfunction
 
     localparam [23:0] SEED_KEYSTREAM = prbs_keystream(PRBS_SEED);
-    localparam [22:0] SEED_NEXT      = prbs_advance(PRBS_SEED);
     localparam [2:0]  SEED_CHECK     = keystream_check(SEED_KEYSTREAM);
 
     // ------------------------------------------------------------------------
@@ -149,10 +137,12 @@ module link_rx #(
     // lane more than three sampled bits away from lane 1 decodes a frame off.
     // The latest lane is then taken in the cycle its last bit leaves the
     // gearing, which may be the other phase of the lane strobe.
-    reg  [2:0] skew     [0:3];
-    reg  [3:0] skew_age [0:3];
+    reg  [2:0] skew       [0:3];
+    reg  [2:0] skew_held  [0:3];
+    reg  [3:0] skew_age   [0:3];
     reg  [2:0] skew_low;
     reg  [2:0] skew_min;
+    reg  [2:0] skew_least;
     reg  [2:0] skew_base;
     integer    m;
 
@@ -163,16 +153,35 @@ module link_rx #(
         skew_low = skew[0] < skew[2] ? skew[0] : skew[2];
         if (skew[3] < skew_low)
             skew_low = skew[3];
-        skew_min  = skew_low[2] ? 3'd4 : skew_low;
-        skew_base = lane_offset[1] + skew_min;
+        skew_min = skew_low[2] ? 3'd4 : skew_low;
+    end
+
+    // The skews and their minimum are registered, so the ages lag the lane
+    // offsets by a cycle. They are taken only while every lane is locked,
+    // and a locked lane's offset has not changed for at least 63 lane
+    // strobes. The reset value is that of equal offsets.
+    always @(posedge rx_sclk or posedge rx_rst)
+        if (rx_rst) begin
+            for (m = 0; m < 4; m = m + 1)
+                skew_held[m] <= 3'd4;
+            skew_least <= 3'd4;
+        end else begin
+            for (m = 0; m < 4; m = m + 1)
+                skew_held[m] <= skew[m];
+            skew_least <= skew_min;
+        end
+
+    always @* begin
+        skew_base = lane_offset[1] + skew_least;
         for (m = 0; m < 4; m = m + 1)
-            skew_age[m] = {2'b00, skew_base[1:0]} + {1'b0, skew[m] - skew_min};
+            skew_age[m] = {2'b00, skew_base[1:0]} + {1'b0, skew_held[m] - skew_least};
     end
 
     // ------------------------------------------------------------------------
     // Framing and checks
     // ------------------------------------------------------------------------
     reg  [1:0]  link_state;
+    reg  [1:0]  link_next;
     reg  [1:0]  settle;
     reg         flip;
     reg         decode_now;
@@ -180,7 +189,6 @@ module link_rx #(
     reg         frame_zero;
     reg  [23:0] keystream;
     reg  [2:0]  check;
-    reg  [22:0] scrambler;
 
     wire [7:0]  w0 = lane_word[0];
     wire [7:0]  w1 = lane_word[1];
@@ -206,7 +214,30 @@ module link_rx #(
     wire        fifo_open;
     wire        fifo_full;
 
-    assign rx_link_run = link_state == L_RUN;
+    always @* begin
+        link_next = link_state;
+        if (!all_locked)
+            link_next = L_IDLE;
+        else
+            case (link_state)
+                L_IDLE:
+                    link_next = L_ALIGN;
+
+                L_ALIGN:
+                    if (decode_now && settle == 2'd1)
+                        link_next = L_WAIT;
+
+                L_WAIT:
+                    if (decode_now && start)
+                        link_next = L_RUN;
+
+                default:
+                    // orbit flag off count 0: frame again at the next one,
+                    // while a missing flag at count 0 only makes a bad frame
+                    if (decode_now && orbit_misplaced)
+                        link_next = L_WAIT;
+            endcase
+    end
 
     always @(posedge rx_sclk or posedge rx_rst) begin
         if (rx_rst) begin
@@ -217,42 +248,31 @@ module link_rx #(
             for (m = 0; m < 4; m = m + 1)
                 extract_age[m] <= 4'd0;
         end else begin
+            link_state <= link_next;
             decode_now <= lane_strobe ^ flip;
 
             if (!all_locked) begin
-                link_state <= L_IDLE;
-                flip       <= 1'b0;
+                flip <= 1'b0;
                 for (m = 0; m < 4; m = m + 1)
                     extract_age[m] <= {1'b0, lane_offset[m]};
-            end else
-                case (link_state)
-                    L_IDLE: begin
-                        for (m = 0; m < 4; m = m + 1)
-                            extract_age[m] <= skew_age[m];
-                        flip       <= !skew_base[2];
-                        settle     <= 2'd0;
-                        link_state <= L_ALIGN;
-                    end
-
-                    L_ALIGN:
-                        if (decode_now) begin
-                            settle <= settle + 2'd1;
-                            if (settle == 2'd1)
-                                link_state <= L_WAIT;
-                        end
-
-                    L_WAIT:
-                        if (decode_now && start)
-                            link_state <= L_RUN;
-
-                    default:
-                        // orbit flag off count 0: frame again at the next one,
-                        // while a missing flag at count 0 only makes a bad frame
-                        if (decode_now && orbit_misplaced)
-                            link_state <= L_WAIT;
-                endcase
+            end else if (link_state == L_IDLE) begin
+                flip   <= !skew_base[2];
+                settle <= 2'd0;
+                for (m = 0; m < 4; m = m + 1)
+                    extract_age[m] <= skew_age[m];
+            end else if (link_state == L_ALIGN && decode_now)
+                settle <= settle + 2'd1;
         end
     end
+
+    // The run state leaves through a register of its own, loaded with the
+    // next state, so the units that read it never pull the state logic
+    // away from the lanes.
+    always @(posedge rx_sclk or posedge rx_rst)
+        if (rx_rst)
+            rx_link_run <= 1'b0;
+        else
+            rx_link_run <= link_next == L_RUN;
 
     // frame count and keystream of the frame under decode
     always @(posedge rx_sclk or posedge rx_rst) begin
@@ -260,22 +280,25 @@ module link_rx #(
             frame      <= 12'd0;
             frame_zero <= 1'b1;
             keystream  <= SEED_KEYSTREAM;
-            check      <= SEED_CHECK;
-            scrambler  <= SEED_NEXT;
         end else if (take && !orbit_misplaced && !orbit_end) begin
             frame      <= frame + 12'd1;
             frame_zero <= 1'b0;
-            keystream  <= prbs_keystream(scrambler);
-            check      <= keystream_check(prbs_keystream(scrambler));
-            scrambler  <= prbs_advance(scrambler);
+            keystream  <= prbs_keystream(keystream[22:0]);
         end else if (take || link_state != L_RUN) begin
             frame      <= 12'd0;
             frame_zero <= 1'b1;
             keystream  <= SEED_KEYSTREAM;
-            check      <= SEED_CHECK;
-            scrambler  <= SEED_NEXT;
         end
     end
+
+    // The check term follows the keystream one cycle later, to keep the CRC
+    // tree off the keystream's own path. Frames are taken on alternate
+    // cycles only, so the keystream of a taken frame has held for a cycle.
+    always @(posedge rx_sclk or posedge rx_rst)
+        if (rx_rst)
+            check <= SEED_CHECK;
+        else
+            check <= keystream_check(keystream);
 
     // raw stream for rate counters and spy
     always @(posedge rx_sclk or posedge rx_rst) begin
@@ -346,11 +369,13 @@ module link_rx #(
     wire        match       = head_valid && tag_gap == 6'd0;
     wire        stale       = head_valid && tag_gap != 6'd0 && !tag_gap[5];
     wire [12:0] age         = {1'b0, expected} - {1'b0, head_cross};
-    wire        age_near    = !age[12] && age <= 13'd4;
-    wire        age_wrap    = age >= 13'd4628 && age <= 13'd4632;
+    wire        age_near    = age[12:3] == 10'd0 && (!age[2] || age[1:0] == 2'd0);
+    wire        age_wrap    = age[12:2] == 11'b1_0010_0001_01 || age == 13'd4632;
     wire        late        = !(age_near || age_wrap);
 
-    // A timely hit is 0 to 4 crossings older than its frame, and the low
+    // A timely hit is 0 to 4 crossings older than its frame, or 4628 to 4632
+    // with the wrap, which is tested bit by bit because synthesis maps a
+    // comparison with a constant onto a carry chain of twice the LUTs. The low
     // bits of the wrapped difference are off by 4 (4628 mod 8), so the hit
     // crossing is C-8 less a 3-bit age. It is valid only with hit_valid.
     wire [2:0]  hit_age     = age[2:0] + {age[12], 2'b00};
@@ -373,14 +398,17 @@ module link_rx #(
             started <= 1'b1;
     end
 
+    // Crossings 0 to 5 of the orbit expect frames 3558 to 3563 (hex DE6 to DEB)
+    wire orbit_early = orbit_crossing[11:3] == 9'd0 && !(orbit_crossing[2] && orbit_crossing[1]);
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             expected   <= 12'd0;
             count_held <= 16'd0;
             armed      <= 1'b0;
         end else if (cross_phase) begin
-            expected   <= orbit_crossing >= 12'd6 ? orbit_crossing - 12'd6
-                                                  : orbit_crossing + 12'd3558;
+            expected   <= orbit_early ? {8'hde, orbit_crossing[3:0] + 4'd6}
+                                      : orbit_crossing - 12'd6;
             count_held <= cross_count;
             armed      <= sync_ok;
         end
