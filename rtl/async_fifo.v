@@ -3,8 +3,10 @@
 // ============================================================================
 
 module async_fifo #(
-    parameter WIDTH     = 36,
-    parameter ADDR_BITS = 9
+    parameter WIDTH            = 36,
+    parameter ADDR_BITS        = 9,
+    parameter REGISTERED_WRITE = 0,
+    parameter REGISTERED_READ  = 0
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -63,34 +65,40 @@ module async_fifo #(
 
     wire wr_local_rst = wr_reset_sync[1];
     wire rd_local_rst = rd_reset_sync[1];
+    wire wr_open_now  = wr_open_sync[1] && wr_alive;
+    wire rd_open_now  = rd_open_sync[1] && rd_alive;
 
-    assign wr_open = wr_open_sync[1] && wr_alive;
-    assign rd_open = rd_open_sync[1] && rd_alive;
+    // A registered side opens a cycle later and closes with the reset
+    reg wr_open_late;
+    reg rd_open_late;
 
-    // ------------------------------------------------------------------------
-    // Storage
-    // ------------------------------------------------------------------------
-    reg [WIDTH-1:0] memory [0:(1 << P) - 1];
-    reg [WIDTH-1:0] ram_q;
-    reg [P:0]       wr_gray;
-    reg [P:0]       rd_gray;
+    always @(posedge wr_clk or posedge reset_any)
+        if (reset_any)
+            wr_open_late <= 1'b0;
+        else
+            wr_open_late <= wr_open_now;
+
+    always @(posedge rd_clk or posedge reset_any)
+        if (reset_any)
+            rd_open_late <= 1'b0;
+        else
+            rd_open_late <= rd_open_now;
+
+    assign wr_open = REGISTERED_WRITE ? wr_open_late : wr_open_now;
+    assign rd_open = REGISTERED_READ ? rd_open_late : rd_open_now;
 
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
     reg  [P:0] wr_bin;
+    reg  [P:0] wr_gray;
+    reg  [P:0] rd_gray;
     reg  [P:0] rd_gray_s1;
     reg  [P:0] rd_gray_s2;
     wire [P:0] wr_bin_next  = wr_bin + 1'b1;
     wire [P:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+    wire [P:0] full_gray    = {~rd_gray_s2[P:P-1], rd_gray_s2[P-2:0]};
     wire       push;
-
-    assign wr_full = wr_gray == {~rd_gray_s2[P:P-1], rd_gray_s2[P-2:0]};
-    assign push    = wr_en && wr_open && !wr_full;
-
-    always @(posedge wr_clk)
-        if (push)
-            memory[wr_bin[P-1:0]] <= wr_data;
 
     always @(posedge wr_clk or posedge wr_local_rst) begin
         if (wr_local_rst) begin
@@ -108,66 +116,195 @@ module async_fifo #(
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Read side with a two-entry head buffer
-    // ------------------------------------------------------------------------
-    // The RAM is read every cycle at the fetch pointer, so its output already
-    // holds the next entry when the synchronized write pointer shows it. A
-    // fetch never waits for a pop in the same cycle, to keep the consumer's
-    // decision off the RAM address path.
-    reg  [P-1:0]     rd_bin;
-    reg  [P:0]       rd_bin_plus;
-    reg  [P:0]       wr_gray_s1;
-    reg  [P:0]       wr_gray_s2;
-    reg  [WIDTH-1:0] slot_0;
-    reg  [WIDTH-1:0] slot_1;
-    reg              head_slot;
-    reg              fill_slot;
-    reg  [1:0]       held;
-    wire             head_valid = held != 2'd0;
-    wire             pop        = rd_pop && head_valid && rd_open;
-    wire             available  = rd_gray != wr_gray_s2;
-    wire             fetch      = available && held != 2'd2;
-    wire [P-1:0]     rd_addr    = fetch ? rd_bin_plus[P-1:0] : rd_bin;
-    wire [P:0]       rd_plus_2  = rd_bin_plus + 1'b1;
+    generate
+        if (REGISTERED_WRITE) begin : g_write_registered
+            // The full flag is formed a cycle ahead from the synchronized read
+            // pointer of this cycle, so it can stay set a cycle after a read
+            // frees a place but never misses a full FIFO. Both compares come
+            // from registers, and the push only selects between them.
+            reg  [P:0] wr_gray_ahead;
+            reg        full_late;
+            wire [P:0] wr_bin_ahead = wr_bin + {{(P - 1){1'b0}}, 2'd2};
 
-    always @(posedge rd_clk)
-        ram_q <= memory[rd_addr];
+            always @(posedge wr_clk or posedge wr_local_rst)
+                if (wr_local_rst) begin
+                    wr_gray_ahead <= {{P{1'b0}}, 1'b1};
+                    full_late     <= 1'b0;
+                end else begin
+                    if (push)
+                        wr_gray_ahead <= wr_bin_ahead ^ (wr_bin_ahead >> 1);
+                    full_late <= push ? wr_gray_ahead == full_gray : wr_gray == full_gray;
+                end
 
-    always @(posedge rd_clk or posedge rd_local_rst) begin
+            assign wr_full = full_late;
+        end else begin : g_write_direct
+            assign wr_full = wr_gray == full_gray;
+        end
+    endgenerate
+
+    assign push = wr_en && wr_open && !wr_full;
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+    reg  [P:0] wr_gray_s1;
+    reg  [P:0] wr_gray_s2;
+
+    always @(posedge rd_clk or posedge rd_local_rst)
         if (rd_local_rst) begin
-            rd_bin      <= {P{1'b0}};
-            rd_bin_plus <= {{P{1'b0}}, 1'b1};
-            rd_gray     <= {(P + 1){1'b0}};
-            wr_gray_s1  <= {(P + 1){1'b0}};
-            wr_gray_s2  <= {(P + 1){1'b0}};
-            head_slot   <= 1'b0;
-            fill_slot   <= 1'b0;
-            held        <= 2'd0;
+            wr_gray_s1 <= {(P + 1){1'b0}};
+            wr_gray_s2 <= {(P + 1){1'b0}};
         end else begin
             wr_gray_s1 <= wr_gray;
             wr_gray_s2 <= wr_gray_s1;
-            if (fetch) begin
-                rd_bin      <= rd_bin_plus[P-1:0];
-                rd_bin_plus <= rd_plus_2;
-                rd_gray     <= rd_bin_plus ^ (rd_bin_plus >> 1);
-                fill_slot   <= !fill_slot;
+        end
+
+    generate
+        if (!REGISTERED_READ) begin : g_read_direct
+
+            // ----------------------------------------------------------------
+            // Inferred RAM and a two-entry head buffer
+            // ----------------------------------------------------------------
+            // The RAM is read every cycle at the fetch pointer, so its output
+            // already holds the next entry when the synchronized write pointer
+            // shows it. A fetch never waits for a pop in the same cycle, to
+            // keep the consumer's decision off the RAM address path.
+            reg  [WIDTH-1:0] memory [0:(1 << P) - 1];
+            reg  [WIDTH-1:0] ram_q;
+            reg  [P-1:0]     rd_bin;
+            reg  [P:0]       rd_bin_plus;
+            reg  [WIDTH-1:0] slot_0;
+            reg  [WIDTH-1:0] slot_1;
+            reg              head_slot;
+            reg              fill_slot;
+            reg  [1:0]       held;
+            wire             head_valid = held != 2'd0;
+            wire             pop        = rd_pop && head_valid && rd_open;
+            wire             available  = rd_gray != wr_gray_s2;
+            wire             fetch      = available && held != 2'd2;
+            wire [P-1:0]     rd_addr    = fetch ? rd_bin_plus[P-1:0] : rd_bin;
+            wire [P:0]       rd_plus_2  = rd_bin_plus + 1'b1;
+
+            always @(posedge wr_clk)
+                if (push)
+                    memory[wr_bin[P-1:0]] <= wr_data;
+
+            always @(posedge rd_clk)
+                ram_q <= memory[rd_addr];
+
+            always @(posedge rd_clk or posedge rd_local_rst) begin
+                if (rd_local_rst) begin
+                    rd_bin      <= {P{1'b0}};
+                    rd_bin_plus <= {{P{1'b0}}, 1'b1};
+                    rd_gray     <= {(P + 1){1'b0}};
+                    head_slot   <= 1'b0;
+                    fill_slot   <= 1'b0;
+                    held        <= 2'd0;
+                end else begin
+                    if (fetch) begin
+                        rd_bin      <= rd_bin_plus[P-1:0];
+                        rd_bin_plus <= rd_plus_2;
+                        rd_gray     <= rd_bin_plus ^ (rd_bin_plus >> 1);
+                        fill_slot   <= !fill_slot;
+                    end
+                    if (pop)
+                        head_slot <= !head_slot;
+                    held <= held + {1'b0, fetch} - {1'b0, pop};
+                end
             end
-            if (pop)
-                head_slot <= !head_slot;
-            held <= held + {1'b0, fetch} - {1'b0, pop};
-        end
-    end
 
-    always @(posedge rd_clk)
-        if (fetch) begin
-            if (fill_slot)
-                slot_1 <= ram_q;
-            else
-                slot_0 <= ram_q;
-        end
+            always @(posedge rd_clk)
+                if (fetch) begin
+                    if (fill_slot)
+                        slot_1 <= ram_q;
+                    else
+                        slot_0 <= ram_q;
+                end
 
-    assign rd_data  = head_slot ? slot_1 : slot_0;
-    assign rd_valid = head_valid && rd_open;
+            assign rd_data  = head_slot ? slot_1 : slot_0;
+            assign rd_valid = head_valid && rd_open;
+
+        end else begin : g_read_registered
+
+            // ----------------------------------------------------------------
+            // Block RAM with output register, head and spare registers
+            // ----------------------------------------------------------------
+            // A fetch reads the RAM at the fetch count, which is a register,
+            // and its word reaches the head or the spare register three
+            // cycles later. At most two entries are fetched and not yet
+            // popped, so the FIFO holds as many entries as the direct form.
+            // The available flag is formed a cycle ahead from the second
+            // synchronizer stage, which delays each write by one more cycle.
+            reg  [P-1:0]     rd_count;
+            reg  [P:0]       rd_count_next;
+            reg  [P:0]       rd_gray_next;
+            reg              available;
+            reg  [1:0]       owed;
+            reg  [1:0]       held;
+            reg              arriving_1;
+            reg              arriving_2;
+            reg              head_valid;
+            reg  [WIDTH-1:0] head;
+            reg  [WIDTH-1:0] spare;
+            wire [WIDTH-1:0] ram_q;
+            wire             pop        = rd_pop && head_valid;
+            wire             fetch      = available && rd_open && (owed != 2'd2 || pop);
+            wire [P:0]       count_after = rd_count_next + 1'b1;
+
+            block_ram #(
+                .WIDTH      (WIDTH),
+                .ADDR_BITS  (P),
+                .TWO_CLOCKS (1)
+            ) ram (
+                .wr_clk     (wr_clk),
+                .wr_en      (push),
+                .wr_address (wr_bin[P-1:0]),
+                .wr_data    (wr_data),
+                .rd_clk     (rd_clk),
+                .rd_address (rd_count),
+                .rd_data    (ram_q)
+            );
+
+            always @(posedge rd_clk or posedge rd_local_rst) begin
+                if (rd_local_rst) begin
+                    rd_count      <= {P{1'b0}};
+                    rd_count_next <= {{P{1'b0}}, 1'b1};
+                    rd_gray       <= {(P + 1){1'b0}};
+                    rd_gray_next  <= {{P{1'b0}}, 1'b1};
+                    available     <= 1'b0;
+                    owed          <= 2'd0;
+                    held          <= 2'd0;
+                    arriving_1    <= 1'b0;
+                    arriving_2    <= 1'b0;
+                    head_valid    <= 1'b0;
+                end else begin
+                    if (fetch) begin
+                        rd_count      <= rd_count_next[P-1:0];
+                        rd_count_next <= count_after;
+                        rd_gray       <= rd_gray_next;
+                        rd_gray_next  <= count_after ^ (count_after >> 1);
+                    end
+                    available  <= fetch ? rd_gray_next != wr_gray_s2 : rd_gray != wr_gray_s2;
+                    owed       <= owed + {1'b0, fetch} - {1'b0, pop};
+                    arriving_1 <= fetch;
+                    arriving_2 <= arriving_1;
+                    held       <= held + {1'b0, arriving_2} - {1'b0, pop};
+                    head_valid <= arriving_2 || held == 2'd2 || (held == 2'd1 && !pop);
+                end
+            end
+
+            // The word of a fetch in cycle t is on ram_q in cycle t + 2
+            always @(posedge rd_clk) begin
+                if ((arriving_2 && (held == 2'd0 || (held == 2'd1 && pop))) || (held == 2'd2 && pop))
+                    head <= held == 2'd2 ? spare : ram_q;
+                if (arriving_2 && held == 2'd1 && !pop)
+                    spare <= ram_q;
+            end
+
+            assign rd_data  = head;
+            assign rd_valid = head_valid;
+
+        end
+    endgenerate
 
 endmodule

@@ -24,7 +24,7 @@ module eth_bridge (
     output reg  [15:0] reply_sequence,
     output reg  [6:0]  reply_length,
     input  wire [6:0]  reply_read_address,
-    output reg  [31:0] reply_read_data,
+    output wire [31:0] reply_read_data,
     input  wire        reply_sent,
 
     output reg  [47:0] event_destination
@@ -50,43 +50,85 @@ module eth_bridge (
     // ========================================================================
 
     // Word 0 holds the count word and words 1 to 64 the operations. Each
-    // operation is overwritten in place with its reply. A read of the word
-    // being written is never used, so synthesis is told to add no bypass.
-    (* no_rw_check *)
-    reg [31:0] buffer [0:127];
+    // operation is overwritten in place with its reply. Writes pass through a
+    // register and reads take two cycles, because the RAM's output register
+    // is used. No word is read within two cycles of its write.
     reg        buffer_write;
     reg [6:0]  write_address;
     reg [31:0] write_data;
+    reg        write_pending;
+    reg [6:0]  write_address_held;
+    reg [31:0] write_data_held;
     reg [6:0]  read_address;
+    wire [31:0] read_word;
 
-    reg [31:0] read_word;
-
-    always @(posedge clk)
-        if (buffer_write)
-            buffer[write_address] <= write_data;
+    block_ram #(
+        .WIDTH     (32),
+        .ADDR_BITS (7)
+    ) buffer (
+        .wr_clk     (clk),
+        .wr_en      (write_pending),
+        .wr_address (write_address_held),
+        .wr_data    (write_data_held),
+        .rd_clk     (clk),
+        .rd_address (read_address),
+        .rd_data    (read_word)
+    );
 
     always @(posedge clk) begin
-        reply_read_data <= buffer[read_address];
-        read_word       <= reply_read_data;
+        write_address_held <= write_address;
+        write_data_held    <= write_data;
     end
+
+    always @(posedge clk)
+        if (rst)
+            write_pending <= 1'b0;
+        else
+            write_pending <= buffer_write;
+
+    assign reply_read_data = read_word;
 
     // ========================================================================
     // Loading from the eth_rx FIFO
     // ========================================================================
 
-    wire [1:0]  entry_type = fifo_data[33:32];
-    wire [31:0] entry      = fifo_data[31:0];
+    // Each entry is registered as it is popped and handled in the next
+    // cycle. Popping stops at every end mark until that mark is handled.
+    reg        loading;
+    reg        entry_taken;
+    reg [1:0]  entry_type;
+    reg [31:0] entry;
 
-    assign fifo_pop = state == LOAD && fifo_valid && fifo_open;
+    assign fifo_pop = loading && fifo_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_taken <= 1'b0;
+            entry_type  <= ENTRY_DATA;
+            entry       <= 32'h0;
+        end else begin
+            entry_taken <= fifo_pop;
+            if (fifo_pop) begin
+                entry_type <= fifo_data[33:32];
+                entry      <= fifo_data[31:0];
+            end
+        end
+    end
 
     reg [1:0]  step;
     reg [47:0] source;
     reg [15:0] sequence_number;
     reg [5:0]  count;
     reg [6:0]  loaded;
+    reg [6:0]  words_left;
+    reg        runnable;
     reg [6:0]  slot;
+    reg [6:0]  slot_data;
     reg [5:0]  remaining;
     reg [31:0] result;
+
+    wire loading_word = entry_taken && entry_type == ENTRY_DATA;
+    wire request_good = entry_taken && entry_type == ENTRY_GOOD && runnable;
 
     always @* begin
         buffer_write  = 1'b0;
@@ -95,17 +137,17 @@ module eth_bridge (
         read_address  = reply_read_address;
         case (state)
             LOAD: begin
-                if (fifo_pop && entry_type == ENTRY_DATA && step == 2'd2)
+                if (loading_word && step == 2'd2)
                     buffer_write = 1'b1;
-                if (fifo_pop && entry_type == ENTRY_DATA && step == 2'd3) begin
-                    buffer_write  = loaded != {count, 1'b0};
+                if (loading_word && step == 2'd3) begin
+                    buffer_write  = words_left != 7'd0;
                     write_address = loaded + 7'd1;
                 end
             end
             FETCH_OP:
                 read_address = slot;
             FETCH_DATA:
-                read_address = slot + 7'd1;
+                read_address = slot_data;
             WAIT: begin
                 buffer_write  = bus_done;
                 write_address = slot;
@@ -113,7 +155,7 @@ module eth_bridge (
             end
             STORE_DATA: begin
                 buffer_write  = 1'b1;
-                write_address = slot + 7'd1;
+                write_address = slot_data;
                 write_data    = result;
             end
             default: ;
@@ -127,12 +169,16 @@ module eth_bridge (
     always @(posedge clk) begin
         if (rst) begin
             state             <= LOAD;
+            loading           <= 1'b1;
             step              <= 2'd0;
             source            <= 48'h0;
-            sequence_number          <= 16'h0;
+            sequence_number   <= 16'h0;
             count             <= 6'd0;
             loaded            <= 7'd0;
+            words_left        <= 7'd0;
+            runnable          <= 1'b0;
             slot              <= 7'd1;
+            slot_data         <= 7'd2;
             remaining         <= 6'd0;
             result            <= 32'h0;
             bus_request       <= 1'b0;
@@ -149,9 +195,17 @@ module eth_bridge (
 
             case (state)
                 LOAD: begin
-                    if (!fifo_open)
-                        step <= 2'd0;
-                    else if (fifo_pop) begin
+                    if (fifo_pop && fifo_data[33])
+                        loading <= 1'b0;
+
+                    // An entry popped before the FIFO closed is still handled
+                    if (!fifo_open) begin
+                        step     <= 2'd0;
+                        runnable <= 1'b0;
+                    end
+
+                    if (entry_taken) begin
+                        runnable <= 1'b0;
                         case (entry_type)
                             ENTRY_START: begin
                                 source[47:16] <= entry;
@@ -160,34 +214,39 @@ module eth_bridge (
                             end
                             ENTRY_DATA: begin
                                 if (step == 2'd1) begin
-                                    source[15:0] <= entry[31:16];
-                                    sequence_number     <= entry[15:0];
-                                    step         <= 2'd2;
+                                    source[15:0]    <= entry[31:16];
+                                    sequence_number <= entry[15:0];
+                                    step            <= 2'd2;
                                 end else if (step == 2'd2) begin
-                                    count <= entry[29:24];
-                                    step  <= 2'd3;
+                                    count      <= entry[29:24];
+                                    words_left <= {entry[29:24], 1'b0};
+                                    step       <= 2'd3;
                                 end else if (step == 2'd3) begin
-                                    if (loaded == {count, 1'b0})
+                                    if (words_left == 7'd0)
                                         step <= 2'd0;
-                                    else
-                                        loaded <= loaded + 7'd1;
+                                    else begin
+                                        loaded     <= loaded + 7'd1;
+                                        words_left <= words_left - 7'd1;
+                                        runnable   <= words_left == 7'd1;
+                                    end
                                 end
                             end
-                            ENTRY_GOOD: begin
-                                step <= 2'd0;
-                                if (step == 2'd3 && loaded == {count, 1'b0} && count != 6'd0) begin
-                                    state             <= FETCH_OP;
-                                    slot              <= 7'd1;
-                                    remaining         <= count;
-                                    reply_destination <= source;
-                                    reply_sequence    <= sequence_number;
-                                    reply_length      <= {count, 1'b1};
-                                    event_destination <= source;
-                                end
+                            default: begin
+                                step    <= 2'd0;
+                                loading <= !request_good;
                             end
-                            default:
-                                step <= 2'd0;
                         endcase
+                    end
+
+                    if (request_good) begin
+                        state             <= FETCH_OP;
+                        slot              <= 7'd1;
+                        slot_data         <= 7'd2;
+                        remaining         <= count;
+                        reply_destination <= source;
+                        reply_sequence    <= sequence_number;
+                        reply_length      <= {count, 1'b1};
+                        event_destination <= source;
                     end
                 end
 
@@ -218,6 +277,7 @@ module eth_bridge (
                 STORE_DATA: begin
                     remaining <= remaining - 6'd1;
                     slot      <= slot + 7'd2;
+                    slot_data <= slot_data + 7'd2;
                     if (remaining == 6'd1) begin
                         reply_ready <= 1'b1;
                         state       <= REPLY;
@@ -228,6 +288,7 @@ module eth_bridge (
                 REPLY:
                     if (reply_sent) begin
                         reply_ready <= 1'b0;
+                        loading     <= 1'b1;
                         state       <= LOAD;
                     end
 

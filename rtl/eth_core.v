@@ -87,8 +87,10 @@ module eth_core (
     wire        fifo_read_open;
 
     async_fifo #(
-        .WIDTH     (34),
-        .ADDR_BITS (9)
+        .WIDTH            (34),
+        .ADDR_BITS        (9),
+        .REGISTERED_WRITE (1),
+        .REGISTERED_READ  (1)
     ) request_fifo (
         .wr_clk  (eth_rx_clk),
         .wr_rst  (eth_rx_rst),

@@ -38,11 +38,8 @@ module eth_tx #(
     // Event buffer, two halves of 256 words
     // ========================================================================
 
-    // The loader and the sequencer never use one half at the same time, so
-    // synthesis is told to add no read-during-write bypass
-    (* no_rw_check *)
-    reg [31:0] event_buffer [0:511];
-    reg [31:0] event_read_data;
+    // The loader and the sequencer never use one half at the same time
+    wire [31:0] event_word;
     reg        loader_open;
     reg        fill_half;
     reg [8:0]  fill_count;
@@ -53,11 +50,6 @@ module eth_tx #(
     assign event_ready = loader_open && !half_full[fill_half];
 
     wire take = event_valid && event_ready;
-
-    // Words past the 256th of one event are dropped
-    always @(posedge clk)
-        if (take && !fill_count[8])
-            event_buffer[{fill_half, fill_count[7:0]}] <= event_data;
 
     // ========================================================================
     // Frame sequencer (stage A)
@@ -89,20 +81,23 @@ module eth_tx #(
 
     assign reply_read_address = read_index[6:0];
 
-    always @(posedge clk)
-        event_read_data <= event_buffer[{send_half, read_index}];
+    // Words past the 256th of one event are dropped
+    block_ram #(
+        .WIDTH     (32),
+        .ADDR_BITS (9)
+    ) event_buffer (
+        .wr_clk     (clk),
+        .wr_en      (take && !fill_count[8]),
+        .wr_address ({fill_half, fill_count[7:0]}),
+        .wr_data    (event_data),
+        .rd_clk     (clk),
+        .rd_address ({send_half, read_index}),
+        .rd_data    (event_word)
+    );
 
-    // Both block RAM outputs are registered once more, so a word is read two
-    // cycles ahead of its load
-    reg [31:0] reply_word;
-    reg [31:0] event_word;
-
-    always @(posedge clk) begin
-        reply_word <= reply_read_data;
-        event_word <= event_read_data;
-    end
-
-    wire [31:0] read_data = sending_reply ? reply_word : event_word;
+    // Both buffers give a word two cycles after its address, from the block
+    // RAM output register, so a word is read two cycles ahead of its load
+    wire [31:0] read_data = sending_reply ? reply_read_data : event_word;
 
     wire        pad_needed = body_count < MIN_BODY - 6'd1;
     wire        start      = state == IDLE && gap == GAP_BYTES && (reply_ready || half_full[send_half]);

@@ -681,9 +681,13 @@ module readout (
             endcase
         end
 
+    // The eth side uses registered flags and the RAM output register, and
+    // the engine side keeps the direct full flag
     async_fifo #(
-        .WIDTH     (33),
-        .ADDR_BITS (11)
+        .WIDTH            (33),
+        .ADDR_BITS        (11),
+        .REGISTERED_WRITE (0),
+        .REGISTERED_READ  (1)
     ) derandomizer (
         .wr_clk   (clk),
         .wr_rst   (rst),

@@ -11,8 +11,8 @@ BUILD ?= $(abspath ../../build/units)
 SEED  ?= 1
 ROOT  := $(abspath ../..)
 
-ETH_RTL   := eth_mac.v eth_core.v rgmii_io.v eth_rx.v eth_tx.v eth_bridge.v mdio.v crc32.v async_fifo.v
-ETH_CELLS := IDDRX1F.v ODDRX1F.v BB.v
+ETH_RTL   := eth_mac.v eth_core.v rgmii_io.v eth_rx.v eth_tx.v eth_bridge.v mdio.v crc32.v async_fifo.v block_ram.v
+ETH_CELLS := IDDRX1F.v ODDRX1F.v BB.v DP16KD.v
 ETH_FILES := $(addprefix $(ROOT)/rtl/,$(ETH_RTL)) $(addprefix $(ROOT)/sim/ecp5/,$(ETH_CELLS))
 
 VERILATE := verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique \

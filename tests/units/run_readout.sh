@@ -22,7 +22,8 @@ verilator --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module s
 # Events against the testbench reference
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module readout_tb \
     -Mdir "$out" tests/units/readout_tb.sv "$rtl/readout.v" "$rtl/secded_encoder.v" \
-    "$rtl/secded_decoder.v" "$rtl/async_fifo.v" > "$out/build.log" 2>&1 \
+    "$rtl/secded_decoder.v" "$rtl/async_fifo.v" "$rtl/block_ram.v" "$PWD/sim/ecp5/DP16KD.v" \
+    > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/Vreadout_tb" +seed="$seed"
