@@ -69,6 +69,7 @@ module eth_rx #(
     reg [15:0] sequence_number;
     reg [7:0]  count;
     reg [9:0]  required;
+    reg        length_ok;
     reg        request;
     reg        in_operations;
     reg [1:0]  lane;
@@ -107,7 +108,16 @@ module eth_rx #(
 
     wire count_ok  = data != 8'd0 && data <= 8'd32;
     wire header_ok = (unicast || broadcast) && type_ok && kind_ok && count_ok && !error;
-    wire frame_ok  = in_body && !bad && request && crc == RESIDUE && byte_index >= {1'b0, required};
+    wire frame_ok  = in_body && !bad && request && crc == RESIDUE && length_ok;
+
+    // The length check is compared a cycle ahead against one byte less. A
+    // frame that passes the other checks at its end had a body byte in the
+    // cycle before, so the index grew by exactly one since the compare.
+    always @(posedge clk)
+        if (rst)
+            length_ok <= 1'b0;
+        else
+            length_ok <= byte_index >= {1'b0, required};
 
     // A write is checked in the cycle after its push, to keep the FIFO's full
     // compare off the parser. Writes of a frame issued meanwhile can still be
@@ -185,7 +195,7 @@ module eth_rx #(
             source             <= 48'h0;
             sequence_number           <= 16'h0;
             count              <= 8'h0;
-            required           <= 10'd0;
+            required           <= 10'h3FF;
             request            <= 1'b0;
             in_operations      <= 1'b0;
             lane               <= 2'd0;
@@ -246,6 +256,7 @@ module eth_rx #(
             // Preamble and delimiter
             if (first) begin
                 in_body        <= 1'b0;
+                required       <= 10'h3FF;
                 preamble_count <= 3'd1;
                 bad            <= error || data != 8'h55;
                 byte_index     <= 11'd0;
@@ -298,7 +309,7 @@ module eth_rx #(
                     sequence_number <= {sequence_number[7:0], data};
                 if (byte_index == 11'd18) begin
                     count      <= data;
-                    required   <= 10'd26 + {1'b0, data[5:0], 3'b000};
+                    required   <= 10'd25 + {1'b0, data[5:0], 3'b000};
                     words_left <= {data[5:0], 1'b0};
                     request    <= header_ok;
                     if (header_ok) begin

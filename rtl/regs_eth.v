@@ -69,67 +69,90 @@ module regs_eth (
     // Address decode
     // ========================================================================
 
+    // The decode takes two registered stages, because the address comes from
+    // the bridge across the device and a one-cycle decode did not fit an eth
+    // cycle. Stage 1 compares address ranges, stage 2 merges the engine
+    // ranges, and the request is acted on in the cycle after stage 2. The
+    // bridge holds the address, write flag and data until the next request.
     wire [15:0] a       = bus_address;
     wire        aligned = a[1:0] == 2'b00;
     wire [2:0]  slot    = a[4:2];
 
-    wire decode_id          = a == 16'h0000;
-    wire decode_version     = a == 16'h0004;
-    wire decode_soft_reset  = a == 16'h0008;
-    wire decode_status      = a == 16'h000C;
-    wire decode_rate_gate   = a == 16'h0018;
-    wire decode_spy_control = a == 16'h001C;
-    wire decode_spy_start   = a == 16'h0020;
-    wire decode_spy_status  = a == 16'h0024;
-    wire decode_mdio_cmd    = a == 16'h0030;
-    wire decode_mdio_status = a == 16'h0034;
-    wire decode_eth_count   = aligned && a >= 16'h0040 && a <= 16'h0050;
-    wire decode_spy_data    = aligned && a[15:12] == 4'h8;
+    reg        request_1;
+    reg        request;
+    reg        id_1, version_1, soft_reset_1, status_1, rate_gate_1;
+    reg        spy_control_1, spy_start_1, spy_status_1, spy_data_1;
+    reg        mdio_cmd_1, mdio_status_1;
+    reg [4:0]  eth_count_1;
+    reg [2:0]  rate_1;
+    reg [5:0]  engine_1;
 
-    wire decode_engine = a == 16'h0010 || a == 16'h0014 || a == 16'h0028
-                      || (aligned && a[15:5] == 11'h008 && slot <= 3'd5)
-                      || (aligned && a[15:7] == 9'h004 && a[6:5] != 2'd3 && slot <= 3'd4)
-                      || (aligned && a[15:10] == 6'h04 && a[9:5] <= 5'd23 && slot <= 3'd5)
-                      || a == 16'h2000 || a == 16'h2004
-                      || (aligned && a[15:4] == 12'h210);
+    always @(posedge eth_clk or posedge eth_rst)
+        if (eth_rst) begin
+            request_1 <= 1'b0;
+            request   <= 1'b0;
+        end else begin
+            request_1 <= bus_request;
+            request   <= request_1;
+        end
 
-    // WIRE_RATE_k_ch, k = 0..2
-    wire decode_rate = aligned && a[15:10] == 6'h10 && a[9:8] != 2'd3;
-
-    // The decode is registered, and the request with it, because the path
-    // from the bridge's address register through the decode did not fit one
-    // eth cycle. The address, write flag and data stay put until bus_done.
-    reg request;
-    reg is_id, is_version, is_soft_reset, is_status, is_rate_gate;
-    reg is_spy_control, is_spy_start, is_spy_status, is_spy_data;
-    reg is_mdio_cmd, is_mdio_status, is_eth_count, is_engine, is_rate;
-
-    always @(posedge eth_clk or posedge eth_rst) begin
-        if (eth_rst)
-            request <= 1'b0;
-        else
-            request <= bus_request;
-    end
+    integer m;
 
     always @(posedge eth_clk) begin
-        is_id           <= decode_id;
-        is_version      <= decode_version;
-        is_soft_reset   <= decode_soft_reset;
-        is_status       <= decode_status;
-        is_rate_gate    <= decode_rate_gate;
-        is_spy_control  <= decode_spy_control;
-        is_spy_start    <= decode_spy_start;
-        is_spy_status   <= decode_spy_status;
-        is_mdio_cmd     <= decode_mdio_cmd;
-        is_mdio_status  <= decode_mdio_status;
-        is_eth_count    <= decode_eth_count;
-        is_spy_data     <= decode_spy_data;
-        is_engine       <= decode_engine;
-        is_rate         <= decode_rate;
+        id_1          <= a == 16'h0000;
+        version_1     <= a == 16'h0004;
+        soft_reset_1  <= a == 16'h0008;
+        status_1      <= a == 16'h000C;
+        rate_gate_1   <= a == 16'h0018;
+        spy_control_1 <= a == 16'h001C;
+        spy_start_1   <= a == 16'h0020;
+        spy_status_1  <= a == 16'h0024;
+        mdio_cmd_1    <= a == 16'h0030;
+        mdio_status_1 <= a == 16'h0034;
+        spy_data_1    <= aligned && a[15:12] == 4'h8;
+
+        // ETH_COUNT_m, one flag per counter
+        for (m = 0; m < 5; m = m + 1)
+            eth_count_1[m] <= aligned && a[15:5] == 11'h002 && slot == m[2:0];
+
+        // WIRE_RATE_k_ch, one flag per link
+        for (m = 0; m < 3; m = m + 1)
+            rate_1[m] <= aligned && a[15:10] == 6'h10 && a[9:8] == m[1:0];
+
+        // Settings, link, wire enable, engine, vote and readout registers
+        engine_1[0] <= a == 16'h0010 || a == 16'h0014 || a == 16'h0028;
+        engine_1[1] <= aligned && a[15:5] == 11'h008 && slot <= 3'd5;
+        engine_1[2] <= aligned && a[15:7] == 9'h004 && a[6:5] != 2'd3 && slot <= 3'd4;
+        engine_1[3] <= aligned && a[15:10] == 6'h04 && a[9:5] <= 5'd23 && slot <= 3'd5;
+        engine_1[4] <= a == 16'h2000 || a == 16'h2004;
+        engine_1[5] <= aligned && a[15:4] == 12'h210;
     end
 
-    wire [2:0] rate_link = !is_rate ? 3'b000 : a[9:8] == 2'd0 ? 3'b001
-                         : a[9:8] == 2'd1 ? 3'b010 : 3'b100;
+    reg        is_id, is_version, is_soft_reset, is_status, is_rate_gate;
+    reg        is_spy_control, is_spy_start, is_spy_status, is_spy_data;
+    reg        is_mdio_cmd, is_mdio_status, is_engine, is_unmapped;
+    reg [4:0]  is_eth_count;
+    reg [2:0]  rate_link;
+
+    always @(posedge eth_clk) begin
+        is_id          <= id_1;
+        is_version     <= version_1;
+        is_soft_reset  <= soft_reset_1;
+        is_status      <= status_1;
+        is_rate_gate   <= rate_gate_1;
+        is_spy_control <= spy_control_1;
+        is_spy_start   <= spy_start_1;
+        is_spy_status  <= spy_status_1;
+        is_spy_data    <= spy_data_1;
+        is_mdio_cmd    <= mdio_cmd_1;
+        is_mdio_status <= mdio_status_1;
+        is_eth_count   <= eth_count_1;
+        rate_link      <= rate_1;
+        is_engine      <= |engine_1;
+        is_unmapped    <= !(id_1 || version_1 || soft_reset_1 || status_1 || rate_gate_1
+                            || spy_control_1 || spy_start_1 || spy_status_1 || spy_data_1
+                            || mdio_cmd_1 || mdio_status_1 || |eth_count_1);
+    end
 
     // ========================================================================
     // Handshakes to the engine and rx domains
@@ -139,6 +162,7 @@ module regs_eth (
     wire [127:0] link_rdata;
     wire [7:0]   link_status;
     wire [3:0]   link_start = request ? {rate_link, is_engine} : 4'b0000;
+    wire         is_rate    = |rate_link;
 
     reg_link_request engine_link (
         .clk         (eth_clk),
@@ -211,11 +235,9 @@ module regs_eth (
     // starts the next value.
     wire [4:0]  count_event = {ev_event_sent, ev_reply_sent, ev_request_lost,
                                ev_frame_discarded, ev_frame_taken};
-    wire [2:0]  count_select = a[4:2];
-    wire        count_read   = request && !bus_write && is_eth_count;
+    wire [4:0]  count_read  = request && !bus_write ? is_eth_count : 5'b00000;
     reg  [31:0] eth_count [0:4];
     reg  [31:0] count_word;
-    integer     m;
 
     always @(posedge eth_clk or posedge eth_rst)
         if (eth_rst) begin
@@ -223,7 +245,7 @@ module regs_eth (
                 eth_count[m] <= 32'd0;
         end else begin
             for (m = 0; m < 5; m = m + 1)
-                if (count_read && count_select == m[2:0])
+                if (count_read[m])
                     eth_count[m] <= {31'd0, count_event[m]};
                 else if (count_event[m] && eth_count[m] != 32'hFFFFFFFF)
                     eth_count[m] <= eth_count[m] + 32'd1;
@@ -232,8 +254,7 @@ module regs_eth (
     always @(*) begin
         count_word = 32'd0;
         for (m = 0; m < 5; m = m + 1)
-            if (count_select == m[2:0])
-                count_word = eth_count[m];
+            count_word = count_word | ({32{is_eth_count[m]}} & eth_count[m]);
     end
 
     // ========================================================================
@@ -254,6 +275,17 @@ module regs_eth (
     reg [4:0]  reset_bits;
 
     assign spy_read_index = a[11:2];
+
+    // The decode is one-hot, so the read data is an AND-OR of the sources
+    wire [31:0] read_value = ({32{is_id}}          & ID_VALUE)
+                           | ({32{is_version}}     & VERSION_VALUE)
+                           | ({32{is_status}}      & {25'd0, status_sync})
+                           | ({32{is_rate_gate}}   & {16'd0, rate_gate})
+                           | ({32{is_spy_control}} & {30'd0, spy_source})
+                           | ({32{is_spy_start}}   & spy_start)
+                           | ({32{is_spy_status}}  & {29'd0, spy_state})
+                           | ({32{is_mdio_status}} & {15'd0, mdio_busy, mdio_rdata})
+                           | ({32{!bus_write}}     & count_word);
 
     always @(posedge eth_clk or posedge eth_rst) begin
         if (eth_rst) begin
@@ -301,58 +333,36 @@ module regs_eth (
             end
 
             if (request && !is_engine && !is_rate) begin
-                local_rdata  <= 32'd0;
-                local_status <= STATUS_OK;
-                local_done   <= 1'b1;
+                local_rdata  <= read_value;
+                local_status <= is_unmapped ? STATUS_ADDRESS : STATUS_OK;
+                local_done   <= !is_spy_data && !(is_spy_control && bus_write && bus_wdata[2]);
 
-                if (is_id)
-                    local_rdata <= ID_VALUE;
-                else if (is_version)
-                    local_rdata <= VERSION_VALUE;
-                else if (is_soft_reset) begin
-                    if (bus_write && bus_wdata[4:0] != 5'd0) begin
+                if (is_spy_data)
+                    spy_wait <= 2'b01;
+
+                if (bus_write) begin
+                    if (is_soft_reset && bus_wdata[4:0] != 5'd0) begin
                         reset_bits  <= bus_wdata[4:0];
                         reset_count <= RESET_HOLD;
                     end
-                end else if (is_status)
-                    local_rdata <= {25'd0, status_sync};
-                else if (is_rate_gate) begin
-                    local_rdata <= {16'd0, rate_gate};
-                    if (bus_write)
+                    if (is_rate_gate)
                         rate_gate <= bus_wdata[15:0];
-                end else if (is_spy_control) begin
-                    local_rdata <= {30'd0, spy_source};
-                    if (bus_write) begin
+                    if (is_spy_control) begin
                         spy_source <= bus_wdata[1:0];
                         spy_arm    <= bus_wdata[2];
-                        if (bus_wdata[2]) begin
-                            local_done <= 1'b0;
-                            arm_count  <= ARM_HOLD;
-                        end
+                        if (bus_wdata[2])
+                            arm_count <= ARM_HOLD;
                     end
-                end else if (is_spy_start) begin
-                    local_rdata <= spy_start;
-                    if (bus_write)
+                    if (is_spy_start)
                         spy_start <= bus_wdata;
-                end else if (is_spy_status)
-                    local_rdata <= {29'd0, spy_state};
-                else if (is_mdio_cmd) begin
-                    if (bus_write && !mdio_busy) begin
+                    if (is_mdio_cmd && !mdio_busy) begin
                         mdio_start    <= 1'b1;
                         mdio_wdata    <= bus_wdata[15:0];
                         mdio_register <= bus_wdata[20:16];
                         mdio_phy      <= bus_wdata[25:21];
                         mdio_read     <= bus_wdata[26];
                     end
-                end else if (is_mdio_status)
-                    local_rdata <= {15'd0, mdio_busy, mdio_rdata};
-                else if (is_eth_count)
-                    local_rdata <= bus_write ? 32'd0 : count_word;
-                else if (is_spy_data) begin
-                    local_done <= 1'b0;
-                    spy_wait   <= 2'b01;
-                end else
-                    local_status <= STATUS_ADDRESS;
+                end
             end
         end
     end
