@@ -96,6 +96,108 @@ module cells_tb;
     end
 
     // ========================================================================
+    // Block RAM, 36-bit and 9-bit ports with the output register
+    // ========================================================================
+
+    reg         ram_clk = 1'b0;
+    reg         ram_write = 1'b0;
+    reg  [35:0] ram_data = 36'd0;
+    reg  [10:0] ram_write_word = 11'd0;
+    reg  [10:0] ram_read_word = 11'd0;
+    wire [17:0] ram_data_low  = ram_data[17:0];
+    wire [17:0] ram_data_high = ram_data[35:18];
+    wire [17:0] narrow_data_low  = {9'd0, ram_data[8:0]};
+    wire [17:0] narrow_data_high = 18'd0;
+    // Byte enables below the word address follow the write
+    wire [13:0] wide_write_pins   = {ram_write_word[8:0], 1'b0, {4{ram_write}}};
+    wire [13:0] wide_read_pins    = {ram_read_word[8:0], 5'd0};
+    wire [13:0] narrow_write_pins = {ram_write_word, 3'd0};
+    wire [13:0] narrow_read_pins  = {ram_read_word, 3'd0};
+    wire [17:0] wide_low;
+    wire [17:0] wide_high;
+    wire [17:0] narrow_low;
+    wire [17:0] narrow_high;
+
+    always #5 ram_clk = ~ram_clk;
+
+    DP16KD #(.DATA_WIDTH_A (36), .DATA_WIDTH_B (36), .REGMODE_A ("OUTREG"), .REGMODE_B ("OUTREG")) wide_ram (
+        .CLKA (ram_clk), .CEA (ram_write), .WEA (ram_write), .OCEA (1'b1), .RSTA (1'b0), .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
+        .CLKB (ram_clk), .CEB (1'b1), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0), .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
+        .DIA0 (ram_data_low[0]), .DIA1 (ram_data_low[1]), .DIA2 (ram_data_low[2]), .DIA3 (ram_data_low[3]), .DIA4 (ram_data_low[4]), .DIA5 (ram_data_low[5]),
+        .DIA6 (ram_data_low[6]), .DIA7 (ram_data_low[7]), .DIA8 (ram_data_low[8]), .DIA9 (ram_data_low[9]), .DIA10 (ram_data_low[10]), .DIA11 (ram_data_low[11]),
+        .DIA12 (ram_data_low[12]), .DIA13 (ram_data_low[13]), .DIA14 (ram_data_low[14]), .DIA15 (ram_data_low[15]), .DIA16 (ram_data_low[16]), .DIA17 (ram_data_low[17]),
+        .DIB0 (ram_data_high[0]), .DIB1 (ram_data_high[1]), .DIB2 (ram_data_high[2]), .DIB3 (ram_data_high[3]), .DIB4 (ram_data_high[4]), .DIB5 (ram_data_high[5]),
+        .DIB6 (ram_data_high[6]), .DIB7 (ram_data_high[7]), .DIB8 (ram_data_high[8]), .DIB9 (ram_data_high[9]), .DIB10 (ram_data_high[10]), .DIB11 (ram_data_high[11]),
+        .DIB12 (ram_data_high[12]), .DIB13 (ram_data_high[13]), .DIB14 (ram_data_high[14]), .DIB15 (ram_data_high[15]), .DIB16 (ram_data_high[16]), .DIB17 (ram_data_high[17]),
+        .ADA0 (wide_write_pins[0]), .ADA1 (wide_write_pins[1]), .ADA2 (wide_write_pins[2]), .ADA3 (wide_write_pins[3]), .ADA4 (wide_write_pins[4]), .ADA5 (wide_write_pins[5]),
+        .ADA6 (wide_write_pins[6]), .ADA7 (wide_write_pins[7]), .ADA8 (wide_write_pins[8]), .ADA9 (wide_write_pins[9]), .ADA10 (wide_write_pins[10]), .ADA11 (wide_write_pins[11]),
+        .ADA12 (wide_write_pins[12]), .ADA13 (wide_write_pins[13]),
+        .ADB0 (wide_read_pins[0]), .ADB1 (wide_read_pins[1]), .ADB2 (wide_read_pins[2]), .ADB3 (wide_read_pins[3]), .ADB4 (wide_read_pins[4]), .ADB5 (wide_read_pins[5]),
+        .ADB6 (wide_read_pins[6]), .ADB7 (wide_read_pins[7]), .ADB8 (wide_read_pins[8]), .ADB9 (wide_read_pins[9]), .ADB10 (wide_read_pins[10]), .ADB11 (wide_read_pins[11]),
+        .ADB12 (wide_read_pins[12]), .ADB13 (wide_read_pins[13]),
+        .DOA0 (wide_low[0]), .DOA1 (wide_low[1]), .DOA2 (wide_low[2]), .DOA3 (wide_low[3]), .DOA4 (wide_low[4]), .DOA5 (wide_low[5]),
+        .DOA6 (wide_low[6]), .DOA7 (wide_low[7]), .DOA8 (wide_low[8]), .DOA9 (wide_low[9]), .DOA10 (wide_low[10]), .DOA11 (wide_low[11]),
+        .DOA12 (wide_low[12]), .DOA13 (wide_low[13]), .DOA14 (wide_low[14]), .DOA15 (wide_low[15]), .DOA16 (wide_low[16]), .DOA17 (wide_low[17]),
+        .DOB0 (wide_high[0]), .DOB1 (wide_high[1]), .DOB2 (wide_high[2]), .DOB3 (wide_high[3]), .DOB4 (wide_high[4]), .DOB5 (wide_high[5]),
+        .DOB6 (wide_high[6]), .DOB7 (wide_high[7]), .DOB8 (wide_high[8]), .DOB9 (wide_high[9]), .DOB10 (wide_high[10]), .DOB11 (wide_high[11]),
+        .DOB12 (wide_high[12]), .DOB13 (wide_high[13]), .DOB14 (wide_high[14]), .DOB15 (wide_high[15]), .DOB16 (wide_high[16]), .DOB17 (wide_high[17])
+    );
+
+    DP16KD #(.DATA_WIDTH_A (9), .DATA_WIDTH_B (9), .REGMODE_A ("OUTREG"), .REGMODE_B ("OUTREG")) narrow_ram (
+        .CLKA (ram_clk), .CEA (ram_write), .WEA (ram_write), .OCEA (1'b1), .RSTA (1'b0), .CSA0 (1'b0), .CSA1 (1'b0), .CSA2 (1'b0),
+        .CLKB (ram_clk), .CEB (1'b1), .WEB (1'b0), .OCEB (1'b1), .RSTB (1'b0), .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
+        .DIA0 (narrow_data_low[0]), .DIA1 (narrow_data_low[1]), .DIA2 (narrow_data_low[2]), .DIA3 (narrow_data_low[3]), .DIA4 (narrow_data_low[4]), .DIA5 (narrow_data_low[5]),
+        .DIA6 (narrow_data_low[6]), .DIA7 (narrow_data_low[7]), .DIA8 (narrow_data_low[8]), .DIA9 (narrow_data_low[9]), .DIA10 (narrow_data_low[10]), .DIA11 (narrow_data_low[11]),
+        .DIA12 (narrow_data_low[12]), .DIA13 (narrow_data_low[13]), .DIA14 (narrow_data_low[14]), .DIA15 (narrow_data_low[15]), .DIA16 (narrow_data_low[16]), .DIA17 (narrow_data_low[17]),
+        .DIB0 (narrow_data_high[0]), .DIB1 (narrow_data_high[1]), .DIB2 (narrow_data_high[2]), .DIB3 (narrow_data_high[3]), .DIB4 (narrow_data_high[4]), .DIB5 (narrow_data_high[5]),
+        .DIB6 (narrow_data_high[6]), .DIB7 (narrow_data_high[7]), .DIB8 (narrow_data_high[8]), .DIB9 (narrow_data_high[9]), .DIB10 (narrow_data_high[10]), .DIB11 (narrow_data_high[11]),
+        .DIB12 (narrow_data_high[12]), .DIB13 (narrow_data_high[13]), .DIB14 (narrow_data_high[14]), .DIB15 (narrow_data_high[15]), .DIB16 (narrow_data_high[16]), .DIB17 (narrow_data_high[17]),
+        .ADA0 (narrow_write_pins[0]), .ADA1 (narrow_write_pins[1]), .ADA2 (narrow_write_pins[2]), .ADA3 (narrow_write_pins[3]), .ADA4 (narrow_write_pins[4]), .ADA5 (narrow_write_pins[5]),
+        .ADA6 (narrow_write_pins[6]), .ADA7 (narrow_write_pins[7]), .ADA8 (narrow_write_pins[8]), .ADA9 (narrow_write_pins[9]), .ADA10 (narrow_write_pins[10]), .ADA11 (narrow_write_pins[11]),
+        .ADA12 (narrow_write_pins[12]), .ADA13 (narrow_write_pins[13]),
+        .ADB0 (narrow_read_pins[0]), .ADB1 (narrow_read_pins[1]), .ADB2 (narrow_read_pins[2]), .ADB3 (narrow_read_pins[3]), .ADB4 (narrow_read_pins[4]), .ADB5 (narrow_read_pins[5]),
+        .ADB6 (narrow_read_pins[6]), .ADB7 (narrow_read_pins[7]), .ADB8 (narrow_read_pins[8]), .ADB9 (narrow_read_pins[9]), .ADB10 (narrow_read_pins[10]), .ADB11 (narrow_read_pins[11]),
+        .ADB12 (narrow_read_pins[12]), .ADB13 (narrow_read_pins[13]),
+        .DOA0 (narrow_low[0]), .DOA1 (narrow_low[1]), .DOA2 (narrow_low[2]), .DOA3 (narrow_low[3]), .DOA4 (narrow_low[4]), .DOA5 (narrow_low[5]),
+        .DOA6 (narrow_low[6]), .DOA7 (narrow_low[7]), .DOA8 (narrow_low[8]), .DOA9 (narrow_low[9]), .DOA10 (narrow_low[10]), .DOA11 (narrow_low[11]),
+        .DOA12 (narrow_low[12]), .DOA13 (narrow_low[13]), .DOA14 (narrow_low[14]), .DOA15 (narrow_low[15]), .DOA16 (narrow_low[16]), .DOA17 (narrow_low[17]),
+        .DOB0 (narrow_high[0]), .DOB1 (narrow_high[1]), .DOB2 (narrow_high[2]), .DOB3 (narrow_high[3]), .DOB4 (narrow_high[4]), .DOB5 (narrow_high[5]),
+        .DOB6 (narrow_high[6]), .DOB7 (narrow_high[7]), .DOB8 (narrow_high[8]), .DOB9 (narrow_high[9]), .DOB10 (narrow_high[10]), .DOB11 (narrow_high[11]),
+        .DOB12 (narrow_high[12]), .DOB13 (narrow_high[13]), .DOB14 (narrow_high[14]), .DOB15 (narrow_high[15]), .DOB16 (narrow_high[16]), .DOB17 (narrow_high[17])
+    );
+
+    function [35:0] ram_pattern(input [10:0] word);
+        ram_pattern = {word[8:0], ~word[8:0], word[8:0] ^ 9'h15A, word[8:0] + 9'd77};
+    endfunction
+
+    integer     ram_index;
+    reg  [35:0] ram_expected;
+
+    initial begin
+        @(negedge ram_clk);
+        for (ram_index = 0; ram_index < 512; ram_index = ram_index + 7) begin
+            ram_write      = 1'b1;
+            ram_write_word = ram_index[10:0];
+            ram_data       = ram_pattern(ram_index[10:0]);
+            @(negedge ram_clk);
+        end
+        ram_write = 1'b0;
+        ram_data  = 36'd0;
+
+        // The word of an address leaves two rising edges later
+        for (ram_index = 0; ram_index < 512; ram_index = ram_index + 7) begin
+            ram_read_word = ram_index[10:0];
+            ram_expected  = ram_pattern(ram_index[10:0]);
+            @(negedge ram_clk);
+            if (ram_index > 0)
+                check({wide_high, wide_low} != ram_expected, "DP16KD word not before two edges");
+            @(negedge ram_clk);
+            check({wide_high, wide_low} == ram_expected, "DP16KD 36-bit word");
+            check(narrow_high[8:0] == ram_expected[8:0], "DP16KD 9-bit word");
+        end
+    end
+
+    // ========================================================================
     // 4:1 gearing, transmit to receive through a DELAYF
     // ========================================================================
 
