@@ -244,6 +244,24 @@ finishes 16 eth cycles later, so the next write to SPY_START or SPY_CONTROL
 comes after the copy. The spy buffers are read only when the done bit, which
 rises after the last write, has reached the eth domain.
 
+The asynchronous FIFOs with an eth-domain side have two forms, given by the
+parameters REGISTERED_WRITE and REGISTERED_READ of async_fifo. In the
+registered form the full, open and available flags of that side are
+registers, formed a cycle ahead from the second synchronizer stage and never
+from the first, and the block RAM output register is used. A write then
+reaches the read side one cycle later, and a full flag can stay set for one
+cycle after a read, so the registered form is slower but never wrong. The
+capacity is the same in both forms. The setting of every instance is given in
+the following table.
+
+==========================  ====================  ==================  =================
+Instance                    Sides                 REGISTERED_WRITE    REGISTERED_READ
+==========================  ====================  ==================  =================
+link_rx crossing FIFO       rx_clk[k] to engine   0                   0
+eth_rx FIFO (eth_core)      eth_rx_clk to eth     1                   1
+derandomizer (readout)      engine to eth         0                   1
+==========================  ====================  ==================  =================
+
 The crossings marked hard cell are made inside the I/O logic or clock cells,
 whose internal timing the vendor guarantees once the start-up sequence of
 section 3.1 has run. The flow gives nextpnr no maximum-delay constraint, so

@@ -201,7 +201,7 @@ eth_rx  The frame being received is cut, and its remainder after the reset is
 A frame whose first byte reaches the pins in the first eth_rx cycle after
 either reset ends is received and answered normally. The outcomes of frames
 that end while the eth_rx FIFO is closed, from the assertion of either reset
-until about six cycles after both have ended, are not counted.
+until about seven cycles after both have ended, are not counted.
 
 eth_mdc is low between management transactions, and a transaction takes 64
 periods of eth_mdc (25.6 us). MDIO_STATUS keeps the data of the last read.

@@ -76,6 +76,13 @@ module eth_rx #(
     reg [23:0] word_shift;
     reg [6:0]  words_left;
 
+    // Flags that follow byte_index and words_left, so the writer's choice
+    // does not wait for their compares
+    reg        at_start_word;
+    reg        at_source_word;
+    reg        at_count_word;
+    reg        words_owed;
+
     reg        writing;
     reg        lost;
     reg        broken;
@@ -158,16 +165,16 @@ module eth_rx #(
         write_next = 1'b0;
         data_next  = {ENTRY_DATA, 32'h0};
         if (body_byte && writing_now) begin
-            if (byte_index == 11'd19) begin
+            if (at_start_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_START, source[47:16]};
-            end else if (byte_index == 11'd20) begin
+            end else if (at_source_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, source[15:0], sequence_number};
-            end else if (byte_index == 11'd21) begin
+            end else if (at_count_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, count, 24'h0};
-            end else if (in_operations && lane == 2'd3 && words_left != 7'd0) begin
+            end else if (in_operations && lane == 2'd3 && words_owed) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, word_shift, data};
             end
@@ -201,6 +208,10 @@ module eth_rx #(
             lane               <= 2'd0;
             word_shift         <= 24'h0;
             words_left         <= 7'd0;
+            at_start_word      <= 1'b0;
+            at_source_word     <= 1'b0;
+            at_count_word      <= 1'b0;
+            words_owed         <= 1'b0;
             writing            <= 1'b0;
             lost               <= 1'b0;
             broken             <= 1'b0;
@@ -269,6 +280,10 @@ module eth_rx #(
                 in_operations  <= 1'b0;
                 lane           <= 2'd0;
                 words_left     <= 7'd0;
+                at_start_word  <= 1'b0;
+                at_source_word <= 1'b0;
+                at_count_word  <= 1'b0;
+                words_owed     <= 1'b0;
                 writing        <= 1'b0;
                 lost           <= 1'b0;
                 broken         <= 1'b0;
@@ -292,6 +307,9 @@ module eth_rx #(
                 crc <= crc_next;
                 if (byte_index != 11'h7FF)
                     byte_index <= byte_index + 11'd1;
+                at_start_word  <= byte_index == 11'd18;
+                at_source_word <= at_start_word;
+                at_count_word  <= at_source_word;
 
                 if (byte_index < 11'd6) begin
                     unicast   <= unicast && data == mac_byte;
@@ -311,6 +329,7 @@ module eth_rx #(
                     count      <= data;
                     required   <= 10'd25 + {1'b0, data[5:0], 3'b000};
                     words_left <= {data[5:0], 1'b0};
+                    words_owed <= data[5:0] != 6'd0;
                     request    <= header_ok;
                     if (header_ok) begin
                         if (pending)
@@ -328,8 +347,10 @@ module eth_rx #(
                 if (in_operations) begin
                     lane       <= lane + 2'd1;
                     word_shift <= {word_shift[15:0], data};
-                    if (lane == 2'd3 && words_left != 7'd0)
+                    if (lane == 2'd3 && words_left != 7'd0) begin
                         words_left <= words_left - 7'd1;
+                        words_owed <= words_left != 7'd1;
+                    end
                 end
             end
 
