@@ -40,14 +40,14 @@ module eth_tx #(
 
     // The loader and the sequencer never use one half at the same time
     wire [31:0] event_word;
-    reg        loader_open;
-    reg        fill_half;
-    reg [8:0]  fill_count;
-    reg [1:0]  half_full;
-    reg [8:0]  half_length [0:1];
-    reg        send_half;
+    reg         ready;
+    reg         fill_half;
+    reg  [8:0]  fill_count;
+    reg  [1:0]  half_full;
+    reg  [8:0]  half_length [0:1];
+    reg         send_half;
 
-    assign event_ready = loader_open && !half_full[fill_half];
+    assign event_ready = ready;
 
     wire take = event_valid && event_ready;
 
@@ -102,9 +102,17 @@ module eth_tx #(
     wire        pad_needed = body_count < MIN_BODY - 6'd1;
     wire        start      = state == IDLE && gap == GAP_BYTES && (reply_ready || half_full[send_half]);
 
+    // event_ready is a register, formed from the next fill state, so the
+    // readout's pop does not wait for the loader's logic
+    wire        fill_done      = take && event_last;
+    wire        send_done      = state == FCS && index[1:0] == 2'd3 && !sending_reply;
+    wire [1:0]  half_full_next = (half_full | (fill_done ? 2'b01 << fill_half : 2'b00))
+                               & ~(send_done ? 2'b01 << send_half : 2'b00);
+    wire        fill_half_next = fill_done ? !fill_half : fill_half;
+
     always @(posedge clk) begin
         if (rst) begin
-            loader_open    <= 1'b0;
+            ready          <= 1'b0;
             fill_half      <= 1'b0;
             fill_count     <= 9'd0;
             half_full      <= 2'b00;
@@ -129,16 +137,16 @@ module eth_tx #(
             reply_sent     <= 1'b0;
             event_sent     <= 1'b0;
         end else begin
-            loader_open <= 1'b1;
             reply_sent  <= 1'b0;
             event_sent  <= 1'b0;
 
             // Event loading
+            half_full <= half_full_next;
+            fill_half <= fill_half_next;
+            ready     <= !half_full_next[fill_half_next];
             if (take) begin
                 if (event_last) begin
-                    half_full[fill_half]   <= 1'b1;
                     half_length[fill_half] <= fill_count[8] ? fill_count : fill_count + 9'd1;
-                    fill_half              <= !fill_half;
                     fill_count             <= 9'd0;
                 end else if (!fill_count[8])
                     fill_count <= fill_count + 9'd1;
@@ -232,7 +240,6 @@ module eth_tx #(
                         else begin
                             event_sent            <= 1'b1;
                             event_sequence        <= event_sequence + 16'd1;
-                            half_full[send_half]  <= 1'b0;
                             send_half             <= !send_half;
                         end
                     end
