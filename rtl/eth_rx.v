@@ -69,11 +69,19 @@ module eth_rx #(
     reg [15:0] sequence_number;
     reg [7:0]  count;
     reg [9:0]  required;
+    reg        length_ok;
     reg        request;
     reg        in_operations;
     reg [1:0]  lane;
     reg [23:0] word_shift;
     reg [6:0]  words_left;
+
+    // Flags that follow byte_index and words_left, so the writer's choice
+    // does not wait for their compares
+    reg        at_start_word;
+    reg        at_source_word;
+    reg        at_count_word;
+    reg        words_owed;
 
     reg        writing;
     reg        lost;
@@ -107,7 +115,16 @@ module eth_rx #(
 
     wire count_ok  = data != 8'd0 && data <= 8'd32;
     wire header_ok = (unicast || broadcast) && type_ok && kind_ok && count_ok && !error;
-    wire frame_ok  = in_body && !bad && request && crc == RESIDUE && byte_index >= {1'b0, required};
+    wire frame_ok  = in_body && !bad && request && crc == RESIDUE && length_ok;
+
+    // The length check is compared a cycle ahead against one byte less. A
+    // frame that passes the other checks at its end had a body byte in the
+    // cycle before, so the index grew by exactly one since the compare.
+    always @(posedge clk)
+        if (rst)
+            length_ok <= 1'b0;
+        else
+            length_ok <= byte_index >= {1'b0, required};
 
     // A write is checked in the cycle after its push, to keep the FIFO's full
     // compare off the parser. Writes of a frame issued meanwhile can still be
@@ -148,16 +165,16 @@ module eth_rx #(
         write_next = 1'b0;
         data_next  = {ENTRY_DATA, 32'h0};
         if (body_byte && writing_now) begin
-            if (byte_index == 11'd19) begin
+            if (at_start_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_START, source[47:16]};
-            end else if (byte_index == 11'd20) begin
+            end else if (at_source_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, source[15:0], sequence_number};
-            end else if (byte_index == 11'd21) begin
+            end else if (at_count_word) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, count, 24'h0};
-            end else if (in_operations && lane == 2'd3 && words_left != 7'd0) begin
+            end else if (in_operations && lane == 2'd3 && words_owed) begin
                 write_next = 1'b1;
                 data_next  = {ENTRY_DATA, word_shift, data};
             end
@@ -185,12 +202,16 @@ module eth_rx #(
             source             <= 48'h0;
             sequence_number           <= 16'h0;
             count              <= 8'h0;
-            required           <= 10'd0;
+            required           <= 10'h3FF;
             request            <= 1'b0;
             in_operations      <= 1'b0;
             lane               <= 2'd0;
             word_shift         <= 24'h0;
             words_left         <= 7'd0;
+            at_start_word      <= 1'b0;
+            at_source_word     <= 1'b0;
+            at_count_word      <= 1'b0;
+            words_owed         <= 1'b0;
             writing            <= 1'b0;
             lost               <= 1'b0;
             broken             <= 1'b0;
@@ -246,6 +267,7 @@ module eth_rx #(
             // Preamble and delimiter
             if (first) begin
                 in_body        <= 1'b0;
+                required       <= 10'h3FF;
                 preamble_count <= 3'd1;
                 bad            <= error || data != 8'h55;
                 byte_index     <= 11'd0;
@@ -258,6 +280,10 @@ module eth_rx #(
                 in_operations  <= 1'b0;
                 lane           <= 2'd0;
                 words_left     <= 7'd0;
+                at_start_word  <= 1'b0;
+                at_source_word <= 1'b0;
+                at_count_word  <= 1'b0;
+                words_owed     <= 1'b0;
                 writing        <= 1'b0;
                 lost           <= 1'b0;
                 broken         <= 1'b0;
@@ -281,6 +307,9 @@ module eth_rx #(
                 crc <= crc_next;
                 if (byte_index != 11'h7FF)
                     byte_index <= byte_index + 11'd1;
+                at_start_word  <= byte_index == 11'd18;
+                at_source_word <= at_start_word;
+                at_count_word  <= at_source_word;
 
                 if (byte_index < 11'd6) begin
                     unicast   <= unicast && data == mac_byte;
@@ -298,8 +327,9 @@ module eth_rx #(
                     sequence_number <= {sequence_number[7:0], data};
                 if (byte_index == 11'd18) begin
                     count      <= data;
-                    required   <= 10'd26 + {1'b0, data[5:0], 3'b000};
+                    required   <= 10'd25 + {1'b0, data[5:0], 3'b000};
                     words_left <= {data[5:0], 1'b0};
+                    words_owed <= data[5:0] != 6'd0;
                     request    <= header_ok;
                     if (header_ok) begin
                         if (pending)
@@ -317,8 +347,10 @@ module eth_rx #(
                 if (in_operations) begin
                     lane       <= lane + 2'd1;
                     word_shift <= {word_shift[15:0], data};
-                    if (lane == 2'd3 && words_left != 7'd0)
+                    if (lane == 2'd3 && words_left != 7'd0) begin
                         words_left <= words_left - 7'd1;
+                        words_owed <= words_left != 7'd1;
+                    end
                 end
             end
 

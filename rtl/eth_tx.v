@@ -38,26 +38,18 @@ module eth_tx #(
     // Event buffer, two halves of 256 words
     // ========================================================================
 
-    // The loader and the sequencer never use one half at the same time, so
-    // synthesis is told to add no read-during-write bypass
-    (* no_rw_check *)
-    reg [31:0] event_buffer [0:511];
-    reg [31:0] event_read_data;
-    reg        loader_open;
-    reg        fill_half;
-    reg [8:0]  fill_count;
-    reg [1:0]  half_full;
-    reg [8:0]  half_length [0:1];
-    reg        send_half;
+    // The loader and the sequencer never use one half at the same time
+    wire [31:0] event_word;
+    reg         ready;
+    reg         fill_half;
+    reg  [8:0]  fill_count;
+    reg  [1:0]  half_full;
+    reg  [8:0]  half_length [0:1];
+    reg         send_half;
 
-    assign event_ready = loader_open && !half_full[fill_half];
+    assign event_ready = ready;
 
     wire take = event_valid && event_ready;
-
-    // Words past the 256th of one event are dropped
-    always @(posedge clk)
-        if (take && !fill_count[8])
-            event_buffer[{fill_half, fill_count[7:0]}] <= event_data;
 
     // ========================================================================
     // Frame sequencer (stage A)
@@ -89,27 +81,38 @@ module eth_tx #(
 
     assign reply_read_address = read_index[6:0];
 
-    always @(posedge clk)
-        event_read_data <= event_buffer[{send_half, read_index}];
+    // Words past the 256th of one event are dropped
+    block_ram #(
+        .WIDTH     (32),
+        .ADDR_BITS (9)
+    ) event_buffer (
+        .wr_clk     (clk),
+        .wr_en      (take && !fill_count[8]),
+        .wr_address ({fill_half, fill_count[7:0]}),
+        .wr_data    (event_data),
+        .rd_clk     (clk),
+        .rd_address ({send_half, read_index}),
+        .rd_data    (event_word)
+    );
 
-    // Both block RAM outputs are registered once more, so a word is read two
-    // cycles ahead of its load
-    reg [31:0] reply_word;
-    reg [31:0] event_word;
-
-    always @(posedge clk) begin
-        reply_word <= reply_read_data;
-        event_word <= event_read_data;
-    end
-
-    wire [31:0] read_data = sending_reply ? reply_word : event_word;
+    // Both buffers give a word two cycles after its address, from the block
+    // RAM output register, so a word is read two cycles ahead of its load
+    wire [31:0] read_data = sending_reply ? reply_read_data : event_word;
 
     wire        pad_needed = body_count < MIN_BODY - 6'd1;
     wire        start      = state == IDLE && gap == GAP_BYTES && (reply_ready || half_full[send_half]);
 
+    // event_ready is a register, formed from the next fill state, so the
+    // readout's pop does not wait for the loader's logic
+    wire        fill_done      = take && event_last;
+    wire        send_done      = state == FCS && index[1:0] == 2'd3 && !sending_reply;
+    wire [1:0]  half_full_next = (half_full | (fill_done ? 2'b01 << fill_half : 2'b00))
+                               & ~(send_done ? 2'b01 << send_half : 2'b00);
+    wire        fill_half_next = fill_done ? !fill_half : fill_half;
+
     always @(posedge clk) begin
         if (rst) begin
-            loader_open    <= 1'b0;
+            ready          <= 1'b0;
             fill_half      <= 1'b0;
             fill_count     <= 9'd0;
             half_full      <= 2'b00;
@@ -134,16 +137,16 @@ module eth_tx #(
             reply_sent     <= 1'b0;
             event_sent     <= 1'b0;
         end else begin
-            loader_open <= 1'b1;
             reply_sent  <= 1'b0;
             event_sent  <= 1'b0;
 
             // Event loading
+            half_full <= half_full_next;
+            fill_half <= fill_half_next;
+            ready     <= !half_full_next[fill_half_next];
             if (take) begin
                 if (event_last) begin
-                    half_full[fill_half]   <= 1'b1;
                     half_length[fill_half] <= fill_count[8] ? fill_count : fill_count + 9'd1;
-                    fill_half              <= !fill_half;
                     fill_count             <= 9'd0;
                 end else if (!fill_count[8])
                     fill_count <= fill_count + 9'd1;
@@ -237,7 +240,6 @@ module eth_tx #(
                         else begin
                             event_sent            <= 1'b1;
                             event_sequence        <= event_sequence + 16'd1;
-                            half_full[send_half]  <= 1'b0;
                             send_half             <= !send_half;
                         end
                     end
