@@ -431,24 +431,17 @@ module mt_engine #(
         job_cross <= hit_cross;
     end
 
-    // Item of the issued laterality, read at the issue
+    // Item of the issued laterality, read at the issue. Its two low bits
+    // are spare and always zero.
     reg [35:0] items [0:255];
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [35:0] item;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     initial $readmemh(ITEM_FILE, items);
 
     always @(posedge clk)
         item <= items[{laterality, 1'b0, issue_entry}];
-
-    // {valid, s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [18:0] item_fields;
-        input [35:0] word;
-        item_fields = {word[35:27], word[18:15], word[13:8]};
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    wire [18:0] fields = item_fields(item);
 
     // Operand fetch, t_l = 8 dt + fine relative to the hit crossing
     wire [9:0]  fetched_0 = operands_0[job_cells[1:0]];
@@ -592,12 +585,11 @@ module mt_engine #(
 
     mt_lane lane (
         .clk          (clk),
-        .valid        (job_valid && fields[18]),
-        .item         (fields[17:0]),
+        .valid        (job_valid && item[35]),
+        .item         (item[34:2]),
         .four         (job_four),
         .present      (job_present),
         .times        (times_f),
-        .entry        (job_entry),
         .corr_address (corr_address),
         .div_address  (div_address),
         .corr_data    (corr),

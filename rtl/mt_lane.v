@@ -7,11 +7,10 @@ module mt_lane (
 
     // Issue + 1
     input  wire        valid,
-    input  wire [17:0] item,          // {s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
+    input  wire [32:0] item,          // item ROM word less valid and spare bits
     input  wire        four,
     input  wire [3:0]  present,
     input  wire [35:0] times,         // 4 x 9, t_l in eighths
-    input  wire [4:0]  entry,
 
     // Issue + 2, table addresses
     output wire [8:0]  corr_address,
@@ -35,72 +34,41 @@ module mt_lane (
     output reg  [7:0]  start
 );
 
-// The engine includes the same table, so this copy shadows it
-/* verilator lint_off UNUSEDPARAM */
-/* verilator lint_off VARHIDDEN */
-`include "gen/shape_rom.vh"
-/* verilator lint_on VARHIDDEN */
-/* verilator lint_on UNUSEDPARAM */
-
     // ========================================================================
     // Issue + 1: partial residual bases, angle pair difference
     // ========================================================================
 
-    wire [3:0] sides  = item[17:14];
-    wire [3:0] c3     = item[13:10];
-    wire [3:0] c0     = item[9:6];
-    wire [1:0] dlow   = item[5:4];
-    wire [1:0] pair_i = item[3:2];
-    wire [1:0] pair_j = item[1:0];
+    wire [3:0] sides    = item[32:29];
+    wire [3:0] c3       = item[28:25];
+    wire [3:0] c0       = item[24:21];
+    wire [2:0] dcode    = item[20:18];
+    wire [1:0] pair_i   = item[17:16];
+    wire [1:0] pair_j   = item[15:14];
+    wire [3:0] wire_gap = item[13:10];
+    wire       n22      = item[9];
+    wire       n21      = item[8];
+    wire       n12      = item[7];
+    wire       n11      = item[6];
+    wire [2:0] k2       = item[5:3];
+    wire [2:0] k1       = item[2:0];
 
     // Every item satisfies c = (alpha a + beta b) s with a = (1, -2, 1, 0),
     // b = (0, 1, -2, 1), alpha = c0 s0 and beta = c3 s3, and KT follows the
     // same combination of K1 and K2. So N = alpha G1 + beta G2 with
     // G1 = s0 t0 - 2 s1 t1 + s2 t2 + K1 and G2 = s1 t1 - 2 s2 t2 + s3 t3 + K2,
     // the bases of r1 and r2. H1 = sign(alpha) G1, H2 = sign(beta) G2.
-    wire flip1 = c0[3] ^ !sides[0];
-    wire flip2 = c3[3] ^ !sides[3];
+    // The item word carries the sign of every term of H1 and H2 and the
+    // signed curvatures K1 / 244 and K2 / 244, so that the block RAM output
+    // reaches the adders through one LUT.
+    wire n10   = c0[3];
+    wire n23   = c3[3];
+    wire flip1 = n11 ^ sides[1];
+    wire flip2 = n22 ^ sides[2];
 
     wire [11:0] time0 = present[0] ? {{3{times[8]}},  times[8:0]}   : 12'd0;
     wire [11:0] time1 = present[1] ? {{3{times[17]}}, times[17:9]}  : 12'd0;
     wire [11:0] time2 = present[2] ? {{3{times[26]}}, times[26:18]} : 12'd0;
     wire [11:0] time3 = present[3] ? {{3{times[35]}}, times[35:27]} : 12'd0;
-
-    // A term with sign -1 is inverted, its +1 going to a carry input. Each
-    // sign is a node of its own taken straight from the item bits, so the
-    // item word passes two LUTs on its way into the sums.
-    wire n10 = c0[3];
-    (* keep *) wire n11 = sides[1] ^ c0[3] ^ !sides[0];
-    (* keep *) wire n12 = !(sides[2] ^ c0[3] ^ !sides[0]);
-    (* keep *) wire n21 = !(sides[1] ^ c3[3] ^ !sides[3]);
-    (* keep *) wire n22 = sides[2] ^ c3[3] ^ !sides[3];
-    wire n23 = c3[3];
-
-    // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
-    // entry, with X_l = 2 off_l + (l & 1), are 244 h for h in -2..2. Both
-    // signs are looked up from the entry, so only the final choice waits
-    // for the item word, which comes late out of its block RAM.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [2:0] half_curvature;
-        input [4:0] index;
-        input       upper;
-        integer i, x0, x1, x2, x3, value;
-        reg [15:0] w;
-        begin
-            half_curvature = 3'd0;
-            for (i = 0; i < SHAPE_ENTRIES; i = i + 1)
-                if ({27'd0, index} == i) begin
-                    w     = shape_word(i[5:0]);
-                    x0    = 2 * {30'd0, w[4:3]};
-                    x1    = 2 * {30'd0, w[6:5]} + 1;
-                    x2    = 2 * {30'd0, w[8:7]};
-                    x3    = 2 * {30'd0, w[10:9]} + 1;
-                    value = upper ? (x1 - 2 * x2 + x3) / 2 : (x0 - 2 * x1 + x2) / 2;
-                    half_curvature = value[2:0];
-                end
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     function [11:0] curvature;
         input [2:0] half;
@@ -113,24 +81,16 @@ module mt_lane (
         endcase
     endfunction
 
-    wire [2:0]  half1     = half_curvature(entry, 1'b0);
-    wire [2:0]  half2     = half_curvature(entry, 1'b1);
-    wire [11:0] k1_plus   = curvature(half1);
-    wire [11:0] k1_minus  = curvature(-half1);
-    wire [11:0] k2_plus   = curvature(half2);
-    wire [11:0] k2_minus  = curvature(-half2);
-    wire [11:0] k1_signed = flip1 ? k1_minus : k1_plus;
-    wire [11:0] k2_signed = flip2 ? k2_minus : k2_plus;
-
-    // Four chains of their own, because timing analysis follows the carry
+    // A term with sign -1 is inverted, its +1 going to a carry input. Four
+    // chains of their own, because timing analysis follows the carry
     // through a shared chain from adder to adder, and every operand here
-    // waits for the item word
+    // waits for the item word.
     wire [11:0] outer1, inner1, outer2, inner2;
 
     mt_add #(.WIDTH(12)) add_outer1 (.a(time0 ^ {12{n10}}), .b(time2 ^ {12{n12}}), .carry(n10), .sum(outer1));
-    mt_add #(.WIDTH(12)) add_inner1 (.a(k1_signed), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
+    mt_add #(.WIDTH(12)) add_inner1 (.a(curvature(k1)), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
     mt_add #(.WIDTH(12)) add_outer2 (.a(time1 ^ {12{n21}}), .b(time3 ^ {12{n23}}), .carry(n21), .sum(outer2));
-    mt_add #(.WIDTH(12)) add_inner2 (.a(k2_signed), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
+    mt_add #(.WIDTH(12)) add_inner2 (.a(curvature(k2)), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
 
     // sigma / 2 = s0 - 2 s1 + s2 with s in {0, 1}: {negative, four, two}
     function [2:0] sigma;
@@ -164,13 +124,7 @@ module mt_lane (
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Angle pair ordered by its side, u = t_a - t_b + XDT
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] shape = shape_word({1'b0, entry});
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0] wires = {shape[10:9], 1'b1, shape[8:7], 1'b0, shape[6:5], 1'b1, shape[4:3], 1'b0};
-
-    wire        side     = sides[pair_i];
-    wire [3:0]  wire_gap = {1'b0, wires[3*pair_j +: 3]} - {1'b0, wires[3*pair_i +: 3]};
+    wire side = sides[pair_i];
 
     // Scale |c| of 1 to 4 as one-hot {x4, x3, x2, x1}, none for 0
     function [3:0] pick;
@@ -204,8 +158,7 @@ module mt_lane (
         pick2_m  <= pick(c3);
         sigma1_m <= sigma(sides[0], sides[1], sides[2], flip1);
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
-        // D = 14 is the only D with a coefficient 4 at an outer layer
-        dcode_m  <= (c0[2:0] == 3'd4 || c3[2:0] == 3'd4) ? 3'd4 : {1'b0, dlow};
+        dcode_m  <= dcode;
         time_i_m <= times[9*pair_i +: 9];
         time_j_m <= times[9*pair_j +: 9];
         side_m   <= side;

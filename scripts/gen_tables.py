@@ -300,7 +300,8 @@ def shape_word(entry):
     return word | len(entry["items"])
 
 
-def item_word(item):
+def model_word(item):
+    # The model reads every coefficient and the constant from this layout
     word = 1 << 35 | item["sides"] << 31
     for l in range(LAYERS):
         word |= (item["c"][l] & 0xF) << (15 + 4 * l)
@@ -313,6 +314,40 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def half_curvatures(offsets):
+    x = [wire(l, offsets[l]) for l in range(LAYERS)]
+    return (x[0] - 2 * x[1] + x[2]) // 2, (x[1] - 2 * x[2] + x[3]) // 2
+
+
+def term_fields(item):
+    # The engine forms N = |alpha| H1 + |beta| H2 with H1 = sign(alpha) G1
+    # and H2 = sign(beta) G2 (alpha = c0 s0, beta = c3 s3). These are the
+    # signs of the terms of H1 and H2 and the signed curvature codes, each
+    # bit as the lane used to derive it from c0, c3 and the sides.
+    s = [item["sides"] >> l & 1 for l in range(LAYERS)]
+    flip1 = int(item["c"][0] < 0) ^ (1 - s[0])
+    flip2 = int(item["c"][3] < 0) ^ (1 - s[3])
+    half1, half2 = half_curvatures(item["offsets"])
+    require(abs(half1) <= 2 and abs(half2) <= 2, f"curvature out of range {half1}, {half2}")
+    i, j = item["pair"]
+    return {"n11": s[1] ^ flip1, "n12": 1 - (s[2] ^ flip1),
+            "n21": 1 - (s[1] ^ flip2), "n22": s[2] ^ flip2,
+            "k1": -half1 if flip1 else half1, "k2": -half2 if flip2 else half2,
+            "gap": wire(j, item["offsets"][j]) - wire(i, item["offsets"][i])}
+
+
+def item_word(item):
+    fields = term_fields(item)
+    word = 1 << 35 | item["sides"] << 31
+    word |= (item["c"][3] & 0xF) << 27 | (item["c"][0] & 0xF) << 23
+    word |= DENOMINATOR_CODE[item["d"]] << 20
+    word |= item["pair"][0] << 18 | item["pair"][1] << 16
+    word |= (fields["gap"] & 0xF) << 12
+    word |= fields["n22"] << 11 | fields["n21"] << 10 | fields["n12"] << 9 | fields["n11"] << 8
+    word |= (fields["k2"] & 7) << 5 | (fields["k1"] & 7) << 2
+    return word
+
+
 def decode_shape(word):
     return {"four": word >> 15 & 1, "present": word >> 11 & 0xF,
             "offsets": tuple(word >> (3 + 2 * l) & 3 for l in range(LAYERS)),
@@ -320,21 +355,57 @@ def decode_shape(word):
 
 
 def decode_item(word):
+    # c1, c2 and p are not stored. They are read off the engine's own sum
+    # N = |c0| H1 + |c3| H2, whose terms the word gives.
     codes = {v: k for k, v in DENOMINATOR_CODE.items()}
-    dcode = word >> 12 & 7
+    c0 = signed(word >> 23 & 0xF, 4)
+    c3 = signed(word >> 27 & 0xF, 4)
+    n11, n12, n21, n22 = (word >> 8 & 1, word >> 9 & 1, word >> 10 & 1, word >> 11 & 1)
+    k1 = signed(word >> 2 & 7, 3)
+    k2 = signed(word >> 5 & 7, 3)
+    c1 = abs(c0) * (-2 if n11 else 2) + abs(c3) * (-1 if n21 else 1)
+    c2 = abs(c0) * (-1 if n12 else 1) + abs(c3) * (-2 if n22 else 2)
     return {"valid": word >> 35 & 1, "sides": word >> 31 & 0xF,
+            "c": [c0, c1, c2, c3], "d": codes.get(word >> 20 & 7),
+            "pair": (word >> 18 & 3, word >> 16 & 3),
+            "p": 2 * (abs(c0) * k1 + abs(c3) * k2),
+            "n": (n11, n12, n21, n22), "k": (k1, k2), "gap": signed(word >> 12 & 0xF, 4),
+            "spare": word & 3}
+
+
+def decode_model_word(word):
+    codes = {v: k for k, v in DENOMINATOR_CODE.items()}
+    return {"sides": word >> 31 & 0xF,
             "c": [signed(word >> (15 + 4 * l) & 0xF, 4) for l in range(LAYERS)],
-            "d": codes.get(dcode), "pair": (word >> 10 & 3, word >> 8 & 3),
+            "d": codes.get(word >> 12 & 7), "pair": (word >> 10 & 3, word >> 8 & 3),
             "p": signed(word & 0xFF, 8)}
+
+
+def engine_residuals(item, t, origin):
+    # r1 and r2 as the lane forms them, H less the signed step sigma t0,
+    # with the flips taken back from the term signs
+    s = [item["sides"] >> l & 1 for l in range(LAYERS)]
+    n11, n12, n21, n22 = item["n"]
+    flip1 = n11 ^ s[1]
+    flip2 = n22 ^ s[2]
+    h1 = ((-1 if item["c"][0] < 0 else 1) * t[0] + (-2 if n11 else 2) * t[1]
+          + (-1 if n12 else 1) * t[2] + 2 * T_MAX * item["k"][0])
+    h2 = ((-1 if n21 else 1) * t[1] + (-2 if n22 else 2) * t[2]
+          + (-1 if item["c"][3] < 0 else 1) * t[3] + 2 * T_MAX * item["k"][1])
+    sigma1 = 2 * (s[0] - 2 * s[1] + s[2]) * (-1 if flip1 else 1)
+    sigma2 = 2 * (s[1] - 2 * s[2] + s[3]) * (-1 if flip2 else 1)
+    return h1 - sigma1 * origin, h2 - sigma2 * origin
 
 
 def build_words(entries):
     shapes = [shape_word(e) for e in entries]
     items = [0] * ITEM_WORDS
+    models = [0] * ITEM_WORDS
     for index, entry in enumerate(entries):
         for lane, item in enumerate(entry["items"]):
             items[lane * ENTRY_SLOTS + index] = item_word(item)
-    return shapes, items
+            models[lane * ENTRY_SLOTS + index] = model_word(item)
+    return shapes, items, models
 
 
 # ----------------------------------------------------------------------------
@@ -379,6 +450,7 @@ def prove_tables(shape_words, item_words, four_entries, source):
             require(all(item["c"][l] == 0 for l in range(LAYERS) if l not in layers),
                     f"{at}: coefficient on absent layer")
             require(sum(item["c"]) == item["d"], f"{at}: coefficients do not sum to D")
+            require(item["spare"] == 0, f"{at}: spare bits set")
             reference = make_item(shape["present"], list(shape["offsets"]), sides)
             require(reference is not None, f"{at}: degenerate laterality")
             require(item["pair"] == reference["pair"], f"{at}: angle pair {item['pair']}, "
@@ -404,7 +476,7 @@ def prove_tables(shape_words, item_words, four_entries, source):
                             f"{at}: t0 {Fraction(total) / item['d']} for true {origin} "
                             f"(track x0={x0}, slope={slope})")
                     s = sign(sides, i)
-                    u = s * (t[j] - t[i]) + T_MAX * (x_wire[j] - x_wire[i])
+                    u = s * (t[j] - t[i]) + T_MAX * item["gap"]
                     require(u == T_MAX * (x[j] - x[i]), f"{at}: angle u {u} wrong")
                     if four:
                         drift_signed = [sign(sides, l) * (t[l] - origin) for l in range(LAYERS)]
@@ -413,6 +485,8 @@ def prove_tables(shape_words, item_words, four_entries, source):
                         r2 = (drift_signed[1] - 2 * drift_signed[2] + drift_signed[3]
                               + T_MAX * (x_wire[1] - 2 * x_wire[2] + x_wire[3]))
                         require(r1 == 0 and r2 == 0, f"{at}: straightness r1={r1} r2={r2}")
+                        r1, r2 = engine_residuals(item, t, origin)
+                        require(r1 == 0 and r2 == 0, f"{at}: lane residuals r1={r1} r2={r2}")
                     proven += 1
     for index in range(len(shape_words), ENTRY_SLOTS):
         for lane in range(LANES):
@@ -573,7 +647,7 @@ def write_mem(name, text, words, digits, address_note):
     return "".join(lines)
 
 
-def write_header(entries, shape_words, item_words, corr_words, four_entries):
+def write_header(entries, shape_words, model_words, corr_words, four_entries):
     out = [banner("//", "tables.h",
                   "Engine tables, generated by scripts/gen_tables.py, do not edit")]
     out.append("\n#pragma once\n\n#include <cstdint>\n\nnamespace dtbx {\nnamespace tables {\n\n")
@@ -586,7 +660,8 @@ def write_header(entries, shape_words, item_words, corr_words, four_entries):
     out.append(f"constexpr int LANES = {LANES};\n")
     out.append("constexpr int DENOMINATOR[5] = {2, 4, 6, 8, 14};\n\n")
 
-    out.append("// Raw words, as in shape_rom.vh, item_rom.mem and corr_rom.mem\n")
+    out.append("// Raw words as in shape_rom.vh and corr_rom.mem. The item words hold every\n"
+               "// coefficient and p, while item_rom.mem holds the fields the engine reads.\n")
     out.append(f"constexpr uint16_t SHAPE_WORD[ENTRY_SLOTS] = {{\n")
     padded = shape_words + [0] * (ENTRY_SLOTS - len(shape_words))
     for start in range(0, ENTRY_SLOTS, 8):
@@ -594,7 +669,7 @@ def write_header(entries, shape_words, item_words, corr_words, four_entries):
     out.append("};\n\n")
     out.append(f"constexpr uint64_t ITEM_WORD[{ITEM_WORDS}] = {{\n")
     for start in range(0, ITEM_WORDS, 4):
-        out.append("    " + ", ".join(f"0x{w:09x}ull" for w in item_words[start:start + 4]) + ",\n")
+        out.append("    " + ", ".join(f"0x{w:09x}ull" for w in model_words[start:start + 4]) + ",\n")
     out.append("};\n\n")
     out.append(f"constexpr uint16_t CORR_WORD[{CORR_WORDS}] = {{\n")
     for start in range(0, CORR_WORDS, 8):
@@ -618,11 +693,11 @@ def write_header(entries, shape_words, item_words, corr_words, four_entries):
     for index in range(ENTRY_SLOTS):
         lanes = []
         for lane in range(LANES):
-            word = item_words[lane * ENTRY_SLOTS + index]
+            word = model_words[lane * ENTRY_SLOTS + index]
             if word == 0:
                 lanes.append("{false, 0, {0, 0, 0, 0}, 0, 0, 0, 0, 0}")
                 continue
-            i = decode_item(word)
+            i = decode_model_word(word)
             c = ", ".join(f"{v:2d}" for v in i["c"])
             lanes.append(f"{{true, 0x{i['sides']:x}, {{{c}}}, {i['d']:2d}, {T_MAX * i['p']:5d}, "
                          f"{i['pair'][0]}, {i['pair'][1]}, {i['p']:3d}}}")
@@ -847,8 +922,13 @@ def generate():
     shapes, degenerate, steps = enumerate_shapes()
     entries = split_entries(shapes)
     four_entries = sum(1 for e in entries if e["present"] == (1 << LAYERS) - 1)
-    shape_words, item_words = build_words(entries)
+    shape_words, item_words, model_words = build_words(entries)
     proven, keys = prove_tables(shape_words, item_words, four_entries, "generated tables")
+    for address, (word, model) in enumerate(zip(item_words, model_words)):
+        if model:
+            engine = decode_item(word)
+            require(all(engine[k] == v for k, v in decode_model_word(model).items()),
+                    f"item word {address} and its model word decode differently")
 
     items_by_key = {}
     for entry in entries:
@@ -870,12 +950,12 @@ def generate():
         "rtl/gen/shape_rom.vh": write_shape_vh(entries, shape_words, four_entries),
         "rtl/gen/item_rom.mem": write_mem(
             "item_rom.mem", "Item ROM", item_words, 9,
-            "{valid, s[3:0], c3, c2, c1, c0, dcode[2:0], pair_i, pair_j, p[7:0]} "
-            "at {lane, entry}"),
+            "{valid, s[3:0], c3, c0, dcode[2:0], pair_i, pair_j, gap[3:0], n22, n21, n12, "
+            "n11, k2[2:0], k1[2:0], 2'b00} at {lane, entry}"),
         "rtl/gen/corr_rom.mem": write_mem(
             "corr_rom.mem", "Correction ROM", corr_words, 3,
             "{angle_code[4:0], corr[4:0]} at {four, dz[1:0], bucket[5:0]}"),
-        "model/gen/tables.h": write_header(entries, shape_words, item_words, corr_words,
+        "model/gen/tables.h": write_header(entries, shape_words, model_words, corr_words,
                                            four_entries),
         "doc/gen/tables.rst": write_doc(entries, shape_words, item_words, degenerate, steps,
                                         counts, corr, summary, proven, unused),

@@ -18,7 +18,8 @@ constexpr int ENTRY_SLOTS = 64;
 constexpr int LANES = 4;
 constexpr int DENOMINATOR[5] = {2, 4, 6, 8, 14};
 
-// Raw words, as in shape_rom.vh, item_rom.mem and corr_rom.mem
+// Raw words as in shape_rom.vh and corr_rom.mem. The item words hold every
+// coefficient and p, while item_rom.mem holds the fields the engine reads.
 constexpr uint16_t SHAPE_WORD[ENTRY_SLOTS] = {
     0xf804, 0xf883, 0xfa83, 0xf80b, 0xf88c, 0xfa8b, 0xf8ab, 0xf8b3,
     0x7003, 0x7083, 0x7282, 0x70a2, 0x6803, 0x6882, 0x6a82, 0x680a,
