@@ -306,6 +306,7 @@ module mt_engine #(
     reg  [4:0]   entry_r;
     reg  [1:0]   last_r;        // index of the job's last laterality
     reg  [7:0]   cells_r;
+    reg  [4:0]   layers_r;      // {four, present[3:0]} of the job
     reg          edge_late_r;   // job's last laterality applied after bin t - 16 is read
 
     // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
@@ -367,6 +368,7 @@ module mt_engine #(
 
     wire [4:0]   issue_entry  = in_job ? entry_r : new_entry;
     wire [7:0]   issue_cells  = in_job ? cells_r : new_cells;
+    wire [4:0]   issue_layers = in_job ? layers_r : new_word[15:11];
     wire [1:0]   laterality   = in_job ? issued : 2'd0;
 
     // A job started in cycle E issues its last laterality in E + new_last,
@@ -383,6 +385,7 @@ module mt_engine #(
             entry_r     <= new_entry;
             last_r      <= new_last;
             cells_r     <= new_cells;
+            layers_r    <= new_word[15:11];
             edge_late_r <= new_late;
         end
     end
@@ -417,18 +420,18 @@ module mt_engine #(
     reg        job_first;
     reg        job_last;
     reg        job_late;
-    reg [4:0]  job_entry;
+    reg [4:0]  job_layers;
     reg [7:0]  job_cells;
     reg [5:0]  job_cross;
 
     always @(posedge clk) begin
-        job_valid <= issue && !rst;
-        job_first <= !in_job;
-        job_last  <= closing;
-        job_late  <= issue_late;
-        job_entry <= issue_entry;
-        job_cells <= issue_cells;
-        job_cross <= hit_cross;
+        job_valid  <= issue && !rst;
+        job_first  <= !in_job;
+        job_last   <= closing;
+        job_late   <= issue_late;
+        job_layers <= issue_layers;
+        job_cells  <= issue_cells;
+        job_cross  <= hit_cross;
     end
 
     // Item of the issued laterality, read at the issue. Its two low bits
@@ -450,12 +453,12 @@ module mt_engine #(
     wire [9:0]  fetched_3 = operands_3[job_cells[7:6]];
     wire [39:0] fetched   = {fetched_3, fetched_2, fetched_1, fetched_0};
 
-    // Layers of the issued entry, looked up from its registered index
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] job_word    = shape_word({1'b0, job_entry});
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  job_present = job_word[14:11];
-    wire        job_four    = job_word[15];
+    // Layers of the issued entry. They are taken from the sequencer's shape
+    // word rather than looked up from a registered entry index, because
+    // synthesis moves such a lookup ahead of the register and onto the
+    // path of the entry choice.
+    wire [3:0]  job_present = job_layers[3:0];
+    wire        job_four    = job_layers[4];
 
     // Absent layers are zeroed inside the lane, and of their hit nibble only
     // the present bit is read further on
