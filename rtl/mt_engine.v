@@ -302,24 +302,13 @@ module mt_engine #(
     endfunction
 
     reg  [E-1:0] left;          // entries whose job has not started
+    reg  [E-1:0] first_hot;     // lowest entry of left, one-hot
     reg  [1:0]   issued;        // lateralities of the current job issued, 0 between jobs
     reg  [4:0]   entry_r;
     reg  [1:0]   last_r;        // index of the job's last laterality
     reg  [7:0]   cells_r;
     reg  [4:0]   layers_r;      // {four, present[3:0]} of the job
     reg          edge_late_r;   // job's last laterality applied after bin t - 16 is read
-
-    // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
-    // per half of the mask
-    localparam LOW = E / 2;
-
-    wire [LOW-1:0]   low_less;
-    wire [E-LOW-1:0] high_less;
-    wire [E-1:0]     first_hot = {left[E-1:LOW] & ~high_less & {E-LOW{left[LOW-1:0] == {LOW{1'b0}}}},
-                                  left[LOW-1:0] & ~low_less};
-
-    mt_sub #(.WIDTH(LOW))   sub_low  (.a(left[LOW-1:0]), .b({{LOW-1{1'b0}}, 1'b1}), .difference(low_less));
-    mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
 
     // The shape word is an OR over the one-hot entry, which is shallower
     // than decoding the encoded index
@@ -393,12 +382,44 @@ module mt_engine #(
     // A cut clears the mask through the reset of its flip-flops, and a pop
     // and a new job share their enable, so each bit needs one LUT. A pop
     // never meets a cut or a new job.
+    wire [E-1:0] left_next = pop ? has_jobs : left & ~first_hot;
+
     always @(posedge clk) begin
         if (rst || clear || cut)
             left <= {E{1'b0}};
         else if (pop || starting)
-            left <= pop ? has_jobs : left & ~first_hot;
+            left <= left_next;
     end
+
+    // The lowest entry is isolated from the mask's next value as
+    // x & ~(x - 1), on two carry chains, one per half of the mask, and
+    // registered with it, so the entry choice of a cycle starts from
+    // flip-flops. The low chain is one bit wider, and its top bit is set
+    // when the low half is empty.
+    localparam LOW = E / 2;
+
+    wire [LOW:0]     low_less;
+    wire [E-LOW-1:0] high_less;
+
+    mt_sub #(.WIDTH(LOW+1)) sub_low  (.a({1'b0, left_next[LOW-1:0]}), .b({{LOW{1'b0}}, 1'b1}), .difference(low_less));
+    mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left_next[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
+
+    always @(posedge clk) begin
+        if (rst || clear || cut)
+            first_hot <= {E{1'b0}};
+        else if (pop || starting)
+            first_hot <= {left_next[E-1:LOW] & ~high_less & {E-LOW{low_less[LOW]}},
+                          left_next[LOW-1:0] & ~low_less[LOW-1:0]};
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && first_hot != (left & (~left + {{E-1{1'b0}}, 1'b1}))) begin
+            $display("sequencer: lowest entry %h does not match the mask %h", first_hot, left);
+            $stop;
+        end
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst || clear)
