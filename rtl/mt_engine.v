@@ -455,12 +455,9 @@ module mt_engine #(
         job_cross  <= hit_cross;
     end
 
-    // Item of the issued laterality, read at the issue. Its two low bits
-    // are spare and always zero.
+    // Item of the issued laterality, read at the issue
     reg [35:0] items [0:255];
-    /* verilator lint_off UNUSEDSIGNAL */
     reg [35:0] item;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     initial $readmemh(ITEM_FILE, items);
 
@@ -610,7 +607,7 @@ module mt_engine #(
     mt_lane lane (
         .clk          (clk),
         .valid        (job_valid && item[35]),
-        .item         (item[34:2]),
+        .item         (item[34:0]),
         .four         (job_four),
         .present      (job_present),
         .times        (times_f),

@@ -7,7 +7,7 @@ module mt_lane (
 
     // Issue + 1
     input  wire        valid,
-    input  wire [32:0] item,          // item ROM word less valid and spare bits
+    input  wire [34:0] item,          // item ROM word less its valid bit
     input  wire        four,
     input  wire [3:0]  present,
     input  wire [35:0] times,         // 4 x 9, t_l in eighths
@@ -38,19 +38,19 @@ module mt_lane (
     // Issue + 1: partial residual bases, angle pair difference
     // ========================================================================
 
-    wire [3:0] sides    = item[32:29];
-    wire [3:0] c3       = item[28:25];
-    wire [3:0] c0       = item[24:21];
-    wire [2:0] dcode    = item[20:18];
-    wire [1:0] pair_i   = item[17:16];
-    wire [1:0] pair_j   = item[15:14];
-    wire [3:0] wire_gap = item[13:10];
-    wire       n22      = item[9];
-    wire       n21      = item[8];
-    wire       n12      = item[7];
-    wire       n11      = item[6];
-    wire [2:0] k2       = item[5:3];
-    wire [2:0] k1       = item[2:0];
+    wire [3:0] sides    = item[34:31];
+    wire [3:0] c3       = item[30:27];
+    wire [3:0] c0       = item[26:23];
+    wire [2:0] dcode    = item[22:20];
+    wire [1:0] pair_i   = item[19:18];
+    wire [1:0] pair_j   = item[17:16];
+    wire [3:0] wire_gap = item[15:12];
+    wire       n22      = item[11];
+    wire       n21      = item[10];
+    wire       n12      = item[9];
+    wire       n11      = item[8];
+    wire [3:0] k2       = item[7:4];
+    wire [3:0] k1       = item[3:0];
 
     // Every item satisfies c = (alpha a + beta b) s with a = (1, -2, 1, 0),
     // b = (0, 1, -2, 1), alpha = c0 s0 and beta = c3 s3, and KT follows the
@@ -58,8 +58,7 @@ module mt_lane (
     // G1 = s0 t0 - 2 s1 t1 + s2 t2 + K1 and G2 = s1 t1 - 2 s2 t2 + s3 t3 + K2,
     // the bases of r1 and r2. H1 = sign(alpha) G1, H2 = sign(beta) G2.
     // The item word carries the sign of every term of H1 and H2 and the
-    // signed curvatures K1 / 244 and K2 / 244, so that the block RAM output
-    // reaches the adders through one LUT.
+    // signed curvatures K1 / 244 and K2 / 244.
     wire n10   = c0[3];
     wire n23   = c3[3];
     wire flip1 = n11 ^ sides[1];
@@ -70,27 +69,38 @@ module mt_lane (
     wire [11:0] time2 = present[2] ? {{3{times[26]}}, times[26:18]} : 12'd0;
     wire [11:0] time3 = present[3] ? {{3{times[35]}}, times[35:27]} : 12'd0;
 
-    function [11:0] curvature;
-        input [2:0] half;
-        case (half)
-        3'd1:    curvature = 12'd244;
-        3'd2:    curvature = 12'd488;
-        3'd6:    curvature = -12'd488;
-        3'd7:    curvature = -12'd244;
-        default: curvature = 12'd0;
-        endcase
+    // 244 m for a code {m < 0, m > 0, bit 3 of 244 m, abs(m) = 1} of m in
+    // -2..2, as the XOR of two vectors of code bits
+    function [11:0] multiple_x;
+        input [3:0] code;
+        multiple_x = {{3{code[3]}}, code[0], {3{code[2]}}, code[0], code[1], code[0], 2'b00};
     endfunction
 
-    // A term with sign -1 is inverted, its +1 going to a carry input. Four
-    // chains of their own, because timing analysis follows the carry
-    // through a shared chain from adder to adder, and every operand here
-    // waits for the item word.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [11:0] multiple_y;
+        input [3:0] code;
+        multiple_y = {3'b000, code[2], 3'b000, code[3], 4'b0000};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // A term with sign -1 is inverted, its +1 going to a carry input. The
+    // item bits enter the carry cells directly, because the item word comes
+    // late out of its block RAM. Four chains of their own, because timing
+    // analysis follows the carry through a shared chain from adder to adder.
     wire [11:0] outer1, inner1, outer2, inner2;
 
-    mt_add #(.WIDTH(12)) add_outer1 (.a(time0 ^ {12{n10}}), .b(time2 ^ {12{n12}}), .carry(n10), .sum(outer1));
-    mt_add #(.WIDTH(12)) add_inner1 (.a(curvature(k1)), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
-    mt_add #(.WIDTH(12)) add_outer2 (.a(time1 ^ {12{n21}}), .b(time3 ^ {12{n23}}), .carry(n21), .sum(outer2));
-    mt_add #(.WIDTH(12)) add_inner2 (.a(curvature(k2)), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
+    mt_add_xor #(.WIDTH(12)) add_outer1 (
+        .a(time0), .a_flip({12{n10}}), .b(time2), .b_flip({12{n12}}),
+        .carry(n10), .sum(outer1));
+    mt_add_xor #(.WIDTH(12)) add_inner1 (
+        .a({time1[10:0], 1'b0}), .a_flip({12{n11}}), .b(multiple_x(k1)), .b_flip(multiple_y(k1)),
+        .carry(n11), .sum(inner1));
+    mt_add_xor #(.WIDTH(12)) add_outer2 (
+        .a(time1), .a_flip({12{n21}}), .b(time3), .b_flip({12{n23}}),
+        .carry(n21), .sum(outer2));
+    mt_add_xor #(.WIDTH(12)) add_inner2 (
+        .a({time2[10:0], 1'b0}), .a_flip({12{n22}}), .b(multiple_x(k2)), .b_flip(multiple_y(k2)),
+        .carry(n22), .sum(inner2));
 
     // sigma / 2 = s0 - 2 s1 + s2 with s in {0, 1}: {negative, four, two}
     function [2:0] sigma;
@@ -107,21 +117,6 @@ module mt_lane (
             sigma = {code[2] ^ (flip && code[1:0] != 2'b00), code[1:0]};
         end
     endfunction
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [10:0] wire_term;
-        input [3:0] gap;
-        integer v, term;
-        begin
-            wire_term = 11'd0;
-            for (v = -8; v < 8; v = v + 1)
-                if (gap == v[3:0]) begin
-                    term      = 122 * v;
-                    wire_term = term[10:0];
-                end
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // Angle pair ordered by its side, u = t_a - t_b + XDT
     wire side = sides[pair_i];
@@ -193,16 +188,17 @@ module mt_lane (
     mt_add #(.WIDTH(13)) add_part2 (.a(odd2), .b(even2), .carry(1'b0), .sum(scaled2));
     mt_add #(.WIDTH(13)) add_numerator (.a(scaled1), .b(scaled2), .carry(1'b0), .sum(numerator));
 
-    // XDT of the angle pair is looked up here from its registered wire
-    // gap, because the pair comes late out of the item block RAM
-    wire [10:0] xdt = wire_term(gap_m);
-
     // The pair's times were taken at issue + 1. The side order negates
-    // their difference, as an inversion with its +1 on the carry input.
-    wire [9:0] gap;
+    // their difference, as an inversion with its +1 on the carry input, and
+    // XDT = 122 m is half of 244 m.
+    wire [9:0]  gap;
+    wire [11:0] xdt_x = {{4{gap_m[3]}}, gap_m[0], {3{gap_m[2]}}, gap_m[0], gap_m[1], gap_m[0], 1'b0};
+    wire [11:0] xdt_y = {4'b0000, gap_m[2], 3'b000, gap_m[3], 3'b000};
 
     mt_sub #(.WIDTH(10)) sub_gap (.a({time_i_m[8], time_i_m}), .b({time_j_m[8], time_j_m}), .difference(gap));
-    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap} ^ {12{side_m}}), .b({xdt[10], xdt}), .carry(side_m), .sum(u));
+    mt_add_xor #(.WIDTH(12)) add_u (
+        .a({{2{gap[9]}}, gap}), .a_flip({12{side_m}}), .b(xdt_x), .b_flip(xdt_y),
+        .carry(side_m), .sum(u));
 
     wire [8:0] u_eighths = u[11:3];
     wire [5:0] bucket    = (!u_eighths[8] && u_eighths[7:5] != 3'b000) ? 6'd31 :

@@ -336,15 +336,27 @@ def term_fields(item):
             "gap": wire(j, item["offsets"][j]) - wire(i, item["offsets"][i])}
 
 
+# A multiple m of 244 (or of 122) in -2..2 is held as {m < 0, m > 0, bit 3 of
+# 244 m, |m| = 1}, so that every bit of 244 m is one of these bits or the
+# XOR of two of them, which the lane forms inside its carry cells.
+MULTIPLE_CODE = {0: 0b0000, 1: 0b0101, 2: 0b0110, -1: 0b1011, -2: 0b1010}
+MULTIPLE_VALUE = {code: value for value, code in MULTIPLE_CODE.items()}
+
+
+def multiple_code(value):
+    require(value in MULTIPLE_CODE, f"multiple {value} outside -2..2")
+    return MULTIPLE_CODE[value]
+
+
 def item_word(item):
     fields = term_fields(item)
     word = 1 << 35 | item["sides"] << 31
     word |= (item["c"][3] & 0xF) << 27 | (item["c"][0] & 0xF) << 23
     word |= DENOMINATOR_CODE[item["d"]] << 20
     word |= item["pair"][0] << 18 | item["pair"][1] << 16
-    word |= (fields["gap"] & 0xF) << 12
+    word |= multiple_code(fields["gap"]) << 12
     word |= fields["n22"] << 11 | fields["n21"] << 10 | fields["n12"] << 9 | fields["n11"] << 8
-    word |= (fields["k2"] & 7) << 5 | (fields["k1"] & 7) << 2
+    word |= multiple_code(fields["k2"]) << 4 | multiple_code(fields["k1"])
     return word
 
 
@@ -361,16 +373,17 @@ def decode_item(word):
     c0 = signed(word >> 23 & 0xF, 4)
     c3 = signed(word >> 27 & 0xF, 4)
     n11, n12, n21, n22 = (word >> 8 & 1, word >> 9 & 1, word >> 10 & 1, word >> 11 & 1)
-    k1 = signed(word >> 2 & 7, 3)
-    k2 = signed(word >> 5 & 7, 3)
+    k1 = MULTIPLE_VALUE.get(word & 0xF)
+    k2 = MULTIPLE_VALUE.get(word >> 4 & 0xF)
     c1 = abs(c0) * (-2 if n11 else 2) + abs(c3) * (-1 if n21 else 1)
     c2 = abs(c0) * (-1 if n12 else 1) + abs(c3) * (-2 if n22 else 2)
+    legal = k1 is not None and k2 is not None
     return {"valid": word >> 35 & 1, "sides": word >> 31 & 0xF,
             "c": [c0, c1, c2, c3], "d": codes.get(word >> 20 & 7),
             "pair": (word >> 18 & 3, word >> 16 & 3),
-            "p": 2 * (abs(c0) * k1 + abs(c3) * k2),
-            "n": (n11, n12, n21, n22), "k": (k1, k2), "gap": signed(word >> 12 & 0xF, 4),
-            "spare": word & 3}
+            "p": 2 * (abs(c0) * k1 + abs(c3) * k2) if legal else None,
+            "n": (n11, n12, n21, n22), "k": (k1, k2),
+            "gap": MULTIPLE_VALUE.get(word >> 12 & 0xF)}
 
 
 def decode_model_word(word):
@@ -447,10 +460,10 @@ def prove_tables(shape_words, item_words, four_entries, source):
             require(key not in seen, f"{at}: duplicate item")
             seen.add(key)
             require(item["d"] is not None, f"{at}: bad denominator code")
+            require(item["p"] is not None and item["gap"] is not None, f"{at}: bad multiple code")
             require(all(item["c"][l] == 0 for l in range(LAYERS) if l not in layers),
                     f"{at}: coefficient on absent layer")
             require(sum(item["c"]) == item["d"], f"{at}: coefficients do not sum to D")
-            require(item["spare"] == 0, f"{at}: spare bits set")
             reference = make_item(shape["present"], list(shape["offsets"]), sides)
             require(reference is not None, f"{at}: degenerate laterality")
             require(item["pair"] == reference["pair"], f"{at}: angle pair {item['pair']}, "
@@ -829,6 +842,39 @@ def write_doc(entries, shape_words, item_words, degenerate, steps, counts, corr,
     out.append(rst_table(("Items", "D", "Count"), rows) + "\n")
 
     out.append(
+        "The item ROM word (the Word column above) holds the fields listed below. It omits "
+        "c1, c2 and p, which follow from the terms that the engine adds. With "
+        "alpha = c0 s0 and beta = c3 s3 the engine forms N = abs(c0) H1 + abs(c3) H2, where "
+        "H1 = sign(alpha) (s0 t0 - 2 s1 t1 + s2 t2 + K1) and "
+        "H2 = sign(beta) (s1 t1 - 2 s2 t2 + s3 t3 + K2). So c1 = 2 abs(c0) n11 + abs(c3) n21, "
+        "c2 = abs(c0) n12 + 2 abs(c3) n22 and p = 2 (abs(c0) k1 + abs(c3) k2), where a sign "
+        "bit n stands for -1 when set and +1 when clear.\n\n")
+    rows = [
+        ("35", "valid", "the lane holds an item"),
+        ("34:31", "s[3:0]", "side of layers 3 to 0, 1 for R"),
+        ("30:27", "c3", "signed"),
+        ("26:23", "c0", "signed"),
+        ("22:20", "dcode", "D of 2, 4, 6, 8, 14 as 0 to 4"),
+        ("19:18", "pair_i", "first layer of the same-side pair"),
+        ("17:16", "pair_j", "second layer of the same-side pair"),
+        ("15:12", "gap code", f"X_j - X_i, so XDT = {T_MAX} times it"),
+        ("11", "n22", "sign of 2 t2 in H2"),
+        ("10", "n21", "sign of t1 in H2"),
+        ("9", "n12", "sign of t2 in H1"),
+        ("8", "n11", "sign of 2 t1 in H1"),
+        ("7:4", "k2 code", f"sign(beta) K2 / {2 * T_MAX}"),
+        ("3:0", "k1 code", f"sign(alpha) K1 / {2 * T_MAX}"),
+    ]
+    out.append(rst_table(("Bits", "Field", "Meaning"), rows) + "\n")
+    out.append(
+        "The gap and the curvatures are multiples m in -2 to 2, coded as {m < 0, m > 0, "
+        f"bit 3 of {2 * T_MAX} m, abs(m) = 1}}, so that every bit of {2 * T_MAX} m is one code "
+        "bit or the XOR of two. The codes are listed below.\n\n")
+    rows = [(f"{m:+d}", f"{MULTIPLE_CODE[m]:04b}", f"{(2 * T_MAX * m) & 0xFFF:012b}")
+            for m in sorted(MULTIPLE_CODE)]
+    out.append(rst_table(("m", "Code", f"{2 * T_MAX} m, 12 bits"), rows) + "\n")
+
+    out.append(
         f"Every item was proved on exact rational tracks inside its region, namely the centre "
         f"of its vertices and the points a half and a quarter of the way from the centre to "
         f"each vertex, each at three crossing times. The equation gives the true t0 exactly, "
@@ -950,8 +996,8 @@ def generate():
         "rtl/gen/shape_rom.vh": write_shape_vh(entries, shape_words, four_entries),
         "rtl/gen/item_rom.mem": write_mem(
             "item_rom.mem", "Item ROM", item_words, 9,
-            "{valid, s[3:0], c3, c0, dcode[2:0], pair_i, pair_j, gap[3:0], n22, n21, n12, "
-            "n11, k2[2:0], k1[2:0], 2'b00} at {lane, entry}"),
+            "{valid, s[3:0], c3, c0, dcode[2:0], pair_i, pair_j, gap code, n22, n21, n12, "
+            "n11, k2 code, k1 code} at {lane, entry}"),
         "rtl/gen/corr_rom.mem": write_mem(
             "corr_rom.mem", "Correction ROM", corr_words, 3,
             "{angle_code[4:0], corr[4:0]} at {four, dz[1:0], bucket[5:0]}"),
