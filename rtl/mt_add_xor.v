@@ -32,6 +32,7 @@ module mt_add_xor #(
 
     assign chain[0] = carry;
 
+    // A ^ B ^ C ^ D
     genvar i;
     generate
         for (i = 0; i < CELLS; i = i + 1) begin : g_cell

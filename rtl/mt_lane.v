@@ -121,19 +121,20 @@ module mt_lane (
     // Angle pair ordered by its side, u = t_a - t_b + XDT
     wire side = sides[pair_i];
 
-    // Scale |c| of 1 to 4 as one-hot {x4, x3, x2, x1}, none for 0
-    function [3:0] pick;
+    // Scale |c| of 0 to 4 as an odd part {0, 1} and an even part {0, 2, 4},
+    // selected by {x4, x2, x1}
+    function [2:0] pick;
         input [3:0] c;
         reg   [2:0] size;
         begin
             size = c[3] ? 3'd0 - c[2:0] : c[2:0];
-            pick = {size == 3'd4, size == 3'd3, size == 3'd2, size == 3'd1};
+            pick = {size == 3'd4, size == 3'd2 || size == 3'd3, size == 3'd1 || size == 3'd3};
         end
     endfunction
 
     reg        valid_m, four_m, carry1_m, carry2_m;
     reg [11:0] outer1_m, inner1_m, outer2_m, inner2_m;
-    reg [3:0]  pick1_m, pick2_m;
+    reg [2:0]  pick1_m, pick2_m;
     reg [2:0]  sigma1_m, sigma2_m, dcode_m;
     reg [8:0]  time_i_m, time_j_m;
     reg        side_m;
@@ -166,7 +167,7 @@ module mt_lane (
     // ========================================================================
 
     wire [11:0] base1, base2;
-    wire [12:0] scaled1, scaled2;
+    wire [12:0] odds, evens;
     // N[0] and the low bits of u, and later of t0 + corr, are dropped by
     // the halving and the divisions by eight
     /* verilator lint_off UNUSEDSIGNAL */
@@ -178,15 +179,16 @@ module mt_lane (
     mt_add #(.WIDTH(12)) add_base2   (.a(outer2_m), .b(inner2_m), .carry(carry2_m), .sum(base2));
 
     // |alpha| H1 = odd part + even part, the even part a shift of H1 by one
-    // or two, so N is a sum of four terms of one LUT each
-    wire [12:0] odd1  = {13{pick1_m[0] | pick1_m[2]}} & {base1[11], base1};
-    wire [12:0] even1 = ({13{pick1_m[1] | pick1_m[2]}} & {base1, 1'b0}) | ({13{pick1_m[3]}} & {base1[10:0], 2'b00});
-    wire [12:0] odd2  = {13{pick2_m[0] | pick2_m[2]}} & {base2[11], base2};
-    wire [12:0] even2 = ({13{pick2_m[1] | pick2_m[2]}} & {base2, 1'b0}) | ({13{pick2_m[3]}} & {base2[10:0], 2'b00});
+    // or two. The odd parts of both bases are summed on a chain whose cells
+    // form their ANDs, and the even parts take one LUT a bit.
+    wire [12:0] even1 = ({13{pick1_m[1]}} & {base1, 1'b0}) | ({13{pick1_m[2]}} & {base1[10:0], 2'b00});
+    wire [12:0] even2 = ({13{pick2_m[1]}} & {base2, 1'b0}) | ({13{pick2_m[2]}} & {base2[10:0], 2'b00});
 
-    mt_add #(.WIDTH(13)) add_part1 (.a(odd1), .b(even1), .carry(1'b0), .sum(scaled1));
-    mt_add #(.WIDTH(13)) add_part2 (.a(odd2), .b(even2), .carry(1'b0), .sum(scaled2));
-    mt_add #(.WIDTH(13)) add_numerator (.a(scaled1), .b(scaled2), .carry(1'b0), .sum(numerator));
+    mt_add_and #(.WIDTH(13)) add_odds (
+        .a({base1[11], base1}), .a_mask({13{pick1_m[0]}}), .b({base2[11], base2}), .b_mask({13{pick2_m[0]}}),
+        .carry(1'b0), .sum(odds));
+    mt_add #(.WIDTH(13)) add_evens (.a(even1), .b(even2), .carry(1'b0), .sum(evens));
+    mt_add #(.WIDTH(13)) add_numerator (.a(odds), .b(evens), .carry(1'b0), .sum(numerator));
 
     // The pair's times were taken at issue + 1. The side order negates
     // their difference, as an inversion with its +1 on the carry input, and
