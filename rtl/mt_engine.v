@@ -333,9 +333,7 @@ module mt_engine #(
 
     // The sequencer flags are kept as nodes of their own, which stops
     // synthesis from folding them into one deep chain of LUTs
-    wire         left_any;
-
-    mt_any #(.WIDTH(E)) any_left (.value(left), .any(left_any));
+    reg          left_any;      // left is not empty
 
     wire         in_job       = issued != 2'd0;
     wire         closing      = in_job && issued == last_r;
@@ -399,23 +397,28 @@ module mt_engine #(
     localparam LOW = E / 2;
 
     wire [LOW:0]     low_less;
-    wire [E-LOW-1:0] high_less;
+    wire [E-LOW:0]   high_less;
 
-    mt_sub #(.WIDTH(LOW+1)) sub_low  (.a({1'b0, left_next[LOW-1:0]}), .b({{LOW{1'b0}}, 1'b1}), .difference(low_less));
-    mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left_next[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
+    mt_sub #(.WIDTH(LOW+1))   sub_low  (.a({1'b0, left_next[LOW-1:0]}), .b({{LOW{1'b0}}, 1'b1}), .difference(low_less));
+    mt_sub #(.WIDTH(E-LOW+1)) sub_high (.a({1'b0, left_next[E-1:LOW]}), .b({{E-LOW{1'b0}}, 1'b1}), .difference(high_less));
 
+    // The emptiness of the mask is registered with it from the chains'
+    // top bits, so the pop starts from flip-flops
     always @(posedge clk) begin
-        if (rst || clear || cut)
+        if (rst || clear || cut) begin
             first_hot <= {E{1'b0}};
-        else if (pop || starting)
-            first_hot <= {left_next[E-1:LOW] & ~high_less & {E-LOW{low_less[LOW]}},
+            left_any  <= 1'b0;
+        end else if (pop || starting) begin
+            first_hot <= {left_next[E-1:LOW] & ~high_less[E-LOW-1:0] & {E-LOW{low_less[LOW]}},
                           left_next[LOW-1:0] & ~low_less[LOW-1:0]};
+            left_any  <= !(low_less[LOW] && high_less[E-LOW]);
+        end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && first_hot != (left & (~left + {{E-1{1'b0}}, 1'b1}))) begin
-            $display("sequencer: lowest entry %h does not match the mask %h", first_hot, left);
+        if (!rst && (first_hot != (left & (~left + {{E-1{1'b0}}, 1'b1})) || left_any != (left != {E{1'b0}}))) begin
+            $display("sequencer: lowest entry %h or flag %0d does not match the mask %h", first_hot, left_any, left);
             $stop;
         end
     end
@@ -669,19 +672,26 @@ module mt_engine #(
     generate
         if (TWO_PORTS) begin : g_backlog
             reg  [3:0] overflow_backlog;
-            wire [1:0] overflows      = {1'b0, hit_a_valid && !clear && !take_a} +
-                                        {1'b0, hit_b_valid && !clear && !take_b};
-            wire [4:0] overflow_total = {1'b0, overflow_backlog} + {3'd0, overflows};
-            wire [4:0] overflow_after = overflow_total - {4'd0, overflow_total != 5'd0};
+            wire       overflow_a = hit_a_valid && !clear && !take_a;
+            wire       overflow_b = hit_b_valid && !clear && !take_b;
+            wire       backlog    = overflow_backlog != 4'd0;
+
+            // Backlog plus overflows less the one that leaves, saturated at
+            // 15. The candidates come from the register alone, so the late
+            // overflows only pick one.
+            wire [3:0] backlog_less = backlog ? overflow_backlog - 4'd1 : 4'd0;
+            wire [3:0] backlog_more = overflow_backlog == 4'd15 ? 4'd15 : overflow_backlog + 4'd1;
 
             always @(posedge clk) begin
                 if (rst)
                     overflow_backlog <= 4'd0;
-                else
-                    overflow_backlog <= overflow_after > 5'd15 ? 4'd15 : overflow_after[3:0];
+                else if (overflow_a && overflow_b)
+                    overflow_backlog <= backlog_more;
+                else if (!overflow_a && !overflow_b)
+                    overflow_backlog <= backlog_less;
             end
 
-            assign overflow_pulse = overflow_total != 5'd0;
+            assign overflow_pulse = backlog || overflow_a || overflow_b;
         end else begin : g_no_backlog
             assign overflow_pulse = hit_a_valid && !clear && !take_a;
         end

@@ -155,8 +155,10 @@ module mt_lane (
         sigma1_m <= sigma(sides[0], sides[1], sides[2], flip1);
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
         dcode_m  <= dcode;
-        time_i_m <= times[9*pair_i +: 9];
-        time_j_m <= times[9*pair_j +: 9];
+        // pair_i < pair_j, so the pair's times are one of t0..t2 and one
+        // of t1..t3
+        time_i_m <= pair_i[1] ? times[26:18] : pair_i[0] ? times[17:9] : times[8:0];
+        time_j_m <= pair_j[1] ? (pair_j[0] ? times[35:27] : times[26:18]) : times[17:9];
         side_m   <= side;
         gap_m    <= wire_gap;
         dz_m     <= pair_j - pair_i;
