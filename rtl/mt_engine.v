@@ -302,23 +302,13 @@ module mt_engine #(
     endfunction
 
     reg  [E-1:0] left;          // entries whose job has not started
+    reg  [E-1:0] first_hot;     // lowest entry of left, one-hot
     reg  [1:0]   issued;        // lateralities of the current job issued, 0 between jobs
     reg  [4:0]   entry_r;
     reg  [1:0]   last_r;        // index of the job's last laterality
     reg  [7:0]   cells_r;
+    reg  [4:0]   layers_r;      // {four, present[3:0]} of the job
     reg          edge_late_r;   // job's last laterality applied after bin t - 16 is read
-
-    // Lowest entry left, isolated as x & ~(x - 1) on two carry chains, one
-    // per half of the mask
-    localparam LOW = E / 2;
-
-    wire [LOW-1:0]   low_less;
-    wire [E-LOW-1:0] high_less;
-    wire [E-1:0]     first_hot = {left[E-1:LOW] & ~high_less & {E-LOW{left[LOW-1:0] == {LOW{1'b0}}}},
-                                  left[LOW-1:0] & ~low_less};
-
-    mt_sub #(.WIDTH(LOW))   sub_low  (.a(left[LOW-1:0]), .b({{LOW-1{1'b0}}, 1'b1}), .difference(low_less));
-    mt_sub #(.WIDTH(E-LOW)) sub_high (.a(left[E-1:LOW]), .b({{E-LOW-1{1'b0}}, 1'b1}), .difference(high_less));
 
     // The shape word is an OR over the one-hot entry, which is shallower
     // than decoding the encoded index
@@ -343,9 +333,7 @@ module mt_engine #(
 
     // The sequencer flags are kept as nodes of their own, which stops
     // synthesis from folding them into one deep chain of LUTs
-    wire         left_any;
-
-    mt_any #(.WIDTH(E)) any_left (.value(left), .any(left_any));
+    reg          left_any;      // left is not empty
 
     wire         in_job       = issued != 2'd0;
     wire         closing      = in_job && issued == last_r;
@@ -367,6 +355,7 @@ module mt_engine #(
 
     wire [4:0]   issue_entry  = in_job ? entry_r : new_entry;
     wire [7:0]   issue_cells  = in_job ? cells_r : new_cells;
+    wire [4:0]   issue_layers = in_job ? layers_r : new_word[15:11];
     wire [1:0]   laterality   = in_job ? issued : 2'd0;
 
     // A job started in cycle E issues its last laterality in E + new_last,
@@ -383,6 +372,7 @@ module mt_engine #(
             entry_r     <= new_entry;
             last_r      <= new_last;
             cells_r     <= new_cells;
+            layers_r    <= new_word[15:11];
             edge_late_r <= new_late;
         end
     end
@@ -390,12 +380,49 @@ module mt_engine #(
     // A cut clears the mask through the reset of its flip-flops, and a pop
     // and a new job share their enable, so each bit needs one LUT. A pop
     // never meets a cut or a new job.
+    wire [E-1:0] left_next = pop ? has_jobs : left & ~first_hot;
+
     always @(posedge clk) begin
         if (rst || clear || cut)
             left <= {E{1'b0}};
         else if (pop || starting)
-            left <= pop ? has_jobs : left & ~first_hot;
+            left <= left_next;
     end
+
+    // The lowest entry is isolated from the mask's next value as
+    // x & ~(x - 1), on two carry chains, one per half of the mask, and
+    // registered with it, so the entry choice of a cycle starts from
+    // flip-flops. The low chain is one bit wider, and its top bit is set
+    // when the low half is empty.
+    localparam LOW = E / 2;
+
+    wire [LOW:0]     low_less;
+    wire [E-LOW:0]   high_less;
+
+    mt_sub #(.WIDTH(LOW+1))   sub_low  (.a({1'b0, left_next[LOW-1:0]}), .b({{LOW{1'b0}}, 1'b1}), .difference(low_less));
+    mt_sub #(.WIDTH(E-LOW+1)) sub_high (.a({1'b0, left_next[E-1:LOW]}), .b({{E-LOW{1'b0}}, 1'b1}), .difference(high_less));
+
+    // The emptiness of the mask is registered with it from the chains'
+    // top bits, so the pop starts from flip-flops
+    always @(posedge clk) begin
+        if (rst || clear || cut) begin
+            first_hot <= {E{1'b0}};
+            left_any  <= 1'b0;
+        end else if (pop || starting) begin
+            first_hot <= {left_next[E-1:LOW] & ~high_less[E-LOW-1:0] & {E-LOW{low_less[LOW]}},
+                          left_next[LOW-1:0] & ~low_less[LOW-1:0]};
+            left_any  <= !(low_less[LOW] && high_less[E-LOW]);
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && (first_hot != (left & (~left + {{E-1{1'b0}}, 1'b1})) || left_any != (left != {E{1'b0}}))) begin
+            $display("sequencer: lowest entry %h or flag %0d does not match the mask %h", first_hot, left_any, left);
+            $stop;
+        end
+    end
+`endif
 
     always @(posedge clk) begin
         if (rst || clear)
@@ -417,18 +444,18 @@ module mt_engine #(
     reg        job_first;
     reg        job_last;
     reg        job_late;
-    reg [4:0]  job_entry;
+    reg [4:0]  job_layers;
     reg [7:0]  job_cells;
     reg [5:0]  job_cross;
 
     always @(posedge clk) begin
-        job_valid <= issue && !rst;
-        job_first <= !in_job;
-        job_last  <= closing;
-        job_late  <= issue_late;
-        job_entry <= issue_entry;
-        job_cells <= issue_cells;
-        job_cross <= hit_cross;
+        job_valid  <= issue && !rst;
+        job_first  <= !in_job;
+        job_last   <= closing;
+        job_late   <= issue_late;
+        job_layers <= issue_layers;
+        job_cells  <= issue_cells;
+        job_cross  <= hit_cross;
     end
 
     // Item of the issued laterality, read at the issue
@@ -440,16 +467,6 @@ module mt_engine #(
     always @(posedge clk)
         item <= items[{laterality, 1'b0, issue_entry}];
 
-    // {valid, s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [18:0] item_fields;
-        input [35:0] word;
-        item_fields = {word[35:27], word[18:15], word[13:8]};
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    wire [18:0] fields = item_fields(item);
-
     // Operand fetch, t_l = 8 dt + fine relative to the hit crossing
     wire [9:0]  fetched_0 = operands_0[job_cells[1:0]];
     wire [9:0]  fetched_1 = operands_1[job_cells[3:2]];
@@ -457,12 +474,12 @@ module mt_engine #(
     wire [9:0]  fetched_3 = operands_3[job_cells[7:6]];
     wire [39:0] fetched   = {fetched_3, fetched_2, fetched_1, fetched_0};
 
-    // Layers of the issued entry, looked up from its registered index
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] job_word    = shape_word({1'b0, job_entry});
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [3:0]  job_present = job_word[14:11];
-    wire        job_four    = job_word[15];
+    // Layers of the issued entry. They are taken from the sequencer's shape
+    // word rather than looked up from a registered entry index, because
+    // synthesis moves such a lookup ahead of the register and onto the
+    // path of the entry choice.
+    wire [3:0]  job_present = job_layers[3:0];
+    wire        job_four    = job_layers[4];
 
     // Absent layers are zeroed inside the lane, and of their hit nibble only
     // the present bit is read further on
@@ -592,12 +609,11 @@ module mt_engine #(
 
     mt_lane lane (
         .clk          (clk),
-        .valid        (job_valid && fields[18]),
-        .item         (fields[17:0]),
+        .valid        (job_valid && item[35]),
+        .item         (item[34:0]),
         .four         (job_four),
         .present      (job_present),
         .times        (times_f),
-        .entry        (job_entry),
         .corr_address (corr_address),
         .div_address  (div_address),
         .corr_data    (corr),
@@ -656,19 +672,26 @@ module mt_engine #(
     generate
         if (TWO_PORTS) begin : g_backlog
             reg  [3:0] overflow_backlog;
-            wire [1:0] overflows      = {1'b0, hit_a_valid && !clear && !take_a} +
-                                        {1'b0, hit_b_valid && !clear && !take_b};
-            wire [4:0] overflow_total = {1'b0, overflow_backlog} + {3'd0, overflows};
-            wire [4:0] overflow_after = overflow_total - {4'd0, overflow_total != 5'd0};
+            wire       overflow_a = hit_a_valid && !clear && !take_a;
+            wire       overflow_b = hit_b_valid && !clear && !take_b;
+            wire       backlog    = overflow_backlog != 4'd0;
+
+            // Backlog plus overflows less the one that leaves, saturated at
+            // 15. The candidates come from the register alone, so the late
+            // overflows only pick one.
+            wire [3:0] backlog_less = backlog ? overflow_backlog - 4'd1 : 4'd0;
+            wire [3:0] backlog_more = overflow_backlog == 4'd15 ? 4'd15 : overflow_backlog + 4'd1;
 
             always @(posedge clk) begin
                 if (rst)
                     overflow_backlog <= 4'd0;
-                else
-                    overflow_backlog <= overflow_after > 5'd15 ? 4'd15 : overflow_after[3:0];
+                else if (overflow_a && overflow_b)
+                    overflow_backlog <= backlog_more;
+                else if (!overflow_a && !overflow_b)
+                    overflow_backlog <= backlog_less;
             end
 
-            assign overflow_pulse = overflow_total != 5'd0;
+            assign overflow_pulse = backlog || overflow_a || overflow_b;
         end else begin : g_no_backlog
             assign overflow_pulse = hit_a_valid && !clear && !take_a;
         end

@@ -7,11 +7,10 @@ module mt_lane (
 
     // Issue + 1
     input  wire        valid,
-    input  wire [17:0] item,          // {s[3:0], c3, c0, dcode[1:0], pair_i, pair_j}
+    input  wire [34:0] item,          // item ROM word less its valid bit
     input  wire        four,
     input  wire [3:0]  present,
     input  wire [35:0] times,         // 4 x 9, t_l in eighths
-    input  wire [4:0]  entry,
 
     // Issue + 2, table addresses
     output wire [8:0]  corr_address,
@@ -35,102 +34,73 @@ module mt_lane (
     output reg  [7:0]  start
 );
 
-// The engine includes the same table, so this copy shadows it
-/* verilator lint_off UNUSEDPARAM */
-/* verilator lint_off VARHIDDEN */
-`include "gen/shape_rom.vh"
-/* verilator lint_on VARHIDDEN */
-/* verilator lint_on UNUSEDPARAM */
-
     // ========================================================================
     // Issue + 1: partial residual bases, angle pair difference
     // ========================================================================
 
-    wire [3:0] sides  = item[17:14];
-    wire [3:0] c3     = item[13:10];
-    wire [3:0] c0     = item[9:6];
-    wire [1:0] dlow   = item[5:4];
-    wire [1:0] pair_i = item[3:2];
-    wire [1:0] pair_j = item[1:0];
+    wire [3:0] sides    = item[34:31];
+    wire [3:0] c3       = item[30:27];
+    wire [3:0] c0       = item[26:23];
+    wire [2:0] dcode    = item[22:20];
+    wire [1:0] pair_i   = item[19:18];
+    wire [1:0] pair_j   = item[17:16];
+    wire [3:0] wire_gap = item[15:12];
+    wire       n22      = item[11];
+    wire       n21      = item[10];
+    wire       n12      = item[9];
+    wire       n11      = item[8];
+    wire [3:0] k2       = item[7:4];
+    wire [3:0] k1       = item[3:0];
 
     // Every item satisfies c = (alpha a + beta b) s with a = (1, -2, 1, 0),
     // b = (0, 1, -2, 1), alpha = c0 s0 and beta = c3 s3, and KT follows the
     // same combination of K1 and K2. So N = alpha G1 + beta G2 with
     // G1 = s0 t0 - 2 s1 t1 + s2 t2 + K1 and G2 = s1 t1 - 2 s2 t2 + s3 t3 + K2,
     // the bases of r1 and r2. H1 = sign(alpha) G1, H2 = sign(beta) G2.
-    wire flip1 = c0[3] ^ !sides[0];
-    wire flip2 = c3[3] ^ !sides[3];
+    // The item word carries the sign of every term of H1 and H2 and the
+    // signed curvatures K1 / 244 and K2 / 244.
+    wire n10   = c0[3];
+    wire n23   = c3[3];
+    wire flip1 = n11 ^ sides[1];
+    wire flip2 = n22 ^ sides[2];
 
     wire [11:0] time0 = present[0] ? {{3{times[8]}},  times[8:0]}   : 12'd0;
     wire [11:0] time1 = present[1] ? {{3{times[17]}}, times[17:9]}  : 12'd0;
     wire [11:0] time2 = present[2] ? {{3{times[26]}}, times[26:18]} : 12'd0;
     wire [11:0] time3 = present[3] ? {{3{times[35]}}, times[35:27]} : 12'd0;
 
-    // A term with sign -1 is inverted, its +1 going to a carry input. Each
-    // sign is a node of its own taken straight from the item bits, so the
-    // item word passes two LUTs on its way into the sums.
-    wire n10 = c0[3];
-    (* keep *) wire n11 = sides[1] ^ c0[3] ^ !sides[0];
-    (* keep *) wire n12 = !(sides[2] ^ c0[3] ^ !sides[0]);
-    (* keep *) wire n21 = !(sides[1] ^ c3[3] ^ !sides[3]);
-    (* keep *) wire n22 = sides[2] ^ c3[3] ^ !sides[3];
-    wire n23 = c3[3];
+    // 244 m for a code {m < 0, m > 0, bit 3 of 244 m, abs(m) = 1} of m in
+    // -2..2, as the XOR of two vectors of code bits
+    function [11:0] multiple_x;
+        input [3:0] code;
+        multiple_x = {{3{code[3]}}, code[0], {3{code[2]}}, code[0], code[1], code[0], 2'b00};
+    endfunction
 
-    // K1 = T_MAX (X0 - 2 X1 + X2) and K2 = T_MAX (X1 - 2 X2 + X3) of the
-    // entry, with X_l = 2 off_l + (l & 1), are 244 h for h in -2..2. Both
-    // signs are looked up from the entry, so only the final choice waits
-    // for the item word, which comes late out of its block RAM.
     /* verilator lint_off UNUSEDSIGNAL */
-    function [2:0] half_curvature;
-        input [4:0] index;
-        input       upper;
-        integer i, x0, x1, x2, x3, value;
-        reg [15:0] w;
-        begin
-            half_curvature = 3'd0;
-            for (i = 0; i < SHAPE_ENTRIES; i = i + 1)
-                if ({27'd0, index} == i) begin
-                    w     = shape_word(i[5:0]);
-                    x0    = 2 * {30'd0, w[4:3]};
-                    x1    = 2 * {30'd0, w[6:5]} + 1;
-                    x2    = 2 * {30'd0, w[8:7]};
-                    x3    = 2 * {30'd0, w[10:9]} + 1;
-                    value = upper ? (x1 - 2 * x2 + x3) / 2 : (x0 - 2 * x1 + x2) / 2;
-                    half_curvature = value[2:0];
-                end
-        end
+    function [11:0] multiple_y;
+        input [3:0] code;
+        multiple_y = {3'b000, code[2], 3'b000, code[3], 4'b0000};
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    function [11:0] curvature;
-        input [2:0] half;
-        case (half)
-        3'd1:    curvature = 12'd244;
-        3'd2:    curvature = 12'd488;
-        3'd6:    curvature = -12'd488;
-        3'd7:    curvature = -12'd244;
-        default: curvature = 12'd0;
-        endcase
-    endfunction
-
-    wire [2:0]  half1     = half_curvature(entry, 1'b0);
-    wire [2:0]  half2     = half_curvature(entry, 1'b1);
-    wire [11:0] k1_plus   = curvature(half1);
-    wire [11:0] k1_minus  = curvature(-half1);
-    wire [11:0] k2_plus   = curvature(half2);
-    wire [11:0] k2_minus  = curvature(-half2);
-    wire [11:0] k1_signed = flip1 ? k1_minus : k1_plus;
-    wire [11:0] k2_signed = flip2 ? k2_minus : k2_plus;
-
-    // Four chains of their own, because timing analysis follows the carry
-    // through a shared chain from adder to adder, and every operand here
-    // waits for the item word
+    // A term with sign -1 is inverted, its +1 going to a carry input. The
+    // item bits enter the carry cells directly, because the item word comes
+    // late out of its block RAM. Four chains of their own, because timing
+    // analysis follows the carry through a shared chain from adder to adder.
     wire [11:0] outer1, inner1, outer2, inner2;
 
-    mt_add #(.WIDTH(12)) add_outer1 (.a(time0 ^ {12{n10}}), .b(time2 ^ {12{n12}}), .carry(n10), .sum(outer1));
-    mt_add #(.WIDTH(12)) add_inner1 (.a(k1_signed), .b({time1[10:0], 1'b0} ^ {12{n11}}), .carry(n11), .sum(inner1));
-    mt_add #(.WIDTH(12)) add_outer2 (.a(time1 ^ {12{n21}}), .b(time3 ^ {12{n23}}), .carry(n21), .sum(outer2));
-    mt_add #(.WIDTH(12)) add_inner2 (.a(k2_signed), .b({time2[10:0], 1'b0} ^ {12{n22}}), .carry(n22), .sum(inner2));
+    mt_add_xor #(.WIDTH(12)) add_outer1 (
+        .a(time0), .a_flip({12{n10}}), .b(time2), .b_flip({12{n12}}),
+        .carry(n10), .sum(outer1));
+    mt_add_xor #(.WIDTH(12)) add_inner1 (
+        .a({time1[10:0], 1'b0}), .a_flip({12{n11}}), .b(multiple_x(k1)), .b_flip(multiple_y(k1)),
+        .carry(n11), .sum(inner1));
+    mt_add_xor #(.WIDTH(12)) add_outer2 (
+        .a(time1), .a_flip({12{n21}}), .b(time3), .b_flip({12{n23}}),
+        .carry(n21), .sum(outer2));
+    mt_add_xor #(.WIDTH(12)) add_inner2 (
+        .a({time2[10:0], 1'b0}), .a_flip({12{n22}}), .b(multiple_x(k2)), .b_flip(multiple_y(k2)),
+        .carry(n22), .sum(inner2));
 
     // sigma / 2 = s0 - 2 s1 + s2 with s in {0, 1}: {negative, four, two}
     function [2:0] sigma;
@@ -148,43 +118,23 @@ module mt_lane (
         end
     endfunction
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [10:0] wire_term;
-        input [3:0] gap;
-        integer v, term;
-        begin
-            wire_term = 11'd0;
-            for (v = -8; v < 8; v = v + 1)
-                if (gap == v[3:0]) begin
-                    term      = 122 * v;
-                    wire_term = term[10:0];
-                end
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
     // Angle pair ordered by its side, u = t_a - t_b + XDT
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [15:0] shape = shape_word({1'b0, entry});
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [11:0] wires = {shape[10:9], 1'b1, shape[8:7], 1'b0, shape[6:5], 1'b1, shape[4:3], 1'b0};
+    wire side = sides[pair_i];
 
-    wire        side     = sides[pair_i];
-    wire [3:0]  wire_gap = {1'b0, wires[3*pair_j +: 3]} - {1'b0, wires[3*pair_i +: 3]};
-
-    // Scale |c| of 1 to 4 as one-hot {x4, x3, x2, x1}, none for 0
-    function [3:0] pick;
+    // Scale |c| of 0 to 4 as an odd part {0, 1} and an even part {0, 2, 4},
+    // selected by {x4, x2, x1}
+    function [2:0] pick;
         input [3:0] c;
         reg   [2:0] size;
         begin
             size = c[3] ? 3'd0 - c[2:0] : c[2:0];
-            pick = {size == 3'd4, size == 3'd3, size == 3'd2, size == 3'd1};
+            pick = {size == 3'd4, size == 3'd2 || size == 3'd3, size == 3'd1 || size == 3'd3};
         end
     endfunction
 
     reg        valid_m, four_m, carry1_m, carry2_m;
     reg [11:0] outer1_m, inner1_m, outer2_m, inner2_m;
-    reg [3:0]  pick1_m, pick2_m;
+    reg [2:0]  pick1_m, pick2_m;
     reg [2:0]  sigma1_m, sigma2_m, dcode_m;
     reg [8:0]  time_i_m, time_j_m;
     reg        side_m;
@@ -204,10 +154,11 @@ module mt_lane (
         pick2_m  <= pick(c3);
         sigma1_m <= sigma(sides[0], sides[1], sides[2], flip1);
         sigma2_m <= sigma(sides[1], sides[2], sides[3], flip2);
-        // D = 14 is the only D with a coefficient 4 at an outer layer
-        dcode_m  <= (c0[2:0] == 3'd4 || c3[2:0] == 3'd4) ? 3'd4 : {1'b0, dlow};
-        time_i_m <= times[9*pair_i +: 9];
-        time_j_m <= times[9*pair_j +: 9];
+        dcode_m  <= dcode;
+        // pair_i < pair_j, so the pair's times are one of t0..t2 and one
+        // of t1..t3
+        time_i_m <= pair_i[1] ? times[26:18] : pair_i[0] ? times[17:9] : times[8:0];
+        time_j_m <= pair_j[1] ? (pair_j[0] ? times[35:27] : times[26:18]) : times[17:9];
         side_m   <= side;
         gap_m    <= wire_gap;
         dz_m     <= pair_j - pair_i;
@@ -218,7 +169,7 @@ module mt_lane (
     // ========================================================================
 
     wire [11:0] base1, base2;
-    wire [12:0] scaled1, scaled2;
+    wire [12:0] odds, evens;
     // N[0] and the low bits of u, and later of t0 + corr, are dropped by
     // the halving and the divisions by eight
     /* verilator lint_off UNUSEDSIGNAL */
@@ -230,26 +181,28 @@ module mt_lane (
     mt_add #(.WIDTH(12)) add_base2   (.a(outer2_m), .b(inner2_m), .carry(carry2_m), .sum(base2));
 
     // |alpha| H1 = odd part + even part, the even part a shift of H1 by one
-    // or two, so N is a sum of four terms of one LUT each
-    wire [12:0] odd1  = {13{pick1_m[0] | pick1_m[2]}} & {base1[11], base1};
-    wire [12:0] even1 = ({13{pick1_m[1] | pick1_m[2]}} & {base1, 1'b0}) | ({13{pick1_m[3]}} & {base1[10:0], 2'b00});
-    wire [12:0] odd2  = {13{pick2_m[0] | pick2_m[2]}} & {base2[11], base2};
-    wire [12:0] even2 = ({13{pick2_m[1] | pick2_m[2]}} & {base2, 1'b0}) | ({13{pick2_m[3]}} & {base2[10:0], 2'b00});
+    // or two. The odd parts of both bases are summed on a chain whose cells
+    // form their ANDs, and the even parts take one LUT a bit.
+    wire [12:0] even1 = ({13{pick1_m[1]}} & {base1, 1'b0}) | ({13{pick1_m[2]}} & {base1[10:0], 2'b00});
+    wire [12:0] even2 = ({13{pick2_m[1]}} & {base2, 1'b0}) | ({13{pick2_m[2]}} & {base2[10:0], 2'b00});
 
-    mt_add #(.WIDTH(13)) add_part1 (.a(odd1), .b(even1), .carry(1'b0), .sum(scaled1));
-    mt_add #(.WIDTH(13)) add_part2 (.a(odd2), .b(even2), .carry(1'b0), .sum(scaled2));
-    mt_add #(.WIDTH(13)) add_numerator (.a(scaled1), .b(scaled2), .carry(1'b0), .sum(numerator));
-
-    // XDT of the angle pair is looked up here from its registered wire
-    // gap, because the pair comes late out of the item block RAM
-    wire [10:0] xdt = wire_term(gap_m);
+    mt_add_and #(.WIDTH(13)) add_odds (
+        .a({base1[11], base1}), .a_mask({13{pick1_m[0]}}), .b({base2[11], base2}), .b_mask({13{pick2_m[0]}}),
+        .carry(1'b0), .sum(odds));
+    mt_add #(.WIDTH(13)) add_evens (.a(even1), .b(even2), .carry(1'b0), .sum(evens));
+    mt_add #(.WIDTH(13)) add_numerator (.a(odds), .b(evens), .carry(1'b0), .sum(numerator));
 
     // The pair's times were taken at issue + 1. The side order negates
-    // their difference, as an inversion with its +1 on the carry input.
-    wire [9:0] gap;
+    // their difference, as an inversion with its +1 on the carry input, and
+    // XDT = 122 m is half of 244 m.
+    wire [9:0]  gap;
+    wire [11:0] xdt_x = {{4{gap_m[3]}}, gap_m[0], {3{gap_m[2]}}, gap_m[0], gap_m[1], gap_m[0], 1'b0};
+    wire [11:0] xdt_y = {4'b0000, gap_m[2], 3'b000, gap_m[3], 3'b000};
 
     mt_sub #(.WIDTH(10)) sub_gap (.a({time_i_m[8], time_i_m}), .b({time_j_m[8], time_j_m}), .difference(gap));
-    mt_add #(.WIDTH(12)) add_u (.a({{2{gap[9]}}, gap} ^ {12{side_m}}), .b({xdt[10], xdt}), .carry(side_m), .sum(u));
+    mt_add_xor #(.WIDTH(12)) add_u (
+        .a({{2{gap[9]}}, gap}), .a_flip({12{side_m}}), .b(xdt_x), .b_flip(xdt_y),
+        .carry(side_m), .sum(u));
 
     wire [8:0] u_eighths = u[11:3];
     wire [5:0] bucket    = (!u_eighths[8] && u_eighths[7:5] != 3'b000) ? 6'd31 :
