@@ -280,9 +280,15 @@ instance per engine, which repeats the last stage of the reset synchronizer
 and holds its own clear register, fed from the decoder's next-cycle clear.
 The release stage, the vote and the transmitter keep their own copies of the
 count, the phase and the clear. The release decodes the group ports of a frame
-when it arrives, so its per-port registers follow the head selection
-directly, and each engine takes its hits from its own port registers. None of
-these copies adds a stage to the latency budget.
+when it arrives and puts every hit into its FIFO a cycle after the frame has
+been read, so the head choice starts from registers. Each pop leaves through
+one transport register per link and then a port register per group, which the
+placer can put beside its engine, so the route across the device has a cycle
+of its own (Design Specification, sections 7.1 and 7.2). The earlier release
+of frames t to t + 3 takes that cycle back, so none of these copies adds a
+stage to the latency budget. Each link receiver drives its wire rates, spy
+and engine-side synchronizer from a run register of its own, so those far
+loads do not pull the receive-clock state logic away from the lanes.
 
 The flow places the design with nextpnr's static placer and no region
 constraints. A floorplan with the 24 engines in four bands of six on the
@@ -292,5 +298,11 @@ is kept in flow/floorplan.py and is used with ``make pnr FLOORPLAN=
 flow/floorplan.py``. On the netlist of the first complete run the static
 placer did not finish its strict legalisation with these regions within 35
 minutes on either grade, with 20 % of the LUT cells still overlapping, while
-the same netlist placed without regions in 14 minutes. The placement pictures
-of the run records show where the placer puts the engines without regions.
+the same netlist placed without regions in 14 minutes. A second option,
+flow/floorplan_links.py, keeps only each link's receive-clock flip-flops and
+lane LUTs in a region beside its pins. The static placer did not legalise
+with it either (10 % of the LUT cells overlapping after 15 minutes at 81 %
+fill), and the heap placer with the engine regions did not finish its
+analytical placement in 35 minutes, so both options stay unused. The
+placement pictures of the run records show where the placer puts the engines
+without regions.
