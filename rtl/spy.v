@@ -121,7 +121,8 @@ module spy (
     // ========================================================================
 
     // The word offered with prim_word_valid leaves on the link in the next
-    // crossing, so that crossing and its orbit identify the frame.
+    // crossing, so that crossing and its orbit identify the frame, and its
+    // orbit flag is set when orbit_crossing is the last of the orbit.
     reg         prim_strobe;
     reg  [31:0] prim_position;
     reg  [31:0] prim_data;
