@@ -6,9 +6,8 @@ The engine-domain event counters, the three wire-rate units and the spy drop
 from 5,446 to 2,074 LUTs together, with the same behaviour at every port and
 register. Flip-flops go from 3,987 to 3,316 and block RAMs from 13 to 14 (the
 LFSR step table). Out of context every clock is faster than before on both
-speed grades. The spy's eth clock misses the out-of-context target of
-166.72 MHz on grade 7 before and after the change, as it did at the start
-(section 4).
+speed grades. The spy's eth clock still misses its out-of-context target of
+166.72 MHz on grade 7, as it did before (section 4).
 
 ## 2 Area per Unit
 
@@ -110,11 +109,11 @@ The commands that were run are listed in the following table.
 The two long cases were run because tb_eth_counters_spy reads every counter,
 every wire rate and the spy of three sources, and tb_reset_engine resets the
 engine domain in mid-traffic. tb_eth_counters_spy fails on LINK_COUNT_2 (bad
-3 for 4, missing 1,245 for 1,244), the known issue of the README, with the same
-two words and values on a build of the 004f2ea RTL.
+3 for 4, missing 1,245 for 1,244). This is item 7 of the project's Known
+Issues, and a build of the 004f2ea RTL gives the same two words and values.
 
 The step table in the synthesized netlist was checked once by a script that is
-not kept: the INITVAL words of its block RAM decode to the table, and its
+not kept. The INITVAL words of its block RAM decode to the table, and its
 address pins carry picked_state[7:0] in order.
 
 The register-unit testbench gains a rate unit that takes hits in most cycles
