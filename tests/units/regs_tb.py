@@ -13,6 +13,7 @@ exits with 0 only when the testbench fails on every one of them.
 """
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -103,30 +104,35 @@ def lint():
     return failures == 0
 
 
-def planted(build):
+def planted_one(build, name, path, original, fault):
+    copy = os.path.join(build, "planted", name)
+    shutil.rmtree(copy, ignore_errors=True)
+    os.makedirs(os.path.join(copy, "rtl"))
+    for source in SOURCES:
+        shutil.copy(os.path.join(ROOT, source), os.path.join(copy, source))
+    target = os.path.join(copy, path)
+    with open(target) as handle:
+        text = handle.read()
+    if text.count(original) != 1:
+        return False, "FAIL %s: planted line not found once in %s" % (name, path)
+    with open(target, "w") as handle:
+        handle.write(text.replace(original, fault))
+    verdict, detail = run_testbench(copy, copy)
+    if detail == "build failed":
+        return False, "FAIL %s: the planted copy does not build" % name
+    if verdict:
+        return False, "FAIL %s: not caught (%s)" % (name, detail)
+    return True, "PASS %s: caught (%s)" % (name, detail)
+
+
+def planted(build, jobs):
+    # Each planted copy builds and runs on its own, so they run side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda row: planted_one(build, *row), PLANTED))
     caught = 0
-    for name, path, original, fault in PLANTED:
-        copy = os.path.join(build, "planted", name)
-        shutil.rmtree(copy, ignore_errors=True)
-        os.makedirs(os.path.join(copy, "rtl"))
-        for source in SOURCES:
-            shutil.copy(os.path.join(ROOT, source), os.path.join(copy, source))
-        target = os.path.join(copy, path)
-        with open(target) as handle:
-            text = handle.read()
-        if text.count(original) != 1:
-            print("FAIL %s: planted line not found once in %s" % (name, path))
-            continue
-        with open(target, "w") as handle:
-            handle.write(text.replace(original, fault))
-        verdict, detail = run_testbench(copy, copy)
-        if detail == "build failed":
-            print("FAIL %s: the planted copy does not build" % name)
-        elif verdict:
-            print("FAIL %s: not caught (%s)" % (name, detail))
-        else:
-            caught += 1
-            print("PASS %s: caught (%s)" % (name, detail))
+    for verdict, line in results:
+        caught += verdict
+        print(line)
     print("%d passed, %d failed" % (caught, len(PLANTED) - caught))
     return caught == len(PLANTED)
 
@@ -137,13 +143,14 @@ def main():
                         help="output folder (default $BUILD or build)")
     parser.add_argument("--lint", action="store_true", help="lint every register unit")
     parser.add_argument("--planted", action="store_true", help="run the planted faults")
+    parser.add_argument("--jobs", type=int, default=3, help="planted copies run side by side")
     options = parser.parse_args()
     build = os.path.join(os.path.abspath(options.build), "units", "regs")
 
     if options.lint:
         return 0 if lint() else 1
     if options.planted:
-        return 0 if planted(build) else 1
+        return 0 if planted(build, max(1, options.jobs)) else 1
     verdict, detail = run_testbench(ROOT, build)
     print("%s regs_tb: %s" % ("PASS" if verdict else "FAIL", detail))
     return 0 if verdict else 1
