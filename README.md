@@ -76,7 +76,7 @@ commit and the run that each figure comes from.
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
 | Model unit tests | 60 of 61 pass | five_job_burst listed below | dcd000f, check `model-tests` |
 | Top-level testbench against the model | 28 of 28 short cases, tb_eth_overflow and 6 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared | dcd000f, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
-| Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
+| Unit testbenches | pass | readout 873 checks (30873bb, 883 before), Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | d9a3891, check `mutants` |
 | Lint (Verilator -Wall) | clean | | e1fecf9, check `lint` |
 | Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs (d6e17ce); 68,398 LUT cells after packing (e1fecf9) | runs/pnr-full-design |
@@ -87,7 +87,7 @@ commit and the run that each figure comes from.
 | Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 66.89 and 59.42 MHz of 80; eth_clk, eth_rx_clk and two receive clocks missed | e1fecf9, runs/pnr-full-design |
 | Out-of-context timing, engine (target 106.7 MHz) | met on grade 8, missed on grade 7 | grade 8: 116.90 / 119.37 MHz, grade 7: 99.36 / 102.23 MHz (seeds 1 / 2, two hit ports) | 1effa68, `make ooc UNIT=mt_engine` |
 | Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins; with the lock hold, seed 1 only: grade 8 144.74 / 134.48 MHz, grade 7 124.47 / 120.11 MHz (engine / receive clock, other stand-ins) | ecc50fc, runs/link-receiver-area; 4ec955c, runs/link-loss-count |
-| Out-of-context timing, readout, Ethernet, register units | met on grade 8; eth clock missed on grade 7 for the readout and the Ethernet unit | readout 155.0 / 160.6 MHz, Ethernet 160.95 / 159.36 MHz on grade 7 against 166.7 | d0ccea2 and 3ded7c8, `make ooc UNIT=readout` and `UNIT=eth_core` |
+| Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
 | Out-of-context timing, vote and release | met on grade 8 | vote 127.1 / 130.8 MHz, release 113.02 / 111.77 MHz | a52c325 and 8645ff7, `make ooc UNIT=vote` and `UNIT=hit_release` |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
@@ -110,10 +110,7 @@ commit and the run that each figure comes from.
    the ageing window took the engine down from 2,594 LUTs.
 3. The engine misses 106.7 MHz out of context on grade 7 (99.36 and
    102.23 MHz), from the item block RAM's 5.05 ns output through the sign of a
-   lane term into a carry chain. The readout and the Ethernet unit miss their
-   grade-7 eth target of 166.7 MHz (155.0 to 160.95 MHz) in the block RAM
-   output of the asynchronous FIFO, which has no output register; both meet
-   125 MHz.
+   lane term into a carry chain.
 4. The model test five_job_burst fails: one lane cuts three-layer jobs of the
    design-review fault 4 burst at the deadline, so that fault is open again.
 5. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
