@@ -10,8 +10,10 @@ against 159.36, 158.43, 177.09 and 173.07 MHz before. The readout's eth_clk
 reaches 253.29 and 204.50 MHz on grade 7 (162.34 and 160.13 before). The cost
 is one block RAM (the eth_rx FIFO now takes two 18-bit blocks), 67 LUT cells
 and 28 flip-flops in the Ethernet unit, 16 flip-flops in the readout, and one
-eth cycle more per register operation. The whole design was synthesized at
-the final commit but not placed and routed (section 5).
+eth cycle more per register operation. In the whole design on grade 8 seed 1
+eth_rx_clk reaches 163.59 MHz (104 to 139 MHz in the earlier runs), and
+eth_clk 123.50 MHz, which still misses 125 MHz in the spy's buffer read
+(section 5), outside the units of this record.
 
 ## 2 Cause
 
@@ -110,9 +112,27 @@ The checks of the following table were run at 30873bb unless noted.
 | Top level, short list | `make -C tb JOBS=2 short` | 28 of 28 |
 | tb_eth_overflow, tb_eth_counters_spy | `make -C tb CASE=<name> run` | both pass, 100 of 100 events with 21 short in both (20 before) |
 | Whole-design synthesis | `make synth` | 56,813 LUTs, 603 LUT RAMs, 37,995 FFs, 154 block RAMs |
+| Whole design, grade 8 seed 1 | `make pnr SPEED=8 SEED=1` | routed, engine_clk and eth_clk missed (below) |
+| Whole design, grade 7 seed 1 | `make pnr SPEED=7 SEED=1` | stopped in the router, no figures |
 
 A one-byte-short request frame was checked with a local copy of the Ethernet
 testbench, with two added cases that send count 1 and count 8 frames one byte
-under their length. Both are discarded. The cases are not committed. No
-full-design place and route was run, so the paths of the full design at 81 %
-fill, and the regs_eth decode among them, are not measured after the change.
+under their length. Both are discarded. The cases are not committed.
+
+`make pnr SPEED=8 SEED=1` at 30873bb (75 % of the LUT cells) gave the clock
+lines below. The worst eth_clk path runs from a spy capture buffer, an
+inferred block RAM without its output register, through two LUTs to the spy
+read data register (4.26 ns after the clock, 3.48 ns of routing, 8.10 ns in
+all). The worst eth_rx_clk path has four LUTs, from the receiver's in_body to
+its words_left (6.11 ns). nextpnr reports only the worst path of each clock,
+so the bridge, FIFO and decode paths of the full design are known only to be
+shorter than 8.10 ns. The grade 7 run of the same netlist was stopped in the
+router after 32 minutes, with its overuse rising again (350 to 4,000
+wires between iterations 160 and 183), and gave no figures. Seed 2 was not
+run on either grade.
+
+```
+engine_clk     80.00    67.56   -15.5%
+eth_clk       125.00   123.50    -1.2%
+eth_rx_clk    125.00   163.59    30.9%
+```
