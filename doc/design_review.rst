@@ -13,7 +13,8 @@ The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it: rates, buffer depths, clock crossings,
 resources and pins. A second review of the plan added five cases. A third
 review, of the one-slot engine rules, worked cases through the Design
-Specification alone and is kept in section 3. Every fault
+Specification alone and is kept in section 3. A fourth review, of the two-part release
+and its transport stage, is kept in section 4. Every fault
 below has its failing case, its severity, the fix and the test or run that
 covers it. A cover marked "not yet" does not exist in the project yet, and the
 README lists it as open.
@@ -320,3 +321,110 @@ fix.
        and a wider tag costs bits in every bin and ghost entry.
      - not yet: model test slot_reuse_window covers two hits in a cell
        only.
+
+4 Review of the Two-Part Release
+================================
+
+The release in two parts and the transport and port registers behind it
+(Design Specification, 7.1 and 7.2) were reviewed against the requirements and
+the sections of the Design Specification that they touch (5, 6.2, 7, 8.1, 8.2,
+8.7, 11, 14.3 and 17.5), without the model or the RTL. Each case below was
+worked cycle by cycle with a pop in cycle X reaching the hit queue in cycle
+X + 2 and insertion in X + 3.
+
+In phase 1 of crossing C a link's FIFO takes the hits of frames C - 11 to
+C - 8 only, so at most four hits enter in one cycle and K release cycles bring
+at most K + 3 hits. No more than four hits ever wait, the depth of 8 is never
+reached, and the FIFO keeps crossing order and, within a crossing, frame order.
+The bound of K + 4 hits in section 7.1 is loose but safe. Five hits of crossing
+t on one link leave in cycles 2t + 23 to 2t + 27 and reach the groups in the
+same cycles as with the single-stage release. At the count start S the early
+part of crossing S - 1 and the late parts of S - 4 to S - 1 read frames from S
+on but are never released, and crossing S first uses frames S to S + 3 in phase
+1 of S + 11, so the first crossings showed no fault. The issue deadline and the
+late rule depend on the hit's crossing alone. A hit of frame t + 4 inserted at
+phase 0 of t + 14 has four job starts left (cycles 2t + 29 to 2t + 32) instead
+of six, and what it cannot start is cut and counted as section 8.2 says. The
+pop cycle, the two register cycles and the first insertion agree in sections
+7.1, 7.2, 8.1 and 8.7, and the budget of section 11 still adds up to 40
+crossings. The faults found are listed in the following table. None of them
+changes the specification yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - T1
+     - In group 16 (link 1 on port a with cell 31, link 2 on port b with
+       cells 32 to 34) link 2 carries five hits of crossing t in frames t to
+       t + 4. Its FIFO gives them in cycles 2t + 23 to 2t + 27, so the fifth
+       reaches the hit queue in cycle 2t + 29. A hit of crossing t + 2 in
+       cell 31, frame t + 2, leaves link 1's FIFO in cycle 2t + 27 and reaches
+       the queue in the same cycle on port a, ahead of it. The store then
+       holds a crossing two later than the new hit, where section 8.1 allows
+       one. The single-stage release gave the same order.
+     - minor
+     - Proposed: section 8.1 allows a slot up to two crossings later. At most
+       two hits wait ahead of a late part, so two is the bound, and the
+       partner arithmetic in -32 to 31 takes it.
+     - not yet
+   * - T2
+     - A hit of crossing t sent in frame t + 4 is inserted at phase 0 of
+       t + 14 at the earliest, after that cycle's ageing has removed crossing
+       t - 16, so it never pairs with t - 16. Sections 8.1 and 11 count the
+       latest hit at n + 16 as kept for bin n. Case: link 0 has five hits of
+       crossing n + 12 and one hit each of n + 13 to n + 16 in frame h + 4,
+       the last being the layer 3 hit of a track of bin n whose layer 0 hit
+       is in crossing n. The single-stage release inserted that hit at phase
+       0 of n + 29 and formed the four-layer job. Now its partner slot is
+       invalid and the job is skipped.
+     - minor
+     - None. It needs a four-crossing backlog on one link and a track whose
+       hits span 17 crossings, and keeping t - 16 for such a hit would need
+       an ageing of 31 crossings for every hit. Proposed: section 8.1 states
+       the case.
+     - not yet
+   * - T3
+     - Section 14.3 clears the release FIFOs, stores, hit queues, jobs and
+       bins at C0, but not the transport and port registers. A hit of
+       crossing C0 - 12 popped in cycle 2C0 - 1 is in the transport register
+       at the clear and reaches the hit queue in cycle 2C0 + 1. Only the
+       model's reading in section 17.5 removes it. Neither section says
+       whether a laterality issued in cycle 2C0 - 1 is applied to its bin in
+       cycle 2C0 + 5, after the bins were cleared.
+     - minor
+     - Proposed: section 14.3 names the transport and port registers, the
+       ghost lists and the parities, and states the outcome of solutions in
+       the lane and the solution queue at the clear.
+     - not yet
+   * - T4
+     - A WIRE_ENABLE write that clears channel c of link 0 reaches the engine
+       domain at phase 0 of crossing X. A hit of crossing X - 12 on channel c
+       in frame X - 12 is taken with the early part in phase 1 of X - 1,
+       before the write, so by section 7.1 and the Interface Specification
+       (section 4.2, earlier hits use the old value) it is released. The
+       reading of section 17.5 masks every hit whose release crossing t + 12
+       is X or later, so it masks that hit.
+     - minor
+     - Proposed: section 17.5 applies the mask at the take, phase 1 of
+       t + 11 for frames t to t + 3 and phase 1 of t + 12 for frame t + 4.
+       The testbench refuses such writes, so no case depends on it.
+     - not yet
+   * - T5
+     - Section 7.1 states that the hits of frames t to t + 3 reach the
+       engines in the cycles of a single-stage release at phase 0 of t + 12.
+       A front end that sends the hit of crossing t + 1 in frame t + 1 and
+       the hit of crossing t in frame t + 4, which section 6.3 allows, puts
+       the late part of t ahead of the early part of t + 1 in phase 1 of
+       t + 12. The hit of frame t + 1 then leaves in cycle 2t + 26 and
+       reaches the hit queue in cycle 2t + 28, a cycle after the single-stage
+       release.
+     - minor
+     - Proposed: section 7.1 limits the statement to a front end that sends
+       its hits in crossing order, as the model's front end does.
+     - not yet
