@@ -288,9 +288,10 @@ fix.
      - minor
      - Section 8.1 states the exception. The arithmetic takes a partner one
        crossing later, so no rule changes.
-     - not yet: no case puts a hit of crossing t + 1 ahead of crossing t on
-       purpose. Model test busy_bit_exact runs groups 7 and 8 at high
-       occupancy against the predictor's own release order.
+     - model test two_link_order and tb case tb_two_link_order (groups 7 and
+       8 store a hit of crossing t + 1 before the last hit of crossing t, in
+       the RTL as in the model). Model test busy_bit_exact runs groups 7 and
+       8 at high occupancy against the predictor's own release order.
    * - S6
      - Section 8.1 gives 2(t + 16) as the last issue cycle of the hits ahead
        of a waiting hit, while section 8.7 gives 2t + 35 for a four-laterality
@@ -347,8 +348,9 @@ phase 0 of t + 14 has four job starts left (cycles 2t + 29 to 2t + 32) instead
 of six, and what it cannot start is cut and counted as section 8.2 says. The
 pop cycle, the two register cycles and the first insertion agree in sections
 7.1, 7.2, 8.1 and 8.7, and the budget of section 11 still adds up to 40
-crossings. The faults found are listed in the following table. None of them
-changes the specification yet.
+crossings. The model tests release_backlog, release_count_start and
+late_frame_deadline keep these cases. The faults found are listed in the
+following table. None of them has changed the specification yet.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +374,9 @@ changes the specification yet.
      - Proposed: section 8.1 allows a slot up to two crossings later. At most
        two hits wait ahead of a late part, so two is the bound, and the
        partner arithmetic in -32 to 31 takes it.
-     - not yet
+     - model test two_link_order; tb case tb_two_link_order, in which the
+       RTL presents both hits to groups 15 and 16 in cycle 2t + 29, port a
+       first, and every candidate and counter matches the model.
    * - T2
      - A hit of crossing t sent in frame t + 4 is inserted at phase 0 of
        t + 14 at the earliest, after that cycle's ageing has removed crossing
@@ -388,7 +392,9 @@ changes the specification yet.
        hits span 17 crossings, and keeping t - 16 for such a hit would need
        an ageing of 31 crossings for every hit. Proposed: section 8.1 states
        the case.
-     - not yet
+     - model test late_frame_window (the hit of frame n + 20 is stored at
+       phase 0 of n + 30 without a four-layer job, the same hit sent in frame
+       n + 16 is stored at n + 29 and forms it).
    * - T3
      - Section 14.3 clears the release FIFOs, stores, hit queues, jobs and
        bins at C0, but not the transport and port registers. A hit of
@@ -400,8 +406,12 @@ changes the specification yet.
      - minor
      - Proposed: section 14.3 names the transport and port registers, the
        ghost lists and the parities, and states the outcome of solutions in
-       the lane and the solution queue at the clear.
-     - not yet
+       the lane and the solution queue at the clear. The model and the RTL
+       both drop those solutions.
+     - model test resync_release_stages; tb case tb_resync_release, with
+       hits in the hit queue, the port and transport registers and the FIFO
+       at the clear and kept solutions of crossing C0 - 16 in the lane, every
+       candidate and counter equal to the model.
    * - T4
      - A WIRE_ENABLE write that clears channel c of link 0 reaches the engine
        domain at phase 0 of crossing X. A hit of crossing X - 12 on channel c
@@ -413,8 +423,12 @@ changes the specification yet.
      - minor
      - Proposed: section 17.5 applies the mask at the take, phase 1 of
        t + 11 for frames t to t + 3 and phase 1 of t + 12 for frame t + 4.
-       The testbench refuses such writes, so no case depends on it.
-     - not yet
+       The testbench refuses such writes, so no case depends on it. The
+       link receiver of the RTL takes the mask bit when it reads the frame,
+       in crossing f + 8, which is a third reading (read in the RTL, not
+       simulated).
+     - model test wire_enable_early_part, which fails because the model
+       masks the hit, a listed miss.
    * - T5
      - Section 7.1 states that the hits of frames t to t + 3 reach the
        engines in the cycles of a single-stage release at phase 0 of t + 12.
@@ -427,4 +441,5 @@ changes the specification yet.
      - minor
      - Proposed: section 7.1 limits the statement to a front end that sends
        its hits in crossing order, as the model's front end does.
-     - not yet
+     - model test release_out_of_order (the hit of frame t + 1 is stored in
+       cycle 2t + 29).

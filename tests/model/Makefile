@@ -13,7 +13,7 @@ CPPFLAGS += -I$(ROOT)/model/include -I$(ROOT)/model/gen -I$(HERE)
 MODEL    := $(BUILD)/model/libdtbx_model.a
 SOURCES  := $(addprefix $(HERE),harness.cpp reference.cpp predictor.cpp stimulus.cpp cases.cpp \
                 test_codes.cpp test_tables.cpp test_tracks.cpp test_review.cpp test_engine.cpp test_store.cpp \
-                test_output.cpp test_readout.cpp test_harness.cpp)
+                test_output.cpp test_readout.cpp test_release.cpp test_harness.cpp)
 OBJECTS  := $(patsubst $(HERE)%.cpp,$(BUILD)/obj/%.o,$(SOURCES))
 HEADERS  := $(wildcard $(HERE)*.h) $(ROOT)/model/include/dtbx/model.h $(ROOT)/model/gen/tables.h
 BINARY   := $(BUILD)/model_tests
