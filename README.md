@@ -74,7 +74,7 @@ commit and the run that each figure comes from.
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | 02fa14d, runs/model-efficiency-ties |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
-| Model unit tests | 60 of 61 pass | five_job_burst listed below | dcd000f, check `model-tests` |
+| Model unit tests | 67 of 69 pass | five_job_burst and wire_enable_early_part listed below | eb91612, check `model-tests` |
 | Top-level testbench against the model | 28 of 28 short cases, tb_eth_overflow and 6 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared | dcd000f, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
 | Unit testbenches | pass | readout 883 checks, Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
 | Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | d9a3891, check `mutants` |
@@ -116,6 +116,9 @@ commit and the run that each figure comes from.
    125 MHz.
 4. The model test five_job_burst fails: one lane cuts three-layer jobs of the
    design-review fault 4 burst at the deadline, so that fault is open again.
+   The model test wire_enable_early_part fails, because the model masks the
+   early part of crossing X - 12 by a WIRE_ENABLE write at X, which section
+   7.1 of the Design Specification takes with the old value (review T4).
 5. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
    almost all three-layer copies of a track 2 to 10 crossings away, whose
    four-layer solution lies in another group without a shared hit or lands
@@ -125,7 +128,9 @@ commit and the run that each figure comes from.
    so a hit discarded in one group only splits them), S4 (bin n + 1 can be
    written after the vote reads it) and S8 (the parity aliases for three hits
    in a cell); S3 is closed only where the neighbour forms the copy
-   (doc/design_review.rst, section 3).
+   (doc/design_review.rst, section 3). The specification faults T1 to T5 of
+   the review of the two-part release are not yet fixed in the Design
+   Specification (doc/design_review.rst, section 4).
 7. Two planted faults are listed as equivalent rather than caught: m002 (the
    timing receiver's tap choice), because the behavioural cell models have no
    jitter and no setup or hold window, and m005 (a 3-bit deskew offset where
