@@ -389,18 +389,23 @@ module mt_engine #(
             left <= left_next;
     end
 
-    // The lowest entry is isolated from the mask's next value as
+    // The lowest entry is isolated from the mask's next value x as
     // x & ~(x - 1), on two carry chains, one per half of the mask, and
     // registered with it, so the entry choice of a cycle starts from
-    // flip-flops. The low chain is one bit wider, and its top bit is set
-    // when the low half is empty.
+    // flip-flops. The chains form x - 1 in their own cells as
+    // (pop ? has_jobs : left) - first_hot - 1, which keeps the job flags
+    // one LUT closer to the register. This holds because a pop finds the
+    // mask empty, and otherwise x is left less its lowest entry. The top
+    // bits are set when a half is empty.
     localparam LOW = E / 2;
 
     wire [LOW:0]     low_less;
     wire [E-LOW:0]   high_less;
 
-    mt_sub #(.WIDTH(LOW+1))   sub_low  (.a({1'b0, left_next[LOW-1:0]}), .b({{LOW{1'b0}}, 1'b1}), .difference(low_less));
-    mt_sub #(.WIDTH(E-LOW+1)) sub_high (.a({1'b0, left_next[E-1:LOW]}), .b({{E-LOW{1'b0}}, 1'b1}), .difference(high_less));
+    mt_sub_choice #(.WIDTH(LOW)) sub_low (
+        .a(has_jobs[LOW-1:0]), .b(left[LOW-1:0]), .select(pop), .c(first_hot[LOW-1:0]), .difference(low_less));
+    mt_sub_choice #(.WIDTH(E-LOW)) sub_high (
+        .a(has_jobs[E-1:LOW]), .b(left[E-1:LOW]), .select(pop), .c(first_hot[E-1:LOW]), .difference(high_less));
 
     // The emptiness of the mask is registered with it from the chains'
     // top bits, so the pop starts from flip-flops
