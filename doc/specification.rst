@@ -560,30 +560,32 @@ engine must reach 106.7 MHz out of context, a third above the engine clock.
 The one-lane engine with two slots per cell took 2,594 LUTs with two hit ports
 (commit f29f4ff). One slot per cell removes the 32 window tests, the slot
 choices of the sequencer and half of the store and its ageing compares. The
-budget of each block, and what the one-slot engine with two hit ports takes
-(Engine with One Store Slot per Cell, Area and Out-of-Context Timing, section
-2), are given in the following table.
+budget of each block, and what the engine with two hit ports takes (Engine
+Area, Straightest Choice, Ghost Window and Lane Terms, section 8), are given in
+the following table.
 
 =================================  ======  ========  ==========================================
 Block                              Budget  Measured  Basis of the budget
 =================================  ======  ========  ==========================================
-Hit queue, head, store, ageing,    350     652       8 x 13 LUT RAM, pointers, count, head,
+Hit queue, head, store, ageing,    350     650       8 x 13 LUT RAM, pointers, count, head,
 sequencer and operand fetch                          16 slots with one compare each,
                                                      lowest-entry select, shape word,
                                                      laterality count, deadline, pop,
                                                      4 x 4 x 10 LUT RAM
 Job flags                          80      108       28 entries, partner cells by the new j
-Lane                               600     674       section 8.4, divider and corrections in
+Lane                               600     487       section 8.4, divider and corrections in
                                                      block RAM
-Bins, solution queue, ghost list   420     422       section 8.5, readout ring in block RAM
-Total                              1,450   1,856     1,757 with one hit port
+Bins, solution queue, ghost list   420     430       section 8.5, readout ring in block RAM
+Total                              1,450   1,675     1,570 with one hit port
 =================================  ======  ========  ==========================================
 
-The engine misses its budget by 406 LUTs with two hit ports and 307 with one.
+The engine misses its budget by 225 LUTs with two hit ports and 120 with one.
 The first row holds most of it, of which the LUT RAM of the hit queue and the
 operand copy takes 120 and the ageing compares of the 16 slots about 75. The
-tables stay in block RAM (items, quotients, corrections and two readout copies
-of the bin ring, five per engine).
+lane is within its budget, because the item words carry the signs and
+curvatures of its sums, which enter the carry cells directly (Mean-Timer
+Tables, section 4). The tables stay in block RAM (items, quotients,
+corrections and two readout copies of the bin ring, five per engine).
 
 9 Coincidence Vote
 ==================

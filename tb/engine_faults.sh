@@ -40,7 +40,7 @@ run() {
 
 # name, file, expression, case, report text that the fault must produce
 faults=(
-    "no_overflow|mt_engine.v|s/^\( *assign ev_overflow *=\).*;/\1 1'b0;/|tb_queue_overflow|MISMATCH engine 15 overflow: model 8, RTL 0"
+    "no_overflow|mt_engine.v|s/^\( *assign ev_overflow *=\).*;/\1 1'b0;/|tb_queue_overflow|MISMATCH engine 15 overflow: model 7, RTL 0"
     "no_ghost_flag|mt_bins.v|s/cand_n  <= {suppress, early};/cand_n  <= {1'b0, early};/|tb_clean_tracks|mismatches in ghost flag"
     "no_later_parity|mt_bins.v|s/\(cand_n1 <= {read_valid ? read_rank : 6'd0, read_data\[15:0\]\)}/\1 \& 16'heeee}/|tb_queue_overflow|mismatches in bin n+1 hits"
 )
