@@ -269,7 +269,7 @@ module regs_eth (
     reg        local_done;
     reg [31:0] local_rdata;
     reg [1:0]  local_status;
-    reg [1:0]  spy_wait;
+    reg [2:0]  spy_wait;
     reg [4:0]  arm_count;
     reg [4:0]  reset_count;
     reg [4:0]  reset_bits;
@@ -302,7 +302,7 @@ module regs_eth (
             local_done    <= 1'b0;
             local_rdata   <= 32'd0;
             local_status  <= STATUS_OK;
-            spy_wait      <= 2'd0;
+            spy_wait      <= 3'd0;
             arm_count     <= 5'd0;
             reset_count   <= 5'd0;
             reset_bits    <= 5'd0;
@@ -310,7 +310,7 @@ module regs_eth (
             local_done <= 1'b0;
             mdio_start <= 1'b0;
             spy_arm    <= 1'b0;
-            spy_wait   <= {spy_wait[0], 1'b0};
+            spy_wait   <= {spy_wait[1:0], 1'b0};
 
             // Soft reset pulse
             if (reset_count != 5'd0) begin
@@ -326,8 +326,8 @@ module regs_eth (
                     local_done <= 1'b1;
             end
 
-            // Spy data, two cycles after the index
-            if (spy_wait[1]) begin
+            // Spy data, three cycles after the index
+            if (spy_wait[2]) begin
                 local_done  <= 1'b1;
                 local_rdata <= spy_state[2] ? spy_read_data : 32'd0;
             end
@@ -338,7 +338,7 @@ module regs_eth (
                 local_done   <= !is_spy_data && !(is_spy_control && bus_write && bus_wdata[2]);
 
                 if (is_spy_data)
-                    spy_wait <= 2'b01;
+                    spy_wait <= 3'b001;
 
                 if (bus_write) begin
                     if (is_soft_reset && bus_wdata[4:0] != 5'd0) begin

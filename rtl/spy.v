@@ -177,9 +177,7 @@ module spy (
 
     assign spy_state = state_sync[3*active +: 3];
 
-    // Every buffer but the chosen one reads as zero, so the words are ORed.
-    // The result is registered once more, because the block RAM's output
-    // delay and the source choice do not fit one eth cycle.
+    // Every buffer but the chosen one reads as zero, so the words are ORed
     always @(posedge eth_clk)
         spy_read_data <= capture_data[31:0] | capture_data[63:32] | capture_data[95:64]
                        | capture_data[127:96];
@@ -306,12 +304,20 @@ module spy_capture (
     // ------------------------------------------------------------------------
     // Read port, eth clock
     // ------------------------------------------------------------------------
-    // The block RAM's output reset clears the word of a buffer not chosen
+    // The block RAM's output reset clears the word of a buffer not chosen.
+    // The word is registered once more before the source choice, because the
+    // block RAM's output delay leaves no room in the eth cycle for a route
+    // to another unit's logic.
+    reg [31:0] read_word;
+
     always @(posedge eth_clk)
         if (!selected)
-            read_data <= 32'd0;
+            read_word <= 32'd0;
         else
-            read_data <= buffer[read_index];
+            read_word <= buffer[read_index];
+
+    always @(posedge eth_clk)
+        read_data <= read_word;
 
 endmodule
 
