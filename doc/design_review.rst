@@ -421,14 +421,13 @@ following table. None of them has changed the specification yet.
        reading of section 17.5 masks every hit whose release crossing t + 12
        is X or later, so it masks that hit.
      - minor
-     - Proposed: section 17.5 applies the mask at the take, phase 1 of
-       t + 11 for frames t to t + 3 and phase 1 of t + 12 for frame t + 4.
-       The testbench refuses such writes, so no case depends on it. The
-       link receiver of the RTL takes the mask bit when it reads the frame,
-       in crossing f + 8, which is a third reading (read in the RTL, not
-       simulated).
-     - model test wire_enable_early_part, which fails because the model
-       masks the hit, a listed miss.
+     - Fixed: sections 7.1 and 17.5 and the Interface Specification now
+       take the enable bit in force as the frame is read, in phase 1 of
+       crossing f + 7, which is where the link receiver of the RTL takes it,
+       and the model follows. A write at X masks the hits of frames X - 7
+       and later in either part of the release. The testbench refuses such
+       writes, so the RTL side is read, not simulated.
+     - model test wire_enable_early_part.
    * - T5
      - Section 7.1 states that the hits of frames t to t + 3 reach the
        engines in the cycles of a single-stage release at phase 0 of t + 12.

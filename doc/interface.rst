@@ -295,8 +295,8 @@ Meeting                                                  Outcome
 =======================================================  ======================================================
 Two links' hits for one store in one cycle               both are taken, the lower link first
 A hit for a full hit queue                               discarded and counted, the store is not written
-WIRE_ENABLE write while hits are released                takes effect at the next phase 0, earlier hits use
-                                                         the old value
+WIRE_ENABLE write while hits are released                takes effect for the frames read after the write,
+                                                         the hits of earlier frames keep the old value
 ACCEPT_LATENCY or WINDOW write while an event is built   takes effect at the next accept
 Counter read while the counter increments                the read returns the value before the increment and
                                                          the increment is kept in the next value

@@ -318,8 +318,11 @@ efficiency and duplicates with either release (Release with a Transport
 Stage, section 2).
 
 The per-wire mask has one enable bit per channel (bit 64 link + channel), all
-enabled after reset. A masked hit is never released. The rate counters and the
-spy see hits before the mask.
+enabled after reset. A masked hit is never released. A hit takes the enable bit
+in force as its frame f is read, in phase 1 of crossing f + 7, so a write that
+takes effect at phase 0 of crossing X masks the hits of frames X - 7 and later
+and leaves those of earlier frames to the old value, whichever part of the
+release takes them. The rate counters and the spy see hits before the mask.
 
 7.2 Group Map and Router
 ------------------------
@@ -1188,8 +1191,8 @@ The model takes the following readings where the rules leave a choice.
   short by it is not given to the Ethernet unit and is neither taken nor
   counted.
 * Register writes with a time (``DesignConfig::writes``) reach their domain
-  at phase 0 of a crossing index X. WIRE_ENABLE applies to hits whose release
-  crossing t + 12 is X or later. ACCEPT_LATENCY and WINDOW apply to accept
+  at phase 0 of a crossing index X. WIRE_ENABLE applies to the hits of frames
+  f with f + 7 >= X (section 7.1). ACCEPT_LATENCY and WINDOW apply to accept
   words from index X on, and the model leaves a write within three crossings
   before an accept word unordered, because the builder takes that accept only
   then. ECC_INJECT applies to the first link 0 buffer write at or after X,

@@ -18,10 +18,6 @@ MODEL_MISSES = {
     "five_job_burst": "with one lane a job takes a cycle per laterality, and the five-job burst of "
                       "design-review fault 4 loses three-layer jobs at the deadline (3 jobs in each "
                       "of groups 2, 3, 7 and 8)",
-    "wire_enable_early_part": "the model masks a hit by the WIRE_ENABLE value at its release crossing t + 12 "
-                              "(reading of section 17.5), so a write at phase 0 of X also masks the early part "
-                              "of crossing X - 12 taken in phase 1 of X - 1, which section 7.1 and Interface "
-                              "Specification 4.2 release with the old value (design review T4)",
 }
 
 MODEL_TESTS = f"{BUILD}/model-tests/model_tests"

@@ -609,7 +609,8 @@ private:
             return;
         }
         int channel = int((rx.hit >> 18) & 63);
-        if (!((wire_enable(link, frame - delta + kReleaseDelay + sync_) >> channel) & 1)) {
+        // The enable bit in force as the frame is read, phase 1 of crossing f + 7
+        if (!((wire_enable(link, frame + kReadDelay - 1 + sync_) >> channel) & 1)) {
             ++counters.masked;
             return;
         }

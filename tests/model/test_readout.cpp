@@ -547,12 +547,13 @@ TEST(timed_register_writes)
     plan.config.writes.push_back({1000, 0x0018, 2});
     Run run = stimulus::execute(plan);
 
-    // The mask applies to hits released from phase 0 of its crossing, crossing t + 12
+    // The mask applies to the hits of frames read after its crossing begins,
+    // frames f with f + 7 at or after it (section 7.1)
     int64_t masked = 0;
     for (const stimulus::Sent& sent : run.sent)
-        if (sent.link == 0 && sent.time / 8 + 12 >= masked_from && sent.frame < plan.length - 8)
+        if (sent.link == 0 && sent.frame + 7 >= masked_from && sent.frame < plan.length - 8)
             ++masked;
-    context.equal(run.output.links[0].masked, masked, "hits masked from their release at or after the write");
+    context.equal(run.output.links[0].masked, masked, "hits masked from the frame read at the write");
 
     // Window and latency in force at each accept
     if (context.equal(run.output.events.size(), size_t(2), "events")) {

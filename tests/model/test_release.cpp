@@ -495,10 +495,11 @@ TEST(release_out_of_order)
 
 TEST(wire_enable_early_part)
 {
-    // The write clears channel 5 of link 0 (layer 0, cell 5) and reaches the
-    // engine domain at phase 0 of X. The release takes every unmasked hit in
-    // phase 1 (section 7.1), and a write takes effect at the next phase 0
-    // with earlier hits using the old value (Interface Specification 4.2).
+    // The write clears channel 5 of link 0 (layer 0, cell 5) and takes effect
+    // at phase 0 of X. A hit takes the enable bit in force as its frame f is
+    // read, in phase 1 of f + 7 (section 7.1), so frames up to X - 8 keep the
+    // old value in either part of the release and frames from X - 7 on are
+    // masked (design review T4).
     Plan plan;
     plan.config.trace = true;
     const int64_t x = 1000;
@@ -507,12 +508,16 @@ TEST(wire_enable_early_part)
     plan.config.writes.push_back({x, 0x0100, ~(1u << channel)});
     const int64_t never = -1;
     std::vector<Expected> list = {
-        {pinned(0, 5, x - 13, 1, x - 9), 2 * x - 1 + kPopToStore, "crossing X - 13, frame X - 9, taken in phase 1 "
-                                                                  "of X - 1"},
+        {pinned(0, 5, x - 13, 1, x - 9), 2 * x - 1 + kPopToStore, "crossing X - 13, frame X - 9, late part taken in "
+                                                                  "phase 1 of X - 1"},
         {pinned(0, 5, x - 12, 2, x - 12), 2 * x + kPopToStore, "crossing X - 12, frame X - 12, early part taken "
                                                                "in phase 1 of X - 1"},
-        {pinned(0, 5, x - 12, 3, x - 8), never, "crossing X - 12, frame X - 8, late part taken in phase 1 of X"},
-        {pinned(0, 5, x - 11, 4, x - 11), never, "crossing X - 11, frame X - 11, early part taken in phase 1 of X"},
+        {pinned(0, 5, x - 12, 3, x - 8), 2 * x + 1 + kPopToStore, "crossing X - 12, frame X - 8, read in phase 1 of "
+                                                                  "X - 1, late part taken in phase 1 of X"},
+        {pinned(0, 5, x - 11, 4, x - 11), 2 * x + 2 + kPopToStore, "crossing X - 11, frame X - 11, early part "
+                                                                   "taken in phase 1 of X"},
+        {pinned(0, 5, x - 7, 5, x - 7), never, "crossing X - 7, frame X - 7, read in phase 1 of X"},
+        {pinned(0, 5, x - 9, 6, x - 6), never, "crossing X - 9, frame X - 6, read in phase 1 of X + 1"},
     };
     for (const Expected& item : list)
         plan.hits.push_back(item.hit);
@@ -521,7 +526,7 @@ TEST(wire_enable_early_part)
     for (const Expected& item : list)
         context.check(cases::carries_hit(run, 0, item.hit.frame), item.name + " is sent");
     context.equal(run.output.links[0].masked, int64_t(2),
-                  "hits masked, the two taken from phase 1 of X (section 7.1, design review T4)");
+                  "hits masked, those of frames X - 7 and later (section 7.1, design review T4)");
     for (const Expected& item : list)
         for (int g : groups_of(item.hit.cell)) {
             int64_t got = -1;
@@ -535,7 +540,7 @@ TEST(wire_enable_early_part)
         }
     int64_t masked_stored = 0;
     for (const Insertion& insertion : insertions(run))
-        if (insertion.crossing == x - 11 || (insertion.crossing == x - 12 && insertion.cycle > 2 * x + kPopToStore))
+        if (insertion.crossing == x - 7 || insertion.crossing == x - 9)
             ++masked_stored;
-    context.equal(masked_stored, int64_t(0), "hits taken from phase 1 of X stored");
+    context.equal(masked_stored, int64_t(0), "hits of frames read from phase 1 of X on stored");
 }
