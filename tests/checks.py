@@ -175,6 +175,18 @@ CHECKS = [
         "after": "tb-selftest",
     },
     {
+        "name": "tb-long",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 long",
+        "timeout": 1200,
+        "after": "tb-short",
+    },
+    {
+        "name": "tb-engine-faults",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 engine-faults",
+        "timeout": 1500,
+        "after": "tb-selftest",
+    },
+    {
         "name": "unit-readout",
         "command": f"BUILD={BUILD}/units sh tests/units/run_readout.sh",
         "timeout": 900,
