@@ -119,12 +119,43 @@ module regs_engine (
                              : is_readout ? 8'd160 + {6'd0, a[3:2]}
                              : a[2]       ? 8'd164 : 8'd159;
 
+    // The decode is registered and the access acts a cycle later, which the
+    // address allows because it holds until the response. The enables of the
+    // 192 mask flip-flops then start from a register.
+    reg        access_q;
+    reg        latency_q, window_q, inject_q, enable_q, counter_q;
+    reg  [5:0] enable_slot_q;
+    reg  [7:0] index_q;
+    integer    w;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_q      <= 1'b0;
+            latency_q     <= 1'b0;
+            window_q      <= 1'b0;
+            inject_q      <= 1'b0;
+            enable_q      <= 1'b0;
+            counter_q     <= 1'b0;
+            enable_slot_q <= 6'd0;
+            index_q       <= 8'd0;
+        end else begin
+            access_q  <= access;
+            latency_q <= is_latency;
+            window_q  <= is_window;
+            inject_q  <= is_inject;
+            enable_q  <= is_enable;
+            counter_q <= is_counter;
+            index_q   <= index;
+            for (w = 0; w < 6; w = w + 1)
+                enable_slot_q[w] <= is_enable && slot == w[2:0];
+        end
+    end
+
     // ========================================================================
     // Registers
     // ========================================================================
 
     reg [31:0] enable_word;
-    integer    w;
 
     always @(*) begin
         enable_word = 32'd0;
@@ -152,33 +183,33 @@ module regs_engine (
             inject_double <= 1'b0;
 
             // Counters: a read waits for the sweep, a write is ignored
-            if (access && is_counter && !access_write) begin
+            if (access_q && counter_q && !access_write) begin
                 counter_read  <= 1'b1;
-                counter_index <= index;
-            end else if (access) begin
+                counter_index <= index_q;
+            end else if (access_q) begin
                 access_done   <= 1'b1;
                 access_rdata  <= 32'd0;
                 access_status <= STATUS_OK;
-                if (is_latency) begin
+                if (latency_q) begin
                     access_rdata <= {20'd0, accept_latency};
                     if (access_write)
                         accept_latency <= access_wdata[11:0];
-                end else if (is_window) begin
+                end else if (window_q) begin
                     access_rdata <= {26'd0, window};
                     if (access_write)
                         window <= access_wdata[5:0];
-                end else if (is_inject) begin
+                end else if (inject_q) begin
                     if (access_write) begin
                         inject_single <= access_wdata[0];
                         inject_double <= access_wdata[1];
                     end
-                end else if (is_enable) begin
+                end else if (enable_q) begin
                     access_rdata <= enable_word;
                     if (access_write)
                         for (w = 0; w < 6; w = w + 1)
-                            if (slot == w[2:0])
+                            if (enable_slot_q[w])
                                 wire_enable[32*w +: 32] <= access_wdata;
-                end else if (!is_counter)
+                end else if (!counter_q)
                     access_status <= STATUS_ADDRESS;
             end
 
