@@ -271,10 +271,12 @@ the bounds are checked on the routed result and do not steer the placer.
 =======================
 
 Every signal that reaches many units leaves its source through a register of
-each unit. The decoder's crossing count and phase enter every engine through a
-register of its own, so the route across the device has a whole engine cycle,
-and the engine advances the copy by one count, which equals the decoder's in
-every cycle except the two after the count is loaded at its start. The
+each unit. The decoder's crossing count and phase reach every engine through
+one of four relays, each serving six neighbouring engines, and then a register
+of the engine's own, so each of the two routes has a whole engine cycle. The
+engine forms the current count from the held one, one count and its own
+phase, which equals the decoder's count in every cycle except the three after
+the count is loaded at its start. The
 engine reset and the resync clear reach every engine through one fanout
 instance per engine, which repeats the last stage of the reset synchronizer
 and holds its own clear register, fed from the decoder's next-cycle clear.

@@ -265,11 +265,27 @@ module dtbx_top (
     wire [23:0]      engine_queue_full;
     wire [23:0]      engine_late;
 
+    wire [4*6-1:0]   relayed_count;
+    wire [3:0]       relayed_phase;
+
     genvar group;
+
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
             wire engine_rst_local;
             wire engine_clear;
+
+            // count and phase through the relay of this engine's six
+            if (group % 6 == 0) begin : g_relay
+                count_relay relay (
+                    .clk       (engine_clk),
+                    .rst       (engine_rst),
+                    .count_in  (cross_count[5:0]),
+                    .phase_in  (cross_phase),
+                    .count_out (relayed_count[6*(group/6) +: 6]),
+                    .phase_out (relayed_phase[group/6])
+                );
+            end
 
             // own reset and clear registers beside the engine
             fanout fanout (
@@ -289,8 +305,8 @@ module dtbx_top (
                 .clk              (engine_clk),
                 .rst              (engine_rst_local),
                 .clear            (engine_clear),
-                .decoder_count    (cross_count[5:0]),
-                .decoder_phase    (cross_phase),
+                .decoder_count    (relayed_count[6*(group/6) +: 6]),
+                .decoder_phase    (relayed_phase[group/6]),
                 .hit_a_valid      (group_a_valid[group]),
                 .hit_a            (group_a_hit[13*group +: 13]),
                 .hit_b_valid      (group_b_valid[group]),

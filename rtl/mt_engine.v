@@ -67,10 +67,14 @@ module mt_engine #(
     localparam [E-1:0] FOUR  = lateralities_at_least(4);
 
     // Own copy of the crossing count and phase. The decoder's registers
-    // reach the engine through a register of its own, which leaves a whole
-    // cycle for the route across the device. Two cycles later the count is
-    // one higher and the phase the same, so the copy equals the decoder's in
-    // every cycle, except in the two cycles after the count is loaded at its
+    // reach the engine through the relay of its six engines and a register
+    // of its own, so each route across the device has a whole cycle. The
+    // held count is two cycles old when the sum of the next count is formed,
+    // which gives the count of three cycles back, and the count rises once
+    // from phase 1 to phase 0, so that count plus one plus the current phase
+    // is the next count. The held phase is the current one and the
+    // registered copy inverts it. The copy equals the decoder's in every
+    // cycle, except in the three cycles after the count is loaded at its
     // start, when the store, the queue and the bins are still empty.
     reg [5:0] count_held;
     reg       phase_held;
@@ -86,8 +90,8 @@ module mt_engine #(
         end else begin
             count_held  <= decoder_count;
             phase_held  <= decoder_phase;
-            now         <= count_held + 6'd1;
-            cross_phase <= phase_held;
+            now         <= count_held + 6'd1 + {5'd0, cross_phase};
+            cross_phase <= !phase_held;
         end
     end
 
