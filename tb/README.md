@@ -366,10 +366,11 @@ data rate at the pins.
 
 ## 8 Results and Known Misses
 
-Both lists and tb_eth_overflow were run on the top level at dcd000f, and the
-testbench self-test passed on the same build. Every primitive frame, candidate,
-counter, reply and event matched the model, and no case misses. The Ethernet
-cases are listed in the following table.
+Both lists, tb_eth_overflow and the planted engine faults were run on the top
+level at fc074d5 in CI, and the short list again at 421dade, and the
+testbench self-test passed on the same builds. Every primitive frame,
+candidate, counter, reply and event matched the model, and no case misses. The
+Ethernet cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -379,13 +380,15 @@ cases are listed in the following table.
 | tb_eth_reset_eth        | passes       | 5 events, 4 replies, 1 request lost       | none                                       |
 | tb_eth_reset_eth_rx     | passes       | 4 events, 4 replies, 1 request cut        | none                                       |
 | tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
-| tb_eth_overflow         | passes       | 100 events, 20 short in both             | none                                        |
+| tb_eth_overflow         | passes       | 100 events, 21 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
 | tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
 | tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The other 21 cases of the short list and the other three long cases pass.
+The other 23 cases of the short list, among them tb_two_link_order and
+tb_resync_release of the review of the two-part release, and the other three
+long cases pass.
 Two earlier misses were closed at their cause. The link counted the fourth
 lost frame of a loss as missing when a lane led the latest lane by a wrapped
 offset, because that lane dropped its lock before the link decoded the frame
