@@ -27,19 +27,20 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (14 minutes from an empty build folder with an empty HOME
-at commit d9a3891, 24 passed, 0 failed, with the 3 listed misses below
-reported as KNOWN). A check listed there with a known issue still runs. It is
-reported as KNOWN with its reason when its output shows the listed failure,
-and it fails CI if it starts to pass or fails some other way.
+`N passed, N failed` (21 minutes from an empty build folder with an empty HOME
+at commit fc074d5, 28 passed, 0 failed, with the listed miss five_job_burst
+reported as KNOWN, on a machine that was running other jobs). A check listed
+there with a known issue still runs. It is reported as KNOWN with its reason
+when its output shows the listed failure, and it fails CI if it starts to pass
+or fails some other way.
 The checks cover the pinout, the table proofs, the documents, the ECP5 cell
 models, the clocks and resets, lint, whole-design synthesis and packing, the
 device fit and the planning limit, the model unit tests, the model efficiency
-target, the short top-level testbench cases against the model (primitives,
-every engine's candidates and counters, register replies and readout events),
-the bin ring's forwarding check, the unit testbenches of the readout, the
-Ethernet unit and the register units with their planted faults, and the
-planted faults of the design.
+target, the short and long top-level testbench cases against the model
+(primitives, every engine's candidates and counters, register replies and
+readout events), the bin ring's forwarding check, the planted engine faults,
+the unit testbenches of the readout, the Ethernet unit and the register units
+with their planted faults, and the planted faults of the design.
 
 Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
@@ -70,89 +71,92 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | one-slot engine rules, third review (S1 to S8), readout frames, register map and handshake | 62c0c0e |
-| Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), 1,950 exact proof tracks | 52fe555, check `tables` |
-| Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | 02fa14d, runs/model-efficiency-ties |
-| Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | 02fa14d, runs/model-efficiency-ties |
-| Model unit tests | 67 of 69 pass | five_job_burst and wire_enable_early_part listed below | eb91612, check `model-tests` |
-| Top-level testbench against the model | 28 of 28 short cases, tb_eth_overflow and 6 of 6 long cases pass | every output frame, every engine's candidates and counters, register replies and events compared | dcd000f, checks `tb-short`, `tb-eth-overflow` and tb/long.txt |
-| Unit testbenches | pass | readout 873 checks (30873bb, 883 before), Ethernet 13 cases, register units 497 checks, each failing on its planted faults | 62c0c0e, checks `unit-readout`, `unit-eth`, `unit-registers` |
-| Planted faults | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | d9a3891, check `mutants` |
-| Lint (Verilator -Wall) | clean | | e1fecf9, check `lint` |
-| Whole-design synthesis and packing | done, every unit built | 61,735 LUTs, 603 LUT RAMs, 38,279 FFs, 152 block RAMs (d6e17ce); 68,398 LUT cells after packing (e1fecf9) | runs/pnr-full-design |
-| Device fit | met | 82 % of the LUT cells | e1fecf9, check `fit` |
-| Planning limit of 75 % of the LUT cells | missed | 82 % | e1fecf9, check `planning-limit` |
-| Engine area, budget 1,450 LUTs | missed | 1,757 (one hit port), 1,856 (two) | 0055c37, runs/engine-one-slot |
-| Place and route, grade 8 | routed on seeds 1, 2 and 4, engine clock missed | 77.85, 67.15 and 68.34 MHz of 80; eth_clk 121.60, 121.09 and 126.97 MHz of 125; seed 3 not routed | e1fecf9, runs/pnr-full-design |
-| Place and route, grade 7 | routed on seeds 1 and 2, engine clock missed | 66.89 and 59.42 MHz of 80; eth_clk, eth_rx_clk and two receive clocks missed | e1fecf9, runs/pnr-full-design |
-| Out-of-context timing, engine (target 106.7 MHz) | met on grade 8, missed on grade 7 | grade 8: 116.90 / 119.37 MHz, grade 7: 99.36 / 102.23 MHz (seeds 1 / 2, two hit ports) | 1effa68, `make ooc UNIT=mt_engine` |
-| Out-of-context timing, link receiver | met on both grades | grade 8: 151.75 / 149.97 MHz, grade 7: 123.58 / 137.97 MHz (engine clock), receive clock 114.85 MHz or more, with the I/O cells replaced by fabric stand-ins; with the lock hold, seed 1 only: grade 8 144.74 / 134.48 MHz, grade 7 124.47 / 120.11 MHz (engine / receive clock, other stand-ins) | ecc50fc, runs/link-receiver-area; 4ec955c, runs/link-loss-count |
+| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5) | cba606a |
+| Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), item words carrying the engine's signs and curvatures, 1,950 exact proof tracks | c93db41, check `tables` |
+| Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
+| Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
+| Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
+| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | fc074d5, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults`; 421dade, 30 of 30 short |
+| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught | fc074d5, checks `unit-readout`, `unit-eth`, `unit-registers` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | fc074d5, check `mutants` |
+| Lint (Verilator -Wall) | clean | | 421dade, check `lint` |
+| Whole-design synthesis and packing | done, every unit built | 50,862 LUTs, 603 LUT RAMs, 38,100 FFs, 154 block RAMs, 56,648 LUT cells after packing (9b286fe); 57,038 LUT cells (421dade) | runs/pnr-transport-area |
+| Device fit and planning limit of 75 % of the LUT cells | met | 68 % | 421dade, checks `fit` and `planning-limit` |
+| Engine area, budget 1,450 LUTs | missed | 1,570 (one hit port), 1,675 (two) | a0138ee, runs/engine-area |
+| Place and route, grade 8 | every clock met on one run; engine clock missed on the others | ddb8e75 seed 4: engine 82.33, eth 131.75, eth_rx 166.39, receive 100.01 / 113.62 / 124.18 MHz, no hold violation reported; 9b286fe seeds 1 to 4: engine 72.93 to 78.03 MHz, every other clock met; 421dade seeds 1 and 4: engine 78.08 and 77.53 MHz, every other clock met, seeds 2 and 3 not routed | runs/pnr-transport-area |
+| Place and route, grade 7 | engine clock missed | 9b286fe seed 1: engine 72.07 MHz, eth 125.72, eth_rx 160.46 and every receive clock met; 421dade seed 1: engine 73.58 MHz, eth 123.92 MHz, the others met | runs/pnr-transport-area |
+| Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 137.55 / 135.96 MHz (two hit ports), 134.01 / 131.51 MHz (one); grade 7: 113.44 / 121.92 and 118.37 / 113.82 MHz (seeds 1 / 2) | a0138ee, runs/engine-area |
+| Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
-| Out-of-context timing, vote and release | met on grade 8 | vote 127.1 / 130.8 MHz, release 113.02 / 111.77 MHz | a52c325 and 8645ff7, `make ooc UNIT=vote` and `UNIT=hit_release` |
+| Out-of-context timing, vote and release | met on both grades | vote 136.46 / 134.08 MHz (grade 8), 112.17 / 117.70 MHz (grade 7); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | 99b956b, runs/vote-area; ea31c97, runs/release-transport |
+| Out-of-context timing, counters, rates, spy | met, except the spy's eth clock on grade 7 | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz, spy eth_clk 170.42 / 142.94 MHz (grade 8 / 7, seed 1) | f39a028, runs/counter-area |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. The engine clock misses 80 MHz. The best routed result is 77.85 MHz on
-   grade 8 seed 1, 67.15 and 68.34 MHz on seeds 2 and 4, and 66.89 MHz on
-   grade 7 (runs/pnr-full-design). Routing takes 80 to 90 % of every worst
-   path at 82 % fill. The worst path now runs in the release stage, from its
-   FIFO state through the head choice to a group port register across the
-   device, and the ports have no spare cycle for a register stage. eth_clk
-   misses 125 MHz on grade 8 seeds 1 and 2 (121.60 and 121.09 MHz, met on
-   seed 4) and on grade 7, and the receive clock of link 0 misses on seeds 1
-   and 2 and on grade 7, because the placer spreads the receiver. Seed 3 did
-   not finish routing.
-2. The design fills 82 % of the device's LUT cells, above the planning limit
-   of 75 %. Each engine takes 1,757 LUTs (1,856 with two hit ports) against
-   the budget of 1,450 (runs/engine-one-slot), mostly in the hit queue, store,
-   sequencer and operand copy (652 against 350). One store slot per cell and
-   the ageing window took the engine down from 2,594 LUTs.
-3. The engine misses 106.7 MHz out of context on grade 7 (99.36 and
-   102.23 MHz), from the item block RAM's 5.05 ns output through the sign of a
-   lane term into a carry chain.
-4. The model test five_job_burst fails: one lane cuts three-layer jobs of the
+1. The engine clock does not yet meet 80 MHz on two seeds of one netlist.
+   ddb8e75 met every clock on grade 8 seed 4 (82.33 MHz) and missed on seed
+   1 (74.34 MHz); 9b286fe reached 72.93 to 78.03 MHz on grade 8 seeds 1 to 4
+   and 72.07 MHz on grade 7 seed 1 (runs/pnr-transport-area). The worst
+   paths were the decoder's count across the device, the engine-domain
+   register decode, the vote's first stage and the bin ring's apply into its
+   rank block RAM. 421dade relays the count and registers the decode, and
+   reached 78.08 and 77.53 MHz on seeds 1 and 4, now limited by the bin
+   ring's apply with its ghost-list push and by the vote's first stage,
+   which are not yet changed (runs/pnr-transport-area, sections 5 and 7).
+2. Grade 7 does not close: the engine clock reaches 73.58 MHz at best
+   (421dade seed 1), and eth_clk met 125 MHz on 9b286fe seed 1 (125.72 MHz)
+   but not on 421dade seed 1 (123.92 MHz).
+3. Some seeds do not finish routing: router2's overuse falls to a few hundred
+   wires and then rises again (runs/pnr-transport-area, section 4).
+4. Each engine takes 1,570 LUTs (1,675 with two hit ports) against the
+   budget of 1,450, mostly in the hit queue, store, sequencer and operand
+   copy (650 against 350) and the bins (430 against 420) (Design
+   Specification, 8.8). The design as a whole fits within the planning limit
+   at 68 %.
+5. The model test five_job_burst fails: one lane cuts three-layer jobs of the
    design-review fault 4 burst at the deadline, so that fault is open again.
-   The model test wire_enable_early_part fails, because the model masks the
-   early part of crossing X - 12 by a WIRE_ENABLE write at X, which section
-   7.1 of the Design Specification takes with the old value (review T4).
-5. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
+6. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
    almost all three-layer copies of a track 2 to 10 crossings away, whose
    four-layer solution lies in another group without a shared hit or lands
    after the copy is read, or whose track has no four-layer solution
    (Design Specification, section 9).
-6. Open review faults: S2 (each group keeps its own parity of a shared cell,
+7. Open review faults: S2 (each group keeps its own parity of a shared cell,
    so a hit discarded in one group only splits them), S4 (bin n + 1 can be
    written after the vote reads it) and S8 (the parity aliases for three hits
    in a cell); S3 is closed only where the neighbour forms the copy
-   (doc/design_review.rst, section 3). The specification faults T1 to T5 of
-   the review of the two-part release are not yet fixed in the Design
-   Specification (doc/design_review.rst, section 4).
-7. Two planted faults are listed as equivalent rather than caught: m002 (the
+   (doc/design_review.rst, section 3). Of the review of the two-part release,
+   T4 is fixed; T1 (a hit two crossings later stored first in groups 15 and
+   16), T2 (a frame t + 4 hit stored too late to pair with crossing t - 16),
+   T3 (section 14.3 does not name the transport and port registers or the
+   solutions in the lane at a clear) and T5 (the same-cycle claim of section
+   7.1 fails for a front end that sends crossing t + 1 first) are not yet
+   fixed in the Design Specification (doc/design_review.rst, section 4).
+8. Two planted faults are listed as equivalent rather than caught: m002 (the
    timing receiver's tap choice), because the behavioural cell models have no
    jitter and no setup or hold window, and m005 (a 3-bit deskew offset where
    adding and subtracting 4 are the same).
-8. The timing decoder places phase 0 on the right engine cycle only for
+9. The timing decoder places phase 0 on the right engine cycle only for
    timing words that start between about 2 ns before and at least 10 ns
    after the bunch-clock edge in the testbench, and not over the assumed
    window of 7.8 ns before to 4.6 ns after (Design Specification, section
    4). Its sampling margin is 42 taps (1.05 ns), because the count starts at
    the third orbit word.
-9. The link receiver does not track the eye while running. Phase wander
-   beyond about 1 ns slips a lane, which relocks with its link flagged.
-10. The region floorplan (flow/floorplan.py) is not used, because the static
-    placer did not finish legalising with it. No nextpnr region constrains the
-    placement, and the engines are not placed in group order.
-11. The engines take the decoder's count through a register and advance it
-    by one, which differs from the decoder's count in the two cycles after the
-    count is loaded at its start. The store, queue and bins are empty then;
-    no test looks at those two cycles alone. The decoder loads the engines'
-    resync clear a cycle ahead from the terms of that cycle, and a simulation
-    check stops the run if the two ever differ; the short and long cases,
-    with their resyncs and resets, never tripped it. The engine's 5-bit ageing compare
-    relies on a hit being inserted within 21 crossings of its own, which no
-    test reaches.
-12. The model's accept queue marks an accept short when four wait and never
+10. The link receiver does not track the eye while running. Phase wander
+    beyond about 1 ns slips a lane, which relocks with its link flagged.
+11. No nextpnr region is used. The static placer did not legalise with the
+    engine regions of flow/floorplan.py or the receive-side regions of
+    flow/floorplan_links.py, and the heap placer did not finish its
+    analytical placement with the engine regions in 35 minutes, so the
+    engines are not placed in group order.
+12. The engines' count copy differs from the decoder's count in the three
+    cycles after the count is loaded at its start. The store, queue and bins
+    are empty then; no test looks at those cycles alone. The decoder loads
+    the engines' resync clear a cycle ahead from the terms of that cycle, and
+    a simulation check stops the run if the two ever differ; no case tripped
+    it. The engine's 5-bit ageing compare relies on a hit being inserted
+    within 21 crossings of its own, which no test reaches.
+13. The model's accept queue marks an accept short when four wait and never
     drops one, while the design drops an accept that finds sixteen waiting;
     the two differ only beyond sixteen waiting accepts. The model compares
     the derandomizer room at the cycle where the design reads it only for an
@@ -160,6 +164,17 @@ commit and the run that each figure comes from.
     approximate, so behind a busy builder the two can decide differently
     near the limit. The testbench forces the soft-reset inputs instead of
     writing SOFT_RESET. The RGMII receive window edges and the I/O timing
-    budgets are not tested (design-review fault 9 in part).
-13. The engine-faults target of the testbench (three planted engine faults,
-    about 6 minutes) and the long cases run outside CI.
+    budgets are not tested (design-review fault 9 in part). The wire-mask
+    timing of the RTL is read from the code, not simulated, because the
+    testbench refuses a WIRE_ENABLE write near a hit.
+14. Behaviour kept by argument or by simulation check only: the vote's 5-bit
+    rank relies on the engines never giving q = 3 or q > 0 with cnt = 0 (a
+    simulation check), and its rewrite was compared with the previous vote on
+    random inputs, not proved; the rate counters rely on no hit within 64
+    cycles of a receive-side reset and on gates of at least an orbit (a
+    simulation check); the behavioural DP16KD and CCU2C models used in
+    simulation were checked against the project's tests and, for CCU2C,
+    against the synthesis library's model, not against silicon.
+15. The spy's eth clock reaches 142.94 MHz out of context on grade 7 against
+    166.7 (f39a028); 9b286fe registered its read word once more, which was
+    not timed out of context again, and the full-design runs meet 125 MHz.
