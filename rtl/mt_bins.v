@@ -159,10 +159,32 @@ module mt_bins (
         if (apply)
             ranks[apply_slot] <= rank_new;
 
+    // The block RAM copies and the ghost list take the apply a cycle later
+    // from registers, because the rank comparison has no time left for the
+    // routes to the block RAM columns and to the enables of the ghost list
+    reg        commit;
+    reg        commit_raise;
+    reg        commit_push;
+    reg [5:0]  commit_bin;
+    reg [5:0]  commit_rank;
+    reg [20:0] commit_data;
+
+    always @(posedge clk) begin
+        commit       <= apply;
+        commit_raise <= raise;
+        commit_push  <= apply && raise && head_four && !rst;
+        commit_bin   <= sol_bin;
+        commit_rank  <= rank_new;
+        commit_data  <= data_new;
+    end
+
+    wire [4:0] commit_slot = commit_bin[4:0];
+
     // Readout copies {q, cnt} and {angle, hits} in block RAM, addressed a
-    // cycle ahead. A read of the slot written in the same cycle is not used
-    // and the written word is forwarded instead, so the RAMs need no
-    // collision logic.
+    // cycle ahead. The word read misses the apply of the read cycle, which
+    // is written a cycle later, and is undefined for the commit written in
+    // the read cycle, so the newer of the two is forwarded instead and the
+    // RAMs need no collision logic.
     (* ram_style = "block", no_rw_check *)
     reg [5:0]  rank_ram [0:31];
     (* ram_style = "block", no_rw_check *)
@@ -175,17 +197,20 @@ module mt_bins (
     reg         rank_forward;
     reg         data_forward;
 
+    wire apply_hit  = apply && apply_slot == next_read_slot;
+    wire commit_hit = commit && commit_slot == next_read_slot;
+
     always @(posedge clk) begin
-        if (apply)
-            rank_ram[apply_slot] <= rank_new;
-        if (apply && raise)
-            data_ram[apply_slot] <= data_new;
+        if (commit)
+            rank_ram[commit_slot] <= commit_rank;
+        if (commit && commit_raise)
+            data_ram[commit_slot] <= commit_data;
         rank_ram_word <= rank_ram[next_read_slot];
         data_ram_word <= data_ram[next_read_slot];
-        written_rank  <= rank_new;
-        written_data  <= data_new;
-        rank_forward  <= apply && apply_slot == next_read_slot;
-        data_forward  <= apply && raise && apply_slot == next_read_slot;
+        written_rank  <= apply_hit ? rank_new : commit_rank;
+        written_data  <= apply_hit && raise ? data_new : commit_data;
+        rank_forward  <= apply_hit || commit_hit;
+        data_forward  <= apply_hit && raise || commit_hit && commit_raise;
     end
 
     // Bin C-10 is cleared at phase 0 of C, at the end of phase 1 of C-1,
@@ -211,29 +236,29 @@ module mt_bins (
     // Ghost list
     // ========================================================================
 
-    // An entry of bin C-53 is invalidated at phase 0 of C, applied at the
-    // end of phase 1 of C-1 to the entry as it is after a push in that cycle.
-    // Each entry's distance from the count serves both this and the window.
+    // An entry of bin C-53 is invalidated at phase 0 of C, at the end of
+    // phase 1 of C-1. Each entry's distance from the count serves both this
+    // and the window. A pushed entry is at most 36 crossings old, so it is
+    // never invalidated in the cycle of its push.
     reg [3:0]  ghost_valid;
     reg [23:0] ghost_bin;
     reg [47:0] ghost_hits;      // {j, parity} per layer, every layer present
     reg [1:0]  ghost_next;
     wire [23:0] ghost_age;
 
-    wire       push    = apply && raise && head_four;
-    wire [5:0] expired = {cross_count[5:2] - 4'd13, cross_count[1:0]};
+    wire [11:0] commit_hits = {commit_data[14:12], commit_data[10:8], commit_data[6:4], commit_data[2:0]};
 
     always @(posedge clk) begin
         if (rst || clear)
             ghost_next <= 2'd0;
-        else if (push)
+        else if (commit_push)
             ghost_next <= ghost_next + 2'd1;
     end
 
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_ghost
-            wire here = push && ghost_next == g;
+            wire here = commit_push && ghost_next == g;
 
             mt_sub #(.WIDTH(6)) distance (.a(cross_count), .b(ghost_bin[6*g +: 6]), .difference(ghost_age[6*g +: 6]));
 
@@ -241,12 +266,12 @@ module mt_bins (
                 if (rst || clear)
                     ghost_valid[g] <= 1'b0;
                 else if (here)
-                    ghost_valid[g] <= !(cross_phase && sol_bin == expired);
+                    ghost_valid[g] <= 1'b1;
                 else if (cross_phase && ghost_age[6*g +: 6] == 6'd52)
                     ghost_valid[g] <= 1'b0;
                 if (here) begin
-                    ghost_bin[6*g +: 6]     <= sol_bin;
-                    ghost_hits[12*g +: 12]  <= {head_hits[14:12], head_hits[10:8], head_hits[6:4], head_hits[2:0]};
+                    ghost_bin[6*g +: 6]    <= commit_bin;
+                    ghost_hits[12*g +: 12] <= commit_hits;
                 end
             end
         end
@@ -279,29 +304,38 @@ module mt_bins (
 
     // Ghost rule for a three-layer candidate. An entry of bin m is near
     // when 0 < |m - n| <= 16 with n = C - 36, that is C - m in 20..52 and
-    // not 36, which holds modulo 64 as well.
-    reg [3:0] near;
+    // not 36, which holds modulo 64 as well. An entry pushed in this cycle
+    // is compared from the commit registers in place of the entry that it
+    // replaces.
+    function near_to;
+        input [5:0] distance;
+        near_to = distance >= 6'd20 && distance <= 6'd52 && distance != 6'd36;
+    endfunction
 
-    always @* begin
-        for (h = 0; h < 4; h = h + 1)
-            near[h] = ghost_valid[h] && ghost_age[6*h +: 6] >= 6'd20 && ghost_age[6*h +: 6] <= 6'd52 &&
-                      ghost_age[6*h +: 6] != 6'd36;
-    end
-
-    reg     ghost_match;
-    reg     covered;
-    integer l;
-
-    always @* begin
-        ghost_match = 1'b0;
-        for (h = 0; h < 4; h = h + 1) begin
-            covered = 1'b1;
-            for (l = 0; l < 4; l = l + 1)
-                if (early[4*l + 3] && ghost_hits[12*h + 3*l +: 3] != early[4*l +: 3])
-                    covered = 1'b0;
-            if (near[h] && covered)
-                ghost_match = 1'b1;
+    function covers;
+        input [11:0] entry;
+        input [15:0] candidate;
+        integer layer;
+        begin
+            covers = 1'b1;
+            for (layer = 0; layer < 4; layer = layer + 1)
+                if (candidate[4*layer + 3] && entry[3*layer +: 3] != candidate[4*layer +: 3])
+                    covers = 1'b0;
         end
+    endfunction
+
+    wire [5:0] commit_age;
+
+    mt_sub #(.WIDTH(6)) commit_distance (.a(cross_count), .b(commit_bin), .difference(commit_age));
+
+    reg ghost_match;
+
+    always @* begin
+        ghost_match = commit_push && near_to(commit_age) && covers(commit_hits, early[15:0]);
+        for (h = 0; h < 4; h = h + 1)
+            if (ghost_valid[h] && !(commit_push && ghost_next == h[1:0]) && near_to(ghost_age[6*h +: 6]) &&
+                covers(ghost_hits[12*h +: 12], early[15:0]))
+                ghost_match = 1'b1;
     end
 
     wire suppress = early[26:25] == 2'd1 && ghost_match;
@@ -332,8 +366,8 @@ module mt_bins (
     reg data_collided;
 
     always @(posedge clk) begin
-        rank_collided <= apply && apply_slot == next_read_slot;
-        data_collided <= apply && raise && apply_slot == next_read_slot;
+        rank_collided <= commit_hit;
+        data_collided <= commit_hit && commit_raise;
     end
 
     wire rank_used = read_valid && !(cross_phase && bypass);
