@@ -493,7 +493,13 @@ defined, because neither the vote nor the ghost rule reads them under rank
 zero.
 
 One application per cycle keeps the bins in simple storage with one write
-port, which the area of 24 engines needs.
+port, which the area of 24 engines needs. The readout copies of the bins in
+block RAM and the ghost list are written in the cycle after the application,
+from registers, so that no route from the rank comparison reaches a block RAM
+column. A read of a bin with a write still pending, or written in the read
+cycle, takes the pending word, and the ghost rule compares a pending entry in
+place of the entry that it replaces, so the engine presents exactly what this
+section describes.
 
 A four-layer solution that raises its bin to quality 2 also enters a 4-entry
 ghost list {bin, hits}, which drops its oldest entry. At phase 0 of crossing C
