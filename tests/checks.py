@@ -197,6 +197,16 @@ CHECKS = [
         "timeout": 900,
     },
     {
+        "name": "unit-bins-equiv",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units bins-equiv",
+        "timeout": 300,
+    },
+    {
+        "name": "unit-bins-equiv-planted",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units bins-equiv-planted",
+        "timeout": 600,
+    },
+    {
         "name": "unit-registers",
         "command": f"BUILD={BUILD}/units python3 tests/units/regs_tb.py && "
                    f"BUILD={BUILD}/units python3 tests/units/regs_tb.py --planted",

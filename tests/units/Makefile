@@ -37,3 +37,29 @@ eth-planted:
 	@if $(BUILD)/eth-planted/Veth_tb_top +seed=$(SEED) +verilator+rand+reset+2; then \
 	    echo "FAIL: the testbench passed a design padding to 56 bytes"; exit 1; \
 	else echo "PASS: the testbench failed on the planted fault, as it must"; fi
+
+# ============================================================================
+# Bin ring equivalence
+# ============================================================================
+
+# bins-equiv runs BINS_DUT and rtl/mt_bins.v of BINS_REF side by side and
+# compares every output in every cycle. BINS_REF is the last commit with the
+# single-cycle apply. It is a fixed hash because a branch name may be absent
+# from a clone and HEAD would compare a change with itself, and CI's clone
+# holds the whole history. bins-equiv-planted passes only if each planted
+# copy of the reference fails by a mismatch. BINS_DUT must be an absolute
+# path, for example
+#   make -C tests/units bins-equiv BUILD=$PWD/build/units BINS_DUT=$PWD/rtl/mt_bins.v
+BINS_REF    ?= 2cf076e
+BINS_DUT    ?= $(ROOT)/rtl/mt_bins.v
+BINS_SEEDS  ?= 1 2 3
+BINS_CYCLES ?= 1000000
+
+.PHONY: bins-equiv bins-equiv-planted
+
+bins-equiv:
+	REF=$(BINS_REF) SEEDS="$(BINS_SEEDS)" CYCLES=$(BINS_CYCLES) \
+	    sh $(ROOT)/tests/units/bins_equiv.sh run $(BUILD)/bins-equiv $(BINS_DUT)
+
+bins-equiv-planted:
+	REF=$(BINS_REF) CYCLES=200000 sh $(ROOT)/tests/units/bins_equiv.sh planted $(BUILD)/bins-equiv-planted
