@@ -45,10 +45,10 @@ eth-planted:
 # bins-equiv runs BINS_DUT and rtl/mt_bins.v of BINS_REF side by side and
 # compares every output in every cycle. BINS_REF is the last commit with the
 # single-cycle apply. It is a fixed hash because a branch name may be absent
-# from a clone and HEAD would compare a change with itself, and CI's clone
-# holds the whole history. bins-equiv-planted passes only if each planted
-# copy of the reference fails by a mismatch. BINS_DUT must be an absolute
-# path, for example
+# from a clone and HEAD would compare a change with itself. CI's clone holds
+# the whole history, and a shallow clone without the commit fails the check.
+# bins-equiv-planted passes only if each planted copy of the reference
+# fails by a mismatch. BINS_DUT must be an absolute path, for example
 #   make -C tests/units bins-equiv BUILD=$PWD/build/units BINS_DUT=$PWD/rtl/mt_bins.v
 BINS_REF    ?= 2cf076e
 BINS_DUT    ?= $(ROOT)/rtl/mt_bins.v
