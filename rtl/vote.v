@@ -101,6 +101,33 @@ module vote (
     // Stage 1: duplicate removal, phase 0 of crossing n+37
     // ========================================================================
 
+    // Every yield term is a shared-cell test and a rank comparison, each
+    // three LUTs deep, so a term pair takes the fourth LUT and the key reset
+    // the fifth.
+
+    // Bin n per layer, a flag for a hit in cells j 2 or 3 as the lower side
+    // of pair g, one for cells j 0 or 1 as the upper side of pair g-1, and
+    // {j[0], parity}
+    wire [23*4-1:0] lower_valid;
+    wire [23*4-1:0] upper_valid;
+    wire [24*8-1:0] cell_key;
+
+    genvar g;
+    genvar l;
+    generate
+        for (g = 0; g < 24; g = g + 1) begin : g_flags
+            for (l = 0; l < 4; l = l + 1) begin : g_layer
+                if (g < 23) begin : g_lower_side
+                    assign lower_valid[4*g + l] = hits_n[16*g + 4*l + 3] && hits_n[16*g + 4*l + 2];
+                end
+                if (g > 0) begin : g_upper_side
+                    assign upper_valid[4*(g - 1) + l] = hits_n[16*g + 4*l + 3] && !hits_n[16*g + 4*l + 2];
+                end
+                assign cell_key[8*g + 2*l +: 2] = hits_n[16*g + 4*l +: 2];
+            end
+        end
+    endgenerate
+
     // Pair of groups g and g+1 in bin n. One comparison serves both sides.
     // Group g yields when g+1 outranks it, with a ghost of g+1 winning the
     // tie, and g+1 yields otherwise. The ghost term matters only when g+1 is
@@ -108,42 +135,37 @@ module vote (
     wire [22:0] pair_share;
     wire [22:0] pair_upper;
 
-    // Bin n as the lower side of a shared-cell test, a flag per layer for a
-    // hit in cells j 2 or 3 and the hit's {j[0], parity}
-    wire [23*4-1:0] lower_valid;
-    wire [23*8-1:0] lower_key;
-
-    genvar g;
-    genvar l;
-    generate
-        for (g = 0; g < 23; g = g + 1) begin : g_lower_side
-            for (l = 0; l < 4; l = l + 1) begin : g_layer
-                assign lower_valid[4*g + l]      = hits_n[16*g + 4*l + 3] && hits_n[16*g + 4*l + 2];
-                assign lower_key[8*g + 2*l +: 2] = hits_n[16*g + 4*l +: 2];
-            end
-        end
-    endgenerate
-
     generate
         for (g = 0; g < 23; g = g + 1) begin : g_pair
-            wire [4:0] carry;
             wire [4:0] upper = rank_n[5*(g + 1) +: 5];
             wire [4:0] lower = rank_n[5*g +: 5];
+            wire       low_base;
+            wire       low_above;
+            wire       low_at_least;
+            wire       low;
+            wire       high_above;
+            wire       high_at_least;
 
             vote_share_lower share (
                 .lower_valid (lower_valid[4*g +: 4]),
-                .lower_key   (lower_key[8*g +: 8]),
+                .lower_key   (cell_key[8*g +: 8]),
                 .upper       (hits_n[16*(g + 1) +: 16]),
                 .shares      (pair_share[g])
             );
 
-            vote_rank_step step_0 (.above(upper[0]), .below(lower[0]), .carry(ghost[g + 1]), .enable(1'b1), .outranks(carry[0]));
-            vote_rank_step step_1 (.above(upper[1]), .below(lower[1]), .carry(carry[0]),     .enable(1'b1), .outranks(carry[1]));
-            vote_rank_step step_2 (.above(upper[2]), .below(lower[2]), .carry(carry[1]),     .enable(1'b1), .outranks(carry[2]));
-            vote_rank_step step_3 (.above(upper[3]), .below(lower[3]), .carry(carry[2]),     .enable(1'b1), .outranks(carry[3]));
-            vote_rank_step step_4 (.above(upper[4]), .below(lower[4]), .carry(carry[3]),     .enable(1'b1), .outranks(carry[4]));
+            // Low three bits with the ghost as the tie
+            vote_rank_step step_0 (.above(upper[0]), .below(lower[0]), .carry(ghost[g + 1]), .enable(1'b1), .outranks(low_base));
 
-            assign pair_upper[g] = carry[4];
+            vote_rank_base #(.TIE(0)) middle      (.above(upper[2:1]), .below(lower[2:1]), .outranks(low_above));
+            vote_rank_base #(.TIE(1)) middle_tie  (.above(upper[2:1]), .below(lower[2:1]), .outranks(low_at_least));
+            vote_rank_join            low_join    (.high_above(low_above), .high_at_least(low_at_least),
+                                                   .low_outranks(low_base), .outranks(low));
+
+            // Top two bits
+            vote_rank_base #(.TIE(0)) high        (.above(upper[4:3]), .below(lower[4:3]), .outranks(high_above));
+            vote_rank_base #(.TIE(1)) high_tie    (.above(upper[4:3]), .below(lower[4:3]), .outranks(high_at_least));
+            vote_rank_join            high_join   (.high_above(high_above), .high_at_least(high_at_least),
+                                                   .low_outranks(low), .outranks(pair_upper[g]));
         end
     endgenerate
 
@@ -160,26 +182,26 @@ module vote (
             wire       lower;
 
             // Own bins n-1 and n+1
-            vote_outranks #(.TIE(1)) own_p  (.above(rank_p[5*g +: 5]),  .below(rank), .enable(1'b1), .outranks(earlier));
-            vote_outranks #(.TIE(0)) own_n1 (.above(rank_n1[5*g +: 5]), .below(rank), .enable(1'b1), .outranks(later));
+            vote_outranks_split #(.TIE(1)) own_p  (.above(rank_p[5*g +: 5]),  .below(rank), .outranks(earlier));
+            vote_outranks_split #(.TIE(0)) own_n1 (.above(rank_n1[5*g +: 5]), .below(rank), .outranks(later));
 
             // Upper neighbour in bins n-1 and n+1
             if (g < 23) begin : g_upper
                 localparam integer H = g + 1;
                 wire share_p;
                 wire share_n1;
-                wire beaten_p;
-                wire beaten_n1;
+                wire above_p;
+                wire above_n1;
 
-                vote_share_lower upper_p  (.lower_valid(lower_valid[4*g +: 4]), .lower_key(lower_key[8*g +: 8]),
+                vote_share_lower upper_p  (.lower_valid(lower_valid[4*g +: 4]), .lower_key(cell_key[8*g +: 8]),
                                            .upper(hits_p[16*H +: 16]), .shares(share_p));
-                vote_share_lower upper_n1 (.lower_valid(lower_valid[4*g +: 4]), .lower_key(lower_key[8*g +: 8]),
+                vote_share_lower upper_n1 (.lower_valid(lower_valid[4*g +: 4]), .lower_key(cell_key[8*g +: 8]),
                                            .upper(hits_n1[16*H +: 16]), .shares(share_n1));
 
-                vote_outranks #(.TIE(1)) rank_up_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
-                vote_outranks #(.TIE(0)) rank_up_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
+                vote_outranks_split #(.TIE(1)) rank_up_p  (.above(rank_p[5*H +: 5]),  .below(rank), .outranks(above_p));
+                vote_outranks_split #(.TIE(0)) rank_up_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .outranks(above_n1));
 
-                assign upper = beaten_p || beaten_n1 || (pair_share[g] && pair_upper[g]);
+                assign upper = share_p && above_p || share_n1 && above_n1 || pair_share[g] && pair_upper[g];
             end else begin : g_no_upper
                 assign upper = 1'b0;
             end
@@ -189,16 +211,18 @@ module vote (
                 localparam integer H = g - 1;
                 wire share_p;
                 wire share_n1;
-                wire beaten_p;
-                wire beaten_n1;
+                wire above_p;
+                wire above_n1;
 
-                vote_share lower_p  (.lower(hits_p[16*H +: 16]),  .upper(hits_n[16*g +: 16]), .shares(share_p));
-                vote_share lower_n1 (.lower(hits_n1[16*H +: 16]), .upper(hits_n[16*g +: 16]), .shares(share_n1));
+                vote_share_upper lower_p  (.lower(hits_p[16*H +: 16]), .upper_valid(upper_valid[4*H +: 4]),
+                                           .upper_key(cell_key[8*g +: 8]), .shares(share_p));
+                vote_share_upper lower_n1 (.lower(hits_n1[16*H +: 16]), .upper_valid(upper_valid[4*H +: 4]),
+                                           .upper_key(cell_key[8*g +: 8]), .shares(share_n1));
 
-                vote_outranks #(.TIE(1)) rank_low_p  (.above(rank_p[5*H +: 5]),  .below(rank), .enable(share_p),  .outranks(beaten_p));
-                vote_outranks #(.TIE(0)) rank_low_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .enable(share_n1), .outranks(beaten_n1));
+                vote_outranks_split #(.TIE(1)) rank_low_p  (.above(rank_p[5*H +: 5]),  .below(rank), .outranks(above_p));
+                vote_outranks_split #(.TIE(0)) rank_low_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .outranks(above_n1));
 
-                assign lower = beaten_p || beaten_n1 || (pair_share[H] && !pair_upper[H]);
+                assign lower = share_p && above_p || share_n1 && above_n1 || pair_share[H] && !pair_upper[H];
             end else begin : g_no_lower
                 assign lower = 1'b0;
             end
@@ -206,18 +230,27 @@ module vote (
             wire yields = earlier || later || upper || lower;
 
             // A losing key is cleared through the flip-flops' own reset, which
-            // takes precedence over their enable, so the key needs no gate
-            wire clear = rst || !cross_phase && (ghost[g] || yields);
+            // takes precedence over their enable, so the key needs no gate.
+            // The reset is not gated by the phase, to save a LUT level. In
+            // phase 1 it repeats the clear of the phase 0 before, because the
+            // input registers have not moved since. Only a third phase 1 in a
+            // row could read a key cleared from newer inputs, and the timing
+            // decoder gives at most two, at its lock (checked below).
+            wire clear = rst || ghost[g] || yields;
+
+            // Zero rank and ghost reach the flag through its reset, to keep
+            // them off the yield terms
+            wire drop_clear = rst || !cross_phase && (ghost[g] || rank == 5'd0);
 
             always @(posedge clk) begin
                 if (clear)
                     key1[5*g +: 5] <= 5'd0;
                 else if (!cross_phase)
                     key1[5*g +: 5] <= rank;
-                if (rst)
+                if (drop_clear)
                     dropped[g] <= 1'b0;
                 else if (!cross_phase)
-                    dropped[g] <= rank != 5'd0 && !ghost[g] && yields;
+                    dropped[g] <= yields;
                 if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
@@ -414,8 +447,17 @@ module vote (
     endfunction
 
     integer t;
+    reg [1:0] phase_run;
 
     always @(posedge clk) begin
+        if (rst)
+            phase_run <= 2'd0;
+        else
+            phase_run <= {phase_run[0], cross_phase};
+        if (!rst && cross_phase && phase_run == 2'b11) begin
+            $display("vote: crossing phase 1 in three cycles in a row, the stage 1 keys may be read after a clear");
+            $stop;
+        end
         if (!rst && cross_phase)
             for (t = 0; t < 24; t = t + 1)
                 if (!legal(cand_n[28*t + 21 +: 6]) || !legal(cand_n1[22*t + 16 +: 6])) begin
