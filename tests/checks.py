@@ -197,6 +197,16 @@ CHECKS = [
         "timeout": 900,
     },
     {
+        "name": "unit-vote",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units vote",
+        "timeout": 180,
+    },
+    {
+        "name": "unit-vote-planted",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units-planted vote-planted",
+        "timeout": 180,
+    },
+    {
         "name": "unit-registers",
         "command": f"BUILD={BUILD}/units python3 tests/units/regs_tb.py && "
                    f"BUILD={BUILD}/units python3 tests/units/regs_tb.py --planted",

@@ -6,6 +6,8 @@
 #   make -C tests/units eth BUILD=$PWD/build/units
 # BUILD must be an absolute path. eth-planted builds the testbench against a
 # copy of the design with a planted fault and passes only if the run fails.
+# vote and vote-planted do the same for the vote, compared with the vote of
+# commit VOTE_REFERENCE, or with the vote*.v files of VOTE_REFERENCE_DIR.
 
 BUILD ?= $(abspath ../../build/units)
 SEED  ?= 1
@@ -18,7 +20,7 @@ ETH_FILES := $(addprefix $(ROOT)/rtl/,$(ETH_RTL)) $(addprefix $(ROOT)/sim/ecp5/,
 VERILATE := verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique \
             -Wno-fatal -Wno-lint -Wno-style --top-module eth_tb_top
 
-.PHONY: eth eth-planted
+.PHONY: eth eth-planted vote vote-planted
 
 eth:
 	@mkdir -p $(BUILD)/eth
@@ -37,3 +39,59 @@ eth-planted:
 	@if $(BUILD)/eth-planted/Veth_tb_top +seed=$(SEED) +verilator+rand+reset+2; then \
 	    echo "FAIL: the testbench passed a design padding to 56 bytes"; exit 1; \
 	else echo "PASS: the testbench failed on the planted fault, as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Vote against its reference
+# ----------------------------------------------------------------------------
+
+VOTE_REFERENCE     ?= 2cf076ed95a0cf7c39627d45be6ad3b4914cc60f
+VOTE_REFERENCE_DIR ?=
+VOTE_CYCLES        ?= 1000000
+
+VOTE_RTL := $(notdir $(wildcard $(ROOT)/rtl/vote*.v))
+VOTE_REF := $(BUILD)/vote-reference
+
+VOTE_VERILATE := verilator --cc --exe --build -j 4 -O2 --x-assign unique --x-initial unique \
+                 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style --top-module vote_pair
+
+# Every module of the reference takes the suffix _reference, so that both
+# votes build into one model
+$(VOTE_REF)/stamp: FORCE
+	@rm -rf $(VOTE_REF) && mkdir -p $(VOTE_REF)/source
+	@if [ -n "$(VOTE_REFERENCE_DIR)" ]; then \
+	    cp $(VOTE_REFERENCE_DIR)/vote*.v $(VOTE_REF)/source/; \
+	else \
+	    files=$$(git -C $(ROOT) ls-tree --name-only $(VOTE_REFERENCE) rtl/ | grep -E '^rtl/vote[a-z_]*\.v$$') \
+	        || { echo "no vote files at $(VOTE_REFERENCE)"; exit 1; }; \
+	    for file in $$files; do \
+	        git -C $(ROOT) show $(VOTE_REFERENCE):$$file > $(VOTE_REF)/source/$$(basename $$file) || exit 1; \
+	    done; \
+	fi
+	@names=$$(cd $(VOTE_REF)/source && ls vote*.v | sed 's/\.v$$//' | sort -r | paste -sd'|'); \
+	for file in $(VOTE_REF)/source/vote*.v; do \
+	    sed -E "s/\\b($$names)\\b/\\1_reference/g" $$file > $(VOTE_REF)/$$(basename $$file .v)_reference.v; \
+	done
+	@grep -q '^module vote_reference ' $(VOTE_REF)/vote_reference.v || { echo "no module vote_reference"; exit 1; }
+	@touch $@
+
+vote: $(VOTE_REF)/stamp
+	@mkdir -p $(BUILD)/vote
+	$(VOTE_VERILATE) -Mdir $(BUILD)/vote vote_pair.v $(addprefix $(ROOT)/rtl/,$(VOTE_RTL)) $(VOTE_REF)/vote*_reference.v \
+	    vote_tb.cpp > $(BUILD)/vote/build.log 2>&1 || (tail -30 $(BUILD)/vote/build.log; exit 1)
+	$(BUILD)/vote/Vvote_pair +seed=$(SEED) +cycles=$(VOTE_CYCLES) +verilator+rand+reset+2
+
+# Planted fault: a tie between bins n-1 and n of one group goes to bin n
+vote-planted: $(VOTE_REF)/stamp
+	@mkdir -p $(BUILD)/vote-planted/rtl
+	cp $(addprefix $(ROOT)/rtl/,$(VOTE_RTL)) $(BUILD)/vote-planted/rtl/
+	sed -i 's/vote_outranks_split #(.TIE(1)) own_p /vote_outranks_split #(.TIE(0)) own_p /' $(BUILD)/vote-planted/rtl/vote.v
+	! cmp -s $(ROOT)/rtl/vote.v $(BUILD)/vote-planted/rtl/vote.v
+	$(VOTE_VERILATE) -Mdir $(BUILD)/vote-planted vote_pair.v $(addprefix $(BUILD)/vote-planted/rtl/,$(VOTE_RTL)) \
+	    $(VOTE_REF)/vote*_reference.v vote_tb.cpp > $(BUILD)/vote-planted/build.log 2>&1 \
+	    || (tail -30 $(BUILD)/vote-planted/build.log; exit 1)
+	@if $(BUILD)/vote-planted/Vvote_pair +seed=$(SEED) +cycles=$(VOTE_CYCLES) +verilator+rand+reset+2; then \
+	    echo "FAIL: the testbench passed a vote with a flipped tie"; exit 1; \
+	else echo "PASS: the testbench failed on the planted fault, as it must"; fi
+
+.PHONY: FORCE
+FORCE:
