@@ -180,6 +180,7 @@ module vote (
             wire       later;
             wire       upper;
             wire       lower;
+            wire       pair;
 
             // Own bins n-1 and n+1
             vote_outranks_split #(.TIE(1)) own_p  (.above(rank_p[5*g +: 5]),  .below(rank), .outranks(earlier));
@@ -201,7 +202,8 @@ module vote (
                 vote_outranks_split #(.TIE(1)) rank_up_p  (.above(rank_p[5*H +: 5]),  .below(rank), .outranks(above_p));
                 vote_outranks_split #(.TIE(0)) rank_up_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .outranks(above_n1));
 
-                assign upper = share_p && above_p || share_n1 && above_n1 || pair_share[g] && pair_upper[g];
+                vote_yield_pair terms (.first_share(share_p), .first_above(above_p),
+                                       .second_share(share_n1), .second_above(above_n1), .yields(upper));
             end else begin : g_no_upper
                 assign upper = 1'b0;
             end
@@ -222,12 +224,25 @@ module vote (
                 vote_outranks_split #(.TIE(1)) rank_low_p  (.above(rank_p[5*H +: 5]),  .below(rank), .outranks(above_p));
                 vote_outranks_split #(.TIE(0)) rank_low_n1 (.above(rank_n1[5*H +: 5]), .below(rank), .outranks(above_n1));
 
-                assign lower = share_p && above_p || share_n1 && above_n1 || pair_share[H] && !pair_upper[H];
+                vote_yield_pair terms (.first_share(share_p), .first_above(above_p),
+                                       .second_share(share_n1), .second_above(above_n1), .yields(lower));
             end else begin : g_no_lower
                 assign lower = 1'b0;
             end
 
-            wire yields = earlier || later || upper || lower;
+            // Both neighbours in bin n
+            if (g == 0) begin : g_pair_first
+                vote_yield_pair terms (.first_share(pair_share[g]), .first_above(pair_upper[g]),
+                                       .second_share(1'b0), .second_above(1'b0), .yields(pair));
+            end else if (g == 23) begin : g_pair_last
+                vote_yield_pair #(.INVERT(1)) terms (.first_share(1'b0), .first_above(1'b0),
+                                                     .second_share(pair_share[g - 1]), .second_above(pair_upper[g - 1]),
+                                                     .yields(pair));
+            end else begin : g_pair_both
+                vote_yield_pair #(.INVERT(1)) terms (.first_share(pair_share[g]), .first_above(pair_upper[g]),
+                                                     .second_share(pair_share[g - 1]), .second_above(pair_upper[g - 1]),
+                                                     .yields(pair));
+            end
 
             // A losing key is cleared through the flip-flops' own reset, which
             // takes precedence over their enable, so the key needs no gate.
@@ -236,10 +251,15 @@ module vote (
             // input registers have not moved since. Only a third phase 1 in a
             // row could read a key cleared from newer inputs, and the timing
             // decoder gives at most two, at its lock (checked below).
-            wire clear = rst || ghost[g] || yields;
+            wire own;
+            wire clear;
 
-            // Zero rank and ghost reach the flag through its reset, to keep
-            // them off the yield terms
+            vote_yield_any own_any   (.terms({rst, ghost[g], earlier, later}), .any(own));
+            vote_yield_any clear_any (.terms({upper, lower, pair, own}), .any(clear));
+
+            // The flag takes the key reset as its input. Its own reset takes
+            // out a ghost and a zero rank, so of the reset's terms only the
+            // yield terms are left.
             wire drop_clear = rst || !cross_phase && (ghost[g] || rank == 5'd0);
 
             always @(posedge clk) begin
@@ -250,7 +270,7 @@ module vote (
                 if (drop_clear)
                     dropped[g] <= 1'b0;
                 else if (!cross_phase)
-                    dropped[g] <= yields;
+                    dropped[g] <= clear;
                 if (!cross_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
