@@ -130,6 +130,19 @@ module eth_bridge (
     wire loading_word = entry_taken && entry_type == ENTRY_DATA;
     wire request_good = entry_taken && entry_type == ENTRY_GOOD && runnable;
 
+    // The request is taken a cycle after its end mark, from a register,
+    // because the reply and event fields load about 140 flip-flops on it. Nothing
+    // is popped in that cycle, so the loaded fields are still those of the
+    // request.
+    reg accept;
+
+    always @(posedge clk) begin
+        if (rst)
+            accept <= 1'b0;
+        else
+            accept <= request_good;
+    end
+
     always @* begin
         buffer_write  = 1'b0;
         write_address = 7'd0;
@@ -238,7 +251,7 @@ module eth_bridge (
                         endcase
                     end
 
-                    if (request_good) begin
+                    if (accept) begin
                         state             <= FETCH_OP;
                         slot              <= 7'd1;
                         slot_data         <= 7'd2;

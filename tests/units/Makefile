@@ -40,9 +40,9 @@ eth-planted:
 	    echo "FAIL: the testbench passed a design padding to 56 bytes"; exit 1; \
 	else echo "PASS: the testbench failed on the planted fault, as it must"; fi
 
-# =====================================================================
+# ----------------------------------------------------------------------------
 # Bin ring equivalence
-# ============================================================================
+# ----------------------------------------------------------------------------
 
 # bins-equiv runs BINS_DUT and rtl/mt_bins.v of BINS_REF side by side and
 # compares every output in every cycle. BINS_REF is the last commit with the
@@ -65,7 +65,7 @@ bins-equiv:
 
 bins-equiv-planted:
 	REF=$(BINS_REF) CYCLES=200000 sh $(ROOT)/tests/units/bins_equiv.sh planted $(BUILD)/bins-equiv-planted
-=======
+
 # ----------------------------------------------------------------------------
 # Vote against its reference
 # ----------------------------------------------------------------------------
