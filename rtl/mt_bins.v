@@ -183,8 +183,9 @@ module mt_bins (
     // Readout copies {q, cnt} and {angle, hits} in block RAM, addressed a
     // cycle ahead. The word read misses the apply of the read cycle, which
     // is written a cycle later, and is undefined for the commit written in
-    // the read cycle, so the newer of the two is forwarded instead and the
-    // RAMs need no collision logic.
+    // the read cycle, so both are forwarded instead, the newer first, and
+    // the RAMs need no collision logic. The apply's words are the commit
+    // registers themselves.
     (* ram_style = "block", no_rw_check *)
     reg [5:0]  rank_ram [0:31];
     (* ram_style = "block", no_rw_check *)
@@ -192,10 +193,12 @@ module mt_bins (
 
     reg  [5:0]  rank_ram_word;
     reg  [20:0] data_ram_word;
-    reg  [5:0]  written_rank;
-    reg  [20:0] written_data;
     reg         rank_forward;
     reg         data_forward;
+    reg  [5:0]  pending_rank;
+    reg  [20:0] pending_data;
+    reg         rank_pending;
+    reg         data_pending;
 
     wire apply_hit  = apply && apply_slot == next_read_slot;
     wire commit_hit = commit && commit_slot == next_read_slot;
@@ -207,10 +210,12 @@ module mt_bins (
             data_ram[commit_slot] <= commit_data;
         rank_ram_word <= rank_ram[next_read_slot];
         data_ram_word <= data_ram[next_read_slot];
-        written_rank  <= apply_hit ? rank_new : commit_rank;
-        written_data  <= apply_hit && raise ? data_new : commit_data;
-        rank_forward  <= apply_hit || commit_hit;
-        data_forward  <= apply_hit && raise || commit_hit && commit_raise;
+        rank_forward  <= apply_hit;
+        data_forward  <= apply_hit && raise;
+        pending_rank  <= commit_rank;
+        pending_data  <= commit_data;
+        rank_pending  <= commit_hit;
+        data_pending  <= commit_hit && commit_raise;
     end
 
     // Bin C-10 is cleared at phase 0 of C, at the end of phase 1 of C-1,
@@ -286,8 +291,8 @@ module mt_bins (
     // Only the rank of an empty bin is cleared, because the vote never
     // looks at the angle or the hits of a candidate of rank zero.
     wire        read_valid  = bin_valid[read_slot];
-    wire [5:0]  read_rank   = rank_forward ? written_rank : rank_ram_word;
-    wire [20:0] read_data   = data_forward ? written_data : data_ram_word;
+    wire [5:0]  read_rank   = rank_forward ? commit_rank : rank_pending ? pending_rank : rank_ram_word;
+    wire [20:0] read_data   = data_forward ? commit_data : data_pending ? pending_data : data_ram_word;
     wire        bypass      = apply && apply_slot == read_slot;
     wire        early_valid = read_valid || bypass;
 
@@ -391,11 +396,11 @@ module mt_bins (
     end
 
     always @(posedge clk) begin
-        if (rank_collided && !rank_forward && rank_used) begin
+        if (rank_collided && !rank_forward && !rank_pending && rank_used) begin
             $display("bin ring: readout used the rank block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end
-        if (data_collided && !data_forward && data_used) begin
+        if (data_collided && !data_forward && !data_pending && data_used) begin
             $display("bin ring: readout used the hit block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end

@@ -81,17 +81,26 @@ module mt_engine #(
     reg [5:0] now;
     reg       cross_phase;
 
+    // The bin ring has its own copy of the count and phase, kept apart from
+    // the store's by synthesis, so that each copy is placed by its own loads
+    (* keep *) reg [5:0] bins_now;
+    (* keep *) reg       bins_phase;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             count_held  <= 6'd0;
             phase_held  <= 1'b0;
             now         <= 6'd0;
             cross_phase <= 1'b0;
+            bins_now    <= 6'd0;
+            bins_phase  <= 1'b0;
         end else begin
             count_held  <= decoder_count;
             phase_held  <= decoder_phase;
             now         <= count_held + 6'd1 + {5'd0, cross_phase};
             cross_phase <= !phase_held;
+            bins_now    <= count_held + 6'd1 + {5'd0, cross_phase};
+            bins_phase  <= !phase_held;
         end
     end
 
@@ -649,8 +658,8 @@ module mt_engine #(
         .clk           (clk),
         .rst           (rst),
         .clear         (clear),
-        .cross_count   (now),
-        .cross_phase   (cross_phase),
+        .cross_count   (bins_now),
+        .cross_phase   (bins_phase),
         .job_valid     (a_valid),
         .job_first     (a_first),
         .job_last      (a_last),

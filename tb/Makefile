@@ -76,17 +76,18 @@ selftest: $(BINARY)
 	    status=$$?; tail -n 3 $(BUILD)/selftest_bad.log; test $$status -eq 1
 
 # The bin ring's read-during-write assertion, seen to fail once: a copy of
-# the design whose bin ring never forwards the written word must stop on the
-# assertion in tb_same_crossing. A patch that no longer applies fails too.
+# the design whose bin ring never forwards the word written in its read cycle
+# must stop on the assertion in tb_same_crossing. A patch that no longer
+# applies fails too.
 PLANTED := $(BUILD)/no_forward
 
 no-forward:
 	rm -rf $(PLANTED)
 	mkdir -p $(PLANTED)/rtl
 	cp $(ROOT)/rtl/*.v $(PLANTED)/rtl/
-	sed -i -e 's/^\( *rank_forward *<=\).*;/\1 1'"'"'b0;/' \
-	    -e 's/^\( *data_forward *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
-	test $$(grep -c "_forward *<= 1'b0;" $(PLANTED)/rtl/mt_bins.v) -eq 2
+	sed -i -e 's/^\( *rank_pending *<=\).*;/\1 1'"'"'b0;/' \
+	    -e 's/^\( *data_pending *<=\).*;/\1 1'"'"'b0;/' $(PLANTED)/rtl/mt_bins.v
+	test $$(grep -c "_pending *<= 1'b0;" $(PLANTED)/rtl/mt_bins.v) -eq 2
 	$(MAKE) --no-print-directory BUILD=$(PLANTED)/obj RTL_DIR=$(PLANTED)/rtl $(PLANTED)/obj/Vtb_harness
 	cd $(ROOT) && $(PLANTED)/obj/Vtb_harness $(CASES)/tb_same_crossing.txt > $(PLANTED)/run.log 2>&1; \
 	    status=$$?; grep -m1 "bin ring: .* written in its read cycle" $(PLANTED)/run.log && \
