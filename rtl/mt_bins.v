@@ -99,10 +99,16 @@ module mt_bins (
     reg [15:0] head_hits;
     reg [5:0]  sol_bin;
     reg [4:0]  sol_angle;
+    reg        too_late;
 
+    // Only a three-layer solution in bin t - 16 can be late (section 8.7 of
+    // the specification), so lateness is decided as the solution is
+    // appended, from the job's crossing and the count of the apply cycle,
+    // and the apply starts from a register. A simulation check compares it
+    // with the bin's age at the apply.
+    wire [5:0]  edge_age = cross_count + {5'd0, cross_phase} - job_cross + 6'd16;
+    wire        due_late = !job_four && on_edge && edge_age >= 6'd36;
     wire        applying = held && !clear;
-    wire [5:0]  age      = cross_count - sol_bin;
-    wire        too_late = age >= 6'd36;
     wire        append   = offered && !clear;
     wire [27:0] appended = {job_hits, job_four, offered_solution};
 
@@ -112,6 +118,7 @@ module mt_bins (
         else
             held <= append;
         {head_hits, head_four, sol_bin, sol_angle} <= appended;
+        too_late <= due_late;
     end
 
     assign late = applying && too_late;
@@ -294,16 +301,29 @@ module mt_bins (
     wire [5:0]  read_rank   = rank_forward ? commit_rank : rank_pending ? pending_rank : rank_ram_word;
     wire [20:0] read_data   = data_forward ? commit_data : data_pending ? pending_data : data_ram_word;
     wire        bypass      = apply && apply_slot == read_slot;
-    wire        early_valid = read_valid || bypass;
 
-    reg  [26:0] early;
+    // The solution applied with the read of bin n is taken from the commit
+    // registers in phase 0, so the apply's comparison ends at a flag
+    reg  [5:0]  early_rank;
+    reg  [20:0] early_data;
+    reg         early_bypass;
+    reg         early_raise;
 
     always @(posedge clk) begin
-        if (rst)
-            early <= 27'd0;
-        else if (cross_phase)
-            early <= {early_valid ? (bypass ? rank_new : read_rank) : 6'd0, bypass && raise ? data_new : read_data};
+        if (rst) begin
+            early_rank   <= 6'd0;
+            early_data   <= 21'd0;
+            early_bypass <= 1'b0;
+            early_raise  <= 1'b0;
+        end else if (cross_phase) begin
+            early_rank   <= read_valid ? read_rank : 6'd0;
+            early_data   <= read_data;
+            early_bypass <= bypass;
+            early_raise  <= bypass && raise;
+        end
     end
+
+    wire [26:0] early = {early_bypass ? commit_rank : early_rank, early_raise ? commit_data : early_data};
 
     integer h;
 
@@ -382,15 +402,20 @@ module mt_bins (
     // solution on the edge is the one in bin t - 16, and the job's flag
     // must say that the last laterality is applied after that bin is read.
     wire [5:0] edge_bin  = job_cross - 6'd16;
-    wire [5:0] apply_age = cross_count + {5'd0, cross_phase} - edge_bin;
+
+    wire [5:0] bin_age = cross_count - sol_bin;
 
     always @(posedge clk) begin
+        if (applying && too_late != (bin_age >= 6'd36)) begin
+            $display("bin ring: lateness %0d of bin %0d at count %0d", too_late, sol_bin, cross_count);
+            $stop;
+        end
         if (job_valid && kept && on_edge != (bin == edge_bin)) begin
             $display("bin ring: edge flag %0d for bin %0d of crossing %0d", on_edge, bin, job_cross);
             $stop;
         end
-        if (job_valid && job_four && job_last && job_edge_late != (apply_age >= 6'd36)) begin
-            $display("bin ring: late edge flag %0d at apply age %0d", job_edge_late, apply_age);
+        if (job_valid && job_four && job_last && job_edge_late != (edge_age >= 6'd36)) begin
+            $display("bin ring: late edge flag %0d at apply age %0d", job_edge_late, edge_age);
             $stop;
         end
     end
