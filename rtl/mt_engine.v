@@ -81,10 +81,12 @@ module mt_engine #(
     reg [5:0] now;
     reg       cross_phase;
 
-    // The bin ring has its own copy of the count and phase, kept apart from
-    // the store's by synthesis, so that each copy is placed by its own loads
+    // The bin ring and the store ageing have their own copies of the count
+    // and phase, kept apart by synthesis, so that each copy is placed by its
+    // own loads
     (* keep *) reg [5:0] bins_now;
     (* keep *) reg       bins_phase;
+    (* keep *) reg       store_phase;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -94,6 +96,7 @@ module mt_engine #(
             cross_phase <= 1'b0;
             bins_now    <= 6'd0;
             bins_phase  <= 1'b0;
+            store_phase <= 1'b0;
         end else begin
             count_held  <= decoder_count;
             phase_held  <= decoder_phase;
@@ -101,6 +104,7 @@ module mt_engine #(
             cross_phase <= !phase_held;
             bins_now    <= count_held + 6'd1 + {5'd0, cross_phase};
             bins_phase  <= !phase_held;
+            store_phase <= !phase_held;
         end
     end
 
@@ -235,9 +239,9 @@ module mt_engine #(
         end else begin
             for (s = 0; s < 16; s = s + 1)
                 if (pop && target_hot[s]) begin
-                    store_valid[s]  <= !(cross_phase && head_cross[4:0] == aged);
+                    store_valid[s]  <= !(store_phase && head_cross[4:0] == aged);
                     store_parity[s] <= head_parity;
-                end else if (cross_phase && store_cross[5*s +: 5] == aged) begin
+                end else if (store_phase && store_cross[5*s +: 5] == aged) begin
                     store_valid[s]  <= 1'b0;
                 end
         end
