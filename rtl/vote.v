@@ -282,7 +282,9 @@ module vote (
     // ========================================================================
 
     // Keys are zero for dropped candidates, so ties go to the lower group
-    // and an all-zero result means no primitive.
+    // and an all-zero result means no primitive. The comparisons are three
+    // LUTs deep. The better of each pair {0, 1} and {2, 3} is chosen beside
+    // the test for which pair leads, so a quad is five LUTs deep.
     reg [6*5-1:0] key2;
     reg [6*5-1:0] angle2;
     reg [6*2-1:0] pick2;
@@ -301,46 +303,42 @@ module vote (
             wire ge13;
             wire ge23;
 
-            vote_outranks #(.TIE(1)) cmp01 (.above(k0), .below(k1), .enable(1'b1), .outranks(ge01));
-            vote_outranks #(.TIE(1)) cmp02 (.above(k0), .below(k2), .enable(1'b1), .outranks(ge02));
-            vote_outranks #(.TIE(1)) cmp03 (.above(k0), .below(k3), .enable(1'b1), .outranks(ge03));
-            vote_outranks #(.TIE(1)) cmp12 (.above(k1), .below(k2), .enable(1'b1), .outranks(ge12));
-            vote_outranks #(.TIE(1)) cmp13 (.above(k1), .below(k3), .enable(1'b1), .outranks(ge13));
-            vote_outranks #(.TIE(1)) cmp23 (.above(k2), .below(k3), .enable(1'b1), .outranks(ge23));
+            vote_outranks_split #(.TIE(1)) cmp01 (.above(k0), .below(k1), .outranks(ge01));
+            vote_outranks_split #(.TIE(1)) cmp02 (.above(k0), .below(k2), .outranks(ge02));
+            vote_outranks_split #(.TIE(1)) cmp03 (.above(k0), .below(k3), .outranks(ge03));
+            vote_outranks_split #(.TIE(1)) cmp12 (.above(k1), .below(k2), .outranks(ge12));
+            vote_outranks_split #(.TIE(1)) cmp13 (.above(k1), .below(k3), .outranks(ge13));
+            vote_outranks_split #(.TIE(1)) cmp23 (.above(k2), .below(k3), .outranks(ge23));
 
-            wire win0 = ge01 & ge02 & ge03;
-            wire win1 = ~ge01 & ge12 & ge13;
-            wire win2 = ~ge02 & ~ge12 & ge23;
+            // Pair {0, 1} leads when one of it outranks both of {2, 3}
+            wire       first = ge02 && ge03 || ge12 && ge13;
 
-            reg [1:0] pick;
-            reg [4:0] key;
-            reg [4:0] angle;
+            // Better of each pair
+            wire [9:0] first_pair;
+            wire [9:0] second_pair;
 
-            always @(*) begin
-                if (win0)
-                    pick = 2'd0;
-                else if (win1)
-                    pick = 2'd1;
-                else if (win2)
-                    pick = 2'd2;
-                else
-                    pick = 2'd3;
-                case (pick)
-                    2'd0:    begin key = k0; angle = angle1[5*(4*b)     +: 5]; end
-                    2'd1:    begin key = k1; angle = angle1[5*(4*b + 1) +: 5]; end
-                    2'd2:    begin key = k2; angle = angle1[5*(4*b + 2) +: 5]; end
-                    default: begin key = k3; angle = angle1[5*(4*b + 3) +: 5]; end
-                endcase
-            end
+            vote_pair_pick #(.WIDTH(10)) pick_first (
+                .low        (ge01),
+                .low_value  ({k0, angle1[5*(4*b) +: 5]}),
+                .high_value ({k1, angle1[5*(4*b + 1) +: 5]}),
+                .value      (first_pair)
+            );
+
+            vote_pair_pick #(.WIDTH(10)) pick_second (
+                .low        (ge23),
+                .low_value  ({k2, angle1[5*(4*b + 2) +: 5]}),
+                .high_value ({k3, angle1[5*(4*b + 3) +: 5]}),
+                .value      (second_pair)
+            );
 
             always @(posedge clk) begin
                 if (rst)
                     key2[5*b +: 5] <= 5'd0;
                 else if (cross_phase)
-                    key2[5*b +: 5] <= key;
+                    key2[5*b +: 5] <= first ? first_pair[9:5] : second_pair[9:5];
                 if (cross_phase) begin
-                    angle2[5*b +: 5] <= angle;
-                    pick2[2*b +: 2]  <= pick;
+                    angle2[5*b +: 5] <= first ? first_pair[4:0] : second_pair[4:0];
+                    pick2[2*b +: 2]  <= first ? {1'b0, !ge01} : {1'b1, !ge23};
                 end
             end
         end
@@ -350,8 +348,8 @@ module vote (
     // Stage 3: best of six, phase 0 of crossing n+38
     // ========================================================================
 
-    // Quad x wins when it is at least every later quad and above every
-    // earlier one, so one comparison per pair serves both quads.
+    // ahead[x][y] is set when quad x outranks quad y, with the tie going to
+    // the lower quad. One comparison per pair of quads serves both.
     wire [5:0] ahead [0:5];
 
     genvar x;
@@ -360,12 +358,13 @@ module vote (
         for (x = 0; x < 6; x = x + 1) begin : g_row
             for (y = 0; y < 6; y = y + 1) begin : g_column
                 if (y > x) begin : g_compare
-                    vote_outranks #(.TIE(1)) compare (
+                    vote_outranks_split #(.TIE(1)) compare (
                         .above    (key2[5*x +: 5]),
                         .below    (key2[5*y +: 5]),
-                        .enable   (1'b1),
                         .outranks (ahead[x][y])
                     );
+                end else if (y < x) begin : g_mirror
+                    assign ahead[x][y] = !ahead[y][x];
                 end else begin : g_none
                     assign ahead[x][y] = 1'b0;
                 end
@@ -373,40 +372,66 @@ module vote (
         end
     endgenerate
 
-    reg  [5:0]  win;
-    reg  [4:0]  key3;
-    reg  [4:0]  angle3;
-    reg  [4:0]  group3;
-    reg  [2:0]  links3;
-    reg  [4:0]  group;
-    integer     i;
-    integer     j;
+    // The quads go in pairs {0, 1}, {2, 3} and {4, 5}. A quad that outranks
+    // the four outside its pair makes its pair hold the winner, and the pair
+    // then gives the better of its two. Exactly one pair holds it, so the
+    // held values are ORed. The choice within a pair and the test of the pair
+    // are side by side, which keeps the stage six LUTs deep.
+    wire [5:0]  leads;
+    wire [16:0] held [0:2];
 
-    always @(*) begin
-        for (i = 0; i < 6; i = i + 1) begin
-            win[i] = 1'b1;
-            for (j = 0; j < 6; j = j + 1) begin
-                if (j < i && ahead[j][i])
-                    win[i] = 1'b0;
-                if (j > i && !ahead[i][j])
-                    win[i] = 1'b0;
-            end
+    generate
+        for (x = 0; x < 6; x = x + 1) begin : g_lead
+            wire [5:0] outside = ahead[x] | 6'b000011 << 2*(x/2);
+
+            assign leads[x] = &outside;
         end
 
-        group  = 5'd0;
-        key3   = 5'd0;
-        angle3 = 5'd0;
-        group3 = 5'd0;
-        links3 = 3'd0;
-        for (i = 0; i < 6; i = i + 1)
-            if (win[i]) begin
-                group  = {i[2:0], pick2[2*i +: 2]};
-                key3   = key3   | key2[5*i +: 5];
-                angle3 = angle3 | angle2[5*i +: 5];
-                group3 = group3 | group;
-                links3 = links3 | links_of(group);
-            end
-    end
+        for (x = 0; x < 6; x = x + 2) begin : g_pairs
+            localparam [2:0] LOW  = x;
+            localparam [2:0] HIGH = x + 1;
+
+            wire [1:0]  pick_low  = pick2[2*x +: 2];
+            wire [1:0]  pick_high = pick2[2*(x + 1) +: 2];
+            wire [14:0] better;
+
+            vote_pair_pick #(.WIDTH(15)) pick (
+                .low        (ahead[x][x + 1]),
+                .low_value  ({key2[5*x +: 5], angle2[5*x +: 5], pick_low, links_of({LOW, pick_low})}),
+                .high_value ({key2[5*(x + 1) +: 5], angle2[5*(x + 1) +: 5], pick_high, links_of({HIGH, pick_high})}),
+                .value      (better)
+            );
+
+            // Two more bits for the group, set for the upper quad of the pair
+            // and for the pair itself
+            vote_pair_hold #(.WIDTH(17)) hold (
+                .low_leads  (leads[x]),
+                .high_leads (leads[x + 1]),
+                .value      ({better, ahead[x + 1][x], 1'b1}),
+                .held       (held[x/2])
+            );
+        end
+    endgenerate
+
+    wire [16:1] chosen;
+    wire        low_quality;
+
+    vote_pair_join #(.WIDTH(16)) join_all (.first(held[0][16:1]), .second(held[1][16:1]), .third(held[2][16:1]),
+                                           .value(chosen));
+
+    // The low quality bit is its own inverted join to avoid an inverter
+    // behind the join
+    vote_pair_join #(.WIDTH(1), .INVERT(1)) join_quality (
+        .first  (held[0][16]),
+        .second (held[1][16]),
+        .third  (held[2][16]),
+        .value  (low_quality)
+    );
+
+    wire [4:0]  key3   = chosen[16:12];
+    wire [4:0]  angle3 = chosen[11:7];
+    wire [4:0]  group3 = {held[2][0], held[1][0], chosen[1], chosen[6:5]};
+    wire [2:0]  links3 = chosen[4:2];
 
     // Any quad key set means a primitive. Taken from the quad keys rather
     // than from the chosen one, to keep the output reset off the end of the
@@ -421,7 +446,7 @@ module vote (
             prim_angle   <= 5'd0;
             prim_links   <= 3'd0;
         end else if (!cross_phase) begin
-            prim_quality <= {key3[4], !key3[4]};
+            prim_quality <= {key3[4], low_quality};
             prim_count   <= key3[3:0];
             prim_group   <= group3;
             prim_angle   <= angle3;
