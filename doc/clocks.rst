@@ -276,7 +276,10 @@ one of four relays, each serving six neighbouring engines, and then a register
 of the engine's own, so each of the two routes has a whole engine cycle. The
 engine forms the current count from the held one, one count and its own
 phase, which equals the decoder's count in every cycle except the three after
-the count is loaded at its start. The
+the count is loaded at its start. Inside the engine the bin ring and the store
+ageing each take their own register of the count or the phase, so no copy has
+to serve loads at both ends of an engine that the placer has spread between
+block RAM rows. The
 engine reset and the resync clear reach every engine through one fanout
 instance per engine, which repeats the last stage of the reset synchronizer
 and holds its own clear register, fed from the decoder's next-cycle clear.
