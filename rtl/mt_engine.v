@@ -81,32 +81,41 @@ module mt_engine #(
     reg [5:0] now;
     reg       cross_phase;
 
-    // The bin ring and the store ageing have their own copies of the count
-    // and phase, kept apart by synthesis, so that each copy is placed by its
-    // own loads
-    (* keep *) reg [5:0] bins_now;
-    (* keep *) reg       bins_phase;
-    (* keep *) reg       store_phase;
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             count_held  <= 6'd0;
             phase_held  <= 1'b0;
             now         <= 6'd0;
             cross_phase <= 1'b0;
-            bins_now    <= 6'd0;
-            bins_phase  <= 1'b0;
-            store_phase <= 1'b0;
         end else begin
             count_held  <= decoder_count;
             phase_held  <= decoder_phase;
             now         <= count_held + 6'd1 + {5'd0, cross_phase};
             cross_phase <= !phase_held;
-            bins_now    <= count_held + 6'd1 + {5'd0, cross_phase};
-            bins_phase  <= !phase_held;
-            store_phase <= !phase_held;
         end
     end
+
+    // The bin ring and the store ageing have their own copies of the count
+    // and phase, so that each copy is placed beside its own loads
+    wire [5:0] bins_now;
+    wire       bins_phase;
+    wire       store_phase;
+
+    mt_count bins_count (
+        .clk        (clk),
+        .rst        (rst),
+        .count_held (count_held),
+        .phase_held (phase_held),
+        .count      (bins_now),
+        .phase      (bins_phase)
+    );
+
+    mt_phase store_copy (
+        .clk        (clk),
+        .rst        (rst),
+        .phase_held (phase_held),
+        .phase      (store_phase)
+    );
 
     integer l, s;
 
