@@ -96,6 +96,12 @@ module regs_eth (
             request   <= request_1;
         end
 
+    // Local copy of the write data, which the bridge holds as well
+    reg [31:0] wdata;
+
+    always @(posedge eth_clk)
+        wdata <= bus_wdata;
+
     integer m;
 
     always @(posedge eth_clk) begin
@@ -335,32 +341,32 @@ module regs_eth (
             if (request && !is_engine && !is_rate) begin
                 local_rdata  <= read_value;
                 local_status <= is_unmapped ? STATUS_ADDRESS : STATUS_OK;
-                local_done   <= !is_spy_data && !(is_spy_control && bus_write && bus_wdata[2]);
+                local_done   <= !is_spy_data && !(is_spy_control && bus_write && wdata[2]);
 
                 if (is_spy_data)
                     spy_wait <= 3'b001;
 
                 if (bus_write) begin
-                    if (is_soft_reset && bus_wdata[4:0] != 5'd0) begin
-                        reset_bits  <= bus_wdata[4:0];
+                    if (is_soft_reset && wdata[4:0] != 5'd0) begin
+                        reset_bits  <= wdata[4:0];
                         reset_count <= RESET_HOLD;
                     end
                     if (is_rate_gate)
-                        rate_gate <= bus_wdata[15:0];
+                        rate_gate <= wdata[15:0];
                     if (is_spy_control) begin
-                        spy_source <= bus_wdata[1:0];
-                        spy_arm    <= bus_wdata[2];
-                        if (bus_wdata[2])
+                        spy_source <= wdata[1:0];
+                        spy_arm    <= wdata[2];
+                        if (wdata[2])
                             arm_count <= ARM_HOLD;
                     end
                     if (is_spy_start)
-                        spy_start <= bus_wdata;
+                        spy_start <= wdata;
                     if (is_mdio_cmd && !mdio_busy) begin
                         mdio_start    <= 1'b1;
-                        mdio_wdata    <= bus_wdata[15:0];
-                        mdio_register <= bus_wdata[20:16];
-                        mdio_phy      <= bus_wdata[25:21];
-                        mdio_read     <= bus_wdata[26];
+                        mdio_wdata    <= wdata[15:0];
+                        mdio_register <= wdata[20:16];
+                        mdio_phy      <= wdata[25:21];
+                        mdio_read     <= wdata[26];
                     end
                 end
             end
