@@ -287,8 +287,8 @@ The release stage, the vote and the transmitter keep their own copies of the
 count, the phase and the clear. The release decodes the group ports of a frame
 when it arrives and puts every hit into its FIFO a cycle after the frame has
 been read, so the head choice starts from registers. Each pop leaves through
-one transport register per link and then a port register per group, which the
-placer can put beside its engine, so the route across the device has a cycle
+one transport register per link, with a load flag per group port, and then a
+port register per group, which the placer can put beside its engine, so the route across the device has a cycle
 of its own (Design Specification, sections 7.1 and 7.2). The earlier release
 of frames t to t + 3 takes that cycle back, so none of these copies adds a
 stage to the latency budget. Each link receiver drives its wire rates, spy

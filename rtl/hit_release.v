@@ -337,20 +337,22 @@ module hit_release (
 
     // The pop leaves through one register per link before it crosses the
     // device to the group ports, so neither cycle has both the head choice
-    // and the long route. A pop in the cycle before a resync clear is
-    // dropped here, as the clear reaches the engines a cycle too early to
-    // stop it.
-    reg  [2:0]      moved_valid;
+    // and the long route. Each port has its own load flag, so no single
+    // flip-flop drives the loads of a whole link. A pop in the cycle before
+    // a resync clear is dropped here, as the clear reaches the engines a
+    // cycle too early to stop it.
     reg  [3*PW-1:0] moved_data;
-    reg  [3*NP-1:0] moved_ports;
+    reg  [3*NP-1:0] moved_load;
+
+    integer route;
 
     always @(posedge clk) begin
-        if (rst)
-            moved_valid <= 3'd0;
-        else
-            moved_valid <= pop_valid & {3{~clear_next}};
-        moved_data  <= pop_data;
-        moved_ports <= pop_ports;
+        for (route = 0; route < 3; route = route + 1)
+            if (rst)
+                moved_load[NP*route +: NP] <= {NP{1'b0}};
+            else
+                moved_load[NP*route +: NP] <= pop_ports[NP*route +: NP] & {NP{pop_valid[route] & ~clear_next}};
+        moved_data <= pop_data;
     end
 
     // ========================================================================
@@ -359,7 +361,7 @@ module hit_release (
 
     // Every group port has its own register, loaded with the hit in the
     // cycle after the pop, so the placer can put it next to its engine. Its
-    // load comes from the port bits of the head. The data registers load
+    // load comes from its own flag. The data registers load
     // only with their own port's hit, which also keeps synthesis from merging
     // the copies of one link. The ports do not depend on the clear, because
     // the engines gate their queues with it.
@@ -385,7 +387,7 @@ module hit_release (
             reg           valid_a;
             reg  [12:0]   hit_a;
 
-            wire          load_a = moved_valid[LINK_A] && moved_ports[NP*LINK_A + BIT_A];
+            wire          load_a = moved_load[NP*LINK_A + BIT_A];
 
             always @(posedge clk) begin
                 if (rst)
@@ -408,7 +410,7 @@ module hit_release (
                 reg           valid_b;
                 reg  [12:0]   hit_b;
 
-                wire          load_b = moved_valid[LINK_B] && moved_ports[NP*LINK_B + BIT_B];
+                wire          load_b = moved_load[NP*LINK_B + BIT_B];
 
                 always @(posedge clk) begin
                     if (rst)
