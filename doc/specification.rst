@@ -569,14 +569,15 @@ engine must reach 106.7 MHz out of context, a third above the engine clock.
 The one-lane engine with two slots per cell took 2,594 LUTs with two hit ports
 (commit f29f4ff). One slot per cell removes the 32 window tests, the slot
 choices of the sequencer and half of the store and its ageing compares. The
-budget of each block, and what the engine with two hit ports takes (Engine
-Area, Straightest Choice, Ghost Window and Lane Terms, section 8), are given in
-the following table.
+budget of each block, and what the engine with two hit ports takes in
+synthesis of the whole design at commit a8f1d08 (Place-and-Route Runs after
+the Bin Ring and Vote Depth Cuts, section 3), are given in the following
+table.
 
 =================================  ======  ========  ==========================================
 Block                              Budget  Measured  Basis of the budget
 =================================  ======  ========  ==========================================
-Hit queue, head, store, ageing,    350     650       8 x 13 LUT RAM, pointers, count, head,
+Hit queue, head, store, ageing,    350     651       8 x 13 LUT RAM, pointers, count, head,
 sequencer and operand fetch                          16 slots with one compare each,
                                                      lowest-entry select, shape word,
                                                      laterality count, deadline, pop,
@@ -584,14 +585,18 @@ sequencer and operand fetch                          16 slots with one compare e
 Job flags                          80      108       28 entries, partner cells by the new j
 Lane                               600     487       section 8.4, divider and corrections in
                                                      block RAM
-Bins, solution queue, ghost list   420     430       section 8.5, readout ring in block RAM
-Total                              1,450   1,675     1,570 with one hit port
+Bins, solution queue, ghost list   420     527       section 8.5, readout ring in block RAM
+Total                              1,450   1,773     1,663 with one hit port
 =================================  ======  ========  ==========================================
 
-The engine misses its budget by 225 LUTs with two hit ports and 120 with one.
+The engine misses its budget by 323 LUTs with two hit ports and 213 with one.
 The first row holds most of it, of which the LUT RAM of the hit queue and the
 operand copy takes 120 and the ageing compares of the 16 slots about 75. The
-lane is within its budget, because the item words carry the signs and
+bins took 430 LUTs until their block RAM writes and ghost-list push moved a
+cycle after the apply (section 8.5). The forwards of the pending words into
+the readout, the pending ghost entry and the bins' own count copy add 97,
+because the single-cycle apply missed the engine clock in the full device.
+The lane is within its budget, because the item words carry the signs and
 curvatures of its sums, which enter the carry cells directly (Mean-Timer
 Tables, section 4). The tables stay in block RAM (items, quotients,
 corrections and two readout copies of the bin ring, five per engine).

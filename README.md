@@ -27,9 +27,11 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (21 minutes from an empty build folder with an empty HOME
-at commit fc074d5, 28 passed, 0 failed, with the listed miss five_job_burst
-reported as KNOWN, on a machine that was running other jobs). A check listed
+`N passed, N failed` (29 minutes from a clean clone with an empty build folder
+and an empty HOME at commit a8f1d08, 32 passed, 0 failed, with the listed miss
+five_job_burst reported as KNOWN, on a machine that was running six
+place-and-route jobs at the same time; 21 minutes at fc074d5 with fewer
+other jobs). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
 or fails some other way.
@@ -38,11 +40,12 @@ models, the clocks and resets, lint, whole-design synthesis and packing, the
 device fit and the planning limit, the model unit tests, the model efficiency
 target, the short and long top-level testbench cases against the model
 (primitives, every engine's candidates and counters, register replies and
-readout events), the bin ring's forwarding check, the planted engine faults,
+readout events), the bin ring's forwarding check, the bin ring and the vote
+against their earlier versions cycle by cycle, the planted engine faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
 with their planted faults, and the planted faults of the design.
 
-Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
+Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=4`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
 full-size result from a clean checkout). The model builds with `make -C model`
 and the testbench with `make -C tb`, whose `short` and `long` targets run the
@@ -76,44 +79,49 @@ commit and the run that each figure comes from.
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | fc074d5, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults`; 421dade, 30 of 30 short |
-| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught | fc074d5, checks `unit-readout`, `unit-eth`, `unit-registers` |
-| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | fc074d5, check `mutants` |
-| Lint (Verilator -Wall) | clean | | 421dade, check `lint` |
-| Whole-design synthesis and packing | done, every unit built | 50,862 LUTs, 603 LUT RAMs, 38,100 FFs, 154 block RAMs, 56,648 LUT cells after packing (9b286fe); 57,038 LUT cells (421dade) | runs/pnr-transport-area |
-| Device fit and planning limit of 75 % of the LUT cells | met | 68 % | 421dade, checks `fit` and `planning-limit` |
-| Engine area, budget 1,450 LUTs | missed | 1,570 (one hit port), 1,675 (two) | a0138ee, runs/engine-area |
-| Place and route, grade 8 | every clock met on one run; engine clock missed on the others | ddb8e75 seed 4: engine 82.33, eth 131.75, eth_rx 166.39, receive 100.01 / 113.62 / 124.18 MHz, no hold violation reported; 9b286fe seeds 1 to 4: engine 72.93 to 78.03 MHz, every other clock met; 421dade seeds 1 and 4: engine 78.08 and 77.53 MHz, every other clock met, seeds 2 and 3 not routed | runs/pnr-transport-area |
-| Place and route, grade 7 | engine clock missed | 9b286fe seed 1: engine 72.07 MHz, eth 125.72, eth_rx 160.46 and every receive clock met; 421dade seed 1: engine 73.58 MHz, eth 123.92 MHz, the others met | runs/pnr-transport-area |
-| Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 137.55 / 135.96 MHz (two hit ports), 134.01 / 131.51 MHz (one); grade 7: 113.44 / 121.92 and 118.37 / 113.82 MHz (seeds 1 / 2) | a0138ee, runs/engine-area |
+| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | a8f1d08, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | a8f1d08, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | a8f1d08, check `mutants` |
+| Lint (Verilator -Wall) | clean | | a8f1d08, check `lint` |
+| Whole-design synthesis and packing | done, every unit built | 53,337 LUTs, 603 LUT RAMs, 39,354 FFs, 154 block RAMs, 59,219 LUT cells after packing | a8f1d08, runs/pnr-bin-ring-vote |
+| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | a8f1d08, checks `fit` and `planning-limit` |
+| Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
+| Place and route, grade 8 | met on the committed seed 4 and on seeds 2 and 3 | a8f1d08 seed 4: engine 89.30, eth 153.07, eth_rx 170.71, receive 108.51 / 112.33 / 126.61 MHz; seeds 2 and 3: engine 84.88 and 83.72 MHz, every other clock met; no hold violation reported; seed 1 had not finished routing when this was written | runs/pnr-bin-ring-vote |
+| Place and route, grade 7 | engine clock and eth_clk missed | a8f1d08 seed 1: engine 77.50, eth 123.81, receive 75.82 / 91.74 / 113.87 MHz; seed 2: engine 72.46, eth 120.37 MHz, the others met; ef36d51 seed 1: engine 77.56 MHz, the best so far | runs/pnr-bin-ring-vote |
+| Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 144.59 / 141.16 MHz, grade 7: 116.21 / 118.91 MHz (two hit ports, seeds 1 / 2) | a31bea3, runs/pnr-bin-ring-vote |
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
-| Out-of-context timing, vote and release | met on both grades | vote 136.46 / 134.08 MHz (grade 8), 112.17 / 117.70 MHz (grade 7); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | 99b956b, runs/vote-area; ea31c97, runs/release-transport |
+| Out-of-context timing, vote and release | met on both grades | vote 153.21 / 165.81 MHz (grade 8), 139.41 MHz (grade 7 seed 1); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | bfa27eb, runs/pnr-bin-ring-vote; ea31c97, runs/release-transport |
 | Out-of-context timing, counters, rates, spy | met, except the spy's eth clock on grade 7 | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz, spy eth_clk 170.42 / 142.94 MHz (grade 8 / 7, seed 1) | f39a028, runs/counter-area |
 | Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. The engine clock does not yet meet 80 MHz on two seeds of one netlist.
-   ddb8e75 met every clock on grade 8 seed 4 (82.33 MHz) and missed on seed
-   1 (74.34 MHz); 9b286fe reached 72.93 to 78.03 MHz on grade 8 seeds 1 to 4
-   and 72.07 MHz on grade 7 seed 1 (runs/pnr-transport-area). The worst
-   paths were the decoder's count across the device, the engine-domain
-   register decode, the vote's first stage and the bin ring's apply into its
-   rank block RAM. 421dade relays the count and registers the decode, and
-   reached 78.08 and 77.53 MHz on seeds 1 and 4, now limited by the bin
-   ring's apply with its ghost-list push and by the vote's first stage,
-   which are not yet changed (runs/pnr-transport-area, sections 5 and 7).
-2. Grade 7 does not close: the engine clock reaches 73.58 MHz at best
-   (421dade seed 1), and eth_clk met 125 MHz on 9b286fe seed 1 (125.72 MHz)
-   but not on 421dade seed 1 (123.92 MHz).
-3. Some seeds do not finish routing: router2's overuse falls to a few hundred
-   wires and then rises again (runs/pnr-transport-area, section 4).
-4. Each engine takes 1,570 LUTs (1,675 with two hit ports) against the
+1. Grade 7 does not close. The engine clock reaches 77.50 MHz on a8f1d08
+   seed 1 (77.56 on ef36d51), eth_clk 123.81 MHz and link 0's receive clock
+   75.82 MHz on the same run (runs/pnr-bin-ring-vote). Three netlists with
+   fixes from the reports (9b286fe, 421dade, a8f1d08) reached 72.07, 73.58
+   and 77.50 MHz. What limits it now are single registers whose one route
+   crosses the device in a cycle: the release's transport data to the group
+   ports (12.44 ns), the decoder's resync clear to the engines' clear
+   registers (13.34 ns), the Ethernet register decode and request handshake,
+   and link 0's receiver spread from its pins to its crossing FIFO. Each
+   needs another register stage or a floorplan, and the latency budget has
+   no free cycle at the transport or the clear.
+2. Grade 8 seed 1 of a8f1d08 had not finished routing after 246 router
+   iterations: its overuse fell to 33 wires and rose again to 312
+   (runs/pnr-bin-ring-vote, section 6). Seed 1 of ef36d51 met every clock at
+   93.97 MHz.
+3. Some runs take long to route: router2 held one to seventy overused wires
+   for more than a hundred iterations on some seeds, around the vote and the
+   event counters in the middle of the device (runs/pnr-bin-ring-vote,
+   section 6).
+4. Each engine takes 1,663 LUTs (1,773 with two hit ports) against the
    budget of 1,450, mostly in the hit queue, store, sequencer and operand
-   copy (650 against 350) and the bins (430 against 420) (Design
+   copy (651 against 350) and the bins (527 against 420, 97 of them for the
+   forwards that let the bin ring meet the engine clock) (Design
    Specification, 8.8). The design as a whole fits within the planning limit
-   at 68 %.
+   at 71 %.
 5. The model test five_job_burst fails: one lane cuts three-layer jobs of the
    design-review fault 4 burst at the deadline, so that fault is open again.
 6. Duplicates remain at 0.244 per correct primitive at nominal occupancy,
@@ -169,8 +177,14 @@ commit and the run that each figure comes from.
     testbench refuses a WIRE_ENABLE write near a hit.
 14. Behaviour kept by argument or by simulation check only: the vote's 5-bit
     rank relies on the engines never giving q = 3 or q > 0 with cnt = 0 (a
-    simulation check), and its rewrite was compared with the previous vote on
-    random inputs, not proved; the rate counters rely on no hit within 64
+    simulation check), and its rewrites were compared with the vote of
+    2cf076e on random inputs, not proved, with their reset of the stage-1
+    keys relying on the decoder never giving three phase-1 cycles in a row (a
+    simulation check); the pipelined bin ring was compared with the bin ring
+    of 2cf076e on random stimulus that follows the engine's timing rules, not
+    proved, and it decides lateness from the rule that only a three-layer
+    solution in bin t - 16 can be late (a simulation check compares it with
+    the bin's age at every apply); the rate counters rely on no hit within 64
     cycles of a receive-side reset and on gates of at least an orbit (a
     simulation check); the behavioural DP16KD and CCU2C models used in
     simulation were checked against the project's tests and, for CCU2C,

@@ -71,7 +71,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
 | `make -C tb selftest`        | feed the capture with the model's own output, no RTL, and loop the PHY model back on itself |
 | `make -C tb engine-faults`   | plant three engine faults, each must fail its case       |
-| `make -C tb no-forward`      | copy of the design without the bin ring's forward, passes only when its read-during-write check stops tb_same_crossing |
+| `make -C tb no-forward`      | copy of the design without the forward of the bin word written in its read cycle, passes only when the read-during-write check stops tb_same_crossing |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
 with the line `expect fail` passes only when the run ends with a FAIL line and
@@ -366,9 +366,9 @@ data rate at the pins.
 
 ## 8 Results and Known Misses
 
-Both lists, tb_eth_overflow and the planted engine faults were run on the top
-level at fc074d5 in CI, and the short list again at 421dade, and the
-testbench self-test passed on the same builds. Every primitive frame,
+Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
+engine faults were run on the top level at a8f1d08 in CI from a clean clone,
+and the testbench self-test passed on the same build. Every primitive frame,
 candidate, counter, reply and event matched the model, and no case misses. The
 Ethernet cases are listed in the following table.
 
