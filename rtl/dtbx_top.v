@@ -132,6 +132,7 @@ module dtbx_top (
     wire        resync_pulse;
     wire        resync_clear;
     wire        resync_clear_next;
+    wire [3:0]  engine_clear_next;
     wire        ttc_parity_error;
     wire [6:0]  ttc_tap;
 
@@ -150,6 +151,7 @@ module dtbx_top (
         .resync_pulse       (resync_pulse),
         .resync_clear       (resync_clear),
         .resync_clear_next  (resync_clear_next),
+        .engine_clear_next  (engine_clear_next),
         .parity_error_pulse (ttc_parity_error),
         .ttc_tap            (ttc_tap),
         .locked             (timing_locked)
@@ -292,7 +294,7 @@ module dtbx_top (
                 .clk        (engine_clk),
                 .rst_set    (engine_rst_set),
                 .rst_next   (engine_rst_next),
-                .clear_next (resync_clear_next),
+                .clear_next (engine_clear_next[group/6]),
                 .rst        (engine_rst_local),
                 .clear      (engine_clear)
             );

@@ -96,6 +96,16 @@ module regs_eth (
             request   <= request_1;
         end
 
+    // A request for the registers of this unit, from the stage-1 flags, so
+    // the loads of the local reply start at a flip-flop
+    reg local_request;
+
+    always @(posedge eth_clk or posedge eth_rst)
+        if (eth_rst)
+            local_request <= 1'b0;
+        else
+            local_request <= request_1 && !(|engine_1) && !(|rate_1);
+
     // Local copy of the write data, which the bridge holds as well
     reg [31:0] wdata;
 
@@ -168,7 +178,6 @@ module regs_eth (
     wire [127:0] link_rdata;
     wire [7:0]   link_status;
     wire [3:0]   link_start = request ? {rate_link, is_engine} : 4'b0000;
-    wire         is_rate    = |rate_link;
 
     reg_link_request engine_link (
         .clk         (eth_clk),
@@ -338,7 +347,7 @@ module regs_eth (
                 local_rdata <= spy_state[2] ? spy_read_data : 32'd0;
             end
 
-            if (request && !is_engine && !is_rate) begin
+            if (local_request) begin
                 local_rdata  <= read_value;
                 local_status <= is_unmapped ? STATUS_ADDRESS : STATUS_OK;
                 local_done   <= !is_spy_data && !(is_spy_control && bus_write && wdata[2]);

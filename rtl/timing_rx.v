@@ -26,6 +26,7 @@ module timing_rx (
     output reg         resync_pulse,
     output reg         resync_clear,
     output reg         resync_clear_next,
+    output wire [3:0]  engine_clear_next,
     output reg         parity_error_pulse,
     output reg  [6:0]  ttc_tap,
     output wire        locked
@@ -305,8 +306,6 @@ module timing_rx (
             cross_phase    <= phase_next;
             cross_count    <= count_next;
             orbit_crossing <= {10'd0, load_cycles[2:1]};
-            if (!counting)
-                orbit_count <= 32'd0;
         end else begin
             if (state != ST_SYNC)
                 sync_ok <= 1'b0;
@@ -348,17 +347,42 @@ module timing_rx (
 
     // The phase and orbit crossing of the next cycle follow from this one's,
     // and the count is loaded only when nothing is pending or due.
+    wire clear_soon = !cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
+                   && state == ST_SYNC && (pending_soon || due_soon);
+
     always @(posedge clk or posedge rst) begin
         if (rst)
             resync_clear_next <= 1'b0;
         else
-            resync_clear_next <= !cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
-                              && state == ST_SYNC && (pending_soon || due_soon);
+            resync_clear_next <= clear_soon;
     end
 
+    // One copy for each six engines, so that no single flip-flop drives the
+    // clear registers of all 24 across the device
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : g_engine_clear
+            copy_register clear_copy (
+                .clk (clk),
+                .rst (rst),
+                .d   (clear_soon),
+                .q   (engine_clear_next[copy])
+            );
+        end
+    endgenerate
+
 `ifndef SYNTHESIS
+    // The orbit count is never cleared at a lock, because it stays at zero
+    // until the first lock starts the count
     always @(posedge clk) begin
-        if (!rst && resync_clear_next != clear_next_now) begin
+        if (!rst && !counting && orbit_count != 32'd0) begin
+            $display("timing_rx: orbit count %0d before the count started", orbit_count);
+            $stop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst && (resync_clear_next != clear_next_now || engine_clear_next != {4{clear_next_now}})) begin
             $display("timing_rx: the early resync clear differs from its terms");
             $stop;
         end

@@ -40,14 +40,16 @@ module vote (
     // Own copy of the crossing phase
     // ========================================================================
 
-    reg cross_phase;
+    // One copy for the input registers, one for stage 1 and one for stages
+    // 2 and 3, each in a kept module, because a single phase flip-flop with
+    // some 2,000 loads was placed beside its source across the device
+    wire cross_phase;
+    wire stage1_phase;
+    wire final_phase;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            cross_phase <= 1'b0;
-        else
-            cross_phase <= phase_next;
-    end
+    copy_register input_copy  (.clk(clk), .rst(rst), .d(phase_next), .q(cross_phase));
+    copy_register stage1_copy (.clk(clk), .rst(rst), .d(phase_next), .q(stage1_phase));
+    copy_register final_copy  (.clk(clk), .rst(rst), .d(phase_next), .q(final_phase));
 
     // ========================================================================
     // Input registers, phase 1 of crossing n+36
@@ -260,18 +262,18 @@ module vote (
             // The flag takes the key reset as its input. Its own reset takes
             // out a ghost and a zero rank, so of the reset's terms only the
             // yield terms are left.
-            wire drop_clear = rst || !cross_phase && (ghost[g] || rank == 5'd0);
+            wire drop_clear = rst || !stage1_phase && (ghost[g] || rank == 5'd0);
 
             always @(posedge clk) begin
                 if (clear)
                     key1[5*g +: 5] <= 5'd0;
-                else if (!cross_phase)
+                else if (!stage1_phase)
                     key1[5*g +: 5] <= rank;
                 if (drop_clear)
                     dropped[g] <= 1'b0;
-                else if (!cross_phase)
+                else if (!stage1_phase)
                     dropped[g] <= clear;
-                if (!cross_phase)
+                if (!stage1_phase)
                     angle1[5*g +: 5] <= angle_n[5*g +: 5];
             end
         end
@@ -334,9 +336,9 @@ module vote (
             always @(posedge clk) begin
                 if (rst)
                     key2[5*b +: 5] <= 5'd0;
-                else if (cross_phase)
+                else if (final_phase)
                     key2[5*b +: 5] <= first ? first_pair[9:5] : second_pair[9:5];
-                if (cross_phase) begin
+                if (final_phase) begin
                     angle2[5*b +: 5] <= first ? first_pair[4:0] : second_pair[4:0];
                     pick2[2*b +: 2]  <= first ? {1'b0, !ge01} : {1'b1, !ge23};
                 end
@@ -436,7 +438,7 @@ module vote (
     // Any quad key set means a primitive. Taken from the quad keys rather
     // than from the chosen one, to keep the output reset off the end of the
     // choice.
-    wire none = rst || !cross_phase && key2 == {6*5{1'b0}};
+    wire none = rst || !final_phase && key2 == {6*5{1'b0}};
 
     always @(posedge clk) begin
         if (none) begin
@@ -445,7 +447,7 @@ module vote (
             prim_group   <= 5'd0;
             prim_angle   <= 5'd0;
             prim_links   <= 3'd0;
-        end else if (!cross_phase) begin
+        end else if (!final_phase) begin
             prim_quality <= {key3[4], low_quality};
             prim_count   <= key3[3:0];
             prim_group   <= group3;
@@ -473,8 +475,8 @@ module vote (
             ev_strobe     <= 1'b0;
             ev_duplicates <= 5'd0;
         end else begin
-            ev_strobe     <= cross_phase;
-            ev_duplicates <= cross_phase ? drop_count : 5'd0;
+            ev_strobe     <= final_phase;
+            ev_duplicates <= final_phase ? drop_count : 5'd0;
         end
     end
 

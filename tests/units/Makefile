@@ -74,7 +74,7 @@ VOTE_REFERENCE     ?= 2cf076ed95a0cf7c39627d45be6ad3b4914cc60f
 VOTE_REFERENCE_DIR ?=
 VOTE_CYCLES        ?= 1000000
 
-VOTE_RTL := $(notdir $(wildcard $(ROOT)/rtl/vote*.v))
+VOTE_RTL := $(notdir $(wildcard $(ROOT)/rtl/vote*.v)) copy_register.v
 VOTE_REF := $(BUILD)/vote-reference
 
 VOTE_VERILATE := verilator --cc --exe --build -j 4 -O2 --x-assign unique --x-initial unique \
