@@ -282,9 +282,12 @@ to serve loads at both ends of an engine that the placer has spread between
 block RAM rows. The
 engine reset and the resync clear reach every engine through one fanout
 instance per engine, which repeats the last stage of the reset synchronizer
-and holds its own clear register, fed from the decoder's next-cycle clear.
-The release stage, the vote and the transmitter keep their own copies of the
-count, the phase and the clear. The release decodes the group ports of a frame
+and holds its own clear register, fed from one of four copies of the
+decoder's next-cycle clear, each serving six engines. The release stage, the
+vote and the transmitter keep their own copies of the count, the phase and
+the clear, the vote one phase register for its input registers, one for its
+first stage and one for the rest. Every copy is a kept instance, because
+synthesis merges equal flip-flops inside a module. The release decodes the group ports of a frame
 when it arrives and puts every hit into its FIFO a cycle after the frame has
 been read, so the head choice starts from registers. Each pop leaves through
 one transport register per link, with a load flag per group port, and then a
