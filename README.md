@@ -86,7 +86,7 @@ commit and the run that each figure comes from.
 | Whole-design synthesis and packing | done, every unit built | 53,337 LUTs, 603 LUT RAMs, 39,354 FFs, 154 block RAMs, 59,219 LUT cells after packing | a8f1d08, runs/pnr-bin-ring-vote |
 | Device fit and planning limit of 75 % of the LUT cells | met | 71 % | a8f1d08, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
-| Place and route, grade 8 | met on the committed seed 4 and on seeds 2 and 3 | a8f1d08 seed 4: engine 89.30, eth 153.07, eth_rx 170.71, receive 108.51 / 112.33 / 126.61 MHz; seeds 2 and 3: engine 84.88 and 83.72 MHz, every other clock met; no hold violation reported; seed 1 had not finished routing when this was written | runs/pnr-bin-ring-vote |
+| Place and route, grade 8 | met on the committed seed 4 and on seeds 2 and 3 | a8f1d08 seed 4: engine 89.30, eth 153.07, eth_rx 170.71, receive 108.51 / 112.33 / 126.61 MHz; seeds 2 and 3: engine 84.88 and 83.72 MHz, every other clock met; no hold violation reported; seed 1 did not route (stopped at iteration 258 with overuse rising) | runs/pnr-bin-ring-vote |
 | Place and route, grade 7 | engine clock and eth_clk missed | a8f1d08 seed 1: engine 77.50, eth 123.81, receive 75.82 / 91.74 / 113.87 MHz; seed 2: engine 72.46, eth 120.37 MHz, the others met; ef36d51 seed 1: engine 77.56 MHz, the best so far | runs/pnr-bin-ring-vote |
 | Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 144.59 / 141.16 MHz, grade 7: 116.21 / 118.91 MHz (two hit ports, seeds 1 / 2) | a31bea3, runs/pnr-bin-ring-vote |
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
@@ -108,10 +108,10 @@ commit and the run that each figure comes from.
    and link 0's receiver spread from its pins to its crossing FIFO. Each
    needs another register stage or a floorplan, and the latency budget has
    no free cycle at the transport or the clear.
-2. Grade 8 seed 1 of a8f1d08 had not finished routing after 246 router
-   iterations: its overuse fell to 33 wires and rose again to 312
-   (runs/pnr-bin-ring-vote, section 6). Seed 1 of ef36d51 met every clock at
-   93.97 MHz.
+2. Grade 8 seed 1 of a8f1d08 did not route: router2's overuse fell to 33
+   wires by iteration 189 and rose to 943 by iteration 258, where the run was
+   stopped (runs/pnr-bin-ring-vote, section 6). Seed 1 of ef36d51 met every
+   clock at 93.97 MHz.
 3. Some runs take long to route: router2 held one to seventy overused wires
    for more than a hundred iterations on some seeds, around the vote and the
    event counters in the middle of the device (runs/pnr-bin-ring-vote,

@@ -64,8 +64,8 @@ MHz on grade 7 seed 1 (136.46, 134.08 and 112.17 MHz before).
 ## 4 Timing
 
 The routed figures of every clock (flow/check_pnr.py summary of each run) are
-given in MHz in the following table. A dash marks a run that had not finished
-routing when this record was written. No run reported a hold violation.
+given in MHz in the following table. A dash marks a run that did not finish
+routing. No run reported a hold violation.
 
 | Netlist | Grade / seed | engine_clk | eth_clk | eth_rx_clk | rx_clk[0] | rx_clk[1] | rx_clk[2] | Result |
 |---|---|---:|---:|---:|---:|---:|---:|---|
@@ -81,7 +81,7 @@ routing when this record was written. No run reported a hold violation.
 | ef36d51 | 7 / 1 | 77.56 | 117.10 | 170.56 | 102.29 | 91.65 | 113.17 | missed |
 | f5df5f4 | 8 / 3 | 85.04 | 141.68 | 177.90 | 102.24 | 108.67 | 138.75 | met |
 | f5df5f4 | 8 / 4 | 85.68 | 162.23 | 184.40 | 111.16 | 128.87 | 115.26 | met |
-| a8f1d08 | 8 / 1 | - | - | - | - | - | - | not routed |
+| a8f1d08 | 8 / 1 | - | - | - | - | - | - | not routed, stopped at iteration 258 |
 | a8f1d08 | 8 / 2 | 84.88 | 138.60 | 168.41 | 103.90 | 106.03 | 132.43 | met |
 | a8f1d08 | 8 / 3 | 83.72 | 138.54 | 167.64 | 103.69 | 111.84 | 130.87 | met |
 | a8f1d08 | 8 / 4 | 89.30 | 153.07 | 170.71 | 108.51 | 112.33 | 126.61 | met |
@@ -150,9 +150,8 @@ converged. The overuse sat around the vote and the event counters in the
 middle of the device ((54, 49) to (56, 53) on iteration 63), where the
 candidates of all 24 engines meet. The runs of the previous record that were
 stopped at around iteration 160 may have finished the same way. Grade 8 seed
-1 of a8f1d08 had not: its overuse fell to 33 wires by iteration 189 and rose
-to 312 by iteration 246, and it was still routing when this record was
-written.
+1 of a8f1d08 did not: its overuse fell to 33 wires by iteration 189 and rose
+to 943 by iteration 258, where the run was stopped.
 
 ## 7 Not Checked
 
