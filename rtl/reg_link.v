@@ -74,7 +74,22 @@ module reg_link_request #(
     reg                  hold_write;
     reg  [15:0]          hold_address;
     reg  [31:0]          hold_wdata;
-    wire                 matched = req && ack_now && ack_tag == tag;
+
+    // The acknowledge is matched and the timer's end is taken a cycle
+    // later, from registers, because both load the reply and the line
+    // state. An acknowledge seen in the timer's last cycle still wins.
+    reg                  ack_match;
+    reg                  timer_end;
+    wire                 matched = req && ack_match;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            ack_match <= 1'b0;
+            timer_end <= 1'b0;
+        end else begin
+            ack_match <= req && ack_now && ack_tag == tag;
+            timer_end <= req && timer == TIMEOUT[TIMER_BITS-1:0] - 1'b1;
+        end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -123,7 +138,7 @@ module reg_link_request #(
                     done   <= 1'b1;
                     rdata  <= ack_rdata;
                     status <= ack_status;
-                end else if (timer == TIMEOUT[TIMER_BITS-1:0] - 1'b1) begin
+                end else if (timer_end) begin
                     req    <= 1'b0;
                     gap    <= GAP[GAP_BITS-1:0];
                     done   <= 1'b1;
