@@ -30,8 +30,8 @@ TIME_LIMIT = 900
 # name, file, original text, planted text
 PLANTED = [
     ("stale_ack_taken", "rtl/reg_link.v",
-     "wire                 matched = req && ack_now && ack_tag == tag;",
-     "wire                 matched = req && ack_now;"),
+     "ack_match <= req && ack_now && ack_tag == tag;",
+     "ack_match <= req && ack_now;"),
     ("request_kept_over_reset", "rtl/reg_link.v",
      "wire       take = seen_low && req_sync[1]",
      "wire       take = req_sync[1]"),
