@@ -8,7 +8,7 @@
 
 BUILD   ?= build
 SPEED   ?= 8
-SEED    ?= 4
+SEED    ?= 1
 UNIT    ?= engine
 OOC_MHZ ?= 106.7
 
@@ -68,9 +68,8 @@ pack: synth
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-# Seed 4 is the committed seed: on a8f1d08 it met every clock on grade 8 with
-# the largest engine-clock margin of the four (Place-and-Route Runs after the
-# Bin Ring and Vote Depth Cuts, section 4).
+# Seed 1 is the committed seed: on a821b81 it met every clock on both grades
+# (Place-and-Route Runs after the Bin Ring and Vote Depth Cuts, section 4).
 RUN_DIR   := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 CONFIG    := $(RUN_DIR)/dtbx_top.config
 FLOORPLAN :=

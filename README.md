@@ -27,8 +27,8 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (29 minutes from a clean clone with an empty build folder
-and an empty HOME at commit a8f1d08, 32 passed, 0 failed, with the listed miss
+`N passed, N failed` (31 minutes from a clean clone with an empty build folder
+and an empty HOME at commit c109e9e, 32 passed, 0 failed, with the listed miss
 five_job_burst reported as KNOWN, on a machine that was running six
 place-and-route jobs at the same time; 21 minutes at fc074d5 with fewer
 other jobs). A check listed
@@ -45,7 +45,7 @@ against their earlier versions cycle by cycle, the planted engine faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
 with their planted faults, and the planted faults of the design.
 
-Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=4`,
+Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
 full-size result from a clean checkout). The model builds with `make -C model`
 and the testbench with `make -C tb`, whose `short` and `long` targets run the
@@ -79,15 +79,15 @@ commit and the run that each figure comes from.
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | a8f1d08, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
-| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | a8f1d08, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
-| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | a8f1d08, check `mutants` |
-| Lint (Verilator -Wall) | clean | | a8f1d08, check `lint` |
-| Whole-design synthesis and packing | done, every unit built | 53,337 LUTs, 603 LUT RAMs, 39,354 FFs, 154 block RAMs, 59,219 LUT cells after packing | a8f1d08, runs/pnr-bin-ring-vote |
-| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | a8f1d08, checks `fit` and `planning-limit` |
+| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | c109e9e, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | c109e9e, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | c109e9e, check `mutants` |
+| Lint (Verilator -Wall) | clean | | c109e9e, check `lint` |
+| Whole-design synthesis and packing | done, every unit built | 53,328 LUTs, 603 LUT RAMs, 39,369 FFs, 154 block RAMs, 59,210 LUT cells after packing | a821b81, runs/pnr-bin-ring-vote |
+| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | c109e9e, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
-| Place and route, grade 8 | met on the committed seed 4 and on seeds 2 and 3 | a8f1d08 seed 4: engine 89.30, eth 153.07, eth_rx 170.71, receive 108.51 / 112.33 / 126.61 MHz; seeds 2 and 3: engine 84.88 and 83.72 MHz, every other clock met; no hold violation reported; seed 1 did not route (stopped at iteration 258 with overuse rising) | runs/pnr-bin-ring-vote |
-| Place and route, grade 7 | engine clock and eth_clk missed | a8f1d08 seed 1: engine 77.50, eth 123.81, receive 75.82 / 91.74 / 113.87 MHz; seed 2: engine 72.46, eth 120.37 MHz, the others met; ef36d51 seed 1: engine 77.56 MHz, the best so far | runs/pnr-bin-ring-vote |
+| Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | a821b81 seed 1: engine 94.34, eth 164.53, eth_rx 163.96, receive 87.31 / 112.82 / 125.83 MHz; seeds 2, 3 and 4: engine 90.19, 83.41 and 90.70 MHz, every other clock met; no hold violation reported | runs/pnr-bin-ring-vote |
+| Place and route, grade 7 | met on the committed seed 1 only | a821b81 seed 1: engine 81.41, eth 128.92, eth_rx 160.15, receive 97.97 / 102.36 / 107.27 MHz, no hold violation reported; seed 2: engine 79.57 MHz; seeds 3 and 4: engine 83.84 and 84.70 MHz, eth 119.55 and 120.90 MHz | runs/pnr-bin-ring-vote |
 | Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 144.59 / 141.16 MHz, grade 7: 116.21 / 118.91 MHz (two hit ports, seeds 1 / 2) | a31bea3, runs/pnr-bin-ring-vote |
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
@@ -97,25 +97,23 @@ commit and the run that each figure comes from.
 
 ## Known Issues
 
-1. Grade 7 does not close. The engine clock reaches 77.50 MHz on a8f1d08
-   seed 1 (77.56 on ef36d51), eth_clk 123.81 MHz and link 0's receive clock
-   75.82 MHz on the same run (runs/pnr-bin-ring-vote). Three netlists with
-   fixes from the reports (9b286fe, 421dade, a8f1d08) reached 72.07, 73.58
-   and 77.50 MHz. What limits it now are single registers whose one route
-   crosses the device in a cycle: the release's transport data to the group
-   ports (12.44 ns), the decoder's resync clear to the engines' clear
-   registers (13.34 ns), the Ethernet register decode and request handshake,
-   and link 0's receiver spread from its pins to its crossing FIFO. Each
-   needs another register stage or a floorplan, and the latency budget has
-   no free cycle at the transport or the clear.
-2. Grade 8 seed 1 of a8f1d08 did not route: router2's overuse fell to 33
-   wires by iteration 189 and rose to 943 by iteration 258, where the run was
-   stopped (runs/pnr-bin-ring-vote, section 6). Seed 1 of ef36d51 met every
-   clock at 93.97 MHz.
+1. Grade 7 meets every clock only on the committed seed 1 of a821b81
+   (engine clock 81.41 MHz, eth_clk 128.92 MHz), so the release rule of the
+   committed seed and one other is not met on grade 7. Seed 2 missed the
+   engine clock (79.57 MHz, the ghost list's age compare behind the bin
+   ring's count copy), and seeds 3 and 4 missed eth_clk (119.55 and 120.90
+   MHz), each in a single flip-flop whose route crosses the device: the
+   Ethernet registers' link start into the request holding registers and the
+   eth reset into the Ethernet core (runs/pnr-bin-ring-vote, section 5).
+   Neither is fixed in this netlist.
+2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
+   and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
+   to a few dozen wires and rose again to hundreds. Every run of a821b81
+   routed.
 3. Some runs take long to route: router2 held one to seventy overused wires
    for more than a hundred iterations on some seeds, around the vote and the
    event counters in the middle of the device (runs/pnr-bin-ring-vote,
-   section 6).
+   section 6). The cause was not found.
 4. Each engine takes 1,663 LUTs (1,773 with two hit ports) against the
    budget of 1,450, mostly in the hit queue, store, sequencer and operand
    copy (651 against 350) and the bins (527 against 420, 97 of them for the

@@ -367,7 +367,7 @@ data rate at the pins.
 ## 8 Results and Known Misses
 
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
-engine faults were run on the top level at a8f1d08 in CI from a clean clone,
+engine faults were run on the top level at c109e9e in CI from a clean clone,
 and the testbench self-test passed on the same build. Every primitive frame,
 candidate, counter, reply and event matched the model, and no case misses. The
 Ethernet cases are listed in the following table.

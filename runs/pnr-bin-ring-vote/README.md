@@ -2,7 +2,13 @@
 
 ## 1 Result
 
-The engine clock now meets 80 MHz on several grade-8 seeds of one netlist.
+Every clock now meets its target, with no hold violation reported, on all
+four grade-8 seeds of a821b81 (engine clock 94.34, 90.19, 83.41 and 90.70
+MHz) and on grade 7 seed 1 (engine clock 81.41 MHz, eth_clk 128.92 MHz),
+which becomes the committed seed. Grade 7 seed 2 missed the engine clock at
+79.57 MHz, and seeds 3 and 4 met it (83.84 and 84.70 MHz) but missed eth_clk
+(119.55 and 120.90 MHz), so grade 7 has no second seed yet. The netlists
+that led there are described below.
 The bin ring writes its block RAM copies and its ghost list a cycle after the
 apply, the vote's three stages are cut to five or six LUT levels, and the
 long single-register routes that the reports showed (the engine's count and
@@ -12,8 +18,11 @@ netlist with the pipelined bin ring, grade 8 seeds 1 and 2 met every clock
 (engine clock 93.97 and 84.32 MHz), and f5df5f4 met every clock on seeds 3
 and 4 (85.04 and 85.68 MHz). The final netlist a8f1d08 meets every clock on
 grade 8 seeds 2, 3 and 4 (engine clock 84.88, 83.72 and 89.30 MHz), and seed
-4 becomes the committed seed. Grade 7 still misses the engine clock (77.50
-MHz on a8f1d08 seed 1, 77.56 on ef36d51) and eth_clk (123.81 MHz).
+4 was the committed seed for a while. Grade 7 still missed the engine clock (77.50
+MHz on a8f1d08 seed 1, 77.56 on ef36d51) and eth_clk (123.81 MHz), limited by
+single flip-flops whose one route crossed the device. 4c420a8 and a821b81
+copy or register the last of these (section 5), which closes grade 7 on
+seed 1.
 
 ## 2 Commands
 
@@ -28,7 +37,7 @@ make pnr SPEED=8 SEED=1            # the seeds and grades of section 4
 
 The grade-8 seed-3 run of 2cf076e was started by hand with the same options
 and `--router2-heatmap` added, to see where router2 spent its iterations. The
-placement picture (placement.png) shows a8f1d08 on grade 8 seed 4, one colour
+placement picture (placement.png) shows a821b81 on grade 8 seed 1, one colour
 per engine and per unit.
 
 ## 3 Netlists and Area
@@ -43,6 +52,8 @@ Each netlist adds the following to the one before.
 | f5df5f4 | vote stages 2 and 3 at five and six LUT levels | 59,111 (71 %) |
 | a31bea3 | the bin ring's count copy and the store ageing's phase copy in kept modules | 59,295 (71 %) |
 | a8f1d08 | registered write data in the Ethernet registers, a load flag per group port in the release transport | 59,219 (71 %) |
+| 4c420a8 | four copies of the early resync clear, three phase registers in the vote, the local request of the Ethernet registers from stage-1 flags | 59,214 (71 %) |
+| a821b81 | registered acknowledge match and timer end in the register handshake | 59,210 (71 %) |
 
 The units of a8f1d08 that changed are given in the following table, from the
 flow's utilization report (a LUT is a LUT4 or half of a CCU2C) against
@@ -87,10 +98,26 @@ routing. No run reported a hold violation.
 | a8f1d08 | 8 / 4 | 89.30 | 153.07 | 170.71 | 108.51 | 112.33 | 126.61 | met |
 | a8f1d08 | 7 / 1 | 77.50 | 123.81 | 174.70 | 75.82 | 91.74 | 113.87 | missed |
 | a8f1d08 | 7 / 2 | 72.46 | 120.37 | 133.89 | 97.66 | 102.89 | 104.46 | missed |
+| 4c420a8 | 8 / 1 | 88.94 | 122.16 | 183.55 | 107.53 | 105.50 | 118.72 | missed |
+| 4c420a8 | 8 / 2 | - | - | - | - | - | - | not routed, stopped at iteration 311 |
+| 4c420a8 | 8 / 3 | 95.51 | 131.27 | 178.92 | 107.03 | 108.93 | 140.31 | met |
+| 4c420a8 | 8 / 4 | 101.00 | 142.11 | 167.73 | 110.08 | 113.69 | 134.43 | met |
+| 4c420a8 | 7 / 1 | 72.84 | 121.85 | 140.96 | 95.86 | 107.00 | 107.79 | missed |
+| 4c420a8 | 7 / 2 | - | - | - | - | - | - | not routed, stopped at iteration 402 |
+| a821b81 | 8 / 1 | 94.34 | 164.53 | 163.96 | 87.31 | 112.82 | 125.83 | met |
+| a821b81 | 8 / 2 | 90.19 | 150.99 | 169.89 | 100.40 | 110.06 | 113.17 | met |
+| a821b81 | 8 / 3 | 83.41 | 127.99 | 182.25 | 96.81 | 121.32 | 115.94 | met |
+| a821b81 | 8 / 4 | 90.70 | 139.49 | 171.41 | 111.93 | 117.67 | 106.00 | met |
+| a821b81 | 7 / 1 | 81.41 | 128.92 | 160.15 | 97.97 | 102.36 | 107.27 | met |
+| a821b81 | 7 / 2 | 79.57 | 131.48 | 166.78 | 91.23 | 102.47 | 113.78 | missed |
+| a821b81 | 7 / 3 | 83.84 | 119.55 | 158.43 | 103.64 | 96.96 | 116.35 | missed |
+| a821b81 | 7 / 4 | 84.70 | 120.90 | 170.36 | 100.44 | 88.81 | 101.70 | missed |
 
 start_clk met its 40 MHz on every run. a31bea3 was not routed: its runs were
 stopped for those of a8f1d08, which differs from it only in the Ethernet
-registers and the release transport.
+registers and the release transport. Every clock crossing stayed within its
+bound, the closest on a821b81 being 6.63 ns against 8 ns (engine_clk to
+eth_clk, grade 7 seed 1).
 
 ## 5 Worst Paths, Causes and Fixes
 
@@ -139,8 +166,42 @@ modules (mt_count, mt_phase), because synthesis had merged registers marked
 (* keep *) back into one. The Ethernet bridge takes a good request a cycle
 after its end mark from a register, the Ethernet registers take a registered
 copy of the bridge's held write data, and the release transport gives every
-group port its own load flag (a8f1d08). The resync clear, the vote's phase
-and the decoder's lock are not yet changed.
+group port its own load flag (a8f1d08).
+
+On a8f1d08 grade 7 the engine clock still ended in single flip-flops (the
+transport data at 12.44 ns on seed 1, the resync clear at 13.34 ns on seed 2),
+and eth_clk in the register decode and the register handshake (8.08 and 8.31
+ns). 4c420a8 gives the engines four kept copies of the early resync clear,
+one per six engines, gives the vote three kept phase registers, forms the
+local request of the Ethernet registers from the stage-1 flags, and drops
+the orbit count's clear at the first lock, which a simulation check shows is
+already zero. Synthesis had merged registers marked (* keep *), so every copy
+is an instance of a kept module (copy_register). On 4c420a8 grade 8 seed 1
+the eth clock then ended in the register handshake:
+
+```
+0.40  ack toggle register (124,89)
+      toggle, tag match, request state          4 LUTs
+2.93  -> reply data (101,87)                   8.19 ns
+```
+
+a821b81 registers the acknowledge match and the timer's end, one cycle
+later, so an acknowledge in the timer's last cycle still wins over the
+timeout. Its worst engine-clock paths are inside the engines (the lane's
+sums on grade 8 seed 1, the ghost list's age compare behind the bin ring's
+count copy on grade 7 seed 2 at 12.57 ns) and the decoder's lock path on
+grade 8 seeds 2 and 3. The transport data stay one register per link.
+
+Grade 7 seeds 3 and 4 of a821b81 end eth_clk in two more single flip-flops:
+
+```
+7 / 3   regs_eth request -> link start -> request holding registers   4.68 ns route, 8.36 ns
+7 / 4   eth_rst -> eth_core toggle synchronizer                        7.45 ns route, 8.27 ns
+```
+
+The link start can be registered from the stage-1 flags as the local request
+is, and the eth reset needs copies beside its loads. Neither is in this
+netlist.
 
 ## 6 Routing Time
 
@@ -151,7 +212,10 @@ middle of the device ((54, 49) to (56, 53) on iteration 63), where the
 candidates of all 24 engines meet. The runs of the previous record that were
 stopped at around iteration 160 may have finished the same way. Grade 8 seed
 1 of a8f1d08 did not: its overuse fell to 33 wires by iteration 189 and rose
-to 943 by iteration 258, where the run was stopped.
+to 943 by iteration 258, where the run was stopped. Grade 8 seed 2 and grade 7
+seed 2 of 4c420a8 went the same way (overuse down to 28 and 24 wires, then up
+to 1,297 and 129 by iterations 311 and 402). Every run of a821b81 routed,
+within 97 to 157 iterations.
 
 ## 7 Not Checked
 
