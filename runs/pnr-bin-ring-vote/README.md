@@ -7,22 +7,21 @@ four grade-8 seeds of a821b81 (engine clock 94.34, 90.19, 83.41 and 90.70
 MHz) and on grade 7 seed 1 (engine clock 81.41 MHz, eth_clk 128.92 MHz),
 which becomes the committed seed. Grade 7 seed 2 missed the engine clock at
 79.57 MHz, and seeds 3 and 4 met it (83.84 and 84.70 MHz) but missed eth_clk
-(119.55 and 120.90 MHz), so grade 7 has no second seed yet. The netlists
-that led there are described below.
-The bin ring writes its block RAM copies and its ghost list a cycle after the
-apply, the vote's three stages are cut to five or six LUT levels, and the
-long single-register routes that the reports showed (the engine's count and
-phase, the Ethernet bridge's request and write data, the release's transport
-valid) are copied or registered near their loads. On ef36d51, the first
-netlist with the pipelined bin ring, grade 8 seeds 1 and 2 met every clock
-(engine clock 93.97 and 84.32 MHz), and f5df5f4 met every clock on seeds 3
-and 4 (85.04 and 85.68 MHz). The final netlist a8f1d08 meets every clock on
-grade 8 seeds 2, 3 and 4 (engine clock 84.88, 83.72 and 89.30 MHz), and seed
-4 was the committed seed for a while. Grade 7 still missed the engine clock (77.50
-MHz on a8f1d08 seed 1, 77.56 on ef36d51) and eth_clk (123.81 MHz), limited by
-single flip-flops whose one route crossed the device. 4c420a8 and a821b81
-copy or register the last of these (section 5), which closes grade 7 on
-seed 1.
+(119.55 and 120.90 MHz), so grade 7 has no second seed yet.
+
+The netlists that led there are described below. The bin ring writes its
+block RAM copies and its ghost list a cycle after the apply, the vote's three
+stages are cut to five or six LUT levels, and the long single-register routes
+that the reports showed (the engine's count and phase, the Ethernet bridge's
+request and write data, the release's transport valid, the resync clear, the
+vote's phase, the register handshake) are copied or registered near their
+loads. On ef36d51, the first netlist with the pipelined bin ring, grade 8
+seeds 1 and 2 met every clock (engine clock 93.97 and 84.32 MHz), and
+f5df5f4 met every clock on seeds 3 and 4 (85.04 and 85.68 MHz). a8f1d08 met
+every clock on grade 8 seeds 2, 3 and 4 (84.88, 83.72 and 89.30 MHz), while
+grade 7 still missed the engine clock (77.50 MHz on seed 1) and eth_clk
+(123.81 MHz). 4c420a8 and a821b81 copy or register the last of the single
+flip-flops on those paths (section 5), which closes grade 7 on seed 1.
 
 ## 2 Commands
 
@@ -115,9 +114,11 @@ routing. No run reported a hold violation.
 
 start_clk met its 40 MHz on every run. a31bea3 was not routed: its runs were
 stopped for those of a8f1d08, which differs from it only in the Ethernet
-registers and the release transport. Every clock crossing stayed within its
-bound, the closest on a821b81 being 6.63 ns against 8 ns (engine_clk to
-eth_clk, grade 7 seed 1).
+registers and the release transport. Every clock crossing of the eight runs
+of a821b81 stayed within its bound. The closest were 7.92 ns against 8 ns
+(engine_clk to eth_clk, grade 7 seed 4) and, on the runs that met every
+clock, 6.63 ns (the same crossing, grade 7 seed 1) and 6.62 ns (eth_clk to
+engine_clk, grade 8 seed 2).
 
 ## 5 Worst Paths, Causes and Fixes
 
