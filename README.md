@@ -27,11 +27,9 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (31 minutes from a clean clone with an empty build folder
-and an empty HOME at commit c109e9e, 32 passed, 0 failed, with the listed miss
-five_job_burst reported as KNOWN, on a machine that was running six
-place-and-route jobs at the same time; 21 minutes at fc074d5 with fewer
-other jobs). A check listed
+`N passed, N failed` (29 minutes from a clean clone with an empty build folder
+and an empty HOME at commit e3ae99d on a machine with nothing else running,
+32 passed, 0 failed, with the listed miss five_job_burst reported as KNOWN). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
 or fails some other way.
@@ -190,3 +188,7 @@ commit and the run that each figure comes from.
 15. The spy's eth clock reaches 142.94 MHz out of context on grade 7 against
     166.7 (f39a028); 9b286fe registered its read word once more, which was
     not timed out of context again, and the full-design runs meet 125 MHz.
+16. CI takes 29 minutes (e3ae99d), over its aim of about 20. Synthesis
+    (15 minutes) runs beside the register units with their eleven planted
+    faults (14 minutes) and the testbench chain of the short list and then
+    the planted engine faults (18 minutes), six checks at a time.
