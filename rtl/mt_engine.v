@@ -110,11 +110,11 @@ module mt_engine #(
         .phase      (bins_phase)
     );
 
-    mt_phase store_copy (
-        .clk        (clk),
-        .rst        (rst),
-        .phase_held (phase_held),
-        .phase      (store_phase)
+    copy_register store_copy (
+        .clk (clk),
+        .rst (rst),
+        .d   (!phase_held),
+        .q   (store_phase)
     );
 
     integer l, s;

@@ -163,8 +163,8 @@ f5df5f4 8/4   timing pins -> decoder lock -> orbit count     6 LUTs, 11.67 ns
 The engine's count and phase served both the store, the hit insertion and
 the bin ring, which the placer spreads between block RAM rows, so a31bea3
 gives the bin ring and the store ageing their own copies. These sit in kept
-modules (mt_count, mt_phase), because synthesis had merged registers marked
-(* keep *) back into one. The Ethernet bridge takes a good request a cycle
+modules (mt_count, and mt_phase, later an instance of copy_register), because
+synthesis had merged registers marked (* keep *) back into one. The Ethernet bridge takes a good request a cycle
 after its end mark from a register, the Ethernet registers take a registered
 copy of the bridge's held write data, and the release transport gives every
 group port its own load flag (a8f1d08).
