@@ -222,3 +222,7 @@ within 97 to 157 iterations.
 
 The bitstream, the I/O timing budgets, and hold beyond nextpnr's own report
 were not checked. The routed JSON and logs stay outside the repository.
+Commit 2087f59, after these runs, makes the store ageing's phase copy an
+instance of copy_register with the inverter outside it instead of the
+separate mt_phase module. Its netlist was synthesized out of context and run
+through the short list, but not placed and routed on the full device.
