@@ -103,9 +103,9 @@ commit and the run that each figure comes from.
    MHz), each in a single flip-flop whose route crosses the device: the
    Ethernet registers' link start into the request holding registers and the
    eth reset into the Ethernet core (runs/pnr-bin-ring-vote, section 5).
-   Neither is fixed in this netlist. The head commit 2087f59 differs from
-   a821b81 only in where the inverter of one engine phase copy sits, and was
-   not placed and routed.
+   Neither is fixed in this netlist. Commit 2087f59, whose RTL the head
+   keeps, differs from a821b81 only in where the inverter of one engine
+   phase copy sits, and was not placed and routed.
 2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
    and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
    to a few dozen wires and rose again to hundreds. Every run of a821b81
