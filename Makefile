@@ -56,7 +56,7 @@ pack: synth
 	@mkdir -p $(PACK_DIR)
 	@$(STAGE) pack --stamp $(PACK_DIR)/stamp.json \
 	    --tool nextpnr-ecp5 python3 \
-	    --input $(NETLIST) $(LPF) flow/check_pnr.py \
+	    --input $(NETLIST) $(LPF) flow/check_pnr.py flow/clock_table.py doc/clocks.rst \
 	    --option "$(DEVICE) --speed $(SPEED)" \
 	    --output $(PACK_DIR)/summary.txt \
 	    --run "nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --json $(NETLIST) --lpf $(LPF) \
@@ -82,7 +82,7 @@ pnr: synth
 	@mkdir -p $(RUN_DIR) $(REPORTS)
 	@$(STAGE) pnr --stamp $(RUN_DIR)/stamp.json \
 	    --tool nextpnr-ecp5 python3 \
-	    --input $(NETLIST) $(LPF) $(FLOORPLAN) flow/check_pnr.py flow/placement_picture.py \
+	    --input $(NETLIST) $(LPF) $(FLOORPLAN) flow/check_pnr.py flow/clock_table.py doc/clocks.rst flow/placement_picture.py \
 	    --option "$(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2" \
 	    --output $(CONFIG) $(RUN_DIR)/report.json $(RUN_DIR)/timing.txt $(RUN_DIR)/placement.png \
 	    --run "nextpnr-ecp5 -q $(DEVICE) --speed $(SPEED) --seed $(SEED) --placer static --router router2 \

@@ -15,7 +15,8 @@ end forwards a 160 MHz clock that drives its own edge clock and, through a
 CLKDIVF, its own 80 MHz receive domain. The RGMII transmit side runs on the
 PHY reference clock, and the receive side on the PHY receive clock through a
 second PLL. The clocks are listed in the following table. The frequencies
-are also the LPF constraints.
+are also the LPF constraints, and the pin check and the timing sign-off hold
+every FREQUENCY line and every routed clock against this table.
 
 ============  =========  =====================================  ==========================================
 Clock         Frequency  Source                                 Used by

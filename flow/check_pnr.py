@@ -5,7 +5,8 @@
 """Check a nextpnr-ecp5 log, and its timing report when there is one.
 
 Fails when a FREQUENCY constraint of the LPF was not applied, when a clock of
-the timing report has no constraint of its own (nextpnr then times it at its
+the timing report has no target in the clock table of the Clock and Reset Plan
+or no constraint of its own (nextpnr then times it at its
 12 MHz default without complaint), when a clock misses its constraint, on a
 hold violation, when the edge clocks of one side share an ECLK index, or on
 any nextpnr warning or error. Writes a summary with fmax per clock and the worst path of every clock
@@ -14,8 +15,12 @@ crossing, which must stay within one period of the faster clock.
 
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_table import CLOCK_DOC, clock_targets, target_of  # noqa: E402
 
 # Edge clocks and the side of the device they must be on
 EDGE_CLOCKS = {
@@ -52,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True)
     parser.add_argument("--lpf", required=True)
+    parser.add_argument("--clocks", default=CLOCK_DOC, help="document holding the clock table")
     parser.add_argument("--report", help="timing report of a routed run")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--fit", action="store_true",
@@ -62,6 +68,11 @@ def main():
 
     failures = []
     frequencies = lpf_frequencies(args.lpf)
+    try:
+        targets = clock_targets(args.clocks)
+    except (OSError, ValueError) as error:
+        failures.append(f"no clock targets: {error}")
+        targets = {}
     with open(args.log) as handle:
         log = handle.read().splitlines()
 
@@ -156,11 +167,15 @@ def main():
             name = clock_name(raw)
             target = entry.get("constraint")
             achieved = entry.get("achieved")
+            timed = target
+            target = target_of(name, targets)
+            if target is None:
+                failures.append(f"clock {name} has no target in the clock table")
             if name not in frequencies:
                 failures.append(f"clock {name} has no FREQUENCY constraint "
-                                f"(timed at {target} MHz)")
-            elif target is None or abs(target - frequencies[name]) > 0.01:
-                failures.append(f"clock {name} timed at {target} MHz, not {frequencies[name]}")
+                                f"(timed at {timed} MHz)")
+            elif timed is None or target is None or abs(timed - target) > 0.01:
+                failures.append(f"clock {name} timed at {timed} MHz, its target is {target}")
             if achieved is None or target is None or achieved < target:
                 failures.append(f"clock {name} reaches {achieved} MHz, below {target}")
             margin = (achieved / target - 1.0) * 100.0 if achieved and target else 0.0
@@ -175,7 +190,8 @@ def main():
             if source == sink:
                 continue
             delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
-            known = [frequencies[name] for name in (source, sink) if name in frequencies]
+            known = [target_of(name, targets) for name in (source, sink)
+                     if target_of(name, targets) is not None]
             bound = 1000.0 / max(known) if len(known) == 2 else None
             lines.append(f"  {source + ' -> ' + sink:<36}{delay:>10.2f}"
                          + (f"{bound:>10.2f}" if bound else f"{'port':>10}"))

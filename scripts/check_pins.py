@@ -2,7 +2,8 @@
 # ============================================================================
 # check_pins.py  Pin and bank rules of the LPF against the top level
 # ============================================================================
-"""Check constraints/dtbx.lpf against the ports of rtl/dtbx_top.v.
+"""Check constraints/dtbx.lpf against the ports of rtl/dtbx_top.v, and its
+FREQUENCY lines against the clock table of the Clock and Reset Plan.
 
 Every failure is printed with its rule. With --expect the exit status is zero
 only when exactly the listed rules fail, which is how a bad LPF is shown to be
@@ -14,6 +15,9 @@ import json
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from clock_table import CLOCK_DOC, PORT_CLOCKS, clock_targets, target_of  # noqa: E402
 
 DEVICE = "LFE5U-85F"
 PACKAGE = "CABGA554"
@@ -152,7 +156,7 @@ def port_base(port):
     return port.split("[", 1)[0]
 
 
-def check(lpf_path, top_path, balls):
+def check(lpf_path, top_path, balls, clocks_path=CLOCK_DOC):
     failures = []
 
     def fail(rule, message):
@@ -238,6 +242,27 @@ def check(lpf_path, top_path, balls):
     for bank in sorted(set(commands["bank"]) - used_banks):
         fail("bank-voltage", f"bank {bank} has a VCCIO line but no port")
 
+    # Clock targets of the Clock and Reset Plan
+    try:
+        targets = clock_targets(clocks_path)
+    except (OSError, ValueError) as error:
+        fail("clock-target", f"no clock targets: {error}")
+        targets = {}
+    constrained = set()
+    for name, values in sorted(commands["frequency"].items()):
+        target = target_of(name, targets)
+        if len(values) > 1:
+            fail("clock-target", f"{name} has {len(values)} FREQUENCY lines")
+        if target is None:
+            fail("clock-target", f"FREQUENCY of {name}, which is no clock of the clock table")
+            continue
+        constrained.add(name if name in targets else PORT_CLOCKS[name])
+        for value in values:
+            if abs(value - target) > 1e-6:
+                fail("clock-target", f"FREQUENCY {name} {value:g} MHz, the clock table has {target:g} MHz")
+    for name in sorted(set(targets) - constrained):
+        fail("clock-target", f"clock {name} of the clock table has no FREQUENCY line")
+
     return ports, commands, failures
 
 
@@ -245,12 +270,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lpf", default="constraints/dtbx.lpf")
     parser.add_argument("--top", default="rtl/dtbx_top.v")
+    parser.add_argument("--clocks", default=CLOCK_DOC, help="document holding the clock table")
     parser.add_argument("--expect", default="",
                         help="comma-separated rules that must fail, and no others")
     args = parser.parse_args()
 
     balls = load_balls(find_database())
-    ports, _, failures = check(args.lpf, args.top, balls)
+    ports, _, failures = check(args.lpf, args.top, balls, args.clocks)
     for rule, message in failures:
         print(f"FAIL [{rule}] {message}")
 

@@ -50,6 +50,13 @@ CHECKS = [
         "timeout": 60,
     },
     {
+        "name": "pins-clock-target-bad",
+        "command": f"mkdir -p {BUILD} && sed 's/^FREQUENCY NET \"engine_clk\" 80 MHZ;/"
+                   f"FREQUENCY NET \"engine_clk\" 40 MHZ;/' constraints/dtbx.lpf > {BUILD}/freq_half.lpf && "
+                   f"python3 scripts/check_pins.py --lpf {BUILD}/freq_half.lpf --expect clock-target",
+        "timeout": 60,
+    },
+    {
         "name": "pinout-table",
         "command": "python3 scripts/pin_table.py --check",
         "timeout": 60,
