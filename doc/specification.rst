@@ -162,7 +162,8 @@ running state a frame is good when all four headers are valid, lanes 0 and 2
 agree, lanes 1 and 3 agree, the orbit flag is set exactly at frame 0 of the
 link's orbit, and, when the valid flag is set, the CRC is correct. Any other
 frame is bad. A bad frame carries no hit and is flagged. An orbit flag in the
-wrong place, or a lane that leaves lock, makes the link search again.
+wrong place, or a lane that leaves lock, makes the link search again. The orbit
+flag is lane 1's, and a lane 3 that disagrees with it makes the frame bad only.
 
 4 Timing Stream
 ===============
@@ -262,9 +263,15 @@ timing.
 
 A link that loses a lane or its framing is flagged from the first bad or
 missing frame. It searches again, and it is good from the first orbit frame
-after all four lanes have relocked. Eye training and lane lock take 180 to 206
-frames from a clean input (in simulation 196 to 206), and 202 frames after a
-clock stop including the clock monitor. The model takes the link as good from
+after all four lanes have relocked. Eye training and lane lock take 144 to 206
+frames from the end of an rx reset, depending on the phase of the lanes, so the
+link runs from the first orbit frame that starts at least 146 to 208 frames
+after it. After a clock stop the clock monitor adds 43 to 45 crossings (Clock
+and Reset Plan, section 3.2), so the orbit frame must start at least 189 to 253
+frames after the clock returns. A lane whose search also finds valid headers at
+a wrong bit offset for eight frames, in about one link of ten, takes up to seven
+frames more (16 when the wrong offset holds for 16 frames).
+The model takes the link as good from
 the first orbit frame at or after r + 256, where r is the first frame of the
 clean input. The two agree whenever no orbit frame falls between r + 180 and r +
 256, and the testbench places its link faults so. A lost frame reaches the
@@ -275,8 +282,9 @@ orbit frame is missing. The other two links are not affected.
 A clock monitor on the engine clock holds the rx domain in reset while its
 forwarded clock is absent and releases it after the clock has been back for a
 fixed time, so the gearing start-up runs again. A clock that stops also strands
-the frames still inside the receiver, so the last two frames before the stop
-are missing as well. The FIFO is reset on both sides
+the frames still inside the receiver, so the frame in progress at the stop and
+the one before it are missing, and the one before that as well when the clock
+stops in the first half of a frame. The FIFO is reset on both sides
 whenever either side is in reset.
 
 6.5 Phase Bound
@@ -289,7 +297,7 @@ bound late is flagged frame by frame. A link whose phase leaves the bound
 early delivers its frames sooner, and they wait longer in the FIFO, so its data
 are unaffected until the FIFO depth of 512 frames. Frames that arrive before
 the count starts are drained (section 14.2), so at start-up a link running k
-crossings early loses its first k frames.
+crossings early loses at most its first k frames.
 
 7 Release and Router
 ====================
