@@ -454,7 +454,9 @@ within plus or minus RB = 20 eighths. A track of 4 ns resolution gives a
 spread of about 3 eighths in each difference, the drift non-linearity adds at
 most 6 and the truncation of t0 at most 4, so RB keeps real tracks. A noise hit
 that replaces a real one typically gives differences of 30 eighths and more
-(section 16, case 1).
+(section 16, case 1). out_of_window counts the lateralities that pass the range
+and straightness checks with o outside -16 to 1, which the range check makes
+impossible, so it stays at zero.
 
 A four-layer job keeps only its straightest kept laterality, the one with the
 smallest max(abs(r1), abs(r2)) and, on a tie, the later t0 (the earliest in
@@ -545,8 +547,8 @@ proofs on the committed table files and fails on any difference.
 The correction table comes from a fixed grid of 400 positions over one cell
 period and 720 angles within 45 degrees, with the drift relation of section 2.
 Each grid track is evaluated as its four-layer item and as each of its
-three-layer subsets, without time quantization, and only solutions that pass the
-range and straightness checks are kept. For every class {four, dz} and bucket of
+three-layer subsets, without time quantization, and only solutions with
+0 <= T_l <= T_MAX in every layer that pass the straightness check are kept. For every class {four, dz} and bucket of
 the measured u, corr is minus the mean of the engine's t0 less the true t0,
 rounded half away from zero. The linear drift reads about 2 eighths early, so
 corr is 0 to +3, and the remaining mean bias is at most 0.32 eighths in any
@@ -621,7 +623,7 @@ is not a ghost is dropped as a duplicate in the following cases:
    bins of its group keeps the earlier bin on a tie;
 2. a neighbour h = g - 1 or g + 1 has a candidate in bin m = n - 1, n or n + 1
    that shares a hit with it in their shared cells, and r(h, m) > r(g, n), or
-   the ranks are equal and m < n, or m = n and h < g, or m = n and the
+   the ranks are equal and either m < n, or m = n and h < g, or m = n and the
    neighbour's candidate is a ghost.
 
 The shared cells of groups g and g + 1 are cells j = 2 and 3 of group g, which
