@@ -279,8 +279,9 @@ and that of the primitive stream the orbit count of the timing decoder.
 4.1 Primitive Link
 ------------------
 
-A frame leaves every bunch period. Before the first orbit marker and for 40
-bunch periods after it, frames carry no primitive and the sync flag. A crossing
+A frame leaves every bunch period. Before the orbit word that starts the count
+(Design Specification, section 4) and for 40 bunch periods after it, frames
+carry no primitive and the sync flag. A crossing
 without a primitive leaves a frame with the valid flag clear and the flags and
 crossing bits set. The latency is exactly 40 crossings at every occupancy.
 
@@ -341,5 +342,6 @@ Orbit marker at a place other than expected              counted, three in one o
 What a reset of each domain alone shows at the ports and registers is given in
 the Design Specification (section 14.1). The first transfer after a reset ends
 is taken normally: the first frame after an rx reset starts the search, the
-first hit after an engine reset is processed from the first orbit marker, and
+first hit after an engine reset is processed from the orbit word that starts
+the count (Design Specification, section 4), and
 the first register request after an eth reset is answered.

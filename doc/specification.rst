@@ -187,8 +187,9 @@ starts at the orbit word one orbit after the second. When that word is not an
 orbit word with correct parity, the search starts again. In a clean stream
 the count therefore starts at the third orbit word, two to three orbits after
 the decoder leaves reset. An orbit word at the wrong place, or a parity error,
-is counted, and three of them within one orbit make the decoder align again
-at the same tap while the count runs on.
+is counted, and three of them between two orbit words make the decoder align
+again at the same tap while the count runs on. Commands are taken from the word
+after the one that starts the count.
 
 The DELAYF in front of the IDDRX1F covers half a bit in 128 taps, so it holds
 at most one data edge. The delay is trained on the orbit words of the rule
@@ -220,7 +221,8 @@ the period containing the cycle. The decoder subtracts its own latency, so C
 changes at the bunch-clock edge that starts a crossing, plus the fixed phase of
 the engine clock. The in-orbit crossing is C modulo the orbit, and crossing 0
 is the crossing whose timing word carries the orbit flag. The orbit word that
-starts the count (section 4) also sets sync_ok.
+starts the count (section 4) also sets sync_ok. C is 0 at the orbit word that
+starts the count.
 
 All internal hit times use the free-running count. A hit's in-orbit crossing is
 converted to it at the receiver, modulo 3564. Stores and engines keep the low 6
@@ -833,8 +835,8 @@ rx_k         link k searches again from reset, its FIFO is reset on both sides,
              other links are unchanged
 engine       timing decoder, counters, release, stores, engines, vote and
              output restart, every link FIFO is reset on both sides, output
-             frames carry the sync flag until the next orbit marker and for
-             40 bunch periods after it
+             frames carry the sync flag until the orbit word that starts the
+             count (section 4) and for 40 bunch periods after it
 eth          MAC and register bus restart, the event FIFO and the eth_rx FIFO
              are reset on both sides, no register access is taken
 eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
@@ -855,7 +857,9 @@ link FIFOs are drained. Before the count starts, the engine cycle that begins a
 bunch period is not known, so these frames may start in either half of their
 period. The decoder raises sync_ok one or two crossings after the count starts,
 so the frames of the first four periods of the count may still leave in this
-form. From the fifth period on, every frame follows the count. The crossing count starts at the
+form. From the fifth period on, every frame follows the count. Where the
+frames move to the first half, one frame of the first four periods of the count
+is cut, and a receiver locked on the earlier frames relocks. The crossing count starts at the
 marker, and crossings from it on are processed. Hits of crossings before the
 marker are never released, so the primitives of those crossings, which leave in
 the 40 bunch periods after the marker, carry the sync flag and no primitive.
@@ -873,7 +877,10 @@ counters. The status of the earlier frames has no effect and is never counted.
 A resync word at crossing k clears the release FIFOs, stores, hit queues, jobs
 and bins at the first orbit start C0 at or after k + 3, and hits of crossings
 before C0 are never released. The timing decoder and the link receivers keep running. Primitives of
-crossings C0 - 36 to C0 + 16 carry the sync flag and no primitive.
+crossings C0 - 36 to C0 + 16 carry the sync flag and no primitive. The clear
+also drops the solutions in the lanes and the solution queue, and the vote
+keeps its values of the previous crossing. VOTE_COUNT counts no primitive of
+the flagged crossings and every duplicate dropped in them.
 
 15 Assumed External Figures
 ===========================
