@@ -331,7 +331,7 @@ Reset of the spied source's domain                       the capture is lost, SP
 MDIO_COMMAND write while MDIO_STATUS shows busy          ignored with status ok
 SOFT_RESET write while a soft reset is held              the new bits replace the old ones and the 16-cycle
                                                          hold starts again
-SOFT_RESET of the engine domain during an event          the event is discarded, the event FIFO is reset on
+SOFT_RESET of the engine domain during an event          the event is not sent, the event FIFO is reset on
                                                          both sides
 Orbit marker at a place other than expected              counted, three in one orbit restart the alignment
 =======================================================  ======================================================

@@ -735,11 +735,13 @@ the following table.
 Word         Content
 ===========  ================================================================
 header 0     {4'hA, event_number[27:0]}
-header 1     {orbit[19:0], c[11:0]}
+header 1     {orbit[19:0], c[11:0]}, orbit the orbits from the count start to
+             crossing c, modulo 2^20
 header 2     {W[7:0], hit_count[7:0], prim_count[7:0], flags[7:0]}
 hit          {link[1:0], 6'b0, hit[23:0]}, in link and frame order
 primitive    {offset[7:0], primitive[23:0]}, for quality not zero
-trailer      {4'hF, word_count[27:0]}
+trailer      {4'hF, word_count[27:0]}, word_count the words of the event,
+             headers and trailer included
 ===========  ================================================================
 
 The flags are ECC corrected (bit 0), ECC uncorrected (bit 1), derandomizer
@@ -750,9 +752,9 @@ dropped accepts included, and events leave in accept order.
 
 The builder reads the three links of one frame in one cycle, with the
 primitive ring beside them, and then writes the event one word per cycle. It
-is busy W + 27 + hits + primitives cycles per event, at most 202 at W = 32 and
-107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 13 % of the
-time at the peak. The model reads an
+is busy W + 27 + hits + primitives cycles on a full event, at most 202 at
+W = 32 and 107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy
+13 % of the time at the peak. A short event takes 14 cycles. The model reads an
 event at its accept crossing, and the builder reads it when it takes the
 accept. The two agree when no slot of the span is written in between and
 every primitive of the window is in the ring, which holds for
@@ -794,8 +796,7 @@ accept is dropped outright only when even its short event would not fit. The
 FIFO has no room while either side is in reset. An event whose writing meets a
 FIFO in reset is abandoned, and its remaining words are not written, so the
 reader never receives part of an event after the FIFO reopens. An engine reset
-also cuts the event that the reader is taking, which then ends without its
-trailer. The events built counter counts every event written in full or
+also cuts the event that the reader is taking, and that event is not sent. The events built counter counts every event written in full or
 short, and the overflow counter every short or dropped accept.
 
 13 Counters and Spy
@@ -806,7 +807,8 @@ on every good frame with the valid flag set and before the mask, over a gate of
 a programmable number of the link's orbits (1 after reset). At the end of each
 gate the counts are frozen for reading and the next gate starts from zero in
 a third bank, which was cleared while the gate ran. RATE_GATE reaches each rx
-domain at the start of its next gate.
+domain at the start of its next gate. The first gate starts at the link's first
+orbit frame of a run.
 
 The spy captures 1,024 consecutive frames of one chosen link in its rx domain,
 or of the primitive stream in the engine domain, from a programmable orbit and
@@ -1174,7 +1176,7 @@ The model takes the following readings where the rules leave a choice.
 * The builder sees an accept in engine cycle 2(a + 3), where a is the index of
   the accept word, takes the head of the queue when idle and spends
   3 (W + 5) + W + 8 cycles on a full event (``builder_cycles`` overrides this
-  figure, which the specification gives as approximate) and 4 on a short one.
+  figure) and 4 on a short one, in place of the busy times of section 12.2.
   From the take, the largest size of the event counts against the 2,048
   words until its last word, and then its actual size. Every word read frees
   its place (section 12.2). The room is compared as the builder takes the
