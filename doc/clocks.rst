@@ -82,8 +82,9 @@ index.
 Every domain has its own active-high reset, asserted asynchronously and
 released by a three-flop synchronizer on the domain clock. The eth reset has
 four stages. The reset of each domain, its sources and its release are listed
-in the following table. soft_reset is the SOFT_RESET register plus an eth bit,
-held at zero until the register bridge drives it.
+in the following table. soft_reset[0] to soft_reset[3] are SOFT_RESET bits 0 to
+3 (engine, rx0 to rx2), soft_reset[5] is SOFT_RESET bit 4 (eth_rx), and
+soft_reset[4] (eth) is held at zero.
 
 ==========  ===========================================  =============================================
 Reset       Asserted by                                  Released

@@ -261,7 +261,9 @@ Address    Name                   Access  Domain  Reset        Fields
 Counters are 32 bits wide, saturate at 2^32 - 1 and clear when read, except
 the wire rates, which hold the counts of the last closed gate. Any address not
 in the table returns status address. The reset values are complete working
-settings, so the design runs without any register access.
+settings, so the design runs without any register access. The timing_locked bit
+of STATUS is set from the alignment on the second orbit word until the decoder
+searches again.
 
 ECC_INJECT makes the next latency-buffer write of link 0 store its code word
 with bit 0 inverted (single) or bits 0 and 1 inverted (double). The spy arms
@@ -269,9 +271,10 @@ on a write with arm set, captures 1,024 consecutive frames of its source from
 the frame whose orbit and crossing equal SPY_START, and then holds them (done)
 until it is armed again. A link frame is captured as its four lane bytes after
 alignment and deskew, lane 3 in bits 31:24, before descrambling. A primitive
-frame is captured as {valid, orbit, 6'h0, word[23:0]} of the output frame.
-The orbit of a link is the number of its orbit frames since its count started,
-and that of the primitive stream the orbit count of the timing decoder.
+frame is captured as {valid, orbit, 6'h0, word[23:0]} of the output frame,
+word[23:0] being the primitive word before scrambling. The orbit of a link is
+the number of its orbit frames since its count started, and that of the
+primitive stream the orbit count of the timing decoder, 0 from the count start.
 
 4 Observable Behaviour
 ======================
