@@ -261,7 +261,9 @@ Address    Name                   Access  Domain  Reset        Fields
 Counters are 32 bits wide, saturate at 2^32 - 1 and clear when read, except
 the wire rates, which hold the counts of the last closed gate. Any address not
 in the table returns status address. The reset values are complete working
-settings, so the design runs without any register access.
+settings, so the design runs without any register access. The timing_locked bit
+of STATUS is set from the alignment on the second orbit word until the decoder
+searches again.
 
 ECC_INJECT makes the next latency-buffer write of link 0 store its code word
 with bit 0 inverted (single) or bits 0 and 1 inverted (double). The spy arms
@@ -269,9 +271,10 @@ on a write with arm set, captures 1,024 consecutive frames of its source from
 the frame whose orbit and crossing equal SPY_START, and then holds them (done)
 until it is armed again. A link frame is captured as its four lane bytes after
 alignment and deskew, lane 3 in bits 31:24, before descrambling. A primitive
-frame is captured as {valid, orbit, 6'h0, word[23:0]} of the output frame.
-The orbit of a link is the number of its orbit frames since its count started,
-and that of the primitive stream the orbit count of the timing decoder.
+frame is captured as {valid, orbit, 6'h0, word[23:0]} of the output frame,
+word[23:0] being the primitive word before scrambling. The orbit of a link is
+the number of its orbit frames since its count started, and that of the
+primitive stream the orbit count of the timing decoder, 0 from the count start.
 
 4 Observable Behaviour
 ======================
@@ -279,8 +282,9 @@ and that of the primitive stream the orbit count of the timing decoder.
 4.1 Primitive Link
 ------------------
 
-A frame leaves every bunch period. Before the first orbit marker and for 40
-bunch periods after it, frames carry no primitive and the sync flag. A crossing
+A frame leaves every bunch period. Before the orbit word that starts the count
+(Design Specification, section 4) and for 40 bunch periods after it, frames
+carry no primitive and the sync flag. A crossing
 without a primitive leaves a frame with the valid flag clear and the flags and
 crossing bits set. The latency is exactly 40 crossings at every occupancy.
 
@@ -330,7 +334,7 @@ Reset of the spied source's domain                       the capture is lost, SP
 MDIO_COMMAND write while MDIO_STATUS shows busy          ignored with status ok
 SOFT_RESET write while a soft reset is held              the new bits replace the old ones and the 16-cycle
                                                          hold starts again
-SOFT_RESET of the engine domain during an event          the event is discarded, the event FIFO is reset on
+SOFT_RESET of the engine domain during an event          the event is not sent, the event FIFO is reset on
                                                          both sides
 Orbit marker at a place other than expected              counted, three in one orbit restart the alignment
 =======================================================  ======================================================
@@ -341,5 +345,6 @@ Orbit marker at a place other than expected              counted, three in one o
 What a reset of each domain alone shows at the ports and registers is given in
 the Design Specification (section 14.1). The first transfer after a reset ends
 is taken normally: the first frame after an rx reset starts the search, the
-first hit after an engine reset is processed from the first orbit marker, and
+first hit after an engine reset is processed from the orbit word that starts
+the count (Design Specification, section 4), and
 the first register request after an eth reset is answered.

@@ -162,7 +162,8 @@ running state a frame is good when all four headers are valid, lanes 0 and 2
 agree, lanes 1 and 3 agree, the orbit flag is set exactly at frame 0 of the
 link's orbit, and, when the valid flag is set, the CRC is correct. Any other
 frame is bad. A bad frame carries no hit and is flagged. An orbit flag in the
-wrong place, or a lane that leaves lock, makes the link search again.
+wrong place, or a lane that leaves lock, makes the link search again. The orbit
+flag is lane 1's, and a lane 3 that disagrees with it makes the frame bad only.
 
 4 Timing Stream
 ===============
@@ -186,8 +187,9 @@ starts at the orbit word one orbit after the second. When that word is not an
 orbit word with correct parity, the search starts again. In a clean stream
 the count therefore starts at the third orbit word, two to three orbits after
 the decoder leaves reset. An orbit word at the wrong place, or a parity error,
-is counted, and three of them within one orbit make the decoder align again
-at the same tap while the count runs on.
+is counted, and three of them between two orbit words make the decoder align
+again at the same tap while the count runs on. Commands are taken from the word
+after the one that starts the count.
 
 The DELAYF in front of the IDDRX1F covers half a bit in 128 taps, so it holds
 at most one data edge. The delay is trained on the orbit words of the rule
@@ -219,7 +221,8 @@ the period containing the cycle. The decoder subtracts its own latency, so C
 changes at the bunch-clock edge that starts a crossing, plus the fixed phase of
 the engine clock. The in-orbit crossing is C modulo the orbit, and crossing 0
 is the crossing whose timing word carries the orbit flag. The orbit word that
-starts the count (section 4) also sets sync_ok.
+starts the count (section 4) also sets sync_ok. C is 0 at the orbit word that
+starts the count.
 
 All internal hit times use the free-running count. A hit's in-orbit crossing is
 converted to it at the receiver, modulo 3564. Stores and engines keep the low 6
@@ -262,9 +265,15 @@ timing.
 
 A link that loses a lane or its framing is flagged from the first bad or
 missing frame. It searches again, and it is good from the first orbit frame
-after all four lanes have relocked. Eye training and lane lock take 180 to 206
-frames from a clean input (in simulation 196 to 206), and 202 frames after a
-clock stop including the clock monitor. The model takes the link as good from
+after all four lanes have relocked. Eye training and lane lock take 144 to 206
+frames from the end of an rx reset, depending on the phase of the lanes, so the
+link runs from the first orbit frame that starts at least 146 to 208 frames
+after it. After a clock stop the clock monitor adds 43 to 45 crossings (Clock
+and Reset Plan, section 3.2), so the orbit frame must start at least 189 to 253
+frames after the clock returns. A lane whose search also finds valid headers at
+a wrong bit offset for eight frames, in about one link of ten, takes up to seven
+frames more (16 when the wrong offset holds for 16 frames).
+The model takes the link as good from
 the first orbit frame at or after r + 256, where r is the first frame of the
 clean input. The two agree whenever no orbit frame falls between r + 180 and r +
 256, and the testbench places its link faults so. A lost frame reaches the
@@ -275,8 +284,9 @@ orbit frame is missing. The other two links are not affected.
 A clock monitor on the engine clock holds the rx domain in reset while its
 forwarded clock is absent and releases it after the clock has been back for a
 fixed time, so the gearing start-up runs again. A clock that stops also strands
-the frames still inside the receiver, so the last two frames before the stop
-are missing as well. The FIFO is reset on both sides
+the frames still inside the receiver, so the frame in progress at the stop and
+the one before it are missing, and the one before that as well when the clock
+stops in the first half of a frame. The FIFO is reset on both sides
 whenever either side is in reset.
 
 6.5 Phase Bound
@@ -289,7 +299,7 @@ bound late is flagged frame by frame. A link whose phase leaves the bound
 early delivers its frames sooner, and they wait longer in the FIFO, so its data
 are unaffected until the FIFO depth of 512 frames. Frames that arrive before
 the count starts are drained (section 14.2), so at start-up a link running k
-crossings early loses its first k frames.
+crossings early loses at most its first k frames.
 
 7 Release and Router
 ====================
@@ -446,7 +456,9 @@ within plus or minus RB = 20 eighths. A track of 4 ns resolution gives a
 spread of about 3 eighths in each difference, the drift non-linearity adds at
 most 6 and the truncation of t0 at most 4, so RB keeps real tracks. A noise hit
 that replaces a real one typically gives differences of 30 eighths and more
-(section 16, case 1).
+(section 16, case 1). out_of_window counts the lateralities that pass the range
+and straightness checks with o outside -16 to 1, which the range check makes
+impossible, so it stays at zero.
 
 A four-layer job keeps only its straightest kept laterality, the one with the
 smallest max(abs(r1), abs(r2)) and, on a tie, the later t0 (the earliest in
@@ -537,8 +549,8 @@ proofs on the committed table files and fails on any difference.
 The correction table comes from a fixed grid of 400 positions over one cell
 period and 720 angles within 45 degrees, with the drift relation of section 2.
 Each grid track is evaluated as its four-layer item and as each of its
-three-layer subsets, without time quantization, and only solutions that pass the
-range and straightness checks are kept. For every class {four, dz} and bucket of
+three-layer subsets, without time quantization, and only solutions with
+0 <= T_l <= T_MAX in every layer that pass the straightness check are kept. For every class {four, dz} and bucket of
 the measured u, corr is minus the mean of the engine's t0 less the true t0,
 rounded half away from zero. The linear drift reads about 2 eighths early, so
 corr is 0 to +3, and the remaining mean bias is at most 0.32 eighths in any
@@ -613,7 +625,7 @@ is not a ghost is dropped as a duplicate in the following cases:
    bins of its group keeps the earlier bin on a tie;
 2. a neighbour h = g - 1 or g + 1 has a candidate in bin m = n - 1, n or n + 1
    that shares a hit with it in their shared cells, and r(h, m) > r(g, n), or
-   the ranks are equal and m < n, or m = n and h < g, or m = n and the
+   the ranks are equal and either m < n, or m = n and h < g, or m = n and the
    neighbour's candidate is a ghost.
 
 The shared cells of groups g and g + 1 are cells j = 2 and 3 of group g, which
@@ -723,11 +735,13 @@ the following table.
 Word         Content
 ===========  ================================================================
 header 0     {4'hA, event_number[27:0]}
-header 1     {orbit[19:0], c[11:0]}
+header 1     {orbit[19:0], c[11:0]}, orbit the orbits from the count start to
+             crossing c, modulo 2^20
 header 2     {W[7:0], hit_count[7:0], prim_count[7:0], flags[7:0]}
 hit          {link[1:0], 6'b0, hit[23:0]}, in link and frame order
 primitive    {offset[7:0], primitive[23:0]}, for quality not zero
-trailer      {4'hF, word_count[27:0]}
+trailer      {4'hF, word_count[27:0]}, word_count the words of the event,
+             headers and trailer included
 ===========  ================================================================
 
 The flags are ECC corrected (bit 0), ECC uncorrected (bit 1), derandomizer
@@ -738,9 +752,9 @@ dropped accepts included, and events leave in accept order.
 
 The builder reads the three links of one frame in one cycle, with the
 primitive ring beside them, and then writes the event one word per cycle. It
-is busy W + 27 + hits + primitives cycles per event, at most 202 at W = 32 and
-107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy 13 % of the
-time at the peak. The model reads an
+is busy W + 27 + hits + primitives cycles on a full event, at most 202 at
+W = 32 and 107 for the 48-hit peak event at W = 16, so at 100 kHz it is busy
+13 % of the time at the peak. A short event takes 14 cycles. The model reads an
 event at its accept crossing, and the builder reads it when it takes the
 accept. The two agree when no slot of the span is written in between and
 every primitive of the window is in the ring, which holds for
@@ -782,8 +796,7 @@ accept is dropped outright only when even its short event would not fit. The
 FIFO has no room while either side is in reset. An event whose writing meets a
 FIFO in reset is abandoned, and its remaining words are not written, so the
 reader never receives part of an event after the FIFO reopens. An engine reset
-also cuts the event that the reader is taking, which then ends without its
-trailer. The events built counter counts every event written in full or
+also cuts the event that the reader is taking, and that event is not sent. The events built counter counts every event written in full or
 short, and the overflow counter every short or dropped accept.
 
 13 Counters and Spy
@@ -794,7 +807,8 @@ on every good frame with the valid flag set and before the mask, over a gate of
 a programmable number of the link's orbits (1 after reset). At the end of each
 gate the counts are frozen for reading and the next gate starts from zero in
 a third bank, which was cleared while the gate ran. RATE_GATE reaches each rx
-domain at the start of its next gate.
+domain at the start of its next gate. The first gate starts at the link's first
+orbit frame of a run.
 
 The spy captures 1,024 consecutive frames of one chosen link in its rx domain,
 or of the primitive stream in the engine domain, from a programmable orbit and
@@ -823,8 +837,8 @@ rx_k         link k searches again from reset, its FIFO is reset on both sides,
              other links are unchanged
 engine       timing decoder, counters, release, stores, engines, vote and
              output restart, every link FIFO is reset on both sides, output
-             frames carry the sync flag until the next orbit marker and for
-             40 bunch periods after it
+             frames carry the sync flag until the orbit word that starts the
+             count (section 4) and for 40 bunch periods after it
 eth          MAC and register bus restart, the event FIFO and the eth_rx FIFO
              are reset on both sides, no register access is taken
 eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
@@ -845,7 +859,9 @@ link FIFOs are drained. Before the count starts, the engine cycle that begins a
 bunch period is not known, so these frames may start in either half of their
 period. The decoder raises sync_ok one or two crossings after the count starts,
 so the frames of the first four periods of the count may still leave in this
-form. From the fifth period on, every frame follows the count. The crossing count starts at the
+form. From the fifth period on, every frame follows the count. Where the
+frames move to the first half, one frame of the first four periods of the count
+is cut, and a receiver locked on the earlier frames relocks. The crossing count starts at the
 marker, and crossings from it on are processed. Hits of crossings before the
 marker are never released, so the primitives of those crossings, which leave in
 the 40 bunch periods after the marker, carry the sync flag and no primitive.
@@ -863,7 +879,10 @@ counters. The status of the earlier frames has no effect and is never counted.
 A resync word at crossing k clears the release FIFOs, stores, hit queues, jobs
 and bins at the first orbit start C0 at or after k + 3, and hits of crossings
 before C0 are never released. The timing decoder and the link receivers keep running. Primitives of
-crossings C0 - 36 to C0 + 16 carry the sync flag and no primitive.
+crossings C0 - 36 to C0 + 16 carry the sync flag and no primitive. The clear
+also drops the solutions in the lanes and the solution queue, and the vote
+keeps its values of the previous crossing. VOTE_COUNT counts no primitive of
+the flagged crossings and every duplicate dropped in them.
 
 15 Assumed External Figures
 ===========================
@@ -1157,7 +1176,7 @@ The model takes the following readings where the rules leave a choice.
 * The builder sees an accept in engine cycle 2(a + 3), where a is the index of
   the accept word, takes the head of the queue when idle and spends
   3 (W + 5) + W + 8 cycles on a full event (``builder_cycles`` overrides this
-  figure, which the specification gives as approximate) and 4 on a short one.
+  figure) and 4 on a short one, in place of the busy times of section 12.2.
   From the take, the largest size of the event counts against the 2,048
   words until its last word, and then its actual size. Every word read frees
   its place (section 12.2). The room is compared as the builder takes the
