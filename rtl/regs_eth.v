@@ -146,9 +146,8 @@ module regs_eth (
 
     reg        is_id, is_version, is_soft_reset, is_status, is_rate_gate;
     reg        is_spy_control, is_spy_start, is_spy_status, is_spy_data;
-    reg        is_mdio_cmd, is_mdio_status, is_engine, is_unmapped;
+    reg        is_mdio_cmd, is_mdio_status, is_unmapped;
     reg [4:0]  is_eth_count;
-    reg [2:0]  rate_link;
 
     always @(posedge eth_clk) begin
         is_id          <= id_1;
@@ -163,8 +162,6 @@ module regs_eth (
         is_mdio_cmd    <= mdio_cmd_1;
         is_mdio_status <= mdio_status_1;
         is_eth_count   <= eth_count_1;
-        rate_link      <= rate_1;
-        is_engine      <= |engine_1;
         is_unmapped    <= !(id_1 || version_1 || soft_reset_1 || status_1 || rate_gate_1
                             || spy_control_1 || spy_start_1 || spy_status_1 || spy_data_1
                             || mdio_cmd_1 || mdio_status_1 || |eth_count_1);
@@ -177,7 +174,16 @@ module regs_eth (
     wire [3:0]   link_done;
     wire [127:0] link_rdata;
     wire [7:0]   link_status;
-    wire [3:0]   link_start = request ? {rate_link, is_engine} : 4'b0000;
+
+    // Start of a handshake, from the stage-1 flags, so the request holding
+    // registers of every handshake load from a flip-flop
+    reg  [3:0]   link_start;
+
+    always @(posedge eth_clk or posedge eth_rst)
+        if (eth_rst)
+            link_start <= 4'b0000;
+        else
+            link_start <= request_1 ? {rate_1, |engine_1} : 4'b0000;
 
     reg_link_request engine_link (
         .clk         (eth_clk),
