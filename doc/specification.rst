@@ -192,11 +192,11 @@ at the same tap while the count runs on.
 The DELAYF in front of the IDDRX1F covers half a bit in 128 taps, so it holds
 at most one data edge. The delay is trained on the orbit words of the rule
 above, so training costs no orbit word. The two aligning orbit words are taken
-at tap 0, and the decoder then moves to tap 85, where the orbit word that
+at tap 0, and the decoder then moves to tap 64, where the orbit word that
 starts the count gives the alignment again. A change of alignment places the
-data edge between taps 0 and 85, and the decoder settles at tap 127. Otherwise
-it settles at tap 42. Every sample then lies at least 42 taps (1.05 ns) from an
-edge. A move across the edge drops or repeats one bit. The move to tap 85 falls
+data edge between taps 0 and 64, and the decoder settles at tap 127. Otherwise
+it settles at tap 32. Every sample then lies at least 32 taps (0.8 ns) from an
+edge. A move across the edge drops or repeats one bit. The move to tap 64 falls
 between the second orbit word and the next, where no word is decoded, and the
 move to the final tap never crosses the edge, so no decoded word is cut. The
 orbit word that starts the count is looked for at the aligned offset and one
@@ -207,6 +207,23 @@ The first bit of the word of crossing k must start between 7.8 ns before and
 places phase 0 on the first engine cycle of the period. This window is an
 assumed figure of the timing distribution. Accept and resync words are decoded
 three crossings after their own crossing.
+
+The window follows from the tap at which the count starts. The IDDRX1F samples
+the stream on both engine-clock edges, one bit time (6.25 ns) apart, and the
+rising edge that starts phase 0 comes 6.25 ns after the bunch-clock edge, with
+a falling edge at the bunch-clock edge itself. This holds with the bunch PLL in
+phase with the bunch-clock pin, as in simulation, and a phase of the transmit
+edge clock in hardware moves the window by the same amount. Behind 64 taps
+(1.6 ns), a first bit that starts between 7.85 ns before and 4.65 ns after the
+bunch-clock edge is first sampled either on that falling edge or on the rising
+edge that starts phase 0, and the alignment tells which: alignments 0 and 2
+put it on the rising edge, 1 and 3 on the falling edge. The word of crossing k
+is then decoded in crossing k + 1, in phase 0 at alignments 0 and 1 and in
+phase 1 at alignments 2 and 3, and the count is loaded with that age. The
+final tap keeps the same mapping, because the move to it never crosses the
+edge. The count-start tap must therefore lie between 63 and 65, and 64 leaves
+50 ps at each end of the window. A word outside this range of 12.5 ns places
+phase 0 one engine cycle off.
 
 5 Clocks and Crossing Timebase
 ==============================

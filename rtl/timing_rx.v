@@ -4,12 +4,15 @@
 
 // Delay training. The range of the delay line is half a bit, so it holds at
 // most one data edge. The word alignment is found at tap 0, on the two orbit
-// words of the alignment rule, and measured again at tap 85 on the orbit word
-// that starts the count. A change of alignment places the edge below 85, and
-// the final tap is then 127, otherwise 42, which keeps every sample at least
-// 42 taps from an edge. The move to tap 85 falls between the second orbit
-// word and the next, where no word is decoded, and the final move never
-// crosses the edge, so no decoded word can lose or repeat a bit.
+// words of the alignment rule, and measured again at tap 64 on the orbit word
+// that starts the count. That tap sets the window of word phases that start
+// the count on the right engine cycle, and 64 centres the specified window
+// in it with 50 ps to spare at each end. A change of alignment places the
+// edge below 64, and the final tap is then 127, otherwise 32, which keeps
+// every sample at least 32 taps from an edge. The move to tap 64 falls
+// between the second orbit word and the next, where no word is decoded, and
+// the final move never crosses the edge, so no decoded word can lose or
+// repeat a bit.
 
 module timing_rx (
     input  wire        clk,
@@ -34,8 +37,8 @@ module timing_rx (
 
     localparam [11:0] ORBIT_LAST = 12'd3563;
 
-    localparam [6:0] TAP_SECOND = 7'd85;
-    localparam [6:0] TAP_NEAR   = 7'd42;
+    localparam [6:0] TAP_SECOND = 7'd64;
+    localparam [6:0] TAP_NEAR   = 7'd32;
     localparam [6:0] TAP_FAR    = 7'd127;
 
     localparam [1:0] ST_ALIGN = 2'd0;
@@ -160,15 +163,16 @@ module timing_rx (
         end
     end
 
-    // crossings from a word's own crossing to the cycle that decodes it
-    wire [1:0] lag_cross = aligned == 2'd3 ? 2'd2 : 2'd1;
+    // Within the specified window of word phases, the word of crossing k is
+    // decoded in crossing k + 1, in phase 0 at alignments 0 and 1 and in
+    // phase 1 at alignments 2 and 3
     wire       word_ok   = parity_ok[aligned];
     wire       word_orb  = bits[aligned + 3];
-    wire       due_orb   = orbit_crossing == {10'd0, lag_cross};
+    wire       due_orb   = orbit_crossing == 12'd1;
     wire       word_error = !word_ok || word_orb != due_orb;
 
     // The count starts at the orbit word one orbit after the second. The move
-    // to tap 85 can shift it by one bit, so it is looked for at the aligned
+    // to tap 64 can shift it by one bit, so it is looked for at the aligned
     // position and one bit to either side. A shift from alignment 0 to 3, or
     // from 3 to 0, also moves it to the next or the previous word strobe.
     wire [1:0] above      = aligned + 2'd1;
@@ -270,10 +274,9 @@ module timing_rx (
     // ------------------------------------------------------------------------
     // Crossing counters
     // ------------------------------------------------------------------------
-    // The counters load three to five cycles after the starting orbit word's
+    // The counters load three or four cycles after the starting orbit word's
     // crossing began, so they load with that age already counted.
-    wire [2:0] load_cycles = 3'd3 + {2'b00, lock_at[0] | lock_at[1]}
-                           + {2'b00, lock_at[0] & lock_at[1]};
+    wire [2:0] load_cycles = 3'd3 + {2'b00, lock_at[1]};
     reg        counting;
 
     // The count and phase of the next cycle are outputs too, so that every
@@ -331,8 +334,7 @@ module timing_rx (
     wire       decode_now = state == ST_SYNC && word_strobe && word_ok;
     wire [1:0] command_now = decode_now ? {accept_bit[aligned], resync_bit[aligned]}
                                         : 2'b00;
-    wire [1:0] command_due = aligned == 2'd0 ? command[2]
-                           : aligned == 2'd3 ? command[0] : command[1];
+    wire [1:0] command_due = aligned[1] ? command[1] : command[2];
 
     // The clear of the next cycle is an output too, so that every unit can
     // register its own copy beside its loads. It is itself a register,
@@ -342,8 +344,7 @@ module timing_rx (
     wire clear_next_now = cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
                        && (resync_pending || command_due[0]);
     wire pending_soon   = (resync_pending || resync_pulse) && !resync_clear && sync_ok;
-    wire due_soon       = aligned == 2'd0 ? command[1][0]
-                        : aligned == 2'd3 ? command_now[0] : command[0][0];
+    wire due_soon       = aligned[1] ? command[0][0] : command[1][0];
 
     // The phase and orbit crossing of the next cycle follow from this one's,
     // and the count is loaded only when nothing is pending or due.

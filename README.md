@@ -142,12 +142,11 @@ commit and the run that each figure comes from.
    timing receiver's tap choice), because the behavioural cell models have no
    jitter and no setup or hold window, and m005 (a 3-bit deskew offset where
    adding and subtracting 4 are the same).
-9. The timing decoder places phase 0 on the right engine cycle only for
-   timing words that start between about 2 ns before and at least 10 ns
-   after the bunch-clock edge in the testbench, and not over the assumed
-   window of 7.8 ns before to 4.6 ns after (Design Specification, section
-   4). Its sampling margin is 42 taps (1.05 ns), because the count starts at
-   the third orbit word.
+9. The timing decoder's sampling margin is 32 taps (0.8 ns), because the
+   count starts at the third orbit word at tap 64, which the window of word
+   phases of the Design Specification, section 4, requires. Timing words
+   that start more than 7.85 ns before or 4.65 ns after the bunch-clock edge
+   put phase 0 one engine cycle off.
 10. The link receiver does not track the eye while running. Phase wander
     beyond about 1 ns slips a lane, which relocks with its link flagged.
 11. No nextpnr region is used. The static placer did not legalise with the
