@@ -333,6 +333,7 @@ SOFT_RESET write while a soft reset is held              the new bits replace th
 SOFT_RESET of the engine domain during an event          the event is discarded, the event FIFO is reset on
                                                          both sides
 Orbit marker at a place other than expected              counted, three in one orbit restart the alignment
+                                                         while the count runs on
 =======================================================  ======================================================
 
 4.3 Reset of Each Domain

@@ -187,7 +187,11 @@ orbit word with correct parity, the search starts again. In a clean stream
 the count therefore starts at the third orbit word, two to three orbits after
 the decoder leaves reset. An orbit word at the wrong place, or a parity error,
 is counted, and three of them within one orbit make the decoder align again
-at the same tap while the count runs on.
+at the same tap while the count runs on. Meanwhile sync_ok stays set and the
+words are decoded at the current alignment, so accepts and resyncs with
+correct parity are taken as at any other time, and the orbit word that
+completes the new alignment leaves the count unchanged. Only timing_locked
+clears during the search.
 
 The DELAYF in front of the IDDRX1F covers half a bit in 128 taps, so it holds
 at most one data edge. The delay is trained on the orbit words of the rule
@@ -236,7 +240,8 @@ the period containing the cycle. The decoder subtracts its own latency, so C
 changes at the bunch-clock edge that starts a crossing, plus the fixed phase of
 the engine clock. The in-orbit crossing is C modulo the orbit, and crossing 0
 is the crossing whose timing word carries the orbit flag. The orbit word that
-starts the count (section 4) also sets sync_ok.
+starts the count (section 4) also sets sync_ok, which stays set until an
+engine reset.
 
 All internal hit times use the free-running count. A hit's in-orbit crossing is
 converted to it at the receiver, modulo 3564. Stores and engines keep the low 6

@@ -251,7 +251,8 @@ module timing_rx (
                         end
                     end
 
-                // aligned: three errors within one orbit start the search again
+                // aligned: three errors between two orbit words start the
+                // search again, and the count runs on
                 ST_SYNC:
                     if (word_strobe) begin
                         if (due_orb)
@@ -275,9 +276,10 @@ module timing_rx (
     // Crossing counters
     // ------------------------------------------------------------------------
     // The counters load three or four cycles after the starting orbit word's
-    // crossing began, so they load with that age already counted.
+    // crossing began, so they load with that age already counted. A later
+    // alignment leaves the count as it runs.
     wire [2:0] load_cycles = 3'd3 + {2'b00, lock_at[1]};
-    reg        counting;
+    wire       count_start = locking && !sync_ok;
 
     // The count and phase of the next cycle are outputs too, so that every
     // engine can keep a copy of its own, registered beside it, instead of
@@ -285,36 +287,29 @@ module timing_rx (
     always @(*) begin
         count_next = cross_count;
         phase_next = !cross_phase;
-        if (locking) begin
+        if (count_start) begin
             phase_next = load_cycles[0];
-            if (!counting)
-                count_next = {14'd0, load_cycles[2:1]};
-            else if (cross_phase)
-                count_next = cross_count + 16'd1;
-        end else if (cross_phase && counting)
+            count_next = {14'd0, load_cycles[2:1]};
+        end else if (cross_phase && sync_ok)
             count_next = cross_count + 16'd1;
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sync_ok        <= 1'b0;
-            counting       <= 1'b0;
             cross_phase    <= 1'b0;
             cross_count    <= 16'd0;
             orbit_crossing <= 12'd0;
             orbit_count    <= 32'd0;
-        end else if (locking) begin
+        end else if (count_start) begin
             sync_ok        <= 1'b1;
-            counting       <= 1'b1;
             cross_phase    <= phase_next;
             cross_count    <= count_next;
             orbit_crossing <= {10'd0, load_cycles[2:1]};
         end else begin
-            if (state != ST_SYNC)
-                sync_ok <= 1'b0;
             cross_phase <= phase_next;
             cross_count <= count_next;
-            if (cross_phase && counting) begin
+            if (cross_phase && sync_ok) begin
                 if (orbit_crossing == ORBIT_LAST) begin
                     orbit_crossing <= 12'd0;
                     orbit_count    <= orbit_count + 32'd1;
@@ -328,10 +323,12 @@ module timing_rx (
     // Commands
     // ------------------------------------------------------------------------
     // Accept and resync of the word of crossing k leave at phase 0 of k+3 for
-    // every alignment, so each alignment takes its own pipeline depth.
+    // every alignment, so each alignment takes its own pipeline depth. Words
+    // are decoded at the current alignment for as long as the count runs,
+    // also while the decoder aligns again.
     reg  [1:0] command [0:2];
     reg        resync_pending;
-    wire       decode_now = state == ST_SYNC && word_strobe && word_ok;
+    wire       decode_now = sync_ok && word_strobe && word_ok;
     wire [1:0] command_now = decode_now ? {accept_bit[aligned], resync_bit[aligned]}
                                         : 2'b00;
     wire [1:0] command_due = aligned[1] ? command[1] : command[2];
@@ -349,7 +346,7 @@ module timing_rx (
     // The phase and orbit crossing of the next cycle follow from this one's,
     // and the count is loaded only when nothing is pending or due.
     wire clear_soon = !cross_phase && orbit_crossing == ORBIT_LAST && sync_ok
-                   && state == ST_SYNC && (pending_soon || due_soon);
+                   && (pending_soon || due_soon);
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -376,7 +373,7 @@ module timing_rx (
     // The orbit count is never cleared at a lock, because it stays at zero
     // until the first lock starts the count
     always @(posedge clk) begin
-        if (!rst && !counting && orbit_count != 32'd0) begin
+        if (!rst && !sync_ok && orbit_count != 32'd0) begin
             $display("timing_rx: orbit count %0d before the count started", orbit_count);
             $stop;
         end
