@@ -256,6 +256,14 @@ std::string apply(const Line& line, CaseSpec& spec)
     } else if (d == "accept" || d == "resync" || d == "parity_error") {
         int64_t crossing = in.integer("crossing", 0, 1ll << 40);
         (d == "accept" ? gen.accepts : d == "resync" ? gen.resyncs : gen.parity_errors).push_back(crossing);
+    } else if (d == "misplaced_orbit") {
+        spec.misplaced_orbits.push_back(in.integer("crossing", 0, 1ll << 40));
+    } else if (d == "late_hit") {
+        LateHit hit;
+        hit.link = int(in.integer("link", 0, 2));
+        hit.frame = in.integer("frame", 0, 1ll << 40);
+        hit.age = int(in.integer("age", dtbx::kFrontEndAllowance + 1, 1000));
+        spec.late_hits.push_back(hit);
     } else if (d == "accept_train") {
         int64_t from = in.integer("from", 0, 1ll << 40);
         int64_t every = in.integer("every", 1, 1ll << 20);

@@ -22,6 +22,14 @@ struct ResetPulse {
     int64_t length_ns = 200;
 };
 
+// Hit of crossing frame - age sent in frame `frame` of a link, in place of
+// that frame's own content
+struct LateHit {
+    int link = 0;
+    int64_t frame = 0;
+    int age = 0;
+};
+
 struct CaseSpec {
     std::string name;
     bool long_case = false;
@@ -36,6 +44,8 @@ struct CaseSpec {
     dtbx::DesignConfig design;
     LinkPlan links[kLinks];
     std::vector<ResetPulse> resets;
+    std::vector<int64_t> misplaced_orbits;   // orbit words at other crossings
+    std::vector<LateHit> late_hits;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
     EthSpec eth;
 };

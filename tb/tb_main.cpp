@@ -463,8 +463,9 @@ void replay(const CaseSpec& spec, const dtbx::Output& output, Run& run)
 // Before the count start only the flags are compared, and a frame may start
 // in either half of its period. In the first four periods of the count a
 // frame is either the expected one or still the pre-count frame. From the
-// fifth period on every frame is compared in full.
-enum class Mode : uint8_t { kFull, kEarly, kFlags, kIgnore };
+// fifth period on every frame is compared in full. Around an engine reset a
+// frame is either the old count's frame or an idle frame with the sync flag.
+enum class Mode : uint8_t { kFull, kEarly, kFlags, kReset };
 
 constexpr int64_t kEarlyPeriods = 4;
 constexpr uint32_t kPreCountWord = 0x000008;
@@ -498,7 +499,7 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
 {
     int64_t crossings = int64_t(timing.size());
     int64_t origin = spec.bunch_origin_ps;
-    std::vector<std::pair<int64_t, int64_t>> ignore;
+    std::vector<std::pair<int64_t, int64_t>> around_resets;
     std::vector<std::pair<int64_t, std::vector<uint8_t>>> restarts;   // domain end, words
 
     for (const auto& record : run.resets) {
@@ -535,8 +536,9 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
             for (int64_t k = 0; k <= ended && k < crossings; ++k)
                 words[size_t(k)] = 0;
             restarts.push_back({record.domain_end_ps, words});
-            ignore.push_back({asserted, ended + 2});
-            std::snprintf(text, sizeof text, "output of periods %lld..%lld unspecified during the reset",
+            around_resets.push_back({asserted, ended + 2});
+            std::snprintf(text, sizeof text,
+                          "periods %lld..%lld around the reset: the old count's frame or an idle frame",
                           (long long)asserted, (long long)ended + 2);
             expected.notes.push_back(text);
             break;
@@ -639,9 +641,9 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         expected.mode[size_t(k)] = !synced ? Mode::kFlags : k < sync + kEarlyPeriods ? Mode::kEarly : Mode::kFull;
         if (synced)
             expected.position[size_t(k)] = in_orbit(k - sync);
-        for (const auto& window : ignore)
+        for (const auto& window : around_resets)
             if (k >= window.first && k <= window.second)
-                expected.mode[size_t(k)] = Mode::kIgnore;
+                expected.mode[size_t(k)] = Mode::kReset;
     }
 }
 
@@ -671,6 +673,7 @@ struct Result {
     long uncovered = 0;
     long pin_errors = 0;
     long early_pre_count = 0;   // pre-count frames in the first periods of the count
+    long around_resets = 0;     // frames checked around an engine reset
     int64_t first_full = -1;
     std::map<int64_t, long> latency;   // measured latency, primitives found
     std::map<std::string, long> kinds;   // mismatches by the field that differs
@@ -702,14 +705,9 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
     std::vector<bool> full(size_t(crossings), false);
     int64_t first_seen = -1;
 
-    auto ignored = [&](int64_t time_ps) {
-        int64_t k = period_of(time_ps, origin);
-        return k >= 0 && k < crossings && expected.mode[size_t(k)] == Mode::kIgnore;
-    };
-
     for (const CapturedFrame& frame : run.capture.frames) {
         int64_t k = period_of(frame.first_bit_ps, origin);
-        if (k < 0 || k >= crossings || expected.mode[size_t(k)] == Mode::kIgnore)
+        if (k < 0 || k >= crossings)
             continue;
         if (first_seen < 0)
             first_seen = k;
@@ -722,6 +720,34 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
         bool early_pre_count = mode == Mode::kEarly && pre_count_form;
         if (early_pre_count) {
             ++result.early_pre_count;
+            continue;
+        }
+
+        // around an engine reset: the old count's frame, or an idle frame
+        // with the sync flag on the count's keystream or the pre-count one
+        if (mode == Mode::kReset) {
+            ++result.around_resets;
+            int position = expected.position[size_t(k)];
+            bool framed = frame.header_ok && frame.flags_agree;
+            bool old_count = false;
+            bool idle = framed && !frame.valid && !frame.orbit && ((frame.payload ^ keystream[0]) & 0xffff08) == 8;
+            if (framed && position >= 0) {
+                uint32_t word = frame.payload ^ keystream[size_t(position)];
+                old_count = frame.valid == want.valid && frame.orbit == want.orbit && word == want.word;
+                idle |= !frame.valid && (!frame.orbit || position == 0) && (word & 0xffff08) == 8;
+            }
+            if (old_count || idle)
+                continue;
+            ++result.mismatches;
+            std::string got = framed ? describe(frame.valid, frame.orbit,
+                                                frame.payload ^ keystream[size_t(std::max(position, 0))])
+                                     : "bad headers, lanes " + hex(frame.lane[0], 2) + " " + hex(frame.lane[1], 2) +
+                                           " " + hex(frame.lane[2], 2) + " " + hex(frame.lane[3], 2);
+            std::string line = "MISMATCH period " + std::to_string(k) +
+                               " around an engine reset: expected the old count's frame or an idle frame, got " + got;
+            result.note(line);
+            if (result.kinds["frame around an engine reset"]++ == 0)
+                result.first_of_kind["frame around an engine reset"] = line;
             continue;
         }
 
@@ -794,12 +820,11 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
     for (int64_t time : run.capture.fragments_ps) {
         int64_t k = period_of(time, origin);
         result.note("period " + std::to_string(k) + ": frame cut short by a change of the frame phase");
-        if (k >= 0 && k < crossings && seen[size_t(k)] == 0 && expected.mode[size_t(k)] != Mode::kFull)
+        if (k >= 0 && k < crossings && seen[size_t(k)] == 0 && expected.mode[size_t(k)] != Mode::kFull &&
+            expected.mode[size_t(k)] != Mode::kReset)
             seen[size_t(k)] = -1;
     }
     for (int64_t k = std::max<int64_t>(first_seen, 0); k < crossings; ++k) {
-        if (expected.mode[size_t(k)] == Mode::kIgnore)
-            continue;
         if (seen[size_t(k)] == 0 && ++result.missing <= 3)
             result.note("period " + std::to_string(k) + ": no frame captured");
         if (seen[size_t(k)] > 1 && ++result.duplicates <= 3)
@@ -827,10 +852,37 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
                     std::to_string(run.eth_frames_counted) + ", expected " + std::to_string(want));
     }
 
-    // pin timing outside the reset windows
+    // sync_ok holds from the count start on, through every timing-stream
+    // error, and falls only in an engine reset
+    auto flag = [&result](const std::string& kind, const std::string& line) {
+        ++result.mismatches;
+        result.note("MISMATCH " + line);
+        if (result.kinds[kind]++ == 0)
+            result.first_of_kind[kind] = "MISMATCH " + line;
+    };
+    for (int64_t fall : run.sync_falls) {
+        bool in_reset = false;
+        for (const auto& record : run.resets)
+            in_reset |= record.pulse.domain == Domain::kEngine && record.asserted_ps >= 0 &&
+                        fall >= record.asserted_ps && (record.domain_end_ps < 0 || fall <= record.domain_end_ps);
+        if (!in_reset)
+            flag("sync_ok", "sync_ok fell in period " + std::to_string(period_of(fall, origin)) +
+                                " outside an engine reset");
+    }
+
+    // phase 0 of every count on the first engine cycle of its period
+    for (const SyncRise& rise : run.sync_rises) {
+        int64_t offset = rise.phase0_ps - origin - rise.period * kCrossingPs;
+        if (rise.phase0_ps >= 0 && offset >= kCrossingPs / 2)
+            flag("count phase", "count from crossing " + std::to_string(rise.start) + ": phase 0 edge " +
+                                    std::to_string(offset) + " ps into period " + std::to_string(rise.period) +
+                                    ", not the first engine cycle");
+    }
+
+    // pin timing, engine resets included
     for (const auto* list : {&run.capture.clock_errors, &run.capture.edge_errors, &run.capture.losses})
         for (int64_t time : *list)
-            if (!ignored(time) && ++result.pin_errors <= 3)
+            if (++result.pin_errors <= 3)
                 result.note(std::string(list == &run.capture.clock_errors ? "prim_clk period wrong"
                                         : list == &run.capture.edge_errors ? "prim_data edge off its place"
                                                                            : "output framing lost") +
@@ -893,6 +945,31 @@ int main(int argc, char** argv)
         frames[size_t(link)] = dtbx::frontend(scenario, link).frames;
     std::vector<uint8_t> timing = dtbx::timing_stream(scenario);
     int64_t crossings = int64_t(timing.size());
+
+    // orbit words at crossings that are not crossing 0, with correct parity
+    int64_t first_orbit = spec.generator.first_orbit;
+    for (int64_t k : spec.misplaced_orbits) {
+        if (k >= crossings || in_orbit(k - first_orbit) == 0) {
+            std::printf("ERROR misplaced_orbit crossing=%lld is outside the run or at an orbit crossing\n",
+                        (long long)k);
+            return 2;
+        }
+        uint8_t word = uint8_t((timing[size_t(k)] | 8) & 0xe);
+        timing[size_t(k)] = uint8_t(word | (((word >> 3) ^ (word >> 2) ^ (word >> 1)) & 1));
+    }
+
+    // late hits replace the content of their frame
+    for (const LateHit& late : spec.late_hits) {
+        dtbx::Frame* frame = late.frame < crossings ? &frames[size_t(late.link)][size_t(late.frame)] : nullptr;
+        if (!frame || frame->state != dtbx::FrameState::kSent) {
+            std::printf("ERROR late_hit frame=%lld of link %d is outside the run or not sent\n",
+                        (long long)late.frame, late.link);
+            return 2;
+        }
+        frame->valid = true;
+        frame->hit = dtbx::hit_word(1, 7, in_orbit(late.frame - late.age - first_orbit), 0);
+        frame->lanes = dtbx::encode_lanes(true, frame->orbit, frame->hit, in_orbit(late.frame - first_orbit));
+    }
 
     // hits removed from the quiet end of the run, so counters are final there
     if (spec.eth.quiet_from >= 0)
@@ -957,7 +1034,7 @@ int main(int argc, char** argv)
     if (error.empty()) {
         std::vector<std::pair<int64_t, int64_t>> windows;
         for (int64_t k = 0; k < crossings; ++k)
-            if (expected.mode[size_t(k)] != Mode::kFull) {
+            if (expected.mode[size_t(k)] != Mode::kFull && expected.mode[size_t(k)] != Mode::kReset) {
                 int64_t begin = spec.bunch_origin_ps + k * kCrossingPs;
                 if (!windows.empty() && windows.back().second == begin)
                     windows.back().second += kCrossingPs;
@@ -1013,7 +1090,7 @@ int main(int argc, char** argv)
         }
         std::vector<bool> skip(size_t(crossings), false);
         for (int64_t k = 0; k < crossings; ++k)
-            skip[size_t(k)] = expected.mode[size_t(k)] == Mode::kIgnore;
+            skip[size_t(k)] = expected.mode[size_t(k)] == Mode::kReset;
         engines = compare_engines(run.engines, spans, timing, skip, spec.readout_delay, crossings,
                                   spec.required_events);
     }
@@ -1062,9 +1139,10 @@ int main(int argc, char** argv)
     std::printf("  model: sync at crossing %lld, %ld primitives; first output orbit frame in period %lld\n",
                 (long long)base.sync_crossing, primitives, (long long)first_orbit_out);
     std::printf("  frames compared: %ld in full from period %lld, %ld by flags, %ld pre-count frames in the "
-                "first periods of a count; first bit %lld..%lld ps into the period once counting\n",
+                "first periods of a count, %ld around engine resets; first bit %lld..%lld ps into the period "
+                "once counting\n",
                 result.full, (long long)result.first_full, result.flags, result.early_pre_count,
-                (long long)result.first_bit_min, (long long)result.first_bit_max);
+                result.around_resets, (long long)result.first_bit_min, (long long)result.first_bit_max);
     std::string latency;
     for (const auto& entry : result.latency)
         latency += " " + std::to_string(entry.first) + " (" + std::to_string(entry.second) + ")";

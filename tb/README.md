@@ -28,7 +28,11 @@ design's count start as the period of that edge less
 `dut.timing_rx.cross_count`. The two must be equal, and a difference, or a
 design that never raises sync_ok where the model's count starts, is a
 mismatch that fails the case. A later rise of sync_ok must continue the same
-count unless an engine reset lies between.
+count unless an engine reset lies between. Once the count has started,
+sync_ok must stay set outside an engine reset, so a fall at a timing-stream
+error is a mismatch even when the count later continues. The phase 0 edge of
+every count start must lie in the first half of its period, which is the
+first engine cycle (6.25 ns after the bunch-clock edge in every case).
 
 The output capture recovers the data phase against prim_clk, samples in the
 middle of each bit, aligns on 64 frames with valid headers and assigns each
@@ -41,22 +45,27 @@ table.
 | before S                | valid and orbit flags clear, headers valid, first bit in either half  |
 | S to S + 3              | the expected frame, or the pre-count frame (word 000008 with the orbit-frame keystream, flags clear, first bit in either half) |
 | from S + 4              | the expected frame in full, first bit in the first half               |
+| engine reset            | from the period of the reset to two periods after the domain leaves reset: the old count's frame in full, or an idle frame (valid flag clear, quality 0, sync flag set) scrambled with the keystream of its orbit position or the orbit-frame keystream, first bit in either half |
 
 A frame compared in full is descrambled with the keystream of its orbit
 position and compared in its valid flag, orbit flag and 24-bit word, so a
 primitive in the wrong period, a misplaced orbit frame or a wrong keystream all
 show as mismatches. Irregular prim_clk edges, data edges off their place and
-losses of output framing also fail a case.
+losses of output framing also fail a case in every period, those around an
+engine reset included.
 
 The design places its pre-count frames in the second half of the period and
 moves them to the first half when the count starts, which cuts one frame to
 4 bits. The capture is therefore framed after the run. Wherever the periods are
-not yet compared in full (before S + 4, and before the count restarts after an
-engine reset), a locked capture that meets a bad header moves at once to the
+not yet compared in full (before S + 4, and from three periods after an
+engine reset ends until the count restarts), a locked capture that meets a bad header moves at once to the
 bit offset at which the next 64 frames have valid headers. The period of the
 cut frame may then hold no frame. Everywhere else a bad header counts towards
 the usual loss of framing. The pre-count frame shows a valid header at only
-one bit offset, so this search cannot lock on a wrong one.
+one bit offset, so this search cannot lock on a wrong one. Around an engine
+reset (the last row of the table) there is no such search, and every period
+must hold exactly one frame with valid headers on a regular prim_clk, as a
+lane receiver that stays locked through the reset needs.
 
 ## 2 Running
 
@@ -123,6 +132,8 @@ indices. The directives are listed in the following table.
 | `dead layer= cell=`                         | dead wire                                            |
 | `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
 | `accept crossing=`, `resync crossing=`, `parity_error crossing=` | timing-stream commands          |
+| `misplaced_orbit crossing=`                 | orbit word 1001 at a crossing that is not crossing 0 |
+| `late_hit link= frame= age=`                | the frame carries a hit of crossing frame - age (above 4) instead of its own content |
 | `loss link= from= to= [mode=garbage\|stop]` | frames lost on the lanes, garbage or held low        |
 | `clock_stop link= from= to=`                | forwarded clock and lanes stopped                    |
 | `corrupt link= frame= fault=crc\|header\|lanes\|orbit` | one corrupted frame                       |
@@ -140,7 +151,11 @@ indices. The directives are listed in the following table.
 | `drain schedule`                            | derandomizer drain given to the model from the design |
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
-checks by chance while the lanes are still locked.
+checks by chance while the lanes are still locked. The faults of `corrupt`
+are a flipped CRC bit (crc), lane 0's header set to 00 (header), lane 2's
+header inverted, so its valid flag differs from lane 0's (lanes), and the
+orbit flag inverted on lanes 1 and 3 (orbit). A `late_hit` hit is on layer 1,
+cell 7 of the board.
 
 ## 4 Resets
 
@@ -158,8 +173,9 @@ The expected output of a reset case is formed as follows:
 - engine: the model runs again on the timing stream with every word up to the
   end of the reset cleared and finds its own count start there, which the
   design's first count start after the reset must equal. Its output applies
-  from three periods after the reset ends. The periods from C to that point are not
-  compared.
+  from three periods after the reset ends. In the periods from C to that point
+  the frame is either the first run's frame or an idle frame with the sync
+  flag (section 1), and its candidates and event pulses are not compared.
 - eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
   or else a filler frame, in the first eth_rx cycle after each eth_rx reset
   that finds it idle. The model is given each eth reset as a span of engine
