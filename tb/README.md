@@ -385,8 +385,9 @@ data rate at the pins.
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
 engine faults were run on the top level at c109e9e in CI from a clean clone,
 and the testbench self-test passed on the same build. Every primitive frame,
-candidate, counter, reply and event matched the model, and no case misses. The
-Ethernet cases are listed in the following table.
+candidate, counter, reply and event matched the model then. The cases and
+checks added since fail on the present design, as listed at the end of this
+section. The Ethernet cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -398,13 +399,13 @@ Ethernet cases are listed in the following table.
 | tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
 | tb_eth_overflow         | passes       | 100 events, 21 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
-| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
+| tb_eth_timeout          | fails        | 6 replies, 22 operations                 | none in the replies, frames around the engine reset |
 | tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The other 23 cases of the short list, among them tb_two_link_order and
-tb_resync_release of the review of the two-part release, and the other three
-long cases pass.
+The other 23 cases of the short list that were run at c109e9e, among them
+tb_two_link_order and tb_resync_release of the review of the two-part release,
+pass, and so do tb_full_rate and tb_phase_beyond of the long list.
 Two earlier misses were closed at their cause. The link counted the fourth
 lost frame of a loss as missing when a lane led the latest lane by a wrapped
 offset, because that lane dropped its lock before the link decoded the frame
@@ -412,3 +413,25 @@ offset, because that lane dropped its lock before the link decoded the frame
 while the design frees each word as it is read, so near the limit the two
 made different events short. In tb_eth_overflow the closest full event now
 has 10 words to spare and the closest short one lacks 2.
+
+The cases of the following table state rules that the present design breaks.
+Each fails on it for the reason given, with the report line that shows it,
+except tb_ttc_late, which lies inside the range that the design meets and
+passes.
+
+| Case                    | Rule                                                   | Result on the present design |
+|-------------------------|--------------------------------------------------------|------------------------------|
+| tb_timing_errors        | three timing-stream errors within one orbit leave the count running (Design Specification, section 4) | fails, because sync_ok falls two periods after the third error and rises again with the same count three orbits later, and the primitives, candidates, engine counters and the link and vote counters differ (`sync_ok fell in period 7797 outside an engine reset`, 9,819 primitive mismatches, VOTE_COUNT primitives 63 instead of 567) |
+| tb_ttc_early            | timing words 7.8 ns before the bunch-clock edge, count from the third orbit word with phase 0 on the first engine cycle (Design Specification, section 4) | fails, because phase 0 falls on the second engine cycle, the count starts one crossing early at the decoder's tap 127, and every frame starts 18.75 ns into its period (`phase 0 edge 18750 ps into period 7429`, 669 late first bits) |
+| tb_ttc_before_edge      | the same 5 ns before the edge                          | fails in the same way at the decoder's tap 42 |
+| tb_ttc_late             | the same 4.6 ns after the edge                         | passes |
+| tb_reset_engine_output  | a frame every bunch period through an engine reset (Interface Specification, section 4.1) | fails, because the frame of the reset period is cut, prim_clk stops and no frame leaves until the idle frames after the reset (`prim_clk period wrong in period 7928`, 18 periods missing) |
+| tb_link_counters_start  | link frame counters from frame S (Design Specification, section 14.2) | fails, because LINK_COUNT reads bad 2, missing 3,563 and late 1 instead of 3, 3,564 and 2 (`read 0200 ... got status 0 data 00000002, expected status 0 data 00000003`) |
+
+In this testbench the count starts on the wrong engine cycle for timing words
+from 7.8 to 2.5 ns before the edge, and it does not stop at 7.8 or 7.2 ns.
+A count that never starts fails tb_ttc_early as well, by the comparison of the
+count start. The check around an engine reset also fails tb_reset_engine and
+tb_eth_timeout of the long list, in the same way as tb_reset_engine_output
+(18 periods missing in tb_reset_engine, and 1,602 in tb_eth_timeout, whose
+engine reset lasts 40 us).
