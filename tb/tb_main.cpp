@@ -704,6 +704,12 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
     std::vector<int> seen(size_t(crossings), 0);
     std::vector<bool> full(size_t(crossings), false);
     int64_t first_seen = -1;
+    auto flag = [&result](const std::string& kind, const std::string& line) {
+        ++result.mismatches;
+        result.note("MISMATCH " + line);
+        if (result.kinds[kind]++ == 0)
+            result.first_of_kind[kind] = "MISMATCH " + line;
+    };
 
     for (const CapturedFrame& frame : run.capture.frames) {
         int64_t k = period_of(frame.first_bit_ps, origin);
@@ -738,16 +744,13 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
             }
             if (old_count || idle)
                 continue;
-            ++result.mismatches;
             std::string got = framed ? describe(frame.valid, frame.orbit,
                                                 frame.payload ^ keystream[size_t(std::max(position, 0))])
                                      : "bad headers, lanes " + hex(frame.lane[0], 2) + " " + hex(frame.lane[1], 2) +
                                            " " + hex(frame.lane[2], 2) + " " + hex(frame.lane[3], 2);
-            std::string line = "MISMATCH period " + std::to_string(k) +
-                               " around an engine reset: expected the old count's frame or an idle frame, got " + got;
-            result.note(line);
-            if (result.kinds["frame around an engine reset"]++ == 0)
-                result.first_of_kind["frame around an engine reset"] = line;
+            flag("frame around an engine reset", "period " + std::to_string(k) +
+                                                     " around an engine reset: expected the old count's frame or an "
+                                                     "idle frame, got " + got);
             continue;
         }
 
@@ -854,12 +857,6 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
 
     // sync_ok holds from the count start on, through every timing-stream
     // error, and falls only in an engine reset
-    auto flag = [&result](const std::string& kind, const std::string& line) {
-        ++result.mismatches;
-        result.note("MISMATCH " + line);
-        if (result.kinds[kind]++ == 0)
-            result.first_of_kind[kind] = "MISMATCH " + line;
-    };
     for (int64_t fall : run.sync_falls) {
         bool in_reset = false;
         for (const auto& record : run.resets)
