@@ -28,7 +28,11 @@ design's count start as the period of that edge less
 `dut.timing_rx.cross_count`. The two must be equal, and a difference, or a
 design that never raises sync_ok where the model's count starts, is a
 mismatch that fails the case. A later rise of sync_ok must continue the same
-count unless an engine reset lies between.
+count unless an engine reset lies between. Once the count has started,
+sync_ok must stay set outside an engine reset, so a fall at a timing-stream
+error is a mismatch even when the count later continues. The phase 0 edge of
+every count start must lie in the first half of its period, which is the
+first engine cycle (6.25 ns after the bunch-clock edge in every case).
 
 The output capture recovers the data phase against prim_clk, samples in the
 middle of each bit, aligns on 64 frames with valid headers and assigns each
@@ -41,22 +45,27 @@ table.
 | before S                | valid and orbit flags clear, headers valid, first bit in either half  |
 | S to S + 3              | the expected frame, or the pre-count frame (word 000008 with the orbit-frame keystream, flags clear, first bit in either half) |
 | from S + 4              | the expected frame in full, first bit in the first half               |
+| engine reset            | from the period of the reset to two periods after the domain leaves reset: the old count's frame in full, or an idle frame (valid flag clear, quality 0, sync flag set) scrambled with the keystream of its orbit position or the orbit-frame keystream, first bit in either half |
 
 A frame compared in full is descrambled with the keystream of its orbit
 position and compared in its valid flag, orbit flag and 24-bit word, so a
 primitive in the wrong period, a misplaced orbit frame or a wrong keystream all
 show as mismatches. Irregular prim_clk edges, data edges off their place and
-losses of output framing also fail a case.
+losses of output framing also fail a case in every period, those around an
+engine reset included.
 
 The design places its pre-count frames in the second half of the period and
 moves them to the first half when the count starts, which cuts one frame to
 4 bits. The capture is therefore framed after the run. Wherever the periods are
-not yet compared in full (before S + 4, and before the count restarts after an
-engine reset), a locked capture that meets a bad header moves at once to the
+not yet compared in full (before S + 4, and from three periods after an
+engine reset ends until the count restarts), a locked capture that meets a bad header moves at once to the
 bit offset at which the next 64 frames have valid headers. The period of the
 cut frame may then hold no frame. Everywhere else a bad header counts towards
 the usual loss of framing. The pre-count frame shows a valid header at only
-one bit offset, so this search cannot lock on a wrong one.
+one bit offset, so this search cannot lock on a wrong one. Around an engine
+reset (the last row of the table) there is no such search, and every period
+must hold exactly one frame with valid headers on a regular prim_clk, as a
+lane receiver that stays locked through the reset needs.
 
 ## 2 Running
 
@@ -123,6 +132,8 @@ indices. The directives are listed in the following table.
 | `dead layer= cell=`                         | dead wire                                            |
 | `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
 | `accept crossing=`, `resync crossing=`, `parity_error crossing=` | timing-stream commands          |
+| `misplaced_orbit crossing=`                 | orbit word 1001 at a crossing that is not crossing 0 |
+| `late_hit link= frame= age=`                | the frame carries a hit of crossing frame - age (above 4) instead of its own content |
 | `loss link= from= to= [mode=garbage\|stop]` | frames lost on the lanes, garbage or held low        |
 | `clock_stop link= from= to=`                | forwarded clock and lanes stopped                    |
 | `corrupt link= frame= fault=crc\|header\|lanes\|orbit` | one corrupted frame                       |
@@ -140,7 +151,11 @@ indices. The directives are listed in the following table.
 | `drain schedule`                            | derandomizer drain given to the model from the design |
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
-checks by chance while the lanes are still locked.
+checks by chance while the lanes are still locked. The faults of `corrupt`
+are a flipped CRC bit (crc), lane 0's header set to 00 (header), lane 2's
+header inverted, so its valid flag differs from lane 0's (lanes), and the
+orbit flag inverted on lanes 1 and 3 (orbit). A `late_hit` hit is on layer 1,
+cell 7 of the board.
 
 ## 4 Resets
 
@@ -158,8 +173,9 @@ The expected output of a reset case is formed as follows:
 - engine: the model runs again on the timing stream with every word up to the
   end of the reset cleared and finds its own count start there, which the
   design's first count start after the reset must equal. Its output applies
-  from three periods after the reset ends. The periods from C to that point are not
-  compared.
+  from three periods after the reset ends. In the periods from C to that point
+  the frame is either the first run's frame or an idle frame with the sync
+  flag (section 1), and its candidates and event pulses are not compared.
 - eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
   or else a filler frame, in the first eth_rx cycle after each eth_rx reset
   that finds it idle. The model is given each eth reset as a span of engine
@@ -369,8 +385,9 @@ data rate at the pins.
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
 engine faults were run on the top level at c109e9e in CI from a clean clone,
 and the testbench self-test passed on the same build. Every primitive frame,
-candidate, counter, reply and event matched the model, and no case misses. The
-Ethernet cases are listed in the following table.
+candidate, counter, reply and event matched the model then. The cases and
+checks added since fail on the present design, as listed at the end of this
+section. The Ethernet cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -382,13 +399,13 @@ Ethernet cases are listed in the following table.
 | tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
 | tb_eth_overflow         | passes       | 100 events, 21 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
-| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
+| tb_eth_timeout          | fails        | 6 replies, 22 operations                 | none in the replies, frames around the engine reset |
 | tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The other 23 cases of the short list, among them tb_two_link_order and
-tb_resync_release of the review of the two-part release, and the other three
-long cases pass.
+The other 23 cases of the short list that were run at c109e9e, among them
+tb_two_link_order and tb_resync_release of the review of the two-part release,
+pass, and so do tb_full_rate and tb_phase_beyond of the long list.
 Two earlier misses were closed at their cause. The link counted the fourth
 lost frame of a loss as missing when a lane led the latest lane by a wrapped
 offset, because that lane dropped its lock before the link decoded the frame
@@ -396,3 +413,25 @@ offset, because that lane dropped its lock before the link decoded the frame
 while the design frees each word as it is read, so near the limit the two
 made different events short. In tb_eth_overflow the closest full event now
 has 10 words to spare and the closest short one lacks 2.
+
+The cases of the following table state rules that the present design breaks.
+Each fails on it for the reason given, with the report line that shows it,
+except tb_ttc_late, which lies inside the range that the design meets and
+passes.
+
+| Case                    | Rule                                                   | Result on the present design |
+|-------------------------|--------------------------------------------------------|------------------------------|
+| tb_timing_errors        | three timing-stream errors within one orbit leave the count running (Design Specification, section 4) | fails, because sync_ok falls two periods after the third error and rises again with the same count three orbits later, and the primitives, candidates, engine counters and the link and vote counters differ (`sync_ok fell in period 7797 outside an engine reset`, 9,819 primitive mismatches, VOTE_COUNT primitives 63 instead of 567) |
+| tb_ttc_early            | timing words 7.8 ns before the bunch-clock edge, count from the third orbit word with phase 0 on the first engine cycle (Design Specification, section 4) | fails, because phase 0 falls on the second engine cycle, the count starts one crossing early at the decoder's tap 127, and every frame starts 18.75 ns into its period (`phase 0 edge 18750 ps into period 7429`, 669 late first bits) |
+| tb_ttc_before_edge      | the same 5 ns before the edge                          | fails in the same way at the decoder's tap 42 |
+| tb_ttc_late             | the same 4.6 ns after the edge                         | passes |
+| tb_reset_engine_output  | a frame every bunch period through an engine reset (Interface Specification, section 4.1) | fails, because the frame of the reset period is cut, prim_clk stops and no frame leaves until the idle frames after the reset (`prim_clk period wrong in period 7928`, 18 periods missing) |
+| tb_link_counters_start  | link frame counters from frame S (Design Specification, section 14.2) | fails, because LINK_COUNT reads bad 2, missing 3,563 and late 1 instead of 3, 3,564 and 2 (`read 0200 ... got status 0 data 00000002, expected status 0 data 00000003`) |
+
+In this testbench the count starts on the wrong engine cycle for timing words
+from 7.8 to 2.5 ns before the edge, and it does not stop at 7.8 or 7.2 ns.
+A count that never starts fails tb_ttc_early as well, by the comparison of the
+count start. The check around an engine reset also fails tb_reset_engine and
+tb_eth_timeout of the long list, in the same way as tb_reset_engine_output
+(18 periods missing in tb_reset_engine, and 1,602 in tb_eth_timeout, whose
+engine reset lasts 40 us).
