@@ -90,15 +90,16 @@ Reset       Asserted by                                  Released
 ==========  ===========================================  =============================================
 start       bunch_lock low                               3 start_clk cycles after lock
 engine_rst  transmit gearing not ready, soft_reset[0]    3 engine_clk cycles after the gearing is ready
-monitor     transmit gearing not ready                   3 engine_clk cycles after the gearing is ready
+tx_rst      transmit gearing not ready                   3 engine_clk cycles after the gearing is ready
 rx_rst[k]   clock monitor k not running,                 3 rx_clk[k] cycles after the monitor runs
             soft_reset[1 + k]
 eth_rst     configuration, soft_reset[4]                 4 eth_clk cycles after eth_ref_clk runs
 eth_rx_rst  eth_rx_lock low, soft_reset[5]               3 eth_rx_clk cycles after lock
 ==========  ===========================================  =============================================
 
-The clock monitors have their own reset, so a soft reset of the engine domain
-leaves the links running.
+The clock monitors and the primitive link's framing and ODDRX2F cells take
+tx_rst, so a soft reset of the engine domain leaves the links running and the
+primitive frames leaving.
 
 The last stage of the engine_rst synchronizer is repeated beside every engine,
 with the same asynchronous set and the same input, so each engine has its own

@@ -279,7 +279,8 @@ and that of the primitive stream the orbit count of the timing decoder.
 4.1 Primitive Link
 ------------------
 
-A frame leaves every bunch period. Before the first orbit marker and for 40
+A frame leaves every bunch period, also during an engine reset, and prim_clk
+never stops after start-up. Before the first orbit marker and for 40
 bunch periods after it, frames carry no primitive and the sync flag. A crossing
 without a primitive leaves a frame with the valid flag clear and the flags and
 crossing bits set. The latency is exactly 40 crossings at every occupancy.

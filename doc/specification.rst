@@ -831,6 +831,12 @@ eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
              frames cut short are discarded
 ===========  ==================================================================
 
+The primitive link's framing and output cells take only the transmit start-up
+reset, so a frame still leaves every bunch period on a running forwarded clock
+during an engine reset. The frame in progress when the reset asserts leaves
+whole, and the next ones are pre-count frames (section 14.2) in the same half
+of their periods.
+
 Every asynchronous FIFO is reset on both sides when either side is reset, and
 its read side stays blocked until both sides have left reset, so no FIFO ever
 replays old contents. No port takes a transfer while the logic behind it is in

@@ -67,6 +67,7 @@ module dtbx_top (
     wire [2:0] rx_stop;
     wire [2:0] rx_divider_reset;
 
+    wire        tx_rst;
     wire        engine_rst;
     wire        engine_rst_set;
     wire        engine_rst_next;
@@ -108,6 +109,7 @@ module dtbx_top (
         .tx_divider_reset (tx_divider_reset),
         .rx_stop          (rx_stop),
         .rx_divider_reset (rx_divider_reset),
+        .tx_rst           (tx_rst),
         .engine_rst       (engine_rst),
         .engine_rst_set   (engine_rst_set),
         .engine_rst_next  (engine_rst_next),
@@ -369,6 +371,7 @@ module dtbx_top (
     prim_tx prim_tx (
         .clk            (engine_clk),
         .tx_eclk        (tx_eclk),
+        .tx_rst         (tx_rst),
         .rst            (engine_rst),
         .count_next     (count_next),
         .phase_next     (phase_next),

@@ -9,6 +9,7 @@ module prim_tx #(
 ) (
     input  wire        clk,
     input  wire        tx_eclk,
+    input  wire        tx_rst,
     input  wire        rst,
 
     input  wire [15:0] count_next,
@@ -225,27 +226,66 @@ module prim_tx #(
     end
 
     // ========================================================================
+    // Framing phase
+    // ========================================================================
+
+    // The framing and the output cells take the transmit start-up reset
+    // alone, so a frame leaves every period through an engine reset. The
+    // phase runs free and takes the count's phase once, in the cycle after
+    // sync_ok rises. sync_seen is not cleared by the engine reset, so its
+    // asynchronous assertion can never take the choice.
+    reg frame_phase;
+    reg sync_seen;
+
+    always @(posedge clk or posedge tx_rst) begin
+        if (tx_rst) begin
+            frame_phase <= 1'b0;
+            sync_seen   <= 1'b0;
+        end else begin
+            frame_phase <= sync_ok && !sync_seen ? !cross_phase : !frame_phase;
+            sync_seen   <= sync_ok;
+        end
+    end
+
+    // ========================================================================
     // Frame build
     // ========================================================================
 
     // Lane k byte, MSB first: header h, ~h, scrambled payload [23-6k:18-6k].
     // Lanes 0 and 2 carry the valid flag, lanes 1 and 3 the orbit flag.
-    wire [23:0] payload    = word_next ^ prbs[23:0];
-    wire        valid      = sync_ok && has_prim;
-    wire [31:0] frame_next = {valid,       ~valid,       payload[23:18],
-                              orbit_frame, ~orbit_frame, payload[17:12],
-                              valid,       ~valid,       payload[11:6],
-                              orbit_frame, ~orbit_frame, payload[5:0]};
+    // Outside the count the frame is the pre-count frame, which needs no
+    // state of the engine domain.
+    localparam [46:0] IDLE_PRBS    = prbs24(STATE_0);
+    localparam [23:0] IDLE_PAYLOAD = 24'h000008 ^ IDLE_PRBS[23:0];
+
+    wire [23:0] payload = word_next ^ prbs[23:0];
+    wire        valid   = sync_ok && has_prim;
+
+    // Each flag is one flip-flop that drives both its header bits and both
+    // its lanes. The engine reset asserts asynchronously, so the frame loaded
+    // in that cycle can mix the old word and the idle one in its payload, but
+    // its headers stay valid and its lanes agree.
+    reg        frame_valid;
+    reg        frame_orbit;
+    reg [23:0] frame_payload;
+
+    always @(posedge clk or posedge tx_rst) begin
+        if (tx_rst) begin
+            frame_valid   <= 1'b0;
+            frame_orbit   <= 1'b0;
+            frame_payload <= IDLE_PAYLOAD;
+        end else if (frame_phase) begin
+            frame_valid   <= valid;
+            frame_orbit   <= orbit_frame;
+            frame_payload <= payload;
+        end
+    end
 
     // Lane 0 in bits 31:24
-    reg [31:0] frame;
-
-    always @(posedge clk) begin
-        if (rst)
-            frame <= {1'b0, 1'b1, 6'd0, 1'b0, 1'b1, 6'd0, 1'b0, 1'b1, 6'd0, 1'b0, 1'b1, 6'd0};
-        else if (cross_phase)
-            frame <= frame_next;
-    end
+    wire [31:0] frame = {frame_valid, ~frame_valid, frame_payload[23:18],
+                         frame_orbit, ~frame_orbit, frame_payload[17:12],
+                         frame_valid, ~frame_valid, frame_payload[11:6],
+                         frame_orbit, ~frame_orbit, frame_payload[5:0]};
 
     // ========================================================================
     // Gearing to the ODDRX2F inputs
@@ -260,7 +300,7 @@ module prim_tx #(
 
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1)
-            nibbles[4*lane +: 4] = cross_phase ? frame[8*(3-lane)     +: 4]
+            nibbles[4*lane +: 4] = frame_phase ? frame[8*(3-lane)     +: 4]
                                                : frame[8*(3-lane) + 4 +: 4];
     end
 
@@ -287,7 +327,7 @@ module prim_tx #(
             ODDRX2F lane_oddr (
                 .SCLK (clk),
                 .ECLK (tx_eclk),
-                .RST  (rst),
+                .RST  (tx_rst),
                 .D0   (gear[4*pin + 3]),
                 .D1   (gear[4*pin + 2]),
                 .D2   (gear[4*pin + 1]),
@@ -301,7 +341,7 @@ module prim_tx #(
     ODDRX2F clock_oddr (
         .SCLK (clk),
         .ECLK (tx_eclk),
-        .RST  (rst),
+        .RST  (tx_rst),
         .D0   (1'b1),
         .D1   (1'b0),
         .D2   (1'b1),

@@ -20,6 +20,7 @@ module resets (
     output wire [2:0]  rx_stop,
     output wire [2:0]  rx_divider_reset,
 
+    output wire        tx_rst,
     output wire        engine_rst,
     output wire        engine_rst_set,
     output wire        engine_rst_next,
@@ -69,20 +70,22 @@ module resets (
     // Engine domain
     // ========================================================================
 
-    // The monitor reset follows the engine clock only, so a soft reset of the
-    // engine domain leaves the links running.
-    reg [2:0] monitor_sync = 3'b111;
-    reg [2:0] engine_sync  = 3'b111;
+    // The start-up reset follows the gearing only, so a soft reset of the
+    // engine domain leaves the links, the clock monitors and the primitive
+    // output running.
+    reg [2:0] tx_sync     = 3'b111;
+    reg [2:0] engine_sync = 3'b111;
 
     always @(posedge engine_clk or negedge tx_ready) begin
         if (!tx_ready)
-            monitor_sync <= 3'b111;
+            tx_sync <= 3'b111;
         else
-            monitor_sync <= {monitor_sync[1:0], 1'b0};
+            tx_sync <= {tx_sync[1:0], 1'b0};
     end
 
-    wire monitor_rst  = monitor_sync[2];
-    wire engine_clear = monitor_rst | soft_reset[0];
+    assign tx_rst = tx_sync[2];
+
+    wire engine_clear = tx_rst | soft_reset[0];
 
     always @(posedge engine_clk or posedge engine_clear) begin
         if (engine_clear)
@@ -127,8 +130,8 @@ module resets (
 
             wire toggle_edge = toggle_sync[2] ^ toggle_sync[1];
 
-            always @(posedge engine_clk or posedge monitor_rst) begin
-                if (monitor_rst) begin
+            always @(posedge engine_clk or posedge tx_rst) begin
+                if (tx_rst) begin
                     toggle_sync            <= 3'd0;
                     quiet                  <= 6'd0;
                     present                <= 7'd0;

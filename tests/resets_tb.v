@@ -43,7 +43,7 @@ module resets_tb;
     wire       start_clk, tx_eclk, engine_clk, eth_clk, eth_rx_clk;
     wire       bunch_lock, eth_rx_lock;
     wire [2:0] rx_eclk, rx_clk, rx_stop, rx_divider_reset, rx_rst, rx_clock_ok;
-    wire       tx_stop, tx_divider_reset, engine_rst, eth_rst, eth_rx_rst;
+    wire       tx_stop, tx_divider_reset, tx_rst, engine_rst, eth_rst, eth_rx_rst;
     reg  [5:0] soft_reset = 6'b0;
 
     clocks clocks (
@@ -61,7 +61,7 @@ module resets_tb;
         .bunch_lock (bunch_lock), .eth_rx_lock (eth_rx_lock), .soft_reset (soft_reset),
         .tx_stop (tx_stop), .tx_divider_reset (tx_divider_reset),
         .rx_stop (rx_stop), .rx_divider_reset (rx_divider_reset),
-        .engine_rst (engine_rst), .rx_rst (rx_rst), .eth_rst (eth_rst),
+        .tx_rst (tx_rst), .engine_rst (engine_rst), .rx_rst (rx_rst), .eth_rst (eth_rst),
         .eth_rx_rst (eth_rx_rst), .rx_clock_ok (rx_clock_ok)
     );
 
@@ -69,7 +69,8 @@ module resets_tb;
     // Known values at every time
     // ========================================================================
 
-    wire [9:0] controls = {engine_rst, rx_rst, eth_rst, eth_rx_rst, tx_stop, tx_divider_reset, bunch_lock};
+    wire [10:0] controls = {tx_rst, engine_rst, rx_rst, eth_rst, eth_rx_rst, tx_stop, tx_divider_reset,
+                            bunch_lock};
 
     // Time zero is left out, where initial values settle in any order
     always @(controls)
@@ -81,11 +82,15 @@ module resets_tb;
     // ========================================================================
 
     real mark;
+    reg  tx_rst_rose = 1'b0;
+
+    always @(posedge tx_rst)
+        tx_rst_rose = 1'b1;
 
     initial begin
         #1;
         check(^controls !== 1'bx, "reset or control output unknown after time zero");
-        check(engine_rst && rx_rst == 3'b111 && eth_rx_rst, "resets asserted at power-up");
+        check(tx_rst && engine_rst && rx_rst == 3'b111 && eth_rx_rst, "resets asserted at power-up");
 
         wait (bunch_lock);
         mark = $realtime;
@@ -112,11 +117,13 @@ module resets_tb;
 
         // A soft reset of the engine domain leaves the links running
         #500;
+        tx_rst_rose = 1'b0;
         @(posedge eth_clk) soft_reset[0] = 1'b1;
         @(posedge eth_clk) soft_reset[0] = 1'b0;
         check(engine_rst, "soft reset asserts engine_rst at once");
         wait (!engine_rst);
         check(rx_rst == 3'b000, "engine soft reset leaves the rx domains alone");
+        check(!tx_rst_rose, "engine soft reset leaves the transmit start-up reset alone");
 
         // A soft reset of one rx domain
         @(posedge eth_clk) soft_reset[3] = 1'b1;

@@ -48,9 +48,9 @@ primitive in the wrong period, a misplaced orbit frame or a wrong keystream all
 show as mismatches. Irregular prim_clk edges, data edges off their place and
 losses of output framing also fail a case.
 
-The design places its pre-count frames in the second half of the period and
-moves them to the first half when the count starts, which cuts one frame to
-4 bits. The capture is therefore framed after the run. Wherever the periods are
+The pre-count frames may lie in either half of the period, and where the count
+start moves them to the first half, one frame is cut to 4 bits. The capture is
+therefore framed after the run. Wherever the periods are
 not yet compared in full (before S + 4, and before the count restarts after an
 engine reset), a locked capture that meets a bad header moves at once to the
 bit offset at which the next 64 frames have valid headers. The period of the
