@@ -385,11 +385,12 @@ module link_rx #(
         pop = head_valid && (draining || stale || (cross_phase && match));
     end
 
-    // The frames read in the first eight crossings of the count precede its
-    // start, so the counters begin with the frame read at count 8 (Design
-    // Specification, 14.2). The count runs on until an engine reset.
+    // Frame S, the first of the count, is chosen in phase 1 of count 7, so
+    // the frame counters start there. Heads dropped as stale in that
+    // crossing precede frame S and are counted only from count 8 on. The
+    // count runs on until an engine reset.
     reg  started;
-    wire counting = !draining && (started || cross_count == 16'd8);
+    wire counting = !draining && (started || cross_count == 16'd7);
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -427,7 +428,7 @@ module link_rx #(
             bad_pulse     <= 1'b0;
             missing_pulse <= 1'b0;
         end else begin
-            stale_pulse   <= stale && counting;
+            stale_pulse   <= stale && started && !draining;
             late_pulse    <= 1'b0;
             bad_pulse     <= cross_phase && counting && match && head_bad;
             missing_pulse <= cross_phase && counting && !match;
