@@ -382,6 +382,16 @@ module mt_bins (
     // ========================================================================
 
 `ifndef SYNTHESIS
+    // The engine reset asserts asynchronously. The count copies read zero at
+    // once, while the solution stage and the bin valid bits are cleared at
+    // the next edge, so the cycle in which the reset asserts mixes the two
+    // and no check looks at it. A check that takes a register of the
+    // previous cycle also skips the first cycle after the reset.
+    reg rst_before;
+
+    always @(posedge clk)
+        rst_before <= rst;
+
     // Read-during-write check of both readout RAMs. The block RAM's output
     // for a slot that was written in its read cycle is undefined on the
     // device, while the simulators return the old word, so a missing
@@ -406,26 +416,26 @@ module mt_bins (
     wire [5:0] bin_age = cross_count - sol_bin;
 
     always @(posedge clk) begin
-        if (applying && too_late != (bin_age >= 6'd36)) begin
+        if (!rst && applying && too_late != (bin_age >= 6'd36)) begin
             $display("bin ring: lateness %0d of bin %0d at count %0d", too_late, sol_bin, cross_count);
             $stop;
         end
-        if (job_valid && kept && on_edge != (bin == edge_bin)) begin
+        if (!rst && job_valid && kept && on_edge != (bin == edge_bin)) begin
             $display("bin ring: edge flag %0d for bin %0d of crossing %0d", on_edge, bin, job_cross);
             $stop;
         end
-        if (job_valid && job_four && job_last && job_edge_late != (edge_age >= 6'd36)) begin
+        if (!rst && job_valid && job_four && job_last && job_edge_late != (edge_age >= 6'd36)) begin
             $display("bin ring: late edge flag %0d at apply age %0d", job_edge_late, edge_age);
             $stop;
         end
     end
 
     always @(posedge clk) begin
-        if (rank_collided && !rank_forward && !rank_pending && rank_used) begin
+        if (!rst && !rst_before && rank_collided && !rank_forward && !rank_pending && rank_used) begin
             $display("bin ring: readout used the rank block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end
-        if (data_collided && !data_forward && !data_pending && data_used) begin
+        if (!rst && !rst_before && data_collided && !data_forward && !data_pending && data_used) begin
             $display("bin ring: readout used the hit block RAM word of slot %0d written in its read cycle", read_slot);
             $stop;
         end

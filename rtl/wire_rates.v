@@ -228,7 +228,7 @@ module wire_rates (
                   || (s2_valid && s2_clear && hit_word[7:6] == s2_word[7:6]);
 
     always @(posedge clk)
-        if ((hit_q && clear_met) || (clearing && closing)) begin
+        if (!rst && ((hit_q && clear_met) || (clearing && closing))) begin
             $display("wire_rates: a hit or a gate end met a bank still being cleared");
             $stop;
         end

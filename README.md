@@ -186,7 +186,10 @@ commit and the run that each figure comes from.
     cycles of a receive-side reset and on gates of at least an orbit (a
     simulation check); the behavioural DP16KD and CCU2C models used in
     simulation were checked against the project's tests and, for CCU2C,
-    against the synthesis library's model, not against silicon.
+    against the synthesis library's model, not against silicon. Every
+    simulation check skips the cycles in which its domain's reset is
+    asserted, and the bin ring's read-during-write check the first cycle
+    after them as well.
 15. The spy's eth clock reaches 142.94 MHz out of context on grade 7 against
     166.7 (f39a028); 9b286fe registered its read word once more, which was
     not timed out of context again, and the full-design runs meet 125 MHz.
