@@ -282,7 +282,8 @@ primitive stream the orbit count of the timing decoder, 0 from the count start.
 4.1 Primitive Link
 ------------------
 
-A frame leaves every bunch period. Before the orbit word that starts the count
+A frame leaves every bunch period, also during an engine reset, and prim_clk
+never stops after start-up. Before the orbit word that starts the count
 (Design Specification, section 4) and for 40 bunch periods after it, frames
 carry no primitive and the sync flag. A crossing
 without a primitive leaves a frame with the valid flag clear and the flags and

@@ -54,9 +54,9 @@ show as mismatches. Irregular prim_clk edges, data edges off their place and
 losses of output framing also fail a case in every period, those around an
 engine reset included.
 
-The design places its pre-count frames in the second half of the period and
-moves them to the first half when the count starts, which cuts one frame to
-4 bits. The capture is therefore framed after the run. Wherever the periods are
+The pre-count frames may lie in either half of the period, and where the count
+start moves them to the first half, one frame is cut to 4 bits. The capture is
+therefore framed after the run. Wherever the periods are
 not yet compared in full (before S + 4, and from three periods after an
 engine reset ends until the count restarts), a locked capture that meets a bad header moves at once to the
 bit offset at which the next 64 frames have valid headers. The period of the
