@@ -82,7 +82,10 @@ index.
 
 Every domain has its own active-high reset, asserted asynchronously and
 released by a three-flop synchronizer on the domain clock. The eth reset has
-four stages. The reset of each domain, its sources and its release are listed
+four stages. The engine soft reset is the exception: soft_reset[0] passes a
+two-flop synchronizer and sets the engine synchronizer on an engine_clk edge,
+because the framing and the clock monitors run on through that reset and
+sample engine registers. The reset of each domain, its sources and its release are listed
 in the following table. soft_reset[0] to soft_reset[3] are SOFT_RESET bits 0 to
 3 (engine, rx0 to rx2), soft_reset[5] is SOFT_RESET bit 4 (eth_rx), and
 soft_reset[4] (eth) is held at zero.
@@ -104,8 +107,9 @@ tx_rst, so a soft reset of the engine domain leaves the links running and the
 primitive frames leaving.
 
 The last stage of the engine_rst synchronizer is repeated beside every engine,
-with the same asynchronous set and the same input, so each engine has its own
-reset register that asserts and releases in the same cycle as engine_rst. The
+set at once by tx_rst and loaded from engine_sync[1] or the synchronized soft
+reset, so each engine has its own reset register that asserts and releases in
+the same cycle as engine_rst. The
 resynchronization clear of each engine is likewise a register of its own,
 loaded from the decoder's next-cycle clear. Both sit in one fanout instance per
 engine, and synthesis keeps the hierarchy, so the copies are never merged.

@@ -85,10 +85,23 @@ module resets (
 
     assign tx_rst = tx_sync[2];
 
-    wire engine_clear = tx_rst | soft_reset[0];
+    // The soft reset comes from the eth domain. It is taken into the engine
+    // clock and asserts the engine reset synchronously, because the framing
+    // of the primitive link and the clock monitors run on through it and
+    // sample engine registers. Only the start-up reset asserts at once.
+    reg [1:0] soft_engine = 2'b00;
 
-    always @(posedge engine_clk or posedge engine_clear) begin
-        if (engine_clear)
+    always @(posedge engine_clk or posedge tx_rst) begin
+        if (tx_rst)
+            soft_engine <= 2'b00;
+        else
+            soft_engine <= {soft_engine[0], soft_reset[0]};
+    end
+
+    always @(posedge engine_clk or posedge tx_rst) begin
+        if (tx_rst)
+            engine_sync <= 3'b111;
+        else if (soft_engine[1])
             engine_sync <= 3'b111;
         else
             engine_sync <= {engine_sync[1:0], 1'b0};
@@ -96,9 +109,10 @@ module resets (
 
     assign engine_rst = engine_sync[2];
 
-    // The last stage is repeated beside every engine (fanout.v)
-    assign engine_rst_set  = engine_clear;
-    assign engine_rst_next = engine_sync[1];
+    // The last stage is repeated beside every engine (fanout.v), and takes
+    // the soft reset in the same cycle as engine_sync[2]
+    assign engine_rst_set  = tx_rst;
+    assign engine_rst_next = engine_sync[1] | soft_engine[1];
 
     // ========================================================================
     // Forwarded clock monitors (engine clock) and rx domains
