@@ -870,10 +870,9 @@ The primitive link's framing and output cells take only the transmit start-up
 reset, so a frame still leaves every bunch period on a running forwarded clock
 during an engine reset. The frame in progress when the reset asserts leaves
 whole, and the next ones are pre-count frames (section 14.2) that keep the
-place of the earlier frames in their periods. When the reset asserts in the engine cycle that loads a
-frame, that frame keeps valid headers, but its flags and payload can mix the
-old frame and the pre-count frame, because the soft reset is asynchronous to
-the engine clock.
+place of the earlier frames in their periods. The soft reset asserts the
+engine reset on an engine clock edge (Clock and Reset Plan, section 3), so
+every frame is either the old count's frame or the pre-count frame.
 
 Every asynchronous FIFO is reset on both sides when either side is reset, and
 its read side stays blocked until both sides have left reset, so no FIFO ever

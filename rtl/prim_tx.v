@@ -262,9 +262,7 @@ module prim_tx #(
     wire        valid   = sync_ok && has_prim;
 
     // Each flag is one flip-flop that drives both its header bits and both
-    // its lanes. The engine reset asserts asynchronously, so the frame loaded
-    // in that cycle can mix the old word and the idle one in its payload, but
-    // its headers stay valid and its lanes agree.
+    // its lanes, so the lanes always agree
     reg        frame_valid;
     reg        frame_orbit;
     reg [23:0] frame_payload;
