@@ -42,8 +42,8 @@ module dtbx_top (
     wire         inject_double;
     wire [15:0]  rate_gate;
 
-    // {eth_rx, rx2, rx1, rx0, engine} from the bridge; the eth domain is
-    // never reset from its own register bus
+    // {eth_rx, rx2, rx1, rx0, engine} from the bridge. The eth domain is
+    // reset by its clock monitor, never from its own register bus.
     wire [4:0] register_reset;
     wire [5:0] soft_reset = {register_reset[4], 1'b0, register_reset[3:0]};
 

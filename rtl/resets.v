@@ -29,8 +29,8 @@ module resets (
     output wire [2:0]  rx_clock_ok
 );
 
-    // Engine cycles without a monitor edge before a forwarded clock counts as
-    // absent, and engine cycles of clean edges before the gearing restarts
+    // Engine cycles without a monitor edge before a monitored clock counts as
+    // absent, and engine cycles of clean edges before its domain restarts
     parameter ABSENT_CYCLES  = 16;
     parameter PRESENT_CYCLES = 64;
 
@@ -200,16 +200,59 @@ module resets (
     endgenerate
 
     // ========================================================================
-    // Ethernet domains
+    // Reference clock monitor (engine clock) and eth domain
     // ========================================================================
 
-    // eth has no lock source. Its flops start set after configuration and
-    // the reset ends a few cycles after eth_ref_clk runs.
-    reg [3:0] eth_sync    = 4'b1111;
-    reg [2:0] eth_rx_sync = 3'b111;
+    // Toggle at eth_clk / 8, free-running like the link dividers
+    reg [2:0] eth_divider = 3'd0;
 
-    always @(posedge eth_clk or posedge soft_reset[4]) begin
-        if (soft_reset[4])
+    always @(posedge eth_clk)
+        eth_divider <= eth_divider + 3'd1;
+
+    // The monitor leaves its reset without holding the eth domain, so the
+    // register bus runs while the bunch clock is absent. eth_ref_clk is
+    // watched only while the engine clock runs.
+    reg [2:0] eth_toggle_sync = 3'd0;
+    reg [5:0] eth_quiet       = 6'd0;
+    reg [6:0] eth_present     = 7'd0;
+    reg       eth_hold        = 1'b0;
+
+    wire eth_toggle_edge = eth_toggle_sync[2] ^ eth_toggle_sync[1];
+
+    always @(posedge engine_clk or posedge monitor_rst) begin
+        if (monitor_rst) begin
+            eth_toggle_sync <= 3'd0;
+            eth_quiet       <= 6'd0;
+            eth_present     <= 7'd0;
+            eth_hold        <= 1'b0;
+        end else begin
+            eth_toggle_sync <= {eth_toggle_sync[1:0], eth_divider[2]};
+
+            if (eth_toggle_edge)
+                eth_quiet <= 6'd0;
+            else if (eth_quiet != 6'd63)
+                eth_quiet <= eth_quiet + 6'd1;
+
+            if (!eth_hold) begin
+                eth_present <= 7'd0;
+                if (eth_quiet >= ABSENT_CYCLES[5:0])
+                    eth_hold <= 1'b1;
+            end else if (eth_quiet >= 6'd8)
+                eth_present <= 7'd0;
+            else if (eth_present == PRESENT_CYCLES[6:0])
+                eth_hold <= 1'b0;
+            else
+                eth_present <= eth_present + 7'd1;
+        end
+    end
+
+    // eth reset, asserted at once and released on eth_clk. Its flops start
+    // set after configuration.
+    reg [3:0] eth_sync  = 4'b1111;
+    wire      eth_clear = eth_hold | soft_reset[4];
+
+    always @(posedge eth_clk or posedge eth_clear) begin
+        if (eth_clear)
             eth_sync <= 4'b1111;
         else
             eth_sync <= {eth_sync[2:0], 1'b0};
@@ -217,7 +260,12 @@ module resets (
 
     assign eth_rst = eth_sync[3];
 
-    wire eth_rx_clear = !eth_rx_lock | soft_reset[5];
+    // ========================================================================
+    // eth_rx domain
+    // ========================================================================
+
+    reg [2:0] eth_rx_sync  = 3'b111;
+    wire      eth_rx_clear = !eth_rx_lock | soft_reset[5];
 
     always @(posedge eth_rx_clk or posedge eth_rx_clear) begin
         if (eth_rx_clear)

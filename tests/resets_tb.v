@@ -27,10 +27,12 @@ module resets_tb;
     reg [2:0] link = 3'b000;
     reg [2:0] link_on = 3'b111;
     reg       eth_rxc_on = 1'b1;
+    reg       eth_ref_on = 1'b1;
+    reg       bunch_on = 1'b1;
 
     // The forwarded clocks run a little off 160 MHz, as front ends do
-    always #12.5 bunch = ~bunch;
-    always #4 eth_ref = ~eth_ref;
+    always #12.5 if (bunch_on) bunch = ~bunch;
+    always #4 if (eth_ref_on) eth_ref = ~eth_ref;
     always #4 if (eth_rxc_on) eth_rxc = ~eth_rxc;
     always #3.120 if (link_on[0]) link[0] = ~link[0];
     always #3.126 if (link_on[1]) link[1] = ~link[1];
@@ -132,6 +134,35 @@ module resets_tb;
         eth_rxc_on = 1'b1;
         wait (!eth_rx_rst);
 
+        // The PHY reference clock stops and returns
+        #500;
+        eth_ref_on = 1'b0;
+        mark = $realtime;
+        wait (eth_rst);
+        check($realtime - mark < 300.0, "stopped eth_ref_clk resets eth within 300 ns");
+        check(!engine_rst && rx_rst == 3'b000 && !eth_rx_rst, "eth reset leaves the other domains alone");
+        #2000;
+        check(eth_rst, "eth held while eth_ref_clk is absent");
+        eth_ref_on = 1'b1;
+        mark = $realtime;
+        wait (!eth_rst);
+        check($realtime - mark < 1000.0, "eth released within 1 us of its clock");
+        check(!engine_rst && rx_rst == 3'b000 && !eth_rx_rst, "other domains still running");
+
+        // A soft reset of the eth domain, the testbench's force point
+        #500;
+        @(posedge eth_clk) soft_reset[4] = 1'b1;
+        @(posedge eth_clk) soft_reset[4] = 1'b0;
+        check(eth_rst, "soft reset asserts eth_rst at once");
+        wait (!eth_rst);
+
+        // The bunch clock stops, and eth keeps running without the monitor
+        #500;
+        bunch_on = 1'b0;
+        wait (engine_rst);
+        #3000;
+        check(!eth_rst && !eth_rx_rst, "eth and eth_rx run without the bunch clock");
+
         if (errors == 0)
             $display("resets: PASS");
         else
@@ -140,7 +171,7 @@ module resets_tb;
     end
 
     initial begin
-        #30000;
+        #40000;
         $fatal(1, "resets: time-out");
     end
 
