@@ -25,10 +25,12 @@ module reg_link_request #(
     output reg  [1:0]  status,
 
     output reg         req,
-    output reg  [3:0]  tag,
-    output reg         req_write,
-    output reg  [15:0] req_address,
-    output reg  [31:0] req_wdata,
+    /* verilator lint_off PROCASSINIT */
+    output reg  [3:0]  tag         = 4'd0,
+    output reg         req_write   = 1'b0,
+    output reg  [15:0] req_address = 16'd0,
+    output reg  [31:0] req_wdata   = 32'd0,
+    /* verilator lint_on PROCASSINIT */
     input  wire        ack_toggle,
     input  wire [3:0]  ack_tag,
     input  wire [31:0] ack_rdata,
@@ -81,6 +83,19 @@ module reg_link_request #(
     reg                  ack_match;
     reg                  timer_end;
     wire                 matched = req && ack_match;
+    wire                 issue   = !req && pending && gap == {GAP_BITS{1'b0}};
+
+    // The tag, address and data have no reset, because an eth reset drops
+    // the line at any time and the target may sample them for two more of
+    // its cycles. The kept tag also makes the first tag after the reset
+    // differ from the one that the target took last.
+    always @(posedge clk)
+        if (issue) begin
+            tag         <= tag == 4'd15 ? 4'd1 : tag + 4'd1;
+            req_write   <= hold_write;
+            req_address <= hold_address;
+            req_wdata   <= hold_wdata;
+        end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -94,10 +109,6 @@ module reg_link_request #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             req          <= 1'b0;
-            tag          <= 4'd0;
-            req_write    <= 1'b0;
-            req_address  <= 16'd0;
-            req_wdata    <= 32'd0;
             pending      <= 1'b0;
             gap          <= GAP[GAP_BITS-1:0];
             timer        <= {TIMER_BITS{1'b0}};
@@ -120,14 +131,10 @@ module reg_link_request #(
             if (gap != {GAP_BITS{1'b0}})
                 gap <= gap - 1'b1;
 
-            if (!req && pending && gap == {GAP_BITS{1'b0}}) begin
-                req         <= 1'b1;
-                tag         <= tag == 4'd15 ? 4'd1 : tag + 4'd1;
-                req_write   <= hold_write;
-                req_address <= hold_address;
-                req_wdata   <= hold_wdata;
-                pending     <= 1'b0;
-                timer       <= {TIMER_BITS{1'b0}};
+            if (issue) begin
+                req     <= 1'b1;
+                pending <= 1'b0;
+                timer   <= {TIMER_BITS{1'b0}};
             end
 
             if (req) begin

@@ -34,18 +34,22 @@ module spy (
     // ========================================================================
 
     // Each source has its own arm toggle. The status and the data come from
-    // the source armed last.
-    reg [3:0] arm_toggle;
+    // the source armed last. The toggles have no reset, so an eth reset
+    // never arms a source.
+    /* verilator lint_off PROCASSINIT */
+    reg [3:0] arm_toggle = 4'd0;
+    /* verilator lint_on PROCASSINIT */
     reg [1:0] active;
 
-    always @(posedge eth_clk or posedge eth_rst)
-        if (eth_rst) begin
-            arm_toggle <= 4'd0;
-            active     <= 2'd0;
-        end else if (spy_arm) begin
+    always @(posedge eth_clk)
+        if (spy_arm)
             arm_toggle[spy_source] <= !arm_toggle[spy_source];
-            active                 <= spy_source;
-        end
+
+    always @(posedge eth_clk or posedge eth_rst)
+        if (eth_rst)
+            active <= 2'd0;
+        else if (spy_arm)
+            active <= spy_source;
 
     // ========================================================================
     // Link sources, rx domains

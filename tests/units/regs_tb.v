@@ -1242,6 +1242,29 @@ module regs_tb;
         expect_read(16'h4204, 32'd0, 0);
         expect_read(16'h4104, exp_frozen[64 + 1], 0);
 
+        // ====================================================================
+        // Reset of the eth domain
+        // ====================================================================
+        $display("-- eth reset");
+
+        // A read after each of two resets: the second must not reuse the tag
+        // that the engine domain took last, and no spy source is armed by
+        // a reset of its arm toggles' domain
+        errors = 0;
+        for (i = 0; i < 2; i = i + 1) begin
+            @(negedge eth_clk) eth_rst = 1'b1;
+            wait_eth(4);
+            @(negedge eth_clk) eth_rst = 1'b0;
+            wait_eth(20);
+            bus_op(1'b0, 16'h0010, 32'd0);
+            if (st !== 2'd0 || rd !== 32'd500)
+                errors = errors + 1;
+        end
+        check(errors == 0, "engine read after each eth reset answered");
+        check(tag_errors == 0, "tags run on through an eth reset");
+        check(!spy.g_link[1].capture.armed && !spy.g_link[2].capture.armed,
+              "an eth reset arms no spy source");
+
         wait (burst_done);
         check(burst_errors == 0 && burst_gates == BURST_GATES,
               "hits in consecutive cycles on one wire all counted in every gate");
