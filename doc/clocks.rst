@@ -93,7 +93,8 @@ engine_rst  transmit gearing not ready, soft_reset[0]    3 engine_clk cycles aft
 monitor     transmit gearing not ready                   3 engine_clk cycles after the gearing is ready
 rx_rst[k]   clock monitor k not running,                 3 rx_clk[k] cycles after the monitor runs
             soft_reset[1 + k]
-eth_rst     configuration, soft_reset[4]                 4 eth_clk cycles after eth_ref_clk runs
+eth_rst     configuration, eth_ref_clk monitor holding,  4 eth_clk cycles after the monitor releases
+            soft_reset[4]
 eth_rx_rst  eth_rx_lock low, soft_reset[5]               3 eth_rx_clk cycles after lock
 ==========  ===========================================  =============================================
 
@@ -151,6 +152,16 @@ clean edges, runs the start-up sequence with the clock present, and then
 releases the rx domain. The 48 crossings leave more than 200 frames of the
 256-frame relock allowance for eye training and lane lock.
 
+A further monitor on the engine clock holds eth_rst while eth_ref_clk is
+absent. eth_clk drives a free-running three-bit counter whose top bit toggles
+every 32 ns, and the monitor uses the gap, presence and absence figures of the
+table above without a start-up sequence. eth_rst is asserted within 300 ns of
+the last eth_clk edge and released at most 1 us after the clock returns. The
+monitor leaves its own reset without holding eth_rst, so the register bus runs
+while the bunch clock is absent. Because it runs on the engine clock, a
+reference clock that stops and returns while the engine clock is stopped does
+not reset the eth domain.
+
 4 Clock-Domain Crossings
 ========================
 
@@ -171,6 +182,10 @@ rx_clk[k]                  engine_clk          link state, two-flop synchronizer
 rx_clk[k]                  engine_clk          monitor toggle, three-flop            12.5 ns
                                                synchronizer (resets)
 engine_clk                 rx_clk[k]           rx reset hold, asynchronous assert,   12.5 ns
+                                               synchronous release (resets)
+eth_clk                    engine_clk          reference clock monitor toggle,       8 ns
+                                               three-flop synchronizer (resets)
+engine_clk                 eth_clk             eth reset hold, asynchronous assert,  8 ns
                                                synchronous release (resets)
 engine_clk                 rx_eclk[k] cells    STOP and CLKDIVF RST of the start-up  hard cell
                                                sequence
@@ -235,7 +250,10 @@ line rose and at most two after it fell, so they are stable for any target
 clock faster than 16 MHz (16 eth cycles of hold). The request side times out
 after 1,024 eth cycles, withdraws the line and holds it low for 16 eth
 cycles, and it never issues tag 0, because a target reset clears the
-acknowledge toggle and tag and can look like an acknowledge of tag 0. A
+acknowledge toggle and tag and can look like an acknowledge of tag 0. An eth
+reset drops the request line but keeps the tag, address, data and spy arm
+toggles, so a target that still takes the request takes it whole, the next
+tag differs from the last one taken, and no spy is armed by the reset. A
 RATE_GATE bit whose routed delay stays below one rx period changes in the rx
 domain at most one cycle after the others, so a mixed value lasts one cycle
 and two equal samples are always a whole value. A spy source copies SPY_START

@@ -825,8 +825,10 @@ engine       timing decoder, counters, release, stores, engines, vote and
              output restart, every link FIFO is reset on both sides, output
              frames carry the sync flag until the next orbit marker and for
              40 bunch periods after it
-eth          MAC and register bus restart, the event FIFO and the eth_rx FIFO
-             are reset on both sides, no register access is taken
+eth          held while eth_ref_clk is absent (Clock and Reset Plan, section
+             3.2), MAC and register bus restart, the event FIFO and the eth_rx
+             FIFO are reset on both sides, no register access is taken, the
+             spies keep their captures
 eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
              frames cut short are discarded
 ===========  ==================================================================
