@@ -225,8 +225,10 @@ engine, rx_clk[k]          eth_clk             spy state, two-flop synchronizer 
                                                levels (spy)
 engine, rx_clk[k]          eth_clk             spy buffers, dual-clock block RAM,    8 ns
                                                read only when done (spy, regs_eth)
-status levels              eth_clk             STATUS bits, two-flop synchronizer    none
-                                               on levels (regs_eth)
+status levels              eth_clk             STATUS bits, each a flip-flop of its  none
+                                               own domain or a PLL lock output,
+                                               two-flop synchronizer on levels
+                                               (regs_eth)
 engine_clk                 eth_clk             events, asynchronous FIFO with Gray   8 ns
                                                pointers (readout)
 eth_clk                    engine_clk          derandomizer read count, Gray code,   8 ns

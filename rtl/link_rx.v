@@ -39,7 +39,7 @@ module link_rx #(
     output reg         bad_pulse,
     output reg         missing_pulse,
     output reg         relock_pulse,
-    output wire        link_up
+    output reg         link_up
 );
 
     localparam [11:0] ORBIT_LAST = 12'd3563;
@@ -443,14 +443,16 @@ module link_rx #(
         end
     end
 
-    // link state into the engine domain
+    // link state into the engine domain. link_up is a register, so the
+    // STATUS synchronizer of the eth domain never sees a glitch of the AND.
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
             run_sync <= 2'b00;
-        else
+            link_up  <= 1'b0;
+        end else begin
             run_sync <= {run_sync[0], rx_link_run};
-
-    assign link_up = run_sync[1] && fifo_ready;
+            link_up  <= run_sync[1] && fifo_ready;
+        end
 
     // Every start of a run after the first is a relock
     reg run_before;

@@ -29,7 +29,7 @@ module timing_rx (
     output wire [3:0]  engine_clear_next,
     output reg         parity_error_pulse,
     output reg  [6:0]  ttc_tap,
-    output wire        locked
+    output reg         locked
 );
 
     localparam [11:0] ORBIT_LAST = 12'd3563;
@@ -180,9 +180,15 @@ module timing_rx (
     wire       found_away = orbit_word[above] && above_due || orbit_word[below] && below_due;
     wire [1:0] lock_at    = found_here ? aligned
                           : orbit_word[above] && above_due ? above : below;
-    assign     locked     = state != ST_ALIGN;
     wire       locking    = state == ST_ARMED && word_strobe && (found_here || found_away);
     wire       missed     = state == ST_ARMED && word_strobe && after_second == ORBIT_LAST + 12'd2;
+
+    // A register, so the STATUS synchronizer never sees a decode glitch
+    always @(posedge clk or posedge rst)
+        if (rst)
+            locked <= 1'b0;
+        else
+            locked <= state != ST_ALIGN;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
