@@ -236,8 +236,8 @@ module resets (
 
     wire eth_toggle_edge = eth_toggle_sync[2] ^ eth_toggle_sync[1];
 
-    always @(posedge engine_clk or posedge monitor_rst) begin
-        if (monitor_rst) begin
+    always @(posedge engine_clk or posedge tx_rst) begin
+        if (tx_rst) begin
             eth_toggle_sync <= 3'd0;
             eth_quiet       <= 6'd0;
             eth_present     <= 7'd0;
