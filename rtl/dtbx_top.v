@@ -73,6 +73,8 @@ module dtbx_top (
     wire        engine_rst_next;
     wire [2:0]  rx_rst;
     wire       eth_rst;
+    wire       eth_rst_set;
+    wire       eth_rst_next;
     wire       eth_rx_rst;
     wire [2:0] rx_clock_ok;
 
@@ -115,9 +117,28 @@ module dtbx_top (
         .engine_rst_next  (engine_rst_next),
         .rx_rst           (rx_rst),
         .eth_rst          (eth_rst),
+        .eth_rst_set      (eth_rst_set),
+        .eth_rst_next     (eth_rst_next),
         .eth_rx_rst       (eth_rx_rst),
         .rx_clock_ok      (rx_clock_ok)
     );
+
+    // Copies of the eth reset's last stage for the MAC, the registers and
+    // the spy, each asserting and releasing in the same cycle as eth_rst,
+    // which the readout's eth side keeps
+    wire [2:0] eth_rst_copy;
+
+    genvar eth_unit;
+    generate
+        for (eth_unit = 0; eth_unit < 3; eth_unit = eth_unit + 1) begin : g_eth_rst
+            reset_copy copy (
+                .clk (eth_clk),
+                .set (eth_rst_set),
+                .d   (eth_rst_next),
+                .q   (eth_rst_copy[eth_unit])
+            );
+        end
+    endgenerate
 
     // ========================================================================
     // Timing stream
@@ -458,7 +479,7 @@ module dtbx_top (
 
     eth_mac eth_mac (
         .eth_clk            (eth_clk),
-        .eth_rst            (eth_rst),
+        .eth_rst            (eth_rst_copy[0]),
         .eth_rx_clk         (eth_rx_clk),
         .eth_rx_rst         (eth_rx_rst),
         .eth_rx_ctl         (eth_rx_ctl),
@@ -526,7 +547,7 @@ module dtbx_top (
 
     regs_eth regs_eth (
         .eth_clk            (eth_clk),
-        .eth_rst            (eth_rst),
+        .eth_rst            (eth_rst_copy[1]),
         .bus_request        (bus_request),
         .bus_write          (bus_write),
         .bus_address        (bus_address),
@@ -645,7 +666,7 @@ module dtbx_top (
 
     spy spy (
         .eth_clk         (eth_clk),
-        .eth_rst         (eth_rst),
+        .eth_rst         (eth_rst_copy[2]),
         .spy_source      (spy_source),
         .spy_arm         (spy_arm),
         .spy_start       (spy_start),

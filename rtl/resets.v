@@ -26,6 +26,8 @@ module resets (
     output wire        engine_rst_next,
     output wire [2:0]  rx_rst,
     output wire        eth_rst,
+    output wire        eth_rst_set,
+    output wire        eth_rst_next,
     output wire        eth_rx_rst,
     output wire [2:0]  rx_clock_ok
 );
@@ -276,6 +278,11 @@ module resets (
     end
 
     assign eth_rst = eth_sync[3];
+
+    // The last stage is repeated beside the MAC, the registers and the spy
+    // (dtbx_top)
+    assign eth_rst_set  = eth_clear;
+    assign eth_rst_next = eth_sync[2];
 
     // ========================================================================
     // eth_rx domain
