@@ -10,6 +10,7 @@
 #include <sstream>
 
 #include "candidates.h"
+#include "random.h"
 
 namespace tb {
 
@@ -191,6 +192,10 @@ std::string apply(const Line& line, CaseSpec& spec)
             spec.long_case = true;
         else
             in.fail("set short or set long");
+    } else if (d == "check") {
+        if (in.value() != "fifo_sides")
+            in.fail("only 'check fifo_sides' is known");
+        spec.check_fifo_sides = true;
     } else if (d == "expect") {
         if (in.value() != "fail")
             in.fail("only 'expect fail' is known");
@@ -238,6 +243,17 @@ std::string apply(const Line& line, CaseSpec& spec)
         if (found < 0)
             in.fail("unknown engine event " + kind);
         spec.required_events.push_back({found, int(group)});
+    } else if (d == "hot_spot") {
+        HotSpot spot;
+        spot.cell = int(in.integer("cell", 0, 44));
+        spot.rate = in.real("rate");
+        if (in.has("from"))
+            spot.from = in.integer("from", 0, 1ll << 40);
+        if (in.has("to"))
+            spot.to = in.integer("to", 0, 1ll << 40);
+        if (spot.rate <= 0 || spot.rate > 8)
+            in.fail("rate is above 0 and at most 8");
+        spec.hot_spots.push_back(spot);
     } else if (d == "dead") {
         int64_t layer = in.integer("layer", 0, 3);
         int64_t cell = in.integer("cell", 0, 47);
@@ -460,6 +476,23 @@ std::string read_case(const std::string& path, CaseSpec& spec)
     }
     for (int link = 0; link < kLinks; ++link)
         spec.links[link].seed ^= spec.generator.seed << 8;
+
+    // Hot spots: tracks within 10 degrees of the vertical whose layer 0
+    // position lies in the four cells, so every layer's hit stays in or
+    // beside them
+    for (size_t index = 0; index < spec.hot_spots.size(); ++index) {
+        const HotSpot& spot = spec.hot_spots[index];
+        dtbx::Random random(spec.generator.seed, 100 + index);
+        int64_t end = spot.to < 0 ? spec.generator.crossings : std::min(spot.to, spec.generator.crossings);
+        for (int64_t crossing = spot.from; crossing < end; ++crossing)
+            for (int count = random.poisson(spot.rate); count > 0; --count) {
+                dtbx::TrackSpec track;
+                track.crossing = crossing;
+                track.angle_deg = -10.0 + 20.0 * random.uniform();
+                track.x0 = 2.0 * spot.cell - 1.0 + 8.0 * random.uniform();
+                spec.generator.tracks.push_back(track);
+            }
+    }
 
     // the wire mask reaches the design through WIRE_ENABLE, long before the
     // count starts

@@ -22,10 +22,19 @@ struct ResetPulse {
     int64_t length_ns = 200;
 };
 
+// Tracks confined to a few cells, Poisson in every crossing of a span
+struct HotSpot {
+    int cell = 0;               // first of four cells at layer 0
+    double rate = 0;            // tracks per crossing
+    int64_t from = 0;
+    int64_t to = -1;            // -1 for the end of the run
+};
+
 struct CaseSpec {
     std::string name;
     bool long_case = false;
     bool expect_fail = false;
+    bool check_fifo_sides = false;
     int latency = dtbx::kOutputDelay;
     int readout_delay = dtbx::kReadoutDelay;
     std::vector<std::pair<int, int>> required_events;  // engine event kind, group
@@ -36,6 +45,7 @@ struct CaseSpec {
     dtbx::DesignConfig design;
     LinkPlan links[kLinks];
     std::vector<ResetPulse> resets;
+    std::vector<HotSpot> hot_spots;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
     EthSpec eth;
 };

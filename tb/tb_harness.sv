@@ -178,3 +178,56 @@ module tb_harness (
                     dut.prim_word_cross);
 
 endmodule
+
+// ============================================================================
+// Asynchronous FIFO sides against their own clocks
+// ============================================================================
+
+// Bound into every async_fifo. The outputs of each side come from that side's
+// flip-flops, so a change at a time that is not an edge of the side's own
+// clock, while its own reset is low, means that the other side's reset or
+// clock reached them directly. Each such change is handed to the C++ side.
+module fifo_side_check (
+    input wire        wr_clk,
+    input wire        wr_rst,
+    input wire        wr_open,
+    input wire        wr_full,
+    input wire        rd_clk,
+    input wire        rd_rst,
+    input wire        rd_valid,
+    input wire        rd_open,
+    input wire [63:0] rd_data
+);
+
+    import "DPI-C" function void tb_fifo_side_change(input string scope, input int side, input longint time_ps);
+
+    realtime write_edge = -1.0;
+    realtime read_edge  = -1.0;
+
+    always @(posedge wr_clk)
+        write_edge = $realtime;
+
+    always @(posedge rd_clk)
+        read_edge = $realtime;
+
+    always @(wr_open or wr_full)
+        if (!wr_rst && $realtime > 0.0 && $realtime != write_edge)
+            tb_fifo_side_change($sformatf("%m"), 0, longint'($realtime * 1000.0 + 0.5));
+
+    always @(rd_valid or rd_open or rd_data)
+        if (!rd_rst && $realtime > 0.0 && $realtime != read_edge)
+            tb_fifo_side_change($sformatf("%m"), 1, longint'($realtime * 1000.0 + 0.5));
+
+endmodule
+
+bind async_fifo fifo_side_check side_check (
+    .wr_clk   (wr_clk),
+    .wr_rst   (wr_rst),
+    .wr_open  (wr_open),
+    .wr_full  (wr_full),
+    .rd_clk   (rd_clk),
+    .rd_rst   (rd_rst),
+    .rd_valid (rd_valid),
+    .rd_open  (rd_open),
+    .rd_data  (rd_data)
+);

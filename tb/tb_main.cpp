@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vtb_harness.h"
+#include "Vtb_harness__Dpi.h"
 #include "verilated.h"
 
 #include "candidates.h"
@@ -25,6 +26,15 @@
 #include "tb_common.h"
 
 namespace tb {
+
+// Changes of an asynchronous FIFO side off its own clock, from the harness
+struct FifoSideChange {
+    std::string scope;
+    int side = 0;   // 0 write, 1 read
+    int64_t time_ps = 0;
+};
+
+std::vector<FifoSideChange> fifo_side_changes;
 
 std::string hex(uint64_t value, int digits)
 {
@@ -868,6 +878,11 @@ void print_status(const Run& run, int64_t crossings)
 // Main
 // ============================================================================
 
+void tb_fifo_side_change(const char* scope, int side, long long time_ps)
+{
+    tb::fifo_side_changes.push_back({scope, side, int64_t(time_ps)});
+}
+
 int main(int argc, char** argv)
 {
     using namespace tb;
@@ -1094,12 +1109,33 @@ int main(int argc, char** argv)
     for (const auto& line : eth.lines)
         std::printf("  eth: %s\n", line.c_str());
 
-    long failures = result.failures() + engines.failures() + eth.mismatches;
+    // FIFO sides changed off their own clock
+    long fifo_errors = 0;
+    if (!self_test) {
+        std::map<std::string, long> per_side;
+        for (const FifoSideChange& change : fifo_side_changes)
+            ++per_side[change.scope.substr(0, change.scope.rfind('.')) + (change.side ? " read" : " write")];
+        std::printf("  FIFO sides changed off their own clock: %zu%s\n", fifo_side_changes.size(),
+                    spec.check_fifo_sides ? "" : " (not checked in this case)");
+        for (const auto& side : per_side)
+            std::printf("  %s%s side: %ld changes\n", spec.check_fifo_sides ? "MISMATCH " : "", side.first.c_str(),
+                        side.second);
+        for (size_t k = 0; k < fifo_side_changes.size() && k < 6; ++k)
+            std::printf("  %s side of %s changed at %.3f ns, in period %lld, without its clock\n",
+                        fifo_side_changes[k].side ? "read" : "write", fifo_side_changes[k].scope.c_str(),
+                        fifo_side_changes[k].time_ps / 1000.0,
+                        (long long)period_of(fifo_side_changes[k].time_ps, spec.bunch_origin_ps));
+        if (spec.check_fifo_sides)
+            fifo_errors = long(fifo_side_changes.size());
+    }
+
+    long failures = result.failures() + engines.failures() + eth.mismatches + fifo_errors;
     std::printf("%s %s: %ld mismatches, %ld late first bits, %ld periods missing, %ld not compared, %ld pin "
-                "errors, %ld candidate mismatches, %ld counter mismatches, %ld Ethernet mismatches\n",
+                "errors, %ld candidate mismatches, %ld counter mismatches, %ld Ethernet mismatches, %ld FIFO side "
+                "changes\n",
                 failures ? "FAIL" : "PASS", spec.name.c_str(), result.mismatches, result.late_first_bits,
                 result.missing + result.duplicates, result.uncovered, result.pin_errors,
                 engines.mismatches + engines.model_errors,
-                engines.counter_mismatches + engines.early_pulses + engines.unmet, eth.mismatches);
+                engines.counter_mismatches + engines.early_pulses + engines.unmet, eth.mismatches, fifo_errors);
     return failures ? 1 : 0;
 }

@@ -119,6 +119,7 @@ indices. The directives are listed in the following table.
 | `require_event kind= group=`                | engine event that model and RTL must both count      |
 | `track crossing= angle= x0= [exact]`        | one track, x0 in half cells at layer 0               |
 | `random_tracks rate= [max_angle= x0_min= x0_max= inefficiency=]` | Poisson tracks                  |
+| `hot_spot cell= rate= [from= to=]`          | Poisson tracks within 10 degrees through cells cell to cell + 3 of layer 0 |
 | `noise rate_hz=`                            | noise per wire                                       |
 | `dead layer= cell=`                         | dead wire                                            |
 | `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
@@ -138,6 +139,11 @@ indices. The directives are listed in the following table.
 | `quiet from=`                               | hits removed from this frame on                      |
 | `accept_train from= every= count=`          | evenly spaced accepts                                |
 | `drain schedule`                            | derandomizer drain given to the model from the design |
+| `check fifo_sides`                          | FIFO side changes off their own clock fail the case (section 4) |
+
+Each hot spot draws its tracks from its own random stream of the case seed,
+and its tracks are given to the model as listed tracks, with the usual time
+resolution.
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
 checks by chance while the lanes are still locked.
@@ -166,6 +172,15 @@ The expected output of a reset case is formed as follows:
   cycles, and the replies, events and ETH_COUNT reads are checked as in
   section 7. The frames that the MAC took or discarded since the last eth_rx
   reset must equal the frames whose delimiter arrived after it.
+
+Every async_fifo instance carries a bound checker (fifo_side_check in the
+harness) that watches the outputs of each side, which come from that side's
+flip-flops: wr_open and wr_full on the write side, rd_valid, rd_open and
+rd_data on the read side. A change of a side's outputs while that side's
+own reset is low must fall on a rising edge of its own clock. The report
+counts the changes that do not, per FIFO side, and lists the first six with
+their times. They fail a case that carries `check fifo_sides` and are only
+reported in the others.
 
 ## 5 Probes
 
@@ -396,3 +411,13 @@ offset, because that lane dropped its lock before the link decoded the frame
 while the design frees each word as it is read, so near the limit the two
 made different events short. In tb_eth_overflow the closest full event now
 has 10 words to spare and the closest short one lacks 2.
+
+The cases of the following table fail on the present design. Each states
+the behaviour that the specification asks for, and each fails for the reason
+given.
+
+| Case                       | Input                                              | Failure on the present design                 |
+|----------------------------|----------------------------------------------------|-----------------------------------------------|
+| tb_reset_engine_hot        | engine resets at crossings 7650 and 18457 amid hot spots on every link | the bin ring's late edge flag check stops the run at the first reset (`bin ring: late edge flag 1 at apply age 5`), because the checks are not gated by the engine reset |
+| tb_reset_engine_hot_late   | engine reset at crossing 7874, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 28 at count 0`) |
+| tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests | 5 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset, because a reset of either side clears both sides at once |
