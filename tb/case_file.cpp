@@ -260,8 +260,10 @@ std::string apply(const Line& line, CaseSpec& spec)
         gen.dead_wires.push_back(int(layer * 48 + cell));
     } else if (d == "mask") {
         int64_t link = in.integer("link", 0, 2);
-        int64_t channel = in.integer("channel", 0, 63);
-        spec.design.wire_enable[size_t(link)] &= ~(1ull << channel);
+        if (in.has("channel"))
+            spec.design.wire_enable[size_t(link)] &= ~(1ull << in.integer("channel", 0, 63));
+        else
+            spec.design.wire_enable[size_t(link)] = 0;
     } else if (d == "track") {
         dtbx::TrackSpec track;
         track.crossing = in.integer("crossing", 0, 1ll << 40);
@@ -344,6 +346,9 @@ std::string apply(const Line& line, CaseSpec& spec)
                 in.fail("points must ascend");
             points.push_back({crossing, ns * 1000.0});
         }
+    } else if (d == "eth_clock_stop") {
+        int64_t crossing = in.integer("crossing", 0, 1ll << 40);
+        spec.eth_clock_stops.push_back({crossing, in.integer("length_ns", 1, 1000000)});
     } else if (d == "eth_skew") {
         spec.eth.data_skew_ps = in.integer("ps", -4000, 4000);
     } else if (d == "request") {
@@ -416,6 +421,10 @@ std::string apply(const Line& line, CaseSpec& spec)
             in.fail("domain is engine, rx0, rx1, rx2, eth or eth_rx");
         pulse.crossing = in.integer("crossing", 1, 1ll << 40);
         pulse.length_ns = in.integer("length_ns", 1, 1000000);
+        if (in.has("event")) {
+            pulse.event_frame = int(in.integer("event", 1, 1000000));
+            pulse.delay_ns = in.integer("delay_ns", 0, 1000000);
+        }
         spec.resets.push_back(pulse);
     } else {
         return "unknown directive " + d;

@@ -20,6 +20,8 @@ struct ResetPulse {
     Domain domain = Domain::kEngine;
     int64_t crossing = 0;       // asserted at three quarters of this bunch period
     int64_t length_ns = 200;
+    int event_frame = -1;       // timed from the end of this event frame at the pins, counted from 1
+    int64_t delay_ns = 0;
 };
 
 // Tracks confined to a few cells, Poisson in every crossing of a span
@@ -46,6 +48,7 @@ struct CaseSpec {
     LinkPlan links[kLinks];
     std::vector<ResetPulse> resets;
     std::vector<HotSpot> hot_spots;
+    std::vector<std::pair<int64_t, int64_t>> eth_clock_stops;   // crossing, length in ns
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
     EthSpec eth;
 };

@@ -137,6 +137,27 @@ struct Transmitted {
     dtbx::DecodedFrame decoded;
 };
 
+// Event headers (first word A) and trailers (first word F) of a malformed
+// event frame, so a frame that holds parts of two events shows both
+std::string event_layout(const std::vector<uint8_t>& bytes)
+{
+    constexpr size_t kPayload = 8 + 14;
+    if (bytes.size() < kPayload + 8 || bytes[kPayload] != dtbx::kEventFrame)
+        return "";
+    std::string layout = ", event frame with";
+    int listed = 0;
+    for (size_t offset = kPayload + 4; offset + 8 <= bytes.size() && listed < 8; offset += 4) {
+        uint32_t word = (uint32_t(bytes[offset]) << 24) | (uint32_t(bytes[offset + 1]) << 16) |
+                        (uint32_t(bytes[offset + 2]) << 8) | uint32_t(bytes[offset + 3]);
+        if ((word >> 28) == 0xA || (word >> 28) == 0xF) {
+            layout += text(" %s %08x at word %zu;", (word >> 28) == 0xA ? "header" : "trailer", word,
+                           (offset - kPayload) / 4);
+            ++listed;
+        }
+    }
+    return layout;
+}
+
 std::vector<Transmitted> decode_all(const EthRun& run, EthResult& result, const Domains& domains)
 {
     std::vector<Transmitted> frames;
@@ -147,8 +168,9 @@ std::vector<Transmitted> decode_all(const EthRun& run, EthResult& result, const 
             result.fail(text("transmitted frame at %.3f us carries TX_ER", frame.start_ps / 1e6));
         if (entry.decoded.error != dtbx::FrameError::kNone) {
             if (!near_reset)
-                result.fail(text("transmitted frame at %.3f us, %zu bytes: error %s", frame.start_ps / 1e6,
-                                 frame.bytes.size(), dtbx::frame_error_name(entry.decoded.error)));
+                result.fail(text("transmitted frame at %.3f us, %zu bytes: error %s%s", frame.start_ps / 1e6,
+                                 frame.bytes.size(), dtbx::frame_error_name(entry.decoded.error),
+                                 event_layout(frame.bytes).c_str()));
             continue;
         }
         if (frame.gap_bytes >= 0 && frame.gap_bytes < 12 && !near_reset)
@@ -801,21 +823,42 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
 
     // Each model run gives the events from its start period on. Events that
     // an engine reset cuts, or that leave after the end, may be missing.
+    // A model run after an engine reset numbers its frames from 0, while
+    // the eth domain goes on from the event frames sent before the restart,
+    // up to the next eth reset.
     struct Wanted {
         const dtbx::Event* event;
         bool optional;
+        int sequence;
     };
     std::vector<Wanted> wanted;
     int64_t end_cycle = 2 * context.crossings;
+    std::vector<std::pair<int64_t, int64_t>> eth_spans = domains.spans(kEthBit);
     for (size_t r = 0; r < outputs.size(); ++r) {
         int64_t begin = starts[r];
         int64_t finish = r + 1 < starts.size() ? starts[r + 1] : context.crossings;
+        int64_t begin_ps = origin + begin * kCrossingPs;
+        int offset = 0;
+        int64_t offset_end_ps = kNever;
+        if (r > 0) {
+            int64_t since_ps = -1;
+            for (const auto& span : eth_spans) {
+                if (span.first > origin && span.first < begin_ps)
+                    since_ps = span.first;
+                if (span.first >= begin_ps)
+                    offset_end_ps = std::min(offset_end_ps, span.first);
+            }
+            for (const Transmitted& entry : transmitted)
+                offset += entry.decoded.kind == dtbx::kEventFrame && entry.frame->start_ps > since_ps &&
+                          entry.frame->start_ps < begin_ps;
+        }
         for (const dtbx::Event& event : outputs[r]->events) {
             if (event.accept < begin || event.accept >= finish || event.sequence < 0)
                 continue;
             bool cut = r + 1 < starts.size() && event.written + 2400 > 2 * (finish - 3);
             bool late = event.written + 2 * 400 > end_cycle;
-            wanted.push_back({&event, cut || late});
+            bool before_eth_reset = origin + event.written * kEnginePs < offset_end_ps;
+            wanted.push_back({&event, cut || late, (event.sequence + (before_eth_reset ? offset : 0)) & 0xffff});
         }
     }
     std::vector<const Transmitted*> events;
@@ -831,9 +874,10 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         // an optional event is skipped when its number and sequence differ
         auto same_event = [&](const dtbx::Event& event) {
             return !entry->decoded.event.empty() && !event.words.empty() &&
-                   entry->decoded.event[0] == event.words[0] && int(entry->decoded.sequence) == event.sequence;
+                   entry->decoded.event[0] == event.words[0];
         };
-        while (found < wanted.size() && wanted[found].optional && !same_event(*wanted[found].event))
+        while (found < wanted.size() && wanted[found].optional &&
+               !(same_event(*wanted[found].event) && int(entry->decoded.sequence) == wanted[found].sequence))
             ++found;
         if (found >= wanted.size()) {
             result.fail(text("event frame at %.3f us (sequence %u, header %08x) is not expected",
@@ -846,7 +890,8 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         if (++result.events_compared <= 6 && want.words.size() > 2)
             result.note(text("event of accept %lld: %u hits, %u primitives, flags %02x", (long long)want.accept,
                              (want.words[2] >> 16) & 255, (want.words[2] >> 8) & 255, want.words[2] & 255));
-        bool same = entry->decoded.event == want.words && int(entry->decoded.sequence) == want.sequence;
+        int want_sequence = wanted[found].sequence;
+        bool same = entry->decoded.event == want.words && int(entry->decoded.sequence) == want_sequence;
         if (!same && ++reported <= 4) {
             std::string detail;
             size_t words = std::max(want.words.size(), entry->decoded.event.size());
@@ -857,7 +902,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                     detail += text(" word %zu %08x for %08x;", k, b, a);
             }
             result.fail(text("event of accept %lld (number %u): sequence %u for %d, %zu words for %zu:%s",
-                             (long long)want.accept, want.number, entry->decoded.sequence, want.sequence,
+                             (long long)want.accept, want.number, entry->decoded.sequence, want_sequence,
                              entry->decoded.event.size(), want.words.size(), detail.c_str()));
         } else if (!same) {
             ++result.mismatches;
@@ -878,7 +923,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         }
         if (++reported <= 4)
             result.fail(text("event of accept %lld (number %u, sequence %d) was not sent", (long long)wanted[k].event->accept,
-                             wanted[k].event->number, wanted[k].event->sequence));
+                             wanted[k].event->number, wanted[k].sequence));
         else
             ++result.mismatches;
     }

@@ -141,12 +141,21 @@ void PhyModel::plan()
         next_ps_ = kNever;
 }
 
+void PhyModel::stop_reference(int64_t from_ps, int64_t to_ps)
+{
+    reference_stops_.push_back({from_ps, to_ps});
+}
+
 void PhyModel::fire(Pins& pins)
 {
     int64_t now = next_ps_;
     if (reference_next_ == now) {
         pins.eth_ref_clk ^= 1;
         reference_next_ += kEthHalfPs;
+        for (const auto& stop : reference_stops_)
+            if (reference_next_ >= stop.first && reference_next_ < stop.second && !pins.eth_ref_clk)
+                reference_next_ += (stop.second - reference_next_ + 2 * kEthHalfPs - 1) / (2 * kEthHalfPs) *
+                                   (2 * kEthHalfPs);
     }
     if (edge_ps(clock_half_) == now) {
         pins.eth_rxc = uint8_t(clock_half_ % 2 == 0);

@@ -49,6 +49,10 @@ public:
     // index in sent
     size_t send(int64_t not_before_ps, const std::vector<uint8_t>& bytes, int error_byte = -1);
     bool idle(int64_t time_ps) const;
+
+    // Holds eth_ref_clk low from the first edge at or after from_ps until
+    // to_ps, and restarts it in its own phase
+    void stop_reference(int64_t from_ps, int64_t to_ps);
     void fire(Pins& pins) override;
 
     // Transmit pins as evaluated after each time step
@@ -81,6 +85,7 @@ private:
     int64_t data_lead_ps_;
 
     int64_t reference_next_;
+    std::vector<std::pair<int64_t, int64_t>> reference_stops_;
     int64_t clock_half_ = 0;        // next receive clock edge, even halves rise
     int64_t data_half_ = 0;         // next half whose data is not yet on the pins
     int64_t applied_half_ = -1;     // last half whose data went on the pins

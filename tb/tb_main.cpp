@@ -48,6 +48,7 @@ namespace {
 constexpr int kReportLines = 24;
 constexpr int64_t kReadCountCycles = 2;
 constexpr int64_t kResetDelayPs = 1000;
+constexpr int64_t kEthClockAbsentPs = 1000000;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
 {
@@ -83,10 +84,21 @@ public:
 
     void phase1_edge(int64_t time_ps, int64_t phase0_ps)
     {
-        if (next_ < records.size() && next_ps_ == kNever &&
+        if (next_ < records.size() && next_ps_ == kNever && records[next_].pulse.event_frame < 0 &&
             time_ps >= origin_ps_ + records[next_].pulse.crossing * kCrossingPs) {
             next_ps_ = time_ps + kResetDelayPs;
             records[next_].phase0_ps = phase0_ps;
+        }
+    }
+
+    // A pulse timed by an event frame is asserted its delay after the end
+    // of that frame at the pins. It can cut the output frame in flight, so
+    // it is booked to the period before.
+    void event_frame_end(int count, int64_t end_ps, int64_t time_ps)
+    {
+        if (next_ < records.size() && next_ps_ == kNever && records[next_].pulse.event_frame == count) {
+            next_ps_ = std::max(end_ps + records[next_].pulse.delay_ns * 1000, time_ps + 1);
+            records[next_].phase0_ps = next_ps_ - kCrossingPs;
         }
     }
 
@@ -204,6 +216,8 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
         phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
+    for (const auto& stop : spec.eth_clock_stops)
+        phy.stop_reference(origin + stop.first * kCrossingPs, origin + stop.first * kCrossingPs + stop.second * 1000);
 
     // requests, and those that wait for the end of a reset
     const std::vector<RequestSpec>& requests = spec.eth.requests;
@@ -266,6 +280,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     int engine_clk = top->tb_engine_clk;
     int eth_clk = top->tb_eth_clk;
     size_t replies_seen = 0;
+    int event_frames = 0;
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
@@ -304,7 +319,10 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         // a chained request follows the reply to the one before it, as a
         // host would, so a block of reads never overfills the eth_rx FIFO
         while (replies_seen < phy.received.size()) {
-            dtbx::DecodedFrame reply = dtbx::decode_transmitted(phy.received[replies_seen++].bytes);
+            const PhyFrameReceived& received = phy.received[replies_seen++];
+            dtbx::DecodedFrame reply = dtbx::decode_transmitted(received.bytes);
+            if (reply.error == dtbx::FrameError::kNone && reply.kind == dtbx::kEventFrame)
+                resets.event_frame_end(++event_frames, received.end_ps, now_ps);
             if (reply.error != dtbx::FrameError::kNone || reply.kind != dtbx::kReplyFrame)
                 continue;
             for (size_t r = 1; r < requests.size(); ++r)
@@ -619,7 +637,18 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         int64_t ended = period_of(restart.first, origin);
         expected.design_syncs.push_back(
             design_sync(restart.first, r + 1 < restarts.size() ? restarts[r + 1].first : kNever));
-        expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, restart.second, fresh)));
+        // the engine reset returns the engine registers to their reset
+        // values, and only the writes after it apply to the new count
+        dtbx::DesignConfig restarted = fresh;
+        restarted.wire_enable = dtbx::DesignConfig().wire_enable;
+        restarted.accept_latency = dtbx::DesignConfig().accept_latency;
+        restarted.window = dtbx::DesignConfig().window;
+        restarted.writes.clear();
+        for (const dtbx::RegisterWrite& write : fresh.writes)
+            if (write.crossing > ended)
+                restarted.writes.push_back(write);
+        expected.outputs.push_back(
+            std::make_unique<dtbx::Output>(dtbx::run_design(frames, restart.second, restarted)));
         expected.starts.push_back(ended + 3);
         char text[160];
         std::snprintf(text, sizeof text, "model run from period %lld on: sync at crossing %lld",
@@ -827,14 +856,35 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
         for (const auto& record : run.resets)
             if (record.pulse.domain == Domain::kEthRx)
                 since = std::max(since, record.domain_end_ps);
-        long want = 0;
+        // a frame that arrives while eth is in reset may go uncounted
+        std::vector<std::pair<int64_t, int64_t>> eth_spans;
+        bool in_reset = false;
+        for (const auto& change : run.eth.domains) {
+            bool now = (change.second >> int(Domain::kEth)) & 1;
+            if (now && !in_reset && change.first > 0)
+                eth_spans.push_back({change.first, kNever});
+            if (!now && in_reset && !eth_spans.empty())
+                eth_spans.back().second = change.first;
+            in_reset = now;
+        }
+        long want = 0, maybe = 0;
         int64_t last = origin + crossings * kCrossingPs;
-        for (int64_t time : run.eth_delimiters)
-            want += time > since && time < last;
-        bool same = run.eth_frames_counted == want;
+        constexpr int64_t kIntakePs = 400000;
+        for (int64_t time : run.eth_delimiters) {
+            if (time <= since || time >= last)
+                continue;
+            ++want;
+            for (const auto& span : eth_spans)
+                if (time > span.first - kIntakePs && time < span.second + kIntakePs) {
+                    ++maybe;
+                    break;
+                }
+        }
+        bool same = run.eth_frames_counted >= want - maybe && run.eth_frames_counted <= want;
         result.mismatches += same ? 0 : 1;
         result.note(std::string(same ? "" : "MISMATCH ") + "eth_rx frames counted since the last eth_rx reset " +
-                    std::to_string(run.eth_frames_counted) + ", expected " + std::to_string(want));
+                    std::to_string(run.eth_frames_counted) + ", expected " +
+                    (maybe ? std::to_string(want - maybe) + " to " : "") + std::to_string(want));
     }
 
     // pin timing outside the reset windows
@@ -1108,6 +1158,31 @@ int main(int argc, char** argv)
     }
     for (const auto& line : eth.lines)
         std::printf("  eth: %s\n", line.c_str());
+
+    // eth_rst held while eth_ref_clk is absent, from 1 us after its last
+    // edge to its return
+    for (const auto& stop : spec.eth_clock_stops) {
+        int64_t from = spec.bunch_origin_ps + stop.first * kCrossingPs + kEthClockAbsentPs;
+        int64_t to = spec.bunch_origin_ps + stop.first * kCrossingPs + stop.second * 1000;
+        uint8_t state = 0x3f;
+        int64_t released = -1;
+        for (const auto& change : run.eth.domains) {
+            if (change.first > to)
+                break;
+            if (change.first > from && !((change.second >> int(Domain::kEth)) & 1) && released < 0)
+                released = change.first;
+            if (change.first <= from)
+                state = change.second;
+        }
+        if (!((state >> int(Domain::kEth)) & 1))
+            released = from;
+        bool held = released < 0;
+        eth.mismatches += held ? 0 : 1;
+        std::printf("  %seth_ref_clk stopped in period %lld for %lld ns: eth_rst %s\n", held ? "" : "MISMATCH ",
+                    (long long)stop.first, (long long)stop.second,
+                    held ? "held from 1 us after the stop to the return"
+                         : ("low at " + std::to_string(released / 1e6) + " us, while the clock is absent").c_str());
+    }
 
     // FIFO sides changed off their own clock
     long fifo_errors = 0;

@@ -122,7 +122,7 @@ indices. The directives are listed in the following table.
 | `hot_spot cell= rate= [from= to=]`          | Poisson tracks within 10 degrees through cells cell to cell + 3 of layer 0 |
 | `noise rate_hz=`                            | noise per wire                                       |
 | `dead layer= cell=`                         | dead wire                                            |
-| `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
+| `mask link= [channel=]`                     | wire enable bit cleared, or every bit of the link, in the model and the design |
 | `accept crossing=`, `resync crossing=`, `parity_error crossing=` | timing-stream commands          |
 | `loss link= from= to= [mode=garbage\|stop]` | frames lost on the lanes, garbage or held low        |
 | `clock_stop link= from= to=`                | forwarded clock and lanes stopped                    |
@@ -130,7 +130,8 @@ indices. The directives are listed in the following table.
 | `phase link= points=crossing:ns,...`        | piecewise linear front-end phase                     |
 | `skew link= lanes_ps=a,b,c,d [clock_ps=]`   | lane skews and clock position in the bit             |
 | `front_end_delay_ns`, `ttc_offset_ns`       | nominal link delay (37.5) and timing-word offset (0) |
-| `reset domain= crossing= length_ns=`        | soft reset of engine, rx0..rx2, eth or eth_rx        |
+| `reset domain= crossing= length_ns= [event= delay_ns=]` | soft reset of engine, rx0..rx2, eth or eth_rx, at a crossing or timed from the end of an event frame (section 4) |
+| `eth_clock_stop crossing= length_ns=`       | eth_ref_clk held low from the start of that period   |
 | `eth_frame crossing= bytes=`                | filler frame from the PHY (payload of 0xD5 bytes)    |
 | `eth_phase points=crossing:ns,...`          | piecewise linear phase of eth_rxc and its data       |
 | `eth_skew ps=`                              | receive data moved later against eth_rxc (0)         |
@@ -157,6 +158,12 @@ reset passes through its own synchronizer. A pulse is asserted 1 ns after the
 engine clock edge that starts phase 1 of its crossing C, so frame C - 8 has been
 read and the first frame an rx reset can lose is C - 7.
 
+A pulse with `event=N delay_ns=D` is asserted D ns after the end of the
+N-th event frame of the run at the eth pins (counted from 1), whatever the
+engine clock does, and its crossing only orders it among the other pulses. It
+is booked to the period before the one in which it is asserted, because it
+can cut the output frame in flight, so that frame is not compared.
+
 The expected output of a reset case is formed as follows:
 
 - rx_k: link k frames from C - 7 until two periods after the domain leaves
@@ -165,13 +172,26 @@ The expected output of a reset case is formed as follows:
   end of the reset cleared and finds its own count start there, which the
   design's first count start after the reset must equal. Its output applies
   from three periods after the reset ends. The periods from C to that point are not
-  compared.
+  compared. The engine registers return to their reset values, so the model
+  run after the reset takes only the register writes that come after it.
+  Its event frames are numbered on from the event frames sent before the
+  restart, up to the next eth reset, because the frame sequence belongs to
+  the eth domain.
 - eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
   or else a filler frame, in the first eth_rx cycle after each eth_rx reset
   that finds it idle. The model is given each eth reset as a span of engine
   cycles, and the replies, events and ETH_COUNT reads are checked as in
   section 7. The frames that the MAC took or discarded since the last eth_rx
-  reset must equal the frames whose delimiter arrived after it.
+  reset must equal the frames whose delimiter arrived after it, less any
+  whose delimiter came within 400 ns of an eth reset, which may go
+  uncounted.
+
+The PHY model holds eth_ref_clk low for the span of an `eth_clock_stop` and
+restarts it in its own phase. `dut.eth_rst` must then be asserted from 1 us
+after the stop until the clock returns, and the report gives one line per
+stop, with the time at which eth_rst was found low otherwise. Requests and
+frames that meet the eth reset are treated as for any other eth reset, and
+every request sent after the reset ends must be answered.
 
 Every async_fifo instance carries a bound checker (fifo_side_check in the
 harness) that watches the outputs of each side, which come from that side's
@@ -193,7 +213,7 @@ the report.
 | `dut.engine_clk`, `dut.cross_phase`                 | phase 0 edges                         |
 | `dut.sync_ok`                                       | count start and restarts              |
 | `dut.timing_rx.cross_count`, `dut.timing_rx.orbit_crossing` | count start S = period - cross_count |
-| `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
+| `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, eth_ref_clk stops, report |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
 | `dut.cand_n`, `dut.cand_n1`                         | engine candidates (section 6)         |
 | `dut.engine_overflow` and the other event pulses    | engine event counts (section 6)       |
@@ -374,8 +394,10 @@ for the design's drain. That drain gives the model every word read from the
 derandomizer at the engine cycle in which the write side's read count holds
 it, two cycles after the first synchronizer stage takes it. Events that an
 engine reset cuts, or that leave within 10 us of the end of the run, may be
-missing. Each event frame must go to the broadcast address or to the source
-of a request taken before it. The report gives the event rate and the event
+missing, but a frame that holds part of one is an error. A malformed event
+frame is reported with every event header (first word A) and trailer (first
+word F) that it holds, with their word positions. Each event frame must go
+to the broadcast address or to the source of a request taken before it. The report gives the event rate and the event
 data rate at the pins.
 
 
@@ -420,4 +442,6 @@ given.
 |----------------------------|----------------------------------------------------|-----------------------------------------------|
 | tb_reset_engine_hot        | engine resets at crossings 7650 and 18457 amid hot spots on every link | the bin ring's late edge flag check stops the run at the first reset (`bin ring: late edge flag 1 at apply age 5`), because the checks are not gated by the engine reset |
 | tb_reset_engine_hot_late   | engine reset at crossing 7874, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 28 at count 0`) |
+| tb_reset_engine_mac_load   | W = 32, every wire masked, a hit in every frame, 12 accepts 88 crossings apart, engine reset 400 ns after the third event frame ends, two accepts of the new count | the first event frame after the restart holds the headers of the cut event 4 and then event 0 of the new count (`transmitted frame at 462.091 us, 538 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 36; trailer f000005c at word 127`), because the transmitter keeps the part of the cut event through the derandomizer reset |
+| tb_eth_ref_clock_stop      | eth_ref_clk stopped for 5 us amid requests          | eth_rst is never asserted (`eth_ref_clk stopped in period 2000 for 5000 ns: eth_rst low at 51.010000 us, while the clock is absent`), so the request held for the end of the eth reset is never sent, and frames that arrive during the stop go uncounted |
 | tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests | 5 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset, because a reset of either side clears both sides at once |
