@@ -34,7 +34,7 @@ MEMORIES = {"$mem", "$mem_v2", "$memrd", "$memrd_v2", "$memwr", "$memwr_v2", "$m
 def run_yosys(sources, top, json_path, log_path):
     reads = "\n".join(f"read_verilog -D SYNTHESIS -I rtl -I rtl/gen {source}" for source in sources)
     script = f"""read_verilog -lib +/ecp5/cells_bb.v
-read_verilog -lib -D NO_INCLUDES +/ecp5/cells_sim.v
+read_verilog -lib +/ecp5/cells_sim.v
 {reads}
 hierarchy -check -top {top}
 proc
@@ -69,15 +69,17 @@ def analyse(netlist, top):
         for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
                 label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
-                aliases[bit].append((bool(net.get("hide_name")), len(label), label))
+                aliases[bit].append((bool(net.get("hide_name")), label.count("."), len(label), label))
     names = {}
     for bit in aliases:
-        aliases[bit] = [label for _, _, label in sorted(aliases[bit])]
+        aliases[bit] = [entry[-1] for entry in sorted(aliases[bit])]
         names[bit] = aliases[bit][0]
 
     drivers = {}
     flops = []
     for name, cell in module["cells"].items():
+        if cell["type"] == "$scopeinfo":
+            continue
         directions = cell.get("port_directions", {})
         if cell["type"] not in FLOPS and not directions and cell["type"] not in MEMORIES:
             sys.exit(f"check_synchronizers: cell {name} of type {cell['type']} has no port directions")
@@ -171,17 +173,20 @@ def main():
     parser.add_argument("--top", default="dtbx_top")
     parser.add_argument("--build", default=os.path.join(os.environ.get("BUILD", os.path.join(ROOT, "build")),
                                                         "synchronizers"))
+    parser.add_argument("--json", help="netlist written by an earlier run, read instead of running Yosys")
     parser.add_argument("--expect", help="flip-flop bits, comma separated, that must be exactly the offenders")
     args = parser.parse_args()
 
     sources = args.sources or sorted(glob.glob(os.path.join("rtl", "*.v")))
     if not sources:
         sys.exit("check_synchronizers: no Verilog sources")
-    os.makedirs(args.build, exist_ok=True)
-    json_path = os.path.join(args.build, f"{args.top}.json")
-    if os.path.exists(json_path):
-        os.remove(json_path)
-    run_yosys(sources, args.top, json_path, os.path.join(args.build, f"{args.top}.log"))
+    json_path = args.json
+    if not json_path:
+        os.makedirs(args.build, exist_ok=True)
+        json_path = os.path.join(args.build, f"{args.top}.json")
+        if os.path.exists(json_path):
+            os.remove(json_path)
+        run_yosys(sources, args.top, json_path, os.path.join(args.build, f"{args.top}.log"))
     with open(json_path) as file:
         netlist = json.load(file)
 

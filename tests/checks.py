@@ -90,6 +90,21 @@ CHECKS = [
         "timeout": 600,
     },
     {
+        "name": "synchronizers",
+        "command": f"python3 flow/check_synchronizers.py --build {BUILD}/synchronizers",
+        "timeout": 1800,
+    },
+    {
+        "name": "synchronizers-planted",
+        "command": f"if python3 flow/check_synchronizers.py --top sync_bad --build {BUILD}/synchronizers-planted "
+                   f"tests/cases/sync_bad.v; then echo 'the synchronizer check passed a bad input'; exit 1; fi && "
+                   f"python3 flow/check_synchronizers.py --top sync_bad --build {BUILD}/synchronizers-planted "
+                   f"--expect 'status_meta[1],status_meta[2]' tests/cases/sync_bad.v && "
+                   f"python3 flow/check_synchronizers.py --top sync_good --build {BUILD}/synchronizers-planted "
+                   f"tests/cases/sync_good.v",
+        "timeout": 120,
+    },
+    {
         "name": "lint",
         "command": f"make --no-print-directory lint BUILD={BUILD}",
         "timeout": 600,

@@ -41,7 +41,11 @@ target, the short and long top-level testbench cases against the model
 readout events), the bin ring's forwarding check, the bin ring and the vote
 against their earlier versions cycle by cycle, the planted engine faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
-with their planted faults, and the planted faults of the design.
+with their planted faults, the first stage of every synchronizer
+(flow/check_synchronizers.py, with a planted bad input), and the planted
+faults of the design. The synchronizer check fails on the present design,
+because link_up and timing_locked enter the STATUS synchronizer through
+logic.
 
 Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
