@@ -164,6 +164,8 @@ std::vector<Transmitted> decode_all(const EthRun& run, EthResult& result, const 
     for (const PhyFrameReceived& frame : run.received) {
         Transmitted entry{&frame, dtbx::decode_transmitted(frame.bytes)};
         bool near_reset = domains.over(kEthBit, frame.start_ps - 100000, frame.end_ps + 100000) != 0;
+        for (const auto& stop : run.reference_stops)
+            near_reset |= frame.start_ps < stop.second && frame.end_ps + 100000 > stop.first;
         if (frame.transmit_error && !near_reset)
             result.fail(text("transmitted frame at %.3f us carries TX_ER", frame.start_ps / 1e6));
         if (entry.decoded.error != dtbx::FrameError::kNone) {

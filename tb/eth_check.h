@@ -53,6 +53,7 @@ struct EthRun {
     std::vector<std::pair<int64_t, uint8_t>> domains;   // every change of the domain resets
     std::vector<std::pair<int64_t, uint8_t>> inject;    // engine cycle, {double, single} pulses
     std::vector<int64_t> word_read;           // engine cycle each derandomizer read reaches the room
+    std::vector<std::pair<int64_t, int64_t>> reference_stops;   // eth_ref_clk held low
     double receive_phase_min_ps = 0;
     double receive_phase_max_ps = 0;
     int64_t receive_edges = 0;

@@ -49,6 +49,7 @@ constexpr int kReportLines = 24;
 constexpr int64_t kReadCountCycles = 2;
 constexpr int64_t kResetDelayPs = 1000;
 constexpr int64_t kEthClockAbsentPs = 1000000;
+constexpr int64_t kCloseFrames = 2;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
 {
@@ -216,8 +217,11 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
         phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
-    for (const auto& stop : spec.eth_clock_stops)
-        phy.stop_reference(origin + stop.first * kCrossingPs, origin + stop.first * kCrossingPs + stop.second * 1000);
+    for (const auto& stop : spec.eth_clock_stops) {
+        int64_t from = origin + stop.first * kCrossingPs;
+        phy.stop_reference(from, from + stop.second * 1000);
+        run.eth.reference_stops.push_back({from, from + stop.second * 1000});
+    }
 
     // requests, and those that wait for the end of a reset
     const std::vector<RequestSpec>& requests = spec.eth.requests;
@@ -547,8 +551,16 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         case Domain::kRx1:
         case Domain::kRx2: {
             // frames not yet read are lost, the link relocks from clean input
+            // A read side that closes through a synchronizer can still take
+            // up to two frames, so the loss starts at the first frame that
+            // the RTL flags from C - 7 to C - 5
             int link = int(record.pulse.domain) - int(Domain::kRx0);
             int64_t first = asserted - dtbx::kReadDelay + 1;
+            for (int64_t f = first; f <= first + kCloseFrames; ++f)
+                if (run.status.at(link, f) == kMissing || run.status.at(link, f) == kBad) {
+                    first = f;
+                    break;
+                }
             int64_t clean = ended + 2;
             for (int64_t f = std::max<int64_t>(0, first); f < std::min(clean, crossings); ++f)
                 frames[size_t(link)][size_t(f)].state = dtbx::FrameState::kLost;

@@ -167,7 +167,10 @@ can cut the output frame in flight, so that frame is not compared.
 The expected output of a reset case is formed as follows:
 
 - rx_k: link k frames from C - 7 until two periods after the domain leaves
-  reset are given to the model as lost.
+  reset are given to the model as lost. A read side that closes through a
+  synchronizer can still take frame C - 7 or C - 6, so the loss starts
+  instead at the first of frames C - 7 to C - 5 that the RTL flags, where
+  there is one.
 - engine: the model runs again on the timing stream with every word up to the
   end of the reset cleared and finds its own count start there, which the
   design's first count start after the reset must equal. Its output applies
@@ -336,8 +339,8 @@ edge after the previous frame and a 12-byte gap. On the transmit side the
 design forwards eth_txc edge-aligned, so the nibble on the pins at each
 eth_txc edge is taken, the low one at the rising edge. Every transmitted
 frame is checked with the model's decoder of transmitted frames, its gap
-must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset
-are exempt from these three checks.
+must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset,
+or cut by a stop of eth_ref_clk, are exempt from these three checks.
 
 A request directive sends one request frame. Operations are `r:ADDR` and
 `w:ADDR:DATA` in hexadecimal. The sequence number is the request's place in
