@@ -346,6 +346,16 @@ std::string apply(const Line& line, CaseSpec& spec)
                 in.fail("points must ascend");
             points.push_back({crossing, ns * 1000.0});
         }
+    } else if (d == "bunch_stop") {
+        BunchStop stop;
+        stop.length_ns = in.integer("length_ns", 1, 1000000);
+        if (in.has("event")) {
+            stop.event_frame = int(in.integer("event", 1, 1000000));
+            stop.delay_ns = in.integer("delay_ns", 0, 1000000);
+        } else {
+            stop.crossing = in.integer("crossing", 1, 1ll << 40);
+        }
+        spec.bunch_stops.push_back(stop);
     } else if (d == "eth_clock_stop") {
         int64_t crossing = in.integer("crossing", 0, 1ll << 40);
         spec.eth_clock_stops.push_back({crossing, in.integer("length_ns", 1, 1000000)});

@@ -32,6 +32,14 @@ struct HotSpot {
     int64_t to = -1;            // -1 for the end of the run
 };
 
+// Bunch clock held low, from a crossing or timed from an event frame
+struct BunchStop {
+    int64_t crossing = -1;
+    int event_frame = -1;
+    int64_t delay_ns = 0;
+    int64_t length_ns = 0;
+};
+
 struct CaseSpec {
     std::string name;
     bool long_case = false;
@@ -49,6 +57,7 @@ struct CaseSpec {
     std::vector<ResetPulse> resets;
     std::vector<HotSpot> hot_spots;
     std::vector<std::pair<int64_t, int64_t>> eth_clock_stops;   // crossing, length in ns
+    std::vector<BunchStop> bunch_stops;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
     EthSpec eth;
 };

@@ -50,6 +50,25 @@ void BunchClock::fire(Pins& pins)
 {
     pins.bunch_clk = (edge_ % 2 == 0) ? 1 : 0;
     ++edge_;
+    skip();
+}
+
+int64_t BunchClock::stop(int64_t from_ps, int64_t to_ps)
+{
+    stops_.push_back({from_ps, to_ps});
+    int64_t first = (from_ps - origin_ps_ + kCrossingPs - 1) / kCrossingPs;
+    if (next_ps_ != kNever)
+        skip();
+    return origin_ps_ + first * kCrossingPs;
+}
+
+// The next edge, leaving out the rising edges inside a stop
+void BunchClock::skip()
+{
+    for (const auto& stop : stops_)
+        while (edge_ % 2 == 0 && origin_ps_ + edge_ * (kCrossingPs / 2) >= stop.first &&
+               origin_ps_ + edge_ * (kCrossingPs / 2) < stop.second)
+            edge_ += 2;
     next_ps_ = origin_ps_ + edge_ * (kCrossingPs / 2);
     if (next_ps_ > end_ps_)
         next_ps_ = kNever;

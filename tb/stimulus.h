@@ -51,7 +51,14 @@ public:
     BunchClock(int64_t origin_ps, int64_t end_ps);
     void fire(Pins& pins) override;
 
+    // Holds the clock low from the first falling edge at or after from_ps
+    // to the first rising edge of its own phase at or after to_ps; returns
+    // the time of the first rising edge left out
+    int64_t stop(int64_t from_ps, int64_t to_ps);
+
 private:
+    void skip();
+    std::vector<std::pair<int64_t, int64_t>> stops_;
     int64_t origin_ps_;
     int64_t end_ps_;
     int64_t edge_ = 0;

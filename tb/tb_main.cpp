@@ -190,6 +190,7 @@ struct Run {
     StatusLog status;
     EngineProbe engines;
     std::vector<ResetSource::Record> resets;
+    std::vector<std::pair<int64_t, int64_t>> bunch_stops;   // first rising edge left out, restart
     EthRun eth;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
@@ -217,6 +218,11 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
         phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
+    for (const BunchStop& stop : spec.bunch_stops)
+        if (stop.crossing >= 0) {
+            int64_t from = origin + stop.crossing * kCrossingPs;
+            run.bunch_stops.push_back({bunch.stop(from, from + stop.length_ns * 1000), from + stop.length_ns * 1000});
+        }
     for (const auto& stop : spec.eth_clock_stops) {
         int64_t from = origin + stop.first * kCrossingPs;
         phy.stop_reference(from, from + stop.second * 1000);
@@ -325,8 +331,15 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         while (replies_seen < phy.received.size()) {
             const PhyFrameReceived& received = phy.received[replies_seen++];
             dtbx::DecodedFrame reply = dtbx::decode_transmitted(received.bytes);
-            if (reply.error == dtbx::FrameError::kNone && reply.kind == dtbx::kEventFrame)
+            if (reply.error == dtbx::FrameError::kNone && reply.kind == dtbx::kEventFrame) {
                 resets.event_frame_end(++event_frames, received.end_ps, now_ps);
+                for (const BunchStop& stop : spec.bunch_stops)
+                    if (stop.event_frame == event_frames) {
+                        int64_t from = std::max(received.end_ps + stop.delay_ns * 1000, now_ps + 1);
+                        run.bunch_stops.push_back(
+                            {bunch.stop(from, from + stop.length_ns * 1000), from + stop.length_ns * 1000});
+                    }
+            }
             if (reply.error != dtbx::FrameError::kNone || reply.kind != dtbx::kReplyFrame)
                 continue;
             for (size_t r = 1; r < requests.size(); ++r)
@@ -457,6 +470,32 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     run.resets = resets.records;
+
+    // A bunch clock stop drops the PLL lock, which resets the engine and
+    // every rx domain. Each is booked as a reset from the period before the
+    // stop to the domain's own release.
+    for (const auto& stop : run.bunch_stops)
+        for (Domain domain : {Domain::kEngine, Domain::kRx0, Domain::kRx1, Domain::kRx2}) {
+            ResetSource::Record record;
+            record.pulse.domain = domain;
+            record.pulse.crossing = period_of(stop.first, origin);
+            record.pulse.length_ns = (stop.second - stop.first) / 1000;
+            record.phase0_ps = stop.first - kCrossingPs;
+            record.asserted_ps = stop.first;
+            record.released_ps = stop.second;
+            uint8_t mask = uint8_t(1u << int(domain));
+            for (const auto& change : run.eth.domains) {
+                if (change.first < stop.first)
+                    continue;
+                if (change.second & mask)
+                    record.domain_seen = true;
+                else if (record.domain_seen && change.first >= stop.second) {
+                    record.domain_end_ps = change.first;
+                    break;
+                }
+            }
+            run.resets.push_back(record);
+        }
 }
 
 // Drives the capture with the model's own output frames, to check the

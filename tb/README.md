@@ -132,6 +132,7 @@ indices. The directives are listed in the following table.
 | `front_end_delay_ns`, `ttc_offset_ns`       | nominal link delay (37.5) and timing-word offset (0) |
 | `reset domain= crossing= length_ns= [event= delay_ns=]` | soft reset of engine, rx0..rx2, eth or eth_rx, at a crossing or timed from the end of an event frame (section 4) |
 | `eth_clock_stop crossing= length_ns=`       | eth_ref_clk held low from the start of that period   |
+| `bunch_stop length_ns= crossing=\|event= delay_ns=` | bunch_clk held low from the start of a period, or timed from the end of an event frame as a reset (section 4) |
 | `eth_frame crossing= bytes=`                | filler frame from the PHY (payload of 0xD5 bytes)    |
 | `eth_phase points=crossing:ns,...`          | piecewise linear phase of eth_rxc and its data       |
 | `eth_skew ps=`                              | receive data moved later against eth_rxc (0)         |
@@ -163,6 +164,13 @@ N-th event frame of the run at the eth pins (counted from 1), whatever the
 engine clock does, and its crossing only orders it among the other pulses. It
 is booked to the period before the one in which it is asserted, because it
 can cut the output frame in flight, so that frame is not compared.
+
+A `bunch_stop` leaves out every rising bunch_clk edge of its span, and the
+clock restarts in its own phase. The bunch PLL loses its lock, which resets
+the engine and every rx domain, and the timing words run on. The stop is
+booked as a reset of each of these domains from the period before the first
+edge left out to the domain's own release, seen on `dut.engine_rst` and
+`dut.rx_rst`, and its expected output is formed as for those resets.
 
 The expected output of a reset case is formed as follows:
 
@@ -447,4 +455,5 @@ given.
 | tb_reset_engine_hot_late   | engine reset at crossing 7874, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 28 at count 0`) |
 | tb_reset_engine_mac_load   | W = 32, every wire masked, a hit in every frame, 12 accepts 88 crossings apart, engine reset 400 ns after the third event frame ends, two accepts of the new count | the first event frame after the restart holds the headers of the cut event 4 and then event 0 of the new count (`transmitted frame at 462.091 us, 538 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 36; trailer f000005c at word 127`), because the transmitter keeps the part of the cut event through the derandomizer reset |
 | tb_eth_ref_clock_stop      | eth_ref_clk stopped for 5 us amid requests          | eth_rst is never asserted (`eth_ref_clk stopped in period 2000 for 5000 ns: eth_rst low at 51.010000 us, while the clock is absent`), so the request held for the end of the eth reset is never sent, and frames that arrive during the stop go uncounted |
-| tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests | 5 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset, because a reset of either side clears both sides at once |
+| tb_bunch_stop_mac_load     | as tb_reset_engine_mac_load, with the bunch clock stopped for 2 us instead of the reset | the same merged frame (`transmitted frame at 462.091 us, 558 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 41; trailer f000005c at word 132`) |
+| tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests, then a bunch clock stop | 6 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset and the read side of the derandomizer at the bunch clock stop (`MISMATCH top.tb_harness.dut.readout.derandomizer read side: 1 changes`), because a reset of either side clears both sides at once |
