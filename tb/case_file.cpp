@@ -498,7 +498,9 @@ std::string read_case(const std::string& path, CaseSpec& spec)
 
     // Hot spots: tracks within 10 degrees of the vertical whose layer 0
     // position lies in the four cells, so every layer's hit stays in or
-    // beside them
+    // beside them. They are listed in crossing order, so the model's time
+    // smear of a track does not depend on the length of the run.
+    std::vector<dtbx::TrackSpec> spot_tracks;
     for (size_t index = 0; index < spec.hot_spots.size(); ++index) {
         const HotSpot& spot = spec.hot_spots[index];
         dtbx::Random random(spec.generator.seed, 100 + index);
@@ -509,9 +511,12 @@ std::string read_case(const std::string& path, CaseSpec& spec)
                 track.crossing = crossing;
                 track.angle_deg = -10.0 + 20.0 * random.uniform();
                 track.x0 = 2.0 * spot.cell - 1.0 + 8.0 * random.uniform();
-                spec.generator.tracks.push_back(track);
+                spot_tracks.push_back(track);
             }
     }
+    std::stable_sort(spot_tracks.begin(), spot_tracks.end(),
+                     [](const dtbx::TrackSpec& a, const dtbx::TrackSpec& b) { return a.crossing < b.crossing; });
+    spec.generator.tracks.insert(spec.generator.tracks.end(), spot_tracks.begin(), spot_tracks.end());
 
     // the wire mask reaches the design through WIRE_ENABLE, long before the
     // count starts

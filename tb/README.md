@@ -143,9 +143,10 @@ indices. The directives are listed in the following table.
 | `drain schedule`                            | derandomizer drain given to the model from the design |
 | `check fifo_sides`                          | FIFO side changes off their own clock fail the case (section 4) |
 
-Each hot spot draws its tracks from its own random stream of the case seed,
-and its tracks are given to the model as listed tracks, with the usual time
-resolution.
+Each hot spot draws its tracks from its own random stream of the case seed.
+The tracks of all hot spots are given to the model as listed tracks, in
+crossing order and with the usual time resolution, so the hits before a
+crossing do not depend on the length of the run.
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
 checks by chance while the lanes are still locked.
@@ -452,7 +453,7 @@ given.
 | Case                       | Input                                              | Failure on the present design                 |
 |----------------------------|----------------------------------------------------|-----------------------------------------------|
 | tb_reset_engine_hot        | engine resets at crossings 7650 and 18457 amid hot spots on every link | the bin ring's late edge flag check stops the run at the first reset (`bin ring: late edge flag 1 at apply age 5`), because the checks are not gated by the engine reset |
-| tb_reset_engine_hot_late   | engine reset at crossing 7874, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 28 at count 0`) |
+| tb_reset_engine_hot_late   | engine reset at crossing 7851, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 8 at count 0`) |
 | tb_reset_engine_mac_load   | W = 32, every wire masked, a hit in every frame, 12 accepts 88 crossings apart, engine reset 400 ns after the third event frame ends, two accepts of the new count | the first event frame after the restart holds the headers of the cut event 4 and then event 0 of the new count (`transmitted frame at 462.091 us, 538 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 36; trailer f000005c at word 127`), because the transmitter keeps the part of the cut event through the derandomizer reset |
 | tb_eth_ref_clock_stop      | eth_ref_clk stopped for 5 us amid requests          | eth_rst is never asserted (`eth_ref_clk stopped in period 2000 for 5000 ns: eth_rst low at 51.010000 us, while the clock is absent`), so the request held for the end of the eth reset is never sent, and frames that arrive during the stop go uncounted |
 | tb_bunch_stop_mac_load     | as tb_reset_engine_mac_load, with the bunch clock stopped for 2 us instead of the reset | the same merged frame (`transmitted frame at 462.091 us, 558 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 41; trailer f000005c at word 132`) |
