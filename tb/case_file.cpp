@@ -10,6 +10,7 @@
 #include <sstream>
 
 #include "candidates.h"
+#include "random.h"
 
 namespace tb {
 
@@ -191,6 +192,10 @@ std::string apply(const Line& line, CaseSpec& spec)
             spec.long_case = true;
         else
             in.fail("set short or set long");
+    } else if (d == "check") {
+        if (in.value() != "fifo_sides")
+            in.fail("only 'check fifo_sides' is known");
+        spec.check_fifo_sides = true;
     } else if (d == "expect") {
         if (in.value() != "fail")
             in.fail("only 'expect fail' is known");
@@ -238,14 +243,27 @@ std::string apply(const Line& line, CaseSpec& spec)
         if (found < 0)
             in.fail("unknown engine event " + kind);
         spec.required_events.push_back({found, int(group)});
+    } else if (d == "hot_spot") {
+        HotSpot spot;
+        spot.cell = int(in.integer("cell", 0, 44));
+        spot.rate = in.real("rate");
+        if (in.has("from"))
+            spot.from = in.integer("from", 0, 1ll << 40);
+        if (in.has("to"))
+            spot.to = in.integer("to", 0, 1ll << 40);
+        if (spot.rate <= 0 || spot.rate > 8)
+            in.fail("rate is above 0 and at most 8");
+        spec.hot_spots.push_back(spot);
     } else if (d == "dead") {
         int64_t layer = in.integer("layer", 0, 3);
         int64_t cell = in.integer("cell", 0, 47);
         gen.dead_wires.push_back(int(layer * 48 + cell));
     } else if (d == "mask") {
         int64_t link = in.integer("link", 0, 2);
-        int64_t channel = in.integer("channel", 0, 63);
-        spec.design.wire_enable[size_t(link)] &= ~(1ull << channel);
+        if (in.has("channel"))
+            spec.design.wire_enable[size_t(link)] &= ~(1ull << in.integer("channel", 0, 63));
+        else
+            spec.design.wire_enable[size_t(link)] = 0;
     } else if (d == "track") {
         dtbx::TrackSpec track;
         track.crossing = in.integer("crossing", 0, 1ll << 40);
@@ -336,6 +354,19 @@ std::string apply(const Line& line, CaseSpec& spec)
                 in.fail("points must ascend");
             points.push_back({crossing, ns * 1000.0});
         }
+    } else if (d == "bunch_stop") {
+        BunchStop stop;
+        stop.length_ns = in.integer("length_ns", 1, 1000000);
+        if (in.has("event")) {
+            stop.event_frame = int(in.integer("event", 1, 1000000));
+            stop.delay_ns = in.integer("delay_ns", 0, 1000000);
+        } else {
+            stop.crossing = in.integer("crossing", 1, 1ll << 40);
+        }
+        spec.bunch_stops.push_back(stop);
+    } else if (d == "eth_clock_stop") {
+        int64_t crossing = in.integer("crossing", 0, 1ll << 40);
+        spec.eth_clock_stops.push_back({crossing, in.integer("length_ns", 1, 1000000)});
     } else if (d == "eth_skew") {
         spec.eth.data_skew_ps = in.integer("ps", -4000, 4000);
     } else if (d == "request") {
@@ -408,6 +439,10 @@ std::string apply(const Line& line, CaseSpec& spec)
             in.fail("domain is engine, rx0, rx1, rx2, eth or eth_rx");
         pulse.crossing = in.integer("crossing", 1, 1ll << 40);
         pulse.length_ns = in.integer("length_ns", 1, 1000000);
+        if (in.has("event")) {
+            pulse.event_frame = int(in.integer("event", 1, 1000000));
+            pulse.delay_ns = in.integer("delay_ns", 0, 1000000);
+        }
         spec.resets.push_back(pulse);
     } else {
         return "unknown directive " + d;
@@ -468,6 +503,28 @@ std::string read_case(const std::string& path, CaseSpec& spec)
     }
     for (int link = 0; link < kLinks; ++link)
         spec.links[link].seed ^= spec.generator.seed << 8;
+
+    // Hot spots: tracks within 10 degrees of the vertical whose layer 0
+    // position lies in the four cells, so every layer's hit stays in or
+    // beside them. They are listed in crossing order, so the model's time
+    // smear of a track does not depend on the length of the run.
+    std::vector<dtbx::TrackSpec> spot_tracks;
+    for (size_t index = 0; index < spec.hot_spots.size(); ++index) {
+        const HotSpot& spot = spec.hot_spots[index];
+        dtbx::Random random(spec.generator.seed, 100 + index);
+        int64_t end = spot.to < 0 ? spec.generator.crossings : std::min(spot.to, spec.generator.crossings);
+        for (int64_t crossing = spot.from; crossing < end; ++crossing)
+            for (int count = random.poisson(spot.rate); count > 0; --count) {
+                dtbx::TrackSpec track;
+                track.crossing = crossing;
+                track.angle_deg = -10.0 + 20.0 * random.uniform();
+                track.x0 = 2.0 * spot.cell - 1.0 + 8.0 * random.uniform();
+                spot_tracks.push_back(track);
+            }
+    }
+    std::stable_sort(spot_tracks.begin(), spot_tracks.end(),
+                     [](const dtbx::TrackSpec& a, const dtbx::TrackSpec& b) { return a.crossing < b.crossing; });
+    spec.generator.tracks.insert(spec.generator.tracks.end(), spot_tracks.begin(), spot_tracks.end());
 
     // the wire mask reaches the design through WIRE_ENABLE, long before the
     // count starts

@@ -20,6 +20,24 @@ struct ResetPulse {
     Domain domain = Domain::kEngine;
     int64_t crossing = 0;       // asserted at three quarters of this bunch period
     int64_t length_ns = 200;
+    int event_frame = -1;       // timed from the end of this event frame at the pins, counted from 1
+    int64_t delay_ns = 0;
+};
+
+// Tracks confined to a few cells, Poisson in every crossing of a span
+struct HotSpot {
+    int cell = 0;               // first of four cells at layer 0
+    double rate = 0;            // tracks per crossing
+    int64_t from = 0;
+    int64_t to = -1;            // -1 for the end of the run
+};
+
+// Bunch clock held low, from a crossing or timed from an event frame
+struct BunchStop {
+    int64_t crossing = -1;
+    int event_frame = -1;
+    int64_t delay_ns = 0;
+    int64_t length_ns = 0;
 };
 
 // Hit of crossing frame - age sent in frame `frame` of a link, in place of
@@ -34,6 +52,7 @@ struct CaseSpec {
     std::string name;
     bool long_case = false;
     bool expect_fail = false;
+    bool check_fifo_sides = false;
     int latency = dtbx::kOutputDelay;
     int readout_delay = dtbx::kReadoutDelay;
     std::vector<std::pair<int, int>> required_events;  // engine event kind, group
@@ -46,6 +65,9 @@ struct CaseSpec {
     std::vector<ResetPulse> resets;
     std::vector<int64_t> misplaced_orbits;   // orbit words at other crossings
     std::vector<LateHit> late_hits;
+    std::vector<HotSpot> hot_spots;
+    std::vector<std::pair<int64_t, int64_t>> eth_clock_stops;   // crossing, length in ns
+    std::vector<BunchStop> bunch_stops;
     std::vector<std::pair<int64_t, int>> eth_frames;   // crossing, bytes
     EthSpec eth;
 };

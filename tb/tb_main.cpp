@@ -13,6 +13,7 @@
 #include <vector>
 
 #include "Vtb_harness.h"
+#include "Vtb_harness__Dpi.h"
 #include "verilated.h"
 
 #include "candidates.h"
@@ -26,6 +27,15 @@
 
 namespace tb {
 
+// Changes of an asynchronous FIFO side off its own clock, from the harness
+struct FifoSideChange {
+    std::string scope;
+    int side = 0;   // 0 write, 1 read
+    int64_t time_ps = 0;
+};
+
+std::vector<FifoSideChange> fifo_side_changes;
+
 std::string hex(uint64_t value, int digits)
 {
     char text[32];
@@ -38,6 +48,8 @@ namespace {
 constexpr int kReportLines = 24;
 constexpr int64_t kReadCountCycles = 2;
 constexpr int64_t kResetDelayPs = 1000;
+constexpr int64_t kEthClockAbsentPs = 1000000;
+constexpr int64_t kCloseFrames = 2;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
 {
@@ -73,10 +85,21 @@ public:
 
     void phase1_edge(int64_t time_ps, int64_t phase0_ps)
     {
-        if (next_ < records.size() && next_ps_ == kNever &&
+        if (next_ < records.size() && next_ps_ == kNever && records[next_].pulse.event_frame < 0 &&
             time_ps >= origin_ps_ + records[next_].pulse.crossing * kCrossingPs) {
             next_ps_ = time_ps + kResetDelayPs;
             records[next_].phase0_ps = phase0_ps;
+        }
+    }
+
+    // A pulse timed by an event frame is asserted its delay after the end
+    // of that frame at the pins. It can cut the output frame in flight, so
+    // it is booked to the period before.
+    void event_frame_end(int count, int64_t end_ps, int64_t time_ps)
+    {
+        if (next_ < records.size() && next_ps_ == kNever && records[next_].pulse.event_frame == count) {
+            next_ps_ = std::max(end_ps + records[next_].pulse.delay_ns * 1000, time_ps + 1);
+            records[next_].phase0_ps = next_ps_ - kCrossingPs;
         }
     }
 
@@ -167,6 +190,7 @@ struct Run {
     StatusLog status;
     EngineProbe engines;
     std::vector<ResetSource::Record> resets;
+    std::vector<std::pair<int64_t, int64_t>> bunch_stops;   // first rising edge left out, restart
     EthRun eth;
     std::vector<int64_t> eth_delimiters;
     int eth_frames_counted = -1;
@@ -194,6 +218,16 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     PhyModel phy(origin + 1300, origin + 2900, origin, spec.eth.receive_phase, end_ps, spec.eth.data_skew_ps);
     for (const auto& frame : spec.eth_frames)
         phy.send(origin + frame.first * kCrossingPs, filler_frame(frame.second));
+    for (const BunchStop& stop : spec.bunch_stops)
+        if (stop.crossing >= 0) {
+            int64_t from = origin + stop.crossing * kCrossingPs;
+            run.bunch_stops.push_back({bunch.stop(from, from + stop.length_ns * 1000), from + stop.length_ns * 1000});
+        }
+    for (const auto& stop : spec.eth_clock_stops) {
+        int64_t from = origin + stop.first * kCrossingPs;
+        phy.stop_reference(from, from + stop.second * 1000);
+        run.eth.reference_stops.push_back({from, from + stop.second * 1000});
+    }
 
     // requests, and those that wait for the end of a reset
     const std::vector<RequestSpec>& requests = spec.eth.requests;
@@ -256,6 +290,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     int engine_clk = top->tb_engine_clk;
     int eth_clk = top->tb_eth_clk;
     size_t replies_seen = 0;
+    int event_frames = 0;
     bool sync_ok = top->tb_sync_ok;
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
@@ -294,7 +329,17 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
         // a chained request follows the reply to the one before it, as a
         // host would, so a block of reads never overfills the eth_rx FIFO
         while (replies_seen < phy.received.size()) {
-            dtbx::DecodedFrame reply = dtbx::decode_transmitted(phy.received[replies_seen++].bytes);
+            const PhyFrameReceived& received = phy.received[replies_seen++];
+            dtbx::DecodedFrame reply = dtbx::decode_transmitted(received.bytes);
+            if (reply.error == dtbx::FrameError::kNone && reply.kind == dtbx::kEventFrame) {
+                resets.event_frame_end(++event_frames, received.end_ps, now_ps);
+                for (const BunchStop& stop : spec.bunch_stops)
+                    if (stop.event_frame == event_frames) {
+                        int64_t from = std::max(received.end_ps + stop.delay_ns * 1000, now_ps + 1);
+                        run.bunch_stops.push_back(
+                            {bunch.stop(from, from + stop.length_ns * 1000), from + stop.length_ns * 1000});
+                    }
+            }
             if (reply.error != dtbx::FrameError::kNone || reply.kind != dtbx::kReplyFrame)
                 continue;
             for (size_t r = 1; r < requests.size(); ++r)
@@ -425,6 +470,32 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     top->final();
     run.wall_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
     run.resets = resets.records;
+
+    // A bunch clock stop drops the PLL lock, which resets the engine and
+    // every rx domain. Each is booked as a reset from the period before the
+    // stop to the domain's own release.
+    for (const auto& stop : run.bunch_stops)
+        for (Domain domain : {Domain::kEngine, Domain::kRx0, Domain::kRx1, Domain::kRx2}) {
+            ResetSource::Record record;
+            record.pulse.domain = domain;
+            record.pulse.crossing = period_of(stop.first, origin);
+            record.pulse.length_ns = (stop.second - stop.first) / 1000;
+            record.phase0_ps = stop.first - kCrossingPs;
+            record.asserted_ps = stop.first;
+            record.released_ps = stop.second;
+            uint8_t mask = uint8_t(1u << int(domain));
+            for (const auto& change : run.eth.domains) {
+                if (change.first < stop.first)
+                    continue;
+                if (change.second & mask)
+                    record.domain_seen = true;
+                else if (record.domain_seen && change.first >= stop.second) {
+                    record.domain_end_ps = change.first;
+                    break;
+                }
+            }
+            run.resets.push_back(record);
+        }
 }
 
 // Drives the capture with the model's own output frames, to check the
@@ -520,8 +591,16 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         case Domain::kRx1:
         case Domain::kRx2: {
             // frames not yet read are lost, the link relocks from clean input
+            // A read side that closes through a synchronizer can still take
+            // up to two frames, so the loss starts at the first frame that
+            // the RTL flags from C - 7 to C - 5
             int link = int(record.pulse.domain) - int(Domain::kRx0);
             int64_t first = asserted - dtbx::kReadDelay + 1;
+            for (int64_t f = first; f <= first + kCloseFrames; ++f)
+                if (run.status.at(link, f) == kMissing || run.status.at(link, f) == kBad) {
+                    first = f;
+                    break;
+                }
             int64_t clean = ended + 2;
             for (int64_t f = std::max<int64_t>(0, first); f < std::min(clean, crossings); ++f)
                 frames[size_t(link)][size_t(f)].state = dtbx::FrameState::kLost;
@@ -611,7 +690,18 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         int64_t ended = period_of(restart.first, origin);
         expected.design_syncs.push_back(
             design_sync(restart.first, r + 1 < restarts.size() ? restarts[r + 1].first : kNever));
-        expected.outputs.push_back(std::make_unique<dtbx::Output>(dtbx::run_design(frames, restart.second, fresh)));
+        // the engine reset returns the engine registers to their reset
+        // values, and only the writes after it apply to the new count
+        dtbx::DesignConfig restarted = fresh;
+        restarted.wire_enable = dtbx::DesignConfig().wire_enable;
+        restarted.accept_latency = dtbx::DesignConfig().accept_latency;
+        restarted.window = dtbx::DesignConfig().window;
+        restarted.writes.clear();
+        for (const dtbx::RegisterWrite& write : fresh.writes)
+            if (write.crossing > ended)
+                restarted.writes.push_back(write);
+        expected.outputs.push_back(
+            std::make_unique<dtbx::Output>(dtbx::run_design(frames, restart.second, restarted)));
         expected.starts.push_back(ended + 3);
         char text[160];
         std::snprintf(text, sizeof text, "model run from period %lld on: sync at crossing %lld",
@@ -845,14 +935,35 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
         for (const auto& record : run.resets)
             if (record.pulse.domain == Domain::kEthRx)
                 since = std::max(since, record.domain_end_ps);
-        long want = 0;
+        // a frame that arrives while eth is in reset may go uncounted
+        std::vector<std::pair<int64_t, int64_t>> eth_spans;
+        bool in_reset = false;
+        for (const auto& change : run.eth.domains) {
+            bool now = (change.second >> int(Domain::kEth)) & 1;
+            if (now && !in_reset && change.first > 0)
+                eth_spans.push_back({change.first, kNever});
+            if (!now && in_reset && !eth_spans.empty())
+                eth_spans.back().second = change.first;
+            in_reset = now;
+        }
+        long want = 0, maybe = 0;
         int64_t last = origin + crossings * kCrossingPs;
-        for (int64_t time : run.eth_delimiters)
-            want += time > since && time < last;
-        bool same = run.eth_frames_counted == want;
+        constexpr int64_t kIntakePs = 400000;
+        for (int64_t time : run.eth_delimiters) {
+            if (time <= since || time >= last)
+                continue;
+            ++want;
+            for (const auto& span : eth_spans)
+                if (time > span.first - kIntakePs && time < span.second + kIntakePs) {
+                    ++maybe;
+                    break;
+                }
+        }
+        bool same = run.eth_frames_counted >= want - maybe && run.eth_frames_counted <= want;
         result.mismatches += same ? 0 : 1;
         result.note(std::string(same ? "" : "MISMATCH ") + "eth_rx frames counted since the last eth_rx reset " +
-                    std::to_string(run.eth_frames_counted) + ", expected " + std::to_string(want));
+                    std::to_string(run.eth_frames_counted) + ", expected " +
+                    (maybe ? std::to_string(want - maybe) + " to " : "") + std::to_string(want));
     }
 
     // sync_ok holds from the count start on, through every timing-stream
@@ -916,6 +1027,11 @@ void print_status(const Run& run, int64_t crossings)
 // ============================================================================
 // Main
 // ============================================================================
+
+void tb_fifo_side_change(const char* scope, int side, long long time_ps)
+{
+    tb::fifo_side_changes.push_back({scope, side, int64_t(time_ps)});
+}
 
 int main(int argc, char** argv)
 {
@@ -1169,12 +1285,58 @@ int main(int argc, char** argv)
     for (const auto& line : eth.lines)
         std::printf("  eth: %s\n", line.c_str());
 
-    long failures = result.failures() + engines.failures() + eth.mismatches;
+    // eth_rst held while eth_ref_clk is absent, from 1 us after its last
+    // edge to its return
+    for (const auto& stop : spec.eth_clock_stops) {
+        int64_t from = spec.bunch_origin_ps + stop.first * kCrossingPs + kEthClockAbsentPs;
+        int64_t to = spec.bunch_origin_ps + stop.first * kCrossingPs + stop.second * 1000;
+        uint8_t state = 0x3f;
+        int64_t released = -1;
+        for (const auto& change : run.eth.domains) {
+            if (change.first > to)
+                break;
+            if (change.first > from && !((change.second >> int(Domain::kEth)) & 1) && released < 0)
+                released = change.first;
+            if (change.first <= from)
+                state = change.second;
+        }
+        if (!((state >> int(Domain::kEth)) & 1))
+            released = from;
+        bool held = released < 0;
+        eth.mismatches += held ? 0 : 1;
+        std::printf("  %seth_ref_clk stopped in period %lld for %lld ns: eth_rst %s\n", held ? "" : "MISMATCH ",
+                    (long long)stop.first, (long long)stop.second,
+                    held ? "held from 1 us after the stop to the return"
+                         : ("low at " + std::to_string(released / 1e6) + " us, while the clock is absent").c_str());
+    }
+
+    // FIFO sides changed off their own clock
+    long fifo_errors = 0;
+    if (!self_test) {
+        std::map<std::string, long> per_side;
+        for (const FifoSideChange& change : fifo_side_changes)
+            ++per_side[change.scope.substr(0, change.scope.rfind('.')) + (change.side ? " read" : " write")];
+        std::printf("  FIFO sides changed off their own clock: %zu%s\n", fifo_side_changes.size(),
+                    spec.check_fifo_sides ? "" : " (not checked in this case)");
+        for (const auto& side : per_side)
+            std::printf("  %s%s side: %ld changes\n", spec.check_fifo_sides ? "MISMATCH " : "", side.first.c_str(),
+                        side.second);
+        for (size_t k = 0; k < fifo_side_changes.size() && k < 6; ++k)
+            std::printf("  %s side of %s changed at %.3f ns, in period %lld, without its clock\n",
+                        fifo_side_changes[k].side ? "read" : "write", fifo_side_changes[k].scope.c_str(),
+                        fifo_side_changes[k].time_ps / 1000.0,
+                        (long long)period_of(fifo_side_changes[k].time_ps, spec.bunch_origin_ps));
+        if (spec.check_fifo_sides)
+            fifo_errors = long(fifo_side_changes.size());
+    }
+
+    long failures = result.failures() + engines.failures() + eth.mismatches + fifo_errors;
     std::printf("%s %s: %ld mismatches, %ld late first bits, %ld periods missing, %ld not compared, %ld pin "
-                "errors, %ld candidate mismatches, %ld counter mismatches, %ld Ethernet mismatches\n",
+                "errors, %ld candidate mismatches, %ld counter mismatches, %ld Ethernet mismatches, %ld FIFO side "
+                "changes\n",
                 failures ? "FAIL" : "PASS", spec.name.c_str(), result.mismatches, result.late_first_bits,
                 result.missing + result.duplicates, result.uncovered, result.pin_errors,
                 engines.mismatches + engines.model_errors,
-                engines.counter_mismatches + engines.early_pulses + engines.unmet, eth.mismatches);
+                engines.counter_mismatches + engines.early_pulses + engines.unmet, eth.mismatches, fifo_errors);
     return failures ? 1 : 0;
 }

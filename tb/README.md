@@ -128,9 +128,10 @@ indices. The directives are listed in the following table.
 | `require_event kind= group=`                | engine event that model and RTL must both count      |
 | `track crossing= angle= x0= [exact]`        | one track, x0 in half cells at layer 0               |
 | `random_tracks rate= [max_angle= x0_min= x0_max= inefficiency=]` | Poisson tracks                  |
+| `hot_spot cell= rate= [from= to=]`          | Poisson tracks within 10 degrees through cells cell to cell + 3 of layer 0 |
 | `noise rate_hz=`                            | noise per wire                                       |
 | `dead layer= cell=`                         | dead wire                                            |
-| `mask link= channel=`                       | wire enable bit cleared, in the model and the design |
+| `mask link= [channel=]`                     | wire enable bit cleared, or every bit of the link, in the model and the design |
 | `accept crossing=`, `resync crossing=`, `parity_error crossing=` | timing-stream commands          |
 | `misplaced_orbit crossing=`                 | orbit word 1001 at a crossing that is not crossing 0 |
 | `late_hit link= frame= age=`                | the frame carries a hit of crossing frame - age (above 4) instead of its own content |
@@ -140,7 +141,9 @@ indices. The directives are listed in the following table.
 | `phase link= points=crossing:ns,...`        | piecewise linear front-end phase                     |
 | `skew link= lanes_ps=a,b,c,d [clock_ps=]`   | lane skews and clock position in the bit             |
 | `front_end_delay_ns`, `ttc_offset_ns`       | nominal link delay (37.5) and timing-word offset (0) |
-| `reset domain= crossing= length_ns=`        | soft reset of engine, rx0..rx2, eth or eth_rx        |
+| `reset domain= crossing= length_ns= [event= delay_ns=]` | soft reset of engine, rx0..rx2, eth or eth_rx, at a crossing or timed from the end of an event frame (section 4) |
+| `eth_clock_stop crossing= length_ns=`       | eth_ref_clk held low from the start of that period   |
+| `bunch_stop length_ns= crossing=\|event= delay_ns=` | bunch_clk held low from the start of a period, or timed from the end of an event frame as a reset (section 4) |
 | `eth_frame crossing= bytes=`                | filler frame from the PHY (payload of 0xD5 bytes)    |
 | `eth_phase points=crossing:ns,...`          | piecewise linear phase of eth_rxc and its data       |
 | `eth_skew ps=`                              | receive data moved later against eth_rxc (0)         |
@@ -149,6 +152,12 @@ indices. The directives are listed in the following table.
 | `quiet from=`                               | hits removed from this frame on                      |
 | `accept_train from= every= count=`          | evenly spaced accepts                                |
 | `drain schedule`                            | derandomizer drain given to the model from the design |
+| `check fifo_sides`                          | FIFO side changes off their own clock fail the case (section 4) |
+
+Each hot spot draws its tracks from its own random stream of the case seed.
+The tracks of all hot spots are given to the model as listed tracks, in
+crossing order and with the usual time resolution, so the hits before a
+crossing do not depend on the length of the run.
 
 Garbage frames keep lane 0 at header 00, so no lost frame can pass the frame
 checks by chance while the lanes are still locked. The faults of `corrupt`
@@ -166,22 +175,61 @@ reset passes through its own synchronizer. A pulse is asserted 1 ns after the
 engine clock edge that starts phase 1 of its crossing C, so frame C - 8 has been
 read and the first frame an rx reset can lose is C - 7.
 
+A pulse with `event=N delay_ns=D` is asserted D ns after the end of the
+N-th event frame of the run at the eth pins (counted from 1), whatever the
+engine clock does, and its crossing only orders it among the other pulses. It
+is booked to the period before the one in which it is asserted, because it
+can cut the output frame in flight, so that frame is not compared.
+
+A `bunch_stop` leaves out every rising bunch_clk edge of its span, and the
+clock restarts in its own phase. The bunch PLL loses its lock, which resets
+the engine and every rx domain, and the timing words run on. The stop is
+booked as a reset of each of these domains from the period before the first
+edge left out to the domain's own release, seen on `dut.engine_rst` and
+`dut.rx_rst`, and its expected output is formed as for those resets.
+
 The expected output of a reset case is formed as follows:
 
 - rx_k: link k frames from C - 7 until two periods after the domain leaves
-  reset are given to the model as lost.
+  reset are given to the model as lost. A read side that closes through a
+  synchronizer can still take frame C - 7 or C - 6, so the loss starts
+  instead at the first of frames C - 7 to C - 5 that the RTL flags, where
+  there is one.
 - engine: the model runs again on the timing stream with every word up to the
   end of the reset cleared and finds its own count start there, which the
   design's first count start after the reset must equal. Its output applies
   from three periods after the reset ends. In the periods from C to that point
   the frame is either the first run's frame or an idle frame with the sync
   flag (section 1), and its candidates and event pulses are not compared.
+  The engine registers return to their reset values, so the model
+  run after the reset takes only the register writes that come after it.
+  Its event frames are numbered on from the event frames sent before the
+  restart, up to the next eth reset, because the frame sequence belongs to
+  the eth domain.
 - eth, eth_rx: the primitives are unchanged. The PHY starts a waiting request,
   or else a filler frame, in the first eth_rx cycle after each eth_rx reset
   that finds it idle. The model is given each eth reset as a span of engine
   cycles, and the replies, events and ETH_COUNT reads are checked as in
   section 7. The frames that the MAC took or discarded since the last eth_rx
-  reset must equal the frames whose delimiter arrived after it.
+  reset must equal the frames whose delimiter arrived after it, less any
+  whose delimiter came within 400 ns of an eth reset, which may go
+  uncounted.
+
+The PHY model holds eth_ref_clk low for the span of an `eth_clock_stop` and
+restarts it in its own phase. `dut.eth_rst` must then be asserted from 1 us
+after the stop until the clock returns, and the report gives one line per
+stop, with the time at which eth_rst was found low otherwise. Requests and
+frames that meet the eth reset are treated as for any other eth reset, and
+every request sent after the reset ends must be answered.
+
+Every async_fifo instance carries a bound checker (fifo_side_check in the
+harness) that watches the outputs of each side, which come from that side's
+flip-flops: wr_open and wr_full on the write side, rd_valid, rd_open and
+rd_data on the read side. A change of a side's outputs while that side's
+own reset is low must fall on a rising edge of its own clock. The report
+counts the changes that do not, per FIFO side, and lists the first six with
+their times. They fail a case that carries `check fifo_sides` and are only
+reported in the others.
 
 ## 5 Probes
 
@@ -194,7 +242,7 @@ the report.
 | `dut.engine_clk`, `dut.cross_phase`                 | phase 0 edges                         |
 | `dut.sync_ok`                                       | count start and restarts              |
 | `dut.timing_rx.cross_count`, `dut.timing_rx.orbit_crossing` | count start S = period - cross_count |
-| `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, report         |
+| `dut.engine_rst`, `dut.rx_rst`, `dut.eth_rst`, `dut.eth_rx_rst` | reset timing, eth_ref_clk stops, report |
 | `dut.frame_ok`, `dut.frame_missing`                 | frames flagged by the receivers       |
 | `dut.cand_n`, `dut.cand_n1`                         | engine candidates (section 6)         |
 | `dut.engine_overflow` and the other event pulses    | engine event counts (section 6)       |
@@ -317,8 +365,8 @@ edge after the previous frame and a 12-byte gap. On the transmit side the
 design forwards eth_txc edge-aligned, so the nibble on the pins at each
 eth_txc edge is taken, the low one at the rising edge. Every transmitted
 frame is checked with the model's decoder of transmitted frames, its gap
-must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset
-are exempt from these three checks.
+must be 12 bytes or more and it must carry no TX_ER. Frames near an eth reset,
+or cut by a stop of eth_ref_clk, are exempt from these three checks.
 
 A request directive sends one request frame. Operations are `r:ADDR` and
 `w:ADDR:DATA` in hexadecimal. The sequence number is the request's place in
@@ -375,8 +423,10 @@ for the design's drain. That drain gives the model every word read from the
 derandomizer at the engine cycle in which the write side's read count holds
 it, two cycles after the first synchronizer stage takes it. Events that an
 engine reset cuts, or that leave within 10 us of the end of the run, may be
-missing. Each event frame must go to the broadcast address or to the source
-of a request taken before it. The report gives the event rate and the event
+missing, but a frame that holds part of one is an error. A malformed event
+frame is reported with every event header (first word A) and trailer (first
+word F) that it holds, with their word positions. Each event frame must go
+to the broadcast address or to the source of a request taken before it. The report gives the event rate and the event
 data rate at the pins.
 
 
@@ -435,3 +485,16 @@ count start. The check around an engine reset also fails tb_reset_engine and
 tb_eth_timeout of the long list, in the same way as tb_reset_engine_output
 (18 periods missing in tb_reset_engine, and 1,602 in tb_eth_timeout, whose
 engine reset lasts 40 us).
+
+The cases of the following table fail on the present design. Each states
+the behaviour that the specification asks for, and each fails for the reason
+given.
+
+| Case                       | Input                                              | Failure on the present design                 |
+|----------------------------|----------------------------------------------------|-----------------------------------------------|
+| tb_reset_engine_hot        | engine resets at crossings 7650 and 18457 amid hot spots on every link | the bin ring's late edge flag check stops the run at the first reset (`bin ring: late edge flag 1 at apply age 5`), because the checks are not gated by the engine reset |
+| tb_reset_engine_hot_late   | engine reset at crossing 7851, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 8 at count 0`) |
+| tb_reset_engine_mac_load   | W = 32, every wire masked, a hit in every frame, 12 accepts 88 crossings apart, engine reset 400 ns after the third event frame ends, two accepts of the new count | the first event frame after the restart holds the headers of the cut event 4 and then event 0 of the new count (`transmitted frame at 462.091 us, 538 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 36; trailer f000005c at word 127`), because the transmitter keeps the part of the cut event through the derandomizer reset |
+| tb_eth_ref_clock_stop      | eth_ref_clk stopped for 5 us amid requests          | eth_rst is never asserted (`eth_ref_clk stopped in period 2000 for 5000 ns: eth_rst low at 51.010000 us, while the clock is absent`), so the request held for the end of the eth reset is never sent, and frames that arrive during the stop go uncounted |
+| tb_bunch_stop_mac_load     | as tb_reset_engine_mac_load, with the bunch clock stopped for 2 us instead of the reset | the same merged frame (`transmitted frame at 462.091 us, 558 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 41; trailer f000005c at word 132`) |
+| tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests, then a bunch clock stop | 6 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset and the read side of the derandomizer at the bunch clock stop (`MISMATCH top.tb_harness.dut.readout.derandomizer read side: 1 changes`), because a reset of either side clears both sides at once |
