@@ -61,10 +61,10 @@ run: $(BINARY)
 	! grep -Eq '^%Error|readmem file not found' $(BUILD)/$(CASE).log
 
 short: $(BINARY)
-	cd $(ROOT) && tb/run_cases.sh $(BINARY) tb/short.txt $(CASES) $(LOGS)
+	cd $(ROOT) && JOBS=$(JOBS) tb/run_cases.sh $(BINARY) tb/short.txt $(CASES) $(LOGS)
 
 long: $(BINARY)
-	cd $(ROOT) && tb/run_cases.sh $(BINARY) tb/long.txt $(CASES) $(LOGS)
+	cd $(ROOT) && JOBS=$(JOBS) tb/run_cases.sh $(BINARY) tb/long.txt $(CASES) $(LOGS)
 
 # The capture and comparison alone, fed with the model's own output: the
 # clean case must pass and the wrong-latency case must fail with exit 1. The

@@ -13,12 +13,12 @@ limit=${CASE_TIMEOUT:-300}
 
 mkdir -p "$logs"
 kind=$(basename "$list" .txt)
-passed=0
-failed=0
+jobs=${JOBS:-1}
 start=$(date +%s)
 
-while read -r name _; do
-    case "$name" in ''|'#'*) continue ;; esac
+# One case: its verdict line goes to $logs/name.line
+run_case() {
+    local name=$1 file log begin status seconds verdict reason detail speed
     file="$cases/$name.txt"
     log="$logs/$name.log"
     begin=$(date +%s)
@@ -55,16 +55,38 @@ while read -r name _; do
         reason="exit $status"
     fi
 
-    if [ "$verdict" = PASS ]; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-    fi
     detail=$(grep -m1 -E '^(PASS|FAIL|ERROR) ' "$log" | sed -e 's/^[A-Z]* [^:]*: //')
     speed=$(grep -m1 -o '[0-9]* crossings/s' "$log")
     printf '%-4s %-28s %-36s %4ss  %-16s %s\n' "$verdict" "$name" "${reason:+($reason)}" "$seconds" \
-        "${speed:--}" "${detail:-see $log}"
+        "${speed:--}" "${detail:-see $log}" > "$logs/$name.line"
+}
+
+names=()
+while read -r name _; do
+    case "$name" in ''|'#'*) continue ;; esac
+    names+=("$name")
+    rm -f "$logs/$name.line"
 done < "$list"
+
+# Cases run side by side, and their lines are printed in list order
+export -f run_case
+export binary cases logs limit kind
+printf '%s\n' "${names[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case "$1"' _ {}
+
+passed=0
+failed=0
+for name in "${names[@]}"; do
+    if [ -f "$logs/$name.line" ]; then
+        line=$(cat "$logs/$name.line")
+    else
+        line="FAIL $name (no verdict)"
+    fi
+    echo "$line"
+    case "$line" in
+        PASS*) passed=$((passed + 1)) ;;
+        *)     failed=$((failed + 1)) ;;
+    esac
+done
 
 echo "total $(( $(date +%s) - start )) s, logs in $logs"
 echo "$passed passed, $failed failed"

@@ -175,7 +175,7 @@ CHECKS = [
     },
     {
         "name": "tb-short",
-        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=4 short",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=6 short",
         "timeout": 1200,
     },
     {
@@ -198,7 +198,7 @@ CHECKS = [
     },
     {
         "name": "tb-long",
-        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=2 long",
+        "command": f"make --no-print-directory -C tb BUILD={BUILD}/tb JOBS=3 long",
         "timeout": 1200,
         "after": "tb-short",
     },
