@@ -536,7 +536,7 @@ void replay(const CaseSpec& spec, const dtbx::Output& output, Run& run)
 // frame is either the expected one or still the pre-count frame. From the
 // fifth period on every frame is compared in full. Around an engine reset a
 // frame is either the old count's frame or an idle frame with the sync flag.
-enum class Mode : uint8_t { kFull, kEarly, kFlags, kReset };
+enum class Mode : uint8_t { kFull, kEarly, kFlags, kReset, kStopped };
 
 constexpr int64_t kEarlyPeriods = 4;
 constexpr uint32_t kPreCountWord = 0x000008;
@@ -571,6 +571,7 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
     int64_t crossings = int64_t(timing.size());
     int64_t origin = spec.bunch_origin_ps;
     std::vector<std::pair<int64_t, int64_t>> around_resets;
+    std::vector<std::pair<int64_t, int64_t>> stopped;   // bunch clock stop to the engine's release
     std::vector<std::pair<int64_t, std::vector<uint8_t>>> restarts;   // domain end, words
 
     for (const auto& record : run.resets) {
@@ -615,10 +616,23 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
             for (int64_t k = 0; k <= ended && k < crossings; ++k)
                 words[size_t(k)] = 0;
             restarts.push_back({record.domain_end_ps, words});
-            around_resets.push_back({asserted, ended + 2});
-            std::snprintf(text, sizeof text,
-                          "periods %lld..%lld around the reset: the old count's frame or an idle frame",
-                          (long long)asserted, (long long)ended + 2);
+
+            // A bunch clock stop stops the transmit clock as well, so no
+            // frame is expected until the transmit gearing runs again
+            bool bunch_stop = false;
+            for (const auto& stop : run.bunch_stops)
+                bunch_stop |= record.asserted_ps == stop.first;
+            if (bunch_stop) {
+                stopped.push_back({asserted, ended + 2});
+                std::snprintf(text, sizeof text,
+                              "periods %lld..%lld around the bunch clock stop: output not checked",
+                              (long long)asserted, (long long)ended + 2);
+            } else {
+                around_resets.push_back({asserted, ended + 2});
+                std::snprintf(text, sizeof text,
+                              "periods %lld..%lld around the reset: the old count's frame or an idle frame",
+                              (long long)asserted, (long long)ended + 2);
+            }
             expected.notes.push_back(text);
             break;
         }
@@ -734,6 +748,9 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         for (const auto& window : around_resets)
             if (k >= window.first && k <= window.second)
                 expected.mode[size_t(k)] = Mode::kReset;
+        for (const auto& window : stopped)
+            if (k >= window.first && k <= window.second)
+                expected.mode[size_t(k)] = Mode::kStopped;
     }
 }
 
@@ -818,6 +835,8 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
             ++result.early_pre_count;
             continue;
         }
+        if (mode == Mode::kStopped)
+            continue;
 
         // around an engine reset: the old count's frame, or an idle frame
         // with the sync flag on the count's keystream or the pre-count one
@@ -918,7 +937,7 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
             seen[size_t(k)] = -1;
     }
     for (int64_t k = std::max<int64_t>(first_seen, 0); k < crossings; ++k) {
-        if (seen[size_t(k)] == 0 && ++result.missing <= 3)
+        if (seen[size_t(k)] == 0 && expected.mode[size_t(k)] != Mode::kStopped && ++result.missing <= 3)
             result.note("period " + std::to_string(k) + ": no frame captured");
         if (seen[size_t(k)] > 1 && ++result.duplicates <= 3)
             result.note("period " + std::to_string(k) + ": " + std::to_string(seen[size_t(k)]) + " frames captured");
@@ -987,14 +1006,18 @@ Result compare(const CaseSpec& spec, const Run& run, const Expected& expected)
                                     ", not the first engine cycle");
     }
 
-    // pin timing, engine resets included
+    // pin timing, engine resets included, bunch clock stops left out
     for (const auto* list : {&run.capture.clock_errors, &run.capture.edge_errors, &run.capture.losses})
-        for (int64_t time : *list)
+        for (int64_t time : *list) {
+            int64_t k = period_of(time, origin);
+            if (k >= 0 && k < crossings && expected.mode[size_t(k)] == Mode::kStopped)
+                continue;
             if (++result.pin_errors <= 3)
                 result.note(std::string(list == &run.capture.clock_errors ? "prim_clk period wrong"
                                         : list == &run.capture.edge_errors ? "prim_data edge off its place"
                                                                            : "output framing lost") +
                             " in period " + std::to_string(period_of(time, origin)));
+        }
     return result;
 }
 
@@ -1203,7 +1226,7 @@ int main(int argc, char** argv)
         }
         std::vector<bool> skip(size_t(crossings), false);
         for (int64_t k = 0; k < crossings; ++k)
-            skip[size_t(k)] = expected.mode[size_t(k)] == Mode::kReset;
+            skip[size_t(k)] = expected.mode[size_t(k)] == Mode::kReset || expected.mode[size_t(k)] == Mode::kStopped;
         engines = compare_engines(run.engines, spans, timing, skip, spec.readout_delay, crossings,
                                   spec.required_events);
     }

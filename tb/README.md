@@ -186,7 +186,11 @@ clock restarts in its own phase. The bunch PLL loses its lock, which resets
 the engine and every rx domain, and the timing words run on. The stop is
 booked as a reset of each of these domains from the period before the first
 edge left out to the domain's own release, seen on `dut.engine_rst` and
-`dut.rx_rst`, and its expected output is formed as for those resets.
+`dut.rx_rst`, and its expected output is formed as for those resets. The
+transmit clock stops with the bunch clock, so from the period before the
+stop to two periods after the engine domain's release no output frame is
+compared or required, prim_clk and data timing errors there are not counted,
+and the capture may frame again.
 
 The expected output of a reset case is formed as follows:
 
