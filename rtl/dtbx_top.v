@@ -396,6 +396,7 @@ module dtbx_top (
     wire        event_last;
     wire        event_valid;
     wire        event_ready;
+    wire        event_open;
     wire [3:0]  readout_events;
 
     readout readout (
@@ -428,7 +429,8 @@ module dtbx_top (
         .event_data         (event_data),
         .event_last         (event_last),
         .event_valid        (event_valid),
-        .event_ready        (event_ready)
+        .event_ready        (event_ready),
+        .event_open         (event_open)
     );
 
     // ========================================================================
@@ -476,6 +478,7 @@ module dtbx_top (
         .event_last         (event_last),
         .event_valid        (event_valid),
         .event_ready        (event_ready),
+        .event_open         (event_open),
         .mdio_start         (mdio_start),
         .mdio_read          (mdio_read),
         .mdio_phy           (mdio_phy),

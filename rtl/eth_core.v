@@ -26,6 +26,7 @@ module eth_core (
     input  wire        event_last,
     input  wire        event_valid,
     output wire        event_ready,
+    input  wire        event_open,
 
     input  wire        mdio_start,
     input  wire        mdio_read,
@@ -190,6 +191,7 @@ module eth_core (
         .event_last         (event_last),
         .event_valid        (event_valid),
         .event_ready        (event_ready),
+        .event_open         (event_open),
         .event_sent         (ev_event_sent),
         .tx_byte            (tx_byte),
         .tx_enable          (tx_enable)

@@ -28,6 +28,7 @@ module eth_mac (
     input  wire        event_last,
     input  wire        event_valid,
     output wire        event_ready,
+    input  wire        event_open,
 
     input  wire        mdio_start,
     input  wire        mdio_read,
@@ -99,6 +100,7 @@ module eth_mac (
         .event_last         (event_last),
         .event_valid        (event_valid),
         .event_ready        (event_ready),
+        .event_open         (event_open),
         .mdio_start         (mdio_start),
         .mdio_read          (mdio_read),
         .mdio_phy           (mdio_phy),

@@ -21,6 +21,7 @@ module eth_tx #(
     input  wire        event_last,
     input  wire        event_valid,
     output wire        event_ready,
+    input  wire        event_open,
     output reg         event_sent,
 
     output reg  [7:0]  tx_byte,
@@ -151,6 +152,11 @@ module eth_tx #(
                 end else if (!fill_count[8])
                     fill_count <= fill_count + 9'd1;
             end
+
+            // A reset of the derandomizer cuts the event being loaded, and
+            // the next event starts again at the beginning of the half
+            if (!event_open)
+                fill_count <= 9'd0;
 
             // Stage A defaults
             a_enable <= 1'b0;

@@ -41,7 +41,8 @@ module readout (
     output wire [31:0] event_data,
     output wire        event_last,
     output wire        event_valid,
-    input  wire        event_ready
+    input  wire        event_ready,
+    output wire        event_open
 );
 
     localparam [11:0] ORBIT_LENGTH = 12'd3564;
@@ -702,6 +703,8 @@ module readout (
         .rd_data  ({event_last, event_data}),
         .rd_open  (fifo_ready)
     );
+
+    assign event_open = fifo_ready;
 
     // ========================================================================
     // Counter pulses

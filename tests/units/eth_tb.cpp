@@ -211,6 +211,7 @@ struct Bench {
         top->phy_out = 1;
         top->bus_done = 0;
         top->event_valid = 0;
+        top->event_open = 0;
         top->mdio_start = 0;
         top->eval();
     }
@@ -536,6 +537,7 @@ struct Bench {
         top->event_valid = event_valid_driven;
         top->event_data = event_valid_driven ? event_words[event_index] : (uint32_t)random();
         top->event_last = event_valid_driven && event_index + 1 == event_words.size();
+        top->event_open = !eth_reset;
         top->eval();
         ready_before_edge = top->event_ready;
     }

@@ -58,6 +58,7 @@ module readout_tb;
     logic [31:0] event_data;
     logic        event_last, event_valid;
     logic        event_ready = 1'b0;
+    logic        event_open;
 
     readout dut (.*);
 
@@ -483,7 +484,8 @@ module readout_tb;
     endfunction
 
     always @(posedge eth_clk) begin
-        if (flush) begin
+        // The reader drops a partly received event while the FIFO is closed
+        if (flush || !event_open) begin
             received.delete();
             flush = 1'b0;
         end
