@@ -28,58 +28,91 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     // Reset of both sides
     // ------------------------------------------------------------------------
-    // A reset on either side clears both pointer sets at once. Each side then
-    // leaves reset on its own clock and opens only after the other side has
-    // left reset too, so no transfer is taken while either side is held.
-    wire      reset_any = wr_rst | rd_rst;
+    // A side's own reset resets it at once and raises its request, which
+    // stays high until the side has seen the other side's alive flag low.
+    // Each side is held in reset while the other side's request, passed
+    // through a two-flop synchronizer, is high, so its flags change only on
+    // its own clock. Both pointers therefore restart from zero before either
+    // side reads the other's, and a side opens once the other is alive.
+    //
+    // A side closes in the cycle in which the other side's request leaves
+    // the synchronizer. A pointer moved by the other side's reset exposes a
+    // word one cycle later at the earliest, as long as the request path is
+    // shorter than one period of this side's clock (Clock and Reset Plan,
+    // section 4).
+    reg [1:0] wr_peer_request;
+    reg [1:0] wr_peer_alive;
+    reg       wr_request;
     reg [1:0] wr_reset_sync;
-    reg [1:0] rd_reset_sync;
     reg       wr_alive;
+    reg       wr_ready;
+    reg [1:0] rd_peer_request;
+    reg [1:0] rd_peer_alive;
+    reg       rd_request;
+    reg [1:0] rd_reset_sync;
     reg       rd_alive;
-    reg [1:0] wr_open_sync;
-    reg [1:0] rd_open_sync;
+    reg       rd_ready;
 
-    always @(posedge wr_clk or posedge reset_any) begin
-        if (reset_any) begin
-            wr_reset_sync <= 2'b11;
-            wr_alive      <= 1'b0;
-            wr_open_sync  <= 2'b00;
+    wire wr_hold = wr_peer_request[1] || wr_request;
+    wire rd_hold = rd_peer_request[1] || rd_request;
+
+    // The synchronizers leave reset showing the other side in reset and
+    // alive, so that only a low alive flag seen afterwards ends the request
+    always @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst) begin
+            wr_peer_request <= 2'b11;
+            wr_peer_alive   <= 2'b11;
+            wr_request      <= 1'b1;
+            wr_reset_sync   <= 2'b11;
+            wr_alive        <= 1'b0;
+            wr_ready        <= 1'b0;
         end else begin
-            wr_reset_sync <= {wr_reset_sync[0], 1'b0};
-            wr_alive      <= !wr_reset_sync[1];
-            wr_open_sync  <= {wr_open_sync[0], rd_alive};
+            wr_peer_request <= {wr_peer_request[0], rd_request};
+            wr_peer_alive   <= {wr_peer_alive[0], rd_alive};
+            if (!wr_peer_alive[1])
+                wr_request <= 1'b0;
+            wr_reset_sync   <= wr_hold ? 2'b11 : {wr_reset_sync[0], 1'b0};
+            wr_alive        <= !wr_reset_sync[1] && !wr_hold;
+            wr_ready        <= wr_alive && wr_peer_alive[1] && !wr_hold;
         end
     end
 
-    always @(posedge rd_clk or posedge reset_any) begin
-        if (reset_any) begin
-            rd_reset_sync <= 2'b11;
-            rd_alive      <= 1'b0;
-            rd_open_sync  <= 2'b00;
+    always @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst) begin
+            rd_peer_request <= 2'b11;
+            rd_peer_alive   <= 2'b11;
+            rd_request      <= 1'b1;
+            rd_reset_sync   <= 2'b11;
+            rd_alive        <= 1'b0;
+            rd_ready        <= 1'b0;
         end else begin
-            rd_reset_sync <= {rd_reset_sync[0], 1'b0};
-            rd_alive      <= !rd_reset_sync[1];
-            rd_open_sync  <= {rd_open_sync[0], wr_alive};
+            rd_peer_request <= {rd_peer_request[0], wr_request};
+            rd_peer_alive   <= {rd_peer_alive[0], wr_alive};
+            if (!rd_peer_alive[1])
+                rd_request <= 1'b0;
+            rd_reset_sync   <= rd_hold ? 2'b11 : {rd_reset_sync[0], 1'b0};
+            rd_alive        <= !rd_reset_sync[1] && !rd_hold;
+            rd_ready        <= rd_alive && rd_peer_alive[1] && !rd_hold;
         end
     end
 
     wire wr_local_rst = wr_reset_sync[1];
     wire rd_local_rst = rd_reset_sync[1];
-    wire wr_open_now  = wr_open_sync[1] && wr_alive;
-    wire rd_open_now  = rd_open_sync[1] && rd_alive;
+    wire wr_open_now  = wr_ready && !wr_peer_request[1];
+    wire rd_open_now  = rd_ready && !rd_peer_request[1];
 
     // A registered side opens a cycle later and closes with the reset
     reg wr_open_late;
     reg rd_open_late;
 
-    always @(posedge wr_clk or posedge reset_any)
-        if (reset_any)
+    always @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst)
             wr_open_late <= 1'b0;
         else
             wr_open_late <= wr_open_now;
 
-    always @(posedge rd_clk or posedge reset_any)
-        if (reset_any)
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)
             rd_open_late <= 1'b0;
         else
             rd_open_late <= rd_open_now;
@@ -247,7 +280,7 @@ module async_fifo #(
             reg  [WIDTH-1:0] head;
             reg  [WIDTH-1:0] spare;
             wire [WIDTH-1:0] ram_q;
-            wire             pop        = rd_pop && head_valid;
+            wire             pop        = rd_pop && head_valid && rd_open;
             wire             fetch      = available && rd_open && (owed != 2'd2 || pop);
             wire [P:0]       count_after = rd_count_next + 1'b1;
 
@@ -302,7 +335,7 @@ module async_fifo #(
             end
 
             assign rd_data  = head;
-            assign rd_valid = head_valid;
+            assign rd_valid = head_valid && rd_open;
 
         end
     endgenerate

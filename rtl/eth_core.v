@@ -111,25 +111,33 @@ module eth_core (
     // Frame outcome counters, eth_rx to eth
     // ========================================================================
 
-    // Each outcome toggles a bit, at most once per frame. A reset of either
-    // side moves the bits without a frame, so edges are counted only while
-    // the FIFO is open, which it is not for several cycles around any reset.
+    // Each outcome toggles a bit, at most once per frame. A reset of eth_rx
+    // moves the bits without a frame, so edges are counted only while the
+    // FIFO is open. The FIFO's read side closes at the latest two cycles
+    // after such a move reaches the synchronizer output, so the edge is
+    // taken two stages further on.
     reg [2:0] toggle_meta;
     reg [2:0] toggle_sync;
+    reg [2:0] toggle_delay_1;
+    reg [2:0] toggle_delay_2;
     reg [2:0] toggle_seen;
     reg [2:0] outcome_pulse;
 
     always @(posedge eth_clk) begin
         if (eth_rst) begin
-            toggle_meta   <= 3'b000;
-            toggle_sync   <= 3'b000;
-            toggle_seen   <= 3'b000;
-            outcome_pulse <= 3'b000;
+            toggle_meta    <= 3'b000;
+            toggle_sync    <= 3'b000;
+            toggle_delay_1 <= 3'b000;
+            toggle_delay_2 <= 3'b000;
+            toggle_seen    <= 3'b000;
+            outcome_pulse  <= 3'b000;
         end else begin
-            toggle_meta   <= {lost_toggle, discarded_toggle, taken_toggle};
-            toggle_sync   <= toggle_meta;
-            toggle_seen   <= toggle_sync;
-            outcome_pulse <= fifo_read_open ? toggle_sync ^ toggle_seen : 3'b000;
+            toggle_meta    <= {lost_toggle, discarded_toggle, taken_toggle};
+            toggle_sync    <= toggle_meta;
+            toggle_delay_1 <= toggle_sync;
+            toggle_delay_2 <= toggle_delay_1;
+            toggle_seen    <= toggle_delay_2;
+            outcome_pulse  <= fifo_read_open ? toggle_delay_2 ^ toggle_seen : 3'b000;
         end
     end
 
