@@ -197,6 +197,11 @@ CHECKS = [
         "timeout": 900,
     },
     {
+        "name": "unit-fifo",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units fifo fifo-planted",
+        "timeout": 300,
+    },
+    {
         "name": "unit-bins-equiv",
         "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units bins-equiv",
         "timeout": 300,

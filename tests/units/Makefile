@@ -41,6 +41,34 @@ eth-planted:
 	else echo "PASS: the testbench failed on the planted fault, as it must"; fi
 
 # ----------------------------------------------------------------------------
+# Asynchronous FIFO under one-sided resets
+# ----------------------------------------------------------------------------
+
+# fifo-planted runs the testbench on rtl/async_fifo.v of FIFO_REFERENCE, the
+# last commit whose FIFO reset both sides at once from either side's reset,
+# and passes only if the run fails.
+FIFO_REFERENCE ?= 5c750d5
+FIFO_CELLS     := $(ROOT)/rtl/block_ram.v $(ROOT)/sim/ecp5/DP16KD.v
+
+.PHONY: fifo fifo-planted
+
+fifo:
+	@mkdir -p $(BUILD)/fifo
+	iverilog -g2005 -o $(BUILD)/fifo/fifo.vvp fifo_tb.v $(ROOT)/rtl/async_fifo.v $(FIFO_CELLS)
+	vvp -n $(BUILD)/fifo/fifo.vvp
+
+fifo-planted:
+	@mkdir -p $(BUILD)/fifo-planted
+	git -C $(ROOT) show $(FIFO_REFERENCE):rtl/async_fifo.v > $(BUILD)/fifo-planted/async_fifo.v
+	! cmp -s $(ROOT)/rtl/async_fifo.v $(BUILD)/fifo-planted/async_fifo.v
+	iverilog -g2005 -o $(BUILD)/fifo-planted/fifo.vvp fifo_tb.v $(BUILD)/fifo-planted/async_fifo.v $(FIFO_CELLS)
+	@if vvp -n $(BUILD)/fifo-planted/fifo.vvp > $(BUILD)/fifo-planted/run.log; then \
+	    tail -8 $(BUILD)/fifo-planted/run.log; \
+	    echo "FAIL: the testbench passed the FIFO that resets both sides at once"; exit 1; \
+	else tail -8 $(BUILD)/fifo-planted/run.log; \
+	    echo "PASS: the testbench failed on the FIFO that resets both sides at once, as it must"; fi
+
+# ----------------------------------------------------------------------------
 # Bin ring equivalence
 # ----------------------------------------------------------------------------
 
