@@ -51,7 +51,10 @@ int64_t period_of(int64_t time_ps, int64_t origin_ps)
 
 // A pulse is asserted 1 ns after the engine clock edge that starts phase 1
 // of its crossing. Frame C - 8, presented at phase 0 of crossing C, has then
-// been taken, so the first frame that a reset can lose is exactly C - 7.
+// been taken. The engine side of a link FIFO sees an rx reset two cycles
+// later, through its synchronizer, so frame C - 7, chosen at the end of that
+// phase 1, is still read, and the first frame that an rx reset can lose is
+// exactly C - 6.
 class ResetSource : public Source {
 public:
     struct Record {
@@ -520,7 +523,7 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         case Domain::kRx2: {
             // frames not yet read are lost, the link relocks from clean input
             int link = int(record.pulse.domain) - int(Domain::kRx0);
-            int64_t first = asserted - dtbx::kReadDelay + 1;
+            int64_t first = asserted - dtbx::kReadDelay + 2;
             int64_t clean = ended + 2;
             for (int64_t f = std::max<int64_t>(0, first); f < std::min(clean, crossings); ++f)
                 frames[size_t(link)][size_t(f)].state = dtbx::FrameState::kLost;

@@ -149,11 +149,13 @@ reset block, `dut.resets.soft_reset[5:0]` (engine, rx0, rx1, rx2, eth, eth_rx),
 which dtbx_top ties off until the register bridge drives it, so each domain
 reset passes through its own synchronizer. A pulse is asserted 1 ns after the
 engine clock edge that starts phase 1 of its crossing C, so frame C - 8 has been
-read and the first frame an rx reset can lose is C - 7.
+read. The link FIFO's engine side sees an rx reset two engine cycles later,
+through its synchronizer, so frame C - 7 is still read and the first frame an
+rx reset can lose is C - 6.
 
 The expected output of a reset case is formed as follows:
 
-- rx_k: link k frames from C - 7 until two periods after the domain leaves
+- rx_k: link k frames from C - 6 until two periods after the domain leaves
   reset are given to the model as lost.
 - engine: the model runs again on the timing stream with every word up to the
   end of the reset cleared and finds its own count start there, which the
