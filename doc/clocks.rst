@@ -166,6 +166,12 @@ From                       To                  Content and method               
 =========================  ==================  ====================================  ===========
 rx_clk[k]                  engine_clk          hits, asynchronous FIFO with Gray     12.5 ns
                                                pointers (link_rx)
+rx_clk[k]                  engine_clk          reset request and alive flag of the   12.5 ns
+                                               link FIFO's write side, two-flop
+                                               synchronizer (async_fifo)
+engine_clk                 rx_clk[k]           reset request and alive flag of the   12.5 ns
+                                               link FIFO's read side, two-flop
+                                               synchronizer (async_fifo)
 rx_clk[k]                  engine_clk          link state, two-flop synchronizer on  12.5 ns
                                                levels (link_rx)
 rx_clk[k]                  engine_clk          monitor toggle, three-flop            12.5 ns
@@ -216,11 +222,24 @@ engine_clk                 eth_clk             events, asynchronous FIFO with Gr
                                                pointers (readout)
 eth_clk                    engine_clk          derandomizer read count, Gray code,   8 ns
                                                two-flop synchronizer (readout)
+engine_clk                 eth_clk             reset request and alive flag of the   8 ns
+                                               derandomizer's write side, two-flop
+                                               synchronizer (async_fifo)
+eth_clk                    engine_clk          reset request and alive flag of the   8 ns
+                                               derandomizer's read side, two-flop
+                                               synchronizer (async_fifo)
 eth_rx_clk                 eth_clk             received requests, asynchronous       8 ns
                                                FIFO with Gray pointers (eth_mac)
+eth_rx_clk                 eth_clk             reset request and alive flag of the   8 ns
+                                               eth_rx FIFO's write side, two-flop
+                                               synchronizer (async_fifo)
+eth_clk                    eth_rx_clk          reset request and alive flag of the   8 ns
+                                               eth_rx FIFO's read side, two-flop
+                                               synchronizer (async_fifo)
 eth_rx_clk                 eth_clk             frame outcome toggles, two-flop       8 ns
-                                               synchronizer, counted while the
-                                               FIFO is open (eth_mac)
+                                               synchronizer, counted two stages
+                                               later while the FIFO is open
+                                               (eth_mac)
 eth_mdio pin               eth_clk             management read data, two-flop        none
                                                synchronizer, sampled at least 76 ns
                                                after the PHY's last change (mdio)
@@ -243,6 +262,24 @@ three of its cycles after the arm toggle flips, and a write with arm set
 finishes 16 eth cycles later, so the next write to SPY_START or SPY_CONTROL
 comes after the copy. The spy buffers are read only when the done bit, which
 rises after the last write, has reached the eth domain.
+
+A reset of one side of an asynchronous FIFO reaches the other side only
+through a synchronizer, so the flags of each side change only on its own
+clock. A side's own reset resets it at once and raises its reset request,
+which stays high until the side has seen the other side's alive flag low. The
+other side is held in reset, on its own clock, while its synchronizer shows
+the request, so both pointers restart from zero before either side reads the
+other's, whatever the lengths of the resets and the ratio of the clocks. A
+side closes its port in the cycle in which the request leaves its
+synchronizer, and words that it takes before then are discarded with the
+rest of the FIFO. The pointer of the side in reset moves when its request
+rises or later. A request that reaches the other side within one period of
+that side's clock, setup included, leaves the synchronizer no later than the
+cycle in which a word fetched from the moved pointer would first be offered,
+so that word is never taken. The bound of one period of the faster clock
+therefore covers these paths. They join clock pairs that the Gray pointers of the same FIFO
+already cross, so the worst path of each pair that flow/check_pnr.py checks
+includes them.
 
 The asynchronous FIFOs with an eth-domain side have two forms, given by the
 parameters REGISTERED_WRITE and REGISTERED_READ of async_fifo. In the

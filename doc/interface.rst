@@ -199,9 +199,11 @@ eth_rx  The frame being received is cut, and its remainder after the reset is
 ======  =========================================================================
 
 A frame whose first byte reaches the pins in the first eth_rx cycle after
-either reset ends is received and answered normally. The outcomes of frames
-that end while the eth_rx FIFO is closed, from the assertion of either reset
-until about seven cycles after both have ended, are not counted.
+either reset ends is received and answered normally. The outcome of a frame
+is counted about eight eth cycles after the frame ends, and only while the
+eth_rx FIFO is open. The FIFO closes at the assertion of an eth reset and two
+to three eth cycles after the assertion of an eth_rx reset, and it opens nine
+to eleven eth cycles after both have ended.
 
 eth_mdc is low between management transactions, and a transaction takes 64
 periods of eth_mdc (25.6 us). MDIO_STATUS keeps the data of the last read.

@@ -779,7 +779,7 @@ taken otherwise                                  dropped, counted
 its three header words and its trailer, with hit and primitive counts zero and
 flag 2 set. Keeping four words free for each waiting accept means that an
 accept is dropped outright only when even its short event would not fit. The
-FIFO has no room while either side is in reset. An event whose writing meets a
+FIFO has no room while either side is in reset, as the engine side sees it. An event whose writing meets a
 FIFO in reset is abandoned, and its remaining words are not written, so the
 reader never receives part of an event after the FIFO reopens. An engine reset
 also cuts the event that the reader is taking, which then ends without its
@@ -831,10 +831,11 @@ eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
              frames cut short are discarded
 ===========  ==================================================================
 
-Every asynchronous FIFO is reset on both sides when either side is reset, and
-its read side stays blocked until both sides have left reset, so no FIFO ever
-replays old contents. No port takes a transfer while the logic behind it is in
-reset.
+Every asynchronous FIFO is reset on both sides when either side is reset, the
+other side two or three of its own cycles later through a synchronizer, and
+it reopens only after both sides have left reset, so no FIFO ever replays old
+contents. No port takes a transfer while its own side is in reset, and words
+written before the write side sees a reset of the read side are discarded.
 
 14.2 Start-Up
 -------------
