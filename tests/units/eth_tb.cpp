@@ -155,6 +155,7 @@ struct Bench {
     // event source (readout side)
     bool events_on = false;
     bool events_gaps = false;
+    bool events_closed = false;
     std::vector<uint32_t> event_words;
     size_t event_index = 0;
     bool event_valid_driven = false;
@@ -531,13 +532,19 @@ struct Bench {
                 event_index = 0;
             }
         }
-        if (event_words.empty() && events_on && !eth_reset)
+        // A closed source drops the event it was offering, as the
+        // derandomizer does when it is reset
+        if (events_closed) {
+            event_words.clear();
+            event_index = 0;
+        }
+        if (event_words.empty() && events_on && !eth_reset && !events_closed)
             new_event();
         event_valid_driven = !event_words.empty() && !eth_reset && (!events_gaps || uniform(0, 3) != 0);
         top->event_valid = event_valid_driven;
         top->event_data = event_valid_driven ? event_words[event_index] : (uint32_t)random();
         top->event_last = event_valid_driven && event_index + 1 == event_words.size();
-        top->event_open = !eth_reset;
+        top->event_open = !eth_reset && !events_closed;
         top->eval();
         ready_before_edge = top->event_ready;
     }
@@ -1109,6 +1116,26 @@ struct Cases {
         }
     }
 
+    // The event source closes while the transmitter loads an event, and the
+    // cut event must not be sent
+    void event_source_closed() {
+        bench.events_on = true;
+        bench.events_gaps = false;
+        for (int i = 0; i < 6; i++) {
+            bench.run_until([&] { return bench.event_index >= 2 && bench.event_index + 2 < bench.event_words.size(); },
+                            40000, "an event half taken");
+            bench.events_closed = true;
+            bench.run(bench.uniform(1, 20));
+            bench.events_closed = false;
+            bench.run(bench.uniform(0, 400));
+        }
+        bench.events_on = false;
+        bench.run_until([&] { return bench.events.empty() && bench.event_words.empty() && !bench.tx_in_frame; },
+                        40000, "the event frames");
+        bench.run(100);
+        check_counts();
+    }
+
     // Reset in the middle of a frame on the receive pins
     void eth_reset_mid_frame() {
         bench.events_on = true;
@@ -1239,6 +1266,7 @@ int main(int argc, char** argv) {
         {"fifo_full", [&] { cases.fifo_full(); }},
         {"events_with_replies", [&] { cases.events_with_replies(); }},
         {"mdio", [&] { cases.mdio(); }},
+        {"event_source_closed", [&] { cases.event_source_closed(); }},
         {"eth_reset_mid_frame", [&] { cases.eth_reset_mid_frame(); }},
         {"eth_reset_first_cycle", [&] { cases.eth_reset_first_cycle(); }},
         {"eth_rx_reset_mid_frame", [&] { cases.rx_reset_mid_frame(); }},
