@@ -57,7 +57,10 @@ module async_fifo #(
     wire rd_hold = rd_peer_request[1] || rd_request;
 
     // The synchronizers leave reset showing the other side in reset and
-    // alive, so that only a low alive flag seen afterwards ends the request
+    // alive, so that only a low alive flag seen afterwards ends the request.
+    // The alive flag falls in the cycle in which the local reset clears the
+    // pointers, never earlier, because a low flag tells the other side that
+    // the pointer it reads is already zero.
     always @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst) begin
             wr_peer_request <= 2'b11;
