@@ -831,11 +831,12 @@ eth_rx       the receive side restarts, the eth_rx FIFO is reset on both sides,
              frames cut short are discarded
 ===========  ==================================================================
 
-Every asynchronous FIFO is reset on both sides when either side is reset, the
-other side two or three of its own cycles later through a synchronizer, and
-it reopens only after both sides have left reset, so no FIFO ever replays old
-contents. No port takes a transfer while its own side is in reset, and words
-written before the write side sees a reset of the read side are discarded.
+Every asynchronous FIFO is reset on both sides when either side is reset. The
+other side sees the reset through a synchronizer, closes two or three of its
+own cycles later and is reset a cycle after that. The FIFO reopens only after
+both sides have left reset, so no FIFO ever replays old contents. No port takes
+a transfer while its own side is in reset, and words written before the write
+side sees a reset of the read side are discarded.
 
 14.2 Start-Up
 -------------
