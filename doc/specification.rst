@@ -814,7 +814,7 @@ taken otherwise                                  dropped, counted
 its three header words and its trailer, with hit and primitive counts zero and
 flag 2 set. Keeping four words free for each waiting accept means that an
 accept is dropped outright only when even its short event would not fit. The
-FIFO has no room while either side is in reset. An event whose writing meets a
+FIFO has no room while either side is in reset, as the engine side sees it. An event whose writing meets a
 FIFO in reset is abandoned, and its remaining words are not written, so the
 reader never receives part of an event after the FIFO reopens. An engine reset
 also cuts the event that the reader is taking, and that event is not sent. The events built counter counts every event written in full or
@@ -876,10 +876,12 @@ place of the earlier frames in their periods. The soft reset asserts the
 engine reset on an engine clock edge (Clock and Reset Plan, section 3), so
 every frame is either the old count's frame or the pre-count frame.
 
-Every asynchronous FIFO is reset on both sides when either side is reset, and
-its read side stays blocked until both sides have left reset, so no FIFO ever
-replays old contents. No port takes a transfer while the logic behind it is in
-reset.
+Every asynchronous FIFO is reset on both sides when either side is reset. The
+other side sees the reset through a synchronizer, closes two or three of its
+own cycles later and is reset a cycle after that. The FIFO reopens only after
+both sides have left reset, so no FIFO ever replays old contents. No port takes
+a transfer while its own side is in reset, and words written before the write
+side sees a reset of the read side are discarded.
 
 14.2 Start-Up
 -------------

@@ -49,7 +49,6 @@ constexpr int kReportLines = 24;
 constexpr int64_t kReadCountCycles = 2;
 constexpr int64_t kResetDelayPs = 1000;
 constexpr int64_t kEthClockAbsentPs = 1000000;
-constexpr int64_t kCloseFrames = 2;
 
 int64_t period_of(int64_t time_ps, int64_t origin_ps)
 {
@@ -63,7 +62,10 @@ int64_t period_of(int64_t time_ps, int64_t origin_ps)
 
 // A pulse is asserted 1 ns after the engine clock edge that starts phase 1
 // of its crossing. Frame C - 8, presented at phase 0 of crossing C, has then
-// been taken, so the first frame that a reset can lose is exactly C - 7.
+// been taken. The engine side of a link FIFO sees an rx reset two cycles
+// later, through its synchronizer, so frame C - 7, chosen at the end of that
+// phase 1, is still read, and the first frame that an rx reset can lose is
+// exactly C - 6.
 class ResetSource : public Source {
 public:
     struct Record {
@@ -591,17 +593,11 @@ void build_expected(const CaseSpec& spec, const std::vector<uint8_t>& timing,
         case Domain::kRx0:
         case Domain::kRx1:
         case Domain::kRx2: {
-            // frames not yet read are lost, the link relocks from clean input
-            // A read side that closes through a synchronizer can still take
-            // up to two frames, so the loss starts at the first frame that
-            // the RTL flags from C - 7 to C - 5
+            // frames not yet read are lost, the link relocks from clean input;
+            // the read side sees the reset through its synchronizer and still
+            // reads frame C - 7
             int link = int(record.pulse.domain) - int(Domain::kRx0);
-            int64_t first = asserted - dtbx::kReadDelay + 1;
-            for (int64_t f = first; f <= first + kCloseFrames; ++f)
-                if (run.status.at(link, f) == kMissing || run.status.at(link, f) == kBad) {
-                    first = f;
-                    break;
-                }
+            int64_t first = asserted - dtbx::kReadDelay + 2;
             int64_t clean = ended + 2;
             for (int64_t f = std::max<int64_t>(0, first); f < std::min(clean, crossings); ++f)
                 frames[size_t(link)][size_t(f)].state = dtbx::FrameState::kLost;
