@@ -96,8 +96,9 @@ start-up framing: pre-count frames in the second half, a frame cut to 4 bits
 in the third period of the count and the first half from the fourth.
 
 The short set is the CI check. It is run from the repository root as
-`timeout 900 make --no-print-directory -C tb BUILD=$PWD/build/tb JOBS=2 short`
-and takes about 5 minutes on 2 cores including the build.
+`make --no-print-directory -C tb BUILD=$PWD/build/tb JOBS=6 short`, which
+builds with 6 jobs and runs 6 cases side by side, and took 116 s at 978064d
+in CI, build included.
 
 The diagnosis aids are listed in the following table. None of them changes the
 verdict.
@@ -436,11 +437,10 @@ data rate at the pins.
 ## 8 Results and Known Misses
 
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
-engine faults were run on the top level at c109e9e in CI from a clean clone,
+engine faults were run on the top level at 978064d in CI from a clean clone,
 and the testbench self-test passed on the same build. Every primitive frame,
-candidate, counter, reply and event matched the model then. The cases and
-checks added since fail on the present design, as listed at the end of this
-section. The Ethernet cases are listed in the following table.
+candidate, counter, reply and event matched the model, and no case misses.
+The Ethernet cases are listed in the following table.
 
 | Case                    | Verdict      | Replies, events                          | Mismatches                                  |
 |-------------------------|--------------|------------------------------------------|---------------------------------------------|
@@ -452,13 +452,33 @@ section. The Ethernet cases are listed in the following table.
 | tb_eth_event_edges      | passes       | 4 events, 2 replies, 29 operations       | none                                        |
 | tb_eth_overflow         | passes       | 100 events, 21 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
-| tb_eth_timeout          | fails        | 6 replies, 22 operations                 | none in the replies, frames around the engine reset |
+| tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
 | tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
-The other 23 cases of the short list that were run at c109e9e, among them
-tb_two_link_order and tb_resync_release of the review of the two-part release,
-pass, and so do tb_full_rate and tb_phase_beyond of the long list.
+The cases of the following table cover the timing-stream, reset and counter
+rules. Each failed on 5c750d5, before the design was mended, with the report
+line given, and passes now.
+
+| Case                     | Rule                                                   | Failure on 5c750d5 |
+|--------------------------|--------------------------------------------------------|--------------------|
+| tb_timing_errors         | three timing-stream errors between two orbit words leave the count running (Design Specification, section 4) | `sync_ok fell in period 7797 outside an engine reset` |
+| tb_ttc_early             | timing words 7.8 ns before the bunch-clock edge start the count with phase 0 on the first engine cycle (Design Specification, section 4) | `phase 0 edge 18750 ps into period 7429` |
+| tb_ttc_before_edge       | the same 5 ns before the edge                          | the same line |
+| tb_ttc_late              | the same 4.6 ns after the edge                         | passed |
+| tb_reset_engine_output   | a frame every bunch period through an engine reset (Interface Specification, section 4.1) | `prim_clk period wrong in period 7928` |
+| tb_link_counters_start   | link frame counters from frame S (Design Specification, section 14.2) | `got status 0 data 00000002, expected status 0 data 00000003` |
+| tb_reset_engine_hot      | engine resets amid hot spots on every link stop no simulation check | `bin ring: late edge flag 1 at apply age 5` |
+| tb_reset_engine_hot_late | the same at crossing 7851                               | `bin ring: lateness 0 of bin 8 at count 0` |
+| tb_reset_engine_mac_load | the event cut by an engine reset is not sent, and the next leaves in a frame of its own (Design Specification, section 12.2) | `event frame with header a0000004 at word 1; header a0000000 at word 36` |
+| tb_bunch_stop_mac_load   | the same with the bunch clock stopped for 2 us          | the same merged frame |
+| tb_eth_ref_clock_stop    | eth_rst held while eth_ref_clk is absent (Clock and Reset Plan, section 3.2) | `eth_rst low at 51.010000 us, while the clock is absent` |
+| tb_fifo_reset_sides      | each side of every asynchronous FIFO changes only on its own clock (Clock and Reset Plan, section 4) | `derandomizer read side: 1 changes` |
+
+In this testbench the count started on the wrong engine cycle for timing words
+from 7.8 to 2.5 ns before the edge on 5c750d5, and it did not stop at 7.8 or
+7.2 ns, so the no-start case of those offsets was not seen.
+
 Two earlier misses were closed at their cause. The link counted the fourth
 lost frame of a loss as missing when a lane led the latest lane by a wrapped
 offset, because that lane dropped its lock before the link decoded the frame
@@ -467,37 +487,8 @@ while the design frees each word as it is read, so near the limit the two
 made different events short. In tb_eth_overflow the closest full event now
 has 10 words to spare and the closest short one lacks 2.
 
-The cases of the following table state rules that the present design breaks.
-Each fails on it for the reason given, with the report line that shows it,
-except tb_ttc_late, which lies inside the range that the design meets and
-passes.
-
-| Case                    | Rule                                                   | Result on the present design |
-|-------------------------|--------------------------------------------------------|------------------------------|
-| tb_timing_errors        | three timing-stream errors within one orbit leave the count running (Design Specification, section 4) | fails, because sync_ok falls two periods after the third error and rises again with the same count three orbits later, and the primitives, candidates, engine counters and the link and vote counters differ (`sync_ok fell in period 7797 outside an engine reset`, 9,819 primitive mismatches, VOTE_COUNT primitives 63 instead of 567) |
-| tb_ttc_early            | timing words 7.8 ns before the bunch-clock edge, count from the third orbit word with phase 0 on the first engine cycle (Design Specification, section 4) | fails, because phase 0 falls on the second engine cycle, the count starts one crossing early at the decoder's tap 127, and every frame starts 18.75 ns into its period (`phase 0 edge 18750 ps into period 7429`, 669 late first bits) |
-| tb_ttc_before_edge      | the same 5 ns before the edge                          | fails in the same way at the decoder's tap 42 |
-| tb_ttc_late             | the same 4.6 ns after the edge                         | passes |
-| tb_reset_engine_output  | a frame every bunch period through an engine reset (Interface Specification, section 4.1) | fails, because the frame of the reset period is cut, prim_clk stops and no frame leaves until the idle frames after the reset (`prim_clk period wrong in period 7928`, 18 periods missing) |
-| tb_link_counters_start  | link frame counters from frame S (Design Specification, section 14.2) | fails, because LINK_COUNT reads bad 2, missing 3,563 and late 1 instead of 3, 3,564 and 2 (`read 0200 ... got status 0 data 00000002, expected status 0 data 00000003`) |
-
-In this testbench the count starts on the wrong engine cycle for timing words
-from 7.8 to 2.5 ns before the edge, and it does not stop at 7.8 or 7.2 ns.
-A count that never starts fails tb_ttc_early as well, by the comparison of the
-count start. The check around an engine reset also fails tb_reset_engine and
-tb_eth_timeout of the long list, in the same way as tb_reset_engine_output
-(18 periods missing in tb_reset_engine, and 1,602 in tb_eth_timeout, whose
-engine reset lasts 40 us).
-
-The cases of the following table fail on the present design. Each states
-the behaviour that the specification asks for, and each fails for the reason
-given.
-
-| Case                       | Input                                              | Failure on the present design                 |
-|----------------------------|----------------------------------------------------|-----------------------------------------------|
-| tb_reset_engine_hot        | engine resets at crossings 7650 and 18457 amid hot spots on every link | the bin ring's late edge flag check stops the run at the first reset (`bin ring: late edge flag 1 at apply age 5`), because the checks are not gated by the engine reset |
-| tb_reset_engine_hot_late   | engine reset at crossing 7851, same hot spots      | the bin ring's lateness check stops the run at the reset (`bin ring: lateness 0 of bin 8 at count 0`) |
-| tb_reset_engine_mac_load   | W = 32, every wire masked, a hit in every frame, 12 accepts 88 crossings apart, engine reset 400 ns after the third event frame ends, two accepts of the new count | the first event frame after the restart holds the headers of the cut event 4 and then event 0 of the new count (`transmitted frame at 462.091 us, 538 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 36; trailer f000005c at word 127`), because the transmitter keeps the part of the cut event through the derandomizer reset |
-| tb_eth_ref_clock_stop      | eth_ref_clk stopped for 5 us amid requests          | eth_rst is never asserted (`eth_ref_clk stopped in period 2000 for 5000 ns: eth_rst low at 51.010000 us, while the clock is absent`), so the request held for the end of the eth reset is never sent, and frames that arrive during the stop go uncounted |
-| tb_bunch_stop_mac_load     | as tb_reset_engine_mac_load, with the bunch clock stopped for 2 us instead of the reset | the same merged frame (`transmitted frame at 462.091 us, 558 bytes: error length, event frame with header a0000004 at word 1; header a0000000 at word 41; trailer f000005c at word 132`) |
-| tb_fifo_reset_sides        | rx0, eth and eth_rx resets amid hits, events and requests, then a bunch clock stop | 6 FIFO side changes off their own clock: the read side of link 0's crossing FIFO at the rx0 reset, the write sides of the derandomizer and the eth_rx FIFO at the eth reset, the read side of the eth_rx FIFO at the eth_rx reset and the read side of the derandomizer at the bunch clock stop (`MISMATCH top.tb_harness.dut.readout.derandomizer read side: 1 changes`), because a reset of either side clears both sides at once |
+The event check does not cover events lost to an eth reset while they wait.
+The design drops the events in the event FIFO and in the transmitter at an
+eth reset, as Design Specification section 14.1 asks, but the model with its
+immediate drain holds none, so a case whose eth reset meets waiting events
+fails on the model's expectation. No case of the lists does so.
