@@ -115,8 +115,9 @@ resynchronization clear of each engine is likewise a register of its own,
 loaded from the decoder's next-cycle clear. Both sit in one fanout instance per
 engine, and synthesis keeps the hierarchy, so the copies are never merged.
 The last stage of the eth_rst synchronizer is repeated in the same way for the
-MAC, the register unit and the spy, while the readout's eth side takes
-eth_rst itself.
+MAC's I/O and management interface, its request FIFO, bridge and
+transmitter, the register unit and the spy, while the readout's eth side
+takes eth_rst itself.
 
 3.1 Gearing Start-Up
 --------------------

@@ -123,14 +123,15 @@ module dtbx_top (
         .rx_clock_ok      (rx_clock_ok)
     );
 
-    // Copies of the eth reset's last stage for the MAC, the registers and
-    // the spy, each asserting and releasing in the same cycle as eth_rst,
-    // which the readout's eth side keeps
-    wire [2:0] eth_rst_copy;
+    // Copies of the eth reset's last stage for the MAC's I/O and management,
+    // its request FIFO, bridge and transmitter, the registers and the spy,
+    // each asserting and releasing in the same cycle as eth_rst, which the
+    // readout's eth side keeps
+    wire [5:0] eth_rst_copy;
 
     genvar eth_unit;
     generate
-        for (eth_unit = 0; eth_unit < 3; eth_unit = eth_unit + 1) begin : g_eth_rst
+        for (eth_unit = 0; eth_unit < 6; eth_unit = eth_unit + 1) begin : g_eth_rst
             reset_copy copy (
                 .clk (eth_clk),
                 .set (eth_rst_set),
@@ -482,6 +483,7 @@ module dtbx_top (
     eth_mac eth_mac (
         .eth_clk            (eth_clk),
         .eth_rst            (eth_rst_copy[0]),
+        .eth_rst_unit       (eth_rst_copy[3:1]),
         .eth_rx_clk         (eth_rx_clk),
         .eth_rx_rst         (eth_rx_rst),
         .eth_rx_ctl         (eth_rx_ctl),
@@ -550,7 +552,7 @@ module dtbx_top (
 
     regs_eth regs_eth (
         .eth_clk            (eth_clk),
-        .eth_rst            (eth_rst_copy[1]),
+        .eth_rst            (eth_rst_copy[4]),
         .bus_request        (bus_request),
         .bus_write          (bus_write),
         .bus_address        (bus_address),
@@ -669,7 +671,7 @@ module dtbx_top (
 
     spy spy (
         .eth_clk         (eth_clk),
-        .eth_rst         (eth_rst_copy[2]),
+        .eth_rst         (eth_rst_copy[5]),
         .spy_source      (spy_source),
         .spy_arm         (spy_arm),
         .spy_start       (spy_start),

@@ -5,6 +5,7 @@
 module eth_core (
     input  wire        eth_clk,
     input  wire        eth_rst,
+    input  wire [2:0]  eth_rst_unit,
     input  wire        eth_rx_clk,
     input  wire        eth_rx_rst,
 
@@ -100,7 +101,7 @@ module eth_core (
         .wr_open (fifo_write_open),
         .wr_full (fifo_full),
         .rd_clk  (eth_clk),
-        .rd_rst  (eth_rst),
+        .rd_rst  (eth_rst_unit[0]),
         .rd_pop  (fifo_pop),
         .rd_valid(fifo_valid),
         .rd_data (fifo_read_data),
@@ -124,7 +125,7 @@ module eth_core (
     reg [2:0] outcome_pulse;
 
     always @(posedge eth_clk) begin
-        if (eth_rst) begin
+        if (eth_rst_unit[0]) begin
             toggle_meta    <= 3'b000;
             toggle_sync    <= 3'b000;
             toggle_delay_1 <= 3'b000;
@@ -160,7 +161,7 @@ module eth_core (
 
     eth_bridge eth_bridge (
         .clk                (eth_clk),
-        .rst                (eth_rst),
+        .rst                (eth_rst_unit[1]),
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_read_data),
         .fifo_open          (fifo_read_open),
@@ -186,7 +187,7 @@ module eth_core (
         .MAC_ADDRESS (MAC_ADDRESS)
     ) eth_tx (
         .clk                (eth_clk),
-        .rst                (eth_rst),
+        .rst                (eth_rst_unit[2]),
         .reply_ready        (reply_ready),
         .reply_destination  (reply_destination),
         .reply_sequence     (reply_sequence),

@@ -5,6 +5,7 @@
 module eth_mac (
     input  wire        eth_clk,
     input  wire        eth_rst,
+    input  wire [2:0]  eth_rst_unit,
     input  wire        eth_rx_clk,
     input  wire        eth_rx_rst,
 
@@ -82,6 +83,7 @@ module eth_mac (
     eth_core eth_core (
         .eth_clk            (eth_clk),
         .eth_rst            (eth_rst),
+        .eth_rst_unit       (eth_rst_unit),
         .eth_rx_clk         (eth_rx_clk),
         .eth_rx_rst         (eth_rx_rst),
         .rx_byte            (rx_byte),

@@ -335,14 +335,20 @@ module hit_release (
     // Transport stage
     // ========================================================================
 
-    // The pop leaves through one register per link before it crosses the
+    // The pop leaves through registers of each link before it crosses the
     // device to the group ports, so neither cycle has both the head choice
-    // and the long route. Each port has its own load flag, so no single
-    // flip-flop drives the loads of a whole link. A pop in the cycle before
-    // a resync clear is dropped here, as the clear reaches the engines a
-    // cycle too early to stop it.
-    reg  [3*PW-1:0] moved_data;
-    reg  [3*NP-1:0] moved_load;
+    // and the long route. Each port has its own load flag, and the data has
+    // one kept copy for every three ports of a link and one for its second
+    // ports, so no single flip-flop drives the loads of a whole link. A pop
+    // in the cycle before a resync clear is dropped here, as the clear
+    // reaches the engines a cycle too early to stop it.
+    localparam COPIES = 4;
+
+    // link 0 has no second ports, so its last copy is left out
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3*COPIES*PW-1:0] moved_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [3*NP-1:0]        moved_load;
 
     integer route;
 
@@ -352,8 +358,24 @@ module hit_release (
                 moved_load[NP*route +: NP] <= {NP{1'b0}};
             else
                 moved_load[NP*route +: NP] <= pop_ports[NP*route +: NP] & {NP{pop_valid[route] & ~clear_next}};
-        moved_data <= pop_data;
     end
+
+    genvar link_copy, copy;
+    generate
+        for (link_copy = 0; link_copy < 3; link_copy = link_copy + 1) begin : g_moved
+            for (copy = 0; copy < COPIES; copy = copy + 1) begin : g_copy
+                if (copy < COPIES - 1 || link_copy > 0) begin : g_word
+                    copy_word #(.WIDTH(PW)) word (
+                        .clk (clk),
+                        .d   (pop_data[PW*link_copy +: PW]),
+                        .q   (moved_data[PW*(COPIES*link_copy + copy) +: PW])
+                    );
+                end else begin : g_none
+                    assign moved_data[PW*(COPIES*link_copy + copy) +: PW] = {PW{1'b0}};
+                end
+            end
+        end
+    endgenerate
 
     // ========================================================================
     // Router to group ports
@@ -380,7 +402,7 @@ module hit_release (
             // A port whose first board cell is 1 modulo 4 takes cell - 1 as
             // j, one whose first cell is 3 modulo 4 takes cell + 1
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [PW-1:0] data_a = moved_data[PW*LINK_A +: PW];
+            wire [PW-1:0] data_a = moved_data[PW*(COPIES*LINK_A + BIT_A/3) +: PW];
             /* verilator lint_on UNUSEDSIGNAL */
             wire [1:0]    j_a    = LOW_A[1:0] == 2'd1 ? data_a[PW-3:PW-4] : data_a[PW-5:PW-6];
 
@@ -403,7 +425,7 @@ module hit_release (
 
             if (HAS_B) begin : g_port_b
                 /* verilator lint_off UNUSEDSIGNAL */
-                wire [PW-1:0] data_b = moved_data[PW*LINK_B +: PW];
+                wire [PW-1:0] data_b = moved_data[PW*(COPIES*LINK_B + COPIES - 1) +: PW];
                 /* verilator lint_on UNUSEDSIGNAL */
                 wire [1:0]    j_b    = LOW_B[1:0] == 2'd1 ? data_b[PW-3:PW-4] : data_b[PW-5:PW-6];
 

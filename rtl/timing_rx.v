@@ -281,11 +281,23 @@ module timing_rx (
     // ------------------------------------------------------------------------
     // Crossing counters
     // ------------------------------------------------------------------------
-    // The counters load three or four cycles after the starting orbit word's
-    // crossing began, so they load with that age already counted. A later
-    // alignment leaves the count as it runs.
-    wire [2:0] load_cycles = 3'd3 + {2'b00, lock_at[1]};
-    wire       count_start = locking && !sync_ok;
+    // The lock decision is registered before it loads the counters, because
+    // it comes from the timing pins through the word decode. The counters
+    // load four or five cycles after the starting orbit word's crossing
+    // began, so they load with that age already counted. A later alignment
+    // leaves the count as it runs.
+    reg       count_start;
+    reg [2:0] load_cycles;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            count_start <= 1'b0;
+            load_cycles <= 3'd4;
+        end else begin
+            count_start <= locking && !sync_ok && !count_start;
+            load_cycles <= 3'd4 + {2'b00, lock_at[1]};
+        end
+    end
 
     // The count and phase of the next cycle are outputs too, so that every
     // engine can keep a copy of its own, registered beside it, instead of

@@ -57,6 +57,7 @@ module eth_tb_top (
     eth_mac dut (
         .eth_clk            (eth_clk),
         .eth_rst            (eth_rst),
+        .eth_rst_unit       ({3{eth_rst}}),
         .eth_rx_clk         (eth_rx_clk),
         .eth_rx_rst         (eth_rx_rst),
         .eth_rx_ctl         (eth_rx_ctl),
