@@ -91,8 +91,10 @@ module event_counters #(
     // A one-hot copy of the sweep position masks every pre-counter but the
     // one in turn, and the masked states are ORed, which takes fewer LUTs
     // than a binary multiplexer. A sample may be taken at any fixed delay,
-    // because only its difference to the previous one counts.
-    localparam integer GROUP  = 64;
+    // because only its difference to the previous one counts. Groups of
+    // eight keep the OR behind the long routes from the pre-counters to two
+    // LUT levels.
+    localparam integer GROUP  = 8;
     localparam integer GROUPS = (SINGLE + GROUP - 1) / GROUP;
 
     reg  [7:0]    sweep;
