@@ -106,11 +106,19 @@ module regs_eth (
         else
             local_request <= request_1 && !(|engine_1) && !(|rate_1);
 
-    // Local copy of the write data, which the bridge holds as well
+    // Local copies of the write flag and data, which the bridge holds from
+    // the request on, and of the MDIO unit's busy flag, so the loads of the
+    // local reply start at flip-flops of this unit. A request comes at least
+    // four cycles after the one before, so the copies are always current.
+    reg        write;
     reg [31:0] wdata;
+    reg        mdio_busy_seen;
 
-    always @(posedge eth_clk)
-        wdata <= bus_wdata;
+    always @(posedge eth_clk) begin
+        write          <= bus_write;
+        wdata          <= bus_wdata;
+        mdio_busy_seen <= mdio_busy;
+    end
 
     integer m;
 
@@ -256,7 +264,7 @@ module regs_eth (
     // starts the next value.
     wire [4:0]  count_event = {ev_event_sent, ev_reply_sent, ev_request_lost,
                                ev_frame_discarded, ev_frame_taken};
-    wire [4:0]  count_read  = request && !bus_write ? is_eth_count : 5'b00000;
+    wire [4:0]  count_read  = request && !write ? is_eth_count : 5'b00000;
     reg  [31:0] eth_count [0:4];
     reg  [31:0] count_word;
 
@@ -305,8 +313,8 @@ module regs_eth (
                            | ({32{is_spy_control}} & {30'd0, spy_source})
                            | ({32{is_spy_start}}   & spy_start)
                            | ({32{is_spy_status}}  & {29'd0, spy_state})
-                           | ({32{is_mdio_status}} & {15'd0, mdio_busy, mdio_rdata})
-                           | ({32{!bus_write}}     & count_word);
+                           | ({32{is_mdio_status}} & {15'd0, mdio_busy_seen, mdio_rdata})
+                           | ({32{!write}}         & count_word);
 
     always @(posedge eth_clk or posedge eth_rst) begin
         if (eth_rst) begin
@@ -356,12 +364,12 @@ module regs_eth (
             if (local_request) begin
                 local_rdata  <= read_value;
                 local_status <= is_unmapped ? STATUS_ADDRESS : STATUS_OK;
-                local_done   <= !is_spy_data && !(is_spy_control && bus_write && wdata[2]);
+                local_done   <= !is_spy_data && !(is_spy_control && write && wdata[2]);
 
                 if (is_spy_data)
                     spy_wait <= 3'b001;
 
-                if (bus_write) begin
+                if (write) begin
                     if (is_soft_reset && wdata[4:0] != 5'd0) begin
                         reset_bits  <= wdata[4:0];
                         reset_count <= RESET_HOLD;
@@ -376,7 +384,7 @@ module regs_eth (
                     end
                     if (is_spy_start)
                         spy_start <= wdata;
-                    if (is_mdio_cmd && !mdio_busy) begin
+                    if (is_mdio_cmd && !mdio_busy_seen) begin
                         mdio_start    <= 1'b1;
                         mdio_wdata    <= wdata[15:0];
                         mdio_register <= wdata[20:16];
