@@ -27,9 +27,10 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (29 minutes from a clean clone with an empty build folder
-and an empty HOME at commit e3ae99d on a machine with nothing else running,
-32 passed, 0 failed, with the listed miss five_job_burst reported as KNOWN). A check listed
+`N passed, N failed` (14 minutes from a clean clone with an empty build folder
+and an empty HOME at commit 978064d, with eight place-and-route runs beside it
+on the machine, 36 passed, 0 failed, with the listed miss five_job_burst
+reported as KNOWN). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
 or fails some other way.
@@ -41,11 +42,11 @@ target, the short and long top-level testbench cases against the model
 readout events), the bin ring's forwarding check, the bin ring and the vote
 against their earlier versions cycle by cycle, the planted engine faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
-with their planted faults, the first stage of every synchronizer
-(flow/check_synchronizers.py, with a planted bad input), and the planted
-faults of the design. The synchronizer check fails on the present design,
-because link_up and timing_locked enter the STATUS synchronizer through
-logic.
+with their planted faults, the asynchronous FIFO under one-sided resets,
+the first stage of every synchronizer (flow/check_synchronizers.py, with a
+planted bad input), the LPF's clock frequencies against the clock table of
+the Clock and Reset Plan (with a halved frequency planted), and the planted
+faults of the design.
 
 Other targets are `make synth`, `make pack`, `make pnr SPEED=8 SEED=1`,
 `make bit`, `make ooc UNIT=vote`, `make lint` and `make release` (every
@@ -76,44 +77,48 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5) | cba606a |
+| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5); timing-stream realignment and phase window, one-sided FIFO resets, eth reset source and the corrected statements and added rules | c768f94 |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), item words carrying the engine's signs and curvatures, 1,950 exact proof tracks | c93db41, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 30 of 30 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared | c109e9e, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
-| Unit testbenches | pass | readout 873 checks, Ethernet 13 cases, register units 498 checks with 11 planted faults caught; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | c109e9e, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
-| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | c109e9e, check `mutants` |
-| Lint (Verilator -Wall) | clean | | c109e9e, check `lint` |
-| Whole-design synthesis and packing | done, every unit built | 53,328 LUTs, 603 LUT RAMs, 39,369 FFs, 154 block RAMs, 59,210 LUT cells after packing | a821b81, runs/pnr-bin-ring-vote |
-| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | c109e9e, checks `fit` and `planning-limit` |
+| Top-level testbench against the model | 42 of 42 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides | c768f94, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | c768f94, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | c768f94, check `mutants` |
+| Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 266 first stages | c768f94, checks `lint`, `synchronizers`, `pins` |
+| Whole-design synthesis and packing | done, every unit built | 53,667 LUTs, 603 LUT RAMs, 39,571 FFs, 154 block RAMs (92b4624), 59,549 LUT cells after packing (c768f94) | runs/pnr-reset-repairs |
+| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | c768f94, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
-| Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | a821b81 seed 1: engine 94.34, eth 164.53, eth_rx 163.96, receive 87.31 / 112.82 / 125.83 MHz; seeds 2, 3 and 4: engine 90.19, 83.41 and 90.70 MHz, every other clock met; no hold violation reported | runs/pnr-bin-ring-vote |
-| Place and route, grade 7 | met on the committed seed 1 only | a821b81 seed 1: engine 81.41, eth 128.92, eth_rx 160.15, receive 97.97 / 102.36 / 107.27 MHz, no hold violation reported; seed 2: engine 79.57 MHz; seeds 3 and 4: engine 83.84 and 84.70 MHz, eth 119.55 and 120.90 MHz | runs/pnr-bin-ring-vote |
+| Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | c768f94 seed 1: engine 83.58, eth 136.67, eth_rx 166.14, receive 109.28 / 107.91 / 123.52 MHz; seeds 2, 3 and 4: engine 90.35, 83.96 and 86.56 MHz, every other clock met; no hold violation reported, every crossing within its bound | runs/pnr-reset-repairs |
+| Place and route, grade 7 | missed on every seed | c768f94 seed 1: engine 64.99, eth 112.31 MHz; seeds 2, 3 and 4: engine 74.24, 76.84 and 80.15 MHz, eth 120.70, 126.14 and 115.21 MHz; best full closure a821b81 seed 1 (engine 81.41, eth 128.92 MHz), before the repairs | runs/pnr-reset-repairs, runs/pnr-bin-ring-vote |
 | Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 144.59 / 141.16 MHz, grade 7: 116.21 / 118.91 MHz (two hit ports, seeds 1 / 2) | a31bea3, runs/pnr-bin-ring-vote |
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
 | Out-of-context timing, vote and release | met on both grades | vote 153.21 / 165.81 MHz (grade 8), 139.41 MHz (grade 7 seed 1); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | bfa27eb, runs/pnr-bin-ring-vote; ea31c97, runs/release-transport |
 | Out-of-context timing, counters, rates, spy | met, except the spy's eth clock on grade 7 | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz, spy eth_clk 170.42 / 142.94 MHz (grade 8 / 7, seed 1) | f39a028, runs/counter-area |
-| Bitstream, I/O budgets, coverage, netlist and four-state runs | not started | | |
+| Bitstream | packs on every run that met every clock | c768f94, grade 8 seeds 1 to 4 | runs/pnr-reset-repairs |
+| I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. Grade 7 meets every clock only on the committed seed 1 of a821b81
-   (engine clock 81.41 MHz, eth_clk 128.92 MHz), so the release rule of the
-   committed seed and one other is not met on grade 7. Seed 2 missed the
-   engine clock (79.57 MHz, the ghost list's age compare behind the bin
-   ring's count copy), and seeds 3 and 4 missed eth_clk (119.55 and 120.90
-   MHz), each in a single flip-flop whose route crosses the device: the
-   Ethernet registers' link start into the request holding registers and the
-   eth reset into the Ethernet core (runs/pnr-bin-ring-vote, section 5).
-   Neither is fixed in this netlist. Commit 2087f59, whose RTL the head
-   keeps, differs from a821b81 only in where the inverter of one engine
-   phase copy sits, and was not placed and routed.
+1. Grade 7 misses on every seed of the mended design, so the release rule
+   of the committed seed and one other is not met on grade 7. Three netlists
+   in a row (978064d, 92b4624, c768f94) were placed and routed on all four
+   seeds, each with fixes for the worst paths of the one before. On
+   c768f94 the engine clock reached 64.99 to 80.15 MHz and eth_clk 112.31 to
+   126.14 MHz, and every seed ended in a different single long route between
+   units (a quotient block RAM to its lane, the release's clear gate, the
+   decoder's command decode, the register unit's reply select, the spy's
+   capture read), none of which repeats on a second seed
+   (runs/pnr-reset-repairs, section 5). The best grade-7 run of the mended
+   design, 92b4624 seed 3, met the engine clock at 83.52 MHz and missed
+   eth_clk at 115.23 MHz. Before the repairs a821b81 met every clock on
+   grade 7 seed 1 only. The release's head choice (eight LUT levels in
+   front of the transport copies) and the lack of regions limit it.
 2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
    and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
-   to a few dozen wires and rose again to hundreds. Every run of a821b81
-   routed.
+   to a few dozen wires and rose again to hundreds. Every run of a821b81,
+   978064d, 92b4624 and c768f94 routed.
 3. Some runs take long to route: router2 held one to seventy overused wires
    for more than a hundred iterations on some seeds, around the vote and the
    event counters in the middle of the device (runs/pnr-bin-ring-vote,
@@ -150,14 +155,22 @@ commit and the run that each figure comes from.
    count starts at the third orbit word at tap 64, which the window of word
    phases of the Design Specification, section 4, requires. Timing words
    that start more than 7.85 ns before or 4.65 ns after the bunch-clock edge
-   put phase 0 one engine cycle off.
+   put phase 0 one engine cycle off. The window assumes the phase of the
+   engine clock seen in simulation (the phase-0 edge 6.25 ns after the
+   bunch-clock edge), so a different phase of the transmit edge clock in
+   hardware moves it. After a real bit slip of the timing stream the decoder
+   aligns again but never moves the count, so a command in flight can be
+   lost or taken twice and the decoder keeps searching.
 10. The link receiver does not track the eye while running. Phase wander
     beyond about 1 ns slips a lane, which relocks with its link flagged.
 11. No nextpnr region is used. The static placer did not legalise with the
     engine regions of flow/floorplan.py or the receive-side regions of
     flow/floorplan_links.py, and the heap placer did not finish its
     analytical placement with the engine regions in 35 minutes, so the
-    engines are not placed in group order.
+    engines are not placed in group order. The two scripts stay in the tree,
+    outside the build and CI; the pnr target takes their output as
+    FLOORPLAN=, and they were last run at 8ac2b95 (flow/floorplan.py) and
+    0afbd55 (flow/floorplan_links.py).
 12. The engines' count copy differs from the decoder's count in the three
     cycles after the count is loaded at its start. The store, queue and bins
     are empty then; no test looks at those cycles alone. The decoder loads
@@ -196,7 +209,34 @@ commit and the run that each figure comes from.
 15. The spy's eth clock reaches 142.94 MHz out of context on grade 7 against
     166.7 (f39a028); 9b286fe registered its read word once more, which was
     not timed out of context again, and the full-design runs meet 125 MHz.
-16. CI takes 29 minutes (e3ae99d), over its aim of about 20. Synthesis
-    (15 minutes) runs beside the register units with their eleven planted
-    faults (14 minutes) and the testbench chain of the short list and then
-    the planted engine faults (18 minutes), six checks at a time.
+16. A link can need more than the 256 frames of the Design Specification,
+    section 15, to relock after a clock stop: a lane whose search meets
+    valid headers at a wrong bit offset, in about one link of ten, takes up
+    to 7 frames more (16 in rarer cases), so after a stop at the slowest
+    phase about 260 clean frames (section 6.4). The figures come from
+    simulations of the link receiver of 5c750d5 alone that were not
+    committed. The sentence of section 6.4 on when the model and the design
+    agree (no orbit frame between r + 180 and r + 256) was not derived again
+    for these figures; the testbench's link faults leave about 1,900 frames
+    of margin.
+17. The eth_ref_clk monitor runs on the engine clock, so an eth_ref_clk
+    that stops and returns while the bunch clock is absent does not reset
+    the eth domain (Clock and Reset Plan, section 3.2). An asynchronous FIFO
+    whose other side's clock stops without a reset stays closed until that
+    clock returns.
+18. Each asynchronous FIFO's reset request must reach the other side within
+    one of its periods, or a pointer moved by the reset could expose a word.
+    flow/check_pnr.py holds the worst routed path of every clock pair to that
+    bound, but the zero-delay unit test cannot show the race, and the bound
+    is not checked per path.
+19. The testbench's event check does not cover events lost to an eth reset
+    while they wait in the event FIFO or the transmitter. The design drops
+    them as the Design Specification, section 14.1, asks, but the model with
+    its immediate drain holds none, so such a case would fail on the model's
+    expectation; no listed case has one. The Interface Specification, section
+    4.2, names only the engine reset's effect on an event.
+20. If an engine reset asserts in the cycle after sync_ok rises, the
+    primitive framing can take the count's phase once more and cut one
+    frame. The engine's sequencer check did not fire at an engine reset in 72
+    runs before or after the checks were gated, so a firing of it at a reset
+    was not reproduced and no cause is known.
