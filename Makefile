@@ -68,8 +68,9 @@ pack: synth
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-# Seed 1 is the committed seed: on a821b81 it met every clock on both grades
-# (Place-and-Route Runs after the Bin Ring and Vote Depth Cuts, section 4).
+# Seed 1 is the committed seed: on c768f94 it met every clock on grade 8 and
+# missed on grade 7, like every other seed (Place-and-Route Runs after the
+# Reset and Timing-Stream Repairs, section 4).
 RUN_DIR   := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 CONFIG    := $(RUN_DIR)/dtbx_top.config
 FLOORPLAN :=
