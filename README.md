@@ -239,3 +239,7 @@ commit and the run that each figure comes from.
     frame. The engine's sequencer check did not fire at an engine reset in 72
     runs before or after the checks were gated, so a firing of it at a reset
     was not reproduced and no cause is known.
+21. Lint does not flag an undeclared name used only in a sensitivity list,
+    which Verilog takes as an implicit net: one such name was left by a merge
+    and found by the clocks-resets unit test, not by lint. The RTL does not
+    set `default_nettype none`.
