@@ -382,9 +382,9 @@ module mt_bins (
     // ========================================================================
 
 `ifndef SYNTHESIS
-    // The engine reset asserts asynchronously. The count copies read zero at
-    // once, while the solution stage and the bin valid bits are cleared at
-    // the next edge, so the cycle in which the reset asserts mixes the two
+    // The count copies take the engine reset asynchronously and read zero in
+    // the cycle in which it asserts, while the solution stage and the bin
+    // valid bits are cleared at the next edge, so that cycle mixes the two
     // and no check looks at it. A check that takes a register of the
     // previous cycle also skips the first cycle after the reset.
     reg rst_before;

@@ -232,8 +232,8 @@ module prim_tx #(
     // The framing and the output cells take the transmit start-up reset
     // alone, so a frame leaves every period through an engine reset. The
     // phase runs free and takes the count's phase once, in the cycle after
-    // sync_ok rises. sync_seen is not cleared by the engine reset, so its
-    // asynchronous assertion can never take the choice.
+    // sync_ok rises. sync_seen is not cleared by the engine reset, so the
+    // reset can never take the choice.
     reg frame_phase;
     reg sync_seen;
 

@@ -279,8 +279,8 @@ module resets (
 
     assign eth_rst = eth_sync[3];
 
-    // The last stage is repeated beside the MAC, the registers and the spy
-    // (dtbx_top)
+    // The last stage is repeated in kept copies for the units of the eth
+    // domain (dtbx_top)
     assign eth_rst_set  = eth_clear;
     assign eth_rst_next = eth_sync[2];
 
