@@ -28,7 +28,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
 `N passed, N failed` (14 minutes from a clean clone with an empty build folder
-and an empty HOME at commit 0e67d76, 36 passed, 0 failed, with the listed
+and an empty HOME at commit 550d213, 36 passed, 0 failed, with the listed
 miss five_job_burst reported as KNOWN). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
@@ -81,12 +81,12 @@ commit and the run that each figure comes from.
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 42 of 42 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides | 0e67d76, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
-| Unit testbenches | pass | readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 0e67d76, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
-| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 0e67d76, check `mutants` |
-| Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 0e67d76, checks `lint`, `synchronizers`, `pins` |
+| Top-level testbench against the model | 42 of 42 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides | 550d213, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 550d213, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 550d213, check `mutants` |
+| Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 550d213, checks `lint`, `synchronizers`, `pins` |
 | Whole-design synthesis and packing | done, every unit built | 53,667 LUTs, 603 LUT RAMs, 39,571 FFs, 154 block RAMs (92b4624), 59,549 LUT cells after packing (c768f94) | runs/pnr-reset-repairs |
-| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | 0e67d76, checks `fit` and `planning-limit` |
+| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | 550d213, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
 | Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | c768f94 seed 1: engine 83.58, eth 136.67, eth_rx 166.14, receive 109.28 / 107.91 / 123.52 MHz; seeds 2, 3 and 4: engine 90.35, 83.96 and 86.56 MHz, every other clock met; no hold violation reported, every crossing within its bound | runs/pnr-reset-repairs |
 | Place and route, grade 7 | missed on every seed | c768f94 seed 1: engine 64.99, eth 112.31 MHz; seeds 2, 3 and 4: engine 74.24, 76.84 and 80.15 MHz, eth 120.70, 126.14 and 115.21 MHz; best full closure a821b81 seed 1 (engine 81.41, eth 128.92 MHz), before the repairs | runs/pnr-reset-repairs, runs/pnr-bin-ring-vote |
@@ -113,7 +113,10 @@ commit and the run that each figure comes from.
    design, 92b4624 seed 3, met the engine clock at 83.52 MHz and missed
    eth_clk at 115.23 MHz. Before the repairs a821b81 met every clock on
    grade 7 seed 1 only. The release's head choice (eight LUT levels in
-   front of the transport copies) and the lack of regions limit it.
+   front of the transport copies) and the lack of regions limit it. The
+   head, 550d213, differs from c768f94 only in that the per-engine reset and
+   clear registers are kept instances of reset_copy and copy_register; it
+   was not placed and routed.
 2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
    and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
    to a few dozen wires and rose again to hundreds. Every run of a821b81,

@@ -97,7 +97,7 @@ in the third period of the count and the first half from the fourth.
 
 The short set is the CI check. It is run from the repository root as
 `make --no-print-directory -C tb BUILD=$PWD/build/tb JOBS=6 short`, which
-builds with 6 jobs and runs 6 cases side by side, and took 144 s at 0e67d76
+builds with 6 jobs and runs 6 cases side by side, and took 133 s at 550d213
 in CI, build included.
 
 The diagnosis aids are listed in the following table. None of them changes the
@@ -437,7 +437,7 @@ data rate at the pins.
 ## 8 Results and Known Misses
 
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
-engine faults were run on the top level at 0e67d76 in CI from a clean clone,
+engine faults were run on the top level at 550d213 in CI from a clean clone,
 and the testbench self-test passed on the same build. Every primitive frame,
 candidate, counter, reply and event matched the model, and no case misses.
 The Ethernet cases are listed in the following table.
@@ -458,7 +458,7 @@ The Ethernet cases are listed in the following table.
 
 The cases of the following table cover the timing-stream, reset and counter
 rules. Each failed on 5c750d5, before the design was mended, with the report
-line given, and passes at 0e67d76.
+line given, and passes at 550d213.
 
 | Case                     | Rule                                                   | Failure on 5c750d5 |
 |--------------------------|--------------------------------------------------------|--------------------|

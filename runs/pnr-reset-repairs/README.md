@@ -158,4 +158,7 @@ The head choice of the release was not shortened: it picks the oldest of six
 ring entries in eight LUT levels, and the transport copies moved the long
 route behind it. A release stage in front of the transport would add a
 cycle to the latency budget and was not tried. No nextpnr region was used.
-The out-of-context runs of the changed units were not repeated.
+The out-of-context runs of the changed units were not repeated. 550d213,
+which builds the per-engine reset and clear registers from the kept
+reset_copy and copy_register modules with the same logic, was not placed
+and routed.
