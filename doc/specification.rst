@@ -1248,8 +1248,9 @@ The model takes the following readings where the rules leave a choice.
   span, and event numbers continue. RATE_GATE returns to one orbit, and each
   rx domain takes it at the start of its next gate. In the Ethernet unit the
   reset loses the waiting requests, clears ETH_COUNT, SPY_CONTROL,
-  SPY_START, the spy state and MDIO_STATUS, and sends events to the broadcast
-  address until the next request is taken.
+  SPY_START and MDIO_STATUS, keeps the spy's capture and status of the
+  source armed last, and sends events to the broadcast address until the
+  next request is taken.
 * An eth_rx reset loses the requests waiting in the eth_rx FIFO. A frame cut
   short by it is not given to the Ethernet unit and is neither taken nor
   counted.

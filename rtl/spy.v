@@ -34,22 +34,19 @@ module spy (
     // ========================================================================
 
     // Each source has its own arm toggle. The status and the data come from
-    // the source armed last. The toggles have no reset, so an eth reset
-    // never arms a source.
+    // the source armed last. The toggles and the source have no reset, so an
+    // eth reset never arms a source and the registers keep showing the
+    // source armed last.
     /* verilator lint_off PROCASSINIT */
     reg [3:0] arm_toggle = 4'd0;
+    reg [1:0] active     = 2'd0;
     /* verilator lint_on PROCASSINIT */
-    reg [1:0] active;
 
     always @(posedge eth_clk)
-        if (spy_arm)
+        if (spy_arm) begin
             arm_toggle[spy_source] <= !arm_toggle[spy_source];
-
-    always @(posedge eth_clk or posedge eth_rst)
-        if (eth_rst)
-            active <= 2'd0;
-        else if (spy_arm)
-            active <= spy_source;
+            active                 <= spy_source;
+        end
 
     // ========================================================================
     // Link sources, rx domains

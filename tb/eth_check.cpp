@@ -605,9 +605,8 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
 
         // resets of eth and engine that came before this request
         while (eth_reset_next < eth_resets.size() && eth_resets[eth_reset_next].first < exchange.from_ps) {
+            // SPY_CONTROL and SPY_START clear, the capture is kept
             registers.eth_reset();
-            spy = dtbx::SpyCapture();
-            spy_arm_ps = -1;
             ++eth_reset_next;
         }
         while (engine_reset_next < engine_resets.size() && engine_resets[engine_reset_next].first < exchange.from_ps) {

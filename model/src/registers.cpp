@@ -363,7 +363,6 @@ void RegisterFile::eth_reset()
         values_[address] = info.reset;
     }
     eth = EthCounters{};
-    spy = SpyCapture{};
     mdio_data_ = 0;
 }
 

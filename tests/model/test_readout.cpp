@@ -476,11 +476,18 @@ TEST(request_reply_frames)
     context.equal(port.execute().size(), size_t(0), "request waiting at an eth_rx reset is lost");
     port.receive(dtbx::request_frame(4, {write_of(0x0018, 9)}, kHost));
     registers.execute(write_of(0x0018, 5));
+    registers.spy.armed = 0;
+    registers.spy.first = 10;
+    registers.spy.captured = 1024;
+    registers.spy.words[3] = 0x1234u;
+    registers.spy.known[3] = true;
     port.eth_reset();
     context.equal(port.execute().size(), size_t(0), "request waiting at an eth reset is lost");
     context.check(port.event_destination() == dtbx::kBroadcast, "event destination after an eth reset");
     context.equal(registers.execute(read_of(0x0018)).data, 1u, "RATE_GATE back to its reset value");
     context.equal(registers.execute(read_of(0x0040)).data, 0u, "ETH_COUNT cleared by the eth reset");
+    context.equal(registers.execute(read_of(0x0024)).data, 4u, "SPY_STATUS kept over an eth reset");
+    context.equal(registers.execute(read_of(0x800c)).data, 0x1234u, "SPY_DATA kept over an eth reset");
     context.equal(registers.execute(read_of(0x0014)).data, 24u, "engine register kept over an eth reset");
 }
 

@@ -402,7 +402,7 @@ following table.
 | LINK, ENGINE, VOTE, READOUT counters, STATUS | the run's totals, only for a request that starts 200 crossings after `quiet`; an earlier read is not checked, nor any later read of that counter |
 | ETH_COUNT                     | between the frames surely and possibly counted since the last read or eth reset |
 | WIRE_RATE                     | the last gate closed before the request, or any gate that ends during it (0 before the first gate after an rx reset) |
-| SPY_STATUS, SPY_DATA          | the model's capture from the arm write; data only after the capture ends and where the model knows the frame |
+| SPY_STATUS, SPY_DATA          | the model's capture from the arm write, kept through an eth reset; data only after the capture ends and where the model knows the frame |
 | MDIO_STATUS                   | the model's reply, only when the request starts 30 us after the last MDIO_COMMAND write ended |
 
 Writes that change the run reach the model as timed writes at the crossing
@@ -413,6 +413,10 @@ hit of a changed channel is released, or a RATE_GATE write near an orbit
 frame. ECC_INJECT takes its crossing from the engine-side inject pulse.
 eth resets reach the model as spans of engine cycles. SOFT_RESET writes are
 refused, because resets are formed by the `reset` directive.
+
+An eth reset returns SPY_CONTROL and SPY_START to 0, their reset values in
+the register map, while SPY_STATUS and SPY_DATA go on showing the source
+armed last with its capture (Design Specification, section 14.1).
 
 The PHY answers clause 22 frames on eth_mdc and eth_mdio from a table of 32
 registers for each of 32 PHY addresses, register r of PHY p holding
@@ -478,6 +482,18 @@ line given, and passes at 550d213.
 In this testbench the count started on the wrong engine cycle for timing words
 from 7.8 to 2.5 ns before the edge on 5c750d5, and it did not stop at 7.8 or
 7.2 ns, so the no-start case of those offsets was not seen.
+
+The case of the following table fails on the design at 670148d, whose spy
+reset its source choice with eth_rst, so after an eth reset SPY_STATUS and
+SPY_DATA showed link 0, which reads zero unless it was armed. The 18 mismatches are the status and the five words
+read after each of the stops that follow links 1 and 2 and the primitive
+stream, and link 0, armed last, reads back unchanged. With a source choice
+that has no reset, as the arm toggles have none, the case passes, and so do
+the short list and tb_eth_counters_spy.
+
+| Case                     | Rule                                                   | Failure at 670148d |
+|--------------------------|--------------------------------------------------------|--------------------|
+| tb_spy_eth_reset         | SPY_STATUS and SPY_DATA of every source kept through a stop of eth_ref_clk of 1 to 5 us, SPY_CONTROL and SPY_START back at 0 (Design Specification, section 14.1, Interface Specification, sections 3 and 4.2) | `got status 0 data 00000000, expected status 0 data 00000004` |
 
 Two earlier misses were closed at their cause. The link counted the fourth
 lost frame of a loss as missing when a lane led the latest lane by a wrapped
