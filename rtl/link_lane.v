@@ -7,6 +7,8 @@
 // 82 while that offset is watched, and its first invalid header marks a data
 // edge. The delay is set half a bit (62 taps) above an edge found below tap 62,
 // else half a bit below it, and with no edge in the sweep it goes to tap 41.
+// The lock's run of valid headers is counted at the final offset from the
+// start of that move, so the move and the lock overlap.
 
 module link_lane (
     input  wire       rx_eclk,
@@ -136,7 +138,6 @@ module link_lane (
     reg  [7:0] frames;
     reg  [5:0] run;
     reg  [1:0] misses;
-    reg        crossed;
     reg  [7:0] survivors;
 
     // offsets with a valid header in every frame since the dwell started
@@ -205,6 +206,8 @@ module link_lane (
     wire edge_found  = sweep_edge || guard_tick && !bit_ok;
     wire settle_tick = state[SETTLE] && at_goal && lane_strobe;
     wire settle_end  = settle_tick && frames == 8'd2;
+    wire settle_good = state[SETTLE] && lane_strobe && bit_ok;
+    wire settle_bad  = state[SETTLE] && lane_strobe && !bit_ok;
     wire hunt_tick   = state[HUNT] && lane_strobe;
     wire hunt_lock   = hunt_tick && bit_ok && run == LOCK_RUN;
     wire hunt_quit   = hunt_tick && !hunt_lock && frames == 8'd255;
@@ -226,7 +229,6 @@ module link_lane (
             frames    <= 8'd0;
             run       <= 6'd0;
             misses    <= 2'd0;
-            crossed   <= 1'b0;
             survivors <= 8'hff;
         end else begin
             state[LOAD]   <= state[LOAD] && reload || hunt_quit || lock_lost;
@@ -253,10 +255,15 @@ module link_lane (
             else if (dwell_limit)
                 estimate <= 3'd0;
 
+            // The final offset is one lower beyond an edge found early
             if (dwell_found)
                 offset <= established_offset;
-            else if (settle_end)
-                offset <= crossed ? estimate - 3'd1 : estimate;
+            else if (dwell_limit)
+                offset <= 3'd0;
+            else if (edge_found && early)
+                offset <= estimate - 3'd1;
+            else if (edge_found || guard_end)
+                offset <= estimate;
             else if (hunt_slip)
                 offset <= offset + 3'd1;
 
@@ -265,20 +272,16 @@ module link_lane (
             else if (dwell_tick || guard_tick || settle_tick || hunt_tick)
                 frames <= frames + 8'd1;
 
-            if (dwell_clear || settle_end || hunt_slip)
+            // The run saturates, because the move can outlast the lock run
+            if (dwell_clear || dwell_limit || edge_found || guard_end || settle_bad || hunt_slip)
                 run <= 6'd0;
-            else if (dwell_keep || hunt_good)
+            else if (dwell_keep || (settle_good || hunt_good) && run != LOCK_RUN)
                 run <= run + 6'd1;
 
             if (hunt_lock || lock_tick && bit_ok)
                 misses <= 2'd0;
             else if (lock_tick && !lock_lost)
                 misses <= misses + 2'd1;
-
-            if (dwell_limit || guard_end)
-                crossed <= 1'b0;
-            else if (edge_found)
-                crossed <= early;
 
             if (state[LOAD] || dwell_clear)
                 survivors <= 8'hff;

@@ -224,6 +224,11 @@ CHECKS = [
         "timeout": 300,
     },
     {
+        "name": "unit-relock",
+        "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units relock relock-planted",
+        "timeout": 900,
+    },
+    {
         "name": "unit-bins-equiv",
         "command": f"make --no-print-directory -C tests/units BUILD={BUILD}/units bins-equiv",
         "timeout": 300,

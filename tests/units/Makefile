@@ -149,3 +149,67 @@ vote-planted: $(VOTE_REF)/stamp
 
 .PHONY: FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Link relock time
+# ----------------------------------------------------------------------------
+
+# relock runs one link receiver with its receive clock cells and its clock
+# monitor through clock stops and rx resets, and fails when a link does not
+# run from the orbit frame 256 frames after its clean input returned. The
+# report gives, in frames from the first clean frame, the rx_rst release,
+# the lock of the last lane and the first frame that the link decodes while
+# it waits for an orbit frame (ready). Every trial is listed in
+# $(BUILD)/relock/trials.txt. The probes of the lane training are built in
+# only while rtl/link_lane.v and rtl/link_rx.v hold the signals that they
+# read. RELOCK_RTL_DIR can point to a copy of rtl/ to try a change first.
+RELOCK_RTL_DIR ?= $(ROOT)/rtl
+RELOCK_RTL   := link_rx.v link_lane.v resets.v async_fifo.v block_ram.v
+RELOCK_CELLS := $(addprefix $(ROOT)/sim/ecp5/,DELAYF.v IDDRX2F.v ECLKSYNCB.v CLKDIVF.v DP16KD.v)
+RELOCK_JOBS  ?= 12
+RELOCK_ARGS  ?=
+RELOCK_LANE_NAMES := dwell_tick dwell_found frames header_ok surviving
+RELOCK_LINK_NAMES := decode_now link_state data_lane
+RELOCK_PROBES := $(shell cd $(RELOCK_RTL_DIR) && \
+    for name in $(RELOCK_LANE_NAMES); do grep -qw $$name link_lane.v || exit 0; done; \
+    for name in $(RELOCK_LINK_NAMES); do grep -qw $$name link_rx.v || exit 0; done; \
+    echo +define+RELOCK_PROBES)
+
+.PHONY: relock
+
+# The design files are Verilog-2005 and the cell models use SystemVerilog
+# system tasks, so each design file is read through a wrapper that sets its
+# keywords, as in the top-level testbench.
+relock:
+	@rm -rf $(BUILD)/relock && mkdir -p $(BUILD)/relock/rtl
+	@for file in $(RELOCK_RTL); do \
+	    test -f $(RELOCK_RTL_DIR)/$$file || { echo "$(RELOCK_RTL_DIR)/$$file is missing"; exit 1; }; \
+	    printf '`begin_keywords "1364-2005"\n`include "%s"\n`end_keywords\n' $(RELOCK_RTL_DIR)/$$file \
+	        > $(BUILD)/relock/rtl/$$file; \
+	done
+	verilator --cc --exe --build --timing --timescale 1ns/1ps -j $(RELOCK_JOBS) \
+	    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style $(RELOCK_PROBES) \
+	    -CFLAGS "-std=c++17 -O2" -LDFLAGS -pthread -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+	    --top-module relock_tb -Mdir $(BUILD)/relock relock_tb.sv $(RELOCK_CELLS) \
+	    $(addprefix $(BUILD)/relock/rtl/,$(RELOCK_RTL)) relock_tb.cpp > $(BUILD)/relock/build.log 2>&1 \
+	    || (tail -30 $(BUILD)/relock/build.log; exit 1)
+	$(BUILD)/relock/Vrelock_tb +jobs=$(RELOCK_JOBS) +log=$(BUILD)/relock/trials.txt $(RELOCK_ARGS)
+
+# relock-planted runs the bench on rtl/link_lane.v of RELOCK_REFERENCE, the
+# last commit whose lane counted its lock run only after the delay had
+# settled, and passes only if the run fails.
+RELOCK_REFERENCE ?= 670148d
+
+.PHONY: relock-planted
+
+relock-planted:
+	@rm -rf $(BUILD)/relock-planted && mkdir -p $(BUILD)/relock-planted/rtl
+	cp $(addprefix $(ROOT)/rtl/,$(RELOCK_RTL)) $(BUILD)/relock-planted/rtl/
+	git -C $(ROOT) show $(RELOCK_REFERENCE):rtl/link_lane.v > $(BUILD)/relock-planted/rtl/link_lane.v
+	! cmp -s $(ROOT)/rtl/link_lane.v $(BUILD)/relock-planted/rtl/link_lane.v
+	@if $(MAKE) --no-print-directory relock BUILD=$(BUILD)/relock-planted \
+	        RELOCK_RTL_DIR=$(BUILD)/relock-planted/rtl > $(BUILD)/relock-planted/run.log 2>&1; then \
+	    tail -3 $(BUILD)/relock-planted/run.log; \
+	    echo "FAIL: the bench passed the lane of $(RELOCK_REFERENCE)"; exit 1; \
+	else tail -3 $(BUILD)/relock-planted/run.log; \
+	    echo "PASS: the bench failed on the lane of $(RELOCK_REFERENCE), as it must"; fi

@@ -462,7 +462,9 @@ The Ethernet cases are listed in the following table.
 
 The cases of the following table cover the timing-stream, reset and counter
 rules. Each failed on 5c750d5, before the design was mended, with the report
-line given, and passes at 550d213.
+line given, and passes at 550d213. tb_relock_limit was written later and
+failed on 670148d, whose lanes counted their lock run only after the delay
+had settled.
 
 | Case                     | Rule                                                   | Failure on 5c750d5 |
 |--------------------------|--------------------------------------------------------|--------------------|
@@ -478,6 +480,7 @@ line given, and passes at 550d213.
 | tb_bunch_stop_mac_load   | the same with the bunch clock stopped for 2 us          | the same merged frame |
 | tb_eth_ref_clock_stop    | eth_rst held while eth_ref_clk is absent (Clock and Reset Plan, section 3.2) | `eth_rst low at 51.010000 us, while the clock is absent` |
 | tb_fifo_reset_sides      | each side of every asynchronous FIFO changes only on its own clock (Clock and Reset Plan, section 4) | `derandomizer read side: 1 changes` |
+| tb_relock_limit          | a link whose clean input returns exactly 256 frames before an orbit frame runs from that orbit frame, here with lane 2 at its slowest training phase and a wrong bit offset valid for 15 or 16 frames of its search (Design Specification, sections 6.4 and 15) | `link 0 frames flagged by the RTL: 7422..7426 10678..11293` at 670148d, links 0 and 1 relock an orbit late |
 
 In this testbench the count started on the wrong engine cycle for timing words
 from 7.8 to 2.5 ns before the edge on 5c750d5, and it did not stop at 7.8 or
