@@ -170,6 +170,28 @@ module hit_release (
     // Per-link frame ring and release FIFO
     // ========================================================================
 
+    // Oldest release first, then the oldest frame of that release
+    function [6:1] pick_of;
+        input [6:1]  queued;
+        input [11:0] since;
+        reg   [1:0]  oldest;
+        reg   [6:1]  eldest;
+        integer      k;
+        begin
+            oldest = 2'd0;
+            for (k = 1; k < 7; k = k + 1)
+                if (queued[k] && since[2*(k-1)+1])
+                    oldest[1] = 1'b1;
+            for (k = 1; k < 7; k = k + 1)
+                if (queued[k] && since[2*(k-1)+1] == oldest[1] && since[2*(k-1)])
+                    oldest[0] = 1'b1;
+            for (k = 1; k < 7; k = k + 1)
+                eldest[k] = queued[k] && since[2*(k-1) +: 2] == oldest;
+            for (k = 1; k < 7; k = k + 1)
+                pick_of[k] = eldest[k] && (eldest >> k) == 6'd0;
+        end
+    endfunction
+
     wire [2:0]      pop_valid;
     wire [3*PW-1:0] pop_data;
     wire [3*NP-1:0] pop_ports;
@@ -251,31 +273,42 @@ module hit_release (
             // since release on every frame of the ring. Hits leave from the
             // oldest release first and within one release from the oldest
             // frame first, which is the order in which a FIFO is filled.
+            // The choice is registered: it is formed from the next queue
+            // state, so the head leaves its frame in two LUT levels and the
+            // choice logic stays beside the ring.
             reg [6:1]  queued;
             reg [11:0] since;
+            reg [6:1]  pick;
+            reg [6:1]  queued_next;
+            reg [11:0] since_next;
+            integer    age;
 
-            reg [1:0]    oldest;
-            reg [6:1]    eldest;
-            reg [6:1]    pick;
-            integer k;
+            wire [6:1] left = queued & ~pick;
 
             always @(*) begin
-                oldest = 2'd0;
-                for (k = 1; k < 7; k = k + 1)
-                    if (queued[k] && since[2*(k-1)+1])
-                        oldest[1] = 1'b1;
-                for (k = 1; k < 7; k = k + 1)
-                    if (queued[k] && since[2*(k-1)+1] == oldest[1] && since[2*(k-1)])
-                        oldest[0] = 1'b1;
+                queued_next = left;
+                since_next  = since;
+                if (rst || clear || !sync_ok) begin
+                    queued_next = 6'd0;
+                end else if (!cross_phase) begin
+                    queued_next     = {left[5:1], enter_early[1] | enter_late} | {2'b00, enter_early[4:2], 1'b0};
+                    since_next[1:0] = {1'b0, enter_late};
+                    for (age = 2; age < 5; age = age + 1)
+                        since_next[2*(age-1) +: 2] = enter_early[age] ? 2'd0 : since[2*(age-2) +: 2] + 2'd1;
+                    for (age = 5; age < 7; age = age + 1)
+                        since_next[2*(age-1) +: 2] = since[2*(age-2) +: 2] + 2'd1;
+                end
+            end
 
-                for (k = 1; k < 7; k = k + 1)
-                    eldest[k] = queued[k] && since[2*(k-1) +: 2] == oldest;
-                for (k = 1; k < 7; k = k + 1)
-                    pick[k] = eldest[k] && (eldest >> k) == 6'd0;
+            always @(posedge clk) begin
+                queued <= queued_next;
+                since  <= since_next;
+                pick   <= pick_of(queued_next, since_next);
             end
 
             reg  [PW-1:0] head;
             reg  [NP-1:0] head_ports;
+            integer k;
 
             always @(*) begin
                 head       = {PW{1'b0}};
@@ -286,24 +319,7 @@ module hit_release (
                 end
             end
 
-            wire          pop = sync_ok && !clear && queued != 6'd0;
-            wire [6:1]    left = queued & ~pick;
-            integer age;
-
-            always @(posedge clk) begin
-                if (rst || clear || !sync_ok) begin
-                    queued <= 6'd0;
-                end else if (!cross_phase) begin
-                    queued     <= {left[5:1], enter_early[1] | enter_late} | {2'b00, enter_early[4:2], 1'b0};
-                    since[1:0] <= {1'b0, enter_late};
-                    for (age = 2; age < 5; age = age + 1)
-                        since[2*(age-1) +: 2] <= enter_early[age] ? 2'd0 : since[2*(age-2) +: 2] + 2'd1;
-                    for (age = 5; age < 7; age = age + 1)
-                        since[2*(age-1) +: 2] <= since[2*(age-2) +: 2] + 2'd1;
-                end else begin
-                    queued <= left;
-                end
-            end
+            wire pop = sync_ok && !clear && queued != 6'd0;
 
             // Masked hits are counted as their frame arrives
             always @(posedge clk) begin
@@ -318,6 +334,12 @@ module hit_release (
             assign pop_ports[NP*link +: NP] = head_ports;
 
 `ifndef SYNTHESIS
+            always @(posedge clk)
+                if (!rst && pick != pick_of(queued, since)) begin
+                    $display("hit release: link %0d registered choice differs from its queue", link);
+                    $stop;
+                end
+
             // A queued hit must leave before its frame leaves the ring and
             // before its count of crossings since release wraps
             always @(posedge clk)

@@ -168,7 +168,7 @@ module timing_rx (
     // phase 1 at alignments 2 and 3
     wire       word_ok   = parity_ok[aligned];
     wire       word_orb  = bits[aligned + 3];
-    wire       due_orb   = orbit_crossing == 12'd1;
+    reg        due_orb;
     wire       word_error = !word_ok || word_orb != due_orb;
 
     // The count starts at the orbit word one orbit after the second. The move
@@ -312,6 +312,18 @@ module timing_rx (
             count_next = cross_count + 16'd1;
     end
 
+    // The orbit word is due at orbit crossing 1. The flag is a register
+    // beside the word decode, loaded as the orbit crossing changes, because
+    // the crossing register sits with its loads across the device.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            due_orb <= 1'b0;
+        else if (count_start)
+            due_orb <= load_cycles[2:1] == 2'd1;
+        else if (cross_phase && sync_ok)
+            due_orb <= orbit_crossing == 12'd0;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             sync_ok        <= 1'b0;
@@ -393,6 +405,13 @@ module timing_rx (
     always @(posedge clk) begin
         if (!rst && !sync_ok && orbit_count != 32'd0) begin
             $display("timing_rx: orbit count %0d before the count started", orbit_count);
+            $stop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst && due_orb != (orbit_crossing == 12'd1)) begin
+            $display("timing_rx: the orbit word flag differs from the orbit crossing");
             $stop;
         end
     end
