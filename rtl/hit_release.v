@@ -273,22 +273,47 @@ module hit_release (
             // since release on every frame of the ring. Hits leave from the
             // oldest release first and within one release from the oldest
             // frame first, which is the order in which a FIFO is filled.
-            // The choice is registered: it is formed from the next queue
-            // state, so the head leaves its frame in two LUT levels and the
-            // choice logic stays beside the ring.
+            // The choice is registered, so the head leaves its frame in two
+            // LUT levels. It is formed for the next queue state from the
+            // present one: at the move every entry left queued is older than
+            // the frames that enter, so a new frame is chosen only when no
+            // older entry is left. The clear and the count start, which come
+            // from across the device, gate it last.
             reg [6:1]  queued;
             reg [11:0] since;
             reg [6:1]  pick;
             reg [6:1]  queued_next;
             reg [11:0] since_next;
+            reg [6:1]  entering_pick;
             integer    age;
 
-            wire [6:1] left = queued & ~pick;
+            wire [6:1] left        = queued & ~pick;
+            wire       kill        = rst || clear || !sync_ok;
+            wire [6:1] kept_pick   = pick_of(left, since);
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [6:1] moved_pick  = pick_of({1'b0, left[5:1]}, {2'b00, since[9:0]});
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire       early_open  = ~held & started;
+            wire       left_older  = left[5:1] != 5'd0;
+
+            always @(*) begin
+                entering_pick = 6'd0;
+                if (early_before && moving[PW])
+                    entering_pick[1] = 1'b1;
+                else if (early_open && moving[EW*3 + PW + 4])
+                    entering_pick[4] = 1'b1;
+                else if (early_open && moving[EW*2 + PW + 3])
+                    entering_pick[3] = 1'b1;
+                else if (early_open && moving[EW + PW + 2])
+                    entering_pick[2] = 1'b1;
+                else if (early_open && moving[PW + 1])
+                    entering_pick[1] = 1'b1;
+            end
 
             always @(*) begin
                 queued_next = left;
                 since_next  = since;
-                if (rst || clear || !sync_ok) begin
+                if (kill) begin
                     queued_next = 6'd0;
                 end else if (!cross_phase) begin
                     queued_next     = {left[5:1], enter_early[1] | enter_late} | {2'b00, enter_early[4:2], 1'b0};
@@ -303,7 +328,14 @@ module hit_release (
             always @(posedge clk) begin
                 queued <= queued_next;
                 since  <= since_next;
-                pick   <= pick_of(queued_next, since_next);
+                if (kill)
+                    pick <= 6'd0;
+                else if (cross_phase)
+                    pick <= kept_pick;
+                else if (left_older)
+                    pick <= {moved_pick[5:1], 1'b0};
+                else
+                    pick <= entering_pick;
             end
 
             reg  [PW-1:0] head;
