@@ -68,12 +68,12 @@ pack: synth
 # Placement and routing
 # ----------------------------------------------------------------------------
 
-# Seed 1 is the committed seed: on c768f94 it met every clock on grade 8 and
-# missed on grade 7, like every other seed (Place-and-Route Runs after the
-# Reset and Timing-Stream Repairs, section 4).
+# Seed 1 is the committed seed. The engines' block RAMs have fixed sites
+# (flow/floorplan_brams.py), because the placer scattered each engine's tables
+# over a whole row without them.
 RUN_DIR   := $(BUILD)/pnr/speed$(SPEED)_seed$(SEED)
 CONFIG    := $(RUN_DIR)/dtbx_top.config
-FLOORPLAN :=
+FLOORPLAN ?= flow/floorplan_brams.py
 
 # A timing failure still leaves the log and report, so the summary is written
 # before the stage fails. router2 is used because router1 stalled with over

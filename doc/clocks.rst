@@ -357,7 +357,9 @@ the clear, the vote one phase register for its input registers, one for its
 first stage and one for the rest. Every copy is a kept instance, because
 synthesis merges equal flip-flops inside a module. The release decodes the group ports of a frame
 when it arrives and puts every hit into its FIFO a cycle after the frame has
-been read, so the head choice starts from registers. Each pop leaves through
+been read, so the head choice starts from registers. The choice is itself a
+register, formed a cycle ahead from the present queue with the clear and the
+count start applied last, so the head leaves the ring in two LUT levels. Each pop leaves through
 one transport register per link, with a load flag per group port, and then a
 port register per group, which the placer can put beside its engine, so the route across the device has a cycle
 of its own (Design Specification, sections 7.1 and 7.2). The earlier release
@@ -366,19 +368,21 @@ stage to the latency budget. Each link receiver drives its wire rates, spy
 and engine-side synchronizer from a run register of its own, so those far
 loads do not pull the receive-clock state logic away from the lanes.
 
-The flow places the design with nextpnr's static placer and no region
-constraints. A floorplan with the 24 engines in four bands of six on the
-block RAM rows (22, 46, 70 and 82), in group order as a snake so that
-neighbouring groups sit side by side, and the vote in the middle of the device
-is kept in flow/floorplan.py and is used with ``make pnr FLOORPLAN=
-flow/floorplan.py``. On the netlist of the first complete run the static
-placer did not finish its strict legalisation with these regions within 35
-minutes on either grade, with 20 % of the LUT cells still overlapping, while
-the same netlist placed without regions in 14 minutes. A second option,
-flow/floorplan_links.py, keeps only each link's receive-clock flip-flops and
-lane LUTs in a region beside its pins. The static placer did not legalise
-with it either (10 % of the LUT cells overlapping after 15 minutes at 81 %
-fill), and the heap placer with the engine regions did not finish its
-analytical placement in 35 minutes, so both options stay unused. The
-placement pictures of the run records show where the placer puts the engines
-without regions.
+The flow places the design with nextpnr's static placer. The five block
+RAMs of every engine have fixed sites, side by side in the middle of the
+engine's span of a block RAM row, with the engines in four bands of six on
+the rows 22, 46, 70 and 82 in group order as a snake, so that neighbouring
+groups sit side by side (flow/floorplan_brams.py, a pre-place script). Every
+other cell, the rest of the block RAMs included, is placed freely, and the
+engine's logic gathers around its tables. Without the sites the placer spread
+the tables of one engine over up to 100 columns of a row, and the route from
+a table to its lane was the worst path of a grade-7 run.
+
+Regions for whole units were tried and are not used. With the engines in
+regions of the same bands and the vote in the middle of the device
+(flow/floorplan.py), the static placer did not finish its strict
+legalisation within 35 minutes on either grade, with 20 % of the LUT cells
+still overlapping, and the heap placer did not finish its analytical
+placement. Regions for each link's receive-clock flip-flops and lane LUTs
+beside its pins (flow/floorplan_links.py) did not legalise either (10 % of
+the LUT cells overlapping after 15 minutes at 81 % fill).

@@ -153,6 +153,12 @@ is independent of the keystream, the false-lock probability is below 2^-61 per
 search. A noisy wire with a constant payload cannot hold a wrong offset,
 because the keystream changes its bits in every frame.
 
+The eye training of the lane's input delay picks the first offset that the
+search takes. The 64 frames are counted at that offset from the start of the
+delay's move to the middle of the eye, so the move and the count overlap. An
+invalid header during the move restarts the count at the same offset, and
+the search moves on only after the delay has settled.
+
 3.5 Frame Checks
 ----------------
 
@@ -286,18 +292,21 @@ timing.
 
 A link that loses a lane or its framing is flagged from the first bad or
 missing frame. It searches again, and it is good from the first orbit frame
-after all four lanes have relocked. Eye training and lane lock take 144 to 206
+after all four lanes have relocked. Eye training and lane lock take 76 to 161
 frames from the end of an rx reset, depending on the phase of the lanes, so the
-link runs from the first orbit frame that starts at least 146 to 208 frames
-after it. After a clock stop the clock monitor adds 43 to 45 crossings (Clock
-and Reset Plan, section 3.2), so the orbit frame must start at least 189 to 253
-frames after the clock returns. A lane whose search also finds valid headers at
-a wrong bit offset for eight frames, in about one link of ten, takes up to seven
-frames more (16 when the wrong offset holds for 16 frames).
-The model takes the link as good from
-the first orbit frame at or after r + 256, where r is the first frame of the
-clean input. The two agree whenever no orbit frame falls between r + 180 and r +
-256, and the testbench places its link faults so. A lost frame reaches the
+link can run from an orbit frame that starts 77 to 163 frames after it. After
+a clock stop the clock monitor releases the rx reset 42 to 45 frames after the
+clock returns (Clock and Reset Plan, section 3.2), and the link can run from
+an orbit frame 125 to 209 frames after the clock returns. A lane whose search
+also finds valid headers at a wrong bit offset for eight frames or more, in
+about one link of fifty with hit data, takes longer, at most 223 frames after
+a clock stop and 175 after an rx reset when the wrong offset holds for 16 to
+19 frames. These figures come from 1,812 trials of the link receiver and its
+clock monitor alone (unit test unit-relock), so every relock ends within the
+256 frames of section 15. The model takes the link as good from the first
+orbit frame at or after r + 256, where r is the first frame of the clean
+input. The two agree whenever no orbit frame falls between r + 77 and r + 256,
+and the testbench places its link faults so. A lost frame reaches the
 lanes without valid headers, so the link counts it bad until a lane has seen
 four invalid headers in a row (section 3.4), and every later frame up to that
 orbit frame is missing. The other two links are not affected.
