@@ -271,21 +271,44 @@ module async_fifo #(
             // popped, so the FIFO holds as many entries as the direct form.
             // The available flag is formed a cycle ahead from the second
             // synchronizer stage, which delays each write by one more cycle.
+            // The available and valid flags already include the open flag,
+            // and room is set while fewer than two entries are owed.
             reg  [P-1:0]     rd_count;
             reg  [P:0]       rd_count_next;
             reg  [P:0]       rd_gray_next;
             reg              available;
             reg  [1:0]       owed;
+            reg              room;
             reg  [1:0]       held;
             reg              arriving_1;
             reg              arriving_2;
-            reg              head_valid;
+            reg              valid;
             reg  [WIDTH-1:0] head;
             reg  [WIDTH-1:0] spare;
             wire [WIDTH-1:0] ram_q;
-            wire             pop        = rd_pop && head_valid && rd_open;
-            wire             fetch      = available && rd_open && (owed != 2'd2 || pop);
+            wire             pop         = rd_pop && valid;
+            wire             fetch       = available && (room || pop);
             wire [P:0]       count_after = rd_count_next + 1'b1;
+
+            // The pop comes from the consumer's logic. The next state of
+            // each flag is formed from registers alone for a cycle without
+            // and with a pop, and kept as LUT outputs, so the pop meets a
+            // single LUT before each register of this side.
+            (* keep *) wire       more_after_fetch = rd_gray_next != wr_gray_s2 && rd_open_now;
+            (* keep *) wire       more_now         = rd_gray != wr_gray_s2 && rd_open_now;
+            (* keep *) wire       available_idle   = available && room ? more_after_fetch : more_now;
+            (* keep *) wire       available_popped = available ? more_after_fetch : more_now;
+            (* keep *) wire [1:0] owed_idle        = owed + {1'b0, available && room};
+            (* keep *) wire [1:0] owed_popped      = owed + {1'b0, available} - 2'd1;
+            (* keep *) wire [1:0] held_idle        = held + {1'b0, arriving_2};
+            (* keep *) wire [1:0] held_popped      = held + {1'b0, arriving_2} - 2'd1;
+            (* keep *) wire       stays            = (arriving_2 || held == 2'd2) && rd_open_now;
+            (* keep *) wire       stays_unpopped   = held == 2'd1 && rd_open_now;
+            (* keep *) wire       head_fill        = arriving_2 && held == 2'd0;
+            (* keep *) wire       head_shift       = (arriving_2 && held == 2'd1) || held == 2'd2;
+            (* keep *) wire       spare_fill       = arriving_2 && held == 2'd1;
+            (* keep *) wire       room_idle        = owed_idle != 2'd2;
+            (* keep *) wire       room_popped      = owed_popped != 2'd2;
 
             block_ram #(
                 .WIDTH      (WIDTH),
@@ -309,10 +332,11 @@ module async_fifo #(
                     rd_gray_next  <= {{P{1'b0}}, 1'b1};
                     available     <= 1'b0;
                     owed          <= 2'd0;
+                    room          <= 1'b1;
                     held          <= 2'd0;
                     arriving_1    <= 1'b0;
                     arriving_2    <= 1'b0;
-                    head_valid    <= 1'b0;
+                    valid         <= 1'b0;
                 end else begin
                     if (fetch) begin
                         rd_count      <= rd_count_next[P-1:0];
@@ -320,25 +344,26 @@ module async_fifo #(
                         rd_gray       <= rd_gray_next;
                         rd_gray_next  <= count_after ^ (count_after >> 1);
                     end
-                    available  <= fetch ? rd_gray_next != wr_gray_s2 : rd_gray != wr_gray_s2;
-                    owed       <= owed + {1'b0, fetch} - {1'b0, pop};
+                    available  <= pop ? available_popped : available_idle;
+                    owed       <= pop ? owed_popped : owed_idle;
+                    room       <= pop ? room_popped : room_idle;
                     arriving_1 <= fetch;
                     arriving_2 <= arriving_1;
-                    held       <= held + {1'b0, arriving_2} - {1'b0, pop};
-                    head_valid <= arriving_2 || held == 2'd2 || (held == 2'd1 && !pop);
+                    held       <= pop ? held_popped : held_idle;
+                    valid      <= stays || (stays_unpopped && !pop);
                 end
             end
 
             // The word of a fetch in cycle t is on ram_q in cycle t + 2
             always @(posedge rd_clk) begin
-                if ((arriving_2 && (held == 2'd0 || (held == 2'd1 && pop))) || (held == 2'd2 && pop))
+                if (head_fill || (head_shift && pop))
                     head <= held == 2'd2 ? spare : ram_q;
-                if (arriving_2 && held == 2'd1 && !pop)
+                if (spare_fill && !pop)
                     spare <= ram_q;
             end
 
             assign rd_data  = head;
-            assign rd_valid = head_valid && rd_open;
+            assign rd_valid = valid;
 
         end
     endgenerate

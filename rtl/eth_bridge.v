@@ -9,7 +9,7 @@ module eth_bridge (
     input  wire        fifo_valid,
     input  wire [33:0] fifo_data,
     input  wire        fifo_open,
-    output wire        fifo_pop,
+    output wire        fifo_ready,
 
     output reg         bus_request,
     output reg         bus_write,
@@ -94,24 +94,35 @@ module eth_bridge (
 
     // Each entry is registered as it is popped and handled in the next
     // cycle. Popping stops at every end mark until that mark is handled.
+    // The FIFO pops its valid head while fifo_ready is set, and the bridge
+    // takes the entry from the same two registers, so the pop decision is
+    // not passed back and forth between the units within one cycle. The
+    // entry kind is decoded as the entry is taken.
     reg        loading;
-    reg        entry_taken;
-    reg [1:0]  entry_type;
+    reg        word_taken;
+    reg        start_taken;
+    reg        mark_taken;
+    reg        good_taken;
     reg [31:0] entry;
+    wire       take        = loading && fifo_valid;
+    wire       entry_taken = word_taken || start_taken || mark_taken;
 
-    assign fifo_pop = loading && fifo_valid;
+    assign fifo_ready = loading;
 
     always @(posedge clk) begin
         if (rst) begin
-            entry_taken <= 1'b0;
-            entry_type  <= ENTRY_DATA;
+            word_taken  <= 1'b0;
+            start_taken <= 1'b0;
+            mark_taken  <= 1'b0;
+            good_taken  <= 1'b0;
             entry       <= 32'h0;
         end else begin
-            entry_taken <= fifo_pop;
-            if (fifo_pop) begin
-                entry_type <= fifo_data[33:32];
-                entry      <= fifo_data[31:0];
-            end
+            word_taken  <= take && fifo_data[33:32] == ENTRY_DATA;
+            start_taken <= take && fifo_data[33:32] == ENTRY_START;
+            mark_taken  <= take && fifo_data[33];
+            good_taken  <= take && fifo_data[33:32] == ENTRY_GOOD;
+            if (take)
+                entry <= fifo_data[31:0];
         end
     end
 
@@ -127,8 +138,7 @@ module eth_bridge (
     reg [5:0]  remaining;
     reg [31:0] result;
 
-    wire loading_word = entry_taken && entry_type == ENTRY_DATA;
-    wire request_good = entry_taken && entry_type == ENTRY_GOOD && runnable;
+    wire request_good = good_taken && runnable;
 
     // The request is taken a cycle after its end mark, from a register,
     // because the reply and event fields load about 140 flip-flops on it. Nothing
@@ -143,6 +153,20 @@ module eth_bridge (
             accept <= request_good;
     end
 
+    // Loading stops at a popped end mark and starts again when the mark is
+    // handled without a request to run, or when the reply has left. It is
+    // set only in LOAD, so the pop of a mark needs no state decode.
+    always @(posedge clk) begin
+        if (rst)
+            loading <= 1'b1;
+        else if (mark_taken)
+            loading <= !request_good;
+        else if (take && fifo_data[33])
+            loading <= 1'b0;
+        else if (state == REPLY && reply_sent)
+            loading <= 1'b1;
+    end
+
     always @* begin
         buffer_write  = 1'b0;
         write_address = 7'd0;
@@ -150,9 +174,9 @@ module eth_bridge (
         read_address  = reply_read_address;
         case (state)
             LOAD: begin
-                if (loading_word && step == 2'd2)
+                if (word_taken && step == 2'd2)
                     buffer_write = 1'b1;
-                if (loading_word && step == 2'd3) begin
+                if (word_taken && step == 2'd3) begin
                     buffer_write  = words_left != 7'd0;
                     write_address = loaded + 7'd1;
                 end
@@ -182,7 +206,6 @@ module eth_bridge (
     always @(posedge clk) begin
         if (rst) begin
             state             <= LOAD;
-            loading           <= 1'b1;
             step              <= 2'd0;
             source            <= 48'h0;
             sequence_number   <= 16'h0;
@@ -208,48 +231,43 @@ module eth_bridge (
 
             case (state)
                 LOAD: begin
-                    if (fifo_pop && fifo_data[33])
-                        loading <= 1'b0;
-
                     // An entry popped before the FIFO closed is still handled
                     if (!fifo_open) begin
                         step     <= 2'd0;
                         runnable <= 1'b0;
                     end
 
-                    if (entry_taken) begin
+                    if (entry_taken)
                         runnable <= 1'b0;
-                        case (entry_type)
-                            ENTRY_START: begin
-                                source[47:16] <= entry;
-                                step          <= 2'd1;
-                                loaded        <= 7'd0;
-                            end
-                            ENTRY_DATA: begin
-                                if (step == 2'd1) begin
-                                    source[15:0]    <= entry[31:16];
-                                    sequence_number <= entry[15:0];
-                                    step            <= 2'd2;
-                                end else if (step == 2'd2) begin
-                                    count      <= entry[29:24];
-                                    words_left <= {entry[29:24], 1'b0};
-                                    step       <= 2'd3;
-                                end else if (step == 2'd3) begin
-                                    if (words_left == 7'd0)
-                                        step <= 2'd0;
-                                    else begin
-                                        loaded     <= loaded + 7'd1;
-                                        words_left <= words_left - 7'd1;
-                                        runnable   <= words_left == 7'd1;
-                                    end
-                                end
-                            end
-                            default: begin
-                                step    <= 2'd0;
-                                loading <= !request_good;
-                            end
-                        endcase
+
+                    if (start_taken) begin
+                        source[47:16] <= entry;
+                        step          <= 2'd1;
+                        loaded        <= 7'd0;
                     end
+
+                    if (word_taken) begin
+                        if (step == 2'd1) begin
+                            source[15:0]    <= entry[31:16];
+                            sequence_number <= entry[15:0];
+                            step            <= 2'd2;
+                        end else if (step == 2'd2) begin
+                            count      <= entry[29:24];
+                            words_left <= {entry[29:24], 1'b0};
+                            step       <= 2'd3;
+                        end else if (step == 2'd3) begin
+                            if (words_left == 7'd0)
+                                step <= 2'd0;
+                            else begin
+                                loaded     <= loaded + 7'd1;
+                                words_left <= words_left - 7'd1;
+                                runnable   <= words_left == 7'd1;
+                            end
+                        end
+                    end
+
+                    if (mark_taken)
+                        step <= 2'd0;
 
                     if (accept) begin
                         state             <= FETCH_OP;
@@ -301,7 +319,6 @@ module eth_bridge (
                 REPLY:
                     if (reply_sent) begin
                         reply_ready <= 1'b0;
-                        loading     <= 1'b1;
                         state       <= LOAD;
                     end
 

@@ -83,7 +83,7 @@ module eth_core (
     // eth_rx to eth FIFO
     // ========================================================================
 
-    wire        fifo_pop;
+    wire        fifo_ready;
     wire        fifo_valid;
     wire [33:0] fifo_read_data;
     wire        fifo_read_open;
@@ -102,7 +102,7 @@ module eth_core (
         .wr_full (fifo_full),
         .rd_clk  (eth_clk),
         .rd_rst  (eth_rst_unit[0]),
-        .rd_pop  (fifo_pop),
+        .rd_pop  (fifo_ready),
         .rd_valid(fifo_valid),
         .rd_data (fifo_read_data),
         .rd_open (fifo_read_open)
@@ -165,7 +165,7 @@ module eth_core (
         .fifo_valid         (fifo_valid),
         .fifo_data          (fifo_read_data),
         .fifo_open          (fifo_read_open),
-        .fifo_pop           (fifo_pop),
+        .fifo_ready         (fifo_ready),
         .bus_request        (bus_request),
         .bus_write          (bus_write),
         .bus_address        (bus_address),

@@ -79,7 +79,6 @@ module regs_eth (
     wire [2:0]  slot    = a[4:2];
 
     reg        request_1;
-    reg        request;
     reg        id_1, version_1, soft_reset_1, status_1, rate_gate_1;
     reg        spy_control_1, spy_start_1, spy_status_1, spy_data_1;
     reg        mdio_cmd_1, mdio_status_1;
@@ -88,13 +87,10 @@ module regs_eth (
     reg [5:0]  engine_1;
 
     always @(posedge eth_clk or posedge eth_rst)
-        if (eth_rst) begin
+        if (eth_rst)
             request_1 <= 1'b0;
-            request   <= 1'b0;
-        end else begin
+        else
             request_1 <= bus_request;
-            request   <= request_1;
-        end
 
     // A request for the registers of this unit, from the stage-1 flags, so
     // the loads of the local reply start at a flip-flop
@@ -106,16 +102,14 @@ module regs_eth (
         else
             local_request <= request_1 && !(|engine_1) && !(|rate_1);
 
-    // Local copies of the write flag and data, which the bridge holds from
-    // the request on, and of the MDIO unit's busy flag, so the loads of the
-    // local reply start at flip-flops of this unit. A request comes at least
-    // four cycles after the one before, so the copies are always current.
-    reg        write;
+    // Local copies of the write data, which the bridge holds from the
+    // request on, and of the MDIO unit's busy flag, so the loads of the local
+    // reply start at flip-flops of this unit. A request comes at least four
+    // cycles after the one before, so the copies are always current.
     reg [31:0] wdata;
     reg        mdio_busy_seen;
 
     always @(posedge eth_clk) begin
-        write          <= bus_write;
         wdata          <= bus_wdata;
         mdio_busy_seen <= mdio_busy;
     end
@@ -152,28 +146,57 @@ module regs_eth (
         engine_1[5] <= aligned && a[15:4] == 12'h210;
     end
 
-    reg        is_id, is_version, is_soft_reset, is_status, is_rate_gate;
+    reg        is_id, is_version, is_status, is_rate_gate;
     reg        is_spy_control, is_spy_start, is_spy_status, is_spy_data;
-    reg        is_mdio_cmd, is_mdio_status, is_unmapped;
-    reg [4:0]  is_eth_count;
+    reg        is_mdio_status, is_unmapped;
 
     always @(posedge eth_clk) begin
         is_id          <= id_1;
         is_version     <= version_1;
-        is_soft_reset  <= soft_reset_1;
         is_status      <= status_1;
         is_rate_gate   <= rate_gate_1;
         is_spy_control <= spy_control_1;
         is_spy_start   <= spy_start_1;
         is_spy_status  <= spy_status_1;
         is_spy_data    <= spy_data_1;
-        is_mdio_cmd    <= mdio_cmd_1;
         is_mdio_status <= mdio_status_1;
-        is_eth_count   <= eth_count_1;
         is_unmapped    <= !(id_1 || version_1 || soft_reset_1 || status_1 || rate_gate_1
                             || spy_control_1 || spy_start_1 || spy_status_1 || spy_data_1
                             || mdio_cmd_1 || mdio_status_1 || |eth_count_1);
     end
+
+    // Write strobes of the writable registers and the read and clear flags
+    // of the Ethernet counters, each driving only its own register's logic.
+    // They load from the stage-1 flags and bus_write in the cycle in which
+    // the flags above load, so in every cycle each equals the product of
+    // request flags, address flags and write flag that it replaces.
+    reg       soft_reset_write;
+    reg       rate_gate_write;
+    reg       spy_control_write;
+    reg       spy_start_write;
+    reg       mdio_command_write;
+    reg [4:0] count_clear;
+    reg [4:0] count_pick;
+
+    always @(posedge eth_clk or posedge eth_rst)
+        if (eth_rst) begin
+            soft_reset_write   <= 1'b0;
+            rate_gate_write    <= 1'b0;
+            spy_control_write  <= 1'b0;
+            spy_start_write    <= 1'b0;
+            mdio_command_write <= 1'b0;
+            count_clear        <= 5'b00000;
+        end else begin
+            soft_reset_write   <= request_1 && bus_write && soft_reset_1;
+            rate_gate_write    <= request_1 && bus_write && rate_gate_1;
+            spy_control_write  <= request_1 && bus_write && spy_control_1;
+            spy_start_write    <= request_1 && bus_write && spy_start_1;
+            mdio_command_write <= request_1 && bus_write && mdio_cmd_1;
+            count_clear        <= request_1 && !bus_write ? eth_count_1 : 5'b00000;
+        end
+
+    always @(posedge eth_clk)
+        count_pick <= bus_write ? 5'b00000 : eth_count_1;
 
     // ========================================================================
     // Handshakes to the engine and rx domains
@@ -264,7 +287,6 @@ module regs_eth (
     // starts the next value.
     wire [4:0]  count_event = {ev_event_sent, ev_reply_sent, ev_request_lost,
                                ev_frame_discarded, ev_frame_taken};
-    wire [4:0]  count_read  = request && !write ? is_eth_count : 5'b00000;
     reg  [31:0] eth_count [0:4];
     reg  [31:0] count_word;
 
@@ -274,7 +296,7 @@ module regs_eth (
                 eth_count[m] <= 32'd0;
         end else begin
             for (m = 0; m < 5; m = m + 1)
-                if (count_read[m])
+                if (count_clear[m])
                     eth_count[m] <= {31'd0, count_event[m]};
                 else if (count_event[m] && eth_count[m] != 32'hFFFFFFFF)
                     eth_count[m] <= eth_count[m] + 32'd1;
@@ -283,7 +305,7 @@ module regs_eth (
     always @(*) begin
         count_word = 32'd0;
         for (m = 0; m < 5; m = m + 1)
-            count_word = count_word | ({32{is_eth_count[m]}} & eth_count[m]);
+            count_word = count_word | ({32{count_pick[m]}} & eth_count[m]);
     end
 
     // ========================================================================
@@ -297,6 +319,7 @@ module regs_eth (
 
     reg        local_done;
     reg [31:0] local_rdata;
+    reg [31:0] count_rdata;
     reg [1:0]  local_status;
     reg [2:0]  spy_wait;
     reg [4:0]  arm_count;
@@ -305,7 +328,9 @@ module regs_eth (
 
     assign spy_read_index = a[11:2];
 
-    // The decode is one-hot, so the read data is an AND-OR of the sources
+    // The decode is one-hot, so the read data is an AND-OR of the sources.
+    // The counters have a reply register of their own, which is zero after
+    // any other request, and the two registers are ORed in the reply.
     wire [31:0] read_value = ({32{is_id}}          & ID_VALUE)
                            | ({32{is_version}}     & VERSION_VALUE)
                            | ({32{is_status}}      & {25'd0, status_sync})
@@ -313,8 +338,7 @@ module regs_eth (
                            | ({32{is_spy_control}} & {30'd0, spy_source})
                            | ({32{is_spy_start}}   & spy_start)
                            | ({32{is_spy_status}}  & {29'd0, spy_state})
-                           | ({32{is_mdio_status}} & {15'd0, mdio_busy_seen, mdio_rdata})
-                           | ({32{!write}}         & count_word);
+                           | ({32{is_mdio_status}} & {15'd0, mdio_busy_seen, mdio_rdata});
 
     always @(posedge eth_clk or posedge eth_rst) begin
         if (eth_rst) begin
@@ -330,6 +354,7 @@ module regs_eth (
             spy_start     <= 32'd0;
             local_done    <= 1'b0;
             local_rdata   <= 32'd0;
+            count_rdata   <= 32'd0;
             local_status  <= STATUS_OK;
             spy_wait      <= 3'd0;
             arm_count     <= 5'd0;
@@ -355,43 +380,46 @@ module regs_eth (
                     local_done <= 1'b1;
             end
 
-            // Spy data, three cycles after the index
-            if (spy_wait[2]) begin
-                local_done  <= 1'b1;
-                local_rdata <= spy_state[2] ? spy_read_data : 32'd0;
-            end
+            // Spy data, seven cycles after the address. The bridge still holds
+            // the spy address then, so read_value is zero and the two sources
+            // of the register are simply ORed.
+            if (spy_wait[2])
+                local_done <= 1'b1;
+
+            if (local_request || spy_wait[2])
+                local_rdata <= read_value
+                             | (spy_wait[2] && spy_state[2] ? spy_read_data : 32'd0);
 
             if (local_request) begin
-                local_rdata  <= read_value;
+                count_rdata  <= count_word;
                 local_status <= is_unmapped ? STATUS_ADDRESS : STATUS_OK;
-                local_done   <= !is_spy_data && !(is_spy_control && write && wdata[2]);
+                local_done   <= !is_spy_data && !(spy_control_write && wdata[2]);
 
                 if (is_spy_data)
                     spy_wait <= 3'b001;
+            end
 
-                if (write) begin
-                    if (is_soft_reset && wdata[4:0] != 5'd0) begin
-                        reset_bits  <= wdata[4:0];
-                        reset_count <= RESET_HOLD;
-                    end
-                    if (is_rate_gate)
-                        rate_gate <= wdata[15:0];
-                    if (is_spy_control) begin
-                        spy_source <= wdata[1:0];
-                        spy_arm    <= wdata[2];
-                        if (wdata[2])
-                            arm_count <= ARM_HOLD;
-                    end
-                    if (is_spy_start)
-                        spy_start <= wdata;
-                    if (is_mdio_cmd && !mdio_busy_seen) begin
-                        mdio_start    <= 1'b1;
-                        mdio_wdata    <= wdata[15:0];
-                        mdio_register <= wdata[20:16];
-                        mdio_phy      <= wdata[25:21];
-                        mdio_read     <= wdata[26];
-                    end
-                end
+            // Writes
+            if (soft_reset_write && wdata[4:0] != 5'd0) begin
+                reset_bits  <= wdata[4:0];
+                reset_count <= RESET_HOLD;
+            end
+            if (rate_gate_write)
+                rate_gate <= wdata[15:0];
+            if (spy_control_write) begin
+                spy_source <= wdata[1:0];
+                spy_arm    <= wdata[2];
+                if (wdata[2])
+                    arm_count <= ARM_HOLD;
+            end
+            if (spy_start_write)
+                spy_start <= wdata;
+            if (mdio_command_write && !mdio_busy_seen) begin
+                mdio_start    <= 1'b1;
+                mdio_wdata    <= wdata[15:0];
+                mdio_register <= wdata[20:16];
+                mdio_phy      <= wdata[25:21];
+                mdio_read     <= wdata[26];
             end
         end
     end
@@ -408,7 +436,7 @@ module regs_eth (
         end else begin
             bus_done <= local_done || |link_done;
             if (local_done) begin
-                bus_rdata  <= local_rdata;
+                bus_rdata  <= local_rdata | count_rdata;
                 bus_status <= local_status;
             end else if (link_done[0]) begin
                 bus_rdata  <= link_rdata[31:0];

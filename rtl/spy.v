@@ -110,7 +110,6 @@ module spy (
                 .data       (lanes_q),
                 .state      (capture_state[3*k +: 3]),
                 .eth_clk    (eth_clk),
-                .selected   (active == k),
                 .read_index (spy_read_index),
                 .read_data  (capture_data[32*k +: 32])
             );
@@ -151,7 +150,6 @@ module spy (
         .data       (prim_data),
         .state      (capture_state[9 +: 3]),
         .eth_clk    (eth_clk),
-        .selected   (active == 2'd3),
         .read_index (spy_read_index),
         .read_data  (capture_data[96 +: 32])
     );
@@ -178,10 +176,16 @@ module spy (
 
     assign spy_state = state_sync[3*active +: 3];
 
-    // Every buffer but the chosen one reads as zero, so the words are ORed
-    always @(posedge eth_clk)
-        spy_read_data <= capture_data[31:0] | capture_data[63:32] | capture_data[95:64]
-                       | capture_data[127:96];
+    // The source of a read follows its index through the two cycles of the
+    // buffers, so the word comes from the source armed when it was addressed
+    reg [1:0] read_source_1;
+    reg [1:0] read_source_2;
+
+    always @(posedge eth_clk) begin
+        read_source_1 <= active;
+        read_source_2 <= read_source_1;
+        spy_read_data <= capture_data[32*read_source_2 +: 32];
+    end
 
 endmodule
 
@@ -203,9 +207,8 @@ module spy_capture (
     output wire [2:0]  state,
 
     input  wire        eth_clk,
-    input  wire        selected,
     input  wire [9:0]  read_index,
-    output reg  [31:0] read_data
+    output wire [31:0] read_data
 );
 
     // ------------------------------------------------------------------------
@@ -245,7 +248,6 @@ module spy_capture (
     reg         done;
     reg  [31:0] target;
     reg  [9:0]  address;
-    reg  [31:0] buffer [0:1023];
     reg         strobe_q;
     reg         match;
     reg  [31:0] data_q;
@@ -275,10 +277,6 @@ module spy_capture (
     end
 
     always @(posedge clk)
-        if (write)
-            buffer[address] <= data_q;
-
-    always @(posedge clk)
         if (arm) begin
             target  <= start;
             address <= 10'd0;
@@ -303,22 +301,37 @@ module spy_capture (
     assign state = {done, capturing, armed};
 
     // ------------------------------------------------------------------------
-    // Read port, eth clock
+    // Buffer, read on the eth clock
     // ------------------------------------------------------------------------
-    // The block RAM's output reset clears the word of a buffer not chosen.
-    // The word is registered once more before the source choice, because the
-    // block RAM's output delay leaves no room in the eth cycle for a route
-    // to another unit's logic.
-    reg [31:0] read_word;
+    // The word leaves the block RAM's own output register two eth cycles
+    // after its index, because the array output alone leaves no room in the
+    // eth cycle for a route to another unit's logic. The index reaches the
+    // block RAM through a register of each buffer, because the bus address
+    // that it comes from also runs to the register decode and the links.
+    // The bus holds the address for the whole request, and the register unit
+    // takes the word seven cycles after the address changes, so the extra
+    // cycle is covered.
+    wire [9:0] index_q;
 
-    always @(posedge eth_clk)
-        if (!selected)
-            read_word <= 32'd0;
-        else
-            read_word <= buffer[read_index];
+    copy_word #(.WIDTH(10)) index_copy (
+        .clk (eth_clk),
+        .d   (read_index),
+        .q   (index_q)
+    );
 
-    always @(posedge eth_clk)
-        read_data <= read_word;
+    block_ram #(
+        .WIDTH      (32),
+        .ADDR_BITS  (10),
+        .TWO_CLOCKS (1)
+    ) buffer (
+        .wr_clk     (clk),
+        .wr_en      (write),
+        .wr_address (address),
+        .wr_data    (data_q),
+        .rd_clk     (eth_clk),
+        .rd_address (index_q),
+        .rd_data    (read_data)
+    );
 
 endmodule
 

@@ -22,7 +22,8 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SOURCES = ["rtl/reg_link.v", "rtl/event_counters.v", "rtl/regs_eth.v",
-           "rtl/regs_engine.v", "rtl/wire_rates.v", "rtl/spy.v"]
+           "rtl/regs_engine.v", "rtl/wire_rates.v", "rtl/spy.v",
+           "rtl/block_ram.v", "rtl/copy_word.v", "sim/ecp5/DP16KD.v"]
 TESTBENCH = "tests/units/regs_tb.v"
 LINT_TOPS = ["regs_eth", "regs_engine", "wire_rates", "spy", "event_counters"]
 TIME_LIMIT = 900
@@ -60,8 +61,8 @@ PLANTED = [
      "lanes_q <= {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};",
      "lanes_q <= lanes;"),
     ("spy_unchosen_buffer_read", "rtl/spy.v",
-     "        if (!selected)\n",
-     "        if (1'b0)\n"),
+     "spy_read_data <= capture_data[32*read_source_2 +: 32];",
+     "spy_read_data <= capture_data[31:0] | capture_data[63:32] | capture_data[95:64] | capture_data[127:96];"),
 ]
 
 
@@ -108,6 +109,7 @@ def planted_one(build, name, path, original, fault):
     copy = os.path.join(build, "planted", name)
     shutil.rmtree(copy, ignore_errors=True)
     os.makedirs(os.path.join(copy, "rtl"))
+    os.makedirs(os.path.join(copy, "sim", "ecp5"))
     for source in SOURCES:
         shutil.copy(os.path.join(ROOT, source), os.path.join(copy, source))
     target = os.path.join(copy, path)
