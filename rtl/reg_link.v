@@ -83,7 +83,20 @@ module reg_link_request #(
     reg                  ack_match;
     reg                  timer_end;
     wire                 matched = req && ack_match;
-    wire                 issue   = !req && pending && gap == {GAP_BITS{1'b0}};
+
+    // The issue is a register, loaded a cycle ahead, because it enables the
+    // request registers, which sit towards the target across the device. A
+    // request issues when the line is low, one is pending and the gap has
+    // run out, and none can issue in the cycle after an issue.
+    reg                  issue;
+    wire                 issue_next = !issue && !req && (start || pending)
+                                   && gap[GAP_BITS-1:1] == {(GAP_BITS-1){1'b0}};
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            issue <= 1'b0;
+        else
+            issue <= issue_next;
 
     // The tag, address and data have no reset, because an eth reset drops
     // the line at any time and the target may sample them for two more of
@@ -155,6 +168,14 @@ module reg_link_request #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && issue != (!req && pending && gap == {GAP_BITS{1'b0}})) begin
+            $display("reg_link: the registered issue differs from its terms");
+            $stop;
+        end
+`endif
 
 endmodule
 
