@@ -123,6 +123,58 @@ module dtbx_top (
         .rx_clock_ok      (rx_clock_ok)
     );
 
+    // ------------------------------------------------------------------------
+    // Engine reset copies
+    // ------------------------------------------------------------------------
+    // Every engine-domain unit takes its reset from a kept copy of the last
+    // synchronizer stage beside it, and the copies take their asynchronous
+    // set from one of six copies of the start-up reset, so no single
+    // flip-flop drives reset pins across the device. A set copy releases a
+    // cycle after tx_rst, while engine_rst_next still holds every copy set,
+    // so each copy equals engine_rst in every cycle. Set copies 0 to 3 serve
+    // six engines each, 4 the decoder, the links and the transmitter, and 5
+    // the release, vote, readout, register unit and spy.
+    localparam UNIT_TIMING  = 0;
+    localparam UNIT_LINK    = 1;
+    localparam UNIT_RELEASE = 4;
+    localparam UNIT_VOTE    = 5;
+    localparam UNIT_PRIM    = 6;
+    localparam UNIT_READOUT = 7;
+    localparam UNIT_REGS    = 8;
+    localparam UNIT_SPY     = 9;
+
+    wire [5:0] engine_set;
+    wire [9:0] unit_rst;
+
+    genvar set_copy, unit;
+    generate
+        for (set_copy = 0; set_copy < 6; set_copy = set_copy + 1) begin : g_engine_set
+            reset_copy set_stage (
+                .clk (engine_clk),
+                .set (engine_rst_set),
+                .d   (1'b0),
+                .q   (engine_set[set_copy])
+            );
+        end
+
+        for (unit = 0; unit < 10; unit = unit + 1) begin : g_unit_reset
+            reset_copy reset (
+                .clk (engine_clk),
+                .set (engine_set[unit < UNIT_RELEASE || unit == UNIT_PRIM ? 4 : 5]),
+                .d   (engine_rst_next),
+                .q   (unit_rst[unit])
+            );
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    always @(posedge engine_clk)
+        if (unit_rst != {10{engine_rst}}) begin
+            $display("dtbx_top: a unit's engine reset copy differs from engine_rst");
+            $stop;
+        end
+`endif
+
     // Copies of the eth reset's last stage for the MAC's I/O and management,
     // its request FIFO, bridge and transmitter, the registers and the spy,
     // each asserting and releasing in the same cycle as eth_rst, which the
@@ -162,7 +214,7 @@ module dtbx_top (
 
     timing_rx timing_rx (
         .clk                (engine_clk),
-        .rst                (engine_rst),
+        .rst                (unit_rst[UNIT_TIMING]),
         .ttc                (ttc),
         .sync_ok            (sync_ok),
         .cross_count        (cross_count),
@@ -226,7 +278,7 @@ module dtbx_top (
                 .rx_lane_tap     (),
                 .rx_link_run     (rx_link_run[link]),
                 .clk             (engine_clk),
-                .rst             (engine_rst),
+                .rst             (unit_rst[UNIT_LINK + link]),
                 .sync_ok         (sync_ok),
                 .cross_phase     (cross_phase),
                 .cross_count     (cross_count),
@@ -260,7 +312,7 @@ module dtbx_top (
 
     hit_release hit_release (
         .clk           (engine_clk),
-        .rst           (engine_rst),
+        .rst           (unit_rst[UNIT_RELEASE]),
         .clear_next    (resync_clear_next),
         .sync_ok       (sync_ok),
         .count_next    (count_next),
@@ -299,13 +351,21 @@ module dtbx_top (
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
             wire engine_rst_local;
+
+`ifndef SYNTHESIS
+            always @(posedge engine_clk)
+                if (engine_rst_local != engine_rst) begin
+                    $display("dtbx_top: engine %0d reset copy differs from engine_rst", group);
+                    $stop;
+                end
+`endif
             wire engine_clear;
 
             // count and phase through the relay of this engine's six
             if (group % 6 == 0) begin : g_relay
                 count_relay relay (
                     .clk       (engine_clk),
-                    .rst       (engine_rst),
+                    .rst       (engine_rst_local),
                     .count_in  (cross_count[5:0]),
                     .phase_in  (cross_phase),
                     .count_out (relayed_count[6*(group/6) +: 6]),
@@ -316,7 +376,7 @@ module dtbx_top (
             // own reset and clear registers beside the engine
             fanout fanout (
                 .clk        (engine_clk),
-                .rst_set    (engine_rst_set),
+                .rst_set    (engine_set[group/6]),
                 .rst_next   (engine_rst_next),
                 .clear_next (engine_clear_next[group/6]),
                 .rst        (engine_rst_local),
@@ -369,7 +429,7 @@ module dtbx_top (
 
     vote vote (
         .clk          (engine_clk),
-        .rst          (engine_rst),
+        .rst          (unit_rst[UNIT_VOTE]),
         .phase_next   (phase_next),
         .cand_n       (cand_n),
         .cand_n1      (cand_n1),
@@ -394,7 +454,7 @@ module dtbx_top (
         .clk            (engine_clk),
         .tx_eclk        (tx_eclk),
         .tx_rst         (tx_rst),
-        .rst            (engine_rst),
+        .rst            (unit_rst[UNIT_PRIM]),
         .count_next     (count_next),
         .phase_next     (phase_next),
         .orbit_crossing (orbit_crossing),
@@ -426,7 +486,7 @@ module dtbx_top (
 
     readout readout (
         .clk                (engine_clk),
-        .rst                (engine_rst),
+        .rst                (unit_rst[UNIT_READOUT]),
         .cross_count        (cross_count),
         .cross_phase        (cross_phase),
         .orbit_crossing     (orbit_crossing),
@@ -621,7 +681,7 @@ module dtbx_top (
 
     regs_engine regs_engine (
         .clk               (engine_clk),
-        .rst               (engine_rst),
+        .rst               (unit_rst[UNIT_REGS]),
         .engine_req        (engine_req),
         .engine_tag        (engine_tag),
         .engine_write      (engine_write),
@@ -685,7 +745,7 @@ module dtbx_top (
         .frame_bad       (rx_frame_bad),
         .link_run        (rx_link_run),
         .engine_clk      (engine_clk),
-        .engine_rst      (engine_rst),
+        .engine_rst      (unit_rst[UNIT_SPY]),
         .prim_word       (prim_word),
         .prim_word_valid (prim_word_valid),
         .orbit_crossing  (orbit_crossing),
