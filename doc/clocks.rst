@@ -107,10 +107,16 @@ The clock monitors and the primitive link's framing and ODDRX2F cells take
 tx_rst, so a soft reset of the engine domain leaves the links running and the
 primitive frames leaving.
 
-The last stage of the engine_rst synchronizer is repeated beside every engine,
-set at once by tx_rst and loaded from engine_sync[1] or the synchronized soft
-reset, so each engine has its own reset register that asserts and releases in
-the same cycle as engine_rst. The
+The last stage of the engine_rst synchronizer is repeated beside every engine
+and every other engine-domain unit (the decoder, each link receiver, the
+release, the vote, the transmitter, the readout, the register unit and the
+spy), loaded from engine_sync[1] or the synchronized soft reset, so each has
+its own reset register that asserts and releases in the same cycle as
+engine_rst. The copies are set at once by one of six copies of tx_rst, one for
+each six engines, one for the decoder, links and transmitter and one for the
+other units. A set copy has a constant zero input, so it releases a cycle after
+tx_rst, while the copies it sets are still loaded with ones, and a simulation
+check stops a run where any copy differs from engine_rst. The
 resynchronization clear of each engine is likewise a register of its own,
 loaded from the decoder's next-cycle clear. Both sit in one fanout instance per
 engine, and synthesis keeps the hierarchy, so the copies are never merged.
@@ -349,7 +355,7 @@ ageing each take their own register of the count or the phase, so no copy has
 to serve loads at both ends of an engine that the placer has spread between
 block RAM rows. The
 engine reset and the resync clear reach every engine through one fanout
-instance per engine, which repeats the last stage of the reset synchronizer
+instance per engine (section 3), which repeats the last stage of the reset synchronizer
 and holds its own clear register, fed from one of four copies of the
 decoder's next-cycle clear, each serving six engines. The release stage, the
 vote and the transmitter keep their own copies of the count, the phase and

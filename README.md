@@ -41,7 +41,8 @@ target, the short and long top-level testbench cases against the model
 readout events), the bin ring's forwarding check, the bin ring and the vote
 against their earlier versions cycle by cycle, the planted engine faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
-with their planted faults, the asynchronous FIFO under one-sided resets,
+with their planted faults, the link receiver's relock time (with the lane of
+670148d planted), the asynchronous FIFO under one-sided resets,
 the first stage of every synchronizer (flow/check_synchronizers.py, with a
 planted bad input), the LPF's clock frequencies against the clock table of
 the Clock and Reset Plan (with a halved frequency planted), and the planted
@@ -76,51 +77,43 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5); timing-stream realignment and phase window, one-sided FIFO resets, eth reset source and the corrected statements and added rules | c768f94 |
+| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5); timing-stream realignment and phase window, one-sided FIFO resets, eth reset source and the corrected statements and added rules; spy kept through an eth reset, relock figures, block RAM sites and reset tree | 2c94132 |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), item words carrying the engine's signs and curvatures, 1,950 exact proof tracks | c93db41, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 42 of 42 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides | 550d213, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
-| Unit testbenches | pass | readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 550d213, checks `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Top-level testbench against the model | 44 of 44 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides; tb_spy_eth_reset and tb_relock_limit failed on 670148d | 2c94132, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | link relock 1,812 trials, at most 223 frames from the clean input to the link run against 256 (the lane of 670148d planted: 268, 37 trials over), readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 2c94132, checks `unit-relock`, `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
 | Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 550d213, check `mutants` |
 | Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 550d213, checks `lint`, `synchronizers`, `pins` |
-| Whole-design synthesis and packing | done, every unit built | 53,667 LUTs, 603 LUT RAMs, 39,571 FFs, 154 block RAMs (92b4624), 59,549 LUT cells after packing (c768f94) | runs/pnr-reset-repairs |
+| Whole-design synthesis and packing | done, every unit built | 53,827 LUTs, 603 LUT RAMs, 39,701 FFs, 154 block RAMs, 59,713 LUT cells after packing | 2c94132, runs/pnr-grade7-closure |
 | Device fit and planning limit of 75 % of the LUT cells | met | 71 % | 550d213, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
-| Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | c768f94 seed 1: engine 83.58, eth 136.67, eth_rx 166.14, receive 109.28 / 107.91 / 123.52 MHz; seeds 2, 3 and 4: engine 90.35, 83.96 and 86.56 MHz, every other clock met; no hold violation reported, every crossing within its bound | runs/pnr-reset-repairs |
-| Place and route, grade 7 | missed on every seed | c768f94 seed 1: engine 64.99, eth 112.31 MHz; seeds 2, 3 and 4: engine 74.24, 76.84 and 80.15 MHz, eth 120.70, 126.14 and 115.21 MHz; best full closure a821b81 seed 1 (engine 81.41, eth 128.92 MHz), before the repairs | runs/pnr-reset-repairs, runs/pnr-bin-ring-vote |
+| Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | seed 1: engine 96.67, eth 152.72, eth_rx 197.36, receive 109.18 / 107.85 / 101.99 MHz; seeds 2, 3 and 4: engine 97.66, 86.39 and 101.51 MHz, every other clock met; no hold violation reported, every crossing within its bound | 2c94132, runs/pnr-grade7-closure |
+| Place and route, grade 7 | met on all four seeds, the committed seed 1 among them | seed 1: engine 86.88, eth 138.50, eth_rx 164.72, receive 116.74 / 108.23 / 93.48 MHz; seeds 2, 3 and 4: engine 91.31, 80.85 and 87.34 MHz, eth 127.21, 137.06 and 127.70 MHz; no hold violation reported, closest crossing 4.93 of 8 ns | 2c94132, runs/pnr-grade7-closure |
 | Out-of-context timing, engine (target 106.7 MHz) | met on both grades | grade 8: 144.59 / 141.16 MHz, grade 7: 116.21 / 118.91 MHz (two hit ports, seeds 1 / 2) | a31bea3, runs/pnr-bin-ring-vote |
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
 | Out-of-context timing, vote and release | met on both grades | vote 153.21 / 165.81 MHz (grade 8), 139.41 MHz (grade 7 seed 1); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | bfa27eb, runs/pnr-bin-ring-vote; ea31c97, runs/release-transport |
-| Out-of-context timing, counters, rates, spy | met, except the spy's eth clock on grade 7 | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz, spy eth_clk 170.42 / 142.94 MHz (grade 8 / 7, seed 1) | f39a028, runs/counter-area |
-| Bitstream | packs on every run that met every clock | c768f94, grade 8 seeds 1 to 4 | runs/pnr-reset-repairs |
+| Out-of-context timing, counters, rates, spy | met on both grades | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz (grade 8 / 7, seed 1, f39a028, runs/counter-area); spy eth_clk 306.47 / 310.56 MHz on grade 7 seeds 1 / 2 with the block RAM's output register, run before the spy's index register was added | 49855b3 without its index register, record in the commit message |
+| Bitstream | packs on every run that met every clock | 2c94132, grade 8 and grade 7 seeds 1 to 4 | runs/pnr-grade7-closure |
 | I/O budgets, coverage, netlist and four-state runs | not started | | |
 
 ## Known Issues
 
-1. Grade 7 misses on every seed of the mended design, so the release rule
-   of the committed seed and one other is not met on grade 7. Three netlists
-   in a row (978064d, 92b4624, c768f94) were placed and routed on all four
-   seeds, each with fixes for the worst paths of the one before. On
-   c768f94 the engine clock reached 64.99 to 80.15 MHz and eth_clk 112.31 to
-   126.14 MHz, and every seed ended in a different single long route between
-   units (a quotient block RAM to its lane, the release's clear gate, the
-   decoder's command decode, the register unit's reply select, the spy's
-   capture read), none of which repeats on a second seed
-   (runs/pnr-reset-repairs, section 5). The best grade-7 run of the mended
-   design, 92b4624 seed 3, met the engine clock at 83.52 MHz and missed
-   eth_clk at 115.23 MHz. Before the repairs a821b81 met every clock on
-   grade 7 seed 1 only. The release's head choice (eight LUT levels in
-   front of the transport copies) and the lack of regions limit it. The
-   head, 550d213, differs from c768f94 only in that the per-engine reset and
-   clear registers are kept instances of reset_copy and copy_register; it
-   was not placed and routed.
+1. Grade 7 meets every clock on all four seeds of 2c94132, but with small
+   margins on some: engine 80.85 MHz on seed 3, where the closest path is
+   tx_rst's own route to the asynchronous resets of the clock monitors and
+   the transmitter framing (12.37 of 12.5 ns), and eth_clk 127.21 and
+   127.70 MHz on seeds 2 and 4, ending in the eth reset copy of the MAC's
+   I/O cells (runs/pnr-grade7-closure, section 5). The netlist before the
+   reset tree, d71561e, missed on seeds 1 and 4 through single reset routes
+   of 13 to 14 ns, so a change elsewhere can move a seed below target again.
 2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
    and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
-   to a few dozen wires and rose again to hundreds. Every run of a821b81,
-   978064d, 92b4624 and c768f94 routed.
+   to a few dozen wires and rose again to hundreds, and on 769d57a grade 7
+   seed 3 it rose from 32 to over 16,000 wires. Every run of 49855b3,
+   d71561e and 2c94132 routed.
 3. Some runs take long to route: router2 held one to seventy overused wires
    for more than a hundred iterations on some seeds, around the vote and the
    event counters in the middle of the device (runs/pnr-bin-ring-vote,
@@ -165,14 +158,14 @@ commit and the run that each figure comes from.
    lost or taken twice and the decoder keeps searching.
 10. The link receiver does not track the eye while running. Phase wander
     beyond about 1 ns slips a lane, which relocks with its link flagged.
-11. No nextpnr region is used. The static placer did not legalise with the
-    engine regions of flow/floorplan.py or the receive-side regions of
-    flow/floorplan_links.py, and the heap placer did not finish its
-    analytical placement with the engine regions in 35 minutes, so the
-    engines are not placed in group order. The two scripts stay in the tree,
-    outside the build and CI; the pnr target takes their output as
-    FLOORPLAN=, and they were last run at 8ac2b95 (flow/floorplan.py) and
-    0afbd55 (flow/floorplan_links.py).
+11. Only the engines' block RAMs have fixed sites (flow/floorplan_brams.py).
+    The static placer did not legalise with the whole-engine regions of
+    flow/floorplan.py or the receive-side regions of flow/floorplan_links.py,
+    and the heap placer did not finish its analytical placement with the
+    engine regions in 35 minutes. Those two scripts stay in the tree,
+    outside the build and CI; the pnr target takes them as FLOORPLAN=, and
+    they were last run at 8ac2b95 (flow/floorplan.py) and 0afbd55
+    (flow/floorplan_links.py).
 12. The engines' count copy differs from the decoder's count in the three
     cycles after the count is loaded at its start. The store, queue and bins
     are empty then; no test looks at those cycles alone. The decoder loads
@@ -208,19 +201,20 @@ commit and the run that each figure comes from.
     simulation check skips the cycles in which its domain's reset is
     asserted, and the bin ring's read-during-write check the first cycle
     after them as well.
-15. The spy's eth clock reaches 142.94 MHz out of context on grade 7 against
-    166.7 (f39a028); 9b286fe registered its read word once more, which was
-    not timed out of context again, and the full-design runs meet 125 MHz.
-16. A link can need more than the 256 frames of the Design Specification,
-    section 15, to relock after a clock stop: a lane whose search meets
-    valid headers at a wrong bit offset, in about one link of ten, takes up
-    to 7 frames more (16 in rarer cases), so after a stop at the slowest
-    phase about 260 clean frames (section 6.4). The figures come from
-    simulations of the link receiver of 5c750d5 alone that were not
-    committed. The sentence of section 6.4 on when the model and the design
-    agree (no orbit frame between r + 180 and r + 256) was not derived again
-    for these figures; the testbench's link faults leave about 1,900 frames
-    of margin.
+15. The out-of-context runs of the release, the timing decoder and the
+    engine were not repeated after the registered release choice, the
+    registered orbit-word flag and the reset tree; those of the Ethernet
+    unit, register unit and spy were run before the spy's index register and
+    the registered handshake issue (runs/pnr-grade7-closure, section 6).
+16. The relock figures of the Design Specification, section 6.4 (at most 223
+    frames after a clock stop), come from the unit test unit-relock, which
+    runs the link receiver, its lanes and its clock monitor alone with the
+    behavioural cell models (25 ps DELAYF taps), an engine clock at exactly
+    the link frequency and no phase wander during a trial. It met a wrong
+    bit offset held for eight frames or more in about one link of fifty
+    with hit data and forces longer ones. The testbench case tb_relock_limit
+    places its wrong offset for the rx_rst release of the present clock
+    monitor, so a change of that release time would move it.
 17. The eth_ref_clk monitor runs on the engine clock, so an eth_ref_clk
     that stops and returns while the bunch clock is absent does not reset
     the eth domain (Clock and Reset Plan, section 3.2). An asynchronous FIFO
