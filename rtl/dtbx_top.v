@@ -351,14 +351,6 @@ module dtbx_top (
     generate
         for (group = 0; group < 24; group = group + 1) begin : g_engine
             wire engine_rst_local;
-
-`ifndef SYNTHESIS
-            always @(posedge engine_clk)
-                if (engine_rst_local != engine_rst) begin
-                    $display("dtbx_top: engine %0d reset copy differs from engine_rst", group);
-                    $stop;
-                end
-`endif
             wire engine_clear;
 
             // count and phase through the relay of this engine's six
@@ -382,6 +374,14 @@ module dtbx_top (
                 .rst        (engine_rst_local),
                 .clear      (engine_clear)
             );
+
+`ifndef SYNTHESIS
+            always @(posedge engine_clk)
+                if (engine_rst_local != engine_rst) begin
+                    $display("dtbx_top: engine %0d reset copy differs from engine_rst", group);
+                    $stop;
+                end
+`endif
 
             // Only groups 7, 8, 15 and 16 take hits from two links, so the
             // engine has two variants and synthesis maps each once

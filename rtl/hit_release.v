@@ -259,15 +259,16 @@ module hit_release (
             // crossing, one crossing, so it leaves after it and ahead of the
             // crossing after.
             wire [4*EW-1:0] moving = {ring, incoming};
-            reg  [4:1]      enter_early;
-            reg             enter_late;
+            reg  [4:1]      due_early;
+            wire            due_late = moving[PW];
             integer         e;
 
-            always @(*) begin
+            always @(*)
                 for (e = 1; e < 5; e = e + 1)
-                    enter_early[e] = release_early && moving[EW*(e-1) + PW + e];
-                enter_late = release_late && moving[PW];
-            end
+                    due_early[e] = moving[EW*(e-1) + PW + e];
+
+            wire [4:1] enter_early = {4{release_early}} & due_early;
+            wire       enter_late  = release_late && due_late;
 
             // The release FIFO is kept as a queued flag and the crossings
             // since release on every frame of the ring. Hits leave from the
@@ -298,21 +299,22 @@ module hit_release (
 
             always @(*) begin
                 entering_pick = 6'd0;
-                if (early_before && moving[PW])
+                if (early_before && due_late)
                     entering_pick[1] = 1'b1;
-                else if (early_open && moving[EW*3 + PW + 4])
+                else if (early_open && due_early[4])
                     entering_pick[4] = 1'b1;
-                else if (early_open && moving[EW*2 + PW + 3])
+                else if (early_open && due_early[3])
                     entering_pick[3] = 1'b1;
-                else if (early_open && moving[EW + PW + 2])
+                else if (early_open && due_early[2])
                     entering_pick[2] = 1'b1;
-                else if (early_open && moving[PW + 1])
+                else if (early_open && due_early[1])
                     entering_pick[1] = 1'b1;
             end
 
             always @(*) begin
                 queued_next = left;
                 since_next  = since;
+                age         = 0;
                 if (kill) begin
                     queued_next = 6'd0;
                 end else if (!cross_phase) begin

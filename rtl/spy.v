@@ -176,8 +176,8 @@ module spy (
 
     assign spy_state = state_sync[3*active +: 3];
 
-    // The source of a read follows its index through the two cycles of the
-    // buffers, so the word comes from the source armed when it was addressed
+    // The source choice is delayed with the read. A source changes only at
+    // an arm, which the register bus never issues while a read is in flight.
     reg [1:0] read_source_1;
     reg [1:0] read_source_2;
 
