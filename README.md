@@ -110,6 +110,10 @@ commit and the run that each figure comes from.
    I/O cells (runs/pnr-grade7-closure, section 5). The netlist before the
    reset tree, d71561e, missed on seeds 1 and 4 through single reset routes
    of 13 to 14 ns, so a change elsewhere can move a seed below target again.
+   The head's RTL differs from 2c94132 only in the release's naming of its
+   due flags and a loop index (hit_release proved equal to that of 2c94132
+   with yosys equiv_induct), comments and the place of a simulation check;
+   it was not placed and routed again.
 2. Some seeds of earlier netlists did not route: on a8f1d08 grade 8 seed 1
    and on 4c420a8 grade 8 seed 2 and grade 7 seed 2, router2's overuse fell
    to a few dozen wires and rose again to hundreds, and on 769d57a grade 7

@@ -182,4 +182,6 @@ framing directly and is the closest engine path on grade 7 seed 3 (12.37 of
 compares every reset copy with engine_rst, and the short and long testbench
 cases did not trip it, but the check does not cover the cycles while the
 engine clock is stopped. No region constraint other than the block RAM sites
-was used.
+was used. 77afca4, which names the release's due flags once and moves a
+simulation check, was not placed and routed; its hit_release was proved
+equal to that of 2c94132 with yosys equiv_induct.
