@@ -171,7 +171,23 @@ and transmitter framing (12.37 ns on seed 3) and a bin ring compare
 (11.45 ns); eth_clk ends in the eth reset copy of the MAC's I/O (7.22 to
 7.86 ns) and the bus address to a spy index register (7.30 ns).
 
-## 6 Not Run or Not Checked
+## 6 Out-of-Context Runs of the Ethernet Units
+
+The eth_clk repairs were timed out of context on grade 7 with `make ooc
+UNIT=... SPEED=7` at the default target (eth_clk 166.72 MHz), seeds 1 and 2,
+before and after the change, without the spy's index register and the
+registered handshake issue. eth_mac itself cannot run out of context, because
+nextpnr places its ODDRX1F cells only at top-level outputs, so eth_core
+was used. The figures in MHz are given in the following table.
+
+| Unit | Before, seeds 1 / 2 | After, seeds 1 / 2 |
+|---|---|---|
+| eth_core, eth_clk | 176.06 / 180.80 | 190.84 / 190.44 |
+| eth_core, eth_rx_clk | 194.59 / 208.46 | 209.56 / 199.24 |
+| regs_eth | 191.64 / 192.34 | 220.90 / 224.57 |
+| spy, eth_clk | 162.42 / 164.50 (missed) | 306.47 / 310.56 |
+
+## 7 Not Run or Not Checked
 
 The out-of-context runs of the release, decoder and engine were not repeated
 after these changes; those of the Ethernet unit, register unit and spy were
