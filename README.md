@@ -96,7 +96,7 @@ commit and the run that each figure comes from.
 | Out-of-context timing, link receiver | met on both grades | 1,427 LUT cells, receive clock 132 to 152 MHz, engine clock 135 to 153 MHz over grades 8 and 7 and seeds 1 and 2, with the I/O cells replaced by fabric stand-ins | a0123a2, runs/link-receiver-timing |
 | Out-of-context timing, readout, Ethernet, register units | met on both grades | grade 7 eth_clk: readout 253.29 / 204.50 MHz, Ethernet 193.87 / 194.82 MHz (eth_rx_clk 214.64 / 212.00), regs_eth 188.01 / 179.86 MHz against 166.7 | 30873bb, runs/eth-timing |
 | Out-of-context timing, vote and release | met on both grades | vote 153.21 / 165.81 MHz (grade 8), 139.41 MHz (grade 7 seed 1); release 139.92 MHz (grade 8), 112.42 / 122.52 MHz (grade 7) | bfa27eb, runs/pnr-bin-ring-vote; ea31c97, runs/release-transport |
-| Out-of-context timing, counters, rates, spy | met on both grades | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz (grade 8 / 7, seed 1, f39a028, runs/counter-area); spy eth_clk 306.47 / 310.56 MHz on grade 7 seeds 1 / 2 with the block RAM's output register, run before the spy's index register was added | 49855b3 without its index register, record in the commit message |
+| Out-of-context timing, counters, rates, spy | met on both grades | event counters 187.62 / 161.21 MHz, rates 199.20 / 167.11 MHz (grade 8 / 7, seed 1, f39a028, runs/counter-area); spy eth_clk 306.47 / 310.56 MHz on grade 7 seeds 1 / 2 with the block RAM's output register, run before the spy's index register was added | 49855b3 without its index register, runs/pnr-grade7-closure section 6 |
 | Bitstream | packs on every run that met every clock | 2c94132, grade 8 and grade 7 seeds 1 to 4 | runs/pnr-grade7-closure |
 | I/O budgets, coverage, netlist and four-state runs | not started | | |
 
@@ -210,7 +210,7 @@ commit and the run that each figure comes from.
     engine were not repeated after the registered release choice, the
     registered orbit-word flag and the reset tree; those of the Ethernet
     unit, register unit and spy were run before the spy's index register and
-    the registered handshake issue (runs/pnr-grade7-closure, section 6).
+    the registered handshake issue (runs/pnr-grade7-closure, section 7).
 16. The relock figures of the Design Specification, section 6.4 (at most 223
     frames after a clock stop), come from the unit test unit-relock, which
     runs the link receiver, its lanes and its clock monitor alone with the
