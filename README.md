@@ -28,9 +28,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
 `N passed, N failed` (14 minutes from a clean clone with an empty build folder
-and an empty HOME at commit 3f45969, 37 passed, 0 failed, with the listed
-miss five_job_burst reported as KNOWN; 120 s for the 44 short testbench
-cases and 27 s for the relock unit test). A check listed
+and an empty HOME at commit 2654861, 37 passed, 0 failed, with the listed
+miss five_job_burst reported as KNOWN; 126 s for the 44 short testbench
+cases and 29 s for the relock unit test). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
 or fails some other way.
@@ -85,10 +85,10 @@ commit and the run that each figure comes from.
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
 | Top-level testbench against the model | 44 of 44 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides; tb_spy_eth_reset and tb_relock_limit failed on 670148d | 2c94132, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
 | Unit testbenches | pass | link relock 1,812 trials, at most 223 frames from the clean input to the link run against 256 (the lane of 670148d planted: 268, 37 trials over), readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 2c94132, checks `unit-relock`, `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
-| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 3f45969, check `mutants` |
-| Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 3f45969, checks `lint`, `synchronizers`, `pins` |
+| Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 2654861, check `mutants` |
+| Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 2654861, checks `lint`, `synchronizers`, `pins` |
 | Whole-design synthesis and packing | done, every unit built | 53,827 LUTs, 603 LUT RAMs, 39,701 FFs, 154 block RAMs, 59,713 LUT cells after packing | 2c94132, runs/pnr-grade7-closure |
-| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | 3f45969, checks `fit` and `planning-limit` |
+| Device fit and planning limit of 75 % of the LUT cells | met | 71 % | 2654861, checks `fit` and `planning-limit` |
 | Engine area, budget 1,450 LUTs | missed | 1,663 (one hit port), 1,773 (two) | a8f1d08, runs/pnr-bin-ring-vote; Design Specification 8.8 |
 | Place and route, grade 8 | met on all four seeds, the committed seed 1 among them | seed 1: engine 96.67, eth 152.72, eth_rx 197.36, receive 109.18 / 107.85 / 101.99 MHz; seeds 2, 3 and 4: engine 97.66, 86.39 and 101.51 MHz, every other clock met; no hold violation reported, every crossing within its bound | 2c94132, runs/pnr-grade7-closure |
 | Place and route, grade 7 | met on all four seeds, the committed seed 1 among them | seed 1: engine 86.88, eth 138.50, eth_rx 164.72, receive 116.74 / 108.23 / 93.48 MHz; seeds 2, 3 and 4: engine 91.31, 80.85 and 87.34 MHz, eth 127.21, 137.06 and 127.70 MHz; no hold violation reported, closest crossing 4.93 of 8 ns | 2c94132, runs/pnr-grade7-closure |

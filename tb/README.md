@@ -97,7 +97,7 @@ in the third period of the count and the first half from the fourth.
 
 The short set is the CI check. It is run from the repository root as
 `make --no-print-directory -C tb BUILD=$PWD/build/tb JOBS=6 short`, which
-builds with 6 jobs and runs 6 cases side by side, and took 120 s for 44 cases at 3f45969
+builds with 6 jobs and runs 6 cases side by side, and took 126 s for 44 cases at 2654861
 in CI, build included.
 
 The diagnosis aids are listed in the following table. None of them changes the
