@@ -27,7 +27,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (14 minutes from a clean clone with an empty build folder
+`N passed, N failed` (15 minutes from a clean clone with an empty build folder
 and an empty HOME at commit 2654861, 37 passed, 0 failed, with the listed
 miss five_job_burst reported as KNOWN; 126 s for the 44 short testbench
 cases and 29 s for the relock unit test). A check listed
