@@ -314,10 +314,10 @@ orbit frame is missing. The other two links are not affected.
 A clock monitor on the engine clock holds the rx domain in reset while its
 forwarded clock is absent and releases it after the clock has been back for a
 fixed time, so the gearing start-up runs again. A clock that stops also strands
-the frames still inside the receiver, so the frame in progress at the stop and
-the one before it are missing, and the one before that as well when the clock
-stops in the first half of a frame. The FIFO is reset on both sides
-whenever either side is in reset.
+the frames still inside the receiver, so the frame in progress on the latest
+lane at the stop and the one before it are missing, and the one before that
+can be missing as well, depending on where the stop falls against the lane's
+gearing. The FIFO is reset on both sides whenever either side is in reset.
 
 6.5 Phase Bound
 ---------------

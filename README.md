@@ -245,3 +245,14 @@ commit and the run that each figure comes from.
     which Verilog takes as an implicit net: one such name was left by a merge
     and found by the clocks-resets unit test, not by lint. The RTL does not
     set `default_nettype none`.
+22. The model takes the two frames before the first frame of a clock stop
+    (state `C` of the link file, Design Specification, section 17.2) as
+    stranded, a fixed rule (kStopFlush in model/src/design.cpp, and section
+    17.5 for the spy), while the design loses the frame in progress on the
+    latest lane at the stop and the one before it, and the one before that
+    only at some phases of the lane's gearing (section 6.4). The testbench
+    stops the forwarded clock at a frame start. The cases with a clock stop
+    (tb_clock_stop and tb_eth_timeout with the clock centred and no skew,
+    tb_relock_limit with its two skewed links) pass; a case with other clock
+    phases or skews could find the design and the model one frame apart. No
+    such case was run.
