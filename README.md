@@ -78,7 +78,7 @@ commit and the run that each figure comes from.
 
 | Item | State | Figure | Commit, run |
 |---|---|---|---|
-| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5); timing-stream realignment and phase window, one-sided FIFO resets, eth reset source and the corrected statements and added rules; spy kept through an eth reset, relock figures, block RAM sites and reset tree | 2c94132 |
+| Specification, interface, review table | written | one-slot engine rules, two-part release with transport stage, wire-mask timing, fourth review (T1 to T5); timing-stream realignment and phase window, one-sided FIFO resets, eth reset source and the corrected statements and added rules; spy kept through an eth reset, relock figures, block RAM sites and reset tree; frames stranded at a link clock stop | 94d81a9 |
 | Mean-timer tables | proved | 28 entries, 74 items (26 four-layer, 48 three-layer), item words carrying the engine's signs and curvatures, 1,950 exact proof tracks | c93db41, check `tables` |
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
@@ -245,14 +245,12 @@ commit and the run that each figure comes from.
     which Verilog takes as an implicit net: one such name was left by a merge
     and found by the clocks-resets unit test, not by lint. The RTL does not
     set `default_nettype none`.
-22. The model takes the two frames before the first frame of a clock stop
-    (state `C` of the link file, Design Specification, section 17.2) as
-    stranded, a fixed rule (kStopFlush in model/src/design.cpp, and section
-    17.5 for the spy), while the design loses the frame in progress on the
-    latest lane at the stop and the one before it, and the one before that
-    only at some phases of the lane's gearing (section 6.4). The testbench
-    stops the forwarded clock at a frame start. The cases with a clock stop
-    (tb_clock_stop and tb_eth_timeout with the clock centred and no skew,
-    tb_relock_limit with its two skewed links) pass; a case with other clock
-    phases or skews could find the design and the model one frame apart. No
-    such case was run.
+22. The model strands a fixed two frames before the first stopped frame of a
+    link file (state `C`, Design Specification, section 17.2; kStopFlush in
+    model/src/design.cpp, and section 17.5 for the spy), while the frames
+    the design strands depend on the lane's gearing (section 6.4). The
+    testbench stops the forwarded clock at a frame start. The cases with a
+    clock stop (tb_clock_stop and tb_eth_timeout with the clock centred and
+    no skew, tb_relock_limit with its two skewed links) pass; a case with
+    other clock phases or skews could find the design and the model one
+    frame apart. No such case was run.
