@@ -314,8 +314,8 @@ Accept during resynchronization                          the event is built norm
 Accept within W crossings of the previous one            both events are built, overlapping hits go into both
 Resync word while a resync is pending                    one clear at the next orbit start
 Register request to a domain in reset                    timeout reply, nothing applied then or later
-Register request raised within two target cycles of      timeout reply and nothing applied, because the target
-the end of the target's reset                            has not yet seen the request line low, and the next
+Register request raised before the first edge of the     timeout reply and nothing applied, because the target
+target's clock after the end of its reset                has not seen the request line low, and the next
                                                          request is taken
 Acknowledge after its request has timed out, while the   discarded by its tag, and the outstanding request
 next request to that domain is outstanding               waits for its own (the timed-out write may have been
