@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# engine_faults.sh  Engine candidate and counter checks on planted faults
+# engine_faults.sh  Engine and register-handshake checks on planted faults
 # ============================================================================
 
 set -u
@@ -43,6 +43,8 @@ faults=(
     "no_overflow|mt_engine.v|s/^\( *assign ev_overflow *=\).*;/\1 1'b0;/|tb_queue_overflow|MISMATCH engine 15 overflow: model 7, RTL 0"
     "no_ghost_flag|mt_bins.v|s/cand_n  <= {suppress, early};/cand_n  <= {1'b0, early};/|tb_clean_tracks|mismatches in ghost flag"
     "no_later_parity|mt_bins.v|s/\(cand_n1 <= {read_valid ? read_rank : 6'd0, read_data\[15:0\]\)}/\1 \& 16'heeee}/|tb_queue_overflow|mismatches in bin n+1 hits"
+    "request_sync_not_reset|reg_link.v|s/^\( *\)req_sync <= 2'b11;/\1;/|tb_eth_reset_request|MISMATCH request 0 op 0 write 0014"
+    "request_issued_again|reg_link.v|s/^\( *\)pending <= 1'b0;\$/\1pending <= pending;/|tb_eth_registers|request line rose at"
 )
 
 # The reference design must not show any of the texts

@@ -47,6 +47,12 @@ constexpr int kEthRxBit  = 5;
 // Frame checks and counting in eth_rx take a few cycles after the last byte
 constexpr int64_t kIntakePs = 400000;
 
+// A target takes a request whose line is low at its first clock edge after
+// its reset ends, 12.5 ns at most after the release (Interface
+// Specification, section 2.2). A line that rises within two such cycles
+// after the release may go either way and is not checked.
+constexpr int64_t kReleaseGuardPs = 25000;
+
 int64_t crossing_of(int64_t time_ps, int64_t origin_ps)
 {
     int64_t relative = time_ps - origin_ps;
@@ -130,7 +136,24 @@ struct Exchange {
     dtbx::DecodedFrame reply;
     int64_t from_ps = 0;          // frame end at the pins
     int64_t to_ps = 0;            // reply start at the pins
+    std::vector<int64_t> rise_ps; // per operation, rise of its handshake's request line, or -1
 };
+
+// Handshake of an operation, which is also its domain's reset bit: 0 for
+// the engine, 1 + k for rx k, -1 for a register of the eth domain
+int handshake_line(uint16_t address)
+{
+    dtbx::RegisterInfo info;
+    if (!dtbx::register_info(address, info))
+        return -1;
+    if (info.domain == dtbx::Domain::kEngine)
+        return 0;
+    if (info.domain == dtbx::Domain::kRx)
+        return 1 + info.link;
+    return -1;
+}
+
+const char* const kLineNames[4] = {"engine", "rx0", "rx1", "rx2"};
 
 struct Transmitted {
     const PhyFrameReceived* frame = nullptr;
@@ -244,7 +267,53 @@ std::vector<Exchange> match_requests(const EthContext& context, const std::vecto
         if (!used[t] && transmitted[t].decoded.kind == dtbx::kReplyFrame)
             result.fail(text("reply with sequence %u at %.3f us answers no request in order",
                              transmitted[t].decoded.sequence, transmitted[t].frame->start_ps / 1e6));
+
+    // Rises of each handshake's request line, in order, to the operations
+    // of the answered requests on that domain. A request's rises lie between
+    // its frame end and its reply, and rises before its frame end belong to
+    // requests lost to a reset. One rise per operation.
+    std::array<size_t, 4> next_rise {};
+    for (Exchange& exchange : exchanges) {
+        if (!exchange.taken || !exchange.reply_frame)
+            continue;
+        const std::vector<dtbx::Operation>& operations = context.requests[exchange.request].operations;
+        exchange.rise_ps.assign(operations.size(), -1);
+        for (size_t line = 0; line < 4; ++line) {
+            const std::vector<int64_t>& rises = context.run.handshakes[line];
+            while (next_rise[line] < rises.size() && rises[next_rise[line]] < exchange.from_ps)
+                ++next_rise[line];
+        }
+        for (size_t k = 0; k < operations.size(); ++k) {
+            int line = handshake_line(operations[k].address);
+            if (line < 0)
+                continue;
+            const std::vector<int64_t>& rises = context.run.handshakes[size_t(line)];
+            size_t& next = next_rise[size_t(line)];
+            if (next < rises.size() && rises[next] < exchange.to_ps)
+                exchange.rise_ps[k] = rises[next++];
+            else
+                result.fail(text("request %zu op %zu (%04x): no rise of the %s request line before its reply",
+                                 exchange.request, k, operations[k].address, kLineNames[line]));
+        }
+        for (size_t line = 0; line < 4; ++line) {
+            const std::vector<int64_t>& rises = context.run.handshakes[line];
+            if (next_rise[line] < rises.size() && rises[next_rise[line]] < exchange.to_ps)
+                result.fail(text("request %zu: the %s request line rose at %.3f us for none of its operations",
+                                 exchange.request, kLineNames[line], rises[next_rise[line]] / 1e6));
+        }
+    }
     return exchanges;
+}
+
+// Domain of a handshake as its target sees the request: 1 when the line
+// rose with the domain in reset, so the target never takes it, whenever the
+// reset ends (Interface Specification, section 2.2); 0 when the domain is
+// out of reset from the guard before the rise to the reply; 2 otherwise
+int handshake_state(const Domains& domains, int bit, int64_t rise_ps, int64_t to_ps)
+{
+    if ((domains.at(rise_ps) >> bit) & 1)
+        return 1;
+    return domains.over(bit, rise_ps - kReleaseGuardPs, to_ps) == 0 ? 0 : 2;
 }
 
 // ============================================================================
@@ -435,10 +504,13 @@ std::string eth_model_inputs(const EthContext& context, const EthSpec& spec, dtb
         const RequestSpec& request = context.requests[exchange.request];
         int64_t low = crossing_of(exchange.from_ps, origin);
         int64_t high = crossing_of(exchange.to_ps, origin) + 1;
-        int engine = domains.over(kEngineBit, exchange.from_ps, exchange.to_ps);
-        for (const dtbx::Operation& operation : request.operations) {
+        for (size_t k = 0; k < request.operations.size(); ++k) {
+            const dtbx::Operation& operation = request.operations[k];
             if (!operation.write)
                 continue;
+            int64_t rise = k < exchange.rise_ps.size() ? exchange.rise_ps[k] : -1;
+            int engine = rise >= 0 ? handshake_state(domains, kEngineBit, rise, exchange.to_ps)
+                                   : domains.over(kEngineBit, exchange.from_ps, exchange.to_ps);
             uint16_t address = operation.address;
             bool engine_register = address == kAcceptLatency || address == kWindow || address == kEccInject ||
                                    (address >= kWireEnable && address < kWireEnable + 24);
@@ -576,6 +648,19 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
     while (engine_reset_next < engine_resets.size() && engine_resets[engine_reset_next].first <= origin)
         ++engine_reset_next;
 
+    // engine resets that began before a time return the engine registers to
+    // their reset values
+    auto apply_engine_resets = [&](int64_t time_ps) {
+        while (engine_reset_next < engine_resets.size() && engine_resets[engine_reset_next].first < time_ps) {
+            registers.engine_available = true;
+            for (uint16_t address = kWireEnable; address < kWireEnable + 24; address += 4)
+                registers.execute(dtbx::Operation{true, address, 0xffffffffu, 0});
+            registers.execute(dtbx::Operation{true, kAcceptLatency, 500, 0});
+            registers.execute(dtbx::Operation{true, kWindow, 16, 0});
+            ++engine_reset_next;
+        }
+    };
+
     // frame time at the spy, link frames 1.5 crossings after their period
     auto spy_frame_ps = [&](int64_t index) {
         return origin + index * kCrossingPs + (spy.source < dtbx::kLinks ? 3 * kCrossingPs / 2 : 0);
@@ -609,14 +694,7 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
             registers.eth_reset();
             ++eth_reset_next;
         }
-        while (engine_reset_next < engine_resets.size() && engine_resets[engine_reset_next].first < exchange.from_ps) {
-            registers.engine_available = true;
-            for (uint16_t address = kWireEnable; address < kWireEnable + 24; address += 4)
-                registers.execute(dtbx::Operation{true, address, 0xffffffffu, 0});
-            registers.execute(dtbx::Operation{true, kAcceptLatency, 500, 0});
-            registers.execute(dtbx::Operation{true, kWindow, 16, 0});
-            ++engine_reset_next;
-        }
+        apply_engine_resets(exchange.from_ps);
 
         int engine = domains.over(kEngineBit, exchange.from_ps, exchange.to_ps);
         std::array<int, dtbx::kLinks> rx {};
@@ -628,7 +706,8 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
         int64_t high_crossing = crossing_of(to, origin) + 1;
 
         std::vector<Expectation> expected;
-        for (const dtbx::Operation& operation : request.operations) {
+        for (size_t k = 0; k < request.operations.size(); ++k) {
+            const dtbx::Operation& operation = request.operations[k];
             Expectation expectation;
             dtbx::RegisterInfo info;
             bool known = dtbx::register_info(operation.address, info);
@@ -636,15 +715,26 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                                : info.domain == dtbx::Domain::kEngine ? engine
                                : info.domain == dtbx::Domain::kRx     ? rx[size_t(info.link)]
                                                                       : 0;
-            registers.engine_available = engine == 0;
+            // an operation of the engine or rx domains follows its own
+            // handshake: raised in reset it times out and is never applied
+            int line = handshake_line(operation.address);
+            int64_t rise = k < exchange.rise_ps.size() ? exchange.rise_ps[k] : -1;
+            if (line >= 0 && rise >= 0) {
+                availability = handshake_state(domains, line, rise, to);
+                apply_engine_resets(rise);
+                if (availability == 1 && domains.over(line, rise, to) == 2)
+                    ++result.raised_in_reset;
+            }
+            registers.engine_available = info.domain != dtbx::Domain::kEngine || availability == 0;
             for (int link = 0; link < dtbx::kLinks; ++link)
-                registers.rx_available[size_t(link)] = rx[size_t(link)] == 0;
+                registers.rx_available[size_t(link)] =
+                    info.domain != dtbx::Domain::kRx || info.link != link || availability == 0;
             if (availability == 2) {
-                // the domain entered or left reset during the request
-                registers.engine_available = registers.engine_available || info.domain != dtbx::Domain::kEngine;
+                // the domain entered reset during the handshake, or left it
+                // just before the line rose
                 expectation.operation = registers.execute(operation);
                 expectation.check = Check::kUnchecked;
-                expectation.why = "domain reset during the request";
+                expectation.why = "domain reset during the handshake";
                 expected.push_back(expectation);
                 continue;
             }
@@ -676,9 +766,11 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                 // the last gate closed before the read, or one closing during it
                 int link = (address - kWireRate) / 0x100;
                 int channel = (address & 0xff) / 4;
+                // rx resets that ended before the read was raised
+                int64_t raised = rise >= 0 ? rise : from;
                 int64_t rx_reset = -1;
                 for (const auto& span : domains.spans(1 + link))
-                    if (span.first > origin && span.second < from)
+                    if (span.first > origin && span.second < raised)
                         rx_reset = crossing_of(span.second, origin);
                 std::vector<uint32_t> values;
                 bool closed = false;
@@ -949,6 +1041,8 @@ EthResult eth_compare(const EthContext& context, const EthSpec& spec, const dtbx
                      result.events_compared, result.events_pending, wanted.size(), short_events, dropped));
     result.note(text("requests: %ld, %ld replies, %ld operations checked, %ld not checked", result.requests,
                      result.replies, result.operations_checked, result.operations_unchecked));
+    result.note(text("operations raised while their domain was in reset and answered after it ended: %ld",
+                     result.raised_in_reset));
     for (const auto& reason : result.unchecked)
         result.note(text("not checked: %ld, %s", reason.second, reason.first.c_str()));
     return result;

@@ -53,6 +53,7 @@ struct EthRun {
     std::vector<std::pair<int64_t, uint8_t>> domains;   // every change of the domain resets
     std::vector<std::pair<int64_t, uint8_t>> inject;    // engine cycle, {double, single} pulses
     std::vector<int64_t> word_read;           // engine cycle each derandomizer read reaches the room
+    std::array<std::vector<int64_t>, 4> handshakes;   // rises of the request line: engine, rx0, rx1, rx2
     std::vector<std::pair<int64_t, int64_t>> reference_stops;   // eth_ref_clk held low
     double receive_phase_min_ps = 0;
     double receive_phase_max_ps = 0;
@@ -68,6 +69,7 @@ struct EthResult {
     long replies = 0;
     long operations_checked = 0;
     long operations_unchecked = 0;
+    long raised_in_reset = 0;                 // line rose in reset, the domain left it before the reply
     long events_compared = 0;
     long events_pending = 0;
     long mismatches = 0;

@@ -47,7 +47,8 @@ module tb_harness (
     output wire [6:0]  tb_ttc_tap,
     output wire        tb_eth_clk,
     output wire [1:0]  tb_inject,
-    output wire        tb_event_read
+    output wire        tb_event_read,
+    output wire [3:0]  tb_link_req
 );
 
     wire eth_mdio;
@@ -115,6 +116,9 @@ module tb_harness (
     assign tb_eth_clk       = dut.eth_clk;
     assign tb_inject        = {dut.readout.inject_double, dut.readout.inject_single};
     assign tb_event_read    = dut.readout.event_valid && dut.readout.event_ready;
+
+    // Request lines of the register handshakes: engine, rx0, rx1, rx2
+    assign tb_link_req      = {dut.rx_req, dut.engine_req};
 
     // Engine candidates and events, in the order of EngineEvent
     assign tb_cand_n        = dut.cand_n;

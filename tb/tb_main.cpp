@@ -297,6 +297,7 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
     bool rise_open = false;
     uint8_t domain_state = top->tb_domain_rst;
     run.eth.domains.push_back({0, domain_state});
+    uint8_t link_req = top->tb_link_req;
     int64_t phase0_ps = -1;
     int64_t end_units = end_ps * scale;
     bool read_armed = false;
@@ -416,6 +417,13 @@ void simulate(int argc, char** argv, const CaseSpec& spec, const std::vector<uin
                 reads_pending += read_armed ? 1 : 0;
                 read_armed = top->tb_event_read;
             }
+        }
+        // every rise of a register handshake's request line
+        if (top->tb_link_req != link_req) {
+            for (int line = 0; line < 4; ++line)
+                if (((top->tb_link_req & ~link_req) >> line) & 1)
+                    run.eth.handshakes[size_t(line)].push_back(now_ps);
+            link_req = top->tb_link_req;
         }
         if (top->tb_domain_rst != domain_state || resets.forced) {
             // a frame starts in the first eth_rx cycle after an eth_rx reset

@@ -79,7 +79,7 @@ The targets are listed in the following table. Build outputs go to BUILD
 | `make -C tb long`            | run the cases of long.txt                                |
 | `make -C tb CASE=name run`   | run tests/cases/name.txt with its full report            |
 | `make -C tb selftest`        | feed the capture with the model's own output, no RTL, and loop the PHY model back on itself |
-| `make -C tb engine-faults`   | plant three engine faults, each must fail its case       |
+| `make -C tb engine-faults`   | plant three engine faults and two register-handshake faults, each must fail its case |
 | `make -C tb no-forward`      | copy of the design without the forward of the bin word written in its read cycle, passes only when the read-during-write check stops tb_same_crossing |
 
 A case passes when the run ends with a PASS line and exit code 0. A case file
@@ -255,6 +255,7 @@ the report.
 | `dut.readout.event_valid`, `event_ready`            | every word read from the derandomizer |
 | `dut.eth_events[1:0]`                               | frames taken or discarded since the last eth_rx reset |
 | `dut.ttc_tap`                                       | timing decoder delay tap, report      |
+| `dut.engine_req`, `dut.rx_req`                      | rises of each register handshake's request line (section 7) |
 
 A case's wire mask (`mask`) reaches the design through WIRE_ENABLE, written by
 a request at crossing 1,000, long before the count starts.
@@ -337,17 +338,28 @@ event, and one line per mismatch with the readout crossing, the group and
 the expected and received bins n and n + 1. The verdict line counts the
 candidate and counter mismatches with those of the output.
 
-The engine-faults target shows that the checks fail on a faulty engine. It
-builds the unchanged design and three copies with one fault each and runs
-one case on each, which must fail with the line given in the following
-table while the unchanged design shows none of the three lines. A fault
-whose edit no longer applies to the RTL fails the target.
+The engine-faults target shows that the checks fail on a faulty engine and
+on a faulty register handshake. It builds the unchanged design and five
+copies with one fault each and runs one case on each, which must fail with
+the line given in the following table while the unchanged design shows none
+of the five lines. A fault whose edit no longer applies to the RTL fails the
+target.
 
 | Fault                                  | Case              | Report line                                    |
 |----------------------------------------|-------------------|------------------------------------------------|
-| overflow pulse tied low                | tb_queue_overflow | `MISMATCH engine 15 overflow: model 8, RTL 0`  |
+| overflow pulse tied low                | tb_queue_overflow | `MISMATCH engine 15 overflow: model 7, RTL 0`  |
 | ghost flag of cand_n cleared           | tb_clean_tracks   | `mismatches in ghost flag`                     |
 | parity bits of cand_n1 cleared         | tb_queue_overflow | `mismatches in bin n+1 hits`                   |
+| request synchronizer of the handshake target not set by its reset (rtl/reg_link.v) | tb_eth_reset_request | `MISMATCH request 0 op 0 write 0014` |
+| request kept pending after its issue, so it is issued again (rtl/reg_link.v) | tb_eth_registers | `request line rose at` |
+
+With the target's request synchronizer left holding its last sample through
+a reset, a request raised while the target is in reset, after the line was
+seen low, is taken once the reset ends. tb_eth_reset_request then fails on
+the write raised during the engine reset (status 0 instead of 1, and the
+next read returns the written 5 instead of the reset value 16) and on the
+rate reads raised during the rx1 reset and the link 2 clock stop (status 0
+instead of 1).
 
 The case tb_queue_overflow fills the hit queues of groups 7 and 15, which
 take one hit from each link in a cycle. Vertical tracks midway between the
@@ -390,11 +402,23 @@ counter waits for the counter sweep, about 4 us in the runs, so a request of
 Replies must come in request order, matched by sequence number, each with
 its operations in order. The expected reply comes from the model's register
 file, built from the run's counters and the case's static settings, with
-every operation executed in time order. An operation to a domain that is in
-reset for the whole time from the end of the request to the start of its
-reply expects status timeout, and one whose domain leaves or enters reset in
-that time is not checked. The rules for the other registers are listed in the
-following table.
+every operation executed in time order. Each rise of the request line of the
+engine and rx handshakes is matched, in order, to the operations of an
+answered request on that domain, between the end of the request frame and
+the start of its reply, and a rise without an operation or an operation
+without a rise fails the case. Rises before a request's frame ends belong to
+requests lost to a reset. An operation whose line rises while its domain is
+in reset expects status timeout and is never applied, whenever the reset
+ends (Interface Specification, section 2.2). One whose domain is out of reset
+from 25 ns before the rise (two target cycles, the target taking a line that
+is low at its first clock edge after the release) to the start of the reply
+is checked as usual, from the register values after any engine reset before
+the rise, and one whose domain enters reset in that time, or leaves it in
+the 25 ns before the rise, is not checked. A wire-rate read raised after an
+rx reset reads 0 until the first gate after that reset closes. The report
+counts the operations raised in reset whose domain left reset before the
+reply. The rules for the other registers are listed in the following
+table.
 
 | Registers                     | Expected                                                                 |
 |-------------------------------|--------------------------------------------------------------------------|
@@ -409,10 +433,13 @@ Writes that change the run reach the model as timed writes at the crossing
 after the reply starts. The testbench stops with an error when that
 crossing is uncertain in a way the model can see: an ACCEPT_LATENCY or WINDOW
 write within three crossings of an accept word, a WIRE_ENABLE write while a
-hit of a changed channel is released, or a RATE_GATE write near an orbit
-frame. ECC_INJECT takes its crossing from the engine-side inject pulse.
-eth resets reach the model as spans of engine cycles. SOFT_RESET writes are
-refused, because resets are formed by the `reset` directive.
+hit of a changed channel is released, a RATE_GATE write near an orbit
+frame, or a write to an engine register whose domain enters reset during its
+handshake or leaves it in the 25 ns before its line rises. A write whose
+line rises in reset never reaches the model. ECC_INJECT takes its crossing
+from the engine-side inject pulse. eth resets reach the model as spans of
+engine cycles. SOFT_RESET writes are refused, because resets are formed by
+the `reset` directive.
 
 An eth reset returns SPY_CONTROL and SPY_START to 0, their reset values in
 the register map, while SPY_STATUS and SPY_DATA go on showing the source
