@@ -1242,6 +1242,22 @@ module regs_tb;
         expect_read(16'h4204, 32'd0, 0);
         expect_read(16'h4104, exp_frozen[64 + 1], 0);
 
+        // Request raised during a reset that began with the line seen low,
+        // so that the synchronizer's reset value, not the sample that it
+        // held, keeps the request out; the reset ends before the timeout
+        rx_rst[2] = 1'b1;
+        fork
+            bus_op(1'b0, 16'h4204, 0);
+            begin
+                wait (rx_req[2]);
+                repeat (3) @(posedge eth_clk);
+                @(negedge rx_clk[2]) rx_rst[2] = 1'b0;
+            end
+        join
+        check(st == 2'd1, "rate read raised during a reset that began with the line low times out");
+        wait_eth(20);
+        expect_read(16'h4204, 32'd0, 0);
+
         // ====================================================================
         // Reset of the eth domain
         // ====================================================================
