@@ -27,10 +27,11 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs every check of tests/checks.py, six at a time, and ends with the line
-`N passed, N failed` (15 minutes from a clean clone with an empty build folder
-and an empty HOME at commit 2654861, 37 passed, 0 failed, with the listed
-miss five_job_burst reported as KNOWN; 126 s for the 44 short testbench
-cases and 29 s for the relock unit test). A check listed
+`N passed, N failed` (7 min 43 s from a clean clone with an empty build
+folder and an empty HOME at commit 2ab1c83, 37 passed, 0 failed, with the
+listed miss five_job_burst reported as KNOWN; 64 s for the 45 short
+testbench cases, 267 s for the planted engine and register-handshake faults
+and 16 s for the relock unit test). A check listed
 there with a known issue still runs. It is reported as KNOWN with its reason
 when its output shows the listed failure, and it fails CI if it starts to pass
 or fails some other way.
@@ -40,7 +41,8 @@ device fit and the planning limit, the model unit tests, the model efficiency
 target, the short and long top-level testbench cases against the model
 (primitives, every engine's candidates and counters, register replies and
 readout events), the bin ring's forwarding check, the bin ring and the vote
-against their earlier versions cycle by cycle, the planted engine faults,
+against their earlier versions cycle by cycle, the planted engine and
+register-handshake faults,
 the unit testbenches of the readout, the Ethernet unit and the register units
 with their planted faults, the link receiver's relock time (with the lane of
 670148d planted), the asynchronous FIFO under one-sided resets,
@@ -83,8 +85,8 @@ commit and the run that each figure comes from.
 | Model efficiency, four layers within 30 degrees | met (target 95 %) | 98.02 % at 0.02 tracks per crossing and 10 kHz noise | fc074d5, check `model-efficiency`; runs/model-efficiency-ties, runs/release-transport |
 | Model three-layer efficiency, duplicates | measured | 82.18 %, 0.244 duplicates per correct primitive | fc074d5, check `model-efficiency` |
 | Model unit tests | 68 of 69 pass | five_job_burst listed below | cba606a, check `model-tests` |
-| Top-level testbench against the model | 44 of 44 short and 6 of 6 long cases, tb_eth_overflow, 3 of 3 planted engine faults caught | every output frame, every engine's candidates and counters, register replies and events compared, and every side of every asynchronous FIFO in tb_fifo_reset_sides; tb_spy_eth_reset and tb_relock_limit failed on 670148d | 2c94132, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
-| Unit testbenches | pass | link relock 1,812 trials, at most 223 frames from the clean input to the link run against 256 (the lane of 670148d planted: 268, 37 trials over), readout 873 checks, Ethernet 14 cases, register units 501 checks with 11 planted faults caught, asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 2c94132, checks `unit-relock`, `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
+| Top-level testbench against the model | 45 of 45 short and 6 of 6 long cases, tb_eth_overflow, 5 of 5 planted faults caught (three in the engines, two in the register handshake) | every output frame, every engine's candidates and counters, register replies and events compared, every register operation matched to the rise of its handshake's request line, and every side of every asynchronous FIFO in tb_fifo_reset_sides; tb_spy_eth_reset and tb_relock_limit failed on 670148d, tb_eth_reset_request with the handshake target's request synchronizer not set by its reset | 2ab1c83, CI run on a clean clone, checks `tb-short`, `tb-long`, `tb-eth-overflow`, `tb-engine-faults` |
+| Unit testbenches | pass | link relock 1,812 trials, at most 223 frames from the clean input to the link run against 256 (the lane of 670148d planted: 268, 37 trials over), readout 873 checks, Ethernet 14 cases, register units 503 checks with 12 planted faults caught (2ab1c83, CI run), asynchronous FIFO 6 benches under one-sided resets (all six fail on the FIFO of 5c750d5), clocks and resets; bin ring against 2cf076e, 3 seeds of 1,000,000 cycles, 4 of 4 planted faults caught; vote against 2cf076e, 1,000,000 cycles, planted fault caught | 2c94132, checks `unit-relock`, `unit-readout`, `unit-eth`, `unit-registers`, `unit-fifo`, `clocks-resets`, `unit-bins-equiv`, `unit-bins-equiv-planted`, `unit-vote`, `unit-vote-planted` |
 | Planted faults of the design | 3 of 3 active rows caught (one in the constraints) | m002 and m005 equivalent, m003 retired | 2654861, check `mutants` |
 | Lint (Verilator -Wall), synchronizer first stages, clock targets | clean, every first stage fed by a flip-flop of its source domain, every FREQUENCY equal to the clock table | 278 first stages | 2654861, checks `lint`, `synchronizers`, `pins` |
 | Whole-design synthesis and packing | done, every unit built | 53,827 LUTs, 603 LUT RAMs, 39,701 FFs, 154 block RAMs, 59,713 LUT cells after packing | 2c94132, runs/pnr-grade7-closure |
@@ -254,3 +256,14 @@ commit and the run that each figure comes from.
     no skew, tb_relock_limit with its two skewed links) pass; a case with
     other clock phases or skews could find the design and the model one
     frame apart. No such case was run.
+23. The testbench's register-handshake rule is exercised where the cases put
+    a rise: three requests raised in reset and answered after the reset
+    ended (tb_eth_reset_request), none raised in the 25 ns after a release,
+    which the rule leaves unchecked, and none at the first target edge after
+    a release, which only the register unit test reaches (releases 0 to 10
+    eth cycles after the rise). In the register unit test the planted fault
+    relock_ends_gate is caught only for some places of the link relock
+    against the test's gates: with about 12 us more stimulus before the
+    rates section it went uncaught (503 passed, 0 failed), so a change
+    earlier in that test can hide it. Its cause within the test was not
+    looked into.

@@ -97,8 +97,8 @@ in the third period of the count and the first half from the fourth.
 
 The short set is the CI check. It is run from the repository root as
 `make --no-print-directory -C tb BUILD=$PWD/build/tb JOBS=6 short`, which
-builds with 6 jobs and runs 6 cases side by side, and took 126 s for 44 cases at 2654861
-in CI, build included.
+builds with 6 jobs and runs 6 cases side by side, and took 64 s for 45 cases
+at 2ab1c83 in CI, build included.
 
 The diagnosis aids are listed in the following table. None of them changes the
 verdict.
@@ -469,7 +469,10 @@ data rate at the pins.
 
 Both lists, tb_eth_overflow, the bin ring's forwarding check and the planted
 engine faults were run on the top level at 550d213 in CI from a clean clone,
-and the testbench self-test passed on the same build. Every primitive frame,
+and the testbench self-test passed on the same build. At 2ab1c83, with the
+register-handshake rule of section 7, the case tb_eth_reset_request and the
+two planted handshake faults, the same checks passed in CI from a clean
+clone (45 of 45 short, 6 of 6 long, 5 of 5 planted faults caught). Every primitive frame,
 candidate, counter, reply and event matched the model, and no case misses.
 The Ethernet cases are listed in the following table.
 
@@ -484,6 +487,7 @@ The Ethernet cases are listed in the following table.
 | tb_eth_overflow         | passes       | 100 events, 21 short in both             | none                                        |
 | tb_eth_bad_skew         | passes (must fail) | no reply                           | 2 requests unanswered                       |
 | tb_eth_timeout          | passes       | 6 replies, 22 operations                 | none                                        |
+| tb_eth_reset_request    | passes       | 6 replies, 20 operations, 3 raised in reset and answered after it | none                   |
 | tb_eth_counters_spy     | passes       | 115 replies, 2,642 operations            | none                                        |
 | tb_eth_peak             | passes       | 250 events at 99.9 kHz, 22.95 MB/s of event data | none                                |
 
